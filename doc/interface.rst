@@ -1,0 +1,269 @@
+Interface of the soft-bit combining buffer
+==========================================
+
+The block takes the LLRs of one or two codewords from the PDSCH demapper,
+combines them with prior soft bits from the HARQ store, keeps one code block
+in each of its eight slices and serves the LDPC decoder sixteen LLRs at a
+time. This document gives what is seen at the ports of ``harq_buffer`` and of
+``harq_slice`` and in the APB registers. Field positions are also given in
+the package ``harq_pkg``; where the two differ, this document is right.
+
+All handshakes are valid/ready: a transfer happens on a rising ``clk`` edge
+where both are high. A source that raises valid keeps it and its payload
+until the transfer. Every ready output is low while the logic behind it is in
+reset.
+
+Top ports (harq_buffer)
+-----------------------
+
+Clocks, resets and test (north edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+clk                in     1      core clock, 943 ps (1.06 GHz)
+rst_n              in     1      core reset, active low, asynchronous to clk
+pclk               in     1      APB clock, 10 ns, asynchronous to clk
+preset_n           in     1      APB reset, active low, asynchronous to pclk
+scan_en            in     1      scan shift enable, 0 in functional mode
+test_mode          in     1      scan test mode, 0 in functional mode
+scan_in            in     104    chain inputs: bit 12*s+c is chain c of slice s
+                                 (s 0 to 7, c 0 to 11); bits 96 to 103 are the
+                                 top's own chains
+scan_out           out    104    chain outputs, numbered as scan_in; tied low in RTL
+=================  =====  =====  ==================================================
+
+Codeword streams (west edge), N = 0 and 1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+llrN_valid         in     1      beat valid
+llrN_ready         out    1      beat accepted
+llrN_hdr           in     1      the beat is a transport block header
+llrN_last          in     1      last data beat of the transport block
+llrN_data          in     64     header fields, or eight signed 8-bit LLRs; lane i
+                                 is bits 8i+7 to 8i and lane 0 is first in time
+=================  =====  =====  ==================================================
+
+A transport block is one header beat followed by ceil(G/8) data beats, the
+last with ``llrN_last`` high. Lanes of the last beat past the G-th LLR are
+ignored. Header fields:
+
+=========  ======  =========================================================
+Bits       Field   Meaning and range
+=========  ======  =========================================================
+20:0       tbs     transport block size A in bits, 24 to 1,277,992
+24:21      qm      modulation order, 2, 4, 6 or 8
+27:25      layers  number of layers NL, 1 to 4
+29:28      rv      redundancy version, 0 to 3
+30         bg      base graph, 0 for BG1 and 1 for BG2
+31         ndi     new data: 1 for a first transmission
+52:32      g       coded bits G of this codeword, a nonzero multiple of NL*Qm
+56:53      proc    HARQ process number, 0 to 15
+63:57      rsvd    must be zero
+=========  ======  =========================================================
+
+HARQ load (west edge)
+^^^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+load_req_valid     out    1      load request valid
+load_req_ready     in     1      load request accepted by the HARQ store
+load_req_tag       out    14     {flush, cw, proc[3:0], block[7:0]}
+load_valid         in     1      prior word valid
+load_ready         out    1      prior word accepted
+load_last          in     1      last beat of the answer to one request
+load_empty         in     1      the store holds no soft bits for this block; the
+                                 beat carries no word and has load_last high
+load_data          in     64     sixteen 4-bit codes, code i is bits 4i+3 to 4i
+load_addr          in     11     word address of the beat in the circular buffer
+load_tag           in     14     tag of the request that the beat answers
+=================  =====  =====  ==================================================
+
+The store answers requests in the order of their transfer. The answer to a
+block request is either one beat with ``load_empty`` or the block's stored
+span, in circular word order from its first word. Words that hold only
+filler positions may be left out. A flush request (tag bit 13 set, other
+bits zero) is answered by one beat with that tag and ``load_last``. After
+every core reset the first request is a flush, and every beat up to and
+including the flush's answer is dropped (counted in STALE), because beats of
+a request made before the reset can carry the same tag as a new one. After
+that a beat whose tag does not match the oldest open request is dropped and
+counted.
+
+Decoder (east edge)
+^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+dec_req_valid      in     1      read request valid
+dec_req_ready      out    1      high whenever the core is out of reset
+dec_req_slice      in     3      slice to read
+dec_req_addr       in     11     word address
+dec_req_last       in     1      last read of this block by the decoder
+dec_rsp_valid      out    1      read response valid, exactly 10 cycles after the
+                                 request
+dec_rsp_err        out    1      the slice is not done, or addr >= ceil(Ncb/16);
+                                 data is zero
+dec_rsp_data       out    128    sixteen signed 8-bit LLRs; lane i is buffer
+                                 position 16*addr+i
+dec_cb_valid       out    1      code block descriptor valid
+dec_cb_ready       in     1      descriptor accepted
+dec_cb_slice       out    3      slice that holds the block
+dec_cb_cw          out    1      codeword
+dec_cb_proc        out    4      HARQ process
+dec_cb_block       out    8      code block index r within the transport block
+dec_cb_last        out    1      r = C-1
+dec_cb_err         out    1      the block's stream ended early
+dec_cb_bg          out    1      base graph
+dec_cb_zc          out    9      lifting size Zc
+dec_cb_k           out    14     K
+dec_cb_fill        out    14     filler bits F = K - K'
+dec_cb_ncb         out    15     Ncb
+dec_cb_span_first  out    11     first word that holds soft bits
+dec_cb_span_count  out    12     number of words from span_first, circular
+=================  =====  =====  ==================================================
+
+A request on the ports in cycle 0 gives its response in cycle 10, for every
+slice. Reads are accepted every cycle. Words outside the span read as zero.
+
+HARQ drain (east edge)
+^^^^^^^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+drain_valid        out    1      beat valid
+drain_ready        in     1      beat accepted by the store
+drain_last         out    1      last beat of one message
+drain_inval        out    1      invalidate message for (cw, proc), one beat
+drain_cw           out    1      codeword
+drain_proc         out    4      HARQ process
+drain_block        out    8      code block index
+drain_ndi          out    1      the block's transport block is new data
+drain_addr         out    11     word address of the beat
+drain_span_first   out    11     first word written by this transmission
+drain_span_count   out    12     words written by this transmission, circular;
+                                 0 for a block with no LLR combined
+drain_data         out    64     sixteen 4-bit codes
+=================  =====  =====  ==================================================
+
+A block's drain sends the words of its written span in circular order from
+span_first, leaving out words that hold only filler positions. A block with
+an empty written span sends one beat with count 0, whose data is ignored.
+When a new-data header is accepted, an invalidate for its (cw, proc) is sent
+ahead of every drain of that transport block. The store applies messages in
+order and answers no later load request of that process from soft bits that
+it held before the invalidate.
+
+APB (north edge)
+^^^^^^^^^^^^^^^^
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+apb_sel            in     1      PSEL
+apb_enable         in     1      PENABLE
+apb_write          in     1      PWRITE
+apb_addr           in     12     PADDR, byte address, bits 1:0 ignored
+apb_wdata          in     32     PWDATA
+apb_rdata          out    32     PRDATA
+apb_ready          out    1      PREADY
+apb_slverr         out    1      PSLVERR, for an address outside the map
+=================  =====  =====  ==================================================
+
+Registers
+---------
+
+=======  ============  ====  ===========================================================
+Offset   Name          Mode  Contents
+=======  ============  ====  ===========================================================
+0x000    CTRL          RW    bit 0 LBRM enable (reset 0)
+0x004    LBRM          RW    bits 20:0 TBS_LBRM (reset 0)
+0x008    THRESH_LO     RW    T1 to T4, 7 bits each at bits 6:0, 14:8, 22:16, 30:24
+0x00C    THRESH_HI     RW    T5 to T7 at bits 6:0, 14:8, 22:16
+0x010    LEVEL_LO      RW    L0 to L3, 7 bits each, placed as THRESH_LO
+0x014    LEVEL_HI      RW    L4 to L7
+0x018    RELEASE       W     a 1 in bit s frees slice s by force; reads 0
+0x020    STATUS        RO    bits 7:0 free, 15:8 done, 23:16 busy, one bit a slice
+0x030    HDR_REJECT    RO    headers rejected, bits 15:0 codeword 0, 31:16 codeword 1
+0x034    SHORT         RO    streams that ended early, as HDR_REJECT
+0x038    LONG          RO    data beats dropped past G, as HDR_REJECT
+0x03C    STALE         RO    load beats dropped
+0x040    RD_ERR        RO    decoder reads answered with dec_rsp_err
+0x0FC    ID            RO    0x48415101
+=======  ============  ====  ===========================================================
+
+Counters saturate at their largest value and clear at a core reset.
+Quantizer reset values: L0 to L7 = 0, 2, 6, 12, 24, 40, 64, 96 and T1 to T7 =
+1, 4, 9, 18, 32, 52, 80.
+
+Slice ports (harq_slice)
+------------------------
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+clk                in     1      core clock
+rst_n              in     1      synchronous reset, active low, from the top
+scan_en            in     1      scan shift enable
+test_mode          in     1      scan test mode
+scan_in            in     12     chain inputs
+scan_out           out    12     chain outputs, tied low in RTL
+cfg_thresh         in     49     T1 to T7, Tm at bits 7m-1 to 7m-7
+cfg_level          in     56     L0 to L7, Lm at bits 7m+6 to 7m
+blk_valid          in     1      start a block; only while st_free is high
+blk_e              in     21     E, rate-matched length
+blk_k0             in     15     k0
+blk_ncb            in     15     Ncb
+blk_qm             in     4      Qm
+blk_fill_start     in     15     first filler position K'-2Zc
+blk_fill_len       in     14     F
+blk_ndi            in     1      new data: no load follows
+blk_release        in     1      forced release: go to clear from any state
+llr_valid          in     1      LLR beat valid
+llr_ready          out    1      LLR beat accepted
+llr_data           in     64     eight LLRs as at the top
+llr_mask           in     8      lanes that belong to this block
+llr_close          in     1      the stream ended early; the block is done after
+                                 this beat, with st_err
+load_valid         in     1      prior word valid
+load_ready         out    1      prior word accepted
+load_last          in     1      last beat of this block's load
+load_empty         in     1      no prior soft bits; no word on this beat
+load_data          in     64     sixteen 4-bit codes
+load_addr          in     11     word address
+rd_valid           in     1      read request
+rd_addr            in     11     word address
+rd_last            in     1      the decoder's last read of this block
+rd_rsp_valid       out    1      response, 4 cycles after rd_valid at the port
+rd_rsp_err         out    1      not done, or addr >= ceil(Ncb/16); data zero
+rd_rsp_data        out    64     sixteen 4-bit codes
+drain_valid        out    1      drain word valid
+drain_ready        in     1      drain word accepted
+drain_last         out    1      last word of the drain
+drain_addr         out    11     word address
+drain_data         out    64     sixteen 4-bit codes
+st_free            out    1      cleared and free
+st_done            out    1      combined, readable and draining
+st_busy            out    1      combining
+st_err             out    1      the block was closed early
+st_span_first      out    11     first word that holds soft bits
+st_span_count      out    12     words that hold soft bits
+st_wspan_first     out    11     first word written by this transmission
+st_wspan_count     out    12     words written by this transmission
+=================  =====  =====  ==================================================
+
+The slice clears all its words (256 cycles, all banks in parallel) after a
+reset and after each free, and raises st_free when the clear ends. It is done
+when it has combined its E LLRs (or received llr_close) and, for a block with
+blk_ndi low, its whole load up to load_last. It returns to clear after the
+response to a read with rd_last and the drain's last word have both
+transferred, or at blk_release. In the done state a read always wins a bank
+against the drain.

@@ -1,0 +1,546 @@
+// Combining slice: one code block's circular buffer in eight 256x64 banks.
+// LLRs are compressed, steered to their interleaver rows, placed by the row
+// position generators and gathered into words that the bank pipeline combines
+// with the buffer. Once done, the decoder reads the block and the written span
+// drains to the HARQ store, then the banks clear for the next block.
+module harq_slice #(
+  parameter int COMBINE_LANES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_mode,
+  input  logic [11:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [11:0] scan_out,
+  input  logic [48:0] cfg_thresh,
+  input  logic [55:0] cfg_level,
+  input  logic        blk_valid,
+  input  logic [20:0] blk_e,
+  input  logic [14:0] blk_k0,
+  input  logic [14:0] blk_ncb,
+  input  logic [3:0]  blk_qm,
+  input  logic [14:0] blk_fill_start,
+  input  logic [13:0] blk_fill_len,
+  input  logic        blk_ndi,
+  input  logic        blk_release,
+  input  logic        llr_valid,
+  output logic        llr_ready,
+  input  logic [63:0] llr_data,
+  input  logic [7:0]  llr_mask,
+  input  logic        llr_close,
+  input  logic        load_valid,
+  output logic        load_ready,
+  input  logic        load_last,
+  input  logic        load_empty,
+  input  logic [63:0] load_data,
+  input  logic [10:0] load_addr,
+  input  logic        rd_valid,
+  input  logic [10:0] rd_addr,
+  input  logic        rd_last,
+  output logic        rd_rsp_valid,
+  output logic        rd_rsp_err,
+  output logic [63:0] rd_rsp_data,
+  output logic        drain_valid,
+  input  logic        drain_ready,
+  output logic        drain_last,
+  output logic [10:0] drain_addr,
+  output logic [63:0] drain_data,
+  output logic        st_free,
+  output logic        st_done,
+  output logic        st_busy,
+  output logic        st_err,
+  output logic [10:0] st_span_first,
+  output logic [11:0] st_span_count,
+  output logic [10:0] st_wspan_first,
+  output logic [11:0] st_wspan_count
+);
+
+  function automatic int entries_of(int row);
+    if (row < 2) begin
+      return 4;
+    end else if (row < 6) begin
+      return 2;
+    end else begin
+      return 1;
+    end
+  endfunction
+
+  assign scan_out = 12'd0;
+
+  // Quantizer settings
+  logic [48:0] thresh;
+  logic [55:0] level;
+
+  always_ff @(posedge clk) begin
+    thresh <= cfg_thresh;
+    level <= cfg_level;
+  end
+
+  // Life cycle
+  logic       rst;
+  logic       flush;
+  logic       start;
+  logic       clear_active;
+  logic [7:0] clear_addr;
+  logic       in_setup;
+  logic       in_busy;
+  logic       in_finish;
+  logic       in_done;
+  logic       setup_done;
+  logic       combine_idle;
+  logic       finish_done;
+  logic       read_last_seen;
+  logic       drain_last_seen;
+  logic       close_seen;
+
+  slice_control u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .blk_valid(blk_valid),
+    .blk_release(blk_release),
+    .setup_done(setup_done),
+    .combine_idle(combine_idle),
+    .finish_done(finish_done),
+    .read_last_seen(read_last_seen),
+    .drain_last_seen(drain_last_seen),
+    .close_seen(close_seen),
+    .rst(rst),
+    .flush(flush),
+    .start(start),
+    .clear_active(clear_active),
+    .clear_addr(clear_addr),
+    .in_setup(in_setup),
+    .in_busy(in_busy),
+    .in_finish(in_finish),
+    .in_done(in_done),
+    .st_free(st_free),
+    .st_done(st_done),
+    .st_busy(st_busy),
+    .st_err(st_err)
+  );
+
+  // Block set-up
+  logic [20:0]      e;
+  logic [3:0]       qm;
+  logic             ndi;
+  logic [14:0]      nr;
+  logic [14:0]      fill_start;
+  logic [14:0]      fill_count;
+  logic [10:0]      nwords;
+  logic             no_wrap;
+  logic [14:0]      first_pos;
+  logic [20:0]      quotient;
+  logic [10:0]      filler_word_lo;
+  logic [10:0]      filler_word_hi;
+  logic [10:0]      filler_words;
+  logic [3:0][14:0] nr_minus;
+  logic             row_load;
+  logic [2:0]       row_index;
+  logic [14:0]      row_rank;
+
+  slice_setup u_setup (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .start(start),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .e(e),
+    .qm(qm),
+    .ndi(ndi),
+    .nr(nr),
+    .fill_start(fill_start),
+    .fill_count(fill_count),
+    .nwords(nwords),
+    .no_wrap(no_wrap),
+    .first_pos(first_pos),
+    .quotient(quotient),
+    .filler_word_lo(filler_word_lo),
+    .filler_word_hi(filler_word_hi),
+    .filler_words(filler_words),
+    .nr_minus(nr_minus),
+    .row_load(row_load),
+    .row_index(row_index),
+    .row_rank(row_rank),
+    .setup_done(setup_done)
+  );
+
+  // LLR ingress
+  logic        llr_head_valid;
+  logic [63:0] llr_head_data;
+  logic [7:0]  llr_head_mask;
+  logic        llr_head_close;
+  logic        llr_head_pop;
+  logic        ended;
+
+  slice_ingress_fifo #(
+    .WIDTH(73)
+  ) u_llr_fifo (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .allow(in_busy && !ended),
+    .in_valid(llr_valid),
+    .in_data({llr_close, llr_mask, llr_data}),
+    .in_ready(llr_ready),
+    .out_valid(llr_head_valid),
+    .out_data({llr_head_close, llr_head_mask, llr_head_data}),
+    .out_pop(llr_head_pop)
+  );
+
+  // Compression and steering
+  logic                  advance;
+  logic                  s2_valid;
+  logic [7:0][3:0]       s2_entry_valid;
+  logic [7:0][3:0][3:0]  s2_entry_code;
+  logic [7:0][2:0]       s2_row_count;
+  logic                  steer_empty;
+
+  slice_steer u_steer (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .thresh(thresh),
+    .e(e),
+    .qm(qm),
+    .begin_block(setup_done),
+    .active(in_busy),
+    .head_valid(llr_head_valid),
+    .head_llr(llr_head_data),
+    .head_mask(llr_head_mask),
+    .head_close(llr_head_close),
+    .head_pop(llr_head_pop),
+    .advance(advance),
+    .s2_valid(s2_valid),
+    .s2_entry_valid(s2_entry_valid),
+    .s2_entry_code(s2_entry_code),
+    .s2_row_count(s2_row_count),
+    .ended(ended),
+    .close_seen(close_seen),
+    .empty(steer_empty)
+  );
+
+  // Position generators
+  logic                  s4_valid;
+  logic                  s4_fresh;
+  logic [7:0][3:0]       s4_entry_valid;
+  logic [7:0][3:0][3:0]  s4_entry_code;
+  logic [7:0][3:0][14:0] s4_entry_pos;
+  logic                  position_empty;
+
+  slice_position u_position (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .nr_minus(nr_minus),
+    .fill_start(fill_start),
+    .fill_count(fill_count),
+    .row_load(row_load),
+    .row_index(row_index),
+    .row_rank(row_rank),
+    .advance(advance),
+    .s2_valid(s2_valid),
+    .s2_entry_valid(s2_entry_valid),
+    .s2_entry_code(s2_entry_code),
+    .s2_row_count(s2_row_count),
+    .s4_valid(s4_valid),
+    .s4_fresh(s4_fresh),
+    .s4_entry_valid(s4_entry_valid),
+    .s4_entry_code(s4_entry_code),
+    .s4_entry_pos(s4_entry_pos),
+    .empty(position_empty)
+  );
+
+  // Coalescers
+  logic             drain_fill;
+  logic [7:0]       row_pending;
+  logic [7:0]       row_waiting;
+  logic [7:0][2:0]  row_bank;
+  logic [7:0][7:0]  row_bank_addr;
+  logic [7:0][63:0] row_codes;
+  logic [7:0][15:0] row_mask;
+  logic [7:0]       row_direct;
+  logic [7:0]       row_enqueue;
+  logic [7:0]       row_take;
+  logic [7:0]       row_empty;
+
+  assign drain_fill = ended && steer_empty && position_empty;
+  assign advance = !(|row_pending);
+
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    localparam int ENTRIES = entries_of(row);
+
+    logic [ENTRIES-1:0]       valid_in;
+    logic [ENTRIES-1:0][3:0]  code_in;
+    logic [ENTRIES-1:0][14:0] pos_in;
+
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+      assign valid_in[k] = s4_entry_valid[row][k];
+      assign code_in[k] = s4_entry_code[row][k];
+      assign pos_in[k] = s4_entry_pos[row][k];
+    end
+
+    slice_coalescer #(
+      .ENTRIES(ENTRIES)
+    ) u_coalescer (
+      .clk(clk),
+      .flush(flush),
+      .scan_en(scan_en),
+      .direct_ok(ndi && no_wrap),
+      .beat_valid(s4_valid),
+      .advance(advance),
+      .entry_valid(valid_in),
+      .entry_code(code_in),
+      .entry_pos(pos_in),
+      .drain_fill(drain_fill),
+      .pending(row_pending[row]),
+      .out_bank(row_bank[row]),
+      .out_bank_addr(row_bank_addr[row]),
+      .out_codes(row_codes[row]),
+      .out_mask(row_mask[row]),
+      .out_direct(row_direct[row]),
+      .out_waiting(row_waiting[row]),
+      .out_enqueue(row_enqueue[row]),
+      .out_take(row_take[row]),
+      .empty(row_empty[row])
+    );
+  end
+
+  // Prior soft bits
+  logic             load_done;
+  logic [1:0]       slot_waiting;
+  logic [1:0][10:0] slot_addr;
+  logic [1:0][63:0] slot_data;
+  logic [1:0]       slot_enqueue;
+  logic [1:0]       slot_take;
+  logic             slots_empty;
+  logic             load_transfer;
+
+  assign load_transfer = load_valid && load_ready;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      load_done <= 1'b0;
+    end else if (start) begin
+      load_done <= blk_ndi;
+    end else if (load_transfer && load_last) begin
+      load_done <= 1'b1;
+    end
+  end
+
+  slice_load_slots u_load_slots (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .allow((in_setup || in_busy) && !load_done && !(load_transfer && load_last)),
+    .load_valid(load_valid),
+    .load_empty(load_empty),
+    .load_addr(load_addr),
+    .load_data(load_data),
+    .load_ready(load_ready),
+    .slot_waiting(slot_waiting),
+    .slot_addr(slot_addr),
+    .slot_data(slot_data),
+    .slot_enqueue(slot_enqueue),
+    .slot_take(slot_take),
+    .empty(slots_empty)
+  );
+
+  // Bank queues of pointers to the waiting words
+  logic [7:0]       queue_full;
+  logic [7:0]       queue_write;
+  logic [7:0][12:0] queue_data;
+  logic [7:0]       head_valid;
+  logic [7:0][12:0] head;
+  logic [7:0]       queue_pop;
+  logic [7:0]       queue_empty;
+
+  slice_word_issue u_word_issue (
+    .clk(clk),
+    .flush(flush),
+    .row_waiting(row_waiting),
+    .row_bank(row_bank),
+    .row_bank_addr(row_bank_addr),
+    .row_direct(row_direct),
+    .row_enqueue(row_enqueue),
+    .slot_waiting(slot_waiting),
+    .slot_addr(slot_addr),
+    .slot_enqueue(slot_enqueue),
+    .queue_full(queue_full),
+    .queue_write(queue_write),
+    .queue_data(queue_data)
+  );
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_queue
+    slice_bank_queue #(
+      .DEPTH(8),
+      .WIDTH(13)
+    ) u_queue (
+      .clk(clk),
+      .flush(flush),
+      .scan_en(scan_en),
+      .write(queue_write[bank]),
+      .write_data(queue_data[bank]),
+      .full(queue_full[bank]),
+      .head_valid(head_valid[bank]),
+      .head(head[bank]),
+      .pop(queue_pop[bank]),
+      .empty(queue_empty[bank])
+    );
+  end
+
+  // Read-modify-write pipeline
+  logic [63:0]      bank_word;
+  logic             prior_capture;
+  logic [2:0]       prior_bank;
+  logic [7:0]       cmd_enable;
+  logic [7:0]       cmd_write;
+  logic [7:0][7:0]  cmd_addr;
+  logic [63:0]      write_data;
+  logic             combine_pipe_idle;
+
+  slice_combine #(
+    .LANES(COMBINE_LANES)
+  ) u_combine (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .level(level),
+    .thresh(thresh),
+    .head_valid(head_valid),
+    .head(head),
+    .pop(queue_pop),
+    .row_codes(row_codes),
+    .row_mask(row_mask),
+    .row_take(row_take),
+    .slot_data(slot_data),
+    .slot_take(slot_take),
+    .clear_active(clear_active),
+    .clear_addr(clear_addr),
+    .prior_word(bank_word),
+    .prior_capture(prior_capture),
+    .prior_bank(prior_bank),
+    .cmd_enable(cmd_enable),
+    .cmd_write(cmd_write),
+    .cmd_addr(cmd_addr),
+    .write_data(write_data),
+    .idle(combine_pipe_idle)
+  );
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      combine_idle <= 1'b0;
+    end else begin
+      combine_idle <= in_busy && ended && steer_empty && position_empty && (&row_empty)
+                      && load_done && slots_empty && (&queue_empty) && combine_pipe_idle;
+    end
+  end
+
+  // Banks
+  logic [7:0]  read_hit;
+  logic [7:0]  read_addr;
+  logic        read_capture;
+  logic [2:0]  read_bank;
+  logic [63:0] read_word;
+  logic [7:0]  drain_hit;
+  logic [7:0]  drain_bank_addr;
+  logic        drain_capture;
+  logic [2:0]  drain_bank;
+
+  slice_banks u_banks (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read_hit(read_hit),
+    .read_addr(read_addr),
+    .drain_hit(drain_hit),
+    .drain_addr(drain_bank_addr),
+    .cmd_enable(cmd_enable),
+    .cmd_write(cmd_write),
+    .cmd_addr(cmd_addr),
+    .write_data(write_data),
+    .read_capture(read_capture),
+    .read_bank(read_bank),
+    .read_word(read_word),
+    .word_capture(in_done ? drain_capture : prior_capture),
+    .word_bank(in_done ? drain_bank : prior_bank),
+    .word(bank_word)
+  );
+
+  // Decoder reads
+  slice_read u_read (
+    .clk(clk),
+    .flush(rst),
+    .done(in_done),
+    .nwords(nwords),
+    .rd_valid(rd_valid),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .read_hit(read_hit),
+    .read_addr(read_addr),
+    .read_capture(read_capture),
+    .read_bank(read_bank),
+    .read_word(read_word),
+    .rd_rsp_valid(rd_rsp_valid),
+    .rd_rsp_err(rd_rsp_err),
+    .rd_rsp_data(rd_rsp_data),
+    .last_seen(read_last_seen)
+  );
+
+  // Drain
+  slice_drain u_drain (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .start(finish_done),
+    .span_first(st_wspan_first),
+    .span_count(st_wspan_count),
+    .nwords(nwords),
+    .filler_word_lo(filler_word_lo),
+    .filler_word_hi(filler_word_hi),
+    .filler_words(filler_words),
+    .read_hit(read_hit),
+    .drain_hit(drain_hit),
+    .drain_addr(drain_bank_addr),
+    .word_capture(drain_capture),
+    .word_bank(drain_bank),
+    .word(bank_word),
+    .drain_valid(drain_valid),
+    .drain_ready(drain_ready),
+    .drain_last(drain_last),
+    .drain_word(drain_addr),
+    .drain_data(drain_data),
+    .last_seen(drain_last_seen)
+  );
+
+  // Spans
+  slice_span u_span (
+    .clk(clk),
+    .flush(flush),
+    .begin_block(setup_done),
+    .first_pos(first_pos),
+    .nwords(nwords),
+    .nr(nr),
+    .quotient(quotient),
+    .filler_word_lo(filler_word_lo),
+    .filler_words(filler_words),
+    .beat_fresh(s4_fresh),
+    .entry_valid(s4_entry_valid),
+    .entry_pos(s4_entry_pos),
+    .load_word(load_transfer && !load_empty),
+    .load_addr(load_addr),
+    .finish(in_finish),
+    .finish_done(finish_done),
+    .wspan_first(st_wspan_first),
+    .wspan_count(st_wspan_count),
+    .span_first(st_span_first),
+    .span_count(st_span_count)
+  );
+
+endmodule

@@ -1,0 +1,372 @@
+// Bank read-modify-write pipeline with the shared combiner. One entry a cycle
+// is taken from the bank queue heads, round-robin, with heads that point to a
+// coalescer word ahead of load words so that a full-rate load cannot starve
+// the rows. The entry frees its coalescer word or load slot at issue, and the
+// word is fetched from there in the next cycle, before its owner can refill
+// it. A word issued in cycle t is
+// read in t+1, combined from t+3 and written in t+WRITE_DELAY, 5 with sixteen
+// lanes and 6 with fewer, where each word takes two passes and the next
+// combined word waits a cycle. A full word of a new-data block without wrap
+// is written without a read. The queue head waits while an op on the same
+// word is still in flight, and while its bank is being written in the cycle
+// its read would need.
+module slice_combine #(
+  parameter int LANES = 16
+) (
+  input  logic                 clk,
+  input  logic                 flush,
+  input  logic                 scan_en,
+  input  logic [55:0]          level,
+  input  logic [48:0]          thresh,
+  input  logic [7:0]           head_valid,
+  input  logic [7:0][12:0]     head,
+  output logic [7:0]           pop,
+  input  logic [7:0][63:0]     row_codes,
+  input  logic [7:0][15:0]     row_mask,
+  output logic [7:0]           row_take,
+  input  logic [1:0][63:0]     slot_data,
+  output logic [1:0]           slot_take,
+  input  logic                 clear_active,
+  input  logic [7:0]           clear_addr,
+  input  logic [63:0]          prior_word,
+  output logic                 prior_capture,
+  output logic [2:0]           prior_bank,
+  output logic [7:0]           cmd_enable,
+  output logic [7:0]           cmd_write,
+  output logic [7:0][7:0]      cmd_addr,
+  output logic [63:0]          write_data,
+  output logic                 idle
+);
+
+  localparam int WRITE_DELAY = (LANES == 16) ? 5 : 6;
+  localparam int STAGES = WRITE_DELAY - 1;
+  localparam int PASS_LANES = (LANES == 16) ? 16 : 16 - LANES;
+
+  typedef struct packed {
+    logic        combine;
+    logic [2:0]  bank;
+    logic [7:0]  bank_addr;
+    logic [63:0] data;
+    logic [15:0] mask;
+  } op_t;
+
+  logic [STAGES:1]  stage_valid;
+  logic [STAGES:2]  later_valid;
+  op_t [STAGES:1]   stage;
+  logic [7:0]       eligible;
+  logic [7:0]       eligible_row;
+  logic [7:0]       candidate;
+  logic             pick_valid;
+  logic             pick_combine;
+  logic [2:0]       pick_bank;
+  logic [7:0]       pick_bank_addr;
+  logic             pick_load;
+  logic [2:0]       pick_index;
+  logic [12:0]      word;
+  logic [7:0]       grant;
+  logic [2:0]       grant_index;
+  logic             granted;
+  logic [2:0]       pointer;
+  op_t              issue;
+  logic             combiner_busy;
+
+  // Hazards against the ops in flight
+  always_comb begin
+    combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine;
+    for (int bank = 0; bank < 8; bank++) begin
+      logic hazard;
+      logic direct;
+      direct = head[bank][12];
+      hazard = combiner_busy;
+      if (stage_valid[STAGES] && stage[STAGES].bank == 3'(bank)) begin
+        hazard = 1'b1;
+      end
+      for (int k = 1; k <= STAGES; k++) begin
+        if (stage_valid[k] && stage[k].bank == 3'(bank) && stage[k].bank_addr == head[bank][7:0]) begin
+          hazard = 1'b1;
+        end
+      end
+      eligible[bank] = head_valid[bank] && (direct || !hazard);
+      eligible_row[bank] = eligible[bank] && !head[bank][11];
+    end
+    candidate = (|eligible_row) ? eligible_row : eligible;
+  end
+
+  // Round-robin over the banks
+  always_comb begin
+    grant = 8'd0;
+    grant_index = 3'd0;
+    granted = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] bank;
+      bank = pointer + 3'(i);
+      if (candidate[bank] && !granted) begin
+        grant[bank] = 1'b1;
+        grant_index = bank;
+        granted = 1'b1;
+      end
+    end
+  end
+
+  assign pop = grant;
+
+  always_comb begin
+    word = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (grant[bank]) begin
+        word = word | head[bank];
+      end
+    end
+    for (int row = 0; row < 8; row++) begin
+      row_take[row] = granted && !word[11] && word[10:8] == 3'(row);
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_take[slot] = granted && word[11] && word[8] == 1'(slot);
+    end
+  end
+
+  // Entry taken in the issue cycle, word fetched in the next
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      pick_combine <= !word[12];
+      pick_bank <= grant_index;
+      pick_bank_addr <= word[7:0];
+      pick_load <= word[11];
+      pick_index <= word[10:8];
+    end
+  end
+
+  always_comb begin
+    issue.combine = pick_combine;
+    issue.bank = pick_bank;
+    issue.bank_addr = pick_bank_addr;
+    if (pick_load) begin
+      issue.data = slot_data[pick_index[0]];
+      issue.mask = 16'hffff;
+    end else begin
+      issue.data = row_codes[pick_index];
+      issue.mask = row_mask[pick_index];
+    end
+  end
+
+  assign stage_valid = {later_valid, pick_valid};
+  assign stage[1] = issue;
+
+  // Op pipeline
+  for (genvar k = 2; k <= STAGES; k++) begin : g_stage
+    logic stage_clk;
+    logic load;
+    op_t  held;
+    op_t  incoming;
+
+    assign load = stage_valid[k-1];
+    assign incoming = stage[k-1];
+
+    clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(load),
+      .test_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held <= incoming;
+    end
+
+    assign stage[k] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      pick_valid <= 1'b0;
+      later_valid <= '0;
+      pointer <= 3'd0;
+    end else begin
+      pick_valid <= granted;
+      later_valid <= stage_valid[STAGES-1:1];
+      if (granted) begin
+        pointer <= grant_index + 3'd1;
+      end
+    end
+  end
+
+  // Prior word of the op in stage 2 is captured behind the bank mux
+  assign prior_capture = stage_valid[2] && stage[2].combine;
+  assign prior_bank = stage[2].bank;
+
+  // First combine step
+  logic                      pass_valid;
+  logic                      pass_second;
+  logic [LANES-1:0][3:0]     pass_prior;
+  logic [LANES-1:0][3:0]     pass_update;
+  logic [LANES-1:0]          pass_change;
+  logic [LANES-1:0]          lane_keep;
+  logic [LANES-1:0]          lane_negative;
+  logic [LANES-1:0][6:0]     lane_magnitude;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                      sum_valid;
+  logic                      sum_second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0]          sum_keep;
+  logic [LANES-1:0]          sum_negative;
+  logic [LANES-1:0][6:0]     sum_magnitude;
+  logic [LANES-1:0][3:0]     result;
+  logic                      sum_clk;
+
+  always_comb begin
+    pass_valid = stage_valid[3] && stage[3].combine;
+    pass_second = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pass_prior[lane] = prior_word[4*lane +: 4];
+      pass_update[lane] = stage[3].data[4*lane +: 4];
+      pass_change[lane] = stage[3].mask[lane];
+    end
+    if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine) begin
+      pass_valid = 1'b1;
+      pass_second = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < PASS_LANES) begin
+          pass_prior[lane] = prior_word[4*(lane+LANES) +: 4];
+          pass_update[lane] = stage[4].data[4*(lane+LANES) +: 4];
+          pass_change[lane] = stage[4].mask[lane+LANES];
+        end else begin
+          pass_prior[lane] = 4'd0;
+          pass_update[lane] = 4'd0;
+          pass_change[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    slice_combine_lane u_lane (
+      .level(level),
+      .prior(pass_prior[lane]),
+      .update(pass_update[lane]),
+      .change(pass_change[lane]),
+      .keep(lane_keep[lane]),
+      .negative(lane_negative[lane]),
+      .magnitude(lane_magnitude[lane])
+    );
+
+    // Second combine step: requantize
+    logic [2:0] index;
+
+    slice_requantize u_requantize (
+      .magnitude(sum_magnitude[lane]),
+      .thresh(thresh),
+      .index(index)
+    );
+
+    assign result[lane] = sum_keep[lane] ? sum_magnitude[lane][3:0] : {sum_negative[lane] && (index != 3'd0), index};
+  end
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(pass_valid),
+    .test_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_keep <= lane_keep;
+    sum_negative <= lane_negative;
+    sum_magnitude <= lane_magnitude;
+    sum_second <= pass_second;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= pass_valid;
+    end
+  end
+
+  // Write word
+  logic [63:0] next_write;
+  logic        write_load;
+  logic        write_clk;
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t         last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign last = stage[STAGES];
+
+  if (LANES == 16) begin : g_full
+    always_comb begin
+      next_write = last.combine ? result : last.data;
+    end
+  end else begin : g_split
+    logic [LANES-1:0][3:0] first_half;
+    logic                  first_clk;
+
+    clock_gate u_first_gate (
+      .clk(clk),
+      .enable(sum_valid && !sum_second),
+      .test_en(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_half <= result;
+    end
+
+    always_comb begin
+      next_write = last.data;
+      if (last.combine) begin
+        next_write[4*LANES-1:0] = first_half;
+        for (int lane = 0; lane < PASS_LANES; lane++) begin
+          next_write[4*(lane+LANES) +: 4] = result[lane];
+        end
+      end
+    end
+  end
+
+  assign write_load = clear_active || stage_valid[STAGES];
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_load),
+    .test_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (clear_active) begin
+      write_data <= 64'd0;
+    end else begin
+      write_data <= next_write;
+    end
+  end
+
+  // Bank commands: read at issue, write from the last stage, or the clear
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (clear_active) begin
+        cmd_addr[bank] <= clear_addr;
+      end else if (stage_valid[STAGES] && last.bank == 3'(bank)) begin
+        cmd_addr[bank] <= last.bank_addr;
+      end else if (grant[bank]) begin
+        cmd_addr[bank] <= word[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      cmd_enable <= 8'd0;
+      cmd_write <= 8'd0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic write_here;
+        write_here = stage_valid[STAGES] && last.bank == 3'(bank);
+        cmd_write[bank] <= clear_active || write_here;
+        cmd_enable[bank] <= clear_active || write_here || (grant[bank] && !word[12]);
+      end
+    end
+  end
+
+  assign idle = !(|stage_valid) && !(|cmd_write);
+
+endmodule

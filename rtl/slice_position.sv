@@ -1,0 +1,151 @@
+// Position generators, one per row. Each row keeps the rank of its next LLR,
+// modulo Ncb-F'. The first stage gives every entry its rank and advances the
+// rows; the second maps ranks to buffer positions by skipping the filler
+// range [fill_start, fill_start+F').
+module slice_position (
+  input  logic                  clk,
+  input  logic                  flush,
+  input  logic                  scan_en,
+  input  logic [3:0][14:0]      nr_minus,
+  input  logic [14:0]           fill_start,
+  input  logic [14:0]           fill_count,
+  input  logic                  row_load,
+  input  logic [2:0]            row_index,
+  input  logic [14:0]           row_rank,
+  input  logic                  advance,
+  input  logic                  s2_valid,
+  input  logic [7:0][3:0]       s2_entry_valid,
+  input  logic [7:0][3:0][3:0]  s2_entry_code,
+  input  logic [7:0][2:0]       s2_row_count,
+  output logic                  s4_valid,
+  output logic                  s4_fresh,
+  output logic [7:0][3:0]       s4_entry_valid,
+  output logic [7:0][3:0][3:0]  s4_entry_code,
+  output logic [7:0][3:0][14:0] s4_entry_pos,
+  output logic                  empty
+);
+
+  function automatic int entries_of(int row);
+    if (row < 2) begin
+      return 4;
+    end else if (row < 6) begin
+      return 2;
+    end else begin
+      return 1;
+    end
+  endfunction
+
+  logic [7:0][14:0]      rank;
+  logic [7:0][4:0][14:0] step_rank;
+  logic [7:0][14:0]      rank_next;
+  logic                  s3_valid;
+  logic [7:0][3:0]       s3_entry_valid;
+  logic [7:0][3:0][3:0]  s3_entry_code;
+  logic [7:0][3:0][14:0] s3_entry_rank;
+  logic [7:0][3:0][14:0] entry_rank;
+  logic [7:0][3:0][14:0] entry_pos;
+  logic                  s3_take;
+  logic                  s4_take;
+  logic                  s3_clk;
+  logic                  s4_clk;
+  logic                  rank_clk;
+
+  // Ranks r+k modulo Ncb-F', k up to the row's entry count
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      for (int k = 0; k < 5; k++) begin
+        step_rank[row][k] = rank[row];
+      end
+      for (int k = 1; k <= entries_of(row); k++) begin
+        if (rank[row] >= nr_minus[k-1]) begin
+          step_rank[row][k] = rank[row] - nr_minus[k-1];
+        end else begin
+          step_rank[row][k] = rank[row] + 15'(k);
+        end
+      end
+      rank_next[row] = step_rank[row][s2_row_count[row]];
+      for (int k = 0; k < 4; k++) begin
+        entry_rank[row][k] = step_rank[row][k];
+      end
+    end
+  end
+
+  assign s3_take = advance && s2_valid;
+
+  clock_gate u_rank_gate (
+    .clk(clk),
+    .enable(s3_take || row_load),
+    .test_en(scan_en),
+    .gated_clk(rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    for (int row = 0; row < 8; row++) begin
+      if (row_load) begin
+        if (row_index == 3'(row)) begin
+          rank[row] <= row_rank;
+        end
+      end else begin
+        rank[row] <= rank_next[row];
+      end
+    end
+  end
+
+  clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s3_take),
+    .test_en(scan_en),
+    .gated_clk(s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_entry_valid <= s2_entry_valid;
+    s3_entry_code <= s2_entry_code;
+    s3_entry_rank <= entry_rank;
+  end
+
+  // Rank to buffer position
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (s3_entry_rank[row][k] >= fill_start) begin
+          entry_pos[row][k] = s3_entry_rank[row][k] + fill_count;
+        end else begin
+          entry_pos[row][k] = s3_entry_rank[row][k];
+        end
+      end
+    end
+  end
+
+  assign s4_take = advance && s3_valid;
+
+  clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(s4_take),
+    .test_en(scan_en),
+    .gated_clk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_entry_valid <= s3_entry_valid;
+    s4_entry_code <= s3_entry_code;
+    s4_entry_pos <= entry_pos;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_fresh <= 1'b0;
+    end else begin
+      s4_fresh <= s4_take;
+      if (advance) begin
+        s3_valid <= s2_valid;
+        s4_valid <= s3_valid;
+      end
+    end
+  end
+
+  assign empty = !s3_valid && !s4_valid;
+
+endmodule

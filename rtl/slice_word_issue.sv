@@ -1,0 +1,89 @@
+// Entries into the bank queues. An entry points to a waiting coalescer word
+// or load slot: {direct, from load, row or slot, address in the bank}. One
+// row word a cycle is taken round-robin among the rows whose queue has room,
+// and one load word a cycle into another bank.
+module slice_word_issue (
+  input  logic                 clk,
+  input  logic                 flush,
+  input  logic [7:0]           row_waiting,
+  input  logic [7:0][2:0]      row_bank,
+  input  logic [7:0][7:0]      row_bank_addr,
+  input  logic [7:0]           row_direct,
+  output logic [7:0]           row_enqueue,
+  input  logic [1:0]           slot_waiting,
+  input  logic [1:0][10:0]     slot_addr,
+  output logic [1:0]           slot_enqueue,
+  input  logic [7:0]           queue_full,
+  output logic [7:0]           queue_write,
+  output logic [7:0][12:0]     queue_data
+);
+
+  logic [2:0]  pointer;
+  logic [7:0]  eligible;
+  logic [7:0]  grant;
+  logic [2:0]  grant_index;
+  logic        granted;
+  logic [12:0] row_word;
+  logic [7:0]  row_bank_hit;
+  logic        slot_index;
+  logic [10:0] load_addr;
+  logic [2:0]  load_bank;
+  logic        load_go;
+  logic [12:0] load_entry;
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      eligible[row] = row_waiting[row] && !queue_full[row_bank[row]];
+    end
+  end
+
+  // Round-robin from the row after the last grant
+  always_comb begin
+    grant = 8'd0;
+    grant_index = 3'd0;
+    granted = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] row;
+      row = pointer + 3'(i);
+      if (eligible[row] && !granted) begin
+        grant[row] = 1'b1;
+        grant_index = row;
+        granted = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    row_word = {row_direct[grant_index], 1'b0, grant_index, row_bank_addr[grant_index]};
+    row_bank_hit = 8'd0;
+    if (granted) begin
+      row_bank_hit[row_bank[grant_index]] = 1'b1;
+    end
+  end
+
+  assign row_enqueue = grant;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      pointer <= 3'd0;
+    end else if (granted) begin
+      pointer <= grant_index + 3'd1;
+    end
+  end
+
+  // Load words change every lane, so they are never direct
+  assign slot_index = !slot_waiting[0];
+  assign load_addr = slot_addr[slot_index];
+  assign load_bank = load_addr[2:0] + load_addr[5:3];
+  assign load_entry = {1'b0, 1'b1, 2'b00, slot_index, load_addr[10:3]};
+  assign load_go = (|slot_waiting) && !queue_full[load_bank] && !row_bank_hit[load_bank];
+  assign slot_enqueue = {load_go && slot_index, load_go && !slot_index};
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      queue_write[bank] = row_bank_hit[bank] || (load_go && load_bank == 3'(bank));
+      queue_data[bank] = row_bank_hit[bank] ? row_word : load_entry;
+    end
+  end
+
+endmodule

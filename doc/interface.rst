@@ -66,6 +66,18 @@ Bits       Field   Meaning and range
 63:57      rsvd    must be zero
 =========  ======  =========================================================
 
+A header is rejected, and its data beats are dropped up to the next header,
+when any of these holds: rsvd is not zero; tbs is outside 24 to 1,277,992;
+qm is not 2, 4, 6 or 8; layers is 0 or above 4; g is zero or not a multiple
+of layers*qm; the segmentation of tbs on the header's base graph gives more
+than 256 code blocks (BG2 with a TBS above 976,872); tbs + 24 is not a
+multiple of C where C > 1, so the blocks cannot be equal; G/(layers*qm) is
+below C, which would leave a block with E = 0; or LBRM is enabled and
+TBS_LBRM is below tbs. Each rejection counts once in
+HDR_REJECT. A stream that ends early (``llrN_last`` or a header before G
+LLRs) closes its open block with ``dec_cb_err`` and counts in SHORT, and
+data beats past G are dropped up to the next header and counted in LONG.
+
 HARQ load (west edge)
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -224,7 +236,8 @@ blk_k0             in     15     k0
 blk_ncb            in     15     Ncb
 blk_qm             in     4      Qm
 blk_fill_start     in     15     first filler position K'-2Zc
-blk_fill_len       in     14     F
+blk_fill_len       in     14     filler positions below Ncb (F unless Ncb
+                                 cuts the filler range)
 blk_ndi            in     1      new data: no load follows
 blk_release        in     1      forced release: go to clear from any state
 llr_valid          in     1      LLR beat valid
@@ -267,3 +280,137 @@ blk_ndi low, its whole load up to load_last. It returns to clear after the
 response to a read with rd_last and the drain's last word have both
 transferred, or at blk_release. In the done state a read always wins a bank
 against the drain.
+
+Spans
+-----
+
+A span is a circular range of words (first word, count) in the block's
+buffer of W = ceil(Ncb/16) words. The span of a set of words is the
+smallest such range that contains the set: the complement of the longest
+circular run of words outside the set. Of two equally long runs, the one
+whose first word has the lower address is left out. A set of every word
+gives first 0 and count W, and an empty set first 0 and count 0.
+
+* Written span (``drain_span_*``, ``st_wspan_*``): the span of the words in
+  which this transmission combined at least one LLR.
+* Soft-bit span (``dec_cb_span_*``, ``st_span_*``): the span of every word
+  inside the written span or inside the span of the words that the load
+  delivered. For a new-data block it is the written span.
+
+The drain sends the written span's words in circular order from its first
+word and leaves out every word whose positions below Ncb are all fillers.
+The codes, the rank walk and these spans are defined by the reference model
+and the Specification of the soft-bit combining buffer (sections Code
+blocks and the circular buffer, and Soft-bit codes).
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is:
+
+=============================  ==============================================
+Case                           Outcome
+=============================  ==============================================
+a load word and one LLR on     the same in either order, because two
+one position                   contributions commute and combining into a
+                               cleared position gives the code back
+two LLRs on one position       the same in either order (E > Ncb, new data)
+(no load)
+three or more contributions    order free: the result is any code that some
+on one position (two LLRs      order of the contributions gives, and the test
+and a load word, or three      vectors list every such code
+LLRs)
+two rows in one word           their lanes are different positions and both
+(E/Qm < 16, or at a wrap)      are combined; the word is not read again while
+                               its read-modify-write is in flight
+decoder read and drain on      the read wins, and its response still comes
+one bank of a done slice       10 cycles after the request; the drain waits
+read of a slice that is not    ``dec_rsp_err`` with zero data, counted in
+done, or at or above word W    RD_ERR; the slice is not affected
+both codewords want a slice    round-robin; which slice a block gets is free
+in one cycle                   and is given by ``dec_cb_slice``
+two blocks done for the drain  the one done first drains first; for two done
+                               in the same cycle the order is free
+new-data header for (cw,       the invalidate goes out after every drain of
+proc)                          earlier transport blocks of that (cw, proc) and
+                               ahead of every drain of the new one; no load
+                               request of that process is issued until the
+                               invalidate has transferred
+load beat whose tag is not     dropped and counted in STALE
+the oldest open request
+=============================  ==============================================
+
+APB accesses during traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every APB access completes in its first access phase, with ``apb_ready``
+high, except during an APB reset. Writes to read-only registers are
+ignored, and an address outside the map gives ``apb_slverr``.
+
+* CTRL and LBRM can be written at any time. A transport block uses the
+  values that the core holds when its header is accepted, for all its
+  blocks. A header accepted within 16 pclk cycles after the write may take
+  either the old or the new values.
+* THRESH and LEVEL must be changed only while no block is in flight: every
+  slice free or clearing, and both streams between transport blocks.
+  Otherwise the blocks in flight can hold codes made with either setting,
+  and a decoder read can be expanded with either. Their contents are then
+  not defined by this document, but they still complete normally
+  (descriptor, reads, drain, free) and later blocks use the new values.
+* RELEASE sends slice s to clear at once from any state, except that a drain
+  message that has started finishes first. The slice's block is abandoned:
+  if its descriptor has not been sent it is not sent, reads after the
+  release return ``dec_rsp_err``, a read in flight at the release returns
+  either its data or ``dec_rsp_err``, the block's remaining LLRs are
+  dropped, and the rest of its load is dropped and counted in STALE. A
+  RELEASE of a free slice starts another clear, and the slice is free again
+  256 cycles later.
+
+Resets
+^^^^^^
+
+The minimum lengths are 320 clk cycles for ``rst_n`` and 8 pclk cycles for
+``preset_n``, with both clocks running. A reset takes effect 2 to 3 cycles
+of its own clock after the input falls, through its synchronizer, and ends
+2 to 3 cycles after it rises.
+
+Core reset alone. From the cycle that the synchronized reset is asserted,
+every core ready and valid output is low: ``llrN_ready``, ``load_ready``,
+``load_req_valid``, ``dec_req_ready``, ``dec_rsp_valid``, ``dec_cb_valid``
+and ``drain_valid``. Every transfer in flight is lost, including reads whose
+response was due. A drain message cut by the reset has no ``drain_last``;
+the words of it that transferred are complete words and stay valid in the
+store. The load answer in progress goes on arriving after the reset and is
+dropped up to the flush's answer. APB accesses complete normally. Settings
+written meanwhile reach the core after its reset, and a RELEASE written
+meanwhile has no effect. STATUS and the counters read either their values
+from before the reset or their reset values until 16 pclk cycles after the
+reset ends.
+
+APB reset alone. ``apb_ready`` is low and the APB registers take their reset
+values. The core goes on with its traffic, and when the reset ends it
+receives the reset values of CTRL, LBRM, THRESH and LEVEL as if they had been
+written, with the outcomes above. The counters are not cleared.
+
+Both resets. Each must meet its own minimum length, and they may be asserted
+and released in any order. The state afterwards is the power-up state.
+
+==================  ================================================================
+Port                First cycle after the core reset ends
+==================  ================================================================
+llrN_ready          low until the core holds the APB registers' values, at most 16
+                    pclk cycles after both resets have ended; a header offered in
+                    the first cycle waits
+load_req_valid      may rise in the first cycle, with the flush tag
+load_ready          high; every beat up to the flush's answer is dropped
+dec_req_ready       high; a read is answered with ``dec_rsp_err``, since no slice is
+                    done
+dec_cb_valid        low until a block is done
+drain_valid         low until a new-data header is accepted or a block is done
+st_free             high in every slice, as the clear ended inside the reset
+==================  ================================================================
+
+In the first cycle after the APB reset ends, an access completes normally
+and the read-write registers read their reset values. STATUS and the
+counters may read 0 for the first 16 pclk cycles, until the status
+crossing has refreshed them.

@@ -1,0 +1,447 @@
+Specification of the soft-bit combining buffer
+==============================================
+
+The buffer sits between the PDSCH demapper and the LDPC decoder of a handset
+modem, on ASAP7 at 1.06 GHz (943 ps at the slow corner, SS 0.63 V 100 C). The
+demapper sends one or two codewords, each as a stream of 8-bit LLRs, eight a
+cycle, led by a transport block header. The top level segments each
+transport block into code blocks, works out every block's rate-matched
+length E and start offset k0, and gives each code block to one of eight
+slices. A slice holds one code block's circular buffer in eight 256x64
+SRAMs, 2,048 words of sixteen 4-bit soft bits. It compresses the LLRs,
+undoes the row-column bit interleave, gathers the LLRs of each interleaver
+row into 16-LLR words and combines each word with the soft bits already in
+the buffer. For a retransmission the prior soft bits come back from the HARQ
+store on the load port and are combined in as they arrive. When the block
+is complete, the decoder reads it sixteen decompressed LLRs at a time and
+the slice drains the words that this transmission wrote back to the store.
+
+The ports, registers and every outcome that verification needs are given
+in the interface document (Interface of the soft-bit combining buffer). The
+arithmetic of segmentation, rate matching and soft-bit codes is given below
+and in the reference model (``model/harq_model.py``), whose generator writes
+the vectors described in Test vectors.
+
+Levels, clocks and modes
+------------------------
+
+==========  ===========  ===========================  ==============  ===========
+Level       Module       Instances                    Planned cells   Outline
+==========  ===========  ===========================  ==============  ===========
+slice       harq_slice   8, u_slice0 to u_slice7      22,000 each     1.6 : 1
+top         harq_buffer  1                            14,000 own      3 : 1
+==========  ===========  ===========================  ==============  ===========
+
+About 190,000 instances are placed in all. The parameter that moves the
+slice's size most is COMBINE_LANES, the width of its combiner, planned at
+16 and accepted from 8 to 16. It is set after the first synthesis to bring
+the slice nearest 22,000 cells.
+
+=========  ======  ===================  ==================  ==================
+Clock      Port    Domain               func                shift
+=========  ======  ===================  ==================  ==================
+core_clk   clk     datapath, slices     943 ps (1.06 GHz)   10 ns
+apb_clk    pclk    APB register file    10 ns               10 ns
+=========  ======  ===================  ==================  ==================
+
+The two clocks are asynchronous. In the shift mode ``scan_en`` is held at 1
+by case analysis. Only the top has ``pclk``. Settings cross from the APB
+domain to the core through a request and acknowledge handshake with
+two-flop synchronizers, and the held data is sampled only after the
+synchronized request. Status returns the same way. Both crossings repeat
+their transfer continuously, so each side's copy follows the other within
+at most 16 pclk cycles.
+
+Code blocks and the circular buffer
+-----------------------------------
+
+Segmentation follows TS 38.212 clause 5.2.2 and rate matching clause
+5.4.2.1. Every code block of the transport block is scheduled (no code block
+groups), so E is NL·Qm·floor(G'/C) for the first C − γ blocks and
+NL·Qm·ceil(G'/C) for the rest, with G' = G/(NL·Qm) and γ = G' mod C. With
+LBRM enabled (CTRL bit 0), Ncb = min(N, floor(TBS_LBRM/(C·2/3))), where
+TBS_LBRM is the LBRM register. k0 is 17/66, 33/66 and 56/66 of Ncb (BG1) or
+13/50, 25/50 and 43/50 (BG2) for rv 1 to 3, floored to a multiple of Zc.
+
+The F filler positions K'−2Zc to K−2Zc−1 hold no soft bit. Where Ncb cuts
+that range, only the part below Ncb counts (``blk_fill_len``). The slice
+walks the buffer by rank, the index of a position among the Ncb − F
+positions that are not fillers. Received LLR n belongs to row j = n mod Qm
+and column i = n div Qm, so it is e(j·E/Qm + i), and it goes to rank
+(rank(k0) + j·E/Qm + i) mod (Ncb − F). This wraps naturally when E is
+larger than Ncb, and a k0 that lands among the fillers starts at the first
+position after them, as the standard's bit selection does.
+
+Word w of the buffer holds positions 16w to 16w+15, and the buffer has
+ceil(Ncb/16) words (W). Positions at and above Ncb stay zero. Word w lives
+in bank (w + (w >> 3)) mod 8 at address w >> 3. Spans are circular word
+ranges, and the rule for the written span, the loaded span and the soft-bit
+span is the smallest range that holds the words (Interface of the soft-bit
+combining buffer, section Spans).
+
+Examples from the model (LBRM with TBS_LBRM 1,277,992 where marked; the
+workload allocation is 273 PRBs of 156 data REs, four layers, 256QAM, so G
+is 1,362,816):
+
+==========================  ===  =====  =====  ===  ===  ======  ======  ======  ===========
+Case                        C    K'     Zc     F    BG   Ncb     E       W       written span
+==========================  ===  =====  =====  ===  ===  ======  ======  ======  ===========
+TBS 256, Qm 4, G 1,000      1    272    36     88   2    1,800   1,000   113     0 + 68
+TBS 11,272, 256QAM, 4 lay.  2    5,672  288    664  1    19,008  6,080   1,188   0 + 422
+MCS 27 workload, LBRM       152  8,432  384    16   1    12,611  8,960   789     0 + 561
+MCS 20 workload, LBRM       107  8,448  384    0    1    17,915  12,736  1,120   0 + 796
+==========================  ===  =====  =====  ===  ===  ======  ======  ======  ===========
+
+At MCS 27 the last 28 blocks take E = 8,992, and at MCS 20 the last two
+take 12,768. The TBS figures come from TS 38.214 clause 5.1.3.2 (1,277,992
+at MCS 27 and 901,344 at MCS 20 of the 256QAM table). Note that with LBRM at
+this allocation E/Ncb is about 0.71 at every MCS where Nref is below N,
+because E and Nref both scale with 1/C. An Ncb of 14,860 at the same
+TBS_LBRM would need C = 129, which neither workload configuration has.
+
+Soft-bit codes
+--------------
+
+A code has the sign in bit 3 and a magnitude index m in bits 2:0. An LLR x
+gets the largest m in 1 to 7 with ``min(|x|, 127) >= Tm``, or 0, and bit 3 is set
+when x is negative and m is not 0, so a small negative LLR and a cleared
+position share code 0. A code expands to ±L[m]. Combining expands both
+codes, adds them, saturates the sum to −127..127 and compresses it again.
+With the reset values (L 0, 2, 6, 12, 24, 40, 64, 96 and T 1, 4, 9, 18, 32,
+52, 80), an LLR of −50 gets code 0xD (m 5, expanded −40), and combining 0xD
+with 0x5 gives 0.
+
+Combining a code into a cleared position gives the code back only when L0 =
+0 and Tm <= Lm < Tm+1 for every m (with T8 = 128). The slice relies on this
+to write a full word of a new-data block without reading it, so settings
+that break the rule are not supported.
+
+Top units
+---------
+
+* Ingress, one per codeword: a skid buffer at the west edge and a 16-beat
+  FIFO. The header is parsed at the FIFO's input, so the segmentation
+  arithmetic overlaps the previous transport block's tail and must finish
+  within 16 beats. Constant divisors (Kcb − 24, 66·Zc, 50·Zc) use reciprocal
+  multiplication and the rest a radix-4 divider.
+* Header and stream checks, with the counters HDR_REJECT, SHORT and LONG.
+* Allocator: a table of slice states. It assigns each codeword its next
+  slice one block ahead, issues load requests in assignment order,
+  arbitrates between the codewords round-robin and frees a slice once the
+  decoder's last read has returned and its drain is done.
+* Splitter: cuts each stream into blocks of E LLRs. A beat that straddles
+  two blocks goes to both slices in the same cycle with complementary lane
+  masks.
+* Spine: a pipelined broadcast of both LLR streams and the load to the
+  slices' west edges, with a select register at each column, and a
+  pipelined collection of read data and drain data to the east. Every hop
+  is under 330 um.
+* Read path: the ten registers of the read latency table, with the
+  decompressors (sixteen codes to 8-bit LLRs) in front of the last one.
+* Drain arbiter: oldest done block first, one word a cycle, after the
+  invalidates that new-data headers have queued.
+* APB register file in the apb_clk domain, and the two crossings.
+
+Slice units
+-----------
+
+#. Ingress register and eight compressors.
+#. Row steering. For Qm = 8 lane j feeds row j. For smaller Qm a row takes
+   8/Qm LLRs a cycle, and for Qm = 6 the lane-to-row map rotates.
+#. Position generators, one a row, each walking ranks from its start.
+#. Coalescers, one a row, double-buffered: sixteen 4-bit slots, a lane mask
+   and the word address. A word is issued when the row leaves it and at
+   block end.
+#. Bank queues, one a bank, each deep enough for Qm words. No fixed bank map
+   spreads every row spacing: rows 64 words apart (BG1, Zc 384, rv2, E
+   8,192) all land in one bank together, so that bank takes all Qm words of
+   a burst, and the queues and coalescers must ride through it.
+#. Combiner, COMBINE_LANES wide and shared by the eight banks: read,
+   expand, saturating add, requantize and write back the masked lanes. A
+   word whose read-modify-write is in flight is held in its queue until the
+   write is done. A full word of a new-data block without wrap is written
+   without a read, which halves the bank traffic of the aligned burst.
+#. Load words enter the same queues as one more read-modify-write each, in
+   any order relative to the LLRs. The block is done when its E LLRs and
+   its load have both been combined.
+#. Span tracking of the written span and the soft-bit span.
+#. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
+   an output register with the sixteen codes.
+#. Drain port and clear. The clear writes zero to all banks in parallel in
+   256 cycles, at reset and whenever the slice is freed, so a free slice is
+   zero.
+
+In the done state the decoder's reads win a bank over the drain, so a read
+never waits. The drain arbiter prefers a done slice that the decoder is not
+reading. Combining and clearing slices see no decoder or drain traffic.
+
+Protocol decisions
+------------------
+
+These settle the points that the plan left open.
+
+#. Every load beat and every drain beat carries its 11-bit word address,
+   and the slice and the store place words by that address alone. The
+   order of words within a load answer is then free.
+#. The drain leaves out words that hold only filler positions. The
+   descriptor's K and F tell the decoder where the fillers are, so it can
+   skip the same words. The throughput section shows why requirement 2
+   needs this.
+#. After every core reset the first load request is a flush, and every
+   load beat up to and including the flush's answer is dropped and counted
+   in STALE. Beats of a request made before the reset can carry the same
+   tag as a new request, and the flush is the only way to know that they
+   have all arrived.
+#. When a new-data header is accepted, an invalidate for its (cw, proc)
+   goes out on the drain port ahead of every drain of that transport block,
+   and no later load request of that process is issued before the
+   invalidate has transferred. The store therefore never answers a
+   retransmission of the new transport block with soft bits of the old one.
+#. Both edges of each reset pass through a two-flop synchronizer of plain
+   flops, and only the synchronized reset drives register resets and the
+   gating of ready outputs.
+
+Resets
+------
+
+Each domain has its own reset, active low: ``rst_n`` for the core and
+``preset_n`` for the APB domain. ASAP7 has no scan flop with an asynchronous
+reset, so every register enters reset on a clock edge. The reset input
+passes through two plain flops clocked by the domain's clock, for both its
+falling and its rising edge, and the output of the second flop is the
+domain's reset. Every register behind it uses a synchronous reset or none.
+The reset reaches the slices through pipeline registers on the spine. No
+port accepts a transfer while the logic behind it is in reset, because
+every ready output is gated by the synchronized reset.
+
+Core reset alone. Every core register takes its reset value, every block in
+flight is lost without a descriptor or a drain, every slice starts its
+clear, the counters clear, the core's copy of the settings takes the reset
+values and the next load request will be a flush. The clear starts in the
+first cycle of the slice's reset and runs its 256 cycles whether or not the
+reset is still asserted. After the reset ends the core takes the APB
+registers' current values before it accepts a header. The APB registers
+keep their values.
+
+APB reset alone. The APB registers take their reset values, ``apb_ready``
+is low and an access in progress is abandoned. The crossings' APB halves
+return to idle. When the reset ends, the core receives the reset values of
+CTRL, LBRM and the quantizer as if they had been written, which is a
+settings change during traffic if blocks are in flight. The counters and
+the slices are not touched.
+
+Both resets. Each must meet its own minimum length, and their order of
+assertion and release is free. The state afterwards is the power-up state.
+
+==========  ===================  ============================================
+Reset       Minimum length       What it must cover
+==========  ===================  ============================================
+rst_n       320 clk cycles       3 cycles of synchronizer, at most 4 cycles of
+            (302 ns in func)     reset pipeline to the slices and the 256-cycle
+                                 clear, so that every slice is free when the
+                                 reset ends; 57 cycles are left as margin
+preset_n    8 pclk cycles        3 cycles of synchronizer, then the core half of
+            (80 ns)              each crossing drops its acknowledge (3 clk) and
+                                 the APB half sees it (3 pclk)
+==========  ===================  ============================================
+
+Both clocks must run during either reset. What is seen at the ports in the
+first cycle after each reset ends is listed in the interface document.
+
+Read latency
+------------
+
+A request on the ports in cycle 0 gives its response on the ports in cycle
+10, for every slice, so the path from the request ports to the response
+ports holds exactly ten registers, the SRAM's own input register among
+them.
+
+========  ================================  ==================================
+Register  Stage                             Where
+========  ================================  ==================================
+1         request register                  top, east edge (x about 700 um)
+2         spine stage                       top, x about 400 um, drives all
+                                            four columns
+3         request register                  slice, east edge
+4         SRAM input register               slice bank
+5         bank mux register                 slice
+6         output register                   slice, east edge
+7         column OR register                top, at the column
+8         spine stage                       top, x about 400 um
+9         collect register                  top, near the east edge
+10        decompress and dec_rsp register   top, east edge
+========  ================================  ==================================
+
+The longest hops are from register 2 to the westmost slice's east edge
+(x about 177 um, 223 um away) and from register 8 to register 9 (about
+280 um). The SRAM's clock-to-output (218 ps in its typical view, 240 ps
+derated by 10%) sits between registers 4 and 5 with the 8-to-1 bank mux.
+Figures that rest on the SRAM view are estimates.
+
+Throughput
+----------
+
+Requirement 2 is that each LLR stream accepts data on at least 15 of every
+16 cycles with both codewords at 256QAM while the decoder reads at full
+rate. One codeword brings eight LLRs a cycle, half a word, so one block of
+E LLRs streams in E/8 cycles and writes about E/16 words. The slice needs
+one read-modify-write every two cycles, spread over its eight banks.
+
+First transmissions. The decoder reads, and the drain moves, the words
+that hold soft bits, D ≈ E/16 for each block. With both streams accepting
+every cycle the decoder port and the drain port each need
+
+    D0/(E0/8) + D1/(E1/8) words a cycle.
+
+For the workload (codeword 0 at MCS 27 with D0 = 560 and E0 = 8,960,
+codeword 1 at MCS 20 with D1 = 796 and E1 = 12,736), that is 0.5 + 0.5 =
+1.00 words a cycle, the whole of each port. At 15 accepted cycles in 16
+the ports are 94% busy, and the one cycle in 16 is all that is left for
+descriptors, invalidates and conflicts between the drain and the decoder.
+
+Fillers. Take both codewords repeating first transmissions at 256QAM, four
+layers, TBS 11,272 and G 12,160, so C 2, K' 5,672, Zc 288, F 664 and E
+6,080. The written span of each block is words 0 to 421 (positions 0 to
+6,743). The fillers are positions 5,096 to 5,759, and words 319 to 359 hold
+only fillers.
+
+=================================  =================  ==================
+Per pair of blocks (one each cw)   with filler words  without
+=================================  =================  ==================
+words per block                    422                381
+words for the pair                 844                762
+cycles the pair takes to stream    760                760
+port load at 16 of 16              1.11               1.003
+port load at 15 of 16 (811 cyc.)   1.04               0.94
+=================================  =================  ==================
+
+With filler words the ports could take only 760·16/844 = 14.4 accepted
+cycles in 16, below the requirement. Leaving them out (decision 2) brings
+the load to 0.94 at 15 of 16, but it is still above 1.0 at 16 of 16. The
+requirement therefore also needs the streams to be held to 15 of 16 in a
+steady pattern before the backlog of done slices grows: at full acceptance
+the decoder and the drain fall 2 words behind every 760 cycles, done slices
+pile up, and when no slice is free a stream stops for a whole drain, which
+gives far fewer than 15 transfers in that window.
+
+Open point: the plan sets no such pacing. The allocator stops a stream only
+when it has no free slice, so near running out of free slices a stream can
+stall for many cycles in a row. The sustained workload run measures
+``llr_accept_min16`` and will show whether the slack in the workload
+configurations is enough without a pacing rule.
+
+Retransmissions. A retransmission loads its prior span (one word a cycle on
+the load port) and its soft-bit span S grows to cover both the prior and
+the new positions, so the decoder, reading S words a block at one word a
+cycle, sets the pace. With both codewords, each stream accepts at most
+
+    2 / (S0/E0 + S1/E1) transfers in 16 cycles,
+
+E/S for two equal codewords. For rv2 after rv0 in both workload
+configurations, S0 = 788 (the whole buffer of 789 words less one filler
+word) and S1 = 1,120 (the whole buffer), so the bound is 11.37 transfers in
+16 cycles. The load port needs 560 and 796 words per block, less than the
+decoder, and the drain about E/16. The retransmission run reports its
+figure against this bound.
+
+Floorplans
+----------
+
+The slice, first estimate (replaced by the first synthesis): eight
+16.72 × 42.0 um SRAMs are 5,618 um², and 22,000 cells are about 2,400 um².
+At 52% utilization that is 15,419 um², which at 1.6:1 gives a core of about
+157 × 98 um. The SRAMs stand in four columns of two, flush with the north and
+east edges. Their pins are on one side on M4, so the columns face each other
+in pairs (MY on the left, R0 on the right) across a 12 um channel that holds
+those four banks' address, data and read registers. The macro block is 4 ×
+16.72 + 2 × 12 = 91 um wide and 84 um tall. That leaves 66 um at the west
+for ingress, steering, coalescers and the combiner, next to their inputs,
+and a 14 um band along the south edge for the traffic from the combiner to
+the banks and from the banks to the east pins.
+
+Pins on the west and east edges sit at their south ends, next to the top's
+spine, on M4 and M6, because the SRAMs block M1 to M4 above the band. In the
+14 um band M4 (48 nm pitch) gives 145 pins at every second track and M6
+(64 nm) 109, 254 in all, against 207 east pins (read port 79, drain 78,
+state 50). The 242 west pins have the whole 98 um edge. Settings, scan,
+clock and reset (133 pins) are on the north edge.
+
+The top: two rows of four slices. The north row is placed R0 and the south
+row MX, so the pins of both rows face a 24 um spine between them. The
+vertical channels between slices are 12 um, plain, for power and routing.
+Each carries about 360 wires from the spine to one slice's east pins and the
+next slice's west pins. On M3, M5 and M7 (36, 48 and 64 nm) a 12 um channel
+has 333 + 250 + 187 = 770 tracks, about 580 of them usable. The spine is a
+logic region with the distribution and collection pipeline and about 470
+east-west wires. A 20 um column at the west edge holds ingress and
+segmentation, a 24 um column at the east edge holds the read and drain
+ports, and north and south margins of 8 um carry APB, settings and scan
+wiring. So the width is 20 + 4 × 157 + 3 × 12 + 24 = 708 um and the height
+2 × 98 + 24 + 2 × 8 = 236 um, about 709 × 237 um at 3:1. Over the slices the
+top can route only on M7, which is vertical, so every east-west top wire
+runs in the spine or the margins.
+
+=======  ========================  ===================  ========================
+Level    West edge                 East edge            North edge
+=======  ========================  ===================  ========================
+slice    blk, llr, load            rd, drain, st        cfg, scan, clk, rst_n
+top      llr0, llr1, load          dec, drain           apb, clocks, resets, scan
+=======  ========================  ===================  ========================
+
+The slice routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Clocking and scan
+-----------------
+
+Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell,
+with the test enable on ``scan_en``. Synchronizers and SRAMs also sit behind
+wrappers (``sync_2ff``, ``sram_256x64``). Each slice's clock tree is built
+in the slice. The top's tree treats each slice clock pin as a sink with the
+slice's insertion delay, and flat timing across the hierarchy is checked by
+the project's own script.
+
+Scan is full, with chains of at most 600 flops and one clock domain each. A
+slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
+its own port pair (``scan_in[12s+c]``) and adds eight chains of its own on
+bits 96 to 103, the last of which holds the apb_clk domain. Shift runs at
+100 MHz.
+
+Power
+-----
+
+The slice grid uses the stock rails and straps up to M6, with its power pins
+on M6. The top's grid is M8 and M9, joined to the slices' M6 through M7, and
+is fed from flip-chip bumps on a 50 um pitch per rail, which the sign-off
+command takes as power sources. Static IR drop is limited to 3% on VDD and
+on VSS. The drops of the two levels add, so the budget is split: 1% (6.3 mV)
+inside the slice and 2% (12.6 mV) in the top. Each SRAM counts 1.2 mW, so a
+slice's SRAMs draw 15 mA and all 64 draw 122 mA at 0.63 V.
+
+SLVT cells are at most 25% of the cells at each level.
+
+Kit set-up
+----------
+
+The kit set-up script copies the ASAP7 platform to a folder under build/ and
+leaves out every view of the withdrawn fakeram_256x128 (LEF, Liberty, GDS,
+Verilog). Every flow step reads that copy, so any instance of the withdrawn
+macro fails the build. A test instantiates it in a small wrapper and expects
+synthesis against the copy to fail.
+
+Verification
+------------
+
+The reference model and its vectors come first. The self-checking top-level
+testbench is written from this specification and the interface document by
+someone other than the RTL's author, with its own scoreboard, and tests the
+slices where they stand. Its runs are workload, retx, modes, wrap, rows,
+burst, errors, stalls, reset_core, reset_apb, reset_both and apb. The
+workload run prints ``FIGURE llr_accept_min16`` and ``FIGURE
+read_latency_max``. The slice life cycle and the bank read-modify-write
+pipeline are model-checked before their RTL, as described in Protocol
+models, and the review of the plan is kept in the design review
+record.
+
+Run ``python3 -m model.harq_model --self-test`` to check the model against
+the examples above and ``python3 -m model.harq_model --tbs T --g G ...`` to
+print the blocks of one header.

@@ -1,0 +1,1014 @@
+// Soft-bit combining buffer, top level. Two ingress paths parse and split
+// the codeword streams into code blocks, the allocator gives every block a
+// slice, and the spine carries LLRs, prior soft bits and block starts west to
+// east and read and drain data back east. The APB settings cross to the core
+// through a request/acknowledge handshake.
+module harq_buffer
+  import harq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  pclk,
+  input  logic                  preset_n,
+  input  logic                  scan_en,
+  input  logic                  test_mode,
+  input  logic [SCAN_PORTS-1:0] scan_in,
+  output logic [SCAN_PORTS-1:0] scan_out,
+
+  input  logic                  llr0_valid,
+  output logic                  llr0_ready,
+  input  logic                  llr0_hdr,
+  input  logic                  llr0_last,
+  input  logic [63:0]           llr0_data,
+  input  logic                  llr1_valid,
+  output logic                  llr1_ready,
+  input  logic                  llr1_hdr,
+  input  logic                  llr1_last,
+  input  logic [63:0]           llr1_data,
+
+  output logic                  load_req_valid,
+  input  logic                  load_req_ready,
+  output logic [TAG_W-1:0]      load_req_tag,
+  input  logic                  load_valid,
+  output logic                  load_ready,
+  input  logic                  load_last,
+  input  logic                  load_empty,
+  input  logic [63:0]           load_data,
+  input  logic [ADDR_W-1:0]     load_addr,
+  input  logic [TAG_W-1:0]      load_tag,
+
+  input  logic                  dec_req_valid,
+  output logic                  dec_req_ready,
+  input  logic [2:0]            dec_req_slice,
+  input  logic [ADDR_W-1:0]     dec_req_addr,
+  input  logic                  dec_req_last,
+  output logic                  dec_rsp_valid,
+  output logic                  dec_rsp_err,
+  output logic [127:0]          dec_rsp_data,
+  output logic                  dec_cb_valid,
+  input  logic                  dec_cb_ready,
+  output logic [2:0]            dec_cb_slice,
+  output logic                  dec_cb_cw,
+  output logic [PROC_W-1:0]     dec_cb_proc,
+  output logic [BLOCK_W-1:0]    dec_cb_block,
+  output logic                  dec_cb_last,
+  output logic                  dec_cb_err,
+  output logic                  dec_cb_bg,
+  output logic [ZC_W-1:0]       dec_cb_zc,
+  output logic [K_W-1:0]        dec_cb_k,
+  output logic [FILL_W-1:0]     dec_cb_fill,
+  output logic [NCB_W-1:0]      dec_cb_ncb,
+  output logic [ADDR_W-1:0]     dec_cb_span_first,
+  output logic [COUNT_W-1:0]    dec_cb_span_count,
+
+  output logic                  drain_valid,
+  input  logic                  drain_ready,
+  output logic                  drain_last,
+  output logic                  drain_inval,
+  output logic                  drain_cw,
+  output logic [PROC_W-1:0]     drain_proc,
+  output logic [BLOCK_W-1:0]    drain_block,
+  output logic                  drain_ndi,
+  output logic [ADDR_W-1:0]     drain_addr,
+  output logic [ADDR_W-1:0]     drain_span_first,
+  output logic [COUNT_W-1:0]    drain_span_count,
+  output logic [63:0]           drain_data,
+
+  input  logic                  apb_sel,
+  input  logic                  apb_enable,
+  input  logic                  apb_write,
+  input  logic [11:0]           apb_addr,
+  input  logic [31:0]           apb_wdata,
+  output logic [31:0]           apb_rdata,
+  output logic                  apb_ready,
+  output logic                  apb_slverr
+);
+
+  // Resets: west and east logic, the settings crossing, one per slice column
+  logic [6:0] core_rst_n;
+  logic [0:0] apb_rst_n;
+  logic       west_rst_n;
+  logic       east_rst_n;
+  logic       cfg_rst_n;
+  logic [3:0] column_rst_n;
+
+  top_reset #(.COPIES(7)) u_core_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_n_out(core_rst_n)
+  );
+
+  top_reset #(.COPIES(1)) u_apb_reset (
+    .clk(pclk),
+    .rst_n(preset_n),
+    .rst_n_out(apb_rst_n)
+  );
+
+  assign west_rst_n = core_rst_n[0];
+  assign east_rst_n = core_rst_n[1];
+  assign cfg_rst_n = core_rst_n[2];
+  assign column_rst_n = core_rst_n[6:3];
+
+  // Settings crossing
+  logic              request;
+  logic              acknowledge;
+  logic [134:0]      held;
+  logic [151:0]      core_status;
+  logic              configured;
+  logic              lbrm_enable;
+  logic [TBS_W-1:0]  lbrm_tbs;
+  logic [TBS_W:0]    lbrm_limit;
+  logic [48:0]       cfg_thresh;
+  logic [55:0]       cfg_level;
+  logic [SLICES-1:0] release_slices;
+
+  top_apb u_apb (
+    .pclk(pclk),
+    .rst_n(apb_rst_n[0]),
+    .scan_en(scan_en),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .request(request),
+    .acknowledge(acknowledge),
+    .held(held),
+    .core_status(core_status)
+  );
+
+  // Slice state, events
+  logic [SLICES-1:0] free_q;
+  logic [SLICES-1:0] done_q;
+  logic [SLICES-1:0] busy_q;
+  logic [SLICES-1:0] err_q;
+  logic [1:0]        reject_event;
+  logic [1:0]        short_event;
+  logic [1:0]        long_event;
+  logic              stale_event;
+  logic              error_event;
+
+  top_cfg u_cfg (
+    .clk(clk),
+    .rst_n(cfg_rst_n),
+    .scan_en(scan_en),
+    .request(request),
+    .acknowledge(acknowledge),
+    .held(held),
+    .configured(configured),
+    .lbrm_enable(lbrm_enable),
+    .lbrm_tbs(lbrm_tbs),
+    .lbrm_limit(lbrm_limit),
+    .thresh(cfg_thresh),
+    .level(cfg_level),
+    .release_slices(release_slices),
+    .free(free_q),
+    .done(done_q),
+    .busy(busy_q),
+    .reject_event(reject_event),
+    .short_event(short_event),
+    .long_event(long_event),
+    .stale_event(stale_event),
+    .error_event(error_event),
+    .status(core_status)
+  );
+
+  // Ingress and splitters, one per codeword
+  logic [1:0]                     stream_valid;
+  logic [1:0]                     stream_ready;
+  logic [1:0]                     stream_hdr;
+  logic [1:0]                     stream_last;
+  logic [1:0][63:0]               stream_data;
+
+  assign stream_valid = {llr1_valid, llr0_valid};
+  assign stream_hdr = {llr1_hdr, llr0_hdr};
+  assign stream_last = {llr1_last, llr0_last};
+  assign stream_data = {llr1_data, llr0_data};
+  assign llr0_ready = stream_ready[0];
+  assign llr1_ready = stream_ready[1];
+
+  logic [1:0]                     want;
+  logic [1:0]                     grant;
+  logic [2:0]                     grant_slice;
+  logic [SLICES-1:0]              primed;
+  logic [SLICES-1:0]              owner;
+  logic [1:0][E_W-1:0]            block_e;
+  logic [1:0][NCB_W-1:0]          block_k0;
+  logic [1:0][NCB_W-1:0]          block_ncb;
+  logic [1:0][3:0]                block_qm;
+  logic [1:0][NCB_W-1:0]          block_fill_start;
+  logic [1:0][FILL_W-1:0]         block_fill_len;
+  logic [1:0]                     block_ndi;
+  logic [1:0][PROC_W-1:0]         block_proc;
+  logic [1:0][BLOCK_W-1:0]        block_index;
+  logic [1:0]                     block_last;
+  logic [1:0]                     block_bg;
+  logic [1:0][ZC_W-1:0]           block_zc;
+  logic [1:0][K_W-1:0]            block_k;
+  logic [1:0][FILL_W-1:0]         block_fill;
+  logic [1:0]                     invalidate;
+  logic [1:0][PROC_W-1:0]         invalidate_proc;
+  logic [1:0][SLICES-1:0]         split_valid;
+  logic [1:0][63:0]               split_data;
+  logic [1:0][SLICES-1:0][7:0]    split_mask;
+  logic [1:0][SLICES-1:0]         split_close;
+  logic [1:0][SLICES-1:0]         split_ready;
+  logic [SLICES-1:0]              slice_llr_ready;
+
+  for (genvar n = 0; n < 2; n++) begin : g_codeword
+    logic               head_valid;
+    logic               head_header;
+    logic               head_last;
+    logic [63:0]        head_data;
+    logic               head_pop;
+    logic               parse_valid;
+    logic               parse_reject;
+    logic               parse_ndi;
+    logic [PROC_W-1:0]  parse_proc;
+    logic               parse_bg;
+    logic [3:0]         parse_qm;
+    logic [8:0]         parse_blocks;
+    logic [8:0]         parse_short_blocks;
+    logic [E_W-1:0]     parse_e_short;
+    logic [5:0]         parse_symbol_bits;
+    logic [NCB_W-1:0]   parse_k0;
+    logic [NCB_W-1:0]   parse_ncb;
+    logic [ZC_W-1:0]    parse_zc;
+    logic [K_W-1:0]     parse_k;
+    logic [FILL_W-1:0]  parse_fill;
+    logic [NCB_W-1:0]   parse_fill_start;
+    logic [FILL_W-1:0]  parse_fill_len;
+    logic               parse_take;
+
+    top_ingress u_ingress (
+      .clk(clk),
+      .rst_n(west_rst_n),
+      .scan_en(scan_en),
+      .enable(configured),
+      .llr_valid(stream_valid[n]),
+      .llr_ready(stream_ready[n]),
+      .llr_hdr(stream_hdr[n]),
+      .llr_last(stream_last[n]),
+      .llr_data(stream_data[n]),
+      .lbrm_enable(lbrm_enable),
+      .lbrm_tbs(lbrm_tbs),
+      .lbrm_limit(lbrm_limit),
+      .head_valid(head_valid),
+      .head_header(head_header),
+      .head_last(head_last),
+      .head_data(head_data),
+      .head_pop(head_pop),
+      .parse_valid(parse_valid),
+      .parse_reject(parse_reject),
+      .parse_ndi(parse_ndi),
+      .parse_proc(parse_proc),
+      .parse_bg(parse_bg),
+      .parse_qm(parse_qm),
+      .parse_blocks(parse_blocks),
+      .parse_short_blocks(parse_short_blocks),
+      .parse_e_short(parse_e_short),
+      .parse_symbol_bits(parse_symbol_bits),
+      .parse_k0(parse_k0),
+      .parse_ncb(parse_ncb),
+      .parse_zc(parse_zc),
+      .parse_k(parse_k),
+      .parse_fill(parse_fill),
+      .parse_fill_start(parse_fill_start),
+      .parse_fill_len(parse_fill_len),
+      .parse_take(parse_take),
+      .reject_event(reject_event[n])
+    );
+
+    top_split u_split (
+      .clk(clk),
+      .rst_n(west_rst_n),
+      .head_valid(head_valid),
+      .head_header(head_header),
+      .head_last(head_last),
+      .head_data(head_data),
+      .head_pop(head_pop),
+      .parse_valid(parse_valid),
+      .parse_reject(parse_reject),
+      .parse_ndi(parse_ndi),
+      .parse_proc(parse_proc),
+      .parse_bg(parse_bg),
+      .parse_qm(parse_qm),
+      .parse_blocks(parse_blocks),
+      .parse_short_blocks(parse_short_blocks),
+      .parse_e_short(parse_e_short),
+      .parse_symbol_bits(parse_symbol_bits),
+      .parse_k0(parse_k0),
+      .parse_ncb(parse_ncb),
+      .parse_zc(parse_zc),
+      .parse_k(parse_k),
+      .parse_fill(parse_fill),
+      .parse_fill_start(parse_fill_start),
+      .parse_fill_len(parse_fill_len),
+      .parse_take(parse_take),
+      .want(want[n]),
+      .grant(grant[n]),
+      .grant_slice(grant_slice),
+      .primed(primed),
+      .block_e(block_e[n]),
+      .block_k0(block_k0[n]),
+      .block_ncb(block_ncb[n]),
+      .block_qm(block_qm[n]),
+      .block_fill_start(block_fill_start[n]),
+      .block_fill_len(block_fill_len[n]),
+      .block_ndi(block_ndi[n]),
+      .block_proc(block_proc[n]),
+      .block_index(block_index[n]),
+      .block_last(block_last[n]),
+      .block_bg(block_bg[n]),
+      .block_zc(block_zc[n]),
+      .block_k(block_k[n]),
+      .block_fill(block_fill[n]),
+      .invalidate(invalidate[n]),
+      .invalidate_proc(invalidate_proc[n]),
+      .short_event(short_event[n]),
+      .long_event(long_event[n]),
+      .llr_valid(split_valid[n]),
+      .llr_data(split_data[n]),
+      .llr_mask(split_mask[n]),
+      .llr_close(split_close[n]),
+      .llr_ready(split_ready[n])
+    );
+
+    assign split_ready[n] = slice_llr_ready & (n == 0 ? ~owner : owner);
+  end
+
+  // Allocator and block starts
+  logic [SLICES-1:0]              st_free;
+  logic [SLICES-1:0]              st_done;
+  logic [SLICES-1:0]              st_busy;
+  logic [SLICES-1:0]              st_err;
+  logic [SLICES-1:0]              blk_valid;
+  logic [E_W-1:0]                 blk_e;
+  logic [NCB_W-1:0]               blk_k0;
+  logic [NCB_W-1:0]               blk_ncb;
+  logic [3:0]                     blk_qm;
+  logic [NCB_W-1:0]               blk_fill_start;
+  logic [FILL_W-1:0]              blk_fill_len;
+  logic                           blk_ndi;
+  logic [SLICES-1:0]              blk_release;
+  logic                           load_push;
+  logic [TAG_W-2:0]               load_push_tag;
+  logic [2:0]                     load_push_slice;
+  logic [SLICES-1:0]              table_cw;
+  logic [SLICES-1:0][PROC_W-1:0]  table_proc;
+  logic [SLICES-1:0][BLOCK_W-1:0] table_block;
+  logic [SLICES-1:0]              table_last;
+  logic [SLICES-1:0]              table_ndi;
+  logic [SLICES-1:0]              table_bg;
+  logic [SLICES-1:0][ZC_W-1:0]    table_zc;
+  logic [SLICES-1:0][K_W-1:0]     table_k;
+  logic [SLICES-1:0][FILL_W-1:0]  table_fill;
+  logic [SLICES-1:0][NCB_W-1:0]   table_ncb;
+
+  top_alloc u_alloc (
+    .clk(clk),
+    .rst_n(west_rst_n),
+    .want(want),
+    .grant(grant),
+    .grant_slice(grant_slice),
+    .block_e(block_e),
+    .block_k0(block_k0),
+    .block_ncb(block_ncb),
+    .block_qm(block_qm),
+    .block_fill_start(block_fill_start),
+    .block_fill_len(block_fill_len),
+    .block_ndi(block_ndi),
+    .block_proc(block_proc),
+    .block_index(block_index),
+    .block_last(block_last),
+    .block_bg(block_bg),
+    .block_zc(block_zc),
+    .block_k(block_k),
+    .block_fill(block_fill),
+    .primed(primed),
+    .owner(owner),
+    .release_slices(release_slices),
+    .st_free(st_free),
+    .st_done(st_done),
+    .st_busy(st_busy),
+    .st_err(st_err),
+    .free_q(free_q),
+    .done_q(done_q),
+    .busy_q(busy_q),
+    .err_q(err_q),
+    .blk_valid(blk_valid),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release),
+    .load_push(load_push),
+    .load_push_tag(load_push_tag),
+    .load_push_slice(load_push_slice),
+    .scan_en(scan_en),
+    .table_cw(table_cw),
+    .table_proc(table_proc),
+    .table_block(table_block),
+    .table_last(table_last),
+    .table_ndi(table_ndi),
+    .table_bg(table_bg),
+    .table_zc(table_zc),
+    .table_k(table_k),
+    .table_fill(table_fill),
+    .table_ncb(table_ncb)
+  );
+
+  // Load path
+  logic [2*16-1:0]    invalidate_pending;
+  logic [SLICES-1:0]  slice_load_valid;
+  logic [SLICES-1:0]  slice_load_ready;
+  logic               slice_load_last;
+  logic               slice_load_empty;
+  logic [63:0]        slice_load_data;
+  logic [ADDR_W-1:0]  slice_load_addr;
+
+  top_load u_load (
+    .clk(clk),
+    .rst_n(west_rst_n),
+    .push(load_push),
+    .push_tag(load_push_tag),
+    .push_slice(load_push_slice),
+    .invalidate_pending(invalidate_pending),
+    .load_req_valid(load_req_valid),
+    .load_req_ready(load_req_ready),
+    .load_req_tag(load_req_tag),
+    .load_valid(load_valid),
+    .load_ready(load_ready),
+    .load_last(load_last),
+    .load_empty(load_empty),
+    .load_data(load_data),
+    .load_addr(load_addr),
+    .load_tag(load_tag),
+    .slice_valid(slice_load_valid),
+    .slice_ready(slice_load_ready),
+    .slice_last(slice_load_last),
+    .slice_empty(slice_load_empty),
+    .slice_data(slice_load_data),
+    .slice_addr(slice_load_addr),
+    .stale_event(stale_event)
+  );
+
+  // Decoder reads
+  logic [SLICES-1:0]         rd_valid;
+  logic [ADDR_W-1:0]         rd_addr;
+  logic                      rd_last;
+  logic [SLICES-1:0]         rd_rsp_valid;
+  logic [SLICES-1:0]         rd_rsp_err;
+  logic [SLICES-1:0][63:0]   rd_rsp_data;
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n) begin
+      dec_req_ready <= 1'b0;
+    end else begin
+      dec_req_ready <= 1'b1;
+    end
+  end
+
+  top_read u_read (
+    .clk(clk),
+    .rst_n(east_rst_n),
+    .level(cfg_level),
+    .dec_req_valid(dec_req_valid && dec_req_ready),
+    .dec_req_slice(dec_req_slice),
+    .dec_req_addr(dec_req_addr),
+    .dec_req_last(dec_req_last),
+    .rd_valid(rd_valid),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid),
+    .rd_rsp_err(rd_rsp_err),
+    .rd_rsp_data(rd_rsp_data),
+    .dec_rsp_valid(dec_rsp_valid),
+    .dec_rsp_err(dec_rsp_err),
+    .dec_rsp_data(dec_rsp_data),
+    .error_event(error_event)
+  );
+
+  // Descriptors and drain, in order of completion
+  logic                            descriptor_valid;
+  logic [2:0]                      descriptor_slice;
+  logic                            descriptor_pop;
+  logic                            drain_head_valid;
+  logic [2:0]                      drain_head_slice;
+  logic                            drain_head_pop;
+  logic [SLICES-1:0][ADDR_W-1:0]   st_span_first;
+  logic [SLICES-1:0][COUNT_W-1:0]  st_span_count;
+  logic [SLICES-1:0][ADDR_W-1:0]   st_wspan_first;
+  logic [SLICES-1:0][COUNT_W-1:0]  st_wspan_count;
+  logic [SLICES-1:0]               slice_drain_valid;
+  logic [SLICES-1:0]               slice_drain_ready;
+  logic [SLICES-1:0]               slice_drain_last;
+  logic [SLICES-1:0][ADDR_W-1:0]   slice_drain_addr;
+  logic [SLICES-1:0][63:0]         slice_drain_data;
+
+  top_done u_done (
+    .clk(clk),
+    .rst_n(east_rst_n),
+    .done(done_q),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_slice(descriptor_slice),
+    .descriptor_pop(descriptor_pop),
+    .drain_valid(drain_head_valid),
+    .drain_slice(drain_head_slice),
+    .drain_pop(drain_head_pop)
+  );
+
+  top_desc u_desc (
+    .clk(clk),
+    .rst_n(east_rst_n),
+    .head_valid(descriptor_valid),
+    .head_slice(descriptor_slice),
+    .head_pop(descriptor_pop),
+    .table_cw(table_cw),
+    .table_proc(table_proc),
+    .table_block(table_block),
+    .table_last(table_last),
+    .table_bg(table_bg),
+    .table_zc(table_zc),
+    .table_k(table_k),
+    .table_fill(table_fill),
+    .table_ncb(table_ncb),
+    .err(err_q),
+    .span_first(st_span_first),
+    .span_count(st_span_count),
+    .dec_cb_valid(dec_cb_valid),
+    .dec_cb_ready(dec_cb_ready),
+    .dec_cb_slice(dec_cb_slice),
+    .dec_cb_cw(dec_cb_cw),
+    .dec_cb_proc(dec_cb_proc),
+    .dec_cb_block(dec_cb_block),
+    .dec_cb_last(dec_cb_last),
+    .dec_cb_err(dec_cb_err),
+    .dec_cb_bg(dec_cb_bg),
+    .dec_cb_zc(dec_cb_zc),
+    .dec_cb_k(dec_cb_k),
+    .dec_cb_fill(dec_cb_fill),
+    .dec_cb_ncb(dec_cb_ncb),
+    .dec_cb_span_first(dec_cb_span_first),
+    .dec_cb_span_count(dec_cb_span_count)
+  );
+
+  top_drain u_drain (
+    .clk(clk),
+    .rst_n(east_rst_n),
+    .invalidate(invalidate),
+    .invalidate_proc(invalidate_proc),
+    .invalidate_pending(invalidate_pending),
+    .head_valid(drain_head_valid),
+    .head_slice(drain_head_slice),
+    .head_pop(drain_head_pop),
+    .done(done_q),
+    .table_cw(table_cw),
+    .table_proc(table_proc),
+    .table_block(table_block),
+    .table_ndi(table_ndi),
+    .wspan_first(st_wspan_first),
+    .wspan_count(st_wspan_count),
+    .slice_valid(slice_drain_valid),
+    .slice_ready(slice_drain_ready),
+    .slice_last(slice_drain_last),
+    .slice_addr(slice_drain_addr),
+    .slice_data(slice_drain_data),
+    .drain_valid(drain_valid),
+    .drain_ready(drain_ready),
+    .drain_last(drain_last),
+    .drain_inval(drain_inval),
+    .drain_cw(drain_cw),
+    .drain_proc(drain_proc),
+    .drain_block(drain_block),
+    .drain_ndi(drain_ndi),
+    .drain_addr(drain_addr),
+    .drain_span_first(drain_span_first),
+    .drain_span_count(drain_span_count),
+    .drain_data(drain_data)
+  );
+
+  // Per-slice select of the codeword that owns the slice
+  logic [SLICES-1:0]             slice_llr_valid;
+  logic [SLICES-1:0][63:0]       slice_llr_data;
+  logic [SLICES-1:0][7:0]        slice_llr_mask;
+  logic [SLICES-1:0]             slice_llr_close;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    assign slice_llr_valid[s] = owner[s] ? split_valid[1][s] : split_valid[0][s];
+    assign slice_llr_data[s] = owner[s] ? split_data[1] : split_data[0];
+    assign slice_llr_mask[s] = owner[s] ? split_mask[1][s] : split_mask[0][s];
+    assign slice_llr_close[s] = owner[s] ? split_close[1][s] : split_close[0][s];
+  end
+
+  // Slices: 0 to 3 in the north row, 4 to 7 in the south row, west to east
+  harq_slice u_slice0 (
+    .clk(clk),
+    .rst_n(column_rst_n[0]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[0 +: SLICE_CHAINS]),
+    .scan_out(scan_out[0 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[0]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[0]),
+    .llr_valid(slice_llr_valid[0]),
+    .llr_ready(slice_llr_ready[0]),
+    .llr_data(slice_llr_data[0]),
+    .llr_mask(slice_llr_mask[0]),
+    .llr_close(slice_llr_close[0]),
+    .load_valid(slice_load_valid[0]),
+    .load_ready(slice_load_ready[0]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[0]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[0]),
+    .rd_rsp_err(rd_rsp_err[0]),
+    .rd_rsp_data(rd_rsp_data[0]),
+    .drain_valid(slice_drain_valid[0]),
+    .drain_ready(slice_drain_ready[0]),
+    .drain_last(slice_drain_last[0]),
+    .drain_addr(slice_drain_addr[0]),
+    .drain_data(slice_drain_data[0]),
+    .st_free(st_free[0]),
+    .st_done(st_done[0]),
+    .st_busy(st_busy[0]),
+    .st_err(st_err[0]),
+    .st_span_first(st_span_first[0]),
+    .st_span_count(st_span_count[0]),
+    .st_wspan_first(st_wspan_first[0]),
+    .st_wspan_count(st_wspan_count[0])
+  );
+
+  harq_slice u_slice1 (
+    .clk(clk),
+    .rst_n(column_rst_n[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[12 +: SLICE_CHAINS]),
+    .scan_out(scan_out[12 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[1]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[1]),
+    .llr_valid(slice_llr_valid[1]),
+    .llr_ready(slice_llr_ready[1]),
+    .llr_data(slice_llr_data[1]),
+    .llr_mask(slice_llr_mask[1]),
+    .llr_close(slice_llr_close[1]),
+    .load_valid(slice_load_valid[1]),
+    .load_ready(slice_load_ready[1]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[1]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[1]),
+    .rd_rsp_err(rd_rsp_err[1]),
+    .rd_rsp_data(rd_rsp_data[1]),
+    .drain_valid(slice_drain_valid[1]),
+    .drain_ready(slice_drain_ready[1]),
+    .drain_last(slice_drain_last[1]),
+    .drain_addr(slice_drain_addr[1]),
+    .drain_data(slice_drain_data[1]),
+    .st_free(st_free[1]),
+    .st_done(st_done[1]),
+    .st_busy(st_busy[1]),
+    .st_err(st_err[1]),
+    .st_span_first(st_span_first[1]),
+    .st_span_count(st_span_count[1]),
+    .st_wspan_first(st_wspan_first[1]),
+    .st_wspan_count(st_wspan_count[1])
+  );
+
+  harq_slice u_slice2 (
+    .clk(clk),
+    .rst_n(column_rst_n[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[24 +: SLICE_CHAINS]),
+    .scan_out(scan_out[24 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[2]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[2]),
+    .llr_valid(slice_llr_valid[2]),
+    .llr_ready(slice_llr_ready[2]),
+    .llr_data(slice_llr_data[2]),
+    .llr_mask(slice_llr_mask[2]),
+    .llr_close(slice_llr_close[2]),
+    .load_valid(slice_load_valid[2]),
+    .load_ready(slice_load_ready[2]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[2]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[2]),
+    .rd_rsp_err(rd_rsp_err[2]),
+    .rd_rsp_data(rd_rsp_data[2]),
+    .drain_valid(slice_drain_valid[2]),
+    .drain_ready(slice_drain_ready[2]),
+    .drain_last(slice_drain_last[2]),
+    .drain_addr(slice_drain_addr[2]),
+    .drain_data(slice_drain_data[2]),
+    .st_free(st_free[2]),
+    .st_done(st_done[2]),
+    .st_busy(st_busy[2]),
+    .st_err(st_err[2]),
+    .st_span_first(st_span_first[2]),
+    .st_span_count(st_span_count[2]),
+    .st_wspan_first(st_wspan_first[2]),
+    .st_wspan_count(st_wspan_count[2])
+  );
+
+  harq_slice u_slice3 (
+    .clk(clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[36 +: SLICE_CHAINS]),
+    .scan_out(scan_out[36 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[3]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[3]),
+    .llr_valid(slice_llr_valid[3]),
+    .llr_ready(slice_llr_ready[3]),
+    .llr_data(slice_llr_data[3]),
+    .llr_mask(slice_llr_mask[3]),
+    .llr_close(slice_llr_close[3]),
+    .load_valid(slice_load_valid[3]),
+    .load_ready(slice_load_ready[3]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[3]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[3]),
+    .rd_rsp_err(rd_rsp_err[3]),
+    .rd_rsp_data(rd_rsp_data[3]),
+    .drain_valid(slice_drain_valid[3]),
+    .drain_ready(slice_drain_ready[3]),
+    .drain_last(slice_drain_last[3]),
+    .drain_addr(slice_drain_addr[3]),
+    .drain_data(slice_drain_data[3]),
+    .st_free(st_free[3]),
+    .st_done(st_done[3]),
+    .st_busy(st_busy[3]),
+    .st_err(st_err[3]),
+    .st_span_first(st_span_first[3]),
+    .st_span_count(st_span_count[3]),
+    .st_wspan_first(st_wspan_first[3]),
+    .st_wspan_count(st_wspan_count[3])
+  );
+
+  harq_slice u_slice4 (
+    .clk(clk),
+    .rst_n(column_rst_n[0]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[48 +: SLICE_CHAINS]),
+    .scan_out(scan_out[48 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[4]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[4]),
+    .llr_valid(slice_llr_valid[4]),
+    .llr_ready(slice_llr_ready[4]),
+    .llr_data(slice_llr_data[4]),
+    .llr_mask(slice_llr_mask[4]),
+    .llr_close(slice_llr_close[4]),
+    .load_valid(slice_load_valid[4]),
+    .load_ready(slice_load_ready[4]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[4]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[4]),
+    .rd_rsp_err(rd_rsp_err[4]),
+    .rd_rsp_data(rd_rsp_data[4]),
+    .drain_valid(slice_drain_valid[4]),
+    .drain_ready(slice_drain_ready[4]),
+    .drain_last(slice_drain_last[4]),
+    .drain_addr(slice_drain_addr[4]),
+    .drain_data(slice_drain_data[4]),
+    .st_free(st_free[4]),
+    .st_done(st_done[4]),
+    .st_busy(st_busy[4]),
+    .st_err(st_err[4]),
+    .st_span_first(st_span_first[4]),
+    .st_span_count(st_span_count[4]),
+    .st_wspan_first(st_wspan_first[4]),
+    .st_wspan_count(st_wspan_count[4])
+  );
+
+  harq_slice u_slice5 (
+    .clk(clk),
+    .rst_n(column_rst_n[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[60 +: SLICE_CHAINS]),
+    .scan_out(scan_out[60 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[5]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[5]),
+    .llr_valid(slice_llr_valid[5]),
+    .llr_ready(slice_llr_ready[5]),
+    .llr_data(slice_llr_data[5]),
+    .llr_mask(slice_llr_mask[5]),
+    .llr_close(slice_llr_close[5]),
+    .load_valid(slice_load_valid[5]),
+    .load_ready(slice_load_ready[5]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[5]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[5]),
+    .rd_rsp_err(rd_rsp_err[5]),
+    .rd_rsp_data(rd_rsp_data[5]),
+    .drain_valid(slice_drain_valid[5]),
+    .drain_ready(slice_drain_ready[5]),
+    .drain_last(slice_drain_last[5]),
+    .drain_addr(slice_drain_addr[5]),
+    .drain_data(slice_drain_data[5]),
+    .st_free(st_free[5]),
+    .st_done(st_done[5]),
+    .st_busy(st_busy[5]),
+    .st_err(st_err[5]),
+    .st_span_first(st_span_first[5]),
+    .st_span_count(st_span_count[5]),
+    .st_wspan_first(st_wspan_first[5]),
+    .st_wspan_count(st_wspan_count[5])
+  );
+
+  harq_slice u_slice6 (
+    .clk(clk),
+    .rst_n(column_rst_n[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[72 +: SLICE_CHAINS]),
+    .scan_out(scan_out[72 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[6]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[6]),
+    .llr_valid(slice_llr_valid[6]),
+    .llr_ready(slice_llr_ready[6]),
+    .llr_data(slice_llr_data[6]),
+    .llr_mask(slice_llr_mask[6]),
+    .llr_close(slice_llr_close[6]),
+    .load_valid(slice_load_valid[6]),
+    .load_ready(slice_load_ready[6]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[6]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[6]),
+    .rd_rsp_err(rd_rsp_err[6]),
+    .rd_rsp_data(rd_rsp_data[6]),
+    .drain_valid(slice_drain_valid[6]),
+    .drain_ready(slice_drain_ready[6]),
+    .drain_last(slice_drain_last[6]),
+    .drain_addr(slice_drain_addr[6]),
+    .drain_data(slice_drain_data[6]),
+    .st_free(st_free[6]),
+    .st_done(st_done[6]),
+    .st_busy(st_busy[6]),
+    .st_err(st_err[6]),
+    .st_span_first(st_span_first[6]),
+    .st_span_count(st_span_count[6]),
+    .st_wspan_first(st_wspan_first[6]),
+    .st_wspan_count(st_wspan_count[6])
+  );
+
+  harq_slice u_slice7 (
+    .clk(clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[84 +: SLICE_CHAINS]),
+    .scan_out(scan_out[84 +: SLICE_CHAINS]),
+    .cfg_thresh(cfg_thresh),
+    .cfg_level(cfg_level),
+    .blk_valid(blk_valid[7]),
+    .blk_e(blk_e),
+    .blk_k0(blk_k0),
+    .blk_ncb(blk_ncb),
+    .blk_qm(blk_qm),
+    .blk_fill_start(blk_fill_start),
+    .blk_fill_len(blk_fill_len),
+    .blk_ndi(blk_ndi),
+    .blk_release(blk_release[7]),
+    .llr_valid(slice_llr_valid[7]),
+    .llr_ready(slice_llr_ready[7]),
+    .llr_data(slice_llr_data[7]),
+    .llr_mask(slice_llr_mask[7]),
+    .llr_close(slice_llr_close[7]),
+    .load_valid(slice_load_valid[7]),
+    .load_ready(slice_load_ready[7]),
+    .load_last(slice_load_last),
+    .load_empty(slice_load_empty),
+    .load_data(slice_load_data),
+    .load_addr(slice_load_addr),
+    .rd_valid(rd_valid[7]),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .rd_rsp_valid(rd_rsp_valid[7]),
+    .rd_rsp_err(rd_rsp_err[7]),
+    .rd_rsp_data(rd_rsp_data[7]),
+    .drain_valid(slice_drain_valid[7]),
+    .drain_ready(slice_drain_ready[7]),
+    .drain_last(slice_drain_last[7]),
+    .drain_addr(slice_drain_addr[7]),
+    .drain_data(slice_drain_data[7]),
+    .st_free(st_free[7]),
+    .st_done(st_done[7]),
+    .st_busy(st_busy[7]),
+    .st_err(st_err[7]),
+    .st_span_first(st_span_first[7]),
+    .st_span_count(st_span_count[7]),
+    .st_wspan_first(st_wspan_first[7]),
+    .st_wspan_count(st_wspan_count[7])
+  );
+
+  // The top's own chains are stitched after synthesis
+  assign scan_out[SCAN_PORTS-1 -: TOP_CHAINS] = '0;
+
+endmodule

@@ -1,0 +1,137 @@
+// Core side of the settings crossing, the status counters and the snapshot
+// that returns to the APB side
+module top_cfg
+  import harq_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              request,
+  output logic              acknowledge,
+  input  logic [134:0]      held,
+
+  output logic              configured,
+  output logic              lbrm_enable,
+  output logic [TBS_W-1:0]  lbrm_tbs,
+  output logic [TBS_W:0]    lbrm_limit,
+  output logic [48:0]       thresh,
+  output logic [55:0]       level,
+  output logic [SLICES-1:0] release_slices,
+
+  input  logic [SLICES-1:0] free,
+  input  logic [SLICES-1:0] done,
+  input  logic [SLICES-1:0] busy,
+  input  logic [1:0]        reject_event,
+  input  logic [1:0]        short_event,
+  input  logic [1:0]        long_event,
+  input  logic              stale_event,
+  input  logic              error_event,
+  output logic [151:0]      status
+);
+
+  logic request_sync;
+  logic take;
+  logic settings_clk;
+  logic status_clk;
+
+  sync_2ff u_request (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_sync)
+  );
+
+  assign take = request_sync && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+      configured <= 1'b0;
+      release_slices <= '0;
+    end else begin
+      if (take) begin
+        acknowledge <= 1'b1;
+        configured <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+      release_slices <= take ? held[134:127] : '0;
+    end
+  end
+
+  // Settings, sampled only once the request is seen through the synchronizer
+  clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(take || !rst_n),
+    .test_en(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    if (!rst_n) begin
+      lbrm_enable <= 1'b0;
+      lbrm_tbs <= '0;
+      thresh <= THRESH_RESET;
+      level <= LEVEL_RESET;
+    end else begin
+      lbrm_enable <= held[0];
+      lbrm_tbs <= held[21:1];
+      thresh <= held[70:22];
+      level <= held[126:71];
+    end
+  end
+
+  // floor(3 TBS_LBRM / 2), the dividend of Nref
+  always_ff @(posedge clk) begin
+    lbrm_limit <= (TBS_W + 1)'(({1'b0, lbrm_tbs, 1'b0} + {2'b0, lbrm_tbs}) >> 1);
+  end
+
+  // Saturating counters, cleared at a core reset
+  logic [1:0][15:0] rejects;
+  logic [1:0][15:0] shorts;
+  logic [1:0][15:0] longs;
+  logic [15:0]      stales;
+  logic [15:0]      errors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rejects <= '0;
+      shorts <= '0;
+      longs <= '0;
+      stales <= '0;
+      errors <= '0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (reject_event[n] && rejects[n] != 16'hFFFF) begin
+          rejects[n] <= rejects[n] + 1'b1;
+        end
+        if (short_event[n] && shorts[n] != 16'hFFFF) begin
+          shorts[n] <= shorts[n] + 1'b1;
+        end
+        if (long_event[n] && longs[n] != 16'hFFFF) begin
+          longs[n] <= longs[n] + 1'b1;
+        end
+      end
+      if (stale_event && stales != 16'hFFFF) begin
+        stales <= stales + 1'b1;
+      end
+      if (error_event && errors != 16'hFFFF) begin
+        errors <= errors + 1'b1;
+      end
+    end
+  end
+
+  // Snapshot, held from the acknowledge until the next request
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(take),
+    .test_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status <= {errors, stales, longs, shorts, rejects, busy, done, free};
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// Code block descriptor port: one descriptor for each slice that became done
+module top_desc
+  import harq_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            head_valid,
+  input  logic [2:0]                      head_slice,
+  output logic                            head_pop,
+
+  input  logic [SLICES-1:0]               table_cw,
+  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc,
+  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block,
+  input  logic [SLICES-1:0]               table_last,
+  input  logic [SLICES-1:0]               table_bg,
+  input  logic [SLICES-1:0][ZC_W-1:0]     table_zc,
+  input  logic [SLICES-1:0][K_W-1:0]      table_k,
+  input  logic [SLICES-1:0][FILL_W-1:0]   table_fill,
+  input  logic [SLICES-1:0][NCB_W-1:0]    table_ncb,
+  input  logic [SLICES-1:0]               err,
+  input  logic [SLICES-1:0][ADDR_W-1:0]   span_first,
+  input  logic [SLICES-1:0][COUNT_W-1:0]  span_count,
+
+  output logic                            dec_cb_valid,
+  input  logic                            dec_cb_ready,
+  output logic [2:0]                      dec_cb_slice,
+  output logic                            dec_cb_cw,
+  output logic [PROC_W-1:0]               dec_cb_proc,
+  output logic [BLOCK_W-1:0]              dec_cb_block,
+  output logic                            dec_cb_last,
+  output logic                            dec_cb_err,
+  output logic                            dec_cb_bg,
+  output logic [ZC_W-1:0]                 dec_cb_zc,
+  output logic [K_W-1:0]                  dec_cb_k,
+  output logic [FILL_W-1:0]               dec_cb_fill,
+  output logic [NCB_W-1:0]                dec_cb_ncb,
+  output logic [ADDR_W-1:0]               dec_cb_span_first,
+  output logic [COUNT_W-1:0]              dec_cb_span_count
+);
+
+  // The span is taken from the slice's pins a cycle ahead, so the port
+  // register is loaded from flops near the middle of the top.
+  logic [ADDR_W-1:0]  first_q;
+  logic [COUNT_W-1:0] count_q;
+  logic               selected;
+  logic               last_q;
+  logic               err_q;
+
+  always_ff @(posedge clk) begin
+    first_q <= span_first[head_slice];
+    count_q <= span_count[head_slice];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected <= 1'b0;
+      dec_cb_valid <= 1'b0;
+    end else begin
+      if (dec_cb_valid && dec_cb_ready) begin
+        dec_cb_valid <= 1'b0;
+      end else if (!dec_cb_valid && selected) begin
+        dec_cb_valid <= 1'b1;
+      end
+      selected <= head_valid && !dec_cb_valid && !selected;
+    end
+  end
+
+  assign head_pop = !dec_cb_valid && selected;
+  assign dec_cb_last = dec_cb_valid && last_q;
+  assign dec_cb_err = dec_cb_valid && err_q;
+
+  always_ff @(posedge clk) begin
+    if (!dec_cb_valid && selected) begin
+      dec_cb_slice <= head_slice;
+      dec_cb_cw <= table_cw[head_slice];
+      dec_cb_proc <= table_proc[head_slice];
+      dec_cb_block <= table_block[head_slice];
+      last_q <= table_last[head_slice];
+      err_q <= err[head_slice];
+      dec_cb_bg <= table_bg[head_slice];
+      dec_cb_zc <= table_zc[head_slice];
+      dec_cb_k <= table_k[head_slice];
+      dec_cb_fill <= table_fill[head_slice];
+      dec_cb_ncb <= table_ncb[head_slice];
+      dec_cb_span_first <= first_q;
+      dec_cb_span_count <= count_q;
+    end
+  end
+
+endmodule

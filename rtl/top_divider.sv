@@ -1,0 +1,88 @@
+// Radix-4 restoring divider, two quotient digits a cycle. The caller
+// guarantees dividend < divisor * 4**DIGITS, or reads the overflow flag.
+module top_divider #(
+  parameter int DIVIDEND_W = 21,
+  parameter int DIVISOR_W = 9,
+  parameter int DIGITS = 8
+) (
+  input  logic                  clk,
+  input  logic                  start,
+  input  logic [DIVIDEND_W-1:0] dividend,
+  input  logic [DIVISOR_W-1:0]  divisor,
+  output logic [2*DIGITS-1:0]   quotient,
+  output logic [DIVISOR_W-1:0]  remainder,
+  output logic                  overflow
+);
+
+  localparam int Q_W = 2 * DIGITS;
+  localparam int TOP_W = DIVISOR_W + 2;
+  localparam int HIGH_W = DIVIDEND_W > Q_W ? DIVIDEND_W - Q_W : 1;
+
+  logic [DIVISOR_W-1:0] rem;
+  logic [Q_W-1:0]       bits;
+  logic [TOP_W-1:0]     d1;
+  logic [TOP_W-1:0]     d2;
+  logic [TOP_W-1:0]     d3;
+  logic [TOP_W-1:0]     first_rem;
+  logic [TOP_W-1:0]     first_top;
+  logic [TOP_W-1:0]     second_top;
+  logic [1:0]           first_digit;
+  logic [1:0]           second_digit;
+  logic [TOP_W-1:0]     second_rem;
+  logic [HIGH_W-1:0]    high;
+  logic [DIVIDEND_W+Q_W-1:0] wide;
+  logic [3:0]           steps;
+
+  assign wide = {{Q_W{1'b0}}, dividend};
+  assign high = HIGH_W'(wide >> Q_W);
+
+  // One digit: compare against d, 2d and 3d and subtract the largest that fits
+  function automatic logic [TOP_W+1:0] digit_step(
+    input logic [TOP_W-1:0] top,
+    input logic [TOP_W-1:0] one,
+    input logic [TOP_W-1:0] two,
+    input logic [TOP_W-1:0] three
+  );
+    logic [TOP_W:0] minus1;
+    logic [TOP_W:0] minus2;
+    logic [TOP_W:0] minus3;
+    minus1 = {1'b0, top} - {1'b0, one};
+    minus2 = {1'b0, top} - {1'b0, two};
+    minus3 = {1'b0, top} - {1'b0, three};
+    if (!minus3[TOP_W]) begin
+      return {minus3[TOP_W-1:0], 2'd3};
+    end else if (!minus2[TOP_W]) begin
+      return {minus2[TOP_W-1:0], 2'd2};
+    end else if (!minus1[TOP_W]) begin
+      return {minus1[TOP_W-1:0], 2'd1};
+    end else begin
+      return {top, 2'd0};
+    end
+  endfunction
+
+  // Two digits a cycle
+  assign first_top = {rem, bits[Q_W-1 -: 2]};
+  assign {first_rem, first_digit} = digit_step(first_top, d1, d2, d3);
+  assign second_top = {first_rem[DIVISOR_W-1:0], bits[Q_W-3 -: 2]};
+  assign {second_rem, second_digit} = digit_step(second_top, d1, d2, d3);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      rem <= DIVISOR_W'(high);
+      bits <= dividend[Q_W-1:0];
+      d1 <= TOP_W'(divisor);
+      d2 <= TOP_W'({divisor, 1'b0});
+      d3 <= TOP_W'({divisor, 1'b0}) + TOP_W'(divisor);
+      overflow <= 32'(high) >= 32'(divisor);
+      steps <= 4'(DIGITS / 2);
+    end else if (steps != 4'd0) begin
+      steps <= steps - 1'b1;
+      rem <= second_rem[DIVISOR_W-1:0];
+      bits <= {bits[Q_W-5:0], first_digit, second_digit};
+    end
+  end
+
+  assign quotient = bits;
+  assign remainder = rem;
+
+endmodule

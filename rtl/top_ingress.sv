@@ -1,0 +1,114 @@
+// West-edge skid buffer, ingress FIFO and header parser of one codeword
+module top_ingress
+  import harq_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              enable,
+
+  input  logic              llr_valid,
+  output logic              llr_ready,
+  input  logic              llr_hdr,
+  input  logic              llr_last,
+  input  logic [63:0]       llr_data,
+
+  input  logic              lbrm_enable,
+  input  logic [TBS_W-1:0]  lbrm_tbs,
+  input  logic [TBS_W:0]    lbrm_limit,
+
+  output logic              head_valid,
+  output logic              head_header,
+  output logic              head_last,
+  output logic [63:0]       head_data,
+  input  logic              head_pop,
+
+  output logic              parse_valid,
+  output logic              parse_reject,
+  output logic              parse_ndi,
+  output logic [PROC_W-1:0] parse_proc,
+  output logic              parse_bg,
+  output logic [3:0]        parse_qm,
+  output logic [8:0]        parse_blocks,
+  output logic [8:0]        parse_short_blocks,
+  output logic [E_W-1:0]    parse_e_short,
+  output logic [5:0]        parse_symbol_bits,
+  output logic [NCB_W-1:0]  parse_k0,
+  output logic [NCB_W-1:0]  parse_ncb,
+  output logic [ZC_W-1:0]   parse_zc,
+  output logic [K_W-1:0]    parse_k,
+  output logic [FILL_W-1:0] parse_fill,
+  output logic [NCB_W-1:0]  parse_fill_start,
+  output logic [FILL_W-1:0] parse_fill_len,
+  input  logic              parse_take,
+  output logic              reject_event
+);
+
+  logic        skid_ready;
+  logic        skid_valid;
+  logic [65:0] skid_data;
+  logic        fifo_full;
+  logic        parse_idle;
+  logic        push;
+
+  // West edge
+  top_stage #(.WIDTH(66)) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(llr_valid && enable),
+    .in_ready(skid_ready),
+    .in_data({llr_hdr, llr_last, llr_data}),
+    .out_valid(skid_valid),
+    .out_ready(push),
+    .out_data(skid_data)
+  );
+
+  assign llr_ready = skid_ready && enable;
+
+  // A header enters only when the parser is free, so it starts at the FIFO input
+  assign push = skid_valid && !fifo_full && (!skid_data[65] || parse_idle);
+
+  top_fifo #(.WIDTH(66), .DEPTH(16)) u_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(push),
+    .push_data(skid_data),
+    .pop(head_pop),
+    .head_valid(head_valid),
+    .head_data({head_header, head_last, head_data}),
+    .full(fifo_full)
+  );
+
+  top_parse u_parse (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(push && skid_data[65]),
+    .header(skid_data[63:0]),
+    .lbrm_enable(lbrm_enable),
+    .lbrm_tbs(lbrm_tbs),
+    .lbrm_limit(lbrm_limit),
+    .take(parse_take),
+    .idle(parse_idle),
+    .result_valid(parse_valid),
+    .reject(parse_reject),
+    .ndi(parse_ndi),
+    .proc(parse_proc),
+    .bg(parse_bg),
+    .qm(parse_qm),
+    .blocks(parse_blocks),
+    .short_blocks(parse_short_blocks),
+    .e_short(parse_e_short),
+    .symbol_bits(parse_symbol_bits),
+    .k0(parse_k0),
+    .ncb(parse_ncb),
+    .zc(parse_zc),
+    .k(parse_k),
+    .fill(parse_fill),
+    .fill_start(parse_fill_start),
+    .fill_len(parse_fill_len)
+  );
+
+  assign reject_event = parse_take && parse_reject;
+
+endmodule

@@ -1,0 +1,174 @@
+// HARQ load path. Requests leave in assignment order, the first after a
+// reset being a flush. Beats are dropped up to the flush's answer; after
+// that a beat must carry the tag of the oldest open request, and goes to
+// that request's slice. A request of a process waits while an invalidate
+// for it is still to be sent on the drain port.
+module top_load
+  import harq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    push,
+  input  logic [TAG_W-2:0]        push_tag,
+  input  logic [2:0]              push_slice,
+  input  logic [2*16-1:0]         invalidate_pending,
+
+  output logic                    load_req_valid,
+  input  logic                    load_req_ready,
+  output logic [TAG_W-1:0]        load_req_tag,
+
+  input  logic                    load_valid,
+  output logic                    load_ready,
+  input  logic                    load_last,
+  input  logic                    load_empty,
+  input  logic [63:0]             load_data,
+  input  logic [ADDR_W-1:0]       load_addr,
+  input  logic [TAG_W-1:0]        load_tag,
+
+  output logic [SLICES-1:0]       slice_valid,
+  input  logic [SLICES-1:0]       slice_ready,
+  output logic                    slice_last,
+  output logic                    slice_empty,
+  output logic [63:0]             slice_data,
+  output logic [ADDR_W-1:0]       slice_addr,
+  output logic                    stale_event
+);
+
+  localparam logic [TAG_W-1:0] FLUSH_TAG = TAG_W'(1) << TAG_FLUSH_BIT;
+
+  // Requests: written, handed to the port stage, transferred, answered
+  logic [TAG_W-2:0] queue_tag [8];
+  logic [2:0]       queue_slice [8];
+  logic [3:0]       write_ptr;
+  logic [3:0]       issue_ptr;
+  logic [3:0]       sent_ptr;
+  logic [3:0]       answer_ptr;
+  logic             flush_due;
+  logic             flush_sent;
+  logic             flushing;
+  logic             queue_full;
+  logic             issue_ready;
+  logic             issue_valid;
+  logic             issue_flush;
+  logic [TAG_W-1:0] issue_tag;
+  logic [TAG_W-2:0] next_tag;
+  logic             sent;
+
+  assign queue_full = (write_ptr - answer_ptr) == 4'd8;
+  assign next_tag = queue_tag[issue_ptr[2:0]];
+  assign issue_flush = flush_due;
+  assign issue_valid = flush_due || (issue_ptr != write_ptr && !invalidate_pending[{next_tag[TAG_CW_BIT], next_tag[TAG_PROC_LSB +: PROC_W]}]);
+  assign issue_tag = issue_flush ? FLUSH_TAG : {1'b0, next_tag};
+
+  always_ff @(posedge clk) begin
+    if (push && !queue_full) begin
+      queue_tag[write_ptr[2:0]] <= push_tag;
+      queue_slice[write_ptr[2:0]] <= push_slice;
+    end
+  end
+
+  top_stage #(.WIDTH(TAG_W)) u_request (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(issue_valid),
+    .in_ready(issue_ready),
+    .in_data(issue_tag),
+    .out_valid(load_req_valid),
+    .out_ready(load_req_ready),
+    .out_data(load_req_tag)
+  );
+
+  assign sent = load_req_valid && load_req_ready;
+
+  // Answers
+  logic                      beat_valid;
+  logic                      beat_ready;
+  logic [TAG_W+ADDR_W+65:0]  beat;
+  logic                      beat_last;
+  logic                      beat_empty;
+  logic [63:0]               beat_data;
+  logic [ADDR_W-1:0]         beat_addr;
+  logic [TAG_W-1:0]          beat_tag;
+  logic                      open;
+  logic                      match;
+  logic                      forward;
+  logic                      steer_ready;
+
+  top_stage #(.WIDTH(TAG_W + ADDR_W + 66)) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(load_valid),
+    .in_ready(load_ready),
+    .in_data({load_tag, load_addr, load_last, load_empty, load_data}),
+    .out_valid(beat_valid),
+    .out_ready(beat_ready),
+    .out_data(beat)
+  );
+
+  assign {beat_tag, beat_addr, beat_last, beat_empty, beat_data} = beat;
+  assign open = answer_ptr != sent_ptr;
+  assign match = !flushing && open && beat_tag == {1'b0, queue_tag[answer_ptr[2:0]]};
+  assign forward = beat_valid && match;
+  assign beat_ready = match ? steer_ready : 1'b1;
+  assign stale_event = beat_valid && !match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      issue_ptr <= '0;
+      sent_ptr <= '0;
+      answer_ptr <= '0;
+      flush_due <= 1'b1;
+      flush_sent <= 1'b0;
+      flushing <= 1'b1;
+    end else begin
+      if (push && !queue_full) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (issue_valid && issue_ready) begin
+        if (issue_flush) begin
+          flush_due <= 1'b0;
+        end else begin
+          issue_ptr <= issue_ptr + 1'b1;
+        end
+      end
+      if (sent) begin
+        if (load_req_tag[TAG_FLUSH_BIT]) begin
+          flush_sent <= 1'b1;
+        end else begin
+          sent_ptr <= sent_ptr + 1'b1;
+        end
+      end
+      if (beat_valid && flushing && flush_sent && beat_tag == FLUSH_TAG) begin
+        flushing <= 1'b0;
+      end
+      if (forward && steer_ready && beat_last) begin
+        answer_ptr <= answer_ptr + 1'b1;
+      end
+    end
+  end
+
+  // Steering to the slice of the oldest open request
+  logic                     steer_valid;
+  logic [ADDR_W+68:0]       steer;
+  logic [2:0]               steer_slice;
+
+  top_stage #(.WIDTH(ADDR_W + 69)) u_steer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(forward),
+    .in_ready(steer_ready),
+    .in_data({queue_slice[answer_ptr[2:0]], beat_addr, beat_last, beat_empty, beat_data}),
+    .out_valid(steer_valid),
+    .out_ready(slice_ready[steer_slice]),
+    .out_data(steer)
+  );
+
+  assign {steer_slice, slice_addr, slice_last, slice_empty, slice_data} = steer;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    assign slice_valid[s] = steer_valid && steer_slice == s;
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+# gatesyn script for one level: gatesyn tools/synth.tcl LEVEL OUT_DIR SDC RTL_FILES...
+lassign $argv level out_dir sdc_file
+set rtl_files [lrange $argv 3 end]
+set kit $::env(PLATFORM_DIR)
+set lib_dir $kit/lib/NLDM
+file mkdir $out_dir
+
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# Slow corner, RVT first, then LVT
+# SLVT is left out, which keeps the level far inside the specification's 25% share.
+foreach vt {R L} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+
+# Macros last, since the first library sets the units
+read_liberty $lib_dir/fakeram_256x64.lib
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
+read_lef -library $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef -library $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+flow_source $kit/setRC.tcl
+
+# Cells
+# DFFHQx4 has no scan twin, and SDFH replaces the plain flops after the floorplan.
+# Clock gates come only from the clock_gate wrapper.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# Registers as written
+# Sign-off's RTL check pairs registers by name, so none is joined, dropped for
+# being constant, or stored inverted.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Design
+# Units keep their borders so that cells can be counted by instance; logic is
+# still optimised across them and the netlist is written flat.
+read_rtl -top $level -ignore_assertions {*}$rtl_files
+if {[info exists ::env(BLACK_BOXES)]} {
+  foreach module $::env(BLACK_BOXES) {
+    read_rtl -blackbox $module
+  }
+}
+set_keep_hierarchy -all -across
+link_design $level
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -effort medium
+
+report_results
+report_cell_usage
+write_netlist -flat -paths $out_dir/synth.v
+file copy -force $sdc_file $out_dir/synth.sdc

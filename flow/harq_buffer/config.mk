@@ -1,0 +1,61 @@
+# Layout settings of the top, with the eight slices as hardened blocks
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+SLICE_VIEWS := $(PROJECT_ROOT)/build/flow/harq_slice/views
+
+export DESIGN_NAME = harq_buffer
+export DESIGN_NICKNAME = harq_buffer
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/kit/asap7
+
+# Netlist and constraints from synthesis
+export VERILOG_FILES = $(PROJECT_ROOT)/build/flow/harq_buffer/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/build/flow/harq_buffer/synth.sdc
+
+# Libraries, with the slice's abstract and its view for each corner
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/harq_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/harq_slice_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/harq_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/harq_slice_FF.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+
+# Floorplan
+export OUTLINE_ASPECT = 3.0
+export CORE_SPACE = 1.08
+export WEST_COLUMN = 20
+export EAST_COLUMN = 24
+export SPINE = 24
+export SLICE_CHANNEL = 12
+export LEAST_MARGIN = 8
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+
+# Pins and routing layers
+# M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Scan: the top's own chains follow the 96 slice chains
+export SCAN_CHAINS = core_clk:7 apb_clk:1
+export SCAN_FIRST_PORT = 96
+export SCAN_CHAIN_LIMIT = 600
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.02

@@ -28,10 +28,10 @@ pclk               in     1      APB clock, 10 ns, asynchronous to clk
 preset_n           in     1      APB reset, active low, asynchronous to pclk
 scan_en            in     1      scan shift enable, 0 in functional mode
 test_mode          in     1      scan test mode, 0 in functional mode
-scan_in            in     104    chain inputs: bit 12*s+c is chain c of slice s
-                                 (s 0 to 7, c 0 to 11); bits 96 to 103 are the
+scan_in            in     112    chain inputs: bit 12*s+c is chain c of slice s
+                                 (s 0 to 7, c 0 to 11); bits 96 to 111 are the
                                  top's own chains
-scan_out           out    104    chain outputs, numbered as scan_in; tied low in RTL
+scan_out           out    112    chain outputs, numbered as scan_in; tied low in RTL
 =================  =====  =====  ==================================================
 
 Codeword streams (west edge), N = 0 and 1

@@ -402,8 +402,10 @@ the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
-its own port pair (``scan_in[12s+c]``) and adds eight chains of its own on
-bits 96 to 103, the last of which holds the apb_clk domain. Shift runs at
+its own port pair (``scan_in[12s+c]``) and adds sixteen chains of its own on
+bits 96 to 111, the last of which holds the apb_clk domain. The first
+placement counted about 8,100 flops in the top's own logic, 462 of them on
+pclk, which eight chains could not hold within 600 flops each. Shift runs at
 100 MHz.
 
 Power

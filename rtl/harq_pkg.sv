@@ -26,7 +26,7 @@ package harq_pkg;
 
   // Scan
   localparam int SLICE_CHAINS = 12;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 16;
   localparam int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Header beat on llrN_data while llrN_hdr is high

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it. Every fault below comes with the
+case that fails, and the plan was changed as the fix column says. Rows
+DR-1 to DR-12 are from the first review of the plan. Rows DR-13 to DR-17
+are from a second review of the changed plan, which looked again at the
+load, drain and reset rules. The last column stays at "not run yet" until
+the named test or run has a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - DR-1
+     - The read stage table put a register on every edge from 0 to 10,
+       eleven in all, so a read took 11 cycles against a bound of 10.
+     - high
+     - Exactly ten registers from the request ports to the response ports,
+       counting the SRAM's input register. The mid-spine stage drives the
+       slice's request register directly.
+     - workload (read_latency_max, reads of slice 0 and slice 7)
+     - not run yet
+   * - DR-2
+     - At 256QAM with LBRM, E/Ncb is 0.6 to 0.71 (MCS 27, 273 PRBs, four
+       layers: E 8,960 against Ncb 12,611 to 14,860). Moving ceil(Ncb/16)
+       words a block over one-word-a-cycle links needs 1.4 to 1.66 words a
+       cycle, and each stream falls to about 9 to 11 of 16.
+     - high
+     - The drain moves only the words that the transmission wrote, the
+       load only the prior span, and the descriptor gives the span that
+       holds soft bits. The specification derives requirement 2 for first
+       transmissions and the decoder-paced rate for retransmissions.
+     - workload (llr_accept_min16), retx
+     - not run yet
+   * - DR-3
+     - A retransmission's first block waited for its whole prior load (789
+       to 1,584 words) before any LLR was combined, so llr_accept_min16
+       fell to 0 at every retransmitted header.
+     - high
+     - Prior words enter the bank queues as read-modify-writes in any order
+       against the LLRs. The order matters only where a position takes two
+       LLRs (E > Ncb), and the specification lists the outcomes.
+     - retx, wrap, bank read-modify-write model
+     - not run yet
+   * - DR-4
+     - Channels of 8 um had to carry about 430 wires between the spine and
+       two slices' pins against 385 vertical tracks.
+     - high
+     - Channels of 12 um and a 24 um spine. Read data leaves the slice as
+       64-bit compressed words and is expanded at the top's east edge. The
+       top is about 709 x 237 um.
+     - top global route (no overflow in channels and spine), channel-width
+       check
+     - not run yet
+   * - DR-5
+     - A core reset, power-up or the end of scan shift left slices marked
+       free with old or random contents, and the next new-data block added
+       onto them.
+     - high
+     - Every slice clears (256 cycles) after a reset and counts as free only
+       when the clear has ended. The specification includes this in what a
+       core reset does.
+     - reset_core, gate-level runs from random and all-ones memory
+     - not run yet
+   * - DR-6
+     - About 213 east pins of the slice did not fit the 14 um band under the
+       east SRAM column on M4 alone (about 145 places).
+     - medium
+     - East and west pins on M4 and M6. Compressed read data brings the east
+       edge to about 150 pins.
+     - slice pin placement and floorplan check, slice global route
+     - not run yet
+   * - DR-7
+     - A 40-deep ingress FIFO for a 35 to 40 cycle header parse cost about
+       10,500 cells, three quarters of the top's 14,000.
+     - medium
+     - The header parse finishes within 16 beats (reciprocals for constant
+       divisors, a radix-4 divider) behind 16-beat FIFOs, counted in the
+       top's cell plan.
+     - first synthesis cell report per top unit, workload (back-to-back
+       transport blocks with the largest C)
+     - not run yet
+   * - DR-8
+     - After a core reset alone, the store could go on sending untagged
+       words of an old load, and the next request took them as its own.
+     - medium
+     - Load beats carry the tag of their request. Beats that match no open
+       request are dropped and counted.
+     - reset_core (reset with a load half delivered, then a
+       retransmission), slice life-cycle model
+     - not run yet
+   * - DR-9
+     - A short stream, a malformed header or a decoder that never sends its
+       last read held a slice for good, and eight such events stopped both
+       streams.
+     - medium
+     - Range checks reject a header and drop its beats. An early end or a
+       new header closes the block with an error bit, beats past G are
+       dropped, status counters count each event, and the RELEASE register
+       frees a slice.
+     - errors (short and long streams, bad Qm, G not a multiple of NL*Qm,
+       no last read, then normal traffic)
+     - not run yet
+   * - DR-10
+     - Ncb is in general not a multiple of 16 (BG2 with TBS 256 gives 1,800,
+       LBRM gives 14,860), so Ncb/16 words lost the last soft bits and a
+       read of the last word returned an error.
+     - medium
+     - The buffer has ceil(Ncb/16) words, and the unused tail of the last
+       word stays zero.
+     - modes (BG2 TBS 256 and an LBRM case, reads of the last word)
+     - not run yet
+   * - DR-11
+     - Rows 64 words apart (BG1, Zc 384, rv2, E 8,192) all land in one bank
+       together, 16 accesses in 16 cycles on a single-port bank, so the
+       plan's claim of bank skew was false.
+     - medium
+     - The claim is removed. Bank queues hold Qm entries, a full word of a
+       new-data block without wrap is written without a read, and the burst
+       is shown to pass.
+     - burst (E 8,192 rv2 at 8 and 16 combiner lanes), bank
+       read-modify-write model
+     - not run yet
+   * - DR-12
+     - The locked cell limits are twice the planned sizes (44,000 and
+       28,000), so a far larger design would pass the size check.
+     - medium
+     - No change to the lock, which is a ceiling, since synthesis settings
+       alone move the count by half. COMBINE_LANES and the project's own
+       size figures hold the planned sizes.
+     - cells per level and placed instances against the planned sizes, in
+       the README's target table
+     - not run yet
+   * - DR-13
+     - The store keeps soft bits by word address, yet load and drain beats
+       carried no address, so a load that leaves out filler words or a
+       drain that starts mid-buffer could not be placed.
+     - high
+     - An 11-bit load_addr and drain_addr on every beat.
+     - retx, wrap
+     - not run yet
+   * - DR-14
+     - Filler words inside the span push first transmissions below 15 of
+       16. With TBS 11,272, G 12,160, C 2, Zc 288, F 664 and E 6,080, a
+       block spans 422 words, and two codewords deliver two blocks every
+       760 cycles to a drain of one word a cycle.
+     - high
+     - The drain leaves out words that hold only filler positions, and the
+       descriptor's K and F let the decoder skip them. That brings the
+       drain to 760 words in 760 cycles, with no margin, so the pacing when
+       free slices run low is still open.
+     - workload (this transport block on both codewords, llr_accept_min16)
+     - not run yet
+   * - DR-15
+     - After a core reset, leftover beats of a load requested before the
+       reset can carry the same tag as the new request and be combined.
+     - high
+     - A flush request after every core reset, and every beat is dropped up
+       to its answer. The life-cycle model shows that the flush must also
+       carry a count of core resets, because with two resets close together
+       the answer of the first flush ends the dropping of the second.
+     - reset_core, slice life-cycle model
+     - not run yet
+   * - DR-16
+     - A new-data transport block cut short leaves the soft bits of the
+       process's previous data in the store for its later blocks, and its
+       retransmission loads them.
+     - high
+     - An invalidate for (cw, proc) on the drain port when a new-data
+       header is accepted. Later loads of that process wait for it.
+     - errors (short stream, then a retransmission), reset_core, slice
+       life-cycle model
+     - not run yet
+   * - DR-17
+     - The asserting edge of an asynchronous reset reaches registers with
+       synchronous reset at different clock edges, so parts of a domain
+       leave their reset state apart.
+     - medium
+     - Both edges of each reset are synchronized with plain flops, and only
+       the synchronized reset drives resets and the ready gating. Its delay
+       is counted in the minimum reset length.
+     - reset_core, reset_apb, reset_both
+     - not run yet

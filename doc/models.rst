@@ -1,0 +1,427 @@
+Protocol models
+===============
+
+Two Murphi models were checked before the RTL of the parts they cover: the
+bank read-modify-write pipeline of a slice, cycle by cycle, and the life
+cycle of a slice as messages between the top, the slices, the HARQ store
+and the decoder. Both run with rumur from ``make model`` (the script is
+``murphi/run.sh``), outside CI. A model that cannot be generated,
+compiled or finished within five minutes fails the target.
+
+Results
+-------
+
+=====================  =====================  ==========  ===========  ======
+Run                    Size                   States      Time         Result
+=====================  =====================  ==========  ===========  ======
+slice_lifecycle        process reuse          1,395,593   52 s         pass
+slice_lifecycle_pair   two codewords          3,630,005   128 s        pass
+bank_rmw               collision size         2,031       under 1 s    pass
+bank_rmw_burst16       aligned burst, 16      549         18 s         pass
+bank_rmw_burst8        aligned burst, 8       654         17 s         pass
+=====================  =====================  ==========  ===========  ======
+
+The runs used rumur 2025.02.02 with two threads, and the C it writes was
+compiled with ``gcc -O2 -mcx16``. The whole target took about four
+minutes.
+
+Bank read-modify-write pipeline
+-------------------------------
+
+What is modelled
+^^^^^^^^^^^^^^^^
+
+The model (``murphi/bank_rmw.m``) steps every register of the combine path
+once a cycle:
+
+* the position generator of each interleaver row, one LLR per row per beat,
+  so row j of the block takes LLR n = i*Qm + j at rank k0 + j*E/Qm + i,
+  taken modulo Ncb;
+* one double-buffered coalescer per row, with the codes, lane mask and word
+  address of each buffer;
+* one queue per bank, first in first out, whose entries are pointers: the
+  source (row or load), the row and buffer number or the load slot, the
+  address inside the bank and a direct-write flag;
+* the combiner's read stage, the SRAM read with one cycle of latency, the
+  combine and the write-back, with the combiner shared by all banks;
+* two load slots that hold prior words from the load port until their
+  read-modify-write;
+* the SRAM words, each soft bit carrying the set of contributions that
+  have been added into it (prior, first pass, second pass).
+
+Word w is in bank (w + w div 8) mod 8 at address w div 8, as in the plan.
+The stalls and bypasses are the plan's and no others: the hazard hold, the
+write without a read of a full new-data word, the single combiner and the
+queue back-pressure on the LLR stream. The demapper and the store may
+leave a cycle empty at any point in the small configuration.
+
+Each run ends with these checks, and any assertion on the way fails it:
+
+* every position holds exactly the contributions that rate matching and the
+  load give it, none lost and none added twice;
+* every position holds a value that some order of its contributions gives,
+  from the cleared value zero, with the default quantizer;
+* a word past ceil(Ncb/16) stays zero, and a direct write only ever lands
+  on a zero word;
+* no bank queue overflows, and the pipeline never stops while it holds
+  work (the progress check), nor holds off a stream while it is idle.
+
+Configurations
+^^^^^^^^^^^^^^
+
+======================  ===================  ======================================
+Setting                 Collision size       Aligned burst
+======================  ===================  ======================================
+rows (Qm)               2                    8
+banks x words           2 x 2                8 x 64
+lanes a word            2                    16
+coalescer buffers       2 a row              2 a row
+bank queue depth        2                    8
+load slots              2                    2
+combiner                one read a cycle     one read a cycle (16 lanes) or one
+                                             every two cycles (8 lanes)
+stalls                  any cycle            none, every stream always valid
+======================  ===================  ======================================
+
+The collision size runs six blocks. Each is chosen so that two
+contributions meet in one word or position:
+
+==  =======================================================================
+#   Block
+==  =======================================================================
+0   new data, Ncb 8, E 8, aligned rows: every word is full and written
+    without a read
+1   new data, Ncb 8, E 6: the row boundary splits word 1 between the rows
+2   new data with wrap, Ncb 7 (not a multiple of the word), k0 2, E 10:
+    positions 2 to 4 take two LLRs, and the tail lane stays zero
+3   retransmission, Ncb 8, E 6, load of all four words from word 1 at any
+    time against the LLRs
+4   retransmission with wrap, Ncb 6, E 8, load of words 0 to 2: positions
+    0 and 1 take a prior and two LLRs
+5   retransmission answered by an empty load
+==  =======================================================================
+
+The aligned burst places the eight rows 64 words apart, so that all eight
+words of a beat group land in one bank in the same cycle (the plan's case,
+BG1, Zc 384, rv2, E 8,192). Each row runs 160 LLRs, ten words and so ten
+bursts in a row. Three blocks are run: new data (every word written
+without a read), a retransmission with an empty load (every word read,
+combined and written), and a retransmission whose load sends 64 prior words
+at full rate from word 0 alongside the LLRs. The run prints
+``llr_accept_min16`` for each block, and fails if a block without a load
+drops below 15.
+
+Bank queues and coalescer buffering
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This part is written for the slice's bank queues. A slice has at most 7,200
+flops (12 chains of at most 600), so a queue entry holds a pointer to the
+waiting buffer and the word address, never a copy of the 64-bit word and
+its mask. An entry is 13 bits: the source, the row (3 bits) or the load
+slot, the buffer number and the 8-bit address inside the bank.
+
+================================  ======================  ======================
+Item                              Pointer entries         Copies of the word
+================================  ======================  ======================
+bank queues, 8 banks x 8 entries  832 (13 bits each)      5,632 (88 bits each)
+coalescers, 8 rows x 2 buffers    1,488                   1,488
+load slots, 2                     154                     154
+combine and write registers       about 160               about 160
+total                             about 2,630             about 7,430
+================================  ======================  ======================
+
+With copies the combine path alone would fill the slice, which is why the
+queues hold pointers. The coalescer buffer stays allocated until the
+combiner has read it, and it then returns to its row.
+
+The aligned burst needs the following:
+
+* Queue depth of at least Qm = 8 entries a bank. The eight rows finish
+  their words in the same cycle, and the stream only takes the beat when
+  every word of it has room. With 7 entries the model stops for good: the
+  queue is empty, yet the beat never fits (the collision size shows the
+  same with one entry and two rows). Eight entries never overflow in any
+  run.
+* A buffer issues in the cycle that it takes the last LLR for its word
+  (the row's next position lies in another word, or the row has no more
+  LLRs), and the entry can be read from the next cycle.
+* The buffer is freed when the combine stage has taken its codes. Freeing
+  it at the write-back instead holds it one cycle longer in each burst.
+
+With those rules, the figures below are measured on the ten bursts of
+each block:
+
+====================================  ===========  ==========  ===========
+Block, aligned burst                  Combiner     Buffers     min16
+====================================  ===========  ==========  ===========
+new data, written without a read      16 or 8      2           16
+retransmission, empty load            16 lanes     2           16
+retransmission, empty load            8 lanes      2           15
+retransmission, empty load            8 lanes      3           16
+retransmission, full-rate load        16 lanes     2           3
+retransmission, full-rate load        8 lanes      2           0
+same, combiner prefers row entries    16 lanes     2           16
+same, combiner prefers row entries    8 lanes      2           14
+one buffer a row, new data            16 or 8      1           8
+====================================  ===========  ==========  ===========
+
+So two buffers a row ride through the aligned burst with llr_ready high on
+every cycle for new data, which is what requirement 2 measures. A burst of
+read-modify-writes (a retransmission, or new data with wrap) holds 16 of 16
+at 16 combiner lanes and exactly 15 of 16 at 8 lanes, with no margin left.
+Freeing the buffer at the write-back brings the 8-lane case to 14, below
+the goal. One buffer a row halves the stream.
+
+A full-rate load takes the combiner from the rows, because the plan's
+queues are first in first out and the read stage serves the banks in
+turn. Eight banks with prior words waiting leave the burst's bank one read
+in eight, and the stream falls to 3 of 16. If the read stage first serves
+a bank whose head entry points to a coalescer buffer, the rows keep 16 of
+16 at 16 lanes and the load takes the spare reads. At 8 lanes the rows use
+every read of the burst, so the load then waits until the burst has
+passed (14 of 16). We recommend that priority for the specification. It
+changes no result, since the order of a prior against the LLRs is free.
+
+Decisions in the model
+^^^^^^^^^^^^^^^^^^^^^^
+
+The plan leaves these points open, and the model fixes them as follows:
+
+* llr_ready is computed from the state at the start of the cycle. It is
+  high when every row's current buffer is free or still filling its word,
+  and every bank queue has room for all words that the beat completes.
+  A pop in the same cycle does not count.
+* load_ready is high when a load slot is free, so it never depends on
+  load_addr. A slot enters its bank queue one cycle later, in the room
+  that the rows left.
+* A bank port does one access a cycle. The write-back has a fixed slot
+  two cycles after the read (three at 8 lanes) and always wins. A read may
+  start in the cycle between, so a bank completes one read-modify-write
+  every two cycles.
+* The hazard rule compares the head of each queue with the words in the
+  combine and write stages. A held head blocks its own queue, and nothing
+  overtakes it.
+* A full word of a new-data block without wrap (E at most Ncb - F) is
+  written from its buffer in its bank's free cycle, without the combiner.
+  The tail word of a buffer whose Ncb is not a multiple of 16 is never
+  full, so it is always read first.
+* A prior word is combined into all sixteen lanes of its word.
+
+Findings
+^^^^^^^^
+
+The model passes at both sizes with the decisions above. These
+counterexamples came from the variants named, and each is a case for the
+testbench:
+
+==  ===============================================================  ==========
+#   Counterexample                                                   Run
+==  ===============================================================  ==========
+B1  Queue depth below Qm: every row completes a word in one bank in  burst
+    the same cycle, and the stream stops for good with the queue
+    empty. The test holds the aligned burst (E 8,192, rv2, rows 64
+    words apart) and checks that the stream keeps running.
+B2  Without the hazard hold, a load word and a row word of the same  retx
+    word are read back to back and the later write loses the first
+    contribution (blocks 3 and 4). The test sends a retransmission
+    whose load words meet the LLRs of the same word in consecutive
+    cycles.
+B3  Read-modify-writes of the aligned burst at 8 combiner lanes      burst
+    leave exactly 15 of 16 cycles. The test runs the burst as a
+    retransmission at 8 and at 16 lanes and prints
+    llr_accept_min16.
+B4  A full-rate load during the burst drops the stream to 3 of 16    retx
+    (0 at 8 lanes). The test prints llr_accept_min16 for a
+    retransmission with the load at full rate, against the bound
+    that the specification derives.
+B5  Three contributions on one position end in an order-dependent    wrap
+    value (block 4): a prior of -7 with LLRs +7 and +7 ends at 0 or
+    at +7, and a prior of +1 with LLRs +1 and +2 ends at +2 or +3.
+    The test accepts exactly those outcomes.
+==  ===============================================================  ==========
+
+Case B5 comes from requantizing after every addition. Adding +7 to +7
+saturates at the largest level (96), so a -7 that comes later cancels it
+to zero, while -7 and +7 first give zero and the second +7 then gives +7.
+The listed outcomes are every value that the model reaches for those
+contributions, and a cover point for each one is hit.
+
+What it leaves out
+^^^^^^^^^^^^^^^^^^
+
+The model does not contain the filler positions (rank equals position),
+the lane-to-row maps for Qm below 8, straddling beats, the compressor,
+quantizer settings other than the reset values, the clear, span tracking,
+the decoder's reads or the drain. None of them shares a bank with the
+combine state: the decoder and the drain only use done slices. The aligned
+burst runs with no stalls and only the one alignment, so its figures are
+for that pattern alone.
+
+Slice life cycle
+----------------
+
+What is modelled
+^^^^^^^^^^^^^^^^
+
+The model (``murphi/slice_lifecycle.m``) is a set of processes that
+exchange messages, each step one message or one change of state:
+
+=================  ===========================================================
+Process            Messages and states
+=================  ===========================================================
+codeword streams   header, the LLRs of one block, an early end of the stream
+top ingress        segmentation into blocks, one block assigned ahead
+allocator          slice table, blk_start, load requests in assignment order,
+                   flush after a core reset, descriptor queue, drain port with
+                   invalidates, RELEASE
+slices (2)         clear, free, combine (LLRs and load words), done, drain,
+                   decoder read, forced release, core reset at any step
+HARQ store         load and flush requests, invalidates and drain beats in
+                   their order of transfer, load answers with tags
+decoder            descriptor, reads ending in the last read, giving up
+=================  ===========================================================
+
+A block has two words in the store. Each word carries the set of
+transmissions that have been combined into it, so the model can tell
+whose soft bits a slice holds. Load beats also carry the core reset count
+at their request, which the hardware does not have, so a stale beat is
+caught even when its tag matches.
+
+There are six transport blocks. Blocks 0 and 2 are older transmissions
+whose soft bits the store holds at the start. Two scripts are checked:
+
+* process reuse: codeword 1 sends a retransmission of block 2, then new
+  data on the same process, then a retransmission of that new data, one
+  code block each;
+* two codewords: codeword 0 sends a retransmission of block 0 in two code
+  blocks while codeword 1 sends its first retransmission.
+
+In both, any step may be a core reset (at most two), a forced release (at
+most one) or an early end of a stream (at most one). The decoder may give
+up on a block, after which software releases it. The store is never
+reset, and neither are its queues: beats and messages already transferred
+stay in flight. At a core reset the demapper drops the transport block
+that it was sending and the decoder drops every descriptor that it holds.
+
+A message that the receiving state does not expect is an error, for
+example a load beat for a slice that is not combining, LLRs after a
+block's end or a read that returns another block. The other checks are:
+
+* ownership: a slice holds at most one block, every block is in at most
+  one slice, and a free slice is cleared;
+* data: a block combines only soft bits of its own transport block's
+  data, a new-data block holds only its own LLRs, each prior word is
+  combined at most once, a load is combined whole, no stale beat is
+  combined, and a retransmission holds every transmission of its data
+  whose drain had ended (unless a core reset or a cut drain intervened);
+* order: the store sees load requests in assignment order, descriptors of
+  one transport block come in block order, and every drain of a transport
+  block follows the invalidate that covers it;
+* deadlock: from every state, a state is reachable in which every
+  transport block has ended, every slice is free and every queue is empty
+  (a liveness property), and no state is without a next step.
+
+Decisions in the model
+^^^^^^^^^^^^^^^^^^^^^^
+
+These are the rules that the model needs in order to pass. The plan and
+the interface leave them open, so the specification should take them up:
+
+* The store answers a load request only after applying every invalidate
+  and every drain beat that transferred before it, on either port. The
+  interface states this for invalidates only.
+* The store applies each drain beat on its own at drain_addr. A drain cut
+  by a core reset or a release then leaves whole words, each from one
+  transmission or the next, all of the same data.
+* The flush carries a count of core resets, kept in a register that the
+  core reset does not clear, and the top drops beats up to the answer of
+  the flush with its current count. With two resets close together, the
+  answer of the first flush otherwise ends the dropping of the second.
+* After a core reset the first header of each (cw, proc) is taken as new
+  data: its invalidate is sent and no load is requested. A reset can fall
+  between a new-data header and its invalidate, and the invalidate would
+  be lost with the top's state.
+* An invalidate waits until every slice that held an undrained block of
+  its (cw, proc) at the header has drained or been released. A second
+  new-data header on that (cw, proc) while the invalidate waits shares it.
+* A load request queued behind a pending invalidate of its (cw, proc)
+  waits for it. A load request also waits for every slice that held an
+  undrained block with the same (cw, proc, block) when the request was
+  queued. Both waits are a slice mask taken when the request or the
+  invalidate is queued. Comparing with whatever slices hold such blocks
+  later deadlocks, because a newer block of the same process then waits
+  for an older one and the older one for the newer one.
+* Drains of a transport block wait for its invalidate, and an invalidate
+  goes between drain messages, never inside one, ahead of any drain that
+  could start.
+* A released block loses its unsent load request and its queued
+  descriptor, and the splitter drops the rest of its LLRs. A request
+  already sent stays in order, and its answer is dropped and counted in
+  STALE.
+* An early end closes the open block and the block assigned ahead. The
+  latter still takes its whole load before it is done.
+* Blocks of one transport block report done in block order, which
+  matters when an early end closes two of them in the same cycle.
+* RELEASE is for a block that the decoder will not read again. Reads
+  carry no block tag, so a read of a released slice that has meanwhile
+  finished another block returns that block without an error.
+
+Findings
+^^^^^^^^
+
+Each row is the counterexample that the model gives with the rule named
+turned off, and a case for the testbench:
+
+===  ==============================================================  ==========
+#    Counterexample                                                  Run
+===  ==============================================================  ==========
+L1   No flush after a core reset: a retransmission's load is         reset_core
+     requested, the core is reset, new data and its retransmission
+     follow on the same process, and the old answer's beats carry
+     the new request's tag and are combined.
+L2   Flush without the reset count: with two core resets close       reset_core
+     together, the first flush's answer ends the dropping of the
+     second. In these scripts no load of the same tag follows soon
+     enough to be combined, but with one it becomes L1.
+L3   Core reset between a new-data header and its invalidate: the    reset_core
+     next header is a retransmission, which loads the soft bits of
+     the process's older data.
+L4   Load not waiting for the invalidate: new data is cut short      errors
+     before its block, and its retransmission's load overtakes the
+     pending invalidate and combines the older data's soft bits.
+L5   Invalidate not waiting for older drains: the drain of the       retx
+     process's previous block reaches the store after the
+     invalidate of the new data.
+L6   Load not waiting for the drain: the retransmission of new data  retx
+     requests its load while the new data's block is still
+     draining, and misses that transmission.
+L7   Waits compared with the slices that hold blocks now, not those  retx
+     at queueing: new data cut short, then its retransmission. The
+     invalidate waits for the retransmission's block, whose load
+     waits for the invalidate.
+L8   Answer of a released block forwarded: the beats reach a slice   errors
+     that is clearing.
+L9   RELEASE while the decoder reads: the slice finishes another     errors
+     block and the decoder's next read returns it.
+L10  An early end closes two blocks in the same cycle, and their     errors
+     descriptors leave in reverse block order.
+===  ==============================================================  ==========
+
+Without the invalidate itself (DR-16), the model fails at the store's
+order check first, and with that check off, a retransmission combines a
+word that the next transport block had drained. Cases L1, L3 and L4 each
+need a load answer or an invalidate to be in flight across the event, so
+the test must hold back load_valid or drain_ready to make it so.
+
+What it leaves out
+^^^^^^^^^^^^^^^^^^
+
+The model has one HARQ process per codeword, two words a block and one
+decoder read a block (the last one). The LLRs of a block are one message,
+so straddling beats, lane masks and the order of LLRs against load words
+are left to the read-modify-write model. Header rejection, long streams,
+the APB reset and the register crossing are not in it, nor is any
+timing: the clear, the ten-cycle read and the store's latency are single
+steps. With two decoder reads a block and one core reset the process
+reuse script also passes (514,000 states), but that size is not part of
+``make model``.

@@ -80,6 +80,8 @@ module harq_slice #(
 
   // Life cycle
   logic       rst;
+  logic       rst_next;
+  logic       begin_block;
   logic       flush;
   logic       start;
   logic       clear_active;
@@ -94,6 +96,8 @@ module harq_slice #(
   logic       read_last_seen;
   logic       drain_last_seen;
   logic       close_seen;
+  logic       drain_open;
+  logic       readable;
 
   slice_control u_control (
     .clk(clk),
@@ -105,8 +109,10 @@ module harq_slice #(
     .finish_done(finish_done),
     .read_last_seen(read_last_seen),
     .drain_last_seen(drain_last_seen),
+    .drain_open(drain_open),
     .close_seen(close_seen),
     .rst(rst),
+    .rst_next(rst_next),
     .flush(flush),
     .start(start),
     .clear_active(clear_active),
@@ -115,6 +121,7 @@ module harq_slice #(
     .in_busy(in_busy),
     .in_finish(in_finish),
     .in_done(in_done),
+    .readable(readable),
     .st_free(st_free),
     .st_done(st_done),
     .st_busy(st_busy),
@@ -137,8 +144,9 @@ module harq_slice #(
   logic [10:0]      filler_words;
   logic [3:0][14:0] nr_minus;
   logic             row_load;
-  logic [2:0]       row_index;
-  logic [14:0]      row_rank;
+  logic [1:0]       row_pair;
+  logic [1:0][14:0] row_rank;
+  logic [1:0][14:0] row_distance;
 
   slice_setup u_setup (
     .clk(clk),
@@ -167,8 +175,9 @@ module harq_slice #(
     .filler_words(filler_words),
     .nr_minus(nr_minus),
     .row_load(row_load),
-    .row_index(row_index),
+    .row_pair(row_pair),
     .row_rank(row_rank),
+    .row_distance(row_distance),
     .setup_done(setup_done)
   );
 
@@ -178,18 +187,21 @@ module harq_slice #(
   logic [7:0]  llr_head_mask;
   logic        llr_head_close;
   logic        llr_head_pop;
+  logic        llr_accept;
+
+  assign llr_ready = llr_accept;
   logic        ended;
 
   slice_ingress_fifo #(
     .WIDTH(73)
   ) u_llr_fifo (
     .clk(clk),
-    .flush(flush),
+    .flush(flush || rst_next),
     .scan_en(scan_en),
-    .allow(in_busy && !ended),
+    .allow((in_busy && !ended) || setup_done),
     .in_valid(llr_valid),
     .in_data({llr_close, llr_mask, llr_data}),
-    .in_ready(llr_ready),
+    .in_ready(llr_accept),
     .out_valid(llr_head_valid),
     .out_data({llr_head_close, llr_head_mask, llr_head_data}),
     .out_pop(llr_head_pop)
@@ -243,8 +255,9 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .row_load(row_load),
-    .row_index(row_index),
+    .row_pair(row_pair),
     .row_rank(row_rank),
+    .row_distance(row_distance),
     .advance(advance),
     .s2_valid(s2_valid),
     .s2_entry_valid(s2_entry_valid),
@@ -322,8 +335,10 @@ module harq_slice #(
   logic [1:0]       slot_take;
   logic             slots_empty;
   logic             load_transfer;
+  logic             load_accept;
 
   assign load_transfer = load_valid && load_ready;
+  assign load_ready = load_accept;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -337,14 +352,14 @@ module harq_slice #(
 
   slice_load_slots u_load_slots (
     .clk(clk),
-    .flush(flush),
+    .flush(flush || rst_next),
     .scan_en(scan_en),
     .allow((in_setup || in_busy) && !load_done && !(load_transfer && load_last)),
     .load_valid(load_valid),
     .load_empty(load_empty),
     .load_addr(load_addr),
     .load_data(load_data),
-    .load_ready(load_ready),
+    .load_ready(load_accept),
     .slot_waiting(slot_waiting),
     .slot_addr(slot_addr),
     .slot_data(slot_data),
@@ -477,7 +492,7 @@ module harq_slice #(
   slice_read u_read (
     .clk(clk),
     .flush(rst),
-    .done(in_done),
+    .done(readable),
     .nwords(nwords),
     .rd_valid(rd_valid),
     .rd_addr(rd_addr),
@@ -516,14 +531,21 @@ module harq_slice #(
     .drain_last(drain_last),
     .drain_word(drain_addr),
     .drain_data(drain_data),
-    .last_seen(drain_last_seen)
+    .last_seen(drain_last_seen),
+    .message_open(drain_open)
   );
 
   // Spans
+  // The load can start two cycles after the start strobe, so the span tracker
+  // clears one cycle after it.
+  always_ff @(posedge clk) begin
+    begin_block <= start;
+  end
+
   slice_span u_span (
     .clk(clk),
     .flush(flush),
-    .begin_block(setup_done),
+    .begin_block(begin_block),
     .first_pos(first_pos),
     .nwords(nwords),
     .nr(nr),

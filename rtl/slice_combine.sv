@@ -1,15 +1,9 @@
-// Bank read-modify-write pipeline with the shared combiner. One entry a cycle
-// is taken from the bank queue heads, round-robin, with heads that point to a
-// coalescer word ahead of load words so that a full-rate load cannot starve
-// the rows. The entry frees its coalescer word or load slot at issue, and the
-// word is fetched from there in the next cycle, before its owner can refill
-// it. A word issued in cycle t is
-// read in t+1, combined from t+3 and written in t+WRITE_DELAY, 5 with sixteen
-// lanes and 6 with fewer, where each word takes two passes and the next
-// combined word waits a cycle. A full word of a new-data block without wrap
-// is written without a read. The queue head waits while an op on the same
-// word is still in flight, and while its bank is being written in the cycle
-// its read would need.
+// Bank read-modify-write pipeline with the shared combiner. We take one entry
+// a cycle from the bank queue heads, round-robin, preferring row words to load
+// words so that a full-rate load cannot starve the rows, and fetch its word in
+// the next cycle. The word is read, combined and written back WRITE_DELAY
+// cycles after issue, and a full new-data word without wrap is written without
+// a read.
 module slice_combine #(
   parameter int LANES = 16
 ) (
@@ -353,16 +347,20 @@ module slice_combine #(
     end
   end
 
+  // The clear goes on through a reset
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (clear_active) begin
+      cmd_enable <= 8'hff;
+      cmd_write <= 8'hff;
+    end else if (flush) begin
       cmd_enable <= 8'd0;
       cmd_write <= 8'd0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         logic write_here;
         write_here = stage_valid[STAGES] && last.bank == 3'(bank);
-        cmd_write[bank] <= clear_active || write_here;
-        cmd_enable[bank] <= clear_active || write_here || (grant[bank] && !word[12]);
+        cmd_write[bank] <= write_here;
+        cmd_enable[bank] <= write_here || (grant[bank] && !word[12]);
       end
     end
   end

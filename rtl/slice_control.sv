@@ -1,7 +1,8 @@
-// Slice life cycle: clear, free, set-up, combine, span finish and done.
-// The core reset arrives synchronous to clk and is registered twice here, so
-// every control register sees it two cycles after rst_n falls. A forced
-// release flushes every pipeline the same way and restarts the clear.
+// Slice life cycle: clear, free, set-up, combine, span finish and done. The
+// clear writes zero to every bank while the core reset is held and goes on
+// after it only if the reset was shorter than the clear. A forced release
+// flushes every pipeline and restarts the clear, but waits for a drain
+// message whose first word has been offered to end with drain_last.
 module slice_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,8 +13,10 @@ module slice_control (
   input  logic       finish_done,
   input  logic       read_last_seen,
   input  logic       drain_last_seen,
+  input  logic       drain_open,
   input  logic       close_seen,
   output logic       rst,
+  output logic       rst_next,
   output logic       flush,
   output logic       start,
   output logic       clear_active,
@@ -22,6 +25,7 @@ module slice_control (
   output logic       in_busy,
   output logic       in_finish,
   output logic       in_done,
+  output logic       readable,
   output logic       st_free,
   output logic       st_done,
   output logic       st_busy,
@@ -37,14 +41,17 @@ module slice_control (
     DONE   = 3'd5
   } state_t;
 
-  logic   reset_stage1;
-  logic   reset_stage2;
-  logic   release_q;
-  state_t state;
-  state_t state_next;
-  logic   read_done;
-  logic   drain_done;
-  logic   release_now;
+  logic       reset_stage1;
+  logic       reset_stage2;
+  logic       release_q;
+  logic       release_pending;
+  logic       release_now;
+  state_t     state;
+  state_t     state_next;
+  logic [8:0] clear_count;
+  logic       clear_end;
+  logic       read_done;
+  logic       drain_done;
 
   // Local reset, two registers deep
   always_ff @(posedge clk) begin
@@ -53,24 +60,52 @@ module slice_control (
   end
 
   assign rst = !reset_stage2;
+  assign rst_next = !reset_stage1;
 
+  // Forced release
   always_ff @(posedge clk) begin
     if (rst) begin
       release_q <= 1'b0;
+      release_pending <= 1'b0;
+    end else if (release_now) begin
+      release_q <= 1'b0;
+      release_pending <= 1'b0;
     end else begin
       release_q <= blk_release;
+      if (release_q && drain_open) begin
+        release_pending <= 1'b1;
+      end
     end
   end
 
-  assign flush = rst || release_q;
-  assign release_now = release_q;
+  assign release_now = (release_q && !drain_open) || (release_pending && drain_last_seen);
+  assign flush = rst || release_now;
+
+  // Clear counter
+  // The address runs on through the reset from any value, since any 256
+  // consecutive writes cover the bank. The count stops at 256, and a count
+  // that powers up at 256 or more is still right after a reset of the minimum
+  // length, because the writes go on for the whole reset.
+  assign clear_active = rst || (state == CLEAR);
+  assign clear_end = clear_count[8] || (clear_count == 9'd255);
+
+  always_ff @(posedge clk) begin
+    if (clear_active) begin
+      clear_addr <= clear_addr + 8'd1;
+    end
+    if (release_now || (!rst && state != CLEAR)) begin
+      clear_count <= 9'd0;
+    end else if (clear_active && !clear_count[8]) begin
+      clear_count <= clear_count + 9'd1;
+    end
+  end
 
   // State sequence
   always_comb begin
     state_next = state;
     case (state)
       CLEAR: begin
-        if (clear_addr == 8'd255) begin
+        if (clear_end) begin
           state_next = FREE;
         end
       end
@@ -103,26 +138,28 @@ module slice_control (
         state_next = CLEAR;
       end
     endcase
+    if (rst) begin
+      state_next = (clear_end && (state == CLEAR || state == FREE)) ? FREE : CLEAR;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (release_now) begin
       state <= CLEAR;
-      clear_addr <= 8'd0;
+    end else begin
+      state <= state_next;
+    end
+    if (flush) begin
       read_done <= 1'b0;
       drain_done <= 1'b0;
-      st_free <= 1'b0;
+      st_free <= !release_now && (state_next == FREE);
       st_done <= 1'b0;
       st_busy <= 1'b0;
       st_err <= 1'b0;
     end else begin
-      state <= state_next;
       st_free <= (state_next == FREE);
       st_done <= (state_next == DONE);
       st_busy <= (state_next == SETUP) || (state_next == BUSY) || (state_next == FINISH);
-      if (state == CLEAR) begin
-        clear_addr <= clear_addr + 8'd1;
-      end
       if (state_next == CLEAR) begin
         read_done <= 1'b0;
         drain_done <= 1'b0;
@@ -141,11 +178,11 @@ module slice_control (
     end
   end
 
-  assign start = (state == FREE) && blk_valid && !release_now;
-  assign clear_active = (state == CLEAR) && !rst;
+  assign start = (state == FREE) && blk_valid && !flush && !release_q;
   assign in_setup = (state == SETUP);
   assign in_busy = (state == BUSY);
   assign in_finish = (state == FINISH);
   assign in_done = (state == DONE);
+  assign readable = in_done && !release_pending;
 
 endmodule

@@ -1,8 +1,8 @@
-// Drain of the written span: words from the span's first word in circular
-// order, stepping over the words that hold only filler positions, one read a
-// cycle into a five-word output queue whose head is the port register. A
-// decoder read that takes the bank first makes the drain read wait a cycle.
-// An empty span sends one beat with zero data.
+// Drain of the written span. We walk the words from the span's first word in
+// circular order, stepping over the words that hold only filler positions,
+// and read one a cycle into a five-word output queue that ends in the port
+// register. A decoder read that takes the bank first makes the drain read
+// wait a cycle, and an empty span sends one beat with zero data.
 module slice_drain (
   input  logic        clk,
   input  logic        flush,
@@ -25,7 +25,8 @@ module slice_drain (
   output logic        drain_last,
   output logic [10:0] drain_word,
   output logic [63:0] drain_data,
-  output logic        last_seen
+  output logic        last_seen,
+  output logic        message_open
 );
 
   typedef struct packed {
@@ -55,13 +56,24 @@ module slice_drain (
   logic        hold_last;
   logic [10:0] hold_word;
   localparam int DEPTH = 5;
+  localparam int STORE = DEPTH - 1;
 
   logic [2:0]  queued;
   logic [3:0]  in_flight;
   logic        push;
   logic        pop;
   beat_t       incoming;
-  beat_t [DEPTH-1:0] queue;
+  beat_t [STORE-1:0] queue;
+  beat_t       port;
+  logic        port_clk;
+  logic        port_load;
+  logic        port_take;
+  logic        from_store;
+  logic        store_push;
+  logic [2:0]  stored;
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic        started;
 
   // Span walk
   assign command_stolen = command_valid && !command_blank && read_hit[command_bank];
@@ -139,57 +151,81 @@ module slice_drain (
 
   assign word_capture = fetch_valid && !fetch_blank;
 
-  // Output queue, head at the port
+  // Output queue: four entries behind the port register
+  // drain_ready reaches only the port register's clock gate and the pointer
+  // and count updates, to keep the path from the port short.
   assign push = hold_valid;
   assign pop = drain_valid && drain_ready;
   assign incoming.last = hold_last;
   assign incoming.addr = hold_word;
   assign incoming.data = hold_blank ? 64'd0 : word;
+  assign from_store = (stored != 3'd0);
+  assign port_load = !drain_valid || drain_ready;
+  assign port_take = port_load && (from_store || push);
+  assign store_push = push && (from_store || !port_load);
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+  for (genvar entry = 0; entry < STORE; entry++) begin : g_queue
     logic  entry_clk;
-    logic  take_new;
     beat_t held;
-
-    assign take_new = push && (pop ? (queued == 3'(entry + 1)) : (queued == 3'(entry)));
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(pop || take_new),
+      .enable(store_push && write_ptr == 2'(entry)),
       .test_en(scan_en),
       .gated_clk(entry_clk)
     );
 
-    if (entry < DEPTH - 1) begin : g_shift
-      always_ff @(posedge entry_clk) begin
-        if (take_new) begin
-          held <= incoming;
-        end else begin
-          held <= queue[entry+1];
-        end
-      end
-    end else begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        held <= incoming;
-      end
+    always_ff @(posedge entry_clk) begin
+      held <= incoming;
     end
 
     assign queue[entry] = held;
   end
 
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_take),
+    .test_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port <= from_store ? queue[read_ptr] : incoming;
+  end
+
   always_ff @(posedge clk) begin
     if (flush) begin
-      queued <= 3'd0;
+      stored <= 3'd0;
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
       drain_valid <= 1'b0;
+      last_seen <= 1'b0;
+      started <= 1'b0;
     end else begin
-      queued <= queued + {2'd0, push} - {2'd0, pop};
-      drain_valid <= (queued + {2'd0, push} - {2'd0, pop}) != 3'd0;
+      // Both outcomes are formed ahead, and drain_ready picks one
+      if (port_load) begin
+        stored <= stored + {2'd0, push && from_store} - {2'd0, from_store};
+        write_ptr <= write_ptr + {1'b0, push && from_store};
+        read_ptr <= read_ptr + {1'b0, from_store};
+        drain_valid <= from_store || push;
+      end else begin
+        stored <= stored + {2'd0, push};
+        write_ptr <= write_ptr + {1'b0, push};
+      end
+      last_seen <= pop && drain_last;
+      if (pop && drain_last) begin
+        started <= 1'b0;
+      end else if (drain_valid) begin
+        started <= 1'b1;
+      end
     end
   end
 
-  assign drain_last = queue[0].last;
-  assign drain_word = queue[0].addr;
-  assign drain_data = queue[0].data;
-  assign last_seen = pop && drain_last;
+  // A message is open from the cycle its first word is offered
+  assign message_open = drain_valid || started;
+  assign queued = stored + {2'd0, drain_valid};
+  assign drain_last = port.last;
+  assign drain_word = port.addr;
+  assign drain_data = port.data;
 
 endmodule

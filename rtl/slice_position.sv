@@ -1,7 +1,8 @@
-// Position generators, one per row. Each row keeps the rank of its next LLR,
-// modulo Ncb-F'. The first stage gives every entry its rank and advances the
-// rows; the second maps ranks to buffer positions by skipping the filler
-// range [fill_start, fill_start+F').
+// Position generators, one a row. Each row keeps the rank of its next LLR,
+// modulo Ncb - F', with its distance to the wrap (Ncb - F' - 1 - rank), so
+// that a step of up to four ranks wraps by a small compare rather than a full
+// one. The first stage gives every entry its rank and advances the rows, and
+// the second maps ranks to buffer positions by skipping the filler range.
 module slice_position (
   input  logic                  clk,
   input  logic                  flush,
@@ -10,8 +11,9 @@ module slice_position (
   input  logic [14:0]           fill_start,
   input  logic [14:0]           fill_count,
   input  logic                  row_load,
-  input  logic [2:0]            row_index,
-  input  logic [14:0]           row_rank,
+  input  logic [1:0]            row_pair,
+  input  logic [1:0][14:0]      row_rank,
+  input  logic [1:0][14:0]      row_distance,
   input  logic                  advance,
   input  logic                  s2_valid,
   input  logic [7:0][3:0]       s2_entry_valid,
@@ -36,8 +38,11 @@ module slice_position (
   endfunction
 
   logic [7:0][14:0]      rank;
-  logic [7:0][4:0][14:0] step_rank;
+  logic [7:0][7:0][14:0] step_rank;
   logic [7:0][14:0]      rank_next;
+  logic [7:0][14:0]      distance;
+  logic [7:0][7:0][14:0] step_distance;
+  logic [7:0][14:0]      distance_next;
   logic                  s3_valid;
   logic [7:0][3:0]       s3_entry_valid;
   logic [7:0][3:0][3:0]  s3_entry_code;
@@ -51,19 +56,25 @@ module slice_position (
   logic                  rank_clk;
 
   // Ranks r+k modulo Ncb-F', k up to the row's entry count
+  // A step of k wraps when the distance is below k, and the rank then lands
+  // on k-1-distance, at most 3.
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 8; k++) begin
         step_rank[row][k] = rank[row];
+        step_distance[row][k] = distance[row];
       end
       for (int k = 1; k <= entries_of(row); k++) begin
-        if (rank[row] >= nr_minus[k-1]) begin
-          step_rank[row][k] = rank[row] - nr_minus[k-1];
+        if (distance[row][14:3] == 12'd0 && distance[row][2:0] < 3'(k)) begin
+          step_rank[row][k] = 15'(2'(k - 1) - distance[row][1:0]);
+          step_distance[row][k] = nr_minus[2'(k - 1) - distance[row][1:0]];
         end else begin
           step_rank[row][k] = rank[row] + 15'(k);
+          step_distance[row][k] = distance[row] - 15'(k);
         end
       end
       rank_next[row] = step_rank[row][s2_row_count[row]];
+      distance_next[row] = step_distance[row][s2_row_count[row]];
       for (int k = 0; k < 4; k++) begin
         entry_rank[row][k] = step_rank[row][k];
       end
@@ -82,11 +93,13 @@ module slice_position (
   always_ff @(posedge rank_clk) begin
     for (int row = 0; row < 8; row++) begin
       if (row_load) begin
-        if (row_index == 3'(row)) begin
-          rank[row] <= row_rank;
+        if (row_pair == 2'(row / 2)) begin
+          rank[row] <= row_rank[row % 2];
+          distance[row] <= row_distance[row % 2];
         end
       end else begin
         rank[row] <= rank_next[row];
+        distance[row] <= distance_next[row];
       end
     end
   end

@@ -1,11 +1,7 @@
-// Span tracking. A span is the complement of the longest circular run of
-// words outside a set (of two equal runs, the one starting at the lower word
-// is left out). The words written by this transmission run from the word of
-// row 0's first position to the word of the last position of the highest row
-// that took LLRs, less the words that hold only fillers when those lie
-// inside; once the LLRs cover Ncb-F' ranks every other word is written. The
-// soft-bit span joins that span with the span of the loaded words. The
-// figures are worked out in a short sequence before done.
+// Span tracking. We follow the last position written by the highest row and
+// the first and last loaded words, and once the block is combined a short
+// sequence turns them into the written span and the soft-bit span. Each span
+// is the complement of the longest circular run of words outside its set.
 module slice_span (
   input  logic                  clk,
   input  logic                  flush,
@@ -47,6 +43,8 @@ module slice_span (
   logic [14:0] last_pos;
   logic [20:0] last_count;
   logic        loaded;
+  logic        load_seen;
+  logic [10:0] load_word_addr;
   logic [10:0] load_first;
   logic [10:0] load_last;
   logic        beat_any;
@@ -111,6 +109,12 @@ module slice_span (
     end
   end
 
+  // Load words are taken a cycle late, well before the finish sequence
+  always_ff @(posedge clk) begin
+    load_seen <= load_word && !flush;
+    load_word_addr <= load_addr;
+  end
+
   always_ff @(posedge clk) begin
     if (flush || begin_block) begin
       seen <= 1'b0;
@@ -127,7 +131,7 @@ module slice_span (
           last_count <= {18'd0, beat_count};
         end
       end
-      if (load_word) begin
+      if (load_seen) begin
         loaded <= 1'b1;
       end
     end
@@ -137,11 +141,11 @@ module slice_span (
     if (beat_fresh && beat_any && (!seen || beat_row >= last_row)) begin
       last_pos <= beat_pos;
     end
-    if (load_word) begin
+    if (load_seen) begin
       if (!loaded) begin
-        load_first <= load_addr;
+        load_first <= load_word_addr;
       end
-      load_last <= load_addr;
+      load_last <= load_word_addr;
     end
   end
 

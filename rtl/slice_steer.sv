@@ -1,8 +1,7 @@
 // Compression and row steering. The first stage compresses the eight lanes
-// and numbers the masked lanes in order. The second takes LLR n of the block
-// (n = count so far + lane number) to row n mod Qm; entry k of row j is the
-// k-th LLR of that row in the beat, so rows 0 and 1 take up to four entries
-// (Qm 2), rows 2 to 5 up to two and rows 6 and 7 one.
+// and numbers the masked ones in order. The second sends LLR n of the block
+// to row n mod Qm, where rows 0 and 1 can take four entries a beat (Qm 2),
+// rows 2 to 5 two and rows 6 and 7 one.
 module slice_steer (
   input  logic                 clk,
   input  logic                 flush,

@@ -1,0 +1,1227 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of harq_buffer
+module harq_tb;
+
+  import harq_pkg::*;
+  import harq_tb_pkg::*;
+
+  localparam int CORE_RESET_CYCLES = 320;
+  localparam int APB_RESET_CYCLES = 8;
+  localparam int SETTLE_PCLK = 20;
+
+  // Clocks and resets
+
+  real period_ns = 0.943;
+  real pclk_phase_ns;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic preset_n = 0;
+  string test;
+  int unsigned seed;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.001;
+    #(pclk_phase_ns);
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Design
+
+  logic        llr0_valid, llr0_ready, llr0_hdr, llr0_last;
+  logic [63:0] llr0_data;
+  logic        llr1_valid, llr1_ready, llr1_hdr, llr1_last;
+  logic [63:0] llr1_data;
+  logic        load_req_valid, load_req_ready;
+  logic [13:0] load_req_tag;
+  logic        load_valid, load_ready, load_last, load_empty;
+  logic [63:0] load_data;
+  logic [10:0] load_addr;
+  logic [13:0] load_tag;
+  logic        dec_req_valid, dec_req_ready, dec_req_last;
+  logic [2:0]  dec_req_slice;
+  logic [10:0] dec_req_addr;
+  logic        dec_rsp_valid, dec_rsp_err;
+  logic [127:0] dec_rsp_data;
+  logic        dec_cb_valid, dec_cb_ready, dec_cb_cw, dec_cb_last, dec_cb_err, dec_cb_bg;
+  logic [2:0]  dec_cb_slice;
+  logic [3:0]  dec_cb_proc;
+  logic [7:0]  dec_cb_block;
+  logic [8:0]  dec_cb_zc;
+  logic [13:0] dec_cb_k, dec_cb_fill;
+  logic [14:0] dec_cb_ncb;
+  logic [10:0] dec_cb_span_first;
+  logic [11:0] dec_cb_span_count;
+  logic        drain_valid, drain_ready, drain_last, drain_inval, drain_cw, drain_ndi;
+  logic [3:0]  drain_proc;
+  logic [7:0]  drain_block;
+  logic [10:0] drain_addr, drain_span_first;
+  logic [11:0] drain_span_count;
+  logic [63:0] drain_data;
+  logic        apb_sel, apb_enable, apb_write, apb_ready, apb_slverr;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata, apb_rdata;
+  logic [111:0] scan_out;
+
+  harq_buffer dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .preset_n(preset_n),
+    .scan_en(1'b0), .test_mode(1'b0), .scan_in('0), .scan_out(scan_out),
+    .llr0_valid(llr0_valid), .llr0_ready(llr0_ready), .llr0_hdr(llr0_hdr), .llr0_last(llr0_last),
+    .llr0_data(llr0_data),
+    .llr1_valid(llr1_valid), .llr1_ready(llr1_ready), .llr1_hdr(llr1_hdr), .llr1_last(llr1_last),
+    .llr1_data(llr1_data),
+    .load_req_valid(load_req_valid), .load_req_ready(load_req_ready), .load_req_tag(load_req_tag),
+    .load_valid(load_valid), .load_ready(load_ready), .load_last(load_last), .load_empty(load_empty),
+    .load_data(load_data), .load_addr(load_addr), .load_tag(load_tag),
+    .dec_req_valid(dec_req_valid), .dec_req_ready(dec_req_ready), .dec_req_slice(dec_req_slice),
+    .dec_req_addr(dec_req_addr), .dec_req_last(dec_req_last),
+    .dec_rsp_valid(dec_rsp_valid), .dec_rsp_err(dec_rsp_err), .dec_rsp_data(dec_rsp_data),
+    .dec_cb_valid(dec_cb_valid), .dec_cb_ready(dec_cb_ready), .dec_cb_slice(dec_cb_slice),
+    .dec_cb_cw(dec_cb_cw), .dec_cb_proc(dec_cb_proc), .dec_cb_block(dec_cb_block),
+    .dec_cb_last(dec_cb_last), .dec_cb_err(dec_cb_err), .dec_cb_bg(dec_cb_bg), .dec_cb_zc(dec_cb_zc),
+    .dec_cb_k(dec_cb_k), .dec_cb_fill(dec_cb_fill), .dec_cb_ncb(dec_cb_ncb),
+    .dec_cb_span_first(dec_cb_span_first), .dec_cb_span_count(dec_cb_span_count),
+    .drain_valid(drain_valid), .drain_ready(drain_ready), .drain_last(drain_last),
+    .drain_inval(drain_inval), .drain_cw(drain_cw), .drain_proc(drain_proc), .drain_block(drain_block),
+    .drain_ndi(drain_ndi), .drain_addr(drain_addr), .drain_span_first(drain_span_first),
+    .drain_span_count(drain_span_count), .drain_data(drain_data),
+    .apb_sel(apb_sel), .apb_enable(apb_enable), .apb_write(apb_write), .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata), .apb_rdata(apb_rdata), .apb_ready(apb_ready), .apb_slverr(apb_slverr)
+  );
+
+  // Bench components
+
+  harq_tb_llr_source #(.CW(0)) u_llr0 (
+    .clk(clk), .ready(llr0_ready), .valid(llr0_valid), .hdr(llr0_hdr), .last(llr0_last), .data(llr0_data)
+  );
+
+  harq_tb_llr_source #(.CW(1)) u_llr1 (
+    .clk(clk), .ready(llr1_ready), .valid(llr1_valid), .hdr(llr1_hdr), .last(llr1_last), .data(llr1_data)
+  );
+
+  harq_tb_store u_store (
+    .clk(clk), .rst_n(rst_n),
+    .load_req_valid(load_req_valid), .load_req_ready(load_req_ready), .load_req_tag(load_req_tag),
+    .load_valid(load_valid), .load_ready(load_ready), .load_last(load_last), .load_empty(load_empty),
+    .load_data(load_data), .load_addr(load_addr), .load_tag(load_tag),
+    .drain_valid(drain_valid), .drain_ready(drain_ready), .drain_last(drain_last),
+    .drain_inval(drain_inval), .drain_cw(drain_cw), .drain_proc(drain_proc), .drain_block(drain_block),
+    .drain_ndi(drain_ndi), .drain_addr(drain_addr), .drain_span_first(drain_span_first),
+    .drain_span_count(drain_span_count), .drain_data(drain_data)
+  );
+
+  harq_tb_decoder u_decoder (
+    .clk(clk), .rst_n(rst_n),
+    .dec_req_valid(dec_req_valid), .dec_req_ready(dec_req_ready), .dec_req_slice(dec_req_slice),
+    .dec_req_addr(dec_req_addr), .dec_req_last(dec_req_last),
+    .dec_rsp_valid(dec_rsp_valid), .dec_rsp_err(dec_rsp_err), .dec_rsp_data(dec_rsp_data),
+    .dec_cb_valid(dec_cb_valid), .dec_cb_ready(dec_cb_ready), .dec_cb_slice(dec_cb_slice),
+    .dec_cb_cw(dec_cb_cw), .dec_cb_proc(dec_cb_proc), .dec_cb_block(dec_cb_block),
+    .dec_cb_last(dec_cb_last), .dec_cb_err(dec_cb_err), .dec_cb_bg(dec_cb_bg), .dec_cb_zc(dec_cb_zc),
+    .dec_cb_k(dec_cb_k), .dec_cb_fill(dec_cb_fill), .dec_cb_ncb(dec_cb_ncb),
+    .dec_cb_span_first(dec_cb_span_first), .dec_cb_span_count(dec_cb_span_count)
+  );
+
+  harq_tb_apb u_apb (
+    .pclk(pclk), .preset_n(preset_n), .apb_sel(apb_sel), .apb_enable(apb_enable), .apb_write(apb_write), .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata), .apb_rdata(apb_rdata), .apb_ready(apb_ready), .apb_slverr(apb_slverr)
+  );
+
+  harq_tb_reset_check u_reset_check (
+    .clk(clk), .pclk(pclk), .rst_n(rst_n), .preset_n(preset_n),
+    .llr0_ready(llr0_ready), .llr1_ready(llr1_ready), .load_ready(load_ready),
+    .load_req_valid(load_req_valid), .dec_req_ready(dec_req_ready), .dec_rsp_valid(dec_rsp_valid),
+    .dec_cb_valid(dec_cb_valid), .drain_valid(drain_valid), .apb_ready(apb_ready)
+  );
+
+  always @(posedge clk) begin
+    cycle++;
+    if (verbose && cycle % 500 == 0)
+      $display("harq_tb: cycle %0d llr_ready %b%b llr_valid %b%b load_req_valid %b load_ready %b dec_cb_valid %b drain_valid %b apb_ready %b",
+               cycle, llr0_ready, llr1_ready, llr0_valid, llr1_valid, load_req_valid, load_ready, dec_cb_valid,
+               drain_valid, apb_ready);
+  end
+
+  // Expected counters, as the core counts them
+
+  int serial_next = 1;
+
+  task automatic counters_clear();
+    short_discount = '{0, 0};
+    hdr_reject = '{0, 0};
+    short_count = '{0, 0};
+    long_count = '{0, 0};
+    stale_count = 0;
+    dec_err_reads = 0;
+  endtask
+
+  // Stale load beats: everything up to the flush's answer after a core reset
+  bit awaiting_flush;
+
+  always @(posedge clk)
+    if (rst_n && load_valid && load_ready) begin
+      if (awaiting_flush)
+        stale_count++;
+      if (awaiting_flush && load_tag[13])
+        awaiting_flush = 0;
+    end
+
+  // Transport blocks
+
+  // Queues one transport block; beats below zero sends the whole codeword
+  // The stream source builds the block expectations when it starts the job; serial names the job
+  function automatic void send(int cw, logic [63:0] hdr, logic [31:0] llr_seed, int beats, bit last_at_end,
+                               int gap_before, output int serial);
+    llr_job_t job;
+    job = '0;
+    job.hdr = hdr;
+    job.seed = llr_seed;
+    job.beats = (beats < 0) ? (int'(hdr[52:32]) + 7) / 8 : beats;
+    job.last_at_end = last_at_end;
+    job.serial = serial_next++;
+    job.gap_before = gap_before;
+    serial = job.serial;
+    llr_jobs[cw].push_back(job);
+  endfunction
+
+  function automatic void send_tb(int cw, logic [63:0] hdr, logic [31:0] llr_seed);
+    int unused;
+    send(cw, hdr, llr_seed, -1, 1, 0, unused);
+  endfunction
+
+  // The first blocks of a transport block: the stream stops at a block boundary without llrN_last
+  function automatic void send_blocks(int cw, logic [63:0] hdr, logic [31:0] llr_seed, int blocks);
+    seg_t s;
+    int unused;
+    s = segment(hdr, lbrm_en, tbs_lbrm);
+    send(cw, hdr, llr_seed, block_offset(s, blocks) / 8, 0, 0, unused);
+    short_discount[cw]++;
+  endfunction
+
+  function automatic logic [31:0] random_seed();
+    logic [31:0] value;
+    value = $urandom;
+    return (value == 0) ? 32'h1 : value;
+  endfunction
+
+  // Waiting
+
+  function automatic bit bench_idle();
+    return llr_jobs[0].size() == 0 && llr_jobs[1].size() == 0 && !llr0_valid && !llr1_valid &&
+           slots_open == 0;
+  endfunction
+
+  string idle_what;
+  int idle_limit;
+  event idle_report;
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bench_idle()) begin
+      idle_what = what;
+      idle_limit = limit;
+      ->idle_report;
+      @(posedge clk);
+    end
+  endtask
+
+  always @(idle_report) begin
+    fail($sformatf("%s: not finished after %0d cycles (%0d blocks open, streams %0d %0d)", idle_what, idle_limit,
+                   slots_open, llr_jobs[0].size() + int'(llr0_valid), llr_jobs[1].size() + int'(llr1_valid)));
+    for (int i = 0; i < SLOTS; i++)
+      if (slot_used[i])
+        $display("  open: cw %0d proc %0d block %0d described %0d read %0d drained %0d slice %0d",
+                 slot_info[i].cw, slot_info[i].proc, slot_info[i].block, slot_described[i],
+                 slot_read_done[i], slot_drained[i], slot_info[i].slice);
+  end
+
+  task automatic wait_serial(int serial, output int id);
+    while (!serial_slot.exists(serial))
+      @(posedge clk);
+    id = serial_slot[serial];
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic pclk_cycles(int n);
+    repeat (n) @(posedge pclk);
+  endtask
+
+  // Resets
+
+  task automatic drop_traffic();
+    for (int cw = 0; cw < 2; cw++)
+      llr_jobs[cw].delete();
+    llr_abort = '{1, 1};
+    dec_abort = 1;
+    for (int i = 0; i < SLOTS; i++)
+      slot_used[i] = 0;
+    slots_open = 0;
+    for (int s = 0; s < 8; s++)
+      slice_slot[s] = -1;
+  endtask
+
+  // Core reset of the given length in clk cycles; blocks in flight are lost
+  // Transfers go on for up to 3 cycles after rst_n falls, so the scoreboard lets go of the blocks later
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 0;
+    for (int cw = 0; cw < 2; cw++)
+      llr_jobs[cw].delete();
+    llr_abort = '{1, 1};
+    dec_abort = 1;
+    repeat (4) @(negedge clk);
+    drop_traffic();
+    drain_cut = 1;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    counters_clear();
+    expect_flush = 1;
+    awaiting_flush = 1;
+    rst_n = 1;
+  endtask
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES);
+    core_reset_begin();
+    repeat (length - 4) @(negedge clk);
+    core_reset_end();
+  endtask
+
+  task automatic apb_reset_begin();
+    @(negedge pclk);
+    preset_n = 0;
+  endtask
+
+  task automatic apb_reset_end();
+    @(negedge pclk);
+    preset_n = 1;
+    lbrm_en = 0;
+    tbs_lbrm = 0;
+    quantizer_reset();
+  endtask
+
+  task automatic apb_reset(int length = APB_RESET_CYCLES);
+    apb_reset_begin();
+    repeat (length) @(negedge pclk);
+    apb_reset_end();
+  endtask
+
+  // Settings
+
+  task automatic set_lbrm(bit enable, int value);
+    u_apb.write(REG_LBRM, 32'(value));
+    u_apb.write(REG_CTRL, {31'b0, enable});
+    pclk_cycles(SETTLE_PCLK);
+    lbrm_en = enable;
+    tbs_lbrm = value;
+  endtask
+
+  function automatic logic [31:0] pack4(int a, int b, int c, int d);
+    return {1'b0, 7'(d), 1'b0, 7'(c), 1'b0, 7'(b), 1'b0, 7'(a)};
+  endfunction
+
+  task automatic set_quantizer(int new_thresh [1:7], int new_level [0:7]);
+    u_apb.write(REG_THRESH_LO, pack4(new_thresh[1], new_thresh[2], new_thresh[3], new_thresh[4]));
+    u_apb.write(REG_THRESH_HI, pack4(new_thresh[5], new_thresh[6], new_thresh[7], 0));
+    u_apb.write(REG_LEVEL_LO, pack4(new_level[0], new_level[1], new_level[2], new_level[3]));
+    u_apb.write(REG_LEVEL_HI, pack4(new_level[4], new_level[5], new_level[6], new_level[7]));
+    pclk_cycles(SETTLE_PCLK);
+    thresh = new_thresh;
+    level = new_level;
+  endtask
+
+  task automatic check_counters(string where);
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.check(REG_HDR_REJECT, {16'(hdr_reject[1]), 16'(hdr_reject[0])}, {where, " HDR_REJECT"});
+    u_apb.check(REG_SHORT, {16'(short_count[1] - short_discount[1]), 16'(short_count[0] - short_discount[0])},
+                {where, " SHORT"});
+    u_apb.check(REG_LONG, {16'(long_count[1]), 16'(long_count[0])}, {where, " LONG"});
+    u_apb.check(REG_STALE, 32'(stale_count), {where, " STALE"});
+    u_apb.check(REG_RD_ERR, 32'(dec_err_reads), {where, " RD_ERR"});
+  endtask
+
+  task automatic check_all_free(string where);
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.check(REG_STATUS, 32'h0000_00FF, {where, " STATUS"});
+  endtask
+
+  // Reference against the model's vectors
+
+  logic [327:0] segmentation_records [0:1023];
+  logic [19:0] compress_records [0:1023];
+  logic [83:0] case_records [0:8191];
+
+  function automatic void check_reference_vectors();
+    int count;
+    int checked;
+    for (int i = 0; i < 1024; i++) begin
+      segmentation_records[i] = '1;
+      compress_records[i] = '1;
+    end
+    $readmemh("tests/cases/segmentation.hex", segmentation_records);
+    $readmemh("tests/cases/compress.hex", compress_records);
+
+    count = 0;
+    checked = 0;
+    quantizer_reset();
+    for (int i = 0; i < 1024; i++) begin
+      logic [19:0] record;
+      record = compress_records[i];
+      if (record === '1)
+        break;
+      count++;
+      case (record[19:16])
+        4'h0: if (compress(int'($signed(record[15:8]))) != record[3:0])
+                fail($sformatf("reference compresses %0d to %h, vectors give %h", $signed(record[15:8]),
+                               compress(int'($signed(record[15:8]))), record[3:0]));
+        4'h1: if (8'(expand(record[11:8])) != record[7:0])
+                fail($sformatf("reference expands %h to %0d, vectors give %0d", record[11:8],
+                               expand(record[11:8]), $signed(record[7:0])));
+        4'h2: if (combine(record[15:12], record[11:8]) != record[3:0])
+                fail($sformatf("reference combines %h and %h to %h, vectors give %h", record[15:12], record[11:8],
+                               combine(record[15:12], record[11:8]), record[3:0]));
+        default: fail($sformatf("compress.hex record %h has an unknown type", record));
+      endcase
+    end
+    if (count != 528)
+      fail($sformatf("compress.hex: %0d records read, expected 528", count));
+
+    count = 0;
+    for (int i = 0; i < 1024; i++) begin
+      logic [327:0] v;
+      seg_t s;
+      v = segmentation_records[i];
+      if (v === '1)
+        break;
+      count++;
+      s = segment(v[311:248], v[247:244] != 0, int'(v[243:220]));
+      if (s.ok != int'(v[219:216])) begin
+        fail($sformatf("segmentation case %0d: reference ok %0d, vectors %0d", v[327:312], s.ok, v[219:216]));
+        continue;
+      end
+      if (!s.ok)
+        continue;
+      begin
+        int r;
+        int e;
+        r = int'(v[203:196]);
+        e = block_e(s, r);
+        if (s.c != int'(v[215:204]) || s.kp != int'(v[195:180]) || s.zc != int'(v[179:168]) ||
+            s.k != int'(v[167:152]) || s.f != int'(v[151:136]) || s.ncb != int'(v[135:120]) ||
+            e != int'(v[119:96]) || s.k0 != int'(v[95:80]) || s.fill_start != int'(v[79:64]) ||
+            s.fill_len != int'(v[63:48]) || s.words != int'(v[47:36]))
+          fail($sformatf("segmentation case %0d block %0d: reference C %0d K' %0d Zc %0d K %0d F %0d Ncb %0d E %0d k0 %0d fill %0d+%0d W %0d, vectors %h",
+                         v[327:312], r, s.c, s.kp, s.zc, s.k, s.f, s.ncb, e, s.k0, s.fill_start, s.fill_len,
+                         s.words, v[215:0]));
+        if (r < 3) begin
+          int first;
+          int span_count;
+          int drain;
+          span_clear();
+          for (int n = 0; n < e; n++)
+            span_set[llr_position(s, e, n) / 16] = 1;
+          span_of(s.words, first, span_count);
+          drain = 0;
+          for (int w = 0; w < span_count; w++)
+            if (!filler_word(s, (first + w) % s.words))
+              drain++;
+          if (first != int'(v[35:24]) || span_count != int'(v[23:12]) || drain != int'(v[11:0]))
+            fail($sformatf("segmentation case %0d block %0d: reference span %0d+%0d drain %0d, vectors %0d+%0d %0d",
+                           v[327:312], r, first, span_count, drain, v[35:24], v[23:12], v[11:0]));
+          checked++;
+        end
+      end
+    end
+    if (count < 20)
+      fail($sformatf("segmentation.hex: only %0d records read", count));
+    $display("harq_tb: reference checked against %0d segmentation records (%0d spans)", count, checked);
+  endfunction
+
+  // One whole-block case of the vectors through the design; the scoreboard must agree with the vectors
+  string case_file;
+  int case_cw;
+  int case_proc;
+  int case_gap;
+  int cases_asked;
+  int cases_done;
+  event case_event;
+  event case_done_event;
+
+  task automatic run_case(string file, int cw, int proc, int gap_before);
+    int ticket;
+    case_file = file;
+    case_cw = cw;
+    case_proc = proc;
+    case_gap = gap_before;
+    ticket = cases_asked++;
+    ->case_event;
+    while (cases_done <= ticket)
+      @(case_done_event);
+  endtask
+
+  initial begin
+    forever begin
+      while (cases_done >= cases_asked)
+        @(case_event);
+      case_runner(case_file, case_cw, case_proc, case_gap);
+      cases_done++;
+      ->case_done_event;
+    end
+  end
+
+  task automatic case_runner(string file, int cw, int proc, int gap_before);
+    logic [63:0] parameter_value [0:31];
+    logic [63:0] expected_word [0:2047];
+    logic [63:0] hdr;
+    int prior_count;
+    int id;
+    seg_t s;
+    for (int i = 0; i < 8192; i++)
+      case_records[i] = '1;
+    $readmemh({"tests/cases/", file}, case_records);
+    for (int i = 0; i < 32; i++)
+      parameter_value[i] = '0;
+    if (case_records[0] === '1) begin
+      fail($sformatf("%s: no records read", file));
+      return;
+    end
+    for (int i = 0; i < 8192 && case_records[i] !== '1; i++)
+      if (case_records[i][83:80] == 4'h0)
+        parameter_value[case_records[i][79:64] % 32] = case_records[i][63:0];
+      else if (case_records[i][83:80] == 4'h3)
+        expected_word[case_records[i][79:64] % 2048] = case_records[i][63:0];
+
+    if ((parameter_value[1] != 0) != lbrm_en || (parameter_value[1] != 0 && int'(parameter_value[2]) != tbs_lbrm))
+      fail($sformatf("%s needs LBRM %0d with TBS_LBRM %0d", file, parameter_value[1], parameter_value[2]));
+    hdr = parameter_value[0];
+    hdr[56:53] = 4'(proc);
+    s = segment(hdr, lbrm_en, tbs_lbrm);
+    tb_seg[cw][proc] = s;
+
+    // Prior words as the store holds them
+    prior_count = 0;
+    for (int i = 0; i < 8192 && case_records[i] !== '1; i++)
+      if (case_records[i][83:80] == 4'h2) begin
+        if (prior_count == 0)
+          store_invalidate(cw, proc);
+        store_word[store_key(cw, proc, 0, int'(case_records[i][79:64]))] = case_records[i][63:0];
+        store_held[store_key(cw, proc, 0, int'(case_records[i][79:64]))] = 1;
+        prior_count++;
+      end
+    if (prior_count != int'(parameter_value[20]))
+      fail($sformatf("%s: %0d prior words, parameters say %0d", file, prior_count, parameter_value[20]));
+
+    send(cw, hdr, parameter_value[3][31:0], -1, 1, gap_before, id);
+    wait_serial(id, id);
+    if (id < 0) begin
+      fail($sformatf("%s: header rejected by the reference", file));
+      return;
+    end
+
+    // Scoreboard against the vectors
+    begin
+      logic [15:0] listed [int];
+      int drain_beats;
+      if (block_e(s, 0) != int'(parameter_value[4]) || s.zc != int'(parameter_value[5]) ||
+          s.k != int'(parameter_value[6]) || s.f != int'(parameter_value[7]) || s.ncb != int'(parameter_value[8]) ||
+          s.k0 != int'(parameter_value[9]) || s.fill_start != int'(parameter_value[10]) ||
+          s.fill_len != int'(parameter_value[11]) || s.words != int'(parameter_value[12]))
+        fail($sformatf("%s: reference block parameters differ from the vectors", file));
+      if (slot_info[id].wspan_first != int'(parameter_value[13]) || slot_info[id].wspan_count != int'(parameter_value[14]) ||
+          slot_info[id].lspan_first != int'(parameter_value[15]) || slot_info[id].lspan_count != int'(parameter_value[16]) ||
+          slot_info[id].span_first != int'(parameter_value[17]) || slot_info[id].span_count != int'(parameter_value[18]) ||
+          slot_info[id].drain_words != int'(parameter_value[19]))
+        fail($sformatf("%s: reference spans %0d+%0d %0d+%0d %0d+%0d drain %0d, vectors %0d+%0d %0d+%0d %0d+%0d %0d", file,
+                       slot_info[id].wspan_first, slot_info[id].wspan_count, slot_info[id].lspan_first,
+                       slot_info[id].lspan_count, slot_info[id].span_first, slot_info[id].span_count,
+                       slot_info[id].drain_words, parameter_value[13], parameter_value[14], parameter_value[15],
+                       parameter_value[16], parameter_value[17], parameter_value[18], parameter_value[19]));
+      drain_beats = 0;
+      for (int i = 0; i < 8192 && case_records[i] !== '1; i++) begin
+        logic [83:0] v;
+        v = case_records[i];
+        if (v[83:80] == 4'h4) begin
+          logic [15:0] mask;
+          mask = '0;
+          for (int j = 0; j < int'(v[63:60]); j++)
+            mask[v[4*j +: 4]] = 1'b1;
+          listed[int'(v[79:64])] = mask;
+        end else if (v[83:80] == 4'h5) begin
+          if (drain_beats >= slot_drain_list[id].size() || slot_drain_list[id][drain_beats] != int'(v[10:0]))
+            fail($sformatf("%s: drain beat %0d of the reference differs from the vectors", file, drain_beats));
+          drain_beats++;
+        end
+      end
+      for (int w = 0; w < s.words; w++)
+        for (int i = 0; i < 16; i++) begin
+          int p;
+          logic [15:0] want;
+          logic [15:0] have;
+          p = 16 * w + i;
+          want = listed.exists(p) ? listed[p] : (16'h1 << expected_word[w][4*i +: 4]);
+          have = (p < s.ncb) ? slot_allowed[id][p] : 16'h1;
+          if (want != have)
+            fail($sformatf("%s: position %0d, reference allows %h, vectors %h", file, p, have, want));
+        end
+      $display("harq_tb: %s matches the scoreboard (%0d order-dependent positions)", file, listed.size());
+    end
+  endtask
+
+  // Runs
+
+  function automatic int accept_min();
+    return (accept_min16[0] < accept_min16[1]) ? accept_min16[0] : accept_min16[1];
+  endfunction
+
+  task automatic print_accept(string name);
+    if (accept_windows[0] == 0 || accept_windows[1] == 0)
+      fail($sformatf("%s: a stream never held valid for 16 cycles (%0d and %0d windows)", name,
+                     accept_windows[0], accept_windows[1]));
+    $display("FIGURE %s %0d", name, accept_min());
+    $display("harq_tb: %s cw0 %0d cw1 %0d, mean %0.2f and %0.2f transfers in 16 valid cycles", name,
+             accept_min16[0], accept_min16[1], 16.0 * llr_transfers[0] / (llr_valid_cycles[0] + 0.001),
+             16.0 * llr_transfers[1] / (llr_valid_cycles[1] + 0.001));
+  endtask
+
+  // Sustained first transmissions at 256QAM: the first blocks of MCS 27 and MCS 20 at 273 PRBs
+  task automatic test_workload();
+    int blocks0;
+    int blocks1;
+    if (!$value$plusargs("blocks0=%d", blocks0))
+      blocks0 = 7;
+    if (!$value$plusargs("blocks1=%d", blocks1))
+      blocks1 = 5;
+    set_lbrm(1, TBS_MAX);
+    accept_clear();
+    send_blocks(0, header_pack(1277992, 8, 4, 0, 0, 1, 1362816, 0), random_seed(), blocks0);
+    send_blocks(1, header_pack(901344, 8, 4, 0, 0, 1, 1362816, 1), random_seed(), blocks1);
+    wait_idle(60000, "workload");
+    print_accept("llr_accept_min16");
+    $display("FIGURE read_latency_max %0d", read_latency_max);
+    check_counters("workload");
+  endtask
+
+  // Retransmissions with prior soft bits, rv2 after rv0 on both codewords
+  task automatic test_retx();
+    logic [63:0] first0;
+    logic [63:0] first1;
+    real load;
+    int id0;
+    int id1;
+    seg_t s0;
+    seg_t s1;
+    set_lbrm(1, 25222);
+    first0 = header_pack(25104, 8, 4, 0, 0, 1, 26880, 2);
+    first1 = header_pack(16824, 8, 4, 0, 0, 1, 26880, 3);
+    send_tb(0, first0, 32'h1234_5671);
+    send_tb(1, first1, 32'h1234_5672);
+    wait_idle(30000, "retx first transmission");
+
+    accept_clear();
+    load_requests = 0;
+    send(0, header_pack(25104, 8, 4, 2, 0, 0, 26880, 2), random_seed(), -1, 1, 0, id0);
+    send(1, header_pack(16824, 8, 4, 2, 0, 0, 26880, 3), random_seed(), -1, 1, 0, id1);
+    wait_serial(id0, id0);
+    wait_serial(id1, id1);
+    s0 = slot_seg[id0];
+    s1 = slot_seg[id1];
+    load = real'(slot_info[id0].span_count) / block_e(s0, 0) + real'(slot_info[id1].span_count) / block_e(s1, 0);
+    wait_idle(40000, "retx");
+    print_accept("retx_accept_min16");
+    $display("FIGURE retx_accept_bound16 %0.2f", 2.0 / load);
+    $display("harq_tb: retx bound from S0 %0d E0 %0d S1 %0d E1 %0d", slot_info[id0].span_count, block_e(s0, 0),
+             slot_info[id1].span_count, block_e(s1, 0));
+    if (load_requests != 5)
+      fail($sformatf("retx: %0d load requests, expected 5", load_requests));
+    check_counters("retx");
+  endtask
+
+  // Every Qm and both base graphs, with reads of the last word and past it
+  task automatic test_modes();
+    check_reference_vectors();
+    dec_read_tail = 1;
+    run_case("block_new.hex", 0, 1, 0);
+    send_tb(1, header_pack(256, 2, 1, 0, 1, 1, 1200, 2), random_seed());
+    send_tb(1, header_pack(256, 6, 2, 3, 1, 1, 48, 3), random_seed());
+    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 4), random_seed());
+    send_tb(1, header_pack(24, 2, 1, 0, 0, 1, 200, 5), random_seed());
+    wait_idle(20000, "modes");
+    run_case("block_retx.hex", 0, 1, 0);
+    send_tb(1, header_pack(10248, 4, 2, 1, 1, 1, 6000, 6), random_seed());
+    wait_idle(20000, "modes retransmission");
+    set_lbrm(1, 12000);
+    send_tb(0, header_pack(11272, 6, 3, 1, 0, 1, 11160, 7), random_seed());
+    send_tb(1, header_pack(32, 2, 1, 0, 0, 1, 100, 8), random_seed());
+    wait_idle(20000, "modes LBRM");
+    set_lbrm(1, 256);
+    send_tb(0, header_pack(256, 8, 1, 2, 1, 1, 400, 9), random_seed());
+    wait_idle(10000, "modes LBRM E > Ncb");
+    check_counters("modes");
+  endtask
+
+  // E > Ncb, with the load before, between and after the LLRs
+  task automatic test_wrap();
+    check_reference_vectors();
+    run_case("block_repeat.hex", 0, 1, 0);
+    wait_idle(10000, "wrap new data");
+
+    load_delay = 0;
+    run_case("block_repeat_retx.hex", 0, 2, 400);
+    wait_idle(10000, "wrap, load before the LLRs");
+
+    load_gap_pct = 70;
+    run_case("block_repeat_retx.hex", 1, 3, 0);
+    wait_idle(10000, "wrap, load among the LLRs");
+    load_gap_pct = 0;
+
+    load_delay = 600;
+    run_case("block_repeat_retx.hex", 0, 4, 0);
+    wait_idle(10000, "wrap, load after the LLRs");
+    load_delay = 0;
+
+    send_tb(1, header_pack(8424, 2, 1, 3, 0, 1, 30000, 5), random_seed());
+    wait_idle(20000, "wrap over the whole buffer");
+    send_tb(1, header_pack(8424, 4, 1, 1, 0, 0, 36000, 5), random_seed());
+    wait_idle(20000, "wrap retransmission over the whole buffer");
+    check_counters("wrap");
+  endtask
+
+  // Short rows, two rows in one word, beats that straddle two blocks, and E = 0
+  task automatic test_rows();
+    run_case("block_rows.hex", 0, 1, 0);
+    send_tb(1, header_pack(10248, 2, 1, 0, 1, 1, 3006, 2), random_seed());
+    send_tb(0, header_pack(10248, 6, 1, 1, 1, 1, 180, 3), random_seed());
+    send_tb(0, header_pack(10248, 4, 1, 2, 1, 1, 84, 4), random_seed());
+    send_tb(1, header_pack(10248, 8, 1, 3, 1, 1, 216, 5), random_seed());
+    send_tb(1, header_pack(11272, 2, 1, 0, 0, 1, 2, 6), random_seed());
+    send_tb(1, header_pack(11272, 2, 1, 0, 0, 1, 4, 6), random_seed());
+    wait_idle(20000, "rows");
+    send_tb(0, header_pack(10248, 6, 1, 2, 1, 0, 180, 3), random_seed());
+    send_tb(1, header_pack(10248, 2, 1, 1, 1, 0, 3006, 2), random_seed());
+    wait_idle(20000, "rows retransmission");
+    check_counters("rows");
+  endtask
+
+  // The aligned bank burst: BG1, Zc 384, rv2, E 8192 puts every row in one bank
+  task automatic test_burst();
+    run_case("block_burst.hex", 0, 1, 0);
+    wait_idle(20000, "burst case");
+    accept_clear();
+    for (int i = 0; i < 3; i++) begin
+      send_tb(0, header_pack(8424, 8, 1, 2, 0, 1, 8192, 2 + i), random_seed());
+      send_tb(1, header_pack(8424, 8, 1, 2, 0, 1, 8192, 2 + i), random_seed());
+    end
+    wait_idle(30000, "burst");
+    print_accept("burst_accept_min16");
+    check_counters("burst");
+  endtask
+
+  // Malformed headers, short and long streams, a decoder that never sends its last read
+  task automatic test_errors();
+    logic [63:0] good;
+    logic [63:0] bad;
+    int id;
+    int slice;
+    int unused;
+    good = header_pack(256, 2, 1, 0, 1, 1, 1200, 0);
+
+    // Rejected headers, each followed by good traffic
+    send(0, header_pack(256, 3, 1, 0, 1, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
+    send_tb(0, good, random_seed());
+    send(1, header_pack(256, 2, 0, 0, 1, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
+    send(1, header_pack(256, 2, 5, 0, 1, 1, 1200, 1), random_seed(), 5, 1, 0, unused);
+    send_tb(1, good, random_seed());
+    send(0, header_pack(256, 4, 2, 0, 1, 1, 1204, 1), random_seed(), 20, 1, 0, unused);
+    send(0, header_pack(256, 2, 1, 0, 1, 1, 0, 1), random_seed(), 3, 1, 0, unused);
+    bad = good;
+    bad[57] = 1;
+    send(1, bad, random_seed(), 20, 1, 0, unused);
+    bad = good;
+    bad[63] = 1;
+    send(1, bad, random_seed(), 20, 1, 0, unused);
+    send(0, header_pack(23, 2, 1, 0, 1, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
+    send(0, header_pack(TBS_MAX + 1, 8, 4, 0, 0, 1, 1362816, 1), random_seed(), 20, 1, 0, unused);
+    send(1, header_pack(980688, 2, 4, 0, 1, 1, 1962000, 1), random_seed(), 20, 1, 0, unused);
+    send(1, header_pack(8449, 8, 1, 0, 0, 1, 9000, 1), random_seed(), 20, 1, 0, unused);
+    send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
+    send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
+    wait_idle(20000, "errors, rejected headers");
+    set_lbrm(1, 11000);
+    send(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 1), random_seed(), 20, 1, 0, unused);
+    send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 3), random_seed());
+    wait_idle(20000, "errors, TBS_LBRM below TBS");
+    set_lbrm(0, 0);
+    check_counters("errors, rejected headers");
+
+    // Short streams: llrN_last early, and a header before G LLRs
+    send(0, good, random_seed(), 70, 1, 0, unused);
+    send(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 4), random_seed(), 900, 0, 0, unused);
+    send_tb(1, good, random_seed());
+    send_tb(0, header_pack(256, 4, 1, 1, 1, 1, 1000, 2), random_seed());
+    wait_idle(20000, "errors, short streams");
+
+    // Long stream
+    send(0, good, random_seed(), 160, 1, 0, unused);
+    send_tb(0, header_pack(256, 6, 1, 0, 1, 1, 1200, 5), random_seed());
+    wait_idle(20000, "errors, long stream");
+    check_counters("errors, streams");
+
+    // A cut new-data transport block and its retransmission: the blocks past the cut load as zero
+    send(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 6), random_seed(), 400, 1, 0, unused);
+    wait_idle(20000, "errors, cut transport block");
+    send_tb(1, header_pack(11272, 8, 4, 1, 0, 0, 12160, 6), random_seed());
+    wait_idle(20000, "errors, retransmission after the cut");
+
+    // The decoder never sends its last read; RELEASE frees the slice
+    dec_hold_last = 1;
+    send(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 7), random_seed(), -1, 1, 0, id);
+    wait_serial(id, id);
+    while (!slot_drained[id] || !slot_described[id])
+      @(posedge clk);
+    dec_hold_last = 0;
+    cycles(200);
+    slice = slot_info[id].slice;
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.check(REG_STATUS, {8'h00, 8'h00, 8'(1 << slice), 8'hFF & ~8'(1 << slice)}, "STATUS with a held slice");
+    begin
+      int serial;
+      int other;
+      int waited;
+      send(1, good, random_seed(), -1, 1, 0, serial);
+      wait_serial(serial, other);
+      waited = 0;
+      while (other >= 0 && slot_used[other] && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (other < 0 || slot_used[other])
+        fail("errors: traffic beside a held slice did not finish");
+    end
+    if (!slot_used[id] || slice_slot[slice] != id)
+      fail("errors: the held block was freed without its last read");
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    slot_read_done[id] = 1;
+    slot_retire(id);
+    cycles(300);
+    check_all_free("errors, after RELEASE");
+    send_tb(0, good, random_seed());
+    send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8), random_seed());
+    wait_idle(20000, "errors, traffic after RELEASE");
+
+    // Reads of slices that are not done
+    for (int s = 0; s < 8; s++) begin
+      dec_extra_slice.push_back(s);
+      dec_extra_addr.push_back(s * 100);
+    end
+    cycles(40);
+    check_counters("errors");
+  endtask
+
+  // Back-pressure on every stream
+  task automatic test_stalls();
+    llr_gap_pct = '{30, 20};
+    dec_cb_stall_pct = 60;
+    dec_req_gap_pct = 30;
+    load_req_stall_pct = 50;
+    load_gap_pct = 30;
+    drain_stall_pct = 40;
+    load_latency = 20;
+    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 1), random_seed());
+    send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
+    send_tb(1, header_pack(10248, 2, 1, 0, 1, 1, 3006, 3), random_seed());
+    wait_idle(40000, "stalls, first transmissions");
+    send_tb(0, header_pack(11272, 8, 4, 2, 0, 0, 12160, 1), random_seed());
+    send_tb(1, header_pack(256, 4, 1, 3, 1, 0, 1000, 2), random_seed());
+    send_tb(0, header_pack(256, 6, 2, 0, 1, 1, 1200, 4), random_seed());
+    send_tb(1, header_pack(10248, 2, 1, 1, 1, 0, 3006, 3), random_seed());
+    wait_idle(60000, "stalls, retransmissions");
+    llr_gap_pct = '{0, 0};
+    dec_cb_stall_pct = 0;
+    dec_req_gap_pct = 0;
+    load_req_stall_pct = 0;
+    load_gap_pct = 0;
+    drain_stall_pct = 0;
+    load_latency = 0;
+    send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 5), random_seed());
+    wait_idle(10000, "stalls, without back-pressure");
+    check_counters("stalls");
+  endtask
+
+  // Core reset alone: mid-combine with a load half delivered, then the same transport block again
+  task automatic test_reset_core();
+    logic [63:0] retx;
+    logic [31:0] retx_seed;
+    int answer_words;
+    int sent_before;
+    int addr_list [$];
+    logic [63:0] data_list [$];
+    logic [31:0] ctrl;
+
+    set_lbrm(1, 20000);
+    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 2), random_seed());
+    wait_idle(20000, "reset_core first transmission");
+    store_answer(0, 2, 0, tb_seg[0][2], addr_list, data_list);
+    answer_words = addr_list.size();
+
+    load_gap_pct = 60;
+    retx = header_pack(11272, 8, 4, 1, 0, 0, 12160, 2);
+    retx_seed = random_seed();
+    sent_before = load_beats_sent;
+    send_tb(0, retx, retx_seed);
+    while (load_beats_sent - sent_before < answer_words / 2)
+      @(posedge clk);
+    core_reset();
+    load_gap_pct = 0;
+
+    // A read and an APB access in the first cycle after the reset
+    dec_extra_slice.push_back(0);
+    dec_extra_addr.push_back(0);
+    u_apb.read(REG_CTRL, ctrl);
+    if (ctrl != 32'h1)
+      fail($sformatf("CTRL reads %h after a core reset, expected 1", ctrl));
+    send_tb(0, retx, retx_seed);
+    wait_idle(30000, "reset_core, the transport block again");
+    if (flush_requests != 2 || flush_answers != 2)
+      fail($sformatf("reset_core: %0d flush requests and %0d answers, expected 2", flush_requests, flush_answers));
+    check_counters("reset_core, restart");
+
+    // New data offered in the first cycle after a reset must see zero prior
+    send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 3), random_seed());
+    send_tb(0, header_pack(11272, 6, 3, 2, 0, 0, 11160, 2), random_seed());
+    cycles(900);
+    core_reset_begin();
+    repeat (CORE_RESET_CYCLES - 6) @(negedge clk);
+    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 4), random_seed());
+    send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 5), random_seed());
+    dec_extra_slice.push_back(7);
+    dec_extra_addr.push_back(3);
+    repeat (2) @(negedge clk);
+    core_reset_end();
+    wait_idle(30000, "reset_core, new data after the reset");
+    check_counters("reset_core");
+  endtask
+
+  // APB reset alone in traffic, and resets in each cycle of a settings transfer
+  task automatic check_reset_values(string where, bit at_once);
+    logic [31:0] rdata;
+    logic slverr;
+    u_apb.access(0, REG_ID, '0, rdata, slverr, at_once);
+    if (rdata !== ID_VALUE || slverr !== 1'b0)
+      fail($sformatf("%s: ID reads %h slverr %b in the first cycle after the APB reset", where, rdata, slverr));
+    u_apb.check(REG_CTRL, 32'h0, {where, " CTRL"});
+    u_apb.check(REG_LBRM, 32'h0, {where, " LBRM"});
+    u_apb.check(REG_THRESH_LO, 32'h1209_0401, {where, " THRESH_LO"});
+    u_apb.check(REG_THRESH_HI, 32'h0050_3420, {where, " THRESH_HI"});
+    u_apb.check(REG_LEVEL_LO, 32'h0C06_0200, {where, " LEVEL_LO"});
+    u_apb.check(REG_LEVEL_HI, 32'h6040_2818, {where, " LEVEL_HI"});
+  endtask
+
+  task automatic test_reset_apb();
+    logic [63:0] probe;
+    int unused;
+    int sweep;
+    if (!$value$plusargs("sweep=%d", sweep))
+      sweep = 16;
+    probe = header_pack(256, 8, 1, 2, 1, 1, 400, 6);
+
+    // In traffic; the counters survive
+    send(1, header_pack(256, 3, 1, 0, 1, 1, 1200, 1), random_seed(), 10, 1, 0, unused);
+    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 1), random_seed());
+    send_tb(1, header_pack(11272, 6, 3, 0, 0, 1, 11160, 2), random_seed());
+    cycles(600);
+    apb_reset_begin();
+    repeat (APB_RESET_CYCLES) @(negedge pclk);
+    preset_n = 1;
+    check_reset_values("APB reset in traffic", 1);
+    wait_idle(30000, "reset_apb traffic");
+    check_counters("reset_apb");
+
+    // APB reset in each pclk cycle of a settings transfer: the core ends with the reset values
+    for (int k = 0; k < sweep; k++) begin
+      u_apb.write(REG_LBRM, 32'd256);
+      u_apb.write(REG_CTRL, 32'd1);
+      pclk_cycles(k);
+      apb_reset();
+      check_reset_values($sformatf("APB reset %0d cycles after CTRL", k), 1);
+      pclk_cycles(SETTLE_PCLK);
+      send_tb(0, probe, random_seed());
+      wait_idle(5000, $sformatf("probe after the APB reset at %0d", k));
+    end
+
+    // Core reset in each cycle of a settings transfer: the core takes the registers' values
+    for (int k = 0; k < sweep; k++) begin
+      bit enable;
+      enable = k[0];
+      u_apb.write(REG_LBRM, 32'd256);
+      u_apb.write(REG_CTRL, {31'b0, enable});
+      cycles(3 * k);
+      core_reset();
+      lbrm_en = enable;
+      tbs_lbrm = 256;
+      pclk_cycles(SETTLE_PCLK);
+      send_tb(1, probe, random_seed());
+      wait_idle(5000, $sformatf("probe after the core reset at %0d", k));
+    end
+    check_counters("reset_apb sweep");
+  endtask
+
+  // Both resets, alone and together, from a random traffic state
+  task automatic random_traffic(int round);
+    for (int cw = 0; cw < 2; cw++)
+      for (int i = 0; i < 2; i++) begin
+        int kind;
+        int proc;
+        kind = $urandom % 4;
+        proc = 2 * i + 4 * cw + 8 * (round % 2);
+        case (kind)
+          0: send_tb(cw, header_pack(11272, 8, 4, $urandom % 4, 0, 1, 12160, proc), random_seed());
+          1: send_tb(cw, header_pack(256, 4, 1, $urandom % 4, 1, 1, 1000, proc), random_seed());
+          2: send_tb(cw, header_pack(10248, 2, 1, $urandom % 4, 1, 1, 3006, proc), random_seed());
+          default: send_tb(cw, header_pack(256, 6, 2, $urandom % 4, 1, 1, 1200, proc), random_seed());
+        endcase
+      end
+  endtask
+
+  task automatic test_reset_both();
+    int order;
+    set_lbrm(1, 20000);
+    for (int round = 0; round < 4; round++) begin
+      random_traffic(round);
+      cycles(200 + $urandom % 1500);
+      order = (round < 3) ? round : $urandom % 3;
+      $display("harq_tb: reset round %0d kind %0d at cycle %0d", round, order, cycle);
+      case (order)
+        0: core_reset_begin();
+        1: apb_reset_begin();
+        default: begin
+          core_reset_begin();
+          repeat ($urandom % 40) @(negedge pclk);
+          apb_reset_begin();
+        end
+      endcase
+      if (order != 0)
+        repeat (APB_RESET_CYCLES + $urandom % 3) @(negedge pclk);
+      if (order != 1)
+        repeat (CORE_RESET_CYCLES - 4) @(negedge clk);
+
+      // Accesses in the first cycle after the resets end
+      send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 14), random_seed());
+      dec_extra_slice.push_back($urandom % 8);
+      dec_extra_addr.push_back($urandom % 2048);
+      if (order == 2 && $urandom % 2) begin
+        core_reset_end();
+        apb_reset_end();
+      end else if (order == 2) begin
+        @(negedge pclk);
+        preset_n = 1;
+        lbrm_en = 0;
+        tbs_lbrm = 0;
+        quantizer_reset();
+        core_reset_end();
+      end else if (order == 0)
+        core_reset_end();
+      else
+        apb_reset_end();
+      if (order != 0)
+        check_reset_values($sformatf("reset round %0d", round), 0);
+      if (order == 1) begin
+        wait_idle(40000, $sformatf("reset round %0d", round));
+      end else begin
+        wait_idle(40000, $sformatf("reset round %0d", round));
+      end
+      check_counters($sformatf("reset round %0d", round));
+      check_all_free($sformatf("reset round %0d", round));
+      if (round == 0)
+        set_lbrm(0, 0);
+    end
+  endtask
+
+  // Register map, reset values, slverr, settings reaching the core, RELEASE and ID
+  task automatic test_apb();
+    logic [31:0] rdata;
+    logic slverr;
+    int id;
+    int slice;
+    int custom_thresh [1:7] = '{2, 5, 10, 20, 35, 60, 90};
+    int custom_level [0:7] = '{0, 3, 7, 14, 28, 45, 70, 110};
+    logic [11:0] outside [] = '{12'h01C, 12'h024, 12'h028, 12'h02C, 12'h044, 12'h0F8, 12'h100, 12'h800, 12'hFFC};
+
+    check_reset_values("apb", 0);
+    u_apb.check(REG_RELEASE, 32'h0, "RELEASE");
+    check_all_free("apb");
+    check_counters("apb");
+    u_apb.check(12'h0FD, ID_VALUE, "ID with address bits 1:0 set");
+    u_apb.check(12'h0FE, ID_VALUE, "ID with address bits 1:0 set");
+
+    // Read-write fields
+    u_apb.write(REG_CTRL, 32'hFFFF_FFFF);
+    u_apb.check(REG_CTRL, 32'h1, "CTRL all ones");
+    u_apb.write(REG_LBRM, 32'hFFFF_FFFF);
+    u_apb.check(REG_LBRM, 32'h001F_FFFF, "LBRM all ones");
+    u_apb.write(REG_THRESH_LO, 32'hFFFF_FFFF);
+    u_apb.check(REG_THRESH_LO, 32'h7F7F_7F7F, "THRESH_LO all ones");
+    u_apb.write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    u_apb.check(REG_THRESH_HI, 32'h007F_7F7F, "THRESH_HI all ones");
+    u_apb.write(REG_LEVEL_LO, 32'hFFFF_FFFF);
+    u_apb.check(REG_LEVEL_LO, 32'h7F7F_7F7F, "LEVEL_LO all ones");
+    u_apb.write(REG_LEVEL_HI, 32'hFFFF_FFFF);
+    u_apb.check(REG_LEVEL_HI, 32'h7F7F_7F7F, "LEVEL_HI all ones");
+    u_apb.write(REG_CTRL, 32'h0);
+    u_apb.write(REG_LBRM, 32'h0012_3456);
+    u_apb.check(REG_LBRM, 32'h0012_3456, "LBRM pattern");
+    u_apb.check(REG_CTRL, 32'h0, "CTRL zero");
+
+    // Read-only registers ignore writes
+    u_apb.write(REG_ID, 32'h0);
+    u_apb.check(REG_ID, ID_VALUE, "ID after a write");
+    u_apb.write(REG_STATUS, 32'h0);
+    u_apb.write(REG_HDR_REJECT, 32'hFFFF_FFFF);
+    u_apb.write(REG_STALE, 32'hFFFF_FFFF);
+    u_apb.check(REG_HDR_REJECT, 32'h0, "HDR_REJECT after a write");
+    u_apb.check(REG_STALE, 32'(stale_count), "STALE after a write");
+    check_all_free("apb after writes to STATUS");
+
+    // Addresses outside the map
+    foreach (outside[i]) begin
+      u_apb.access(0, outside[i], '0, rdata, slverr);
+      if (slverr !== 1'b1)
+        fail($sformatf("read of %h outside the map: slverr %b", outside[i], slverr));
+      u_apb.access(1, outside[i], 32'hFFFF_FFFF, rdata, slverr);
+      if (slverr !== 1'b1)
+        fail($sformatf("write of %h outside the map: slverr %b", outside[i], slverr));
+    end
+    u_apb.write(REG_LBRM, 32'h0);
+    u_apb.write(REG_THRESH_LO, 32'h1209_0401);
+    u_apb.write(REG_THRESH_HI, 32'h0050_3420);
+    u_apb.write(REG_LEVEL_LO, 32'h0C06_0200);
+    u_apb.write(REG_LEVEL_HI, 32'h6040_2818);
+    check_reset_values("apb after writes outside the map", 0);
+
+    // Settings reaching the core: LBRM and the quantizer
+    set_lbrm(1, 256);
+    send_tb(0, header_pack(256, 8, 1, 2, 1, 1, 400, 1), random_seed());
+    wait_idle(5000, "apb, LBRM");
+    set_lbrm(0, 256);
+    send_tb(1, header_pack(256, 8, 1, 2, 1, 1, 400, 1), random_seed());
+    wait_idle(5000, "apb, LBRM off");
+    set_quantizer(custom_thresh, custom_level);
+    send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
+    send_tb(1, header_pack(256, 2, 1, 1, 1, 1, 2400, 3), random_seed());
+    wait_idle(10000, "apb, quantizer");
+    send_tb(0, header_pack(256, 4, 1, 1, 1, 0, 1000, 2), random_seed());
+    wait_idle(10000, "apb, quantizer retransmission");
+    quantizer_reset();
+    set_quantizer(thresh, level);
+
+    // RELEASE of a held slice and of a free one
+    dec_hold_last = 1;
+    send(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 4), random_seed(), -1, 1, 0, id);
+    wait_serial(id, id);
+    while (!slot_drained[id] || !slot_described[id])
+      @(posedge clk);
+    dec_hold_last = 0;
+    cycles(200);
+    slice = slot_info[id].slice;
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.check(REG_STATUS, {8'h00, 8'h00, 8'(1 << slice), 8'hFF & ~8'(1 << slice)}, "STATUS with a held slice");
+    u_apb.write(REG_RELEASE, 32'(1 << slice) | 32'(1 << ((slice + 3) % 8)));
+    u_apb.check(REG_RELEASE, 32'h0, "RELEASE after a write");
+    slot_read_done[id] = 1;
+    slot_retire(id);
+    pclk_cycles(SETTLE_PCLK);
+    dec_extra_slice.push_back(slice);
+    dec_extra_addr.push_back(0);
+    cycles(300);
+    check_all_free("apb after RELEASE");
+    send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 5), random_seed());
+    wait_idle(10000, "apb, after RELEASE");
+    u_apb.check(REG_ID, ID_VALUE, "ID");
+    check_counters("apb");
+  endtask
+
+  // Run
+
+  initial begin
+    int unsigned seed_value;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    seed = seed_value;
+    void'($urandom(seed));
+    pclk_phase_ns = real'($urandom % 5000) / 1000.0;
+    verbose = $test$plusargs("verbose");
+    $display("harq_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    rst_n = 0;
+    preset_n = 0;
+    expect_flush = 1;
+    awaiting_flush = 1;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    fork
+      begin
+        @(negedge pclk);
+        preset_n = 1;
+      end
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    cycles(8);
+
+    case (test)
+      "workload": test_workload();
+      "retx": test_retx();
+      "modes": test_modes();
+      "wrap": test_wrap();
+      "rows": test_rows();
+      "burst": test_burst();
+      "errors": test_errors();
+      "stalls": test_stalls();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    cycles(20);
+    $display("FIGURE cycles %0d", cycle);
+    $display("harq_tb: %0d blocks checked, %0d reads, %0d drain messages, %0d load requests", blocks_checked,
+             dec_reads_issued, drain_messages, load_requests);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit))
+      limit = 400000;
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test, limit));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

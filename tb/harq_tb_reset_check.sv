@@ -1,0 +1,68 @@
+// Ports that must be quiet while their domain is in reset
+module harq_tb_reset_check (
+  input logic clk,
+  input logic pclk,
+  input logic rst_n,
+  input logic preset_n,
+  input logic llr0_ready,
+  input logic llr1_ready,
+  input logic load_ready,
+  input logic load_req_valid,
+  input logic dec_req_ready,
+  input logic dec_rsp_valid,
+  input logic dec_cb_valid,
+  input logic drain_valid,
+  input logic apb_ready
+);
+
+  import harq_tb_pkg::*;
+
+  // The synchronized reset is asserted 2 to 3 cycles after the input falls and ends 2 to 3 cycles after it rises
+  int core_low;
+  int core_high;
+  int core_last_low;
+  int apb_low;
+  int apb_high;
+  int apb_last_low;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+      core_last_low = core_low;
+    end else begin
+      core_high++;
+      core_low = 0;
+    end
+
+    if ((core_low >= 4 || (core_high >= 1 && core_high <= 2 && core_last_low >= 4)) &&
+        (llr0_ready !== 1'b0 || llr1_ready !== 1'b0 || load_ready !== 1'b0 || load_req_valid !== 1'b0 ||
+         dec_req_ready !== 1'b0 || dec_rsp_valid !== 1'b0 || dec_cb_valid !== 1'b0 || drain_valid !== 1'b0))
+      fail($sformatf("core port active in reset: llr0_ready %b llr1_ready %b load_ready %b load_req_valid %b dec_req_ready %b dec_rsp_valid %b dec_cb_valid %b drain_valid %b", llr0_ready, llr1_ready,
+                     load_ready, load_req_valid, dec_req_ready, dec_rsp_valid, dec_cb_valid, drain_valid));
+
+    if (verbose && core_high >= 1 && core_high <= 8 && core_last_low >= 4)
+      $display("harq_tb: %0d cycles after rst_n rose: dec_req_ready %b load_ready %b llr0_ready %b load_req_valid %b",
+               core_high, dec_req_ready, load_ready, llr0_ready, load_req_valid);
+
+    // dec_req_ready is high whenever the core is out of reset
+    if (core_high >= 4 && core_last_low >= 4 && dec_req_ready !== 1'b1)
+      fail($sformatf("dec_req_ready is %b with the core out of reset", dec_req_ready));
+    if (core_high >= 4 && core_last_low >= 4 && load_ready === 1'bx)
+      fail("load_ready unknown with the core out of reset");
+  end
+
+  always @(posedge pclk) begin
+    if (!preset_n) begin
+      apb_low++;
+      apb_high = 0;
+      apb_last_low = apb_low;
+    end else begin
+      apb_high++;
+      apb_low = 0;
+    end
+    if ((apb_low >= 4 || (apb_high >= 1 && apb_high <= 2 && apb_last_low >= 4)) && apb_ready !== 1'b0)
+      fail($sformatf("apb_ready is %b in reset", apb_ready));
+  end
+
+endmodule

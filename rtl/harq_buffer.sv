@@ -87,6 +87,8 @@ module harq_buffer
   // Resets: west and east logic, the settings crossing, one per slice column
   logic [6:0] core_rst_n;
   logic [0:0] apb_rst_n;
+  logic       core_port_rst_n;
+  logic       apb_port_rst_n;
   logic       west_rst_n;
   logic       east_rst_n;
   logic       cfg_rst_n;
@@ -95,12 +97,14 @@ module harq_buffer
   top_reset #(.COPIES(7)) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(core_port_rst_n),
     .rst_n_out(core_rst_n)
   );
 
   top_reset #(.COPIES(1)) u_apb_reset (
     .clk(pclk),
     .rst_n(preset_n),
+    .port_rst_n(apb_port_rst_n),
     .rst_n_out(apb_rst_n)
   );
 
@@ -125,6 +129,7 @@ module harq_buffer
   top_apb u_apb (
     .pclk(pclk),
     .rst_n(apb_rst_n[0]),
+    .port_rst_n(apb_port_rst_n),
     .scan_en(scan_en),
     .apb_sel(apb_sel),
     .apb_enable(apb_enable),
@@ -148,7 +153,7 @@ module harq_buffer
   logic [1:0]        reject_event;
   logic [1:0]        short_event;
   logic [1:0]        long_event;
-  logic              stale_event;
+  logic [1:0]        stale_event;
   logic              error_event;
 
   top_cfg u_cfg (
@@ -193,8 +198,11 @@ module harq_buffer
   logic [1:0]                     want;
   logic [1:0]                     grant;
   logic [2:0]                     grant_slice;
-  logic [SLICES-1:0]              primed;
   logic [SLICES-1:0]              owner;
+  logic [1:0]                     pace;
+  logic [2*16-1:0]                invalidate_pending;
+  logic                           invalidate_sent;
+  logic [4:0]                     invalidate_target;
   logic [1:0][E_W-1:0]            block_e;
   logic [1:0][NCB_W-1:0]          block_k0;
   logic [1:0][NCB_W-1:0]          block_ncb;
@@ -210,6 +218,7 @@ module harq_buffer
   logic [1:0][K_W-1:0]            block_k;
   logic [1:0][FILL_W-1:0]         block_fill;
   logic [1:0]                     invalidate;
+  logic [1:0][SLICES-1:0]         drop_slices;
   logic [1:0][PROC_W-1:0]         invalidate_proc;
   logic [1:0][SLICES-1:0]         split_valid;
   logic [1:0][63:0]               split_data;
@@ -246,8 +255,10 @@ module harq_buffer
     top_ingress u_ingress (
       .clk(clk),
       .rst_n(west_rst_n),
+      .port_rst_n(core_port_rst_n),
       .scan_en(scan_en),
       .enable(configured),
+      .pace(pace[n]),
       .llr_valid(stream_valid[n]),
       .llr_ready(stream_ready[n]),
       .llr_hdr(stream_hdr[n]),
@@ -311,7 +322,7 @@ module harq_buffer
       .want(want[n]),
       .grant(grant[n]),
       .grant_slice(grant_slice),
-      .primed(primed),
+      .pending(invalidate_pending[16*n +: 16]),
       .block_e(block_e[n]),
       .block_k0(block_k0[n]),
       .block_ncb(block_ncb[n]),
@@ -330,6 +341,7 @@ module harq_buffer
       .invalidate_proc(invalidate_proc[n]),
       .short_event(short_event[n]),
       .long_event(long_event[n]),
+      .drop_slices(drop_slices[n]),
       .llr_valid(split_valid[n]),
       .llr_data(split_data[n]),
       .llr_mask(split_mask[n]),
@@ -388,9 +400,10 @@ module harq_buffer
     .block_zc(block_zc),
     .block_k(block_k),
     .block_fill(block_fill),
-    .primed(primed),
     .owner(owner),
+    .pace(pace),
     .release_slices(release_slices),
+    .drop_slices(drop_slices),
     .st_free(st_free),
     .st_done(st_done),
     .st_busy(st_busy),
@@ -425,7 +438,6 @@ module harq_buffer
   );
 
   // Load path
-  logic [2*16-1:0]    invalidate_pending;
   logic [SLICES-1:0]  slice_load_valid;
   logic [SLICES-1:0]  slice_load_ready;
   logic               slice_load_last;
@@ -436,10 +448,15 @@ module harq_buffer
   top_load u_load (
     .clk(clk),
     .rst_n(west_rst_n),
+    .port_rst_n(core_port_rst_n),
     .push(load_push),
     .push_tag(load_push_tag),
     .push_slice(load_push_slice),
     .invalidate_pending(invalidate_pending),
+    .invalidate_sent(invalidate_sent),
+    .invalidate_target(invalidate_target),
+    .assigned(blk_valid),
+    .released(blk_release),
     .load_req_valid(load_req_valid),
     .load_req_ready(load_req_ready),
     .load_req_tag(load_req_tag),
@@ -468,7 +485,7 @@ module harq_buffer
   logic [SLICES-1:0][63:0]   rd_rsp_data;
 
   always_ff @(posedge clk) begin
-    if (!east_rst_n) begin
+    if (!core_port_rst_n) begin
       dec_req_ready <= 1'b0;
     end else begin
       dec_req_ready <= 1'b1;
@@ -478,6 +495,7 @@ module harq_buffer
   top_read u_read (
     .clk(clk),
     .rst_n(east_rst_n),
+    .port_rst_n(core_port_rst_n),
     .level(cfg_level),
     .dec_req_valid(dec_req_valid && dec_req_ready),
     .dec_req_slice(dec_req_slice),
@@ -495,13 +513,10 @@ module harq_buffer
     .error_event(error_event)
   );
 
-  // Descriptors and drain, in order of completion
+  // Descriptors in order of completion, and the drain
   logic                            descriptor_valid;
   logic [2:0]                      descriptor_slice;
   logic                            descriptor_pop;
-  logic                            drain_head_valid;
-  logic [2:0]                      drain_head_slice;
-  logic                            drain_head_pop;
   logic [SLICES-1:0][ADDR_W-1:0]   st_span_first;
   logic [SLICES-1:0][COUNT_W-1:0]  st_span_count;
   logic [SLICES-1:0][ADDR_W-1:0]   st_wspan_first;
@@ -518,15 +533,13 @@ module harq_buffer
     .done(done_q),
     .descriptor_valid(descriptor_valid),
     .descriptor_slice(descriptor_slice),
-    .descriptor_pop(descriptor_pop),
-    .drain_valid(drain_head_valid),
-    .drain_slice(drain_head_slice),
-    .drain_pop(drain_head_pop)
+    .descriptor_pop(descriptor_pop)
   );
 
   top_desc u_desc (
     .clk(clk),
     .rst_n(east_rst_n),
+    .port_rst_n(core_port_rst_n),
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
     .head_pop(descriptor_pop),
@@ -539,6 +552,7 @@ module harq_buffer
     .table_k(table_k),
     .table_fill(table_fill),
     .table_ncb(table_ncb),
+    .done(done_q),
     .err(err_q),
     .span_first(st_span_first),
     .span_count(st_span_count),
@@ -562,12 +576,14 @@ module harq_buffer
   top_drain u_drain (
     .clk(clk),
     .rst_n(east_rst_n),
+    .port_rst_n(core_port_rst_n),
     .invalidate(invalidate),
     .invalidate_proc(invalidate_proc),
     .invalidate_pending(invalidate_pending),
-    .head_valid(drain_head_valid),
-    .head_slice(drain_head_slice),
-    .head_pop(drain_head_pop),
+    .invalidate_sent(invalidate_sent),
+    .invalidate_target(invalidate_target),
+    .assigned(blk_valid),
+    .released(blk_release),
     .done(done_q),
     .table_cw(table_cw),
     .table_proc(table_proc),

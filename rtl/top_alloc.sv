@@ -1,8 +1,8 @@
 // Slice allocator. A slice is free when it reports st_free and no block is
 // assigned to it; after an assignment it counts as taken until it has left
 // st_free and come back. The two codewords take turns when both ask in one
-// cycle. A block's LLRs may reach its slice no sooner than 64 cycles after
-// its blk_valid, which the primed flags enforce.
+// cycle. The slice holds its llr_ready low until its set-up is done, so LLRs
+// may be offered from the cycle after blk_valid.
 module top_alloc
   import harq_pkg::*;
 (
@@ -26,10 +26,11 @@ module top_alloc
   input  logic [1:0][ZC_W-1:0]            block_zc,
   input  logic [1:0][K_W-1:0]             block_k,
   input  logic [1:0][FILL_W-1:0]          block_fill,
-  output logic [SLICES-1:0]               primed,
   output logic [SLICES-1:0]               owner,
+  output logic [1:0]                      pace,
 
   input  logic [SLICES-1:0]               release_slices,
+  input  logic [1:0][SLICES-1:0]          drop_slices,
   input  logic [SLICES-1:0]               st_free,
   input  logic [SLICES-1:0]               st_done,
   input  logic [SLICES-1:0]               st_busy,
@@ -69,7 +70,8 @@ module top_alloc
   logic [SLICES-1:0] owned;
   logic [SLICES-1:0] left_free;
   logic [SLICES-1:0] available;
-  logic [SLICES-1:0][5:0] hold_count;
+  logic [SLICES-1:0] pool;
+  logic [3:0]        pool_count;
   logic              any_available;
   logic              turn;
   logic              winner;
@@ -117,18 +119,37 @@ module top_alloc
     end
   end
 
-  // Ownership and the start delay
+  // Pacing near the end of free slices
+  // An assignment that leaves fewer than two slices free or clearing, one for
+  // each codeword's next block, holds its codeword to 15 beats in 16 until a
+  // later assignment of that codeword leaves two or more. A clearing slice is
+  // free within 256 cycles, inside the shortest 256QAM block (760 cycles), and
+  // at 15 in 16 the decoder and the drain gain about 6% of each block time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_count <= '0;
+      pace <= '0;
+    end else begin
+      pool_count <= 4'($countones(pool));
+      for (int n = 0; n < 2; n++) begin
+        if (grant[n]) begin
+          pace[n] <= pool_count < 4'd3;
+        end
+      end
+    end
+  end
+
+  // Ownership
   for (genvar s = 0; s < SLICES; s++) begin : g_state
     logic assign_here;
 
     assign assign_here = granted && grant_slice == s;
-    assign primed[s] = hold_count[s] == '0;
+    assign pool[s] = (free_q[s] || (!done_q[s] && !busy_q[s])) && !(owned[s] && !left_free[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owned[s] <= 1'b0;
         left_free[s] <= 1'b0;
-        hold_count[s] <= '0;
       end else begin
         if (assign_here) begin
           owned[s] <= 1'b1;
@@ -137,11 +158,6 @@ module top_alloc
           left_free[s] <= 1'b1;
         end else if (owned[s] && left_free[s] && free_q[s]) begin
           owned[s] <= 1'b0;
-        end
-        if (assign_here) begin
-          hold_count[s] <= 6'd63;
-        end else if (hold_count[s] != '0) begin
-          hold_count[s] <= hold_count[s] - 1'b1;
         end
       end
     end
@@ -205,7 +221,7 @@ module top_alloc
       blk_release <= '0;
     end else begin
       blk_valid <= granted ? SLICES'(1) << grant_slice : '0;
-      blk_release <= release_slices;
+      blk_release <= release_slices | drop_slices[0] | drop_slices[1];
     end
   end
 

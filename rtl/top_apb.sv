@@ -7,6 +7,7 @@ module top_apb
 (
   input  logic               pclk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
 
   input  logic               apb_sel,
@@ -88,7 +89,7 @@ module top_apb
   end
 
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= '0;

@@ -25,7 +25,7 @@ module top_cfg
   input  logic [1:0]        reject_event,
   input  logic [1:0]        short_event,
   input  logic [1:0]        long_event,
-  input  logic              stale_event,
+  input  logic [1:0]        stale_event,
   input  logic              error_event,
   output logic [151:0]      status
 );
@@ -113,8 +113,10 @@ module top_cfg
           longs[n] <= longs[n] + 1'b1;
         end
       end
-      if (stale_event && stales != 16'hFFFF) begin
-        stales <= stales + 1'b1;
+      if (stales > 16'hFFFF - 16'(stale_event)) begin
+        stales <= 16'hFFFF;
+      end else begin
+        stales <= stales + 16'(stale_event);
       end
       if (error_event && errors != 16'hFFFF) begin
         errors <= errors + 1'b1;

@@ -1,9 +1,11 @@
-// Code block descriptor port: one descriptor for each slice that became done
+// Code block descriptor port: one descriptor for each slice that became done,
+// none for a slice that was released before its turn
 module top_desc
   import harq_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            head_valid,
   input  logic [2:0]                      head_slice,
   output logic                            head_pop,
@@ -17,6 +19,7 @@ module top_desc
   input  logic [SLICES-1:0][K_W-1:0]      table_k,
   input  logic [SLICES-1:0][FILL_W-1:0]   table_fill,
   input  logic [SLICES-1:0][NCB_W-1:0]    table_ncb,
+  input  logic [SLICES-1:0]               done,
   input  logic [SLICES-1:0]               err,
   input  logic [SLICES-1:0][ADDR_W-1:0]   span_first,
   input  logic [SLICES-1:0][COUNT_W-1:0]  span_count,
@@ -43,8 +46,7 @@ module top_desc
   logic [ADDR_W-1:0]  first_q;
   logic [COUNT_W-1:0] count_q;
   logic               selected;
-  logic               last_q;
-  logic               err_q;
+  logic               load;
 
   always_ff @(posedge clk) begin
     first_q <= span_first[head_slice];
@@ -54,29 +56,39 @@ module top_desc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       selected <= 1'b0;
-      dec_cb_valid <= 1'b0;
     end else begin
-      if (dec_cb_valid && dec_cb_ready) begin
-        dec_cb_valid <= 1'b0;
-      end else if (!dec_cb_valid && selected) begin
-        dec_cb_valid <= 1'b1;
-      end
       selected <= head_valid && !dec_cb_valid && !selected;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      dec_cb_valid <= 1'b0;
+      dec_cb_last <= 1'b0;
+      dec_cb_err <= 1'b0;
+    end else begin
+      if (dec_cb_valid && dec_cb_ready) begin
+        dec_cb_valid <= 1'b0;
+        dec_cb_last <= 1'b0;
+        dec_cb_err <= 1'b0;
+      end else if (load) begin
+        dec_cb_valid <= 1'b1;
+        dec_cb_last <= table_last[head_slice];
+        dec_cb_err <= err[head_slice];
+      end
+    end
+  end
+
+  // The flags are port registers of their own, low while no descriptor is offered
   assign head_pop = !dec_cb_valid && selected;
-  assign dec_cb_last = dec_cb_valid && last_q;
-  assign dec_cb_err = dec_cb_valid && err_q;
+  assign load = head_pop && done[head_slice];
 
   always_ff @(posedge clk) begin
-    if (!dec_cb_valid && selected) begin
+    if (load) begin
       dec_cb_slice <= head_slice;
       dec_cb_cw <= table_cw[head_slice];
       dec_cb_proc <= table_proc[head_slice];
       dec_cb_block <= table_block[head_slice];
-      last_q <= table_last[head_slice];
-      err_q <= err[head_slice];
       dec_cb_bg <= table_bg[head_slice];
       dec_cb_zc <= table_zc[head_slice];
       dec_cb_k <= table_k[head_slice];

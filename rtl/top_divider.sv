@@ -1,12 +1,17 @@
 // Radix-4 restoring divider, two quotient digits a cycle. The caller
 // guarantees dividend < divisor * 4**DIGITS, or reads the overflow flag.
+// A start with short set makes only SHORT_DIGITS digits, which then stand
+// in the low bits of the quotient, so that one divider serves two divisions
+// of different lengths.
 module top_divider #(
   parameter int DIVIDEND_W = 21,
   parameter int DIVISOR_W = 9,
-  parameter int DIGITS = 8
+  parameter int DIGITS = 8,
+  parameter int SHORT_DIGITS = DIGITS
 ) (
   input  logic                  clk,
   input  logic                  start,
+  input  logic                  short,
   input  logic [DIVIDEND_W-1:0] dividend,
   input  logic [DIVISOR_W-1:0]  divisor,
   output logic [2*DIGITS-1:0]   quotient,
@@ -16,7 +21,7 @@ module top_divider #(
 
   localparam int Q_W = 2 * DIGITS;
   localparam int TOP_W = DIVISOR_W + 2;
-  localparam int HIGH_W = DIVIDEND_W > Q_W ? DIVIDEND_W - Q_W : 1;
+  localparam int HIGH_W = DIVIDEND_W > 2 * SHORT_DIGITS ? DIVIDEND_W - 2 * SHORT_DIGITS : 1;
 
   logic [DIVISOR_W-1:0] rem;
   logic [Q_W-1:0]       bits;
@@ -29,12 +34,17 @@ module top_divider #(
   logic [1:0]           first_digit;
   logic [1:0]           second_digit;
   logic [TOP_W-1:0]     second_rem;
+  localparam int SHORT_Q_W = 2 * SHORT_DIGITS;
+
   logic [HIGH_W-1:0]    high;
   logic [DIVIDEND_W+Q_W-1:0] wide;
+  logic [DIVIDEND_W+Q_W-1:0] aligned;
   logic [3:0]           steps;
 
+  // A short division starts with its dividend moved up by the digits it skips
   assign wide = {{Q_W{1'b0}}, dividend};
-  assign high = HIGH_W'(wide >> Q_W);
+  assign aligned = short ? wide << (Q_W - SHORT_Q_W) : wide;
+  assign high = HIGH_W'(aligned >> Q_W);
 
   // One digit: compare against d, 2d and 3d and subtract the largest that fits
   function automatic logic [TOP_W+1:0] digit_step(
@@ -69,12 +79,12 @@ module top_divider #(
   always_ff @(posedge clk) begin
     if (start) begin
       rem <= DIVISOR_W'(high);
-      bits <= dividend[Q_W-1:0];
+      bits <= aligned[Q_W-1:0];
       d1 <= TOP_W'(divisor);
       d2 <= TOP_W'({divisor, 1'b0});
       d3 <= TOP_W'({divisor, 1'b0}) + TOP_W'(divisor);
       overflow <= 32'(high) >= 32'(divisor);
-      steps <= 4'(DIGITS / 2);
+      steps <= short ? 4'(SHORT_DIGITS / 2) : 4'(DIGITS / 2);
     end else if (steps != 4'd0) begin
       steps <= steps - 1'b1;
       rem <= second_rem[DIVISOR_W-1:0];

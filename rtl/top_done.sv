@@ -1,5 +1,5 @@
-// Order of completion: slices that became done, oldest first, read once by
-// the descriptor port and once by the drain arbiter
+// Order of completion for the descriptor port: slices that became done,
+// oldest first
 module top_done
   import harq_pkg::*;
 (
@@ -8,10 +8,7 @@ module top_done
   input  logic [SLICES-1:0] done,
   output logic              descriptor_valid,
   output logic [2:0]        descriptor_slice,
-  input  logic              descriptor_pop,
-  output logic              drain_valid,
-  output logic [2:0]        drain_slice,
-  input  logic              drain_pop
+  input  logic              descriptor_pop
 );
 
   logic [SLICES-1:0] done_before;
@@ -19,12 +16,11 @@ module top_done
   logic [2:0]        order [8];
   logic [3:0]        write_ptr;
   logic [3:0]        descriptor_ptr;
-  logic [3:0]        drain_ptr;
   logic              full;
   logic              push;
   logic [2:0]        push_slice;
 
-  assign full = (write_ptr - descriptor_ptr) == 4'd8 || (write_ptr - drain_ptr) == 4'd8;
+  assign full = (write_ptr - descriptor_ptr) == 4'd8;
   assign push = |pending && !full;
 
   always_comb begin
@@ -42,7 +38,6 @@ module top_done
       pending <= '0;
       write_ptr <= '0;
       descriptor_ptr <= '0;
-      drain_ptr <= '0;
     end else begin
       done_before <= done;
       pending <= (pending & ~(push ? SLICES'(1) << push_slice : '0)) | (done & ~done_before);
@@ -51,9 +46,6 @@ module top_done
       end
       if (descriptor_pop) begin
         descriptor_ptr <= descriptor_ptr + 1'b1;
-      end
-      if (drain_pop) begin
-        drain_ptr <= drain_ptr + 1'b1;
       end
     end
   end
@@ -66,7 +58,5 @@ module top_done
 
   assign descriptor_valid = descriptor_ptr != write_ptr;
   assign descriptor_slice = order[descriptor_ptr[2:0]];
-  assign drain_valid = drain_ptr != write_ptr;
-  assign drain_slice = order[drain_ptr[2:0]];
 
 endmodule

@@ -1,20 +1,24 @@
-// Drain arbiter. Invalidates go first, then done blocks in order of
-// completion, one message at a time: the selected slice's words pass a
-// stage in the middle of the spine and the east output stage, and the next
-// message starts after the last word has left the port.
+// Drain arbiter. It sends one message at a time: an invalidate, or the
+// written words of the oldest done block. An invalidate for (cw, proc) waits
+// until every block of that pair assigned before it has drained, and blocks
+// assigned after it wait for it. Each message passes a stage in the middle of
+// the spine and the east output stage, and the next one starts after the last
+// word has left the port.
 module top_drain
   import harq_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
 
   input  logic [1:0]                      invalidate,
   input  logic [1:0][PROC_W-1:0]          invalidate_proc,
   output logic [2*16-1:0]                 invalidate_pending,
+  output logic                            invalidate_sent,
+  output logic [4:0]                      invalidate_target,
 
-  input  logic                            head_valid,
-  input  logic [2:0]                      head_slice,
-  output logic                            head_pop,
+  input  logic [SLICES-1:0]               assigned,
+  input  logic [SLICES-1:0]               released,
   input  logic [SLICES-1:0]               done,
   input  logic [SLICES-1:0]               table_cw,
   input  logic [SLICES-1:0][PROC_W-1:0]   table_proc,
@@ -51,24 +55,24 @@ module top_drain
     FINISH
   } drain_state_t;
 
-  drain_state_t state;
-  logic [4:0]   target;
-  logic [4:0]   lowest;
-  logic [2:0]   slice;
-  logic         pushed;
-  logic         sent;
-  logic         sent_last;
+  drain_state_t      state;
+  logic [4:0]        target;
+  logic [2:0]        slice;
+  logic              pushed;
+  logic              started;
+  logic              sent;
+  logic              sent_last;
+  logic              finished;
+  logic              abandon;
+  logic [SLICES-1:0] owed;
+  logic [SLICES-1:0] behind;
+  logic [SLICES-1:0] done_before;
+  logic [SLICES-1:0] in_drain;
+
+  assign invalidate_sent = state == INVALIDATE && sent;
+  assign invalidate_target = target;
 
   // Pending invalidates, one per codeword and process
-  always_comb begin
-    lowest = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (invalidate_pending[i]) begin
-        lowest = 5'(i);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_pending <= '0;
@@ -76,9 +80,121 @@ module top_drain
       for (int i = 0; i < 32; i++) begin
         if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
           invalidate_pending[i] <= 1'b1;
-        end else if (state == INVALIDATE && sent && 5'(i) == target) begin
+        end else if (invalidate_sent && 5'(i) == target) begin
           invalidate_pending[i] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Blocks still to drain. A block assigned while its pair has an invalidate
+  // pending is behind it; the others hold back the next invalidate of the pair.
+  for (genvar s = 0; s < SLICES; s++) begin : g_owed
+    logic [4:0] pair;
+
+    assign pair = {table_cw[s], table_proc[s]};
+    assign in_drain[s] = state != IDLE && state != INVALIDATE && slice == s;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed[s] <= 1'b0;
+        behind[s] <= 1'b0;
+      end else begin
+        if (assigned[s]) begin
+          owed[s] <= 1'b1;
+        end else if ((finished && slice == s) || (released[s] && !in_drain[s])) begin
+          owed[s] <= 1'b0;
+        end
+        if (assigned[s]) begin
+          behind[s] <= invalidate_pending[pair] && !(invalidate_sent && target == pair);
+        end else if (invalidate_sent && target == pair) begin
+          behind[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Invalidates that no older block of their pair holds back
+  logic [31:0] held_back;
+  logic [31:0] ready_pairs;
+  logic [4:0]  lowest;
+  logic        any_ready;
+
+  always_ff @(posedge clk) begin
+    held_back <= '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (owed[s] && !behind[s]) begin
+        held_back[{table_cw[s], table_proc[s]}] <= 1'b1;
+      end
+    end
+  end
+
+  assign ready_pairs = invalidate_pending & ~held_back;
+  assign any_ready = |ready_pairs;
+
+  always_comb begin
+    lowest = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (ready_pairs[i]) begin
+        lowest = 5'(i);
+      end
+    end
+  end
+
+  // Age order of done blocks: older[i][j] is set when block i became done
+  // before block j, and for two in one cycle by the lower slice number.
+  logic [SLICES-1:0]              rise;
+  logic [SLICES-1:0]              waiting;
+  logic [SLICES-1:0]              candidate;
+  logic [SLICES-1:0]              oldest;
+  logic [SLICES-1:0][SLICES-1:0]  older;
+  logic [2:0]                     chosen;
+  logic                           any_candidate;
+
+  assign rise = done & ~done_before;
+  assign waiting = done_before & owed;
+  assign candidate = waiting & ~behind;
+  assign any_candidate = |candidate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_before <= '0;
+    end else begin
+      done_before <= done;
+    end
+  end
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_age_row
+    for (genvar j = 0; j < SLICES; j++) begin : g_age_column
+      if (i != j) begin : g_pair
+        always_ff @(posedge clk) begin
+          if (rise[j]) begin
+            older[i][j] <= waiting[i] || (rise[i] && i < j);
+          end else if (rise[i]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
+      end else begin : g_self
+        assign older[i][j] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_oldest
+    logic [SLICES-1:0] ahead;
+
+    for (genvar i = 0; i < SLICES; i++) begin : g_ahead
+      assign ahead[i] = candidate[i] && older[i][s];
+    end
+
+    assign oldest[s] = candidate[s] && !(|ahead);
+  end
+
+  always_comb begin
+    chosen = '0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (oldest[s]) begin
+        chosen = 3'(s);
       end
     end
   end
@@ -102,8 +218,10 @@ module top_drain
   logic                out_in_valid;
   logic                out_in_ready;
   logic [ADDR_W+65:0]  out_data;
+  logic                taken;
 
   assign streaming = state == STREAM;
+  assign taken = streaming && slice_valid[slice] && collect_ready;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_ready
     assign slice_ready[s] = streaming && slice == s && collect_ready;
@@ -112,6 +230,8 @@ module top_drain
   top_stage #(.WIDTH(ADDR_W + 65)) u_collect (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
+    .allow(1'b1),
     .in_valid(streaming && slice_valid[slice]),
     .in_ready(collect_ready),
     .in_data({slice_last[slice], slice_addr[slice], slice_data[slice]}),
@@ -122,9 +242,13 @@ module top_drain
 
   assign out_in_valid = collect_valid || (state == INVALIDATE && !pushed);
 
-  top_stage #(.WIDTH(ADDR_W + 66)) u_output (
+  // The two flags lead the word and are cleared in the register when no beat
+  // is held, so drain_inval and drain_last come straight from flops.
+  top_stage #(.WIDTH(ADDR_W + 66), .FLAGS(2)) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .allow(1'b1),
     .in_valid(out_in_valid),
     .in_ready(out_in_ready),
     .in_data(collect_valid ? {1'b0, collect} : {1'b1, 1'b1, ADDR_W'(0), 64'd0}),
@@ -133,28 +257,30 @@ module top_drain
     .out_data(out_data)
   );
 
-  logic out_inval;
-  logic out_last;
-
-  // The flags read low while no beat is offered, so they are never unknown
-  assign {out_inval, out_last, drain_addr, drain_data} = out_data;
-  assign drain_inval = drain_valid && out_inval;
-  assign drain_last = drain_valid && out_last;
+  assign {drain_inval, drain_last, drain_addr, drain_data} = out_data;
   assign sent = drain_valid && drain_ready;
   assign sent_last = sent && drain_last;
+
+  // A message whose first word has left the slice is finished to its last
+  // word even if the slice is released meanwhile, because the slice sends
+  // it whole. One that has not started is dropped when the slice leaves done.
+  assign abandon = streaming && !started && !done[slice] && !taken;
+  assign finished = state == FINISH && (sent_last || (!collect_valid && !drain_valid));
 
   // Message sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       pushed <= 1'b0;
+      started <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           pushed <= 1'b0;
-          if (|invalidate_pending) begin
+          started <= 1'b0;
+          if (any_ready) begin
             state <= INVALIDATE;
-          end else if (head_valid) begin
+          end else if (any_candidate) begin
             state <= SELECT;
           end
         end
@@ -167,17 +293,20 @@ module top_drain
           end
         end
         SELECT: begin
-          state <= done[slice] ? STREAM : IDLE;
+          state <= done[slice] ? STREAM : FINISH;
         end
         STREAM: begin
-          if (slice_valid[slice] && collect_ready && slice_last[slice]) begin
+          if (taken) begin
+            started <= 1'b1;
+          end
+          if (taken && slice_last[slice]) begin
             state <= FINISH;
-          end else if (!done[slice]) begin
+          end else if (abandon) begin
             state <= FINISH;
           end
         end
         FINISH: begin
-          if (sent_last || (!collect_valid && !drain_valid)) begin
+          if (finished) begin
             state <= IDLE;
           end
         end
@@ -188,24 +317,22 @@ module top_drain
     end
   end
 
-  assign head_pop = (state == SELECT && !done[slice]) || (state == FINISH && (sent_last || (!collect_valid && !drain_valid)));
-
   // Message fields, held for the whole message
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       target <= lowest;
-      slice <= head_slice;
+      slice <= chosen;
       drain_cw <= lowest[4];
       drain_proc <= lowest[3:0];
       drain_block <= '0;
       drain_ndi <= 1'b1;
       drain_span_first <= '0;
       drain_span_count <= '0;
-      if (!(|invalidate_pending)) begin
-        drain_cw <= table_cw[head_slice];
-        drain_proc <= table_proc[head_slice];
-        drain_block <= table_block[head_slice];
-        drain_ndi <= table_ndi[head_slice];
+      if (!any_ready) begin
+        drain_cw <= table_cw[chosen];
+        drain_proc <= table_proc[chosen];
+        drain_block <= table_block[chosen];
+        drain_ndi <= table_ndi[chosen];
       end
     end
     if (state == STREAM) begin

@@ -4,8 +4,10 @@ module top_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic              enable,
+  input  logic              pace,
 
   input  logic              llr_valid,
   output logic              llr_ready,
@@ -44,26 +46,38 @@ module top_ingress
   output logic              reject_event
 );
 
-  logic        skid_ready;
   logic        skid_valid;
   logic [65:0] skid_data;
   logic        fifo_full;
   logic        parse_idle;
   logic        push;
+  logic [3:0]  pace_count;
+  logic        allow;
+
+  // Pacing: one cycle in sixteen without ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_count <= '0;
+    end else begin
+      pace_count <= pace_count + 1'b1;
+    end
+  end
+
+  assign allow = enable && !(pace && pace_count == 4'd14);
 
   // West edge
   top_stage #(.WIDTH(66)) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(llr_valid && enable),
-    .in_ready(skid_ready),
+    .port_rst_n(port_rst_n),
+    .allow(allow),
+    .in_valid(llr_valid),
+    .in_ready(llr_ready),
     .in_data({llr_hdr, llr_last, llr_data}),
     .out_valid(skid_valid),
     .out_ready(push),
     .out_data(skid_data)
   );
-
-  assign llr_ready = skid_ready && enable;
 
   // A header enters only when the parser is free, so it starts at the FIFO input
   assign push = skid_valid && !fifo_full && (!skid_data[65] || parse_idle);

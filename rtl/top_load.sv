@@ -1,18 +1,25 @@
 // HARQ load path. Requests leave in assignment order, the first after a
 // reset being a flush. Beats are dropped up to the flush's answer; after
 // that a beat must carry the tag of the oldest open request, and goes to
-// that request's slice. A request of a process waits while an invalidate
-// for it is still to be sent on the drain port.
+// that request's slice. A request made while an invalidate of its process
+// is still to be sent waits for that invalidate. The rest of the answer to a
+// request whose slice is released is dropped and counted, because the slice
+// takes no load beats while it clears.
 module top_load
   import harq_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
 
   input  logic                    push,
   input  logic [TAG_W-2:0]        push_tag,
   input  logic [2:0]              push_slice,
   input  logic [2*16-1:0]         invalidate_pending,
+  input  logic                    invalidate_sent,
+  input  logic [4:0]              invalidate_target,
+  input  logic [SLICES-1:0]       assigned,
+  input  logic [SLICES-1:0]       released,
 
   output logic                    load_req_valid,
   input  logic                    load_req_ready,
@@ -32,7 +39,7 @@ module top_load
   output logic                    slice_empty,
   output logic [63:0]             slice_data,
   output logic [ADDR_W-1:0]       slice_addr,
-  output logic                    stale_event
+  output logic [1:0]              stale_event
 );
 
   localparam logic [TAG_W-1:0] FLUSH_TAG = TAG_W'(1) << TAG_FLUSH_BIT;
@@ -40,6 +47,8 @@ module top_load
   // Requests: written, handed to the port stage, transferred, answered
   logic [TAG_W-2:0] queue_tag [8];
   logic [2:0]       queue_slice [8];
+  logic [7:0]       queue_wait;
+  logic [7:0]       queue_dropped;
   logic [3:0]       write_ptr;
   logic [3:0]       issue_ptr;
   logic [3:0]       sent_ptr;
@@ -58,7 +67,7 @@ module top_load
   assign queue_full = (write_ptr - answer_ptr) == 4'd8;
   assign next_tag = queue_tag[issue_ptr[2:0]];
   assign issue_flush = flush_due;
-  assign issue_valid = flush_due || (issue_ptr != write_ptr && !invalidate_pending[{next_tag[TAG_CW_BIT], next_tag[TAG_PROC_LSB +: PROC_W]}]);
+  assign issue_valid = flush_due || (issue_ptr != write_ptr && !queue_wait[issue_ptr[2:0]]);
   assign issue_tag = issue_flush ? FLUSH_TAG : {1'b0, next_tag};
 
   always_ff @(posedge clk) begin
@@ -68,9 +77,40 @@ module top_load
     end
   end
 
+  // Requests behind an invalidate
+  logic [4:0] push_pair;
+
+  assign push_pair = {push_tag[TAG_CW_BIT], push_tag[TAG_PROC_LSB +: PROC_W]};
+
+  for (genvar e = 0; e < 8; e++) begin : g_wait
+    logic [4:0] pair;
+
+    always_ff @(posedge clk) begin
+      if (push && !queue_full && write_ptr[2:0] == e) begin
+        queue_dropped[e] <= 1'b0;
+      end else if (released[queue_slice[e]]) begin
+        queue_dropped[e] <= 1'b1;
+      end
+    end
+
+    assign pair = {queue_tag[e][TAG_CW_BIT], queue_tag[e][TAG_PROC_LSB +: PROC_W]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_wait[e] <= 1'b0;
+      end else if (push && !queue_full && write_ptr[2:0] == e) begin
+        queue_wait[e] <= invalidate_pending[push_pair] && !(invalidate_sent && invalidate_target == push_pair);
+      end else if (invalidate_sent && invalidate_target == pair) begin
+        queue_wait[e] <= 1'b0;
+      end
+    end
+  end
+
   top_stage #(.WIDTH(TAG_W)) u_request (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .allow(1'b1),
     .in_valid(issue_valid),
     .in_ready(issue_ready),
     .in_data(issue_tag),
@@ -94,10 +134,14 @@ module top_load
   logic                      match;
   logic                      forward;
   logic                      steer_ready;
+  logic                      dropped;
+  logic                      discard;
 
   top_stage #(.WIDTH(TAG_W + ADDR_W + 66)) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .allow(1'b1),
     .in_valid(load_valid),
     .in_ready(load_ready),
     .in_data({load_tag, load_addr, load_last, load_empty, load_data}),
@@ -109,9 +153,9 @@ module top_load
   assign {beat_tag, beat_addr, beat_last, beat_empty, beat_data} = beat;
   assign open = answer_ptr != sent_ptr;
   assign match = !flushing && open && beat_tag == {1'b0, queue_tag[answer_ptr[2:0]]};
-  assign forward = beat_valid && match;
-  assign beat_ready = match ? steer_ready : 1'b1;
-  assign stale_event = beat_valid && !match;
+  assign dropped = queue_dropped[answer_ptr[2:0]];
+  assign forward = beat_valid && match && !dropped;
+  assign beat_ready = match && !dropped ? steer_ready : 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +187,7 @@ module top_load
       if (beat_valid && flushing && flush_sent && beat_tag == FLUSH_TAG) begin
         flushing <= 1'b0;
       end
-      if (forward && steer_ready && beat_last) begin
+      if (beat_valid && match && beat_ready && beat_last) begin
         answer_ptr <= answer_ptr + 1'b1;
       end
     end
@@ -153,22 +197,37 @@ module top_load
   logic                     steer_valid;
   logic [ADDR_W+68:0]       steer;
   logic [2:0]               steer_slice;
+  logic [SLICES-1:0]        gone;
+
+  // A beat already on its way to a slice that is then released is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gone <= '0;
+    end else begin
+      gone <= (gone | released) & ~assigned;
+    end
+  end
+
+  assign discard = steer_valid && gone[steer_slice];
+  assign stale_event = 2'(beat_valid && (!match || dropped)) + 2'(discard);
 
   top_stage #(.WIDTH(ADDR_W + 69)) u_steer (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
+    .allow(1'b1),
     .in_valid(forward),
     .in_ready(steer_ready),
     .in_data({queue_slice[answer_ptr[2:0]], beat_addr, beat_last, beat_empty, beat_data}),
     .out_valid(steer_valid),
-    .out_ready(slice_ready[steer_slice]),
+    .out_ready(slice_ready[steer_slice] || gone[steer_slice]),
     .out_data(steer)
   );
 
   assign {steer_slice, slice_addr, slice_last, slice_empty, slice_data} = steer;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    assign slice_valid[s] = steer_valid && steer_slice == s;
+    assign slice_valid[s] = steer_valid && steer_slice == s && !gone[s];
   end
 
 endmodule

@@ -98,7 +98,6 @@ module top_parse
   logic             layers_bad;
   logic             g_zero;
   logic             big;
-  logic [17:0]      c_dividend;
 
   always_comb begin
     case (qm)
@@ -126,12 +125,13 @@ module top_parse
       layers_bad <= layers == 3'd0 || layers > 3'd4;
       g_zero <= g == '0;
       big <= b > (bg ? 21'd3840 : 21'd8448);
-      c_dividend <= 18'((b + (bg ? 21'd3815 : 21'd8423)) >> 3);
     end
   end
 
-  // One reciprocal multiplier, two stages, shared by the phases: C (2 and 3),
-  // G / 3 or G / 9 (4 and 5), and the two divisions of k0 (11 and 12, 13 and 14)
+  // One reciprocal multiplier, shared by the phases: C (2 and 3), G / 3 or
+  // G / 9 (4 and 5), and the two divisions of k0 (11 and 12, 13 and 14). The
+  // operands are registered in the phase before the first stage by the logic
+  // that makes them, so the partial products start straight from flops.
   logic [16:0] c_recip;
   logic [19:0] g_recip;
   logic [21:0] multiplicand;
@@ -141,33 +141,40 @@ module top_parse
   logic        first_stage;
   logic        second_stage;
   logic [41:0] product;
+  logic [41:0] sum;
   logic [19:0] g_prime;
-  logic [21:0] k0_product;
   logic [19:0] k0_recip;
   logic [15:0] k0_column;
   logic [19:0] odd_recip;
+  logic [15:0] n_clipped;
+  logic [5:0]  k0_numerator;
+  logic [3:0]  zc_shift;
 
   assign c_recip = bg ? 17'd70345 : 17'd127463;
   assign g_recip = threes == 2'd2 ? 20'd233017 : 20'd699051;
   assign k0_recip = bg ? 20'd671089 : 20'd1016801;
+  assign sum = 42'(partial_low) + (42'(partial_high) << 10);
+  assign k0_column = 16'(sum >> ((bg ? 6'd25 : 6'd26) + 6'(zc_shift)));
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (phase)
-      5'd2: begin
-        multiplicand = 22'(c_dividend);
-        multiplier = 20'(c_recip);
+      5'd1: begin
+        multiplicand <= 22'(TBS_W'(b + (bg ? 21'd3815 : 21'd8423)) >> 3);
+        multiplier <= 20'(c_recip);
       end
-      5'd4: begin
-        multiplicand = 22'(g_shifted);
-        multiplier = g_recip;
+      5'd3: begin
+        multiplicand <= 22'(g_shifted);
+        multiplier <= g_recip;
       end
-      5'd11: begin
-        multiplicand = k0_product;
-        multiplier = k0_recip;
+      5'd10: begin
+        multiplicand <= 22'(n_clipped) * 22'(k0_numerator);
+        multiplier <= k0_recip;
+      end
+      5'd12: begin
+        multiplicand <= 22'(k0_column);
+        multiplier <= odd_recip;
       end
       default: begin
-        multiplicand = 22'(k0_column);
-        multiplier = odd_recip;
       end
     endcase
   end
@@ -181,7 +188,7 @@ module top_parse
       partial_high <= multiplicand * multiplier[19:10];
     end
     if (second_stage) begin
-      product <= 42'(partial_low) + (42'(partial_high) << 10);
+      product <= sum;
     end
   end
 
@@ -209,28 +216,39 @@ module top_parse
   logic             g_bad;
   logic             blocks_bad;
 
-  always_comb begin
-    if (!bg) begin
-      kb = 5'd22;
-    end else if (b > 21'd640) begin
-      kb = 5'd10;
-    end else if (b > 21'd560) begin
-      kb = 5'd9;
-    end else if (b > 21'd192) begin
-      kb = 5'd8;
-    end else begin
-      kb = 5'd6;
+  // Kb and the per-block step of the t dividend, registered early to keep
+  // them off the path into the dividers
+  logic [5:0]       kb_step;
+  logic [TBS_W-1:0] b_less;
+
+  always_ff @(posedge clk) begin
+    if (phase == 5'd2) begin
+      if (!bg) begin
+        kb <= 5'd22;
+      end else if (b > 21'd640) begin
+        kb <= 5'd10;
+      end else if (b > 21'd560) begin
+        kb <= 5'd9;
+      end else if (b > 21'd192) begin
+        kb <= 5'd8;
+      end else begin
+        kb <= 5'd6;
+      end
+      b_less <= b - 1'b1;
+    end
+    if (phase == 5'd3) begin
+      kb_step <= (big ? 6'd24 : 6'd0) + 6'(kb);
     end
   end
 
   assign blocks_kb = blocks * kb;
   // A single block carries no code block CRC, so B' = B there
   assign b_prime = big ? b + 21'(blocks) * 21'd24 : b;
-  assign t_dividend = b + 21'(blocks) * ((big ? 21'd24 : 21'd0) + 21'(kb)) - 1'b1;
+  assign t_dividend = b_less + 21'(blocks) * 21'(kb_step);
   logic        divide_q;
 
   assign divide = phase == 5'd5;
-  assign divide_q = phase == 5'd6;
+  assign divide_q = phase == 5'd9;
 
   always_ff @(posedge clk) begin
     if (phase == 5'd5) begin
@@ -241,13 +259,11 @@ module top_parse
     end
   end
 
-  // Phases 6 to 11: K' = B'/C, t = ceil(K'/Kb), Nref = floor(3 TBS_LBRM / 2C), G'/C
+  // Phases 6 to 14: K' = B'/C, t = ceil(K'/Kb), Nref = floor(3 TBS_LBRM / 2C), G'/C
   logic [15:0] k_quotient;
   logic [8:0]  k_remainder;
   logic        k_overflow;
   logic [11:0] t_quotient;
-  logic [12:0] t_remainder;
-  logic        t_overflow;
   logic [15:0] n_quotient;
   logic [8:0]  n_remainder;
   logic        n_overflow;
@@ -260,40 +276,44 @@ module top_parse
     .start(divide),
     .dividend(b_prime),
     .divisor(blocks),
+    .short(1'b0),
     .quotient(k_quotient),
     .remainder(k_remainder),
     .overflow(k_overflow)
   );
 
-  top_divider #(.DIVIDEND_W(TBS_W), .DIVISOR_W(13), .DIGITS(6)) u_divide_t (
-    .clk(clk),
-    .start(divide),
-    .dividend(t_dividend),
-    .divisor(blocks_kb),
-    .quotient(t_quotient),
-    .remainder(t_remainder),
-    .overflow(t_overflow)
-  );
 
   top_divider #(.DIVIDEND_W(TBS_W + 1), .DIVISOR_W(9), .DIGITS(8)) u_divide_n (
     .clk(clk),
     .start(divide),
     .dividend(limit),
     .divisor(blocks),
+    .short(1'b0),
     .quotient(n_quotient),
     .remainder(n_remainder),
     .overflow(n_overflow)
   );
 
-  top_divider #(.DIVIDEND_W(20), .DIVISOR_W(9), .DIGITS(10)) u_divide_q (
+  // t (phases 5 to 8) and then G'/C (phases 9 to 14) share one divider
+  logic [19:0] tq_quotient;
+  logic [12:0] tq_remainder;
+  logic        tq_overflow;
+
+  top_divider #(.DIVIDEND_W(TBS_W), .DIVISOR_W(13), .DIGITS(10), .SHORT_DIGITS(6)) u_divide_tq (
     .clk(clk),
-    .start(divide_q),
-    .dividend(g_prime),
-    .divisor(blocks),
-    .quotient(q_quotient),
-    .remainder(q_remainder),
-    .overflow(q_overflow)
+    .start(divide || divide_q),
+    .short(divide),
+    .dividend(divide ? t_dividend : TBS_W'(g_prime)),
+    .divisor(divide ? blocks_kb : 13'(blocks)),
+    .quotient(tq_quotient),
+    .remainder(tq_remainder),
+    .overflow(tq_overflow)
   );
+
+  assign t_quotient = tq_quotient[11:0];
+  assign q_quotient = tq_quotient;
+  assign q_remainder = tq_remainder[8:0];
+  assign q_overflow = tq_overflow;
 
   // Phase 9: Zc, the least lifting size a*2^j not below t
   logic [9:0] zc_round;
@@ -317,13 +337,11 @@ module top_parse
   end
 
   // Phase 10: K, N, the odd part of Zc and the first product of k0
-  logic [3:0]       zc_shift;
   logic [3:0]       zc_odd;
   logic [K_W-1:0]   k_prime;
   logic             k_bad;
   logic [NCB_W-1:0] n;
   logic [15:0]      n_ref;
-  logic [5:0]       k0_numerator;
   logic [3:0]       zc_zeros;
 
   always_comb begin
@@ -344,14 +362,15 @@ module top_parse
     end
   end
 
+  assign n_clipped = n_overflow ? 16'hFFFF : n_quotient;
+
   always_ff @(posedge clk) begin
     if (phase == 5'd10) begin
       k_prime <= k_quotient[K_W-1:0];
       k_bad <= k_overflow || k_remainder != '0 || k_quotient[15:K_W] != '0;
       k <= K_W'(zc * (bg ? K_W'(10) : K_W'(22)));
       n <= NCB_W'(zc * (bg ? NCB_W'(50) : NCB_W'(66)));
-      n_ref <= n_overflow ? 16'hFFFF : n_quotient;
-      k0_product <= 22'(n_overflow ? 16'hFFFF : n_quotient) * 22'(k0_numerator);
+      n_ref <= n_clipped;
       zc_shift <= zc_zeros;
       zc_odd <= 4'(zc >> zc_zeros);
     end
@@ -371,7 +390,7 @@ module top_parse
     end
   end
 
-  // Phase 12: filler length inside Ncb, E = NL*Qm*floor(G'/C), and the verdict
+  // Phase 12: filler length inside Ncb
   logic [NCB_W-1:0] fill_top;
 
   assign fill_top = fill_end < ncb ? fill_end : ncb;
@@ -379,6 +398,12 @@ module top_parse
   always_ff @(posedge clk) begin
     if (phase == 5'd12) begin
       fill_len <= fill_top > fill_start ? FILL_W'(fill_top - fill_start) : '0;
+    end
+  end
+
+  // Phase 15: E = NL*Qm*floor(G'/C) and the verdict
+  always_ff @(posedge clk) begin
+    if (phase == 5'd15) begin
       e_short <= E_W'(q_quotient * E_W'(symbol_bits));
       short_blocks <= blocks - q_remainder;
       reject <= reserved_set || tbs_bad || qm_bad || layers_bad || g_zero || g_bad || lbrm_low || blocks_bad || k_bad || q_overflow || q_quotient == '0;
@@ -386,7 +411,6 @@ module top_parse
   end
 
   // Phases 13 to 15: k0 = floor(numerator * Ncb / (N/Zc * a * 2^j)) * Zc
-  assign k0_column = 16'(product >> ((bg ? 6'd25 : 6'd26) + 6'(zc_shift)));
 
   always_comb begin
     case (zc_odd)

@@ -5,6 +5,7 @@ module top_read
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,
   input  logic [55:0]                  level,
 
   input  logic                         dec_req_valid,
@@ -128,7 +129,7 @@ module top_read
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       dec_rsp_valid <= 1'b0;
       dec_rsp_err <= 1'b0;
     end else begin

@@ -4,6 +4,7 @@ module top_reset #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  output logic              port_rst_n,
   output logic [COPIES-1:0] rst_n_out
 );
 
@@ -16,6 +17,11 @@ module top_reset #(
     .d(rst_n),
     .q(rst_n_sync)
   );
+
+  // The port registers take the reset a cycle ahead of the logic behind
+  // them, so every ready and valid output is low from the cycle in which the
+  // distributed reset is asserted.
+  assign port_rst_n = rst_n_sync;
 
   always_ff @(posedge clk) begin
     rst_n_out <= {COPIES{rst_n_sync}};

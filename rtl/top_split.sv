@@ -2,8 +2,9 @@
 // blocks of each parsed transport block, asks the allocator for a slice one
 // block ahead and queues the assigned blocks in stream order. The splitter
 // cuts the FIFO's beats at block boundaries, E LLRs a block, sends a
-// straddling beat to both slices at once, closes blocks of a stream that ends
-// early, and drops beats of rejected headers and beats past G.
+// straddling beat to both slices at once, closes the open block of a stream
+// that ends early and releases the slices of blocks that got no LLR, and
+// drops beats of rejected headers and beats past G.
 module top_split
   import harq_pkg::*;
 (
@@ -38,7 +39,7 @@ module top_split
   output logic                    want,
   input  logic                    grant,
   input  logic [2:0]              grant_slice,
-  input  logic [SLICES-1:0]       primed,
+  input  logic [15:0]             pending,
   output logic [E_W-1:0]          block_e,
   output logic [NCB_W-1:0]        block_k0,
   output logic [NCB_W-1:0]        block_ncb,
@@ -58,6 +59,7 @@ module top_split
   output logic [PROC_W-1:0]       invalidate_proc,
   output logic                    short_event,
   output logic                    long_event,
+  output logic [SLICES-1:0]       drop_slices,
 
   output logic [SLICES-1:0]       llr_valid,
   output logic [63:0]             llr_data,
@@ -98,6 +100,7 @@ module top_split
   // Block queue, entry 0 is the block being filled
   logic [1:0]          q_valid;
   logic [1:0]          q_reject;
+  logic [1:0]          q_fresh;
   logic [1:0]          q_last;
   logic [1:0][2:0]     q_slice;
   logic [1:0][E_W-1:0] q_e;
@@ -113,6 +116,7 @@ module top_split
   logic                closing;
   logic                seq_old;
   logic                room;
+  logic                invalidate_busy;
   logic                push;
   logic                push_reject;
   logic [E_W-1:0]      push_e;
@@ -124,7 +128,10 @@ module top_split
   assign closing = state == HEADER || state == END_CLOSE;
 
   // Sequencer
-  assign parse_take = parse_valid && !tb_active && (!parse_reject || room);
+  // A new-data header waits while the last invalidate of its process is
+  // still to be sent, so that each invalidate has its own place in the order.
+  assign invalidate_busy = parse_ndi && !parse_reject && pending[parse_proc];
+  assign parse_take = parse_valid && !tb_active && (!parse_reject || room) && !invalidate_busy;
   assign want = tb_active && room && !(closing && seq_old);
   assign invalidate = parse_take && !parse_reject && parse_ndi;
   assign invalidate_proc = parse_proc;
@@ -210,6 +217,10 @@ module top_split
   logic            b_exact;
   logic            old0;
   logic            old1;
+  logic            drop0;
+  logic            drop1;
+  logic            touch0;
+  logic            touch1;
 
   assign avail = 4'd8 - 4'(lane);
   assign a_fills = q_e[0] >= E_W'(avail);
@@ -237,6 +248,8 @@ module top_split
     lane_next = lane;
     short_event = 1'b0;
     long_event = 1'b0;
+    drop0 = 1'b0;
+    drop1 = 1'b0;
     case (state)
       IDLE, DROP: begin
         if (head_valid && head_header) begin
@@ -247,15 +260,20 @@ module top_split
         end
       end
       HEADER, END_CLOSE: begin
-        if (old0) begin
-          if (out_ready && primed[q_slice[0]] && (!old1 || primed[q_slice[1]])) begin
+        // Only a block that has LLRs is closed; the others never started
+        if (old0 && q_fresh[0]) begin
+          pop0 = 1'b1;
+          pop1 = old1;
+          drop0 = 1'b1;
+          drop1 = old1;
+        end else if (old0) begin
+          if (out_ready) begin
             issue = 1'b1;
             a_valid = 1'b1;
             a_close = 1'b1;
-            b_valid = old1;
-            b_close = old1;
             pop0 = 1'b1;
             pop1 = old1;
+            drop1 = old1;
           end
         end else if (!seq_old) begin
           head_pop = state == HEADER;
@@ -272,7 +290,7 @@ module top_split
         if (head_valid && head_header) begin
           state_next = HEADER;
           short_event = 1'b1;
-        end else if (head_valid && q_valid[0] && primed[q_slice[0]] && out_ready) begin
+        end else if (head_valid && q_valid[0] && out_ready) begin
           issue = 1'b1;
           a_valid = 1'b1;
           if (a_fills) begin
@@ -301,7 +319,7 @@ module top_split
               head_pop = 1'b1;
               lane_next = '0;
               state_next = IDLE;
-            end else if (q_valid[1] && primed[q_slice[1]]) begin
+            end else if (q_valid[1]) begin
               b_valid = 1'b1;
               if (b_fills || b_exact) begin
                 b_count = b_avail;
@@ -366,6 +384,10 @@ module top_split
     end
   end
 
+  assign drop_slices = (drop0 ? SLICES'(1) << q_slice[0] : '0) | (drop1 ? SLICES'(1) << q_slice[1] : '0);
+  assign touch0 = issue && a_valid && state == STREAM;
+  assign touch1 = issue && b_valid && state == STREAM;
+
   // Block queue: pops first, then the push into the first free entry
   logic            shifted_valid;
   logic            keep_valid;
@@ -388,7 +410,9 @@ module top_split
   always_ff @(posedge clk) begin
     if (keep_valid) begin
       q_e[0] <= e0_next;
+      q_fresh[0] <= q_fresh[0] && !touch0;
       if (push) begin
+        q_fresh[1] <= 1'b1;
         q_reject[1] <= push_reject;
         q_last[1] <= push_last;
         q_slice[1] <= grant_slice;
@@ -396,12 +420,14 @@ module top_split
         q_id[1] <= push_id;
       end
     end else if (shifted_valid) begin
+      q_fresh[0] <= q_fresh[1] && !touch1;
       q_reject[0] <= q_reject[1];
       q_last[0] <= q_last[1];
       q_slice[0] <= q_slice[1];
       q_e[0] <= e1_next;
       q_id[0] <= q_id[1];
       if (push) begin
+        q_fresh[1] <= 1'b1;
         q_reject[1] <= push_reject;
         q_last[1] <= push_last;
         q_slice[1] <= grant_slice;
@@ -409,6 +435,7 @@ module top_split
         q_id[1] <= push_id;
       end
     end else if (push) begin
+      q_fresh[0] <= 1'b1;
       q_reject[0] <= push_reject;
       q_last[0] <= push_last;
       q_slice[0] <= grant_slice;
@@ -447,6 +474,8 @@ module top_split
   top_stage #(.WIDTH(BEAT_W)) u_broadcast (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
+    .allow(1'b1),
     .in_valid(issue),
     .in_ready(out_ready),
     .in_data({dest, a_valid, q_slice[0], a_mask, a_close, b_mask, b_close, head_data}),

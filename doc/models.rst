@@ -14,16 +14,17 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          1,395,593   52 s         pass
-slice_lifecycle_pair   two codewords          3,630,005   128 s        pass
+slice_lifecycle        process reuse          2,696,069   154 s        pass
+slice_lifecycle_pair   two codewords          2,268,095   107 s        pass
 bank_rmw               collision size         2,031       under 1 s    pass
-bank_rmw_burst16       aligned burst, 16      549         18 s         pass
-bank_rmw_burst8        aligned burst, 8       654         17 s         pass
+bank_rmw_burst16       aligned burst, 16      549         19 s         pass
+bank_rmw_burst8        aligned burst, 8       654         19 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took about four
-minutes.
+compiled with ``gcc -O2 -mcx16``. The whole target took about six
+minutes. The two-codeword script with two core resets took 335 s, so it
+runs with one.
 
 Bank read-modify-write pipeline
 -------------------------------
@@ -296,11 +297,11 @@ whose soft bits the store holds at the start. Two scripts are checked:
 * two codewords: codeword 0 sends a retransmission of block 0 in two code
   blocks while codeword 1 sends its first retransmission.
 
-In both, any step may be a core reset (at most two), a forced release (at
-most one) or an early end of a stream (at most one). The decoder may give
-up on a block, after which software releases it. The store is never
-reset, and neither are its queues: beats and messages already transferred
-stay in flight. At a core reset the demapper drops the transport block
+In both, any step may be a core reset (at most two in the first script
+and one in the second), a forced release (at most one) or an early end of
+a stream (at most one). The decoder may give up on a block, after which
+software releases it. The store is never reset, and neither are its
+queues: beats and messages already transferred stay in flight. At a core reset the demapper drops the transport block
 that it was sending and the decoder drops every descriptor that it holds.
 
 A message that the receiving state does not expect is an error, for
@@ -319,13 +320,17 @@ block's end or a read that returns another block. The other checks are:
   block follows the invalidate that covers it;
 * deadlock: from every state, a state is reachable in which every
   transport block has ended, every slice is free and every queue is empty
-  (a liveness property), and no state is without a next step.
+  (a liveness property), and no state is without a next step. At any step
+  the model may also decide that no further reset, release or early end
+  will come, so that a stuck state cannot be left through one of them.
 
 Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
 
-These are the rules that the model needs in order to pass. The plan and
-the interface leave them open, so the specification should take them up:
+These are the rules that the model needs in order to pass. The plan left
+them open. The interface has since taken up some of them (the invalidate
+after older drains, the release), and the specification should take up
+the rest:
 
 * The store answers a load request only after applying every invalidate
   and every drain beat that transferred before it, on either port. The
@@ -345,9 +350,11 @@ the interface leave them open, so the specification should take them up:
   its (cw, proc) at the header has drained or been released. A second
   new-data header on that (cw, proc) while the invalidate waits shares it.
 * A load request queued behind a pending invalidate of its (cw, proc)
-  waits for it. A load request also waits for every slice that held an
-  undrained block with the same (cw, proc, block) when the request was
-  queued. Both waits are a slice mask taken when the request or the
+  waits for it, and a request queued before the header does not. The
+  interface now holds every load request of the process until the
+  invalidate has transferred, which deadlocks (L11). A load request also
+  waits for every slice that held an undrained block with the same
+  (cw, proc, block) when the request was queued. Both waits are a slice mask taken when the request or the
   invalidate is queued. Comparing with whatever slices hold such blocks
   later deadlocks, because a newer block of the same process then waits
   for an older one and the older one for the newer one.
@@ -369,8 +376,11 @@ the interface leave them open, so the specification should take them up:
 Findings
 ^^^^^^^^
 
-Each row is the counterexample that the model gives with the rule named
-turned off, and a case for the testbench:
+Each row is a counterexample that the model gives with the rule named
+turned off (each rule is a constant at the top of the model), and a case
+for the testbench. L7 and L11 came from other forms of the wait rules,
+and L2 from an earlier model that took a flush answer with no flush open
+as an error.
 
 ===  ==============================================================  ==========
 #    Counterexample                                                  Run
@@ -379,10 +389,11 @@ L1   No flush after a core reset: a retransmission's load is         reset_core
      requested, the core is reset, new data and its retransmission
      follow on the same process, and the old answer's beats carry
      the new request's tag and are combined.
-L2   Flush without the reset count: with two core resets close       reset_core
+L2   Flush without the reset count: at two core resets close         reset_core
      together, the first flush's answer ends the dropping of the
-     second. In these scripts no load of the same tag follows soon
-     enough to be combined, but with one it becomes L1.
+     second, and the second flush's answer then arrives with no
+     flush open. In these scripts no load of the same tag follows
+     soon enough to be combined, but with one it becomes L1.
 L3   Core reset between a new-data header and its invalidate: the    reset_core
      next header is a retransmission, which loads the soft bits of
      the process's older data.
@@ -405,6 +416,11 @@ L9   RELEASE while the decoder reads: the slice finishes another     errors
      block and the decoder's next read returns it.
 L10  An early end closes two blocks in the same cycle, and their     errors
      descriptors leave in reverse block order.
+L11  All load requests of a process held while its invalidate is     retx
+     pending, as the interface now says: a retransmission's request
+     is still unsent at the next new-data header, and the
+     retransmission waits for its load, the load for the
+     invalidate, and the invalidate for the retransmission's drain.
 ===  ==============================================================  ==========
 
 Without the invalidate itself (DR-16), the model fails at the store's
@@ -423,5 +439,5 @@ are left to the read-modify-write model. Header rejection, long streams,
 the APB reset and the register crossing are not in it, nor is any
 timing: the clear, the ten-cycle read and the store's latency are single
 steps. With two decoder reads a block and one core reset the process
-reuse script also passes (514,000 states), but that size is not part of
-``make model``.
+reuse script also passes (960,342 states, 48 s), but that size is not part
+of ``make model``.

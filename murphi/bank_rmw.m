@@ -1,0 +1,775 @@
+-- Bank read-modify-write pipeline of one slice, cycle by cycle
+
+-- Size
+--
+-- The run script rewrites this block for the aligned burst (eight rows,
+-- eight banks, 16-lane words), so keep one constant a line.
+const
+  ROWS: 2;
+  BANKS: 2;
+  BANK_WORDS: 2;
+  LANES: 2;
+  BUFFERS: 2;
+  QUEUE_DEPTH: 2;
+  LOAD_SLOTS: 2;
+  COMBINE_CYCLES: 1;
+  MAX_ROW_LLRS: 5;
+  MAX_LOAD_WORDS: 4;
+  SCENARIO_FIRST: 0;
+  SCENARIO_LAST: 5;
+  ENVIRONMENT_STALLS: true;
+  TRACK_WINDOW: false;
+  HAZARD_HOLD: true;
+  ROW_PRIORITY: false;
+
+  WORDS: BANKS * BANK_WORDS;
+  POSITIONS: WORDS * LANES;
+  WINDOW: 16;
+
+  -- contribution bits kept beside every soft bit
+  FROM_PRIOR: 1;
+  FROM_PASS0: 2;
+  FROM_PASS1: 4;
+
+type
+  row_t: 0..ROWS-1;
+  buffer_t: 0..BUFFERS-1;
+  bank_t: 0..BANKS-1;
+  address_t: 0..BANK_WORDS-1;
+  word_t: 0..WORDS-1;
+  lane_t: 0..LANES-1;
+  slot_t: 0..LOAD_SLOTS-1;
+  depth_t: 0..QUEUE_DEPTH;
+  index_t: 0..QUEUE_DEPTH-1;
+  llr_count_t: 0..MAX_ROW_LLRS;
+  load_count_t: 0..MAX_LOAD_WORDS;
+  age_t: 0..COMBINE_CYCLES;
+  wide_t: 0..65535;
+  code_t: -7..7;
+  ghost_t: 0..7;
+  window_count_t: 0..WINDOW;
+
+  soft_t: record
+    code: code_t;
+    ghost: ghost_t;
+  end;
+
+  word_data_t: array [lane_t] of soft_t;
+
+  -- coalescer buffer, one row's 16-LLR word under construction
+  buffer_state_t: enum { BUF_FREE, BUF_FILLING, BUF_QUEUED, BUF_COMBINING };
+  coalescer_t: record
+    status: buffer_state_t;
+    word: word_t;
+    mask: array [lane_t] of boolean;
+    data: word_data_t;
+  end;
+
+  -- prior word from the load port
+  slot_state_t: enum { SLOT_FREE, SLOT_WAITING, SLOT_QUEUED, SLOT_COMBINING };
+  load_slot_t: record
+    status: slot_state_t;
+    word: word_t;
+    data: word_data_t;
+  end;
+
+  -- a bank queue entry is a pointer, never a copy of the word
+  source_t: enum { FROM_ROW, FROM_LOAD };
+  entry_t: record
+    source: source_t;
+    row: row_t;
+    buffer: buffer_t;
+    slot: slot_t;
+    address: address_t;
+    direct: boolean;
+  end;
+
+  queue_t: record
+    count: depth_t;
+    entry: array [index_t] of entry_t;
+  end;
+
+  combine_stage_t: record
+    valid: boolean;
+    bank: bank_t;
+    address: address_t;
+    source: source_t;
+    row: row_t;
+    buffer: buffer_t;
+    slot: slot_t;
+    prior: word_data_t;
+    age: age_t;
+  end;
+
+  write_stage_t: record
+    valid: boolean;
+    bank: bank_t;
+    address: address_t;
+    result: word_data_t;
+  end;
+
+  scenario_t: record
+    number: wide_t;
+    ncb: wide_t;
+    k0: wide_t;
+    row_length: llr_count_t;
+    row_spacing: wide_t;
+    ndi: boolean;
+    wrap: boolean;
+    load_first: wide_t;
+    load_count: load_count_t;
+  end;
+
+var
+  scenario: scenario_t;
+  sram: array [bank_t] of array [address_t] of word_data_t;
+  coalescer: array [row_t] of array [buffer_t] of coalescer_t;
+  current: array [row_t] of buffer_t;
+  load_slot: array [slot_t] of load_slot_t;
+  queue: array [bank_t] of queue_t;
+  combine_stage: combine_stage_t;
+  write_stage: write_stage_t;
+  next_read_bank: bank_t;
+  beats: llr_count_t;
+  load_beats: load_count_t;
+  load_done: boolean;
+  finished: boolean;
+  history: array [0..WINDOW-1] of boolean;
+  history_length: window_count_t;
+  accept_min16: window_count_t;
+
+-- Soft-bit arithmetic
+--
+-- Default quantizer: levels 0 2 6 12 24 40 64 96, thresholds 1 4 9 18 32 52 80.
+function linear(code: code_t): wide_t;
+var magnitude: 0..7;
+begin
+  if code < 0 then magnitude := -code; else magnitude := code; end;
+  if magnitude = 0 then return 0;
+  elsif magnitude = 1 then return 2;
+  elsif magnitude = 2 then return 6;
+  elsif magnitude = 3 then return 12;
+  elsif magnitude = 4 then return 24;
+  elsif magnitude = 5 then return 40;
+  elsif magnitude = 6 then return 64;
+  else return 96;
+  end;
+end;
+
+function requantize(magnitude: wide_t): code_t;
+begin
+  if magnitude >= 80 then return 7;
+  elsif magnitude >= 52 then return 6;
+  elsif magnitude >= 32 then return 5;
+  elsif magnitude >= 18 then return 4;
+  elsif magnitude >= 9 then return 3;
+  elsif magnitude >= 4 then return 2;
+  elsif magnitude >= 1 then return 1;
+  else return 0;
+  end;
+end;
+
+function combine(a: code_t; b: code_t): code_t;
+var pa: wide_t; pb: wide_t;
+begin
+  pa := 0; pb := 0;
+  if a >= 0 then pa := pa + linear(a); else pb := pb + linear(a); end;
+  if b >= 0 then pa := pa + linear(b); else pb := pb + linear(b); end;
+  if pa >= pb then return requantize(pa - pb);
+  else return -requantize(pb - pa);
+  end;
+end;
+
+-- Contribution sets, one bit for each of prior, first pass and second pass
+function has(set: ghost_t; bit: ghost_t): boolean;
+begin
+  return (set / bit) % 2 = 1;
+end;
+
+-- Address map: word w sits in bank (w + w div BANKS) mod BANKS
+function bank_of(w: word_t): bank_t;
+begin
+  return (w + w / BANKS) % BANKS;
+end;
+
+function address_of(w: word_t): address_t;
+begin
+  return w / BANKS;
+end;
+
+function word_at(b: bank_t; a: address_t): word_t;
+begin
+  return a * BANKS + (b + BANKS - a % BANKS) % BANKS;
+end;
+
+function buffer_words(): wide_t;
+begin
+  return (scenario.ncb + LANES - 1) / LANES;
+end;
+
+-- Rate matching of row j, LLR i
+function rank(j: row_t; i: wide_t): wide_t;
+begin
+  return scenario.k0 + j * scenario.row_spacing + i;
+end;
+
+function position(j: row_t; i: wide_t): wide_t;
+begin
+  return rank(j, i) % scenario.ncb;
+end;
+
+function pass_bit(j: row_t; i: wide_t): ghost_t;
+begin
+  if rank(j, i) / scenario.ncb = 0 then return FROM_PASS0; else return FROM_PASS1; end;
+end;
+
+-- Test values
+--
+-- Scenario 4 puts a strong negative prior and two strong positive LLRs on
+-- position 0, and a weak mix on position 1, because those are the cases
+-- where requantizing after every add makes the order visible.
+function llr_code(j: row_t; i: wide_t): code_t;
+begin
+  if scenario.number = 4 then
+    if i = 0 | i = 2 then return 7; end;
+    if j = 0 then return 1; else return 2; end;
+  end;
+  if (j + i) % 3 = 0 then return -2; end;
+  return 1 + (j + i) % 2;
+end;
+
+function prior_code(w: word_t; l: lane_t): code_t;
+begin
+  if scenario.number = 4 & w = 0 then
+    if l = 0 then return -7; else return 1; end;
+  end;
+  if w * LANES + l >= scenario.ncb then return 0; end;
+  return 3 - (w + l) % 3;
+end;
+
+function in_load_span(w: word_t): boolean;
+var offset: wide_t;
+begin
+  offset := (w + buffer_words() - scenario.load_first) % buffer_words();
+  return w < buffer_words() & offset < scenario.load_count;
+end;
+
+-- Scenarios
+procedure set_scenario(number: wide_t);
+begin
+  scenario.number := number;
+  scenario.load_first := 0;
+  scenario.load_count := 0;
+  scenario.ndi := true;
+
+  -- new data, aligned rows, full words written without a read
+  if number = 0 then
+    scenario.ncb := 8; scenario.k0 := 0; scenario.row_length := 4;
+  -- new data, the row boundary splits word 1 between the rows
+  elsif number = 1 then
+    scenario.ncb := 8; scenario.k0 := 0; scenario.row_length := 3;
+  -- new data with wrap, Ncb not a multiple of the word
+  elsif number = 2 then
+    scenario.ncb := 7; scenario.k0 := 2; scenario.row_length := 5;
+  -- retransmission, load of every word in any order against the LLRs
+  elsif number = 3 then
+    scenario.ncb := 8; scenario.k0 := 2; scenario.row_length := 3;
+    scenario.ndi := false; scenario.load_first := 1; scenario.load_count := 4;
+  -- retransmission with wrap, three contributions on positions 0 and 1
+  elsif number = 4 then
+    scenario.ncb := 6; scenario.k0 := 0; scenario.row_length := 4;
+    scenario.ndi := false; scenario.load_first := 0; scenario.load_count := 3;
+  -- retransmission answered by an empty load
+  elsif number = 5 then
+    scenario.ncb := 8; scenario.k0 := 1; scenario.row_length := 4;
+    scenario.ndi := false;
+
+  -- aligned burst: rows 64 words apart, all land in one bank together
+  elsif number = 10 then
+    scenario.ncb := POSITIONS; scenario.k0 := 0; scenario.row_length := MAX_ROW_LLRS;
+  elsif number = 11 then
+    scenario.ncb := POSITIONS; scenario.k0 := 0; scenario.row_length := MAX_ROW_LLRS;
+    scenario.ndi := false;
+  elsif number = 12 then
+    scenario.ncb := POSITIONS; scenario.k0 := 0; scenario.row_length := MAX_ROW_LLRS;
+    scenario.ndi := false; scenario.load_first := 0; scenario.load_count := MAX_LOAD_WORDS;
+  else
+    error "no such scenario";
+  end;
+
+  if number >= 10 then
+    scenario.row_spacing := 64 * LANES;
+  else
+    scenario.row_spacing := scenario.row_length;
+  end;
+  scenario.wrap := ROWS * scenario.row_length > scenario.ncb;
+  assert scenario.row_spacing * (ROWS - 1) + scenario.row_length <= 2 * scenario.ncb "too many passes";
+  assert scenario.row_length <= scenario.ncb "a row passes one position twice";
+  assert buffer_words() <= WORDS "buffer larger than the banks";
+end;
+
+-- Expected result of one position
+function contributions(w: word_t; l: lane_t): ghost_t;
+var bits: ghost_t; p: wide_t;
+begin
+  bits := 0;
+  if in_load_span(w) then bits := bits + FROM_PRIOR; end;
+  p := w * LANES + l;
+  for j: row_t do
+    for i := 0 to scenario.row_length - 1 do
+      if position(j, i) = p then
+        assert !has(bits, pass_bit(j, i)) "one pass reaches a position twice";
+        bits := bits + pass_bit(j, i);
+      end;
+    end;
+  end;
+  return bits;
+end;
+
+function contribution_code(w: word_t; l: lane_t; bit: ghost_t): code_t;
+var p: wide_t;
+begin
+  if bit = FROM_PRIOR then return prior_code(w, l); end;
+  p := w * LANES + l;
+  for j: row_t do
+    for i := 0 to scenario.row_length - 1 do
+      if position(j, i) = p & pass_bit(j, i) = bit then return llr_code(j, i); end;
+    end;
+  end;
+  error "contribution not found";
+  return 0;
+end;
+
+-- True when some order of the position's contributions gives code
+function order_gives(w: word_t; l: lane_t; code: code_t): boolean;
+var
+  bits: ghost_t;
+  weight: ghost_t;
+  count: 0..3;
+  value: array [0..2] of code_t;
+  folded: code_t;
+begin
+  bits := contributions(w, l);
+  count := 0;
+  for bit: 0..2 do
+    weight := bit = 0 ? FROM_PRIOR : (bit = 1 ? FROM_PASS0 : FROM_PASS1);
+    if has(bits, weight) then
+      value[count] := contribution_code(w, l, weight);
+      count := count + 1;
+    end;
+  end;
+  if count = 0 then return code = 0; end;
+  if count = 1 then return code = value[0]; end;
+  if count = 2 then return code = combine(value[0], value[1]); end;
+  for a: 0..2 do
+    for b: 0..2 do
+      for c: 0..2 do
+        if a != b & b != c & a != c then
+          folded := combine(combine(value[a], value[b]), value[c]);
+          if folded = code then return true; end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure check_buffer();
+var w: word_t;
+begin
+  for b: bank_t do
+    for a: address_t do
+      w := word_at(b, a);
+      for l: lane_t do
+        if w >= buffer_words() then
+          assert sram[b][a][l].code = 0 & sram[b][a][l].ghost = 0 "word past the buffer written";
+        else
+          assert sram[b][a][l].ghost = contributions(w, l) "contribution lost";
+          assert order_gives(w, l, sram[b][a][l].code) "result that no order gives";
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Queues
+procedure push(b: bank_t; e: entry_t);
+begin
+  assert queue[b].count < QUEUE_DEPTH "bank queue overflow";
+  queue[b].entry[queue[b].count] := e;
+  queue[b].count := queue[b].count + 1;
+end;
+
+procedure pop(b: bank_t);
+begin
+  for k: index_t do
+    if k + 1 < queue[b].count then
+      queue[b].entry[k] := queue[b].entry[k + 1];
+    end;
+  end;
+  queue[b].count := queue[b].count - 1;
+  undefine queue[b].entry[queue[b].count];
+end;
+
+procedure free_buffer(j: row_t; k: buffer_t);
+begin
+  undefine coalescer[j][k];
+  coalescer[j][k].status := BUF_FREE;
+end;
+
+procedure free_slot(s: slot_t);
+begin
+  undefine load_slot[s];
+  load_slot[s].status := SLOT_FREE;
+end;
+
+-- A word leaves the row at its last LLR for that word
+function row_issues(j: row_t; i: wide_t): boolean;
+begin
+  return i + 1 = scenario.row_length
+       | position(j, i + 1) / LANES != position(j, i) / LANES;
+end;
+
+-- The stream stalls unless every row has a buffer for its LLR and every
+-- bank queue has room for the words that this beat completes.
+function llr_ready(): boolean;
+var w: word_t; need: array [bank_t] of depth_t;
+begin
+  if beats = scenario.row_length then return false; end;
+  for b: bank_t do need[b] := 0; end;
+  for j: row_t do
+    if coalescer[j][current[j]].status != BUF_FREE
+     & coalescer[j][current[j]].status != BUF_FILLING then
+      return false;
+    end;
+    if row_issues(j, beats) then
+      w := position(j, beats) / LANES;
+      if queue[bank_of(w)].count + need[bank_of(w)] = QUEUE_DEPTH then return false; end;
+      need[bank_of(w)] := need[bank_of(w)] + 1;
+    end;
+  end;
+  return true;
+end;
+
+function load_ready(): boolean;
+begin
+  if load_done then return false; end;
+  return exists s: slot_t do load_slot[s].status = SLOT_FREE end;
+end;
+
+function work_pending(): boolean;
+begin
+  return combine_stage.valid | write_stage.valid
+       | (exists b: bank_t do queue[b].count > 0 end)
+       | (exists s: slot_t do load_slot[s].status = SLOT_WAITING end);
+end;
+
+function all_idle(): boolean;
+begin
+  return !work_pending()
+       & (forall j: row_t do forall k: buffer_t do coalescer[j][k].status = BUF_FREE end end)
+       & (forall s: slot_t do load_slot[s].status = SLOT_FREE end);
+end;
+
+-- One clock cycle
+procedure cycle(llr_valid: boolean; load_valid: boolean);
+var
+  offered: boolean;
+  take_llr: boolean;
+  take_load: boolean;
+  placed: boolean;
+  pending: boolean;
+  moved: boolean;
+  port_busy: array [bank_t] of boolean;
+  in_flight: array [bank_t] of array [address_t] of boolean;
+  read_granted: boolean;
+  b: bank_t;
+  w: word_t;
+  p: wide_t;
+  k: buffer_t;
+  e: entry_t;
+  full: boolean;
+  count: window_count_t;
+begin
+  offered := llr_valid & beats < scenario.row_length;
+  take_llr := llr_valid & llr_ready();
+  take_load := load_valid & load_ready();
+  pending := work_pending();
+  moved := take_llr | take_load;
+
+  for x: bank_t do
+    port_busy[x] := false;
+    for a: address_t do in_flight[x][a] := false; end;
+  end;
+  if combine_stage.valid then in_flight[combine_stage.bank][combine_stage.address] := true; end;
+  if write_stage.valid then in_flight[write_stage.bank][write_stage.address] := true; end;
+
+  -- write-back
+  if write_stage.valid then
+    sram[write_stage.bank][write_stage.address] := write_stage.result;
+    port_busy[write_stage.bank] := true;
+    undefine write_stage;
+    write_stage.valid := false;
+    moved := true;
+  end;
+
+  -- combine
+  if combine_stage.valid then
+    combine_stage.age := combine_stage.age + 1;
+    moved := true;
+    if combine_stage.age = COMBINE_CYCLES then
+      write_stage.valid := true;
+      write_stage.bank := combine_stage.bank;
+      write_stage.address := combine_stage.address;
+      write_stage.result := combine_stage.prior;
+      for l: lane_t do
+        if combine_stage.source = FROM_LOAD then
+          alias s: load_slot[combine_stage.slot].data[l] do
+            assert !has(combine_stage.prior[l].ghost, s.ghost) "prior applied twice";
+            write_stage.result[l].code := combine(combine_stage.prior[l].code, s.code);
+            write_stage.result[l].ghost := combine_stage.prior[l].ghost + s.ghost;
+          end;
+        elsif coalescer[combine_stage.row][combine_stage.buffer].mask[l] then
+          alias s: coalescer[combine_stage.row][combine_stage.buffer].data[l] do
+            assert !has(combine_stage.prior[l].ghost, s.ghost) "LLR applied twice";
+            write_stage.result[l].code := combine(combine_stage.prior[l].code, s.code);
+            write_stage.result[l].ghost := combine_stage.prior[l].ghost + s.ghost;
+          end;
+        end;
+      end;
+      if combine_stage.source = FROM_LOAD then
+        free_slot(combine_stage.slot);
+      else
+        free_buffer(combine_stage.row, combine_stage.buffer);
+      end;
+      undefine combine_stage;
+      combine_stage.valid := false;
+    end;
+  end;
+
+  -- read stage: one read a cycle into the combiner, round robin over banks
+  read_granted := false;
+  for round: 0..1 do
+    for offset: bank_t do
+      b := (next_read_bank + offset) % BANKS;
+      if !port_busy[b] & queue[b].count > 0 then
+        e := queue[b].entry[0];
+        if !(HAZARD_HOLD & in_flight[b][e.address])
+         & (!ROW_PRIORITY | round = 1 | e.source = FROM_ROW) then
+          if e.direct then
+            for l: lane_t do
+              assert sram[b][e.address][l].code = 0 & sram[b][e.address][l].ghost = 0
+                "direct write over soft bits";
+            end;
+            sram[b][e.address] := coalescer[e.row][e.buffer].data;
+            free_buffer(e.row, e.buffer);
+            port_busy[b] := true;
+            pop(b);
+            moved := true;
+          elsif !read_granted & !combine_stage.valid then
+            combine_stage.valid := true;
+            combine_stage.bank := b;
+            combine_stage.address := e.address;
+            combine_stage.source := e.source;
+            combine_stage.prior := sram[b][e.address];
+            combine_stage.age := 0;
+            if e.source = FROM_LOAD then
+              combine_stage.slot := e.slot;
+              load_slot[e.slot].status := SLOT_COMBINING;
+            else
+              combine_stage.row := e.row;
+              combine_stage.buffer := e.buffer;
+              coalescer[e.row][e.buffer].status := BUF_COMBINING;
+            end;
+            port_busy[b] := true;
+            read_granted := true;
+            next_read_bank := (b + 1) % BANKS;
+            pop(b);
+            moved := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- LLR beat: one LLR for every row
+  if take_llr then
+    for j: row_t do
+      k := current[j];
+      p := position(j, beats);
+      w := p / LANES;
+      alias c: coalescer[j][k] do
+        if c.status = BUF_FREE then
+          c.status := BUF_FILLING;
+          c.word := w;
+          for l: lane_t do c.mask[l] := false; end;
+        end;
+        assert c.word = w "row wrote into a buffer of another word";
+        assert !c.mask[p % LANES] "position taken twice in one buffer";
+        c.mask[p % LANES] := true;
+        c.data[p % LANES].code := llr_code(j, beats);
+        c.data[p % LANES].ghost := pass_bit(j, beats);
+        if row_issues(j, beats) then
+          full := forall l: lane_t do c.mask[l] end;
+          undefine e;
+          e.source := FROM_ROW;
+          e.row := j;
+          e.buffer := k;
+          e.address := address_of(w);
+          e.direct := scenario.ndi & !scenario.wrap & full;
+          push(bank_of(w), e);
+          c.status := BUF_QUEUED;
+          current[j] := (k + 1) % BUFFERS;
+        end;
+      end;
+    end;
+    beats := beats + 1;
+  end;
+
+  -- waiting prior words take the queue room that the rows left
+  for s: slot_t do
+    if load_slot[s].status = SLOT_WAITING then
+      b := bank_of(load_slot[s].word);
+      if queue[b].count < QUEUE_DEPTH then
+        undefine e;
+        e.source := FROM_LOAD;
+        e.slot := s;
+        e.address := address_of(load_slot[s].word);
+        e.direct := false;
+        push(b, e);
+        load_slot[s].status := SLOT_QUEUED;
+        moved := true;
+      end;
+    end;
+  end;
+
+  -- load beat
+  if take_load then
+    if scenario.load_count = 0 then
+      load_done := true;
+    else
+      placed := false;
+      for s: slot_t do
+        if !placed & load_slot[s].status = SLOT_FREE then
+          w := (scenario.load_first + load_beats) % buffer_words();
+          load_slot[s].status := SLOT_WAITING;
+          load_slot[s].word := w;
+          for l: lane_t do
+            load_slot[s].data[l].code := prior_code(w, l);
+            load_slot[s].data[l].ghost := FROM_PRIOR;
+          end;
+          placed := true;
+        end;
+      end;
+      load_beats := load_beats + 1;
+      if load_beats = scenario.load_count then load_done := true; end;
+    end;
+  end;
+
+  -- llr_accept_min16
+  if TRACK_WINDOW & offered then
+    for x := WINDOW - 1 to 1 by -1 do
+      if x <= history_length then history[x] := history[x - 1]; end;
+    end;
+    history[0] := take_llr;
+    if history_length < WINDOW then history_length := history_length + 1; end;
+    if history_length = WINDOW then
+      count := 0;
+      for x := 0 to WINDOW - 1 do
+        if history[x] then count := count + 1; end;
+      end;
+      if count < accept_min16 then accept_min16 := count; end;
+    end;
+  end;
+
+  if pending & !moved then
+    error "pipeline stuck with work queued";
+  end;
+  if !pending & offered & !take_llr then
+    error "LLR stream held off by an idle pipeline";
+  end;
+  if !pending & load_valid & !load_done & !take_load then
+    error "load held off by an idle pipeline";
+  end;
+
+  if beats = scenario.row_length & load_done & all_idle() then
+    finished := true;
+    check_buffer();
+    if TRACK_WINDOW then
+      put "scenario "; put scenario.number; put " llr_accept_min16 "; put accept_min16; put "\n";
+      if scenario.load_count = 0 then
+        assert accept_min16 >= 15 "LLR stream below 15 of 16 cycles";
+      end;
+    end;
+  elsif beats = scenario.row_length & load_done & !work_pending() then
+    error "words left in the coalescers";
+  end;
+end;
+
+-- Start: cleared banks, idle pipeline
+ruleset number: SCENARIO_FIRST..SCENARIO_LAST do
+  startstate "block start"
+  begin
+    set_scenario(number);
+    for b: bank_t do
+      for a: address_t do
+        for l: lane_t do
+          sram[b][a][l].code := 0;
+          sram[b][a][l].ghost := 0;
+        end;
+      end;
+      queue[b].count := 0;
+      undefine queue[b].entry;
+    end;
+    for j: row_t do
+      for k: buffer_t do free_buffer(j, k); end;
+      current[j] := 0;
+    end;
+    for s: slot_t do free_slot(s); end;
+    undefine combine_stage;
+    combine_stage.valid := false;
+    undefine write_stage;
+    write_stage.valid := false;
+    next_read_bank := 0;
+    beats := 0;
+    load_beats := 0;
+    load_done := scenario.ndi;
+    finished := false;
+    undefine history;
+    history_length := 0;
+    accept_min16 := WINDOW;
+  end;
+end;
+
+-- Every cycle the demapper and the store may or may not offer a beat
+ruleset llr_valid: boolean do
+  ruleset load_valid: boolean do
+    rule "clock"
+      !finished & (!ENVIRONMENT_STALLS -> (llr_valid & load_valid))
+    ==>
+    begin
+      cycle(llr_valid, load_valid);
+    end;
+  end;
+end;
+
+rule "block finished"
+  finished
+==>
+begin
+end;
+
+-- Orders that the combining can take on positions 0 and 1 of scenario 4
+cover "prior -7, LLRs +7 +7 ends at 0" finished & scenario.number = 4 & sram[0][0][0].code = 0;
+cover "prior -7, LLRs +7 +7 ends at +7" finished & scenario.number = 4 & sram[0][0][0].code = 7;
+cover "prior +1, LLRs +1 +2 ends at +2" finished & scenario.number = 4 & sram[0][0][1].code = 2;
+cover "prior +1, LLRs +1 +2 ends at +3" finished & scenario.number = 4 & sram[0][0][1].code = 3;
+cover "hazard rule holds a queue head"
+  exists b: bank_t do
+    queue[b].count > 0 & combine_stage.valid & combine_stage.bank = b
+    & queue[b].entry[0].address = combine_stage.address
+  end;
+
+invariant "one read-modify-write a word"
+  (combine_stage.valid & write_stage.valid & combine_stage.bank = write_stage.bank)
+  -> combine_stage.address != write_stage.address;

@@ -30,8 +30,8 @@ Resets
 =========  ===========  ==================  ==========================================
 Port       Active       Minimum length      Notes
 =========  ===========  ==================  ==========================================
-rst_n      low          320 clk cycles      core; clears every slice, so its buffers
-                        (302 ns in func)    are zero and free when it ends
+rst_n      low          16 clk cycles       core; every slice clears its buffers in
+                        (15 ns in func)     the 256 cycles after it ends
 preset_n   low          8 pclk cycles       APB register file
                         (80 ns)
 =========  ===========  ==================  ==========================================
@@ -68,10 +68,10 @@ Scan
 ----
 
 Scan is full, with ``scan_en`` and ``test_mode`` at 0 in functional use.
-There are 112 chains, shifted at 100 MHz, each at most 600 flops long and in
+There are 120 chains, shifted at 100 MHz, each at most 600 flops long and in
 one clock domain. ``scan_in[12s+c]`` and ``scan_out[12s+c]`` are chain c of
-slice s (s 0 to 7, c 0 to 11). Bits 96 to 111 are the top's own chains, and
-bit 111 is the one on pclk. In the shift mode both clocks run at 10 ns.
+slice s (s 0 to 7, c 0 to 11). Bits 96 to 119 are the top's own chains, and
+bit 119 is the one on pclk. In the shift mode both clocks run at 10 ns.
 
 Power
 -----

@@ -28,10 +28,10 @@ pclk               in     1      APB clock, 10 ns, asynchronous to clk
 preset_n           in     1      APB reset, active low, asynchronous to pclk
 scan_en            in     1      scan shift enable, 0 in functional mode
 test_mode          in     1      scan test mode, 0 in functional mode
-scan_in            in     112    chain inputs: bit 12*s+c is chain c of slice s
-                                 (s 0 to 7, c 0 to 11); bits 96 to 111 are the
-                                 top's own chains
-scan_out           out    112    chain outputs, numbered as scan_in; tied low in RTL
+scan_in            in     120    chain inputs: bit 12*s+c is chain c of slice s
+                                 (s 0 to 7, c 0 to 11); bits 96 to 118 are the
+                                 top's own clk chains and bit 119 its pclk chain
+scan_out           out    120    chain outputs, numbered as scan_in; tied low in RTL
 =================  =====  =====  ==================================================
 
 Codeword streams (west edge), N = 0 and 1
@@ -369,7 +369,7 @@ ignored, and an address outside the map gives ``apb_slverr``.
 Resets
 ^^^^^^
 
-The minimum lengths are 320 clk cycles for ``rst_n`` and 8 pclk cycles for
+The minimum lengths are 16 clk cycles for ``rst_n`` and 8 pclk cycles for
 ``preset_n``, with both clocks running. A reset takes effect 2 to 3 cycles
 of its own clock after the input falls, through its synchronizer, and ends
 2 to 3 cycles after it rises.
@@ -407,7 +407,8 @@ dec_req_ready       high; a read is answered with ``dec_rsp_err``, since no slic
                     done
 dec_cb_valid        low until a block is done
 drain_valid         low until a new-data header is accepted or a block is done
-st_free             high in every slice, as the clear ended inside the reset
+st_free             low; every slice runs its 256-cycle clear after the reset and
+                    raises st_free when it ends, so the first block waits for it
 ==================  ================================================================
 
 In the first cycle after the APB reset ends, an access completes normally

@@ -236,10 +236,10 @@ assertion and release is free. The state afterwards is the power-up state.
 ==========  ===================  ============================================
 Reset       Minimum length       What it must cover
 ==========  ===================  ============================================
-rst_n       320 clk cycles       3 cycles of synchronizer, at most 4 cycles of
-            (302 ns in func)     reset pipeline to the slices and the 256-cycle
-                                 clear, so that every slice is free when the
-                                 reset ends; 57 cycles are left as margin
+rst_n       16 clk cycles        3 cycles of synchronizer and at most 4 cycles of
+            (15 ns in func)      reset pipeline to the slices' control
+                                 registers, with margin; the 256-cycle clear of
+                                 every slice runs after the reset ends
 preset_n    8 pclk cycles        3 cycles of synchronizer, then the core half of
             (80 ns)              each crossing drops its acknowledge (3 clk) and
                                  the APB half sees it (3 pclk)
@@ -402,10 +402,11 @@ the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
-its own port pair (``scan_in[12s+c]``) and adds sixteen chains of its own on
-bits 96 to 111, the last of which holds the apb_clk domain. The first
-placement counted about 8,100 flops in the top's own logic, 462 of them on
-pclk, which eight chains could not hold within 600 flops each. Shift runs at
+its own port pair (``scan_in[12s+c]``) and adds 24 chains of its own on
+bits 96 to 119, the last of which holds the apb_clk domain. The top's own
+logic has about 12,500 flops on clk and 461 on pclk once the ingress FIFOs
+are 32 deep and every column has its stage registers, so 23 chains of at
+most 600 hold the clk flops with about 10% spare. Shift runs at
 100 MHz.
 
 Power

@@ -1,8 +1,10 @@
 // Soft-bit combining buffer, top level. Two ingress paths parse and split
 // the codeword streams into code blocks, the allocator gives every block a
 // slice, and the spine carries LLRs, prior soft bits and block starts west to
-// east and read and drain data back east. The APB settings cross to the core
-// through a request/acknowledge handshake.
+// east and read and drain data back east. Settings, block starts, LLRs, slice
+// state and read responses pass a register stage at every column (g_col), and
+// the read path has its mid-spine stage in u_spine. The APB settings cross to
+// the core through a request/acknowledge handshake.
 module harq_buffer
   import harq_pkg::*;
 (
@@ -198,7 +200,6 @@ module harq_buffer
   logic [1:0]                     want;
   logic [1:0]                     grant;
   logic [2:0]                     grant_slice;
-  logic [SLICES-1:0]              owner;
   logic [1:0]                     pace;
   logic [2*16-1:0]                invalidate_pending;
   logic                           invalidate_sent;
@@ -220,12 +221,9 @@ module harq_buffer
   logic [1:0]                     invalidate;
   logic [1:0][SLICES-1:0]         drop_slices;
   logic [1:0][PROC_W-1:0]         invalidate_proc;
-  logic [1:0][SLICES-1:0]         split_valid;
-  logic [1:0][63:0]               split_data;
-  logic [1:0][SLICES-1:0][7:0]    split_mask;
-  logic [1:0][SLICES-1:0]         split_close;
-  logic [1:0][SLICES-1:0]         split_ready;
-  logic [SLICES-1:0]              slice_llr_ready;
+  logic [1:0]                     split_valid;
+  logic [1:0][SPINE_BEAT_W-1:0]   split_beat;
+  logic [1:0]                     split_ready;
 
   for (genvar n = 0; n < 2; n++) begin : g_codeword
     logic               head_valid;
@@ -343,13 +341,9 @@ module harq_buffer
       .long_event(long_event[n]),
       .drop_slices(drop_slices[n]),
       .llr_valid(split_valid[n]),
-      .llr_data(split_data[n]),
-      .llr_mask(split_mask[n]),
-      .llr_close(split_close[n]),
+      .llr_beat(split_beat[n]),
       .llr_ready(split_ready[n])
     );
-
-    assign split_ready[n] = slice_llr_ready & (n == 0 ? ~owner : owner);
   end
 
   // Allocator and block starts
@@ -400,7 +394,6 @@ module harq_buffer
     .block_zc(block_zc),
     .block_k(block_k),
     .block_fill(block_fill),
-    .owner(owner),
     .pace(pace),
     .release_slices(release_slices),
     .drop_slices(drop_slices),
@@ -483,6 +476,16 @@ module harq_buffer
   logic [SLICES-1:0]         rd_rsp_valid;
   logic [SLICES-1:0]         rd_rsp_err;
   logic [SLICES-1:0][63:0]   rd_rsp_data;
+  logic                      request_valid;
+  logic [2:0]                request_slice;
+  logic [ADDR_W-1:0]         request_addr;
+  logic                      request_last;
+  logic [COLUMNS-1:0]        column_valid;
+  logic [COLUMNS-1:0]        column_err;
+  logic [COLUMNS-1:0][63:0]  column_data;
+  logic                      spine_valid;
+  logic                      spine_err;
+  logic [63:0]               spine_data;
 
   always_ff @(posedge clk) begin
     if (!core_port_rst_n) begin
@@ -501,12 +504,13 @@ module harq_buffer
     .dec_req_slice(dec_req_slice),
     .dec_req_addr(dec_req_addr),
     .dec_req_last(dec_req_last),
-    .rd_valid(rd_valid),
-    .rd_addr(rd_addr),
-    .rd_last(rd_last),
-    .rd_rsp_valid(rd_rsp_valid),
-    .rd_rsp_err(rd_rsp_err),
-    .rd_rsp_data(rd_rsp_data),
+    .request_valid(request_valid),
+    .request_slice(request_slice),
+    .request_addr(request_addr),
+    .request_last(request_last),
+    .spine_valid(spine_valid),
+    .spine_err(spine_err),
+    .spine_data(spine_data),
     .dec_rsp_valid(dec_rsp_valid),
     .dec_rsp_err(dec_rsp_err),
     .dec_rsp_data(dec_rsp_data),
@@ -514,6 +518,12 @@ module harq_buffer
   );
 
   // Descriptors in order of completion, and the drain
+  logic [SLICES-1:0]               east_done;
+  logic [SLICES-1:0]               east_err;
+  logic [SLICES-1:0][ADDR_W-1:0]   east_span_first;
+  logic [SLICES-1:0][COUNT_W-1:0]  east_span_count;
+  logic [SLICES-1:0][ADDR_W-1:0]   east_wspan_first;
+  logic [SLICES-1:0][COUNT_W-1:0]  east_wspan_count;
   logic                            descriptor_valid;
   logic [2:0]                      descriptor_slice;
   logic                            descriptor_pop;
@@ -530,7 +540,7 @@ module harq_buffer
   top_done u_done (
     .clk(clk),
     .rst_n(east_rst_n),
-    .done(done_q),
+    .done(east_done),
     .descriptor_valid(descriptor_valid),
     .descriptor_slice(descriptor_slice),
     .descriptor_pop(descriptor_pop)
@@ -552,10 +562,10 @@ module harq_buffer
     .table_k(table_k),
     .table_fill(table_fill),
     .table_ncb(table_ncb),
-    .done(done_q),
-    .err(err_q),
-    .span_first(st_span_first),
-    .span_count(st_span_count),
+    .done(east_done),
+    .err(east_err),
+    .span_first(east_span_first),
+    .span_count(east_span_count),
     .dec_cb_valid(dec_cb_valid),
     .dec_cb_ready(dec_cb_ready),
     .dec_cb_slice(dec_cb_slice),
@@ -584,13 +594,13 @@ module harq_buffer
     .invalidate_target(invalidate_target),
     .assigned(blk_valid),
     .released(blk_release),
-    .done(done_q),
+    .done(east_done),
     .table_cw(table_cw),
     .table_proc(table_proc),
     .table_block(table_block),
     .table_ndi(table_ndi),
-    .wspan_first(st_wspan_first),
-    .wspan_count(st_wspan_count),
+    .wspan_first(east_wspan_first),
+    .wspan_count(east_wspan_count),
     .slice_valid(slice_drain_valid),
     .slice_ready(slice_drain_ready),
     .slice_last(slice_drain_last),
@@ -610,17 +620,202 @@ module harq_buffer
     .drain_data(drain_data)
   );
 
-  // Per-slice select of the codeword that owns the slice
-  logic [SLICES-1:0]             slice_llr_valid;
-  logic [SLICES-1:0][63:0]       slice_llr_data;
-  logic [SLICES-1:0][7:0]        slice_llr_mask;
-  logic [SLICES-1:0]             slice_llr_close;
+  // Spine: one stage at each column, west to east
+  logic [SLICES-1:0][3:0]          slice_st;
+  logic [SLICES-1:0][48:0]         slice_thresh;
+  logic [SLICES-1:0][55:0]         slice_level;
+  logic [SLICES-1:0]               slice_blk_valid;
+  logic [SLICES-1:0]               slice_blk_release;
+  logic [SLICES-1:0][E_W-1:0]      slice_blk_e;
+  logic [SLICES-1:0][NCB_W-1:0]    slice_blk_k0;
+  logic [SLICES-1:0][NCB_W-1:0]    slice_blk_ncb;
+  logic [SLICES-1:0][3:0]          slice_blk_qm;
+  logic [SLICES-1:0][NCB_W-1:0]    slice_blk_fill_start;
+  logic [SLICES-1:0][FILL_W-1:0]   slice_blk_fill_len;
+  logic [SLICES-1:0]               slice_blk_ndi;
+  logic [SLICES-1:0]               slice_llr_valid;
+  logic [SLICES-1:0]               slice_llr_ready;
+  logic [SLICES-1:0][63:0]         slice_llr_data;
+  logic [SLICES-1:0][7:0]          slice_llr_mask;
+  logic [SLICES-1:0]               slice_llr_close;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_select
-    assign slice_llr_valid[s] = owner[s] ? split_valid[1][s] : split_valid[0][s];
-    assign slice_llr_data[s] = owner[s] ? split_data[1] : split_data[0];
-    assign slice_llr_mask[s] = owner[s] ? split_mask[1][s] : split_mask[0][s];
-    assign slice_llr_close[s] = owner[s] ? split_close[1][s] : split_close[0][s];
+  // Chain inputs: index 0 from the west units, k + 1 from column k
+  logic [COLUMNS:0][48:0]                chain_thresh;
+  logic [COLUMNS:0][55:0]                chain_level;
+  logic [COLUMNS:0][SLICES-1:0]          chain_blk_valid;
+  logic [COLUMNS:0][SLICES-1:0]          chain_blk_release;
+  logic [COLUMNS:0][E_W-1:0]             chain_blk_e;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_k0;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_ncb;
+  logic [COLUMNS:0][3:0]                 chain_blk_qm;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_fill_start;
+  logic [COLUMNS:0][FILL_W-1:0]          chain_blk_fill_len;
+  logic [COLUMNS:0]                      chain_blk_ndi;
+  logic [COLUMNS:0][1:0]                 chain_beat_valid;
+  logic [COLUMNS:0][1:0]                 chain_beat_ready;
+  logic [COLUMNS:0][1:0][SPINE_BEAT_W-1:0] chain_beat;
+  logic [COLUMNS:0][SLICES-1:0][3:0]     chain_west;
+
+  assign chain_thresh[0] = cfg_thresh;
+  assign chain_level[0] = cfg_level;
+  assign chain_blk_valid[0] = blk_valid;
+  assign chain_blk_release[0] = blk_release;
+  assign chain_blk_e[0] = blk_e;
+  assign chain_blk_k0[0] = blk_k0;
+  assign chain_blk_ncb[0] = blk_ncb;
+  assign chain_blk_qm[0] = blk_qm;
+  assign chain_blk_fill_start[0] = blk_fill_start;
+  assign chain_blk_fill_len[0] = blk_fill_len;
+  assign chain_blk_ndi[0] = blk_ndi;
+  assign chain_beat_valid[0] = split_valid;
+  assign chain_beat[0] = split_beat;
+  assign split_ready = chain_beat_ready[0];
+  assign chain_beat_ready[COLUMNS] = '0;
+  assign chain_west[COLUMNS] = '0;
+
+  // State for the allocator, passed west column by column
+  for (genvar s = 0; s < SLICES; s++) begin : g_west_state
+    assign st_free[s] = chain_west[0][s][0];
+    assign st_done[s] = chain_west[0][s][1];
+    assign st_busy[s] = chain_west[0][s][2];
+    assign st_err[s] = chain_west[0][s][3];
+  end
+
+  // State for the east units; the two western columns pass the mid-spine stage
+  logic [COLUMNS-1:0][1:0][3:0]          column_st;
+  logic [COLUMNS-1:0][1:0][ADDR_W-1:0]   column_span_first;
+  logic [COLUMNS-1:0][1:0][COUNT_W-1:0]  column_span_count;
+  logic [COLUMNS-1:0][1:0][ADDR_W-1:0]   column_wspan_first;
+  logic [COLUMNS-1:0][1:0][COUNT_W-1:0]  column_wspan_count;
+  logic [3:0][3:0]                       spine_st;
+  logic [3:0][ADDR_W-1:0]                spine_span_first;
+  logic [3:0][COUNT_W-1:0]               spine_span_count;
+  logic [3:0][ADDR_W-1:0]                spine_wspan_first;
+  logic [3:0][COUNT_W-1:0]               spine_wspan_count;
+
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_col
+    top_column #(.COLUMN(k)) u_column (
+      .clk(clk),
+      .rst_n(column_rst_n[k]),
+      .thresh_in(chain_thresh[k]),
+      .level_in(chain_level[k]),
+      .thresh(chain_thresh[k + 1]),
+      .level(chain_level[k + 1]),
+      .blk_valid_in(chain_blk_valid[k]),
+      .blk_release_in(chain_blk_release[k]),
+      .blk_e_in(chain_blk_e[k]),
+      .blk_k0_in(chain_blk_k0[k]),
+      .blk_ncb_in(chain_blk_ncb[k]),
+      .blk_qm_in(chain_blk_qm[k]),
+      .blk_fill_start_in(chain_blk_fill_start[k]),
+      .blk_fill_len_in(chain_blk_fill_len[k]),
+      .blk_ndi_in(chain_blk_ndi[k]),
+      .blk_valid(chain_blk_valid[k + 1]),
+      .blk_release(chain_blk_release[k + 1]),
+      .blk_e(chain_blk_e[k + 1]),
+      .blk_k0(chain_blk_k0[k + 1]),
+      .blk_ncb(chain_blk_ncb[k + 1]),
+      .blk_qm(chain_blk_qm[k + 1]),
+      .blk_fill_start(chain_blk_fill_start[k + 1]),
+      .blk_fill_len(chain_blk_fill_len[k + 1]),
+      .blk_ndi(chain_blk_ndi[k + 1]),
+      .beat_valid_in(chain_beat_valid[k]),
+      .beat_ready_in(chain_beat_ready[k]),
+      .beat_in(chain_beat[k]),
+      .beat_valid_out(chain_beat_valid[k + 1]),
+      .beat_ready_out(chain_beat_ready[k + 1]),
+      .beat_out(chain_beat[k + 1]),
+      .llr_valid({slice_llr_valid[k + COLUMNS], slice_llr_valid[k]}),
+      .llr_ready({slice_llr_ready[k + COLUMNS], slice_llr_ready[k]}),
+      .llr_data({slice_llr_data[k + COLUMNS], slice_llr_data[k]}),
+      .llr_mask({slice_llr_mask[k + COLUMNS], slice_llr_mask[k]}),
+      .llr_close({slice_llr_close[k + COLUMNS], slice_llr_close[k]}),
+      .st({slice_st[k + COLUMNS], slice_st[k]}),
+      .west_in(chain_west[k + 1]),
+      .west_out(chain_west[k]),
+      .st_q(column_st[k]),
+      .span_first({st_span_first[k + COLUMNS], st_span_first[k]}),
+      .span_count({st_span_count[k + COLUMNS], st_span_count[k]}),
+      .wspan_first({st_wspan_first[k + COLUMNS], st_wspan_first[k]}),
+      .wspan_count({st_wspan_count[k + COLUMNS], st_wspan_count[k]}),
+      .span_first_q(column_span_first[k]),
+      .span_count_q(column_span_count[k]),
+      .wspan_first_q(column_wspan_first[k]),
+      .wspan_count_q(column_wspan_count[k]),
+      .rsp_valid({rd_rsp_valid[k + COLUMNS], rd_rsp_valid[k]}),
+      .rsp_err({rd_rsp_err[k + COLUMNS], rd_rsp_err[k]}),
+      .rsp_data({rd_rsp_data[k + COLUMNS], rd_rsp_data[k]}),
+      .column_valid(column_valid[k]),
+      .column_err(column_err[k]),
+      .column_data(column_data[k])
+    );
+
+    // Both slices of the column take its settings and block start registers
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam int S = k + h * COLUMNS;
+
+      assign slice_thresh[S] = chain_thresh[k + 1];
+      assign slice_level[S] = chain_level[k + 1];
+      assign slice_blk_valid[S] = chain_blk_valid[k + 1][S];
+      assign slice_blk_release[S] = chain_blk_release[k + 1][S];
+      assign slice_blk_e[S] = chain_blk_e[k + 1];
+      assign slice_blk_k0[S] = chain_blk_k0[k + 1];
+      assign slice_blk_ncb[S] = chain_blk_ncb[k + 1];
+      assign slice_blk_qm[S] = chain_blk_qm[k + 1];
+      assign slice_blk_fill_start[S] = chain_blk_fill_start[k + 1];
+      assign slice_blk_fill_len[S] = chain_blk_fill_len[k + 1];
+      assign slice_blk_ndi[S] = chain_blk_ndi[k + 1];
+    end
+  end
+
+  top_spine u_spine (
+    .clk(clk),
+    .rst_n(east_rst_n),
+    .request_valid(request_valid),
+    .request_slice(request_slice),
+    .request_addr(request_addr),
+    .request_last(request_last),
+    .rd_valid(rd_valid),
+    .rd_addr(rd_addr),
+    .rd_last(rd_last),
+    .column_valid(column_valid),
+    .column_err(column_err),
+    .column_data(column_data),
+    .spine_valid(spine_valid),
+    .spine_err(spine_err),
+    .spine_data(spine_data),
+    .st_in({column_st[1], column_st[0]}),
+    .span_first_in({column_span_first[1], column_span_first[0]}),
+    .span_count_in({column_span_count[1], column_span_count[0]}),
+    .wspan_first_in({column_wspan_first[1], column_wspan_first[0]}),
+    .wspan_count_in({column_wspan_count[1], column_wspan_count[0]}),
+    .st_out(spine_st),
+    .span_first_out(spine_span_first),
+    .span_count_out(spine_span_count),
+    .wspan_first_out(spine_wspan_first),
+    .wspan_count_out(spine_wspan_count)
+  );
+
+  // Column k's pair sits at index 2k (north) and 2k + 1 (south) of these vectors
+  for (genvar s = 0; s < SLICES; s++) begin : g_east_state
+    localparam int K = s % COLUMNS;
+    localparam int H = s / COLUMNS;
+
+    if (K < 2) begin : g_spine
+      assign east_done[s] = spine_st[2 * K + H][1];
+      assign east_err[s] = spine_st[2 * K + H][3];
+      assign east_span_first[s] = spine_span_first[2 * K + H];
+      assign east_span_count[s] = spine_span_count[2 * K + H];
+      assign east_wspan_first[s] = spine_wspan_first[2 * K + H];
+      assign east_wspan_count[s] = spine_wspan_count[2 * K + H];
+    end else begin : g_column
+      assign east_done[s] = column_st[K][H][1];
+      assign east_err[s] = column_st[K][H][3];
+      assign east_span_first[s] = column_span_first[K][H];
+      assign east_span_count[s] = column_span_count[K][H];
+      assign east_wspan_first[s] = column_wspan_first[K][H];
+      assign east_wspan_count[s] = column_wspan_count[K][H];
+    end
   end
 
   // Slices: 0 to 3 in the north row, 4 to 7 in the south row, west to east
@@ -631,17 +826,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[0 +: SLICE_CHAINS]),
     .scan_out(scan_out[0 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[0]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[0]),
+    .cfg_thresh(slice_thresh[0]),
+    .cfg_level(slice_level[0]),
+    .blk_valid(slice_blk_valid[0]),
+    .blk_e(slice_blk_e[0]),
+    .blk_k0(slice_blk_k0[0]),
+    .blk_ncb(slice_blk_ncb[0]),
+    .blk_qm(slice_blk_qm[0]),
+    .blk_fill_start(slice_blk_fill_start[0]),
+    .blk_fill_len(slice_blk_fill_len[0]),
+    .blk_ndi(slice_blk_ndi[0]),
+    .blk_release(slice_blk_release[0]),
     .llr_valid(slice_llr_valid[0]),
     .llr_ready(slice_llr_ready[0]),
     .llr_data(slice_llr_data[0]),
@@ -664,10 +859,10 @@ module harq_buffer
     .drain_last(slice_drain_last[0]),
     .drain_addr(slice_drain_addr[0]),
     .drain_data(slice_drain_data[0]),
-    .st_free(st_free[0]),
-    .st_done(st_done[0]),
-    .st_busy(st_busy[0]),
-    .st_err(st_err[0]),
+    .st_free(slice_st[0][0]),
+    .st_done(slice_st[0][1]),
+    .st_busy(slice_st[0][2]),
+    .st_err(slice_st[0][3]),
     .st_span_first(st_span_first[0]),
     .st_span_count(st_span_count[0]),
     .st_wspan_first(st_wspan_first[0]),
@@ -681,17 +876,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[12 +: SLICE_CHAINS]),
     .scan_out(scan_out[12 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[1]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[1]),
+    .cfg_thresh(slice_thresh[1]),
+    .cfg_level(slice_level[1]),
+    .blk_valid(slice_blk_valid[1]),
+    .blk_e(slice_blk_e[1]),
+    .blk_k0(slice_blk_k0[1]),
+    .blk_ncb(slice_blk_ncb[1]),
+    .blk_qm(slice_blk_qm[1]),
+    .blk_fill_start(slice_blk_fill_start[1]),
+    .blk_fill_len(slice_blk_fill_len[1]),
+    .blk_ndi(slice_blk_ndi[1]),
+    .blk_release(slice_blk_release[1]),
     .llr_valid(slice_llr_valid[1]),
     .llr_ready(slice_llr_ready[1]),
     .llr_data(slice_llr_data[1]),
@@ -714,10 +909,10 @@ module harq_buffer
     .drain_last(slice_drain_last[1]),
     .drain_addr(slice_drain_addr[1]),
     .drain_data(slice_drain_data[1]),
-    .st_free(st_free[1]),
-    .st_done(st_done[1]),
-    .st_busy(st_busy[1]),
-    .st_err(st_err[1]),
+    .st_free(slice_st[1][0]),
+    .st_done(slice_st[1][1]),
+    .st_busy(slice_st[1][2]),
+    .st_err(slice_st[1][3]),
     .st_span_first(st_span_first[1]),
     .st_span_count(st_span_count[1]),
     .st_wspan_first(st_wspan_first[1]),
@@ -731,17 +926,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[24 +: SLICE_CHAINS]),
     .scan_out(scan_out[24 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[2]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[2]),
+    .cfg_thresh(slice_thresh[2]),
+    .cfg_level(slice_level[2]),
+    .blk_valid(slice_blk_valid[2]),
+    .blk_e(slice_blk_e[2]),
+    .blk_k0(slice_blk_k0[2]),
+    .blk_ncb(slice_blk_ncb[2]),
+    .blk_qm(slice_blk_qm[2]),
+    .blk_fill_start(slice_blk_fill_start[2]),
+    .blk_fill_len(slice_blk_fill_len[2]),
+    .blk_ndi(slice_blk_ndi[2]),
+    .blk_release(slice_blk_release[2]),
     .llr_valid(slice_llr_valid[2]),
     .llr_ready(slice_llr_ready[2]),
     .llr_data(slice_llr_data[2]),
@@ -764,10 +959,10 @@ module harq_buffer
     .drain_last(slice_drain_last[2]),
     .drain_addr(slice_drain_addr[2]),
     .drain_data(slice_drain_data[2]),
-    .st_free(st_free[2]),
-    .st_done(st_done[2]),
-    .st_busy(st_busy[2]),
-    .st_err(st_err[2]),
+    .st_free(slice_st[2][0]),
+    .st_done(slice_st[2][1]),
+    .st_busy(slice_st[2][2]),
+    .st_err(slice_st[2][3]),
     .st_span_first(st_span_first[2]),
     .st_span_count(st_span_count[2]),
     .st_wspan_first(st_wspan_first[2]),
@@ -781,17 +976,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[36 +: SLICE_CHAINS]),
     .scan_out(scan_out[36 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[3]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[3]),
+    .cfg_thresh(slice_thresh[3]),
+    .cfg_level(slice_level[3]),
+    .blk_valid(slice_blk_valid[3]),
+    .blk_e(slice_blk_e[3]),
+    .blk_k0(slice_blk_k0[3]),
+    .blk_ncb(slice_blk_ncb[3]),
+    .blk_qm(slice_blk_qm[3]),
+    .blk_fill_start(slice_blk_fill_start[3]),
+    .blk_fill_len(slice_blk_fill_len[3]),
+    .blk_ndi(slice_blk_ndi[3]),
+    .blk_release(slice_blk_release[3]),
     .llr_valid(slice_llr_valid[3]),
     .llr_ready(slice_llr_ready[3]),
     .llr_data(slice_llr_data[3]),
@@ -814,10 +1009,10 @@ module harq_buffer
     .drain_last(slice_drain_last[3]),
     .drain_addr(slice_drain_addr[3]),
     .drain_data(slice_drain_data[3]),
-    .st_free(st_free[3]),
-    .st_done(st_done[3]),
-    .st_busy(st_busy[3]),
-    .st_err(st_err[3]),
+    .st_free(slice_st[3][0]),
+    .st_done(slice_st[3][1]),
+    .st_busy(slice_st[3][2]),
+    .st_err(slice_st[3][3]),
     .st_span_first(st_span_first[3]),
     .st_span_count(st_span_count[3]),
     .st_wspan_first(st_wspan_first[3]),
@@ -831,17 +1026,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[48 +: SLICE_CHAINS]),
     .scan_out(scan_out[48 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[4]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[4]),
+    .cfg_thresh(slice_thresh[4]),
+    .cfg_level(slice_level[4]),
+    .blk_valid(slice_blk_valid[4]),
+    .blk_e(slice_blk_e[4]),
+    .blk_k0(slice_blk_k0[4]),
+    .blk_ncb(slice_blk_ncb[4]),
+    .blk_qm(slice_blk_qm[4]),
+    .blk_fill_start(slice_blk_fill_start[4]),
+    .blk_fill_len(slice_blk_fill_len[4]),
+    .blk_ndi(slice_blk_ndi[4]),
+    .blk_release(slice_blk_release[4]),
     .llr_valid(slice_llr_valid[4]),
     .llr_ready(slice_llr_ready[4]),
     .llr_data(slice_llr_data[4]),
@@ -864,10 +1059,10 @@ module harq_buffer
     .drain_last(slice_drain_last[4]),
     .drain_addr(slice_drain_addr[4]),
     .drain_data(slice_drain_data[4]),
-    .st_free(st_free[4]),
-    .st_done(st_done[4]),
-    .st_busy(st_busy[4]),
-    .st_err(st_err[4]),
+    .st_free(slice_st[4][0]),
+    .st_done(slice_st[4][1]),
+    .st_busy(slice_st[4][2]),
+    .st_err(slice_st[4][3]),
     .st_span_first(st_span_first[4]),
     .st_span_count(st_span_count[4]),
     .st_wspan_first(st_wspan_first[4]),
@@ -881,17 +1076,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[60 +: SLICE_CHAINS]),
     .scan_out(scan_out[60 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[5]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[5]),
+    .cfg_thresh(slice_thresh[5]),
+    .cfg_level(slice_level[5]),
+    .blk_valid(slice_blk_valid[5]),
+    .blk_e(slice_blk_e[5]),
+    .blk_k0(slice_blk_k0[5]),
+    .blk_ncb(slice_blk_ncb[5]),
+    .blk_qm(slice_blk_qm[5]),
+    .blk_fill_start(slice_blk_fill_start[5]),
+    .blk_fill_len(slice_blk_fill_len[5]),
+    .blk_ndi(slice_blk_ndi[5]),
+    .blk_release(slice_blk_release[5]),
     .llr_valid(slice_llr_valid[5]),
     .llr_ready(slice_llr_ready[5]),
     .llr_data(slice_llr_data[5]),
@@ -914,10 +1109,10 @@ module harq_buffer
     .drain_last(slice_drain_last[5]),
     .drain_addr(slice_drain_addr[5]),
     .drain_data(slice_drain_data[5]),
-    .st_free(st_free[5]),
-    .st_done(st_done[5]),
-    .st_busy(st_busy[5]),
-    .st_err(st_err[5]),
+    .st_free(slice_st[5][0]),
+    .st_done(slice_st[5][1]),
+    .st_busy(slice_st[5][2]),
+    .st_err(slice_st[5][3]),
     .st_span_first(st_span_first[5]),
     .st_span_count(st_span_count[5]),
     .st_wspan_first(st_wspan_first[5]),
@@ -931,17 +1126,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[72 +: SLICE_CHAINS]),
     .scan_out(scan_out[72 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[6]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[6]),
+    .cfg_thresh(slice_thresh[6]),
+    .cfg_level(slice_level[6]),
+    .blk_valid(slice_blk_valid[6]),
+    .blk_e(slice_blk_e[6]),
+    .blk_k0(slice_blk_k0[6]),
+    .blk_ncb(slice_blk_ncb[6]),
+    .blk_qm(slice_blk_qm[6]),
+    .blk_fill_start(slice_blk_fill_start[6]),
+    .blk_fill_len(slice_blk_fill_len[6]),
+    .blk_ndi(slice_blk_ndi[6]),
+    .blk_release(slice_blk_release[6]),
     .llr_valid(slice_llr_valid[6]),
     .llr_ready(slice_llr_ready[6]),
     .llr_data(slice_llr_data[6]),
@@ -964,10 +1159,10 @@ module harq_buffer
     .drain_last(slice_drain_last[6]),
     .drain_addr(slice_drain_addr[6]),
     .drain_data(slice_drain_data[6]),
-    .st_free(st_free[6]),
-    .st_done(st_done[6]),
-    .st_busy(st_busy[6]),
-    .st_err(st_err[6]),
+    .st_free(slice_st[6][0]),
+    .st_done(slice_st[6][1]),
+    .st_busy(slice_st[6][2]),
+    .st_err(slice_st[6][3]),
     .st_span_first(st_span_first[6]),
     .st_span_count(st_span_count[6]),
     .st_wspan_first(st_wspan_first[6]),
@@ -981,17 +1176,17 @@ module harq_buffer
     .test_mode(test_mode),
     .scan_in(scan_in[84 +: SLICE_CHAINS]),
     .scan_out(scan_out[84 +: SLICE_CHAINS]),
-    .cfg_thresh(cfg_thresh),
-    .cfg_level(cfg_level),
-    .blk_valid(blk_valid[7]),
-    .blk_e(blk_e),
-    .blk_k0(blk_k0),
-    .blk_ncb(blk_ncb),
-    .blk_qm(blk_qm),
-    .blk_fill_start(blk_fill_start),
-    .blk_fill_len(blk_fill_len),
-    .blk_ndi(blk_ndi),
-    .blk_release(blk_release[7]),
+    .cfg_thresh(slice_thresh[7]),
+    .cfg_level(slice_level[7]),
+    .blk_valid(slice_blk_valid[7]),
+    .blk_e(slice_blk_e[7]),
+    .blk_k0(slice_blk_k0[7]),
+    .blk_ncb(slice_blk_ncb[7]),
+    .blk_qm(slice_blk_qm[7]),
+    .blk_fill_start(slice_blk_fill_start[7]),
+    .blk_fill_len(slice_blk_fill_len[7]),
+    .blk_ndi(slice_blk_ndi[7]),
+    .blk_release(slice_blk_release[7]),
     .llr_valid(slice_llr_valid[7]),
     .llr_ready(slice_llr_ready[7]),
     .llr_data(slice_llr_data[7]),
@@ -1014,10 +1209,10 @@ module harq_buffer
     .drain_last(slice_drain_last[7]),
     .drain_addr(slice_drain_addr[7]),
     .drain_data(slice_drain_data[7]),
-    .st_free(st_free[7]),
-    .st_done(st_done[7]),
-    .st_busy(st_busy[7]),
-    .st_err(st_err[7]),
+    .st_free(slice_st[7][0]),
+    .st_done(slice_st[7][1]),
+    .st_busy(slice_st[7][2]),
+    .st_err(slice_st[7][3]),
     .st_span_first(st_span_first[7]),
     .st_span_count(st_span_count[7]),
     .st_wspan_first(st_wspan_first[7]),

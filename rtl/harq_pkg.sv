@@ -24,9 +24,13 @@ package harq_pkg;
   localparam int K_W = 14;
   localparam int TAG_W = 1 + 1 + PROC_W + BLOCK_W;
 
-  // Scan
+  // Spine beat of one codeword: {dest, a_valid, a_slice, a_mask, a_close, b_mask, b_close, data}
+  localparam int SPINE_BEAT_W = SLICES + 1 + 3 + LANES + 1 + LANES + 1 + 64;
+  localparam int COLUMNS = SLICES / 2;
+
+  // Scan: the top's own chains are 23 on clk and one on pclk, the last
   localparam int SLICE_CHAINS = 12;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 24;
   localparam int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Header beat on llrN_data while llrN_hdr is high

@@ -90,10 +90,14 @@ module slice_control (
   assign clear_end = clear_count[8] || (clear_count == 9'd255);
 
   always_ff @(posedge clk) begin
-    if (clear_active) begin
+    if (rst) begin
+      clear_addr <= 8'd0;
+    end else if (clear_active) begin
       clear_addr <= clear_addr + 8'd1;
     end
-    if (release_now || (!rst && state != CLEAR)) begin
+    if (rst) begin
+      clear_count <= 9'd0;
+    end else if (release_now || (!rst && state != CLEAR)) begin
       clear_count <= 9'd0;
     end else if (clear_active && !clear_count[8]) begin
       clear_count <= clear_count + 9'd1;

@@ -2,7 +2,8 @@
 // assigned to it; after an assignment it counts as taken until it has left
 // st_free and come back. The two codewords take turns when both ask in one
 // cycle. The slice holds its llr_ready low until its set-up is done, so LLRs
-// may be offered from the cycle after blk_valid.
+// may be offered from the cycle after blk_valid. Slice state arrives through
+// one to four column stages, and the taken state covers that delay.
 module top_alloc
   import harq_pkg::*;
 (
@@ -26,7 +27,6 @@ module top_alloc
   input  logic [1:0][ZC_W-1:0]            block_zc,
   input  logic [1:0][K_W-1:0]             block_k,
   input  logic [1:0][FILL_W-1:0]          block_fill,
-  output logic [SLICES-1:0]               owner,
   output logic [1:0]                      pace,
 
   input  logic [SLICES-1:0]               release_slices,
@@ -159,12 +159,6 @@ module top_alloc
         end else if (owned[s] && left_free[s] && free_q[s]) begin
           owned[s] <= 1'b0;
         end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (assign_here) begin
-        owner[s] <= winner;
       end
     end
 

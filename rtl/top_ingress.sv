@@ -82,7 +82,7 @@ module top_ingress
   // A header enters only when the parser is free, so it starts at the FIFO input
   assign push = skid_valid && !fifo_full && (!skid_data[65] || parse_idle);
 
-  top_fifo #(.WIDTH(66), .DEPTH(16)) u_fifo (
+  top_fifo #(.WIDTH(66), .DEPTH(32)) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

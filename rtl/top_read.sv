@@ -1,5 +1,6 @@
-// Decoder read path: ten registers from the request ports to the response
-// ports for every slice. Registers 3 to 6 are inside the slice.
+// East end of the decoder read path: registers 1, 9 and 10 of the ten from
+// the request ports to the response ports. Registers 2 and 8 are in the
+// mid-spine stage, 3 to 6 inside the slice and 7 in the column stage.
 module top_read
   import harq_pkg::*;
 (
@@ -13,12 +14,13 @@ module top_read
   input  logic [ADDR_W-1:0]            dec_req_addr,
   input  logic                         dec_req_last,
 
-  output logic [SLICES-1:0]            rd_valid,
-  output logic [ADDR_W-1:0]            rd_addr,
-  output logic                         rd_last,
-  input  logic [SLICES-1:0]            rd_rsp_valid,
-  input  logic [SLICES-1:0]            rd_rsp_err,
-  input  logic [SLICES-1:0][63:0]      rd_rsp_data,
+  output logic                         request_valid,
+  output logic [2:0]                   request_slice,
+  output logic [ADDR_W-1:0]            request_addr,
+  output logic                         request_last,
+  input  logic                         spine_valid,
+  input  logic                         spine_err,
+  input  logic [63:0]                  spine_data,
 
   output logic                         dec_rsp_valid,
   output logic                         dec_rsp_err,
@@ -27,11 +29,6 @@ module top_read
 );
 
   // 1: east request register
-  logic              request_valid;
-  logic [2:0]        request_slice;
-  logic [ADDR_W-1:0] request_addr;
-  logic              request_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -44,58 +41,6 @@ module top_read
     request_slice <= dec_req_slice;
     request_addr <= dec_req_addr;
     request_last <= dec_req_last;
-  end
-
-  // 2: mid-spine stage, drives the slices' request ports
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_valid <= '0;
-    end else begin
-      rd_valid <= request_valid ? SLICES'(1) << request_slice : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rd_addr <= request_addr;
-    rd_last <= request_last;
-  end
-
-  // 7: column OR of the north and south slice
-  logic [3:0]        column_valid;
-  logic [3:0]        column_err;
-  logic [3:0][63:0]  column_data;
-
-  for (genvar c = 0; c < 4; c++) begin : g_column
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        column_valid[c] <= 1'b0;
-      end else begin
-        column_valid[c] <= rd_rsp_valid[c] || rd_rsp_valid[c + 4];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      column_err[c] <= (rd_rsp_valid[c] && rd_rsp_err[c]) || (rd_rsp_valid[c + 4] && rd_rsp_err[c + 4]);
-      column_data[c] <= (rd_rsp_valid[c] ? rd_rsp_data[c] : 64'd0) | (rd_rsp_valid[c + 4] ? rd_rsp_data[c + 4] : 64'd0);
-    end
-  end
-
-  // 8: spine stage, OR of the four columns
-  logic        spine_valid;
-  logic        spine_err;
-  logic [63:0] spine_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_valid <= 1'b0;
-    end else begin
-      spine_valid <= |column_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    spine_err <= |column_err;
-    spine_data <= column_data[0] | column_data[1] | column_data[2] | column_data[3];
   end
 
   // 9: collect register at the east edge

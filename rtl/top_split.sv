@@ -61,11 +61,9 @@ module top_split
   output logic                    long_event,
   output logic [SLICES-1:0]       drop_slices,
 
-  output logic [SLICES-1:0]       llr_valid,
-  output logic [63:0]             llr_data,
-  output logic [SLICES-1:0][7:0]  llr_mask,
-  output logic [SLICES-1:0]       llr_close,
-  input  logic [SLICES-1:0]       llr_ready
+  output logic                    llr_valid,
+  output logic [SPINE_BEAT_W-1:0] llr_beat,
+  input  logic                    llr_ready
 );
 
   typedef enum logic [2:0] {
@@ -457,21 +455,8 @@ module top_split
   assign b_mask = 8'(((9'd1 << b_end) - 1'b1) & ~((9'd1 << a_end) - 1'b1));
   assign dest = (a_valid ? 8'd1 << q_slice[0] : 8'd0) | (b_valid ? 8'd1 << q_slice[1] : 8'd0);
 
-  localparam int BEAT_W = 8 + 1 + 3 + 8 + 1 + 8 + 1 + 64;
-
-  logic              stage_valid;
-  logic [BEAT_W-1:0] stage_data;
-  logic              stage_pop;
-  logic [7:0]        stage_dest;
-  logic              stage_a_valid;
-  logic [2:0]        stage_a_slice;
-  logic [7:0]        stage_a_mask;
-  logic              stage_a_close;
-  logic [7:0]        stage_b_mask;
-  logic              stage_b_close;
-  logic [63:0]       stage_llrs;
-
-  top_stage #(.WIDTH(BEAT_W)) u_broadcast (
+  // The beat leaves for the first column stage, which delivers it along the spine
+  top_stage #(.WIDTH(SPINE_BEAT_W)) u_broadcast (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(rst_n),
@@ -479,35 +464,9 @@ module top_split
     .in_valid(issue),
     .in_ready(out_ready),
     .in_data({dest, a_valid, q_slice[0], a_mask, a_close, b_mask, b_close, head_data}),
-    .out_valid(stage_valid),
-    .out_ready(stage_pop),
-    .out_data(stage_data)
+    .out_valid(llr_valid),
+    .out_ready(llr_ready),
+    .out_data(llr_beat)
   );
-
-  assign {stage_dest, stage_a_valid, stage_a_slice, stage_a_mask, stage_a_close, stage_b_mask, stage_b_close, stage_llrs} = stage_data;
-
-  // Broadcast to the slices; a straddling beat leaves when both have taken it
-  logic [SLICES-1:0] taken;
-  logic [SLICES-1:0] accepted;
-
-  assign llr_data = stage_llrs;
-  assign accepted = llr_valid & llr_ready;
-  assign stage_pop = &(~stage_dest | taken | accepted);
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    assign llr_valid[s] = stage_valid && stage_dest[s] && !taken[s];
-    assign llr_mask[s] = (stage_a_valid && stage_a_slice == s) ? stage_a_mask : stage_b_mask;
-    assign llr_close[s] = (stage_a_valid && stage_a_slice == s) ? stage_a_close : stage_b_close;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= '0;
-    end else if (stage_valid && stage_pop) begin
-      taken <= '0;
-    end else begin
-      taken <= taken | accepted;
-    end
-  end
 
 endmodule

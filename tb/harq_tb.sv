@@ -6,7 +6,7 @@ module harq_tb;
   import harq_pkg::*;
   import harq_tb_pkg::*;
 
-  localparam int CORE_RESET_CYCLES = 320;
+  localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 8;
   localparam int SETTLE_PCLK = 20;
 
@@ -68,7 +68,7 @@ module harq_tb;
   logic        apb_sel, apb_enable, apb_write, apb_ready, apb_slverr;
   logic [11:0] apb_addr;
   logic [31:0] apb_wdata, apb_rdata;
-  logic [111:0] scan_out;
+  logic [119:0] scan_out;
 
   harq_buffer dut (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .preset_n(preset_n),

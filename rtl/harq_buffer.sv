@@ -3,8 +3,11 @@
 // slice, and the spine carries LLRs, prior soft bits and block starts west to
 // east and read and drain data back east. Settings, block starts, LLRs, slice
 // state and read responses pass a register stage at every column (g_col), and
-// the read path has its mid-spine stage in u_spine. The APB settings cross to
-// the core through a request/acknowledge handshake.
+// the read path has its mid-spine stage in u_spine. The allocator's records,
+// starts and releases and the splitters' invalidates reach the east units
+// through two stages, the first in u_spine, and sent invalidates come back
+// west the same way. The APB settings cross to the core through a
+// request/acknowledge handshake.
 module harq_buffer
   import harq_pkg::*;
 (
@@ -202,8 +205,6 @@ module harq_buffer
   logic [2:0]                     grant_slice;
   logic [1:0]                     pace;
   logic [2*16-1:0]                invalidate_pending;
-  logic                           invalidate_sent;
-  logic [4:0]                     invalidate_target;
   logic [1:0][E_W-1:0]            block_e;
   logic [1:0][NCB_W-1:0]          block_k0;
   logic [1:0][NCB_W-1:0]          block_ncb;
@@ -430,6 +431,27 @@ module harq_buffer
     .table_ncb(table_ncb)
   );
 
+  // Records and invalidates past the mid-spine stage, and sent invalidates
+  // back in the west
+  logic [SLICES-1:0]                    east_assigned;
+  logic [SLICES-1:0]                    east_released;
+  logic [1:0]                           east_invalidate;
+  logic [1:0][PROC_W-1:0]               east_invalidate_proc;
+  logic [SLICES-1:0]                    east_table_cw;
+  logic [SLICES-1:0][PROC_W-1:0]        east_table_proc;
+  logic [SLICES-1:0][BLOCK_W-1:0]       east_table_block;
+  logic [SLICES-1:0]                    east_table_last;
+  logic [SLICES-1:0]                    east_table_ndi;
+  logic [SLICES-1:0]                    east_table_bg;
+  logic [SLICES-1:0][ZC_W-1:0]          east_table_zc;
+  logic [SLICES-1:0][K_W-1:0]           east_table_k;
+  logic [SLICES-1:0][FILL_W-1:0]        east_table_fill;
+  logic [SLICES-1:0][NCB_W-1:0]         east_table_ncb;
+  logic                                 drain_invalidate_sent;
+  logic [4:0]                           drain_invalidate_target;
+  logic                                 west_invalidate_sent;
+  logic [4:0]                           west_invalidate_target;
+
   // Load path
   logic [SLICES-1:0]  slice_load_valid;
   logic [SLICES-1:0]  slice_load_ready;
@@ -445,9 +467,11 @@ module harq_buffer
     .push(load_push),
     .push_tag(load_push_tag),
     .push_slice(load_push_slice),
+    .invalidate(invalidate),
+    .invalidate_proc(invalidate_proc),
     .invalidate_pending(invalidate_pending),
-    .invalidate_sent(invalidate_sent),
-    .invalidate_target(invalidate_target),
+    .invalidate_sent(west_invalidate_sent),
+    .invalidate_target(west_invalidate_target),
     .assigned(blk_valid),
     .released(blk_release),
     .load_req_valid(load_req_valid),
@@ -553,15 +577,15 @@ module harq_buffer
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
     .head_pop(descriptor_pop),
-    .table_cw(table_cw),
-    .table_proc(table_proc),
-    .table_block(table_block),
-    .table_last(table_last),
-    .table_bg(table_bg),
-    .table_zc(table_zc),
-    .table_k(table_k),
-    .table_fill(table_fill),
-    .table_ncb(table_ncb),
+    .table_cw_in(east_table_cw),
+    .table_proc_in(east_table_proc),
+    .table_block_in(east_table_block),
+    .table_last_in(east_table_last),
+    .table_bg_in(east_table_bg),
+    .table_zc_in(east_table_zc),
+    .table_k_in(east_table_k),
+    .table_fill_in(east_table_fill),
+    .table_ncb_in(east_table_ncb),
     .done(east_done),
     .err(east_err),
     .span_first(east_span_first),
@@ -587,18 +611,17 @@ module harq_buffer
     .clk(clk),
     .rst_n(east_rst_n),
     .port_rst_n(core_port_rst_n),
-    .invalidate(invalidate),
-    .invalidate_proc(invalidate_proc),
-    .invalidate_pending(invalidate_pending),
-    .invalidate_sent(invalidate_sent),
-    .invalidate_target(invalidate_target),
-    .assigned(blk_valid),
-    .released(blk_release),
+    .invalidate_in(east_invalidate),
+    .invalidate_proc_in(east_invalidate_proc),
+    .invalidate_sent(drain_invalidate_sent),
+    .invalidate_target(drain_invalidate_target),
+    .assigned_in(east_assigned),
+    .released_in(east_released),
     .done(east_done),
-    .table_cw(table_cw),
-    .table_proc(table_proc),
-    .table_block(table_block),
-    .table_ndi(table_ndi),
+    .table_cw_in(east_table_cw),
+    .table_proc_in(east_table_proc),
+    .table_block_in(east_table_block),
+    .table_ndi_in(east_table_ndi),
     .wspan_first(east_wspan_first),
     .wspan_count(east_wspan_count),
     .slice_valid(slice_drain_valid),
@@ -793,7 +816,39 @@ module harq_buffer
     .span_first_out(spine_span_first),
     .span_count_out(spine_span_count),
     .wspan_first_out(spine_wspan_first),
-    .wspan_count_out(spine_wspan_count)
+    .wspan_count_out(spine_wspan_count),
+    .assigned_in(blk_valid),
+    .released_in(blk_release),
+    .invalidate_in(invalidate),
+    .invalidate_proc_in(invalidate_proc),
+    .table_cw_in(table_cw),
+    .table_proc_in(table_proc),
+    .table_block_in(table_block),
+    .table_last_in(table_last),
+    .table_ndi_in(table_ndi),
+    .table_bg_in(table_bg),
+    .table_zc_in(table_zc),
+    .table_k_in(table_k),
+    .table_fill_in(table_fill),
+    .table_ncb_in(table_ncb),
+    .assigned_out(east_assigned),
+    .released_out(east_released),
+    .invalidate_out(east_invalidate),
+    .invalidate_proc_out(east_invalidate_proc),
+    .table_cw_out(east_table_cw),
+    .table_proc_out(east_table_proc),
+    .table_block_out(east_table_block),
+    .table_last_out(east_table_last),
+    .table_ndi_out(east_table_ndi),
+    .table_bg_out(east_table_bg),
+    .table_zc_out(east_table_zc),
+    .table_k_out(east_table_k),
+    .table_fill_out(east_table_fill),
+    .table_ncb_out(east_table_ncb),
+    .invalidate_sent_in(drain_invalidate_sent),
+    .invalidate_target_in(drain_invalidate_target),
+    .invalidate_sent_out(west_invalidate_sent),
+    .invalidate_target_out(west_invalidate_target)
   );
 
   // Column k's pair sits at index 2k (north) and 2k + 1 (south) of these vectors

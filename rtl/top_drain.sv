@@ -11,19 +11,18 @@ module top_drain
   input  logic                            rst_n,
   input  logic                            port_rst_n,
 
-  input  logic [1:0]                      invalidate,
-  input  logic [1:0][PROC_W-1:0]          invalidate_proc,
-  output logic [2*16-1:0]                 invalidate_pending,
+  input  logic [1:0]                      invalidate_in,
+  input  logic [1:0][PROC_W-1:0]          invalidate_proc_in,
   output logic                            invalidate_sent,
   output logic [4:0]                      invalidate_target,
 
-  input  logic [SLICES-1:0]               assigned,
-  input  logic [SLICES-1:0]               released,
+  input  logic [SLICES-1:0]               assigned_in,
+  input  logic [SLICES-1:0]               released_in,
   input  logic [SLICES-1:0]               done,
-  input  logic [SLICES-1:0]               table_cw,
-  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc,
-  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block,
-  input  logic [SLICES-1:0]               table_ndi,
+  input  logic [SLICES-1:0]               table_cw_in,
+  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc_in,
+  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block_in,
+  input  logic [SLICES-1:0]               table_ndi_in,
   input  logic [SLICES-1:0][ADDR_W-1:0]   wspan_first,
   input  logic [SLICES-1:0][COUNT_W-1:0]  wspan_count,
 
@@ -47,6 +46,38 @@ module top_drain
   output logic [63:0]                     drain_data
 );
 
+  // Block records, starts, releases and invalidates, second stage east of the
+  // spine. They all take the same two cycles from the west, so the drain sees
+  // them in the order in which the allocator and the splitters made them.
+  logic [1:0]                     invalidate;
+  logic [1:0][PROC_W-1:0]         invalidate_proc;
+  logic [SLICES-1:0]              assigned;
+  logic [SLICES-1:0]              released;
+  logic [SLICES-1:0]              table_cw;
+  logic [SLICES-1:0][PROC_W-1:0]  table_proc;
+  logic [SLICES-1:0][BLOCK_W-1:0] table_block;
+  logic [SLICES-1:0]              table_ndi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate <= '0;
+      assigned <= '0;
+      released <= '0;
+    end else begin
+      invalidate <= invalidate_in;
+      assigned <= assigned_in;
+      released <= released_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invalidate_proc <= invalidate_proc_in;
+    table_cw <= table_cw_in;
+    table_proc <= table_proc_in;
+    table_block <= table_block_in;
+    table_ndi <= table_ndi_in;
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     INVALIDATE,
@@ -68,9 +99,24 @@ module top_drain
   logic [SLICES-1:0] behind;
   logic [SLICES-1:0] done_before;
   logic [SLICES-1:0] in_drain;
+  logic [2*16-1:0]   invalidate_pending;
+  logic              invalidate_done;
 
-  assign invalidate_sent = state == INVALIDATE && sent;
-  assign invalidate_target = target;
+  assign invalidate_done = state == INVALIDATE && sent;
+
+  // Sent invalidates go west through the spine stage to the load path and
+  // the splitters, which keep their own copy of the pending set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_sent <= 1'b0;
+    end else begin
+      invalidate_sent <= invalidate_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invalidate_target <= target;
+  end
 
   // Pending invalidates, one per codeword and process
   always_ff @(posedge clk) begin
@@ -80,7 +126,7 @@ module top_drain
       for (int i = 0; i < 32; i++) begin
         if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
           invalidate_pending[i] <= 1'b1;
-        end else if (invalidate_sent && 5'(i) == target) begin
+        end else if (invalidate_done && 5'(i) == target) begin
           invalidate_pending[i] <= 1'b0;
         end
       end
@@ -106,8 +152,8 @@ module top_drain
           owed[s] <= 1'b0;
         end
         if (assigned[s]) begin
-          behind[s] <= invalidate_pending[pair] && !(invalidate_sent && target == pair);
-        end else if (invalidate_sent && target == pair) begin
+          behind[s] <= invalidate_pending[pair] && !(invalidate_done && target == pair);
+        end else if (invalidate_done && target == pair) begin
           behind[s] <= 1'b0;
         end
       end

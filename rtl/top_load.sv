@@ -15,7 +15,9 @@ module top_load
   input  logic                    push,
   input  logic [TAG_W-2:0]        push_tag,
   input  logic [2:0]              push_slice,
-  input  logic [2*16-1:0]         invalidate_pending,
+  input  logic [1:0]              invalidate,
+  input  logic [1:0][PROC_W-1:0]  invalidate_proc,
+  output logic [2*16-1:0]         invalidate_pending,
   input  logic                    invalidate_sent,
   input  logic [4:0]              invalidate_target,
   input  logic [SLICES-1:0]       assigned,
@@ -74,6 +76,25 @@ module top_load
     if (push && !queue_full) begin
       queue_tag[write_ptr[2:0]] <= push_tag;
       queue_slice[write_ptr[2:0]] <= push_slice;
+    end
+  end
+
+  // Pending invalidates, one per codeword and process
+  // This copy is set in the cycle after the splitter's invalidate, as the
+  // drain's own is, but cleared only when the sent invalidate has come back
+  // through the spine, so it never shows a pair clear that the drain still
+  // holds. The splitter starts no second invalidate of a pair while it is set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_pending <= '0;
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
+          invalidate_pending[i] <= 1'b1;
+        end else if (invalidate_sent && 5'(i) == invalidate_target) begin
+          invalidate_pending[i] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -1,0 +1,39 @@
+include = "signoff/harq_slice.limits.toml"
+design = "designs/harq_slice.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/harq_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/harq_slice_shift.sdc"]
+
+# Port budgets
+# Every port faces a top register at most about 330 um away (one spine hop). The top keeps 60% of the period for
+# its clock-to-output or setup, the buffered wire and the skew between the two levels' trees, and the slice has
+# the other 40% to or from its own edge register.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+# Layout
+[files]
+synth = "build/flow/harq_slice/synth.v"
+def = "build/flow/harq_slice/final.def"
+gds = "build/flow/harq_slice/final.gds"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched into the placed design, and the RTL ties scan_out low"

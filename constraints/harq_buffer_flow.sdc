@@ -102,6 +102,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[119]}]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max [expr {$test_share * $core_period}] $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+# scan_en and test_mode change only between tester cycles of 10 ns, and the sign-off modes hold them by case
+# analysis (func) or time them at that cycle (shift). Across the 720 um die their fanout cannot settle within the
+# functional period, so the flow bounds their setup at half the shift period; hold stays timed, so that the shift
+# paths still get their hold repair.
+set_max_delay 5000 -from $test_controls
 
 # Resets
 # rst_n is asserted asynchronously and reaches only the core domain's two-flop reset synchronizer. Its wire is

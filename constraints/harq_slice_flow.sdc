@@ -62,5 +62,10 @@ set north_inputs [get_ports {cfg_thresh* cfg_level* rst_n scan_in* scan_en test_
 set north_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core -max $outside $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
+# scan_en and test_mode change only between tester cycles of 10 ns, and the sign-off modes hold them by case
+# analysis (func) or time them at that cycle (shift). Their fanout reaches every scan flop and clock gate, which
+# cannot settle within the 40% of the functional period left inside, so the flow bounds their setup at half the
+# shift period; hold stays timed, so that the shift paths still get their hold repair.
+set_max_delay 5000 -from [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max $outside $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs

@@ -6,12 +6,15 @@ by working concrete cases through it. Every fault below comes with the
 case that fails, and the plan was changed as the fix column says. Rows
 DR-1 to DR-12 are from the first review of the plan. Rows DR-13 to DR-17
 are from a second review of the changed plan, which looked again at the
-load, drain and reset rules. The last column stays at "not run yet" until
-the named test or run has a result.
+load, drain and reset rules. Row DR-18 is a fault that the first workload
+run showed. The last column gives the result of the named test or run on
+the current RTL, with its figure where it has one. The bench runs are those
+of ``make bench`` in the simulator, and the models are those of Protocol
+models. A test that has not been run says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 6 26 7 27 14 20
 
    * - ID
      - Failing case
@@ -27,7 +30,7 @@ the named test or run has a result.
        counting the SRAM's input register. The mid-spine stage drives the
        slice's request register directly.
      - workload (read_latency_max, reads of slice 0 and slice 7)
-     - not run yet
+     - pass: workload, read_latency_max 10
    * - DR-2
      - At 256QAM with LBRM, E/Ncb is 0.6 to 0.71 (MCS 27, 273 PRBs, four
        layers: E 8,960 against Ncb 12,611 to 14,860). Moving ceil(Ncb/16)
@@ -39,7 +42,9 @@ the named test or run has a result.
        holds soft bits. The specification derives requirement 2 for first
        transmissions and the decoder-paced rate for retransmissions.
      - workload (llr_accept_min16), retx
-     - not run yet
+     - workload pass, llr_accept_min16 16. retx miss:
+       retx_accept_min16 9 against the derived bound of 11.36, cause not
+       yet found
    * - DR-3
      - A retransmission's first block waited for its whole prior load (789
        to 1,584 words) before any LLR was combined, so llr_accept_min16
@@ -49,7 +54,7 @@ the named test or run has a result.
        against the LLRs. The order matters only where a position takes two
        LLRs (E > Ncb), and the specification lists the outcomes.
      - retx, wrap, bank read-modify-write model
-     - not run yet
+     - pass: retx, wrap, bank_rmw
    * - DR-4
      - Channels of 8 um had to carry about 430 wires between the spine and
        two slices' pins against 385 vertical tracks.
@@ -59,7 +64,8 @@ the named test or run has a result.
        top is about 709 x 237 um.
      - top global route (no overflow in channels and spine), channel-width
        check
-     - not run yet
+     - open: the top's global route still overflows, and the flow has
+       not reached a routed top
    * - DR-5
      - A core reset, power-up or the end of scan shift left slices marked
        free with old or random contents, and the next new-data block added
@@ -69,7 +75,8 @@ the named test or run has a result.
        when the clear has ended. The specification includes this in what a
        core reset does.
      - reset_core, gate-level runs from random and all-ones memory
-     - not run yet
+     - reset_core pass. The four-state check of reset_both and apb from
+       power-up passes. Gate-level runs not run
    * - DR-6
      - About 213 east pins of the slice did not fit the 14 um band under the
        east SRAM column on M4 alone (about 145 places).
@@ -77,17 +84,21 @@ the named test or run has a result.
      - East and west pins on M4 and M6. Compressed read data brings the east
        edge to about 150 pins.
      - slice pin placement and floorplan check, slice global route
-     - not run yet
+     - open: the slice's last global route (slice-4) overflowed by 68
+       tracks, and the flow has not reached a routed slice or top
    * - DR-7
      - A 40-deep ingress FIFO for a 35 to 40 cycle header parse cost about
        10,500 cells, three quarters of the top's 14,000.
      - medium
      - The header parse finishes within 16 beats (reciprocals for constant
-       divisors, a radix-4 divider) behind 16-beat FIFOs, counted in the
-       top's cell plan.
+       divisors, a radix-4 divider), counted in the top's cell plan. The
+       FIFOs are now 32 beats, not the plan's 16, because an idle stream
+       needs about 28 beats of buffering from a header to its first
+       accepted beat (DR-18).
      - first synthesis cell report per top unit, workload (back-to-back
        transport blocks with the largest C)
-     - not run yet
+     - workload pass, llr_accept_min16 16 with 32-beat FIFOs. Cells
+       per top unit open (DR-12)
    * - DR-8
      - After a core reset alone, the store could go on sending untagged
        words of an old load, and the next request took them as its own.
@@ -96,7 +107,7 @@ the named test or run has a result.
        request are dropped and counted.
      - reset_core (reset with a load half delivered, then a
        retransmission), slice life-cycle model
-     - not run yet
+     - pass: reset_core, slice_lifecycle
    * - DR-9
      - A short stream, a malformed header or a decoder that never sends its
        last read held a slice for good, and eight such events stopped both
@@ -108,7 +119,7 @@ the named test or run has a result.
        frees a slice.
      - errors (short and long streams, bad Qm, G not a multiple of NL*Qm,
        no last read, then normal traffic)
-     - not run yet
+     - pass: errors
    * - DR-10
      - Ncb is in general not a multiple of 16 (BG2 with TBS 256 gives 1,800,
        LBRM gives 14,860), so Ncb/16 words lost the last soft bits and a
@@ -117,7 +128,7 @@ the named test or run has a result.
      - The buffer has ceil(Ncb/16) words, and the unused tail of the last
        word stays zero.
      - modes (BG2 TBS 256 and an LBRM case, reads of the last word)
-     - not run yet
+     - pass: modes
    * - DR-11
      - Rows 64 words apart (BG1, Zc 384, rv2, E 8,192) all land in one bank
        together, 16 accesses in 16 cycles on a single-port bank, so the
@@ -128,7 +139,8 @@ the named test or run has a result.
        is shown to pass.
      - burst (E 8,192 rv2 at 8 and 16 combiner lanes), bank
        read-modify-write model
-     - not run yet
+     - burst pass at 16 lanes, burst_accept_min16 16. Not run at 8
+       lanes. bank_rmw_burst16 and bank_rmw_burst8 pass
    * - DR-12
      - The locked cell limits are twice the planned sizes (44,000 and
        28,000), so a far larger design would pass the size check.
@@ -138,7 +150,9 @@ the named test or run has a result.
        size figures hold the planned sizes.
      - cells per level and placed instances against the planned sizes, in
        the README's target table
-     - not run yet
+     - open: slice about 34,800 synthesized cells, 58% over the
+       planned 22,000. Top about 51,000 of its own against 14,000. About
+       430,000 placed instances against 190,000
    * - DR-13
      - The store keeps soft bits by word address, yet load and drain beats
        carried no address, so a load that leaves out filler words or a
@@ -146,7 +160,7 @@ the named test or run has a result.
      - high
      - An 11-bit load_addr and drain_addr on every beat.
      - retx, wrap
-     - not run yet
+     - pass: retx, wrap
    * - DR-14
      - Filler words inside the span push first transmissions below 15 of
        16. With TBS 11,272, G 12,160, C 2, Zc 288, F 664 and E 6,080, a
@@ -155,10 +169,12 @@ the named test or run has a result.
      - high
      - The drain leaves out words that hold only filler positions, and the
        descriptor's K and F let the decoder skip them. That brings the
-       drain to 760 words in 760 cycles, with no margin, so the pacing when
-       free slices run low is still open.
+       drain to 760 words in 760 cycles, with no margin. For the margin, an
+       assignment that leaves fewer than two slices free or clearing holds
+       its codeword to 15 beats in 16.
      - workload (this transport block on both codewords, llr_accept_min16)
-     - not run yet
+     - not run: the workload run sends the MCS 27 and MCS 20 blocks,
+       not this transport block
    * - DR-15
      - After a core reset, leftover beats of a load requested before the
        reset can carry the same tag as the new request and be combined.
@@ -166,19 +182,24 @@ the named test or run has a result.
      - A flush request after every core reset, and every beat is dropped up
        to its answer. The life-cycle model shows that the flush must also
        carry a count of core resets, because with two resets close together
-       the answer of the first flush ends the dropping of the second.
+       the answer of the first flush ends the dropping of the second. That
+       count is not built.
      - reset_core, slice life-cycle model
-     - not run yet
+     - reset_core pass, slice_lifecycle pass with the reset count.
+       The flush in the RTL has no reset count, so two close core resets
+       are open
    * - DR-16
      - A new-data transport block cut short leaves the soft bits of the
        process's previous data in the store for its later blocks, and its
        retransmission loads them.
      - high
      - An invalidate for (cw, proc) on the drain port when a new-data
-       header is accepted. Later loads of that process wait for it.
+       header is accepted. Load requests of that process queued while it
+       is pending wait for it.
      - errors (short stream, then a retransmission), reset_core, slice
        life-cycle model
-     - not run yet
+     - pass: errors, reset_core, slice_lifecycle. A core reset
+       between the header and its invalidate is open
    * - DR-17
      - The asserting edge of an asynchronous reset reaches registers with
        synchronous reset at different clock edges, so parts of a domain
@@ -188,4 +209,16 @@ the named test or run has a result.
        the synchronized reset drives resets and the ready gating. Its delay
        is counted in the minimum reset length.
      - reset_core, reset_apb, reset_both
-     - not run yet
+     - pass: reset_core, reset_apb, reset_both, and the four-state
+       check from power-up
+   * - DR-18
+     - The workload run gave llr_accept_min16 6 with 16-beat ingress FIFOs.
+       From a header on an idle stream to its first accepted beat takes
+       about 28 cycles (parse 16, blk_valid 2 to 3, set-up 8, ready 1),
+       while a 16-beat FIFO with the skid and broadcast stages holds only
+       about 20 beats.
+     - high
+     - 32-beat ingress FIFOs. The top gives blk_valid about two cycles after
+       the parse result and relies on the slice's llr_ready.
+     - workload (llr_accept_min16)
+     - pass: workload, llr_accept_min16 16

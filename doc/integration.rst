@@ -41,7 +41,12 @@ synchronizer in its own domain for both edges, so its effect starts and ends
 2 to 3 cycles of that clock after the input changes. Both clocks must run
 during either reset. The resets can be asserted and released in any order.
 After a core reset the block's first load request is a flush, which the
-HARQ store must answer like any other request.
+HARQ store must answer like any other request. The store must also answer
+every load request only after applying the invalidates and drain beats that
+transferred before it (Interface of the soft-bit combining buffer, section
+HARQ drain). Two core resets close together are an open case, described in
+the Specification of the soft-bit combining buffer, section Protocol
+decisions.
 
 Port budgets
 ------------

@@ -73,10 +73,12 @@ of layers*qm; the segmentation of tbs on the header's base graph gives more
 than 256 code blocks (BG2 with a TBS above 976,872); tbs + 24 is not a
 multiple of C where C > 1, so the blocks cannot be equal; G/(layers*qm) is
 below C, which would leave a block with E = 0; or LBRM is enabled and
-TBS_LBRM is below tbs. Each rejection counts once in
-HDR_REJECT. A stream that ends early (``llrN_last`` or a header before G
-LLRs) closes its open block with ``dec_cb_err`` and counts in SHORT, and
-data beats past G are dropped up to the next header and counted in LONG.
+TBS_LBRM is below tbs. Each rejection counts once in HDR_REJECT. A stream
+that ends early (``llrN_last`` or a header before G LLRs) closes its open
+block with ``dec_cb_err`` and counts in SHORT. Only a block that has
+received LLRs is closed. A block assigned one ahead that has none is
+released with no descriptor and no drain. Data beats past G are dropped up
+to the next header and counted in LONG.
 
 HARQ load (west edge)
 ^^^^^^^^^^^^^^^^^^^^^
@@ -171,8 +173,8 @@ span_first, leaving out words that hold only filler positions. A block with
 an empty written span sends one beat with count 0, whose data is ignored.
 When a new-data header is accepted, an invalidate for its (cw, proc) is sent
 ahead of every drain of that transport block. The store applies messages in
-order and answers no later load request of that process from soft bits that
-it held before the invalidate.
+order and answers a load request only after applying every invalidate and
+drain beat that transferred before the request.
 
 APB (north edge)
 ^^^^^^^^^^^^^^^^
@@ -274,9 +276,11 @@ st_wspan_count     out    12     words written by this transmission
 =================  =====  =====  ==================================================
 
 The slice clears all its words (256 cycles, all banks in parallel) after a
-reset and after each free, and raises st_free when the clear ends. It is done
-when it has combined its E LLRs (or received llr_close) and, for a block with
-blk_ndi low, its whole load up to load_last. It returns to clear after the
+reset and after each free, and raises st_free when the clear ends. After
+blk_valid, llr_ready stays low until the block's set-up has ended (see the
+Specification of the soft-bit combining buffer, section Slice units). It is
+done when it has combined its E LLRs (or received llr_close) and, for a block
+with blk_ndi low, its whole load up to load_last. It returns to clear after the
 response to a read with rd_last and the drain's last word have both
 transferred, or at blk_release. In the done state a read always wins a bank
 against the drain.
@@ -331,11 +335,16 @@ both codewords want a slice    round-robin; which slice a block gets is free
 in one cycle                   and is given by ``dec_cb_slice``
 two blocks done for the drain  the one done first drains first; for two done
                                in the same cycle the order is free
-new-data header for (cw,       the invalidate goes out after every drain of
-proc)                          earlier transport blocks of that (cw, proc) and
-                               ahead of every drain of the new one; no load
-                               request of that process is issued until the
-                               invalidate has transferred
+new-data header for (cw,       the invalidate goes out after every block of
+proc)                          that (cw, proc) assigned before it has drained,
+                               and blocks assigned after it drain after it; a
+                               load request of that process queued while the
+                               invalidate is pending is issued after it, and
+                               one queued earlier is not held
+load request for a block       not held; the answer can miss the transmission
+whose earlier transmission is  still draining (open, see the Specification of
+still draining                 the soft-bit combining buffer, section Protocol
+                               decisions)
 load beat whose tag is not     dropped and counted in STALE
 the oldest open request
 =============================  ==============================================
@@ -385,7 +394,10 @@ dropped up to the flush's answer. APB accesses complete normally. Settings
 written meanwhile reach the core after its reset, and a RELEASE written
 meanwhile has no effect. STATUS and the counters read either their values
 from before the reset or their reset values until 16 pclk cycles after the
-reset ends.
+reset ends. Two cases are not yet defined here: a second core reset before
+the first flush has been answered, and a retransmission header that is the
+first of its process after a core reset. Both are described in the
+Specification of the soft-bit combining buffer, section Protocol decisions.
 
 APB reset alone. ``apb_ready`` is low and the APB registers take their reset
 values. The core goes on with its traffic, and when the reset ends it

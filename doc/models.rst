@@ -180,8 +180,8 @@ in eight, and the stream falls to 3 of 16. If the read stage first serves
 a bank whose head entry points to a coalescer buffer, the rows keep 16 of
 16 at 16 lanes and the load takes the spare reads. At 8 lanes the rows use
 every read of the burst, so the load then waits until the burst has
-passed (14 of 16). We recommend that priority for the specification. It
-changes no result, since the order of a prior against the LLRs is free.
+passed (14 of 16). The slice's combiner takes this priority. It changes
+no result, since the order of a prior against the LLRs is free.
 
 Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -301,8 +301,9 @@ In both, any step may be a core reset (at most two in the first script
 and one in the second), a forced release (at most one) or an early end of
 a stream (at most one). The decoder may give up on a block, after which
 software releases it. The store is never reset, and neither are its
-queues: beats and messages already transferred stay in flight. At a core reset the demapper drops the transport block
-that it was sending and the decoder drops every descriptor that it holds.
+queues, so beats and messages already transferred stay in flight. At a core
+reset the demapper drops the transport block that it was sending and the
+decoder drops every descriptor that it holds.
 
 A message that the receiving state does not expect is an error, for
 example a load beat for a slice that is not combining, LLRs after a
@@ -328,33 +329,36 @@ Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
 
 These are the rules that the model needs in order to pass. The plan left
-them open. The interface has since taken up some of them (the invalidate
-after older drains, the release), and the specification should take up
-the rest:
+them open. Three of them are marked as not built below and stand as open
+cases in the specification, and the RTL handles an early end differently,
+as noted:
 
 * The store answers a load request only after applying every invalidate
-  and every drain beat that transferred before it, on either port. The
-  interface states this for invalidates only.
+  and every drain beat that transferred before it, on either port.
 * The store applies each drain beat on its own at drain_addr. A drain cut
   by a core reset or a release then leaves whole words, each from one
   transmission or the next, all of the same data.
 * The flush carries a count of core resets, kept in a register that the
   core reset does not clear, and the top drops beats up to the answer of
   the flush with its current count. With two resets close together, the
-  answer of the first flush otherwise ends the dropping of the second.
+  answer of the first flush otherwise ends the dropping of the second. Not
+  built: the flush tag has all other bits zero.
 * After a core reset the first header of each (cw, proc) is taken as new
   data: its invalidate is sent and no load is requested. A reset can fall
   between a new-data header and its invalidate, and the invalidate would
-  be lost with the top's state.
+  be lost with the top's state. Not built: the top takes that header as it
+  is given.
 * An invalidate waits until every slice that held an undrained block of
   its (cw, proc) at the header has drained or been released. A second
   new-data header on that (cw, proc) while the invalidate waits shares it.
 * A load request queued behind a pending invalidate of its (cw, proc)
-  waits for it, and a request queued before the header does not. The
-  interface now holds every load request of the process until the
-  invalidate has transferred, which deadlocks (L11). A load request also
-  waits for every slice that held an undrained block with the same
-  (cw, proc, block) when the request was queued. Both waits are a slice mask taken when the request or the
+  waits for it, and a request queued before the header does not. Holding
+  every load request of the process until the invalidate has transferred
+  deadlocks (L11).
+* A load request also waits for every slice that held an undrained block
+  with the same (cw, proc, block) when the request was queued. Not built:
+  the RTL has no such wait (L6).
+* Each of these waits is a slice mask taken when the request or the
   invalidate is queued. Comparing with whatever slices hold such blocks
   later deadlocks, because a newer block of the same process then waits
   for an older one and the older one for the newer one.
@@ -366,7 +370,10 @@ the rest:
   already sent stays in order, and its answer is dropped and counted in
   STALE.
 * An early end closes the open block and the block assigned ahead. The
-  latter still takes its whole load before it is done.
+  latter still takes its whole load before it is done. The RTL differs
+  here: it closes only a block that has received LLRs and releases the
+  block assigned ahead with no descriptor and no drain, as a forced
+  release would. The model does not check that form.
 * Blocks of one transport block report done in block order, which
   matters when an early end closes two of them in the same cycle.
 * RELEASE is for a block that the decoder will not read again. Reads
@@ -417,8 +424,8 @@ L9   RELEASE while the decoder reads: the slice finishes another     errors
 L10  An early end closes two blocks in the same cycle, and their     errors
      descriptors leave in reverse block order.
 L11  All load requests of a process held while its invalidate is     retx
-     pending, as the interface now says: a retransmission's request
-     is still unsent at the next new-data header, and the
+     pending, as the interface first said: a retransmission's
+     request is still unsent at the next new-data header, and the
      retransmission waits for its load, the load for the
      invalidate, and the invalidate for the retransmission's drain.
 ===  ==============================================================  ==========

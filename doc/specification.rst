@@ -64,11 +64,11 @@ TBS_LBRM is the LBRM register. k0 is 17/66, 33/66 and 56/66 of Ncb (BG1) or
 13/50, 25/50 and 43/50 (BG2) for rv 1 to 3, floored to a multiple of Zc.
 
 The F filler positions K'−2Zc to K−2Zc−1 hold no soft bit. Where Ncb cuts
-that range, only the part below Ncb counts (``blk_fill_len``). The slice
-walks the buffer by rank, the index of a position among the Ncb − F
-positions that are not fillers. Received LLR n belongs to row j = n mod Qm
-and column i = n div Qm, so it is e(j·E/Qm + i), and it goes to rank
-(rank(k0) + j·E/Qm + i) mod (Ncb − F). This wraps naturally when E is
+that range, only the part below Ncb counts (F', given as ``blk_fill_len``).
+The slice walks the buffer by rank, the index of a position among the
+Ncb − F' positions that are not fillers. Received LLR n belongs to row
+j = n mod Qm and column i = n div Qm, so it is e(j·E/Qm + i), and it goes to
+rank (rank(k0) + j·E/Qm + i) mod (Ncb − F'). This wraps naturally when E is
 larger than Ncb, and a k0 that lands among the fillers starts at the first
 position after them, as the standard's bit selection does.
 
@@ -119,33 +119,53 @@ that break the rule are not supported.
 Top units
 ---------
 
-* Ingress, one per codeword: a skid buffer at the west edge and a 16-beat
+* Ingress, one per codeword: a skid buffer at the west edge and a 32-beat
   FIFO. The header is parsed at the FIFO's input, so the segmentation
   arithmetic overlaps the previous transport block's tail and must finish
   within 16 beats. Constant divisors (Kcb − 24, 66·Zc, 50·Zc) use reciprocal
-  multiplication and the rest a radix-4 divider.
+  multiplication and the rest a radix-4 divider. The FIFO depth is set by
+  the start of an idle stream, described under Throughput.
 * Header and stream checks, with the counters HDR_REJECT, SHORT and LONG.
 * Allocator: a table of slice states. It assigns each codeword its next
   slice one block ahead, issues load requests in assignment order,
   arbitrates between the codewords round-robin and frees a slice once the
-  decoder's last read has returned and its drain is done.
+  decoder's last read has returned and its drain is done. It gives
+  ``blk_valid`` for a transport block's first block about two cycles after
+  the parse result, during the previous block's tail, and waits for no fixed
+  time after it, because the slice holds ``llr_ready`` low until its block
+  set-up is done. The allocator also paces the streams (see Throughput).
 * Splitter: cuts each stream into blocks of E LLRs. A beat that straddles
   two blocks goes to both slices in the same cycle with complementary lane
   masks.
 * Spine: a pipelined broadcast of both LLR streams and the load to the
-  slices' west edges, with a select register at each column, and a
-  pipelined collection of read data and drain data to the east. Every hop
-  is under 330 um.
+  slices' west edges, and a pipelined collection of read data and drain
+  data to the east. Each column has a stage (``g_col[k]``, for slices k and
+  k + 4) that registers the settings, the block starts, both codeword
+  streams in elastic stages whose ready is a register, the slice state and
+  the read OR, so no handshake spans more than one column. The mid-spine
+  stage ``u_spine`` holds read registers 2 and 8. The allocator's table,
+  its block events and the invalidates reach the east units through exactly
+  two registers, the first in ``u_spine``, so the drain sees block starts,
+  releases and invalidates in their order. Sent invalidates return west the
+  same way. Every hop is under 330 um.
 * Read path: the ten registers of the read latency table, with the
   decompressors (sixteen codes to 8-bit LLRs) in front of the last one.
-* Drain arbiter: oldest done block first, one word a cycle, after the
-  invalidates that new-data headers have queued.
+* Drain arbiter: one message at a time, an invalidate or the written words
+  of one done block, with done blocks in the order in which they became
+  done. An invalidate for (cw, proc) waits until every older block of that
+  pair has drained, and blocks assigned after it wait for it.
 * APB register file in the apb_clk domain, and the two crossings.
 
 Slice units
 -----------
 
 #. Ingress register and eight compressors.
+#. Block set-up. At ``blk_valid`` the slice captures the block's parameters
+   and derives E/Qm by shift (a multiply by the reciprocal of 3 for Qm 6),
+   the row step (E/Qm) mod (Ncb − F') by one or two subtractions and then
+   the row starts, two rows a cycle. ``llr_ready`` rises 8 cycles after
+   ``blk_valid``. Only heavy repetition, E/Qm >= 2(Ncb − F'), needs a
+   serial division, and set-up then takes 29 cycles.
 #. Row steering. For Qm = 8 lane j feeds row j. For smaller Qm a row takes
    8/Qm LLRs a cycle, and for Qm = 6 the lane-to-row map rotates.
 #. Position generators, one a row, each walking ranks from its start.
@@ -168,12 +188,11 @@ Slice units
 #. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
    an output register with the sixteen codes.
 #. Drain port and clear. The clear writes zero to all banks in parallel in
-   256 cycles, at reset and whenever the slice is freed, so a free slice is
-   zero.
+   256 cycles, after a reset and whenever the slice is freed, so a free
+   slice is zero.
 
 In the done state the decoder's reads win a bank over the drain, so a read
-never waits. The drain arbiter prefers a done slice that the decoder is not
-reading. Combining and clearing slices see no decoder or drain traffic.
+never waits. Combining and clearing slices see no decoder or drain traffic.
 
 Protocol decisions
 ------------------
@@ -193,13 +212,34 @@ These settle the points that the plan left open.
    tag as a new request, and the flush is the only way to know that they
    have all arrived.
 #. When a new-data header is accepted, an invalidate for its (cw, proc)
-   goes out on the drain port ahead of every drain of that transport block,
-   and no later load request of that process is issued before the
-   invalidate has transferred. The store therefore never answers a
-   retransmission of the new transport block with soft bits of the old one.
+   goes out on the drain port ahead of every drain of that transport block.
+   A load request of that process queued while the invalidate is pending
+   waits for it, and one queued before the header does not, as the slice
+   life-cycle model requires. With the store's ordering rule (Interface of
+   the soft-bit combining buffer, section HARQ drain), the store then never
+   answers a retransmission of the new transport block with soft bits of
+   the old one.
 #. Both edges of each reset pass through a two-flop synchronizer of plain
    flops, and only the synchronized reset drives register resets and the
    gating of ready outputs.
+
+Three cases that the life-cycle model found are not handled by the RTL and
+stay open:
+
+* The flush tag has every bit but the flush bit at zero. With two core
+  resets close together, the answer to the first flush can end the dropping
+  for the second, and stale beats of a request made between the two resets
+  can then match the tag of a new request. The model's fix, a count of core
+  resets in tag bits 7:0 from a register that the core reset does not
+  clear, is not built.
+* The top takes the first header of each process after a core reset as it
+  is given. A reset that falls between a new-data header and its
+  invalidate loses the invalidate, and a retransmission header that comes
+  first after the reset then loads the soft bits of the process's older
+  data. The model's fix is to treat that first header as new data.
+* A load request does not wait for the drain of an older block with the
+  same (cw, proc, block), so a retransmission assigned while its new-data
+  block is still draining can load soft bits that miss that transmission.
 
 Resets
 ------
@@ -215,13 +255,15 @@ port accepts a transfer while the logic behind it is in reset, because
 every ready output is gated by the synchronized reset.
 
 Core reset alone. Every core register takes its reset value, every block in
-flight is lost without a descriptor or a drain, every slice starts its
-clear, the counters clear, the core's copy of the settings takes the reset
-values and the next load request will be a flush. The clear starts in the
-first cycle of the slice's reset and runs its 256 cycles whether or not the
-reset is still asserted. After the reset ends the core takes the APB
-registers' current values before it accepts a header. The APB registers
-keep their values.
+flight is lost without a descriptor or a drain, the counters clear, the
+core's copy of the settings takes the reset values and the next load
+request will be a flush. Every slice runs its 256-cycle clear after the
+reset ends and raises ``st_free`` when the clear ends, so the first block
+after a core reset waits for it. The clear counter is reset with the core
+rather than kept through the reset, because a count kept through a reset
+from power-up stays unknown in four-state simulation. After the reset
+ends the core also takes the APB registers' current values before it
+accepts a header. The APB registers keep their values.
 
 APB reset alone. The APB registers take their reset values, ``apb_ready``
 is low and an access in progress is abandoned. The crossings' APB halves
@@ -238,8 +280,7 @@ Reset       Minimum length       What it must cover
 ==========  ===================  ============================================
 rst_n       16 clk cycles        3 cycles of synchronizer and at most 4 cycles of
             (15 ns in func)      reset pipeline to the slices' control
-                                 registers, with margin; the 256-cycle clear of
-                                 every slice runs after the reset ends
+                                 registers, with margin
 preset_n    8 pclk cycles        3 cycles of synchronizer, then the core half of
             (80 ns)              each crossing drops its acknowledge (3 clk) and
                                  the APB half sees it (3 pclk)
@@ -256,21 +297,21 @@ A request on the ports in cycle 0 gives its response on the ports in cycle
 ports holds exactly ten registers, the SRAM's own input register among
 them.
 
-========  ================================  ==================================
+========  ================================  ========================================
 Register  Stage                             Where
-========  ================================  ==================================
-1         request register                  top, east edge (x about 700 um)
-2         spine stage                       top, x about 400 um, drives all
+========  ================================  ========================================
+1         east request register             ``u_read``, east edge (x about 700 um)
+2         spine stage                       ``u_spine``, x about 400 um, drives all
                                             four columns
 3         request register                  slice, east edge
 4         SRAM input register               slice bank
 5         bank mux register                 slice
 6         output register                   slice, east edge
-7         column OR register                top, at the column
-8         spine stage                       top, x about 400 um
-9         collect register                  top, near the east edge
-10        decompress and dec_rsp register   top, east edge
-========  ================================  ==================================
+7         column OR register                ``g_col[k]``, at the column
+8         spine stage                       ``u_spine``, x about 400 um
+9         collect register                  ``u_read``, near the east edge
+10        decompress and dec_rsp register   ``u_read``, east edge
+========  ================================  ========================================
 
 The longest hops are from register 2 to the westmost slice's east edge
 (x about 177 um, 223 um away) and from register 8 to register 9 (about
@@ -324,11 +365,29 @@ the decoder and the drain fall 2 words behind every 760 cycles, done slices
 pile up, and when no slice is free a stream stops for a whole drain, which
 gives far fewer than 15 transfers in that window.
 
-Open point: the plan sets no such pacing. The allocator stops a stream only
-when it has no free slice, so near running out of free slices a stream can
-stall for many cycles in a row. The sustained workload run measures
-``llr_accept_min16`` and will show whether the slack in the workload
-configurations is enough without a pacing rule.
+Pacing. An assignment that leaves fewer than two slices free or clearing
+(one for each codeword's next block) holds its codeword to 15 beats in 16,
+with one idle cycle in every 16, until a later assignment of that codeword
+leaves two or more. A clearing slice is free within 256 cycles, well inside
+the shortest 256QAM block (760 cycles), so it counts with the free ones. At
+15 in 16 the decoder and the drain gain about 6% of each block time, which
+brings the filler case above to a port load of 0.94.
+
+Stream start. From a header on an idle stream to its first accepted data
+beat takes about 28 cycles: 16 for the parse, 2 to 3 until ``blk_valid``, 8
+for the slice's block set-up and 1 for the ready to reach the ingress. A
+16-beat FIFO with the skid and broadcast stages holds only about 20 beats,
+so the stream stopped at every such start. The ingress FIFO is therefore 32
+beats deep, and with it the workload's ``llr_accept_min16`` is 16. Once a
+stream runs, the FIFO keeps the beats that it gathered at the start, so the
+parse and set-up of the next transport block overlap the previous block's
+tail. Later blocks of a transport block are set up one block ahead.
+
+Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
+of set-up instead of 8. At the start of a transport block the 21 extra
+cycles stall the stream, and the 15-of-16 figure of requirement 2 does not
+cover that stall. The workload configurations repeat far less (E/Ncb about
+0.71).
 
 Retransmissions. A retransmission loads its prior span (one word a cycle on
 the load port) and its soft-bit span S grows to cover both the prior and
@@ -341,8 +400,9 @@ E/S for two equal codewords. For rv2 after rv0 in both workload
 configurations, S0 = 788 (the whole buffer of 789 words less one filler
 word) and S1 = 1,120 (the whole buffer), so the bound is 11.37 transfers in
 16 cycles. The load port needs 560 and 796 words per block, less than the
-decoder, and the drain about E/16. The retransmission run reports its
-figure against this bound.
+decoder, and the drain about E/16. The retransmission run computes the
+bound from the spans and lengths of its own blocks and reports its figure
+against it.
 
 Floorplans
 ----------
@@ -402,11 +462,10 @@ the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
-its own port pair (``scan_in[12s+c]``) and adds 24 chains of its own on
-bits 96 to 119, the last of which holds the apb_clk domain. The top's own
-logic has about 12,500 flops on clk and 461 on pclk once the ingress FIFOs
-are 32 deep and every column has its stage registers, so 23 chains of at
-most 600 hold the clk flops with about 10% spare. Shift runs at
+its own port pair (``scan_in[12s+c]``) and adds 24 chains of its own, so the
+scan ports are 120 bits wide. Bits 96 to 118 are the top's chains on clk and
+bit 119 its chain on pclk. The top's own logic has about 12,500 flops on clk
+and 461 on pclk, so its 23 clk chains average about 540 flops. Shift runs at
 100 MHz.
 
 Power
@@ -438,12 +497,15 @@ The reference model and its vectors come first. The self-checking top-level
 testbench is written from this specification and the interface document by
 someone other than the RTL's author, with its own scoreboard, and tests the
 slices where they stand. Its runs are workload, retx, modes, wrap, rows,
-burst, errors, stalls, reset_core, reset_apb, reset_both and apb. The
-workload run prints ``FIGURE llr_accept_min16`` and ``FIGURE
-read_latency_max``. The slice life cycle and the bank read-modify-write
-pipeline are model-checked before their RTL, as described in Protocol
-models, and the review of the plan is kept in the design review
-record.
+burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
+``make bench`` runs all twelve in the simulator. The workload run prints
+``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
+``burst_accept_min16`` and the retransmission run ``retx_accept_min16``
+with its bound. A four-state simulation of the top runs reset_both and apb
+from power-up and fails on any unknown control output after reset. The
+slice life cycle and the bank read-modify-write pipeline are model-checked
+as described in Protocol models. The results, and the review of the plan,
+are kept in the design review record.
 
 Run ``python3 -m model.harq_model --self-test`` to check the model against
 the examples above and ``python3 -m model.harq_model --tbs T --g G ...`` to

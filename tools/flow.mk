@@ -1,10 +1,11 @@
-# Layout flow targets: gatesyn for synthesis, laypnr inside OpenROAD-flow-scripts
+# Layout flow targets: gatesyn for synthesis, laypnr inside OpenROAD-flow-scripts, eqcheck for equivalence
 #
 #   make kit                 run-time copy of the ASAP7 platform
 #   make <level>-synth       build/flow/<level>/synth.v and synth.sdc
 #   make <level>-place       floorplan, scan, placement, placed.def, placed.png, timing
 #   make <level>-groute      global route of the placed design, for overflow
 #   make harq_slice-views    abstract LEF and Liberty of the placed slice
+#   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
 #
 # <level> is harq_slice or harq_buffer. Flow runs are never started side by side.
@@ -14,17 +15,24 @@ FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_THREADS ?= 8
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 KIT_DIR := $(FLOW_ROOT)/build/kit/asap7
 FLOW_BUILD := $(FLOW_ROOT)/build/flow
 LEVELS := harq_slice harq_buffer
+
+# Synthesis command for callers outside tools/, which give it the script and its arguments
+export SYNTHESIS_CMD := $(GATESYN)
 
 export FLOW_HOME
 export PLATFORM_DIR = $(KIT_DIR)
 export NUM_CORES = $(FLOW_THREADS)
 
 # Sources and constraints, from the design's own file list
-design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/$(1).json)
+# RTL_ROOT can point at a copy of the design's rtl/ and designs/, such as an
+# earlier commit's, to lay it out with the current flow.
+RTL_ROOT ?= $(FLOW_ROOT)
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_ROOT)/designs/$(1).json)
 flow_sdc = $(FLOW_ROOT)/constraints/$(1)_flow.sdc
 
 # Slice views that the top reads
@@ -34,14 +42,42 @@ SLICE_LIBS := $(addprefix $(SLICE_VIEWS)/harq_slice_,SS.lib TT.lib FF.lib)
 
 orfs_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 level_env = LEVEL=$(1) RESULTS=$(call orfs_results,$(1)) $(if $(filter harq_buffer,$(1)),BLOCK_VIEWS=$(SLICE_VIEWS))
+
+# The top's repair would buffer nets over the slices and into their pins
+# against crosstalk, which no limit asks for, so that part is off there.
+orfs_hooks = $(if $(filter harq_buffer,$(1)),PRE_GLOBAL_PLACE_TCL=$(FLOW_ROOT)/tools/repair_parts.tcl \
+  PRE_RESIZE_TCL=$(FLOW_ROOT)/tools/repair_parts.tcl)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) $(call orfs_hooks,$(1)) \
   -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
 
-.PHONY: kit flow-place harq_slice-views
+# Content stamps
+# A stage runs only when the hash of its inputs' content (files, settings and
+# tool versions) differs from the one in its stamp, so dates never count.
+# File hashes are sorted, so neither paths nor their order count either.
+# Settings are the words of each stage's command line, so that an edit of this
+# file elsewhere redoes nothing. The thread count is left out, since the
+# results were the same at six and eight threads.
+# The stamp is written after the stage succeeds, and removed before it runs.
+# $(call stage,STAMP,FILES,SETTINGS,TARGET)
+content_hash = { sha256sum $(1) | cut -d' ' -f1 | LC_ALL=C sort; printf '%s\n' $(2); } | sha256sum | cut -d' ' -f1
+define stage
+	@hash=$$($(call content_hash,$(2),$(3))) || exit 1; \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged, stage skipped"; \
+	else \
+	  rm -f $(1); \
+	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(4) && echo "$$hash" > $(1); \
+	fi
+endef
+
+tool_versions = $$($(GATESYN) --version 2>&1 | head -1) $$($(LAYPNR) --version 2>&1 | head -1)
+
+.PHONY: kit flow-place harq_slice-views harq_slice-equiv harq_slice-eqcheck
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -groute,$(LEVELS))
+.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
 
 kit:
 	$(FLOW_ROOT)/flow/kit_setup.sh $(KIT_DIR)
@@ -51,59 +87,71 @@ flow-place: harq_slice-place harq_buffer-place
 # Synthesis
 # The slice is synthesized alone. At the top it is a black box, timed by the
 # Liberty view of its placed layout.
-$(addsuffix -synth,$(LEVELS)): %-synth: kit
-	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/$*/synth.v
+synth_inputs = $(addprefix $(RTL_ROOT)/,$(call design_files,$(1))) $(RTL_ROOT)/designs/$(1).json \
+  $(call flow_sdc,$(1)) $(FLOW_ROOT)/tools/synth.tcl $(KIT_DIR)/.source.sha256 \
+  $(if $(filter harq_buffer,$(1)),$(SLICE_LIBS))
+synth_settings = $(1) $(GATESYN) $(if $(filter harq_buffer,$(1)),harq_slice) $(tool_versions)
 
-$(FLOW_BUILD)/harq_slice/synth.v: $(call design_files,harq_slice)
-$(FLOW_BUILD)/harq_buffer/synth.v: $(call design_files,harq_buffer) $(SLICE_LIBS)
-$(FLOW_BUILD)/harq_buffer/synth.v: export BLACK_BOXES = harq_slice
-$(FLOW_BUILD)/harq_buffer/synth.v: export BLOCK_LIBS = $(firstword $(SLICE_LIBS))
+harq_slice-synth: kit
+	$(call stage,$(FLOW_BUILD)/harq_slice/synth.stamp,$(call synth_inputs,harq_slice),$(call synth_settings,harq_slice),run-synth-harq_slice)
 
-$(FLOW_BUILD)/%/synth.v: $(FLOW_ROOT)/constraints/%_flow.sdc $(FLOW_ROOT)/tools/synth.tcl $(KIT_DIR)/.source.sha256
-	mkdir -p $(@D) $(call orfs_results,$*)
-	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl $* $(@D) $(call flow_sdc,$*) \
-	  $(addprefix $(FLOW_ROOT)/,$(call design_files,$*)) > $(@D)/synth.log 2>&1 \
-	  || (tail -40 $(@D)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
-	cp $(@D)/synth.v $(call orfs_results,$*)/1_2_yosys.v
-	cp $(@D)/synth.sdc $(call orfs_results,$*)/1_2_yosys.sdc
+harq_buffer-synth: kit harq_slice-views
+	$(call stage,$(FLOW_BUILD)/harq_buffer/synth.stamp,$(call synth_inputs,harq_buffer),$(call synth_settings,harq_buffer),run-synth-harq_buffer)
+
+run-synth-harq_buffer: export BLACK_BOXES = harq_slice
+run-synth-harq_buffer: export BLOCK_LIBS = $(firstword $(SLICE_LIBS))
+$(addprefix run-synth-,$(LEVELS)): run-synth-%:
+	mkdir -p $(FLOW_BUILD)/$*
+	rm -rf $(FLOW_BUILD)/$*/stages
+	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl $* $(FLOW_BUILD)/$* $(call flow_sdc,$*) \
+	  $(addprefix $(RTL_ROOT)/,$(call design_files,$*)) > $(FLOW_BUILD)/$*/synth.log 2>&1 \
+	  || (tail -40 $(FLOW_BUILD)/$*/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(FLOW_BUILD)/$*/synth.log || true
 
 # Placement, then the DEF, a picture and the timing of both corners
-# Any change of the netlist or of the layout's scripts and settings redoes the
-# floorplan and the placement.
-layout_scripts := $(addprefix $(FLOW_ROOT)/flow/,kit_setup.sh tracks.tcl scan_swap.tcl scan_stitch.tcl)
-layout_inputs = $(FLOW_BUILD)/$(1)/synth.v $(layout_scripts) $(wildcard $(FLOW_ROOT)/flow/$(1)/*)
+layout_scripts := $(addprefix $(FLOW_ROOT)/flow/,kit_setup.sh tracks.tcl scan_swap.tcl scan_stitch.tcl \
+  libraries.tcl cell_counts.tcl placed_report.tcl picture.tcl)
+place_inputs = $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/synth.sdc $(layout_scripts) \
+  $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile \
+  $(if $(filter harq_buffer,$(1)),$(SLICE_LEF) $(SLICE_LIBS) $(RTL_ROOT)/rtl/harq_pkg.sv $(FLOW_ROOT)/tools/repair_parts.tcl)
+place_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(OPENROAD) $(tool_versions)
 
 $(addsuffix -place,$(LEVELS)): %-place: %-synth
-	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/$*/placed.def
-
-$(FLOW_BUILD)/harq_slice/placed.def: $(call layout_inputs,harq_slice)
-$(FLOW_BUILD)/harq_buffer/placed.def: $(call layout_inputs,harq_buffer) $(SLICE_LEF) $(SLICE_LIBS)
+	$(call stage,$(FLOW_BUILD)/$*/placed.stamp,$(call place_inputs,$*),$(call place_settings,$*),run-place-$*)
 
 # The flow takes 1_2_yosys.v as old (-o), so its database of the netlist is
 # removed here to have it read the new one.
-$(FLOW_BUILD)/%/placed.def:
+$(addprefix run-place-,$(LEVELS)): run-place-%:
+	mkdir -p $(call orfs_results,$*)
+	cp $(FLOW_BUILD)/$*/synth.v $(call orfs_results,$*)/1_2_yosys.v
+	cp $(FLOW_BUILD)/$*/synth.sdc $(call orfs_results,$*)/1_2_yosys.sdc
 	rm -f $(call orfs_results,$*)/1_synth.odb $(call orfs_results,$*)/1_synth.sdc
 	$(call orfs,$*) clean_floorplan clean_place
 	$(call orfs,$*) place
-	cd $(@D) && $(call level_env,$*) \
+	cd $(FLOW_BUILD)/$* && $(call level_env,$*) \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/placed_report.tcl \
-	  > $(@D)/placed_report.log 2>&1 || (tail -20 $(@D)/placed_report.log; exit 1)
-	grep -E "^(worst slack|tns|Placed:)" $(@D)/placed_report.log
-	cd $(@D) && QT_QPA_PLATFORM=offscreen $(call level_env,$*) \
-	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(@D)/picture.log 2>&1 \
-	  || (tail -20 $(@D)/picture.log; exit 1)
+	  > placed_report.log 2>&1 || (tail -20 placed_report.log; exit 1)
+	grep -E "^(worst slack|tns|Placed:)" $(FLOW_BUILD)/$*/placed_report.log
+	cd $(FLOW_BUILD)/$* && QT_QPA_PLATFORM=offscreen $(call level_env,$*) \
+	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > picture.log 2>&1 \
+	  || (tail -20 picture.log; exit 1)
 
 # Global route, for congestion only
 $(addsuffix -groute,$(LEVELS)): %-groute:
 	cd $(FLOW_BUILD)/$* && $(call level_env,$*) \
 	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/global_route.tcl \
-	  > $(FLOW_BUILD)/$*/global_route.log 2>&1 || (tail -20 $(FLOW_BUILD)/$*/global_route.log; exit 1)
+	  > global_route.log 2>&1 || (tail -20 global_route.log; exit 1)
+	grep -E "GRT-9011|Total overflow|^worst slack|^tns" $(FLOW_BUILD)/$*/global_route.log || true
+	cd $(FLOW_BUILD)/$* && python3 $(FLOW_ROOT)/flow/congestion_map.py congestion.rpt placed.def congestion.png $(SLICE_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef
 
 # Slice views, one corner a session
-harq_slice-views: $(SLICE_LEF)
+views_inputs = $(call orfs_results,harq_slice)/3_place.odb $(FLOW_ROOT)/flow/write_views.tcl \
+  $(FLOW_ROOT)/flow/libraries.tcl $(call flow_sdc,harq_slice) $(KIT_DIR)/.source.sha256
 
-$(SLICE_LEF) $(SLICE_LIBS) &: $(FLOW_BUILD)/harq_slice/placed.def $(FLOW_ROOT)/flow/write_views.tcl
+harq_slice-views: harq_slice-place
+	$(call stage,$(SLICE_VIEWS)/views.stamp,$(views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_slice)
+
+run-views-harq_slice:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  cd $(FLOW_BUILD)/harq_slice && RESULTS=$(call orfs_results,harq_slice) CORNER_NAME=$$corner \
@@ -111,3 +159,84 @@ $(SLICE_LEF) $(SLICE_LIBS) &: $(FLOW_BUILD)/harq_slice/placed.def $(FLOW_ROOT)/f
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/write_views.tcl \
 	    > $(SLICE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
 	done
+	grep -c "cell (\"harq_slice\")" $(SLICE_LIBS)
+
+# Equivalence of the placed slice with its RTL
+# The netlist is the placed database's (scan flops, chains and repair
+# buffers), written by laypnr. eqcheck refuses paths through links and inputs
+# in its working folder, so it runs in the real folder, with its inputs in
+# in/ below it. The scan outputs come off both sides, and scan_en is held at
+# 0. Both sides start from a reset, since the slice's registers behind the
+# reset synchronizer have no power-up value that the two share. Only exit 0
+# passes.
+EQUIV_DIR := $(FLOW_BUILD)/harq_slice/equiv
+EQUIV_BUDGET_S ?= 1800
+EQUIV_THREADS ?= $(FLOW_THREADS)
+EQUIV_RESET_CYCLES ?= 4
+# Registers without reset keep eqcheck's default. chosen_after_reset, a weaker
+# claim, ended with no answer as well.
+EQUIV_UNSET_REGISTERS ?= fixed
+equiv_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_[RL]VT_SS_nldm_*.lib*))) \
+  $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+equiv_inputs = $(call orfs_results,harq_slice)/3_place.odb $(addprefix $(RTL_ROOT)/,$(call design_files,harq_slice)) \
+  $(FLOW_BUILD)/harq_slice/synth.v $(FLOW_ROOT)/flow/write_netlist.tcl $(KIT_DIR)/.source.sha256
+equiv_settings = $(EQUIV_BUDGET_S) $(EQUIV_RESET_CYCLES) $(EQUIV_UNSET_REGISTERS) $(notdir $(equiv_libs)) $(tool_versions) $$($(EQCHECK) --version 2>&1 | head -1)
+
+harq_slice-equiv: harq_slice-place
+	$(call stage,$(EQUIV_DIR)/equiv.stamp,$(equiv_inputs),$(equiv_settings),run-equiv-harq_slice)
+
+# The project's CI calls the check by this name too
+harq_slice-eqcheck: harq_slice-equiv
+
+run-equiv-harq_slice:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cd $(FLOW_BUILD)/harq_slice && RESULTS=$(call orfs_results,harq_slice) NETLIST=$(EQUIV_DIR)/in/placed.v \
+	  $(LAYPNR) -threads $(EQUIV_THREADS) -exit $(FLOW_ROOT)/flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
+	python3 -c "$$REMOVE_SCAN_OUT" $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v
+	$(GATESYN) ref --top harq_slice --threads $(EQUIV_THREADS) $(addprefix --lib ,$(equiv_libs)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/ref_findings.txt -o $(EQUIV_DIR)/in/ref.v \
+	  $(addprefix $(RTL_ROOT)/,$(call design_files,harq_slice)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
+	cp -r $(FLOW_BUILD)/harq_slice/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'harq_slice'"; \
+	  echo "verilog_design2_top: 'harq_slice'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(equiv_libs)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	  echo "unset_registers: $(EQUIV_UNSET_REGISTERS)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && status=0 && \
+	  { /usr/bin/time -f "eqcheck: %e s wall, %M KB" $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
+	  tail -5 eqcheck.out && echo "eqcheck: exit $$status" && [ $$status -eq 0 ]
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Scan outputs off a copy of the netlist: the port goes, its bits stay as a wire
+define REMOVE_SCAN_OUT
+import re, sys
+text = open(sys.argv[1]).read()
+head, sep, body = text.partition(");")
+head = re.sub(r",\s*scan_out\b", "", head, count=1)
+head = re.sub(r"\bscan_out\s*,\s*", "", head, count=1)
+body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s*)scan_out\s*;", r"wire \1scan_out;", body, count=1)
+if count != 1:
+    sys.exit("no scan_out output in " + sys.argv[1])
+open(sys.argv[2], "w").write(head + sep + body)
+endef
+export REMOVE_SCAN_OUT

@@ -43,19 +43,28 @@ set_register_policy keep
 set_keep_registers
 
 # Design
-# Units keep their borders so that cells can be counted by instance; logic is
-# still optimised across them and the netlist is written flat.
+# Units keep their borders so that cells can be counted and guided by
+# instance, and the netlist is written flat.
 read_rtl -top $level -ignore_assertions {*}$rtl_files
 if {[info exists ::env(BLACK_BOXES)]} {
   foreach module $::env(BLACK_BOXES) {
     read_rtl -blackbox $module
   }
 }
-set_keep_hierarchy -all -across
+# The slice is optimised across its units' borders. At the top that left
+# gates at the top level that served a west unit and an east unit at once,
+# so a path between two west units ran through the east column; the top's
+# units are built in place with their borders closed instead.
+if {$level eq "harq_buffer"} {
+  set_keep_hierarchy -all -in_place
+} else {
+  set_keep_hierarchy -all -across
+}
 link_design $level
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 report_results
 report_cell_usage

@@ -8,3 +8,14 @@ top-3,harq_buffer,detailed placement,-2170.8,-2056713.7,4.3,not run,not run,1686
 top-4,harq_buffer,global route,-714.8,-472210.9,1.8,195170,not run,168234,63353,top_placement.rst
 slice-4,harq_slice,global route,-19.1,-74.8,-3.6,68,not run,11164,39951,slice_placement.rst
 top-5,harq_buffer,global route,-876.5,-1350312.6,10.7,331879,not run,137038,67453,top_placement.rst
+top-6,harq_buffer,global route,-1262.5,-1033368.8,8.2,194827,not run,139593,65430,top_columns.rst
+slice-5,harq_slice,detailed placement,-71.7,-3816.1,-4.0,not run,not run,11418,42375,slice_equivalence.rst
+top-7,harq_buffer,global route,-2429.9,-5606945.1,8.8,1275606,not run,143334,96194,top_columns.rst
+top-8,harq_buffer,global route,-3120.5,-3419550.6,7.3,278964,not run,143031,93219,top_columns.rst
+top-9,harq_buffer,global route,-4636.4,-4821922.3,11.7,173144,not run,142473,87986,top_columns.rst
+top-10,harq_buffer,global route,-3857.0,-4121471.1,5.8,259607,not run,143018,92443,top_columns.rst
+top-11,harq_buffer,global route,-3356.9,-4796443.2,12.4,131915,not run,142359,86054,top_columns.rst
+top-12,harq_buffer,detailed placement (DPL-0033),,,,not run,not run,,,top_columns.rst
+top-13,harq_buffer,global route,-1377.2,-3181997.4,8.3,163000,not run,143284,89307,top_columns.rst
+slice-6,harq_slice,detailed placement,5.3,0.0,-4.8,not run,not run,11294,40143,slice_equivalence.rst
+top-14,harq_buffer,global route,-1593.8,-474601.2,6.4,190016,not run,143182,88971,top_columns.rst

@@ -25,7 +25,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 # Floorplan
 export OUTLINE_ASPECT = 3.0
 export CORE_SPACE = 1.08
-export WEST_COLUMN = 20
+# The west units (ingress with the header parse, splitters, allocator, load)
+# hold about 4,950 um2 of cells. In a 32 um column they filled its whole
+# height and their wires crowded the margins, so the column is 64 um wide and
+# they stand around the spine at EDGE_UTILIZATION, which leaves room for the
+# repair's buffers, since these join no guide.
+export WEST_COLUMN = 64
+export EDGE_UTILIZATION = 0.40
+# Length of the spine's middle stretch for the mid-spine read stage
+export MIDDLE_SPAN = 60
 export EAST_COLUMN = 24
 export SPINE = 24
 export SLICE_CHANNEL = 12
@@ -37,6 +45,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 override export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 
 # Pins and routing layers
@@ -48,9 +57,14 @@ export IO_PLACER_V = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-# Scan: the top's own chains follow the 96 slice chains
-export SCAN_CHAINS = core_clk:7 apb_clk:1
-export SCAN_FIRST_PORT = 96
+# Scan: the top's own chains follow the slices' chains, and the last one is on apb_clk
+# The counts come from the shared package of the RTL that is laid out (RTL_ROOT,
+# else this checkout), so the flow follows any change there.
+PACKAGE_FILE = $(or $(RTL_ROOT),$(PROJECT_ROOT))/rtl/harq_pkg.sv
+package_value = $(shell sed -n 's/^ *localparam int $(1) = \([0-9]*\);.*/\1/p' $(PACKAGE_FILE))
+TOP_CHAINS := $(call package_value,TOP_CHAINS)
+export SCAN_CHAINS = core_clk:$(shell expr $(TOP_CHAINS) - 1) apb_clk:1
+export SCAN_FIRST_PORT = $(shell expr $(call package_value,SLICES) \* $(call package_value,SLICE_CHAINS))
 export SCAN_CHAIN_LIMIT = 600
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 

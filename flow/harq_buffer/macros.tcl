@@ -37,3 +37,5 @@ for {set index 0} {$index < 8} {incr index} {
   puts [format "Macro: %s at (%.3f, %.3f) %s" $name \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient]
 }
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,0 +1,183 @@
+# Where the top's units stand: column stages in the spine by their column, west and east units in their columns
+# Sourced after the slices are placed. Channels between slices stay plain.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set slice [[ord::get_db] findMaster harq_slice]
+set slice_width [expr {double([$slice getWidth]) / $dbu}]
+set slice_height [expr {double([$slice getHeight]) / $dbu}]
+set channel $::env(SLICE_CHANNEL)
+
+# Column edges from the placed slices
+set column_lx {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst u_slice$column] getBBox]
+  lappend column_lx [expr {double([$box xMin]) / $dbu}]
+}
+set spine_ly [expr {double([[[$block findInst u_slice4] getBBox] yMax]) / $dbu}]
+set spine_uy [expr {double([[[$block findInst u_slice0] getBBox] yMin]) / $dbu}]
+set west_ux [lindex $column_lx 0]
+set east_lx [expr {[lindex $column_lx 3] + $slice_width}]
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Plain channels
+# Soft blockages keep the placer's cells out of the channels between slices.
+# Hard ones are refused by the detailed placer, since the taps at the ends of
+# the channels' rows are fixed under them, so repair buffers still go there.
+for {set column 1} {$column < 4} {incr column} {
+  set lx [expr {[lindex $column_lx $column] - $channel}]
+  set ux [lindex $column_lx $column]
+  foreach {ly uy} [list $spine_uy $core_uy $core_ly $spine_ly] {
+    set blockage [odb::dbBlockage_create $block [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]]
+    $blockage setSoft
+  }
+}
+puts [format "Regions: channels at x = %s um kept plain" [lmap x [lrange $column_lx 1 end] {format %.1f [expr {$x - $channel}]}]]
+
+# Units by the first part of their cell names, such as g_col[2] or u_load
+proc unit_cells {units} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set name [string map [list "\\" ""] [$inst getName]]
+    set dot [string first . $name]
+    if {$dot > 0 && [string range $name 0 [expr {$dot - 1}]] in $units} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc guide {name cells lx ly ux uy} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  set area [cell_area $cells]
+  set room [expr {($ux - $lx) * ($uy - $ly)}]
+  puts [format "Regions: %-10s %6d cells, %7.1f um2 in %7.1f um2 (%.0f%%), x %.1f to %.1f, y %.1f to %.1f" \
+    $name [llength $cells] $area $room [expr {100.0 * $area / $room}] $lx $ux $ly $uy]
+}
+
+# Column stages
+# Without the column stages of the RTL (g_col) the west and east units drive
+# the slices directly, and fencing them at the edges only stretches those
+# wires, so the units are then left to the placer.
+set staged [expr {[llength [unit_cells [list "g_col\[0\]"]]] > 0}]
+if {!$staged} {
+  puts "Regions: the netlist has no column stages (g_col), so no unit is guided"
+  return
+}
+
+# Column k takes the spine between the middles of the channels on either side,
+# and the mid-spine stage (u_spine) the middle MIDDLE_SPAN of it.
+set middle_x [expr {[lindex $column_lx 2] - $channel / 2.0}]
+set middle_lx [expr {$middle_x - $::env(MIDDLE_SPAN) / 2.0}]
+set middle_ux [expr {$middle_x + $::env(MIDDLE_SPAN) / 2.0}]
+for {set column 0} {$column < 4} {incr column} {
+  set lx [expr {$column == 0 ? $west_ux : [lindex $column_lx $column] - $channel / 2.0}]
+  set ux [expr {$column == 3 ? $east_lx : [lindex $column_lx $column] + $slice_width + $channel / 2.0}]
+  if {$column == 1} {
+    set ux $middle_lx
+  } elseif {$column == 2} {
+    set lx $middle_ux
+  }
+  guide column$column [unit_cells [list "g_col\[$column\]"]] $lx $spine_ly $ux $spine_uy
+}
+guide middle [unit_cells {u_spine}] $middle_lx $spine_ly $middle_ux $spine_uy
+
+# Edge units
+# Each edge region is centred on the spine, where the edge's pins stand, and is
+# only as tall as its cells need at EDGE_UTILIZATION. A full-height column
+# sends the wires of units at its ends east along the margins.
+proc edge_guide {name units lx ux spine_ly spine_uy core_ly core_uy} {
+  set cells [unit_cells $units]
+  set height [expr {[cell_area $cells] / $::env(EDGE_UTILIZATION) / ($ux - $lx)}]
+  set height [expr {min($core_uy - $core_ly, max($spine_uy - $spine_ly, $height))}]
+  set middle [expr {($spine_ly + $spine_uy) / 2.0}]
+  set ly [expr {max($core_ly, $middle - $height / 2.0)}]
+  set uy [expr {min($core_uy, $ly + $height)}]
+  guide $name $cells $lx $ly $ux $uy
+}
+edge_guide west {g_codeword[0] g_codeword[1] u_alloc u_load} $core_lx $west_ux $spine_ly $spine_uy $core_ly $core_uy
+edge_guide east {u_read u_drain u_desc u_done} $east_lx $core_ux $spine_ly $spine_uy $core_ly $core_uy
+
+# Top-level cells
+# Synthesis optimises across the units' borders and leaves many of their cells
+# at the top level, outside every guide, where the placer spread them over the
+# die. Each such cell joins the guide that most of its neighbours are in, in
+# two sweeps so that short chains of them follow; a tie leaves it free.
+set group_of {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set group_of [$inst getId] $group
+  }
+}
+set joined 0
+for {set sweep 0} {$sweep < 2} {incr sweep} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $group_of [$inst getId]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[string first . [string map [list "\\" ""] [$inst getName]]] >= 0} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set id [[$other getInst] getId]
+        if {$id != [$inst getId] && [dict exists $group_of $id]} {
+          dict incr votes [[dict get $group_of $id] getName]
+        }
+      }
+    }
+    if {[dict size $votes] == 0} {
+      continue
+    }
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    if {[dict size $votes] > 1 && [lindex $ranked 1] == [lindex $ranked 3]} {
+      continue
+    }
+    set group [$block findGroup [lindex $ranked 0]]
+    $group addInst $inst
+    dict set group_of [$inst getId] $group
+    incr joined
+  }
+}
+puts "Regions: $joined top-level cells joined the guide of their neighbours"
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set room [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  puts [format "Regions: %-10s %6d cells, %.0f%% of its box" [$group getName] [llength [$group getInsts]] \
+    [expr {100.0 * [cell_area [$group getInsts]] / $room}]]
+}

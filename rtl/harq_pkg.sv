@@ -30,7 +30,7 @@ package harq_pkg;
 
   // Scan: the top's own chains are 23 on clk and one on pclk, the last
   localparam int SLICE_CHAINS = 12;
-  localparam int TOP_CHAINS = 24;
+  localparam int TOP_CHAINS = 26;
   localparam int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Header beat on llrN_data while llrN_hdr is high

@@ -34,8 +34,14 @@ top         harq_buffer  1                            14,000 own      3 : 1
 
 About 190,000 instances are placed in all. The parameter that moves the
 slice's size most is COMBINE_LANES, the width of its combiner, planned at
-16 and accepted from 8 to 16. It is set after the first synthesis to bring
-the slice nearest 22,000 cells.
+16 and accepted from 8 to 16. The first synthesis gave 31,681 cells at 16
+lanes and 30,101 at 8, so the lane count moves the slice by only 5% and
+cannot bring it near 22,000. We keep 16 lanes: at 8, the bank model gives
+14 accepted beats in 16 for an aligned burst of a retransmission whose load
+arrives at full rate, below the 15 that the throughput requirement needs,
+while 16 lanes give 16. The slice is over its planned size for other
+reasons (coalescers, position generators and span tracking), which the
+review table records.
 
 =========  ======  ===================  ==================  ==================
 Clock      Port    Domain               func                shift

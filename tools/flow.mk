@@ -4,6 +4,7 @@
 #   make <level>-synth       build/flow/<level>/synth.v and synth.sdc
 #   make <level>-place       floorplan, scan, placement, placed.def, placed.png, timing
 #   make <level>-groute      global route of the placed design, for overflow
+#   make harq_slice-final    clock tree, routing, final DEF, GDS and netlist
 #   make harq_slice-views    abstract LEF and Liberty of the placed slice
 #   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
@@ -75,9 +76,9 @@ endef
 
 tool_versions = $$($(GATESYN) --version 2>&1 | head -1) $$($(LAYPNR) --version 2>&1 | head -1)
 
-.PHONY: kit flow-place harq_slice-views harq_slice-equiv harq_slice-eqcheck
+.PHONY: kit flow-place harq_slice-final harq_slice-views harq_slice-equiv harq_slice-eqcheck
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -groute,$(LEVELS))
-.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
+.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
 
 kit:
 	$(FLOW_ROOT)/flow/kit_setup.sh $(KIT_DIR)
@@ -135,6 +136,26 @@ $(addprefix run-place-,$(LEVELS)): run-place-%:
 	cd $(FLOW_BUILD)/$* && QT_QPA_PLATFORM=offscreen $(call level_env,$*) \
 	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > picture.log 2>&1 \
 	  || (tail -20 picture.log; exit 1)
+
+# Clock tree, routing and the final layout
+# The placed database goes on through the flow's own stages, then the final
+# DEF, GDS and netlist are copied beside the other results for sign-off.
+final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl \
+  $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(call flow_sdc,$(1)) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile
+final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions)
+
+harq_slice-final: harq_slice-place
+	$(call stage,$(FLOW_BUILD)/harq_slice/final.stamp,$(call final_inputs,harq_slice),$(call final_settings,harq_slice),run-final-harq_slice)
+
+$(addprefix run-final-,$(LEVELS)): run-final-%:
+	$(call orfs,$*) clean_cts clean_route clean_finish
+	$(call orfs,$*) cts
+	$(call orfs,$*) route
+	$(call orfs,$*) finish
+	cp $(call orfs_results,$*)/6_final.def $(FLOW_BUILD)/$*/final.def
+	cp $(call orfs_results,$*)/6_final.gds $(FLOW_BUILD)/$*/final.gds
+	cp $(call orfs_results,$*)/6_final.v $(FLOW_BUILD)/$*/final.v
+	grep -E "^(worst slack|tns)|DRT-0199|Number of violations" $(FLOW_BUILD)/$*/logs/asap7/$*/base/*.log | tail -20 || true
 
 # Global route, for congestion only
 $(addsuffix -groute,$(LEVELS)): %-groute:

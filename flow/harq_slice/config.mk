@@ -29,6 +29,7 @@ export STARTING_UTILIZATION = 0.52
 export OUTLINE_ASPECT = 1.6
 export CORE_SPACE = 1.08
 export SRAM_CHANNEL = 12
+export SRAM_STACK_GAP = 0.96
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -56,4 +57,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.02
+
+# Clock tree and repair
+# Margins are in the kit's unit, ps. Hold inside a slice reads a few ps worse
+# in flat timing than alone, so the slice keeps 10 ps of hold.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/harq_slice_flow.sdc
+
+# Routing
+export SKIP_REPORT_METRICS = 1

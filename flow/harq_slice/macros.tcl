@@ -29,6 +29,11 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set channel $::env(SRAM_CHANNEL)
 
+# The two banks of a column stand apart by a few M4 pitches, since the lowest
+# read pin of the north bank sits 60 nm above its edge and the router could not
+# reach it beside the south bank's obstruction.
+set stack_gap $::env(SRAM_STACK_GAP)
+
 # Columns from west to east
 # The SRAM pins are on its west edge, so the west column of each pair is
 # mirrored (MY) and the two face each other across the channel, where the
@@ -47,7 +52,7 @@ set index 0
 foreach column $columns {
   lassign $column x orient
   foreach row {1 2} {
-    set y [expr {$block_uy - $row * $sram_height}]
+    set y [expr {$block_uy - $row * $sram_height - ($row - 1) * $stack_gap}]
     set name [lindex $banks $index 1]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
@@ -56,4 +61,4 @@ foreach column $columns {
   }
 }
 puts [format "Macro: block %.3f um wide from x = %.3f, %.3f um tall" \
-  [expr {2 * $pair_width}] $block_lx [expr {2 * $sram_height}]]
+  [expr {2 * $pair_width}] $block_lx [expr {2 * $sram_height + $stack_gap}]]

@@ -5,7 +5,7 @@
 #   make <level>-place       floorplan, scan, placement, placed.def, placed.png, timing
 #   make <level>-groute      global route of the placed design, for overflow
 #   make harq_slice-final    clock tree, routing, final DEF, GDS and netlist
-#   make harq_slice-views    abstract LEF and Liberty of the placed slice
+#   make harq_slice-views    abstract LEF, Liberty, SPEF, netlist and SDC of the routed slice
 #   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
 #
@@ -165,11 +165,11 @@ $(addsuffix -groute,$(LEVELS)): %-groute:
 	grep -E "GRT-9011|Total overflow|^worst slack|^tns" $(FLOW_BUILD)/$*/global_route.log || true
 	cd $(FLOW_BUILD)/$* && python3 $(FLOW_ROOT)/flow/congestion_map.py congestion.rpt placed.def congestion.png $(SLICE_LEF) $(KIT_DIR)/lef/fakeram_256x64.lef
 
-# Slice views, one corner a session
-views_inputs = $(call orfs_results,harq_slice)/3_place.odb $(FLOW_ROOT)/flow/write_views.tcl \
+# Slice views from the routed slice, one corner a session
+views_inputs = $(call orfs_results,harq_slice)/6_final.odb $(FLOW_ROOT)/flow/write_views.tcl \
   $(FLOW_ROOT)/flow/libraries.tcl $(call flow_sdc,harq_slice) $(KIT_DIR)/.source.sha256
 
-harq_slice-views: harq_slice-place
+harq_slice-views: harq_slice-final
 	$(call stage,$(SLICE_VIEWS)/views.stamp,$(views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_slice)
 
 run-views-harq_slice:

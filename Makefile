@@ -19,7 +19,7 @@ PLACED_DEF = $(call LEVEL_BUILD,$(1))/placed.def
   test-withdrawn signoff ci
 
 # Every result from the committed files
-all: flow-place
+all: harq_slice-views harq_buffer-place
 
 # Testbench
 # The same build as the sign-off bench: Verilator with timing, split output and unique X starts, run from the
@@ -129,6 +129,18 @@ cell-counts:
 	  --slice-def $(call PLACED_DEF,harq_slice) --top-def $(call PLACED_DEF,harq_buffer) \
 	  --pending signoff/pending
 
+# Scan shift through every chain of each level's netlist
+SCAN_THREADS ?= 2
+.PHONY: scan-shift scan-shift-selftest
+
+scan-shift:
+	status=0; for level in harq_slice harq_buffer; do \
+	  THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) tools/scan_shift.sh $$level || status=1; \
+	done; exit $$status
+
+scan-shift-selftest:
+	THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) tools/scan_shift.sh --selftest tests/scan/broken_links.txt
+
 # Withdrawn SRAM
 # WITHDRAWN_KIT=$(FLOW_HOME)/platforms/asap7 points the test at the stock platform, where it must fail.
 WITHDRAWN_KIT ?= $(KIT_DIR)
@@ -143,13 +155,14 @@ signoff: all
 	$(SIGNOFF) run signoff/harq_slice.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan slvt-share cell-counts || status=1; \
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
 # Continuous integration
 # A step that fails while signoff/pending lists it as ci/STEP is open, and counts neither way. A listed step that
 # passes fails the run until its row is removed. Coverage joins the sign-off groups at RTL freeze.
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants
-CI_STEPS := ci-lock ci-function ci-flow ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
+CI_STEPS := ci-lock ci-function ci-flow ci-scan-slice ci-scan-selftest ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
   ci-floorplan ci-floorplan-selftest ci-withdrawn
 .PHONY: $(CI_STEPS)
 
@@ -184,6 +197,11 @@ ci-function:
 
 ci-flow:
 	$(MAKE) --no-print-directory harq_slice-place
+
+ci-scan-slice:
+	THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) tools/scan_shift.sh harq_slice
+
+ci-scan-selftest: scan-shift-selftest
 
 ci-placed: check-placed
 

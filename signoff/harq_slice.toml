@@ -37,3 +37,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched into the placed design, and the RTL ties scan_out low"
+
+# Unread ports
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or clock mux for test_mode to control, since its reset comes synchronized from the top; the port stays so that every level has the same test ports"

@@ -19,3 +19,5 @@ top-12,harq_buffer,detailed placement (DPL-0033),,,,not run,not run,,,top_column
 top-13,harq_buffer,global route,-1377.2,-3181997.4,8.3,163000,not run,143284,89307,top_columns.rst
 slice-6,harq_slice,detailed placement,5.3,0.0,-4.8,not run,not run,11294,40143,slice_equivalence.rst
 top-14,harq_buffer,global route,-1593.8,-474601.2,6.4,190016,not run,143182,88971,top_columns.rst
+slice-7,harq_slice,detailed route (7 violations),not timed,not timed,not timed,not recorded,7,not recorded,not recorded,slice_routed.rst
+slice-8,harq_slice,GDS and sign-off,17.9,0.0,6.9,83,0,11616,41092,slice_routed.rst

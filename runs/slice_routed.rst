@@ -1,0 +1,68 @@
+Slice routed to GDS and its first whole sign-off (slice-7, slice-8)
+==================================================================
+
+The slice went on from placement through the clock tree, routing and the
+final report (``make harq_slice-final``), and the sign-off command then made
+its first whole run on the routed layout. The flow takes about two and a
+half minutes from synthesis to GDS at six threads.
+
+Two changes to the layout came out of the first routed run (slice-7).
+
+The repair margins were written as ``0.02``, meant as ns, but the kit's time
+unit is the ps, so the flow repaired hold to 0.02 ps. They are now 10 ps for
+hold and 5 ps for setup, since hold inside a slice reads a few ps worse in
+flat timing than alone.
+
+The detailed router left 7 violations, all on M4 at y = 58.42 um, where the
+two SRAMs of each column met edge to edge. The lowest read pin of the north
+bank (``rd_out[0]``) sits 60 nm above its edge, and the router could reach
+it only beside the south bank's obstruction::
+
+  violation type: Short
+    srcs: net:u_banks._0001_ inst:u_banks.g_bank\[0\].u_sram.u_ram
+    bbox = (87.1570, 58.4640) - (87.1920, 58.4880) on Layer M4
+
+The banks of a column now stand 0.96 um (20 M4 pitches) apart
+(``SRAM_STACK_GAP``), and the route ends with no violation (slice-8).
+
+After the tree
+--------------
+
+The flow constraints are read again after the tree with
+``::clock_tree_built`` set, so the port delays count from the mean clock
+arrival, and only then is timing repaired (``flow/clock_tree.tcl``)::
+
+  [INFO CTS-0901]  Latency 262.8 - 290.2 ps, skew 27.5 ps, largest slew at a register 45.2 ps
+  before repair: worst slack max -100.92, min -35.48
+  after repair:  worst slack max 1.56, min 10.01
+
+Sign-off (slice-8)
+------------------
+
+The whole run took 18 minutes at 15 threads. Every check of the layout
+passed, and only three items failed: the mutants (20 of 30, at least 85%
+needed), ``test_mode`` as an unread input, and the missing row of
+``runs/signoff.csv``. ``test_mode`` is now allowed with its reason, since the
+slice has no reset synchronizer or clock mux for it to control.
+
+=============================  ==============  ==================
+Figure                         slice-7         slice-8 (sign-off)
+=============================  ==============  ==================
+Router violations              7               0
+Setup slack, SS func           not timed       +17.9 ps
+Hold slack, FF func            not timed       +6.9 ps
+Hold slack, SS func            not timed       +12.0 ps
+Clock latency, skew (SS)       not timed       256 ps, 39.6 ps
+Port skew                      not timed       15.7 ps
+Static IR drop                 not run         0.72% (limit 1%)
+DRC (kit deck, judged rules)   not run         0
+Placed cells                   not counted     41,092
+Cell area, macro area          not counted     5,955 um2, 5,618 um2
+Lines, branches covered        not run         96.5%, 92.5%
+=============================  ==============  ==================
+
+The sign-off's IR drop is static, with the supplies ideal at the slice's 19
+M6 pin shapes of each rail. The SRAM paths rest on the SRAM's typical-only
+view with a 10% derate, so their slacks are estimates. The deck ran on 38 of
+the die's 187 windows. No flat timing with the top was run, since the top
+has no routed layout yet.

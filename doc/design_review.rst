@@ -181,13 +181,13 @@ models. A test that has not been run says so.
      - high
      - A flush request after every core reset, and every beat is dropped up
        to its answer. The life-cycle model shows that the flush must also
-       carry a count of core resets, because with two resets close together
-       the answer of the first flush ends the dropping of the second. That
-       count is not built.
-     - reset_core, slice life-cycle model
-     - reset_core pass, slice_lifecycle pass with the reset count.
-       The flush in the RTL has no reset count, so two close core resets
-       are open
+       carry a count, because with two resets close together the answer of
+       the first flush ends the dropping of the second. The flush tag's bits
+       7:0 hold a count that a core reset raises when it finds the last
+       flush unanswered, kept through the core reset.
+     - reset_core, slice life-cycle model with and without the count
+     - pass: reset_core, slice_lifecycle, which fails without the count.
+       Two core resets close together are not run in the bench
    * - DR-16
      - A new-data transport block cut short leaves the soft bits of the
        process's previous data in the store for its later blocks, and its
@@ -195,11 +195,13 @@ models. A test that has not been run says so.
      - high
      - An invalidate for (cw, proc) on the drain port when a new-data
        header is accepted. Load requests of that process queued while it
-       is pending wait for it.
+       is pending wait for it. A pair whose invalidate a core reset may
+       have cut off takes its next header as new data.
      - errors (short stream, then a retransmission), reset_core, slice
-       life-cycle model
-     - pass: errors, reset_core, slice_lifecycle. A core reset
-       between the header and its invalidate is open
+       life-cycle model with and without the rule for cut-off invalidates
+     - pass: errors, reset_core, slice_lifecycle, which fails without the
+       rule. A core reset between a header and its invalidate is not run
+       in the bench
    * - DR-17
      - The asserting edge of an asynchronous reset reaches registers with
        synchronous reset at different clock edges, so parts of a domain

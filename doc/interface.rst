@@ -88,7 +88,8 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ==================================================
 load_req_valid     out    1      load request valid
 load_req_ready     in     1      load request accepted by the HARQ store
-load_req_tag       out    14     {flush, cw, proc[3:0], block[7:0]}
+load_req_tag       out    14     {flush, cw, proc[3:0], block[7:0]}, and for a
+                                 flush {1, 0, 0000, count[7:0]}
 load_valid         in     1      prior word valid
 load_ready         out    1      prior word accepted
 load_last          in     1      last beat of the answer to one request
@@ -102,13 +103,24 @@ load_tag           in     14     tag of the request that the beat answers
 The store answers requests in the order of their transfer. The answer to a
 block request is either one beat with ``load_empty`` or the block's stored
 span, in circular word order from its first word. Words that hold only
-filler positions may be left out. A flush request (tag bit 13 set, other
-bits zero) is answered by one beat with that tag and ``load_last``. After
-every core reset the first request is a flush, and every beat up to and
-including the flush's answer is dropped (counted in STALE), because beats of
-a request made before the reset can carry the same tag as a new one. After
-that a beat whose tag does not match the oldest open request is dropped and
-counted.
+filler positions may be left out. A flush request is answered by one beat
+with the same tag and ``load_last``. After every core reset the first
+request is a flush, and every beat up to and including the answer that
+carries this flush's tag is dropped (counted in STALE), because beats of a
+request made before the reset can carry the same tag as a new one. The
+answer to an earlier flush is one of the beats dropped. After that a beat
+whose tag does not match the oldest open request is dropped and counted.
+
+The flush count is 0 after power-up and once a flush has been answered. A
+core reset raises it by one (modulo 256) when the last flush request had
+transferred and its answer had not, counting the transfers made before the
+reset took effect at the ports, and otherwise leaves it as it is. An answer
+that transferred in the last two cycles before the ports went quiet may
+count either way. For example, a core reset while the first flush after
+power-up is unanswered gives the next flush count 1, and a further core
+reset before that flush transfers leaves it at 1. The two resets asserted
+at the same time set it to 0, as at power-up, so the store must have
+answered every earlier flush of the block by then.
 
 Decoder (east edge)
 ^^^^^^^^^^^^^^^^^^^
@@ -160,7 +172,8 @@ drain_inval        out    1      invalidate message for (cw, proc), one beat
 drain_cw           out    1      codeword
 drain_proc         out    4      HARQ process
 drain_block        out    8      code block index
-drain_ndi          out    1      the block's transport block is new data
+drain_ndi          out    1      the block's transport block is new data, or
+                                 is taken as new data after a core reset
 drain_addr         out    11     word address of the beat
 drain_span_first   out    11     first word written by this transmission
 drain_span_count   out    12     words written by this transmission, circular;
@@ -171,8 +184,9 @@ drain_data         out    64     sixteen 4-bit codes
 A block's drain sends the words of its written span in circular order from
 span_first, leaving out words that hold only filler positions. A block with
 an empty written span sends one beat with count 0, whose data is ignored.
-When a new-data header is accepted, an invalidate for its (cw, proc) is sent
-ahead of every drain of that transport block. The store applies messages in
+When a header is taken as new data (by its ndi bit, or after a core reset
+as section Resets says), an invalidate for its (cw, proc) is sent ahead of
+every drain of that transport block. The store applies messages in
 order and answers a load request only after applying every invalidate and
 drain beat that transferred before the request.
 
@@ -341,10 +355,11 @@ proc)                          that (cw, proc) assigned before it has drained,
                                load request of that process queued while the
                                invalidate is pending is issued after it, and
                                one queued earlier is not held
-load request for a block       not held; the answer can miss the transmission
-whose earlier transmission is  still draining (open, see the Specification of
-still draining                 the soft-bit combining buffer, section Protocol
-                               decisions)
+load request for a block       held until the slice of the earlier block is
+whose earlier transmission is  free again, after its drain, the decoder's
+still in a slice               last read and its clear (or a RELEASE and its
+                               clear), so the answer holds that
+                               transmission. Requests behind it are held too.
 load beat whose tag is not     dropped and counted in STALE
 the oldest open request
 =============================  ==============================================
@@ -394,10 +409,24 @@ dropped up to the flush's answer. APB accesses complete normally. Settings
 written meanwhile reach the core after its reset, and a RELEASE written
 meanwhile has no effect. STATUS and the counters read either their values
 from before the reset or their reset values until 16 pclk cycles after the
-reset ends. Two cases are not yet defined here: a second core reset before
-the first flush has been answered, and a retransmission header that is the
-first of its process after a core reset. Both are described in the
-Specification of the soft-bit combining buffer, section Protocol decisions.
+reset ends. A second core reset before the first flush has been answered
+raises the flush count (section HARQ load).
+
+After a core reset, a header is taken as new data, whatever its ndi bit
+says, when the reset may have cut off an invalidate of its (cw, proc) and
+no header of that pair has been taken as new data since. Its invalidate is
+sent, no load is requested and its blocks drain with ``drain_ndi`` high. An
+invalidate is cut off when a new-data header of the pair was accepted and
+its invalidate had not transferred on the drain port before the reset took
+effect at the ports. Every process of a codeword counts as cut off when the
+reset finds a header of that codeword between its port and the splitter. A
+header stays there for at least 16 cycles after it is accepted, and longer
+while beats of the previous transport block are ahead of it in the ingress
+FIFO. Where an invalidate transferred in the last 8 cycles before the reset
+took effect, or a header may still have been in the ingress, either outcome
+is allowed. Every other header is taken as given, so a retransmission after
+a reset normally loads its prior soft bits. The two resets asserted at the
+same time clear the set, as at power-up.
 
 APB reset alone. ``apb_ready`` is low and the APB registers take their reset
 values. The core goes on with its traffic, and when the reset ends it

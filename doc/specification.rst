@@ -229,23 +229,69 @@ These settle the points that the plan left open.
    flops, and only the synchronized reset drives register resets and the
    gating of ready outputs.
 
-Three cases that the life-cycle model found are not handled by the RTL and
-stay open:
+#. The flush tag carries a count in bits 7:0, the flush count. It is 0 in
+   normal operation. A core reset that comes while the last flush has been
+   sent but not yet answered raises it by one, so that flush's answer, which
+   can still arrive, no longer matches and does not end the dropping for the
+   new reset. Without the count, two core resets close together let the
+   first flush's answer end the dropping for the second, and beats of a
+   request made between the two resets can then be combined into a new
+   block that has the same tag. The count returns to 0 once a flush has been
+   answered. It only has to differ from the counts of flushes still on their
+   way, so it wraps at 256, and a store that leaves a flush unanswered
+   across 256 core resets is not supported.
 
-* The flush tag has every bit but the flush bit at zero. With two core
-  resets close together, the answer to the first flush can end the dropping
-  for the second, and stale beats of a request made between the two resets
-  can then match the tag of a new request. The model's fix, a count of core
-  resets in tag bits 7:0 from a register that the core reset does not
-  clear, is not built.
-* The top takes the first header of each process after a core reset as it
-  is given. A reset that falls between a new-data header and its
-  invalidate loses the invalidate, and a retransmission header that comes
-  first after the reset then loads the soft bits of the process's older
-  data. The model's fix is to treat that first header as new data.
-* A load request does not wait for the drain of an older block with the
-  same (cw, proc, block), so a retransmission assigned while its new-data
-  block is still draining can load soft bits that miss that transmission.
+   The count is kept through a core reset, so the core reset cannot give it
+   its starting value. A register that no reset reaches starts unknown, and
+   in four-state simulation the first flush after power-up would then carry
+   an unknown count whose answer never matches. We therefore let the APB
+   reset clear it, but only while the core reset is asserted too, which is
+   the case at power-up. An APB reset alone leaves the count as it is,
+   because clearing it could repeat the count of a flush that is still on
+   its way. Both resets asserted at the same time give the power-up state,
+   so the store must by then have answered every flush that the block sent
+   before them (a store that is reset with the block has).
+
+#. The top keeps the set of (cw, proc) pairs whose invalidate a core reset
+   may have cut off, and takes the next accepted header of such a pair as
+   new data, whatever its ndi bit says. That header's invalidate is sent,
+   no load is requested and its blocks drain with ``drain_ndi`` high. A core
+   reset adds every pair whose invalidate is pending, and every process of a
+   codeword that has a header between its port and the splitter, because
+   the load path has not seen that header's process yet. A pair leaves the
+   set when a header of it is taken as new data. The set is kept through a
+   core reset and cleared like the flush count. Without it, a reset between
+   a new-data header and its invalidate leaves the process's older soft bits
+   in the store, and a retransmission of the new data loads them.
+
+   Every other header after a core reset is taken as given, so a
+   retransmission whose process owes no invalidate still loads its prior
+   soft bits. For example, a core reset 10 cycles after a new-data header of
+   (cw 0, proc 3) was accepted catches that header in the parser, so every
+   process of codeword 0 enters the set. The demapper's next transmission on
+   process 3, a retransmission of the lost transport block, is then taken as
+   new data and invalidates the older soft bits. A retransmission on process
+   5 of codeword 0 is taken as new data as well, which costs that block its
+   combining gain but nothing else, and one on codeword 1 loads as usual.
+   The model's earlier rule, taking the first header of every process after
+   a core reset as new data, is also safe, but we keep the set, because that
+   rule throws away the prior soft bits of every retransmission after a
+   reset.
+
+#. A load request waits until every slice that held a block with the same
+   (cw, proc, block) when the request was queued is free again. The
+   allocator sees each slice's state but not the end of its drain, so the
+   wait also covers the decoder's last read and the slice's 256-cycle clear.
+   A forced release ends it too, once the slice has cleared. Requests leave
+   in assignment order, so later requests wait behind it. The wait only
+   arises for a retransmission that comes while an earlier transmission of
+   the same block is still in a slice. Without it, the store can answer the
+   request before that transmission's drain has reached it, and the
+   retransmission misses it.
+
+The slice life-cycle model checks these three rules in the form built
+here, and with any one of them turned off it fails with the case that the
+rule is there for (Protocol models).
 
 Resets
 ------

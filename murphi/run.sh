@@ -32,23 +32,36 @@ burst() {
       "$root/murphi/bank_rmw.m"
 }
 
-# The burst states are about 9 kB each. The seen set is sized so that it
-# never grows, because growing it with states this large crashed the
-# verifier of rumur 2025.02.02.
-check() {
+# Generate, compile and run one model, leaving the verifier's exit code in status
+run() {
   name=$1
   model=$2
   shift 2
   echo "== $name"
-  rumur --quiet --threads "$threads" --deadlock-detection stuck \
-    --value-type int32_t "$@" --output "$work/$name.c" "$model"
-  gcc -O2 -mcx16 -pthread -o "$work/$name" "$work/$name.c"
   status=0
+  rumur --quiet --threads "$threads" --deadlock-detection stuck \
+    --value-type int32_t "$@" --output "$work/$name.c" "$model" || status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "$name: FAIL, rumur could not generate the verifier" >&2
+    return 1
+  fi
+  gcc -O2 -mcx16 -pthread -o "$work/$name" "$work/$name.c" || status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "$name: FAIL, the verifier did not compile" >&2
+    return 1
+  fi
   timeout "$limit" "$work/$name" >"$work/$name.log" 2>&1 || status=$?
   if [ "$status" -eq 124 ]; then
     echo "$name: FAIL, over $limit s" >&2
     return 1
   fi
+}
+
+# The burst states are about 9 kB each. The seen set is sized so that it
+# never grows, because growing it with states this large crashed the
+# verifier of rumur 2025.02.02.
+check() {
+  run "$@" || return 1
   grep -E '^scenario|llr_accept_min16|cover|states,' "$work/$name.log" || true
   if [ "$status" -ne 0 ] || ! grep -q 'No error found' "$work/$name.log"; then
     echo "$name: FAIL, see $work/$name.log" >&2
@@ -57,16 +70,37 @@ check() {
   echo "$name: PASS"
 }
 
+# A rule of the life cycle turned off must make the model fail, and with the
+# error that the rule is there to prevent.
+without() {
+  rule=$1
+  expected=$2
+  name=slice_lifecycle_without_$(echo "$rule" | tr 'A-Z' 'a-z')
+  if ! grep -q "^  $rule: true;" "$root/murphi/slice_lifecycle.m"; then
+    echo "== $name"
+    echo "$name: FAIL, the model has no rule $rule set to true" >&2
+    return 1
+  fi
+  sed -e "s/^  $rule: true;/  $rule: false;/" "$root/murphi/slice_lifecycle.m" >"$work/$name.m"
+  run "$name" "$work/$name.m" || return 1
+  if grep -q 'No error found' "$work/$name.log" || ! grep -qF "$expected" "$work/$name.log"; then
+    echo "$name: FAIL, expected the error \"$expected\", see $work/$name.log" >&2
+    return 1
+  fi
+  grep -E 'states,' "$work/$name.log" || true
+  echo "$name: PASS, fails with \"$expected\""
+}
+
 # The life cycle runs twice: one codeword reusing its process (the file's
-# own script), and both codewords with one transport block each. After a
-# core reset every process restarts with new data, so the second script
-# has no load after a reset and its cover point for one is left out. It
-# takes one core reset, because two ran past five minutes.
+# own script), and both codewords with one retransmission each. The second
+# script has no new data, so its cover point for an early end of new data
+# is left out. It takes one core reset, which keeps the whole target within
+# five minutes; two add about 85 s.
 pair() {
   sed -e 's/^  CW0_LENGTH: .*/  CW0_LENGTH: 1;/' \
       -e 's/^  CW1_LENGTH: .*/  CW1_LENGTH: 1;/' \
       -e 's/^  MAX_RESETS: .*/  MAX_RESETS: 1;/' \
-      -e '/^cover "retransmission loads after a core reset"/,/;$/d' \
+      -e '/^cover "early end of a new-data block"/,/;$/d' \
       "$root/murphi/slice_lifecycle.m"
 }
 
@@ -74,6 +108,9 @@ failed=0
 check slice_lifecycle "$root/murphi/slice_lifecycle.m" || failed=1
 pair >"$work/slice_lifecycle_pair.m"
 check slice_lifecycle_pair "$work/slice_lifecycle_pair.m" || failed=1
+without FLUSH_COUNT "dropping ended before the answers of an earlier reset" || failed=1
+without NEW_DATA_AFTER_LOST_INVALIDATE "soft bits of another transport block combined" || failed=1
+without LOAD_WAITS_OLDER_BLOCK "retransmission misses a drained transmission" || failed=1
 check bank_rmw "$root/murphi/bank_rmw.m" || failed=1
 burst 1 >"$work/bank_rmw_burst16.m"
 check bank_rmw_burst16 "$work/bank_rmw_burst16.m" --set-capacity 2000000000 || failed=1

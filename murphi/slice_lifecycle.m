@@ -25,12 +25,12 @@ const
 
   -- rules of the design, each of which a variant can turn off
   FLUSH_AFTER_RESET: true;
-  FLUSH_GENERATION: true;
+  FLUSH_COUNT: true;
   INVALIDATE_NEW_DATA: true;
   LOAD_WAITS_INVALIDATE: true;
-  LOAD_WAITS_DRAIN: true;
+  LOAD_WAITS_OLDER_BLOCK: true;
   INVALIDATE_WAITS_DRAIN: true;
-  NEW_DATA_AFTER_RESET: true;
+  NEW_DATA_AFTER_LOST_INVALIDATE: true;
   DROP_RELEASED_ANSWER: true;
   RELEASE_ONLY_ABANDONED: true;
   DONE_IN_BLOCK_ORDER: true;
@@ -111,6 +111,7 @@ type
     tb: tb_t;
     content: content_t;
     epoch: epoch_t;
+    count: epoch_t;
     sequence: sequence_t;
   end;
   store_index_t: 0..STORE_DEPTH-1;
@@ -126,6 +127,7 @@ type
     last: boolean;
     content: content_t;
     epoch: epoch_t;
+    count: epoch_t;
   end;
   answer_index_t: 0..ANSWER_DEPTH-1;
   answer_count_t: 0..ANSWER_DEPTH;
@@ -164,7 +166,7 @@ var
 
   slice: array [slice_t] of slice_record_t;
   ingress: array [cw_t] of ingress_t;
-  seen_header: array [cw_t] of boolean;
+  invalidate_lost: array [cw_t] of boolean;
   invalidate_pending: array [cw_t] of boolean;
   invalidate_tb: array [cw_t] of tb_t;
   invalidate_wait: array [cw_t] of array [slice_t] of boolean;
@@ -172,6 +174,7 @@ var
   request: array [request_index_t] of request_t;
   requests: request_count_t;
   flush_state: flush_state_t;
+  flush_count: epoch_t;
   next_sequence: sequence_t;
 
   descriptor: array [descriptor_index_t] of slice_t;
@@ -268,23 +271,40 @@ begin
   slice[s].status := S_CLEARING;
 end;
 
--- slices that hold an undrained block of cw, block b or any block
-function undrained(s: slice_t; cw: cw_t; b: block_t; any_block: boolean): boolean;
+-- slices that hold an undrained block of cw
+function undrained(s: slice_t; cw: cw_t): boolean;
 begin
-  return holds_block(s) & slice[s].cw = cw & (any_block | slice[s].block = b)
-       & !slice[s].drain_done;
+  return holds_block(s) & slice[s].cw = cw & !slice[s].drain_done;
 end;
 
 -- A slice whose drain has ended, or that has been released, no longer
--- holds back the requests and invalidates queued behind it.
+-- holds back the invalidates queued behind it.
 procedure slice_left(s: slice_t);
+begin
+  for c: cw_t do
+    if invalidate_pending[c] then invalidate_wait[c][s] := false; end;
+  end;
+end;
+
+-- Load requests wait for the older slice until it is free again, since
+-- the allocator sees the slice's state but not the end of its drain.
+procedure slice_freed(s: slice_t);
 begin
   for k: request_index_t do
     if k < requests then request[k].wait[s] := false; end;
   end;
-  for c: cw_t do
-    if invalidate_pending[c] then invalidate_wait[c][s] := false; end;
-  end;
+end;
+
+-- Every load beat and flush answer of a request made before the latest
+-- core reset has arrived
+function earlier_answers_arrived(): boolean;
+begin
+  return (forall k: answer_index_t do k < answers -> answer[k].epoch = epoch end)
+       & (forall k: store_index_t do
+            k < store_messages
+            -> ((store_queue[k].kind = M_LOAD | store_queue[k].kind = M_FLUSH)
+                -> store_queue[k].epoch = epoch)
+          end);
 end;
 
 function drain_in_progress(): boolean;
@@ -389,7 +409,7 @@ begin
     undefine ingress[c];
     ingress[c].active := false;
     ingress[c].position := 0;
-    seen_header[c] := true;
+    invalidate_lost[c] := false;
     invalidate_pending[c] := false;
     undefine invalidate_tb[c];
     undefine invalidate_wait[c];
@@ -410,6 +430,7 @@ begin
   undefine request;
   requests := 0;
   flush_state := FLUSH_NONE;
+  flush_count := 0;
   next_sequence := 0;
   undefine descriptor;
   descriptors := 0;
@@ -432,16 +453,16 @@ ruleset c: cw_t do
     t := script_tb(c, ingress[c].position);
     ingress[c].active := true;
     ingress[c].tb := t;
-    ingress[c].ndi := tb_ndi(t) | (NEW_DATA_AFTER_RESET & !seen_header[c]);
+    ingress[c].ndi := tb_ndi(t) | (NEW_DATA_AFTER_LOST_INVALIDATE & invalidate_lost[c]);
     ingress[c].assigned := 0;
     ingress[c].fed := 0;
     for b: block_t do ingress[c].block_state[b] := B_UNASSIGNED; end;
     undefine ingress[c].block_slice;
-    seen_header[c] := true;
+    if ingress[c].ndi then invalidate_lost[c] := false; end;
     if ingress[c].ndi & INVALIDATE_NEW_DATA then
       invalidate_pending[c] := true;
       invalidate_tb[c] := t;
-      for s: slice_t do invalidate_wait[c][s] := undrained(s, c, 0, true); end;
+      for s: slice_t do invalidate_wait[c][s] := undrained(s, c); end;
     end;
   end;
 
@@ -483,7 +504,9 @@ ruleset c: cw_t do
         request[requests].block := b;
         request[requests].tb := ingress[c].tb;
         request[requests].behind_invalidate := invalidate_pending[c];
-        for u: slice_t do request[requests].wait[u] := u != s & undrained(u, c, b, false); end;
+        for u: slice_t do
+          request[requests].wait[u] := u != s & holds_block(u) & slice[u].cw = c & slice[u].block = b;
+        end;
         request[requests].sequence := next_sequence;
         requests := requests + 1;
         next_sequence := next_sequence + 1;
@@ -546,6 +569,7 @@ begin
   undefine m;
   m.kind := M_FLUSH;
   m.epoch := epoch;
+  m.count := flush_count;
   push_store(m);
   flush_state := FLUSH_OPEN;
 end;
@@ -557,7 +581,7 @@ ruleset i: request_index_t do
     & flush_state != FLUSH_UNSENT
     & store_messages < STORE_DEPTH
     & !(LOAD_WAITS_INVALIDATE & request[i].behind_invalidate & invalidate_pending[request[i].cw])
-    & !(LOAD_WAITS_DRAIN & exists s: slice_t do request[i].wait[s] end)
+    & !(LOAD_WAITS_OLDER_BLOCK & exists s: slice_t do request[i].wait[s] end)
   ==>
   var m: message_t;
   begin
@@ -582,11 +606,16 @@ begin
   pop_answer();
 
   -- Everything up to the answer of this reset's flush is dropped. The
-  -- flush carries the reset count, because a flush sent before an earlier
-  -- reset can still be on its way.
+  -- flush carries a count that the core reset does not clear: it goes up
+  -- at a reset that finds the last flush unanswered, and back to zero at
+  -- the answer, so a flush still on its way never has the current count.
   if flush_state != FLUSH_NONE then
-    if b.flush & flush_state = FLUSH_OPEN & (!FLUSH_GENERATION | b.epoch = epoch) then
+    if b.flush & flush_state = FLUSH_OPEN & b.count = flush_count then
+      if !earlier_answers_arrived() then
+        error "dropping ended before the answers of an earlier reset";
+      end;
       flush_state := FLUSH_NONE;
+      flush_count := 0;
     end;
     return;
   end;
@@ -638,6 +667,7 @@ begin
     b.flush := true;
     b.last := true;
     b.epoch := m.epoch;
+    b.count := m.count;
     push_answer(b);
   case M_LOAD:
     if m.epoch = store_epoch then
@@ -781,6 +811,7 @@ ruleset s: slice_t do
     slice[s].status = S_CLEARING
   ==>
   begin
+    slice_freed(s);
     undefine slice[s];
     slice[s].status := S_FREE;
     for w: word_t do clear_content(slice[s].content[w]); end;
@@ -880,14 +911,16 @@ ruleset s: slice_t do
   end;
 end;
 
--- Core reset: the top and the slices restart, the store and its queues do
--- not. The demapper drops the transport block that it was sending and the
--- decoder drops every descriptor.
+-- Core reset: the top and the slices restart, except for the flush count
+-- and the lost invalidates, and the store and its queues do not. The
+-- demapper drops the transport block that it was sending and the decoder
+-- drops every descriptor.
 rule "core reset"
   epoch < MAX_RESETS & !calm
 ==>
 begin
   epoch := epoch + 1;
+  if FLUSH_COUNT & flush_state = FLUSH_OPEN then flush_count := flush_count + 1; end;
   for s: slice_t do
     clear_slice_state(s);
     undefine decoder[s];
@@ -896,7 +929,8 @@ begin
   abandon_pending := false;
   for c: cw_t do
     if ingress[c].active then finish_tb(c); end;
-    seen_header[c] := false;
+    -- an invalidate that the reset cuts off is owed to the next header
+    if invalidate_pending[c] then invalidate_lost[c] := true; end;
     invalidate_pending[c] := false;
     undefine invalidate_tb[c];
     undefine invalidate_wait[c];

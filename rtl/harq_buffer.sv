@@ -222,6 +222,8 @@ module harq_buffer
   logic [1:0]                     invalidate;
   logic [1:0][SLICES-1:0]         drop_slices;
   logic [1:0][PROC_W-1:0]         invalidate_proc;
+  logic [2*16-1:0]                invalidate_lost;
+  logic [1:0]                     header_open;
   logic [1:0]                     split_valid;
   logic [1:0][SPINE_BEAT_W-1:0]   split_beat;
   logic [1:0]                     split_ready;
@@ -289,6 +291,8 @@ module harq_buffer
       .parse_fill_start(parse_fill_start),
       .parse_fill_len(parse_fill_len),
       .parse_take(parse_take),
+      .invalidate_lost(invalidate_lost[16*n +: 16]),
+      .header_open(header_open[n]),
       .reject_event(reject_event[n])
     );
 
@@ -364,6 +368,8 @@ module harq_buffer
   logic                           load_push;
   logic [TAG_W-2:0]               load_push_tag;
   logic [2:0]                     load_push_slice;
+  logic [SLICES-1:0]              load_push_wait;
+  logic [SLICES-1:0]              holding;
   logic [SLICES-1:0]              table_cw;
   logic [SLICES-1:0][PROC_W-1:0]  table_proc;
   logic [SLICES-1:0][BLOCK_W-1:0] table_block;
@@ -418,6 +424,8 @@ module harq_buffer
     .load_push(load_push),
     .load_push_tag(load_push_tag),
     .load_push_slice(load_push_slice),
+    .load_push_wait(load_push_wait),
+    .holding(holding),
     .scan_en(scan_en),
     .table_cw(table_cw),
     .table_proc(table_proc),
@@ -464,14 +472,19 @@ module harq_buffer
     .clk(clk),
     .rst_n(west_rst_n),
     .port_rst_n(core_port_rst_n),
+    .preset_n(preset_n),
     .push(load_push),
     .push_tag(load_push_tag),
     .push_slice(load_push_slice),
+    .push_wait(load_push_wait),
+    .holding(holding),
     .invalidate(invalidate),
     .invalidate_proc(invalidate_proc),
     .invalidate_pending(invalidate_pending),
     .invalidate_sent(west_invalidate_sent),
     .invalidate_target(west_invalidate_target),
+    .header_open(header_open),
+    .invalidate_lost(invalidate_lost),
     .assigned(blk_valid),
     .released(blk_release),
     .load_req_valid(load_req_valid),

@@ -44,7 +44,9 @@ package harq_pkg;
   localparam int HDR_PROC_LSB = 53;
   localparam int HDR_RSVD_LSB = 57;
 
-  // Load request tag {flush, codeword, process, block}
+  // Load request tag {flush, codeword, process, block}, with a flush's count
+  // in the block field
+  localparam int FLUSH_COUNT_W = BLOCK_W;
   localparam int TAG_BLOCK_LSB = 0;
   localparam int TAG_PROC_LSB = 8;
   localparam int TAG_CW_BIT = 12;

@@ -53,6 +53,8 @@ module top_alloc
   output logic                            load_push,
   output logic [TAG_W-2:0]                load_push_tag,
   output logic [2:0]                      load_push_slice,
+  output logic [SLICES-1:0]               load_push_wait,
+  output logic [SLICES-1:0]               holding,
 
   input  logic                            scan_en,
   output logic [SLICES-1:0]               table_cw,
@@ -235,5 +237,15 @@ module top_alloc
   assign load_push = granted && !block_ndi[winner];
   assign load_push_tag = {winner, block_proc[winner], block_index[winner]};
   assign load_push_slice = grant_slice;
+
+  // Slices that still hold an older block with the request's tag
+  // The load waits until each is free again. Its drain may not have reached
+  // the store yet, and the answer would then miss that transmission.
+  for (genvar s = 0; s < SLICES; s++) begin : g_same
+    assign load_push_wait[s] = owned[s] && table_cw[s] == winner && table_proc[s] == block_proc[winner]
+                               && table_block[s] == block_index[winner];
+  end
+
+  assign holding = owned;
 
 endmodule

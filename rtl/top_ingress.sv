@@ -43,6 +43,8 @@ module top_ingress
   output logic [NCB_W-1:0]  parse_fill_start,
   output logic [FILL_W-1:0] parse_fill_len,
   input  logic              parse_take,
+  input  logic [15:0]       invalidate_lost,
+  output logic              header_open,
   output logic              reject_event
 );
 
@@ -53,6 +55,8 @@ module top_ingress
   logic        push;
   logic [3:0]  pace_count;
   logic        allow;
+  logic        header_ndi;
+  logic [5:0]  headers;
 
   // Pacing: one cycle in sixteen without ready
   always_ff @(posedge clk) begin
@@ -106,7 +110,7 @@ module top_ingress
     .idle(parse_idle),
     .result_valid(parse_valid),
     .reject(parse_reject),
-    .ndi(parse_ndi),
+    .ndi(header_ndi),
     .proc(parse_proc),
     .bg(parse_bg),
     .qm(parse_qm),
@@ -124,5 +128,23 @@ module top_ingress
   );
 
   assign reject_event = parse_take && parse_reject;
+
+  // Headers accepted at the port and not yet taken by the splitter
+  // A core reset in this window loses the header's invalidate before the
+  // load path has seen its process, so the reset then counts every process
+  // of the codeword as owed one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headers <= '0;
+    end else begin
+      headers <= headers + 6'(llr_valid && llr_ready && llr_hdr) - 6'(parse_take);
+    end
+  end
+
+  assign header_open = headers != '0;
+
+  // A process whose invalidate a core reset cut off takes its next header as
+  // new data, so its older soft bits are never loaded for that data.
+  assign parse_ndi = header_ndi || invalidate_lost[parse_proc];
 
 endmodule

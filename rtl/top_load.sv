@@ -2,24 +2,31 @@
 // reset being a flush. Beats are dropped up to the flush's answer; after
 // that a beat must carry the tag of the oldest open request, and goes to
 // that request's slice. A request made while an invalidate of its process
-// is still to be sent waits for that invalidate. The rest of the answer to a
-// request whose slice is released is dropped and counted, because the slice
-// takes no load beats while it clears.
+// is still to be sent waits for that invalidate, and one made while an
+// older block with the same tag still holds a slice waits until that slice
+// is free again. The rest of the answer to a request whose slice is
+// released is dropped and counted, because the slice takes no load beats
+// while it clears.
 module top_load
   import harq_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    port_rst_n,
+  input  logic                    preset_n,
 
   input  logic                    push,
   input  logic [TAG_W-2:0]        push_tag,
   input  logic [2:0]              push_slice,
+  input  logic [SLICES-1:0]       push_wait,
+  input  logic [SLICES-1:0]       holding,
   input  logic [1:0]              invalidate,
   input  logic [1:0][PROC_W-1:0]  invalidate_proc,
   output logic [2*16-1:0]         invalidate_pending,
   input  logic                    invalidate_sent,
   input  logic [4:0]              invalidate_target,
+  input  logic [1:0]              header_open,
+  output logic [2*16-1:0]         invalidate_lost,
   input  logic [SLICES-1:0]       assigned,
   input  logic [SLICES-1:0]       released,
 
@@ -49,6 +56,7 @@ module top_load
   // Requests: written, handed to the port stage, transferred, answered
   logic [TAG_W-2:0] queue_tag [8];
   logic [2:0]       queue_slice [8];
+  logic [SLICES-1:0] queue_hold [8];
   logic [7:0]       queue_wait;
   logic [7:0]       queue_dropped;
   logic [3:0]       write_ptr;
@@ -58,6 +66,9 @@ module top_load
   logic             flush_due;
   logic             flush_sent;
   logic             flushing;
+  logic [FLUSH_COUNT_W-1:0] flush_count;
+  logic [TAG_W-1:0] flush_tag;
+  logic             apb_rst_n;
   logic             queue_full;
   logic             issue_ready;
   logic             issue_valid;
@@ -69,8 +80,8 @@ module top_load
   assign queue_full = (write_ptr - answer_ptr) == 4'd8;
   assign next_tag = queue_tag[issue_ptr[2:0]];
   assign issue_flush = flush_due;
-  assign issue_valid = flush_due || (issue_ptr != write_ptr && !queue_wait[issue_ptr[2:0]]);
-  assign issue_tag = issue_flush ? FLUSH_TAG : {1'b0, next_tag};
+  assign issue_valid = flush_due || (issue_ptr != write_ptr && !queue_wait[issue_ptr[2:0]] && !(|queue_hold[issue_ptr[2:0]]));
+  assign issue_tag = issue_flush ? flush_tag : {1'b0, next_tag};
 
   always_ff @(posedge clk) begin
     if (push && !queue_full) begin
@@ -98,6 +109,26 @@ module top_load
     end
   end
 
+  // Invalidates cut off by a core reset
+  // The set has no core reset. A core reset adds every pair whose invalidate
+  // is pending and every process of a codeword that has a header between
+  // its port and the splitter, and a pair leaves the set when its next
+  // header is taken as new data. The APB reset clears it only while the
+  // core is in reset as well, as at power-up.
+  always_ff @(posedge clk) begin
+    if (!rst_n && !apb_rst_n) begin
+      invalidate_lost <= '0;
+    end else if (!rst_n) begin
+      invalidate_lost <= invalidate_lost | invalidate_pending | {{16{header_open[1]}}, {16{header_open[0]}}};
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
+          invalidate_lost[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Requests behind an invalidate
   logic [4:0] push_pair;
 
@@ -115,6 +146,17 @@ module top_load
     end
 
     assign pair = {queue_tag[e][TAG_CW_BIT], queue_tag[e][TAG_PROC_LSB +: PROC_W]};
+
+    // Older blocks with the same tag, until their slices are free again
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_hold[e] <= '0;
+      end else if (push && !queue_full && write_ptr[2:0] == e) begin
+        queue_hold[e] <= push_wait;
+      end else begin
+        queue_hold[e] <= queue_hold[e] & holding;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -205,7 +247,7 @@ module top_load
           sent_ptr <= sent_ptr + 1'b1;
         end
       end
-      if (beat_valid && flushing && flush_sent && beat_tag == FLUSH_TAG) begin
+      if (beat_valid && flushing && flush_sent && beat_tag == flush_tag) begin
         flushing <= 1'b0;
       end
       if (beat_valid && match && beat_ready && beat_last) begin
@@ -213,6 +255,32 @@ module top_load
       end
     end
   end
+
+  // Flush count in tag bits 7:0
+  // The count has no core reset. It goes up at a core reset that finds the
+  // last flush unanswered, so that flush's answer, which can still arrive,
+  // does not end the new dropping, and it returns to zero once a flush has
+  // been answered. The APB reset clears it only while the core is in reset
+  // as well, as at power-up, because a register that no reset reaches stays
+  // unknown in four-state simulation.
+  sync_2ff u_apb_reset (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(preset_n),
+    .q(apb_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (flush_sent && !flushing) begin
+      flush_count <= '0;
+    end else if (!rst_n && flush_sent && flushing) begin
+      flush_count <= flush_count + 1'b1;
+    end else if (!rst_n && !apb_rst_n) begin
+      flush_count <= '0;
+    end
+  end
+
+  assign flush_tag = FLUSH_TAG | TAG_W'(flush_count);
 
   // Steering to the slice of the oldest open request
   logic                     steer_valid;

@@ -44,9 +44,11 @@ After a core reset the block's first load request is a flush, which the
 HARQ store must answer like any other request. The store must also answer
 every load request only after applying the invalidates and drain beats that
 transferred before it (Interface of the soft-bit combining buffer, section
-HARQ drain). Two core resets close together are an open case, described in
-the Specification of the soft-bit combining buffer, section Protocol
-decisions.
+HARQ drain). The store must echo the whole flush tag, whose bits 7:0 carry
+a count of core resets that found the last flush unanswered (Specification
+of the soft-bit combining buffer, section Protocol decisions). Both resets
+asserted together count as power-up, so by then the store must have
+answered every earlier flush.
 
 Port budgets
 ------------

@@ -14,17 +14,21 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          2,696,069   154 s        pass
-slice_lifecycle_pair   two codewords          2,268,095   107 s        pass
+slice_lifecycle        process reuse          2,152,128   120 s        pass
+slice_lifecycle_pair   two codewords          699,132     28 s         pass
 bank_rmw               collision size         2,031       under 1 s    pass
 bank_rmw_burst16       aligned burst, 16      549         19 s         pass
 bank_rmw_burst8        aligned burst, 8       654         19 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took about six
-minutes. The two-codeword script with two core resets took 335 s, so it
-runs with one.
+compiled with ``gcc -O2 -mcx16``. The whole target took 4 min 14 s,
+including one run for each of the flush count, the lost-invalidate set and
+the load's wait for older blocks with that rule turned off, each of which
+must fail. The two-codeword script sends two retransmissions and no new
+data, so its cover point for an early end of new data is left out. With two
+core resets it also passes (1,732,699 states, 84 s), but that size is not
+part of the target.
 
 Bank read-modify-write pipeline
 -------------------------------
@@ -329,9 +333,8 @@ Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
 
 These are the rules that the model needs in order to pass. The plan left
-them open. Three of them are marked as not built below and stand as open
-cases in the specification, and the RTL handles an early end differently,
-as noted:
+them open. The RTL builds each of them, except that it handles an early end
+differently, as noted:
 
 * The store answers a load request only after applying every invalidate
   and every drain beat that transferred before it, on either port.
@@ -341,13 +344,17 @@ as noted:
 * The flush carries a count of core resets, kept in a register that the
   core reset does not clear, and the top drops beats up to the answer of
   the flush with its current count. With two resets close together, the
-  answer of the first flush otherwise ends the dropping of the second. Not
-  built: the flush tag has all other bits zero.
-* After a core reset the first header of each (cw, proc) is taken as new
-  data: its invalidate is sent and no load is requested. A reset can fall
-  between a new-data header and its invalidate, and the invalidate would
-  be lost with the top's state. Not built: the top takes that header as it
-  is given.
+  answer of the first flush otherwise ends the dropping of the second. The
+  RTL raises the count only at a reset that finds the last flush
+  unanswered and clears it once a flush is answered, so the flush tag is
+  0x2000 in normal operation.
+* A core reset can fall between a new-data header and its invalidate, and
+  the invalidate would be lost with the top's state. The top therefore
+  keeps the (cw, proc) pairs whose invalidate a reset may have cut off,
+  and takes the next header of such a pair as new data: its invalidate is
+  sent and no load is requested. Taking the first header of every process
+  after a reset as new data is also safe, but it would discard the prior
+  soft bits of every retransmission that follows a reset.
 * An invalidate waits until every slice that held an undrained block of
   its (cw, proc) at the header has drained or been released. A second
   new-data header on that (cw, proc) while the invalidate waits shares it.
@@ -355,9 +362,10 @@ as noted:
   waits for it, and a request queued before the header does not. Holding
   every load request of the process until the invalidate has transferred
   deadlocks (L11).
-* A load request also waits for every slice that held an undrained block
-  with the same (cw, proc, block) when the request was queued. Not built:
-  the RTL has no such wait (L6).
+* A load request also waits for every slice that held a block with the
+  same (cw, proc, block) when the request was queued, until that slice is
+  free again. The allocator sees a slice's state but not the end of its
+  drain, so the wait also covers the decoder's last read and the clear.
 * Each of these waits is a slice mask taken when the request or the
   invalidate is queued. Comparing with whatever slices hold such blocks
   later deadlocks, because a newer block of the same process then waits
@@ -443,7 +451,9 @@ The model has one HARQ process per codeword, two words a block and one
 decoder read a block (the last one). The LLRs of a block are one message,
 so straddling beats, lane masks and the order of LLRs against load words
 are left to the read-modify-write model. Header rejection, long streams,
-the APB reset and the register crossing are not in it, nor is any
+the APB reset and the register crossing are not in it, nor the window in
+which a header waits between its port and the splitter, nor a load
+request waiting on a slice that is clearing, nor is any
 timing: the clear, the ten-cycle read and the store's latency are single
 steps. With two decoder reads a block and one core reset the process
 reuse script also passes (960,342 states, 48 s), but that size is not part

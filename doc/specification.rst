@@ -311,7 +311,11 @@ flight is lost without a descriptor or a drain, the counters clear, the
 core's copy of the settings takes the reset values and the next load
 request will be a flush. Every slice runs its 256-cycle clear after the
 reset ends and raises ``st_free`` when the clear ends, so the first block
-after a core reset waits for it. The clear counter is reset with the core
+after a core reset waits for it. Two registers of the load unit keep their
+values through a core reset: the flush count and the set of (cw, proc)
+pairs whose invalidate a reset may have cut off (section Protocol
+decisions). The APB reset clears them, but only while the core reset is
+asserted too, as at power-up, so that neither is unknown after power-up. The clear counter is reset with the core
 rather than kept through the reset, because a count kept through a reset
 from power-up stays unknown in four-state simulation. After the reset
 ends the core also takes the APB registers' current values before it

@@ -160,7 +160,7 @@ signoff: all
 
 # Continuous integration
 # A step that fails while signoff/pending lists it as ci/STEP is open, and counts neither way. A listed step that
-# passes fails the run until its row is removed. Coverage joins the sign-off groups at RTL freeze.
+# passes fails the run until its row is removed.
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-lock ci-function ci-flow ci-scan-slice ci-scan-selftest ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
   ci-floorplan ci-floorplan-selftest ci-withdrawn

@@ -4,7 +4,7 @@
 #   make <level>-synth       build/flow/<level>/synth.v and synth.sdc
 #   make <level>-place       floorplan, scan, placement, placed.def, placed.png, timing
 #   make <level>-groute      global route of the placed design, for overflow
-#   make harq_slice-final    clock tree, routing, final DEF, GDS and netlist
+#   make <level>-final       clock tree, routing, final DEF, GDS and netlist
 #   make harq_slice-views    abstract LEF, Liberty, SPEF, netlist and SDC of the routed slice
 #   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
@@ -76,7 +76,7 @@ endef
 
 tool_versions = $$($(GATESYN) --version 2>&1 | head -1) $$($(LAYPNR) --version 2>&1 | head -1)
 
-.PHONY: kit flow-place harq_slice-final harq_slice-views harq_slice-equiv harq_slice-eqcheck
+.PHONY: kit flow-place harq_slice-final harq_buffer-final harq_slice-views harq_slice-equiv harq_slice-eqcheck
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -groute,$(LEVELS))
 .PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
 
@@ -147,6 +147,9 @@ final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions)
 harq_slice-final: harq_slice-place
 	$(call stage,$(FLOW_BUILD)/harq_slice/final.stamp,$(call final_inputs,harq_slice),$(call final_settings,harq_slice),run-final-harq_slice)
 
+harq_buffer-final: harq_buffer-place
+	$(call stage,$(FLOW_BUILD)/harq_buffer/final.stamp,$(call final_inputs,harq_buffer) $(SLICE_LEF) $(SLICE_LIBS),$(call final_settings,harq_buffer),run-final-harq_buffer)
+
 $(addprefix run-final-,$(LEVELS)): run-final-%:
 	$(call orfs,$*) clean_cts clean_route clean_finish
 	$(call orfs,$*) cts
@@ -155,6 +158,7 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 	cp $(call orfs_results,$*)/6_final.def $(FLOW_BUILD)/$*/final.def
 	cp $(call orfs_results,$*)/6_final.gds $(FLOW_BUILD)/$*/final.gds
 	cp $(call orfs_results,$*)/6_final.v $(FLOW_BUILD)/$*/final.v
+	cp $(call orfs_results,$*)/6_final.spef $(FLOW_BUILD)/$*/final.spef
 	grep -E "^(worst slack|tns)|DRT-0199|Number of violations" $(FLOW_BUILD)/$*/logs/asap7/$*/base/*.log | tail -20 || true
 
 # Global route, for congestion only

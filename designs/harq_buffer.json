@@ -53,7 +53,7 @@
   ],
   "bench": {
     "top": "harq_tb",
-    "files": ["tb/harq_tb_pkg.sv", "tb/harq_tb_llr_source.sv", "tb/harq_tb_store.sv", "tb/harq_tb_decoder.sv", "tb/harq_tb_apb.sv", "tb/harq_tb_reset_check.sv", "tb/harq_tb.sv"],
+    "files": ["tb/harq_tb_pkg.sv", "tb/harq_tb_llr_source.sv", "tb/harq_tb_store.sv", "tb/harq_tb_decoder.sv", "tb/harq_tb_apb.sv", "tb/harq_tb_reset_check.sv", "tb/harq_tb_protocol.sv", "tb/harq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload +seed=1", "+test=retx +seed=2", "+test=modes +seed=3", "+test=wrap +seed=4", "+test=rows +seed=5", "+test=burst +seed=6", "+test=errors +seed=7", "+test=stalls +seed=8", "+test=reset_core +seed=9", "+test=reset_apb +seed=10", "+test=reset_both +seed=11", "+test=apb +seed=12"]

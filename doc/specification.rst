@@ -554,7 +554,18 @@ burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
 ``make bench`` runs all twelve in the simulator. The workload run prints
 ``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
 ``burst_accept_min16`` and the retransmission run ``retx_accept_min16``
-with its bound. A four-state simulation of the top runs reset_both and apb
+with its bound. The last three protocol decisions are checked at the ports
+within those runs. In reset_core two core resets come while a flush and a
+load request are unanswered, so the next flush must carry count 1 and every
+beat up to its answer must be dropped. The same run resets the core while
+the store holds off an invalidate, and 10 cycles after a header is accepted,
+and the next retransmission of each pair that lost its invalidate must then
+be taken as new data. In retx and errors a retransmission follows its first
+transmission at once, while the first block's drain or its last read is held
+back (the latter ended by a RELEASE). Its load request must not leave until
+at least 240 cycles after the slice is let go, which is the 256-cycle clear
+less pipeline slack, and a later request must leave after it.
+A four-state simulation of the top runs reset_both and apb
 from power-up and fails on any unknown control output after reset. The
 slice life cycle and the bank read-modify-write pipeline are model-checked
 as described in Protocol models. The results, and the review of the plan,

@@ -141,6 +141,16 @@ module harq_tb;
     .dec_cb_valid(dec_cb_valid), .drain_valid(drain_valid), .apb_ready(apb_ready)
   );
 
+  harq_tb_protocol u_protocol (
+    .clk(clk), .rst_n(rst_n), .preset_n(preset_n),
+    .llr0_valid(llr0_valid), .llr0_ready(llr0_ready), .llr0_hdr(llr0_hdr), .llr0_data(llr0_data),
+    .llr1_valid(llr1_valid), .llr1_ready(llr1_ready), .llr1_hdr(llr1_hdr), .llr1_data(llr1_data),
+    .load_req_valid(load_req_valid), .load_req_ready(load_req_ready), .load_req_tag(load_req_tag),
+    .load_valid(load_valid), .load_ready(load_ready), .load_tag(load_tag),
+    .drain_valid(drain_valid), .drain_ready(drain_ready), .drain_last(drain_last), .drain_inval(drain_inval),
+    .drain_cw(drain_cw), .drain_proc(drain_proc), .drain_block(drain_block)
+  );
+
   always @(posedge clk) begin
     cycle++;
     if (verbose && cycle % 500 == 0)
@@ -169,7 +179,7 @@ module harq_tb;
     if (rst_n && load_valid && load_ready) begin
       if (awaiting_flush)
         stale_count++;
-      if (awaiting_flush && load_tag[13])
+      if (awaiting_flush && u_protocol.ends_flush(load_tag))
         awaiting_flush = 0;
     end
 
@@ -650,6 +660,7 @@ module harq_tb;
     if (load_requests != 5)
       fail($sformatf("retx: %0d load requests, expected 5", load_requests));
     check_counters("retx");
+    u_protocol.check_load_wait(0, "retx, load behind a held drain");
   endtask
 
   // Every Qm and both base graphs, with reads of the last word and past it
@@ -831,6 +842,7 @@ module harq_tb;
     end
     cycles(40);
     check_counters("errors");
+    u_protocol.check_load_wait(1, "errors, load behind a RELEASE");
   endtask
 
   // Back-pressure on every stream
@@ -915,6 +927,8 @@ module harq_tb;
     core_reset_end();
     wait_idle(30000, "reset_core, new data after the reset");
     check_counters("reset_core");
+    u_protocol.check_flush_count();
+    u_protocol.check_lost_invalidate();
   endtask
 
   // APB reset alone in traffic, and resets in each cycle of a settings transfer

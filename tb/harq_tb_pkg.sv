@@ -422,6 +422,9 @@ package harq_tb_pkg;
   bit tb_ndi [2][16];
   bit inval_seen [2][16];
 
+  // Pairs whose invalidate a core reset may have cut off; their next header is taken as new data
+  bit inval_lost [2][16];
+
   // Scoreboard slots, one per code block transmission
 
   typedef struct packed {
@@ -662,6 +665,8 @@ package harq_tb_pkg;
       serial_slot[serial] = -1;
       return -1;
     end
+    if (inval_lost[cw][h.proc])
+      h.ndi = 1;
     tb_seg[cw][h.proc] = s;
     tb_serial[cw][h.proc] = serial;
     tb_ndi[cw][h.proc] = h.ndi;
@@ -729,6 +734,7 @@ package harq_tb_pkg;
   int drain_stall_pct;
   int load_latency;
   int load_delay;
+  bit load_hold;
 
   // Decoder controls
 

@@ -72,7 +72,7 @@ module harq_tb_store (
     if (tag[13]) begin
       flush_requests++;
       expect_flush = 0;
-      if (tag[12:0] != 0)
+      if (tag[12:8] != 0)
         fail($sformatf("flush request with tag %h", tag));
       b.last = 1;
       b.empty = 1;
@@ -201,7 +201,7 @@ module harq_tb_store (
       load_fired = 0;
       load_valid = 0;
     end
-    if (!load_valid && beats.size() > 0 && beats[0].due <= now)
+    if (!load_valid && !load_hold && beats.size() > 0 && beats[0].due <= now)
       if (load_gap_pct == 0 || ($urandom % 100) >= load_gap_pct) begin
         beat_t b;
         b = beats.pop_front();

@@ -141,6 +141,20 @@ scan-shift:
 scan-shift-selftest:
 	THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) tools/scan_shift.sh --selftest tests/scan/broken_links.txt
 
+# Flat timing across the levels, on both routed netlists and every slice copy's SPEF
+# The development form times the placed top without parasitics on its own wires and never passes.
+FLAT_THREADS ?= 2
+.PHONY: flat-timing flat-timing-development flat-timing-selftest
+
+flat-timing:
+	THREADS=$(FLAT_THREADS) tools/flat_timing.sh
+
+flat-timing-development:
+	THREADS=$(FLAT_THREADS) tools/flat_timing.sh --development
+
+flat-timing-selftest:
+	THREADS=$(FLAT_THREADS) tools/flat_timing.sh --selftest
+
 # Withdrawn SRAM
 # WITHDRAWN_KIT=$(FLOW_HOME)/platforms/asap7 points the test at the stock platform, where it must fail.
 WITHDRAWN_KIT ?= $(KIT_DIR)
@@ -156,6 +170,7 @@ signoff: all
 	$(MAKE) --no-print-directory check-floorplan slvt-share cell-counts || status=1; \
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
 # Continuous integration

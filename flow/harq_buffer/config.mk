@@ -72,4 +72,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.02
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree and repair
+# The core clock runs on a trunk along the spine (clock_trunk.tcl), with 16
+# leaves about 48 um apart. Each leaf drives groups of at most 300 registers,
+# and the tree builder grows the local trees below the groups. The slices' clock pins hang on level 3 so that their clock comes
+# ahead of the top's registers by about the slice's own insertion delay.
+# Margins are in the kit's unit, ps.
+export CLOCK_TRUNK_LEVELS = 5
+export CLOCK_SLICE_LEVEL = 3
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_R
+export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_GROUP_SINKS = 300
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export SETUP_SLACK_MARGIN = 5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/harq_buffer_flow.sdc
+
+# Routing and the final layout
+# The slices' own layout goes into the top's GDS.
+export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/harq_slice/final.gds

@@ -146,14 +146,33 @@ Top units
 * Spine: a pipelined broadcast of both LLR streams and the load to the
   slices' west edges, and a pipelined collection of read data and drain
   data to the east. Each column has a stage (``g_col[k]``, for slices k and
-  k + 4) that registers the settings, the block starts, both codeword
-  streams in elastic stages whose ready is a register, the slice state and
-  the read OR, so no handshake spans more than one column. The mid-spine
-  stage ``u_spine`` holds read registers 2 and 8. The allocator's table,
-  its block events and the invalidates reach the east units through exactly
-  two registers, the first in ``u_spine``, so the drain sees block starts,
-  releases and invalidates in their order. Sent invalidates return west the
-  same way. Every hop is under 330 um.
+  k + 4) that registers the block starts, both codeword streams, the load
+  stream and the drain words, each stream in an elastic stage whose ready
+  is a register, so no handshake and no wire between two registers spans
+  more than one column. The column stage also registers the slice state and
+  the read OR. The settings are registered twice at each column, once for
+  each row of slices, and those copies stand in the north and south margins
+  next to the slices' settings pins. The mid-spine stage ``u_spine`` holds
+  read registers 2 and 8 and passes the state of columns 0 and 1 east.
+* Block records: at each assignment the allocator sends the block's record
+  (codeword, process, block index, last, new-data flag, base graph, Zc, K,
+  F, Ncb) east beside ``blk_valid``, and the splitters send their
+  invalidates the same way, through the four column stages. The table of
+  records is kept once, at the east in ``u_drain``, and is written from the
+  last stage at the same edge as the block start reaches the drain, so the
+  drain sees block starts, releases and invalidates in the order in which
+  they were made, five cycles after the allocator and the splitters. Sent
+  invalidates, dropped load beats and decoder read errors return west
+  through the column stages to the load unit and the counters.
+* Load stream: a load beat passes the column stages until it reaches the
+  column of its slice. A slice that has been released since its request
+  takes no beats while it clears, so its column drops them and they count
+  in STALE, as the load unit's own drops do.
+* Drain collection: the drain arbiter names the draining slice to the
+  columns, whose stages carry its words east one column a cycle. A slice
+  that leaves done before its first word has left it sends nothing, and its
+  column then sends an abandon beat in place of the message, which ends the
+  message at the arbiter without a word on the port.
 * Read path: the ten registers of the read latency table, with the
   decompressors (sixteen codes to 8-bit LLRs) in front of the last one.
 * Drain arbiter: one message at a time, an invalidate or the written words
@@ -306,22 +325,26 @@ them.
 ========  ================================  ========================================
 Register  Stage                             Where
 ========  ================================  ========================================
-1         east request register             ``u_read``, east edge (x about 700 um)
-2         spine stage                       ``u_spine``, x about 400 um, drives all
+1         east request register             ``u_read``, east edge (x about 760 um)
+2         spine stage                       ``u_spine``, x about 500 um, drives all
                                             four columns
 3         request register                  slice, east edge
 4         SRAM input register               slice bank
 5         bank mux register                 slice
 6         output register                   slice, east edge
 7         column OR register                ``g_col[k]``, at the column
-8         spine stage                       ``u_spine``, x about 400 um
+8         spine stage                       ``u_spine``, x about 500 um
 9         collect register                  ``u_read``, near the east edge
 10        decompress and dec_rsp register   ``u_read``, east edge
 ========  ================================  ========================================
 
-The longest hops are from register 2 to the westmost slice's east edge
-(x about 177 um, 223 um away) and from register 8 to register 9 (about
-280 um). The SRAM's clock-to-output (218 ps in its typical view, 240 ps
+``u_spine`` belongs halfway between the westmost slice's east edge and the
+east edge of the top. In the laid-out top (774 um wide, with slice 0's east
+edge at x 226 um) that is x about 500 um, so the hops from register 1 to 2,
+from 2 to slice 0, from 7 in column 0 to 8 and from 8 to 9 are each about
+270 um. The layout guides it to the spine of column 2, which holds that
+point, and the placer puts nine tenths of its cells between x 499 and
+572 um. The SRAM's clock-to-output (218 ps in its typical view, 240 ps
 derated by 10%) sits between registers 4 and 5 with the 8-to-1 bank mux.
 Figures that rest on the SRAM view are estimates.
 
@@ -446,6 +469,15 @@ wiring. So the width is 20 + 4 × 157 + 3 × 12 + 24 = 708 um and the height
 2 × 98 + 24 + 2 × 8 = 236 um, about 709 × 237 um at 3:1. Over the slices the
 top can route only on M7, which is vertical, so every east-west top wire
 runs in the spine or the margins.
+
+The channels have no placement rows: the rows stop 6 um short of each
+slice's west and east edge, half the channel, so the placer and its repair
+cannot put cells there. The slices' settings pins are on their outer edges
+(the north edge of the north row and the south edge of the south row), so
+each row's settings copies stand in the margin along it and the settings
+leave the spine. Note that each slice's 207 east pins and 242 west pins
+enter the channels within about 22 um of the spine, so the channel mouths
+stay the busiest places of the top whatever the spine carries.
 
 =======  ========================  ===================  ========================
 Level    West edge                 East edge            North edge

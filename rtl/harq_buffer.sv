@@ -1,13 +1,12 @@
 // Soft-bit combining buffer, top level. Two ingress paths parse and split
 // the codeword streams into code blocks, the allocator gives every block a
 // slice, and the spine carries LLRs, prior soft bits and block starts west to
-// east and read and drain data back east. Settings, block starts, LLRs, slice
-// state and read responses pass a register stage at every column (g_col), and
-// the read path has its mid-spine stage in u_spine. The allocator's records,
-// starts and releases and the splitters' invalidates reach the east units
-// through two stages, the first in u_spine, and sent invalidates come back
-// west the same way. The APB settings cross to the core through a
-// request/acknowledge handshake.
+// east and read and drain data back east. Settings, block starts and records,
+// invalidates, LLRs, prior soft bits, drain words, slice state and read
+// responses pass a register stage at every column (g_col), and the read path
+// has its mid-spine stage in u_spine. Sent invalidates and dropped load beats
+// return west through the same column stages. The APB settings cross to the
+// core through a request/acknowledge handshake.
 module harq_buffer
   import harq_pkg::*;
 (
@@ -89,17 +88,21 @@ module harq_buffer
   output logic                  apb_slverr
 );
 
-  // Resets: west and east logic, the settings crossing, one per slice column
-  logic [6:0] core_rst_n;
+  localparam int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W;
+
+  // Resets: west and east logic, the settings crossing, one per slice column,
+  // the mid-spine stage
+  logic [7:0] core_rst_n;
   logic [0:0] apb_rst_n;
   logic       core_port_rst_n;
   logic       apb_port_rst_n;
   logic       west_rst_n;
   logic       east_rst_n;
+  logic       spine_rst_n;
   logic       cfg_rst_n;
   logic [3:0] column_rst_n;
 
-  top_reset #(.COPIES(7)) u_core_reset (
+  top_reset #(.COPIES(8)) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(core_port_rst_n),
@@ -117,6 +120,7 @@ module harq_buffer
   assign east_rst_n = core_rst_n[1];
   assign cfg_rst_n = core_rst_n[2];
   assign column_rst_n = core_rst_n[6:3];
+  assign spine_rst_n = core_rst_n[7];
 
   // Settings crossing
   logic              request;
@@ -182,7 +186,8 @@ module harq_buffer
     .short_event(short_event),
     .long_event(long_event),
     .stale_event(stale_event),
-    .error_event(error_event),
+    .stale_dropped(chain_dropped[0]),
+    .error_event(chain_read_error[0]),
     .status(core_status)
   );
 
@@ -364,16 +369,7 @@ module harq_buffer
   logic                           load_push;
   logic [TAG_W-2:0]               load_push_tag;
   logic [2:0]                     load_push_slice;
-  logic [SLICES-1:0]              table_cw;
-  logic [SLICES-1:0][PROC_W-1:0]  table_proc;
-  logic [SLICES-1:0][BLOCK_W-1:0] table_block;
-  logic [SLICES-1:0]              table_last;
-  logic [SLICES-1:0]              table_ndi;
-  logic [SLICES-1:0]              table_bg;
-  logic [SLICES-1:0][ZC_W-1:0]    table_zc;
-  logic [SLICES-1:0][K_W-1:0]     table_k;
-  logic [SLICES-1:0][FILL_W-1:0]  table_fill;
-  logic [SLICES-1:0][NCB_W-1:0]   table_ncb;
+  logic [RECORD_W-1:0]            record;
 
   top_alloc u_alloc (
     .clk(clk),
@@ -418,47 +414,62 @@ module harq_buffer
     .load_push(load_push),
     .load_push_tag(load_push_tag),
     .load_push_slice(load_push_slice),
-    .scan_en(scan_en),
-    .table_cw(table_cw),
-    .table_proc(table_proc),
-    .table_block(table_block),
-    .table_last(table_last),
-    .table_ndi(table_ndi),
-    .table_bg(table_bg),
-    .table_zc(table_zc),
-    .table_k(table_k),
-    .table_fill(table_fill),
-    .table_ncb(table_ncb)
+    .record(record)
   );
 
-  // Records and invalidates past the mid-spine stage, and sent invalidates
-  // back in the west
-  logic [SLICES-1:0]                    east_assigned;
-  logic [SLICES-1:0]                    east_released;
-  logic [1:0]                           east_invalidate;
-  logic [1:0][PROC_W-1:0]               east_invalidate_proc;
-  logic [SLICES-1:0]                    east_table_cw;
-  logic [SLICES-1:0][PROC_W-1:0]        east_table_proc;
-  logic [SLICES-1:0][BLOCK_W-1:0]       east_table_block;
-  logic [SLICES-1:0]                    east_table_last;
-  logic [SLICES-1:0]                    east_table_ndi;
-  logic [SLICES-1:0]                    east_table_bg;
-  logic [SLICES-1:0][ZC_W-1:0]          east_table_zc;
-  logic [SLICES-1:0][K_W-1:0]           east_table_k;
-  logic [SLICES-1:0][FILL_W-1:0]        east_table_fill;
-  logic [SLICES-1:0][NCB_W-1:0]         east_table_ncb;
+  // Block table at the east, and sent invalidates
+  logic [SLICES-1:0]                    table_cw;
+  logic [SLICES-1:0][PROC_W-1:0]        table_proc;
+  logic [SLICES-1:0][BLOCK_W-1:0]       table_block;
+  logic [SLICES-1:0]                    table_last;
+  logic [SLICES-1:0]                    table_bg;
+  logic [SLICES-1:0][ZC_W-1:0]          table_zc;
+  logic [SLICES-1:0][K_W-1:0]           table_k;
+  logic [SLICES-1:0][FILL_W-1:0]        table_fill;
+  logic [SLICES-1:0][NCB_W-1:0]         table_ncb;
   logic                                 drain_invalidate_sent;
   logic [4:0]                           drain_invalidate_target;
-  logic                                 west_invalidate_sent;
-  logic [4:0]                           west_invalidate_target;
+
+  // Chain inputs: index 0 from the west units, k + 1 from column k
+  logic [COLUMNS:0][48:0]                chain_north_thresh;
+  logic [COLUMNS:0][55:0]                chain_north_level;
+  logic [COLUMNS:0][48:0]                chain_south_thresh;
+  logic [COLUMNS:0][55:0]                chain_south_level;
+  logic [COLUMNS:0][SLICES-1:0]          chain_blk_valid;
+  logic [COLUMNS:0][SLICES-1:0]          chain_blk_release;
+  logic [COLUMNS:0][E_W-1:0]             chain_blk_e;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_k0;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_ncb;
+  logic [COLUMNS:0][3:0]                 chain_blk_qm;
+  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_fill_start;
+  logic [COLUMNS:0][FILL_W-1:0]          chain_blk_fill_len;
+  logic [COLUMNS:0]                      chain_blk_ndi;
+  logic [COLUMNS:0][1:0]                 chain_beat_valid;
+  logic [COLUMNS:0][1:0]                 chain_beat_ready;
+  logic [COLUMNS:0][1:0][SPINE_BEAT_W-1:0] chain_beat;
+  logic [COLUMNS:0][SLICES-1:0][3:0]     chain_west;
+  logic [COLUMNS:0][RECORD_W-1:0]        chain_record;
+  logic [COLUMNS:0][1:0]                 chain_invalidate;
+  logic [COLUMNS:0][1:0][PROC_W-1:0]     chain_invalidate_proc;
+  logic [COLUMNS:0][SLICES-1:0]          chain_select;
+  logic [COLUMNS:0]                      chain_drain_valid;
+  logic [COLUMNS:0]                      chain_drain_ready;
+  logic [COLUMNS:0][ADDR_W+65:0]         chain_drain_beat;
+  logic [COLUMNS:0]                      chain_load_valid;
+  logic [COLUMNS:0]                      chain_load_ready;
+  logic [COLUMNS:0][ADDR_W+68:0]         chain_load_beat;
+  logic [COLUMNS:0][2:0]                 chain_dropped;
+  logic [COLUMNS:0]                      chain_sent;
+  logic [COLUMNS:0][4:0]                 chain_sent_target;
+  logic [COLUMNS:0]                      chain_read_error;
 
   // Load path
-  logic [SLICES-1:0]  slice_load_valid;
-  logic [SLICES-1:0]  slice_load_ready;
-  logic               slice_load_last;
-  logic               slice_load_empty;
-  logic [63:0]        slice_load_data;
-  logic [ADDR_W-1:0]  slice_load_addr;
+  logic [SLICES-1:0]                slice_load_valid;
+  logic [SLICES-1:0]                slice_load_ready;
+  logic [COLUMNS-1:0]               slice_load_last;
+  logic [COLUMNS-1:0]               slice_load_empty;
+  logic [COLUMNS-1:0][63:0]         slice_load_data;
+  logic [COLUMNS-1:0][ADDR_W-1:0]   slice_load_addr;
 
   top_load u_load (
     .clk(clk),
@@ -470,8 +481,8 @@ module harq_buffer
     .invalidate(invalidate),
     .invalidate_proc(invalidate_proc),
     .invalidate_pending(invalidate_pending),
-    .invalidate_sent(west_invalidate_sent),
-    .invalidate_target(west_invalidate_target),
+    .invalidate_sent(chain_sent[0]),
+    .invalidate_target(chain_sent_target[0]),
     .assigned(blk_valid),
     .released(blk_release),
     .load_req_valid(load_req_valid),
@@ -484,12 +495,9 @@ module harq_buffer
     .load_data(load_data),
     .load_addr(load_addr),
     .load_tag(load_tag),
-    .slice_valid(slice_load_valid),
-    .slice_ready(slice_load_ready),
-    .slice_last(slice_load_last),
-    .slice_empty(slice_load_empty),
-    .slice_data(slice_load_data),
-    .slice_addr(slice_load_addr),
+    .column_valid(chain_load_valid[0]),
+    .column_ready(chain_load_ready[0]),
+    .column_beat(chain_load_beat[0]),
     .stale_event(stale_event)
   );
 
@@ -511,20 +519,13 @@ module harq_buffer
   logic                      spine_err;
   logic [63:0]               spine_data;
 
-  always_ff @(posedge clk) begin
-    if (!core_port_rst_n) begin
-      dec_req_ready <= 1'b0;
-    end else begin
-      dec_req_ready <= 1'b1;
-    end
-  end
-
   top_read u_read (
     .clk(clk),
     .rst_n(east_rst_n),
     .port_rst_n(core_port_rst_n),
-    .level(cfg_level),
-    .dec_req_valid(dec_req_valid && dec_req_ready),
+    .level(chain_north_level[COLUMNS]),
+    .dec_req_valid(dec_req_valid),
+    .dec_req_ready(dec_req_ready),
     .dec_req_slice(dec_req_slice),
     .dec_req_addr(dec_req_addr),
     .dec_req_last(dec_req_last),
@@ -577,15 +578,15 @@ module harq_buffer
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
     .head_pop(descriptor_pop),
-    .table_cw_in(east_table_cw),
-    .table_proc_in(east_table_proc),
-    .table_block_in(east_table_block),
-    .table_last_in(east_table_last),
-    .table_bg_in(east_table_bg),
-    .table_zc_in(east_table_zc),
-    .table_k_in(east_table_k),
-    .table_fill_in(east_table_fill),
-    .table_ncb_in(east_table_ncb),
+    .table_cw(table_cw),
+    .table_proc(table_proc),
+    .table_block(table_block),
+    .table_last(table_last),
+    .table_bg(table_bg),
+    .table_zc(table_zc),
+    .table_k(table_k),
+    .table_fill(table_fill),
+    .table_ncb(table_ncb),
     .done(east_done),
     .err(east_err),
     .span_first(east_span_first),
@@ -611,24 +612,30 @@ module harq_buffer
     .clk(clk),
     .rst_n(east_rst_n),
     .port_rst_n(core_port_rst_n),
-    .invalidate_in(east_invalidate),
-    .invalidate_proc_in(east_invalidate_proc),
+    .invalidate_in(chain_invalidate[COLUMNS]),
+    .invalidate_proc_in(chain_invalidate_proc[COLUMNS]),
     .invalidate_sent(drain_invalidate_sent),
     .invalidate_target(drain_invalidate_target),
-    .assigned_in(east_assigned),
-    .released_in(east_released),
+    .assigned_in(chain_blk_valid[COLUMNS]),
+    .released_in(chain_blk_release[COLUMNS]),
+    .record_in(chain_record[COLUMNS]),
     .done(east_done),
-    .table_cw_in(east_table_cw),
-    .table_proc_in(east_table_proc),
-    .table_block_in(east_table_block),
-    .table_ndi_in(east_table_ndi),
     .wspan_first(east_wspan_first),
     .wspan_count(east_wspan_count),
-    .slice_valid(slice_drain_valid),
-    .slice_ready(slice_drain_ready),
-    .slice_last(slice_drain_last),
-    .slice_addr(slice_drain_addr),
-    .slice_data(slice_drain_data),
+    .table_cw(table_cw),
+    .table_proc(table_proc),
+    .table_block(table_block),
+    .table_last(table_last),
+    .table_bg(table_bg),
+    .table_zc(table_zc),
+    .table_k(table_k),
+    .table_fill(table_fill),
+    .table_ncb(table_ncb),
+    .scan_en(scan_en),
+    .select(chain_select[COLUMNS]),
+    .column_valid(chain_drain_valid[COLUMNS]),
+    .column_ready(chain_drain_ready[COLUMNS]),
+    .column_beat(chain_drain_beat[COLUMNS]),
     .drain_valid(drain_valid),
     .drain_ready(drain_ready),
     .drain_last(drain_last),
@@ -662,25 +669,10 @@ module harq_buffer
   logic [SLICES-1:0][7:0]          slice_llr_mask;
   logic [SLICES-1:0]               slice_llr_close;
 
-  // Chain inputs: index 0 from the west units, k + 1 from column k
-  logic [COLUMNS:0][48:0]                chain_thresh;
-  logic [COLUMNS:0][55:0]                chain_level;
-  logic [COLUMNS:0][SLICES-1:0]          chain_blk_valid;
-  logic [COLUMNS:0][SLICES-1:0]          chain_blk_release;
-  logic [COLUMNS:0][E_W-1:0]             chain_blk_e;
-  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_k0;
-  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_ncb;
-  logic [COLUMNS:0][3:0]                 chain_blk_qm;
-  logic [COLUMNS:0][NCB_W-1:0]           chain_blk_fill_start;
-  logic [COLUMNS:0][FILL_W-1:0]          chain_blk_fill_len;
-  logic [COLUMNS:0]                      chain_blk_ndi;
-  logic [COLUMNS:0][1:0]                 chain_beat_valid;
-  logic [COLUMNS:0][1:0]                 chain_beat_ready;
-  logic [COLUMNS:0][1:0][SPINE_BEAT_W-1:0] chain_beat;
-  logic [COLUMNS:0][SLICES-1:0][3:0]     chain_west;
-
-  assign chain_thresh[0] = cfg_thresh;
-  assign chain_level[0] = cfg_level;
+  assign chain_north_thresh[0] = cfg_thresh;
+  assign chain_north_level[0] = cfg_level;
+  assign chain_south_thresh[0] = cfg_thresh;
+  assign chain_south_level[0] = cfg_level;
   assign chain_blk_valid[0] = blk_valid;
   assign chain_blk_release[0] = blk_release;
   assign chain_blk_e[0] = blk_e;
@@ -695,6 +687,16 @@ module harq_buffer
   assign split_ready = chain_beat_ready[0];
   assign chain_beat_ready[COLUMNS] = '0;
   assign chain_west[COLUMNS] = '0;
+  assign chain_record[0] = record;
+  assign chain_invalidate[0] = invalidate;
+  assign chain_invalidate_proc[0] = invalidate_proc;
+  assign chain_sent[COLUMNS] = drain_invalidate_sent;
+  assign chain_sent_target[COLUMNS] = drain_invalidate_target;
+  assign chain_read_error[COLUMNS] = error_event;
+  assign chain_load_ready[COLUMNS] = 1'b0;
+  assign chain_dropped[COLUMNS] = '0;
+  assign chain_drain_valid[0] = 1'b0;
+  assign chain_drain_beat[0] = '0;
 
   // State for the allocator, passed west column by column
   for (genvar s = 0; s < SLICES; s++) begin : g_west_state
@@ -720,10 +722,14 @@ module harq_buffer
     top_column #(.COLUMN(k)) u_column (
       .clk(clk),
       .rst_n(column_rst_n[k]),
-      .thresh_in(chain_thresh[k]),
-      .level_in(chain_level[k]),
-      .thresh(chain_thresh[k + 1]),
-      .level(chain_level[k + 1]),
+      .north_thresh_in(chain_north_thresh[k]),
+      .north_level_in(chain_north_level[k]),
+      .south_thresh_in(chain_south_thresh[k]),
+      .south_level_in(chain_south_level[k]),
+      .north_thresh(chain_north_thresh[k + 1]),
+      .north_level(chain_north_level[k + 1]),
+      .south_thresh(chain_south_thresh[k + 1]),
+      .south_level(chain_south_level[k + 1]),
       .blk_valid_in(chain_blk_valid[k]),
       .blk_release_in(chain_blk_release[k]),
       .blk_e_in(chain_blk_e[k]),
@@ -742,6 +748,18 @@ module harq_buffer
       .blk_fill_start(chain_blk_fill_start[k + 1]),
       .blk_fill_len(chain_blk_fill_len[k + 1]),
       .blk_ndi(chain_blk_ndi[k + 1]),
+      .record_in(chain_record[k]),
+      .invalidate_in(chain_invalidate[k]),
+      .invalidate_proc_in(chain_invalidate_proc[k]),
+      .record(chain_record[k + 1]),
+      .invalidate(chain_invalidate[k + 1]),
+      .invalidate_proc(chain_invalidate_proc[k + 1]),
+      .sent_in(chain_sent[k + 1]),
+      .sent_target_in(chain_sent_target[k + 1]),
+      .read_error_in(chain_read_error[k + 1]),
+      .sent(chain_sent[k]),
+      .sent_target(chain_sent_target[k]),
+      .read_error(chain_read_error[k]),
       .beat_valid_in(chain_beat_valid[k]),
       .beat_ready_in(chain_beat_ready[k]),
       .beat_in(chain_beat[k]),
@@ -753,6 +771,33 @@ module harq_buffer
       .llr_data({slice_llr_data[k + COLUMNS], slice_llr_data[k]}),
       .llr_mask({slice_llr_mask[k + COLUMNS], slice_llr_mask[k]}),
       .llr_close({slice_llr_close[k + COLUMNS], slice_llr_close[k]}),
+      .load_valid_in(chain_load_valid[k]),
+      .load_ready_in(chain_load_ready[k]),
+      .load_beat_in(chain_load_beat[k]),
+      .load_valid_out(chain_load_valid[k + 1]),
+      .load_ready_out(chain_load_ready[k + 1]),
+      .load_beat_out(chain_load_beat[k + 1]),
+      .dropped_in(chain_dropped[k + 1]),
+      .dropped_out(chain_dropped[k]),
+      .load_valid({slice_load_valid[k + COLUMNS], slice_load_valid[k]}),
+      .load_ready({slice_load_ready[k + COLUMNS], slice_load_ready[k]}),
+      .load_last(slice_load_last[k]),
+      .load_empty(slice_load_empty[k]),
+      .load_data(slice_load_data[k]),
+      .load_addr(slice_load_addr[k]),
+      .select_in(chain_select[k + 1]),
+      .select_out(chain_select[k]),
+      .drain_valid_in(chain_drain_valid[k]),
+      .drain_ready_in(chain_drain_ready[k]),
+      .drain_beat_in(chain_drain_beat[k]),
+      .drain_valid_out(chain_drain_valid[k + 1]),
+      .drain_ready_out(chain_drain_ready[k + 1]),
+      .drain_beat_out(chain_drain_beat[k + 1]),
+      .drain_valid({slice_drain_valid[k + COLUMNS], slice_drain_valid[k]}),
+      .drain_ready({slice_drain_ready[k + COLUMNS], slice_drain_ready[k]}),
+      .drain_last({slice_drain_last[k + COLUMNS], slice_drain_last[k]}),
+      .drain_addr({slice_drain_addr[k + COLUMNS], slice_drain_addr[k]}),
+      .drain_data({slice_drain_data[k + COLUMNS], slice_drain_data[k]}),
       .st({slice_st[k + COLUMNS], slice_st[k]}),
       .west_in(chain_west[k + 1]),
       .west_out(chain_west[k]),
@@ -777,8 +822,8 @@ module harq_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
       localparam int S = k + h * COLUMNS;
 
-      assign slice_thresh[S] = chain_thresh[k + 1];
-      assign slice_level[S] = chain_level[k + 1];
+      assign slice_thresh[S] = h == 0 ? chain_north_thresh[k + 1] : chain_south_thresh[k + 1];
+      assign slice_level[S] = h == 0 ? chain_north_level[k + 1] : chain_south_level[k + 1];
       assign slice_blk_valid[S] = chain_blk_valid[k + 1][S];
       assign slice_blk_release[S] = chain_blk_release[k + 1][S];
       assign slice_blk_e[S] = chain_blk_e[k + 1];
@@ -793,7 +838,7 @@ module harq_buffer
 
   top_spine u_spine (
     .clk(clk),
-    .rst_n(east_rst_n),
+    .rst_n(spine_rst_n),
     .request_valid(request_valid),
     .request_slice(request_slice),
     .request_addr(request_addr),
@@ -816,39 +861,7 @@ module harq_buffer
     .span_first_out(spine_span_first),
     .span_count_out(spine_span_count),
     .wspan_first_out(spine_wspan_first),
-    .wspan_count_out(spine_wspan_count),
-    .assigned_in(blk_valid),
-    .released_in(blk_release),
-    .invalidate_in(invalidate),
-    .invalidate_proc_in(invalidate_proc),
-    .table_cw_in(table_cw),
-    .table_proc_in(table_proc),
-    .table_block_in(table_block),
-    .table_last_in(table_last),
-    .table_ndi_in(table_ndi),
-    .table_bg_in(table_bg),
-    .table_zc_in(table_zc),
-    .table_k_in(table_k),
-    .table_fill_in(table_fill),
-    .table_ncb_in(table_ncb),
-    .assigned_out(east_assigned),
-    .released_out(east_released),
-    .invalidate_out(east_invalidate),
-    .invalidate_proc_out(east_invalidate_proc),
-    .table_cw_out(east_table_cw),
-    .table_proc_out(east_table_proc),
-    .table_block_out(east_table_block),
-    .table_last_out(east_table_last),
-    .table_ndi_out(east_table_ndi),
-    .table_bg_out(east_table_bg),
-    .table_zc_out(east_table_zc),
-    .table_k_out(east_table_k),
-    .table_fill_out(east_table_fill),
-    .table_ncb_out(east_table_ncb),
-    .invalidate_sent_in(drain_invalidate_sent),
-    .invalidate_target_in(drain_invalidate_target),
-    .invalidate_sent_out(west_invalidate_sent),
-    .invalidate_target_out(west_invalidate_target)
+    .wspan_count_out(spine_wspan_count)
   );
 
   // Column k's pair sits at index 2k (north) and 2k + 1 (south) of these vectors
@@ -899,10 +912,10 @@ module harq_buffer
     .llr_close(slice_llr_close[0]),
     .load_valid(slice_load_valid[0]),
     .load_ready(slice_load_ready[0]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[0]),
+    .load_empty(slice_load_empty[0]),
+    .load_data(slice_load_data[0]),
+    .load_addr(slice_load_addr[0]),
     .rd_valid(rd_valid[0]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -949,10 +962,10 @@ module harq_buffer
     .llr_close(slice_llr_close[1]),
     .load_valid(slice_load_valid[1]),
     .load_ready(slice_load_ready[1]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[1]),
+    .load_empty(slice_load_empty[1]),
+    .load_data(slice_load_data[1]),
+    .load_addr(slice_load_addr[1]),
     .rd_valid(rd_valid[1]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -999,10 +1012,10 @@ module harq_buffer
     .llr_close(slice_llr_close[2]),
     .load_valid(slice_load_valid[2]),
     .load_ready(slice_load_ready[2]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[2]),
+    .load_empty(slice_load_empty[2]),
+    .load_data(slice_load_data[2]),
+    .load_addr(slice_load_addr[2]),
     .rd_valid(rd_valid[2]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -1049,10 +1062,10 @@ module harq_buffer
     .llr_close(slice_llr_close[3]),
     .load_valid(slice_load_valid[3]),
     .load_ready(slice_load_ready[3]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[3]),
+    .load_empty(slice_load_empty[3]),
+    .load_data(slice_load_data[3]),
+    .load_addr(slice_load_addr[3]),
     .rd_valid(rd_valid[3]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -1099,10 +1112,10 @@ module harq_buffer
     .llr_close(slice_llr_close[4]),
     .load_valid(slice_load_valid[4]),
     .load_ready(slice_load_ready[4]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[0]),
+    .load_empty(slice_load_empty[0]),
+    .load_data(slice_load_data[0]),
+    .load_addr(slice_load_addr[0]),
     .rd_valid(rd_valid[4]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -1149,10 +1162,10 @@ module harq_buffer
     .llr_close(slice_llr_close[5]),
     .load_valid(slice_load_valid[5]),
     .load_ready(slice_load_ready[5]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[1]),
+    .load_empty(slice_load_empty[1]),
+    .load_data(slice_load_data[1]),
+    .load_addr(slice_load_addr[1]),
     .rd_valid(rd_valid[5]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -1199,10 +1212,10 @@ module harq_buffer
     .llr_close(slice_llr_close[6]),
     .load_valid(slice_load_valid[6]),
     .load_ready(slice_load_ready[6]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[2]),
+    .load_empty(slice_load_empty[2]),
+    .load_data(slice_load_data[2]),
+    .load_addr(slice_load_addr[2]),
     .rd_valid(rd_valid[6]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),
@@ -1249,10 +1262,10 @@ module harq_buffer
     .llr_close(slice_llr_close[7]),
     .load_valid(slice_load_valid[7]),
     .load_ready(slice_load_ready[7]),
-    .load_last(slice_load_last),
-    .load_empty(slice_load_empty),
-    .load_data(slice_load_data),
-    .load_addr(slice_load_addr),
+    .load_last(slice_load_last[3]),
+    .load_empty(slice_load_empty[3]),
+    .load_data(slice_load_data[3]),
+    .load_addr(slice_load_addr[3]),
     .rd_valid(rd_valid[7]),
     .rd_addr(rd_addr),
     .rd_last(rd_last),

@@ -6,7 +6,9 @@
 // one to four column stages, and the taken state covers that delay.
 module top_alloc
   import harq_pkg::*;
-(
+#(
+  parameter int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W
+) (
   input  logic                            clk,
   input  logic                            rst_n,
 
@@ -54,17 +56,7 @@ module top_alloc
   output logic [TAG_W-2:0]                load_push_tag,
   output logic [2:0]                      load_push_slice,
 
-  input  logic                            scan_en,
-  output logic [SLICES-1:0]               table_cw,
-  output logic [SLICES-1:0][PROC_W-1:0]   table_proc,
-  output logic [SLICES-1:0][BLOCK_W-1:0]  table_block,
-  output logic [SLICES-1:0]               table_last,
-  output logic [SLICES-1:0]               table_ndi,
-  output logic [SLICES-1:0]               table_bg,
-  output logic [SLICES-1:0][ZC_W-1:0]     table_zc,
-  output logic [SLICES-1:0][K_W-1:0]      table_k,
-  output logic [SLICES-1:0][FILL_W-1:0]   table_fill,
-  output logic [SLICES-1:0][NCB_W-1:0]    table_ncb
+  output logic [RECORD_W-1:0]             record
 );
 
   logic [SLICES-1:0] owned;
@@ -161,51 +153,6 @@ module top_alloc
         end
       end
     end
-
-    // Block record for the descriptor and the drain
-    logic table_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(assign_here),
-      .test_en(scan_en),
-      .gated_clk(table_clk)
-    );
-
-    logic              cw_q;
-    logic [PROC_W-1:0] proc_q;
-    logic [BLOCK_W-1:0] block_q;
-    logic              last_q;
-    logic              ndi_q;
-    logic              bg_q;
-    logic [ZC_W-1:0]   zc_q;
-    logic [K_W-1:0]    k_q;
-    logic [FILL_W-1:0] fill_q;
-    logic [NCB_W-1:0]  ncb_q;
-
-    always_ff @(posedge table_clk) begin
-      cw_q <= winner;
-      proc_q <= block_proc[winner];
-      block_q <= block_index[winner];
-      last_q <= block_last[winner];
-      ndi_q <= block_ndi[winner];
-      bg_q <= block_bg[winner];
-      zc_q <= block_zc[winner];
-      k_q <= block_k[winner];
-      fill_q <= block_fill[winner];
-      ncb_q <= block_ncb[winner];
-    end
-
-    assign table_cw[s] = cw_q;
-    assign table_proc[s] = proc_q;
-    assign table_block[s] = block_q;
-    assign table_last[s] = last_q;
-    assign table_ndi[s] = ndi_q;
-    assign table_bg[s] = bg_q;
-    assign table_zc[s] = zc_q;
-    assign table_k[s] = k_q;
-    assign table_fill[s] = fill_q;
-    assign table_ncb[s] = ncb_q;
   end
 
   // Block start to the slices
@@ -216,6 +163,15 @@ module top_alloc
     end else begin
       blk_valid <= granted ? SLICES'(1) << grant_slice : '0;
       blk_release <= release_slices | drop_slices[0] | drop_slices[1];
+    end
+  end
+
+  // Record of the block for the descriptor and the drain, which travels east
+  // beside blk_valid
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      record <= {winner, block_proc[winner], block_index[winner], block_last[winner], block_ndi[winner],
+                 block_bg[winner], block_zc[winner], block_k[winner], block_fill[winner], block_ncb[winner]};
     end
   end
 

@@ -26,6 +26,7 @@ module top_cfg
   input  logic [1:0]        short_event,
   input  logic [1:0]        long_event,
   input  logic [1:0]        stale_event,
+  input  logic [2:0]        stale_dropped,
   input  logic              error_event,
   output logic [151:0]      status
 );
@@ -93,6 +94,10 @@ module top_cfg
   logic [1:0][15:0] longs;
   logic [15:0]      stales;
   logic [15:0]      errors;
+  logic [15:0]      stale_count;
+
+  // Stale load beats of the load unit and those that the column stages drop
+  assign stale_count = 16'(stale_event) + 16'(stale_dropped);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,10 +118,10 @@ module top_cfg
           longs[n] <= longs[n] + 1'b1;
         end
       end
-      if (stales > 16'hFFFF - 16'(stale_event)) begin
+      if (stales > 16'hFFFF - stale_count) begin
         stales <= 16'hFFFF;
       end else begin
-        stales <= stales + 16'(stale_event);
+        stales <= stales + stale_count;
       end
       if (error_event && errors != 16'hFFFF) begin
         errors <= errors + 1'b1;

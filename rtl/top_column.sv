@@ -1,21 +1,28 @@
-// Spine stage of one slice column (slices COLUMN and COLUMN + 4). Settings,
-// block starts and the two LLR streams pass through it on their way east,
-// each codeword's beat in an elastic stage whose ready is a register, so no
-// handshake spans more than one column. Slice state and read responses are
-// registered here on their way back.
+// Spine stage of one slice column (slices COLUMN and COLUMN + 4). Settings
+// (along the margins), block starts, block records, the two LLR streams and the load stream pass
+// through it on their way east, and drain words on their way to the east
+// edge. Every stream sits in an elastic stage whose ready is a register, so
+// no handshake spans more than one column. Slice state, sent invalidates,
+// dropped load beats, read errors and the drain's slice select pass it on
+// their way west.
 module top_column
   import harq_pkg::*;
 #(
-  parameter int COLUMN = 0
+  parameter int COLUMN = 0,
+  parameter int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
 
-  // Settings
-  input  logic [48:0]                      thresh_in,
-  input  logic [55:0]                      level_in,
-  output logic [48:0]                      thresh,
-  output logic [55:0]                      level,
+  // Settings, one copy for each row of slices
+  input  logic [48:0]                      north_thresh_in,
+  input  logic [55:0]                      north_level_in,
+  input  logic [48:0]                      south_thresh_in,
+  input  logic [55:0]                      south_level_in,
+  output logic [48:0]                      north_thresh,
+  output logic [55:0]                      north_level,
+  output logic [48:0]                      south_thresh,
+  output logic [55:0]                      south_level,
 
   // Block starts
   input  logic [SLICES-1:0]                blk_valid_in,
@@ -37,6 +44,23 @@ module top_column
   output logic [FILL_W-1:0]                blk_fill_len,
   output logic                             blk_ndi,
 
+  // Block records and invalidates on their way to the east units, beside
+  // the block starts and releases
+  input  logic [RECORD_W-1:0]              record_in,
+  input  logic [1:0]                       invalidate_in,
+  input  logic [1:0][PROC_W-1:0]           invalidate_proc_in,
+  output logic [RECORD_W-1:0]              record,
+  output logic [1:0]                       invalidate,
+  output logic [1:0][PROC_W-1:0]           invalidate_proc,
+
+  // Sent invalidates and decoder read errors on their way west
+  input  logic                             sent_in,
+  input  logic [4:0]                       sent_target_in,
+  input  logic                             read_error_in,
+  output logic                             sent,
+  output logic [4:0]                       sent_target,
+  output logic                             read_error,
+
   // LLR streams from the west and on to the next column
   input  logic [1:0]                       beat_valid_in,
   output logic [1:0]                       beat_ready_in,
@@ -51,6 +75,41 @@ module top_column
   output logic [1:0][63:0]                 llr_data,
   output logic [1:0][7:0]                  llr_mask,
   output logic [1:0]                       llr_close,
+
+  // Load beats from the west and on to the next column
+  input  logic                             load_valid_in,
+  output logic                             load_ready_in,
+  input  logic [ADDR_W+68:0]               load_beat_in,
+  output logic                             load_valid_out,
+  input  logic                             load_ready_out,
+  output logic [ADDR_W+68:0]               load_beat_out,
+  input  logic [2:0]                       dropped_in,
+  output logic [2:0]                       dropped_out,
+
+  // Load ports of the north (0) and south (1) slice
+  output logic [1:0]                       load_valid,
+  input  logic [1:0]                       load_ready,
+  output logic                             load_last,
+  output logic                             load_empty,
+  output logic [63:0]                      load_data,
+  output logic [ADDR_W-1:0]                load_addr,
+
+  // Drain words from the west and on to the next column
+  input  logic [SLICES-1:0]                select_in,
+  output logic [SLICES-1:0]                select_out,
+  input  logic                             drain_valid_in,
+  output logic                             drain_ready_in,
+  input  logic [ADDR_W+65:0]               drain_beat_in,
+  output logic                             drain_valid_out,
+  input  logic                             drain_ready_out,
+  output logic [ADDR_W+65:0]               drain_beat_out,
+
+  // Drain ports of the north (0) and south (1) slice
+  input  logic [1:0]                       drain_valid,
+  output logic [1:0]                       drain_ready,
+  input  logic [1:0]                       drain_last,
+  input  logic [1:0][ADDR_W-1:0]           drain_addr,
+  input  logic [1:0][63:0]                 drain_data,
 
   // Slice state: registered here, and passed west one column a cycle
   input  logic [1:0][3:0]                  st,
@@ -78,11 +137,17 @@ module top_column
   localparam int NORTH = COLUMN;
   localparam int SOUTH = COLUMN + COLUMNS;
 
-  // Settings and block starts
+  // Settings
+  // The slices take them on their outer edges, so each row has its own copy,
+  // which is placed in the margin along that row.
   always_ff @(posedge clk) begin
-    thresh <= thresh_in;
-    level <= level_in;
+    north_thresh <= north_thresh_in;
+    north_level <= north_level_in;
+    south_thresh <= south_thresh_in;
+    south_level <= south_level_in;
   end
+
+  // Block starts
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,6 +167,35 @@ module top_column
     blk_fill_start <= blk_fill_start_in;
     blk_fill_len <= blk_fill_len_in;
     blk_ndi <= blk_ndi_in;
+  end
+
+  // Block records and invalidates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate <= '0;
+    end else begin
+      invalidate <= invalidate_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record <= record_in;
+    invalidate_proc <= invalidate_proc_in;
+  end
+
+  // Sent invalidates and read errors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+      read_error <= 1'b0;
+    end else begin
+      sent <= sent_in;
+      read_error <= read_error_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_target <= sent_target_in;
   end
 
   // LLR streams
@@ -188,13 +282,151 @@ module top_column
     assign close[1] = (a_valid && a_slice == 3'(SOUTH)) ? a_close : b_close;
   end
 
-  // A slice belongs to one codeword at a time, so the offers never overlap
+  // A slice belongs to one codeword at a time, and is given again only after
+  // its 256-cycle clear, so no two beats in this column name it. The payload
+  // is therefore picked by the beat that names it, taken or not, which keeps
+  // the taken flags out of the data path.
+  logic [1:0] from_second;
+
+  assign from_second = {2{g_codeword[1].stage_valid}} & g_codeword[1].named;
+
   for (genvar h = 0; h < 2; h++) begin : g_slice
     assign llr_valid[h] = offer[0][h] || offer[1][h];
-    assign llr_data[h] = offer[1][h] ? g_codeword[1].data : g_codeword[0].data;
-    assign llr_mask[h] = offer[1][h] ? g_codeword[1].mask[h] : g_codeword[0].mask[h];
-    assign llr_close[h] = offer[1][h] ? g_codeword[1].close[h] : g_codeword[0].close[h];
+    assign llr_data[h] = from_second[h] ? g_codeword[1].data : g_codeword[0].data;
+    assign llr_mask[h] = from_second[h] ? g_codeword[1].mask[h] : g_codeword[0].mask[h];
+    assign llr_close[h] = from_second[h] ? g_codeword[1].close[h] : g_codeword[0].close[h];
   end
+
+
+  // Load stream
+  // A beat for one of this column's slices goes to that slice, any other one
+  // east. A slice that has been released since its load was requested takes
+  // no beats while it clears, so its beats are dropped here and counted.
+  logic                    load_stage_valid;
+  logic                    load_stage_pop;
+  logic [ADDR_W+68:0]      load_stage_beat;
+  logic [2:0]              load_slice;
+  logic [1:0]              load_named;
+  logic [1:0]              gone;
+  logic                    load_drop;
+
+  top_stage #(.WIDTH(ADDR_W + 69)) u_load_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .port_rst_n(rst_n),
+    .allow(1'b1),
+    .in_valid(load_valid_in),
+    .in_ready(load_ready_in),
+    .in_data(load_beat_in),
+    .out_valid(load_stage_valid),
+    .out_ready(load_stage_pop),
+    .out_data(load_stage_beat)
+  );
+
+  assign {load_slice, load_addr, load_last, load_empty, load_data} = load_stage_beat;
+  assign load_named[0] = load_slice == 3'(NORTH);
+  assign load_named[1] = load_slice == 3'(SOUTH);
+  assign load_valid = {2{load_stage_valid}} & load_named & ~gone;
+  assign load_valid_out = load_stage_valid && !(|load_named);
+  assign load_beat_out = load_stage_beat;
+  assign load_drop = load_stage_valid && |(load_named & gone);
+
+  // The last column has no neighbour, and no beat reaches it for another column
+  if (COLUMN == COLUMNS - 1) begin : g_load_end
+    assign load_stage_pop = |(load_named & (load_ready | gone)) || !(|load_named);
+  end else begin : g_load_on
+    assign load_stage_pop = |(load_named & (load_ready | gone)) || (!(|load_named) && load_ready_out);
+  end
+
+  // A slice counts as gone from the release that it sees to its next start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gone <= '0;
+      dropped_out <= '0;
+    end else begin
+      gone <= (gone | {blk_release_in[SOUTH], blk_release_in[NORTH]}) & ~{blk_valid_in[SOUTH], blk_valid_in[NORTH]};
+      dropped_out <= dropped_in + 3'(load_drop);
+    end
+  end
+
+  // Drain collection
+  // The east unit names the one slice that drains, and this column passes
+  // that slice's words east. A slice that leaves done before its first word
+  // has gone sends nothing, so an abandon beat goes east in place of its
+  // message.
+  logic [1:0]              local_select;
+  logic [1:0]              started;
+  logic [1:0]              ended;
+  logic [1:0]              armed;
+  logic [1:0]              ending;
+  logic [1:0]              take;
+  logic [1:0]              abandon;
+  logic                    local_valid;
+  logic                    local_ready;
+  logic [ADDR_W+65:0]      local_beat;
+  logic                    collect_valid;
+  logic                    collect_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_out <= '0;
+    end else begin
+      select_out <= select_in;
+    end
+  end
+
+  assign local_select = {select_out[SOUTH], select_out[NORTH]};
+  assign local_ready = collect_ready && !drain_valid_in;
+  assign drain_ready = armed & {2{local_ready}};
+  assign take = drain_valid & drain_ready;
+  assign abandon = armed & ~started & ~{st_q[1][1], st_q[0][1]} & ~drain_valid;
+  assign local_valid = |(armed & (drain_valid | abandon));
+  assign ending = {2{local_ready}} & ((take & drain_last) | abandon);
+
+  always_comb begin
+    if (local_select[1]) begin
+      local_beat = {abandon[1], drain_last[1] || abandon[1], drain_addr[1], drain_data[1]};
+    end else begin
+      local_beat = {abandon[0], drain_last[0] || abandon[0], drain_addr[0], drain_data[0]};
+    end
+  end
+
+  // armed is the selected slice whose message has not ended, kept in a
+  // register of its own to shorten the path to the stage's ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= '0;
+      ended <= '0;
+      armed <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (!local_select[h]) begin
+          started[h] <= 1'b0;
+          ended[h] <= 1'b0;
+        end else if (local_ready) begin
+          started[h] <= started[h] || take[h];
+          ended[h] <= ended[h] || ending[h];
+        end
+      end
+      armed <= {select_in[SOUTH], select_in[NORTH]} & ~(local_select & (ended | ending));
+    end
+  end
+
+  assign collect_valid = drain_valid_in || local_valid;
+  assign drain_ready_in = collect_ready;
+
+  top_stage #(.WIDTH(ADDR_W + 66)) u_drain_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .port_rst_n(rst_n),
+    .allow(1'b1),
+    .in_valid(collect_valid),
+    .in_ready(collect_ready),
+    .in_data(drain_valid_in ? drain_beat_in : local_beat),
+    .out_valid(drain_valid_out),
+    .out_ready(drain_ready_out),
+    .out_data(drain_beat_out)
+  );
 
   // Slice state
   always_ff @(posedge clk) begin

@@ -10,15 +10,15 @@ module top_desc
   input  logic [2:0]                      head_slice,
   output logic                            head_pop,
 
-  input  logic [SLICES-1:0]               table_cw_in,
-  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc_in,
-  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block_in,
-  input  logic [SLICES-1:0]               table_last_in,
-  input  logic [SLICES-1:0]               table_bg_in,
-  input  logic [SLICES-1:0][ZC_W-1:0]     table_zc_in,
-  input  logic [SLICES-1:0][K_W-1:0]      table_k_in,
-  input  logic [SLICES-1:0][FILL_W-1:0]   table_fill_in,
-  input  logic [SLICES-1:0][NCB_W-1:0]    table_ncb_in,
+  input  logic [SLICES-1:0]               table_cw,
+  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc,
+  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block,
+  input  logic [SLICES-1:0]               table_last,
+  input  logic [SLICES-1:0]               table_bg,
+  input  logic [SLICES-1:0][ZC_W-1:0]     table_zc,
+  input  logic [SLICES-1:0][K_W-1:0]      table_k,
+  input  logic [SLICES-1:0][FILL_W-1:0]   table_fill,
+  input  logic [SLICES-1:0][NCB_W-1:0]    table_ncb,
   input  logic [SLICES-1:0]               done,
   input  logic [SLICES-1:0]               err,
   input  logic [SLICES-1:0][ADDR_W-1:0]   span_first,
@@ -40,29 +40,6 @@ module top_desc
   output logic [ADDR_W-1:0]               dec_cb_span_first,
   output logic [COUNT_W-1:0]              dec_cb_span_count
 );
-
-  // Block records, second stage east of the spine
-  logic [SLICES-1:0]              table_cw;
-  logic [SLICES-1:0][PROC_W-1:0]  table_proc;
-  logic [SLICES-1:0][BLOCK_W-1:0] table_block;
-  logic [SLICES-1:0]              table_last;
-  logic [SLICES-1:0]              table_bg;
-  logic [SLICES-1:0][ZC_W-1:0]    table_zc;
-  logic [SLICES-1:0][K_W-1:0]     table_k;
-  logic [SLICES-1:0][FILL_W-1:0]  table_fill;
-  logic [SLICES-1:0][NCB_W-1:0]   table_ncb;
-
-  always_ff @(posedge clk) begin
-    table_cw <= table_cw_in;
-    table_proc <= table_proc_in;
-    table_block <= table_block_in;
-    table_last <= table_last_in;
-    table_bg <= table_bg_in;
-    table_zc <= table_zc_in;
-    table_k <= table_k_in;
-    table_fill <= table_fill_in;
-    table_ncb <= table_ncb_in;
-  end
 
   // The span is taken from the slice's pins a cycle ahead, so the port
   // register is loaded from flops near the middle of the top.
@@ -102,9 +79,20 @@ module top_desc
     end
   end
 
-  // The flags are port registers of their own, low while no descriptor is offered
+  // The flags are port registers of their own, low while no descriptor is offered.
+  // done is taken a cycle late, from a register next to the port.
+  logic [SLICES-1:0] done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= done;
+    end
+  end
+
   assign head_pop = !dec_cb_valid && selected;
-  assign load = head_pop && done[head_slice];
+  assign load = head_pop && done_q[head_slice];
 
   always_ff @(posedge clk) begin
     if (load) begin

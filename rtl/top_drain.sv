@@ -1,12 +1,15 @@
-// Drain arbiter. It sends one message at a time: an invalidate, or the
-// written words of the oldest done block. An invalidate for (cw, proc) waits
-// until every block of that pair assigned before it has drained, and blocks
-// assigned after it wait for it. Each message passes a stage in the middle of
-// the spine and the east output stage, and the next one starts after the last
-// word has left the port.
+// Drain arbiter and block table. It sends one message at a time: an
+// invalidate, or the written words of the oldest done block. An invalidate
+// for (cw, proc) waits until every block of that pair assigned before it has
+// drained, and blocks assigned after it wait for it. The arbiter names the
+// draining slice to the column stages, whose words reach the east output
+// stage through them, and the next message starts after the last word has
+// left the port.
 module top_drain
   import harq_pkg::*;
-(
+#(
+  parameter int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W
+) (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
@@ -18,19 +21,26 @@ module top_drain
 
   input  logic [SLICES-1:0]               assigned_in,
   input  logic [SLICES-1:0]               released_in,
+  input  logic [RECORD_W-1:0]             record_in,
   input  logic [SLICES-1:0]               done,
-  input  logic [SLICES-1:0]               table_cw_in,
-  input  logic [SLICES-1:0][PROC_W-1:0]   table_proc_in,
-  input  logic [SLICES-1:0][BLOCK_W-1:0]  table_block_in,
-  input  logic [SLICES-1:0]               table_ndi_in,
   input  logic [SLICES-1:0][ADDR_W-1:0]   wspan_first,
   input  logic [SLICES-1:0][COUNT_W-1:0]  wspan_count,
 
-  input  logic [SLICES-1:0]               slice_valid,
-  output logic [SLICES-1:0]               slice_ready,
-  input  logic [SLICES-1:0]               slice_last,
-  input  logic [SLICES-1:0][ADDR_W-1:0]   slice_addr,
-  input  logic [SLICES-1:0][63:0]         slice_data,
+  output logic [SLICES-1:0]               table_cw,
+  output logic [SLICES-1:0][PROC_W-1:0]   table_proc,
+  output logic [SLICES-1:0][BLOCK_W-1:0]  table_block,
+  output logic [SLICES-1:0]               table_last,
+  output logic [SLICES-1:0]               table_bg,
+  output logic [SLICES-1:0][ZC_W-1:0]     table_zc,
+  output logic [SLICES-1:0][K_W-1:0]      table_k,
+  output logic [SLICES-1:0][FILL_W-1:0]   table_fill,
+  output logic [SLICES-1:0][NCB_W-1:0]    table_ncb,
+
+  input  logic                            scan_en,
+  output logic [SLICES-1:0]               select,
+  input  logic                            column_valid,
+  output logic                            column_ready,
+  input  logic [ADDR_W+65:0]              column_beat,
 
   output logic                            drain_valid,
   input  logic                            drain_ready,
@@ -46,16 +56,14 @@ module top_drain
   output logic [63:0]                     drain_data
 );
 
-  // Block records, starts, releases and invalidates, second stage east of the
-  // spine. They all take the same two cycles from the west, so the drain sees
-  // them in the order in which the allocator and the splitters made them.
+  // Block starts, releases and invalidates, the last stage of the column
+  // chain. They all take the same path from the west, so the drain sees them
+  // in the order in which the allocator and the splitters made them. A
+  // slice's table entry is written at the same edge as its start here.
   logic [1:0]                     invalidate;
   logic [1:0][PROC_W-1:0]         invalidate_proc;
   logic [SLICES-1:0]              assigned;
   logic [SLICES-1:0]              released;
-  logic [SLICES-1:0]              table_cw;
-  logic [SLICES-1:0][PROC_W-1:0]  table_proc;
-  logic [SLICES-1:0][BLOCK_W-1:0] table_block;
   logic [SLICES-1:0]              table_ndi;
 
   always_ff @(posedge clk) begin
@@ -72,10 +80,26 @@ module top_drain
 
   always_ff @(posedge clk) begin
     invalidate_proc <= invalidate_proc_in;
-    table_cw <= table_cw_in;
-    table_proc <= table_proc_in;
-    table_block <= table_block_in;
-    table_ndi <= table_ndi_in;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_table
+    logic table_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(assigned_in[s]),
+      .test_en(scan_en),
+      .gated_clk(table_clk)
+    );
+
+    logic [RECORD_W-1:0] entry;
+
+    always_ff @(posedge table_clk) begin
+      entry <= record_in;
+    end
+
+    assign {table_cw[s], table_proc[s], table_block[s], table_last[s], table_ndi[s],
+            table_bg[s], table_zc[s], table_k[s], table_fill[s], table_ncb[s]} = entry;
   end
 
   typedef enum logic [2:0] {
@@ -90,11 +114,9 @@ module top_drain
   logic [4:0]        target;
   logic [2:0]        slice;
   logic              pushed;
-  logic              started;
   logic              sent;
   logic              sent_last;
   logic              finished;
-  logic              abandon;
   logic [SLICES-1:0] owed;
   logic [SLICES-1:0] behind;
   logic [SLICES-1:0] done_before;
@@ -256,37 +278,31 @@ module top_drain
     wspan_count_q <= wspan_count[slice];
   end
 
-  // Collection: spine stage, then the east output stage
-  logic                collect_valid;
-  logic                collect_ready;
-  logic [ADDR_W+64:0]  collect;
+  // Collection: the column stages, then the east output stage
+  // The column of a slice that left done before its first word sends an
+  // abandon beat in place of the message, which ends it here.
   logic                streaming;
+  logic                beat_abandon;
+  logic                beat_last;
+  logic [ADDR_W-1:0]   beat_addr;
+  logic [63:0]         beat_data;
+  logic                word_valid;
+  logic                arrived;
   logic                out_in_valid;
   logic                out_in_ready;
   logic [ADDR_W+65:0]  out_data;
-  logic                taken;
 
   assign streaming = state == STREAM;
-  assign taken = streaming && slice_valid[slice] && collect_ready;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_ready
-    assign slice_ready[s] = streaming && slice == s && collect_ready;
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    assign select[s] = streaming && slice == s;
   end
 
-  top_stage #(.WIDTH(ADDR_W + 65)) u_collect (
-    .clk(clk),
-    .rst_n(rst_n),
-    .port_rst_n(rst_n),
-    .allow(1'b1),
-    .in_valid(streaming && slice_valid[slice]),
-    .in_ready(collect_ready),
-    .in_data({slice_last[slice], slice_addr[slice], slice_data[slice]}),
-    .out_valid(collect_valid),
-    .out_ready(out_in_ready),
-    .out_data(collect)
-  );
-
-  assign out_in_valid = collect_valid || (state == INVALIDATE && !pushed);
+  assign {beat_abandon, beat_last, beat_addr, beat_data} = column_beat;
+  assign word_valid = column_valid && !beat_abandon;
+  assign column_ready = beat_abandon || out_in_ready;
+  assign arrived = column_valid && column_ready;
+  assign out_in_valid = word_valid || (state == INVALIDATE && !pushed);
 
   // The two flags lead the word and are cleared in the register when no beat
   // is held, so drain_inval and drain_last come straight from flops.
@@ -297,7 +313,7 @@ module top_drain
     .allow(1'b1),
     .in_valid(out_in_valid),
     .in_ready(out_in_ready),
-    .in_data(collect_valid ? {1'b0, collect} : {1'b1, 1'b1, ADDR_W'(0), 64'd0}),
+    .in_data(word_valid ? {1'b0, beat_last, beat_addr, beat_data} : {1'b1, 1'b1, ADDR_W'(0), 64'd0}),
     .out_valid(drain_valid),
     .out_ready(drain_ready),
     .out_data(out_data)
@@ -306,24 +322,17 @@ module top_drain
   assign {drain_inval, drain_last, drain_addr, drain_data} = out_data;
   assign sent = drain_valid && drain_ready;
   assign sent_last = sent && drain_last;
-
-  // A message whose first word has left the slice is finished to its last
-  // word even if the slice is released meanwhile, because the slice sends
-  // it whole. One that has not started is dropped when the slice leaves done.
-  assign abandon = streaming && !started && !done[slice] && !taken;
-  assign finished = state == FINISH && (sent_last || (!collect_valid && !drain_valid));
+  assign finished = state == FINISH && (sent_last || !drain_valid);
 
   // Message sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       pushed <= 1'b0;
-      started <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           pushed <= 1'b0;
-          started <= 1'b0;
           if (any_ready) begin
             state <= INVALIDATE;
           end else if (any_candidate) begin
@@ -331,7 +340,7 @@ module top_drain
           end
         end
         INVALIDATE: begin
-          if (out_in_ready && !collect_valid) begin
+          if (out_in_ready && !word_valid) begin
             pushed <= 1'b1;
           end
           if (sent) begin
@@ -339,15 +348,10 @@ module top_drain
           end
         end
         SELECT: begin
-          state <= done[slice] ? STREAM : FINISH;
+          state <= done_before[slice] ? STREAM : FINISH;
         end
         STREAM: begin
-          if (taken) begin
-            started <= 1'b1;
-          end
-          if (taken && slice_last[slice]) begin
-            state <= FINISH;
-          end else if (abandon) begin
+          if (arrived && beat_last) begin
             state <= FINISH;
           end
         end

@@ -4,7 +4,8 @@
 // that request's slice. A request made while an invalidate of its process
 // is still to be sent waits for that invalidate. The rest of the answer to a
 // request whose slice is released is dropped and counted, because the slice
-// takes no load beats while it clears.
+// takes no load beats while it clears. Beats reach the slices through the
+// column stages, which drop those of a released slice in the same way.
 module top_load
   import harq_pkg::*;
 (
@@ -35,12 +36,9 @@ module top_load
   input  logic [ADDR_W-1:0]       load_addr,
   input  logic [TAG_W-1:0]        load_tag,
 
-  output logic [SLICES-1:0]       slice_valid,
-  input  logic [SLICES-1:0]       slice_ready,
-  output logic                    slice_last,
-  output logic                    slice_empty,
-  output logic [63:0]             slice_data,
-  output logic [ADDR_W-1:0]       slice_addr,
+  output logic                    column_valid,
+  input  logic                    column_ready,
+  output logic [ADDR_W+68:0]      column_beat,
   output logic [1:0]              stale_event
 );
 
@@ -214,7 +212,7 @@ module top_load
     end
   end
 
-  // Steering to the slice of the oldest open request
+  // Steering to the slice of the oldest open request, through the column stages
   logic                     steer_valid;
   logic [ADDR_W+68:0]       steer;
   logic [2:0]               steer_slice;
@@ -241,14 +239,12 @@ module top_load
     .in_ready(steer_ready),
     .in_data({queue_slice[answer_ptr[2:0]], beat_addr, beat_last, beat_empty, beat_data}),
     .out_valid(steer_valid),
-    .out_ready(slice_ready[steer_slice] || gone[steer_slice]),
+    .out_ready(column_ready || gone[steer_slice]),
     .out_data(steer)
   );
 
-  assign {steer_slice, slice_addr, slice_last, slice_empty, slice_data} = steer;
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    assign slice_valid[s] = steer_valid && steer_slice == s && !gone[s];
-  end
+  assign steer_slice = steer[ADDR_W+68 -: 3];
+  assign column_valid = steer_valid && !gone[steer_slice];
+  assign column_beat = steer;
 
 endmodule

@@ -379,6 +379,8 @@ module top_parse
   // Phase 11: Ncb and fillers
   logic             limited;
   logic [NCB_W-1:0] fill_end;
+  logic [6:0]       fill_low;
+  logic             fill_borrow;
 
   always_ff @(posedge clk) begin
     if (phase == 5'd11) begin
@@ -386,7 +388,15 @@ module top_parse
       ncb <= (lbrm_on && 16'(n) > n_ref) ? NCB_W'(n_ref) : n;
       fill_start <= NCB_W'(k_prime) - NCB_W'({zc, 1'b0});
       fill_end <= NCB_W'(k) - NCB_W'({zc, 1'b0});
-      fill <= k - k_prime;
+      {fill_borrow, fill_low} <= {1'b0, k[6:0]} - {1'b0, k_prime[6:0]};
+    end
+  end
+
+  // F = K - K' in two halves, phases 11 and 12, since one 14-bit subtraction
+  // after the phase-10 registers missed the clock once placed
+  always_ff @(posedge clk) begin
+    if (phase == 5'd12) begin
+      fill <= {k[K_W-1:7] - k_prime[K_W-1:7] - 7'(fill_borrow), fill_low};
     end
   end
 

@@ -10,6 +10,7 @@ module top_read
   input  logic [55:0]                  level,
 
   input  logic                         dec_req_valid,
+  output logic                         dec_req_ready,
   input  logic [2:0]                   dec_req_slice,
   input  logic [ADDR_W-1:0]            dec_req_addr,
   input  logic                         dec_req_last,
@@ -28,12 +29,21 @@ module top_read
   output logic                         error_event
 );
 
+  // Requests are taken in every cycle out of reset
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      dec_req_ready <= 1'b0;
+    end else begin
+      dec_req_ready <= 1'b1;
+    end
+  end
+
   // 1: east request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= dec_req_valid;
+      request_valid <= dec_req_valid && dec_req_ready;
     end
   end
 
@@ -62,14 +72,21 @@ module top_read
   end
 
   // 10: decompress into the response register
+  // The levels are quasi-static and come from the last column, so a local
+  // copy keeps that wire out of the decompressors' path.
   logic [127:0] expanded;
+  logic [55:0]  level_q;
+
+  always_ff @(posedge clk) begin
+    level_q <= level;
+  end
 
   for (genvar i = 0; i < WORD_LLRS; i++) begin : g_lane
     logic [3:0] code;
     logic [6:0] magnitude;
 
     assign code = collect_data[4*i +: 4];
-    assign magnitude = level[7*code[2:0] +: 7];
+    assign magnitude = level_q[7*code[2:0] +: 7];
     assign expanded[8*i +: 8] = code[3] ? -{1'b0, magnitude} : {1'b0, magnitude};
   end
 

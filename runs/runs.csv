@@ -19,3 +19,14 @@ top-12,harq_buffer,detailed placement (DPL-0033),,,,not run,not run,,,top_column
 top-13,harq_buffer,global route,-1377.2,-3181997.4,8.3,163000,not run,143284,89307,top_columns.rst
 slice-6,harq_slice,detailed placement,5.3,0.0,-4.8,not run,not run,11294,40143,slice_equivalence.rst
 top-14,harq_buffer,global route,-1593.8,-474601.2,6.4,190016,not run,143182,88971,top_columns.rst
+top-15,harq_buffer,global route,-1506.4,-487735.3,8.0,201225,not run,not recorded,89115,top_timing.rst
+top-16,harq_buffer,global route,-1810.8,-224379.1,7.8,122811,not run,142767,82017,top_timing.rst
+top-17,harq_buffer,global route,-920.0,-176828.6,3.6,102497,not run,142832,81816,top_timing.rst
+top-18,harq_buffer,detailed placement (global route stopped),-7369.5,-5765674.4,11.3,not run,not run,143234,83416,top_timing.rst
+top-19,harq_buffer,global route,-1464.3,-91311.0,12.9,278455,not run,143234,83416,top_timing.rst
+top-20,harq_buffer,global route,-3863.5,-276025.0,3.2,184311,not run,143108,81769,top_timing.rst
+top-21,harq_buffer,global route,-74.4,-1024.1,6.9,105726,not run,142792,76843,top_timing.rst
+top-22,harq_buffer,global route,-100.1,-5053.0,7.1,97985,not run,142830,76677,top_timing.rst
+top-23,harq_buffer,global route,-83.6,-332.8,5.5,102958,not run,142756,76304,top_timing.rst
+top-24,harq_buffer,global route,-134.8,-1279.7,4.8,99451,not run,142816,77189,top_timing.rst
+top-25,harq_buffer,global route,-133.1,-809.4,4.8,98772,not run,142816,77189,top_timing.rst

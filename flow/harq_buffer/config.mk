@@ -20,7 +20,9 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/harq_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/harq_slice_SS.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/harq_slice_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/harq_slice_FF.lib
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+# Clock inverters stay out of the data nets, where repair would put them on
+# scan chains that the project's chain trace then cannot follow.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* CKINVDC*
 
 # Floorplan
 export OUTLINE_ASPECT = 3.0
@@ -29,11 +31,9 @@ export CORE_SPACE = 1.08
 # hold about 4,950 um2 of cells. In a 32 um column they filled its whole
 # height and their wires crowded the margins, so the column is 64 um wide and
 # they stand around the spine at EDGE_UTILIZATION, which leaves room for the
-# repair's buffers, since these join no guide.
+# repair's buffers that join them before detailed placement.
 export WEST_COLUMN = 64
 export EDGE_UTILIZATION = 0.40
-# Length of the spine's middle stretch for the mid-spine read stage
-export MIDDLE_SPAN = 60
 export EAST_COLUMN = 24
 export SPINE = 24
 export SLICE_CHANNEL = 12
@@ -42,7 +42,10 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
+# Rows stop 6 um short of the slices' west and east edges, half of each
+# channel, so the channels hold no rows and no repair buffer can be placed in
+# them.
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
@@ -66,10 +69,13 @@ TOP_CHAINS := $(call package_value,TOP_CHAINS)
 export SCAN_CHAINS = core_clk:$(shell expr $(TOP_CHAINS) - 1) apb_clk:1
 export SCAN_FIRST_PORT = $(shell expr $(call package_value,SLICES) \* $(call package_value,SLICE_CHAINS))
 export SCAN_CHAIN_LIMIT = 600
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Chains run guide by guide around the die, since bands across the whole
+# width would join the west and east columns in one hop
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_chains.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.02
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_guides.tcl

@@ -24,7 +24,8 @@ proc ports_like {patterns} {
 
 set west [ports_like {llr* load*}]
 set east [ports_like {dec_* drain_*}]
-set north [ports_like {apb_* clk pclk rst_n preset_n scan_* test_mode}]
+set north [ports_like {apb_* clk pclk preset_n scan_* test_mode}]
+set reset [ports_like {rst_n}]
 
 # West and east pins centred on the spine
 # Two tracks apart on M4 and M6, with half as much again for the placer.
@@ -40,8 +41,13 @@ foreach {side pins} [list left $west right $east] {
 }
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" 2.0 [expr {$width - 2.0}]]
 
-puts "Pins: west [llength $west], east [llength $east], north [llength $north]"
-set placed [expr {[llength $west] + [llength $east] + [llength $north]}]
+# The core reset enters at the middle of the north edge, above its
+# synchronizer, which resets the port registers of both edges within a cycle.
+set_io_pin_constraint -pin_names $reset \
+  -region [format "top:%.2f-%.2f" [expr {$width / 2.0 - 30.0}] [expr {$width / 2.0 + 30.0}]]
+
+puts "Pins: west [llength $west], east [llength $east], north [expr {[llength $north] + [llength $reset]}]"
+set placed [expr {[llength $west] + [llength $east] + [llength $north] + [llength $reset]}]
 set signal_ports [llength [ports_like *]]
 if {$placed != $signal_ports} {
   error "pins: $placed of $signal_ports ports have a side"

@@ -1,4 +1,5 @@
-# Where the top's units stand: column stages in the spine by their column, west and east units in their columns
+# Where the top's units stand: column stages in the spine by their column, settings copies in the margins,
+# west and east units in their columns
 # Sourced after the slices are placed. Channels between slices stay plain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,9 +32,10 @@ proc dbu {value} {
 }
 
 # Plain channels
-# Soft blockages keep the placer's cells out of the channels between slices.
-# Hard ones are refused by the detailed placer, since the taps at the ends of
-# the channels' rows are fixed under them, so repair buffers still go there.
+# The channels between slices have no rows (MACRO_ROWS_HALO_X), so no cell
+# can be legalized there. Soft blockages also keep global placement from
+# spreading cells into them. Hard ones are refused by the detailed placer
+# wherever fixed taps lie under them.
 for {set column 1} {$column < 4} {incr column} {
   set lx [expr {[lindex $column_lx $column] - $channel}]
   set ux [lindex $column_lx $column]
@@ -70,19 +72,36 @@ proc cell_area {cells} {
   return $area
 }
 
-proc guide {name cells lx ly ux uy} {
+proc box_room {region} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set room 0.0
+  foreach box [$region getBoundaries] {
+    set room [expr {$room + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  }
+  return $room
+}
+
+# A guide is one box, or several given as a list of {lx ly ux uy}
+proc guide {name cells lx ly ux uy {boxes {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
+  if {[llength $boxes] == 0} {
+    set boxes [list [list $lx $ly $ux $uy]]
+  }
+  foreach box $boxes {
+    lassign $box box_lx box_ly box_ux box_uy
+    odb::dbBox_create $region [dbu $box_lx] [dbu $box_ly] [dbu $box_ux] [dbu $box_uy]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
   }
   set area [cell_area $cells]
-  set room [expr {($ux - $lx) * ($uy - $ly)}]
-  puts [format "Regions: %-10s %6d cells, %7.1f um2 in %7.1f um2 (%.0f%%), x %.1f to %.1f, y %.1f to %.1f" \
-    $name [llength $cells] $area $room [expr {100.0 * $area / $room}] $lx $ux $ly $uy]
+  set room [box_room $region]
+  puts [format "Regions: %-10s %6d cells, %7.1f um2 in %7.1f um2 (%.0f%%), %s" \
+    $name [llength $cells] $area $room [expr {100.0 * $area / $room}] \
+    [join [lmap box $boxes {lassign $box box_lx box_ly box_ux box_uy; format "x %.1f to %.1f, y %.1f to %.1f" $box_lx $box_ux $box_ly $box_uy}] "; "]]
 }
 
 # Column stages
@@ -95,22 +114,93 @@ if {!$staged} {
   return
 }
 
-# Column k takes the spine between the middles of the channels on either side,
-# and the mid-spine stage (u_spine) the middle MIDDLE_SPAN of it.
-set middle_x [expr {[lindex $column_lx 2] - $channel / 2.0}]
-set middle_lx [expr {$middle_x - $::env(MIDDLE_SPAN) / 2.0}]
-set middle_ux [expr {$middle_x + $::env(MIDDLE_SPAN) / 2.0}]
-for {set column 0} {$column < 4} {incr column} {
-  set lx [expr {$column == 0 ? $west_ux : [lindex $column_lx $column] - $channel / 2.0}]
-  set ux [expr {$column == 3 ? $east_lx : [lindex $column_lx $column] + $slice_width + $channel / 2.0}]
-  if {$column == 1} {
-    set ux $middle_lx
-  } elseif {$column == 2} {
-    set lx $middle_ux
-  }
-  guide column$column [unit_cells [list "g_col\[$column\]"]] $lx $spine_ly $ux $spine_uy
+# Column k takes the spine between the middles of the channels on either
+# side. The mid-spine stage (u_spine) belongs halfway between the westmost
+# slice's east pins and the east edge of the core, where its read request
+# hops to slice 0 and from the east request register are equal, as are its
+# response hops from column 0 and to the east collect register. It joins the
+# guide of the column that holds that point and is placed inside it by
+# timing. A box of its own there left that column 52 um of spine, too little
+# for its stages and their repair buffers.
+set middle_x [expr {([lindex $column_lx 0] + $slice_width + $core_ux) / 2.0}]
+set bounds [list $west_ux]
+for {set column 1} {$column < 4} {incr column} {
+  lappend bounds [expr {[lindex $column_lx $column] - $channel / 2.0}]
 }
-guide middle [unit_cells {u_spine}] $middle_lx $spine_ly $middle_ux $spine_uy
+lappend bounds $east_lx
+set middle_column 0
+for {set column 0} {$column < 4} {incr column} {
+  set lx [lindex $bounds $column]
+  set ux [lindex $bounds [expr {$column + 1}]]
+  dict set column_box $column [list $lx $ux]
+  if {$lx <= $middle_x && $middle_x < $ux} {
+    set middle_column $column
+  }
+}
+
+# Settings copies of each row stand in the margin along it, in a box over the
+# slices' settings pins on their outer edges, 10 um wider on each side. The
+# rest of the margins stays free for the repair buffers of the nets that
+# pass them, such as the slices' scan chains.
+set north_ly [expr {double([[[$block findInst u_slice0] getBBox] yMax]) / $dbu}]
+set south_uy [expr {double([[[$block findInst u_slice4] getBBox] yMin]) / $dbu}]
+set pins_lx $slice_width
+set pins_ux 0.0
+foreach mterm [$slice getMTerms] {
+  if {![string match cfg_* [$mterm getName]]} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pins_lx [expr {min($pins_lx, double([$box xMin]) / $dbu)}]
+  set pins_ux [expr {max($pins_ux, double([$box xMax]) / $dbu)}]
+}
+proc row_copy {name} {
+  return [regexp {^g_col\[\d\]\.u_column\.(north|south)_(thresh|level)} $name]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set stage {}
+  set north {}
+  set south {}
+  foreach inst [unit_cells [list "g_col\[$column\]"]] {
+    set name [string map [list "\\" ""] [$inst getName]]
+    if {[regexp {\.u_column\.north_} $name] && [row_copy $name]} {
+      lappend north $inst
+    } elseif {[regexp {\.u_column\.south_} $name] && [row_copy $name]} {
+      lappend south $inst
+    } else {
+      lappend stage $inst
+    }
+  }
+  if {$column == $middle_column} {
+    set stage [concat $stage [unit_cells {u_spine}]]
+  }
+  lassign [dict get $column_box $column] lx ux
+  guide column$column $stage $lx $spine_ly $ux $spine_uy
+  set margin_lx [expr {[lindex $column_lx $column] + $pins_lx - 10.0}]
+  set margin_ux [expr {[lindex $column_lx $column] + $pins_ux + 10.0}]
+  guide north$column $north $margin_lx $north_ly $margin_ux $core_uy
+  guide south$column $south $margin_lx $core_ly $margin_ux $south_uy
+}
+
+# The core reset synchronizer resets the port registers of both edges
+# directly, so it stands in the spine at the middle of the die, with the
+# guide that holds that point.
+set centre_x [expr {($core_lx + $core_ux) / 2.0}]
+set centre_guide column0
+for {set column 0} {$column < 4} {incr column} {
+  lassign [dict get $column_box $column] lx ux
+  if {$lx <= $centre_x && $centre_x < $ux} {
+    set centre_guide column$column
+  }
+}
+set synchronizer 0
+foreach inst [unit_cells {u_core_reset}] {
+  if {[string match "u_core_reset.u_sync.*" [string map [list "\\" ""] [$inst getName]]]} {
+    [$block findGroup $centre_guide] addInst $inst
+    incr synchronizer
+  }
+}
+puts "Regions: $synchronizer cells of the core reset synchronizer join $centre_guide"
 
 # Edge units
 # Each edge region is centred on the spine, where the edge's pins stand, and is
@@ -125,7 +215,7 @@ proc edge_guide {name units lx ux spine_ly spine_uy core_ly core_uy} {
   set uy [expr {min($core_uy, $ly + $height)}]
   guide $name $cells $lx $ly $ux $uy
 }
-edge_guide west {g_codeword[0] g_codeword[1] u_alloc u_load} $core_lx $west_ux $spine_ly $spine_uy $core_ly $core_uy
+edge_guide west {g_codeword[0] g_codeword[1] u_alloc u_load u_cfg} $core_lx $west_ux $spine_ly $spine_uy $core_ly $core_uy
 edge_guide east {u_read u_drain u_desc u_done} $east_lx $core_ux $spine_ly $spine_uy $core_ly $core_uy
 
 # Top-level cells
@@ -176,8 +266,64 @@ for {set sweep 0} {$sweep < 2} {incr sweep} {
 }
 puts "Regions: $joined top-level cells joined the guide of their neighbours"
 foreach group [$block getGroups] {
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  set room [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  set room [box_room [$group getRegion]]
   puts [format "Regions: %-10s %6d cells, %.0f%% of its box" [$group getName] [llength [$group getInsts]] \
     [expr {100.0 * [cell_area [$group getInsts]] / $room}]]
+}
+
+# Reset copies
+# Each copy of the core reset register joins the guide that holds most of the
+# registers it resets, with the inverters and buffers between them, so the
+# long wire is the one from the synchronizer to the copy and not its fanout.
+proc reset_fanout {inst group_of} {
+  set votes {}
+  set drivers {}
+  set waiting [list $inst]
+  for {set depth 0} {$depth < 3 && [llength $waiting] > 0} {incr depth} {
+    set next {}
+    foreach driver $waiting {
+      foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          if {$load eq $driver || [$other getIoType] ne "INPUT"} {
+            continue
+          }
+          if {[dict exists $group_of [$load getId]]} {
+            dict incr votes [[dict get $group_of [$load getId]] getName]
+          } elseif {[[$load getMaster] getType] eq "CORE" && ![[$load getMaster] isSequential]} {
+            lappend next $load
+            lappend drivers $load
+          }
+        }
+      }
+    }
+    set waiting $next
+  }
+  return [list $votes $drivers]
+}
+
+foreach inst [$block getInsts] {
+  set name [string map [list "\\" ""] [$inst getName]]
+  if {![string match "u_core_reset.rst_n_out*" $name]} {
+    continue
+  }
+  lassign [reset_fanout $inst $group_of] votes drivers
+  if {[dict size $votes] == 0} {
+    puts "Regions: $name resets no guided cell and stays free"
+    continue
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+  set group [$block findGroup [lindex $ranked 0]]
+  $group addInst $inst
+  foreach driver [lsort -unique $drivers] {
+    if {![dict exists $group_of [$driver getId]]} {
+      $group addInst $driver
+      dict set group_of [$driver getId] $group
+    }
+  }
+  puts "Regions: $name joins [lindex $ranked 0] with [llength [lsort -unique $drivers]] cells between"
 }

@@ -87,8 +87,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # North edge: scan chains
 # Chains 0 to 120 are in the core domain and chain 121 holds the APB registers. In this mode the chains carry
-# nothing, so the outside keeps only 20% of the period and the rest covers the top's wire to the slice pins.
-set test_share 0.20
+# nothing, so the outside keeps only 5% of the period and the rest covers the top's wire to the slice pins: a
+# south slice's chain ends 327 ps after the clock at its pin in the south margin, 243 um from the north edge.
+set test_share 0.05
 set core_chains {}
 for {set chain 0} {$chain < 121} {incr chain} {
   lappend core_chains $chain

@@ -506,7 +506,7 @@ state 50). The 242 west pins have the whole 98 um edge. Settings, scan,
 clock and reset (133 pins) are on the north edge.
 
 The top: two rows of four slices. The north row is placed R0 and the south
-row MX, so the pins of both rows face a 24 um spine between them. The
+row MX, so the pins of both rows face a 40 um spine between them. The
 vertical channels between slices are 12 um, plain, for power and routing.
 Each carries about 360 wires from the spine to one slice's east pins and the
 next slice's west pins. On M3, M5 and M7 (36, 48 and 64 nm) a 12 um channel
@@ -515,10 +515,14 @@ logic region with the distribution and collection pipeline and about 470
 east-west wires. A 20 um column at the west edge holds ingress and
 segmentation, a 24 um column at the east edge holds the read and drain
 ports, and north and south margins of 8 um carry APB, settings and scan
-wiring. So the width is 20 + 4 × 157 + 3 × 12 + 24 = 708 um and the height
-2 × 98 + 24 + 2 × 8 = 236 um, about 709 × 237 um at 3:1. Over the slices the
-top can route only on M7, which is vertical, so every east-west top wire
-runs in the spine or the margins.
+wiring. The first estimate, with a 24 um spine and 157 × 98 um slices, was
+708 × 236 um. The slice came out at 162.4 × 101.5 um and the west column at
+64 um, and a 24 um spine overflowed at global route by about 99,000 tracks,
+every one of them in the spine, where the horizontal layers ran at up to
+160% of their capacity (top-25). The spine is therefore 40 um, and with the
+margins at their least 8 um the die is 777.1 × 259.0 um at 3:1 (top-26).
+Over the slices the top can route only on M7, which is vertical, so every
+east-west top wire runs in the spine or the margins.
 
 The channels have no placement rows: the rows stop 6 um short of each
 slice's west and east edge, half the channel, so the placer and its repair

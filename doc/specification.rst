@@ -506,9 +506,28 @@ someone other than the RTL's author, with its own scoreboard, and tests the
 slices where they stand. Its runs are workload, retx, modes, wrap, rows,
 burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
 ``make bench`` runs all twelve in the simulator. The workload run prints
-``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
-``burst_accept_min16`` and the retransmission run ``retx_accept_min16``
-with its bound. A four-state simulation of the top runs reset_both and apb
+``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max`` and the burst
+run ``burst_accept_min16``.
+
+The retransmission run starts the HARQ store with the rv0 soft bits of the
+workload's first blocks (ten of MCS 27, seven of MCS 20) and sends rv2 of
+them on both codewords. The bound of the Throughput section is a long-run
+rate that holds only once no slice is free, so the run measures from the
+first time a stream is held off for 16 cycles until either stream ends. It
+prints ``retx_accept_mean16``, the two streams' mean transfers in 16 valid
+cycles weighted as in the bound, against ``retx_accept_bound16``, and also
+the share of cycles with a decoder read and of offered load beats taken.
+``retx_accept_min16``, the fewest transfers in any 16-cycle window, is
+printed as well, but it is not comparable with the bound, since a stream
+that waits for a slice takes none for many cycles.
+
+The modes run sends the transport block of the Fillers example (TBS
+11,272, G 12,160) on both codewords from ``tests/cases/filler_span.hex``.
+The bench checks each block's parameters, spans, drain order and words
+against the vectors, that each drain leaves out words 319 to 359, and
+through its decoder that the descriptor gives K 6,336 and F 664.
+
+A four-state simulation of the top runs reset_both and apb
 from power-up and fails on any unknown control output after reset. The
 slice life cycle and the bank read-modify-write pipeline are model-checked
 as described in Protocol models. The results, and the review of the plan,

@@ -157,6 +157,46 @@ def block_cases():
     return cases
 
 
+# Transport-block cases: every block of one header on both codewords
+
+def transport_lines(header, seeds, procs):
+    blocks = code_blocks(header)
+    lines = []
+
+    def record(kind, cw, block, index, value):
+        return fields((kind, 1), (cw << 15 | block << 12 | index, 4), (value, 16))
+
+    for cw, (seed, proc) in enumerate(zip(seeds, procs)):
+        header.proc = proc
+        llrs = llr_pattern(seed, sum(block.e for block in blocks))
+        offset = 0
+        for block in blocks:
+            result = transmit(block, llrs[offset:offset + block.e])
+            offset += block.e
+            r = block.index
+            parameters = [
+                header.pack(), 0, 0, seed, block.e, block.zc, block.k, block.f, block.ncb, block.k0,
+                block.fill_start, block.fill_len, block.words, *result.wspan, *result.lspan, *result.span,
+                len(result.drain), 0, -(-block.e // 8), block.count, proc,
+            ]
+            lines.append(f"// codeword {cw} block {r}: parameters")
+            lines += [record(0, cw, r, number, value) for number, value in enumerate(parameters)]
+            lines.append(f"// codeword {cw} block {r}: expected words of the written span")
+            first, count = result.wspan
+            for i in range(count):
+                address = (first + i) % block.words
+                lines.append(record(3, cw, r, address, result.words[address]))
+            lines.append(f"// codeword {cw} block {r}: drain order")
+            lines += [record(5, cw, r, beat, address) for beat, address in enumerate(result.drain)]
+    return lines
+
+
+def transport_cases():
+    # BG1, as the specification's segmentation example gives for this TBS
+    header = Header(11_272, 8, 4, 0, 1, 1, 12_160)
+    return {"filler_span.hex": transport_lines(header, seeds=(8, 9), procs=(10, 11))}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="gen_cases")
     parser.add_argument("--summary", action="store_true", help="print each whole-block case's figures")
@@ -164,6 +204,8 @@ def main(argv=None):
 
     write("segmentation.hex", segmentation_lines())
     write("compress.hex", compress_lines())
+    for name, lines in transport_cases().items():
+        write(name, lines)
     for name, (lines, result) in block_cases().items():
         write(name, lines)
         if args.summary:

@@ -583,6 +583,167 @@ module harq_tb;
     end
   endtask
 
+  // Every block of one transport block of the vectors on both codewords. The scoreboard must agree with the
+  // vectors on the block parameters, the spans, the drain order and every word, and each block's drain must
+  // leave out the words that hold only filler positions.
+  logic [83:0] span_records [0:8191];
+  bit span_listed [2][8][WORDS_MAX];
+  int span_ids [2][8];
+
+  task automatic run_span_case(string file);
+    logic [63:0] hdr [2];
+    logic [31:0] llr_seed [2];
+    int proc [2];
+    int serial [2];
+    int blocks;
+    int records;
+    int checked;
+    int unused;
+
+    for (int i = 0; i < 8192; i++)
+      span_records[i] = '1;
+    $readmemh({"tests/cases/", file}, span_records);
+    records = 0;
+    blocks = 0;
+    while (records < 8192 && span_records[records] !== '1) begin
+      logic [83:0] v;
+      v = span_records[records];
+      if (v[83:80] == 4'h0 && v[78:76] == 3'd0 && v[75:64] == 12'h000)
+        hdr[v[79]] = v[63:0];
+      if (v[83:80] == 4'h0 && v[78:76] == 3'd0 && v[75:64] == 12'h003)
+        llr_seed[v[79]] = v[31:0];
+      if (v[83:80] == 4'h0 && v[75:64] == 12'h016)
+        blocks = int'(v[63:0]);
+      records++;
+    end
+    if (records == 0 || blocks == 0 || blocks > 8) begin
+      fail($sformatf("%s: %0d records and %0d blocks read", file, records, blocks));
+      return;
+    end
+
+    for (int cw = 0; cw < 2; cw++) begin
+      proc[cw] = int'(hdr[cw][56:53]);
+      for (int r = 0; r < 8; r++)
+        for (int w = 0; w < WORDS_MAX; w++)
+          span_listed[cw][r][w] = 0;
+      send(cw, hdr[cw], llr_seed[cw], -1, 1, 0, serial[cw]);
+    end
+    for (int cw = 0; cw < 2; cw++) begin
+      wait_serial(serial[cw], unused);
+      for (int r = 0; r < blocks; r++) begin
+        span_ids[cw][r] = slot_find(cw, proc[cw], r, 0);
+        if (span_ids[cw][r] < 0) begin
+          fail($sformatf("%s: no scoreboard block for codeword %0d block %0d", file, cw, r));
+          return;
+        end
+      end
+    end
+
+    // Scoreboard against the vectors
+    checked = 0;
+    for (int i = 0; i < records; i++) begin
+      logic [83:0] v;
+      int cw;
+      int r;
+      int index;
+      int id;
+      int value;
+      int have;
+      seg_t s;
+      v = span_records[i];
+      cw = int'(v[79]);
+      r = int'(v[78:76]);
+      index = int'(v[75:64]);
+      value = int'(v[31:0]);
+      if (r >= blocks) begin
+        fail($sformatf("%s: record %h names block %0d of %0d", file, v, r, blocks));
+        continue;
+      end
+      id = span_ids[cw][r];
+      s = slot_seg[id];
+      case (v[83:80])
+        4'h0: begin
+          case (index)
+            'h04: have = block_e(s, r);
+            'h05: have = s.zc;
+            'h06: have = s.k;
+            'h07: have = s.f;
+            'h08: have = s.ncb;
+            'h09: have = s.k0;
+            'h0A: have = s.fill_start;
+            'h0B: have = s.fill_len;
+            'h0C: have = s.words;
+            'h0D: have = slot_info[id].wspan_first;
+            'h0E: have = slot_info[id].wspan_count;
+            'h11: have = slot_info[id].span_first;
+            'h12: have = slot_info[id].span_count;
+            'h13: have = slot_info[id].drain_words;
+            'h16: have = s.c;
+            default: have = value;
+          endcase
+          if (have != value)
+            fail($sformatf("%s: codeword %0d block %0d parameter %h is %0d in the reference, %0d in the vectors",
+                           file, cw, r, index, have, value));
+        end
+        4'h3: begin
+          span_listed[cw][r][index] = 1;
+          for (int lane = 0; lane < 16; lane++)
+            if (slot_allowed[id][16 * index + lane] != (16'h1 << v[4*lane +: 4]))
+              fail($sformatf("%s: codeword %0d block %0d position %0d, reference allows %h, vectors give %h", file,
+                             cw, r, 16 * index + lane, slot_allowed[id][16 * index + lane], v[4*lane +: 4]));
+          checked++;
+        end
+        4'h5: begin
+          if (index >= slot_drain_list[id].size() || slot_drain_list[id][index] != int'(v[10:0]))
+            fail($sformatf("%s: codeword %0d block %0d drain beat %0d differs from the vectors", file, cw, r, index));
+          else if (filler_word(s, int'(v[10:0])))
+            fail($sformatf("%s: codeword %0d block %0d drain lists word %0d, which holds only fillers", file, cw, r,
+                           v[10:0]));
+        end
+        default: fail($sformatf("%s: record %h has an unknown type", file, v));
+      endcase
+    end
+
+    // Words outside the written span stay zero, and the drain skips exactly the filler words inside it
+    for (int cw = 0; cw < 2; cw++)
+      for (int r = 0; r < blocks; r++) begin
+        int id;
+        int fillers;
+        seg_t s;
+        id = span_ids[cw][r];
+        s = slot_seg[id];
+        for (int w = 0; w < s.words; w++)
+          if (!span_listed[cw][r][w])
+            for (int lane = 0; lane < 16; lane++)
+              if (slot_allowed[id][16 * w + lane] != 16'h1 && 16 * w + lane < s.ncb)
+                fail($sformatf("%s: codeword %0d block %0d word %0d is outside the written span but not zero", file,
+                               cw, r, w));
+        fillers = 0;
+        for (int k = 0; k < slot_info[id].wspan_count; k++)
+          fillers += int'(filler_word(s, (slot_info[id].wspan_first + k) % s.words));
+        if (fillers == 0 || slot_info[id].drain_words != slot_info[id].wspan_count - fillers)
+          fail($sformatf("%s: codeword %0d block %0d drains %0d of %0d span words with %0d filler words", file, cw,
+                         r, slot_info[id].drain_words, slot_info[id].wspan_count, fillers));
+      end
+    $display("harq_tb: %s matches the scoreboard (%0d blocks, %0d words)", file, 2 * blocks, checked);
+
+    // Each drain has exactly the listed beats
+    for (int cw = 0; cw < 2; cw++)
+      for (int r = 0; r < blocks; r++) begin
+        int id;
+        int waited;
+        id = span_ids[cw][r];
+        waited = 0;
+        while (slot_used[id] && !slot_drained[id] && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!slot_drained[id] || slot_drain_beat[id] != slot_info[id].drain_words)
+          fail($sformatf("%s: codeword %0d block %0d drained %0d beats, expected %0d", file, cw, r,
+                         slot_drain_beat[id], slot_info[id].drain_words));
+      end
+  endtask
+
   // Runs
 
   function automatic int accept_min();
@@ -617,38 +778,115 @@ module harq_tb;
     check_counters("workload");
   endtask
 
-  // Retransmissions with prior soft bits, rv2 after rv0 on both codewords
+  // Store contents as an rv0 first transmission of each block would have drained them
+  function automatic void store_preload(int cw, logic [63:0] hdr, int blocks, logic [31:0] llr_seed);
+    seg_t s;
+    int proc;
+    logic [31:0] state;
+    s = segment(hdr, lbrm_en, tbs_lbrm);
+    proc = int'(hdr[56:53]);
+    state = llr_seed;
+    store_invalidate(cw, proc);
+    for (int r = 0; r < blocks; r++)
+      for (int n = 0; n < block_e(s, r); n++) begin
+        int p;
+        int key;
+        logic [63:0] word;
+        p = llr_position(s, block_e(s, r), n);
+        key = store_key(cw, proc, r, p / 16);
+        word = store_word.exists(key) ? store_word[key] : 64'h0;
+        state = xorshift(state);
+        word[4*(p % 16) +: 4] = compress(int'($signed(state[31:24])));
+        store_word[key] = word;
+        store_held[key] = 1;
+      end
+  endfunction
+
+  // Paced part of the retransmission run: from the first time a stream is held off for 16 cycles, which means
+  // that no slice is free, until either stream has sent its last beat
+  bit paced_watch;
+  bit paced_open;
+  int paced_held [2];
+  int paced_cycles;
+  int paced_valid [2];
+  int paced_transfers [2];
+  int paced_reads;
+  int paced_load_offered;
+  int paced_load_taken;
+
+  always @(posedge clk) begin
+    paced_held[0] = (llr0_valid && !llr0_ready) ? paced_held[0] + 1 : 0;
+    paced_held[1] = (llr1_valid && !llr1_ready) ? paced_held[1] + 1 : 0;
+    if (paced_watch && !paced_open && paced_cycles == 0 && (paced_held[0] >= 16 || paced_held[1] >= 16))
+      paced_open = 1;
+    if (paced_open && (llr_jobs_done[0] > 0 || llr_jobs_done[1] > 0))
+      paced_open = 0;
+    if (paced_open) begin
+      paced_cycles++;
+      paced_valid[0] += int'(llr0_valid);
+      paced_valid[1] += int'(llr1_valid);
+      paced_transfers[0] += int'(llr0_valid && llr0_ready);
+      paced_transfers[1] += int'(llr1_valid && llr1_ready);
+      paced_reads += int'(dec_req_valid && dec_req_ready);
+      paced_load_offered += int'(load_valid);
+      paced_load_taken += int'(load_valid && load_ready);
+    end
+  end
+
+  // Retransmissions with prior soft bits: rv2 of the workload's blocks on both codewords, long enough that every
+  // slice is taken and the streams are paced. The store starts with the rv0 soft bits of every block.
   task automatic test_retx();
-    logic [63:0] first0;
-    logic [63:0] first1;
-    real load;
+    logic [63:0] retx0;
+    logic [63:0] retx1;
+    int blocks0;
+    int blocks1;
     int id0;
     int id1;
+    real load;
+    real share;
+    real mean [2];
     seg_t s0;
     seg_t s1;
-    set_lbrm(1, 25222);
-    first0 = header_pack(25104, 8, 4, 0, 0, 1, 26880, 2);
-    first1 = header_pack(16824, 8, 4, 0, 0, 1, 26880, 3);
-    send_tb(0, first0, 32'h1234_5671);
-    send_tb(1, first1, 32'h1234_5672);
-    wait_idle(30000, "retx first transmission");
+    if (!$value$plusargs("blocks0=%d", blocks0))
+      blocks0 = 10;
+    if (!$value$plusargs("blocks1=%d", blocks1))
+      blocks1 = 7;
+    set_lbrm(1, TBS_MAX);
+    store_preload(0, header_pack(1277992, 8, 4, 0, 0, 1, 1362816, 2), blocks0, random_seed());
+    store_preload(1, header_pack(901344, 8, 4, 0, 0, 1, 1362816, 3), blocks1, random_seed());
 
     accept_clear();
     load_requests = 0;
-    send(0, header_pack(25104, 8, 4, 2, 0, 0, 26880, 2), random_seed(), -1, 1, 0, id0);
-    send(1, header_pack(16824, 8, 4, 2, 0, 0, 26880, 3), random_seed(), -1, 1, 0, id1);
-    wait_serial(id0, id0);
-    wait_serial(id1, id1);
+    llr_jobs_done = '{0, 0};
+    paced_watch = 1;
+    retx0 = header_pack(1277992, 8, 4, 2, 0, 0, 1362816, 2);
+    retx1 = header_pack(901344, 8, 4, 2, 0, 0, 1362816, 3);
+    send_blocks(0, retx0, random_seed(), blocks0);
+    send_blocks(1, retx1, random_seed(), blocks1);
+    wait_serial(serial_next - 2, id0);
+    wait_serial(serial_next - 1, id1);
     s0 = slot_seg[id0];
     s1 = slot_seg[id1];
     load = real'(slot_info[id0].span_count) / block_e(s0, 0) + real'(slot_info[id1].span_count) / block_e(s1, 0);
     wait_idle(40000, "retx");
+    paced_watch = 0;
+
     print_accept("retx_accept_min16");
+    if (paced_cycles < 1000)
+      fail($sformatf("retx: the streams were paced for only %0d cycles", paced_cycles));
+    // Each stream's rate weighted by the decoder reads that its blocks take, as in the bound
+    for (int cw = 0; cw < 2; cw++)
+      mean[cw] = 16.0 * paced_transfers[cw] / (paced_valid[cw] + 0.001);
+    share = real'(slot_info[id0].span_count) / block_e(s0, 0) / load;
+    $display("FIGURE retx_accept_mean16 %0.2f", share * mean[0] + (1.0 - share) * mean[1]);
     $display("FIGURE retx_accept_bound16 %0.2f", 2.0 / load);
+    $display("harq_tb: retx paced for %0d cycles: cw0 %0.2f and cw1 %0.2f transfers in 16 valid cycles, reads on %0.3f of cycles, load beats taken on %0.3f of the cycles offered",
+             paced_cycles, mean[0], mean[1], real'(paced_reads) / paced_cycles,
+             real'(paced_load_taken) / (paced_load_offered + 0.001));
     $display("harq_tb: retx bound from S0 %0d E0 %0d S1 %0d E1 %0d", slot_info[id0].span_count, block_e(s0, 0),
              slot_info[id1].span_count, block_e(s1, 0));
-    if (load_requests != 5)
-      fail($sformatf("retx: %0d load requests, expected 5", load_requests));
+    if (load_requests < blocks0 + blocks1)
+      fail($sformatf("retx: %0d load requests for %0d blocks", load_requests, blocks0 + blocks1));
     check_counters("retx");
   endtask
 
@@ -659,12 +897,18 @@ module harq_tb;
     run_case("block_new.hex", 0, 1, 0);
     send_tb(1, header_pack(256, 2, 1, 0, 1, 1, 1200, 2), random_seed());
     send_tb(1, header_pack(256, 6, 2, 3, 1, 1, 48, 3), random_seed());
-    send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 4), random_seed());
     send_tb(1, header_pack(24, 2, 1, 0, 0, 1, 200, 5), random_seed());
+    run_span_case("filler_span.hex");
     wait_idle(20000, "modes");
     run_case("block_retx.hex", 0, 1, 0);
     send_tb(1, header_pack(10248, 4, 2, 1, 1, 1, 6000, 6), random_seed());
+    send_tb(1, header_pack(256, 2, 1, 0, 1, 1, 200, 12), random_seed());
     wait_idle(20000, "modes retransmission");
+
+    // Loaded words 0 to 12 and written words 96 to 109 of 113: the soft-bit span leaves out the longer gap
+    // between them (words 13 to 95) and is words 96 to 12
+    send_tb(1, header_pack(256, 2, 1, 3, 1, 0, 200, 12), random_seed());
+    wait_idle(20000, "modes, disjoint loaded and written spans");
     set_lbrm(1, 12000);
     send_tb(0, header_pack(11272, 6, 3, 1, 0, 1, 11160, 7), random_seed());
     send_tb(1, header_pack(32, 2, 1, 0, 0, 1, 100, 8), random_seed());
@@ -677,6 +921,8 @@ module harq_tb;
 
   // E > Ncb, with the load before, between and after the LLRs
   task automatic test_wrap();
+    int sparse_thresh [1:7] = '{100, 101, 102, 103, 104, 105, 106};
+    int sparse_level [0:7] = '{0, 100, 101, 102, 103, 104, 105, 106};
     check_reference_vectors();
     run_case("block_repeat.hex", 0, 1, 0);
     wait_idle(10000, "wrap new data");
@@ -699,11 +945,41 @@ module harq_tb;
     wait_idle(20000, "wrap over the whole buffer");
     send_tb(1, header_pack(8424, 4, 1, 1, 0, 0, 36000, 5), random_seed());
     wait_idle(20000, "wrap retransmission over the whole buffer");
+
+    // Ncb 198 at rv1 and Ncb 330 at rv2 with Qm 2: row 1 steps over the fillers inside a beat, into lanes 14
+    // and 4 of its next word
+    send_tb(0, header_pack(32, 2, 1, 1, 0, 1, 200, 8), random_seed());
+    send_tb(1, header_pack(80, 2, 1, 2, 0, 1, 400, 9), random_seed());
+    wait_idle(20000, "wrap, fillers inside a beat");
+
+    // Heavy repetition with Ncb 48 and 42 ranks. At Qm 2 every row wraps twice inside a beat, and at Qm 8 row 7
+    // wraps twice at beat boundaries, so some positions take nine LLRs. With the reset quantizer nine LLRs mostly
+    // saturate, so the Qm 8 blocks run with thresholds that leave four LLRs in five at code 0.
+    set_lbrm(1, 32);
+    send_tb(0, header_pack(32, 2, 1, 0, 0, 1, 200, 6), random_seed());
+    send_tb(1, header_pack(32, 2, 1, 1, 0, 1, 204, 7), random_seed());
+    wait_idle(20000, "wrap, rows that wrap twice");
+    set_quantizer(sparse_thresh, sparse_level);
+    for (int i = 0; i < 8; i++)
+      send_tb(i % 2, header_pack(32, 8, 1, 1, 0, 1, 368, 10 + i / 2), random_seed());
+    wait_idle(20000, "wrap, row 7 wraps twice");
+    quantizer_reset();
+    set_quantizer(thresh, level);
+    set_lbrm(0, 0);
     check_counters("wrap");
   endtask
 
   // Short rows, two rows in one word, beats that straddle two blocks, and E = 0
   task automatic test_rows();
+    // Seven blocks with E/Qm of 11 and 12 at Qm 6, one in each of slices 0 to 6 when all are free. In six of
+    // them row 5 leaves a word in the middle of a beat and ends before the last lane of its next word.
+    send_tb(0, header_pack(24000, 6, 1, 0, 1, 1, 498, 7), random_seed());
+    wait_idle(5000, "rows, Qm 6 blocks of 66 and 72");
+
+    // Qm 2 with E 76: row 1 steps from position 41 over the fillers to 60 between two beats, so the first beat
+    // after the step fills lanes 12 to 15 of a new word
+    send_tb(1, header_pack(32, 2, 1, 0, 0, 1, 76, 8), random_seed());
+    wait_idle(5000, "rows, a row that steps over the fillers at a beat boundary");
     run_case("block_rows.hex", 0, 1, 0);
     send_tb(1, header_pack(10248, 2, 1, 0, 1, 1, 3006, 2), random_seed());
     send_tb(0, header_pack(10248, 6, 1, 1, 1, 1, 180, 3), random_seed());
@@ -860,6 +1136,44 @@ module harq_tb;
     load_latency = 0;
     send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 5), random_seed());
     wait_idle(10000, "stalls, without back-pressure");
+
+    // Two blocks, one on each codeword, with the second stream's data a few cycles behind the first, while slice 0
+    // holds a block whose last read is held back. The slices clear between pairs, so each pair takes slices 1
+    // and 2, and for one of the delays both become done in the same cycle. The drain must still take them one
+    // after the other.
+    begin
+      int held;
+      int slice;
+      cycles(300);
+      dec_hold_last = 1;
+      send(0, header_pack(256, 2, 1, 0, 1, 1, 200, 8), random_seed(), -1, 1, 0, held);
+      wait_serial(held, held);
+      while (!slot_described[held] || !slot_drained[held])
+        @(posedge clk);
+      dec_hold_last = 0;
+      slice = slot_info[held].slice;
+      for (int delay = 2; delay <= 8; delay++) begin
+        int serial [2];
+        int id [2];
+        int waited;
+        cycles(300);
+        send(0, header_pack(256, 2, 1, 0, 1, 0, 200, 6), random_seed(), -1, 1, 40, serial[0]);
+        send(1, header_pack(256, 2, 1, 0, 1, 0, 200, 7), random_seed(), -1, 1, 40 + delay, serial[1]);
+        wait_serial(serial[0], id[0]);
+        wait_serial(serial[1], id[1]);
+        waited = 0;
+        while ((slot_used[id[0]] || slot_used[id[1]]) && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (slot_used[id[0]] || slot_used[id[1]])
+          fail($sformatf("stalls: blocks done together at delay %0d did not finish", delay));
+      end
+      u_apb.write(REG_RELEASE, 32'(1 << slice));
+      slot_read_done[held] = 1;
+      slot_retire(held);
+      cycles(300);
+    end
     check_counters("stalls");
   endtask
 
@@ -1058,8 +1372,9 @@ module harq_tb;
     logic slverr;
     int id;
     int slice;
-    int custom_thresh [1:7] = '{2, 5, 10, 20, 35, 60, 90};
-    int custom_level [0:7] = '{0, 3, 7, 14, 28, 45, 70, 110};
+    // Most LLRs fall in index 1 of level 1, so two small negative LLRs on one position sum to exactly -2
+    int custom_thresh [1:7] = '{1, 100, 110, 115, 120, 124, 127};
+    int custom_level [0:7] = '{0, 1, 100, 110, 115, 120, 124, 127};
     logic [11:0] outside [] = '{12'h01C, 12'h024, 12'h028, 12'h02C, 12'h044, 12'h0F8, 12'h100, 12'h800, 12'hFFC};
 
     check_reset_values("apb", 0);
@@ -1151,6 +1466,40 @@ module harq_tb;
     check_all_free("apb after RELEASE");
     send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 5), random_seed());
     wait_idle(10000, "apb, after RELEASE");
+
+    // RELEASE of a slice whose drain message has started: the message must finish, then the slice clears
+    cycles(300);
+    dec_hold_last = 1;
+    send(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 6), random_seed(), -1, 1, 0, id);
+    wait_serial(id, id);
+    while (slot_drain_beat[id] < 8)
+      @(posedge clk);
+    drain_hold = 1;
+    while (!slot_described[id])
+      @(posedge clk);
+    cycles(200);
+    slice = slot_info[id].slice;
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    pclk_cycles(SETTLE_PCLK);
+    drain_hold = 0;
+    begin
+      int waited;
+      waited = 0;
+      while (!slot_drained[id] && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (!slot_drained[id])
+      fail($sformatf("apb: the drain message of slice %0d did not finish after its RELEASE (%0d of %0d beats)",
+                     slice, slot_drain_beat[id], slot_info[id].drain_words));
+    dec_hold_last = 0;
+    slot_read_done[id] = 1;
+    slot_retire(id);
+    cycles(300);
+    check_all_free("apb after RELEASE during a drain");
+    send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 7), random_seed());
+    wait_idle(10000, "apb, after RELEASE during a drain");
     u_apb.check(REG_ID, ID_VALUE, "ID");
     check_counters("apb");
   endtask

@@ -4,7 +4,7 @@ package harq_tb_pkg;
   localparam int POSITIONS = 32768;
   localparam int WORDS_MAX = 2048;
   localparam int SLOTS = 40;
-  localparam int MAX_PARTS = 8;
+  localparam int MAX_PARTS = 10;
   localparam int TBS_MAX = 1277992;
   localparam int READ_LATENCY = 10;
 
@@ -522,9 +522,10 @@ package harq_tb_pkg;
         slot_add(id, 16 * w + i, data[4*i +: 4]);
   endfunction
 
+  logic [15:0] reach [1 << MAX_PARTS];
+
   // Every code that some combine order gives, from a cleared position
   function automatic logic [15:0] outcomes(logic [MAX_PARTS*4-1:0] parts, int n);
-    logic [15:0] reach [256];
     int full;
     if (n == 0)
       return 16'h0001;
@@ -719,6 +720,7 @@ package harq_tb_pkg;
   int llr_beats_sent [2];
   bit llr_abort [2];
   bit drain_cut;
+  bit drain_hold;
 
   // Back-pressure settings, in percent of cycles held off
 

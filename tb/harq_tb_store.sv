@@ -195,7 +195,7 @@ module harq_tb_store (
       drain_open = 0;
     end
     load_req_ready = (load_req_stall_pct == 0) || (($urandom % 100) >= load_req_stall_pct);
-    drain_ready = (drain_stall_pct == 0) || (($urandom % 100) >= drain_stall_pct);
+    drain_ready = !drain_hold && ((drain_stall_pct == 0) || (($urandom % 100) >= drain_stall_pct));
 
     if (load_fired) begin
       load_fired = 0;

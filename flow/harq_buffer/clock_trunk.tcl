@@ -52,10 +52,33 @@ proc clock_buffer {name master x y input_net {hold 0}} {
     set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
     set y [$box yMin]
     $inst setOrient [$best getOrient]
+    # Step east, a site at a time, off any fixed cell (taps) of the row
+    set cell_width [$master getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach fixed $::clock_fixed_cells {
+        lassign $fixed fixed_lx fixed_ly fixed_ux
+        if {$fixed_ly == $y && $x < $fixed_ux && $x + $cell_width > $fixed_lx} {
+          set x [expr {$x + $site}]
+          set moved 1
+        }
+      }
+    }
   }
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
   return $net
+}
+
+# Fixed cells that a held buffer must not overlap
+set ::clock_fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED"
+      || ([$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK")} {
+    set box [$inst getBBox]
+    lappend ::clock_fixed_cells [list [$box xMin] [$box yMin] [$box xMax]]
+  }
 }
 
 # Sinks of the core clock

@@ -165,6 +165,7 @@ module harq_tb;
 
   task automatic counters_clear();
     short_discount = '{0, 0};
+    stream_open = '{0, 0};
     hdr_reject = '{0, 0};
     short_count = '{0, 0};
     long_count = '{0, 0};
@@ -212,7 +213,6 @@ module harq_tb;
     int unused;
     s = segment(hdr, lbrm_en, tbs_lbrm);
     send(cw, hdr, llr_seed, block_offset(s, blocks) / 8, 0, 0, unused);
-    short_discount[cw]++;
   endfunction
 
   function automatic logic [31:0] random_seed();

@@ -18,6 +18,8 @@ module harq_tb_llr_source #(
   int beat;
   int gap;
   llr_job_t job;
+  bit job_short;
+  int shorts_before;
   bit fired;
 
   int window_valid;
@@ -85,6 +87,10 @@ module harq_tb_llr_source #(
         sending_header = 0;
         beat = 0;
         gap = job.gap_before;
+        if (stream_open[CW]) begin
+          stream_open[CW] = 0;
+          short_discount[CW]--;
+        end
       end else begin
         beat++;
         llr_beats_sent[CW]++;
@@ -95,12 +101,18 @@ module harq_tb_llr_source #(
       if (!sending_header && beat >= job.beats) begin
         active = 0;
         llr_jobs_done[CW]++;
+        if (job_short && job.last_at_end == 0) begin
+          stream_open[CW] = 1;
+          short_discount[CW]++;
+        end
       end
     end
 
     if (!active && llr_jobs[CW].size() > 0) begin
       job = llr_jobs[CW].pop_front();
+      shorts_before = short_count[CW];
       void'(expect_tb(CW, job.hdr, job.seed, 8 * job.beats, job.serial));
+      job_short = short_count[CW] != shorts_before;
       active = 1;
       sending_header = 1;
       state = job.seed;

@@ -644,7 +644,12 @@ package harq_tb_pkg;
 
   int hdr_reject [2];
   int short_count [2];
+
+  // A stream that stops before G LLRs without llrN_last is counted in SHORT only when the next header ends it
+  // (Interface of the soft-bit combining buffer, section Codeword streams). short_count takes it when the job
+  // starts, so it is discounted while the stream stays open.
   int short_discount [2];
+  bit stream_open [2];
   int long_count [2];
   int stale_count;
   int serial_slot [int];

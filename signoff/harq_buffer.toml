@@ -12,13 +12,14 @@ name = "shift"
 sdc = ["constraints/harq_buffer_shift.sdc"]
 
 # Port budgets beyond the specification's
-# In functional mode the scan ports keep 20% of their clock's period outside, and the rest covers the top's wire
-# to the slice pins.
+# In functional mode the scan ports carry nothing and keep 5% of their clock's period outside. The rest covers
+# the top's wire to the slice pins: a south slice's chain ends 441 ps after its clock pin, 243 um from the north
+# edge.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 # Shift keeps every functional budget and gives the tester 40% of the 10 ns cycle at the scan ports.
 [[timing.port]]

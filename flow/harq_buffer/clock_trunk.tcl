@@ -32,7 +32,7 @@ set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 proc clock_buffer {name master x y input_net {hold 0}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -70,6 +70,13 @@ proc clock_buffer {name master x y input_net {hold 0}} {
   $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
   return $net
 }
+
+# Clock wires on M5 to M7
+# The trunk's long wires go on the upper layers. Before the global route
+# they are still estimated far slower than they route (156 ps against 37 ps
+# for the first 194 um), so hold is repaired only after it
+# (clock_repair.tcl).
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Fixed cells that a held buffer must not overlap
 set ::clock_fixed_cells {}

@@ -92,10 +92,12 @@ export CLOCK_SLICE_LEVEL = 3
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_R
 export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_GROUP_SINKS = 300
+export CLOCK_ROUTING_LAYERS = M5-M7
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export SETUP_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/harq_buffer_flow.sdc
 
 # Routing and the final layout

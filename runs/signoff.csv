@@ -1,10 +1,11 @@
 name,figure,value
 harq_slice,bench_burst_accept_min16,16
-harq_slice,bench_cycles,9971
+harq_slice,bench_cycles,10013
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
-harq_slice,bench_retx_accept_min16,9
+harq_slice,bench_retx_accept_mean16,9.69
+harq_slice,bench_retx_accept_min16,0
 harq_slice,cell_area_um2,5954.79
 harq_slice,core_area_um2,15924.6
 harq_slice,die_area_um2,16490.1
@@ -12,7 +13,7 @@ harq_slice,excepted_endpoints,0
 harq_slice,exceptions,4
 harq_slice,hold_slack_ns,0.006908
 harq_slice,period_ns,0.943
-harq_slice,power_mw,39.5493
+harq_slice,power_mw,39.5607
 harq_slice,setup_slack_ns,0.017896
 harq_slice,synth_cells,34678
 harq_slice,timed_endpoints,27870

@@ -25,10 +25,11 @@ set slice_level $::env(CLOCK_SLICE_LEVEL)
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 
-# A trunk buffer stands exactly on its site and is held there (FIRM), so
-# that legalizing moves the spine's cells aside, not the buffer: left to the
-# legalizer in the full spine, trunk buffers moved up to 120 um. Other clock
-# buffers are legalized like any cell.
+# Trunk and group buffers stand exactly on their sites and are held there
+# (FIRM), so that legalizing moves the spine's cells aside, not the buffer:
+# left to the legalizer in the full spine, trunk buffers moved up to 120 um,
+# and group buffers went to the margins, 125 um from their registers, which
+# made those groups up to 300 ps late.
 proc clock_buffer {name master x y input_net {hold 0}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -163,7 +164,7 @@ dict for {leaf sinks} $leaf_sinks {
     }
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
-    set net [clock_buffer clock_group_${leaf}_$group $leaf_master $x $y [lindex $nodes $leaf 1]]
+    set net [clock_buffer clock_group_${leaf}_$group $leaf_master $x $y [lindex $nodes $leaf 1] 1]
     foreach member $members {
       [lindex $member 1] connect $net
     }
@@ -185,7 +186,7 @@ foreach iterm $slices {
     }
   }
   set driver_y [expr {$pin_y > $spine_y ? $pin_y - $dbu : $pin_y + $dbu}]
-  set net [clock_buffer clock_slice_[$inst getName] $leaf_master $pin_x $driver_y [lindex $best 1]]
+  set net [clock_buffer clock_slice_[$inst getName] $leaf_master $pin_x $driver_y [lindex $best 1] 1]
   $iterm connect $net
   puts [format "Clock: %s from trunk level %d at x = %.1f um" [$inst getName] $slice_level [expr {[lindex $best 0] / $dbu}]]
 }

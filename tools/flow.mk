@@ -78,7 +78,7 @@ tool_versions = $$($(GATESYN) --version 2>&1 | head -1) $$($(LAYPNR) --version 2
 
 .PHONY: kit flow-place harq_slice-final harq_buffer-final harq_slice-views harq_slice-equiv harq_slice-eqcheck
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -groute,$(LEVELS))
-.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
+.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) $(addprefix run-eco-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
 
 kit:
 	$(FLOW_ROOT)/flow/kit_setup.sh $(KIT_DIR)
@@ -140,7 +140,7 @@ $(addprefix run-place-,$(LEVELS)): run-place-%:
 # Clock tree, routing and the final layout
 # The placed database goes on through the flow's own stages, then the final
 # DEF, GDS and netlist are copied beside the other results for sign-off.
-final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl \
+final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl $(if $(filter $(1),$(ECO_LEVELS)),$(FLOW_ROOT)/tools/eco_routed.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(call flow_sdc,$(1)) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile
 final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions)
 
@@ -154,12 +154,28 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 	$(call orfs,$*) clean_cts clean_route clean_finish
 	$(call orfs,$*) cts
 	$(call orfs,$*) route
+	$(if $(filter $*,$(ECO_LEVELS)),$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) run-eco-$*)
 	$(call orfs,$*) finish
 	cp $(call orfs_results,$*)/6_final.def $(FLOW_BUILD)/$*/final.def
 	cp $(call orfs_results,$*)/6_final.gds $(FLOW_BUILD)/$*/final.gds
 	cp $(call orfs_results,$*)/6_final.v $(FLOW_BUILD)/$*/final.v
 	cp $(call orfs_results,$*)/6_final.spef $(FLOW_BUILD)/$*/final.spef
 	grep -E "^(worst slack|tns)|DRT-0199|Number of violations" $(FLOW_BUILD)/$*/logs/asap7/$*/base/*.log | tail -20 || true
+
+# Routed-database ECO of the top: the last hold and setup misses are repaired
+# on extracted parasitics and routed again, then the flow's fill stage runs
+# again on the result before finish.
+ECO_LEVELS := harq_buffer
+ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_BUFFER_PERCENT ?= 60
+
+$(addprefix run-eco-,$(LEVELS)): run-eco-%:
+	cd $(FLOW_BUILD)/$* && FLOW_ROOT=$(FLOW_ROOT) RESULTS=$(call orfs_results,$*) PLATFORM_DIR=$(KIT_DIR) \
+	  LEVEL_SDC=$(call flow_sdc,$*) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+	  $(call level_env,$*) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/tools/eco_routed.tcl \
+	  > eco.log 2>&1 || (tail -20 eco.log; exit 1)
+	grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$*/eco.log
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Global route, for congestion only
 $(addsuffix -groute,$(LEVELS)): %-groute:

@@ -5,7 +5,7 @@
 #   make <level>-place       floorplan, scan, placement, placed.def, placed.png, timing
 #   make <level>-groute      global route of the placed design, for overflow
 #   make <level>-final       clock tree, routing, final DEF, GDS and netlist
-#   make harq_slice-views    abstract LEF, Liberty, SPEF, netlist and SDC of the routed slice
+#   make <level>-views       abstract LEF, Liberty, SPEF, netlist and SDC of a routed level
 #   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
 #
@@ -76,9 +76,9 @@ endef
 
 tool_versions = $$($(GATESYN) --version 2>&1 | head -1) $$($(LAYPNR) --version 2>&1 | head -1)
 
-.PHONY: kit flow-place harq_slice-final harq_buffer-final harq_slice-views harq_slice-equiv harq_slice-eqcheck
+.PHONY: kit flow-place harq_slice-final harq_buffer-final harq_slice-views harq_buffer-views harq_slice-equiv harq_slice-eqcheck
 .PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -place,$(LEVELS)) $(addsuffix -groute,$(LEVELS))
-.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) $(addprefix run-eco-,$(LEVELS)) run-views-harq_slice run-equiv-harq_slice
+.PHONY: $(addprefix run-synth-,$(LEVELS)) $(addprefix run-place-,$(LEVELS)) $(addprefix run-final-,$(LEVELS)) $(addprefix run-eco-,$(LEVELS)) run-views-harq_slice run-views-harq_buffer run-equiv-harq_slice
 
 kit:
 	$(FLOW_ROOT)/flow/kit_setup.sh $(KIT_DIR)
@@ -192,15 +192,22 @@ views_inputs = $(call orfs_results,harq_slice)/6_final.odb $(FLOW_ROOT)/flow/wri
 harq_slice-views: harq_slice-final
 	$(call stage,$(SLICE_VIEWS)/views.stamp,$(views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_slice)
 
-run-views-harq_slice:
-	mkdir -p $(SLICE_VIEWS)
+run-views-harq_slice run-views-harq_buffer: run-views-%:
+	mkdir -p $(FLOW_BUILD)/$*/views
 	for corner in slow typical fast; do \
-	  cd $(FLOW_BUILD)/harq_slice && RESULTS=$(call orfs_results,harq_slice) CORNER_NAME=$$corner \
-	    VIEWS=$(SLICE_VIEWS) VIEW_SDC=$(call flow_sdc,harq_slice) SDC_NO_DRIVERS=1 \
+	  cd $(FLOW_BUILD)/$* && $(call level_env,$*) CORNER_NAME=$$corner \
+	    VIEWS=$(FLOW_BUILD)/$*/views VIEW_SDC=$(call flow_sdc,$*) SDC_NO_DRIVERS=1 \
 	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/write_views.tcl \
-	    > $(SLICE_VIEWS)/$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$corner.log; exit 1; }; \
+	    > $(FLOW_BUILD)/$*/views/$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*/views/$$corner.log; exit 1; }; \
 	done
-	grep -c "cell (\"harq_slice\")" $(SLICE_LIBS)
+	grep -c "cell (\"$*\")" $(FLOW_BUILD)/$*/views/$*_SS.lib $(FLOW_BUILD)/$*/views/$*_TT.lib $(FLOW_BUILD)/$*/views/$*_FF.lib
+
+# The top's hand-off views, from its final layout and the slice's views
+top_views_inputs = $(call orfs_results,harq_buffer)/6_final.odb $(FLOW_ROOT)/flow/write_views.tcl \
+  $(FLOW_ROOT)/flow/libraries.tcl $(call flow_sdc,harq_buffer) $(KIT_DIR)/.source.sha256 $(SLICE_LIBS)
+
+harq_buffer-views: harq_buffer-final
+	$(call stage,$(FLOW_BUILD)/harq_buffer/views/views.stamp,$(top_views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_buffer)
 
 # Equivalence of the placed slice with its RTL
 # The netlist is the placed database's (scan flops, chains and repair

@@ -19,7 +19,7 @@ PLACED_DEF = $(call LEVEL_BUILD,$(1))/placed.def
   test-withdrawn signoff ci
 
 # Every result from the committed files
-all: harq_slice-views harq_buffer-place
+all: harq_slice-views harq_buffer-views
 
 # Testbench
 # The same build as the sign-off bench: Verilator with timing, split output and unique X starts, run from the

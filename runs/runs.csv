@@ -32,3 +32,9 @@ top-22,harq_buffer,global route,-100.1,-5053.0,7.1,97985,not run,142830,76677,to
 top-23,harq_buffer,global route,-83.6,-332.8,5.5,102958,not run,142756,76304,top_timing.rst
 top-24,harq_buffer,global route,-134.8,-1279.7,4.8,99451,not run,142816,77189,top_timing.rst
 top-25,harq_buffer,global route,-133.1,-809.4,4.8,98772,not run,142816,77189,top_timing.rst
+top-26,harq_buffer,global route,-319.8,-11706.2,7.4,3964,not run,143091,79562,top_routed.rst
+top-27,harq_buffer,GDS and partial sign-off,-152.2,not recorded,-47.5,134,0,not recorded,not recorded,top_routed.rst
+top-28,harq_buffer,GDS,-102.7,-2980.9,-194.5,1021,0,not recorded,not recorded,top_routed.rst
+top-29,harq_buffer,detailed route,not timed,not timed,not timed,not recorded,0,not recorded,not recorded,top_routed.rst
+top-30,harq_buffer,GDS,-74.0,-2976.7,-78.9,213,0,not recorded,not recorded,top_routed.rst
+top-31,harq_buffer,ECO and GDS,-28.0,-2298.1,4.9,213,0,186212,101741,top_routed.rst

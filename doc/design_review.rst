@@ -42,9 +42,12 @@ models. A test that has not been run says so.
        holds soft bits. The specification derives requirement 2 for first
        transmissions and the decoder-paced rate for retransmissions.
      - workload (llr_accept_min16), retx
-     - workload pass, llr_accept_min16 16. retx miss:
-       retx_accept_min16 9 against the derived bound of 11.36, cause not
-       yet found
+     - workload pass, llr_accept_min16 16. retx miss: retx_accept_mean16
+       9.69 against the derived bound of 11.36, because the slice's load
+       port takes one beat in two (two slots, each held four cycles) and a
+       row that wraps past a buffer end not on a word edge stops the
+       coalescers for up to 6 cycles
+
    * - DR-3
      - A retransmission's first block waited for its whole prior load (789
        to 1,584 words) before any LLR was combined, so llr_accept_min16
@@ -64,8 +67,10 @@ models. A test that has not been run says so.
        top is about 709 x 237 um.
      - top global route (no overflow in channels and spine), channel-width
        check
-     - open: the top's global route still overflows, and the flow has
-       not reached a routed top
+     - top-31: the spine is 40 um, the global route ends with 213 tracks
+       over capacity, and the detailed route with no violation; the channels
+       hold no rows
+
    * - DR-5
      - A core reset, power-up or the end of scan shift left slices marked
        free with old or random contents, and the next new-data block added
@@ -76,7 +81,9 @@ models. A test that has not been run says so.
        core reset does.
      - reset_core, gate-level runs from random and all-ones memory
      - reset_core pass. The four-state check of reset_both and apb from
-       power-up passes. Gate-level runs not run
+       power-up passes. Gate-level runs of the slice's routed netlist pass
+       (sign-off, slice-8)
+
    * - DR-6
      - About 213 east pins of the slice did not fit the 14 um band under the
        east SRAM column on M4 alone (about 145 places).
@@ -84,8 +91,9 @@ models. A test that has not been run says so.
      - East and west pins on M4 and M6. Compressed read data brings the east
        edge to about 150 pins.
      - slice pin placement and floorplan check, slice global route
-     - open: the slice's last global route (slice-4) overflowed by 68
-       tracks, and the flow has not reached a routed slice or top
+     - pass: slice-8 routes with no violation (83 tracks over at global
+       route) and top-31 with none (213 over)
+
    * - DR-7
      - A 40-deep ingress FIFO for a 35 to 40 cycle header parse cost about
        10,500 cells, three quarters of the top's 14,000.
@@ -150,9 +158,10 @@ models. A test that has not been run says so.
        size figures hold the planned sizes.
      - cells per level and placed instances against the planned sizes, in
        the README's target table
-     - open: slice about 34,800 synthesized cells, 58% over the
-       planned 22,000. Top about 51,000 of its own against 14,000. About
-       430,000 placed instances against 190,000
+     - open: slice 34,678 synthesized cells, 58% over the planned 22,000.
+       Top 55,315 of its own against 14,000 (the size check allows 42,000).
+       About 430,000 placed instances against 190,000 (top-31)
+
    * - DR-13
      - The store keeps soft bits by word address, yet load and drain beats
        carried no address, so a load that leaves out filler words or a
@@ -173,8 +182,9 @@ models. A test that has not been run says so.
        assignment that leaves fewer than two slices free or clearing holds
        its codeword to 15 beats in 16.
      - workload (this transport block on both codewords, llr_accept_min16)
-     - not run: the workload run sends the MCS 27 and MCS 20 blocks,
-       not this transport block
+     - pass: modes sends this transport block on both codewords and checks
+       the words that each drain leaves out and the descriptor's K and F
+
    * - DR-15
      - After a core reset, leftover beats of a load requested before the
        reset can carry the same tag as the new request and be combined.
@@ -186,8 +196,9 @@ models. A test that has not been run says so.
        7:0 hold a count that a core reset raises when it finds the last
        flush unanswered, kept through the core reset.
      - reset_core, slice life-cycle model with and without the count
-     - pass: reset_core, slice_lifecycle, which fails without the count.
-       Two core resets close together are not run in the bench
+     - pass: reset_core (two core resets before a flush answer, next flush
+       with count 1), slice_lifecycle, which fails without the count
+
    * - DR-16
      - A new-data transport block cut short leaves the soft bits of the
        process's previous data in the store for its later blocks, and its
@@ -199,9 +210,10 @@ models. A test that has not been run says so.
        have cut off takes its next header as new data.
      - errors (short stream, then a retransmission), reset_core, slice
        life-cycle model with and without the rule for cut-off invalidates
-     - pass: errors, reset_core, slice_lifecycle, which fails without the
-       rule. A core reset between a header and its invalidate is not run
-       in the bench
+     - pass: errors, reset_core (a core reset cuts an invalidate off and the
+       next retransmission is taken as new data), slice_lifecycle, which
+       fails without the rule
+
    * - DR-17
      - The asserting edge of an asynchronous reset reaches registers with
        synchronous reset at different clock edges, so parts of a domain

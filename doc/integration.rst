@@ -96,7 +96,7 @@ View       Contents
 =========  ===========================================================
 GDS        the top with the slices and SRAMs merged in
 LEF        abstract of the top, and of the slice for reference
-Liberty    timing of the top at the slow and fast corners
+Liberty    timing of the top and of the slice at SS, TT and FF
 netlist    routed Verilog of the top and of the slice
 SPEF       extracted parasitics of the top and of the slice
 SDC        constraints by mode, func and shift
@@ -104,5 +104,45 @@ SDC        constraints by mode, func and shift
 
 ``make`` builds all of them from a clean checkout with the kit set-up
 script, which copies the ASAP7 platform under build/ without the withdrawn
-fakeram_256x128. The SRAM timing views are typical only, so the Liberty
+fakeram_256x128. They are left in ``build/flow/<level>/views`` (LEF,
+Liberty, SPEF, netlist, SDC) and ``build/flow/<level>/final.gds``. The SRAM timing views are typical only, so the Liberty
 figures that rest on them are estimates.
+
+Scan
+----
+
+The kit's scan flop has only an inverted output, and the layout can add
+inverters on a chain, so a chain's output is its input delayed by the
+chain's length and inverted when it holds an odd number of inverting
+stages. The polarity therefore changes from build to build, and the test
+program must take it from the build it is given.
+
+``make scan-shift`` checks every chain of both levels on the layout's
+netlists. We trace each chain from ``scan_out`` back to ``scan_in`` and
+count its flops and inverting stages. The simulator then shifts a random
+sequence a little over twice the longest chain through all chains at once,
+with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. A chain
+passes when its output repeats its input after exactly the length in the
+layout's chain report, with the traced polarity, and shows no unknown value
+once it has filled. At the top each slice instance is simulated from the
+slice's own netlist, so chains 0 to 95 are checked through the slices. Each
+chain's length and polarity is listed in ``build/scan/<level>/result.txt``.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times each level on its own, and at the top every slice is seen
+only through its Liberty view, so paths that cross a slice's edge are never
+timed through the slice's own registers and wires. ``make flat-timing``
+links the top's routed netlist with the routed slice netlist, reads the
+top's SPEF and the slice's SPEF once for each copy (``read_spef -path
+u_sliceN``), and applies the top's sign-off constraints with propagated
+clocks, in one session for each mode (func, shift) and corner (slow, fast).
+Every net with a load must carry parasitics. The check fails on negative
+setup or hold slack, and on any input or run that is missing, broken,
+unreadable or timed out. ``build/flat/summary.txt`` gives WNS, TNS and the
+timed endpoints for each mode and corner, with the worst paths.
+
+Because the slices' registers count as the top's own here, the port budgets
+count from a reference register chosen among all registers, so port slack
+can differ a little from the top's own sign-off.

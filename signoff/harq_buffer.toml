@@ -75,18 +75,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched into the placed design, and the RTL ties scan_out low"
 
+# Unread ports
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[23]", "apb_wdata[31]"]
+reason = "registers are 32-bit words at word addresses, so PADDR bits 1:0 are ignored, and no writable register has a field at bit 23 or 31 (the 7-bit quantizer fields stand at bits 6:0, 14:8, 22:16 and 30:24)"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "each reset arrives asynchronously and passes, on both edges, a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "preset_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs through muxes, and the tester holds both resets inactive"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -38,3 +38,4 @@ top-28,harq_buffer,GDS,-102.7,-2980.9,-194.5,1021,0,not recorded,not recorded,to
 top-29,harq_buffer,detailed route,not timed,not timed,not timed,not recorded,0,not recorded,not recorded,top_routed.rst
 top-30,harq_buffer,GDS,-74.0,-2976.7,-78.9,213,0,not recorded,not recorded,top_routed.rst
 top-31,harq_buffer,ECO and GDS,-28.0,-2298.1,4.9,213,0,186212,101741,top_routed.rst
+top-32,harq_buffer,ECO and GDS,-10.1,-269.7,-1.1,185,0,186212,not recorded,top_routed.rst

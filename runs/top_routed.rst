@@ -1,4 +1,4 @@
-Top through clock tree, routing and ECO (top-26 to top-31)
+Top through clock tree, routing and ECO (top-26 to top-32)
 ==========================================================
 
 These runs take the top from the registered RTL of top-25 to a routed
@@ -80,6 +80,35 @@ levels' netlists, each slice copy's SPEF) with the sign-off constraints.
 The worst setup path of top-31 is the input ``load_last`` into the load
 skid register, against its 470 ps outside budget. All 122 scan chains of
 top-31 shift (``make scan-shift``).
+
+Sign-off of top-31 and the grid (top-32)
+----------------------------------------
+
+The whole sign-off run of top-31 passed the layout's checks (placement,
+grid, routing, LVS by the deck's tracing, parasitics, corners) and the
+function groups, mutants (29 of 30) included, and failed on these::
+
+  fail setup/func/SS: -0.062364 ns, llr0_data[7] to g_codeword[0].u_ingress.u_skid.main_data[7]$_DFFE_PP_/D; 344 of 34154 endpoints miss
+  fail hold/func/FF: -0.003508 ns, g_col[2].u_column.u_drain_stage.main_data[15]$_DFFE_PP_/QN to ...main_data[16]$_DFFE_PP_/SI; 7 endpoints
+  fail port_skew/func/SS/core_clk: 0.1536 ns (at most 0.04715); 886 of 1038 port registers over
+  fail slew/func/TT: 199.15 ps (at most 60); 7194 of 15556 pins over
+  fail drop/VDD: 7.2874 % (at most 2), 51 mV at u_slice4 (146.928, 59.079)
+
+The setup misses are inputs into the west column's port registers, whose
+clock comes at 575 ps while the port budgets count from the mean arrival of
+740 ps: the local trees below the trunk's groups are built one by one and
+differ by up to 170 ps. The same spread gives the port skew, and the slew
+comes from those local trees too. They are the next work on the top.
+
+The drop sits inside the slices, whose M6 pins are fed through the top's
+M7, M8 and M9 straps. The bump list given to sign-off had stopped at
+x = 696 um on a 777 um die and gave each bump one point; the sources now
+come from ``scripts/bump_sources.py`` (every bump of both rails, five points
+under each 16 um pad), which read 5.1% on top-31. top-32 then doubles the
+upper grid: M7 straps every 5.4 um, M8 and M9 every 10.8 um. It routed with
+no violation (185 tracks over at the end of the global route), and the ECO
+ended at +1.5 ps setup and +2.4 ps hold at the top level. Flat timing of
+top-32 reads -10.1 ps setup (TNS -270 ps) and -1.1 ps hold.
 
 Not checked, and open
 ---------------------

@@ -1,5 +1,5 @@
 # Routed-database ECO for the last timing misses (laypnr's repair_routed_timing)
-# RESULTS, LEVEL_SDC, PLATFORM_DIR and ECO_HOLD_MARGIN come from tools/flow.mk.
+# RESULTS, LEVEL_SDC, PLATFORM_DIR and the ECO_* margins come from tools/flow.mk.
 # The routed database before fill is repaired on extracted parasitics at the
 # slow and fast corners together, routed again where it changed, and written
 # back for the flow's fill and final stages.
@@ -22,7 +22,7 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
   -hold_args [list -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)]
 
 report_worst_slack -max

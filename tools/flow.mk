@@ -166,12 +166,13 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 # on extracted parasitics and routed again, then the flow's fill stage runs
 # again on the result before finish.
 ECO_LEVELS := harq_buffer
+ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER_PERCENT ?= 60
 
 $(addprefix run-eco-,$(LEVELS)): run-eco-%:
 	cd $(FLOW_BUILD)/$* && FLOW_ROOT=$(FLOW_ROOT) RESULTS=$(call orfs_results,$*) PLATFORM_DIR=$(KIT_DIR) \
-	  LEVEL_SDC=$(call flow_sdc,$*) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+	  LEVEL_SDC=$(call flow_sdc,$*) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
 	  $(call level_env,$*) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/tools/eco_routed.tcl \
 	  > eco.log 2>&1 || (tail -20 eco.log; exit 1)
 	grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$*/eco.log

@@ -66,3 +66,46 @@ M6 pin shapes of each rail. The SRAM paths rest on the SRAM's typical-only
 view with a 10% derate, so their slacks are estimates. The deck ran on 38 of
 the die's 187 windows. No flat timing with the top was run, since the top
 has no routed layout yet.
+
+Sign-off pass
+-------------
+
+With the new bench cases catching the mutants, and the row of the mutants
+taken out of the pending list, the whole run of commit 952cfa0 on the same
+layout gives SIGNOFF PASS (19 minutes at 6 threads)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  size         2 of 2 items passed, 20 s
+  PASS  grid         7 of 7 items passed, 22 s
+  PASS  structure    7 of 7 items passed, 24 s
+  PASS  design       14 of 14 items passed, 38 s
+  PASS  macros       7 of 7 items passed, 47 s
+  PASS  equiv        6 of 6 items passed, 58 s
+  PASS  lvs          7 of 7 items passed, 93 s
+  PASS  crossings    2 of 2 items passed, 149 s
+  PASS  parasitics   3 of 3 items passed, 167 s
+  PASS  electrical   13 of 13 items passed, 168 s
+  PASS  slack        36 of 36 items passed, 169 s
+  PASS  corners      11 of 11 items passed, 169 s
+  PASS  coverage     3 of 3 items passed, 463 s
+  PASS  routing      6 of 6 items passed, 578 s
+  PASS  bench        15 of 15 items passed, 609 s
+  PASS  rtl          7 of 7 items passed, 630 s
+  PASS  drc          3 of 3 items passed, 867 s
+  PASS  gatesim      24 of 24 items passed, 894 s
+  PASS  power        3 of 3 items passed, 959 s
+  PASS  exceptions   3 of 3 items passed, 1010 s
+  PASS  constrained  19 of 19 items passed, 1011 s
+  PASS  ir           2 of 2 items passed, 1011 s
+  PASS  clocks       10 of 10 items passed, 1011 s
+  PASS  sdc          20 of 20 items passed, 1011 s
+  PASS  mutants      2 of 2 items passed, 1113 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen,

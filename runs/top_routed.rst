@@ -110,6 +110,60 @@ no violation (185 tracks over at the end of the global route), and the ECO
 ended at +1.5 ps setup and +2.4 ps hold at the top level. Flat timing of
 top-32 reads -10.1 ps setup (TNS -270 ps) and -1.1 ps hold.
 
+Whole sign-off of top-32
+------------------------
+
+The run of ``signoff run signoff/harq_buffer.toml -j 10 --record`` on top-32
+(commit e31e1bb) took 45 minutes, most of it in DRC on 406 of the die's
+2,028 windows::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  OPEN  size         1 of 2 items passed, 29 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 52 s
+  PASS  design       14 of 14 items passed, 62 s
+  PASS  placement    4 of 4 items passed, 77 s
+  PASS  crossings    5 of 5 items passed, 113 s
+  PASS  bench        16 of 16 items passed, 124 s
+  PASS  coverage     3 of 3 items passed, 178 s
+  PASS  equiv        6 of 6 items passed, 262 s
+  PASS  parasitics   3 of 3 items passed, 281 s
+  OPEN  electrical   6 of 13 items passed, 282 s
+  PASS  grid         7 of 7 items passed, 401 s
+  OPEN  slack        33 of 36 items passed, 402 s
+  PASS  corners      11 of 11 items passed, 404 s
+  PASS  macros       7 of 7 items passed, 413 s
+  PASS  gatesim      24 of 24 items passed, 618 s
+  PASS  power        4 of 4 items passed, 636 s
+  PASS  rtl          7 of 7 items passed, 789 s
+  PASS  lvs          7 of 7 items passed, 814 s
+  PASS  routing      6 of 6 items passed, 1073 s
+  OPEN  ir           0 of 2 items passed, 1087 s
+  PASS  exceptions   3 of 3 items passed, 1111 s
+  OPEN  clocks       11 of 16 items passed, 1112 s
+  PASS  constrained  19 of 19 items passed, 1112 s
+  PASS  sdc          21 of 21 items passed, 1112 s
+  PASS  mutants      2 of 2 items passed, 1929 s
+  PASS  drc          3 of 3 items passed, 2674 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN harq_buffer (not signed off): 24 passed; open:
+
+Its failing items at the slow corner, and the IR drop and size::
+
+  fail cells: 55315 cells (at most 42000), buffers and ties aside; 28000 planned
+  fail slew/func/SS: 5 pins over; worst load_slew39121/A 0.3348 ns (at most 0.32), g_col[1].u_column.north_thresh[0]$_DFF_P_/D 0.3306 ns (at most 0.32)
+  fail slew/shift/SS: 5 pins over; worst load_slew39121/A 0.3348 ns (at most 0.32), g_col[1].u_column.north_thresh[0]$_DFF_P_/D 0.3306 ns (at most 0.32)
+  fail port_buffers: 36 ports meet logic with no buffer or pad between: llr0_data[35], llr0_data[44], llr0_hdr, llr1_data[21], llr1_data[25] and 31 more
+  fail setup/func/SS: -0.027738 ns (at least 0), load_valid to u_load.u_skid.skid_data[65]$_DFFE_PP_/D; 135 of 34154 endpoints miss, by 1.504 ns in all
+  fail drop/VDD: 2.5146 % (at most 2), 17.6 mV at u_slice2 (495.792, 200.145)
+  fail drop/VSS: 2.353 % (at most 2), 16.5 mV at u_slice7 (670.224, 59.463)
+  fail port_skew/func/SS/core_clk: 0.1316 ns (at most 0.04715), g_codeword[1].u_ingress.u_fifo.g_entry[28].data[21]$_DFF_P_/CLK at 0.8128, mean 0.6812; 
+
 Not checked, and open
 ---------------------
 

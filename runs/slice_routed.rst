@@ -108,4 +108,4 @@ layout gives SIGNOFF PASS (19 minutes at 6 threads)::
   N/A   goals        no [[goal]] has a bound
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       19 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen,
+  SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -151,7 +151,7 @@ The run of ``signoff run signoff/harq_buffer.toml -j 10 --record`` on top-32
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       20 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN harq_buffer (not signed off): 24 passed; open:
+  SIGNOFF OPEN harq_buffer (not signed off): 24 passed; open: size, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its failing items at the slow corner, and the IR drop and size::
 

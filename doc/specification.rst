@@ -548,9 +548,20 @@ Clocking and scan
 Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell,
 with the test enable on ``scan_en``. Synchronizers and SRAMs also sit behind
 wrappers (``sync_2ff``, ``sram_256x64``). Each slice's clock tree is built
-in the slice. The top's tree treats each slice clock pin as a sink with the
-slice's insertion delay, and flat timing across the hierarchy is checked by
-the project's own script.
+in the slice, with an insertion delay of about 256 ps at the slow corner.
+
+The top's core clock runs on a trunk that we build before the tree builder
+runs. It is a binary tree of five levels of large buffers along the spine's
+centre line, so each level's wires are equal, with 16 leaves about 48 um
+apart. Every register and clock gate hangs on its nearest leaf, in groups of
+at most 300 with a buffer at each group's centre, and the tree builder grows
+the local trees below the groups. Each slice's clock pin is fed from level 3
+by a driver of its own, which brings it the clock about 270 ps ahead of the
+top's registers, the slice's own insertion delay. The trunk is routed on M5
+to M7. Left to itself, the tree builder split the die geometrically and put
+the buffers of clusters that fell over the slices into the margins, which
+gave one path 1,294 ps of latency. Flat timing across the hierarchy is
+checked by the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
@@ -565,9 +576,11 @@ Power
 -----
 
 The slice grid uses the stock rails and straps up to M6, with its power pins
-on M6. The top's grid is M8 and M9, joined to the slices' M6 through M7, and
-is fed from flip-chip bumps on a 50 um pitch per rail, which the sign-off
-command takes as power sources. Static IR drop is limited to 3% on VDD and
+on M6. The top's grid is M8 and M9 straps of 1.6 um every 10.8 um, joined
+to the slices' M6 through M7 straps of 0.544 um every 5.4 um, and is fed
+from flip-chip bumps on a 50 um pitch per rail, which the sign-off command
+takes as power sources (each bump's 16 um pad on the M9 strap of its rail
+nearest to it). Static IR drop is limited to 3% on VDD and
 on VSS. The drops of the two levels add, so the budget is split: 1% (6.3 mV)
 inside the slice and 2% (12.6 mV) in the top. Each SRAM counts 1.2 mW, so a
 slice's SRAMs draw 15 mA and all 64 draw 122 mA at 0.63 V.

@@ -550,18 +550,16 @@ with the test enable on ``scan_en``. Synchronizers and SRAMs also sit behind
 wrappers (``sync_2ff``, ``sram_256x64``). Each slice's clock tree is built
 in the slice, with an insertion delay of about 256 ps at the slow corner.
 
-The top's core clock runs on a trunk that we build before the tree builder
-runs. It is a binary tree of five levels of large buffers along the spine's
-centre line, so each level's wires are equal, with 16 leaves about 48 um
-apart. Every register and clock gate hangs on its nearest leaf, in groups of
-at most 300 with a buffer at each group's centre, and the tree builder grows
-the local trees below the groups. Each slice's clock pin is fed from level 3
-by a driver of its own, which brings it the clock about 270 ps ahead of the
-top's registers, the slice's own insertion delay. The trunk is routed on M5
-to M7. Left to itself, the tree builder split the die geometrically and put
-the buffers of clusters that fell over the slices into the margins, which
-gave one path 1,294 ps of latency. Flat timing across the hierarchy is
-checked by the project's own script.
+The top's core and APB trees are grown by the tree builder once placement
+is done, on M5 to M7. The units' placement guides end before the tree,
+because the buffers that the tree and the repairs add belong to no guide: with
+the guides in force, the detailed placer moved each of them out of the guides
+to the nearest free rows, up to 200 um from its loads. Under the trunk of
+large buffers along the spine that the top had until top-32, this gave leaf
+nets of 243 ps slew and local trees 170 ps apart. The builder balances each
+slice's clock pin by the insertion delay of the slice's timing view, so the
+pin sees the clock about that much ahead of the top's registers. Flat timing
+across the hierarchy is checked by the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to

@@ -1,7 +1,8 @@
 # After the top's tree: port budgets from the built tree, then setup repair
-# Hold waits for the global route. Before it, the trunk's long clock wires
-# read several times slower than they route, so hold repair here answered
-# skew that is not there with up to 0.9 ns of delay cells a path.
+# Hold waits for the global route, whose wires it then reads: with a
+# hand-built trunk, estimated clock wires read several times slower than they
+# routed, and hold repair here answered skew that was not there with up to
+# 0.9 ns of delay cells a path.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement

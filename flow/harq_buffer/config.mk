@@ -81,20 +81,12 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_guides.tcl
 
 # Clock tree and repair
-# The core clock runs on a trunk along the spine (clock_trunk.tcl), with 16
-# leaves about 48 um apart. Each leaf drives groups of at most 300 registers,
-# and the tree builder grows the local trees below the groups. The slices'
-# clock pins hang on level 3 so that their clock comes ahead of the top's
-# registers by about the slice's own insertion delay.
-# Margins are in the kit's unit, ps.
-export CLOCK_TRUNK_LEVELS = 5
-export CLOCK_SLICE_LEVEL = 3
-export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_R
-export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_R
-export CLOCK_GROUP_SINKS = 300
+# The tree builder grows the whole core and APB trees once the placement
+# guides are gone (clock_setup.tcl), balancing the slices' clock pins by the
+# insertion delay of their timing views. Margins are in the kit's unit, ps.
 export CLOCK_ROUTING_LAYERS = M5-M7
 export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_setup.tcl
 export SETUP_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl

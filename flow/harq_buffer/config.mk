@@ -79,6 +79,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_guides.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_R
+export PORT_BUFFER_SKIP = clk pclk
 
 # Clock tree and repair
 # The tree builder grows the whole core and APB trees once the placement

@@ -1,3 +1,6 @@
+# Input ports first get their buffers (port_buffers.tcl), which then join guides as below.
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Repair buffers join the guide of their neighbours
 # The guides are fences, and the buffers and inverters that repair adds at the
 # top level join

@@ -128,3 +128,8 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge and the status words go back the same way.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Layout margin on data slew
+# The libraries allow 320 ps. The routed top read up to 335 ps at sign-off on pins that the flow's repair had left
+# just under that (top-32), so the layout works to 280 ps.
+set_max_transition 280 [current_design]

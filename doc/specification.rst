@@ -574,11 +574,11 @@ Power
 -----
 
 The slice grid uses the stock rails and straps up to M6, with its power pins
-on M6. The top's grid is M8 and M9 straps of 1.6 um every 10.8 um, joined
+on M6. The top's grid is M8 and M9 straps of 1.6 um every 5.4 um, joined
 to the slices' M6 through M7 straps of 0.544 um every 5.4 um, and is fed
 from flip-chip bumps on a 50 um pitch per rail, which the sign-off command
-takes as power sources (each bump's 16 um pad on the M9 strap of its rail
-nearest to it). Static IR drop is limited to 3% on VDD and
+takes as power sources (each bump's 16 um pad on every M9 strap of its rail
+that it covers). Static IR drop is limited to 3% on VDD and
 on VSS. The drops of the two levels add, so the budget is split: 1% (6.3 mV)
 inside the slice and 2% (12.6 mV) in the top. Each SRAM counts 1.2 mW, so a
 slice's SRAMs draw 15 mA and all 64 draw 122 mA at 0.63 V.

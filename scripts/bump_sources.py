@@ -2,9 +2,10 @@
 """Power sources of the top for sign-off's IR drop: flip-chip bumps on the M9 straps.
 
 Each rail has bumps on a 50 um pitch in both directions, VSS 25 um east of
-VDD. A bump's pad (PAD_UM across) sits on the M9 strap of its rail nearest
-to the bump's centre, and the pad feeds that strap along its whole length,
-so a bump gives source points every PITCH_UM along the strap under the pad.
+VDD. A bump's square pad (PAD_UM across) is centred on the bump and feeds
+every M9 strap of its rail that it covers, along the pad's whole length, so
+a bump gives source points every STEP_UM along each of those straps. Where
+no strap of the rail lies under the pad, the nearest one takes the points.
 The output is the [power] sources table for the sign-off configuration.
 """
 import argparse
@@ -47,12 +48,15 @@ for rail, offset in (("VDD", 0.0), ("VSS", args.bump_pitch / 2)):
         points = []
         x = args.first + offset
         while x < die[2]:
-            strap = min(straps[rail], key=lambda s: abs(s - x))
+            covered = sorted(s for s in straps[rail] if abs(s - x) <= args.pad / 2)
+            if not covered:
+                covered = [min(straps[rail], key=lambda s: abs(s - x))]
             steps = int(args.pad / args.step)
-            for k in range(steps + 1):
-                at = y - args.pad / 2 + k * args.step
-                if die[1] < at < die[3]:
-                    points.append(f'["M9", {strap:.2f}, {at:.1f}]')
+            for strap in covered:
+                for k in range(steps + 1):
+                    at = y - args.pad / 2 + k * args.step
+                    if die[1] < at < die[3]:
+                        points.append(f'["M9", {strap:.2f}, {at:.1f}]')
             x += args.bump_pitch
         rows.append("  " + ", ".join(points) + ",")
         y += args.bump_pitch

@@ -142,7 +142,9 @@ $(addprefix run-place-,$(LEVELS)): run-place-%:
 # DEF, GDS and netlist are copied beside the other results for sign-off.
 final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl $(if $(filter $(1),$(ECO_LEVELS)),$(FLOW_ROOT)/tools/eco_routed.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(call flow_sdc,$(1)) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile
-final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions)
+final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions) \
+  $(if $(filter $(1),$(ECO_LEVELS)),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT))
 
 harq_slice-final: harq_slice-place
 	$(call stage,$(FLOW_BUILD)/harq_slice/final.stamp,$(call final_inputs,harq_slice),$(call final_settings,harq_slice),run-final-harq_slice)
@@ -166,7 +168,9 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 # on extracted parasitics and routed again, then the flow's fill stage runs
 # again on the result before finish.
 ECO_LEVELS := harq_buffer
-ECO_SETUP_MARGIN ?= 0
+# The ECO aims 10 ps above sign-off's setup bar: its slack read 0.3 ps at
+# top-37, and sign-off has read up to 2 ps below the ECO's own report.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_BUFFER_PERCENT ?= 60
 

@@ -86,12 +86,13 @@ set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # North edge: scan chains
-# Chains 0 to 120 are in the core domain and chain 121 holds the APB registers. In this mode the chains carry
+# The last chain holds the APB registers and all others are in the core domain. In this mode the chains carry
 # nothing, so the outside keeps only 5% of the period and the rest covers the top's wire to the slice pins: a
 # south slice's chain ends 327 ps after the clock at its pin in the south margin, 243 um from the north edge.
 set test_share 0.05
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_chains {}
-for {set chain 0} {$chain < 121} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_chains $chain
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
@@ -100,10 +101,10 @@ set_input_delay {*}$core -max [expr {$test_share * $core_period}] $core_scan_inp
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [expr {$test_share * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports {scan_in[121]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[121]}]
-set_output_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports {scan_out[121]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[121]}]
+set_input_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports scan_in\[$apb_chain\]]
+set_input_delay {*}$apb -min 0 [get_ports scan_in\[$apb_chain\]]
+set_output_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports scan_out\[$apb_chain\]]
+set_output_delay {*}$apb -min 0 [get_ports scan_out\[$apb_chain\]]
 
 # Resets
 # rst_n is asserted asynchronously and reaches only the core domain's two-flop reset synchronizer. Its wire is

@@ -75,10 +75,10 @@ Scan
 ----
 
 Scan is full, with ``scan_en`` and ``test_mode`` at 0 in functional use.
-There are 122 chains, shifted at 100 MHz, each at most 600 flops long and in
+There are 123 chains, shifted at 100 MHz, each at most 600 flops long and in
 one clock domain. ``scan_in[12s+c]`` and ``scan_out[12s+c]`` are chain c of
-slice s (s 0 to 7, c 0 to 11). Bits 96 to 121 are the top's own chains, and
-bit 121 is the one on pclk. In the shift mode both clocks run at 10 ns.
+slice s (s 0 to 7, c 0 to 11). Bits 96 to 122 are the top's own chains, and
+bit 122 is the one on pclk. In the shift mode both clocks run at 10 ns.
 
 Power
 -----

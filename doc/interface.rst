@@ -28,10 +28,10 @@ pclk               in     1      APB clock, 10 ns, asynchronous to clk
 preset_n           in     1      APB reset, active low, asynchronous to pclk
 scan_en            in     1      scan shift enable, 0 in functional mode
 test_mode          in     1      scan test mode, 0 in functional mode
-scan_in            in     122    chain inputs: bit 12*s+c is chain c of slice s
-                                 (s 0 to 7, c 0 to 11); bits 96 to 120 are the
-                                 top's own clk chains and bit 121 its pclk chain
-scan_out           out    122    chain outputs, numbered as scan_in; tied low in RTL
+scan_in            in     123    chain inputs: bit 12*s+c is chain c of slice s
+                                 (s 0 to 7, c 0 to 11); bits 96 to 121 are the
+                                 top's own clk chains and bit 122 its pclk chain
+scan_out           out    123    chain outputs, numbered as scan_in; tied low in RTL
 =================  =====  =====  ==================================================
 
 Codeword streams (west edge), N = 0 and 1

@@ -563,12 +563,11 @@ across the hierarchy is checked by the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
-its own port pair (``scan_in[12s+c]``) and adds 26 chains of its own, so the
-scan ports are 122 bits wide. Bits 96 to 120 are the top's chains on clk and
-bit 121 its chain on pclk. The top's own logic has about 14,000 flops on clk
-and 461 on pclk at the last placement, so its 25 clk chains average about
-560 flops (23 chains gave one of 608). Shift runs at
-100 MHz.
+its own port pair (``scan_in[12s+c]``) and adds 27 chains of its own, so the
+scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
+bit 122 its chain on pclk. The top's own logic has 15,094 flops on clk and
+462 on pclk (top-37), so its 26 clk chains average about 581 flops; 25
+chains gave one of 604. Shift runs at 100 MHz.
 
 Power
 -----

@@ -28,9 +28,10 @@ package harq_pkg;
   localparam int SPINE_BEAT_W = SLICES + 1 + 3 + LANES + 1 + LANES + 1 + 64;
   localparam int COLUMNS = SLICES / 2;
 
-  // Scan: the top's own chains are 23 on clk and one on pclk, the last
+  // Scan: the top's own chains are 26 on clk and one on pclk, the last. 15,094 flops on
+  // clk need 26 chains to stay within 600 flops each.
   localparam int SLICE_CHAINS = 12;
-  localparam int TOP_CHAINS = 26;
+  localparam int TOP_CHAINS = 27;
   localparam int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Header beat on llrN_data while llrN_hdr is high

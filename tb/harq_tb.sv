@@ -68,7 +68,7 @@ module harq_tb;
   logic        apb_sel, apb_enable, apb_write, apb_ready, apb_slverr;
   logic [11:0] apb_addr;
   logic [31:0] apb_wdata, apb_rdata;
-  logic [121:0] scan_out;
+  logic [SCAN_PORTS-1:0] scan_out;
 
   harq_buffer dut (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .preset_n(preset_n),

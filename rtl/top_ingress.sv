@@ -132,16 +132,24 @@ module top_ingress
   // Headers accepted at the port and not yet taken by the splitter
   // A core reset in this window loses the header's invalidate before the
   // load path has seen its process, so the reset then counts every process
-  // of the codeword as owed one.
+  // of the codeword as owed one. A header accepted at the port is counted a
+  // cycle later, from a register, so that the count's carry chain is no
+  // part of the port's input path: that path was the worst at sign-off of
+  // top-38 (+0.6 ps) and in the flow's timing of top-42 (-38 ps). The window
+  // then holds the count and that register, so header_open is unchanged.
+  logic header_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      header_taken <= 1'b0;
       headers <= '0;
     end else begin
-      headers <= headers + 6'(llr_valid && llr_ready && llr_hdr) - 6'(parse_take);
+      header_taken <= llr_valid && llr_ready && llr_hdr;
+      headers <= headers + 6'(header_taken) - 6'(parse_take);
     end
   end
 
-  assign header_open = headers != '0;
+  assign header_open = headers != '0 || header_taken;
 
   // A process whose invalidate a core reset cut off takes its next header as
   // new data, so its older soft bits are never loaded for that data.

@@ -132,5 +132,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Layout margin on data slew
 # The libraries allow 320 ps. The routed top read up to 335 ps at sign-off on pins that the flow's repair had left
-# just under that (top-32), so the layout works to 280 ps.
-set_max_transition 280 [current_design]
+# just under that (top-32), so the repairs from the tree on work to 280 ps. Synthesis and placement keep the
+# libraries' limit, as they did at top-36.
+if {$::clock_tree_built} {
+  set_max_transition 280 [current_design]
+}

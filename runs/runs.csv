@@ -39,3 +39,16 @@ top-29,harq_buffer,detailed route,not timed,not timed,not timed,not recorded,0,n
 top-30,harq_buffer,GDS,-74.0,-2976.7,-78.9,213,0,not recorded,not recorded,top_routed.rst
 top-31,harq_buffer,ECO and GDS,-28.0,-2298.1,4.9,213,0,186212,101741,top_routed.rst
 top-32,harq_buffer,ECO and GDS,-10.1,-269.7,-1.1,185,0,186212,not recorded,top_routed.rst
+top-33,harq_buffer,detailed route (ECO stopped),not timed,not timed,not timed,184,0,not recorded,79613,top_routed.rst
+top-34,harq_buffer,ECO and GDS,4.6,0.0,10.7,219,0,not recorded,76427,top_routed.rst
+top-35,harq_buffer,ECO and GDS,19.2,0.0,10.3,152,0,not recorded,76427,top_routed.rst
+top-36,harq_buffer,ECO and GDS,11.1,0.0,10.0,213,0,not recorded,79668,top_routed.rst
+top-37,harq_buffer,ECO and GDS,0.3,0.0,10.5,168,0,not recorded,81490,top_routed.rst
+top-38,harq_buffer,ECO and GDS,0.1,0.0,10.5,168,0,not recorded,81490,top_routed.rst
+top-39,harq_buffer,ECO and GDS,0.1,0.0,10.5,168,0,not recorded,81490,top_routed.rst
+top-40,harq_buffer,ECO and GDS,0.1,0.0,10.5,168,0,not recorded,81490,top_routed.rst
+top-41,harq_buffer,ECO and GDS,-37.9,-1679.4,10.4,not recorded,0,not recorded,not recorded,top_routed.rst
+top-42,harq_buffer,ECO and GDS,-29.0,-110.3,10.4,127,0,not recorded,not recorded,top_routed.rst
+top-43,harq_buffer,ECO and GDS,-46.6,-110.3,11.8,92,0,not recorded,78818,top_routed.rst
+top-44,harq_buffer,ECO and GDS,0.4,0.0,10.1,74,0,not recorded,78818,top_routed.rst
+top-45,harq_buffer,GDS and whole sign-off,30.4,0.0,10.0,103,0,not recorded,79271,top_routed.rst

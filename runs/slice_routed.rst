@@ -1,5 +1,5 @@
 Slice routed to GDS and its first whole sign-off (slice-7, slice-8)
-==================================================================
+===================================================================
 
 The slice went on from placement through the clock tree, routing and the
 final report (``make harq_slice-final``), and the sign-off command then made

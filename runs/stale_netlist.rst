@@ -1,5 +1,5 @@
 Placement of an old netlist (slice-3, found before slice-4)
-==========================================================
+===========================================================
 
 The flow's make is called with ``-o`` on ``1_2_yosys.v`` and
 ``1_2_yosys.sdc``, so that it does not run its own synthesis. Synthesis writes

@@ -62,18 +62,18 @@ the flow constraints::
   Round 4 kept: setup slack 1.228, total 0.000, hold slack 4.862
   after:  worst slack max 1.23    min 4.86    tns max 0.00    tns min 0.00
 
-==========  =========  ==========  =========  ==========  ==========  ========
-Run         Router     Overflow    Flat setup Flat hold   Hold cells  Note
-            violations (global)    (ps)       (ps, fast)  at global
-                                                          route
-==========  =========  ==========  =========  ==========  ==========  ========
-top-27      0          134         -144.9     -47.5       not kept    false
-                                                                      skew
-top-28      0          1,021       -102.7     -194.5      17,125      limit
-top-30      0          213         -74.0      -78.9       16,462      limit
-top-31      0          213         -28.0      +4.9        16,462 and  ECO
-                                                          3,043 ECO
-==========  =========  ==========  =========  ==========  ==========  ========
+==========  ==========  ==========  ==========  ==========  ==========  ========
+Run         Router      Overflow    Flat setup  Flat hold   Hold cells  Note
+            violations  (global)    (ps)        (ps, fast)  at global
+                                                            route
+==========  ==========  ==========  ==========  ==========  ==========  ========
+top-27      0           134         -144.9      -47.5       not kept    false
+                                                                        skew
+top-28      0           1,021       -102.7      -194.5      17,125      limit
+top-30      0           213         -74.0       -78.9       16,462      limit
+top-31      0           213         -28.0       +4.9        16,462 and  ECO
+                                                            3,043 ECO
+==========  ==========  ==========  ==========  ==========  ==========  ========
 
 The flat figures are the project's own check (``make flat-timing``: both
 levels' netlists, each slice copy's SPEF) with the sign-off constraints.
@@ -173,3 +173,203 @@ trees below the groups still spread the registers' clocks by about 170 ps
 about 101,700 at the top (fill aside) and 430,000 with the slices, against
 the plan's 190,000. Figures that rest on the SRAM's typical-only view are
 estimates.
+
+top-33 to top-36: the guides end before the tree, and the builder grows it whole
+---------------------------------------------------------------------------------
+
+Cause found. Reading the tree of top-32 showed a leaf buffer of a column
+stage's group at (55, 239) um whose 37 registers stood at x 130 to 142 um,
+y 112 to 127 um: the units' placement guides (``regions.tcl``) are fences to
+the detailed placer, and the buffers that the tree builder and the repairs
+add belong to no guide, so each was moved out of the guides to the nearest
+free rows in the margins. That, not the builder, gave the long leaf nets
+(243 ps slew at sign-off) and the 170 ps between local trees, and it is
+why about 28,000 hold buffers were needed.
+
+Clock tree trials, each only the flow's clock tree stage on the top-32
+placement (4 threads; arrivals at the slow corner on estimated wires, by the
+sign-off helper's ``::clock_arrival::sinks`` in a laypnr session; the first
+two trials placed the design again at 4 threads first, and their figures are
+the builder's own per-net report)::
+
+  trial                                        register arrivals      largest leaf slew   setup WNS after repair
+  trunk and groups as top-32, with -max_skew   -                      411 ps              (stopped, overlap)
+  no groups, -max_skew 25                      94 to 478 ps per net   609 ps              -
+  guides removed, trunk and groups             642 to 851 ps          37 ps               -75.2 ps
+  guides removed, gates on trunk level 5       642 to 820 ps          37 ps               -52.8 ps
+  guides removed, gates on trunk level 4       652 to 809 ps          37 ps               -72.3 ps
+  guides removed, no trunk (builder's own)     579 to 610 ps          45 ps               -9.5 ps
+  guides removed, no trunk, -max_skew 30       637 to 655 ps          45 ps               -21.2 ps
+
+laypnr's ``repair_clock_tree -max_skew 30 -max_slew 35`` on the third
+trial's tree took the skew only from 232 to 194 ps. The top now removes the
+guides ahead of the tree (``flow/harq_buffer/clock_setup.tcl``) and lets
+the builder grow the whole tree with its defaults; the trunk is gone.
+
+Full runs from the top's synthesized netlist of commit c65e1b0 on a trial
+folder, each to the final layout (figures of the ECO's own report, which
+read within 3 ps of sign-off's at top-34):
+
+* top-33 (8 threads): guides removed, the builder's tree, the upper grid at
+  5.4 um, 280 ps of data slew in the layout's constraints. The ECO stopped
+  at its first extraction (RCX-0577): it had put buffers on input ports of
+  the routed database, whose wires then touched other nets. Port buffers
+  moved ahead of detailed placement instead. Placed WNS -196.7 ps.
+* top-34 (8 threads): port buffers before detailed placement, held with
+  set_dont_touch, and a setup repair on the global placement. ECO: +4.6 ps
+  setup, +10.7 ps hold; 7,892 hold buffers after the global route (about
+  28,000 at top-32). Sign-off's slack, clocks and electrical checks
+  (``--only``) passed: setup +7.5 ps, hold +10.3 ps. Its ir figures are
+  void: the trial folder had no run of the slice, so the slices counted with
+  no power (28 mW in all). Placed WNS -808.6 ps: the setup repair on the
+  global placement rebuilt cells that legalizing then moved into their
+  units' guides, far from their loads.
+* top-35 (4 threads): as top-34 with a design repair after that setup
+  repair. ECO: +19.2 ps, +10.3 ps. Placed WNS -806.8 ps, for the same
+  reason.
+* top-36 (4 threads): port buffers, no setup repair before the tree. ECO:
+  +11.1 ps, +10.0 ps; 7,013 hold buffers; 0 router violations; 200 tracks
+  of overflow at the first global route (213 after its repair). Placed
+  WNS -195.7 ps. ``signoff run ... --only slack,clocks,electrical,ir`` with
+  the slice's sign-off run present::
+
+    pass setup/func/SS 0.008973 ns (at least 0), llr1_hdr to g_codeword[1].u_ingress.headers[5]$_SDFF_PP0_/D
+    pass hold/func/FF 0.009567 ns (at least 0), u_drain.u_output.main_data[18]$_DFFE_PP_/QN to u_drain.u_output.skid_data[70]$_DFFE_PP_/SI
+    pass slew/func/TT 30.077 ps (at most 60), g_codeword[0].u_ingress.u_parse.partial_high[31]$_DFFE_PP_/CLK; 0 of 15556 pins over
+    pass port_skew/func/FF/core_clk 0.02038 ns (at most 0.04715), g_col[1].u_column.north_level[44]$_DFF_P_/CLK at 0.3223, mean 0.3427; 0 of 1038 port registers over
+    pass slew/func/SS 0 pins over; worst rebuffer9730/A 0.2634 ns (at most 0.32)
+    pass port_buffers 0 ports meet logic with no buffer or pad between
+    pass drop/VDD 1.5007 % (at most 2), 10.5 mV at u_slice0 (146.928, 200.145)
+    pass drop/VSS 1.5759 % (at most 2), 11 mV at u_slice3 (670.224, 199.761)
+
+The committed flow is top-36's. Its placement-stage WNS stays a miss: the
+worst ends are settings copies (``u_cfg`` to a column stage's south copy)
+and a slice's drain words, which the repairs after the tree close.
+
+top-37 to top-40: the committed flow from make
+----------------------------------------------
+
+top-37 is ``make all`` at commit 0bd4d73 with the default 4 threads. The
+top's synthesis ran again, since its constraints now carry the 280 ps slew
+limit (55,834 cells, 116 more), so its placement is not top-36's: placed
+WNS -258.9 ps, TNS -7,815 ps, 81,490 instances, 168 tracks of overflow at
+the first global route (147 after its repair), 6,325 hold buffers at the
+global route and 0 router violations. The ECO, aiming at 0 ps, began at
+-1.1 ps of setup and ended at +0.3 ps, hold +10.5 ps.
+
+top-38 is ``make all`` again with the ECO aiming at 10 ps (commit 10bec56):
+the ECO ended at +0.1 ps, since its repair fell short of the target in its
+first round (RCX-0970). The worst path is an input: llr1_valid, through its
+port buffer and a five-stage carry chain, to
+``g_codeword[1].u_ingress.headers[5]``. Sign-off's slack and electrical
+checks (``--only``) passed: setup +0.6 ps at SS, hold +8.3 ps at FF. The
+project's flat timing across both levels (``make flat-timing``) passed:
+setup +7.1 ps at the slow corner, hold +5.5 ps at the fast one.
+
+top-39 and top-40 repeated top-38 on a trial folder with
+``repair_routed_timing -all_gains`` and with ``-all_gains -more_rounds``:
+both ended at the same +0.1 ps (RCX-0912: the second round undone for too
+little gain), so neither is taken.
+
+top-41 to top-44: 27 scan chains, and what binds the input paths
+-----------------------------------------------------------------
+
+The floorplan and scan check failed on top-37: the top's 15,094 flops on clk
+cannot fit 25 chains of at most 600 (the longest had 604), so the RTL's
+package now gives the top 27 chains of its own (commit c618a45).
+
+* top-41 (``make all``, 4 threads): placed WNS -485.1 ps. The ECO began at
+  -37.9 ps of setup (139 endpoints) and could not improve it. The worst ends
+  were the drain output registers behind ``drain_ready``: the tree builder,
+  free to spend skew, clocked them 110 ps ahead of the mean arrival that the
+  port budgets count from.
+* top-42: the same with the tree's skew bounded (``-max_skew 30``). The ECO
+  ended at -29.0 ps. The registers' arrivals at the slow corner now lay
+  within 665 to 697 ps, but the mean rose to 686 ps (592 ps at top-36), and
+  a port's input path loses about 10% of that, since its budget counts from
+  the late arrival of the reference register and the capture takes the early
+  one (the 5% derates). The worst path, llr0_valid through its port buffer
+  and the header count's five-stage carry chain, missed by 38.6 ps in the
+  flow's own timing; a ``load_data`` input carried eight hold buffers (about
+  240 ps) for the hold that the same derates ask of an input with a minimum
+  delay of 0.
+* top-43 and top-44 (trial folder, 4 threads, from a synthesis without the
+  280 ps limit, which now applies only from the tree on): with
+  ``-max_skew 30`` the ECO ended at -46.6 ps; without it at +0.4 ps, hold
+  +10.1 ps, and the worst path was again the header count's, at +0.7 ps in
+  the flow's timing, with the next ends at +10 ps.
+
+The bound on skew is not taken. The header count's acceptance is registered
+first in the RTL (commit 04a79f7), so its carry chain leaves the port path.
+
+top-45: the committed flow, and its whole sign-off run
+------------------------------------------------------
+
+``make all`` at commit 4d05db1 (4 threads): placed WNS -448.6 ps at a scan
+input of a core reset synchronizer's output register, timed at the
+functional period in the flow's constraints; the worst functional ends,
+slice read addresses, at -195.3 ps. 79,271 placed instances, 103 tracks of
+overflow at the global route, 6,729 hold buffers there and 696 in the ECO,
+0 router violations. The ECO ended at +22.1 ps of setup and +10.1 ps of
+hold. The project's checks on it passed: flat timing across both levels
+(``make flat-timing``) +9.1 ps setup at the slow corner and +5.5 ps hold at
+the fast one, the scan shift of all 123 chains of the top and the 12 of the
+slice (longest 581 flops), the floorplan and scan check (18 of 18), the SLVT
+share (0%).
+
+``signoff run signoff/harq_buffer.toml -j 10 --record`` on it took 46
+minutes::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  OPEN  size         1 of 2 items passed, 30 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 47 s
+  PASS  design       14 of 14 items passed, 53 s
+  PASS  placement    4 of 4 items passed, 54 s
+  PASS  crossings    5 of 5 items passed, 116 s
+  PASS  equiv        6 of 6 items passed, 140 s
+  PASS  bench        16 of 16 items passed, 217 s
+  PASS  grid         7 of 7 items passed, 322 s
+  PASS  parasitics   3 of 3 items passed, 360 s
+  PASS  electrical   13 of 13 items passed, 370 s
+  PASS  slack        36 of 36 items passed, 373 s
+  PASS  corners      11 of 11 items passed, 374 s
+  PASS  macros       7 of 7 items passed, 377 s
+  PASS  coverage     3 of 3 items passed, 381 s
+  PASS  gatesim      24 of 24 items passed, 490 s
+  PASS  power        4 of 4 items passed, 604 s
+  PASS  rtl          7 of 7 items passed, 755 s
+  PASS  lvs          7 of 7 items passed, 808 s
+  PASS  ir           2 of 2 items passed, 1119 s
+  PASS  exceptions   3 of 3 items passed, 1133 s
+  PASS  clocks       16 of 16 items passed, 1133 s
+  PASS  constrained  19 of 19 items passed, 1133 s
+  PASS  sdc          21 of 21 items passed, 1134 s
+  PASS  routing      6 of 6 items passed, 1196 s
+  PASS  mutants      2 of 2 items passed, 1912 s
+  PASS  drc          3 of 3 items passed, 2746 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL harq_buffer (not signed off): 27 passed; failed: levels; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst items in the slack, clocks, electrical and ir checks (the first slew line is the clock pins', the next two the data pins')::
+
+    pass setup/func/SS: 0.030358 ns (at least 0), llr0_data[3] to g_codeword[0].u_ingress.u_skid.skid_data[3]$_DFFE_PP_/D
+    pass hold/func/FF: 0.009985 ns (at least 0), g_codeword[0].u_ingress.u_parse.u_divide_tq.bits[19]$_DFFE_PP_/QN to g_codeword[0].u_ingress.u_parse.u_divide_tq.d1[1]$_DFFE_PP_/SI
+    pass port_skew/func/SS/core_clk: 0.013482 ns (at most 0.04715), u_drain.g_table[6].entry[42]$_DFF_P_/CLK at 0.6033, mean 0.5899; 0 of 1030 port registers over
+    pass slew/func/TT: 32.141 ps (at most 60), g_codeword[0].u_ingress.u_parse.u_divide_n.rem[7]$_SDFFE_PP0P_/CLK; 0 of 15558 pins over
+    pass slew/func/SS: 0 pins over; worst hold39347/Y 0.2637 ns (at most 0.32)
+    pass slew/func/TT: 0 pins over; worst rebuffer23431/A 0.2346 ns (at most 0.32)
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+    pass drop/VDD: 1.5007 % (at most 2), 10.5 mV at u_slice0 (146.928, 200.145)
+    pass drop/VSS: 1.5761 % (at most 2), 11 mV at u_slice3 (670.224, 199.761)
+
+``levels`` failed because the slice's whole run (slice-8) predates the
+package and ingress changes of commits c618a45 and 04a79f7, which the check
+counts as RTL of the design; the slice's own logic and layout did not change.
+The slice's whole run was made again (slice-9), and then the top's
+(top-45, second run); both are recorded below.

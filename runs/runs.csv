@@ -51,4 +51,5 @@ top-41,harq_buffer,ECO and GDS,-37.9,-1679.4,10.4,not recorded,0,not recorded,no
 top-42,harq_buffer,ECO and GDS,-29.0,-110.3,10.4,127,0,not recorded,not recorded,top_routed.rst
 top-43,harq_buffer,ECO and GDS,-46.6,-110.3,11.8,92,0,not recorded,78818,top_routed.rst
 top-44,harq_buffer,ECO and GDS,0.4,0.0,10.1,74,0,not recorded,78818,top_routed.rst
-top-45,harq_buffer,GDS and whole sign-off,30.4,0.0,10.0,103,0,not recorded,79271,top_routed.rst
+top-45,harq_buffer,GDS and whole sign-off (two runs),30.4,0.0,10.0,103,0,not recorded,79271,top_routed.rst
+slice-9,harq_slice,whole sign-off (layout of slice-8),17.9,0.0,6.9,not run,0,not recorded,not recorded,slice_routed.rst

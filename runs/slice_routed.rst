@@ -109,3 +109,54 @@ layout gives SIGNOFF PASS (19 minutes at 6 threads)::
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       19 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+
+slice-9: the slice's whole sign-off run again, at commit 0bf9618
+----------------------------------------------------------------
+
+The top's ``levels`` check takes the package and every RTL file of the
+design as the slice's RTL, so the package change of commit c618a45 (the
+top's chain count) and the ingress change of commit 04a79f7 left slice-8
+out of date; the slice's layout, netlist and views are those of slice-8.
+``signoff run signoff/harq_slice.toml -j 8 --record`` took about 16
+minutes::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 19 s
+  PASS  size         2 of 2 items passed, 25 s
+  PASS  structure    7 of 7 items passed, 25 s
+  PASS  grid         7 of 7 items passed, 27 s
+  PASS  design       14 of 14 items passed, 37 s
+  PASS  lvs          7 of 7 items passed, 108 s
+  PASS  crossings    2 of 2 items passed, 116 s
+  PASS  electrical   13 of 13 items passed, 126 s
+  PASS  parasitics   3 of 3 items passed, 129 s
+  PASS  corners      11 of 11 items passed, 129 s
+  PASS  slack        36 of 36 items passed, 130 s
+  PASS  equiv        6 of 6 items passed, 183 s
+  PASS  macros       7 of 7 items passed, 206 s
+  PASS  routing      6 of 6 items passed, 390 s
+  PASS  bench        15 of 15 items passed, 448 s
+  PASS  drc          3 of 3 items passed, 678 s
+  PASS  coverage     3 of 3 items passed, 680 s
+  PASS  rtl          7 of 7 items passed, 715 s
+  PASS  gatesim      24 of 24 items passed, 737 s
+  PASS  power        3 of 3 items passed, 832 s
+  PASS  ir           2 of 2 items passed, 880 s
+  PASS  exceptions   3 of 3 items passed, 904 s
+  PASS  clocks       10 of 10 items passed, 904 s
+  PASS  constrained  19 of 19 items passed, 904 s
+  PASS  sdc          20 of 20 items passed, 905 s
+  PASS  mutants      2 of 2 items passed, 919 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS harq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup +17.9 ps at SS, hold +6.9 ps at FF, clock slew 32.5 ps, port
+skew 15.7 ps, IR drop 0.72%, mutants 26 of 30 (17 of 20 in control), lines
+98.2% and branches 96.8% covered, 34,665 cells, DRC and router violations 0.

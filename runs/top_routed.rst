@@ -373,3 +373,67 @@ package and ingress changes of commits c618a45 and 04a79f7, which the check
 counts as RTL of the design; the slice's own logic and layout did not change.
 The slice's whole run was made again (slice-9), and then the top's
 (top-45, second run); both are recorded below.
+
+Size trials, synthesis only (top at commit c65e1b0)
+---------------------------------------------------
+
+The top's 55,718 synthesized cells held 15,716 flops and 13,677 inverters;
+11,060 inverters sit on a flop's inverted output, since every scan flop of
+the kit has only QN. Two trials of the synthesis script on a trial folder:
+
+* without the rule that registers keep their polarity: 55,726 cells, no
+  change, since the policy that keeps registers by name holds it anyway;
+* with clock gates inferred (ICGx1, at least 8 bits an enable): 49,648
+  cells with 851 more clock gates, still over the size check's 42,000.
+
+Neither is taken: the first gains nothing, and the second adds 851 gated
+branches to the tree for a size that still misses. The two ingress FIFOs
+(32 beats of 66 bits, 4,224 flops) are the largest part.
+
+
+top-45, second whole run, after slice-9
+---------------------------------------
+
+``signoff run signoff/harq_buffer.toml -j 10 --record`` on the same layout
+at commit 0bf9618, after the slice's run slice-9, took 44 minutes::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  OPEN  size         1 of 2 items passed, 27 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 45 s
+  PASS  structure    7 of 7 items passed, 46 s
+  PASS  design       14 of 14 items passed, 49 s
+  PASS  bench        16 of 16 items passed, 97 s
+  PASS  crossings    5 of 5 items passed, 119 s
+  PASS  equiv        6 of 6 items passed, 139 s
+  PASS  coverage     3 of 3 items passed, 156 s
+  PASS  electrical   13 of 13 items passed, 250 s
+  PASS  parasitics   3 of 3 items passed, 252 s
+  PASS  corners      11 of 11 items passed, 254 s
+  PASS  slack        36 of 36 items passed, 260 s
+  PASS  grid         7 of 7 items passed, 352 s
+  PASS  macros       7 of 7 items passed, 387 s
+  PASS  gatesim      24 of 24 items passed, 458 s
+  PASS  power        4 of 4 items passed, 545 s
+  PASS  rtl          7 of 7 items passed, 765 s
+  PASS  lvs          7 of 7 items passed, 817 s
+  PASS  ir           2 of 2 items passed, 1021 s
+  PASS  routing      6 of 6 items passed, 1048 s
+  PASS  exceptions   3 of 3 items passed, 1113 s
+  PASS  clocks       16 of 16 items passed, 1113 s
+  PASS  constrained  19 of 19 items passed, 1113 s
+  PASS  sdc          21 of 21 items passed, 1114 s
+  PASS  mutants      2 of 2 items passed, 1874 s
+  PASS  drc          3 of 3 items passed, 2639 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN harq_buffer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the first run's. Against top-32 the top's cell area fell
+from 13,094 to 11,671 um2, its wire from 1.80 to 1.34 m and its power from
+352.6 to 344.9 mW; setup went from -27.7 to +30.4 ps and hold from -11.9 to
++10.0 ps. The size check alone stays open.

@@ -551,15 +551,17 @@ wrappers (``sync_2ff``, ``sram_256x64``). Each slice's clock tree is built
 in the slice, with an insertion delay of about 256 ps at the slow corner.
 
 The top's core and APB trees are grown by the tree builder once placement
-is done, on M5 to M7. The units' placement guides end before the tree,
-because the buffers that the tree and the repairs add belong to no guide: with
-the guides in force, the detailed placer moved each of them out of the guides
-to the nearest free rows, up to 200 um from its loads. Under the trunk of
-large buffers along the spine that the top had until top-32, this gave leaf
-nets of 243 ps slew and local trees 170 ps apart. The builder balances each
-slice's clock pin by the insertion delay of the slice's timing view, so the
-pin sees the clock about that much ahead of the top's registers. Flat timing
-across the hierarchy is checked by the project's own script.
+is done, on M5 to M7. The units' placement guides serve global placement
+and end before detailed placement, because the buffers that the repairs and
+the tree add belong to no guide: with the guides in force, the detailed
+placer moved each of them out of the guides to the nearest free rows, up to
+200 um from its loads. Under the trunk of large buffers along the spine
+that the top had until top-32, this gave leaf nets of 243 ps slew and local
+trees 170 ps apart. Setup is repaired once before detailed placement, on the
+global placement with ideal clocks. The builder balances each slice's clock
+pin by the insertion delay of the slice's timing view, so the pin sees the
+clock about that much ahead of the top's registers. Flat timing across the
+hierarchy is checked by the project's own script.
 
 Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to

@@ -78,14 +78,17 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
-export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_guides.tcl
+# Port buffers, the end of the unit guides and setup repair, ahead of
+# detailed placement
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk pclk
 
 # Clock tree and repair
-# The tree builder grows the whole core and APB trees once the placement
-# guides are gone (clock_setup.tcl), balancing the slices' clock pins by the
-# insertion delay of their timing views. Margins are in the kit's unit, ps.
+# The tree builder grows the whole core and APB trees on the legalized
+# placement (clock_setup.tcl sets their layers), balancing the slices' clock
+# pins by the insertion delay of their timing views. Margins are in the
+# kit's unit, ps.
 export CLOCK_ROUTING_LAYERS = M5-M7
 export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_setup.tcl

@@ -23,6 +23,11 @@ foreach region [$block getRegions] {
 }
 puts "Place repair: $guides placement guides removed"
 
+# The flow's detailed placement stage sets no cell limits of its own, so the
+# repairs here take DONT_USE_CELLS first. Without it (top-47) they sized two
+# inverters on scan chains into clock inverters (CKINVDCx20), which the
+# project's chain trace does not follow.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_design_helper

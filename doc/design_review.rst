@@ -67,9 +67,9 @@ models. A test that has not been run says so.
        top is about 709 x 237 um.
      - top global route (no overflow in channels and spine), channel-width
        check
-     - top-38: the spine is 40 um, the first global route has 168 tracks
-       over capacity (147 after its repair), and the detailed route ends
-       with no violation; the channels hold no rows
+     - top-48: the spine is 40 um, the global route has 102 tracks over
+       capacity, and the detailed route ends with no violation; the
+       channels hold no rows
 
    * - DR-5
      - A core reset, power-up or the end of scan shift left slices marked
@@ -92,7 +92,7 @@ models. A test that has not been run says so.
        edge to about 150 pins.
      - slice pin placement and floorplan check, slice global route
      - pass: slice-8 routes with no violation (83 tracks over at global
-       route) and top-38 with none (168 over)
+       route) and top-48 with none (102 over)
 
    * - DR-7
      - A 40-deep ingress FIFO for a 35 to 40 cycle header parse cost about
@@ -159,9 +159,9 @@ models. A test that has not been run says so.
      - cells per level and placed instances against the planned sizes, in
        the README's target table
      - open: slice 34,678 synthesized cells, 58% over the planned 22,000.
-       Top 55,422 of its own at sign-off against 14,000 (the size check
-       allows 42,000, top-38). 376,235 placed instances against 190,000
-       (top-37)
+       Top 55,329 of its own at sign-off against 14,000 (the size check
+       allows 42,000, top-48). 369,029 placed instances against 190,000
+       (top-48)
 
    * - DR-13
      - The store keeps soft bits by word address, yet load and drain beats

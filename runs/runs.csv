@@ -53,3 +53,6 @@ top-43,harq_buffer,ECO and GDS,-46.6,-110.3,11.8,92,0,not recorded,78818,top_rou
 top-44,harq_buffer,ECO and GDS,0.4,0.0,10.1,74,0,not recorded,78818,top_routed.rst
 top-45,harq_buffer,GDS and whole sign-off (two runs),30.4,0.0,10.0,103,0,not recorded,79271,top_routed.rst
 slice-9,harq_slice,whole sign-off (layout of slice-8),17.9,0.0,6.9,not run,0,not recorded,not recorded,slice_routed.rst
+top-46,harq_buffer,ECO and GDS,24.0,0.0,10.4,114,0,not recorded,76752,top_routed.rst
+top-47,harq_buffer,ECO and GDS (sign-off stopped),24.0,0.0,10.4,114,0,not recorded,76752,top_routed.rst
+top-48,harq_buffer,GDS and whole sign-off,17.5,0.0,10.4,102,0,not recorded,74284,top_routed.rst

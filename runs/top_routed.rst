@@ -437,3 +437,83 @@ Every figure equals the first run's. Against top-32 the top's cell area fell
 from 13,094 to 11,671 um2, its wire from 1.80 to 1.34 m and its power from
 352.6 to 344.9 mW; setup went from -27.7 to +30.4 ps and hold from -11.9 to
 +10.0 ps. The size check alone stays open.
+
+top-46 to top-48: the guides end before detailed placement
+----------------------------------------------------------
+
+top-46 (trial folder, 4 and 8 threads gave the same layout): the unit guides
+end before detailed placement instead of before the tree, and setup, then
+slew and load, are repaired on the global placement before legalizing.
+Placed WNS +55.5 ps, TNS 0 (-448.6 ps at top-45); before the tree's repair
+-36.9 ps (-529.4 ps at top-45); the ECO ended at +24.0 ps setup and +10.4 ps
+hold; 8,578 hold buffers at the global route and 985 in the ECO; 114 tracks
+of overflow; 0 router violations.
+
+top-47 is the same from ``make all`` at commit eee0e45, with the same
+figures. Its whole sign-off run was stopped after lvs (slack, electrical and
+every check before passed), because the project's floorplan and scan check
+failed on its placed DEF: chains 111 and 113 ended after 50 and 436 flops,
+and 675 flops were in no chain, while the shift simulation of the final
+netlist passed all 123 chains. The repair before detailed placement had
+sized two inverters on those chains into clock inverters (CKINVDCx20, which
+the chain trace does not follow), since the flow's detailed placement stage
+sets no dont-use list. The hook now sets it first (commit 8009c3e), and
+top-48 is ``make all`` at that commit.
+
+top-48 at commit 8009c3e (``make all``): placed WNS +46.4 ps, TNS 0; before
+the tree's repair -18.4 ps; 74,284 placed instances; 102 tracks of overflow
+at the global route; 6,777 hold buffers there and 615 in the ECO; 0 router
+violations; the ECO ended at +20.3 ps setup and +10.5 ps hold. The
+project's checks passed: floorplan and scan (18 of 18 at the top, 17 of 17
+at the slice, longest chain 581), scan shift of all 123 chains, flat timing
++12.7 ps setup (slow) and +5.5 ps hold (fast), SLVT 0%.
+``signoff run signoff/harq_buffer.toml -j 10 --record`` took 46 minutes::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  OPEN  size         1 of 2 items passed, 28 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  structure    7 of 7 items passed, 52 s
+  PASS  placement    4 of 4 items passed, 74 s
+  PASS  bench        16 of 16 items passed, 100 s
+  PASS  crossings    5 of 5 items passed, 120 s
+  PASS  coverage     3 of 3 items passed, 137 s
+  PASS  equiv        6 of 6 items passed, 169 s
+  PASS  electrical   13 of 13 items passed, 256 s
+  PASS  parasitics   3 of 3 items passed, 256 s
+  PASS  corners      11 of 11 items passed, 263 s
+  PASS  slack        36 of 36 items passed, 269 s
+  PASS  grid         7 of 7 items passed, 317 s
+  PASS  macros       7 of 7 items passed, 442 s
+  PASS  gatesim      24 of 24 items passed, 483 s
+  PASS  power        4 of 4 items passed, 597 s
+  PASS  rtl          7 of 7 items passed, 668 s
+  PASS  lvs          7 of 7 items passed, 889 s
+  PASS  ir           2 of 2 items passed, 1028 s
+  PASS  exceptions   3 of 3 items passed, 1082 s
+  PASS  clocks       16 of 16 items passed, 1083 s
+  PASS  constrained  19 of 19 items passed, 1083 s
+  PASS  sdc          21 of 21 items passed, 1083 s
+  PASS  routing      6 of 6 items passed, 1240 s
+  PASS  mutants      2 of 2 items passed, 2013 s
+  PASS  drc          3 of 3 items passed, 2741 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN harq_buffer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst items in the slack, clocks, electrical and ir checks (the first
+slew line is the clock pins', the next two the data pins')::
+
+    pass setup/func/SS: 0.017545 ns (at least 0), load_valid to u_load.u_skid.skid_data[73]$_DFFE_PP_/D
+    pass hold/func/FF: 0.010384 ns (at least 0), g_codeword[0].u_split.index[2]$_DFFE_PP_/QN to g_codeword[0].u_split.ncb[14]$_DFFE_PP_/SI
+    pass port_skew/func/SS/core_clk: 0.012006 ns (at most 0.04715), g_codeword[1].u_ingress.u_fifo.g_entry[15].data[44]$_DFF_P_/CLK at 0.5997, mean 0.5877; 0 of 1030 port registers over
+    pass slew/func/TT: 32.534 ps (at most 60), u_cfg.status[72]$_DFF_P_/CLK; 0 of 15558 pins over
+    pass slew/func/SS: 0 pins over; worst u_slice0/scan_in[11] 0.2435 ns (at most 0.3085)
+    pass slew/func/TT: 0 pins over; worst output1283/A 0.1904 ns (at most 0.32)
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+    pass drop/VDD: 1.5009 % (at most 2), 10.5 mV at u_slice0 (146.928, 200.145)
+    pass drop/VSS: 1.5766 % (at most 2), 11 mV at u_slice3 (670.224, 199.761)

@@ -6,6 +6,10 @@
 #   make <level>-groute      global route of the placed design, for overflow
 #   make <level>-final       clock tree, routing, final DEF, GDS and netlist
 #   make <level>-views       abstract LEF, Liberty, SPEF, netlist and SDC of a routed level
+#   make final-views         the same from the routed databases in the build folder, without the flow
+#   make handoff             build/handoff: both levels' views, mode SDCs and kit script, read back, manifest
+#   make power-levels        typical-corner power of both routed levels from the workload's SAIF (make power)
+#   make integration-figures tables of the integration notes from both routed levels
 #   make harq_slice-equiv    placed slice netlist against the RTL
 #   make flow-place          both levels through placement
 #
@@ -213,6 +217,160 @@ top_views_inputs = $(call orfs_results,harq_buffer)/6_final.odb $(FLOW_ROOT)/flo
 
 harq_buffer-views: harq_buffer-final
 	$(call stage,$(FLOW_BUILD)/harq_buffer/views/views.stamp,$(top_views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_buffer)
+
+# Views of the routed databases that the build folder holds, without the stages before them
+# The flow's own stamps carry the checkout's path, so a build folder made from another checkout would
+# otherwise place and route both levels again.
+.PHONY: final-views
+final-views:
+	for level in $(LEVELS); do \
+	  test -f $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb || { echo "no routed database of $$level"; exit 1; }; \
+	done
+	$(call stage,$(SLICE_VIEWS)/views.stamp,$(views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_slice)
+	$(call stage,$(FLOW_BUILD)/harq_buffer/views/views.stamp,$(top_views_inputs),$(LAYPNR) $(tool_versions),run-views-harq_buffer)
+
+# Hand-off folder
+# Both levels' views of the routed databases, the constraints of each mode resolved on the layout, and the kit
+# set-up script. Every view is read back by the tool that uses it before the manifest is written.
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_CHECK ?= $(FLOW_ROOT)/build/handoff_check
+HANDOFF_MODES := func shift
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+handoff_block_views = $(if $(filter harq_buffer,$(1)),BLOCK_VIEWS=$(HANDOFF_DIR)/harq_slice)
+
+.PHONY: handoff handoff-readback handoff-selftest $(addprefix handoff-files-,$(LEVELS)) $(addprefix handoff-readback-,$(LEVELS))
+
+handoff: kit final-views
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK)
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(addprefix handoff-files-,$(LEVELS))
+	cp $(FLOW_ROOT)/flow/kit_setup.sh $(HANDOFF_DIR)/kit_setup.sh
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) handoff-readback
+	cd $(FLOW_ROOT) && python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
+	  $(foreach level,$(LEVELS),--database $(level)=$(call orfs_results,$(level))/6_final.odb)
+	head -n 12 $(HANDOFF_DIR)/MANIFEST.tsv
+
+# The mode files are read on the routed database with its SPEF, so that the port budgets take this layout's
+# clock arrival, and the drivers stay in, since these are the block's own constraints.
+$(addprefix handoff-files-,$(LEVELS)): handoff-files-%:
+	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_CHECK)
+	cp $(FLOW_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(addprefix $(FLOW_BUILD)/$*/views/$*,.lef .v .spef _SS.lib _TT.lib _FF.lib) $(HANDOFF_DIR)/$*/
+	for mode in $(HANDOFF_MODES); do \
+	  cd $(FLOW_BUILD)/$* && env -u SDC_NO_DRIVERS $(call level_env,$*) PLATFORM_DIR=$(KIT_DIR) \
+	    SPEF=$(FLOW_BUILD)/$*/views/$*.spef MODE_SDC=$(FLOW_ROOT)/constraints/$*_$$mode.sdc \
+	    OUT_SDC=$(HANDOFF_DIR)/$*/$*_$$mode.sdc \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/write_mode_sdc.tcl \
+	    > $(HANDOFF_CHECK)/$*_$${mode}_write.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/$*_$${mode}_write.log; exit 1; }; \
+	done
+
+handoff-readback: $(addprefix handoff-readback-,$(LEVELS))
+
+# LEF and Liberty by the router, with one instance of the block linked against them, then the netlist linked
+# against the views of the level below with each mode's SDC read onto it, and the GDS by KLayout.
+$(addprefix handoff-readback-,$(LEVELS)): handoff-readback-%:
+	mkdir -p $(HANDOFF_CHECK)
+	cd $(HANDOFF_CHECK) && LEVEL=$* HANDOFF=$(HANDOFF_DIR) CHECK=views PLATFORM_DIR=$(KIT_DIR) $(call handoff_block_views,$*) \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/readback_views.tcl > $*_views.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK)/$*_views.log; echo "readback FAIL $*: LEF or Liberty ($(HANDOFF_CHECK)/$*_views.log)"; exit 1; }
+	grep -E "^(netlist|lef|liberty|block instance)" $(HANDOFF_CHECK)/$*_views.log
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_CHECK)/$*_$${mode}_sdc.log; \
+	  cd $(HANDOFF_CHECK) && LEVEL=$* HANDOFF=$(HANDOFF_DIR) CHECK=sdc MODE=$$mode PLATFORM_DIR=$(KIT_DIR) $(call handoff_block_views,$*) \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/readback_views.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "readback FAIL $*: netlist or $$mode SDC ($$log)"; exit 1; }; \
+	  grep -E "^(netlist $*:|sdc |  )" $$log; \
+	done
+	$(KLAYOUT_PYTHON) $(FLOW_ROOT)/scripts/check_gds.py --gds $(HANDOFF_DIR)/$*/$*.gds --lef $(HANDOFF_DIR)/$*/$*.lef \
+	  --top $* $(if $(filter harq_buffer,$*),--contains harq_slice) > $(HANDOFF_CHECK)/$*_gds.log 2>&1 \
+	  || { cat $(HANDOFF_CHECK)/$*_gds.log; echo "readback FAIL $*: GDS"; exit 1; }
+	cat $(HANDOFF_CHECK)/$*_gds.log
+
+# The readback must fail on a copy of the folder whose slice TT Liberty is cut off halfway.
+HANDOFF_SELFTEST := $(FLOW_ROOT)/build/handoff_selftest
+
+handoff-selftest:
+	test -f $(HANDOFF_DIR)/MANIFEST.tsv || { echo "no hand-off folder to spoil: run make handoff"; exit 1; }
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)/views/harq_slice $(HANDOFF_SELFTEST)/check
+	for file in $(HANDOFF_DIR)/harq_slice/*; do ln -s $$file $(HANDOFF_SELFTEST)/views/harq_slice/; done
+	rm $(HANDOFF_SELFTEST)/views/harq_slice/harq_slice_TT.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/harq_slice/harq_slice_TT.lib) / 2 )) $(HANDOFF_DIR)/harq_slice/harq_slice_TT.lib \
+	  > $(HANDOFF_SELFTEST)/views/harq_slice/harq_slice_TT.lib
+	if $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) handoff-readback-harq_slice HANDOFF_DIR=$(HANDOFF_SELFTEST)/views \
+	    HANDOFF_CHECK=$(HANDOFF_SELFTEST)/check > $(HANDOFF_SELFTEST)/readback.out 2>&1; then \
+	  cat $(HANDOFF_SELFTEST)/readback.out; echo "selftest: the readback passed a truncated Liberty"; exit 1; \
+	fi
+	grep "readback FAIL" $(HANDOFF_SELFTEST)/readback.out
+	grep -E "ERROR|Error" $(HANDOFF_SELFTEST)/check/harq_slice_views.log | head -3
+	echo "selftest: the readback fails on the truncated harq_slice_TT.lib"
+
+# Figures of the integration notes
+# Clock insertion is measured on each routed level with its SPEF, one corner a session, and the tables go to
+# doc/generated, named after LAYOUT_RUN.
+INTEGRATION_DIR ?= $(FLOW_ROOT)/build/integration
+INTEGRATION_DOC ?= $(FLOW_ROOT)/doc/generated
+LAYOUT_RUN ?= the layouts in build/flow
+insertion_macros = $(if $(filter harq_buffer,$(1)),harq_slice,fakeram_256x64)
+level_chains = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+
+.PHONY: integration-figures
+integration-figures: final-views
+	mkdir -p $(INTEGRATION_DIR)
+	for corner in slow fast; do \
+	  cd $(FLOW_BUILD)/harq_buffer && env -u SDC_NO_DRIVERS $(call level_env,harq_buffer) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=$$corner \
+	    MACRO_CELLS=$(call insertion_macros,harq_buffer) SPEF=$(FLOW_BUILD)/harq_buffer/views/harq_buffer.spef \
+	    MODE_SDC=$(FLOW_ROOT)/constraints/harq_buffer_func.sdc \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/clock_insertion.tcl \
+	    > $(INTEGRATION_DIR)/harq_buffer.$$corner.log 2>&1 || { tail -20 $(INTEGRATION_DIR)/harq_buffer.$$corner.log; exit 1; }; \
+	  cd $(FLOW_BUILD)/harq_slice && env -u SDC_NO_DRIVERS $(call level_env,harq_slice) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=$$corner \
+	    MACRO_CELLS=$(call insertion_macros,harq_slice) SPEF=$(SLICE_VIEWS)/harq_slice.spef \
+	    MODE_SDC=$(FLOW_ROOT)/constraints/harq_slice_func.sdc \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/clock_insertion.tcl \
+	    > $(INTEGRATION_DIR)/harq_slice.$$corner.log 2>&1 || { tail -20 $(INTEGRATION_DIR)/harq_slice.$$corner.log; exit 1; }; \
+	done
+	grep -h "^INSERTION" $(INTEGRATION_DIR)/*.log
+	cd $(FLOW_ROOT) && python3 scripts/integration_figures.py --run "$(LAYOUT_RUN)" --out $(INTEGRATION_DOC) \
+	  --top-def $(FLOW_BUILD)/harq_buffer/final.def --slice-def $(FLOW_BUILD)/harq_slice/final.def \
+	  --top-lef $(FLOW_BUILD)/harq_buffer/views/harq_buffer.lef --slice-lef $(SLICE_LEF) \
+	  --top-chains $(call level_chains,harq_buffer) --slice-chains $(call level_chains,harq_slice) \
+	  --top-netlist $(FLOW_BUILD)/harq_buffer/views/harq_buffer.v --slice-netlist $(SLICE_VIEWS)/harq_slice.v \
+	  --insertion $(foreach level,harq_buffer harq_slice,$(foreach corner,slow fast,$(INTEGRATION_DIR)/$(level).$(corner).log)) \
+	  --power-config signoff/harq_buffer.toml
+
+# Power of both routed levels from the workload's activity
+# Each slice instance of the simulation gets its own activity on the one slice layout, and the top's own cells
+# get the top's. The slices are timing models at the top, so their power comes only from their own runs.
+POWER_DIR ?= $(FLOW_ROOT)/build/power
+POWER_SAIF ?= $(POWER_DIR)/workload.saif
+POWER_TABLE ?= $(FLOW_ROOT)/doc/generated/power.rst
+SRAM_POWER_MW ?= 1.2
+POWER_SLICES := $(addprefix u_slice,0 1 2 3 4 5 6 7)
+core_period_ps = $$(python3 -c 'import json, sys; print(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(FLOW_ROOT)/designs/harq_buffer.json)
+
+.PHONY: power-levels
+power-levels: final-views
+	test -f $(POWER_SAIF) || { echo "no activity: $(POWER_SAIF)"; exit 1; }
+	cd $(FLOW_ROOT) && python3 scripts/saif_activity.py --saif $(POWER_SAIF) --scope harq_tb.dut \
+	  --netlist $(FLOW_BUILD)/harq_buffer/views/harq_buffer.v --period-ps $(core_period_ps) \
+	  --tcl $(POWER_DIR)/harq_buffer.tcl --summary $(POWER_DIR)/harq_buffer.json
+	cd $(FLOW_ROOT) && for slice in $(POWER_SLICES); do \
+	  python3 scripts/saif_activity.py --saif $(POWER_SAIF) --scope harq_tb.dut.$$slice \
+	    --netlist $(SLICE_VIEWS)/harq_slice.v --period-ps $(core_period_ps) \
+	    --tcl $(POWER_DIR)/$$slice.tcl --summary $(POWER_DIR)/$$slice.json || exit 1; \
+	done
+	cd $(FLOW_BUILD)/harq_buffer && env -u SDC_NO_DRIVERS $(call level_env,harq_buffer) PLATFORM_DIR=$(KIT_DIR) \
+	  SPEF=$(FLOW_BUILD)/harq_buffer/views/harq_buffer.spef MODE_SDC=$(FLOW_ROOT)/constraints/harq_buffer_func.sdc \
+	  ACTIVITY=$(POWER_DIR)/harq_buffer.tcl $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/power.tcl \
+	  > $(POWER_DIR)/harq_buffer.log 2>&1 || { tail -20 $(POWER_DIR)/harq_buffer.log; exit 1; }
+	cd $(FLOW_BUILD)/harq_slice && env -u SDC_NO_DRIVERS $(call level_env,harq_slice) PLATFORM_DIR=$(KIT_DIR) \
+	  SPEF=$(SLICE_VIEWS)/harq_slice.spef MODE_SDC=$(FLOW_ROOT)/constraints/harq_slice_func.sdc \
+	  ACTIVITY="$(addprefix $(POWER_DIR)/,$(addsuffix .tcl,$(POWER_SLICES)))" \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/power.tcl \
+	  > $(POWER_DIR)/harq_slice.log 2>&1 || { tail -20 $(POWER_DIR)/harq_slice.log; exit 1; }
+	cd $(FLOW_ROOT) && python3 scripts/power_table.py --dir $(POWER_DIR) --sram-mw $(SRAM_POWER_MW) \
+	  --source "$(LAYOUT_RUN) and the workload run (+test=workload +seed=1)" \
+	  --out $(POWER_TABLE)
 
 # Equivalence of the placed slice with its RTL
 # The netlist is the placed database's (scan flops, chains and repair

@@ -238,3 +238,30 @@ ci-floorplan:
 ci-floorplan-selftest: check-floorplan-selftest
 
 ci-withdrawn: test-withdrawn
+
+# Workload activity for power
+# The bench is built again with SAIF tracing and the activity module bound in, and its workload run writes the
+# switching activity of the whole design.
+POWER_DIR := $(CURDIR)/build/power
+POWER_BENCH := $(POWER_DIR)/obj/Vharq_tb
+POWER_SAIF := $(POWER_DIR)/workload.saif
+
+$(POWER_BENCH): designs/harq_buffer.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) tb/models.f
+	mkdir -p $(POWER_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --trace-saif --trace-underscore --output-groups $(THREADS) \
+	  --output-split-cfuncs 1000 -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module harq_tb \
+	  -Mdir $(POWER_DIR)/obj -Irtl -Itb -f tb/models.f $(BENCH_RTL) $(BENCH_FILES) tb/harq_tb_activity.sv \
+	  > $(POWER_DIR)/build.log 2>&1 || (tail -30 $(POWER_DIR)/build.log; exit 1)
+
+$(POWER_SAIF): $(POWER_BENCH)
+	period=$$($(PYTHON) -c 'import json; print("+period_ns=%g" % json.load(open("designs/harq_buffer.json"))["clocks"][0]["period_ns"])'); \
+	timeout $(BENCH_TIMEOUT) $(POWER_BENCH) +test=workload +seed=1 $$period +activity=$(POWER_SAIF) \
+	  > $(POWER_DIR)/workload.log 2>&1 || { tail -20 $(POWER_DIR)/workload.log; exit 1; }
+	last=$$(grep -v '^- ' $(POWER_DIR)/workload.log | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ]; then echo "workload run: $$last ($(POWER_DIR)/workload.log)"; exit 1; fi
+	grep '^FIGURE' $(POWER_DIR)/workload.log
+
+.PHONY: power
+power: $(POWER_SAIF)
+	$(MAKE) --no-print-directory power-levels

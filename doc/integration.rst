@@ -1,14 +1,71 @@
 Integration notes
 =================
 
-``harq_buffer`` is a hard macro of about 709 × 237 um that holds eight
-hardened ``harq_slice`` instances and their 64 SRAMs. Data enters on the west
-edge and leaves on the east edge, which faces the decoder. APB, clocks,
-resets and scan are on the north edge. The block routes on M1 to M7 and
-leaves M8 and M9 for the chip's power grid, to which its own grid on M8 and
-M9 connects. Ports and registers are given in Interface of the soft-bit
-combining buffer, and the design in Specification of the soft-bit
-combining buffer.
+``harq_buffer`` is a hard macro that holds eight hardened ``harq_slice``
+instances and their 64 SRAMs. Data enters on the west edge and leaves on the
+east edge, which faces the decoder. APB, clocks, resets and scan are on the
+north edge. The block routes its signals on M1 to M7, and its own power grid
+reaches M8 and M9, where the chip's grid connects to it. Ports and registers
+are given in Interface of the soft-bit combining buffer, and the design in
+Specification of the soft-bit combining buffer.
+
+The tables below are generated from the routed layouts by
+``make integration-figures LAYOUT_RUN=NAME`` (``scripts/integration_figures.py``
+and ``flow/clock_insertion.tcl``), and each says which run it comes from. They
+will be regenerated on the final layout.
+
+Outline
+-------
+
+Both levels have their origin at the lower left corner, as in the DEF and
+the LEF abstract. The block is placed as a whole. Its LEF has CLASS BLOCK.
+
+.. include:: generated/integration_outline.rst
+
+Pins
+----
+
+Every signal pin sits on the edge of the outline. West and east pins are on
+M4 and M6, north pins on M5 and M7, and the south edge has none. The first
+table counts the pins by edge and layer, and the second gives each port, in
+order along its edge, with the range of its pins from the lower left corner.
+
+.. include:: generated/integration_pins.rst
+
+Layers
+------
+
+The block's own signals use M2 to M7, and its power grid uses straps on M5
+to M9. The abstract obstructs M1 to M9 over the whole outline
+(``write_abstract_lef -bloat_occupied_layers``), so the chip must not route
+over the block on any metal up to M9. Only the supply pins on M9 are open to
+the chip. The slice's abstract is given for reference. It leaves M7 to M9
+free, which the top uses over the slices.
+
+.. include:: generated/integration_layers.rst
+
+Power
+-----
+
+VDD and VSS are pins on the M9 straps of the block's grid, which is joined
+down through M8 and M7 to each slice's M6 grid. The chip connects its grid or
+its bumps to these straps. There is no other supply, and no power switch.
+
+The sign-off IR-drop analysis fed the grid from flip-chip bumps on a 50 um
+pitch for each rail, with VSS 25 um east of VDD. Each bump has a 16 um pad,
+which feeds every M9 strap of its rail that it covers, at five points 4 um
+apart along the strap. ``scripts/bump_sources.py`` writes these source points
+from the top's final DEF into the ``[power]`` table of the top's sign-off
+configuration, and the table below is counted from there.
+
+.. include:: generated/integration_power.rst
+
+The static drop is limited to 3% on each rail. Because the drops of the two
+levels add, 1% is given to each slice and 2% to the top. The last sign-off
+run of the top (top-48) read 1.50% on VDD and 1.58% on VSS with these
+sources. The chip's own grid above the block adds to these drops, so a chip
+with bumps elsewhere must repeat the analysis. The power that it took is
+given in Specification of the soft-bit combining buffer, section Power.
 
 Clocks
 ------
@@ -20,41 +77,61 @@ clk    943 ps        10 ns           core; every port except APB is timed to it
 pclk   10 ns         10 ns           APB only; asynchronous to clk
 =====  ============  ==============  ==========================================
 
-Constraints are given for each mode. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps. The two clocks are asynchronous, and every crossing
-between them is a synchronized handshake inside the block.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. The two clocks are
+asynchronous, and every crossing between them is a synchronized handshake
+inside the block.
+
+Each slice builds its own tree, and the top's tree drives the eight slice
+``clk`` pins and the top's own registers. The table gives the clock arrival
+at the register clock pins and at the macro clock pins, measured from the
+clock port on each routed level with its SPEF, in the func mode and without
+the on-chip variation derates, one corner a session. A register inside a
+slice sees the arrival at its slice's ``clk`` pin plus the slice's own
+insertion. At SS that is 352 + 265 ps on average, against 595 ps at the
+top's own registers, so the two trees are balanced to within about 20 ps.
+
+.. include:: generated/integration_clocks.rst
+
+The chip's clock must reach ``clk`` and ``pclk`` with its own skew budget on
+top of these figures. The port budgets below count from the mean arrival at
+the top's registers, so the chip must give each port's external delay
+against that arrival, not against the clock at the pin.
 
 Resets
 ------
 
-=========  ===========  ==================  ==========================================
-Port       Active       Minimum length      Notes
-=========  ===========  ==================  ==========================================
-rst_n      low          16 clk cycles       core; every slice clears its buffers in
-                        (15 ns in func)     the 256 cycles after it ends
-preset_n   low          8 pclk cycles       APB register file
-                        (80 ns)
-=========  ===========  ==================  ==========================================
+=========  ======  ==================  ==========================================
+Port       Active  Minimum length      Notes
+=========  ======  ==================  ==========================================
+rst_n      low     16 clk cycles       core domain and every slice
+                   (15 ns in func)
+preset_n   low     8 pclk cycles       APB register file
+                   (80 ns)
+=========  ======  ==================  ==========================================
 
-Both resets can be driven asynchronously. Each passes through a two-flop
+Both resets can be driven asynchronously. Each passes a two-flop
 synchronizer in its own domain for both edges, so its effect starts and ends
 2 to 3 cycles of that clock after the input changes. Both clocks must run
-during either reset. The resets can be asserted and released in any order.
-After a core reset the block's first load request is a flush, which the
-HARQ store must answer like any other request. The store must also answer
-every load request only after applying the invalidates and drain beats that
-transferred before it (Interface of the soft-bit combining buffer, section
-HARQ drain). The store must echo the whole flush tag, whose bits 7:0 carry
-a count of core resets that found the last flush unanswered (Specification
-of the soft-bit combining buffer, section Protocol decisions). Both resets
-asserted together count as power-up, so by then the store must have
-answered every earlier flush.
+during either reset, and the resets can be asserted and released in any
+order. Both together count as power-up.
+
+A core reset alone clears the core, drops every block in flight without a
+descriptor or a drain, and makes the next load request a flush, which the
+HARQ store must answer like any other request. The slices then clear their
+buffers for 256 cycles before the first block is taken. An APB reset alone
+returns the APB registers to their reset values, and the core then takes
+those values as if they had been written. The full rules, with the flush
+count that the store must echo, are in Specification of the soft-bit
+combining buffer, sections Resets and Protocol decisions, and what is seen
+at the ports after each reset in Interface of the soft-bit combining buffer.
 
 Port budgets
 ------------
 
 These are the specification's port budgets in the func mode, as input or
-output delay against clk (APB against pclk).
+output delay against clk (APB against pclk). The shift mode keeps them and
+gives the scan ports 40% of the 10 ns cycle. In the func mode the scan ports
+carry nothing and keep 5% of their clock's period outside the block.
 
 ==========================  =====  ====================================  ========
 Interface                   Edge   Ports                                 Budget
@@ -68,48 +145,21 @@ APB                         north  apb_*, in and out                     4.5 ns
 ==========================  =====  ====================================  ========
 
 The budgets assume a register next to each port inside the block and leave
-the rest of the cycle to the chip's wiring. A decoder read
-returns exactly 10 clk cycles after its request.
+the rest of the cycle to the chip's wiring. A decoder read returns exactly 10
+clk cycles after its request. ``rst_n`` and ``preset_n`` have no input delay.
+Their wires are bounded to one period of their own clock by
+``set_max_delay``, and hold is not checked on them. Four APB inputs are not
+read at all (``apb_addr[1:0]``, ``apb_wdata[23]`` and ``apb_wdata[31]``).
 
 Scan
 ----
 
 Scan is full, with ``scan_en`` and ``test_mode`` at 0 in functional use.
-There are 123 chains, shifted at 100 MHz, each at most 600 flops long and in
-one clock domain. ``scan_in[12s+c]`` and ``scan_out[12s+c]`` are chain c of
-slice s (s 0 to 7, c 0 to 11). Bits 96 to 122 are the top's own chains, and
-bit 122 is the one on pclk. In the shift mode both clocks run at 10 ns.
+Every chain holds flops of one clock only, so no chain needs a lockup latch,
+and the netlists contain none. Chain c of slice s is on ``scan_in[12s+c]``
+and ``scan_out[12s+c]``. In the shift mode both clocks run at 10 ns.
 
-Power
------
-
-The grid takes 1.2 mW for each of the 64 SRAMs, 122 mA at 0.63 V for the
-SRAMs alone. The static IR-drop limit of 3% is split as 1% inside each slice
-and 2% in the top, measured from flip-chip bumps on a 50 um pitch per rail.
-The chip's grid above the block adds to these drops.
-
-Views handed over
------------------
-
-=========  ===========================================================
-View       Contents
-=========  ===========================================================
-GDS        the top with the slices and SRAMs merged in
-LEF        abstract of the top, and of the slice for reference
-Liberty    timing of the top and of the slice at SS, TT and FF
-netlist    routed Verilog of the top and of the slice
-SPEF       extracted parasitics of the top and of the slice
-SDC        constraints by mode, func and shift
-=========  ===========================================================
-
-``make`` builds all of them from a clean checkout with the kit set-up
-script, which copies the ASAP7 platform under build/ without the withdrawn
-fakeram_256x128. They are left in ``build/flow/<level>/views`` (LEF,
-Liberty, SPEF, netlist, SDC) and ``build/flow/<level>/final.gds``. The SRAM timing views are typical only, so the Liberty
-figures that rest on them are estimates.
-
-Scan
-----
+.. include:: generated/integration_scan.rst
 
 The kit's scan flop has only an inverted output, and the layout can add
 inverters on a chain, so a chain's output is its input delayed by the
@@ -127,6 +177,63 @@ layout's chain report, with the traced polarity, and shows no unknown value
 once it has filled. At the top each slice instance is simulated from the
 slice's own netlist, so chains 0 to 95 are checked through the slices. Each
 chain's length and polarity is listed in ``build/scan/<level>/result.txt``.
+
+The SRAM's views
+----------------
+
+The SRAM (``fakeram_256x64``) comes with a LEF and a single typical Liberty
+view, and with no layout. Its cell in both GDS files is therefore empty, and
+the chip must merge the memory's own layout in at assembly. For timing, the
+same typical tables serve the SS, TT and FF sessions, with a derate of 10%
+in place of the cells' 5%. The SRAM's read and write paths stay inside the
+slice, between the slice's own registers, so the slice's timing at the
+corners, its hold margins at the SRAM pins and the SRAM clock arrival in the
+table above rest on typical data and are estimates. The Liberty views of
+``harq_slice`` and ``harq_buffer`` take their arcs from the registers at the
+ports and from the clock trees, which the kit's cells characterize at every
+corner. SRAM power is taken as 1.2 mW a macro and is an estimate too.
+
+Views handed over
+-----------------
+
+``make handoff`` builds ``build/handoff`` from the routed databases in the
+build folder, without running the flow again. It holds a folder for each
+level and the kit set-up script (``kit_setup.sh``), which copies the ASAP7
+platform without the withdrawn fakeram_256x128.
+
+=========  ==============================  ===========================================
+View       File                            Contents
+=========  ==============================  ===========================================
+GDS        ``<level>.gds``                 the layout, the top with the slices merged
+LEF        ``<level>.lef``                 abstract with pins and obstructions
+Liberty    ``<level>_SS.lib``, TT, FF      timing model, one corner a session, written
+                                           from constraints without driving cells
+netlist    ``<level>.v``                   routed Verilog without fill, tap and decap
+SPEF       ``<level>.spef``                extracted parasitics, one file for all
+                                           three corners
+SDC        ``<level>_func.sdc``, shift     the constraints of each mode, with every
+                                           value resolved on the routed layout
+=========  ==============================  ===========================================
+
+The kit has one set of extraction rules, so one SPEF serves all corners. The
+mode files name their reference register for the port budgets and need
+nothing outside the folder. ``MANIFEST.tsv`` lists every file with its
+level, view, corner or mode, the command that made it, its sha256 and the
+commit of the checkout, with a note where the tree had uncommitted changes.
+It is written by ``scripts/handoff_manifest.py`` only after every view has
+been read back:
+
+- the LEF and the three Liberty files by the router, whose pins must equal
+  the netlist's ports, with one instance of the block linked against them;
+- the netlist linked against the kit and, at the top, the slice's hand-off
+  views, with each mode's SDC read onto it without a warning and with no
+  unconstrained endpoint (unread inputs and the reset synchronizers' first
+  stages, which only ``set_max_delay`` bounds, are listed apart);
+- the GDS by KLayout, which must have the level as its only top cell and
+  the LEF's outline as its bounding box.
+
+``make handoff-selftest`` truncates a copy of the slice's TT Liberty and
+expects the readback to fail on it.
 
 Flat timing across the hierarchy
 --------------------------------

@@ -586,6 +586,30 @@ slice's SRAMs draw 15 mA and all 64 draw 122 mA at 0.63 V.
 
 SLVT cells are at most 25% of the cells at each level.
 
+The power of the sustained workload is measured by ``make power``. The
+testbench's workload run (``+test=workload``) is simulated again with SAIF
+tracing, and the toggle count and high time of every register bit and input
+are set on the routed netlist of each level by register name. Each of the
+eight slice instances of the simulation gets its own activity on the one
+slice layout. OpenSTA propagates activity from those pins through the logic
+to every other net, and an input that the simulation does not cover would
+toggle at 0.1 of the clock with a duty of 0.5. Power is then reported on the
+routed layouts with their SPEF at the typical corner in the func mode. The
+SRAM row is 1.2 mW for each macro that the run enabled (all 64 do), and it
+replaces the figure of the SRAM's Liberty view, whose internal power is a
+placeholder of the memory model. The slices are timing models at the top,
+so the top's row holds its own cells only.
+
+.. include:: generated/power.rst
+
+The SRAM figures, and the total that holds them, are estimates. The IR-drop
+analysis of the last sign-off run (top-48) took more than this. The slice's
+run counted each SRAM at its Liberty figure plus 1.2 mW (4.2 mW a macro),
+39.56 mW a slice in all, and the top's run took 345.3 mW, its own cells
+(28.8 mW) and eight slices at 39.56 mW, on the same workload at TT. The drop
+was 1.50% on VDD and 1.58% on VSS at the top, and 0.72% and 0.59% in the
+slice, so the grid keeps its limits with that margin.
+
 Kit set-up
 ----------
 

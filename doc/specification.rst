@@ -659,6 +659,99 @@ The bench checks each block's parameters, spans, drain order and words
 against the vectors, that each drain leaves out words 319 to 359, and
 through its decoder that the descriptor gives K 6,336 and F 664.
 
+Reset cases
+^^^^^^^^^^^
+
+Every reset that the bench applies is checked against the minimum lengths
+of section Resets, power-up included, and reset_core, reset_apb and
+reset_both each fail unless they apply a reset of exactly that length. The
+reset monitor fails any core port that accepts or offers a transfer while
+the core is in reset, and ``apb_ready`` while the APB domain is.
+
+The settings crossing runs freely, so a sweep has to find the phase of its
+loop from the ports. After a core reset ``llrN_ready`` stays low until the
+core takes its first transfer, so its rise marks a transfer. The next
+transfer starts 6 pclk cycles (about 60 clk cycles) later and ends 6 pclk
+cycles after that, and the same handshake carries the settings to the core
+and the status back to the APB side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Run and phase
+     - Check
+   * - Core reset alone in mid-traffic
+     - reset_core resets the core during a retransmission whose load is half
+       delivered and sends the transport block again. reset_both round 0
+       resets it in random traffic on both codewords.
+     - The scoreboard checks every later block. The flush, the STALE count
+       and the cleared counters are checked at the ports.
+   * - APB reset alone in mid-traffic
+     - reset_apb resets the APB domain for 8 pclk cycles while both
+       codewords stream. reset_both round 1 does the same in random traffic.
+     - The registers read their reset values, the blocks in flight complete
+       and the counters keep their values.
+   * - An access in the first cycle after the core reset ends
+     - reset_core offers a header on both codewords and a decoder read two
+       cycles before the reset ends, reads CTRL right after it, and leaves a
+       load beat of the cut answer waiting.
+     - The headers wait for the settings and are combined as new data, the
+       read is answered with ``dec_rsp_err``, the first load request is the
+       flush and the stale beats count in STALE.
+   * - An access in the first cycle after the APB reset ends
+     - reset_apb starts an ID read in the first pclk cycle after every APB
+       reset. reset_both rounds 1 and 3 also offer a header and a decoder
+       read before the APB reset ends.
+     - ID reads 0x48415101 without ``apb_slverr`` and the read-write
+       registers read their reset values.
+   * - Each reset alone at its minimum length
+     - Every core reset of reset_core lasts 16 clk cycles and every APB
+       reset of reset_apb lasts 8 pclk cycles.
+     - The checks of the rows above and below, at that length.
+   * - Both resets together at their minimum lengths
+     - reset_both round 3 asserts both in the same pclk cycle, so the core
+       reset ends first. Round 4 asserts the core reset in the last pclk
+       cycle of the APB reset, so the APB reset ends first.
+     - The block is in its power-up state. The registers read their reset
+       values, the counters are zero, every slice is free and the next
+       flush carries count 0.
+   * - From a random start state
+     - reset_both starts from the simulator's random initial state (seed
+       11) and powers up with both resets at their minimum lengths.
+     - The run fails if every sampled output is 0 before the reset acts,
+       since the start was then not random. All later checks must pass.
+   * - Core reset in each clk cycle of a settings transfer
+     - reset_core writes CTRL when ``llr0_ready`` rises and asserts the core
+       reset 56 to 132 clk cycles later, one run of the loop for each cycle,
+       which spans the transfer that carries the write.
+     - A header offered in the first cycle after the reset is parsed with
+       the written CTRL, which is more than the interface asks inside 16
+       pclk cycles of the write. STATUS then reads every slice free, so the
+       status came back after the reset.
+   * - APB reset in each pclk cycle of a settings transfer
+     - reset_apb writes CTRL and asserts the APB reset 0 to 15 pclk cycles
+       later, which spans the transfer that carries the write.
+     - The registers read their reset values, a block is combined with the
+       reset settings and every counter comes back through the status
+       crossing with its value from before the reset.
+   * - Power-up from an unknown state
+     - The four-state simulation below runs reset_both and apb.
+     - No control output is unknown after reset.
+   * - Not covered
+     - A core reset that ends while a CTRL write is still on its way to the
+       core. With the reset asserted 0 or 2 cycles after ``llr0_ready`` rose,
+       the header was parsed with the previous CTRL value.
+     - The interface lets a header accepted within 16 pclk cycles of a CTRL
+       write take either value, so both results are allowed. The scoreboard
+       holds one expected value, so the sweep starts at 56 cycles, where
+       this RTL always gives the written one.
+   * - Not covered
+     - A reset of one domain alone from a random start state.
+     - The random start applies to the whole design, and only both resets
+       together give a defined state.
+
 A four-state simulation of the top runs reset_both and apb
 from power-up and fails on any unknown control output after reset. The
 slice life cycle and the bank read-modify-write pipeline are model-checked

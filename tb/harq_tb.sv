@@ -134,7 +134,7 @@ module harq_tb;
     .apb_wdata(apb_wdata), .apb_rdata(apb_rdata), .apb_ready(apb_ready), .apb_slverr(apb_slverr)
   );
 
-  harq_tb_reset_check u_reset_check (
+  harq_tb_reset_check #(.CORE_MIN(CORE_RESET_CYCLES), .APB_MIN(APB_RESET_CYCLES)) u_reset_check (
     .clk(clk), .pclk(pclk), .rst_n(rst_n), .preset_n(preset_n),
     .llr0_ready(llr0_ready), .llr1_ready(llr1_ready), .load_ready(load_ready),
     .load_req_valid(load_req_valid), .dec_req_ready(dec_req_ready), .dec_rsp_valid(dec_rsp_valid),
@@ -285,7 +285,7 @@ module harq_tb;
       slice_slot[s] = -1;
   endtask
 
-  // Core reset of the given length in clk cycles; blocks in flight are lost
+  // Core reset of exactly the given length in clk cycles; blocks in flight are lost
   // Transfers go on for up to 3 cycles after rst_n falls, so the scoreboard lets go of the blocks later
   task automatic core_reset_begin();
     @(negedge clk);
@@ -309,7 +309,7 @@ module harq_tb;
 
   task automatic core_reset(int length = CORE_RESET_CYCLES);
     core_reset_begin();
-    repeat (length - 4) @(negedge clk);
+    repeat (length - 5) @(negedge clk);
     core_reset_end();
   endtask
 
@@ -328,7 +328,7 @@ module harq_tb;
 
   task automatic apb_reset(int length = APB_RESET_CYCLES);
     apb_reset_begin();
-    repeat (length) @(negedge pclk);
+    repeat (length - 1) @(negedge pclk);
     apb_reset_end();
   endtask
 
@@ -1189,8 +1189,12 @@ module harq_tb;
     check_counters("stalls");
   endtask
 
-  // Core reset alone: mid-combine with a load half delivered, then the same transport block again
+  // Core reset alone: mid-combine with a load half delivered, then the same transport block again, and in each
+  // clk cycle of a settings transfer
   task automatic test_reset_core();
+    logic [63:0] probe;
+    int core_from;
+    int core_to;
     logic [63:0] retx;
     logic [31:0] retx_seed;
     int answer_words;
@@ -1198,6 +1202,11 @@ module harq_tb;
     int addr_list [$];
     logic [63:0] data_list [$];
     logic [31:0] ctrl;
+    if (!$value$plusargs("core_sweep_from=%d", core_from))
+      core_from = 56;
+    if (!$value$plusargs("core_sweep_to=%d", core_to))
+      core_to = 132;
+    probe = header_pack(256, 8, 1, 2, 1, 1, 400, 6);
 
     set_lbrm(1, 20000);
     send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 2), random_seed());
@@ -1232,7 +1241,7 @@ module harq_tb;
     send_tb(0, header_pack(11272, 6, 3, 2, 0, 0, 11160, 2), random_seed());
     cycles(900);
     core_reset_begin();
-    repeat (CORE_RESET_CYCLES - 6) @(negedge clk);
+    repeat (CORE_RESET_CYCLES - 7) @(negedge clk);
     send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, 4), random_seed());
     send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 5), random_seed());
     dec_extra_slice.push_back(7);
@@ -1243,9 +1252,39 @@ module harq_tb;
     check_counters("reset_core");
     u_protocol.check_flush_count();
     u_protocol.check_lost_invalidate();
+
+    // Core reset in each clk cycle of a settings transfer. The loop of transfers runs freely, and llr0_ready
+    // rises in the cycle after the core takes its first transfer after a core reset, which fixes the loop's
+    // phase. The CTRL write then rides the next transfer, which starts 6 pclk cycles (about 60 clk) after that
+    // cycle and ends 6 pclk cycles later. The probe header is offered in the first cycle after the reset ends
+    // and must be taken with the written value, and STATUS must then come back with every slice free.
+    u_apb.write(REG_LBRM, 32'd256);
+    for (int k = core_from; k <= core_to; k++) begin
+      bit enable;
+      longint unsigned taken;
+      enable = k[0];
+      core_reset();
+      while (llr0_ready !== 1'b1)
+        @(posedge clk);
+      taken = cycle;
+      fork
+        u_apb.write(REG_CTRL, {31'b0, enable});
+      join_none
+      while (cycle < taken + k)
+        @(posedge clk);
+      core_reset();
+      lbrm_en = enable;
+      tbs_lbrm = 256;
+      send_tb(1, probe, random_seed());
+      wait_idle(5000, $sformatf("probe after the core reset %0d cycles into the loop", k));
+      cycles(260);
+      check_all_free($sformatf("core reset %0d cycles into the loop", k));
+    end
+    check_counters("reset_core, settings transfer");
+    u_reset_check.check_shortest("reset_core");
   endtask
 
-  // APB reset alone in traffic, and resets in each cycle of a settings transfer
+  // APB reset alone in traffic, and in each pclk cycle of a settings transfer
   task automatic check_reset_values(string where, bit at_once);
     logic [31:0] rdata;
     logic slverr;
@@ -1280,7 +1319,8 @@ module harq_tb;
     wait_idle(30000, "reset_apb traffic");
     check_counters("reset_apb");
 
-    // APB reset in each pclk cycle of a settings transfer: the core ends with the reset values
+    // APB reset in each pclk cycle of a settings transfer: the core ends with the reset values, and the counters,
+    // which the APB reset leaves, come back through the status crossing
     for (int k = 0; k < sweep; k++) begin
       u_apb.write(REG_LBRM, 32'd256);
       u_apb.write(REG_CTRL, 32'd1);
@@ -1290,23 +1330,11 @@ module harq_tb;
       pclk_cycles(SETTLE_PCLK);
       send_tb(0, probe, random_seed());
       wait_idle(5000, $sformatf("probe after the APB reset at %0d", k));
+      check_counters($sformatf("APB reset %0d cycles after CTRL", k));
     end
 
-    // Core reset in each cycle of a settings transfer: the core takes the registers' values
-    for (int k = 0; k < sweep; k++) begin
-      bit enable;
-      enable = k[0];
-      u_apb.write(REG_LBRM, 32'd256);
-      u_apb.write(REG_CTRL, {31'b0, enable});
-      cycles(3 * k);
-      core_reset();
-      lbrm_en = enable;
-      tbs_lbrm = 256;
-      pclk_cycles(SETTLE_PCLK);
-      send_tb(1, probe, random_seed());
-      wait_idle(5000, $sformatf("probe after the core reset at %0d", k));
-    end
     check_counters("reset_apb sweep");
+    u_reset_check.check_shortest("reset_apb");
   endtask
 
   // Both resets, alone and together, from a random traffic state
@@ -1326,14 +1354,66 @@ module harq_tb;
       end
   endtask
 
+  // Accesses on the core ports that wait for the first cycle after the resets end
+  task automatic first_cycle_accesses();
+    send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 14), random_seed());
+    dec_extra_slice.push_back($urandom % 8);
+    dec_extra_addr.push_back($urandom % 2048);
+  endtask
+
+  // Both resets at exactly their minimum lengths: asserted together, so the core ends first, or the APB reset
+  // first with the core reset asserted in its last pclk cycle, so the APB reset ends first
+  task automatic both_at_minimum(bit apb_first);
+    fork
+      begin
+        if (apb_first)
+          repeat (APB_RESET_CYCLES) @(negedge pclk);
+        core_reset_begin();
+        repeat (CORE_RESET_CYCLES - 7) @(negedge clk);
+        if (apb_first)
+          first_cycle_accesses();
+        repeat (2) @(negedge clk);
+        core_reset_end();
+      end
+      begin
+        apb_reset_begin();
+        repeat (APB_RESET_CYCLES - 1) @(negedge pclk);
+        if (!apb_first)
+          first_cycle_accesses();
+        apb_reset_end();
+      end
+    join
+  endtask
+
+  // Random start: with the simulator's random initial state, registered outputs hold random bits until the
+  // power-up reset acts
+  initial begin
+    int ones;
+    @(posedge clk);
+    ones = $countones({dec_rsp_data, drain_data, dec_cb_k, dec_cb_ncb, load_req_tag});
+    if ($test$plusargs("random_start")) begin
+      $display("harq_tb: %0d output bits set before the power-up reset acted", ones);
+      if (ones == 0)
+        fail("random_start: every output sampled before the power-up reset acted is 0, so the start state is not random");
+    end
+  end
+
   task automatic test_reset_both();
     int order;
     set_lbrm(1, 20000);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       random_traffic(round);
       cycles(200 + $urandom % 1500);
-      order = (round < 3) ? round : $urandom % 3;
+      order = (round < 5) ? round : $urandom % 5;
       $display("harq_tb: reset round %0d kind %0d at cycle %0d", round, order, cycle);
+      if (order >= 3) begin
+        both_at_minimum(order == 4);
+        check_reset_values($sformatf("reset round %0d", round), 1);
+        wait_idle(40000, $sformatf("reset round %0d", round));
+        check_counters($sformatf("reset round %0d", round));
+        check_all_free($sformatf("reset round %0d", round));
+        continue;
+      end
       case (order)
         0: core_reset_begin();
         1: apb_reset_begin();
@@ -1344,14 +1424,12 @@ module harq_tb;
         end
       endcase
       if (order != 0)
-        repeat (APB_RESET_CYCLES + $urandom % 3) @(negedge pclk);
+        repeat (APB_RESET_CYCLES - 1 + $urandom % 3) @(negedge pclk);
       if (order != 1)
-        repeat (CORE_RESET_CYCLES - 4) @(negedge clk);
+        repeat (CORE_RESET_CYCLES - 5) @(negedge clk);
 
       // Accesses in the first cycle after the resets end
-      send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 1200, 14), random_seed());
-      dec_extra_slice.push_back($urandom % 8);
-      dec_extra_addr.push_back($urandom % 2048);
+      first_cycle_accesses();
       if (order == 2 && $urandom % 2) begin
         core_reset_end();
         apb_reset_end();
@@ -1378,6 +1456,7 @@ module harq_tb;
       if (round == 0)
         set_lbrm(0, 0);
     end
+    u_reset_check.check_shortest("reset_both");
   endtask
 
   // Register map, reset values, slverr, settings reaching the core, RELEASE and ID
@@ -1536,14 +1615,13 @@ module harq_tb;
     preset_n = 0;
     expect_flush = 1;
     awaiting_flush = 1;
-    repeat (CORE_RESET_CYCLES) @(negedge clk);
     fork
       begin
-        @(negedge pclk);
+        repeat (APB_RESET_CYCLES) @(negedge pclk);
         preset_n = 1;
       end
       begin
-        @(negedge clk);
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
         rst_n = 1;
       end
     join

@@ -1,5 +1,8 @@
-// Ports that must be quiet while their domain is in reset
-module harq_tb_reset_check (
+// Ports that must be quiet while their domain is in reset, and reset lengths
+module harq_tb_reset_check #(
+  parameter int CORE_MIN = 16,
+  parameter int APB_MIN = 8
+) (
   input logic clk,
   input logic pclk,
   input logic rst_n,
@@ -25,12 +28,25 @@ module harq_tb_reset_check (
   int apb_high;
   int apb_last_low;
 
+  // Lengths in cycles of the reset's own clock, power-up included
+  int core_resets = 0;
+  int core_shortest = 0;
+  int apb_resets = 0;
+  int apb_shortest = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       core_low++;
       core_high = 0;
       core_last_low = core_low;
     end else begin
+      if (core_low > 0) begin
+        core_resets++;
+        if (core_resets == 1 || core_low < core_shortest)
+          core_shortest = core_low;
+        if (core_low < CORE_MIN)
+          fail($sformatf("rst_n was low for %0d clk cycles, below the minimum of %0d", core_low, CORE_MIN));
+      end
       core_high++;
       core_low = 0;
     end
@@ -58,11 +74,28 @@ module harq_tb_reset_check (
       apb_high = 0;
       apb_last_low = apb_low;
     end else begin
+      if (apb_low > 0) begin
+        apb_resets++;
+        if (apb_resets == 1 || apb_low < apb_shortest)
+          apb_shortest = apb_low;
+        if (apb_low < APB_MIN)
+          fail($sformatf("preset_n was low for %0d pclk cycles, below the minimum of %0d", apb_low, APB_MIN));
+      end
       apb_high++;
       apb_low = 0;
     end
     if ((apb_low >= 4 || (apb_high >= 1 && apb_high <= 2 && apb_last_low >= 4)) && apb_ready !== 1'b0)
       fail($sformatf("apb_ready is %b in reset", apb_ready));
   end
+
+  // A reset run must also test each reset at exactly its minimum length
+  function automatic void check_shortest(string where);
+    $display("harq_tb: %0d core resets, shortest %0d clk cycles; %0d APB resets, shortest %0d pclk cycles",
+             core_resets, core_shortest, apb_resets, apb_shortest);
+    if (core_resets == 0 || core_shortest != CORE_MIN)
+      fail($sformatf("%s: no core reset of exactly %0d clk cycles", where, CORE_MIN));
+    if (apb_resets == 0 || apb_shortest != APB_MIN)
+      fail($sformatf("%s: no APB reset of exactly %0d pclk cycles", where, APB_MIN));
+  endfunction
 
 endmodule

@@ -188,7 +188,8 @@ test-withdrawn: kit
 	SYNTHESIS="$(SYNTHESIS_CMD) $(CURDIR)/tools/synth.tcl" tests/withdrawn/run.sh $(WITHDRAWN_KIT) build/withdrawn
 
 # Sign-off
-# Each level is rebuilt, then signed off, the slice first since the top reads its run.
+# Each level is rebuilt, then signed off, the slice first since the top reads its run. The withdrawn-macro build
+# must fail, and the hand-off folder is built and read back last.
 signoff: all
 	status=0; \
 	$(SIGNOFF) run signoff/harq_slice.toml -j $(THREADS) || status=1; \
@@ -196,6 +197,8 @@ signoff: all
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory test-withdrawn || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Continuous integration

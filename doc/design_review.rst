@@ -7,7 +7,8 @@ case that fails, and the plan was changed as the fix column says. Rows
 DR-1 to DR-12 are from the first review of the plan. Rows DR-13 to DR-17
 are from a second review of the changed plan, which looked again at the
 load, drain and reset rules. Row DR-18 is a fault that the first workload
-run showed. The last column gives the result of the named test or run on
+run showed. Rows TS-1 to TS-9 are from a review of the planned size changes
+to the top, made before their RTL. The last column gives the result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
 models. A test that has not been run says so.
@@ -237,3 +238,102 @@ models. A test that has not been run says so.
        the parse result and relies on the slice's llr_ready.
      - workload (llr_accept_min16)
      - pass: workload, llr_accept_min16 16
+   * - TS-1
+     - Forward registers with credits in place of the elastic stages make
+       the top larger. The LLR and load buses drop beats at every column,
+       so each column needs a buffer of its own for its round trip (2k + 4
+       entries at column k), about 8,600 registers in all against the 3,510
+       of the 20 elastic stages on those buses and the drain.
+     - high
+     - Credits dropped. The elastic stage is rebuilt from clock-gated
+       registers instead: two entries written in turn, with gate enables
+       that come only from the stage's own occupancy bits.
+     - top synthesis cells per unit, workload, stalls
+     - top-49: the 24 stages go from 14,125 to 7,082 cells and the top
+       from 55,329 to 48,356 logic cells. Bench 12 of 12 pass,
+       llr_accept_min16 16, read_latency_max 10
+   * - TS-2
+     - With credits, one end buffer per bus, or buffers not sized per
+       column, fail requirement 2. A buffer of 6 at column 3 gives slices 3
+       and 7 about 9.6 beats in 16, and 4 entries at the east drain give
+       slices 0 and 4 0.4 words a cycle against the 0.94 needed.
+     - high
+     - None needed, because no credits are built (TS-1).
+     - workload with blocks in slices 3 and 7, drains from slices 0 and 4
+     - not applicable
+   * - TS-3
+     - With credits, a core reset while a credit sits in a return register
+       without reset leaves the sender with 11 credits for 10 entries, and
+       the 11th beat overwrites the oldest entry.
+     - medium
+     - None needed, because no credits are built. The rebuilt stage resets
+       its valid, full and ready bits as before and leaves the data
+       unreset.
+     - reset_core
+     - pass: reset_core (top-49 RTL)
+   * - TS-4
+     - With credits, a counter per column for the drain writes into a full
+       east buffer when the arbiter switches from slice 0 to slice 7 while
+       drain_ready is low.
+     - medium
+     - None needed, because no credits are built.
+     - stalls
+     - pass: stalls (top-49 RTL)
+   * - TS-5
+     - The shorter FIFO rested on two wrong figures. Each ingress FIFO is
+       about 3,300 cells (2,128 registers), while the 21,000 cells quoted
+       are the whole ingress of both codewords. The slice's set-up cannot
+       overlap the parse either, since it starts from blk_e and blk_k0,
+       which the parse gives from phase 16.
+     - high
+     - The overlap is dropped. Only the cycles that the top itself adds at
+       a transport block start can go (TS-6, TS-7).
+     - cell report of g_codeword[n].u_ingress.u_fifo
+     - top-49: 3,331 and 3,315 cells at 32 beats
+   * - TS-6
+     - Back-to-back transport blocks set the FIFO depth, not the start of
+       an idle stream. The splitter spends IDLE, HEADER and WAIT_BLOCK on
+       each header while the port goes on taking beats, so back-to-back
+       blocks need 27 to 29 beats, and 24 beats give 13 of 16 at every
+       boundary.
+     - high
+     - The splitter is to pop a header in IDLE and issue the first beat in
+       the cycle that WAIT_BLOCK finds its block. Not built yet, so the
+       FIFOs stay at 32 beats.
+     - back-to-back transport blocks on both codewords with the headers in
+       the same cycle, slices 0 and 7, FIFO at 26
+     - not yet run (the bench has no such run)
+   * - TS-7
+     - A transport block's first block gets its slice only when the parse
+       result is taken, with the FIFO's beats as its only slack. Both
+       codewords repeating the filler transport block (TBS 11,272, C 2, E
+       6,080, a header every 1,520 cycles) can make block 0 wait up to 256
+       cycles for a clearing slice, and llr_accept_min16 falls to 0.
+     - high
+     - The allocator is to reserve a slice for each codeword's next
+       transport block when the last block of the current one is granted,
+       count it in the pacing pool and grant block 0 from it. Not built
+       yet.
+     - the filler transport block repeated at least 20 times on both
+       codewords, decoder at full rate
+     - open: not in the bench. A trial of this case outside the bench gave
+       llr_accept_min16 0 at 32 beats (run record of the ingress depth)
+   * - TS-8
+     - The ingress FIFO works only at a power-of-two depth. Its pointers
+       wrap at the next power of two, so at 26 beats the 27th push writes
+       no entry and a later pop reads one that does not exist.
+     - medium
+     - Both pointers are to wrap at DEPTH - 1, together with the change of
+       depth. Not made yet, since the depth stays at 32.
+     - stalls and workload at the new depth
+     - not yet run
+   * - TS-9
+     - Storing registers inverted breaks the pairing of registers by name
+       and value that sign-off's RTL check relies on, and the equivalence
+       check of the top would then need a polarity map.
+     - high
+     - Not made. Synthesis keeps the polarity of every register. Writing
+       the complement into the RTL of plain register chains remains the
+       option.
+     - equivalence of the top netlist, sign-off RTL check, scan shift
+     - not yet run (no change made)

@@ -154,6 +154,12 @@ Top units
   each row of slices, and those copies stand in the north and south margins
   next to the slices' settings pins. The mid-spine stage ``u_spine`` holds
   read registers 2 and 8 and passes the state of columns 0 and 1 east.
+  Each elastic stage holds two entries behind clock gates, written in turn
+  with the older one as the output, and an entry's gate is open whenever
+  the entry is free, so no gate enable depends on the handshake or on a
+  port. The two stages that drive top ports (the drain port and the load
+  request) keep their output register ungated with a hold mux, so that those
+  ports leave straight from a register.
 * Block records: at each assignment the allocator sends the block's record
   (codeword, process, block index, last, new-data flag, base graph, Zc, K,
   F, Ncb) east beside ``blk_valid``, and the splitters send their

@@ -304,6 +304,7 @@ module harq_buffer
     top_split u_split (
       .clk(clk),
       .rst_n(west_rst_n),
+      .scan_en(scan_en),
       .head_valid(head_valid),
       .head_header(head_header),
       .head_last(head_last),
@@ -484,6 +485,7 @@ module harq_buffer
     .rst_n(west_rst_n),
     .port_rst_n(core_port_rst_n),
     .preset_n(preset_n),
+    .scan_en(scan_en),
     .push(load_push),
     .push_tag(load_push_tag),
     .push_slice(load_push_slice),
@@ -735,6 +737,7 @@ module harq_buffer
     top_column #(.COLUMN(k)) u_column (
       .clk(clk),
       .rst_n(column_rst_n[k]),
+      .scan_en(scan_en),
       .north_thresh_in(chain_north_thresh[k]),
       .north_level_in(chain_north_level[k]),
       .south_thresh_in(chain_south_thresh[k]),

@@ -13,6 +13,7 @@ module top_column
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // Settings, one copy for each row of slices
   input  logic [48:0]                      north_thresh_in,
@@ -236,6 +237,7 @@ module top_column
       .clk(clk),
       .rst_n(rst_n),
       .port_rst_n(rst_n),
+      .scan_en(scan_en),
       .allow(1'b1),
       .in_valid(beat_valid_in[n]),
       .in_ready(beat_ready_in[n]),
@@ -314,6 +316,7 @@ module top_column
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(load_valid_in),
     .in_ready(load_ready_in),
@@ -419,6 +422,7 @@ module top_column
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(collect_valid),
     .in_ready(collect_ready),

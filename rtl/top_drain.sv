@@ -306,10 +306,11 @@ module top_drain
 
   // The two flags lead the word and are cleared in the register when no beat
   // is held, so drain_inval and drain_last come straight from flops.
-  top_stage #(.WIDTH(ADDR_W + 66), .FLAGS(2)) u_output (
+  top_stage #(.WIDTH(ADDR_W + 66), .FLAGS(2), .OUT_PORT(1)) u_output (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(out_in_valid),
     .in_ready(out_in_ready),

@@ -74,6 +74,7 @@ module top_ingress
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .allow(allow),
     .in_valid(llr_valid),
     .in_ready(llr_ready),

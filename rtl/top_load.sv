@@ -15,6 +15,7 @@ module top_load
   input  logic                    rst_n,
   input  logic                    port_rst_n,
   input  logic                    preset_n,
+  input  logic                    scan_en,
 
   input  logic                    push,
   input  logic [TAG_W-2:0]        push_tag,
@@ -167,10 +168,11 @@ module top_load
     end
   end
 
-  top_stage #(.WIDTH(TAG_W)) u_request (
+  top_stage #(.WIDTH(TAG_W), .OUT_PORT(1)) u_request (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(issue_valid),
     .in_ready(issue_ready),
@@ -202,6 +204,7 @@ module top_load
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(load_valid),
     .in_ready(load_ready),
@@ -302,6 +305,7 @@ module top_load
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(forward),
     .in_ready(steer_ready),

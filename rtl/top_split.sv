@@ -10,6 +10,7 @@ module top_split
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    head_valid,
   input  logic                    head_header,
@@ -460,6 +461,7 @@ module top_split
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
     .in_valid(issue),
     .in_ready(out_ready),

@@ -57,3 +57,5 @@ top-46,harq_buffer,ECO and GDS,24.0,0.0,10.4,114,0,not recorded,76752,top_routed
 top-47,harq_buffer,ECO and GDS (sign-off stopped),24.0,0.0,10.4,114,0,not recorded,76752,top_routed.rst
 top-48,harq_buffer,GDS and whole sign-off,17.5,0.0,10.4,102,0,not recorded,74284,top_routed.rst
 top-49p,harq_buffer,global route (soft blockages at the channel mouths; not taken),45.0,0.0,8.5,100,not run,not recorded,74312,top_margin.rst
+top-49s,harq_buffer,detailed placement,28.8,0.0,1.2,not run,not run,142108,66707,size_stages.rst
+

@@ -204,32 +204,68 @@ signoff: all
 # Continuous integration
 # A step that fails while signoff/pending lists it as ci/STEP is open, and counts neither way. A listed step that
 # passes fails the run until its row is removed.
+# The steps run in two lanes that share the machine's 15 cores: the function groups take CI_SIGNOFF_JOBS of them,
+# and the layout lane takes CI_LAYOUT_THREADS for one step at a time. The layout lane places the slice first and
+# then runs every step that reads the slice's build folder, one after another, so that no step reads a database
+# while another writes it. Where the slice's flow fails, the steps after it are not run and fail.
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-lock ci-function ci-flow ci-scan-slice ci-scan-selftest ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
+CI_SIGNOFF_JOBS ?= 11
+CI_LAYOUT_THREADS ?= 4
+CI_DIR := build/ci
+CI_FUNCTION_STEPS := ci-lock ci-function
+CI_LAYOUT_STEPS := ci-flow ci-scan-slice ci-scan-selftest ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
   ci-floorplan ci-floorplan-selftest ci-withdrawn
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 .PHONY: $(CI_STEPS)
 
+# One lane: each step logs to build/ci/STEP.log and leaves its result and seconds in build/ci/STEP.result
+define CI_LANE
+lane() { \
+  blocked=""; \
+  for step in "$$@"; do \
+    start=$$(date +%s); \
+    if [ -n "$$blocked" ]; then \
+      echo "not run, since $$blocked failed" > $(CI_DIR)/$$step.log; result=fail; \
+    elif $(MAKE) --no-print-directory $$step THREADS=$$threads FLOW_THREADS=$$threads > $(CI_DIR)/$$step.log 2>&1; then \
+      result=pass; \
+    else \
+      result=fail; \
+    fi; \
+    seconds=$$(( $$(date +%s) - start )); \
+    echo "$$result $$seconds" > $(CI_DIR)/$$step.result; \
+    echo "$$step: $$result after $$seconds s ($(CI_DIR)/$$step.log)"; \
+    if [ $$result = fail ]; then \
+      tail -n 20 $(CI_DIR)/$$step.log | sed "s|^|$$step: |"; \
+      if [ $$step = ci-flow ]; then blocked=$$step; fi; \
+    fi; \
+  done; \
+}
+endef
+
 ci:
-	rm -f build/ci/summary.txt; passed=0; failed=0; failures=""; opened=""; \
+	rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$(date +%s); \
+	$(CI_LANE); \
+	threads=$(CI_SIGNOFF_JOBS) lane $(CI_FUNCTION_STEPS) & \
+	threads=$(CI_LAYOUT_THREADS) lane $(CI_LAYOUT_STEPS) & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	  read -r result seconds < $(CI_DIR)/$$step.result || { result=fail; seconds=0; }; \
 	  listed=$$(grep -E "^ci/$$step[[:space:]]" signoff/pending || true); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    if [ -n "$$listed" ]; then \
-	      echo "$$step passes, so its row ci/$$step must leave signoff/pending"; \
-	      failed=$$((failed + 1)); failures="$$failures $$step"; \
-	    else \
-	      passed=$$((passed + 1)); \
-	    fi; \
+	  if [ $$result = pass ] && [ -n "$$listed" ]; then \
+	    verdict="FAIL, it passes, so its row ci/$$step must leave signoff/pending"; failed=$$((failed + 1)); \
+	  elif [ $$result = pass ]; then \
+	    verdict=pass; passed=$$((passed + 1)); \
 	  elif [ -n "$$listed" ]; then \
-	    opened="$$opened $$step"; \
+	    verdict="open, as signoff/pending lists"; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    verdict=FAIL; failed=$$((failed + 1)); \
 	  fi; \
+	  printf '%-22s %6d s  %s\n' $$step $$seconds "$$verdict" >> $(CI_DIR)/summary.txt; \
 	done; \
-	if [ -n "$$opened" ]; then echo "open, as signoff/pending lists:$$opened"; fi; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	mkdir -p build/ci; echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	printf '%-22s %6d s\n' wall $$(( $$(date +%s) - start )) >> $(CI_DIR)/summary.txt; \
+	echo "$$passed passed, $$failed failed" >> $(CI_DIR)/summary.txt; \
+	cat $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
 
 ci-lock:
@@ -251,17 +287,22 @@ ci-placed: check-placed
 ci-equiv:
 	$(MAKE) --no-print-directory harq_slice-equiv
 
+# CI lays the slice out only through placement, so the top is synthesized against the placed slice's views, and
+# its early run and the floorplan check read those too.
+CI_SLICE_VIEWS := build/flow/harq_slice/placed_views
+
 ci-top-synth:
-	$(MAKE) --no-print-directory harq_buffer-synth
+	$(MAKE) --no-print-directory harq_buffer-synth SLICE_VIEW_STAGE=placed
 
 ci-early-slice:
 	$(SIGNOFF) run signoff/harq_slice.toml -j $(THREADS) --early $(call PLACED_DEF,harq_slice)
 
 ci-early-top:
-	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) --early $(call LEVEL_BUILD,harq_buffer)/synth.v
+	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) --early $(call LEVEL_BUILD,harq_buffer)/synth.v \
+	  -D slice_views=$(CI_SLICE_VIEWS)
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_TOP_DEF=
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_TOP_DEF= SLICE_VIEW_STAGE=placed
 
 ci-floorplan-selftest: check-floorplan-selftest
 

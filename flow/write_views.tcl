@@ -1,4 +1,4 @@
-# Abstract and timing view of a routed level, for one corner
+# Abstract and timing view of a level, for one corner
 # Each corner is written in a session of its own, since with several loaded
 # every view takes the slow corner's clock-to-output.
 source [file dirname [info script]]/libraries.tcl
@@ -9,20 +9,31 @@ set level $::env(LEVEL)
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
-read_db $::env(RESULTS)/6_final.odb
-set ::clock_tree_built 1
+
+# Placed views, for CI, have ideal clocks and wires estimated from placement
+set placed [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "placed"}]
+if {$placed} {
+  read_db $::env(RESULTS)/3_place.odb
+} else {
+  read_db $::env(RESULTS)/6_final.odb
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
 # The kit has one set of extraction rules, so the slow session extracts and
 # the other corners read the same SPEF.
-set spef $views/$level.spef
-if {$corner eq "slow"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  set spef $views/$level.spef
+  if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
 }
-read_spef $spef
 
 set tag [dict get {slow SS typical TT fast FF} $corner]
 write_timing_model -library_name ${level}_$tag -cell_name $level $views/${level}_$tag.lib

@@ -58,4 +58,4 @@ top-47,harq_buffer,ECO and GDS (sign-off stopped),24.0,0.0,10.4,114,0,not record
 top-48,harq_buffer,GDS and whole sign-off,17.5,0.0,10.4,102,0,not recorded,74284,top_routed.rst
 top-49p,harq_buffer,global route (soft blockages at the channel mouths; not taken),45.0,0.0,8.5,100,not run,not recorded,74312,top_margin.rst
 top-49s,harq_buffer,detailed placement,28.8,0.0,1.2,not run,not run,142108,66707,size_stages.rst
-
+slice-10,harq_slice,detailed placement (CI),14.4,0.0,-1.8,not run,not run,11304,40229,slice_equivalence.rst

@@ -84,3 +84,58 @@ partner in the netlist (unnamed words, such as ``_15158_[40]``), which a
 pairing by name cannot place. The synthesized netlist, before scan and
 placement, was not checked alone, which would tell whether the difficulty
 lies in synthesis or in the layout's changes.
+
+The proof in CI (slice-10)
+--------------------------
+
+Slice-10 is the placement of the current RTL that CI makes (setup WNS
++14.4 ps, TNS 0, hold -1.8 ps with ideal clocks, 40,229 instances, 71% of
+the core). Its netlist was checked again with the job of try 2, and with
+``test_mode`` held at 0 beside ``scan_en``.
+
+The verbose log of the check showed where the search stops. Every register
+of the netlist pairs by name with its RTL register through the synthesis
+stages, so the names were never the trouble. The search was refuted at its
+first link, at the data pin of the first bank queue's head register
+(``g_queue[0].u_queue.head``; the log lines are in ``tools/README.rst``).
+That register loads ``store[read_ptr]``, and the store holds 7 entries, so
+an index of 7 reads past its end. The RTL gives x there, and synthesis picks
+any value. No state after a reset reaches it, since both pointers restart
+at 0 and wrap at 6, but the check had to prove that, and it took the x as a
+value that the netlist must match whatever it is. The reference has more
+such x, in the default arms of multiplexers that no select reaches.
+
+The fix takes an x of the reference as any value, which is what the RTL
+means by it. Nothing else in the job changed: every output but the scan
+outputs is compared, and only ``scan_en`` and ``test_mode`` are held, at 0.
+The options and the check's own lines are in ``tools/README.rst``.
+
+=======  ======================================  ========  =================================
+Try      Job                                     Time      Result
+=======  ======================================  ========  =================================
+4        as 2, with ``test_mode`` held at 0      240 s     no answer (exit 2): search budget
+         (300 s budget, four threads)                      used up, 40,555 points undecided
+5        registers paired one to one             167 s     no answer (exit 2): 879 points
+                                                           differ under pairing by name, and
+                                                           the check names registers that
+                                                           no name pairs
+6        both sides compared only after the      26 s      not equivalent (exit 1): the
+         reset, registers without reset unseen             RTL's drain port register
+                                                           (``u_drain.port``) shows its
+                                                           power-up value on ``drain_addr``
+                                                           after the reset, which that form
+                                                           does not allow
+7        as 4, the reference's x taken as any    16 s      equivalent (exit 0)
+         value
+8        as 7, on a copy of the netlist with     55 s      not equivalent (exit 1), a
+         one inverter made a buffer                        difference on ``rd_rsp_err``
+=======  ======================================  ========  =================================
+
+In try 8 the inverter between the output of ``u_read.rd_rsp_err`` and its
+output buffer became a buffer, by a script outside the project. CI's step
+``ci-equiv`` now passes in about 12 s at four threads, against no answer
+after 995 s before, so its row leaves ``signoff/pending``.
+
+Not checked: the routed netlist (clock tree and hold buffers) and the top,
+which CI does not ask for; a proof that keeps the reference's x as values
+that the netlist must match.

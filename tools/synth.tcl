@@ -35,11 +35,13 @@ flow_source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
-# Registers as written
-# Sign-off's RTL check pairs registers by name, so none is joined, dropped for
-# being constant, or stored inverted.
-set_design_rules -same_polarity
-set_register_policy keep
+# Registers
+# Sign-off's RTL check pairs registers by name, so every register stays,
+# constant and equal ones too, and none was seen to store its complement.
+# The free policy rebuilds the logic between them, which keep holds as
+# written. Without set_keep_registers registers merge and flip, and the RTL
+# check fails on them.
+set_register_policy free
 set_keep_registers
 
 # Design

@@ -146,10 +146,15 @@ models. A test that has not been run says so.
      - The claim is removed. Bank queues hold Qm entries, a full word of a
        new-data block without wrap is written without a read, and the burst
        is shown to pass.
-     - burst (E 8,192 rv2 at 8 and 16 combiner lanes), bank
-       read-modify-write model
-     - burst pass at 16 lanes, burst_accept_min16 16. Not run at 8
-       lanes. bank_rmw_burst16 and bank_rmw_burst8 pass
+     - burst (E 8,192 rv2 as new data and as a retransmission after rv0
+       with its load at full rate, and new data with E > Ncb on both
+       codewords) at 8 and 16 combiner lanes, bank read-modify-write
+       model
+     - 16 lanes pass: burst_accept_min16 16, burst_repeat_accept_min16
+       16, burst_retx_accept_min16 16. 8 lanes fail:
+       burst_accept_min16 16, burst_repeat_accept_min16 14 (below 15),
+       burst_retx_accept_min16 12 (printed only). bank_rmw_burst16 and
+       bank_rmw_burst8 pass
    * - DR-12
      - The locked cell limits are twice the planned sizes (44,000 and
        28,000), so a far larger design would pass the size check.
@@ -183,9 +188,13 @@ models. A test that has not been run says so.
        drain to 760 words in 760 cycles, with no margin. For the margin, an
        assignment that leaves fewer than two slices free or clearing holds
        its codeword to 15 beats in 16.
-     - workload (this transport block on both codewords, llr_accept_min16)
-     - pass: modes sends this transport block on both codewords and checks
-       the words that each drain leaves out and the descriptor's K and F
+     - modes (this transport block eight times on both codewords, read
+       without the filler words, filler_accept_min16)
+     - miss: filler_accept_min16 14 at 16 and at 8 lanes, with a mean of
+       15.99 in 16. Each stream loses two cycles within three about every
+       1,520 cycles, away from the headers and with the pacing off. The
+       spans, the words that each drain leaves out and the descriptor's K
+       and F pass
 
    * - DR-15
      - After a core reset, leftover beats of a load requested before the

@@ -634,8 +634,11 @@ someone other than the RTL's author, with its own scoreboard, and tests the
 slices where they stand. Its runs are workload, retx, modes, wrap, rows,
 burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
 ``make bench`` runs all twelve in the simulator. The workload run prints
-``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max`` and the burst
-run ``burst_accept_min16``. The last three protocol decisions are checked
+``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
+``burst_accept_min16``, ``burst_repeat_accept_min16`` and
+``burst_retx_accept_min16``, and the modes run ``filler_accept_min16``, each
+the fewest transfers on either stream in 16 cycles of held valid over its
+phase. The last three protocol decisions are checked
 at the ports within those runs. In reset_core two core resets come while a flush and a
 load request are unanswered, so the next flush must carry count 1 and every
 beat up to its answer must be dropped. The same run resets the core while
@@ -664,6 +667,94 @@ The modes run sends the transport block of the Fillers example (TBS
 The bench checks each block's parameters, spans, drain order and words
 against the vectors, that each drain leaves out words 319 to 359, and
 through its decoder that the descriptor gives K 6,336 and F 664.
+
+Acceptance beyond the workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Requirement 2 is derived above for first transmissions, so a phase of first
+transmissions at 256QAM on both codewords fails its run below 15. A
+retransmission is paced by the decoder's reads instead (section Throughput),
+so its figure is printed and not judged against 15. Note that the choice of
+8 combiner lanes still needs ``burst_retx_accept_min16`` at 15 or more,
+since the aligned burst with its load is the case that leaves an 8-lane
+combiner no spare cycle.
+
+=============================  ==========================================  ========
+Figure                         Phase                                       Judged
+=============================  ==========================================  ========
+``burst_repeat_accept_min16``  burst: new data with E > Ncb on both        at least
+                               codewords (TBS 8,424 on BG1, one layer, G   15
+                               50,688, so E is twice Ncb = 25,344 and
+                               every word is a read-modify-write), two
+                               transport blocks each
+``filler_accept_min16``        modes: the Fillers transport block eight    at least
+                               times on both codewords, read at full rate  15
+                               by a decoder that leaves out the filler
+                               words (decision 2)
+``burst_retx_accept_min16``    burst: the aligned burst at rv2 after rv0,  printed
+                               three blocks on each codeword, each with    only
+                               its 512 prior words offered at full rate
+=============================  ==========================================  ========
+
+In the retransmission phase fewer than eight blocks are in flight, so no
+stream waits for a slice and the figure shows the slice's own rate at the
+burst. The run also prints the share of offered load beats taken.
+
+Load path cases
+^^^^^^^^^^^^^^^
+
+These cases drive the slice's load path where a prior word can meet the LLRs
+or a cut. Each compares the decoder's reads and the drain with the reference
+model, through the vectors or through the scoreboard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Run and phase
+     - Check
+   * - Load from word 0 with the first LLR beats
+     - retx sends block 0 of the MCS 27 workload at rv2 after rv0
+       (``block_load_front.hex``) 14 times. Row 6 starts at position 269 in
+       word 16 and fills word 17 from its 4th to its 19th LLR. The LLRs are
+       held back after the header or the load after its request, so that word
+       17 reaches the slice from before the block's first LLR beat to about
+       25 cycles after it, whether the slice takes a load beat every cycle or
+       every second cycle.
+     - The decoder reads all 789 words and the drain its 561, against the
+       vectors.
+   * - Word W-1 loaded with codes past Ncb
+     - modes sends ``block_tail.hex`` (BG2, TBS 256, rv3, Ncb 1,800). Word 112
+       comes first in the load, with codes in lanes 8 to 15 (positions 1,800
+       to 1,807) as well as in its own eight.
+     - Lanes 8 to 15 of word 112 read and drain as zero, and its other
+       lanes match the vectors.
+   * - Core reset with prior words taken and not yet written
+     - errors sends a retransmission (TBS 8,424 on BG1, 1,250 prior words
+       offered at full rate) and resets the core after 200 load beats, in a
+       cycle in which ``load_ready`` holds a beat off.
+     - New data then goes to all eight slices, and each slice's decoder
+       reads include every word that the load delivered in the 64 cycles
+       before the reset. No LLR of the new blocks is written there, so every
+       such word must read zero.
+   * - RELEASE with prior words taken and not yet written
+     - errors repeats the case with a RELEASE of the busy slice (found in
+       STATUS) in place of the reset.
+     - The reads of the row above, over every word delivered from 64 cycles
+       before the RELEASE write to 400 cycles after it. STALE must rise by at
+       least 1 and at most the load's length.
+   * - A ``load_empty`` beat that carries codes
+     - errors sends two retransmissions (BG2, TBS 256, rv1, written span
+       words 29 to 91) that the store answers with ``load_empty``, with
+       ``load_data`` 0x7F7F7F7F7F7F7F7F at word 40 and at word 100.
+     - The decoder reads every word, which must hold the LLRs alone, and
+       the descriptor's span must be the written span.
+
+The load case from word 0 cannot keep a bank busy from the ports at the
+moment word 17 arrives, because no other word of this block falls in its
+bank (bank 3) then. The timing of a decision in the load path against a bank
+conflict is left to the bank read-modify-write model.
 
 Reset cases
 ^^^^^^^^^^^

@@ -11,6 +11,7 @@ from model.harq_model import (
     code_blocks,
     header_errors,
     llr_pattern,
+    pack_word,
     segment,
     transmit,
 )
@@ -154,6 +155,16 @@ def block_cases():
                                                  prior=drained(earlier))
     cases["block_rows.hex"] = block_lines(Header(256, 8, 1, 1, 2, 1, 64), seed=6)
     cases["block_burst.hex"] = block_lines(Header(8424, 8, 1, 2, 1, 1, 8192), seed=7)
+
+    # Word W-1 (112) of Ncb 1800 comes first in the load, with codes in its tail lanes 8 to 15 as well
+    tail_word = pack_word([1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 3, 5])
+    cases["block_tail.hex"] = block_lines(Header(256, 4, 1, 3, 2, 0, 1200), seed=8,
+                                          prior=[(112, tail_word)] + drained(first))
+
+    # Block 0 of the MCS 27 workload at rv2 after rv0, with the load from word 0
+    _, earlier = block_lines(Header(1_277_992, 8, 4, 0, 1, 1, WORKLOAD_G), seed=9, lbrm_enable=1, tbs_lbrm=TBS_MAX)
+    cases["block_load_front.hex"] = block_lines(Header(1_277_992, 8, 4, 2, 1, 0, WORKLOAD_G), seed=10,
+                                                prior=drained(earlier), lbrm_enable=1, tbs_lbrm=TBS_MAX)
     return cases
 
 

@@ -10,6 +10,12 @@ module harq_tb;
   localparam int APB_RESET_CYCLES = 8;
   localparam int SETTLE_PCLK = 20;
 
+  // Load start against the LLRs for the load from word 0: a negative offset holds the LLRs back after the header
+  // and a positive one holds the load back after its request, in cycles. With the load taken at one beat in two,
+  // offsets -57 to -27 bring word 17 to the slice from before its first LLR beat to about 25 cycles after it, and
+  // offsets 0 to 12 do the same for a slice that takes a load beat every cycle.
+  int load_front_offset [] = '{-57, -54, -51, -48, -45, -42, -39, -36, -33, -30, -27, 0, 6, 12};
+
   // Clocks and resets
 
   real period_ns = 0.943;
@@ -468,17 +474,20 @@ module harq_tb;
   int case_cw;
   int case_proc;
   int case_gap;
+  int case_beats;
   int cases_asked;
   int cases_done;
   event case_event;
   event case_done_event;
 
-  task automatic run_case(string file, int cw, int proc, int gap_before);
+  // A beat count below zero sends the whole codeword, and any other count stops the stream without llrN_last
+  task automatic run_case(string file, int cw, int proc, int gap_before, int beats = -1);
     int ticket;
     case_file = file;
     case_cw = cw;
     case_proc = proc;
     case_gap = gap_before;
+    case_beats = beats;
     ticket = cases_asked++;
     ->case_event;
     while (cases_done <= ticket)
@@ -489,13 +498,13 @@ module harq_tb;
     forever begin
       while (cases_done >= cases_asked)
         @(case_event);
-      case_runner(case_file, case_cw, case_proc, case_gap);
+      case_runner(case_file, case_cw, case_proc, case_gap, case_beats);
       cases_done++;
       ->case_done_event;
     end
   end
 
-  task automatic case_runner(string file, int cw, int proc, int gap_before);
+  task automatic case_runner(string file, int cw, int proc, int gap_before, int beats);
     logic [63:0] parameter_value [0:31];
     logic [63:0] expected_word [0:2047];
     logic [63:0] hdr;
@@ -537,7 +546,7 @@ module harq_tb;
     if (prior_count != int'(parameter_value[20]))
       fail($sformatf("%s: %0d prior words, parameters say %0d", file, prior_count, parameter_value[20]));
 
-    send(cw, hdr, parameter_value[3][31:0], -1, 1, gap_before, id);
+    send(cw, hdr, parameter_value[3][31:0], beats, beats < 0, gap_before, id);
     wait_serial(id, id);
     if (id < 0) begin
       fail($sformatf("%s: header rejected by the reference", file));
@@ -770,6 +779,13 @@ module harq_tb;
              16.0 * llr_transfers[1] / (llr_valid_cycles[1] + 0.001));
   endtask
 
+  // First transmissions at 256QAM are held to the 15 of 16 of the throughput requirement
+  task automatic check_accept(string name);
+    print_accept(name);
+    if (accept_min() < 15)
+      fail($sformatf("%s: %0d transfers in the worst 16 valid cycles, below 15", name, accept_min()));
+  endtask
+
   // Sustained first transmissions at 256QAM: the first blocks of MCS 27 and MCS 20 at 273 PRBs
   task automatic test_workload();
     int blocks0;
@@ -811,6 +827,23 @@ module harq_tb;
         store_held[key] = 1;
       end
   endfunction
+
+  // Load port share over one phase
+  bit load_watch;
+  int load_watch_offered;
+  int load_watch_taken;
+
+  function automatic void load_watch_clear();
+    load_watch = 1;
+    load_watch_offered = 0;
+    load_watch_taken = 0;
+  endfunction
+
+  always @(posedge clk)
+    if (load_watch && rst_n) begin
+      load_watch_offered += int'(load_valid);
+      load_watch_taken += int'(load_valid && load_ready);
+    end
 
   // Paced part of the retransmission run: from the first time a stream is held off for 16 cycles, which means
   // that no slice is free, until either stream has sent its last beat
@@ -899,6 +932,22 @@ module harq_tb;
       fail($sformatf("retx: %0d load requests for %0d blocks", load_requests, blocks0 + blocks1));
     check_counters("retx");
     u_protocol.check_load_wait(0, "retx, load behind a held drain");
+
+    // Block 0 of MCS 27 at rv2 with its load from word 0. Row 6 starts in word 16 and fills word 17 from its
+    // fourth LLR on, and the load start is swept so that word 17 arrives in the cycles of that and just after.
+    // The slice of each block must have cleared before the next request may leave. Every word is read.
+    dec_read_all = 1;
+    foreach (load_front_offset[i]) begin
+      int offset;
+      offset = load_front_offset[i];
+      load_delay = (offset > 0) ? offset : 0;
+      run_case("block_load_front.hex", 0, 5, (offset < 0) ? -offset : 0, 1120);
+      wait_idle(10000, $sformatf("retx, load from word 0 at offset %0d", offset));
+      cycles(300);
+    end
+    load_delay = 0;
+    dec_read_all = 0;
+    check_counters("retx, load from word 0");
   endtask
 
   // Every Qm and both base graphs, with reads of the last word and past it
@@ -916,6 +965,10 @@ module harq_tb;
     send_tb(1, header_pack(256, 2, 1, 0, 1, 1, 200, 12), random_seed());
     wait_idle(20000, "modes retransmission");
 
+    // Word W-1 loaded first, with codes in the lanes at and above Ncb, which must stay zero
+    run_case("block_tail.hex", 0, 4, 0);
+    wait_idle(10000, "modes, load of word W-1 with codes past Ncb");
+
     // Loaded words 0 to 12 and written words 96 to 109 of 113: the soft-bit span leaves out the longer gap
     // between them (words 13 to 95) and is words 96 to 12
     send_tb(1, header_pack(256, 2, 1, 3, 1, 0, 200, 12), random_seed());
@@ -927,6 +980,20 @@ module harq_tb;
     set_lbrm(1, 256);
     send_tb(0, header_pack(256, 8, 1, 2, 1, 1, 400, 9), random_seed());
     wait_idle(10000, "modes LBRM E > Ncb");
+
+    // The filler transport block again and again on both codewords, read at full rate by a decoder that leaves
+    // out the filler words as the descriptor's K and F allow
+    set_lbrm(0, 0);
+    dec_read_tail = 0;
+    dec_skip_filler = 1;
+    accept_clear();
+    for (int i = 0; i < 8; i++) begin
+      send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, i), random_seed());
+      send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8 + i), random_seed());
+    end
+    wait_idle(40000, "modes, repeated filler transport blocks");
+    check_accept("filler_accept_min16");
+    dec_skip_filler = 0;
     check_counters("modes");
   endtask
 
@@ -1016,10 +1083,39 @@ module harq_tb;
     end
     wait_idle(30000, "burst");
     print_accept("burst_accept_min16");
+
+    // New data with E > Ncb on both codewords: every word is a read-modify-write, which fills an 8-lane combiner
+    accept_clear();
+    for (int i = 0; i < 2; i++) begin
+      send_tb(0, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5 + i), random_seed());
+      send_tb(1, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5 + i), random_seed());
+    end
+    wait_idle(40000, "burst, new data with E > Ncb");
+    check_accept("burst_repeat_accept_min16");
+
+    // The burst as a retransmission after rv0, its load offered at full rate. Requirement 2 does not cover a
+    // retransmission, so the figure is only printed.
+    for (int i = 0; i < 3; i++) begin
+      store_preload(0, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
+      store_preload(1, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
+    end
+    accept_clear();
+    load_watch_clear();
+    for (int i = 0; i < 3; i++) begin
+      send_tb(0, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
+      send_tb(1, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
+    end
+    wait_idle(40000, "burst retransmission");
+    load_watch = 0;
+    print_accept("burst_retx_accept_min16");
+    $display("harq_tb: burst_retx load beats taken on %0.3f of the cycles offered (%0d beats)",
+             real'(load_watch_taken) / (load_watch_offered + 0.001), load_watch_taken);
     check_counters("burst");
   endtask
 
   // Malformed headers, short and long streams, a decoder that never sends its last read
+  int empty_words [2] = '{40, 100};
+
   task automatic test_errors();
     logic [63:0] good;
     logic [63:0] bad;
@@ -1119,6 +1215,193 @@ module harq_tb;
     cycles(40);
     check_counters("errors");
     u_protocol.check_load_wait(1, "errors, load behind a RELEASE");
+
+    // Retransmissions answered with load_empty on a beat that carries codes, at a word inside the written span
+    // and at one outside it
+    dec_read_all = 1;
+    load_empty_data = 64'h7F7F_7F7F_7F7F_7F7F;
+    foreach (empty_words[i]) begin
+      int requests;
+      requests = load_requests;
+      load_empty_addr = empty_words[i];
+      send_tb(1, header_pack(256, 4, 1, 1, 1, 0, 1000, 12 + i), random_seed());
+      wait_idle(10000, $sformatf("errors, load_empty with codes at word %0d", empty_words[i]));
+      if (load_requests != requests + 1)
+        fail($sformatf("errors: %0d load requests for the retransmission answered with load_empty at word %0d",
+                       load_requests - requests, empty_words[i]));
+    end
+    load_empty_addr = -1;
+    dec_read_all = 0;
+    check_counters("errors, load_empty");
+
+    cut_load(0);
+    cut_load(1);
+  endtask
+
+  // A core reset or a RELEASE while the slice still holds prior words that it has taken but not written. New data
+  // then goes to every slice, and the decoder reads each word that the load delivered around the cut, where no
+  // LLR of the new blocks is written, so every one must read zero.
+  int load_taken_addr [$];
+  longint load_taken_cycle [$];
+
+  always @(posedge clk)
+    if (rst_n && load_valid && load_ready && !load_empty) begin
+      load_taken_addr.push_back(int'(load_addr));
+      load_taken_cycle.push_back(cycle);
+      if (load_taken_addr.size() > 512) begin
+        void'(load_taken_addr.pop_front());
+        void'(load_taken_cycle.pop_front());
+      end
+    end
+
+  // The words that the load delivered from the first cycle to the second, once each
+  function automatic void take_cut_words(longint from, longint to);
+    bit listed [int];
+    dec_read_words.delete();
+    foreach (load_taken_addr[i])
+      if (load_taken_cycle[i] >= from && load_taken_cycle[i] <= to && !listed.exists(load_taken_addr[i])) begin
+        listed[load_taken_addr[i]] = 1;
+        dec_read_words.push_back(load_taken_addr[i]);
+      end
+  endfunction
+
+  task automatic cut_load(bit by_release);
+    logic [63:0] retx;
+    logic [31:0] status;
+    logic [31:0] stale;
+    int addr_list [$];
+    logic [63:0] data_list [$];
+    int proc;
+    int serial;
+    int id;
+    int slice;
+    int busy;
+    int sent_before;
+    int waited;
+    int cut_beats;
+    longint cut_from;
+    longint cut_to;
+    string where;
+
+    where = by_release ? "errors, RELEASE with prior words in the slice" : "errors, core reset with prior words in the slice";
+    proc = by_release ? 11 : 10;
+    store_preload(0, header_pack(8424, 8, 1, 0, 0, 1, 20000, proc), 1, random_seed());
+    retx = header_pack(8424, 8, 1, 2, 0, 0, 2048, proc);
+    store_answer(0, proc, 0, segment(retx, lbrm_en, tbs_lbrm), addr_list, data_list);
+    sent_before = load_beats_sent;
+    send(0, retx, random_seed(), -1, 1, 0, serial);
+    wait_serial(serial, id);
+
+    // Cut while the load is at full rate, in a cycle in which the slice holds a beat off
+    waited = 0;
+    while (load_beats_sent - sent_before < 200 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (by_release) begin
+      pclk_cycles(SETTLE_PCLK);
+      u_apb.read(REG_STATUS, status);
+      busy = -1;
+      for (int s = 0; s < 8; s++)
+        if (status[16 + s])
+          busy = (busy < 0) ? s : 8;
+      if (busy < 0 || busy > 7) begin
+        fail($sformatf("%s: STATUS %h does not show exactly one busy slice", where, status));
+        return;
+      end
+      slice = busy;
+      u_apb.read(REG_STALE, stale);
+    end
+    while (!(load_valid && !load_ready) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (load_beats_sent - sent_before >= addr_list.size() || waited >= 5000) begin
+      fail($sformatf("%s: the load ended before the cut (%0d of %0d beats)", where, load_beats_sent - sent_before,
+                     addr_list.size()));
+      return;
+    end
+    cut_from = cycle - 64;
+    cut_beats = load_beats_sent - sent_before;
+    if (by_release) begin
+      u_apb.write(REG_RELEASE, 32'(1 << slice));
+      cut_to = cycle + 400;
+      slot_close(id);
+      cycles(400);
+      take_cut_words(cut_from, cut_to);
+      waited = 0;
+      while (load_beats_sent - sent_before < addr_list.size() && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(300);
+      check_all_free(where);
+      begin
+        logic [31:0] after;
+        u_apb.read(REG_STALE, after);
+        if (after <= stale || after - stale > 32'(addr_list.size()))
+          fail($sformatf("%s: STALE went from %0d to %0d for a load of %0d beats", where, stale, after,
+                         addr_list.size()));
+        stale_count = int'(after);
+      end
+    end else begin
+      core_reset();
+      cut_to = cycle;
+      take_cut_words(cut_from, cut_to);
+      waited = 0;
+      while (awaiting_flush && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(300);
+    end
+    $display("harq_tb: %s: cut after %0d of %0d load beats, %0d words read in every slice", where, cut_beats,
+             addr_list.size(), dec_read_words.size());
+    if (dec_read_words.size() == 0)
+      fail($sformatf("%s: no load word was taken around the cut", where));
+    fill_slices(where);
+    dec_read_words.delete();
+    check_counters(where);
+  endtask
+
+  // New data in each of the eight slices: waves of four blocks on each codeword, whose reads are held back until
+  // the wave is described so that the blocks spread over the slices
+  task automatic fill_slices(string where);
+    bit covered [8];
+    int count;
+    for (int wave = 0; wave < 3; wave++) begin
+      int serial [8];
+      int id;
+      int waited;
+      int described;
+      dec_reads_enabled = 0;
+      for (int i = 0; i < 4; i++) begin
+        send(0, header_pack(8424, 8, 1, 0, 0, 1, 2048, i), random_seed(), -1, 1, 0, serial[i]);
+        send(1, header_pack(8424, 8, 1, 0, 0, 1, 2048, 4 + i), random_seed(), -1, 1, 0, serial[4 + i]);
+      end
+      waited = 0;
+      described = 0;
+      while (waited < 4000 && described < 8) begin
+        @(posedge clk);
+        waited++;
+        described = 0;
+        for (int i = 0; i < 8; i++)
+          if (serial_slot.exists(serial[i]) && serial_slot[serial[i]] >= 0 && slot_described[serial_slot[serial[i]]])
+            described++;
+      end
+      for (int i = 0; i < 8; i++)
+        if (serial_slot.exists(serial[i]) && serial_slot[serial[i]] >= 0 && slot_described[serial_slot[serial[i]]])
+          covered[slot_info[serial_slot[serial[i]]].slice] = 1;
+      dec_reads_enabled = 1;
+      wait_idle(20000, $sformatf("%s, new data in every slice, wave %0d", where, wave));
+      count = 0;
+      foreach (covered[s])
+        count += int'(covered[s]);
+      if (count == 8)
+        break;
+    end
+    if (count != 8)
+      fail($sformatf("%s: new data reached only %0d of the 8 slices", where, count));
   endtask
 
   // Back-pressure on every stream

@@ -103,11 +103,20 @@ module harq_tb_decoder (
     slot_info[id].slice = slice;
     slot_described[id] = 1;
 
-    // Reads: the span in circular order, the buffer's tail words before the final read if asked
-    for (int i = 0; i < info.span_count; i++)
-      span.push_back((info.span_first + i) % s.words);
+    // Reads: the span in circular order, or every word of the buffer, then the extra words and the buffer's tail
+    // words before the final read if asked
+    if (dec_read_all)
+      for (int w = 0; w < s.words; w++)
+        span.push_back(w);
+    else
+      for (int i = 0; i < info.span_count; i++)
+        if (!dec_skip_filler || !filler_word(s, (info.span_first + i) % s.words))
+          span.push_back((info.span_first + i) % s.words);
     if (span.size() == 0)
       span.push_back(0);
+    foreach (dec_read_words[i])
+      if (dec_read_words[i] < s.words)
+        tail.push_back(dec_read_words[i]);
     if (dec_read_tail) begin
       tail.push_back(s.words - 1);
       if (s.words < WORDS_MAX)

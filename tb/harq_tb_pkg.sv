@@ -743,10 +743,17 @@ package harq_tb_pkg;
   int load_delay;
   bit load_hold;
 
+  // Address and data of the beat that answers a request with load_empty; a negative address gives the default
+  int load_empty_addr = -1;
+  logic [63:0] load_empty_data;
+
   // Decoder controls
 
   bit dec_hold_last;
   bit dec_read_tail;
+  bit dec_read_all;
+  bit dec_skip_filler;
+  int dec_read_words [$];
   bit dec_reads_enabled = 1;
   bit dec_abort;
   int dec_reads_issued;

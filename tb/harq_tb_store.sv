@@ -91,6 +91,10 @@ module harq_tb_store (
       b.last = 1;
       b.empty = 1;
       b.data = 64'(int'($urandom));
+      if (load_empty_addr >= 0) begin
+        b.addr = 11'(load_empty_addr);
+        b.data = load_empty_data;
+      end
       beats.push_back(b);
       return;
     end

@@ -14,12 +14,15 @@
     "rtl/slice_control.sv",
     "rtl/slice_drain.sv",
     "rtl/slice_ingress_fifo.sv",
+    "rtl/slice_load_direct.sv",
     "rtl/slice_load_slots.sv",
+    "rtl/slice_load_track.sv",
     "rtl/slice_position.sv",
     "rtl/slice_read.sv",
     "rtl/slice_requantize.sv",
     "rtl/slice_setup.sv",
     "rtl/slice_span.sv",
+    "rtl/slice_spare_word.sv",
     "rtl/slice_steer.sv",
     "rtl/slice_word_issue.sv",
     "rtl/sram_256x64.sv",

@@ -8,7 +8,9 @@ DR-1 to DR-12 are from the first review of the plan. Rows DR-13 to DR-17
 are from a second review of the changed plan, which looked again at the
 load, drain and reset rules. Row DR-18 is a fault that the first workload
 run showed. Rows TS-1 to TS-9 are from a review of the planned size changes
-to the top, made before their RTL. The last column gives the result of the named test or run on
+to the top, and rows SL-1 to SL-9 from a review of the slice's direct load
+write and wrap stop, each made before their RTL. The last column gives the
+result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
 models. A test that has not been run says so.
@@ -43,11 +45,10 @@ models. A test that has not been run says so.
        holds soft bits. The specification derives requirement 2 for first
        transmissions and the decoder-paced rate for retransmissions.
      - workload (llr_accept_min16), retx
-     - workload pass, llr_accept_min16 16. retx miss: retx_accept_mean16
-       9.69 against the derived bound of 11.36, because the slice's load
-       port takes one beat in two (two slots, each held four cycles) and a
-       row that wraps past a buffer end not on a word edge stops the
-       coalescers for up to 6 cycles
+     - workload pass, llr_accept_min16 16. retx pass: retx_accept_mean16
+       11.41 against the derived bound of 11.36, with the direct load write
+       and the spare issue word (SL-1, SL-5). Before them it was 9.69,
+       because the load port took one beat in two
 
    * - DR-3
      - A retransmission's first block waited for its whole prior load (789
@@ -346,3 +347,148 @@ models. A test that has not been run says so.
        option.
      - equivalence of the top netlist, sign-off RTL check, scan shift
      - not yet run (no change made)
+
+   * - SL-1
+     - Every bank write shares the combiner's one write-data register, and
+       its issue stage grants one queue entry a cycle. At the
+       retransmission bound (11.37 of 16) write-backs hold that register on
+       0.36 of cycles, which leaves a direct load write at most 0.64 beats a
+       cycle, while each stream takes 16 LLRs for every prior word, so the
+       bound needs 0.71.
+     - high
+     - The direct load write has its own path: a 64-bit data register, a
+       write select a bank and a 2-to-1 mux in front of each bank's data
+       pins. It takes no grant of the combiner. Bank priority is
+       write-back, row read, direct load write, load read.
+     - retx at 16 and 8 lanes (retx_accept_mean16, share of offered load
+       beats taken), bank read-modify-write model
+     - retx pass at 16 lanes, retx_accept_mean16 11.41 against the bound of
+       11.36. At 8 lanes 11.61 in a build outside make bench. Load beats are
+       taken on 0.62 of the cycles offered at both widths, below the 0.71
+       that the review derived. Counters in a copy of the slice show why:
+       the loads of this run arrive late enough that 55 to 60% of their
+       words are already touched (335 of 561 in slice 7), and the head then
+       waits for one of the two read-modify-write slots, on nearly every
+       cycle that the port is held. bank_rmw pass
+   * - SL-2
+     - A word that no LLR has reached when its beat is accepted can be
+       reached before its write lands. In rv2 of the MCS 27 block row 6
+       starts at position 269 and enters word 17 at its fourth LLR. A prior
+       word 17 decided at acceptance and held for bank 3 behind write-backs
+       is written after the row's read of word 17 (the prior is lost) or
+       after its write-back (the LLRs are lost).
+     - high
+     - The head of the direct queue is decided in every cycle in which it
+       waits, from a frontier 16 ranks past the rank register, and one
+       cycle before its bank pins, for a bank that then gets no command
+       from the combiner. A word reached meanwhile goes to the
+       read-modify-write.
+     - directed retx: load from word 0 with the first LLR beat and a
+       write-back held on bank 3 in cycles 17 to 22. Bank model blocks 3
+       and 4
+     - bank_rmw pass, and a variant that decides once at acceptance fails
+       (direct write lands on a touched word, block 4). Directed test not
+       yet run
+   * - SL-3
+     - No state of the slice could tell untouched words. A 2,048-bit map
+       takes the slice past the 7,200 flops of its 12 chains, and a plain
+       range from a row's start word to its frontier collapses once the row
+       has walked its whole buffer (TBS 32 with LBRM, Ncb 48, Qm 2, rv1, G
+       204: word 2 called untouched at column 30 though both rows wrote it).
+     - high
+     - A start word and a frontier word a row, the range taken circularly
+       once the frontier has passed the buffer end, and a lap flag a row set
+       when the frontier comes round to the word before the start word,
+       after which every word is touched. No word is touched during set-up.
+       The rule errs only towards the read-modify-write.
+     - wrap, with heavy-repetition blocks sent again as retransmissions and
+       the load held back past the lap. Bank model block 6
+     - bank_rmw pass. Without the lap flag block 6 fails (tracker reports
+       a touched word as untouched). Directed test not yet run
+   * - SL-4
+     - At 8 combiner lanes a block whose words are all read-modify-writes
+       uses the whole combiner, so the aligned burst sent as a
+       retransmission with its load at full rate gives 14 of 16 in the bank
+       model. The burst, workload and filler runs of the testbench send new
+       data and cannot show this.
+     - medium
+     - COMBINE_LANES stays 16. It moves to 8 only when the two runs listed
+       here give at least 15 of 16 at 8 lanes.
+     - burst at 8 and 16 lanes with the burst as a retransmission whose
+       load runs at full rate, and new data with E > Ncb − F' on both
+       codewords at 256QAM (TBS 8,424, one layer, G 50,688).
+       bank_rmw_burst8 and bank_rmw_burst16
+     - bank_rmw_burst8 15 and bank_rmw_burst16 16 with the direct load
+       write. At 8 lanes, in a build outside make bench, all twelve runs
+       pass (burst_accept_min16 16). The two burst cases not yet run
+   * - SL-5
+     - A row that wraps past a buffer end that is not on a word edge has
+       only Ncb mod 16 LLRs in word W − 1 (3 at Ncb 12,611) and must leave
+       it while its issue word still waits for the combiner. The front end
+       then stops for up to 6 cycles, because the rows advance together.
+     - medium
+     - One spare issue word shared by the rows, offered each cycle to a row
+       whose fill word is word W − 1, else to a held row. Its queue entry
+       follows the row's older issue word and precedes any newer one, the
+       combiner frees it when it takes it, and a row stops as before while
+       the spare is taken. The entry marks the spare in its source field,
+       so the queues stay 13 bits wide.
+     - retx at 8 and 16 lanes, counting cycles with a held row. Directed
+       rv2 at Ncb 12,611 with prior word 787 loaded in the cycle that the
+       row leaves it
+     - retx and wrap pass at both widths. Counters in a copy of the slice
+       at 16 lanes: in retx no busy cycle has a held row and each slice
+       uses the spare once or twice, and in wrap slice 0 still has 38 held
+       cycles in 4,703. Directed test not yet run
+   * - SL-6
+     - The load port's ready cannot depend on the address, and with two
+       slots shared by both kinds of prior word a word that waits for its
+       read-modify-write holds one slot, so the other turns over one beat
+       in two.
+     - medium
+     - A direct queue of two entries apart from the two read-modify-write
+       slots. A touched head moves to a free slot at once, so only a head
+       that finds both slots full holds back the words behind it.
+     - retx (share of offered load beats taken), burst as a retransmission
+       with its load. Bank model burst runs
+     - bank_rmw_burst16 and bank_rmw_burst8: 63 of 64 prior words written
+       directly, the load ends at LLR beat 119 and 118. retx share 0.62,
+       limited by the two slots when most words are touched (SL-1), so more
+       slots are the next step if the share must rise. Burst as a
+       retransmission not yet run
+   * - SL-7
+     - The done rule and the flush did not cover a direct path. A direct
+       word kept across a forced release or a core reset could land after
+       the clear had passed its address (word 700, bank 3, address 87 is
+       cleared in the 88th cycle), leaving a free slice that is not zero. A
+       beat with load_empty carries no word but could still be written.
+     - medium
+     - The block is done only once the direct queue and its write register
+       are empty. Both are emptied with the slots at a release or a core
+       reset, no direct write is decided while the clear runs, and a beat
+       with load_empty takes no entry.
+     - reset_core and errors (release) with a direct word held behind a
+       write-back. retx answered by load_empty with nonzero load_data and
+       load_addr inside the span, words outside the span read zero
+     - reset_core and errors pass without the held direct word. Bank model
+       checks an empty direct path at the end of every block. Directed
+       tests not yet run
+   * - SL-8
+     - Combining code 0x8 into a cleared position gives 0x0, but a direct
+       write would keep 0x8, so a lane that no LLR reaches would drain
+       differently by path.
+     - low
+     - Both load paths clear bit 3 of each lane whose magnitude index is 0.
+       The interface states that a load code 0x8 is taken as 0x0.
+     - directed retx with 0x8 in a lane that no LLR reaches, drain compared
+       with the model
+     - not yet run
+   * - SL-9
+     - Codes at positions at or above Ncb in the last word of a load (lanes
+       3 to 15 of word 788 at Ncb 12,611) were combined or would be written
+       as they came, against the rule that those positions stay zero.
+     - low
+     - Both load paths drop the codes of word W − 1 in lanes Ncb mod 16 to
+       15.
+     - modes, with a load of word W − 1 whose tail lanes are not zero
+     - not yet run

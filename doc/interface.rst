@@ -111,6 +111,16 @@ request made before the reset can carry the same tag as a new one. The
 answer to an earlier flush is one of the beats dropped. After that a beat
 whose tag does not match the oldest open request is dropped and counted.
 
+An answer carries each word of the block at most once. A prior word that no
+LLR has reached yet is written into the buffer as it arrives, so a second
+copy of it would replace the first rather than add to it. In every load
+word, code 0x8 (sign set, magnitude index 0) is taken as 0x0, and in word
+ceil(Ncb/16) − 1 the codes at positions at or above Ncb are dropped, so
+those positions read zero whatever the store sends. A beat with
+``load_empty`` writes nothing, whatever ``load_data`` and ``load_addr``
+hold. The order of words within an answer stays free, and ``load_ready``
+may fall on any beat.
+
 The flush count is 0 after power-up and once a flush has been answered. A
 core reset raises it by one (modulo 256) when the last flush request had
 transferred and its answer had not, counting the transfers made before the

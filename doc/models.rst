@@ -14,15 +14,15 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          2,152,128   120 s        pass
-slice_lifecycle_pair   two codewords          699,132     28 s         pass
-bank_rmw               collision size         2,031       under 1 s    pass
-bank_rmw_burst16       aligned burst, 16      549         19 s         pass
-bank_rmw_burst8        aligned burst, 8       654         19 s         pass
+slice_lifecycle        process reuse          2,152,128   131 s        pass
+slice_lifecycle_pair   two codewords          699,132     27 s         pass
+bank_rmw               collision size         14,761      1 s          pass
+bank_rmw_burst16       aligned burst, 16      523         22 s         pass
+bank_rmw_burst8        aligned burst, 8       535         21 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took 4 min 14 s,
+compiled with ``gcc -O2 -mcx16``. The whole target took 4 min 27 s,
 including one run for each of the flush count, the lost-invalidate set and
 the load's wait for older blocks with that rule turned off, each of which
 must fail. The two-codeword script sends two retransmissions and no new
@@ -49,15 +49,21 @@ once a cycle:
   address inside the bank and a direct-write flag;
 * the combiner's read stage, the SRAM read with one cycle of latency, the
   combine and the write-back, with the combiner shared by all banks;
-* two load slots that hold prior words from the load port until their
+* the direct load path: a two-entry queue for the prior words from the
+  load port, its head decided every cycle, and a write register that
+  writes a decided word into its bank in the next cycle;
+* the tracker of touched words: each row's start word, its frontier (the
+  word of its next LLR) and its lap flag;
+* two load slots that hold touched prior words until their
   read-modify-write;
 * the SRAM words, each soft bit carrying the set of contributions that
-  have been added into it (prior, first pass, second pass).
+  have been added into it (the prior and one for each pass of the rows over
+  the buffer, up to five).
 
 Word w is in bank (w + w div 8) mod 8 at address w div 8, as in the plan.
 The stalls and bypasses are the plan's and no others: the hazard hold, the
-write without a read of a full new-data word, the single combiner and the
-queue back-pressure on the LLR stream. The demapper and the store may
+write without a read of a full new-data word, the direct load write, the
+single combiner and the queue back-pressure on the LLR stream. The demapper and the store may
 leave a cycle empty at any point in the small configuration.
 
 Each run ends with these checks, and any assertion on the way fails it:
@@ -68,6 +74,13 @@ Each run ends with these checks, and any assertion on the way fails it:
   from the cleared value zero, with the default quantizer;
 * a word past ceil(Ncb/16) stays zero, and a direct write only ever lands
   on a zero word;
+* a direct load write lands only on a word for which no LLR has passed the
+  rank register and which no coalescer buffer, queue entry, combine stage
+  or soft bit holds anything of, and at its landing the bank has no
+  write-back and no row word at the head of its queue;
+* whenever the tracker reports a word as untouched, that exact test holds;
+* a prior word waits on the direct path for fewer than 40 cycles (255 in
+  the aligned burst), and the direct path is empty when the block ends;
 * no bank queue overflows, and the pipeline never stops while it holds
   work (the progress check), nor holds off a stream while it is idle.
 
@@ -82,13 +95,14 @@ banks x words           2 x 2                8 x 64
 lanes a word            2                    16
 coalescer buffers       2 a row              2 a row
 bank queue depth        2                    8
+direct queue            2                    2
 load slots              2                    2
 combiner                one read a cycle     one read a cycle (16 lanes) or one
                                              every two cycles (8 lanes)
 stalls                  any cycle            none, every stream always valid
 ======================  ===================  ======================================
 
-The collision size runs six blocks. Each is chosen so that two
+The collision size runs seven blocks. Each is chosen so that two
 contributions meet in one word or position:
 
 ==  =======================================================================
@@ -103,7 +117,11 @@ contributions meet in one word or position:
     time against the LLRs
 4   retransmission with wrap, Ncb 6, E 8, load of words 0 to 2: positions
     0 and 1 take a prior and two LLRs
-5   retransmission answered by an empty load
+5   retransmission answered by an empty load, whose beat carries no word
+6   retransmission with rows that pass the buffer end twice, Ncb 5, k0 4,
+    E 20: at beat 6 row 0 has written word 1 while neither row's range
+    from start word to frontier holds it, so only the lap flag keeps it
+    touched
 ==  =======================================================================
 
 The aligned burst places the eight rows 64 words apart, so that all eight
@@ -167,6 +185,8 @@ retransmission, full-rate load        16 lanes     2           3
 retransmission, full-rate load        8 lanes      2           0
 same, combiner prefers row entries    16 lanes     2           16
 same, combiner prefers row entries    8 lanes      2           14
+same, with the direct load write      16 lanes     2           16
+same, with the direct load write      8 lanes      2           15
 one buffer a row, new data            16 or 8      1           8
 ====================================  ===========  ==========  ===========
 
@@ -184,8 +204,12 @@ in eight, and the stream falls to 3 of 16. If the read stage first serves
 a bank whose head entry points to a coalescer buffer, the rows keep 16 of
 16 at 16 lanes and the load takes the spare reads. At 8 lanes the rows use
 every read of the burst, so the load then waits until the burst has
-passed (14 of 16). The slice's combiner takes this priority. It changes
-no result, since the order of a prior against the LLRs is free.
+passed (14 of 16). The slice's combiner takes this priority, and the model
+now has it on by default. It changes no result, since the order of a prior
+against the LLRs is free. With the direct load write, 63 of the 64 prior
+words go straight into their banks, the combiner is left to the rows, and
+8 lanes give 15 of 16. The load then ends at LLR beat 118 (8 lanes) or 119
+(16 lanes) of 160.
 
 Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -196,9 +220,20 @@ The plan leaves these points open, and the model fixes them as follows:
   high when every row's current buffer is free or still filling its word,
   and every bank queue has room for all words that the beat completes.
   A pop in the same cycle does not count.
-* load_ready is high when a load slot is free, so it never depends on
-  load_addr. A slot enters its bank queue one cycle later, in the room
-  that the rows left.
+* load_ready is high when the direct queue has room, so it never depends
+  on load_addr. A beat is decided from the next cycle on.
+* The head of the direct queue is decided at the end of every cycle. A
+  touched word moves to a free slot, which enters its bank queue one cycle
+  later, in the room that the rows left. An untouched word becomes a direct
+  write when, after this cycle's pushes, its bank has no write-back in the
+  next cycle and no row word at the head of its queue. The write lands at
+  the start of the next cycle, before the read stage, which then leaves
+  that bank alone, so a load word at the head waits one cycle.
+* A row's range runs from its start word to the word of its next LLR
+  inclusive, circularly once it has passed the buffer end. An LLR of the
+  model reaches its coalescer in the beat that takes it, so the model needs
+  no margin past the rank register. The slice's frontier is 16 ranks past
+  it, for the position stages and the cycles up to the write.
 * A bank port does one access a cycle. The write-back has a fixed slot
   two cycles after the read (three at 8 lanes) and always wins. A read may
   start in the cycle between, so a bank completes one read-modify-write
@@ -210,7 +245,7 @@ The plan leaves these points open, and the model fixes them as follows:
   written from its buffer in its bank's free cycle, without the combiner.
   The tail word of a buffer whose Ncb is not a multiple of 16 is never
   full, so it is always read first.
-* A prior word is combined into all sixteen lanes of its word.
+* A prior word read-modify-write combines all lanes of its word.
 
 Findings
 ^^^^^^^^
@@ -243,6 +278,16 @@ B5  Three contributions on one position end in an order-dependent    wrap
     value (block 4): a prior of -7 with LLRs +7 and +7 ends at 0 or
     at +7, and a prior of +1 with LLRs +1 and +2 ends at +2 or +3.
     The test accepts exactly those outcomes.
+B6  A direct load write decided once, when its beat is accepted,     retx
+    lands after a row has reached its word (block 4), so a prior
+    word is written over LLRs or read as zero by a row. The test
+    loads from word 0 with the first LLR beat and holds a
+    write-back on the word's bank until the row reaches it.
+B7  Without the lap flag, a row that passes the buffer end twice     wrap
+    (block 6) leaves out of its range a word that it has written,
+    and the tracker calls it untouched. The test sends a block
+    with heavy repetition as a retransmission whose load comes
+    after the rows have passed their start.
 ==  ===============================================================  ==========
 
 Case B5 comes from requantizing after every addition. Adding +7 to +7
@@ -261,6 +306,16 @@ the decoder's reads or the drain. None of them shares a bank with the
 combine state: the decoder and the drain only use done slices. The aligned
 burst runs with no stalls and only the one alignment, so its figures are
 for that pattern alone.
+
+Nor does it contain a forced release or a core reset in mid-block, so the
+flush of the direct path is left to the testbench (reset_core, errors) and
+to the life-cycle model, which counts a block as done only once its whole
+load is in the banks. The prior codes of the model are never 0x8 and are
+zero at positions at or above Ncb, so the clearing of bit 3 and of the tail
+lanes on the load paths is not checked here. The model's LLRs have no
+position stages, so its tracker needs no margin and the slice's margin of
+16 ranks is not checked by the model either, only argued in the
+specification (Slice units).
 
 Slice life cycle
 ----------------

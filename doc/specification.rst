@@ -36,10 +36,13 @@ About 190,000 instances are placed in all. The parameter that moves the
 slice's size most is COMBINE_LANES, the width of its combiner, planned at
 16 and accepted from 8 to 16. The first synthesis gave 31,681 cells at 16
 lanes and 30,101 at 8, so the lane count moves the slice by only 5% and
-cannot bring it near 22,000. We keep 16 lanes: at 8, the bank model gives
-14 accepted beats in 16 for an aligned burst of a retransmission whose load
-arrives at full rate, below the 15 that the throughput requirement needs,
-while 16 lanes give 16. The slice is over its planned size for other
+cannot bring it near 22,000. We keep 16 lanes. A block whose words all
+take a read-modify-write keeps an 8-lane combiner busy on every cycle at
+full stream rate, so 8 lanes leave the throughput requirement no margin.
+For the aligned burst of a retransmission whose load arrives at full rate
+the bank model gives 15 accepted beats in 16 at 8 lanes and 16 at 16 lanes
+(14 and 16 before the direct load write). The RTL still builds and passes
+the testbench at 8 lanes. The slice is over its planned size for other
 reasons (coalescers, position generators and span tracking), which the
 review table records.
 
@@ -202,7 +205,7 @@ Slice units
 #. Position generators, one a row, each walking ranks from its start.
 #. Coalescers, one a row, double-buffered: sixteen 4-bit slots, a lane mask
    and the word address. A word is issued when the row leaves it and at
-   block end.
+   block end. One spare issue word is shared by the rows (see below).
 #. Bank queues, one a bank, each deep enough for Qm words. No fixed bank map
    spreads every row spacing: rows 64 words apart (BG1, Zc 384, rv2, E
    8,192) all land in one bank together, so that bank takes all Qm words of
@@ -212,9 +215,10 @@ Slice units
    word whose read-modify-write is in flight is held in its queue until the
    write is done. A full word of a new-data block without wrap is written
    without a read, which halves the bank traffic of the aligned burst.
-#. Load words enter the same queues as one more read-modify-write each, in
-   any order relative to the LLRs. The block is done when its E LLRs and
-   its load have both been combined.
+#. Prior words from the load port, in any order relative to the LLRs. A
+   word that no LLR can reach before it lands is written directly into its
+   bank, and the others take one more read-modify-write each (see below).
+   The block is done when its E LLRs and its load are all in the banks.
 #. Span tracking of the written span and the soft-bit span.
 #. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
    an output register with the sixteen codes.
@@ -224,6 +228,86 @@ Slice units
 
 In the done state the decoder's reads win a bank over the drain, so a read
 never waits. Combining and clearing slices see no decoder or drain traffic.
+
+Prior words and the direct load write
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A prior word whose positions no LLR of the block has reached is known to
+sit on a cleared word, so it can be written as it is. The slice writes such
+a word straight into its bank, on a write path of its own: a 64-bit data
+register, a write select a bank and a 2-to-1 mux in front of each bank's
+data pins. It takes no grant of the combiner, which keeps the combiner and
+its write-back register for the LLRs and for the prior words that the rows
+have reached.
+
+Every load beat that carries a word enters the direct queue, two entries
+deep. ``load_ready`` is registered and is high while that queue will have
+room. In every cycle the slice decides the head of the queue:
+
+* an untouched word becomes a direct write if its bank is free in the next
+  cycle, and otherwise waits and is decided again in the next cycle;
+* a touched word moves to one of the two read-modify-write slots, whose
+  entries enter the bank queues as before, or waits while both are taken.
+
+A word is untouched when no active row (rows 0 to Qm − 1) touches it. Row j
+keeps the word of its first position, s_j, and a frontier word f_j, the
+word of the position 16 ranks past its rank register. A row advances at
+most 4 ranks a cycle, and the frontier is at most three cycles old when a
+direct write lands in the SRAM, so no LLR can pass the frontier before its
+word is written. Before the row's frontier has passed the end of the buffer
+it touches the words s_j ≤ w ≤ f_j, and after that the words w ≥ s_j or
+w ≤ f_j. A row whose frontier has come round to the word before its start
+word (f_j + 1 ≥ s_j after passing the end) has reached every word, and its
+lap flag makes every word touched until the block ends. During the block
+set-up every word is untouched, since no LLR enters before the set-up is
+done. For example, in rv2 of the MCS 27 block row 6 starts at position 269
+in word 16, and its first frontier is position 285 in word 17, so prior
+words 16 and 17 take the read-modify-write even when they arrive with the
+first LLR beat. The rule only errs on the safe side: a word that it calls
+touched may still be untouched and then merely takes the slower path.
+
+The bank priority is the combiner's write-back, then a read for a row word,
+then the direct load write, then a read for a load word. A direct write is
+decided for the next cycle only when its bank gets no write-back then and
+has no row word at the head of its queue. In that cycle the combiner holds
+back a load word at the head of that bank's queue, except while both
+read-modify-write slots are full, when the direct write waits instead so
+that the slots can drain.
+
+Both load paths clear bit 3 of every lane whose magnitude index is 0, so
+code 0x8 becomes 0x0 as a read-modify-write into a cleared position gives
+it, and they drop the codes of word W − 1 at positions at or above Ncb
+(lanes Ncb mod 16 to 15 when Ncb is not a multiple of 16).
+
+A forced release or a core reset empties the direct queue, its write
+register and the slots, a cycle ahead of the other units for the core
+reset, as the slots already were. No direct write is decided while the
+clear runs, and a beat with ``load_empty`` takes no entry. The block is
+done only once the direct queue and its write register are empty, with the
+conditions above.
+
+Spare issue word. A row that must leave its fill word while its own issue
+word still waits for the combiner stops the whole front end, because the
+rows advance together. At a buffer end that is not on a word edge a row
+spends only Ncb mod 16 LLRs in word W − 1 (3 at Ncb 12,611) and then opens
+word 0, and the stop lasted up to 6 cycles. One spare issue word, shared by
+the rows, is therefore offered each cycle to one row: a row whose fill word
+is word W − 1 first, else a row that is held. The offered row leaves into
+the spare when its issue word is busy. The spare's queue entry goes in
+after the row's older issue word and ahead of any newer one, it is freed
+when the combiner takes it, and a row that needs the spare while it is
+taken stops as before.
+
+=====================  =======  =============================================
+Store                  Entries  Holds
+=====================  =======  =============================================
+direct queue           2        prior words from the load port
+direct write register  1        the word decided for the next cycle
+read-modify-write      2        touched prior words until the combiner takes
+slots                           them
+spare issue word       1        a row's word while its issue word is busy
+bank queues            8 each   pointers to row, spare and slot words
+=====================  =======  =============================================
 
 Protocol decisions
 ------------------

@@ -12,24 +12,32 @@ const
   BUFFERS: 2;
   QUEUE_DEPTH: 2;
   LOAD_SLOTS: 2;
+  DIRECT_DEPTH: 2;
+  DIRECT_WAIT_LIMIT: 40;
   COMBINE_CYCLES: 1;
-  MAX_ROW_LLRS: 5;
+  MAX_ROW_LLRS: 10;
   MAX_LOAD_WORDS: 4;
   SCENARIO_FIRST: 0;
-  SCENARIO_LAST: 5;
+  SCENARIO_LAST: 6;
   ENVIRONMENT_STALLS: true;
   TRACK_WINDOW: false;
   HAZARD_HOLD: true;
-  ROW_PRIORITY: false;
+  ROW_PRIORITY: true;
+  DIRECT_LOAD: true;
 
   WORDS: BANKS * BANK_WORDS;
   POSITIONS: WORDS * LANES;
   WINDOW: 16;
 
-  -- contribution bits kept beside every soft bit
+  -- contribution bits kept beside every soft bit, one for the prior and one
+  -- for each pass of the rows over the buffer
   FROM_PRIOR: 1;
   FROM_PASS0: 2;
   FROM_PASS1: 4;
+  FROM_PASS2: 8;
+  FROM_PASS3: 16;
+  FROM_PASS4: 32;
+  CONTRIBUTIONS: 6;
 
 type
   row_t: 0..ROWS-1;
@@ -39,6 +47,9 @@ type
   word_t: 0..WORDS-1;
   lane_t: 0..LANES-1;
   slot_t: 0..LOAD_SLOTS-1;
+  direct_index_t: 0..DIRECT_DEPTH-1;
+  direct_count_t: 0..DIRECT_DEPTH;
+  direct_wait_t: 0..DIRECT_WAIT_LIMIT;
   depth_t: 0..QUEUE_DEPTH;
   index_t: 0..QUEUE_DEPTH-1;
   llr_count_t: 0..MAX_ROW_LLRS;
@@ -46,7 +57,7 @@ type
   age_t: 0..COMBINE_CYCLES;
   wide_t: 0..65535;
   code_t: -7..7;
-  ghost_t: 0..7;
+  ghost_t: 0..63;
   window_count_t: 0..WINDOW;
 
   soft_t: record
@@ -69,6 +80,18 @@ type
   slot_state_t: enum { SLOT_FREE, SLOT_WAITING, SLOT_QUEUED, SLOT_COMBINING };
   load_slot_t: record
     status: slot_state_t;
+    word: word_t;
+    data: word_data_t;
+  end;
+
+  -- prior word on the direct path, in its queue or decided for a plain write
+  direct_word_t: record
+    word: word_t;
+    data: word_data_t;
+  end;
+
+  direct_command_t: record
+    valid: boolean;
     word: word_t;
     data: word_data_t;
   end;
@@ -126,6 +149,13 @@ var
   coalescer: array [row_t] of array [buffer_t] of coalescer_t;
   current: array [row_t] of buffer_t;
   load_slot: array [slot_t] of load_slot_t;
+  direct_queue: array [direct_index_t] of direct_word_t;
+  direct_count: direct_count_t;
+  direct_command: direct_command_t;
+  direct_wait: direct_wait_t;
+  direct_writes: 0..MAX_LOAD_WORDS;
+  load_end_beat: llr_count_t;
+  lap: array [row_t] of boolean;
   queue: array [bank_t] of queue_t;
   combine_stage: combine_stage_t;
   write_stage: write_stage_t;
@@ -219,8 +249,16 @@ begin
 end;
 
 function pass_bit(j: row_t; i: wide_t): ghost_t;
+var pass: wide_t;
 begin
-  if rank(j, i) / scenario.ncb = 0 then return FROM_PASS0; else return FROM_PASS1; end;
+  pass := rank(j, i) / scenario.ncb;
+  if pass = 0 then return FROM_PASS0;
+  elsif pass = 1 then return FROM_PASS1;
+  elsif pass = 2 then return FROM_PASS2;
+  elsif pass = 3 then return FROM_PASS3;
+  end;
+  assert pass = 4 "more than five passes";
+  return FROM_PASS4;
 end;
 
 -- Test values
@@ -283,6 +321,12 @@ begin
   elsif number = 5 then
     scenario.ncb := 8; scenario.k0 := 1; scenario.row_length := 4;
     scenario.ndi := false;
+  -- retransmission whose rows pass the buffer end twice, E/Qm = 2 Ncb: at
+  -- beat 6 row 0 has written word 1, yet both rows' ranges from start word
+  -- to frontier leave it out, so only the lap flag keeps it touched
+  elsif number = 6 then
+    scenario.ncb := 5; scenario.k0 := 4; scenario.row_length := 10;
+    scenario.ndi := false; scenario.load_first := 0; scenario.load_count := 3;
 
   -- aligned burst: rows 64 words apart, all land in one bank together
   elsif number = 10 then
@@ -303,8 +347,7 @@ begin
     scenario.row_spacing := scenario.row_length;
   end;
   scenario.wrap := ROWS * scenario.row_length > scenario.ncb;
-  assert scenario.row_spacing * (ROWS - 1) + scenario.row_length <= 2 * scenario.ncb "too many passes";
-  assert scenario.row_length <= scenario.ncb "a row passes one position twice";
+  assert scenario.k0 + scenario.row_spacing * (ROWS - 1) + scenario.row_length <= 5 * scenario.ncb "too many passes";
   assert buffer_words() <= WORDS "buffer larger than the banks";
 end;
 
@@ -340,38 +383,50 @@ begin
   return 0;
 end;
 
--- True when some order of the position's contributions gives code
+-- True when some order of the position's contributions gives code. The
+-- search keeps, for every subset of the contributions, the codes that some
+-- order of that subset reaches from the cleared value.
+function contribution_weight(k: wide_t): ghost_t;
+begin
+  if k = 0 then return FROM_PRIOR;
+  elsif k = 1 then return FROM_PASS0;
+  elsif k = 2 then return FROM_PASS1;
+  elsif k = 3 then return FROM_PASS2;
+  elsif k = 4 then return FROM_PASS3;
+  else return FROM_PASS4;
+  end;
+end;
+
 function order_gives(w: word_t; l: lane_t; code: code_t): boolean;
 var
   bits: ghost_t;
-  weight: ghost_t;
-  count: 0..3;
-  value: array [0..2] of code_t;
-  folded: code_t;
+  value: array [0..CONTRIBUTIONS-1] of code_t;
+  reach: array [ghost_t] of array [code_t] of boolean;
 begin
   bits := contributions(w, l);
-  count := 0;
-  for bit: 0..2 do
-    weight := bit = 0 ? FROM_PRIOR : (bit = 1 ? FROM_PASS0 : FROM_PASS1);
-    if has(bits, weight) then
-      value[count] := contribution_code(w, l, weight);
-      count := count + 1;
+  for k := 0 to CONTRIBUTIONS - 1 do
+    if has(bits, contribution_weight(k)) then
+      value[k] := contribution_code(w, l, contribution_weight(k));
+    else
+      value[k] := 0;
     end;
   end;
-  if count = 0 then return code = 0; end;
-  if count = 1 then return code = value[0]; end;
-  if count = 2 then return code = combine(value[0], value[1]); end;
-  for a: 0..2 do
-    for b: 0..2 do
-      for c: 0..2 do
-        if a != b & b != c & a != c then
-          folded := combine(combine(value[a], value[b]), value[c]);
-          if folded = code then return true; end;
+  for subset: ghost_t do
+    for c: code_t do reach[subset][c] := false; end;
+  end;
+  reach[0][0] := true;
+  for subset: ghost_t do
+    for c: code_t do
+      if reach[subset][c] then
+        for k := 0 to CONTRIBUTIONS - 1 do
+          if has(bits, contribution_weight(k)) & !has(subset, contribution_weight(k)) then
+            reach[subset + contribution_weight(k)][combine(c, value[k])] := true;
+          end;
         end;
       end;
     end;
   end;
-  return false;
+  return reach[bits][code];
 end;
 
 procedure check_buffer();
@@ -423,6 +478,108 @@ begin
   load_slot[s].status := SLOT_FREE;
 end;
 
+procedure pop_direct();
+begin
+  for k: direct_index_t do
+    if k + 1 < direct_count then
+      direct_queue[k] := direct_queue[k + 1];
+    end;
+  end;
+  direct_count := direct_count - 1;
+  undefine direct_queue[direct_count];
+end;
+
+-- Tracker of the words that the LLRs have reached
+--
+-- A row's range runs from its start word to the word of its next LLR (the
+-- rank register) inclusive, circularly once it has passed the buffer end,
+-- and a row that has come round to its start word again has reached every
+-- word. An LLR of the model reaches its coalescer in the beat that takes
+-- it, so the frontier needs no margin past the rank register.
+function start_word(j: row_t): word_t;
+begin
+  return position(j, 0) / LANES;
+end;
+
+function front_word(j: row_t): word_t;
+begin
+  return position(j, beats) / LANES;
+end;
+
+function front_wrapped(j: row_t): boolean;
+begin
+  return position(j, 0) + beats >= scenario.ncb;
+end;
+
+procedure update_laps();
+begin
+  for j: row_t do
+    if front_wrapped(j) & front_word(j) + 1 >= start_word(j) then
+      lap[j] := true;
+    end;
+  end;
+end;
+
+function tracker_touched(w: word_t): boolean;
+begin
+  for j: row_t do
+    if lap[j] then return true; end;
+    if front_wrapped(j) then
+      if w >= start_word(j) | w <= front_word(j) then return true; end;
+    else
+      if w >= start_word(j) & w <= front_word(j) then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- Exact test: no LLR of the word has passed the rank register, and no
+-- buffer, queue entry, combine stage or soft bit holds anything of it
+function word_untouched(w: word_t): boolean;
+var b: bank_t; a: address_t;
+begin
+  b := bank_of(w);
+  a := address_of(w);
+  for j: row_t do
+    for i := 0 to scenario.row_length - 1 do
+      if i < beats then
+        if position(j, i) / LANES = w then return false; end;
+      end;
+    end;
+    for k: buffer_t do
+      if coalescer[j][k].status != BUF_FREE then
+        if coalescer[j][k].word = w then return false; end;
+      end;
+    end;
+  end;
+  for x: index_t do
+    if x < queue[b].count then
+      if queue[b].entry[x].address = a then return false; end;
+    end;
+  end;
+  if combine_stage.valid then
+    if combine_stage.bank = b & combine_stage.address = a then return false; end;
+  end;
+  if write_stage.valid then
+    if write_stage.bank = b & write_stage.address = a then return false; end;
+  end;
+  for l: lane_t do
+    if sram[b][a][l].ghost != 0 | sram[b][a][l].code != 0 then return false; end;
+  end;
+  return true;
+end;
+
+-- A write decided now lands next cycle, when the bank must have no
+-- write-back and no row word at the head of its queue. A load word there
+-- waits for the cycle after.
+function bank_open(b: bank_t): boolean;
+begin
+  if write_stage.valid then
+    if write_stage.bank = b then return false; end;
+  end;
+  return queue[b].count = 0 | queue[b].entry[0].source = FROM_LOAD;
+end;
+
 -- A word leaves the row at its last LLR for that word
 function row_issues(j: row_t; i: wide_t): boolean;
 begin
@@ -454,12 +611,14 @@ end;
 function load_ready(): boolean;
 begin
   if load_done then return false; end;
+  if DIRECT_LOAD then return direct_count < DIRECT_DEPTH; end;
   return exists s: slot_t do load_slot[s].status = SLOT_FREE end;
 end;
 
 function work_pending(): boolean;
 begin
   return combine_stage.valid | write_stage.valid
+       | direct_count > 0 | direct_command.valid
        | (exists b: bank_t do queue[b].count > 0 end)
        | (exists s: slot_t do load_slot[s].status = SLOT_WAITING end);
 end;
@@ -510,6 +669,21 @@ begin
     port_busy[write_stage.bank] := true;
     undefine write_stage;
     write_stage.valid := false;
+    moved := true;
+  end;
+
+  -- direct load write decided in the last cycle, on its own write path
+  if direct_command.valid then
+    w := direct_command.word;
+    b := bank_of(w);
+    assert !port_busy[b] "direct write meets a write-back";
+    assert queue[b].count = 0 | queue[b].entry[0].source = FROM_LOAD "direct write takes a row read's cycle";
+    assert word_untouched(w) "direct write lands on a touched word";
+    sram[b][address_of(w)] := direct_command.data;
+    port_busy[b] := true;
+    undefine direct_command;
+    direct_command.valid := false;
+    direct_writes := direct_writes + 1;
     moved := true;
   end;
 
@@ -624,6 +798,7 @@ begin
       end;
     end;
     beats := beats + 1;
+    update_laps();
   end;
 
   -- waiting prior words take the queue room that the rows left
@@ -643,26 +818,70 @@ begin
     end;
   end;
 
-  -- load beat
+  -- direct path: the head becomes a plain write or moves to a slot
+  if direct_count > 0 then
+    w := direct_queue[0].word;
+    placed := false;
+    if tracker_touched(w) then
+      for s: slot_t do
+        if !placed & load_slot[s].status = SLOT_FREE then
+          load_slot[s].status := SLOT_WAITING;
+          load_slot[s].word := w;
+          load_slot[s].data := direct_queue[0].data;
+          placed := true;
+        end;
+      end;
+    else
+      assert word_untouched(w) "tracker reports a touched word as untouched";
+      if bank_open(bank_of(w)) then
+        direct_command.valid := true;
+        direct_command.word := w;
+        direct_command.data := direct_queue[0].data;
+        placed := true;
+      end;
+    end;
+    if placed then
+      pop_direct();
+      direct_wait := 0;
+      moved := true;
+    else
+      assert direct_wait < DIRECT_WAIT_LIMIT "prior word held on the direct path";
+      direct_wait := direct_wait + 1;
+    end;
+  end;
+
+  -- load beat; an empty answer carries no word, whatever its data lanes hold
   if take_load then
     if scenario.load_count = 0 then
       load_done := true;
     else
-      placed := false;
-      for s: slot_t do
-        if !placed & load_slot[s].status = SLOT_FREE then
-          w := (scenario.load_first + load_beats) % buffer_words();
-          load_slot[s].status := SLOT_WAITING;
-          load_slot[s].word := w;
-          for l: lane_t do
-            load_slot[s].data[l].code := prior_code(w, l);
-            load_slot[s].data[l].ghost := FROM_PRIOR;
+      w := (scenario.load_first + load_beats) % buffer_words();
+      if DIRECT_LOAD then
+        direct_queue[direct_count].word := w;
+        for l: lane_t do
+          direct_queue[direct_count].data[l].code := prior_code(w, l);
+          direct_queue[direct_count].data[l].ghost := FROM_PRIOR;
+        end;
+        direct_count := direct_count + 1;
+      else
+        placed := false;
+        for s: slot_t do
+          if !placed & load_slot[s].status = SLOT_FREE then
+            load_slot[s].status := SLOT_WAITING;
+            load_slot[s].word := w;
+            for l: lane_t do
+              load_slot[s].data[l].code := prior_code(w, l);
+              load_slot[s].data[l].ghost := FROM_PRIOR;
+            end;
+            placed := true;
           end;
-          placed := true;
         end;
       end;
       load_beats := load_beats + 1;
-      if load_beats = scenario.load_count then load_done := true; end;
+      if load_beats = scenario.load_count then
+        load_done := true;
+        load_end_beat := beats;
+      end;
     end;
   end;
 
@@ -696,7 +915,8 @@ begin
     finished := true;
     check_buffer();
     if TRACK_WINDOW then
-      put "scenario "; put scenario.number; put " llr_accept_min16 "; put accept_min16; put "\n";
+      put "scenario "; put scenario.number; put " llr_accept_min16 "; put accept_min16;
+      put " direct_writes "; put direct_writes; put " load_end_beat "; put load_end_beat; put "\n";
       if scenario.load_count = 0 then
         assert accept_min16 >= 15 "LLR stream below 15 of 16 cycles";
       end;
@@ -726,6 +946,14 @@ ruleset number: SCENARIO_FIRST..SCENARIO_LAST do
       current[j] := 0;
     end;
     for s: slot_t do free_slot(s); end;
+    undefine direct_queue;
+    direct_count := 0;
+    undefine direct_command;
+    direct_command.valid := false;
+    direct_wait := 0;
+    direct_writes := 0;
+    load_end_beat := 0;
+    for j: row_t do lap[j] := false; end;
     undefine combine_stage;
     combine_stage.valid := false;
     undefine write_stage;
@@ -764,6 +992,11 @@ cover "prior -7, LLRs +7 +7 ends at 0" finished & scenario.number = 4 & sram[0][
 cover "prior -7, LLRs +7 +7 ends at +7" finished & scenario.number = 4 & sram[0][0][0].code = 7;
 cover "prior +1, LLRs +1 +2 ends at +2" finished & scenario.number = 4 & sram[0][0][1].code = 2;
 cover "prior +1, LLRs +1 +2 ends at +3" finished & scenario.number = 4 & sram[0][0][1].code = 3;
+cover "direct load write in a retransmission" finished & scenario.number = 3 & direct_writes > 0;
+cover "every prior word by read-modify-write" finished & scenario.number = 3 & direct_writes = 0;
+cover "lap flag set with a prior word on the direct path"
+  scenario.number = 6 & direct_count > 0 & (exists j: row_t do lap[j] end);
+cover "direct load write with rows past their start" finished & scenario.number = 6 & direct_writes > 0;
 cover "hazard rule holds a queue head"
   exists b: bank_t do
     queue[b].count > 0 & combine_stage.valid & combine_stage.bank = b

@@ -23,6 +23,7 @@ burst() {
       -e 's/^  QUEUE_DEPTH: .*/  QUEUE_DEPTH: 8;/' \
       -e 's/^  MAX_ROW_LLRS: .*/  MAX_ROW_LLRS: 160;/' \
       -e 's/^  MAX_LOAD_WORDS: .*/  MAX_LOAD_WORDS: 64;/' \
+      -e 's/^  DIRECT_WAIT_LIMIT: .*/  DIRECT_WAIT_LIMIT: 255;/' \
       -e 's/^  SCENARIO_FIRST: .*/  SCENARIO_FIRST: 10;/' \
       -e 's/^  SCENARIO_LAST: .*/  SCENARIO_LAST: 12;/' \
       -e 's/^  ENVIRONMENT_STALLS: .*/  ENVIRONMENT_STALLS: false;/' \
@@ -62,7 +63,7 @@ run() {
 # verifier of rumur 2025.02.02.
 check() {
   run "$@" || return 1
-  grep -E '^scenario|llr_accept_min16|cover|states,' "$work/$name.log" || true
+  grep -E '^scenario|llr_accept_min16|direct_writes|load_end_beat|cover|states,' "$work/$name.log" || true
   if [ "$status" -ne 0 ] || ! grep -q 'No error found' "$work/$name.log"; then
     echo "$name: FAIL, see $work/$name.log" >&2
     return 1

@@ -136,6 +136,7 @@ module harq_slice #(
   logic [14:0]      fill_start;
   logic [14:0]      fill_count;
   logic [10:0]      nwords;
+  logic [3:0]       ncb_low;
   logic             no_wrap;
   logic [14:0]      first_pos;
   logic [20:0]      quotient;
@@ -167,6 +168,7 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .nwords(nwords),
+    .ncb_low(ncb_low),
     .no_wrap(no_wrap),
     .first_pos(first_pos),
     .quotient(quotient),
@@ -245,6 +247,8 @@ module harq_slice #(
   logic [7:0][3:0]       s4_entry_valid;
   logic [7:0][3:0][3:0]  s4_entry_code;
   logic [7:0][3:0][14:0] s4_entry_pos;
+  logic [7:0][14:0]      ranks;
+  logic [7:0][14:0]      distances;
   logic                  position_empty;
 
   slice_position u_position (
@@ -268,6 +272,8 @@ module harq_slice #(
     .s4_entry_valid(s4_entry_valid),
     .s4_entry_code(s4_entry_code),
     .s4_entry_pos(s4_entry_pos),
+    .ranks(ranks),
+    .distances(distances),
     .empty(position_empty)
   );
 
@@ -283,9 +289,17 @@ module harq_slice #(
   logic [7:0]       row_enqueue;
   logic [7:0]       row_take;
   logic [7:0]       row_empty;
+  logic [7:0]       row_at_last;
+  logic [7:0]       row_spare_load;
+  logic [7:0][63:0] row_leave_codes;
+  logic [7:0][15:0] row_leave_mask;
+  logic [7:0][10:0] row_leave_word;
+  logic [7:0]       spare_offer;
+  logic [10:0]      last_word;
 
   assign drain_fill = ended && steer_empty && position_empty;
   assign advance = !(|row_pending);
+  assign last_word = nwords - 11'd1;
 
   for (genvar row = 0; row < 8; row++) begin : g_row
     localparam int ENTRIES = entries_of(row);
@@ -313,7 +327,14 @@ module harq_slice #(
       .entry_code(code_in),
       .entry_pos(pos_in),
       .drain_fill(drain_fill),
+      .last_word(last_word),
+      .spare_offer(spare_offer[row]),
       .pending(row_pending[row]),
+      .at_last(row_at_last[row]),
+      .spare_load(row_spare_load[row]),
+      .leave_codes(row_leave_codes[row]),
+      .leave_mask(row_leave_mask[row]),
+      .leave_word(row_leave_word[row]),
       .out_bank(row_bank[row]),
       .out_bank_addr(row_bank_addr[row]),
       .out_codes(row_codes[row]),
@@ -326,16 +347,49 @@ module harq_slice #(
     );
   end
 
+  // Spare issue word
+  logic        spare_waiting;
+  logic        spare_first;
+  logic [2:0]  spare_owner;
+  logic [2:0]  spare_bank;
+  logic [7:0]  spare_bank_addr;
+  logic        spare_direct;
+  logic [63:0] spare_codes;
+  logic [15:0] spare_mask;
+  logic        spare_enqueue;
+  logic        spare_take;
+  logic        spare_empty;
+
+  slice_spare_word u_spare (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .direct_ok(ndi && no_wrap),
+    .row_at_last(row_at_last),
+    .row_pending(row_pending),
+    .row_spare_load(row_spare_load),
+    .row_leave_codes(row_leave_codes),
+    .row_leave_mask(row_leave_mask),
+    .row_leave_word(row_leave_word),
+    .row_take(row_take),
+    .offer(spare_offer),
+    .waiting(spare_waiting),
+    .first(spare_first),
+    .owner(spare_owner),
+    .bank(spare_bank),
+    .bank_addr(spare_bank_addr),
+    .direct(spare_direct),
+    .codes(spare_codes),
+    .mask(spare_mask),
+    .enqueue(spare_enqueue),
+    .take(spare_take),
+    .empty(spare_empty)
+  );
+
   // Prior soft bits
-  logic             load_done;
-  logic [1:0]       slot_waiting;
-  logic [1:0][10:0] slot_addr;
-  logic [1:0][63:0] slot_data;
-  logic [1:0]       slot_enqueue;
-  logic [1:0]       slot_take;
-  logic             slots_empty;
-  logic             load_transfer;
-  logic             load_accept;
+  logic        load_done;
+  logic        load_transfer;
+  logic        load_accept;
 
   assign load_transfer = load_valid && load_ready;
   assign load_ready = load_accept;
@@ -350,7 +404,43 @@ module harq_slice #(
     end
   end
 
-  slice_load_slots u_load_slots (
+  // Words that the LLRs have reached
+  logic [10:0] query_word;
+  logic        touched;
+
+  slice_load_track u_track (
+    .clk(clk),
+    .flush(flush),
+    .scan_en(scan_en),
+    .setting_up(in_setup),
+    .tracking(in_busy),
+    .qm(qm),
+    .fill_start(fill_start),
+    .fill_count(fill_count),
+    .row_load(row_load),
+    .row_pair(row_pair),
+    .row_rank(row_rank),
+    .ranks(ranks),
+    .distances(distances),
+    .word(query_word),
+    .touched(touched)
+  );
+
+  // Direct load writes
+  logic [7:0]  write_now;
+  logic [7:0]  head_valid;
+  logic [7:0]  head_load;
+  logic [7:0]  reserve;
+  logic        slot_free;
+  logic        slot_fill;
+  logic [10:0] fill_addr;
+  logic [63:0] fill_data;
+  logic [7:0]  direct_select;
+  logic [7:0]  direct_addr;
+  logic [63:0] direct_data;
+  logic        direct_empty;
+
+  slice_load_direct u_load_direct (
     .clk(clk),
     .flush(flush || rst_next),
     .scan_en(scan_en),
@@ -360,6 +450,41 @@ module harq_slice #(
     .load_addr(load_addr),
     .load_data(load_data),
     .load_ready(load_accept),
+    .enable((in_setup || in_busy) && !clear_active),
+    .nwords(nwords),
+    .ncb_low(ncb_low),
+    .query_word(query_word),
+    .touched(touched),
+    .write_now(write_now),
+    .head_valid(head_valid),
+    .head_load(head_load),
+    .slot_free(slot_free),
+    .reserve(reserve),
+    .slot_fill(slot_fill),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
+    .write_select(direct_select),
+    .write_addr(direct_addr),
+    .write_data(direct_data),
+    .empty(direct_empty)
+  );
+
+  // Read-modify-write slots for touched words
+  logic [1:0]       slot_waiting;
+  logic [1:0][10:0] slot_addr;
+  logic [1:0][63:0] slot_data;
+  logic [1:0]       slot_enqueue;
+  logic [1:0]       slot_take;
+  logic             slots_empty;
+
+  slice_load_slots u_load_slots (
+    .clk(clk),
+    .flush(flush || rst_next),
+    .scan_en(scan_en),
+    .fill_valid(slot_fill),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
+    .slot_free(slot_free),
     .slot_waiting(slot_waiting),
     .slot_addr(slot_addr),
     .slot_data(slot_data),
@@ -372,7 +497,6 @@ module harq_slice #(
   logic [7:0]       queue_full;
   logic [7:0]       queue_write;
   logic [7:0][12:0] queue_data;
-  logic [7:0]       head_valid;
   logic [7:0][12:0] head;
   logic [7:0]       queue_pop;
   logic [7:0]       queue_empty;
@@ -385,6 +509,13 @@ module harq_slice #(
     .row_bank_addr(row_bank_addr),
     .row_direct(row_direct),
     .row_enqueue(row_enqueue),
+    .spare_waiting(spare_waiting),
+    .spare_first(spare_first),
+    .spare_owner(spare_owner),
+    .spare_bank(spare_bank),
+    .spare_bank_addr(spare_bank_addr),
+    .spare_direct(spare_direct),
+    .spare_enqueue(spare_enqueue),
     .slot_waiting(slot_waiting),
     .slot_addr(slot_addr),
     .slot_enqueue(slot_enqueue),
@@ -409,6 +540,8 @@ module harq_slice #(
       .pop(queue_pop[bank]),
       .empty(queue_empty[bank])
     );
+
+    assign head_load[bank] = head[bank][11] && !head[bank][9];
   end
 
   // Read-modify-write pipeline
@@ -435,8 +568,13 @@ module harq_slice #(
     .row_codes(row_codes),
     .row_mask(row_mask),
     .row_take(row_take),
+    .spare_codes(spare_codes),
+    .spare_mask(spare_mask),
+    .spare_take(spare_take),
     .slot_data(slot_data),
     .slot_take(slot_take),
+    .reserve(reserve),
+    .write_now(write_now),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
     .prior_word(bank_word),
@@ -453,8 +591,8 @@ module harq_slice #(
     if (flush) begin
       combine_idle <= 1'b0;
     end else begin
-      combine_idle <= in_busy && ended && steer_empty && position_empty && (&row_empty)
-                      && load_done && slots_empty && (&queue_empty) && combine_pipe_idle;
+      combine_idle <= in_busy && ended && steer_empty && position_empty && (&row_empty) && spare_empty
+                      && load_done && direct_empty && slots_empty && (&queue_empty) && combine_pipe_idle;
     end
   end
 
@@ -480,6 +618,9 @@ module harq_slice #(
     .cmd_write(cmd_write),
     .cmd_addr(cmd_addr),
     .write_data(write_data),
+    .direct_select(direct_select),
+    .direct_addr(direct_addr),
+    .direct_data(direct_data),
     .read_capture(read_capture),
     .read_bank(read_bank),
     .read_word(read_word),

@@ -1,9 +1,9 @@
 // Coalescer of one row: a fill word that collects the row's codes and an
 // issue word that its bank queue points to until the combiner takes it. The
 // row leaves its fill word when an entry falls in another word; the fill word
-// then moves to the issue word, at most once a cycle and only while the issue
-// word is free. Entries that cannot be placed stay pending and hold the front
-// end.
+// then moves to the issue word, at most once a cycle, or to the slice's spare
+// word while the issue word is busy and the spare is offered to this row.
+// Entries that cannot be placed stay pending and hold the front end.
 module slice_coalescer #(
   parameter int ENTRIES = 4
 ) (
@@ -17,7 +17,14 @@ module slice_coalescer #(
   input  logic [ENTRIES-1:0][3:0]    entry_code,
   input  logic [ENTRIES-1:0][14:0]   entry_pos,
   input  logic                       drain_fill,
+  input  logic [10:0]                last_word,
+  input  logic                       spare_offer,
   output logic                       pending,
+  output logic                       at_last,
+  output logic                       spare_load,
+  output logic [63:0]                leave_codes,
+  output logic [15:0]                leave_mask,
+  output logic [10:0]                leave_word,
   output logic [2:0]                 out_bank,
   output logic [7:0]                 out_bank_addr,
   output logic [63:0]                out_codes,
@@ -68,7 +75,7 @@ module slice_coalescer #(
     end
   end
 
-  // Place entries in order; one word may be left a cycle, into an empty issue word
+  // Place entries in order; one word may be left a cycle, into a free issue word or the spare
   always_comb begin
     logic have_fill;
     logic stopped;
@@ -83,7 +90,7 @@ module slice_coalescer #(
     for (int k = 0; k < ENTRIES; k++) begin
       need = new_word[k] && have_fill;
       if (open[k] && !stopped) begin
-        if (need && (leave || out_valid)) begin
+        if (need && (leave || (out_valid && !spare_offer))) begin
           stopped = 1'b1;
         end else begin
           placed[k] = 1'b1;
@@ -130,7 +137,12 @@ module slice_coalescer #(
   end
 
   assign fill_load = any_placed;
-  assign out_load = leave || move_fill;
+  assign out_load = (leave && !out_valid) || move_fill;
+  assign spare_load = leave && out_valid;
+  assign leave_codes = next_out_codes;
+  assign leave_mask = next_out_mask;
+  assign leave_word = next_out_addr;
+  assign at_last = fill_valid && (fill_addr == last_word);
 
   clock_gate u_fill_gate (
     .clk(clk),

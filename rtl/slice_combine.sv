@@ -3,7 +3,8 @@
 // words so that a full-rate load cannot starve the rows, and fetch its word in
 // the next cycle. The word is read, combined and written back WRITE_DELAY
 // cycles after issue, and a full new-data word without wrap is written without
-// a read.
+// a read. A load word is held back at a bank that the load path has reserved
+// for a direct write.
 module slice_combine #(
   parameter int LANES = 16
 ) (
@@ -18,8 +19,13 @@ module slice_combine #(
   input  logic [7:0][63:0]     row_codes,
   input  logic [7:0][15:0]     row_mask,
   output logic [7:0]           row_take,
+  input  logic [63:0]          spare_codes,
+  input  logic [15:0]          spare_mask,
+  output logic                 spare_take,
   input  logic [1:0][63:0]     slot_data,
   output logic [1:0]           slot_take,
+  input  logic [7:0]           reserve,
+  output logic [7:0]           write_now,
   input  logic                 clear_active,
   input  logic [7:0]           clear_addr,
   input  logic [63:0]          prior_word,
@@ -55,6 +61,7 @@ module slice_combine #(
   logic [2:0]       pick_bank;
   logic [7:0]       pick_bank_addr;
   logic             pick_load;
+  logic             pick_spare;
   logic [2:0]       pick_index;
   logic [12:0]      word;
   logic [7:0]       grant;
@@ -70,8 +77,10 @@ module slice_combine #(
     for (int bank = 0; bank < 8; bank++) begin
       logic hazard;
       logic direct;
+      logic load;
       direct = head[bank][12];
-      hazard = combiner_busy;
+      load = head[bank][11] && !head[bank][9];
+      hazard = combiner_busy || (reserve[bank] && load);
       if (stage_valid[STAGES] && stage[STAGES].bank == 3'(bank)) begin
         hazard = 1'b1;
       end
@@ -81,7 +90,7 @@ module slice_combine #(
         end
       end
       eligible[bank] = head_valid[bank] && (direct || !hazard);
-      eligible_row[bank] = eligible[bank] && !head[bank][11];
+      eligible_row[bank] = eligible[bank] && !load;
     end
     candidate = (|eligible_row) ? eligible_row : eligible;
   end
@@ -114,8 +123,9 @@ module slice_combine #(
     for (int row = 0; row < 8; row++) begin
       row_take[row] = granted && !word[11] && word[10:8] == 3'(row);
     end
+    spare_take = granted && word[11] && word[9];
     for (int slot = 0; slot < 2; slot++) begin
-      slot_take[slot] = granted && word[11] && word[8] == 1'(slot);
+      slot_take[slot] = granted && word[11] && !word[9] && word[8] == 1'(slot);
     end
   end
 
@@ -125,7 +135,8 @@ module slice_combine #(
       pick_combine <= !word[12];
       pick_bank <= grant_index;
       pick_bank_addr <= word[7:0];
-      pick_load <= word[11];
+      pick_load <= word[11] && !word[9];
+      pick_spare <= word[11] && word[9];
       pick_index <= word[10:8];
     end
   end
@@ -137,6 +148,9 @@ module slice_combine #(
     if (pick_load) begin
       issue.data = slot_data[pick_index[0]];
       issue.mask = 16'hffff;
+    end else if (pick_spare) begin
+      issue.data = spare_codes;
+      issue.mask = spare_mask;
     end else begin
       issue.data = row_codes[pick_index];
       issue.mask = row_mask[pick_index];
@@ -181,6 +195,13 @@ module slice_combine #(
       if (granted) begin
         pointer <= grant_index + 3'd1;
       end
+    end
+  end
+
+  // Banks whose write-back command is registered in this cycle
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      write_now[bank] = stage_valid[STAGES] && stage[STAGES].bank == 3'(bank);
     end
   end
 

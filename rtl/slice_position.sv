@@ -24,6 +24,8 @@ module slice_position (
   output logic [7:0][3:0]       s4_entry_valid,
   output logic [7:0][3:0][3:0]  s4_entry_code,
   output logic [7:0][3:0][14:0] s4_entry_pos,
+  output logic [7:0][14:0]      ranks,
+  output logic [7:0][14:0]      distances,
   output logic                  empty
 );
 
@@ -159,6 +161,8 @@ module slice_position (
     end
   end
 
+  assign ranks = rank;
+  assign distances = distance;
   assign empty = !s3_valid && !s4_valid;
 
 endmodule

@@ -23,6 +23,7 @@ module slice_setup (
   output logic [14:0]           fill_start,
   output logic [14:0]           fill_count,
   output logic [10:0]           nwords,
+  output logic [3:0]            ncb_low,
   output logic                  no_wrap,
   output logic [14:0]           first_pos,
   output logic [20:0]           quotient,
@@ -96,6 +97,7 @@ module slice_setup (
   end
 
   assign fill_count = {1'b0, fill_len};
+  assign ncb_low = ncb[3:0];
 
   // Serial restoring divider, for heavy repetition only
   assign shifted = {remainder, dividend[20]};

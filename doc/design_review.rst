@@ -307,12 +307,16 @@ models. A test that has not been run says so.
        blocks need 27 to 29 beats, and 24 beats give 13 of 16 at every
        boundary.
      - high
-     - The splitter is to pop a header in IDLE and issue the first beat in
-       the cycle that WAIT_BLOCK finds its block. Not built yet, so the
-       FIFOs stay at 32 beats.
+     - The splitter pops a header in IDLE when no block of the old
+       transport block is open, and issues the first beat in the cycle that
+       WAIT_BLOCK finds its block. The FIFOs stay at 32 beats.
      - back-to-back transport blocks on both codewords with the headers in
        the same cycle, slices 0 and 7, FIFO at 26
-     - not yet run (the bench has no such run)
+     - modes passes at 32 beats. Its filler phase (back-to-back transport
+       blocks on both codewords) lost two cycles of each stream at every
+       boundary before the change and none after, and filler_accept_min16
+       rose from 14 to 16. The named run at 26 beats is not in the bench
+       and has not been run
    * - TS-7
      - A transport block's first block gets its slice only when the parse
        result is taken, with the FIFO's beats as its only slack. Both
@@ -326,8 +330,11 @@ models. A test that has not been run says so.
        yet.
      - the filler transport block repeated at least 20 times on both
        codewords, decoder at full rate
-     - open: not in the bench. A trial of this case outside the bench gave
-       llr_accept_min16 0 at 32 beats (run record of the ingress depth)
+     - open, not built. In the filler phase of modes every block 0 found a
+       free slice and was granted 8 cycles before its first beat, so the
+       grant did not wait there. The case with a clearing slice is not in
+       the bench. A trial of it outside the bench gave llr_accept_min16 0 at
+       32 beats (run record of the ingress depth)
    * - TS-8
      - The ingress FIFO works only at a power-of-two depth. Its pointers
        wrap at the next power of two, so at 26 beats the 27th push writes

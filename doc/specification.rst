@@ -145,7 +145,12 @@ Top units
   set-up is done. The allocator also paces the streams (see Throughput).
 * Splitter: cuts each stream into blocks of E LLRs. A beat that straddles
   two blocks goes to both slices in the same cycle with complementary lane
-  masks.
+  masks. When no block of the old transport block is left open, the
+  splitter pops the next header in the cycle after the last beat and sends
+  the first beat of the new block in the cycle in which it finds that block
+  queued, so back-to-back transport blocks lose no cycle at the boundary.
+  This matters because a full ingress FIFO passes every lost cycle on to
+  the port.
 * Spine: a pipelined broadcast of both LLR streams and the load to the
   slices' west edges, and a pipelined collection of read data and drain
   data to the east. Each column has a stage (``g_col[k]``, for slices k and

@@ -4,7 +4,10 @@
 // cuts the FIFO's beats at block boundaries, E LLRs a block, sends a
 // straddling beat to both slices at once, closes the open block of a stream
 // that ends early and releases the slices of blocks that got no LLR, and
-// drops beats of rejected headers and beats past G.
+// drops beats of rejected headers and beats past G. A header with no block
+// of its stream still open is popped straight from IDLE, and the first beat
+// of the new block leaves in the cycle that WAIT_BLOCK finds the block, so
+// back-to-back transport blocks lose no cycle at the boundary.
 module top_split
   import harq_pkg::*;
 (
@@ -220,6 +223,9 @@ module top_split
   logic            drop1;
   logic            touch0;
   logic            touch1;
+  logic            found;
+  logic            start;
+  logic            streaming;
 
   assign avail = 4'd8 - 4'(lane);
   assign a_fills = q_e[0] >= E_W'(avail);
@@ -229,6 +235,9 @@ module top_split
   assign b_exact = q_e[1] == E_W'(b_avail);
   assign old0 = q_valid[0] && !q_reject[0] && q_id[0] == stream_id;
   assign old1 = q_valid[1] && !q_reject[1] && q_id[1] == stream_id;
+  assign found = q_valid[0] && q_id[0] == stream_id + 1'b1;
+  assign start = state == WAIT_BLOCK && found && !q_reject[0];
+  assign streaming = state == STREAM || start;
 
   always_comb begin
     issue = 1'b0;
@@ -251,8 +260,11 @@ module top_split
     drop1 = 1'b0;
     case (state)
       IDLE, DROP: begin
-        if (head_valid && head_header) begin
+        if (head_valid && head_header && (old0 || seq_old)) begin
           state_next = HEADER;
+        end else if (head_valid && head_header) begin
+          head_pop = 1'b1;
+          state_next = WAIT_BLOCK;
         end else if (head_valid) begin
           head_pop = 1'b1;
           long_event = state == IDLE && after_block;
@@ -279,79 +291,79 @@ module top_split
           state_next = state == HEADER ? WAIT_BLOCK : IDLE;
         end
       end
-      WAIT_BLOCK: begin
-        if (q_valid[0] && q_id[0] == stream_id + 1'b1) begin
+      WAIT_BLOCK, STREAM: begin
+        if (state == WAIT_BLOCK && found) begin
           state_next = q_reject[0] ? DROP : STREAM;
           pop0 = q_reject[0];
         end
-      end
-      STREAM: begin
-        if (head_valid && head_header) begin
-          state_next = HEADER;
-          short_event = 1'b1;
-        end else if (head_valid && q_valid[0] && out_ready) begin
-          issue = 1'b1;
-          a_valid = 1'b1;
-          if (a_fills) begin
-            a_count = avail;
-            head_pop = 1'b1;
-            lane_next = '0;
-            e0_next = q_e[0] - E_W'(avail);
-            if (q_e[0] == E_W'(avail)) begin
-              pop0 = 1'b1;
-              if (q_last[0]) begin
-                state_next = IDLE;
-              end else if (head_last) begin
-                state_next = END_CLOSE;
-                short_event = 1'b1;
-              end
-            end else if (head_last) begin
-              a_close = 1'b1;
-              pop0 = 1'b1;
-              state_next = END_CLOSE;
-              short_event = 1'b1;
-            end
-          end else begin
-            a_count = q_e[0][3:0];
-            pop0 = 1'b1;
-            if (q_last[0]) begin
+        if (streaming) begin
+          if (head_valid && head_header) begin
+            state_next = HEADER;
+            short_event = 1'b1;
+          end else if (head_valid && q_valid[0] && out_ready) begin
+            issue = 1'b1;
+            a_valid = 1'b1;
+            if (a_fills) begin
+              a_count = avail;
               head_pop = 1'b1;
               lane_next = '0;
-              state_next = IDLE;
-            end else if (q_valid[1]) begin
-              b_valid = 1'b1;
-              if (b_fills || b_exact) begin
-                b_count = b_avail;
-                head_pop = 1'b1;
-                lane_next = '0;
-                e1_next = q_e[1] - E_W'(b_avail);
-                if (b_exact) begin
-                  pop1 = 1'b1;
-                  if (q_last[1]) begin
-                    state_next = IDLE;
-                  end else if (head_last) begin
-                    state_next = END_CLOSE;
-                    short_event = 1'b1;
-                  end
+              e0_next = q_e[0] - E_W'(avail);
+              if (q_e[0] == E_W'(avail)) begin
+                pop0 = 1'b1;
+                if (q_last[0]) begin
+                  state_next = IDLE;
                 end else if (head_last) begin
-                  b_close = 1'b1;
-                  pop1 = 1'b1;
                   state_next = END_CLOSE;
                   short_event = 1'b1;
                 end
-              end else begin
-                b_count = q_e[1][3:0];
-                pop1 = 1'b1;
-                if (q_last[1]) begin
-                  head_pop = 1'b1;
-                  lane_next = '0;
-                  state_next = IDLE;
-                end else begin
-                  lane_next = 3'(split + q_e[1][3:0]);
-                end
+              end else if (head_last) begin
+                a_close = 1'b1;
+                pop0 = 1'b1;
+                state_next = END_CLOSE;
+                short_event = 1'b1;
               end
             end else begin
-              lane_next = split[2:0];
+              a_count = q_e[0][3:0];
+              pop0 = 1'b1;
+              if (q_last[0]) begin
+                head_pop = 1'b1;
+                lane_next = '0;
+                state_next = IDLE;
+              end else if (q_valid[1]) begin
+                b_valid = 1'b1;
+                if (b_fills || b_exact) begin
+                  b_count = b_avail;
+                  head_pop = 1'b1;
+                  lane_next = '0;
+                  e1_next = q_e[1] - E_W'(b_avail);
+                  if (b_exact) begin
+                    pop1 = 1'b1;
+                    if (q_last[1]) begin
+                      state_next = IDLE;
+                    end else if (head_last) begin
+                      state_next = END_CLOSE;
+                      short_event = 1'b1;
+                    end
+                  end else if (head_last) begin
+                    b_close = 1'b1;
+                    pop1 = 1'b1;
+                    state_next = END_CLOSE;
+                    short_event = 1'b1;
+                  end
+                end else begin
+                  b_count = q_e[1][3:0];
+                  pop1 = 1'b1;
+                  if (q_last[1]) begin
+                    head_pop = 1'b1;
+                    lane_next = '0;
+                    state_next = IDLE;
+                  end else begin
+                    lane_next = 3'(split + q_e[1][3:0]);
+                  end
+                end
+              end else begin
+                lane_next = split[2:0];
+              end
             end
           end
         end
@@ -375,7 +387,7 @@ module top_split
       if (state == WAIT_BLOCK && state_next != WAIT_BLOCK) begin
         stream_id <= q_id[0];
       end
-      if (state == STREAM && state_next != STREAM) begin
+      if (streaming && state_next != STREAM) begin
         after_block <= 1'b1;
       end else if (state == DROP) begin
         after_block <= 1'b0;
@@ -384,8 +396,8 @@ module top_split
   end
 
   assign drop_slices = (drop0 ? SLICES'(1) << q_slice[0] : '0) | (drop1 ? SLICES'(1) << q_slice[1] : '0);
-  assign touch0 = issue && a_valid && state == STREAM;
-  assign touch1 = issue && b_valid && state == STREAM;
+  assign touch0 = issue && a_valid && streaming;
+  assign touch1 = issue && b_valid && streaming;
 
   // Block queue: pops first, then the push into the first free entry
   logic            shifted_valid;

@@ -207,7 +207,11 @@ Slice units
    serial division, and set-up then takes 29 cycles.
 #. Row steering. For Qm = 8 lane j feeds row j. For smaller Qm a row takes
    8/Qm LLRs a cycle, and for Qm = 6 the lane-to-row map rotates.
-#. Position generators, one a row, each walking ranks from its start.
+#. Position generators, one a row, each walking ranks from its start. A
+   beat gives rows 0 and 1 up to four entries, rows 2 to 5 up to two and
+   rows 6 and 7 one, and each row's pipeline stages hold only that many
+   (18 entries in all). The steering stage stores a row's entry count and
+   no valid bits, since the valid entries are always the first ones.
 #. Coalescers, one a row, double-buffered: sixteen 4-bit slots, a lane mask
    and the word address. A word is issued when the row leaves it and at
    block end. One spare issue word is shared by the rows (see below).
@@ -219,7 +223,9 @@ Slice units
    expand, saturating add, requantize and write back the masked lanes. A
    word whose read-modify-write is in flight is held in its queue until the
    write is done. A full word of a new-data block without wrap is written
-   without a read, which halves the bank traffic of the aligned burst.
+   without a read, which halves the bank traffic of the aligned burst. At
+   16 lanes such a word passes the lanes with every lane unmasked, in place
+   of the prior word, so the write stage carries no copy of its data.
 #. Prior words from the load port, in any order relative to the LLRs. A
    word that no LLR can reach before it lands is written directly into its
    bank, and the others take one more read-modify-write each (see below).

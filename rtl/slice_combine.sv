@@ -218,10 +218,6 @@ module slice_combine #(
   logic [LANES-1:0]          lane_keep;
   logic [LANES-1:0]          lane_negative;
   logic [LANES-1:0][6:0]     lane_magnitude;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                      sum_valid;
-  logic                      sum_second;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]          sum_keep;
   logic [LANES-1:0]          sum_negative;
   logic [LANES-1:0][6:0]     sum_magnitude;
@@ -235,6 +231,16 @@ module slice_combine #(
       pass_prior[lane] = prior_word[4*lane +: 4];
       pass_update[lane] = stage[3].data[4*lane +: 4];
       pass_change[lane] = stage[3].mask[lane];
+    end
+    // At full width a word written without a read passes the lanes unmasked
+    // as if it were the prior word, so that the write stage needs no copy of
+    // the data.
+    if (LANES == 16 && stage_valid[3] && !stage[3].combine) begin
+      pass_valid = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pass_prior[lane] = stage[3].data[4*lane +: 4];
+        pass_change[lane] = 1'b0;
+      end
     end
     if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine) begin
       pass_valid = 1'b1;
@@ -287,15 +293,6 @@ module slice_combine #(
     sum_keep <= lane_keep;
     sum_negative <= lane_negative;
     sum_magnitude <= lane_magnitude;
-    sum_second <= pass_second;
-  end
-
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= pass_valid;
-    end
   end
 
   // Write word
@@ -309,12 +306,24 @@ module slice_combine #(
   assign last = stage[STAGES];
 
   if (LANES == 16) begin : g_full
-    always_comb begin
-      next_write = last.combine ? result : last.data;
-    end
+    assign next_write = result;
   end else begin : g_split
     logic [LANES-1:0][3:0] first_half;
     logic                  first_clk;
+    logic                  sum_valid;
+    logic                  sum_second;
+
+    always_ff @(posedge sum_clk) begin
+      sum_second <= pass_second;
+    end
+
+    always_ff @(posedge clk) begin
+      if (flush) begin
+        sum_valid <= 1'b0;
+      end else begin
+        sum_valid <= pass_valid;
+      end
+    end
 
     clock_gate u_first_gate (
       .clk(clk),

@@ -46,11 +46,6 @@ module slice_position (
   logic [7:0][7:0][14:0] step_distance;
   logic [7:0][14:0]      distance_next;
   logic                  s3_valid;
-  logic [7:0][3:0]       s3_entry_valid;
-  logic [7:0][3:0][3:0]  s3_entry_code;
-  logic [7:0][3:0][14:0] s3_entry_rank;
-  logic [7:0][3:0][14:0] entry_rank;
-  logic [7:0][3:0][14:0] entry_pos;
   logic                  s3_take;
   logic                  s4_take;
   logic                  s3_clk;
@@ -77,9 +72,6 @@ module slice_position (
       end
       rank_next[row] = step_rank[row][s2_row_count[row]];
       distance_next[row] = step_distance[row][s2_row_count[row]];
-      for (int k = 0; k < 4; k++) begin
-        entry_rank[row][k] = step_rank[row][k];
-      end
     end
   end
 
@@ -113,25 +105,6 @@ module slice_position (
     .gated_clk(s3_clk)
   );
 
-  always_ff @(posedge s3_clk) begin
-    s3_entry_valid <= s2_entry_valid;
-    s3_entry_code <= s2_entry_code;
-    s3_entry_rank <= entry_rank;
-  end
-
-  // Rank to buffer position
-  always_comb begin
-    for (int row = 0; row < 8; row++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (s3_entry_rank[row][k] >= fill_start) begin
-          entry_pos[row][k] = s3_entry_rank[row][k] + fill_count;
-        end else begin
-          entry_pos[row][k] = s3_entry_rank[row][k];
-        end
-      end
-    end
-  end
-
   assign s4_take = advance && s3_valid;
 
   clock_gate u_s4_gate (
@@ -141,10 +114,56 @@ module slice_position (
     .gated_clk(s4_clk)
   );
 
-  always_ff @(posedge s4_clk) begin
-    s4_entry_valid <= s3_entry_valid;
-    s4_entry_code <= s3_entry_code;
-    s4_entry_pos <= entry_pos;
+  // Entry stages
+  // A row carries only the entries that it can take in a beat. The others
+  // read as empty.
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    localparam int ENTRIES = entries_of(row);
+
+    logic [ENTRIES-1:0]       s3_entry_valid;
+    logic [ENTRIES-1:0][3:0]  s3_entry_code;
+    logic [ENTRIES-1:0][14:0] s3_entry_rank;
+    logic [ENTRIES-1:0][14:0] entry_pos;
+    logic [ENTRIES-1:0]       s4_row_valid;
+    logic [ENTRIES-1:0][3:0]  s4_row_code;
+    logic [ENTRIES-1:0][14:0] s4_row_pos;
+
+    always_ff @(posedge s3_clk) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        s3_entry_valid[k] <= s2_entry_valid[row][k];
+        s3_entry_code[k] <= s2_entry_code[row][k];
+        s3_entry_rank[k] <= step_rank[row][k];
+      end
+    end
+
+    // Rank to buffer position
+    always_comb begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (s3_entry_rank[k] >= fill_start) begin
+          entry_pos[k] = s3_entry_rank[k] + fill_count;
+        end else begin
+          entry_pos[k] = s3_entry_rank[k];
+        end
+      end
+    end
+
+    always_ff @(posedge s4_clk) begin
+      s4_row_valid <= s3_entry_valid;
+      s4_row_code <= s3_entry_code;
+      s4_row_pos <= entry_pos;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      if (k < ENTRIES) begin : g_carried
+        assign s4_entry_valid[row][k] = s4_row_valid[k];
+        assign s4_entry_code[row][k] = s4_row_code[k];
+        assign s4_entry_pos[row][k] = s4_row_pos[k];
+      end else begin : g_empty
+        assign s4_entry_valid[row][k] = 1'b0;
+        assign s4_entry_code[row][k] = 4'd0;
+        assign s4_entry_pos[row][k] = 15'd0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -41,7 +41,7 @@ module slice_span (
   logic        seen;
   logic [2:0]  last_row;
   logic [14:0] last_pos;
-  logic [20:0] last_count;
+  logic [19:0] last_count;
   logic        loaded;
   logic        load_seen;
   logic [10:0] load_word_addr;
@@ -119,16 +119,16 @@ module slice_span (
     if (flush || begin_block) begin
       seen <= 1'b0;
       last_row <= 3'd0;
-      last_count <= 21'd0;
+      last_count <= 20'd0;
       loaded <= 1'b0;
     end else begin
       if (beat_fresh && beat_any && (!seen || beat_row >= last_row)) begin
         seen <= 1'b1;
         last_row <= beat_row;
         if (seen && beat_row == last_row) begin
-          last_count <= last_count + {18'd0, beat_count};
+          last_count <= last_count + {17'd0, beat_count};
         end else begin
-          last_count <= {18'd0, beat_count};
+          last_count <= {17'd0, beat_count};
         end
       end
       if (load_seen) begin
@@ -190,7 +190,9 @@ module slice_span (
   always_ff @(posedge clk) begin
     case (step)
       WAIT: begin
-        extent <= 23'd0;
+        // The extent starts from the highest row's own count, so that the
+        // cover test after the multiply is a single compare
+        extent <= {3'd0, last_count};
         multiply_left <= last_row;
       end
       MULTIPLY: begin
@@ -203,7 +205,7 @@ module slice_span (
         word_gap <= circular(last_pos[14:4], first_pos[14:4], nwords);
         filler_gap <= circular(filler_word_lo, first_pos[14:4], nwords);
         load_gap <= circular(load_last, load_first, nwords);
-        covered <= (extent + {2'd0, last_count}) >= {8'd0, nr};
+        covered <= (extent >= {8'd0, nr});
       end
       GAPS: begin
         // Unwritten run after the last word, and the filler words inside

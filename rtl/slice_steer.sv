@@ -54,7 +54,6 @@ module slice_steer (
   logic            final_beat;
   logic [4:0]      phase_sum;
   logic [2:0]      phase_next;
-  logic [7:0][3:0]      entry_valid;
   logic [7:0][3:0][3:0] entry_code;
   logic [7:0][2:0]      row_count;
   logic                 s2_take;
@@ -91,9 +90,29 @@ module slice_steer (
   always_ff @(posedge s1_clk) begin
     s1_code <= codes;
     s1_mask <= head_mask;
-    s1_index <= lane_index;
     s1_count <= lane_count;
     s1_close <= head_close;
+  end
+
+  // Lane order, stored as wide as each lane needs
+  // Lane n can only be entry 0 to n, so lane 0 is always first and lane 1
+  // follows lane 0's mask bit.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_index
+    if (lane == 0) begin : g_first
+      assign s1_index[lane] = 3'd0;
+    end else if (lane == 1) begin : g_second
+      assign s1_index[lane] = {2'b00, s1_mask[0]};
+    end else begin : g_held
+      localparam int INDEX_W = (lane < 4) ? 2 : 3;
+
+      logic [INDEX_W-1:0] held;
+
+      always_ff @(posedge s1_clk) begin
+        held <= INDEX_W'(lane_index[lane]);
+      end
+
+      assign s1_index[lane] = 3'(held);
+    end
   end
 
   // Lanes that still belong to the block
@@ -111,7 +130,6 @@ module slice_steer (
     for (int row = 0; row < 8; row++) begin
       row_count[row] = 3'd0;
       for (int k = 0; k < 4; k++) begin
-        entry_valid[row][k] = 1'b0;
         entry_code[row][k] = 4'd0;
       end
     end
@@ -125,7 +143,6 @@ module slice_steer (
       for (int k = 0; k < entries_of(row); k++) begin
         column = {2'b00, offset} + 6'(k) * {2'b00, qm};
         if (4'(row) < qm && column < {2'b00, take}) begin
-          entry_valid[row][k] = 1'b1;
           row_count[row] = row_count[row] + 3'd1;
         end
         for (int lane = 0; lane < 8; lane++) begin
@@ -165,10 +182,34 @@ module slice_steer (
     .gated_clk(s2_clk)
   );
 
-  always_ff @(posedge s2_clk) begin
-    s2_entry_valid <= entry_valid;
-    s2_entry_code <= entry_code;
-    s2_row_count <= row_count;
+  // Second stage, sized by row
+  // The valid entries of a row are always its first ones, so only their count
+  // is stored.
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    localparam int ENTRIES = entries_of(row);
+    localparam int COUNT_W = $clog2(ENTRIES + 1);
+
+    logic [COUNT_W-1:0]      s2_count;
+    logic [ENTRIES-1:0][3:0] s2_code;
+
+    always_ff @(posedge s2_clk) begin
+      s2_count <= COUNT_W'(row_count[row]);
+      for (int k = 0; k < ENTRIES; k++) begin
+        s2_code[k] <= entry_code[row][k];
+      end
+    end
+
+    assign s2_row_count[row] = 3'(s2_count);
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      if (k < ENTRIES) begin : g_carried
+        assign s2_entry_valid[row][k] = (s2_count > COUNT_W'(k));
+        assign s2_entry_code[row][k] = s2_code[k];
+      end else begin : g_empty
+        assign s2_entry_valid[row][k] = 1'b0;
+        assign s2_entry_code[row][k] = 4'd0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Two-entry input buffer with a registered ready. Ready is computed from the
 // occupancy after this cycle's transfers, so a beat accepted while the head is
-// held lands in the second entry.
+// held lands in the second entry. A free entry takes the input in every cycle,
+// so the gate enables come from the occupancy and the pop, never from the port.
 module slice_ingress_fifo #(
   parameter int WIDTH = 73
 ) (
@@ -39,9 +40,13 @@ module slice_ingress_fifo #(
     end
   end
 
-  // Head takes the spare on a pop, or the input when it is empty after the cycle
-  assign head_load = (pop && count == 2'd2) || (push && (count == 2'd0 || (count == 2'd1 && pop)));
-  assign spare_load = push && count_next == 2'd2;
+  // Gate enables
+  // The head is free when empty or popped, and the spare whenever it holds no
+  // beat. No push can come while both are full, since ready was low. Taking
+  // in_valid into the enables put the port in front of a clock gate, which
+  // missed setup by 8.4 ps at sign-off (slice-12).
+  assign head_load = (count == 2'd0) || pop;
+  assign spare_load = (count != 2'd2);
 
   clock_gate u_head_gate (
     .clk(clk),

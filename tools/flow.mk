@@ -178,12 +178,18 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 
 # Routed-database ECO of the top: the last hold and setup misses are repaired
 # on extracted parasitics and routed again, then the flow's fill stage runs
-# again on the result before finish.
+# again on the result before finish. The slice has none: its ECO read -27.0 ps
+# of hold on slice-11 with both corners loaded and -36.5 ps at the slow corner
+# alone, where sign-off read +7.8 ps at the fast corner, and its hold buffers
+# took setup from -1.8 to +1.1 ps and from +30.8 to -10.4 ps (slice-11e, slice-12).
 ECO_LEVELS := harq_buffer
 # The ECO aims 10 ps above sign-off's setup bar: its slack read 0.3 ps at
 # top-37, and sign-off has read up to 2 ps below the ECO's own report.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
+# The ECO ended top-50 at +5.5 ps of hold in its own session, where sign-off
+# read -0.9 ps at the fast corner (drain_ready into u_drain), so it aims at
+# 12 ps; setup had 38.6 ps to spare there.
+ECO_HOLD_MARGIN ?= 12
 ECO_HOLD_BUFFER_PERCENT ?= 60
 
 $(addprefix run-eco-,$(LEVELS)): run-eco-%:

@@ -178,10 +178,11 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 
 # Routed-database ECO of the top: the last hold and setup misses are repaired
 # on extracted parasitics and routed again, then the flow's fill stage runs
-# again on the result before finish. The slice has none: its ECO read -27.0 ps
-# of hold on slice-11 with both corners loaded and -36.5 ps at the slow corner
-# alone, where sign-off read +7.8 ps at the fast corner, and its hold buffers
-# took setup from -1.8 to +1.1 ps and from +30.8 to -10.4 ps (slice-11e, slice-12).
+# again on the result before finish. The slice has none. On slice-11, where
+# sign-off read +7.8 ps of hold at the fast corner, the ECO read -27.0 ps with
+# both corners loaded and ended at +1.1 ps of setup against its 10 ps aim
+# (slice-11e); at the slow corner alone it read -36.5 ps, and its hold buffers
+# left -10.4 ps of setup in its own report (slice-12).
 ECO_LEVELS := harq_buffer
 # The ECO aims 10 ps above sign-off's setup bar: its slack read 0.3 ps at
 # top-37, and sign-off has read up to 2 ps below the ECO's own report.

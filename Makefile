@@ -148,11 +148,14 @@ slvt-share:
 	$(PYTHON) scripts/slvt_share.py harq_slice=$(call LEVEL_BUILD,harq_slice)/synth.v \
 	  harq_buffer=$(call LEVEL_BUILD,harq_buffer)/synth.v
 
+# SIZE_TABLE=doc/generated/sizes.rst also writes the specification's table of cells by unit, named after
+# LAYOUT_RUN.
+SIZE_TABLE ?=
 cell-counts:
 	$(PYTHON) scripts/cell_counts.py --slice-netlist $(call LEVEL_BUILD,harq_slice)/synth.v \
 	  --top-netlist $(call LEVEL_BUILD,harq_buffer)/synth.v \
 	  --slice-def $(call PLACED_DEF,harq_slice) --top-def $(call PLACED_DEF,harq_buffer) \
-	  --pending signoff/pending
+	  --pending signoff/pending $(if $(SIZE_TABLE),--table $(SIZE_TABLE) --run "$(LAYOUT_RUN)")
 
 # Scan shift through every chain of each level's netlist
 SCAN_THREADS ?= 2

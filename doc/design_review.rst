@@ -155,20 +155,24 @@ models. A test that has not been run says so.
        16, burst_retx_accept_min16 16. 8 lanes fail:
        burst_accept_min16 16, burst_repeat_accept_min16 14 (below 15),
        burst_retx_accept_min16 12 (printed only). bank_rmw_burst16 and
-       bank_rmw_burst8 pass
+       bank_rmw_burst8 pass, the latter at 15 with the direct load write.
+       COMBINE_LANES therefore stays 16
    * - DR-12
      - The locked cell limits are twice the planned sizes (44,000 and
        28,000), so a far larger design would pass the size check.
      - medium
      - No change to the lock, which is a ceiling, since synthesis settings
-       alone move the count by half. COMBINE_LANES and the project's own
-       size figures hold the planned sizes.
-     - cells per level and placed instances against the planned sizes, in
-       the README's target table
-     - open: slice 34,678 synthesized cells, 58% over the planned 22,000.
-       Top 55,329 of its own at sign-off against 14,000 (the size check
-       allows 42,000, top-48). 369,029 placed instances against 190,000
-       (top-48)
+       alone move the count by half. The specification derives each
+       level's cells and the placed instances by unit from the design as
+       built (section Sizes), beside the mission's estimates, and
+       ``make cell-counts`` holds the build to those derived sizes.
+     - make cell-counts against the derived sizes, and the sign-off size
+       check
+     - pass against the derived sizes: slice 34,332 synthesized cells
+       (derived 34,300, estimate 22,000), top 48,094 of its own (derived
+       48,100, estimate 14,000), 363,178 placed instances (derived 363,200,
+       estimate 190,000), at slice-13 and top-52. The sign-off size check
+       stays open at the top (section Sizes of the specification)
 
    * - DR-13
      - The store keeps soft bits by word address, yet load and drain beats
@@ -245,9 +249,14 @@ models. A test that has not been run says so.
        about 20 beats.
      - high
      - 32-beat ingress FIFOs. The top gives blk_valid about two cycles after
-       the parse result and relies on the slice's llr_ready.
-     - workload (llr_accept_min16)
-     - pass: workload, llr_accept_min16 16
+       the parse result and relies on the slice's llr_ready. Back-to-back
+       transport blocks, not the idle start, set the depth (TS-6), and the
+       splitter no longer loses two cycles at each boundary, so the FIFO
+       stays at 32 beats.
+     - workload (llr_accept_min16), modes (filler_accept_min16, transport
+       blocks back to back)
+     - pass: workload, llr_accept_min16 16. modes, filler_accept_min16 16
+       (14 before the splitter change)
    * - TS-1
      - Forward registers with credits in place of the elastic stages make
        the top larger. The LLR and load buses drop beats at every column,

@@ -32,19 +32,9 @@ slice       harq_slice   8, u_slice0 to u_slice7      22,000 each     1.6 : 1
 top         harq_buffer  1                            14,000 own      3 : 1
 ==========  ===========  ===========================  ==============  ===========
 
-About 190,000 instances are placed in all. The parameter that moves the
-slice's size most is COMBINE_LANES, the width of its combiner, planned at
-16 and accepted from 8 to 16. The first synthesis gave 31,681 cells at 16
-lanes and 30,101 at 8, so the lane count moves the slice by only 5% and
-cannot bring it near 22,000. We keep 16 lanes. A block whose words all
-take a read-modify-write keeps an 8-lane combiner busy on every cycle at
-full stream rate, so 8 lanes leave the throughput requirement no margin.
-For the aligned burst of a retransmission whose load arrives at full rate
-the bank model gives 15 accepted beats in 16 at 8 lanes and 16 at 16 lanes
-(14 and 16 before the direct load write). The RTL still builds and passes
-the testbench at 8 lanes. The slice is over its planned size for other
-reasons (coalescers, position generators and span tracking), which the
-review table records.
+The mission estimates about 190,000 placed instances in all. The sizes as
+built are derived by unit in section Sizes, and the combiner width is
+chosen there.
 
 =========  ======  ===================  ==================  ==================
 Clock      Port    Domain               func                shift
@@ -194,6 +184,52 @@ Top units
   done. An invalidate for (cw, proc) waits until every older block of that
   pair has drained, and blocks assigned after it wait for it.
 * APB register file in the apb_clk domain, and the two crossings.
+
+Sizes
+-----
+
+The mission planned about 22,000 cells for the slice, 14,000 of the top's
+own and 190,000 placed instances. The design as built is larger, and the
+table below gives where its cells are, unit by unit, from the synthesized
+netlists and the placed layouts of the run it names. The derived sizes that
+``make cell-counts`` holds each level to, within 20%, are the totals of this
+build.
+
+==========================  =================  ==============
+Size                        Mission estimate   Derived
+==========================  =================  ==============
+Slice cells                 22,000             34,300
+Top cells of its own        14,000             48,100
+Placed instances in all     190,000            363,200
+==========================  =================  ==============
+
+Three things set the slice's size. It holds 6,538 registers, and every
+register brings an inverter, because the kit's scan flop has only an
+inverted output. The combiner has 16 lanes, each of which expands,
+saturates, adds and requantizes a code (5,262 cells). The row pipeline
+(steering, position generators and coalescers) carries up to eight rows
+of entries through four stages (10,041 cells). The direct load write adds
+the tracker, the spare issue word and the direct queue (2,406 cells).
+
+At the top, the two ingress units hold 20,597 cells: each has a 32-beat
+FIFO of 66-bit words (about 3,300 cells) and a header parser of about 6,700
+cells, whose three dividers and reciprocal products finish a header within
+16 beats. The four column units hold 11,831 cells, most of them the
+two-entry clock-gated stages of the LLR, load and drain buses and the read
+multiplexers. The top has 15,760 registers in all. The sign-off size check
+counts the top's logic cells, buffers and ties aside, against 1.5 times
+the locked 28,000, and stays over it, so the top is not signed off on its
+size.
+
+.. include:: generated/sizes.rst
+
+COMBINE_LANES stays at 16. At 8 lanes the burst run's first transmission
+with E > Ncb - F' on both codewords at 256QAM (TBS 8,424, one layer, G
+50,688) accepts 14 of 16 cycles, below the 15 of the throughput
+requirement, and the aligned burst sent as a retransmission with its load
+at full rate accepts 12. At 16 lanes both accept 16. The first synthesis
+gave 31,681 cells at 16 lanes and 30,101 at 8, so the lane count moves the
+slice by only 5%.
 
 Slice units
 -----------

@@ -59,3 +59,11 @@ top-48,harq_buffer,GDS and whole sign-off,17.5,0.0,10.4,102,0,not recorded,74284
 top-49p,harq_buffer,global route (soft blockages at the channel mouths; not taken),45.0,0.0,8.5,100,not run,not recorded,74312,top_margin.rst
 top-49s,harq_buffer,detailed placement,28.8,0.0,1.2,not run,not run,142108,66707,size_stages.rst
 slice-10,harq_slice,detailed placement (CI),14.4,0.0,-1.8,not run,not run,11304,40229,slice_equivalence.rst
+slice-11,harq_slice,GDS (direct load write; free register policy),-1.8,not recorded,7.8,not run,not run (router 0),not recorded,42572,closure.rst
+slice-11e,harq_slice,GDS with a routed ECO (both corners; not taken),1.1,not recorded,10.3,not run,not run (router 0),not recorded,not recorded,closure.rst
+slice-12,harq_slice,routed ECO at the slow corner alone (not taken),-10.4 (ECO's own),not recorded,29.4 (ECO's own),not run,not run (router 0),not recorded,not recorded,closure.rst
+slice-12n,harq_slice,GDS (area recovered; no ECO),-8.4,not recorded,not recorded,not run,not run (router 0),not recorded,not recorded,closure.rst
+slice-13,harq_slice,GDS (input buffer gates from its occupancy),11.3,0.0,4.6,not run,not run (router 0),not recorded,not recorded,closure.rst
+top-50,harq_buffer,ECO and GDS (gated stages; splitter; on slice-11e),38.6,0.0,-0.9,not run,not run (router 0),not recorded,not recorded,closure.rst
+top-51,harq_buffer,ECO and GDS (hold aim 12 ps; on slice-12n),11.6 (ECO's own),0.0,14.3 (ECO's own),not run,not run (router 0),not recorded,not recorded,closure.rst
+top-52,harq_buffer,ECO and GDS (on slice-13),15.9,0.0,13.9,11,not run (router 0),not recorded,65817,closure.rst

@@ -887,6 +887,17 @@ moment word 17 arrives, because no other word of this block falls in its
 bank (bank 3) then. The timing of a decision in the load path against a bank
 conflict is left to the bank read-modify-write model.
 
+Two slice mutants change nothing that this document or the interface
+document defines at the top's ports, so they get no test:
+
+* A set bit 40 in the slice's output register while no valid word is read
+  (``rd_rsp_data`` in ``u_read``). The column register takes a slice's data
+  only with ``rd_rsp_valid``, and the top zeroes ``dec_rsp_data`` with
+  ``dec_rsp_err``, so the bit never reaches a port of the top.
+* The span unit's ``covered`` flag registered in every finish step except
+  EXTENT, in place of EXTENT alone. The extent is final from the last
+  MULTIPLY cycle on, so the flag holds the same value when GAPS reads it.
+
 Reset cases
 ^^^^^^^^^^^
 

@@ -20,11 +20,14 @@ harq_buffer,synth_cells,55743
 harq_buffer,timed_endpoints,69348
 harq_buffer,wire_length_um,1.34667e+06
 harq_slice,bench_burst_accept_min16,16
-harq_slice,bench_cycles,10013
+harq_slice,bench_burst_repeat_accept_min16,16
+harq_slice,bench_burst_retx_accept_min16,16
+harq_slice,bench_cycles,10077
+harq_slice,bench_filler_accept_min16,16
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
-harq_slice,bench_retx_accept_mean16,9.69
+harq_slice,bench_retx_accept_mean16,11.41
 harq_slice,bench_retx_accept_min16,0
 harq_slice,cell_area_um2,5954.79
 harq_slice,core_area_um2,15924.6
@@ -37,4 +40,4 @@ harq_slice,power_mw,39.5607
 harq_slice,setup_slack_ns,0.017896
 harq_slice,synth_cells,34678
 harq_slice,timed_endpoints,27870
-harq_slice,wire_length_um,313792
+harq_slice,wire_length_um,344376

@@ -740,12 +740,12 @@ so the top's row holds its own cells only.
 .. include:: generated/power.rst
 
 The SRAM figures, and the total that holds them, are estimates. The IR-drop
-analysis of the last sign-off run (top-48) took more than this. The slice's
-run counted each SRAM at its Liberty figure plus 1.2 mW (4.2 mW a macro),
-39.56 mW a slice in all, and the top's run took 345.3 mW, its own cells
-(28.8 mW) and eight slices at 39.56 mW, on the same workload at TT. The drop
-was 1.50% on VDD and 1.58% on VSS at the top, and 0.72% and 0.59% in the
-slice, so the grid keeps its limits with that margin.
+analysis of run rel-1 took more than this. The slice's run counted each SRAM
+at its Liberty figure plus 1.2 mW, 39.96 mW a slice in all, and the top's
+run took its own cells at 28.3 mW and the eight slices at 39.96 mW each
+(about 348 mW), on the same workload at TT. The drop was 1.51% on VDD and
+1.46% on VSS at the top, and 0.64% and 0.69% in the slice, so the grid keeps
+its limits with that margin.
 
 Kit set-up
 ----------

@@ -67,3 +67,5 @@ slice-13,harq_slice,GDS (input buffer gates from its occupancy),11.3,0.0,4.6,not
 top-50,harq_buffer,ECO and GDS (gated stages; splitter; on slice-11e),38.6,0.0,-0.9,not run,not run (router 0),not recorded,not recorded,closure.rst
 top-51,harq_buffer,ECO and GDS (hold aim 12 ps; on slice-12n),11.6 (ECO's own),0.0,14.3 (ECO's own),not run,not run (router 0),not recorded,not recorded,closure.rst
 top-52,harq_buffer,ECO and GDS (on slice-13),15.9,0.0,13.9,11,not run (router 0),not recorded,65817,closure.rst
+rel-1-slice,harq_slice,whole sign-off from an empty build folder (commit fb513dd; layout of slice-13),11.3,0.0,4.6,not run,0,5931,40900,release.rst
+rel-1-top,harq_buffer,whole sign-off from an empty build folder (commit fb513dd; layout of top-52; unfinished at landing),15.9,0.0,13.9,11,0 (run of its own),not recorded,not recorded,release.rst

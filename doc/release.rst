@@ -1,0 +1,82 @@
+Release 1.0
+===========
+
+Release 1.0 of the soft-bit combining buffer is the state of this
+repository at the commit that carries the tag ``v1.0``. It is handed to
+chip integration as a hard macro, ``harq_buffer``, with its eight
+``harq_slice`` partitions, built on ASAP7 for 1.06 GHz at the slow corner.
+
+What is delivered
+-----------------
+
+* The RTL (``rtl/``), its self-checking testbench (``tb/``) and reference
+  model (``model/``), and the protocol models (``murphi/``).
+* Constraints of both levels by mode (``constraints/``), and the synthesis,
+  scan, floorplan, power grid, placement, clock tree, routing and ECO
+  scripts (``flow/``, ``tools/``).
+* ``make handoff``, which builds ``build/handoff`` from the routed databases
+  of both levels: GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+  SPEF, the SDC of each mode and the kit set-up script, each read back by
+  the tool that uses it, with a generated manifest of commands and hashes.
+* The specification, the interface, the integration notes, the design
+  review table and the run records (``doc/``, ``runs/``).
+
+Figures
+-------
+
+The figures come from run rel-1, one ``make signoff`` in a clone of commit
+fb513dd with an empty build folder, which rebuilt both levels to GDS and ran
+the sign-off command on each. The release commit differs from fb513dd only
+in documents, run records and the pending list. The README's table gives
+every target against its figure, and ``runs/release.rst`` holds the report
+lines.
+
+=============================  =============================================
+Exit criterion                 rel-1
+=============================  =============================================
+Both levels pass sign-off      no: harq_slice SIGNOFF FAIL (mutants, record),
+                               harq_buffer open on size, with DRC and
+                               record not finished (see runs/release.rst)
+Workload, requirement 2        llr_accept_min16 16 (at least 15)
+Workload, read bound           read_latency_max 10 (at most 10)
+Withdrawn macro fails          the build that instantiates fakeram_256x128
+                               fails (make test-withdrawn)
+=============================  =============================================
+
+Power at the typical corner from the workload is 156.3 mW with the eight
+slices, 76.8 mW of it in the SRAMs at 1.2 mW a macro (Specification of the
+soft-bit combining buffer, section Power).
+
+What is open
+------------
+
+Neither level is signed off. The top is over the size check's cell limit
+(47,645 logic cells against 42,000 after three attempts), the slice's
+mutation check caught 24 of 30 mutants against 85%, and the global route of
+the top leaves 11 tracks of overflow that the detailed route resolves. Each
+stands in ``signoff/pending`` with its figure and cause. The top's record check has figures of top-48 to renew.
+
+Known weaknesses
+----------------
+
+* The top is over the size check's cell limit. The two header parsers and
+  the two 32-beat ingress FIFOs hold about a third of its cells, and the
+  FIFO's depth is set by back-to-back transport blocks, so a shallower FIFO
+  needs the allocator to reserve the next slice of a codeword first (review
+  row TS-7), which changes rules that the slice life-cycle model checks.
+* The input paths of the top carried 67 to 241 ps of hold padding at the
+  slow corner at top-48, because the port budgets' minimum input delay is 0 and the clock
+  tree is about 595 ps deep, so the top's setup margin depends on where the
+  repair places hold buffers (run record of the top's margin).
+* The slice's hold margin at the fast corner is about 5 ps on its load
+  inputs, and flat timing across the levels reads hold within a block a few
+  ps worse than the block alone.
+* A header accepted within 16 pclk cycles of a CTRL write may take either
+  value, and the bench's sweep of a core reset over a settings transfer
+  starts 56 cycles after the write, where the written value is certain.
+* A trial before the splitter change, outside the testbench, sent the filler
+  transport block twenty times back to back on both codewords and gave 0 of
+  16 in its worst window. The bench's filler phase now gives 16, but block 0
+  of each transport block gets its slice only 8 cycles before its first
+  beat, and the twenty-block case was not run again (review row TS-7).
+* Figures that rest on the SRAM's typical-only timing view are estimates.

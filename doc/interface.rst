@@ -309,6 +309,10 @@ response to a read with rd_last and the drain's last word have both
 transferred, or at blk_release. In the done state a read always wins a bank
 against the drain.
 
+Outside a reset, rd_rsp_data is zero in every cycle except one with
+rd_rsp_valid high and rd_rsp_err low, so an error response carries zero data
+whether or not it is valid.
+
 Spans
 -----
 

@@ -887,13 +887,30 @@ moment word 17 arrives, because no other word of this block falls in its
 bank (bank 3) then. The timing of a decision in the load path against a bank
 conflict is left to the bank read-modify-write model.
 
-Two slice mutants change nothing that this document or the interface
-document defines at the top's ports, so they get no test:
+The top takes a slice's read data only with ``rd_rsp_valid`` and zeroes
+``dec_rsp_data`` with ``dec_rsp_err``, so the zero data rule of the slice's
+read port (Interface of the soft-bit combining buffer, section Slice ports)
+cannot be seen at the top's ports. A second testbench, ``harq_slice_tb``,
+therefore drives one slice at its own ports and checks that rule in every
+cycle after reset. It also checks the read response 4 cycles after the
+request, ``st_free`` at the end of each 256-cycle clear, the 8-cycle set-up,
+and the reads, drain and spans of small BG2 blocks (TBS 256, Ncb 1,800)
+against the reference functions of the top's testbench. The blocks are new
+data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
+retransmissions at Qm 8 and 2 whose prior words come before, beside and after
+the LLRs, and a forced release during the set-up. Its two runs (seeds 1 and
+2) count in the slice's sign-off beside the top's testbench, but not at a
+release.
 
-* A set bit 40 in the slice's output register while no valid word is read
-  (``rd_rsp_data`` in ``u_read``). The column register takes a slice's data
-  only with ``rd_rsp_valid``, and the top zeroes ``dec_rsp_data`` with
-  ``dec_rsp_err``, so the bit never reaches a port of the top.
+Some slice mutants change nothing that this document or the interface
+document defines at the ports, so they get no test:
+
+* The direct load write's select kept through a flush. The stray write lands
+  in the first cycle of the clear, one cycle before the clear's own first
+  write, and the clear then writes every word of every bank.
+* Bit 6 of the tracker's ``wrapped`` set by a flush. Row 6 clears it when its
+  start word is loaded in the last set-up cycle, and no word counts as
+  touched before the block is busy.
 * The span unit's ``covered`` flag registered in every finish step except
   EXTENT, in place of EXTENT alone. The extent is final from the last
   MULTIPLY cycle on, so the flag holds the same value when GAPS reads it.

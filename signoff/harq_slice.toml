@@ -43,3 +43,11 @@ reason = "scan flops and chains are stitched into the placed design, and the RTL
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer or clock mux for test_mode to control, since its reset comes synchronized from the top; the port stays so that every level has the same test ports"
+
+# Own bench of the slice
+# The top passes a slice's read data only with a response free of error, so the zero data rule of rd_rsp_data can
+# only be seen at the slice's own ports.
+[[extra_bench]]
+top = "harq_slice_tb"
+files = ["tb/harq_tb_pkg.sv", "tb/harq_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -1,0 +1,618 @@
+// Standalone testbench of one combining slice, driven at its own ports
+module harq_slice_tb;
+
+  import harq_pkg::*;
+  import harq_tb_pkg::*;
+
+  localparam int RESET_CYCLES = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int FREE_SLACK = 4;
+  localparam int SETUP_CYCLES = 8;
+  localparam int RESPONSE_CYCLES = 4;
+  localparam int CYCLE_LIMIT = 20000;
+
+  typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR} load_kind_t;
+
+  // Clock
+  logic clk = 1'b0;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Slice ports
+  logic        rst_n = 1'b0;
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic [48:0] cfg_thresh;
+  logic [55:0] cfg_level;
+  logic        blk_valid;
+  logic [20:0] blk_e;
+  logic [14:0] blk_k0;
+  logic [14:0] blk_ncb;
+  logic [3:0]  blk_qm;
+  logic [14:0] blk_fill_start;
+  logic [13:0] blk_fill_len;
+  logic        blk_ndi;
+  logic        blk_release;
+  logic        llr_valid;
+  logic        llr_ready;
+  logic [63:0] llr_data;
+  logic [7:0]  llr_mask;
+  logic        llr_close;
+  logic        load_valid;
+  logic        load_ready;
+  logic        load_last;
+  logic        load_empty;
+  logic [63:0] load_data;
+  logic [10:0] load_addr;
+  logic        rd_valid;
+  logic [10:0] rd_addr;
+  logic        rd_last;
+  logic        rd_rsp_valid;
+  logic        rd_rsp_err;
+  logic [63:0] rd_rsp_data;
+  logic        drain_valid;
+  logic        drain_ready;
+  logic        drain_last;
+  logic [10:0] drain_addr;
+  logic [63:0] drain_data;
+  logic        st_free;
+  logic        st_done;
+  logic        st_busy;
+  logic        st_err;
+  logic [10:0] st_span_first;
+  logic [11:0] st_span_count;
+  logic [10:0] st_wspan_first;
+  logic [11:0] st_wspan_count;
+
+  harq_slice dut (.*);
+
+  // Random source
+  logic [31:0] random_state;
+
+  function automatic int random_below(int bound);
+    random_state = xorshift(random_state);
+    return int'(random_state % 32'(bound));
+  endfunction
+
+  function automatic logic [63:0] random_word();
+    logic [63:0] word;
+    random_state = xorshift(random_state);
+    word[31:0] = random_state;
+    random_state = xorshift(random_state);
+    word[63:32] = random_state;
+    return word;
+  endfunction
+
+  // Reference of the block in the slice
+  seg_t block;
+  int block_length;
+  int llr_beats;
+  logic [7:0] llr_value [POSITIONS];
+  logic [3:0] expected_code [POSITIONS];
+  bit written [WORDS_MAX];
+  bit loaded [WORDS_MAX];
+  int drain_order [$];
+  int load_order [$];
+  bit load_empty_beat;
+  int llr_next;
+  int load_next;
+  logic [63:0] load_word [WORDS_MAX];
+  logic [63:0] prior_word [WORDS_MAX];
+  bit prior_held [WORDS_MAX];
+
+  function automatic logic [63:0] expected_word(int w);
+    logic [63:0] word;
+    for (int lane = 0; lane < WORD_LLRS; lane++)
+      word[4*lane +: 4] = expected_code[WORD_LLRS*w + lane];
+    return word;
+  endfunction
+
+  // A load word as the slice keeps it: magnitude index 0 reads 0, and nothing at or past Ncb
+  function automatic logic [3:0] prior_code(int w, int lane, logic [63:0] word);
+    logic [3:0] code;
+    code = word[4*lane +: 4];
+    if (WORD_LLRS*w + lane >= block.ncb || code[2:0] == 3'd0)
+      return 4'd0;
+    return code;
+  endfunction
+
+  function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind);
+    int first;
+    int count;
+    block = segment(header_pack(256, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), 0, 0);
+    if (!block.ok)
+      fail($sformatf("test block Qm %0d E %0d rv %0d is not a valid block", qm, length, rv));
+    block_length = length;
+    llr_beats = (length + 7) / 8;
+    for (int p = 0; p < POSITIONS; p++)
+      expected_code[p] = 4'd0;
+    for (int w = 0; w < WORDS_MAX; w++) begin
+      written[w] = 0;
+      loaded[w] = 0;
+    end
+
+    // Prior words: the stored span in circular order, without words of fillers alone
+    load_order.delete();
+    load_empty_beat = (load_kind == LOAD_EMPTY);
+    if (load_kind == LOAD_PRIOR) begin
+      span_clear();
+      for (int w = 0; w < block.words; w++)
+        span_set[w] = prior_held[w];
+      span_set[block.words - 1] = 1;
+      span_of(block.words, first, count);
+      for (int i = 0; i < count; i++) begin
+        int w;
+        w = (first + i) % block.words;
+        if (!filler_word(block, w)) begin
+          load_order.push_back(w);
+          load_word[w] = prior_held[w] ? prior_word[w] : random_word();
+        end
+      end
+      load_word[block.words - 1] = random_word();
+      for (int i = 0; i < load_order.size(); i += 5)
+        load_word[load_order[i]][4*(i % WORD_LLRS) +: 4] = 4'h8;
+      foreach (load_order[i]) begin
+        int w;
+        w = load_order[i];
+        loaded[w] = 1;
+        for (int lane = 0; lane < WORD_LLRS; lane++)
+          expected_code[WORD_LLRS*w + lane] = prior_code(w, lane, load_word[w]);
+      end
+    end
+
+    // LLRs of this transmission
+    for (int n = 0; n < length; n++) begin
+      int position;
+      llr_value[n] = 8'(random_below(256));
+      position = llr_position(block, length, n);
+      expected_code[position] = combine(expected_code[position], compress(int'($signed(llr_value[n]))));
+      written[position / WORD_LLRS] = 1;
+    end
+
+    // Drain order: the written span, leaving out words of fillers alone
+    span_clear();
+    for (int w = 0; w < block.words; w++)
+      span_set[w] = written[w];
+    span_of(block.words, first, count);
+    drain_order.delete();
+    for (int i = 0; i < count; i++)
+      if (!filler_word(block, (first + i) % block.words))
+        drain_order.push_back((first + i) % block.words);
+
+    // The store has nothing, and the beat's data and address must be ignored
+    if (load_kind == LOAD_EMPTY) begin
+      load_order.push_back(drain_order[0]);
+      load_word[drain_order[0]] = 64'h7F7F_7F7F_7F7F_7F7F;
+    end
+  endfunction
+
+  // Sampled state
+  bit live;
+  bit reset_seen;
+  int clear_age = -1;
+  int start_age = -1;
+  bit free_now;
+  bit block_open;
+  bit done_seen;
+  bit load_complete;
+  bit last_read_answered;
+  bit drain_finished;
+  int llr_count;
+  int drained;
+  bit llr_fired;
+  bit load_fired;
+  bit drain_fired;
+  bit read_error_expected;
+  bit pending_valid [RESPONSE_CYCLES];
+  bit pending_err [RESPONSE_CYCLES];
+  bit pending_last [RESPONSE_CYCLES];
+  int pending_addr [RESPONSE_CYCLES];
+
+  function automatic void check_spans();
+    int written_first;
+    int written_count;
+    int loaded_first;
+    int loaded_count;
+    int soft_first;
+    int soft_count;
+    span_clear();
+    for (int w = 0; w < block.words; w++)
+      span_set[w] = written[w];
+    span_of(block.words, written_first, written_count);
+    span_clear();
+    for (int w = 0; w < block.words; w++)
+      span_set[w] = loaded[w];
+    span_of(block.words, loaded_first, loaded_count);
+    span_clear();
+    span_add(written_first, written_count, block.words);
+    span_add(loaded_first, loaded_count, block.words);
+    span_of(block.words, soft_first, soft_count);
+    if (int'(st_wspan_first) != written_first || int'(st_wspan_count) != written_count)
+      fail($sformatf("written span %0d + %0d, expected %0d + %0d", st_wspan_first, st_wspan_count,
+                     written_first, written_count));
+    if (int'(st_span_first) != soft_first || int'(st_span_count) != soft_count)
+      fail($sformatf("soft-bit span %0d + %0d, expected %0d + %0d", st_span_first, st_span_count,
+                     soft_first, soft_count));
+  endfunction
+
+  // Port checks, once a cycle
+  always @(posedge clk) begin
+    cycle++;
+    llr_fired = llr_valid && llr_ready;
+    load_fired = load_valid && load_ready;
+    drain_fired = drain_valid && drain_ready;
+
+    // Ready outputs in reset
+    if (reset_seen && !live && (llr_ready || load_ready))
+      fail($sformatf("llr_ready %b, load_ready %b in reset", llr_ready, load_ready));
+
+    if (live) begin
+
+      // Idle and documented values
+      if (scan_out != '0)
+        fail($sformatf("scan_out %h", scan_out));
+      if (rd_rsp_data != '0 && !(rd_rsp_valid && !rd_rsp_err))
+        fail($sformatf("rd_rsp_data %h outside an error-free response (rd_rsp_valid %b, rd_rsp_err %b)",
+                       rd_rsp_data, rd_rsp_valid, rd_rsp_err));
+      if (drain_valid && !st_done)
+        fail("drain_valid outside the done state");
+      if (int'(st_free) + int'(st_busy) + int'(st_done) > 1)
+        fail($sformatf("st_free %b, st_busy %b, st_done %b", st_free, st_busy, st_done));
+      if (st_err)
+        fail("st_err without llr_close");
+
+      // Read responses
+      if (rd_rsp_valid != pending_valid[RESPONSE_CYCLES-1]) begin
+        fail($sformatf("rd_rsp_valid %b, expected %b", rd_rsp_valid, pending_valid[RESPONSE_CYCLES-1]));
+      end else if (rd_rsp_valid) begin
+        int w;
+        w = pending_addr[RESPONSE_CYCLES-1];
+        if (rd_rsp_err != pending_err[RESPONSE_CYCLES-1])
+          fail($sformatf("read of word %0d: rd_rsp_err %b, expected %b", w, rd_rsp_err,
+                         pending_err[RESPONSE_CYCLES-1]));
+        else if (!rd_rsp_err && rd_rsp_data != expected_word(w))
+          fail($sformatf("read of word %0d: %h, expected %h", w, rd_rsp_data, expected_word(w)));
+        if (pending_last[RESPONSE_CYCLES-1])
+          last_read_answered = 1;
+      end
+
+      // Drain words
+      if (drain_fired) begin
+        if (drained >= drain_order.size()) begin
+          fail($sformatf("drain word %0d past the written span", drain_addr));
+        end else begin
+          int w;
+          w = drain_order[drained];
+          if (int'(drain_addr) != w)
+            fail($sformatf("drain word %0d at address %0d, expected %0d", drained, drain_addr, w));
+          else if (drain_data != expected_word(w))
+            fail($sformatf("drain of word %0d: %h, expected %h", w, drain_data, expected_word(w)));
+          if (drain_last != (drained == drain_order.size() - 1))
+            fail($sformatf("drain word %0d of %0d with drain_last %b", drained, drain_order.size(), drain_last));
+          prior_word[int'(drain_addr)] = drain_data;
+          prior_held[int'(drain_addr)] = 1;
+        end
+        drained++;
+        if (drain_last)
+          drain_finished = 1;
+      end
+
+      // Transfers into the block
+      if (llr_fired)
+        llr_count++;
+      if (load_fired && load_last)
+        load_complete = 1;
+
+      // Set-up
+      if (blk_valid) begin
+        if (!st_free)
+          fail("blk_valid without st_free");
+        start_age = 0;
+        free_now = 0;
+      end else if (start_age >= 0) begin
+        start_age++;
+        if (start_age < SETUP_CYCLES && llr_ready)
+          fail($sformatf("llr_ready %0d cycles after blk_valid", start_age));
+        if (start_age == SETUP_CYCLES) begin
+          if (!llr_ready)
+            fail($sformatf("llr_ready low %0d cycles after blk_valid", SETUP_CYCLES));
+          start_age = -1;
+        end
+      end
+
+      // Done state
+      if (st_done && block_open && !done_seen) begin
+        done_seen = 1;
+        if (llr_count < llr_beats || !load_complete)
+          fail($sformatf("st_done after %0d of %0d LLR beats, load complete %b", llr_count, llr_beats,
+                         load_complete));
+        check_spans();
+      end
+
+      // Clear and free
+      if (block_open && ((last_read_answered && drain_finished) || blk_release)) begin
+        block_open = 0;
+        clear_age = 0;
+        start_age = -1;
+      end else if (clear_age >= 0) begin
+        if (st_free) begin
+          if (clear_age < CLEAR_CYCLES)
+            fail($sformatf("st_free %0d cycles into the clear", clear_age));
+          if (verbose)
+            $display("harq_slice_tb: st_free %0d cycles into the clear", clear_age);
+          free_now = 1;
+          clear_age = -1;
+        end else if (clear_age >= CLEAR_CYCLES + FREE_SLACK) begin
+          fail($sformatf("st_free still low %0d cycles into the clear", clear_age));
+          clear_age = -1;
+        end else begin
+          clear_age++;
+        end
+      end else if (st_free && !free_now && !(start_age inside {0, 1})) begin
+        fail("st_free outside the free state");
+      end
+    end
+
+    // Reads in flight
+    for (int i = RESPONSE_CYCLES - 1; i > 0; i--) begin
+      pending_valid[i] = pending_valid[i-1];
+      pending_err[i] = pending_err[i-1];
+      pending_last[i] = pending_last[i-1];
+      pending_addr[i] = pending_addr[i-1];
+    end
+    pending_valid[0] = rst_n && rd_valid;
+    pending_err[0] = read_error_expected;
+    pending_last[0] = rd_last;
+    pending_addr[0] = int'(rd_addr);
+
+    // Reset sampled at this edge
+    if (!rst_n) begin
+      reset_seen = 1;
+      clear_age = -1;
+      free_now = 0;
+      for (int i = 0; i < RESPONSE_CYCLES; i++)
+        pending_valid[i] = 0;
+    end else if (!live && reset_seen) begin
+      clear_age = 0;
+    end
+    live = rst_n && reset_seen;
+
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: no end after %0d cycles", CYCLE_LIMIT));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Drain sink
+  always @(negedge clk)
+    drain_ready = reset_seen && random_below(4) != 0;
+
+  // Drivers, changed at the falling edge
+
+  task automatic read_word(int w, bit last, bit error_expected);
+    rd_valid = 1;
+    rd_addr = 11'(w);
+    rd_last = last;
+    read_error_expected = error_expected;
+    @(negedge clk);
+    rd_valid = 0;
+    rd_addr = '0;
+    rd_last = 0;
+    read_error_expected = 0;
+  endtask
+
+  // LLR beats up to llr_stop and load beats up to load_stop, side by side
+  task automatic send_streams(int llr_stop, int load_stop, bit last_at_stop);
+    while (llr_next < llr_stop || load_next < load_stop) begin
+      if (!llr_valid && llr_next < llr_stop && random_below(4) != 0) begin
+        llr_valid = 1;
+        for (int lane = 0; lane < LANES; lane++)
+          if (LANES*llr_next + lane < block_length) begin
+            llr_mask[lane] = 1;
+            llr_data[8*lane +: 8] = llr_value[LANES*llr_next + lane];
+          end
+      end
+      if (!load_valid && load_next < load_stop && random_below(3) != 0) begin
+        load_valid = 1;
+        load_empty = load_empty_beat;
+        load_addr = 11'(load_order[load_next]);
+        load_data = load_word[load_order[load_next]];
+        load_last = last_at_stop && (load_next == load_stop - 1);
+      end
+      @(negedge clk);
+      if (llr_fired) begin
+        llr_valid = 0;
+        llr_mask = '0;
+        llr_data = '0;
+        llr_next++;
+      end
+      if (load_fired) begin
+        load_valid = 0;
+        load_empty = 0;
+        load_last = 0;
+        load_addr = '0;
+        load_data = '0;
+        load_next++;
+      end
+    end
+  endtask
+
+  task automatic start_block(load_kind_t load_kind);
+    while (!free_now)
+      @(negedge clk);
+    block_open = 1;
+    done_seen = 0;
+    load_complete = (load_kind == LOAD_NONE);
+    last_read_answered = 0;
+    drain_finished = 0;
+    llr_count = 0;
+    drained = 0;
+    llr_next = 0;
+    load_next = 0;
+    blk_valid = 1;
+    blk_e = 21'(block_length);
+    blk_k0 = 15'(block.k0);
+    blk_ncb = 15'(block.ncb);
+    blk_qm = 4'(block.qm);
+    blk_fill_start = 15'(block.fill_start);
+    blk_fill_len = 14'(block.fill_len);
+    blk_ndi = (load_kind == LOAD_NONE);
+    @(negedge clk);
+    blk_valid = 0;
+  endtask
+
+  // Every word once, two reads past the buffer among them, and rd_last on the final one
+  task automatic read_block();
+    int order [$];
+    for (int w = 0; w < block.words; w++)
+      order.push_back(w);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int w;
+      j = random_below(i + 1);
+      w = order[i];
+      order[i] = order[j];
+      order[j] = w;
+    end
+    order.insert(random_below(order.size()), block.words);
+    order.insert(random_below(order.size()), WORDS_MAX - 1);
+    foreach (order[i]) begin
+      while (random_below(5) == 0)
+        @(negedge clk);
+      read_word(order[i], i == order.size() - 1, order[i] >= block.words);
+    end
+  endtask
+
+  task automatic run_block(int qm, int length, int rv, load_kind_t load_kind);
+    prepare_block(qm, length, rv, load_kind);
+    start_block(load_kind);
+
+    // Combining, with reads that the slice must refuse
+    if (load_kind == LOAD_PRIOR)
+      send_streams(0, load_order.size() / 2, 0);
+    read_word(3, 0, 1);
+    read_word(block.words, 0, 1);
+    if (load_kind == LOAD_NONE) begin
+      send_streams(llr_beats, 0, 0);
+    end else begin
+      send_streams(llr_beats, (load_kind == LOAD_EMPTY) ? 1 : (3 * load_order.size()) / 4, load_kind == LOAD_EMPTY);
+      send_streams(llr_beats, load_order.size(), 1);
+    end
+
+    // Done: reads beside the drain
+    while (!done_seen)
+      @(negedge clk);
+    read_block();
+    while (block_open)
+      @(negedge clk);
+
+    // Clear
+    repeat (4)
+      @(negedge clk);
+    read_word(0, 0, 1);
+  endtask
+
+  // A block released in its set-up with prior words just taken
+  task automatic release_block();
+    prepare_block(4, 800, 1, LOAD_PRIOR);
+    start_block(LOAD_PRIOR);
+    send_streams(0, (load_order.size() < 6) ? load_order.size() : 6, 0);
+    blk_release = 1;
+    @(negedge clk);
+    blk_release = 0;
+    repeat (20)
+      @(negedge clk);
+    read_word(1, 0, 1);
+  endtask
+
+  int unsigned seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9E37_79B9 ^ seed;
+    quantizer_reset();
+
+    // Inputs idle
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    cfg_thresh = THRESH_RESET;
+    cfg_level = LEVEL_RESET;
+    blk_valid = 0;
+    blk_e = '0;
+    blk_k0 = '0;
+    blk_ncb = '0;
+    blk_qm = '0;
+    blk_fill_start = '0;
+    blk_fill_len = '0;
+    blk_ndi = 0;
+    blk_release = 0;
+    llr_valid = 0;
+    llr_data = '0;
+    llr_mask = '0;
+    llr_close = 0;
+    load_valid = 0;
+    load_last = 0;
+    load_empty = 0;
+    load_data = '0;
+    load_addr = '0;
+    rd_valid = 0;
+    rd_addr = '0;
+    rd_last = 0;
+    read_error_expected = 0;
+    for (int w = 0; w < WORDS_MAX; w++)
+      prior_held[w] = 0;
+
+    // Reset at its minimum length
+    repeat (RESET_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+
+    // Reads before any block, in the clear and once free
+    repeat (3)
+      @(negedge clk);
+    read_word(0, 0, 1);
+    read_word(5, 0, 1);
+    read_word(WORDS_MAX - 1, 0, 1);
+    repeat (2)
+      @(negedge clk);
+    read_word(113, 0, 1);
+    while (!free_now)
+      @(negedge clk);
+    read_word(0, 0, 1);
+    @(negedge clk);
+    read_word(1000, 0, 1);
+    repeat (6)
+      @(negedge clk);
+
+    // Blocks
+    run_block(2, 480, 0, LOAD_NONE);
+    run_block(6, 720, 2, LOAD_EMPTY);
+    run_block(8, 1024, 3, LOAD_PRIOR);
+    release_block();
+    run_block(4, 800, 1, LOAD_NONE);
+    run_block(2, 1200, 2, LOAD_PRIOR);
+
+    while (!free_now)
+      @(negedge clk);
+    repeat (8)
+      @(negedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -15,7 +15,7 @@ include tools/flow.mk
 LEVEL_BUILD = build/flow/$(1)
 PLACED_DEF = $(call LEVEL_BUILD,$(1))/placed.def
 
-.PHONY: all bench model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
+.PHONY: all bench bench-slice model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
   test-withdrawn signoff ci
 
 # Every result from the committed files
@@ -75,7 +75,7 @@ bench: $(BENCH_BIN)
 	while read -r args; do \
 	  name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_DIR)/runs/$$name.log; \
 	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args $$period > $$log 2>&1 && status=0 || status=$$?; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
 	    echo "pass $$name"; passed=$$((passed + 1)); \
 	  else \
@@ -84,6 +84,40 @@ bench: $(BENCH_BIN)
 	done < <(head -n -1 $(BENCH_DIR)/runs.txt); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The slice's own testbench
+# It drives one slice at its ports, with the runs that the slice's sign-off configuration lists for it.
+SLICE_BENCH_DIR := build/bench_slice
+SLICE_BENCH_BIN := $(SLICE_BENCH_DIR)/obj/Vharq_slice_tb
+SLICE_BENCH_RTL = $(call json_list,designs/harq_slice.json,files)
+slice_bench_field = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  bench = tomllib.load(open("signoff/harq_slice.toml", "rb"))["extra_bench"][0]; \
+  print("\n".join(bench[sys.argv[1]]) if sys.argv[1] == "plusargs" else " ".join(bench[sys.argv[1]]))' $(1))
+
+$(SLICE_BENCH_BIN): designs/harq_slice.json signoff/harq_slice.toml $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) tb/models.f
+	mkdir -p $(SLICE_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module harq_slice_tb -Mdir $(SLICE_BENCH_DIR)/obj -Irtl -Itb \
+	  -f tb/models.f $(SLICE_BENCH_RTL) $(call slice_bench_field,files) > $(SLICE_BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(SLICE_BENCH_DIR)/build.log; exit 1)
+
+bench-slice: $(SLICE_BENCH_BIN)
+	mkdir -p $(SLICE_BENCH_DIR)/runs
+	period=+period_ns=$$($(PYTHON) -c 'import json; print("%g" % json.load(open("designs/harq_slice.json"))["clocks"][0]["period_ns"])'); \
+	passed=0; failed=0; \
+	for args in $(call slice_bench_field,plusargs); do \
+	  name=$$(echo $$args | sed 's/+//g'); log=$(SLICE_BENCH_DIR)/runs/$$name.log; \
+	  timeout $(BENCH_TIMEOUT) $(SLICE_BENCH_BIN) $$args $$period > $$log 2>&1 && status=0 || status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "pass $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name: $$last (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "bench-slice: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
 # Protocol models, outside CI
 model:

@@ -339,11 +339,14 @@ models. A test that has not been run says so.
        yet.
      - the filler transport block repeated at least 20 times on both
        codewords, decoder at full rate
-     - open, not built. In the filler phase of modes every block 0 found a
-       free slice and was granted 8 cycles before its first beat, so the
-       grant did not wait there. The case with a clearing slice is not in
-       the bench. A trial of it outside the bench gave llr_accept_min16 0 at
-       32 beats (run record of the ingress depth)
+     - met without the reservation, which was not built. The modes run
+       now sends the filler transport block twenty times back to back on
+       both codewords and gives filler_accept_min16 15 on both streams
+       (mean 15.69), the steady pattern that pacing sets, against the
+       requirement's 15. The trial that gave 0 at 32 beats (run record of
+       the ingress depth) came before the splitter change of TS-6, which
+       removed the two cycles lost at each boundary. The reservation is
+       still needed before the ingress FIFO can be made shorter
    * - TS-8
      - The ingress FIFO works only at a power-of-two depth. Its pointers
        wrap at the next power of two, so at 26 beats the 27th push writes

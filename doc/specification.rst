@@ -818,10 +818,10 @@ Figure                         Phase                                       Judge
                                50,688, so E is twice Ncb = 25,344 and
                                every word is a read-modify-write), two
                                transport blocks each
-``filler_accept_min16``        modes: the Fillers transport block eight    at least
-                               times on both codewords, read at full rate  15
-                               by a decoder that leaves out the filler
-                               words (decision 2)
+``filler_accept_min16``        modes: the Fillers transport block twenty   at least
+                               times back to back on both codewords, read  15
+                               at full rate by a decoder that leaves out
+                               the filler words (decision 2)
 ``burst_retx_accept_min16``    burst: the aligned burst at rv2 after rv0,  printed
                                three blocks on each codeword, each with    only
                                its 512 prior words offered at full rate

@@ -981,17 +981,18 @@ module harq_tb;
     send_tb(0, header_pack(256, 8, 1, 2, 1, 1, 400, 9), random_seed());
     wait_idle(10000, "modes LBRM E > Ncb");
 
-    // The filler transport block again and again on both codewords, read at full rate by a decoder that leaves
-    // out the filler words as the descriptor's K and F allow
+    // The filler transport block twenty times on both codewords, read at full rate by a decoder that leaves
+    // out the filler words as the descriptor's K and F allow. Eight HARQ processes a codeword are used in turn,
+    // so that the backlog of done slices builds up and pacing holds the streams to 15 beats in 16.
     set_lbrm(0, 0);
     dec_read_tail = 0;
     dec_skip_filler = 1;
     accept_clear();
-    for (int i = 0; i < 8; i++) begin
-      send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, i), random_seed());
-      send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8 + i), random_seed());
+    for (int i = 0; i < 20; i++) begin
+      send_tb(0, header_pack(11272, 8, 4, 0, 0, 1, 12160, i % 8), random_seed());
+      send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8 + i % 8), random_seed());
     end
-    wait_idle(40000, "modes, repeated filler transport blocks");
+    wait_idle(80000, "modes, repeated filler transport blocks");
     check_accept("filler_accept_min16");
     dec_skip_filler = 0;
     check_counters("modes");

@@ -1,0 +1,97 @@
+The slice's mutation survivors, second attempt (slice-mutants)
+==============================================================
+
+At rel-1 the slice's mutation check caught 24 of the 30 mutants of its whole
+draw, against 26 needed, and 16 of 20 in control logic, against 14. The
+first attempt (directed load-path phases in the top's testbench) caught
+none of the six survivors. This attempt worked each survivor through the
+RTL first, to find what it changes at a port, and built a test only where
+something changes.
+
+Cause
+-----
+
+The slice is tested inside the top's testbench, so a slice output that the
+top masks is never seen. That is the case of the read register's mutant: it
+sets bit 40 of ``rd_rsp_data`` in every cycle without a valid error-free
+response. The top takes a slice's data only with ``rd_rsp_valid`` and zeroes
+``dec_rsp_data`` with ``dec_rsp_err``, so the bit never reaches a top port,
+while at the slice's port it breaks the interface's zero-data rule.
+
+A check of slice 0's ports by hierarchical reference from the top's
+testbench caught it in all twelve runs, but the sign-off's bench rules do not
+let a testbench reach inside the design, so that check was taken out again.
+
+Change
+------
+
+The slice now has a testbench of its own (``tb/harq_slice_tb.sv``, ``make
+bench-slice``), listed as the second bench of the slice's sign-off
+configuration. It drives one slice at its ports: reset and clear, reads
+before, during and after blocks, six small BG2 blocks (new data and
+retransmissions at Qm 2 to 8, loads before, beside and after the LLRs, one
+release during the set-up), and checks the read data, spans and drain
+against the top testbench's reference functions, with the zero-data rule in
+every cycle. Its two runs take well under a second. The interface document
+now states the rule.
+
+Results
+-------
+
+Mutant runs by the sign-off command (``--only mutants,coverage`` at commit
+b0aa47b, four jobs, 624 s):
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 624 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+          note: all: 80.0% by the design's own bench alone, which is what binds at a release
+          note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+==========================  ==========  ==========
+Draw                        rel-1       Now
+==========================  ==========  ==========
+Whole draw (26 needed)      24 of 30    25 of 30
+Control logic (14 needed)   16 of 20    16 of 20
+Coverage, lines             98.3%       98.3%
+Coverage, branches          96.8%       96.8%
+==========================  ==========  ==========
+
+The five survivors left, each read through the RTL:
+
+- The direct write's select kept through a flush (slice_load_direct). A flush
+  is a core reset or a release, and both lead to the clear. The stray write
+  lands one cycle before the clear's first write, and the clear then writes
+  every word of every bank. Nothing changes at a port.
+- Bit 6 of the tracker's ``wrapped`` set by a flush (slice_load_track). Row 6
+  clears it when its start word is loaded in the last set-up cycle, before any
+  word is judged. Nothing changes at a port.
+- The tracker's start bit ``ahead_start[0]`` stuck at 1. The frontier of one
+  rank moves, but stays 16 ranks ahead of a row that moves at most 12 ranks
+  before a direct write lands, so a word only changes between the direct
+  write and the read-modify-write. The data is the same.
+- Bank 5's second queue entry losing its direct bit. A full new word is read
+  and written back in place of written, and the prior word is the cleared
+  one, so the data is the same and only timing moves.
+- The spare word's order bit (slice_word_issue). It matters only while the
+  spare word waits on a full bank queue with its row holding a newer word.
+  A probe on the unmutated slice over the twelve runs and about 1,100
+  single-block runs (Qm 2 to 8, E near 8,192 and 16,384, every rv, new data
+  and retransmissions, Ncb set through TBS_LBRM) never saw the spare wait on
+  a full queue.
+
+A whole run of the slice followed at commit bddc174 on the layout of
+slice-13 (the main build, ten jobs, 14 minutes). It gave SIGNOFF OPEN with
+28 checks passed and the mutation check open at the same 25 of 30, and its
+record check passed against the figures of rel-1:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 850 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants
+
+The last three are judgements from reading the RTL, not proofs. The check
+stays open as harq_slice:mutants. At a release, which counts the design's
+own bench alone, the whole draw would read 24 of 30.

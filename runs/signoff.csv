@@ -3,7 +3,7 @@ harq_buffer,bench_burst_accept_min16,16
 harq_buffer,bench_burst_repeat_accept_min16,16
 harq_buffer,bench_burst_retx_accept_min16,16
 harq_buffer,bench_cycles,10077
-harq_buffer,bench_filler_accept_min16,16
+harq_buffer,bench_filler_accept_min16,15
 harq_buffer,bench_llr_accept_min16,16
 harq_buffer,bench_read_latency_max,10
 harq_buffer,bench_retx_accept_bound16,11.36
@@ -17,7 +17,7 @@ harq_buffer,exceptions,20
 harq_buffer,hold_slack_ns,0.013933
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,28.2938
+harq_buffer,power_mw,347.964
 harq_buffer,setup_slack_ns,0.015871
 harq_buffer,synth_cells,48094
 harq_buffer,timed_endpoints,69528
@@ -26,7 +26,7 @@ harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_min16,16
 harq_slice,bench_cycles,10077
-harq_slice,bench_filler_accept_min16,16
+harq_slice,bench_filler_accept_min16,15
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36

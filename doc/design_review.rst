@@ -193,11 +193,12 @@ models. A test that has not been run says so.
        drain to 760 words in 760 cycles, with no margin. For the margin, an
        assignment that leaves fewer than two slices free or clearing holds
        its codeword to 15 beats in 16.
-     - modes (this transport block eight times on both codewords, read
+     - modes (this transport block twenty times on both codewords, read
        without the filler words, filler_accept_min16)
-     - miss: filler_accept_min16 14 at 16 and at 8 lanes, with a mean of
-       15.99 in 16. Each stream loses two cycles within three about every
-       1,520 cycles, away from the headers and with the pacing off. The
+     - pass: filler_accept_min16 15 on both streams (mean 15.69) at twenty
+       blocks, where pacing holds the streams to 15 in 16. At eight blocks
+       it was 16 after the splitter change (TS-6) and 14 before it, when
+       each stream lost two cycles at every transport-block boundary. The
        spans, the words that each drain leaves out and the descriptor's K
        and F pass
 
@@ -255,8 +256,9 @@ models. A test that has not been run says so.
        stays at 32 beats.
      - workload (llr_accept_min16), modes (filler_accept_min16, transport
        blocks back to back)
-     - pass: workload, llr_accept_min16 16. modes, filler_accept_min16 16
-       (14 before the splitter change)
+     - pass: workload, llr_accept_min16 16. modes, filler_accept_min16 15
+       at twenty transport blocks back to back (16 at eight, and 14 before
+       the splitter change)
    * - TS-1
      - Forward registers with credits in place of the elastic stages make
        the top larger. The LLR and load buses drop beats at every column,

@@ -1,5 +1,77 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the state of this repository at the commit that carries the
+tag ``v1.1``. It delivers the same hard macro as release 1.0, with the same
+RTL, constraints, flow and layouts of both levels (the final DEFs of
+slice-13 and top-52), and adds:
+
+* The slice's own testbench (``tb/harq_slice_tb.sv``, ``make bench-slice``),
+  which drives one slice at its ports, listed as the second bench of the
+  slice's sign-off configuration. The interface document now states that a
+  slice's ``rd_rsp_data`` is zero outside a valid error-free response.
+* The filler transport block twenty times back to back on both codewords in
+  the modes run (review row TS-7's case), in place of eight times.
+* The top's recorded figures renewed by a whole sign-off run at top-52, so
+  that its record check passes.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+The figures come from run rel-3, one ``make signoff`` in a clone of commit
+9293e9b with an empty build folder. The release commit differs from
+9293e9b only in documents, run records and the pending list.
+
+=============================  =============================================
+Exit criterion                 rel-3
+=============================  =============================================
+Both levels pass sign-off      no: harq_slice SIGNOFF OPEN (mutants, 25 of
+                               30 against 26), harq_buffer SIGNOFF OPEN
+                               (size, and levels while the slice is open)
+Workload, requirement 2        llr_accept_min16 16 (at least 15)
+Workload, read bound           read_latency_max 10 (at most 10)
+Withdrawn macro fails          the build that instantiates fakeram_256x128
+                               fails (make test-withdrawn)
+=============================  =============================================
+
+Power at the typical corner is unchanged from 1.0 (156.3 mW from the
+workload with the eight slices, by ``make power``). The sign-off's own power
+check counts each SRAM at its Liberty figure plus 1.2 mW, 39.96 mW a slice,
+and gives 348.0 mW for the top with its slices, the figure that the IR-drop
+analysis took (Specification of the soft-bit combining buffer, section
+Power).
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Neither level is signed off. The top is over the size check's cell limit
+(47,645 logic cells against 42,000 after three attempts), and its levels
+check stays open while the slice is open. The slice's mutation check
+caught 25 of 30 mutants against 26 after two attempts; at a release, which
+counts the design's own bench alone, it reads 24 of 30. The global route of
+the top leaves 11 tracks of overflow that the detailed route resolves.
+Each stands in ``signoff/pending`` with its figure and cause.
+
+Weaknesses known in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.0 stand, but for the twenty-block filler case, which now runs in
+the bench and accepts 15 of 16 on both streams, the requirement's bound
+exactly. Added:
+
+* Five slice mutants survive. Two change nothing at any port and two only
+  move a word between the direct write and the read-modify-write, which is
+  a reading of the RTL and not a proof. The spare word's order bit would
+  matter only while the spare word waits on a full bank queue, which no run
+  has built.
+* The top's testbench takes 41 s for its twelve runs, over the 40 s that
+  keeps the gate-level and mutation checks quick.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the soft-bit combining buffer is the state of this
 repository at the commit that carries the tag ``v1.0``. It is handed to
@@ -7,7 +79,7 @@ chip integration as a hard macro, ``harq_buffer``, with its eight
 ``harq_slice`` partitions, built on ASAP7 for 1.06 GHz at the slow corner.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 * The RTL (``rtl/``), its self-checking testbench (``tb/``) and reference
   model (``model/``), and the protocol models (``murphi/``).
@@ -22,7 +94,7 @@ What is delivered
   review table and the run records (``doc/``, ``runs/``).
 
 Figures
--------
+~~~~~~~
 
 The figures come from run rel-1, one ``make signoff`` in a clone of commit
 fb513dd with an empty build folder, which rebuilt both levels to GDS and ran
@@ -48,7 +120,7 @@ slices, 76.8 mW of it in the SRAMs at 1.2 mW a macro (Specification of the
 soft-bit combining buffer, section Power).
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Neither level is signed off. The top is over the size check's cell limit
 (47,645 logic cells against 42,000 after three attempts), the slice's
@@ -57,7 +129,7 @@ the top leaves 11 tracks of overflow that the detailed route resolves. Each
 stands in ``signoff/pending`` with its figure and cause. The top's record check has figures of top-48 to renew.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The top is over the size check's cell limit. The two header parsers and
   the two 32-beat ingress FIFOs hold about a third of its cells, and the

@@ -1,5 +1,133 @@
-Run rel-1: one make signoff from an empty build folder
-=====================================================
+Release runs
+============
+
+Run rel-3: one make signoff from an empty build folder
+------------------------------------------------------
+
+rel-3 ran ``make signoff THREADS=12 FLOW_THREADS=4`` in a clone of commit
+9293e9b with an empty build folder. It rebuilt both levels to GDS (their
+final DEFs are the same files as those of slice-13 and top-52, and of rel-1
+and rel-2), ran the sign-off command on the slice and then on the top, and
+ran the project's own checks and the hand-off folder, in 70 minutes. The
+lines below are copied from its log.
+
+harq_slice::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 18 s
+  PASS  size         2 of 2 items passed, 23 s
+  PASS  grid         7 of 7 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 29 s
+  PASS  design       14 of 14 items passed, 41 s
+  PASS  macros       7 of 7 items passed, 51 s
+  PASS  crossings    2 of 2 items passed, 86 s
+  PASS  equiv        6 of 6 items passed, 137 s
+  PASS  electrical   13 of 13 items passed, 143 s
+  PASS  parasitics   3 of 3 items passed, 145 s
+  PASS  corners      11 of 11 items passed, 146 s
+  PASS  slack        36 of 36 items passed, 146 s
+  PASS  lvs          7 of 7 items passed, 154 s
+  PASS  bench        15 of 15 items passed, 278 s
+  PASS  coverage     3 of 3 items passed, 325 s
+  PASS  routing      6 of 6 items passed, 331 s
+  PASS  drc          3 of 3 items passed, 417 s
+  PASS  rtl          7 of 7 items passed, 616 s
+  PASS  gatesim      24 of 24 items passed, 689 s
+  PASS  power        3 of 3 items passed, 843 s
+  PASS  exceptions   3 of 3 items passed, 847 s
+  PASS  constrained  19 of 19 items passed, 847 s
+  PASS  clocks       10 of 10 items passed, 847 s
+  PASS  sdc          20 of 20 items passed, 848 s
+  OPEN  mutants      1 of 2 items passed, 880 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see /var/cache/harq_rel3/signoff/harq_slice/mutants/mutants.csv [open: 2
+  PASS  ir           2 of 2 items passed, 890 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  OPEN  size         1 of 2 items passed, 29 s
+          fail cells: 47645 cells (at most 42000), buffers and ties aside; 28000 planned [open: 47,645 logic cells of the top's own at top-52 (48,094 synthesized)
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 43 s
+  PASS  structure    7 of 7 items passed, 52 s
+  PASS  placement    4 of 4 items passed, 68 s
+  PASS  crossings    5 of 5 items passed, 136 s
+  PASS  equiv        6 of 6 items passed, 172 s
+  PASS  bench        16 of 16 items passed, 199 s
+  PASS  coverage     3 of 3 items passed, 222 s
+  PASS  electrical   13 of 13 items passed, 265 s
+  PASS  parasitics   3 of 3 items passed, 268 s
+  PASS  corners      11 of 11 items passed, 274 s
+  PASS  slack        36 of 36 items passed, 290 s
+  PASS  grid         7 of 7 items passed, 321 s
+  PASS  macros       7 of 7 items passed, 507 s
+  PASS  gatesim      24 of 24 items passed, 602 s
+  PASS  power        4 of 4 items passed, 690 s
+  PASS  rtl          7 of 7 items passed, 844 s
+  PASS  lvs          7 of 7 items passed, 904 s
+  PASS  exceptions   3 of 3 items passed, 1090 s
+  PASS  clocks       16 of 16 items passed, 1091 s
+  PASS  constrained  19 of 19 items passed, 1092 s
+  PASS  sdc          21 of 21 items passed, 1093 s
+  PASS  ir           2 of 2 items passed, 1227 s
+  PASS  routing      6 of 6 items passed, 1347 s
+  PASS  mutants      2 of 2 items passed, 2165 s
+  PASS  drc          3 of 3 items passed, 2636 s
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail harq_slice: build/signoff/harq_slice/report.json says OPEN [open: listed at the block's level]
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF OPEN harq_buffer (not signed off): 28 passed; open: size, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks::
+
+  floorplan harq_slice: 17 passed, 0 failed
+  floorplan harq_buffer: 18 passed, 0 failed
+  PASS harq_slice: SLVT 0.0% of 34329 cells (at most 25%); RVT 26775, LVT 7554
+  PASS harq_buffer: SLVT 0.0% of 48094 cells (at most 25%); RVT 41748, LVT 6346
+  PASS harq_slice: 34332 synthesized cells, derived 34300 (+0%, within 20%); the mission's estimate is 22000 (+56%)
+  PASS harq_buffer: 48094 synthesized cells of its own, derived 48100 (-0%, within 20%); the mission's estimate is 14000 (+244%)
+  PASS placed: 363178 placed instances, 8 slices and the top, derived 363200 (-0%, within 20%); the mission's estimate is 190000 (+91%)
+  scan_shift harq_slice: 12 chains, 12 passed, 0 failed
+  scan_shift harq_buffer: 123 chains, 123 passed, 0 failed
+  mode   corner  setup_wns      setup_tns   hold_wns       hold_tns  endpoints  seconds
+  func   slow         11.2            0.0       24.5            0.0     142484       14
+  func   fast        217.1            0.0        9.9            0.0     142484       15
+  shift  slow       4750.3            0.0       24.5            0.0     142484       13
+  shift  fast       5124.1            0.0        9.9            0.0     142484       13
+  func slow setup: drain_ready -> u_drain.behind[7]$_SDFFE_PP0P_, slack 11.2
+  func slow hold:  u_slice1/u_combine.pick_bank_addr[2]$_DFFE_PP_ -> u_slice1/u_combine.g_stage[2].held[82]$_DFF_P_, slack 24.5
+  func fast setup: drain_ready -> u_drain.behind[7]$_SDFFE_PP0P_, slack 217.1
+  func fast hold:  u_slice5/u_span.last_count[7]$_DFF_P_ -> u_slice5/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
+  FLAT TIMING PASS
+  withdrawn: PASS, fakeram_256x128 is missing from /var/cache/harq_rel3/kit/asap7 and stops synthesis
+  PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
+  PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
+
+Run rel-2
+---------
+
+rel-2 ran ``make signoff THREADS=12 FLOW_THREADS=4`` in the clone of rel-1,
+advanced to commit 2e167b8. Its layout stages were skipped because their
+inputs were those that rel-1 had built from an empty build folder at
+fb513dd. It gave the same verdicts as rel-3 (harq_slice SIGNOFF OPEN with 28
+passed, open: mutants; harq_buffer SIGNOFF OPEN with 28 passed, open: size
+and levels) and the same figures, and every project check passed. It took
+54 minutes.
+
+Run rel-1
+---------
 
 rel-1 ran ``make signoff THREADS=4`` in a clone of commit fb513dd with an
 empty build folder. It rebuilt both levels to GDS (their final DEFs are the
@@ -8,7 +136,7 @@ slice and then on the top, and ran the project's own checks. The lines below
 are copied from its log.
 
 harq_slice
-----------
+~~~~~~~~~~
 
 ::
 
@@ -55,7 +183,7 @@ against 9.69, wire length 344,376 um against 313,792 um); they were recorded
 after the run by a run of the bench and routing groups with ``--record``.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ::
 
@@ -68,7 +196,7 @@ Project checks
   PASS placed: 363178 placed instances, 8 slices and the top, derived 363200 (-0%, within 20%); the mission's estimate is 190000 (+91%)
 
 harq_buffer
------------
+~~~~~~~~~~~
 
 The top's whole run started after the slice's and the project checks. Its
 lines up to the landing of this session were::

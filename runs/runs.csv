@@ -69,3 +69,9 @@ top-51,harq_buffer,ECO and GDS (hold aim 12 ps; on slice-12n),11.6 (ECO's own),0
 top-52,harq_buffer,ECO and GDS (on slice-13),15.9,0.0,13.9,11,not run (router 0),not recorded,65817,closure.rst
 rel-1-slice,harq_slice,whole sign-off from an empty build folder (commit fb513dd; layout of slice-13),11.3,0.0,4.6,not run,0,5931,40900,release.rst
 rel-1-top,harq_buffer,whole sign-off from an empty build folder (commit fb513dd; layout of top-52; unfinished at landing),15.9,0.0,13.9,11,0 (run of its own),not recorded,not recorded,release.rst
+top-52r,harq_buffer,whole sign-off with --record (main build; layout of top-52),15.9,0.0,13.9,11,0,11215,not recorded,release.rst
+slice-13w,harq_slice,whole sign-off with the slice's own testbench (main build; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,slice_mutants.rst
+rel-2-slice,harq_slice,whole sign-off (rel-1's build folder at commit 2e167b8; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
+rel-2-top,harq_buffer,whole sign-off (rel-1's build folder at commit 2e167b8; layout of top-52),15.9,0.0,13.9,11,0,11215,363178,release.rst
+rel-3-slice,harq_slice,whole sign-off from an empty build folder (commit 9293e9b; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
+rel-3-top,harq_buffer,whole sign-off from an empty build folder (commit 9293e9b; layout of top-52),15.9,0.0,13.9,11,0,11215,363178,release.rst

@@ -898,9 +898,16 @@ and the reads, drain and spans of small BG2 blocks (TBS 256, Ncb 1,800)
 against the reference functions of the top's testbench. The blocks are new
 data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
 retransmissions at Qm 8 and 2 whose prior words come before, beside and after
-the LLRs, and a forced release during the set-up. Its two runs (seeds 1 and
-2) count in the slice's sign-off beside the top's testbench, but not at a
-release.
+the LLRs, and a forced release during the set-up. A third run
+(``+case=stacked``) sets E/Qm to Ncb − F' at Qm 8, so that all eight rows
+walk the same positions and each word takes eight read-modify-writes in turn.
+Its blocks are new data and retransmissions at Ncb 1,617, 928 and 1,800, set
+through TBS_LBRM. They fill bank queues and hold rows back on them, which the
+two other runs never do, and send several hundred held rows' words through
+the spare word. Every LLR after the first on a position is zero in that run,
+because code 0 leaves a code unchanged and the result then does not depend on
+the order of the contributions. The three runs count in the slice's sign-off
+beside the top's testbench, but not at a release.
 
 Some slice mutants change nothing that this document or the interface
 document defines at the ports, so they get no test:

@@ -9,7 +9,7 @@ module harq_slice_tb;
   localparam int FREE_SLACK = 4;
   localparam int SETUP_CYCLES = 8;
   localparam int RESPONSE_CYCLES = 4;
-  localparam int CYCLE_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 40000;
 
   typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR} load_kind_t;
 
@@ -123,16 +123,21 @@ module harq_slice_tb;
     return code;
   endfunction
 
-  function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind);
+  function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
+                                        bit zero_repeats = 0);
     int first;
     int count;
-    block = segment(header_pack(256, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), 0, 0);
+    bit reached [POSITIONS];
+    block = segment(header_pack(256, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
+                    lbrm_tbs);
     if (!block.ok)
       fail($sformatf("test block Qm %0d E %0d rv %0d is not a valid block", qm, length, rv));
     block_length = length;
     llr_beats = (length + 7) / 8;
-    for (int p = 0; p < POSITIONS; p++)
+    for (int p = 0; p < POSITIONS; p++) begin
       expected_code[p] = 4'd0;
+      reached[p] = 0;
+    end
     for (int w = 0; w < WORDS_MAX; w++) begin
       written[w] = 0;
       loaded[w] = 0;
@@ -168,10 +173,15 @@ module harq_slice_tb;
     end
 
     // LLRs of this transmission
+    // With zero_repeats, every LLR after the first on a position is zero. Code 0 leaves a code unchanged, so the
+    // result is the same in every order even where three or more contributions meet.
     for (int n = 0; n < length; n++) begin
       int position;
       llr_value[n] = 8'(random_below(256));
       position = llr_position(block, length, n);
+      if (zero_repeats && reached[position])
+        llr_value[n] = 8'd0;
+      reached[position] = 1;
       expected_code[position] = combine(expected_code[position], compress(int'($signed(llr_value[n]))));
       written[position / WORD_LLRS] = 1;
     end
@@ -491,8 +501,9 @@ module harq_slice_tb;
     end
   endtask
 
-  task automatic run_block(int qm, int length, int rv, load_kind_t load_kind);
-    prepare_block(qm, length, rv, load_kind);
+  task automatic run_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
+                           bit zero_repeats = 0);
+    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats);
     start_block(load_kind);
 
     // Combining, with reads that the slice must refuse
@@ -533,11 +544,23 @@ module harq_slice_tb;
     read_word(1, 0, 1);
   endtask
 
+  // Eight rows on one position
+  // E/Qm equals Ncb - F', so the row step is 0 and each word takes eight read-modify-writes in turn. Unlike the
+  // other blocks, these fill bank queues and hold rows back on them.
+  task automatic run_stacked(int lbrm_tbs, int rv, load_kind_t load_kind);
+    seg_t shape;
+    shape = segment(header_pack(256, 8, 1, 0, 1, 1, 8, 0), 1, lbrm_tbs);
+    run_block(8, 8 * (shape.ncb - shape.fill_len), rv, load_kind, lbrm_tbs, 1);
+  endtask
+
   int unsigned seed;
+  string test_case;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("case=%s", test_case))
+      test_case = "mixed";
     verbose = $test$plusargs("verbose");
     random_state = 32'h9E37_79B9 ^ seed;
     quantizer_reset();
@@ -597,12 +620,21 @@ module harq_slice_tb;
       @(negedge clk);
 
     // Blocks
-    run_block(2, 480, 0, LOAD_NONE);
-    run_block(6, 720, 2, LOAD_EMPTY);
-    run_block(8, 1024, 3, LOAD_PRIOR);
-    release_block();
-    run_block(4, 800, 1, LOAD_NONE);
-    run_block(2, 1200, 2, LOAD_PRIOR);
+    if (test_case == "stacked") begin
+      run_stacked(1078, 0, LOAD_NONE);
+      run_stacked(1078, 2, LOAD_PRIOR);
+      run_stacked(619, 3, LOAD_NONE);
+      run_stacked(619, 1, LOAD_PRIOR);
+      run_stacked(1200, 1, LOAD_NONE);
+      run_stacked(1200, 3, LOAD_PRIOR);
+    end else begin
+      run_block(2, 480, 0, LOAD_NONE);
+      run_block(6, 720, 2, LOAD_EMPTY);
+      run_block(8, 1024, 3, LOAD_PRIOR);
+      release_block();
+      run_block(4, 800, 1, LOAD_NONE);
+      run_block(2, 1200, 2, LOAD_PRIOR);
+    end
 
     while (!free_now)
       @(negedge clk);

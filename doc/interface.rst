@@ -118,8 +118,9 @@ word, code 0x8 (sign set, magnitude index 0) is taken as 0x0, and in word
 ceil(Ncb/16) − 1 the codes at positions at or above Ncb are dropped, so
 those positions read zero whatever the store sends. A beat with
 ``load_empty`` writes nothing, whatever ``load_data`` and ``load_addr``
-hold. The order of words within an answer stays free, and ``load_ready``
-may fall on any beat.
+hold. The beats of an answer may come at any rate, and ``load_ready`` may
+fall on any beat, but their order is the circular word order above, since
+the slice takes the loaded span from the answer's first and last words.
 
 The flush count is 0 after power-up and once a flush has been answered. A
 core reset raises it by one (modulo 256) when the last flush request had

@@ -92,7 +92,7 @@ SLICE_BENCH_BIN := $(SLICE_BENCH_DIR)/obj/Vharq_slice_tb
 SLICE_BENCH_RTL = $(call json_list,designs/harq_slice.json,files)
 slice_bench_field = $(shell $(PYTHON) -c 'import sys, tomllib; \
   bench = tomllib.load(open("signoff/harq_slice.toml", "rb"))["extra_bench"][0]; \
-  print("\n".join(bench[sys.argv[1]]) if sys.argv[1] == "plusargs" else " ".join(bench[sys.argv[1]]))' $(1))
+  print(" ".join(bench[sys.argv[1]]))' $(1))
 
 $(SLICE_BENCH_BIN): designs/harq_slice.json signoff/harq_slice.toml $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) tb/models.f
 	mkdir -p $(SLICE_BENCH_DIR)
@@ -104,10 +104,13 @@ $(SLICE_BENCH_BIN): designs/harq_slice.json signoff/harq_slice.toml $(wildcard r
 
 bench-slice: $(SLICE_BENCH_BIN)
 	mkdir -p $(SLICE_BENCH_DIR)/runs
+	$(PYTHON) -c 'import tomllib; \
+	  print("\n".join(tomllib.load(open("signoff/harq_slice.toml", "rb"))["extra_bench"][0]["plusargs"]))' \
+	  > $(SLICE_BENCH_DIR)/runs.txt
 	period=+period_ns=$$($(PYTHON) -c 'import json; print("%g" % json.load(open("designs/harq_slice.json"))["clocks"][0]["period_ns"])'); \
 	passed=0; failed=0; \
-	for args in $(call slice_bench_field,plusargs); do \
-	  name=$$(echo $$args | sed 's/+//g'); log=$(SLICE_BENCH_DIR)/runs/$$name.log; \
+	while read -r args; do \
+	  name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(SLICE_BENCH_DIR)/runs/$$name.log; \
 	  timeout $(BENCH_TIMEOUT) $(SLICE_BENCH_BIN) $$args $$period > $$log 2>&1 && status=0 || status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
@@ -115,7 +118,7 @@ bench-slice: $(SLICE_BENCH_BIN)
 	  else \
 	    echo "FAIL $$name: $$last (exit $$status, $$log)"; failed=$$((failed + 1)); \
 	  fi; \
-	done; \
+	done < $(SLICE_BENCH_DIR)/runs.txt; \
 	echo "bench-slice: $$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 

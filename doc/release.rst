@@ -13,8 +13,13 @@ slice-13 and top-52), and adds:
   which drives one slice at its ports, listed as the second bench of the
   slice's sign-off configuration. The interface document now states that a
   slice's ``rd_rsp_data`` is zero outside a valid error-free response.
+* A third run of that testbench with all eight rows on one position, which
+  fills bank queues and holds rows back on them.
 * The filler transport block twenty times back to back on both codewords in
   the modes run (review row TS-7's case), in place of eight times.
+* The interface document's load answers: their words come in circular
+  order, and only the rate of the beats is free (the section had said both
+  that and that the order was free).
 * The top's recorded figures renewed by a whole sign-off run at top-52, so
   that its record check passes.
 
@@ -23,7 +28,9 @@ Figures of 1.1
 
 The figures come from run rel-3, one ``make signoff`` in a clone of commit
 9293e9b with an empty build folder. The release commit differs from
-9293e9b only in documents, run records and the pending list.
+9293e9b in documents, run records, the pending list, ``make bench-slice``
+and a third run of the slice's own testbench, which a whole run of the
+slice at commit 4db0566 judged with the same verdict and figures.
 
 =============================  =============================================
 Exit criterion                 rel-3
@@ -50,7 +57,7 @@ What is open in 1.1
 Neither level is signed off. The top is over the size check's cell limit
 (47,645 logic cells against 42,000 after three attempts), and its levels
 check stays open while the slice is open. The slice's mutation check
-caught 25 of 30 mutants against 26 after two attempts; at a release, which
+caught 25 of 30 mutants against 26 after three attempts; at a release, which
 counts the design's own bench alone, it reads 24 of 30. The global route of
 the top leaves 11 tracks of overflow that the detailed route resolves.
 Each stands in ``signoff/pending`` with its figure and cause.
@@ -65,8 +72,13 @@ exactly. Added:
 * Five slice mutants survive. Two change nothing at any port and two only
   move a word between the direct write and the read-modify-write, which is
   a reading of the RTL and not a proof. The spare word's order bit would
-  matter only while the spare word waits on a full bank queue, which no run
-  has built.
+  stall the issue if the spare word ever waited on a full bank queue with
+  its row's newer word waiting, which about 6,500 probed slice runs never
+  showed.
+* The slice's testbench zeroes every LLR after the first on a position in
+  its stacked run, because the documents leave the order of three or more
+  contributions to one code free, so that run does not check how repeated
+  LLRs of one position combine.
 * The top's testbench takes 41 s for its twelve runs, over the 40 s that
   keeps the gate-level and mutation checks quick.
 

@@ -75,3 +75,4 @@ rel-2-slice,harq_slice,whole sign-off (rel-1's build folder at commit 2e167b8; l
 rel-2-top,harq_buffer,whole sign-off (rel-1's build folder at commit 2e167b8; layout of top-52),15.9,0.0,13.9,11,0,11215,363178,release.rst
 rel-3-slice,harq_slice,whole sign-off from an empty build folder (commit 9293e9b; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
 rel-3-top,harq_buffer,whole sign-off from an empty build folder (commit 9293e9b; layout of top-52),15.9,0.0,13.9,11,0,11215,363178,release.rst
+slice-13c,harq_slice,whole sign-off with the slice testbench's third run (main build at commit 4db0566; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,slice_mutants.rst

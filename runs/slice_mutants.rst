@@ -1,5 +1,5 @@
-The slice's mutation survivors, second attempt (slice-mutants)
-==============================================================
+The slice's mutation survivors, second and third attempts (slice-mutants)
+=========================================================================
 
 At rel-1 the slice's mutation check caught 24 of the 30 mutants of its whole
 draw, against 26 needed, and 16 of 20 in control logic, against 14. The
@@ -92,6 +92,56 @@ record check passed against the figures of rel-1:
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants
 
-The last three are judgements from reading the RTL, not proofs. The check
-stays open as harq_slice:mutants. At a release, which counts the design's
-own bench alone, the whole draw would read 24 of 30.
+The last three are judgements from reading the RTL, not proofs.
+
+Third attempt: a full bank queue
+--------------------------------
+
+The spare word's order mutant needs the spare word to wait on a full bank
+queue while its row already holds a newer word. We looked for that state
+with a temporary monitor in a scratch copy of the slice's testbench (not in
+the committed bench, which does not reach inside the design), over about
+6,500 slice runs:
+
+==============================================  ======  ===========  ============
+Stimulus                                        Runs    A queue      Spare waited
+                                                        full         on one
+==============================================  ======  ===========  ============
+Qm 8, E/8 = 1,024 (rows in one bank), Ncb       ~30     0            0
+18,433, prior words beside the LLRs
+Random Qm, E, rv, Ncb, loads and rates          1,800   0            0
+Eight rows on one position (E/Qm = Ncb - F')    1,700   57           0
+Rows spaced by k/8 of Ncb - F', k = 1 to 8      3,000   11           0
+==============================================  ======  ===========  ============
+
+Queues fill only where the rows walk the same positions, and there the full
+bank holds the rows' older words, while the spare word holds the next word,
+which under the bank map never shares a bank with the word before it. At
+most seven other rows' words and two load slots can queue at once, so the
+spare's bank would need eight of those nine. Read from the RTL, the mutant
+would stall the issue if the state were ever reached (the row's word is
+held behind the spare, and the spare waits for the row), so it is not
+equivalent, but no legal stimulus we found reaches it.
+
+The stacked case stays in the slice's testbench as a third run
+(``+case=stacked``): six Qm 8 blocks at Ncb 1,617, 928 and 1,800 with all
+eight rows on one position, new data and retransmissions, checked in full.
+It fills bank queues and holds rows back on them, and sends several hundred
+held words through the spare word, against 2 in the other runs. Every LLR
+after the first on a position is zero there, since the documents leave the
+order of three or more contributions to one code free. The sign-off's
+mutation check with it (``--only mutants``, four jobs, 514 s) gave the same
+25 of 30 and 16 of 20, and so did a whole run of the slice at commit
+4db0566 (SIGNOFF OPEN, 28 passed, open: mutants, record 24 of 24, 13
+minutes at twelve jobs).
+
+A trial that sent a load answer sorted by bank (which filled queues for up
+to 112 cycles a block) showed that the interface document said two things:
+that an answer comes in circular word order and that its order stays free.
+The slice takes the loaded span from the answer's first and last words, and
+the sorted answer gave a wrong soft-bit span (0 + 1145 for 0 + 1153). The
+document now says that only the rate of the beats is free.
+
+The check stays open as harq_slice:mutants after three attempts. At a
+release, which counts the design's own bench alone, the whole draw would
+read 24 of 30.

@@ -188,7 +188,7 @@ why about 28,000 hold buffers were needed.
 
 Clock tree trials, each only the flow's clock tree stage on the top-32
 placement (4 threads; arrivals at the slow corner on estimated wires, by the
-sign-off helper's ``::clock_arrival::sinks`` in a laypnr session; the first
+sign-off helper's ``::clock_arrival::sinks`` in a layout session; the first
 two trials placed the design again at 4 threads first, and their figures are
 the builder's own per-net report)::
 
@@ -201,8 +201,8 @@ the builder's own per-net report)::
   guides removed, no trunk (builder's own)     579 to 610 ps          45 ps               -9.5 ps
   guides removed, no trunk, -max_skew 30       637 to 655 ps          45 ps               -21.2 ps
 
-laypnr's ``repair_clock_tree -max_skew 30 -max_slew 35`` on the third
-trial's tree took the skew only from 232 to 194 ps. The top now removes the
+A clock tree repair with a skew aim of 30 ps and a slew aim of 35 ps on the
+third trial's tree took the skew only from 232 to 194 ps. The top now removes the
 guides ahead of the tree (``flow/harq_buffer/clock_setup.tcl``) and lets
 the builder grow the whole tree with its defaults; the trunk is gone.
 

@@ -381,6 +381,7 @@ module harq_buffer
   top_alloc u_alloc (
     .clk(clk),
     .rst_n(west_rst_n),
+    .scan_en(scan_en),
     .want(want),
     .grant(grant),
     .grant_slice(grant_slice),
@@ -590,6 +591,7 @@ module harq_buffer
     .clk(clk),
     .rst_n(east_rst_n),
     .port_rst_n(core_port_rst_n),
+    .scan_en(scan_en),
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
     .head_pop(descriptor_pop),

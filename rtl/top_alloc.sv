@@ -11,6 +11,7 @@ module top_alloc
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic [1:0]                      want,
   output logic [1:0]                      grant,
@@ -170,23 +171,28 @@ module top_alloc
 
   // Record of the block for the descriptor and the drain, which travels east
   // beside blk_valid
-  always_ff @(posedge clk) begin
-    if (granted) begin
-      record <= {winner, block_proc[winner], block_index[winner], block_last[winner], block_ndi[winner],
-                 block_bg[winner], block_zc[winner], block_k[winner], block_fill[winner], block_ncb[winner]};
-    end
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk(clk),
+    .enable(granted),
+    .test_en(scan_en),
+    .gated_clk(grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    record <= {winner, block_proc[winner], block_index[winner], block_last[winner], block_ndi[winner],
+               block_bg[winner], block_zc[winner], block_k[winner], block_fill[winner], block_ncb[winner]};
   end
 
-  always_ff @(posedge clk) begin
-    if (granted) begin
-      blk_e <= block_e[winner];
-      blk_k0 <= block_k0[winner];
-      blk_ncb <= block_ncb[winner];
-      blk_qm <= block_qm[winner];
-      blk_fill_start <= block_fill_start[winner];
-      blk_fill_len <= block_fill_len[winner];
-      blk_ndi <= block_ndi[winner];
-    end
+  always_ff @(posedge grant_clk) begin
+    blk_e <= block_e[winner];
+    blk_k0 <= block_k0[winner];
+    blk_ncb <= block_ncb[winner];
+    blk_qm <= block_qm[winner];
+    blk_fill_start <= block_fill_start[winner];
+    blk_fill_len <= block_fill_len[winner];
+    blk_ndi <= block_ndi[winner];
   end
 
   // Load request in assignment order
@@ -202,12 +208,19 @@ module top_alloc
   logic [SLICES-1:0][BLOCK_W-1:0] tag_block;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_same
-    always_ff @(posedge clk) begin
-      if (granted && grant_slice == s) begin
-        tag_cw[s] <= winner;
-        tag_proc[s] <= block_proc[winner];
-        tag_block[s] <= block_index[winner];
-      end
+    logic tag_clk;
+
+    clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(granted && grant_slice == s),
+      .test_en(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_cw[s] <= winner;
+      tag_proc[s] <= block_proc[winner];
+      tag_block[s] <= block_index[winner];
     end
 
     assign load_push_wait[s] = owned[s] && tag_cw[s] == winner && tag_proc[s] == block_proc[winner]

@@ -6,6 +6,7 @@ module top_desc
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_rst_n,
+  input  logic                            scan_en,
   input  logic                            head_valid,
   input  logic [2:0]                      head_slice,
   output logic                            head_pop,
@@ -94,20 +95,27 @@ module top_desc
   assign head_pop = !dec_cb_valid && selected;
   assign load = head_pop && done_q[head_slice];
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      dec_cb_slice <= head_slice;
-      dec_cb_cw <= table_cw[head_slice];
-      dec_cb_proc <= table_proc[head_slice];
-      dec_cb_block <= table_block[head_slice];
-      dec_cb_bg <= table_bg[head_slice];
-      dec_cb_zc <= table_zc[head_slice];
-      dec_cb_k <= table_k[head_slice];
-      dec_cb_fill <= table_fill[head_slice];
-      dec_cb_ncb <= table_ncb[head_slice];
-      dec_cb_span_first <= first_q;
-      dec_cb_span_count <= count_q;
-    end
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(load),
+    .test_en(scan_en),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    dec_cb_slice <= head_slice;
+    dec_cb_cw <= table_cw[head_slice];
+    dec_cb_proc <= table_proc[head_slice];
+    dec_cb_block <= table_block[head_slice];
+    dec_cb_bg <= table_bg[head_slice];
+    dec_cb_zc <= table_zc[head_slice];
+    dec_cb_k <= table_k[head_slice];
+    dec_cb_fill <= table_fill[head_slice];
+    dec_cb_ncb <= table_ncb[head_slice];
+    dec_cb_span_first <= first_q;
+    dec_cb_span_count <= count_q;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module top_divider #(
   parameter int SHORT_DIGITS = DIGITS
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic                  short,
   input  logic [DIVIDEND_W-1:0] dividend,
@@ -40,6 +41,8 @@ module top_divider #(
   logic [DIVIDEND_W+Q_W-1:0] wide;
   logic [DIVIDEND_W+Q_W-1:0] aligned;
   logic [3:0]           steps;
+  logic                 divisor_clk;
+  logic                 step_clk;
 
   // A short division starts with its dividend moved up by the digits it skips
   assign wide = {{Q_W{1'b0}}, dividend};
@@ -76,16 +79,34 @@ module top_divider #(
   assign second_top = {first_rem[DIVISOR_W-1:0], bits[Q_W-3 -: 2]};
   assign {second_rem, second_digit} = digit_step(second_top, d1, d2, d3);
 
-  always_ff @(posedge clk) begin
+  // Divisor multiples at the start, digits while steps remain
+  clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(start),
+    .test_en(scan_en),
+    .gated_clk(divisor_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start || steps != 4'd0),
+    .test_en(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    d1 <= TOP_W'(divisor);
+    d2 <= TOP_W'({divisor, 1'b0});
+    d3 <= TOP_W'({divisor, 1'b0}) + TOP_W'(divisor);
+    overflow <= 32'(high) >= 32'(divisor);
+  end
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       rem <= DIVISOR_W'(high);
       bits <= aligned[Q_W-1:0];
-      d1 <= TOP_W'(divisor);
-      d2 <= TOP_W'({divisor, 1'b0});
-      d3 <= TOP_W'({divisor, 1'b0}) + TOP_W'(divisor);
-      overflow <= 32'(high) >= 32'(divisor);
       steps <= short ? 4'(SHORT_DIGITS / 2) : 4'(DIGITS / 2);
-    end else if (steps != 4'd0) begin
+    end else begin
       steps <= steps - 1'b1;
       rem <= second_rem[DIVISOR_W-1:0];
       bits <= {bits[Q_W-5:0], first_digit, second_digit};

@@ -34,10 +34,10 @@ module top_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;

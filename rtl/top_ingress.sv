@@ -87,7 +87,7 @@ module top_ingress
   // A header enters only when the parser is free, so it starts at the FIFO input
   assign push = skid_valid && !fifo_full && (!skid_data[65] || parse_idle);
 
-  top_fifo #(.WIDTH(66), .DEPTH(32)) u_fifo (
+  top_fifo #(.WIDTH(66), .DEPTH(26)) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -102,6 +102,7 @@ module top_ingress
   top_parse u_parse (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(push && skid_data[65]),
     .header(skid_data[63:0]),
     .lbrm_enable(lbrm_enable),

@@ -82,13 +82,6 @@ module top_load
   assign issue_valid = flush_due || (issue_ptr != write_ptr && !queue_wait[issue_ptr[2:0]] && !(|queue_hold[issue_ptr[2:0]]));
   assign issue_tag = issue_flush ? flush_tag : {1'b0, next_tag};
 
-  always_ff @(posedge clk) begin
-    if (push && !queue_full) begin
-      queue_tag[write_ptr[2:0]] <= push_tag;
-      queue_slice[write_ptr[2:0]] <= push_slice;
-    end
-  end
-
   // Pending invalidates, one per codeword and process
   // This copy is set in the cycle after the splitter's invalidate, as the
   // drain's own is, but cleared only when the sent invalidate has come back
@@ -135,6 +128,19 @@ module top_load
 
   for (genvar e = 0; e < 8; e++) begin : g_wait
     logic [4:0] pair;
+    logic       entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push && !queue_full && write_ptr[2:0] == e),
+      .test_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_tag[e] <= push_tag;
+      queue_slice[e] <= push_slice;
+    end
 
     always_ff @(posedge clk) begin
       if (push && !queue_full && write_ptr[2:0] == e) begin

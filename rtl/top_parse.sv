@@ -1,13 +1,15 @@
 // Header checks and the segmentation and rate-matching arithmetic of one
 // transport block (TS 38.212 clauses 5.2.2 and 5.4.2.1). A header starts a
 // fixed schedule of phases, each one register deep, and the result is valid
-// from phase 16 until it is taken. Constant divisors use reciprocal
-// multiplication; the divisions by C and by C*Kb use radix-4 dividers.
+// from phase 16 until it is taken. Each phase writes its registers through a
+// clock gate of its own. Constant divisors use reciprocal multiplication; the
+// divisions by C and by C*Kb use radix-4 dividers.
 module top_parse
   import harq_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                start,
   input  logic [63:0]         header,
   input  logic                lbrm_enable,
@@ -46,24 +48,39 @@ module top_parse
   logic             lbrm_low;
   logic [TBS_W:0]   limit;
   logic [TBS_W-1:0] b;
+  logic             first_stage;
+  logic             second_stage;
+  logic             header_clk;
+  logic             phase1_clk;
+  logic             phase2_clk;
+  logic             phase3_clk;
+  logic             phase4_clk;
+  logic             phase5_clk;
+  logic             phase6_clk;
+  logic             phase9_clk;
+  logic             phase10_clk;
+  logic             phase11_clk;
+  logic             phase12_clk;
+  logic             phase15_clk;
+  logic             operand_clk;
+  logic             first_clk;
+  logic             second_clk;
 
   // Header fields and B = A + L
-  always_ff @(posedge clk) begin
-    if (start) begin
-      tbs <= header[HDR_TBS_LSB +: TBS_W];
-      qm <= header[HDR_QM_LSB +: 4];
-      layers <= header[HDR_LAYERS_LSB +: 3];
-      rv <= header[HDR_RV_LSB +: 2];
-      bg <= header[HDR_BG_BIT];
-      ndi <= header[HDR_NDI_BIT];
-      g <= header[HDR_G_LSB +: G_W];
-      proc <= header[HDR_PROC_LSB +: PROC_W];
-      reserved_set <= |header[63:HDR_RSVD_LSB];
-      b <= header[HDR_TBS_LSB +: TBS_W] + (header[HDR_TBS_LSB +: TBS_W] > 21'd3824 ? 21'd24 : 21'd16);
-      lbrm_on <= lbrm_enable;
-      lbrm_low <= lbrm_enable && lbrm_tbs < header[HDR_TBS_LSB +: TBS_W];
-      limit <= lbrm_limit;
-    end
+  always_ff @(posedge header_clk) begin
+    tbs <= header[HDR_TBS_LSB +: TBS_W];
+    qm <= header[HDR_QM_LSB +: 4];
+    layers <= header[HDR_LAYERS_LSB +: 3];
+    rv <= header[HDR_RV_LSB +: 2];
+    bg <= header[HDR_BG_BIT];
+    ndi <= header[HDR_NDI_BIT];
+    g <= header[HDR_G_LSB +: G_W];
+    proc <= header[HDR_PROC_LSB +: PROC_W];
+    reserved_set <= |header[63:HDR_RSVD_LSB];
+    b <= header[HDR_TBS_LSB +: TBS_W] + (header[HDR_TBS_LSB +: TBS_W] > 21'd3824 ? 21'd24 : 21'd16);
+    lbrm_on <= lbrm_enable;
+    lbrm_low <= lbrm_enable && lbrm_tbs < header[HDR_TBS_LSB +: TBS_W];
+    limit <= lbrm_limit;
   end
 
   // Phase counter
@@ -85,6 +102,115 @@ module top_parse
 
   assign idle = phase == 5'd0;
   assign result_valid = phase == 5'(DONE_PHASE);
+
+  // Register gates, one for each phase that writes
+  assign first_stage = phase == 5'd2 || phase == 5'd4 || phase == 5'd11 || phase == 5'd13;
+  assign second_stage = phase == 5'd3 || phase == 5'd5 || phase == 5'd12 || phase == 5'd14;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(start),
+    .test_en(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  clock_gate u_phase1_gate (
+    .clk(clk),
+    .enable(phase == 5'd1),
+    .test_en(scan_en),
+    .gated_clk(phase1_clk)
+  );
+
+  clock_gate u_phase2_gate (
+    .clk(clk),
+    .enable(phase == 5'd2),
+    .test_en(scan_en),
+    .gated_clk(phase2_clk)
+  );
+
+  clock_gate u_phase3_gate (
+    .clk(clk),
+    .enable(phase == 5'd3),
+    .test_en(scan_en),
+    .gated_clk(phase3_clk)
+  );
+
+  clock_gate u_phase4_gate (
+    .clk(clk),
+    .enable(phase == 5'd4),
+    .test_en(scan_en),
+    .gated_clk(phase4_clk)
+  );
+
+  clock_gate u_phase5_gate (
+    .clk(clk),
+    .enable(phase == 5'd5),
+    .test_en(scan_en),
+    .gated_clk(phase5_clk)
+  );
+
+  clock_gate u_phase6_gate (
+    .clk(clk),
+    .enable(phase == 5'd6),
+    .test_en(scan_en),
+    .gated_clk(phase6_clk)
+  );
+
+  clock_gate u_phase9_gate (
+    .clk(clk),
+    .enable(phase == 5'd9),
+    .test_en(scan_en),
+    .gated_clk(phase9_clk)
+  );
+
+  clock_gate u_phase10_gate (
+    .clk(clk),
+    .enable(phase == 5'd10),
+    .test_en(scan_en),
+    .gated_clk(phase10_clk)
+  );
+
+  clock_gate u_phase11_gate (
+    .clk(clk),
+    .enable(phase == 5'd11),
+    .test_en(scan_en),
+    .gated_clk(phase11_clk)
+  );
+
+  clock_gate u_phase12_gate (
+    .clk(clk),
+    .enable(phase == 5'd12),
+    .test_en(scan_en),
+    .gated_clk(phase12_clk)
+  );
+
+  clock_gate u_phase15_gate (
+    .clk(clk),
+    .enable(phase == 5'd15),
+    .test_en(scan_en),
+    .gated_clk(phase15_clk)
+  );
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(phase == 5'd1 || phase == 5'd3 || phase == 5'd10 || phase == 5'd12),
+    .test_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_stage),
+    .test_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_stage),
+    .test_en(scan_en),
+    .gated_clk(second_clk)
+  );
 
   // Phase 1: range checks, G shifted by the power of two in NL*Qm
   logic [1:0]       qm_twos;
@@ -114,18 +240,16 @@ module top_parse
 
   assign twos = 3'(qm_twos) + 3'(layer_twos);
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd1) begin
-      threes <= 2'(qm == 4'd6) + 2'(layers == 3'd3);
-      g_shifted <= g >> twos;
-      g_low_set <= |(g & ~({G_W{1'b1}} << twos));
-      symbol_bits <= 6'(qm * layers);
-      tbs_bad <= tbs < 21'd24 || tbs > 21'd1277992;
-      qm_bad <= !(qm == 4'd2 || qm == 4'd4 || qm == 4'd6 || qm == 4'd8);
-      layers_bad <= layers == 3'd0 || layers > 3'd4;
-      g_zero <= g == '0;
-      big <= b > (bg ? 21'd3840 : 21'd8448);
-    end
+  always_ff @(posedge phase1_clk) begin
+    threes <= 2'(qm == 4'd6) + 2'(layers == 3'd3);
+    g_shifted <= g >> twos;
+    g_low_set <= |(g & ~({G_W{1'b1}} << twos));
+    symbol_bits <= 6'(qm * layers);
+    tbs_bad <= tbs < 21'd24 || tbs > 21'd1277992;
+    qm_bad <= !(qm == 4'd2 || qm == 4'd4 || qm == 4'd6 || qm == 4'd8);
+    layers_bad <= layers == 3'd0 || layers > 3'd4;
+    g_zero <= g == '0;
+    big <= b > (bg ? 21'd3840 : 21'd8448);
   end
 
   // One reciprocal multiplier, shared by the phases: C (2 and 3), G / 3 or
@@ -138,8 +262,6 @@ module top_parse
   logic [19:0] multiplier;
   logic [31:0] partial_low;
   logic [31:0] partial_high;
-  logic        first_stage;
-  logic        second_stage;
   logic [41:0] product;
   logic [41:0] sum;
   logic [19:0] g_prime;
@@ -156,7 +278,7 @@ module top_parse
   assign sum = 42'(partial_low) + (42'(partial_high) << 10);
   assign k0_column = 16'(sum >> ((bg ? 6'd25 : 6'd26) + 6'(zc_shift)));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     case (phase)
       5'd1: begin
         multiplicand <= 22'(TBS_W'(b + (bg ? 21'd3815 : 21'd8423)) >> 3);
@@ -170,38 +292,30 @@ module top_parse
         multiplicand <= 22'(n_clipped) * 22'(k0_numerator);
         multiplier <= k0_recip;
       end
-      5'd12: begin
+      default: begin
         multiplicand <= 22'(k0_column);
         multiplier <= odd_recip;
-      end
-      default: begin
       end
     endcase
   end
 
-  assign first_stage = phase == 5'd2 || phase == 5'd4 || phase == 5'd11 || phase == 5'd13;
-  assign second_stage = phase == 5'd3 || phase == 5'd5 || phase == 5'd12 || phase == 5'd14;
+  always_ff @(posedge first_clk) begin
+    partial_low <= multiplicand * multiplier[9:0];
+    partial_high <= multiplicand * multiplier[19:10];
+  end
 
-  always_ff @(posedge clk) begin
-    if (first_stage) begin
-      partial_low <= multiplicand * multiplier[9:0];
-      partial_high <= multiplicand * multiplier[19:10];
-    end
-    if (second_stage) begin
-      product <= sum;
-    end
+  always_ff @(posedge second_clk) begin
+    product <= sum;
   end
 
   // Phase 4: C
-  always_ff @(posedge clk) begin
-    if (phase == 5'd4) begin
-      if (!big) begin
-        blocks <= 9'd1;
-      end else if (bg) begin
-        blocks <= 9'(product >> 25);
-      end else begin
-        blocks <= 9'(product >> 27);
-      end
+  always_ff @(posedge phase4_clk) begin
+    if (!big) begin
+      blocks <= 9'd1;
+    end else if (bg) begin
+      blocks <= 9'(product >> 25);
+    end else begin
+      blocks <= 9'(product >> 27);
     end
   end
 
@@ -221,24 +335,23 @@ module top_parse
   logic [5:0]       kb_step;
   logic [TBS_W-1:0] b_less;
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd2) begin
-      if (!bg) begin
-        kb <= 5'd22;
-      end else if (b > 21'd640) begin
-        kb <= 5'd10;
-      end else if (b > 21'd560) begin
-        kb <= 5'd9;
-      end else if (b > 21'd192) begin
-        kb <= 5'd8;
-      end else begin
-        kb <= 5'd6;
-      end
-      b_less <= b - 1'b1;
+  always_ff @(posedge phase2_clk) begin
+    if (!bg) begin
+      kb <= 5'd22;
+    end else if (b > 21'd640) begin
+      kb <= 5'd10;
+    end else if (b > 21'd560) begin
+      kb <= 5'd9;
+    end else if (b > 21'd192) begin
+      kb <= 5'd8;
+    end else begin
+      kb <= 5'd6;
     end
-    if (phase == 5'd3) begin
-      kb_step <= (big ? 6'd24 : 6'd0) + 6'(kb);
-    end
+    b_less <= b - 1'b1;
+  end
+
+  always_ff @(posedge phase3_clk) begin
+    kb_step <= (big ? 6'd24 : 6'd0) + 6'(kb);
   end
 
   assign blocks_kb = blocks * kb;
@@ -250,13 +363,12 @@ module top_parse
   assign divide = phase == 5'd5;
   assign divide_q = phase == 5'd9;
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd5) begin
-      blocks_bad <= blocks > 9'd256;
-    end
-    if (phase == 5'd6) begin
-      g_bad <= g_low_set || (threes == 2'd1 && 21'(g_prime) * 21'd3 != g_shifted) || (threes == 2'd2 && 21'(g_prime) * 21'd9 != g_shifted);
-    end
+  always_ff @(posedge phase5_clk) begin
+    blocks_bad <= blocks > 9'd256;
+  end
+
+  always_ff @(posedge phase6_clk) begin
+    g_bad <= g_low_set || (threes == 2'd1 && 21'(g_prime) * 21'd3 != g_shifted) || (threes == 2'd2 && 21'(g_prime) * 21'd9 != g_shifted);
   end
 
   // Phases 6 to 14: K' = B'/C, t = ceil(K'/Kb), Nref = floor(3 TBS_LBRM / 2C), G'/C
@@ -273,6 +385,7 @@ module top_parse
 
   top_divider #(.DIVIDEND_W(TBS_W), .DIVISOR_W(9), .DIGITS(8)) u_divide_k (
     .clk(clk),
+    .scan_en(scan_en),
     .start(divide),
     .dividend(b_prime),
     .divisor(blocks),
@@ -285,6 +398,7 @@ module top_parse
 
   top_divider #(.DIVIDEND_W(TBS_W + 1), .DIVISOR_W(9), .DIGITS(8)) u_divide_n (
     .clk(clk),
+    .scan_en(scan_en),
     .start(divide),
     .dividend(limit),
     .divisor(blocks),
@@ -301,6 +415,7 @@ module top_parse
 
   top_divider #(.DIVIDEND_W(TBS_W), .DIVISOR_W(13), .DIGITS(10), .SHORT_DIGITS(6)) u_divide_tq (
     .clk(clk),
+    .scan_en(scan_en),
     .start(divide || divide_q),
     .short(divide),
     .dividend(divide ? t_dividend : TBS_W'(g_prime)),
@@ -330,10 +445,8 @@ module top_parse
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd9) begin
-      zc <= ZC_W'(zc_round);
-    end
+  always_ff @(posedge phase9_clk) begin
+    zc <= ZC_W'(zc_round);
   end
 
   // Phase 10: K, N, the odd part of Zc and the first product of k0
@@ -364,16 +477,14 @@ module top_parse
 
   assign n_clipped = n_overflow ? 16'hFFFF : n_quotient;
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd10) begin
-      k_prime <= k_quotient[K_W-1:0];
-      k_bad <= k_overflow || k_remainder != '0 || k_quotient[15:K_W] != '0;
-      k <= K_W'(zc * (bg ? K_W'(10) : K_W'(22)));
-      n <= NCB_W'(zc * (bg ? NCB_W'(50) : NCB_W'(66)));
-      n_ref <= n_clipped;
-      zc_shift <= zc_zeros;
-      zc_odd <= 4'(zc >> zc_zeros);
-    end
+  always_ff @(posedge phase10_clk) begin
+    k_prime <= k_quotient[K_W-1:0];
+    k_bad <= k_overflow || k_remainder != '0 || k_quotient[15:K_W] != '0;
+    k <= K_W'(zc * (bg ? K_W'(10) : K_W'(22)));
+    n <= NCB_W'(zc * (bg ? NCB_W'(50) : NCB_W'(66)));
+    n_ref <= n_clipped;
+    zc_shift <= zc_zeros;
+    zc_odd <= 4'(zc >> zc_zeros);
   end
 
   // Phase 11: Ncb and fillers
@@ -382,22 +493,18 @@ module top_parse
   logic [6:0]       fill_low;
   logic             fill_borrow;
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd11) begin
-      limited <= lbrm_on && 16'(n) > n_ref;
-      ncb <= (lbrm_on && 16'(n) > n_ref) ? NCB_W'(n_ref) : n;
-      fill_start <= NCB_W'(k_prime) - NCB_W'({zc, 1'b0});
-      fill_end <= NCB_W'(k) - NCB_W'({zc, 1'b0});
-      {fill_borrow, fill_low} <= {1'b0, k[6:0]} - {1'b0, k_prime[6:0]};
-    end
+  always_ff @(posedge phase11_clk) begin
+    limited <= lbrm_on && 16'(n) > n_ref;
+    ncb <= (lbrm_on && 16'(n) > n_ref) ? NCB_W'(n_ref) : n;
+    fill_start <= NCB_W'(k_prime) - NCB_W'({zc, 1'b0});
+    fill_end <= NCB_W'(k) - NCB_W'({zc, 1'b0});
+    {fill_borrow, fill_low} <= {1'b0, k[6:0]} - {1'b0, k_prime[6:0]};
   end
 
   // F = K - K' in two halves, phases 11 and 12, since one 14-bit subtraction
   // after the phase-10 registers missed the clock once placed
-  always_ff @(posedge clk) begin
-    if (phase == 5'd12) begin
-      fill <= {k[K_W-1:7] - k_prime[K_W-1:7] - 7'(fill_borrow), fill_low};
-    end
+  always_ff @(posedge phase12_clk) begin
+    fill <= {k[K_W-1:7] - k_prime[K_W-1:7] - 7'(fill_borrow), fill_low};
   end
 
   // Phase 12: filler length inside Ncb
@@ -405,19 +512,15 @@ module top_parse
 
   assign fill_top = fill_end < ncb ? fill_end : ncb;
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd12) begin
-      fill_len <= fill_top > fill_start ? FILL_W'(fill_top - fill_start) : '0;
-    end
+  always_ff @(posedge phase12_clk) begin
+    fill_len <= fill_top > fill_start ? FILL_W'(fill_top - fill_start) : '0;
   end
 
   // Phase 15: E = NL*Qm*floor(G'/C) and the verdict
-  always_ff @(posedge clk) begin
-    if (phase == 5'd15) begin
-      e_short <= E_W'(q_quotient * E_W'(symbol_bits));
-      short_blocks <= blocks - q_remainder;
-      reject <= reserved_set || tbs_bad || qm_bad || layers_bad || g_zero || g_bad || lbrm_low || blocks_bad || k_bad || q_overflow || q_quotient == '0;
-    end
+  always_ff @(posedge phase15_clk) begin
+    e_short <= E_W'(q_quotient * E_W'(symbol_bits));
+    short_blocks <= blocks - q_remainder;
+    reject <= reserved_set || tbs_bad || qm_bad || layers_bad || g_zero || g_bad || lbrm_low || blocks_bad || k_bad || q_overflow || q_quotient == '0;
   end
 
   // Phases 13 to 15: k0 = floor(numerator * Ncb / (N/Zc * a * 2^j)) * Zc
@@ -435,10 +538,8 @@ module top_parse
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 5'd15) begin
-      k0 <= limited ? NCB_W'(6'(product >> 19) * zc) : NCB_W'(k0_numerator * zc);
-    end
+  always_ff @(posedge phase15_clk) begin
+    k0 <= limited ? NCB_W'(6'(product >> 19) * zc) : NCB_W'(k0_numerator * zc);
   end
 
 endmodule

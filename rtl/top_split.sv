@@ -98,6 +98,7 @@ module top_split
   logic [FILL_W-1:0]   fill;
   logic [NCB_W-1:0]    fill_start;
   logic [FILL_W-1:0]   fill_len;
+  logic                block_clk;
 
   // Block queue, entry 0 is the block being filled
   logic [1:0]          q_valid;
@@ -175,24 +176,35 @@ module top_split
     end
   end
 
+  // Settings of the transport block, held from its parse
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(parse_take),
+    .test_en(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    ndi <= parse_ndi;
+    proc <= parse_proc;
+    bg <= parse_bg;
+    qm <= parse_qm;
+    blocks <= parse_blocks;
+    short_blocks <= parse_short_blocks;
+    e_short <= parse_e_short;
+    symbol_bits <= parse_symbol_bits;
+    k0 <= parse_k0;
+    ncb <= parse_ncb;
+    zc <= parse_zc;
+    k <= parse_k;
+    fill <= parse_fill;
+    fill_start <= parse_fill_start;
+    fill_len <= parse_fill_len;
+  end
+
   always_ff @(posedge clk) begin
     if (parse_take) begin
       index <= '0;
-      ndi <= parse_ndi;
-      proc <= parse_proc;
-      bg <= parse_bg;
-      qm <= parse_qm;
-      blocks <= parse_blocks;
-      short_blocks <= parse_short_blocks;
-      e_short <= parse_e_short;
-      symbol_bits <= parse_symbol_bits;
-      k0 <= parse_k0;
-      ncb <= parse_ncb;
-      zc <= parse_zc;
-      k <= parse_k;
-      fill <= parse_fill;
-      fill_start <= parse_fill_start;
-      fill_len <= parse_fill_len;
     end else if (grant && want) begin
       index <= index + 1'b1;
     end

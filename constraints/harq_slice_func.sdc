@@ -40,7 +40,8 @@ set_load 5 [all_outputs]
 # Port budgets
 # Every port faces a top register at most about 330 um away: about 60 ps of clock-to-output or setup, about 150 ps
 # of buffered wire at the slow corner and the skew between the two levels' trees. We give the top 60% of the period
-# and keep 40% (377 ps) for the slice's own edge register.
+# and keep 40% (377 ps) for the slice's own edge register. The settings pins (cfg_*) are the exception: the top
+# drives them from its configuration register up to about 770 um away, and meets the same budget there.
 set core [at_mean_arrival core_clk]
 set outside [expr {0.60 * $period}]
 

@@ -41,6 +41,8 @@ set_load 5 [all_outputs]
 # Every port faces a top register at most about 330 um away: about 60 ps of clock-to-output or setup, about 150 ps
 # of buffered wire at the slow corner and the skew between the two levels' trees. We give the top 60% of the period
 # and keep 40% for the slice's own edge register, here of the 10 ns shift period.
+# The settings pins (cfg_*) are the exception: the top drives them from its configuration register up to about
+# 770 um away.
 set core [at_mean_arrival core_clk]
 set outside [expr {0.60 * $period}]
 

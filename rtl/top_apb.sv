@@ -144,9 +144,16 @@ module top_apb
     .gated_clk(held_clk)
   );
 
+  // The held copy and the status copy store the complement, so that the
+  // flops' inverted outputs drive the crossing and the read mux directly.
+  logic [134:0] held_inverted;
+  logic [151:0] status_inverted;
+
   always_ff @(posedge held_clk) begin
-    held <= {release_due, level, thresh, lbrm_tbs, lbrm_enable};
+    held_inverted <= ~{release_due, level, thresh, lbrm_tbs, lbrm_enable};
   end
+
+  assign held = ~held_inverted;
 
   clock_gate u_status_gate (
     .clk(pclk),
@@ -157,10 +164,12 @@ module top_apb
 
   always_ff @(posedge status_clk) begin
     if (!rst_n) begin
-      status <= '0;
+      status_inverted <= '1;
     end else begin
-      status <= core_status;
+      status_inverted <= ~core_status;
     end
   end
+
+  assign status = ~status_inverted;
 
 endmodule

@@ -1,5 +1,5 @@
 // Spine stage of one slice column (slices COLUMN and COLUMN + 4). Settings
-// (along the margins), block starts, block records, the two LLR streams and the load stream pass
+// (wires along the margins), block starts, block records, the two LLR streams and the load stream pass
 // through it on their way east, and drain words on their way to the east
 // edge. Every stream sits in an elastic stage whose ready is a register, so
 // no handshake spans more than one column. Slice state, sent invalidates,
@@ -15,7 +15,7 @@ module top_column
   input  logic                             rst_n,
   input  logic                             scan_en,
 
-  // Settings, one copy for each row of slices
+  // Settings for each row of slices, passed on as wires
   input  logic [48:0]                      north_thresh_in,
   input  logic [55:0]                      north_level_in,
   input  logic [48:0]                      south_thresh_in,
@@ -139,14 +139,28 @@ module top_column
   localparam int SOUTH = COLUMN + COLUMNS;
 
   // Settings
-  // The slices take them on their outer edges, so each row has its own copy,
-  // which is placed in the margin along that row.
-  always_ff @(posedge clk) begin
-    north_thresh <= north_thresh_in;
-    north_level <= north_level_in;
-    south_thresh <= south_thresh_in;
-    south_level <= south_level_in;
-  end
+  // They change only while no block is in flight, and the configuration
+  // unit's register drives every slice directly along the margins.
+  assign north_thresh = north_thresh_in;
+  assign north_level = north_level_in;
+  assign south_thresh = south_thresh_in;
+  assign south_level = south_level_in;
+
+  // Polarity of the pass-through registers
+  // The kit's flops have only an inverted output, so even columns store the
+  // complement of the block starts and records and pass on their inverted
+  // output. The chain from the allocator to the east units then alternates
+  // and needs no inverter between two columns.
+  localparam int START_W = E_W + 3 * NCB_W + 4 + FILL_W;
+  localparam bit STORE_INVERTED = (COLUMN % 2) == 0;
+
+  logic [START_W-1:0]             start_stored;
+  logic [START_W-1:0]             start_polarity;
+  logic [RECORD_W+2*PROC_W-1:0]   record_stored;
+  logic [RECORD_W+2*PROC_W-1:0]   record_polarity;
+
+  assign start_polarity = STORE_INVERTED ? '1 : '0;
+  assign record_polarity = STORE_INVERTED ? '1 : '0;
 
   // Block starts
 
@@ -161,14 +175,11 @@ module top_column
   end
 
   always_ff @(posedge clk) begin
-    blk_e <= blk_e_in;
-    blk_k0 <= blk_k0_in;
-    blk_ncb <= blk_ncb_in;
-    blk_qm <= blk_qm_in;
-    blk_fill_start <= blk_fill_start_in;
-    blk_fill_len <= blk_fill_len_in;
+    start_stored <= {blk_e_in, blk_k0_in, blk_ncb_in, blk_qm_in, blk_fill_start_in, blk_fill_len_in} ^ start_polarity;
     blk_ndi <= blk_ndi_in;
   end
+
+  assign {blk_e, blk_k0, blk_ncb, blk_qm, blk_fill_start, blk_fill_len} = start_stored ^ start_polarity;
 
   // Block records and invalidates
   always_ff @(posedge clk) begin
@@ -180,9 +191,10 @@ module top_column
   end
 
   always_ff @(posedge clk) begin
-    record <= record_in;
-    invalidate_proc <= invalidate_proc_in;
+    record_stored <= {record_in, invalidate_proc_in} ^ record_polarity;
   end
+
+  assign {record, invalidate_proc} = record_stored ^ record_polarity;
 
   // Sent invalidates and read errors
   always_ff @(posedge clk) begin
@@ -469,9 +481,15 @@ module top_column
     end
   end
 
+  // The read word is held as its complement, which the spine's OR takes
+  // from the flops' inverted outputs
+  logic [63:0] column_data_inverted;
+
   always_ff @(posedge clk) begin
     column_err <= (rsp_valid[0] && rsp_err[0]) || (rsp_valid[1] && rsp_err[1]);
-    column_data <= (rsp_valid[0] ? rsp_data[0] : 64'd0) | (rsp_valid[1] ? rsp_data[1] : 64'd0);
+    column_data_inverted <= ~((rsp_valid[0] ? rsp_data[0] : 64'd0) | (rsp_valid[1] ? rsp_data[1] : 64'd0));
   end
+
+  assign column_data = ~column_data_inverted;
 
 endmodule

@@ -92,14 +92,16 @@ module top_drain
       .gated_clk(table_clk)
     );
 
-    logic [RECORD_W-1:0] entry;
+    // The entry holds the complement, so that the flops' inverted outputs
+    // feed the selection without an inverter on every bit
+    logic [RECORD_W-1:0] entry_inverted;
 
     always_ff @(posedge table_clk) begin
-      entry <= record_in;
+      entry_inverted <= ~record_in;
     end
 
     assign {table_cw[s], table_proc[s], table_block[s], table_last[s], table_ndi[s],
-            table_bg[s], table_zc[s], table_k[s], table_fill[s], table_ncb[s]} = entry;
+            table_bg[s], table_zc[s], table_k[s], table_fill[s], table_ncb[s]} = ~entry_inverted;
   end
 
   typedef enum logic [2:0] {

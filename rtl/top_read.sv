@@ -72,14 +72,20 @@ module top_read
   end
 
   // 10: decompress into the response register
-  // The levels are quasi-static and come from the last column, so a local
-  // copy keeps that wire out of the decompressors' path.
+  // The levels are quasi-static and come from the configuration unit in the
+  // west, so a local copy keeps that wire out of the decompressors' path.
+  // The copy and the response register hold the complement, so that the
+  // flops' inverted outputs need no inverter on every bit.
   logic [127:0] expanded;
+  logic [55:0]  level_inverted;
   logic [55:0]  level_q;
+  logic [127:0] response_inverted;
 
   always_ff @(posedge clk) begin
-    level_q <= level;
+    level_inverted <= ~level;
   end
+
+  assign level_q = ~level_inverted;
 
   for (genvar i = 0; i < WORD_LLRS; i++) begin : g_lane
     logic [3:0] code;
@@ -101,8 +107,10 @@ module top_read
   end
 
   always_ff @(posedge clk) begin
-    dec_rsp_data <= (collect_valid && !collect_err) ? expanded : 128'd0;
+    response_inverted <= (collect_valid && !collect_err) ? ~expanded : '1;
   end
+
+  assign dec_rsp_data = ~response_inverted;
 
   assign error_event = dec_rsp_valid && dec_rsp_err;
 

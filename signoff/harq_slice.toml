@@ -11,9 +11,10 @@ name = "shift"
 sdc = ["constraints/harq_slice_shift.sdc"]
 
 # Port budgets
-# Every port faces a top register at most about 330 um away (one spine hop). The top keeps 60% of the period for
-# its clock-to-output or setup, the buffered wire and the skew between the two levels' trees, and the slice has
-# the other 40% to or from its own edge register.
+# Every port but the settings (cfg_*) faces a top register at most about 330 um away (one spine hop). The top keeps
+# 60% of the period for its clock-to-output or setup, the buffered wire and the skew between the two levels' trees,
+# and the slice has the other 40% to or from its own edge register. The settings come from the top's configuration
+# register up to about 770 um away, within the same budget.
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]

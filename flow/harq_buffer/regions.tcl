@@ -1,4 +1,4 @@
-# Where the top's units stand: column stages in the spine by their column, settings copies in the margins,
+# Where the top's units stand: column stages in the spine by their column,
 # west and east units in their columns
 # Sourced after the slices are placed. Channels between slices stay plain.
 set block [ord::get_db_block]
@@ -138,48 +138,13 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# Settings copies of each row stand in the margin along it, in a box over the
-# slices' settings pins on their outer edges, 10 um wider on each side. The
-# rest of the margins stays free for the repair buffers of the nets that
-# pass them, such as the slices' scan chains.
-set north_ly [expr {double([[[$block findInst u_slice0] getBBox] yMax]) / $dbu}]
-set south_uy [expr {double([[[$block findInst u_slice4] getBBox] yMin]) / $dbu}]
-set pins_lx $slice_width
-set pins_ux 0.0
-foreach mterm [$slice getMTerms] {
-  if {![string match cfg_* [$mterm getName]]} {
-    continue
-  }
-  set box [$mterm getBBox]
-  set pins_lx [expr {min($pins_lx, double([$box xMin]) / $dbu)}]
-  set pins_ux [expr {max($pins_ux, double([$box xMax]) / $dbu)}]
-}
-proc row_copy {name} {
-  return [regexp {^g_col\[\d\]\.u_column\.(north|south)_(thresh|level)} $name]
-}
 for {set column 0} {$column < 4} {incr column} {
-  set stage {}
-  set north {}
-  set south {}
-  foreach inst [unit_cells [list "g_col\[$column\]"]] {
-    set name [string map [list "\\" ""] [$inst getName]]
-    if {[regexp {\.u_column\.north_} $name] && [row_copy $name]} {
-      lappend north $inst
-    } elseif {[regexp {\.u_column\.south_} $name] && [row_copy $name]} {
-      lappend south $inst
-    } else {
-      lappend stage $inst
-    }
-  }
+  set stage [unit_cells [list "g_col\[$column\]"]]
   if {$column == $middle_column} {
     set stage [concat $stage [unit_cells {u_spine}]]
   }
   lassign [dict get $column_box $column] lx ux
   guide column$column $stage $lx $spine_ly $ux $spine_uy
-  set margin_lx [expr {[lindex $column_lx $column] + $pins_lx - 10.0}]
-  set margin_ux [expr {[lindex $column_lx $column] + $pins_ux + 10.0}]
-  guide north$column $north $margin_lx $north_ly $margin_ux $core_uy
-  guide south$column $south $margin_lx $core_ly $margin_ux $south_uy
 }
 
 # The core reset synchronizer resets the port registers of both edges

@@ -44,8 +44,7 @@ foreach clock [all_clocks] {
 }
 
 # Guides in the order the chains visit them: the west column, the spine from
-# west to east, the east column, then the north margin back west and the
-# south margin east again. Flops in no guide come last, west to east.
+# west to east and the east column. Flops in no guide come last, west to east.
 set order {west}
 set spine {}
 foreach group [$block getGroups] {
@@ -58,7 +57,7 @@ foreach group [$block getGroups] {
 foreach entry [lsort -integer -index 1 $spine] {
   lappend order [lindex $entry 0]
 }
-lappend order east north3 north2 north1 north0 south0 south1 south2 south3 free
+lappend order east free
 
 # Flops by clock and guide, keyed {clock guide}
 set flops {}

@@ -1143,6 +1143,11 @@ module harq_tb;
     send(0, header_pack(TBS_MAX + 1, 8, 4, 0, 0, 1, 1362816, 1), random_seed(), 20, 1, 0, unused);
     send(1, header_pack(980688, 2, 4, 0, 1, 1, 1962000, 1), random_seed(), 20, 1, 0, unused);
     send(1, header_pack(8449, 8, 1, 0, 0, 1, 9000, 1), random_seed(), 20, 1, 0, unused);
+    send(1, header_pack(23, 2, 1, 0, 1, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
+    // TBS_MAX + 1 also fails the equal split. TBS_MAX + 152 gives 152 equal blocks on BG1, so the range is the
+    // only rule that it breaks.
+    send(0, header_pack(TBS_MAX + 152, 2, 1, 0, 0, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
+    send(1, header_pack(TBS_MAX + 152, 2, 1, 0, 0, 1, 1200, 1), random_seed(), 20, 1, 0, unused);
     send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
     send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 2), random_seed());
     wait_idle(20000, "errors, rejected headers");

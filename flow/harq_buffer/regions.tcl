@@ -183,6 +183,23 @@ proc edge_guide {name units lx ux spine_ly spine_uy core_ly core_uy} {
 edge_guide west {g_codeword[0] g_codeword[1] u_alloc u_load u_cfg} $core_lx $west_ux $spine_ly $spine_uy $core_ly $core_uy
 edge_guide east {u_read u_drain u_desc u_done} $east_lx $core_ux $spine_ly $spine_uy $core_ly $core_uy
 
+# The settings registers drive every slice's settings pins and the read
+# unit's copy, so they stand in the spine at the middle of the die, like the
+# core reset synchronizer. From the west column their wires to slices 3 and
+# 7 ran about 730 um, and the path to slice 7 missed the slow corner by 14 ps
+# at sign-off (top-53).
+set west_group [$block findGroup west]
+set settings 0
+foreach inst [unit_cells {u_cfg}] {
+  set name [string map [list "\\" ""] [$inst getName]]
+  if {[regexp {^u_cfg\.(thresh|level)\[} $name]} {
+    $west_group removeInst $inst
+    [$block findGroup $centre_guide] addInst $inst
+    incr settings
+  }
+}
+puts "Regions: $settings settings registers join $centre_guide"
+
 # Top-level cells
 # Synthesis optimises across the units' borders and leaves many of their cells
 # at the top level, outside every guide, where the placer spread them over the

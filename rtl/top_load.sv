@@ -137,10 +137,16 @@ module top_load
       .gated_clk(entry_clk)
     );
 
+    logic [TAG_W-2:0] tag_held;
+    logic [2:0]       slice_held;
+
     always_ff @(posedge entry_clk) begin
-      queue_tag[e] <= push_tag;
-      queue_slice[e] <= push_slice;
+      tag_held <= push_tag;
+      slice_held <= push_slice;
     end
+
+    assign queue_tag[e] = tag_held;
+    assign queue_slice[e] = slice_held;
 
     always_ff @(posedge clk) begin
       if (push && !queue_full && write_ptr[2:0] == e) begin

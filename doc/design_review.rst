@@ -9,7 +9,10 @@ are from a second review of the changed plan, which looked again at the
 load, drain and reset rules. Row DR-18 is a fault that the first workload
 run showed. Rows TS-1 to TS-9 are from a review of the planned size changes
 to the top, and rows SL-1 to SL-9 from a review of the slice's direct load
-write and wrap stop, each made before their RTL. The last column gives the
+write and wrap stop, each made before their RTL. Rows SZ-1 to SZ-4 are from
+a review of the top's fourth size change (clock gates, a 26-beat FIFO,
+settings without column copies, stored complements), made on its RTL
+before the layout. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -249,16 +252,18 @@ models. A test that has not been run says so.
        while a 16-beat FIFO with the skid and broadcast stages holds only
        about 20 beats.
      - high
-     - 32-beat ingress FIFOs. The top gives blk_valid about two cycles after
-       the parse result and relies on the slice's llr_ready. Back-to-back
-       transport blocks, not the idle start, set the depth (TS-6), and the
-       splitter no longer loses two cycles at each boundary, so the FIFO
-       stays at 32 beats.
-     - workload (llr_accept_min16), modes (filler_accept_min16, transport
-       blocks back to back)
-     - pass: workload, llr_accept_min16 16. modes, filler_accept_min16 15
-       at twenty transport blocks back to back (16 at eight, and 14 before
-       the splitter change)
+     - 32-beat ingress FIFOs at first. The top gives blk_valid about two
+       cycles after the parse result and relies on the slice's llr_ready.
+       Back-to-back transport blocks, not the idle start, set the depth
+       (TS-6), and the splitter no longer loses two cycles at each
+       boundary. The FIFO is now 26 beats, the least depth at which the
+       workload and burst runs keep 16 of 16 (SZ-2).
+     - workload (llr_accept_min16), burst, modes (filler_accept_min16,
+       transport blocks back to back)
+     - pass at 26 beats: workload, llr_accept_min16 16. burst 16. modes,
+       filler_accept_min16 15 at twenty transport blocks back to back. At
+       25 beats the workload and burst give 15, at 24 the burst and modes
+       runs fail
    * - TS-1
      - Forward registers with credits in place of the elastic stages make
        the top larger. The LLR and load buses drop beats at every column,
@@ -320,14 +325,15 @@ models. A test that has not been run says so.
      - high
      - The splitter pops a header in IDLE when no block of the old
        transport block is open, and issues the first beat in the cycle that
-       WAIT_BLOCK finds its block. The FIFOs stay at 32 beats.
+       WAIT_BLOCK finds its block.
      - back-to-back transport blocks on both codewords with the headers in
        the same cycle, slices 0 and 7, FIFO at 26
      - modes passes at 32 beats. Its filler phase (back-to-back transport
        blocks on both codewords) lost two cycles of each stream at every
        boundary before the change and none after, and filler_accept_min16
-       rose from 14 to 16. The named run at 26 beats is not in the bench
-       and has not been run
+       rose from 14 to 16. At 26 beats the modes and burst runs pass (15
+       and 16). A run with both headers in the same cycle on slices 0 and 7
+       is not in the bench, since the testbench cannot choose the slices
    * - TS-7
      - A transport block's first block gets its slice only when the parse
        result is taken, with the FIFO's beats as its only slack. Both
@@ -347,27 +353,28 @@ models. A test that has not been run says so.
        (mean 15.69), the steady pattern that pacing sets, against the
        requirement's 15. The trial that gave 0 at 32 beats (run record of
        the ingress depth) came before the splitter change of TS-6, which
-       removed the two cycles lost at each boundary. The reservation is
-       still needed before the ingress FIFO can be made shorter
+       removed the two cycles lost at each boundary. At 26 beats the same
+       run still gives 15 (SZ-2)
    * - TS-8
      - The ingress FIFO works only at a power-of-two depth. Its pointers
        wrap at the next power of two, so at 26 beats the 27th push writes
        no entry and a later pop reads one that does not exist.
      - medium
-     - Both pointers are to wrap at DEPTH - 1, together with the change of
-       depth. Not made yet, since the depth stays at 32.
+     - Both pointers wrap at DEPTH - 1, with the FIFO at 26 beats.
      - stalls and workload at the new depth
-     - not yet run
+     - pass: all twelve runs at 26 beats, llr_accept_min16 16
    * - TS-9
      - Storing registers inverted breaks the pairing of registers by name
        and value that sign-off's RTL check relies on, and the equivalence
        check of the top would then need a polarity map.
      - high
-     - Not made. Synthesis keeps the polarity of every register. Writing
-       the complement into the RTL of plain register chains remains the
-       option.
+     - Synthesis keeps the polarity of every register. The RTL itself now
+       stores the complement in every other register of the top's plain
+       chains (block starts, records, read word, record tables, level copy,
+       response register, held and status copies), so the names and
+       values match the RTL.
      - equivalence of the top netlist, sign-off RTL check, scan shift
-     - not yet run (no change made)
+     - see the whole sign-off run of top-53 in the size record
 
    * - SL-1
      - Every bank write shares the combiner's one write-data register, and
@@ -513,3 +520,48 @@ models. A test that has not been run says so.
        15.
      - modes, with a load of word W − 1 whose tail lanes are not zero
      - not yet run
+   * - SZ-1
+     - With the column copies gone, the configuration unit's register in
+       the west drives the settings pins of slices 3 and 7 (about 730 um)
+       and the read unit's level copy (about 770 um), against the slice's
+       port budget that assumes a top register at most about 330 um away.
+       The copies were added when top-4 missed this path by 715 ps.
+     - medium
+     - Kept without copies, since the settings change only while no block
+       is in flight. The budget comments in the slice's constraints and
+       sign-off configuration name the settings pins as the exception. The
+       whole sign-off run of top-53 then read -14.2 ps on u_cfg.level[55]
+       to slice 7, so the settings registers now stand in the spine at the
+       middle of the die.
+     - top sign-off slack at the slow corner, flat timing
+     - top-53: -14.2 ps (5 endpoints). top-54t, settings registers in the
+       middle: slack check passes, +16.6 ps setup, +13.4 ps hold
+   * - SZ-2
+     - At 26 beats the FIFO covers the start of a transport block with
+       little to spare, so a block 0 granted a cycle or two late (round
+       robin against the other codeword's next block, or a clearing slice)
+       can reach the port. At 32 beats such a start lost nothing.
+     - medium
+     - Kept at 26, the least depth at which the workload and burst runs
+       keep 16 of 16. One late cycle leaves 15 of 16. The allocator's
+       reservation of TS-7 is not built.
+     - workload, burst and modes at 24, 25 and 26 beats
+     - pass at 26 (16, 16, 15) and at 25 (15, 15, 15). At 24 the burst
+       and modes runs fail. Starts with block 0 granted late on purpose
+       are not in the bench
+   * - SZ-3
+     - The first draft gated the APB settings registers with their write
+       decode as the enable, so the APB ports reached clock gates, against
+       the rule that no port drives a gate enable.
+     - medium
+     - The APB registers keep their hold muxes.
+     - none needed (RTL read)
+     - fixed before layout
+   * - SZ-4
+     - Passages of the specification, the review rows and the RTL comments
+       still described 32-beat FIFOs, settings copies in the margins and
+       the read unit's levels from the last column.
+     - low
+     - Updated with the change.
+     - none needed
+     - done

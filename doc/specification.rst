@@ -118,12 +118,13 @@ that break the rule are not supported.
 Top units
 ---------
 
-* Ingress, one per codeword: a skid buffer at the west edge and a 32-beat
+* Ingress, one per codeword: a skid buffer at the west edge and a 26-beat
   FIFO. The header is parsed at the FIFO's input, so the segmentation
   arithmetic overlaps the previous transport block's tail and must finish
   within 16 beats. Constant divisors (Kcb − 24, 66·Zc, 50·Zc) use reciprocal
-  multiplication and the rest a radix-4 divider. The FIFO depth is set by
-  the start of an idle stream, described under Throughput.
+  multiplication and the rest a radix-4 divider. Each phase of the parse
+  writes its registers through a clock gate of its own. The FIFO depth is
+  set by back-to-back transport blocks, described under Throughput.
 * Header and stream checks, with the counters HDR_REJECT, SHORT and LONG.
 * Allocator: a table of slice states. It assigns each codeword its next
   slice one block ahead, issues load requests in assignment order,
@@ -147,10 +148,12 @@ Top units
   k + 4) that registers the block starts, both codeword streams, the load
   stream and the drain words, each stream in an elastic stage whose ready
   is a register, so no handshake and no wire between two registers spans
-  more than one column. The column stage also registers the slice state and
-  the read OR. The settings are registered twice at each column, once for
-  each row of slices, and those copies stand in the north and south margins
-  next to the slices' settings pins. The mid-spine stage ``u_spine`` holds
+  more than one column, the settings aside. The column stage also registers the slice state and
+  the read OR. The settings are not registered in the columns. They change
+  only while no block is in flight, and the configuration unit's settings
+  registers, which stand in the spine at the middle of the die, drive every
+  slice's settings pins and the read unit's copy directly. The mid-spine
+  stage ``u_spine`` holds
   read registers 2 and 8 and passes the state of columns 0 and 1 east.
   Each elastic stage holds two entries behind clock gates, written in turn
   with the older one as the output, and an entry's gate is open whenever
@@ -199,8 +202,8 @@ build.
 Size                        Mission estimate   Derived
 ==========================  =================  ==============
 Slice cells                 22,000             34,300
-Top cells of its own        14,000             48,100
-Placed instances in all     190,000            363,200
+Top cells of its own        14,000             43,000
+Placed instances in all     190,000            358,200
 ==========================  =================  ==============
 
 Three things set the slice's size. It holds 6,538 registers, and every
@@ -211,15 +214,20 @@ saturates, adds and requantizes a code (5,262 cells). The row pipeline
 of entries through four stages (10,041 cells). The direct load write adds
 the tracker, the spare issue word and the direct queue (2,406 cells).
 
-At the top, the two ingress units hold 20,597 cells: each has a 32-beat
-FIFO of 66-bit words (about 3,300 cells) and a header parser of about 6,700
+At the top, the two ingress units hold 17,664 cells: each has a 26-beat
+FIFO of 66-bit words (about 2,700 cells) and a header parser of about 5,800
 cells, whose three dividers and reciprocal products finish a header within
-16 beats. The four column units hold 11,831 cells, most of them the
+16 beats. The four column units hold 11,060 cells, most of them the
 two-entry clock-gated stages of the LLR, load and drain buses and the read
-multiplexers. The top has 15,760 registers in all. The sign-off size check
+multiplexers. The top has 14,128 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000, and stays over it, so the top is not signed off on its
-size.
+the locked 28,000, and the build gives 41,701. Each attempt has a run
+record: the free register policy (2,187 fewer at top-48), the clock-gated
+elastic stages (55,329 to 48,356 at synthesis, 47,645 at top-52) and a
+shorter FIFO, which was not made at first. The fourth attempt, clock gates
+for the registers held by an enable, the 26-beat FIFO, the settings
+without column copies and the stored complements, took the top from
+47,645 to 41,701.
 
 .. include:: generated/sizes.rst
 
@@ -593,9 +601,23 @@ Stream start. From a header on an idle stream to its first accepted data
 beat takes about 28 cycles: 16 for the parse, 2 to 3 until ``blk_valid``, 8
 for the slice's block set-up and 1 for the ready to reach the ingress. A
 16-beat FIFO with the skid and broadcast stages holds only about 20 beats,
-so the stream stopped at every such start. The ingress FIFO is therefore 32
-beats deep, and with it the workload's ``llr_accept_min16`` is 16. Once a
-stream runs, the FIFO keeps the beats that it gathered at the start, so the
+so the stream stopped at every such start. Back-to-back transport blocks
+bind harder than an idle start, and the splitter loses no cycle at their
+boundary. We measured the depth with the testbench's twelve runs:
+
+=========  ==================  =================  ====================
+Depth      llr_accept_min16    burst runs         filler_accept_min16
+=========  ==================  =================  ====================
+32         16                  16                 15
+26         16                  16                 15
+25         15                  15                 15
+24         passes              below 15, fails    14, fails
+=========  ==================  =================  ====================
+
+The ingress FIFO is 26 beats deep, the least depth at which the workload
+and burst runs keep 16 of 16, so it has one beat in hand over the
+requirement's 15 there. The filler case stays at 15 at every depth down to
+25, which is the pacing's own pattern. Once a stream runs, the FIFO keeps the beats that it gathered at the start, so the
 parse and set-up of the next transport block overlap the previous block's
 tail. Later blocks of a transport block are set up one block ahead.
 
@@ -665,8 +687,8 @@ The channels have no placement rows: the rows stop 6 um short of each
 slice's west and east edge, half the channel, so the placer and its repair
 cannot put cells there. The slices' settings pins are on their outer edges
 (the north edge of the north row and the south edge of the south row), so
-each row's settings copies stand in the margin along it and the settings
-leave the spine. Note that each slice's 207 east pins and 242 west pins
+the settings run from the middle of the spine to the margins and along
+them. Note that each slice's 207 east pins and 242 west pins
 enter the channels within about 22 um of the spine, so the channel mouths
 stay the busiest places of the top whatever the spine carries.
 
@@ -684,7 +706,25 @@ Clocking and scan
 
 Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICG cell,
 with the test enable on ``scan_en``. Synchronizers and SRAMs also sit behind
-wrappers (``sync_2ff``, ``sram_256x64``). Each slice's clock tree is built
+wrappers (``sync_2ff``, ``sram_256x64``).
+
+At the top, registers that keep their value under an enable are written
+through clock gates instead of a hold mux: the elastic stages, the ingress
+FIFO's entries, the parser's phase registers and dividers, the splitter's
+copy of the parse result, the allocator's block start, record and tags,
+the load request queue, the descriptor register and the drain's record
+tables. Their enables come from registers. The APB registers keep their
+hold muxes, because their write enables come from the APB ports.
+
+The kit's flops have only an inverted output, so a register that hands its
+value straight to another register needs an inverter between them. In the
+top's long and wide register chains the RTL therefore stores the
+complement in every other register, and the inversions cancel. These
+registers are the block starts and records in even columns
+(``start_stored``, ``record_stored``), the drain's record tables, the column
+read word, the read unit's level copy and response register, and the APB
+side's held and status copies (names ending in ``_inverted``). Read
+directly, each of them gives the complement of its value. Each slice's clock tree is built
 in the slice, with an insertion delay of about 256 ps at the slow corner.
 
 The top's core and APB trees are grown by the tree builder once placement
@@ -704,9 +744,10 @@ Scan is full, with chains of at most 600 flops and one clock domain each. A
 slice has 12 chains (up to 7,200 flops). The top passes each slice chain to
 its own port pair (``scan_in[12s+c]``) and adds 27 chains of its own, so the
 scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
-bit 122 its chain on pclk. The top's own logic has 15,094 flops on clk and
-462 on pclk (top-37), so its 26 clk chains average about 581 flops; 25
-chains gave one of 604. Shift runs at 100 MHz.
+bit 122 its chain on pclk. At top-37 the top's own logic had 15,094 flops
+on clk and 462 on pclk, and 25 clk chains gave one of 604, so it has 26.
+At top-55 it has 13,948 scan flops and its longest chain is 519. Shift runs
+at 100 MHz.
 
 Power
 -----

@@ -76,3 +76,8 @@ rel-2-top,harq_buffer,whole sign-off (rel-1's build folder at commit 2e167b8; la
 rel-3-slice,harq_slice,whole sign-off from an empty build folder (commit 9293e9b; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
 rel-3-top,harq_buffer,whole sign-off from an empty build folder (commit 9293e9b; layout of top-52),15.9,0.0,13.9,11,0,11215,363178,release.rst
 slice-13c,harq_slice,whole sign-off with the slice testbench's third run (main build at commit 4db0566; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,slice_mutants.rst
+top-53,harq_buffer,ECO and GDS (fourth size attempt; on slice-13),-14.2 (sign-off),-29.5 (sign-off),14.7 (ECO's own),8,0 (router),not recorded,60859,size_fourth.rst
+top-54t,harq_buffer,ECO and GDS in a trial build folder (settings registers in the middle; sign-off slack check alone),16.6,0.0,13.4,12,0 (router),not recorded,60475,size_fourth.rst
+top-54,harq_buffer,whole sign-off (main build; same final DEF as top-54t; rtl check ended in an error),16.6,0.0,13.4,12,not run (stopped),not recorded,60475,size_fourth.rst
+top-55,harq_buffer,ECO and GDS (load queue entries as registers; on slice-13),19.9 (ECO's own),0.0,14.4 (ECO's own),10,0 (router),not recorded,60610,size_fourth.rst
+top-55r,harq_buffer,whole sign-off with --record (main build; layout of top-55),19.4,0.0,13.9,10,0,10097,not recorded,size_fourth.rst

@@ -10,7 +10,7 @@ from pathlib import Path
 # Mission estimates, and the sizes derived by unit from the design as built (Specification of the soft-bit
 # combining buffer, section Sizes). A count is judged against the derived size.
 ESTIMATED = {"harq_slice": 22000, "harq_buffer": 14000, "placed": 190000}
-DERIVED = {"harq_slice": 34300, "harq_buffer": 48100, "placed": 363200}
+DERIVED = {"harq_slice": 34300, "harq_buffer": 43000, "placed": 358200}
 TOLERANCE = 0.20
 SLICES = 8
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")

@@ -105,13 +105,14 @@ models. A test that has not been run says so.
      - medium
      - The header parse finishes within 16 beats (reciprocals for constant
        divisors, a radix-4 divider), counted in the top's cell plan. The
-       FIFOs are now 32 beats, not the plan's 16, because an idle stream
-       needs about 28 beats of buffering from a header to its first
-       accepted beat (DR-18).
+       FIFOs were 32 beats, not the plan's 16, because an idle stream
+       needed about 28 beats of buffering from a header to its first
+       accepted beat (DR-18), and are 26 beats since the splitter change
+       and the depth runs (SZ-2).
      - first synthesis cell report per top unit, workload (back-to-back
        transport blocks with the largest C)
-     - workload pass, llr_accept_min16 16 with 32-beat FIFOs. Cells
-       per top unit open (DR-12)
+     - workload pass, llr_accept_min16 16 with 26-beat FIFOs. Cells
+       per top unit in the specification's Sizes section
    * - DR-8
      - After a core reset alone, the store could go on sending untagged
        words of an old load, and the next request took them as its own.
@@ -172,10 +173,10 @@ models. A test that has not been run says so.
      - make cell-counts against the derived sizes, and the sign-off size
        check
      - pass against the derived sizes: slice 34,332 synthesized cells
-       (derived 34,300, estimate 22,000), top 48,094 of its own (derived
-       48,100, estimate 14,000), 363,178 placed instances (derived 363,200,
-       estimate 190,000), at slice-13 and top-52. The sign-off size check
-       stays open at the top (section Sizes of the specification)
+       (derived 34,300, estimate 22,000), top 42,983 of its own (derived
+       43,000, estimate 14,000), 357,971 placed instances (derived 358,200,
+       estimate 190,000), at slice-13 and top-55. The sign-off size check
+       passes at the top, 41,701 logic cells against 42,000
 
    * - DR-13
      - The store keeps soft bits by word address, yet load and drain beats

@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the state of this repository at the commit that carries the
+tag ``v1.2``. The slice is the same hard macro as in 1.1 (the final DEF of
+slice-13). The top is new (top-55), built from RTL that brings its own
+logic under the size check's limit:
+
+* Registers that the RTL held under an enable are written through clock
+  gates (the header parsers' phase registers and dividers, the splitter's
+  copy of the parse result, the allocator's block start, record and tags,
+  the load request queue and the descriptor register).
+* The ingress FIFOs are 26 beats deep, with pointers that wrap at DEPTH - 1.
+* The settings are not registered in the columns. The configuration unit's
+  settings registers stand in the spine at the middle of the die and drive
+  every slice and the read unit.
+* Plain register chains store the complement in every other register,
+  because the kit's flops have only an inverted output.
+* The top testbench's errors run sends an out-of-range TBS on both
+  codewords.
+
+The ports and their behaviour are those of 1.1, cycle for cycle in the
+testbench's twelve runs.
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+The figures come from run rel-4, one ``make signoff`` in a clone of commit
+3eb63d1 with an empty build folder. The release commit differs from
+3eb63d1 in documents and run records.
+
+=============================  =============================================
+Exit criterion                 rel-4
+=============================  =============================================
+Both levels pass sign-off      no: harq_slice SIGNOFF OPEN (mutants, 25 of
+                               30 against 26), harq_buffer SIGNOFF OPEN
+                               (levels, while the slice is open)
+Workload, requirement 2        llr_accept_min16 16 (at least 15)
+Workload, read bound           read_latency_max 10 (at most 10)
+Withdrawn macro fails          the build that instantiates fakeram_256x128
+                               fails (make test-withdrawn)
+=============================  =============================================
+
+The top's size check passes at 41,701 logic cells of its own (42,000 at
+most). Power at the typical corner from the workload with the eight slices
+is 149.7 mW by ``make power`` (156.3 mW in 1.1), of which the top's own
+cells take 27.1 mW (33.7 mW in 1.1). The sign-off's own power check gives
+341.5 mW for the top with its slices, 6.4 mW less than in 1.1, the figure
+that the IR-drop analysis took.
+
+What is open in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Neither level is signed off. The slice's mutation check caught 25 of 30
+mutants against 26 after three attempts (24 at a release, which counts the
+design's own bench alone), and the top's levels check stays open while the
+slice is open. The global route of the top leaves 10 tracks of overflow
+that the detailed route resolves. Each stands in ``signoff/pending`` with
+its figure and cause.
+
+Weaknesses known in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.1 stand. Added:
+
+* The ingress FIFO covers the start of a transport block with one beat to
+  spare in the workload and burst runs (15 of 16 at 25 beats). A block 0
+  granted two or more cycles late at a transport block start can fall
+  below 15, and no run of the testbench grants it late on purpose (review
+  row SZ-2). The allocator's reservation of review row TS-7 is not built.
+* The settings paths run from the middle of the spine to every slice's
+  settings pins, up to about 400 um, against the slice's port budget, which
+  assumes a top register at most about 330 um away; the top meets it at
+  sign-off.
+* Registers that store their complement read inverted when probed in the
+  netlist or in simulation (names ending in ``_inverted`` or ``_stored``).
+
 Release 1.1
 -----------
 

@@ -781,10 +781,11 @@ so the top's row holds its own cells only.
 .. include:: generated/power.rst
 
 The SRAM figures, and the total that holds them, are estimates. The IR-drop
-analysis of run rel-1 took more than this. The slice's run counted each SRAM
+analysis of run rel-4 took more than this. The slice's run counted each SRAM
 at its Liberty figure plus 1.2 mW, 39.96 mW a slice in all, and the top's
-run took its own cells at 28.3 mW and the eight slices at 39.96 mW each
-(about 348 mW), on the same workload at TT. The drop was 1.51% on VDD and
+run took its own cells at 21.9 mW (28.3 mW before the top's fourth size
+change, which gates the parsers' registers) and the eight slices at 39.96
+mW each (341.5 mW), on the same workload at TT. The drop was 1.51% on VDD and
 1.46% on VSS at the top, and 0.64% and 0.69% in the slice, so the grid keeps
 its limits with that margin.
 

@@ -1,6 +1,125 @@
 Release runs
 ============
 
+Run rel-4: one make signoff from an empty build folder
+------------------------------------------------------
+
+rel-4 ran ``make signoff THREADS=12 FLOW_THREADS=4`` in a clone of commit
+3eb63d1 with an empty build folder, after the fourth size attempt of the
+top. It rebuilt both levels to GDS (their final DEFs are the same files as
+those of slice-13 and top-55), ran the sign-off command on the slice and
+then on the top, and ran the project's own checks and the hand-off folder,
+in 67 minutes; ``make`` ended with exit 0. The lines below are copied from
+its log.
+
+harq_slice::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  structure    7 of 7 items passed, 21 s
+  PASS  grid         7 of 7 items passed, 23 s
+  PASS  macros       7 of 7 items passed, 49 s
+  PASS  crossings    2 of 2 items passed, 56 s
+  PASS  design       14 of 14 items passed, 68 s
+  PASS  equiv        6 of 6 items passed, 78 s
+  PASS  electrical   13 of 13 items passed, 122 s
+  PASS  parasitics   3 of 3 items passed, 124 s
+  PASS  corners      11 of 11 items passed, 124 s
+  PASS  slack        36 of 36 items passed, 125 s
+  PASS  lvs          7 of 7 items passed, 134 s
+  PASS  bench        15 of 15 items passed, 336 s
+  PASS  routing      6 of 6 items passed, 406 s
+  PASS  coverage     3 of 3 items passed, 434 s
+  PASS  drc          3 of 3 items passed, 464 s
+  PASS  rtl          7 of 7 items passed, 552 s
+  PASS  gatesim      24 of 24 items passed, 597 s
+  PASS  exceptions   3 of 3 items passed, 629 s
+  PASS  clocks       10 of 10 items passed, 630 s
+  PASS  constrained  19 of 19 items passed, 630 s
+  PASS  sdc          20 of 20 items passed, 630 s
+  PASS  power        3 of 3 items passed, 662 s
+  PASS  ir           2 of 2 items passed, 704 s
+  OPEN  mutants      1 of 2 items passed, 761 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see /var/cache/harq_rel4/signoff/harq_slice/mutants/mutants.csv [open: 25 of 30 mutants caught (83.3%, at least 85) with the slice's own testbench added (24 by the top's bench alone, which is what a release counts), control draw 16 of 20: the direct write's select kept through a flush and bit 6 of the tracker's wrapped set by a flush change nothing at any port (the clear writes every word after the stray write, and the row's set-up clears the bit before any word is judged); the tracker's start bit (ahead_start[0]) and bank 5's queue entry that loses its direct bit move a word between the direct write and the read-modify-write, which changes timing only, by reading of the RTL; the spare word's order bit would stall the issue only if the spare word waited on a full bank queue with its row's newer word waiting, which about 6,500 probed slice runs never showed, among them a case with all eight rows on one position that fills bank queues (third attempt, now a run of the slice's testbench)]
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  placement    4 of 4 items passed, 39 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  design       14 of 14 items passed, 53 s
+  PASS  crossings    5 of 5 items passed, 97 s
+  PASS  equiv        6 of 6 items passed, 132 s
+  PASS  bench        16 of 16 items passed, 159 s
+  PASS  electrical   13 of 13 items passed, 211 s
+  PASS  parasitics   3 of 3 items passed, 216 s
+  PASS  coverage     3 of 3 items passed, 222 s
+  PASS  corners      11 of 11 items passed, 222 s
+  PASS  slack        36 of 36 items passed, 222 s
+  PASS  grid         7 of 7 items passed, 336 s
+  PASS  macros       7 of 7 items passed, 579 s
+  PASS  gatesim      24 of 24 items passed, 756 s
+  PASS  power        4 of 4 items passed, 791 s
+  PASS  rtl          7 of 7 items passed, 922 s
+  PASS  lvs          7 of 7 items passed, 1045 s
+  PASS  exceptions   3 of 3 items passed, 1056 s
+  PASS  clocks       16 of 16 items passed, 1057 s
+  PASS  constrained  19 of 19 items passed, 1057 s
+  PASS  sdc          21 of 21 items passed, 1057 s
+  PASS  ir           2 of 2 items passed, 1250 s
+  PASS  routing      6 of 6 items passed, 1298 s
+  PASS  mutants      2 of 2 items passed, 2010 s
+  PASS  drc          3 of 3 items passed, 2594 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF OPEN harq_buffer (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks::
+
+  floorplan harq_slice: 17 passed, 0 failed
+  floorplan harq_buffer: 18 passed, 0 failed
+  PASS harq_slice: SLVT 0.0% of 34329 cells (at most 25%); RVT 26775, LVT 7554
+  PASS harq_buffer: SLVT 0.0% of 42983 cells (at most 25%); RVT 37048, LVT 5935
+  PASS harq_slice: 34332 synthesized cells, derived 34300 (+0%, within 20%); the mission's estimate is 22000 (+56%)
+  PASS harq_buffer: 42983 synthesized cells of its own, derived 43000 (-0%, within 20%); the mission's estimate is 14000 (+207%)
+  PASS placed: 357971 placed instances, 8 slices and the top, derived 358200 (-0%, within 20%); the mission's estimate is 190000 (+88%)
+  scan_shift harq_slice: 12 chains, 12 passed, 0 failed
+  scan_shift harq_buffer: 123 chains, 123 passed, 0 failed
+  mode   corner  setup_wns      setup_tns   hold_wns       hold_tns  endpoints  seconds
+  func   slow         11.8            0.0       24.5            0.0     139248       17
+  func   fast        213.6            0.0        9.9            0.0     139248       16
+  shift  slow       4724.2            0.0       24.5            0.0     139248       15
+  shift  fast       5115.6            0.0        9.9            0.0     139248       14
+  func slow setup: drain_ready -> u_drain.u_output.in_ready$_SDFF_PP0_, slack 11.8
+  func slow hold:  u_slice6/u_combine.pick_bank_addr[2]$_DFFE_PP_ -> u_slice6/u_combine.g_stage[2].held[82]$_DFF_P_, slack 24.5
+  func fast setup: load_req_ready -> u_load.u_request.out_data[13]$_DFFE_PP_, slack 213.6
+  func fast hold:  u_slice6/u_span.last_count[7]$_DFF_P_ -> u_slice6/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
+  FLAT TIMING PASS
+  withdrawn: PASS, fakeram_256x128 is missing from /var/cache/harq_rel4/kit/asap7 and stops synthesis
+  PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
+  PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
+
+The top's figures in the sign-off report: setup +19.4 ps at the slow
+corner, hold +13.9 ps at the fast corner, clock slew 32.9 ps, port skew
+19.3 ps, IR drop 1.51% on VDD and 1.46% on VSS, power 341.5 mW with its
+slices, mutants 28 of 30 (control 18 of 20), coverage 97.3% of lines and
+96.5% of branches, 41,701 logic cells of its own.
+
 Run rel-3: one make signoff from an empty build folder
 ------------------------------------------------------
 

@@ -81,3 +81,5 @@ top-54t,harq_buffer,ECO and GDS in a trial build folder (settings registers in t
 top-54,harq_buffer,whole sign-off (main build; same final DEF as top-54t; rtl check ended in an error),16.6,0.0,13.4,12,not run (stopped),not recorded,60475,size_fourth.rst
 top-55,harq_buffer,ECO and GDS (load queue entries as registers; on slice-13),19.9 (ECO's own),0.0,14.4 (ECO's own),10,0 (router),not recorded,60610,size_fourth.rst
 top-55r,harq_buffer,whole sign-off with --record (main build; layout of top-55),19.4,0.0,13.9,10,0,10097,not recorded,size_fourth.rst
+rel-4-slice,harq_slice,whole sign-off from an empty build folder (commit 3eb63d1; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
+rel-4-top,harq_buffer,whole sign-off from an empty build folder (commit 3eb63d1; layout of top-55),19.4,0.0,13.9,10,0,10097,357971,release.rst

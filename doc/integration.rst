@@ -166,6 +166,54 @@ chain's length and inverted when it holds an odd number of inverting
 stages. The polarity therefore changes from build to build, and the test
 program must take it from the build it is given.
 
+Registers stored inverted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some of the top's registers hold the complement of the value that they
+pass on, because the kit's flops drive their loads from the inverted
+output. A scan dump or a waveform of these registers must be read inverted.
+The table gives them by the register names of the final netlist, where
+each bit is a flop named after the register with its index (for example
+``u_read.level_inverted[3]``). The slice stores no register inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register names
+     - Bits
+     - Holds
+   * - ``g_col[0].u_column.start_stored[*]``,
+       ``g_col[2].u_column.start_stored[*]``
+     - 84 each
+     - Block start (E, k0, Ncb, Qm, filler start and length), inverted.
+       The odd columns hold it as it is.
+   * - ``g_col[0].u_column.record_stored[*]``,
+       ``g_col[2].u_column.record_stored[*]``
+     - 76 each
+     - Block record and invalidate owner, inverted. The odd columns hold
+       it as it is.
+   * - ``g_col[*].u_column.column_data_inverted[*]``
+     - 64 each
+     - Read word of the column's two slices
+   * - ``u_drain.g_table[*].entry_inverted[*]``
+     - 68 each
+     - Drain record of each slice
+   * - ``u_read.level_inverted[*]``
+     - 56
+     - Copy of the requantizer levels for the read expansion
+   * - ``u_read.response_inverted[*]``
+     - 128
+     - Expanded read response (``dec_rsp_data``). It holds all ones outside
+       a response free of error, so that the port reads 0 there.
+   * - ``u_apb.held_inverted[*]``
+     - 135
+     - Settings written over APB and held for the core (CTRL, LBRM, THRESH,
+       LEVEL and RELEASE)
+   * - ``u_apb.status_inverted[*]``
+     - 152
+     - Core status copied into the APB domain for register reads. It resets
+       to all ones.
+
 ``make scan-shift`` checks every chain of both levels on the layout's
 netlists. We trace each chain from ``scan_out`` back to ``scan_in`` and
 count its flops and inverting stages. The simulator then shifts a random

@@ -44,7 +44,7 @@ harq_slice::
   PASS  power        3 of 3 items passed, 662 s
   PASS  ir           2 of 2 items passed, 704 s
   OPEN  mutants      1 of 2 items passed, 761 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see /var/cache/harq_rel4/signoff/harq_slice/mutants/mutants.csv [open: 25 of 30 mutants caught (83.3%, at least 85) with the slice's own testbench added (24 by the top's bench alone, which is what a release counts), control draw 16 of 20: the direct write's select kept through a flush and bit 6 of the tracker's wrapped set by a flush change nothing at any port (the clear writes every word after the stray write, and the row's set-up clears the bit before any word is judged); the tracker's start bit (ahead_start[0]) and bank 5's queue entry that loses its direct bit move a word between the direct write and the read-modify-write, which changes timing only, by reading of the RTL; the spare word's order bit would stall the issue only if the spare word waited on a full bank queue with its row's newer word waiting, which about 6,500 probed slice runs never showed, among them a case with all eight rows on one position that fills bank queues (third attempt, now a run of the slice's testbench)]
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/harq_slice/mutants/mutants.csv [open: 25 of 30 mutants caught (83.3%, at least 85) with the slice's own testbench added (24 by the top's bench alone, which is what a release counts), control draw 16 of 20: the direct write's select kept through a flush and bit 6 of the tracker's wrapped set by a flush change nothing at any port (the clear writes every word after the stray write, and the row's set-up clears the bit before any word is judged); the tracker's start bit (ahead_start[0]) and bank 5's queue entry that loses its direct bit move a word between the direct write and the read-modify-write, which changes timing only, by reading of the RTL; the spare word's order bit would stall the issue only if the spare word waited on a full bank queue with its row's newer word waiting, which about 6,500 probed slice runs never showed, among them a case with all eight rows on one position that fills bank queues (third attempt, now a run of the slice's testbench)]
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -110,7 +110,7 @@ Project checks::
   func fast setup: load_req_ready -> u_load.u_request.out_data[13]$_DFFE_PP_, slack 213.6
   func fast hold:  u_slice6/u_span.last_count[7]$_DFF_P_ -> u_slice6/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
   FLAT TIMING PASS
-  withdrawn: PASS, fakeram_256x128 is missing from /var/cache/harq_rel4/kit/asap7 and stops synthesis
+  withdrawn: PASS, fakeram_256x128 is missing from build/kit/asap7 and stops synthesis
   PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
   PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
 
@@ -161,7 +161,7 @@ harq_slice::
   PASS  clocks       10 of 10 items passed, 847 s
   PASS  sdc          20 of 20 items passed, 848 s
   OPEN  mutants      1 of 2 items passed, 880 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see /var/cache/harq_rel3/signoff/harq_slice/mutants/mutants.csv [open: 2
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/harq_slice/mutants/mutants.csv [open: 2
   PASS  ir           2 of 2 items passed, 890 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
@@ -230,7 +230,7 @@ Project checks::
   func fast setup: drain_ready -> u_drain.behind[7]$_SDFFE_PP0P_, slack 217.1
   func fast hold:  u_slice5/u_span.last_count[7]$_DFF_P_ -> u_slice5/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
   FLAT TIMING PASS
-  withdrawn: PASS, fakeram_256x128 is missing from /var/cache/harq_rel3/kit/asap7 and stops synthesis
+  withdrawn: PASS, fakeram_256x128 is missing from build/kit/asap7 and stops synthesis
   PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
   PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
 

@@ -789,6 +789,12 @@ mW each (341.5 mW), on the same workload at TT. The drop was 1.51% on VDD and
 1.46% on VSS at the top, and 0.64% and 0.69% in the slice, so the grid keeps
 its limits with that margin.
 
+The slice's own power and IR-drop runs take their activity from the
+testbench's workload run with the slice standing as ``u_slice0``, which is
+the busiest of the eight in the table above (16.8 mW, against 13.5 to
+16.5 mW for the others), and the top counts every copy at that figure. The
+slice's own testbench has no workload run, so it gives no power figure.
+
 Kit set-up
 ----------
 
@@ -963,6 +969,37 @@ document defines at the ports, so they get no test:
 * The span unit's ``covered`` flag registered in every finish step except
   EXTENT, in place of EXTENT alone. The extent is final from the last
   MULTIPLY cycle on, so the flag holds the same value when GAPS reads it.
+
+Two more move a port by a few cycles, in timing that these documents leave
+free, so they get no test either:
+
+* Bit 0 of the tracker's ``ahead_start`` stuck at 1. At the one rank 16
+  below the fillers' start a row's frontier then ignores the filler skip
+  (for TBS 256 on BG2, word 12 in place of word 18), which is still ahead of
+  any LLR when a direct write lands, so no data changes. A prior word that
+  the true rule calls touched then goes straight to its bank, so
+  ``load_ready`` stays high in cycles where it would fall. The HARQ load section of the interface document
+  lets ``load_ready`` fall on any beat, and the direct write's rule above
+  only errs on the safe side, so a check would have to give ``load_ready``
+  as a function of the LLRs taken, and would then fail a tighter tracker.
+* The direct bit lost in bank 5's second queue entry. A full word of new data
+  is then read, combined with the cleared word and written back, which is
+  the same data. In an aligned burst whose rows all end in bank 5 (TBS 8,424
+  on BG1, Qm 8, E 8,192, rv2, TBS_LBRM 11,000) the block is done 4 cycles
+  later, 45 cycles after its last LLR beat in place of 41, and at the top
+  two descriptors that fall in neighbouring cycles swap order. Acceptance
+  stays at 16 of 16, because at 16 lanes even a burst written wholly by
+  read-modify-write keeps up. The documents bound neither the time from the
+  last LLR beat to ``st_done`` nor which of two blocks is done first when
+  their ends lie a few cycles apart.
+
+The spare word's order bit (``spare_first``) matters only if the spare word's
+bank queue is still full in the cycle after its row's older word leaves
+another bank, which needs eight entries from the other seven rows and the two
+load slots, at Qm 8 only, while the row finishes its next word. No legal
+stimulus that we found reaches it. These five survivors leave the slice's
+mutation check at 25 of 30 with both testbenches and 24 of 30 with the top's
+testbench alone, below the 26 that it needs.
 
 Reset cases
 ^^^^^^^^^^^

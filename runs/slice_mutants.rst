@@ -1,4 +1,4 @@
-The slice's mutation survivors, second and third attempts (slice-mutants)
+The slice's mutation survivors, second to fourth attempts (slice-mutants)
 =========================================================================
 
 At rel-1 the slice's mutation check caught 24 of the 30 mutants of its whole
@@ -145,3 +145,57 @@ document now says that only the rate of the beats is free.
 The check stays open as harq_slice:mutants after three attempts. At a
 release, which counts the design's own bench alone, the whole draw would
 read 24 of 30.
+
+Fourth attempt: the timing survivors and the slice's design bench
+-----------------------------------------------------------------
+
+Two survivors had been listed as changing timing only, by reading of the
+RTL. This attempt simulated each of them against the original in mutated
+copies of the slice (scratch copies outside the repository) and compared
+every output in every cycle. In all twelve runs of the top's testbench the
+traces of the original, ``ahead_start[0]`` stuck at 1, the lost direct bit
+of bank 5's second queue entry and ``spare_first`` stuck at 0 were the
+same, so the runs never reach these cases. Stimuli aimed at each then gave:
+
+========================  ==========================================  ====================================
+Mutant                    What moves                                  Rule in the documents
+========================  ==========================================  ====================================
+``ahead_start[0]`` at 1   Retransmission of TBS 256 on BG2 with row   None. ``load_ready`` may fall on any
+                          1 held at rank 184: word 18 goes straight   beat (Interface, HARQ load), and the
+                          to its bank, and ``load_ready`` stays high  touched rule only errs on the safe
+                          in two cycles where it falls                side
+Bank 5 entry 1 direct     Aligned burst ending in bank 5 (TBS         None. No bound on the time from the
+bit at 0                  8,424, BG1, Qm 8, E 8,192, rv2, TBS_LBRM    last LLR beat to ``st_done``; at 16
+                          11,000): ``st_done`` 45 cycles after the    lanes the burst keeps 16 of 16 even
+                          last LLR beat in place of 41; at the top    if written wholly by read-modify-
+                          two descriptors swap order                  write
+``spare_first`` at 0      Nothing in any stimulus                     (not reached)
+========================  ==========================================  ====================================
+
+A check of either move would hold only for this RTL's cycle timing: the
+``st_done`` case, for example, would need a bound between 41 and 44 cycles.
+So no check was added, and the specification (Verification, Load path
+cases) now says which timing the documents leave free. The mutation check
+was run again on the unchanged benches (``--only mutants``, six jobs, 410 s) and
+gave the same verdicts.
+
+Which bench is the slice's design bench was decided from two ``--only
+mutants`` trials of the same draw, each with its own output folder:
+
+===========================================  ===========  ==============
+Design bench of the slice's configuration    Whole draw   Control draw
+===========================================  ===========  ==============
+Top's testbench (slice as ``u_slice0`` to    24 of 30     16 of 20
+``u_slice7``), as configured
+Same, with the slice's own testbench as the  25 of 30     16 of 20
+extra bench (ordinary run)
+Slice's own testbench alone                  18 of 30     16 of 20
+===========================================  ===========  ==============
+
+The slice's own testbench misses seven mutants that the top's runs catch
+(the load head register, a combiner lane's sign, the release hand-over, a
+position step, a span merge, a bank address bit and a coalescer order bit),
+and catches only the read register's mutant that the top masks. The top's
+testbench therefore stays the slice's design bench, and the slice's own
+testbench stays the extra bench. The check stays open at 25 of 30 in an
+ordinary run and 24 of 30 at a release.

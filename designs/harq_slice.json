@@ -59,12 +59,13 @@
       "tb/harq_tb_decoder.sv",
       "tb/harq_tb_apb.sv",
       "tb/harq_tb_reset_check.sv",
+      "tb/harq_tb_protocol.sv",
       "tb/harq_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload +seed=1", "+test=retx +seed=2", "+test=modes +seed=3", "+test=wrap +seed=4", "+test=rows +seed=5", "+test=burst +seed=6", "+test=errors +seed=7", "+test=stalls +seed=8", "+test=reset_core +seed=9", "+test=reset_apb +seed=10", "+test=reset_both +seed=11", "+test=apb +seed=12"]
+    "plusargs": ["+test=workload +seed=1", "+test=retx +seed=2", "+test=modes +seed=3", "+test=wrap +seed=4", "+test=rows +seed=5", "+test=burst +seed=6", "+test=errors +seed=7", "+test=stalls +seed=8", "+test=reset_core +seed=9", "+test=reset_apb +seed=10", "+test=reset_both +seed=11 +random_start +verilator+rand+reset+2 +verilator+seed+11", "+test=apb +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/harq_model.py",

@@ -544,12 +544,16 @@ models. A test that has not been run says so.
        can reach the port. At 32 beats such a start lost nothing.
      - medium
      - Kept at 26, the least depth at which the workload and burst runs
-       keep 16 of 16. One late cycle leaves 15 of 16. The allocator's
-       reservation of TS-7 is not built.
-     - workload, burst and modes at 24, 25 and 26 beats
-     - pass at 26 (16, 16, 15) and at 25 (15, 15, 15). At 24 the burst
-       and modes runs fail. Starts with block 0 granted late on purpose
-       are not in the bench
+       keep 16 of 16. The round robin delays a block 0 by one cycle at
+       most, and that start still keeps 16 of 16 at 26 beats. The
+       allocator's reservation of TS-7, for a block 0 that waits for a
+       clearing slice, is not built.
+     - workload, burst (late_grant_accept_min16: headers on both
+       codewords in one cycle, the late block 0 in slice 4) and modes at
+       24, 25 and 26 beats
+     - pass at 26 (16, 16, 15), late grant 16 with its FIFO at 25 of 26
+       beats. At 25 (15, 15, 15), late grant 15. At 24 the burst and modes
+       runs fail, late grant 14
    * - SZ-3
      - The first draft gated the APB settings registers with their write
        decode as the enable, so the APB ports reached clock gates, against

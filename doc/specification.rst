@@ -597,9 +597,35 @@ the shortest 256QAM block (760 cycles), so it counts with the free ones. At
 15 in 16 the decoder and the drain gain about 6% of each block time, which
 brings the filler case above to a port load of 0.94.
 
-Stream start. From a header on an idle stream to its first accepted data
-beat takes about 28 cycles: 16 for the parse, 2 to 3 until ``blk_valid``, 8
-for the slice's block set-up and 1 for the ready to reach the ingress. A
+Stream start. The FIFO must hold every beat that the stream offers between
+a transport block's header and the first beat that a slice takes. With the
+header transferred in cycle H, a free parser and slice 0 free, the start
+runs as follows:
+
+===========  ================================================================
+Cycle        Step
+===========  ================================================================
+H            Header in the ingress skid register
+H+1          Header into the FIFO, the parser starts
+H+2 to H+16  Parse, one step a cycle. The splitter takes the header at H+2
+H+17         Parse result; the splitter sets up block 0
+H+18         Allocator grant; block start registered
+H+19         Column stage; the first beat leaves the FIFO for the broadcast
+H+20         The slice sees ``blk_valid``
+H+21 to H+25 Block set-up: E/Qm, row step and row starts
+H+26         Set-up done registered
+H+27         ``llr_ready`` registered high in the slice
+H+28         First beat taken by the slice
+===========  ================================================================
+
+The stream offers a beat in every cycle from H+1, so the FIFO holds 15
+beats at H+17 and 22 at H+28, and peaks at 24 while the stages east of it
+fill. A slice further east takes the first beat a cycle later for each
+column, but its column also adds a spine stage, so the peak is the same in
+every column. The one bounded delay of a start is the round robin between
+the codewords: a block 0 whose header arrives in the same cycle as the
+other codeword's block gets its grant at H+19, and its FIFO peaks at 25.
+A FIFO of 26 beats therefore holds the late start with one beat in hand. A
 16-beat FIFO with the skid and broadcast stages holds only about 20 beats,
 so the stream stopped at every such start. Back-to-back transport blocks
 bind harder than an idle start, and the splitter loses no cycle at their
@@ -620,6 +646,26 @@ requirement's 15 there. The filler case stays at 15 at every depth down to
 25, which is the pacing's own pattern. Once a stream runs, the FIFO keeps the beats that it gathered at the start, so the
 parse and set-up of the next transport block overlap the previous block's
 tail. Later blocks of a transport block are set up one block ahead.
+
+Late first grant. The allocator grants one block a cycle, so when both
+codewords' headers arrive in the same cycle, one block 0 loses the round
+robin and gets its slice a cycle after the other. Its slice takes the first
+beat 29 cycles after the header instead of 28, and its FIFO fills to 25 of
+the 26 beats. The burst run keeps slices 1 to 3 busy with done blocks, so
+that this block goes to slice 4 next to the ingress, and checks
+``late_grant_accept_min16`` against 15. The column makes no difference to
+the fill, because a column further east adds a spine stage as well as a
+cycle. At 25 beats the same start gives 15 and at 24 it gives 14. The round
+robin delays a block by one cycle at most. A block 0 that finds no slice
+free waits for one to finish its 256-cycle clear, or for a drain or a last
+read to end, and every cycle of that wait is one more beat for the FIFO, so
+no depth covers it. In the workload, modes and burst runs every block 0
+found a slice free, apart from the first block after a reset, which waits
+for the slices' clear. Pacing kept them free, but nothing guarantees it
+(review row TS-7). Requirement 2 is therefore met only while a slice is
+free at each block 0, which needs the decoder to read at full rate, as the
+requirement states, and the store to take the drain without holding
+``drain_ready`` low for long.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra
@@ -814,10 +860,10 @@ slices where they stand. Its runs are workload, retx, modes, wrap, rows,
 burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
 ``make bench`` runs all twelve in the simulator. The workload run prints
 ``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
-``burst_accept_min16``, ``burst_repeat_accept_min16`` and
-``burst_retx_accept_min16``, and the modes run ``filler_accept_min16``, each
-the fewest transfers on either stream in 16 cycles of held valid over its
-phase. The last three protocol decisions are checked
+``burst_accept_min16``, ``burst_repeat_accept_min16``,
+``burst_retx_accept_min16`` and ``late_grant_accept_min16``, and the modes
+run ``filler_accept_min16``, each the fewest transfers on either stream in
+16 cycles of held valid over its phase. The last three protocol decisions are checked
 at the ports within those runs. In reset_core two core resets come while a flush and a
 load request are unanswered, so the next flush must carry count 1 and every
 beat up to its answer must be dropped. The same run resets the core while
@@ -864,14 +910,19 @@ Figure                         Phase                                       Judge
 ``burst_repeat_accept_min16``  burst: new data with E > Ncb on both        at least
                                codewords (TBS 8,424 on BG1, one layer, G   15
                                50,688, so E is twice Ncb = 25,344 and
-                               every word is a read-modify-write), two
-                               transport blocks each
+                               every word is a read-modify-write), one
+                               transport block each
+``late_grant_accept_min16``    burst: headers of the same first            at least
+                               transmission at 256QAM on both codewords    15
+                               in one cycle (TBS 8,424, four layers, G
+                               6,080), with slices 1 to 3 held, so that
+                               the late block 0 goes to slice 4
 ``filler_accept_min16``        modes: the Fillers transport block twenty   at least
                                times back to back on both codewords, read  15
                                at full rate by a decoder that leaves out
                                the filler words (decision 2)
 ``burst_retx_accept_min16``    burst: the aligned burst at rv2 after rv0,  printed
-                               three blocks on each codeword, each with    only
+                               two blocks on each codeword, each with      only
                                its 512 prior words offered at full rate
 =============================  ==========================================  ========
 
@@ -1070,8 +1121,9 @@ and the status back to the APB side.
        which spans the transfer that carries the write.
      - A header offered in the first cycle after the reset is parsed with
        the written CTRL, which is more than the interface asks inside 16
-       pclk cycles of the write. STATUS then reads every slice free, so the
-       status came back after the reset.
+       pclk cycles of the write. STATUS then reads every slice free, or
+       every slice but the header's own, which is still in its clear, so
+       the status came back after the reset.
    * - APB reset in each pclk cycle of a settings transfer
      - reset_apb writes CTRL and asserts the APB reset 0 to 15 pclk cycles
        later, which spans the transfer that carries the write.

@@ -4,6 +4,7 @@ harq_buffer,bench_burst_repeat_accept_min16,16
 harq_buffer,bench_burst_retx_accept_min16,16
 harq_buffer,bench_cycles,10077
 harq_buffer,bench_filler_accept_min16,15
+harq_buffer,bench_late_grant_accept_min16,16
 harq_buffer,bench_llr_accept_min16,16
 harq_buffer,bench_read_latency_max,10
 harq_buffer,bench_retx_accept_bound16,11.36
@@ -27,6 +28,7 @@ harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_min16,16
 harq_slice,bench_cycles,10077
 harq_slice,bench_filler_accept_min16,15
+harq_slice,bench_late_grant_accept_min16,16
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36

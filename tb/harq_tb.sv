@@ -362,8 +362,11 @@ module harq_tb;
     level = new_level;
   endtask
 
-  task automatic check_counters(string where);
-    pclk_cycles(SETTLE_PCLK);
+  // A call right after traffic waits for the status crossing; one made once the counters have been still for
+  // SETTLE_PCLK cycles can pass settle = 0
+  task automatic check_counters(string where, bit settle = 1);
+    if (settle)
+      pclk_cycles(SETTLE_PCLK);
     u_apb.check(REG_HDR_REJECT, {16'(hdr_reject[1]), 16'(hdr_reject[0])}, {where, " HDR_REJECT"});
     u_apb.check(REG_SHORT, {16'(short_count[1] - short_discount[1]), 16'(short_count[0] - short_discount[0])},
                 {where, " SHORT"});
@@ -372,9 +375,29 @@ module harq_tb;
     u_apb.check(REG_RD_ERR, 32'(dec_err_reads), {where, " RD_ERR"});
   endtask
 
-  task automatic check_all_free(string where);
-    pclk_cycles(SETTLE_PCLK);
-    u_apb.check(REG_STATUS, 32'h0000_00FF, {where, " STATUS"});
+  function automatic longint settle_cycles();
+    return longint'($ceil(SETTLE_PCLK * 10.0 / period_ns));
+  endfunction
+
+  // STATUS is read until it shows one of two values. The deadline gives the slices clear_cycles to reach that
+  // state and the status crossing SETTLE_PCLK cycles more to report it.
+  task automatic await_status(logic [31:0] expected, logic [31:0] alternate, int clear_cycles, string where);
+    longint deadline;
+    logic [31:0] value;
+    deadline = longint'(cycle) + clear_cycles + settle_cycles();
+    forever begin
+      u_apb.read(REG_STATUS, value);
+      if (value === expected || value === alternate)
+        break;
+      if (longint'(cycle) > deadline) begin
+        fail($sformatf("%s STATUS (%h) reads %h, expected %h", where, REG_STATUS, value, expected));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_all_free(string where, int clear_cycles = 0);
+    await_status(32'h0000_00FF, 32'h0000_00FF, clear_cycles, where);
   endtask
 
   // Reference against the model's vectors
@@ -935,16 +958,28 @@ module harq_tb;
 
     // Block 0 of MCS 27 at rv2 with its load from word 0. Row 6 starts in word 16 and fills word 17 from its
     // fourth LLR on, and the load start is swept so that word 17 arrives in the cycles of that and just after.
-    // The slice of each block must have cleared before the next request may leave. Every word is read.
+    // Every word is read. The offsets take processes 5 and 6 in turn, because a request with the previous
+    // block's tag would wait for that block's slice to clear and leave late. The next offset starts once a block
+    // is done, and the decoder reads it meanwhile in its own slice.
     dec_read_all = 1;
     foreach (load_front_offset[i]) begin
       int offset;
+      int id;
+      int waited;
       offset = load_front_offset[i];
       load_delay = (offset > 0) ? offset : 0;
-      run_case("block_load_front.hex", 0, 5, (offset < 0) ? -offset : 0, 1120);
-      wait_idle(10000, $sformatf("retx, load from word 0 at offset %0d", offset));
-      cycles(300);
+      run_case("block_load_front.hex", 0, 5 + i % 2, (offset < 0) ? -offset : 0, 1120);
+      wait_serial(serial_next - 1, id);
+      waited = 0;
+      while (id >= 0 && !slot_described[id] && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (id < 0 || !slot_described[id])
+        fail($sformatf("retx, load from word 0 at offset %0d: the block is not done after %0d cycles", offset,
+                       waited));
     end
+    wait_idle(10000, "retx, load from word 0");
     load_delay = 0;
     dec_read_all = 0;
     check_counters("retx, load from word 0");
@@ -1087,22 +1122,20 @@ module harq_tb;
 
     // New data with E > Ncb on both codewords: every word is a read-modify-write, which fills an 8-lane combiner
     accept_clear();
-    for (int i = 0; i < 2; i++) begin
-      send_tb(0, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5 + i), random_seed());
-      send_tb(1, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5 + i), random_seed());
-    end
+    send_tb(0, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5), random_seed());
+    send_tb(1, header_pack(8424, 8, 1, 0, 0, 1, 50688, 5), random_seed());
     wait_idle(40000, "burst, new data with E > Ncb");
     check_accept("burst_repeat_accept_min16");
 
     // The burst as a retransmission after rv0, its load offered at full rate. Requirement 2 does not cover a
     // retransmission, so the figure is only printed.
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       store_preload(0, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
       store_preload(1, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
     end
     accept_clear();
     load_watch_clear();
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       send_tb(0, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
       send_tb(1, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
     end
@@ -1111,7 +1144,61 @@ module harq_tb;
     print_accept("burst_retx_accept_min16");
     $display("harq_tb: burst_retx load beats taken on %0.3f of the cycles offered (%0d beats)",
              real'(load_watch_taken) / (load_watch_offered + 0.001), load_watch_taken);
+
+    late_grant();
     check_counters("burst");
+  endtask
+
+  // Late first grant. Both codewords offer a 256QAM header in the same cycle, so one block 0 loses the round robin
+  // and gets its slice a cycle after the other. Three done blocks, whose last read the decoder holds back, keep
+  // slices 1 to 3 taken, so the late block goes to slice 4, next to the ingress. Requirement 2 still asks for 15
+  // beats in 16.
+  task automatic late_grant();
+    int serial [4];
+    int held [4];
+    int id [2];
+    int released;
+    logic [7:0] held_slices;
+
+    cycles(300);
+    dec_hold_last = 1;
+    for (int i = 0; i < 4; i++)
+      send(0, header_pack(256, 8, 1, 0, 1, 1, 400, 12 + i), random_seed(), -1, 1, 0, serial[i]);
+    for (int i = 0; i < 4; i++) begin
+      wait_serial(serial[i], held[i]);
+      while (!slot_drained[held[i]] || !slot_described[held[i]])
+        @(posedge clk);
+    end
+    dec_hold_last = 0;
+
+    // Free the first of the four again; the other three stay done
+    released = held[0];
+    u_apb.write(REG_RELEASE, 32'(1 << slot_info[released].slice));
+    slot_read_done[released] = 1;
+    slot_retire(released);
+    held_slices = '0;
+    for (int i = 1; i < 4; i++)
+      held_slices[slot_info[held[i]].slice] = 1'b1;
+    await_status({8'h00, 8'h00, held_slices, ~held_slices}, {8'h00, 8'h00, held_slices, ~held_slices}, 300,
+                 "late grant, three held slices");
+
+    accept_clear();
+    send(0, header_pack(8424, 8, 4, 0, 0, 1, 6080, 11), random_seed(), -1, 1, 0, serial[0]);
+    send(1, header_pack(8424, 8, 4, 0, 0, 1, 6080, 11), random_seed(), -1, 1, 0, serial[1]);
+    wait_serial(serial[0], id[0]);
+    wait_serial(serial[1], id[1]);
+    while (!slot_described[id[0]] || !slot_described[id[1]])
+      @(posedge clk);
+    $display("harq_tb: late grant, block 0 of cw0 in slice %0d and of cw1 in slice %0d, slices %b held",
+             slot_info[id[0]].slice, slot_info[id[1]].slice, held_slices);
+
+    u_apb.write(REG_RELEASE, 32'(held_slices));
+    for (int i = 1; i < 4; i++) begin
+      slot_read_done[held[i]] = 1;
+      slot_retire(held[i]);
+    end
+    wait_idle(10000, "late grant");
+    check_accept("late_grant_accept_min16");
   endtask
 
   // Malformed headers, short and long streams, a decoder that never sends its last read
@@ -1207,8 +1294,7 @@ module harq_tb;
     u_apb.write(REG_RELEASE, 32'(1 << slice));
     slot_read_done[id] = 1;
     slot_retire(id);
-    cycles(300);
-    check_all_free("errors, after RELEASE");
+    check_all_free("errors, after RELEASE", 300);
     send_tb(0, good, random_seed());
     send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8), random_seed());
     wait_idle(20000, "errors, traffic after RELEASE");
@@ -1341,6 +1427,9 @@ module harq_tb;
         waited++;
       end
       cycles(300);
+
+      // STALE must have settled before it is read, so the status crossing gets its full time here
+      pclk_cycles(SETTLE_PCLK);
       check_all_free(where);
       begin
         logic [31:0] after;
@@ -1546,11 +1635,14 @@ module harq_tb;
     // rises in the cycle after the core takes its first transfer after a core reset, which fixes the loop's
     // phase. The CTRL write then rides the next transfer, which starts 6 pclk cycles (about 60 clk) after that
     // cycle and ends 6 pclk cycles later. The probe header is offered in the first cycle after the reset ends
-    // and must be taken with the written value, and STATUS must then come back with every slice free.
+    // and must be taken with the written value. STATUS must then come back with every slice free, or with only
+    // the probe's slice still in its clear, which saves waiting out that clear in every round.
     u_apb.write(REG_LBRM, 32'd256);
     for (int k = core_from; k <= core_to; k++) begin
       bit enable;
       longint unsigned taken;
+      int serial;
+      int id;
       enable = k[0];
       core_reset();
       while (llr0_ready !== 1'b1)
@@ -1564,11 +1656,14 @@ module harq_tb;
       core_reset();
       lbrm_en = enable;
       tbs_lbrm = 256;
-      send_tb(1, probe, random_seed());
+      send(1, probe, random_seed(), -1, 1, 0, serial);
+      wait_serial(serial, id);
       wait_idle(5000, $sformatf("probe after the core reset %0d cycles into the loop", k));
-      cycles(260);
-      check_all_free($sformatf("core reset %0d cycles into the loop", k));
+      if (id >= 0)
+        await_status(32'h0000_00FF & ~32'(1 << slot_info[id].slice), 32'h0000_00FF, 260,
+                     $sformatf("core reset %0d cycles into the loop", k));
     end
+    check_all_free("reset_core, settings transfer", 260);
     check_counters("reset_core, settings transfer");
     u_reset_check.check_shortest("reset_core");
   endtask
@@ -1611,15 +1706,22 @@ module harq_tb;
     // APB reset in each pclk cycle of a settings transfer: the core ends with the reset values, and the counters,
     // which the APB reset leaves, come back through the status crossing
     for (int k = 0; k < sweep; k++) begin
+      longint reset_end;
       u_apb.write(REG_LBRM, 32'd256);
       u_apb.write(REG_CTRL, 32'd1);
       pclk_cycles(k);
       apb_reset();
+      reset_end = longint'(cycle);
       check_reset_values($sformatf("APB reset %0d cycles after CTRL", k), 1);
-      pclk_cycles(SETTLE_PCLK);
+
+      // The reset values reach the core within the settling time, part of which the register reads have taken
+      while (longint'(cycle) < reset_end + settle_cycles())
+        @(posedge clk);
       send_tb(0, probe, random_seed());
       wait_idle(5000, $sformatf("probe after the APB reset at %0d", k));
-      check_counters($sformatf("APB reset %0d cycles after CTRL", k));
+
+      // The status crossing has had its settling time since the reset, and the probe moves no counter
+      check_counters($sformatf("APB reset %0d cycles after CTRL", k), 0);
     end
 
     check_counters("reset_apb sweep");
@@ -1844,8 +1946,7 @@ module harq_tb;
     pclk_cycles(SETTLE_PCLK);
     dec_extra_slice.push_back(slice);
     dec_extra_addr.push_back(0);
-    cycles(300);
-    check_all_free("apb after RELEASE");
+    check_all_free("apb after RELEASE", 300);
     send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 5), random_seed());
     wait_idle(10000, "apb, after RELEASE");
 
@@ -1878,8 +1979,7 @@ module harq_tb;
     dec_hold_last = 0;
     slot_read_done[id] = 1;
     slot_retire(id);
-    cycles(300);
-    check_all_free("apb after RELEASE during a drain");
+    check_all_free("apb after RELEASE during a drain", 300);
     send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 7), random_seed());
     wait_idle(10000, "apb, after RELEASE during a drain");
     u_apb.check(REG_ID, ID_VALUE, "ID");

@@ -822,7 +822,7 @@ module harq_tb;
     send_blocks(0, header_pack(1277992, 8, 4, 0, 0, 1, 1362816, 0), random_seed(), blocks0);
     send_blocks(1, header_pack(901344, 8, 4, 0, 0, 1, 1362816, 1), random_seed(), blocks1);
     wait_idle(60000, "workload");
-    print_accept("llr_accept_min16");
+    check_accept("llr_accept_min16");
     $display("FIGURE read_latency_max %0d", read_latency_max);
     check_counters("workload");
   endtask
@@ -1118,7 +1118,7 @@ module harq_tb;
       send_tb(1, header_pack(8424, 8, 1, 2, 0, 1, 8192, 2 + i), random_seed());
     end
     wait_idle(30000, "burst");
-    print_accept("burst_accept_min16");
+    check_accept("burst_accept_min16");
 
     // New data with E > Ncb on both codewords: every word is a read-modify-write, which fills an 8-lane combiner
     accept_clear();
@@ -1328,6 +1328,7 @@ module harq_tb;
 
     cut_load(0);
     cut_load(1);
+    open_loads_release();
   endtask
 
   // A core reset or a RELEASE while the slice still holds prior words that it has taken but not written. New data
@@ -1497,6 +1498,82 @@ module harq_tb;
     end
     if (count != 8)
       fail($sformatf("%s: new data reached only %0d of the 8 slices", where, count));
+  endtask
+
+  // Retransmissions while the store holds back its answers. Eight take every slice and leave eight requests open,
+  // a RELEASE frees one busy slice, and a ninth may take that slice once it has cleared. When the answers come,
+  // every request must have left once and in assignment order, and every block but the released one completes.
+  task automatic open_loads_release();
+    string where;
+    logic [31:0] status;
+    int addr_list [$];
+    logic [63:0] data_list [$];
+    int serial [9];
+    int id [9];
+    int asked [9];
+    int mark;
+    int slice;
+    int waited;
+
+    where = "errors, RELEASE with eight loads open";
+    check_all_free(where, 300);
+    for (int p = 0; p < 9; p++)
+      store_preload(0, header_pack(256, 4, 1, 0, 1, 1, 400, p), 1, random_seed());
+
+    // First block alone, so that STATUS names its slice
+    load_hold = 1;
+    mark = u_protocol.request_tag.size();
+    send(0, header_pack(256, 4, 1, 1, 1, 0, 400, 0), random_seed(), -1, 1, 0, serial[0]);
+    wait_serial(serial[0], id[0]);
+    u_protocol.expect_request(14'h0000, mark, 2000, where, asked[0]);
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.read(REG_STATUS, status);
+    slice = -1;
+    for (int s = 0; s < 8; s++)
+      if (status[16 + s])
+        slice = (slice < 0) ? s : 8;
+    if (slice < 0 || slice > 7) begin
+      fail($sformatf("%s: STATUS %h does not show exactly one busy slice", where, status));
+      load_hold = 0;
+      return;
+    end
+
+    // Eight more on the same stream, which stalls once no slice takes its block
+    for (int p = 1; p < 9; p++)
+      send(0, header_pack(256, 4, 1, 1, 1, 0, 400, p), random_seed(), -1, 1, 0, serial[p]);
+    waited = 0;
+    while (paced_held[0] < 64 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (paced_held[0] < 64)
+      fail($sformatf("%s: the stream did not stall with every slice taken", where));
+
+    // The released block is abandoned before any of its answer has arrived, so all of that answer counts as stale
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    $display("harq_tb: %s: slice %0d released with %0d requests unanswered", where, slice,
+             u_protocol.request_tag.size() - mark);
+    slot_close(id[0]);
+    store_answer(0, 0, 0, tb_seg[0][0], addr_list, data_list);
+    stale_count += (addr_list.size() == 0) ? 1 : addr_list.size();
+
+    // Answers stay held while the released slice clears and another block may take it
+    pclk_cycles(SETTLE_PCLK);
+    cycles(400);
+    load_hold = 0;
+
+    // Requests once each, in assignment order
+    for (int p = 1; p < 9; p++) begin
+      u_protocol.expect_request(14'(p << 8), mark, 2000, where, asked[p]);
+      if (asked[p] >= 0 && asked[p - 1] >= 0 && asked[p] < asked[p - 1])
+        fail($sformatf("%s: load request %h left ahead of %h", where, 14'(p << 8), 14'((p - 1) << 8)));
+    end
+    for (int p = 0; p < 9; p++)
+      if (u_protocol.requests_of(0, p, mark) > 1)
+        fail($sformatf("%s: %0d load requests for cw 0 proc %0d", where, u_protocol.requests_of(0, p, mark), p));
+
+    wait_idle(10000, where);
+    check_counters(where);
   endtask
 
   // Back-pressure on every stream

@@ -102,7 +102,12 @@ load_tag           in     14     tag of the request that the beat answers
 
 The store answers requests in the order of their transfer. The answer to a
 block request is either one beat with ``load_empty`` or the block's stored
-span, in circular word order from its first word. Words that hold only
+span, in circular word order from its first word. At most eight block
+requests are open at a time, counting those still to be sent and the
+request of a slice that RELEASE has freed, until the last beat of each
+answer. While seven or more are open, a block with prior soft bits is not assigned
+to a slice, so its codeword's stream waits until the store has answered a
+request in full. Words that hold only
 filler positions may be left out. A flush request is answered by one beat
 with the same tag and ``load_last``. After every core reset the first
 request is a flush, and every beat up to and including the answer that

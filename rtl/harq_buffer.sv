@@ -375,6 +375,7 @@ module harq_buffer
   logic [TAG_W-2:0]               load_push_tag;
   logic [2:0]                     load_push_slice;
   logic [SLICES-1:0]              load_push_wait;
+  logic                           load_room;
   logic [SLICES-1:0]              holding;
   logic [RECORD_W-1:0]            record;
 
@@ -423,6 +424,7 @@ module harq_buffer
     .load_push_tag(load_push_tag),
     .load_push_slice(load_push_slice),
     .load_push_wait(load_push_wait),
+    .load_room(load_room),
     .holding(holding),
     .record(record)
   );
@@ -491,6 +493,7 @@ module harq_buffer
     .push_tag(load_push_tag),
     .push_slice(load_push_slice),
     .push_wait(load_push_wait),
+    .room(load_room),
     .holding(holding),
     .invalidate(invalidate),
     .invalidate_proc(invalidate_proc),

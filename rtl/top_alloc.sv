@@ -1,9 +1,11 @@
 // Slice allocator. A slice is free when it reports st_free and no block is
 // assigned to it; after an assignment it counts as taken until it has left
 // st_free and come back. The two codewords take turns when both ask in one
-// cycle. The slice holds its llr_ready low until its set-up is done, so LLRs
-// may be offered from the cycle after blk_valid. Slice state arrives through
-// one to four column stages, and the taken state covers that delay.
+// cycle, and a block with prior soft bits waits while the load path has no
+// room for its request. The slice holds its llr_ready low until its set-up
+// is done, so LLRs may be offered from the cycle after blk_valid. Slice
+// state arrives through one to four column stages, and the taken state
+// covers that delay.
 module top_alloc
   import harq_pkg::*;
 #(
@@ -57,6 +59,7 @@ module top_alloc
   output logic [TAG_W-2:0]                load_push_tag,
   output logic [2:0]                      load_push_slice,
   output logic [SLICES-1:0]               load_push_wait,
+  input  logic                            load_room,
   output logic [SLICES-1:0]               holding,
 
   output logic [RECORD_W-1:0]             record
@@ -101,8 +104,12 @@ module top_alloc
   end
 
   // Round robin between the codewords
-  assign grant[0] = want[0] && any_available && (!want[1] || !turn);
-  assign grant[1] = want[1] && any_available && (!want[0] || turn);
+  // A block with prior soft bits also needs room for its load request.
+  logic [1:0] ask;
+
+  assign ask = want & (block_ndi | {2{load_room}});
+  assign grant[0] = ask[0] && any_available && (!ask[1] || !turn);
+  assign grant[1] = ask[1] && any_available && (!ask[0] || turn);
   assign granted = |grant;
   assign winner = grant[1];
 

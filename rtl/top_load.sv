@@ -7,7 +7,8 @@
 // is free again. The rest of the answer to a request whose slice is
 // released is dropped and counted, because the slice takes no load beats
 // while it clears. Beats reach the slices through the column stages, which
-// drop those of a released slice in the same way.
+// drop those of a released slice in the same way. With seven requests open
+// the allocator holds back blocks with prior soft bits.
 module top_load
   import harq_pkg::*;
 (
@@ -21,6 +22,7 @@ module top_load
   input  logic [TAG_W-2:0]        push_tag,
   input  logic [2:0]              push_slice,
   input  logic [SLICES-1:0]       push_wait,
+  output logic                    room,
   input  logic [SLICES-1:0]       holding,
   input  logic [1:0]              invalidate,
   input  logic [1:0][PROC_W-1:0]  invalidate_proc,
@@ -77,6 +79,19 @@ module top_load
   logic             sent;
 
   assign queue_full = (write_ptr - answer_ptr) == 4'd8;
+
+  // Room for a request
+  // The allocator grants a block with prior soft bits only while room is
+  // high, so no request finds the queue full. Room is registered from the
+  // count of open requests and is high below seven, because a push in the
+  // cycle in which the count is taken still needs an entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= (write_ptr - answer_ptr) < 4'd7;
+    end
+  end
   assign next_tag = queue_tag[issue_ptr[2:0]];
   assign issue_flush = flush_due;
   assign issue_valid = flush_due || (issue_ptr != write_ptr && !queue_wait[issue_ptr[2:0]] && !(|queue_hold[issue_ptr[2:0]]));

@@ -156,11 +156,12 @@ models. A test that has not been run says so.
        codewords) at 8 and 16 combiner lanes, bank read-modify-write
        model
      - 16 lanes pass: burst_accept_min16 16, burst_repeat_accept_min16
-       16, burst_retx_accept_min16 16. 8 lanes fail:
-       burst_accept_min16 16, burst_repeat_accept_min16 14 (below 15),
-       burst_retx_accept_min16 12 (printed only). bank_rmw_burst16 and
-       bank_rmw_burst8 pass, the latter at 15 with the direct load write.
-       COMBINE_LANES therefore stays 16
+       16, burst_retx_accept_min16 16. 8 lanes (make bench BENCH_LANES=8
+       at 59dcc05) pass all twelve runs: burst_accept_min16 16,
+       burst_repeat_accept_min16 15, burst_retx_accept_min16 15 (14 and
+       12 on earlier RTL). bank_rmw_burst16 and bank_rmw_burst8 pass, the
+       latter at 15 with the direct load write. COMBINE_LANES stays 16,
+       which keeps a cycle in hand
    * - DR-12
      - The locked cell limits are twice the planned sizes (44,000 and
        28,000), so a far larger design would pass the size check.

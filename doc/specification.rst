@@ -134,6 +134,10 @@ Top units
   the parse result, during the previous block's tail, and waits for no fixed
   time after it, because the slice holds ``llr_ready`` low until its block
   set-up is done. The allocator also paces the streams (see Throughput).
+  The load path keeps up to eight open requests, a released slice's among
+  them until the store has answered it, and the allocator assigns a block
+  with prior soft bits only while fewer than seven are open, so that the
+  request made in the same cycle still finds an entry.
 * Splitter: cuts each stream into blocks of E LLRs. A beat that straddles
   two blocks goes to both slices in the same cycle with complementary lane
   masks. When no block of the old transport block is left open, the
@@ -231,13 +235,20 @@ without column copies and the stored complements, took the top from
 
 .. include:: generated/sizes.rst
 
-COMBINE_LANES stays at 16. At 8 lanes the burst run's first transmission
-with E > Ncb - F' on both codewords at 256QAM (TBS 8,424, one layer, G
-50,688) accepts 14 of 16 cycles, below the 15 of the throughput
-requirement, and the aligned burst sent as a retransmission with its load
-at full rate accepts 12. At 16 lanes both accept 16. The first synthesis
-gave 31,681 cells at 16 lanes and 30,101 at 8, so the lane count moves the
-slice by only 5%.
+COMBINE_LANES stays at 16. Requirement 2 holds at both ends of the
+accepted range: ``make bench BENCH_LANES=8`` at commit 59dcc05 passes all
+twelve runs, with the burst run's first transmission with E > Ncb - F' on
+both codewords at 256QAM (TBS 8,424, one layer, G 50,688) at 15 of 16
+cycles and the aligned burst sent as a retransmission with its load at full
+rate at 15, against 16 and 16 at 16 lanes. The other figures are the same at
+both widths (workload 16, late grant 16, filler 15), apart from the
+retransmission run's mean of 11.61 at 8 lanes against 11.40. An earlier
+RTL read 14 and 12 at 8 lanes. The 8-lane build was not run again until
+then, so which of the later changes (the direct load write, the splitter's
+transport-block boundary, the FIFO) moved it was not isolated. The first
+synthesis gave 31,681 cells at 16 lanes and 30,101 at 8, so the lane count
+moves the slice by only 5%, and 16 lanes keep one cycle in hand in both
+bursts.
 
 Slice units
 -----------
@@ -902,11 +913,16 @@ retransmission is paced by the decoder's reads instead (section Throughput),
 so its figure is printed and not judged against 15. Note that the choice of
 8 combiner lanes still needs ``burst_retx_accept_min16`` at 15 or more,
 since the aligned burst with its load is the case that leaves an 8-lane
-combiner no spare cycle.
+combiner no spare cycle. It reads 15 at 8 lanes (section Sizes).
 
 =============================  ==========================================  ========
 Figure                         Phase                                       Judged
 =============================  ==========================================  ========
+``llr_accept_min16``           workload: the sustained workload of         at least
+                               section Throughput on both codewords        15
+``burst_accept_min16``         burst: the aligned burst as new data on     at least
+                               both codewords (TBS 8,424 on BG1, rv2, E    15
+                               8,192), three transport blocks each
 ``burst_repeat_accept_min16``  burst: new data with E > Ncb on both        at least
                                codewords (TBS 8,424 on BG1, one layer, G   15
                                50,688, so E is twice Ncb = 25,344 and
@@ -974,6 +990,14 @@ model, through the vectors or through the scoreboard.
      - The reads of the row above, over every word delivered from 64 cycles
        before the RELEASE write to 400 cycles after it. STALE must rise by at
        least 1 and at most the load's length.
+   * - Eight load requests open and a RELEASE
+     - errors holds back the store's answers and sends nine retransmissions
+       (BG2, TBS 256, rv1) on codeword 0. The first eight take every slice,
+       the first one's slice is released, and the ninth may take it after
+       its clear. The answers then come.
+     - Every request leaves once and in assignment order, every block but
+       the released one is read and drained against the scoreboard, and
+       STALE rises by the released block's answer.
    * - A ``load_empty`` beat that carries codes
      - errors sends two retransmissions (BG2, TBS 256, rv1, written span
        words 29 to 91) that the store answers with ``load_empty``, with

@@ -32,17 +32,17 @@ harq_slice,bench_late_grant_accept_min16,16
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
-harq_slice,bench_retx_accept_mean16,11.41
+harq_slice,bench_retx_accept_mean16,11.4
 harq_slice,bench_retx_accept_min16,0
-harq_slice,cell_area_um2,5954.79
-harq_slice,core_area_um2,15924.6
-harq_slice,die_area_um2,16490.1
+harq_slice,cell_area_um2,5931.26
+harq_slice,core_area_um2,15838.5
+harq_slice,die_area_um2,16402.5
 harq_slice,excepted_endpoints,0
 harq_slice,exceptions,4
-harq_slice,hold_slack_ns,0.006908
+harq_slice,hold_slack_ns,0.004592
 harq_slice,period_ns,0.943
-harq_slice,power_mw,39.5607
-harq_slice,setup_slack_ns,0.017896
-harq_slice,synth_cells,34678
-harq_slice,timed_endpoints,27870
+harq_slice,power_mw,39.9588
+harq_slice,setup_slack_ns,0.011281
+harq_slice,synth_cells,34332
+harq_slice,timed_endpoints,27970
 harq_slice,wire_length_um,344376

@@ -12,7 +12,9 @@ to the top, and rows SL-1 to SL-9 from a review of the slice's direct load
 write and wrap stop, each made before their RTL. Rows SZ-1 to SZ-4 are from
 a review of the top's fourth size change (clock gates, a 26-beat FIFO,
 settings without column copies, stored complements), made on its RTL
-before the layout. The last column gives the
+before the layout. Rows LQ-1 to LQ-3 are a fault that a new bench phase
+showed and a review of its fix, made on the fix's RTL while its first
+layout was signed off. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -571,3 +573,38 @@ models. A test that has not been run says so.
      - Updated with the change.
      - none needed
      - done
+   * - LQ-1
+     - The store holds its answers while eight retransmissions take every
+       slice, a RELEASE frees one busy slice and a ninth block takes it
+       after its clear. The released slice's request stays open until the
+       store answers it, so the ninth request meets a full 8-entry queue
+       and is dropped. That block never gets its load and never completes.
+     - high
+     - The load path registers a room flag, high while fewer than seven
+       requests are open, and the allocator assigns a block with prior soft
+       bits only while it is high. The interface document states the limit.
+     - errors (eight open load requests and a RELEASE)
+     - failed before the fix (no load request 0800). Passes with it, seven
+       requests open at the RELEASE
+   * - LQ-2
+     - The first text said that no block with prior soft bits is assigned
+       while seven requests are open. The flag is registered, so both
+       codewords sending four retransmissions each with the answers held
+       still leave eight open, one more than the text allowed.
+     - low
+     - The interface document gives the rule by the previous cycle's count
+       and the bound of eight. No request is lost, since the queue holds
+       eight.
+     - errors (retransmissions on both codewords with the answers held)
+     - see the bench figures of the release run
+   * - LQ-3
+     - A core reset empties the load path's request queue, so a store that
+       has not answered its requests can hold more than eight (the old
+       ones, the flush and eight new ones). A store sized for eight with
+       ``load_req_ready`` tied high would lose requests.
+     - low
+     - The interface document says that the count starts again at a core
+       reset and that the store must hold ``load_req_ready`` low while it
+       has no room.
+     - none (a rule for the store)
+     - stated

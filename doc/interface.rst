@@ -102,12 +102,7 @@ load_tag           in     14     tag of the request that the beat answers
 
 The store answers requests in the order of their transfer. The answer to a
 block request is either one beat with ``load_empty`` or the block's stored
-span, in circular word order from its first word. At most eight block
-requests are open at a time, counting those still to be sent and the
-request of a slice that RELEASE has freed, until the last beat of each
-answer. While seven or more are open, a block with prior soft bits is not assigned
-to a slice, so its codeword's stream waits until the store has answered a
-request in full. Words that hold only
+span, in circular word order from its first word. Words that hold only
 filler positions may be left out. A flush request is answered by one beat
 with the same tag and ``load_last``. After every core reset the first
 request is a flush, and every beat up to and including the answer that
@@ -115,6 +110,17 @@ carries this flush's tag is dropped (counted in STALE), because beats of a
 request made before the reset can carry the same tag as a new one. The
 answer to an earlier flush is one of the beats dropped. After that a beat
 whose tag does not match the oldest open request is dropped and counted.
+
+The top keeps at most eight block requests open, counting those still to
+be sent and the request of a slice that RELEASE has freed, from the
+request's assignment to the last beat of its answer. A block with prior
+soft bits is assigned to a slice only if fewer than seven requests were
+open at the end of the previous cycle, and its codeword's stream waits
+otherwise. At most one block is assigned in a cycle, so the count never
+passes eight. A core reset forgets the open requests and starts the count
+again, so the store can then hold more than eight unanswered requests (the
+old ones, the flush and up to eight new ones). It must hold
+``load_req_ready`` low while it has no room for another.
 
 An answer carries each word of the block at most once. A prior word that no
 LLR has reached yet is written into the buffer as it arrives, so a second

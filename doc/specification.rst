@@ -136,8 +136,8 @@ Top units
   set-up is done. The allocator also paces the streams (see Throughput).
   The load path keeps up to eight open requests, a released slice's among
   them until the store has answered it, and the allocator assigns a block
-  with prior soft bits only while fewer than seven are open, so that the
-  request made in the same cycle still finds an entry.
+  with prior soft bits only if fewer than seven were open at the end of the
+  previous cycle, so that the count never passes eight.
 * Splitter: cuts each stream into blocks of E LLRs. A beat that straddles
   two blocks goes to both slices in the same cycle with complementary lane
   masks. When no block of the old transport block is left open, the

@@ -10,19 +10,19 @@ harq_buffer,bench_read_latency_max,10
 harq_buffer,bench_retx_accept_bound16,11.36
 harq_buffer,bench_retx_accept_mean16,11.4
 harq_buffer,bench_retx_accept_min16,0
-harq_buffer,cell_area_um2,10096.8
+harq_buffer,cell_area_um2,10326.5
 harq_buffer,core_area_um2,198151
 harq_buffer,die_area_um2,200467
 harq_buffer,excepted_endpoints,1168
 harq_buffer,exceptions,20
-harq_buffer,hold_slack_ns,0.013929
+harq_buffer,hold_slack_ns,0.01386
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,341.522
-harq_buffer,setup_slack_ns,0.019432
-harq_buffer,synth_cells,42983
-harq_buffer,timed_endpoints,63040
-harq_buffer,wire_length_um,1.25692e+06
+harq_buffer,power_mw,342.057
+harq_buffer,setup_slack_ns,0.037556
+harq_buffer,synth_cells,42764
+harq_buffer,timed_endpoints,63044
+harq_buffer,wire_length_um,1.26495e+06
 harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_min16,16

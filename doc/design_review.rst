@@ -552,8 +552,9 @@ models. A test that has not been run says so.
        allocator's reservation of TS-7, for a block 0 that waits for a
        clearing slice, is not built.
      - workload, burst (late_grant_accept_min16: headers on both
-       codewords in one cycle, the late block 0 in slice 4) and modes at
-       24, 25 and 26 beats
+       codewords in one cycle, checked at the ports, with three slices
+       held and five free so that pacing stays off) and modes at 24, 25
+       and 26 beats
      - pass at 26 (16, 16, 15), late grant 16 with its FIFO at 25 of 26
        beats. At 25 (15, 15, 15), late grant 15. At 24 the burst and modes
        runs fail, late grant 14
@@ -595,8 +596,11 @@ models. A test that has not been run says so.
      - The interface document gives the rule by the previous cycle's count
        and the bound of eight. No request is lost, since the queue holds
        eight.
-     - errors (retransmissions on both codewords with the answers held)
-     - see the bench figures of the release run
+     - errors (retransmissions on both codewords with the answers held,
+       and a monitor of the open requests in every cycle since the last
+       core reset)
+     - pass: eight requests open, none lost; the monitor fails at nine
+       when the RTL's limit is raised
    * - LQ-3
      - A core reset empties the load path's request queue, so a store that
        has not answered its requests can hold more than eight (the old

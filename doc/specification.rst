@@ -613,21 +613,21 @@ a transport block's header and the first beat that a slice takes. With the
 header transferred in cycle H, a free parser and slice 0 free, the start
 runs as follows:
 
-===========  ================================================================
-Cycle        Step
-===========  ================================================================
-H            Header in the ingress skid register
-H+1          Header into the FIFO, the parser starts
-H+2 to H+16  Parse, one step a cycle. The splitter takes the header at H+2
-H+17         Parse result; the splitter sets up block 0
-H+18         Allocator grant; block start registered
-H+19         Column stage; the first beat leaves the FIFO for the broadcast
-H+20         The slice sees ``blk_valid``
-H+21 to H+25 Block set-up: E/Qm, row step and row starts
-H+26         Set-up done registered
-H+27         ``llr_ready`` registered high in the slice
-H+28         First beat taken by the slice
-===========  ================================================================
+============  ===============================================================
+Cycle         Step
+============  ===============================================================
+H             Header in the ingress skid register
+H+1           Header into the FIFO, the parser starts
+H+2 to H+16   Parse, one step a cycle. The splitter takes the header at H+2
+H+17          Parse result; the splitter sets up block 0
+H+18          Allocator grant; block start registered
+H+19          Column stage; the first beat leaves the FIFO for the broadcast
+H+20          The slice sees ``blk_valid``
+H+21 to H+25  Block set-up: E/Qm, row step and row starts
+H+26          Set-up done registered
+H+27          ``llr_ready`` registered high in the slice
+H+28          First beat taken by the slice
+============  ===============================================================
 
 The stream offers a beat in every cycle from H+1, so the FIFO holds 15
 beats at H+17 and 22 at H+28, and peaks at 24 while the stages east of it
@@ -662,21 +662,22 @@ Late first grant. The allocator grants one block a cycle, so when both
 codewords' headers arrive in the same cycle, one block 0 loses the round
 robin and gets its slice a cycle after the other. Its slice takes the first
 beat 29 cycles after the header instead of 28, and its FIFO fills to 25 of
-the 26 beats. The burst run keeps slices 1 to 3 busy with done blocks, so
-that this block goes to slice 4 next to the ingress, and checks
-``late_grant_accept_min16`` against 15. The column makes no difference to
-the fill, because a column further east adds a spine stage as well as a
-cycle. At 25 beats the same start gives 15 and at 24 it gives 14. The round
-robin delays a block by one cycle at most. A block 0 that finds no slice
-free waits for one to finish its 256-cycle clear, or for a drain or a last
-read to end, and every cycle of that wait is one more beat for the FIFO, so
-no depth covers it. In the workload, modes and burst runs every block 0
-found a slice free, apart from the first block after a reset, which waits
-for the slices' clear. Pacing kept them free, but nothing guarantees it
-(review row TS-7). Requirement 2 is therefore met only while a slice is
-free at each block 0, which needs the decoder to read at full rate, as the
-requirement states, and the store to take the drain without holding
-``drain_ready`` low for long.
+the 26 beats. The burst run holds three slices with done blocks and frees
+the other five, so that three are still free after both grants and the
+pacing stays off. It checks ``late_grant_accept_min16`` against 15 and lets
+the two blocks take any two of the free slices. The column makes no
+difference to the fill, because a column further east adds a spine stage as
+well as a cycle. At 25 beats the same start gives 15 and at 24 it gives 14.
+The round robin delays a block by one cycle at most. A block 0 that finds
+no slice free waits for one to finish its 256-cycle clear, or for a drain
+or a last read to end, and every cycle of that wait is one more beat for
+the FIFO, so no depth covers it. In the workload, modes and burst runs
+every block 0 found a slice free, apart from the first block after a reset,
+which waits for the slices' clear. Pacing kept them free, but nothing
+guarantees it (review row TS-7). Requirement 2 is therefore met only while
+a slice is free at each block 0, which needs the decoder to read at full
+rate, as the requirement states, and the store to take the drain without
+holding ``drain_ready`` low for long.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra
@@ -931,8 +932,9 @@ Figure                         Phase                                       Judge
 ``late_grant_accept_min16``    burst: headers of the same first            at least
                                transmission at 256QAM on both codewords    15
                                in one cycle (TBS 8,424, four layers, G
-                               6,080), with slices 1 to 3 held, so that
-                               the late block 0 goes to slice 4
+                               6,080), with three slices held by done
+                               blocks and five free, so that the pacing
+                               stays off
 ``filler_accept_min16``        modes: the Fillers transport block twenty   at least
                                times back to back on both codewords, read  15
                                at full rate by a decoder that leaves out
@@ -1084,6 +1086,10 @@ of section Resets, power-up included, and reset_core, reset_apb and
 reset_both each fail unless they apply a reset of exactly that length. The
 reset monitor fails any core port that accepts or offers a transfer while
 the core is in reset, and ``apb_ready`` while the APB domain is.
+reset_both has five rounds in random traffic, one for each order of the
+resets: the core reset alone, the APB reset alone, an APB reset inside a
+core reset, and both at their minimum lengths in the two orders (rounds 0
+to 4).
 
 The settings crossing runs freely, so a sweep has to find the phase of its
 loop from the ports. After a core reset ``llrN_ready`` stays low until the
@@ -1145,9 +1151,9 @@ and the status back to the APB side.
        which spans the transfer that carries the write.
      - A header offered in the first cycle after the reset is parsed with
        the written CTRL, which is more than the interface asks inside 16
-       pclk cycles of the write. STATUS then reads every slice free, or
-       every slice but the header's own, which is still in its clear, so
-       the status came back after the reset.
+       pclk cycles of the write. STATUS, read while that block runs, must
+       show every slice but the header's own free. Seven free slices need
+       the clear after the reset, so the status came back after it.
    * - APB reset in each pclk cycle of a settings transfer
      - reset_apb writes CTRL and asserts the APB reset 0 to 15 pclk cycles
        later, which spans the transfer that carries the write.

@@ -1,5 +1,5 @@
 Layouts after the load, size and boundary changes (slice-11 to slice-13, top-50 to top-52)
-========================================================================================
+==========================================================================================
 
 These runs lay out the RTL of the direct load write, the clock-gated top
 stages, the splitter's boundary change and the free register policy.

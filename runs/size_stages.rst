@@ -1,5 +1,5 @@
 Top size: elastic stages from clock-gated registers (top-49s)
-============================================================
+=============================================================
 
 The top signed off at 55,329 cells of its own against the size check's
 42,000. The 24 elastic stages (``top_stage``) on the LLR, load and drain

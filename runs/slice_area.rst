@@ -36,18 +36,18 @@ The savings are the "with scan flops" area of successive syntheses. A
 change of a few registers in one module moved the whole netlist by up to
 about 10 um2 either way, so the small figures are only good to that.
 
-=========================================================  =========  ==========
-Change                                                      Registers  Saving um2
-=========================================================  =========  ==========
-Position stages hold each row's own entries (18, not 32);   -488       331
+=============================================================  =========  ==========
+Change                                                         Registers  Saving um2
+=============================================================  =========  ==========
+Position stages hold each row's own entries (18, not 32);      -488       331
 steering stores the entry count and no valid bits
-Steering lane order stored only as wide as each lane needs  -8         23
-At 16 lanes a word written without a read passes the        -65        41
+Steering lane order stored only as wide as each lane needs     -8         23
+At 16 lanes a word written without a read passes the           -65        41
 lanes unmasked, so the write stage keeps no data copy;
 ``sum_second`` and ``sum_valid`` only in the split combiner
-Span: ``last_count`` 20 bits, and the extent starts from    -1         2
+Span: ``last_count`` 20 bits, and the extent starts from       -1         2
 it so that the cover test is a single compare
-=========================================================  =========  ==========
+=============================================================  =========  ==========
 
 Tried and left out: deriving the low bits of ``nr_minus[1..3]`` from
 ``nr_minus[0]`` (both a 2-bit subtract and plain inverters) cost about

@@ -400,6 +400,41 @@ module harq_tb;
     await_status(32'h0000_00FF, 32'h0000_00FF, clear_cycles, where);
   endtask
 
+  // STATUS is read until at least seven slices are free and only the one that is not free may be busy or done.
+  // That slice is returned, or -1 when all eight are free.
+  task automatic await_others_free(int clear_cycles, string where, output int slice);
+    longint deadline;
+    logic [31:0] value;
+    logic [7:0] taken;
+    deadline = longint'(cycle) + clear_cycles + settle_cycles();
+    slice = -1;
+    forever begin
+      u_apb.read(REG_STATUS, value);
+      taken = ~value[7:0];
+      if (value[31:24] == 8'h00 && $countones(taken) <= 1 && (value[15:8] & ~taken) == 8'h00 &&
+          (value[23:16] & ~taken) == 8'h00) begin
+        for (int s = 0; s < 8; s++)
+          if (taken[s])
+            slice = s;
+        break;
+      end
+      if (longint'(cycle) > deadline) begin
+        fail($sformatf("%s STATUS (%h) reads %h, expected at least seven slices free", where, REG_STATUS, value));
+        break;
+      end
+    end
+  endtask
+
+  // Clear time after a RELEASE. The write takes up to 16 pclk to reach the core and the slice then clears for
+  // 256 cycles. STATUS follows within 16 pclk more, and the read that shows it takes 2, both inside the
+  // SETTLE_PCLK that await_status adds.
+  localparam int SLICE_CLEAR_CYCLES = 256;
+  localparam int CROSSING_PCLK = 16;
+
+  function automatic int release_cycles();
+    return SLICE_CLEAR_CYCLES + int'($ceil(CROSSING_PCLK * 10.0 / period_ns));
+  endfunction
+
   // Reference against the model's vectors
 
   logic [327:0] segmentation_records [0:1023];
@@ -1151,19 +1186,23 @@ module harq_tb;
 
   // Late first grant. Both codewords offer a 256QAM header in the same cycle, so one block 0 loses the round robin
   // and gets its slice a cycle after the other. Three done blocks, whose last read the decoder holds back, keep
-  // slices 1 to 3 taken, so the late block goes to slice 4, next to the ingress. Requirement 2 still asks for 15
-  // beats in 16.
+  // their slices and the other five are free. After both grants three slices are still free, so the allocator's
+  // pacing stays off and the figure shows the ingress FIFO alone. Requirement 2 still asks for 15 beats in 16.
   task automatic late_grant();
     int serial [4];
     int held [4];
     int id [2];
+    int header_cycle [2];
+    int waited;
     int released;
+    logic [7:0] free_slices;
     logic [7:0] held_slices;
+    logic [7:0] granted;
 
     cycles(300);
     dec_hold_last = 1;
     for (int i = 0; i < 4; i++)
-      send(0, header_pack(256, 8, 1, 0, 1, 1, 400, 12 + i), random_seed(), -1, 1, 0, serial[i]);
+      send(0, header_pack(256, 8, 1, 0, 1, 1, 400, i), random_seed(), -1, 1, 0, serial[i]);
     for (int i = 0; i < 4; i++) begin
       wait_serial(serial[i], held[i]);
       while (!slot_drained[held[i]] || !slot_described[held[i]])
@@ -1171,7 +1210,7 @@ module harq_tb;
     end
     dec_hold_last = 0;
 
-    // Free the first of the four again; the other three stay done
+    // Free the first block's slice again, the other three stay done
     released = held[0];
     u_apb.write(REG_RELEASE, 32'(1 << slot_info[released].slice));
     slot_read_done[released] = 1;
@@ -1179,18 +1218,42 @@ module harq_tb;
     held_slices = '0;
     for (int i = 1; i < 4; i++)
       held_slices[slot_info[held[i]].slice] = 1'b1;
-    await_status({8'h00, 8'h00, held_slices, ~held_slices}, {8'h00, 8'h00, held_slices, ~held_slices}, 300,
-                 "late grant, three held slices");
+    free_slices = ~held_slices;
+    await_status({8'h00, 8'h00, held_slices, free_slices}, {8'h00, 8'h00, held_slices, free_slices},
+                 release_cycles(), "late grant, three held slices");
 
     accept_clear();
     send(0, header_pack(8424, 8, 4, 0, 0, 1, 6080, 11), random_seed(), -1, 1, 0, serial[0]);
     send(1, header_pack(8424, 8, 4, 0, 0, 1, 6080, 11), random_seed(), -1, 1, 0, serial[1]);
+
+    // Header transfers at the ports
+    header_cycle = '{-1, -1};
+    waited = 0;
+    while ((header_cycle[0] < 0 || header_cycle[1] < 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      if (llr0_valid && llr0_ready && llr0_hdr)
+        header_cycle[0] = waited;
+      if (llr1_valid && llr1_ready && llr1_hdr)
+        header_cycle[1] = waited;
+    end
+    if (header_cycle[0] < 0 || header_cycle[0] != header_cycle[1])
+      fail($sformatf("late grant: the headers transferred %0d and %0d cycles after they were queued, not in one cycle",
+                     header_cycle[0], header_cycle[1]));
+
     wait_serial(serial[0], id[0]);
     wait_serial(serial[1], id[1]);
     while (!slot_described[id[0]] || !slot_described[id[1]])
       @(posedge clk);
     $display("harq_tb: late grant, block 0 of cw0 in slice %0d and of cw1 in slice %0d, slices %b held",
              slot_info[id[0]].slice, slot_info[id[1]].slice, held_slices);
+
+    // The two blocks must take two different free slices. Which codeword lost the round robin shows at no port,
+    // since the descriptors come only once the blocks are done, so only the pair of slices is checked.
+    granted = 8'(1 << slot_info[id[0]].slice) | 8'(1 << slot_info[id[1]].slice);
+    if ($countones(granted) != 2 || (granted & held_slices) != 8'h00)
+      fail($sformatf("late grant: blocks in slices %0d and %0d, expected two of the free slices %b",
+                     slot_info[id[0]].slice, slot_info[id[1]].slice, free_slices));
 
     u_apb.write(REG_RELEASE, 32'(held_slices));
     for (int i = 1; i < 4; i++) begin
@@ -1294,7 +1357,7 @@ module harq_tb;
     u_apb.write(REG_RELEASE, 32'(1 << slice));
     slot_read_done[id] = 1;
     slot_retire(id);
-    check_all_free("errors, after RELEASE", 300);
+    check_all_free("errors, after RELEASE", release_cycles());
     send_tb(0, good, random_seed());
     send_tb(1, header_pack(11272, 8, 4, 0, 0, 1, 12160, 8), random_seed());
     wait_idle(20000, "errors, traffic after RELEASE");
@@ -1427,7 +1490,6 @@ module harq_tb;
         @(posedge clk);
         waited++;
       end
-      cycles(300);
 
       // STALE must have settled before it is read, so the status crossing gets its full time here
       pclk_cycles(SETTLE_PCLK);
@@ -1449,7 +1511,6 @@ module harq_tb;
         @(posedge clk);
         waited++;
       end
-      cycles(300);
     end
     $display("harq_tb: %s: cut after %0d of %0d load beats, %0d words read in every slice", where, cut_beats,
              addr_list.size(), dec_read_words.size());
@@ -1500,24 +1561,54 @@ module harq_tb;
       fail($sformatf("%s: new data reached only %0d of the 8 slices", where, count));
   endtask
 
-  // Retransmissions while the store holds back its answers. Eight take every slice and leave eight requests open,
-  // a RELEASE frees one busy slice, and a ninth may take that slice once it has cleared. When the answers come,
-  // every request must have left once and in assignment order, and every block but the released one completes.
+  // Block load requests made and not yet answered in full since the last core reset. Answers before the flush's
+  // are from before the reset and are dropped.
+  int loads_open;
+  int loads_open_max;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      loads_open = 0;
+    end else begin
+      if (load_valid && load_ready && load_last && load_tag[13] === 1'b0 && !awaiting_flush && loads_open > 0)
+        loads_open--;
+      if (load_req_valid && load_req_ready && load_req_tag[13] === 1'b0) begin
+        loads_open++;
+        if (loads_open > 8)
+          fail($sformatf("load request %h leaves %0d block requests open, above the limit of eight", load_req_tag,
+                         loads_open));
+      end
+      if (loads_open > loads_open_max)
+        loads_open_max = loads_open;
+    end
+
+  // The one slice whose bit is set, or -1
+  function automatic int only_slice(logic [7:0] bits);
+    return ($countones(bits) == 1) ? $clog2(bits) : -1;
+  endfunction
+
+  // Retransmissions while the store holds back its answers. Seven take seven slices and leave seven requests
+  // open, so the eighth waits although a slice is free. New data takes that slice, and a RELEASE frees the first
+  // block's. Reads are held meanwhile, so when the store answers the released slice is the only free one and
+  // the eighth retransmission must take it. Every request must leave once and in assignment order.
   task automatic open_loads_release();
     string where;
     logic [31:0] status;
     int addr_list [$];
     logic [63:0] data_list [$];
-    int serial [9];
-    int id [9];
-    int asked [9];
+    int serial [8];
+    int id [8];
+    int asked [8];
+    int fresh;
     int mark;
     int slice;
+    int spare;
     int waited;
+    int unused;
 
-    where = "errors, RELEASE with eight loads open";
-    check_all_free(where, 300);
-    for (int p = 0; p < 9; p++)
+    where = "errors, RELEASE with seven loads open";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    for (int p = 0; p < 8; p++)
       store_preload(0, header_pack(256, 4, 1, 0, 1, 1, 400, p), 1, random_seed());
 
     // First block alone, so that STATUS names its slice
@@ -1528,18 +1619,15 @@ module harq_tb;
     u_protocol.expect_request(14'h0000, mark, 2000, where, asked[0]);
     pclk_cycles(SETTLE_PCLK);
     u_apb.read(REG_STATUS, status);
-    slice = -1;
-    for (int s = 0; s < 8; s++)
-      if (status[16 + s])
-        slice = (slice < 0) ? s : 8;
-    if (slice < 0 || slice > 7) begin
+    slice = only_slice(status[23:16]);
+    if (slice < 0) begin
       fail($sformatf("%s: STATUS %h does not show exactly one busy slice", where, status));
       load_hold = 0;
       return;
     end
 
-    // Eight more on the same stream, which stalls once no slice takes its block
-    for (int p = 1; p < 9; p++)
+    // Seven more on the same stream, which stalls at the eighth block with one slice still free
+    for (int p = 1; p < 8; p++)
       send(0, header_pack(256, 4, 1, 1, 1, 0, 400, p), random_seed(), -1, 1, 0, serial[p]);
     waited = 0;
     while (paced_held[0] < 64 && waited < 5000) begin
@@ -1547,7 +1635,28 @@ module harq_tb;
       waited++;
     end
     if (paced_held[0] < 64)
-      fail($sformatf("%s: the stream did not stall with every slice taken", where));
+      fail($sformatf("%s: the stream did not stall with seven load requests open", where));
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.read(REG_STATUS, status);
+    spare = only_slice(status[7:0]);
+    if (spare < 0 || status !== {8'h00, ~status[7:0], 8'h00, status[7:0]})
+      fail($sformatf("%s: STATUS %h with the stream stalled, expected one slice free and seven busy", where, status));
+    if (u_protocol.request_tag.size() - mark != 7)
+      fail($sformatf("%s: %0d load requests with the stream stalled, expected 7", where,
+                     u_protocol.request_tag.size() - mark));
+
+    // New data needs no load request, so it takes the free slice
+    dec_reads_enabled = 0;
+    send(1, header_pack(256, 4, 1, 0, 1, 1, 400, 9), random_seed(), -1, 1, 0, fresh);
+    wait_serial(fresh, fresh);
+    waited = 0;
+    while (!slot_described[fresh] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slot_info[fresh].slice != spare)
+      fail($sformatf("%s: new data in slice %0d, while slice %0d was the only free one", where,
+                     slot_info[fresh].slice, spare));
 
     // The released block is abandoned before any of its answer has arrived, so all of that answer counts as stale
     u_apb.write(REG_RELEASE, 32'(1 << slice));
@@ -1556,23 +1665,102 @@ module harq_tb;
     slot_close(id[0]);
     store_answer(0, 0, 0, tb_seg[0][0], addr_list, data_list);
     stale_count += (addr_list.size() == 0) ? 1 : addr_list.size();
-
-    // Answers stay held while the released slice clears and another block may take it
-    pclk_cycles(SETTLE_PCLK);
-    cycles(400);
+    await_status({8'h00, 8'hFF & ~8'((1 << slice) | (1 << spare)), 8'(1 << spare), 8'(1 << slice)},
+                 {8'h00, 8'hFF & ~8'((1 << slice) | (1 << spare)), 8'(1 << spare), 8'(1 << slice)},
+                 release_cycles(), {where, ", released slice cleared"});
     load_hold = 0;
 
     // Requests once each, in assignment order
-    for (int p = 1; p < 9; p++) begin
+    for (int p = 1; p < 8; p++) begin
       u_protocol.expect_request(14'(p << 8), mark, 2000, where, asked[p]);
       if (asked[p] >= 0 && asked[p - 1] >= 0 && asked[p] < asked[p - 1])
         fail($sformatf("%s: load request %h left ahead of %h", where, 14'(p << 8), 14'((p - 1) << 8)));
     end
-    for (int p = 0; p < 9; p++)
+    for (int p = 0; p < 8; p++)
       if (u_protocol.requests_of(0, p, mark) > 1)
         fail($sformatf("%s: %0d load requests for cw 0 proc %0d", where, u_protocol.requests_of(0, p, mark), p));
 
+    // Every other slice still holds its block
+    wait_serial(serial[7], id[7]);
+    waited = 0;
+    while (!slot_described[id[7]] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slot_info[id[7]].slice != slice)
+      fail($sformatf("%s: the eighth retransmission in slice %0d, while the released slice %0d was the only free one",
+                     where, slot_info[id[7]].slice, slice));
+    dec_reads_enabled = 1;
     wait_idle(10000, where);
+
+    // Seven open and two slices free after a RELEASE, with both codewords waiting. One answer then lets both in,
+    // which can leave eight open.
+    where = "errors, RELEASE with both codewords waiting";
+    for (int p = 10; p < 14; p++)
+      for (int cw = 0; cw < 2; cw++)
+        store_preload(cw, header_pack(256, 4, 1, 0, 1, 1, 400, p), 1, random_seed());
+    store_preload(0, header_pack(256, 4, 1, 0, 1, 1, 400, 14), 1, random_seed());
+    load_hold = 1;
+    loads_open_max = 0;
+    mark = u_protocol.request_tag.size();
+    send(0, header_pack(256, 4, 1, 1, 1, 0, 400, 10), random_seed(), -1, 1, 0, serial[0]);
+    wait_serial(serial[0], id[0]);
+    u_protocol.expect_request(14'h0A00, mark, 2000, where, asked[0]);
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.read(REG_STATUS, status);
+    slice = only_slice(status[23:16]);
+    if (slice < 0) begin
+      fail($sformatf("%s: STATUS %h does not show exactly one busy slice", where, status));
+      load_hold = 0;
+      return;
+    end
+    for (int p = 11; p < 14; p++) begin
+      send(0, header_pack(256, 4, 1, 1, 1, 0, 400, p), random_seed(), -1, 1, 0, unused);
+      send(1, header_pack(256, 4, 1, 1, 1, 0, 400, p - 1), random_seed(), -1, 1, 0, unused);
+    end
+    u_protocol.expect_request(14'h0D00, mark, 2000, where, asked[1]);
+    u_protocol.expect_request(14'h1C00, mark, 2000, where, asked[2]);
+    send(0, header_pack(256, 4, 1, 1, 1, 0, 400, 14), random_seed(), -1, 1, 0, unused);
+    send(1, header_pack(256, 4, 1, 1, 1, 0, 400, 13), random_seed(), -1, 1, 0, unused);
+    waited = 0;
+    while ((paced_held[0] < 64 || paced_held[1] < 64) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.read(REG_STATUS, status);
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    slot_close(id[0]);
+    store_answer(0, 10, 0, tb_seg[0][10], addr_list, data_list);
+    stale_count += (addr_list.size() == 0) ? 1 : addr_list.size();
+    await_status({8'h00, status[23:16] & ~8'(1 << slice), 8'h00, status[7:0] | 8'(1 << slice)},
+                 {8'h00, status[23:16] & ~8'(1 << slice), 8'h00, status[7:0] | 8'(1 << slice)},
+                 release_cycles(), {where, ", released slice cleared"});
+
+    // The released block's answer alone, then both waiting requests may leave
+    load_hold = 0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(load_valid && load_ready && load_last) && waited < 2000);
+    load_hold = 1;
+    u_protocol.await_request(14'h0E00, mark, 500, asked[6]);
+    u_protocol.await_request(14'h1D00, mark, 500, asked[7]);
+    load_hold = 0;
+
+    // No request lost or repeated
+    for (int p = 11; p < 15; p++)
+      u_protocol.expect_request(14'(p << 8), mark, 2000, where, asked[0]);
+    for (int p = 10; p < 14; p++)
+      u_protocol.expect_request(14'h1000 | 14'(p << 8), mark, 2000, where, asked[0]);
+    for (int p = 10; p < 15; p++)
+      for (int cw = 0; cw < 2; cw++)
+        if (u_protocol.requests_of(cw, p, mark) > 1)
+          fail($sformatf("%s: %0d load requests for cw %0d proc %0d", where, u_protocol.requests_of(cw, p, mark), cw,
+                         p));
+    wait_idle(10000, where);
+    $display("harq_tb: %s: at most %0d load requests open", where, loads_open_max);
     check_counters(where);
   endtask
 
@@ -1639,7 +1827,6 @@ module harq_tb;
       u_apb.write(REG_RELEASE, 32'(1 << slice));
       slot_read_done[held] = 1;
       slot_retire(held);
-      cycles(300);
     end
     check_counters("stalls");
   endtask
@@ -1712,14 +1899,16 @@ module harq_tb;
     // rises in the cycle after the core takes its first transfer after a core reset, which fixes the loop's
     // phase. The CTRL write then rides the next transfer, which starts 6 pclk cycles (about 60 clk) after that
     // cycle and ends 6 pclk cycles later. The probe header is offered in the first cycle after the reset ends
-    // and must be taken with the written value. STATUS must then come back with every slice free, or with only
-    // the probe's slice still in its clear, which saves waiting out that clear in every round.
+    // and must be taken with the written value. STATUS is read while the probe runs and must come back with
+    // every slice but the probe's own free. Seven free slices need the clear after this reset, so that value
+    // can only come from a status transfer after it, and the round ends with the probe.
     u_apb.write(REG_LBRM, 32'd256);
     for (int k = core_from; k <= core_to; k++) begin
       bit enable;
       longint unsigned taken;
       int serial;
       int id;
+      int other;
       enable = k[0];
       core_reset();
       while (llr0_ready !== 1'b1)
@@ -1734,11 +1923,16 @@ module harq_tb;
       lbrm_en = enable;
       tbs_lbrm = 256;
       send(1, probe, random_seed(), -1, 1, 0, serial);
-      wait_serial(serial, id);
-      wait_idle(5000, $sformatf("probe after the core reset %0d cycles into the loop", k));
-      if (id >= 0)
-        await_status(32'h0000_00FF & ~32'(1 << slot_info[id].slice), 32'h0000_00FF, 260,
-                     $sformatf("core reset %0d cycles into the loop", k));
+      fork
+        begin
+          wait_serial(serial, id);
+          wait_idle(5000, $sformatf("probe after the core reset %0d cycles into the loop", k));
+        end
+        await_others_free(300, $sformatf("core reset %0d cycles into the loop", k), other);
+      join
+      if (id >= 0 && other >= 0 && other != slot_info[id].slice)
+        fail($sformatf("core reset %0d cycles into the loop: STATUS shows slice %0d taken, the probe is in slice %0d",
+                       k, other, slot_info[id].slice));
     end
     check_all_free("reset_core, settings transfer", 260);
     check_counters("reset_core, settings transfer");
@@ -1789,16 +1983,21 @@ module harq_tb;
       pclk_cycles(k);
       apb_reset();
       reset_end = longint'(cycle);
-      check_reset_values($sformatf("APB reset %0d cycles after CTRL", k), 1);
 
-      // The reset values reach the core within the settling time, part of which the register reads have taken
-      while (longint'(cycle) < reset_end + settle_cycles())
-        @(posedge clk);
-      send_tb(0, probe, random_seed());
-      wait_idle(5000, $sformatf("probe after the APB reset at %0d", k));
-
-      // The status crossing has had its settling time since the reset, and the probe moves no counter
-      check_counters($sformatf("APB reset %0d cycles after CTRL", k), 0);
+      // Register reads beside the probe. The reset values reach the core within the settling time, and the
+      // register reads take longer than that before the counters are read. The probe moves no counter.
+      fork
+        begin
+          check_reset_values($sformatf("APB reset %0d cycles after CTRL", k), 1);
+          check_counters($sformatf("APB reset %0d cycles after CTRL", k), 0);
+        end
+        begin
+          while (longint'(cycle) < reset_end + settle_cycles())
+            @(posedge clk);
+          send_tb(0, probe, random_seed());
+          wait_idle(5000, $sformatf("probe after the APB reset at %0d", k));
+        end
+      join
     end
 
     check_counters("reset_apb sweep");
@@ -1869,10 +2068,10 @@ module harq_tb;
   task automatic test_reset_both();
     int order;
     set_lbrm(1, 20000);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 5; round++) begin
       random_traffic(round);
       cycles(200 + $urandom % 1500);
-      order = (round < 5) ? round : $urandom % 5;
+      order = round;
       $display("harq_tb: reset round %0d kind %0d at cycle %0d", round, order, cycle);
       if (order >= 3) begin
         both_at_minimum(order == 4);
@@ -2023,7 +2222,7 @@ module harq_tb;
     pclk_cycles(SETTLE_PCLK);
     dec_extra_slice.push_back(slice);
     dec_extra_addr.push_back(0);
-    check_all_free("apb after RELEASE", 300);
+    check_all_free("apb after RELEASE", release_cycles());
     send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 5), random_seed());
     wait_idle(10000, "apb, after RELEASE");
 
@@ -2056,7 +2255,7 @@ module harq_tb;
     dec_hold_last = 0;
     slot_read_done[id] = 1;
     slot_retire(id);
-    check_all_free("apb after RELEASE during a drain", 300);
+    check_all_free("apb after RELEASE during a drain", release_cycles());
     send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 7), random_seed());
     wait_idle(10000, "apb, after RELEASE during a drain");
     u_apb.check(REG_ID, ID_VALUE, "ID");

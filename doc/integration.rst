@@ -62,7 +62,8 @@ configuration, and the table below is counted from there.
 
 The static drop is limited to 3% on each rail. Because the drops of the two
 levels add, 1% is given to each slice and 2% to the top. The sign-off run
-rel-4 of the top read 1.51% on VDD and 1.46% on VSS with these sources. The chip's own grid above the block adds to these drops, so a chip
+rel-5 of the top read 1.51% on VDD and 1.46% on VSS with these sources. The
+chip's own grid above the block adds to these drops, so a chip
 with bumps elsewhere must repeat the analysis. The power that it took is
 given in Specification of the soft-bit combining buffer, section Power.
 

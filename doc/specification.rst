@@ -223,9 +223,9 @@ FIFO of 66-bit words (about 2,700 cells) and a header parser of about 5,800
 cells, whose three dividers and reciprocal products finish a header within
 16 beats. The four column units hold 11,060 cells, most of them the
 two-entry clock-gated stages of the LLR, load and drain buses and the read
-multiplexers. The top has 14,128 registers in all. The sign-off size check
+multiplexers. The top has 14,129 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000, and the build gives 41,701. Each attempt has a run
+the locked 28,000, and the build gives 41,486 (top-56). Each attempt has a run
 record: the free register policy (2,187 fewer at top-48), the clock-gated
 elastic stages (55,329 to 48,356 at synthesis, 47,645 at top-52) and a
 shorter FIFO, which was not made at first. The fourth attempt, clock gates
@@ -804,7 +804,7 @@ its own port pair (``scan_in[12s+c]``) and adds 27 chains of its own, so the
 scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
 bit 122 its chain on pclk. At top-37 the top's own logic had 15,094 flops
 on clk and 462 on pclk, and 25 clk chains gave one of 604, so it has 26.
-At top-55 it has 13,948 scan flops and its longest chain is 519. Shift runs
+At top-56 it has 13,949 scan flops and its longest chain is 519. Shift runs
 at 100 MHz.
 
 Power
@@ -839,11 +839,11 @@ so the top's row holds its own cells only.
 .. include:: generated/power.rst
 
 The SRAM figures, and the total that holds them, are estimates. The IR-drop
-analysis of run rel-4 took more than this. The slice's run counted each SRAM
+analysis of run rel-5 took more than this. The slice's run counted each SRAM
 at its Liberty figure plus 1.2 mW, 39.96 mW a slice in all, and the top's
-run took its own cells at 21.9 mW (28.3 mW before the top's fourth size
+run took its own cells at 22.4 mW (28.3 mW before the top's fourth size
 change, which gates the parsers' registers) and the eight slices at 39.96
-mW each (341.5 mW), on the same workload at TT. The drop was 1.51% on VDD and
+mW each (342.1 mW), on the same workload at TT. The drop was 1.51% on VDD and
 1.46% on VSS at the top, and 0.64% and 0.69% in the slice, so the grid keeps
 its limits with that margin.
 
@@ -1091,8 +1091,9 @@ resets: the core reset alone, the APB reset alone, an APB reset inside a
 core reset, and both at their minimum lengths in the two orders (rounds 0
 to 4).
 
-The settings crossing runs freely, so a sweep has to find the phase of its
-loop from the ports. After a core reset ``llrN_ready`` stays low until the
+The settings crossing repeats its transfers without a request, and a core
+reset stops the loop until the reset ends, so a sweep has to find the phase
+of the loop from the ports. After a core reset ``llrN_ready`` stays low until the
 core takes its first transfer, so its rise marks a transfer. The next
 transfer starts 6 pclk cycles (about 60 clk cycles) later and ends 6 pclk
 cycles after that, and the same handshake carries the settings to the core

@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the state of this repository at the commit that carries the
+tag ``v1.3``. The slice is the same hard macro as in 1.2 (the final DEF of
+slice-13). The top is new (top-56):
+
+* The allocator assigns a block with prior soft bits only while fewer than
+  seven HARQ load requests were open at the end of the cycle before, so
+  the load path never drops a request. In 1.2 a ninth request, possible
+  once RELEASE frees a slice whose request the store has not answered,
+  was dropped, and its block never completed (review rows LQ-1 to LQ-3).
+  The interface document gives the limit of eight open requests and the
+  store's duty to hold ``load_req_ready`` low when it has no room.
+* The top testbench gains a late first grant at a transport-block start
+  (review row SZ-2), eight open load requests with a RELEASE on one and on
+  both codewords, a monitor of the open requests, and judged acceptance
+  figures for the workload and the aligned burst. Its twelve runs take
+  about 35 s.
+
+Apart from the load request limit, the ports behave as in 1.2. A store that
+leaves seven requests unanswered now holds back a codeword's next block
+with prior soft bits until one is answered.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+The figures come from run rel-5, one ``make signoff`` in a clone of commit
+2995839 with an empty build folder, and from ``signoff run --release`` on
+each level on that build (rel-5r). The release commit differs from 2995839
+in documents and run records.
+
+=============================  =============================================
+Exit criterion                 rel-5
+=============================  =============================================
+Both levels pass sign-off      no: harq_slice SIGNOFF OPEN (mutants, 25 of
+                               30 against 26), harq_buffer SIGNOFF OPEN
+                               (levels, while the slice is open)
+Release bars (rel-5r)          no: harq_slice SIGNOFF FAIL (mutants, 24
+                               of 30 by the design's bench alone),
+                               harq_buffer SIGNOFF FAIL (levels, since the
+                               slice fails); every other check passes
+Workload, requirement 2        llr_accept_min16 16 (at least 15)
+Workload, read bound           read_latency_max 10 (at most 10)
+Withdrawn macro fails          the build that instantiates fakeram_256x128
+                               fails (make test-withdrawn)
+=============================  =============================================
+
+The top's size check passes at 41,486 logic cells of its own (42,000 at
+most). Power at the typical corner from the workload with the eight slices
+is 150.3 mW by ``make power`` (149.7 mW in 1.2), of which the top's own
+cells take 27.7 mW. The sign-off's power check gives 342.1 mW for the top
+with its slices, the figure that the IR-drop analysis took. The slice's own power
+and IR-drop runs take the activity of the top's workload with the slice as
+``u_slice0``, the busiest of the eight (16.8 mW at the typical corner by
+``make power``, against 13.5 to 16.5 mW for the others), and give
+39.96 mW a slice with its SRAMs counted at their Liberty figure plus
+1.2 mW.
+
+What is open in 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Neither level is signed off. The slice's mutation check caught 25 of 30
+mutants against 26 after four attempts, and 24 by the design's own bench
+alone, which is what a release counts. The two survivors that had been
+called timing only were simulated: each moves a port by a few cycles in
+timing that the documents leave free, so no check follows from a stated
+rule. The top's levels check stays open while the slice is open. The
+global route of the top leaves 14 tracks of overflow that the detailed
+route resolves. Each stands in ``signoff/pending`` with its figure and
+cause.
+
+Weaknesses known in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.2 stand, except the late first grant, which the testbench now
+builds (16 of 16 at 26 beats, 15 at 25, 14 at 24). Added or restated:
+
+* A block 0 that finds no slice free at a transport-block start waits for
+  one without bound, and no FIFO depth covers the wait. Requirement 2
+  needs a slice free at each block 0, which the decoder at full rate and a
+  store that takes the drain give in every run, but the allocator's
+  reservation of review row TS-7 is not built.
+* New data on a codeword and process whose previous invalidate is still
+  pending stalls its stream for 28 to 100 cycles, and the testbench's
+  scoreboard cannot follow that case. Transport blocks shorter than about
+  17 beats hold the next header at the parser. Neither is a documented
+  limit.
+* The late first grant phase cannot show at the ports which codeword lost
+  the round robin, so it checks only that both headers transferred in one
+  cycle and that the two blocks took two different free slices.
+* The open-loads phase reaches the full queue of eight only in its second
+  part, with both codewords, and the bench does not require eight to be
+  reached.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,228 @@
 Release runs
 ============
 
+Run rel-5: one make signoff from an empty build folder
+------------------------------------------------------
+
+rel-5 ran ``make signoff THREADS=12 FLOW_THREADS=4`` in a clone of commit
+2995839 with an empty build folder, after the load request limit and the
+new testbench phases. It rebuilt both levels to GDS (their final DEFs are
+the same files as those of slice-13 and top-56), ran the sign-off command
+on the slice and then on the top, and ran the project's own checks and the
+hand-off folder, in 61 minutes; ``make`` ended with exit 0. The lines below
+are copied from its log, with the build folder's path given as
+``build/``.
+
+harq_slice::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 13 s
+  PASS  grid         7 of 7 items passed, 18 s
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  structure    7 of 7 items passed, 21 s
+  PASS  macros       7 of 7 items passed, 38 s
+  PASS  crossings    2 of 2 items passed, 57 s
+  PASS  design       14 of 14 items passed, 71 s
+  PASS  parasitics   3 of 3 items passed, 112 s
+  PASS  electrical   13 of 13 items passed, 112 s
+  PASS  corners      11 of 11 items passed, 113 s
+  PASS  slack        36 of 36 items passed, 113 s
+  PASS  lvs          7 of 7 items passed, 127 s
+  PASS  equiv        6 of 6 items passed, 158 s
+  PASS  coverage     3 of 3 items passed, 239 s
+  PASS  bench        15 of 15 items passed, 298 s
+  PASS  rtl          7 of 7 items passed, 408 s
+  PASS  routing      6 of 6 items passed, 414 s
+  PASS  drc          3 of 3 items passed, 513 s
+  PASS  gatesim      24 of 24 items passed, 557 s
+  PASS  power        3 of 3 items passed, 587 s
+  PASS  ir           2 of 2 items passed, 628 s
+  PASS  exceptions   3 of 3 items passed, 634 s
+  PASS  clocks       10 of 10 items passed, 634 s
+  PASS  constrained  19 of 19 items passed, 634 s
+  PASS  sdc          20 of 20 items passed, 635 s
+  OPEN  mutants      1 of 2 items passed, 711 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/harq_slice/mutants/mutants.csv
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 33 s
+  PASS  placement    4 of 4 items passed, 48 s
+  PASS  design       14 of 14 items passed, 53 s
+  PASS  crossings    5 of 5 items passed, 92 s
+  PASS  equiv        6 of 6 items passed, 141 s
+  PASS  bench        16 of 16 items passed, 189 s
+  PASS  parasitics   3 of 3 items passed, 193 s
+  PASS  electrical   13 of 13 items passed, 193 s
+  PASS  slack        36 of 36 items passed, 197 s
+  PASS  corners      11 of 11 items passed, 200 s
+  PASS  coverage     3 of 3 items passed, 238 s
+  PASS  grid         7 of 7 items passed, 245 s
+  PASS  macros       7 of 7 items passed, 381 s
+  PASS  power        4 of 4 items passed, 540 s
+  PASS  gatesim      24 of 24 items passed, 604 s
+  PASS  rtl          7 of 7 items passed, 800 s
+  PASS  lvs          7 of 7 items passed, 931 s
+  PASS  clocks       16 of 16 items passed, 1040 s
+  PASS  exceptions   3 of 3 items passed, 1040 s
+  PASS  constrained  19 of 19 items passed, 1041 s
+  PASS  sdc          21 of 21 items passed, 1041 s
+  PASS  ir           2 of 2 items passed, 1150 s
+  PASS  routing      6 of 6 items passed, 1207 s
+  PASS  mutants      2 of 2 items passed, 1903 s
+  PASS  drc          3 of 3 items passed, 2368 s
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail harq_slice: build/signoff/harq_slice/report.json says OPEN
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF OPEN harq_buffer (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks::
+
+  PASS harq_slice utilization: 52.3% of 10221 um2 outside the macros, 34102 synthesized cells (target 52% within 1 point)
+  floorplan harq_slice: 17 passed, 0 failed
+  floorplan harq_buffer: 18 passed, 0 failed
+  PASS harq_slice: SLVT 0.0% of 34329 cells (at most 25%); RVT 26775, LVT 7554
+  PASS harq_buffer: SLVT 0.0% of 42764 cells (at most 25%); RVT 37169, LVT 5595
+  PASS harq_slice: 34332 synthesized cells, derived 34300 (+0%, within 20%); the mission's estimate is 22000 (+56%)
+  PASS harq_buffer: 42764 synthesized cells of its own, derived 43000 (-1%, within 20%); the mission's estimate is 14000 (+205%)
+  PASS placed: 358124 placed instances, 8 slices and the top, derived 358200 (-0%, within 20%); the mission's estimate is 190000 (+88%)
+  scan_shift harq_slice: 12 chains, 12 passed, 0 failed
+  scan_shift harq_buffer: 123 chains, 123 passed, 0 failed
+  mode   corner  setup_wns      setup_tns   hold_wns       hold_tns  endpoints  seconds
+  func   slow         21.9            0.0       24.5            0.0     139235       15
+  func   fast        225.4            0.0        9.9            0.0     139235       14
+  shift  slow       4708.7            0.0       24.5            0.0     139235       13
+  shift  fast       5110.4            0.0        9.9            0.0     139235       14
+  func slow setup: u_slice1/g_queue[3].u_queue.count[0]$_DFF_P_ -> u_slice1/g_queue[7].u_queue.g_entry[3].u_entry_gate.u_icg, slack 21.9
+  func slow hold:  u_slice1/u_combine.pick_bank_addr[2]$_DFFE_PP_ -> u_slice1/u_combine.g_stage[2].held[82]$_DFF_P_, slack 24.5
+  func fast setup: drain_ready -> u_drain.state[1]$_SDFFE_PP0P_, slack 225.4
+  func fast hold:  u_slice0/u_span.last_count[7]$_DFF_P_ -> u_slice0/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
+  shift slow setup: apb_addr[7] -> u_apb.apb_rdata[18]$_DFF_P_, slack 4708.7
+  shift slow hold:  u_slice1/u_combine.pick_bank_addr[2]$_DFFE_PP_ -> u_slice1/u_combine.g_stage[2].held[82]$_DFF_P_, slack 24.5
+  shift fast setup: apb_addr[7] -> u_apb.apb_rdata[18]$_DFF_P_, slack 5110.4
+  shift fast hold:  u_slice0/u_span.last_count[7]$_DFF_P_ -> u_slice0/u_setup.fill_end[12]$_DFFE_PP_, slack 9.9
+  FLAT TIMING PASS
+  withdrawn: PASS, fakeram_256x128 is missing from build/kit/asap7 and stops synthesis
+  PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
+  PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
+
+The top's figures in the sign-off report: setup +37.6 ps at the slow
+corner, hold +13.9 ps at the fast corner, clock slew 32.2 ps, port skew
+25.0 ps, IR drop 1.51% on VDD and 1.46% on VSS, power 342.1 mW with its
+slices, 41,486 logic cells of its own, mutants 29 of 30 (control 18 of 20),
+coverage 97.3% of lines and 96.5% of branches. The bench's twelve runs
+took 34.9 s in the slice's run and 33.6 s in the top's, with no note. The
+slice's figures are those of rel-4. The workload gives llr_accept_min16 16
+and read_latency_max 10.
+
+Run rel-5r: the release bars on the same build
+----------------------------------------------
+
+After rel-5, ``signoff run signoff/NAME.toml --release -j 12 --out
+build/signoff_release/NAME`` ran on the rel-5 build, the slice first and
+then the top. A release counts the design's own testbench alone and lets
+nothing stay open.
+
+harq_slice (745 s)::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  size         2 of 2 items passed, 20 s
+  PASS  grid         7 of 7 items passed, 23 s
+  PASS  structure    7 of 7 items passed, 24 s
+  PASS  macros       7 of 7 items passed, 38 s
+  PASS  crossings    2 of 2 items passed, 58 s
+  PASS  design       14 of 14 items passed, 64 s
+  PASS  equiv        6 of 6 items passed, 100 s
+  PASS  electrical   13 of 13 items passed, 118 s
+  PASS  parasitics   3 of 3 items passed, 119 s
+  PASS  corners      11 of 11 items passed, 120 s
+  PASS  slack        36 of 36 items passed, 120 s
+  PASS  lvs          7 of 7 items passed, 122 s
+  PASS  bench        15 of 15 items passed, 251 s
+  PASS  routing      6 of 6 items passed, 278 s
+  PASS  coverage     3 of 3 items passed, 343 s
+  PASS  drc          3 of 3 items passed, 386 s
+  PASS  rtl          7 of 7 items passed, 478 s
+  PASS  gatesim      24 of 24 items passed, 556 s
+  PASS  power        3 of 3 items passed, 662 s
+  PASS  ir           2 of 2 items passed, 706 s
+  PASS  exceptions   3 of 3 items passed, 724 s
+  PASS  constrained  19 of 19 items passed, 724 s
+  PASS  clocks       10 of 10 items passed, 724 s
+  PASS  sdc          20 of 20 items passed, 724 s
+  FAIL  mutants      1 of 2 items passed, 738 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see build/signoff_release/harq_slice/mutants/mutants.csv
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF FAIL harq_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer (2,281 s)::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  placement    4 of 4 items passed, 57 s
+  PASS  crossings    5 of 5 items passed, 98 s
+  PASS  bench        16 of 16 items passed, 160 s
+  PASS  equiv        6 of 6 items passed, 162 s
+  PASS  parasitics   3 of 3 items passed, 190 s
+  PASS  electrical   13 of 13 items passed, 190 s
+  PASS  corners      11 of 11 items passed, 192 s
+  PASS  slack        36 of 36 items passed, 193 s
+  PASS  coverage     3 of 3 items passed, 195 s
+  PASS  grid         7 of 7 items passed, 240 s
+  PASS  macros       7 of 7 items passed, 465 s
+  PASS  power        4 of 4 items passed, 554 s
+  PASS  rtl          7 of 7 items passed, 646 s
+  PASS  gatesim      24 of 24 items passed, 654 s
+  PASS  lvs          7 of 7 items passed, 749 s
+  PASS  exceptions   3 of 3 items passed, 768 s
+  PASS  clocks       16 of 16 items passed, 769 s
+  PASS  constrained  19 of 19 items passed, 769 s
+  PASS  sdc          21 of 21 items passed, 770 s
+  PASS  ir           2 of 2 items passed, 948 s
+  PASS  routing      6 of 6 items passed, 988 s
+  PASS  mutants      2 of 2 items passed, 1820 s
+  PASS  drc          3 of 3 items passed, 2272 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail harq_slice: build/signoff_release/harq_slice/report.json says FAIL
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF FAIL harq_buffer (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+At the release bars the slice's mutation check counts 24 of 30 (80%) by
+the top's testbench alone, and its coverage 98.4% of lines and 97.2% of
+branches by the same bench. The top's own checks all pass the release
+bars (mutants 29 of 30 and 18 of 20, coverage 97.3% and 96.5%), and its
+levels check fails because the slice's release run fails. The twelve runs
+took 33.7 s in the slice's release run and 30.1 s in the top's.
+
 Run rel-4: one make signoff from an empty build folder
 ------------------------------------------------------
 

@@ -85,3 +85,7 @@ rel-4-slice,harq_slice,whole sign-off from an empty build folder (commit 3eb63d1
 rel-4-top,harq_buffer,whole sign-off from an empty build folder (commit 3eb63d1; layout of top-55),19.4,0.0,13.9,10,0,10097,357971,release.rst
 top-56,harq_buffer,ECO and GDS (allocator waits for load request room; on slice-13),34.3 (ECO's own),0.0,14.4 (ECO's own),14,0 (router),not recorded,60763,load_requests.rst
 top-56r,harq_buffer,whole sign-off with --record (main build; layout of top-56),37.6,0.0,13.9,14,0,10327,not recorded,load_requests.rst
+rel-5-slice,harq_slice,whole sign-off from an empty build folder (commit 2995839; layout of slice-13),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
+rel-5-top,harq_buffer,whole sign-off from an empty build folder (commit 2995839; layout of top-56),37.6,0.0,13.9,14,0,10327,358124,release.rst
+rel-5r-slice,harq_slice,release run on the rel-5 build (SIGNOFF FAIL: mutants 24 of 30),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
+rel-5r-top,harq_buffer,release run on the rel-5 build (SIGNOFF FAIL: levels),37.6,0.0,13.9,14,0,10327,358124,release.rst

@@ -123,7 +123,7 @@ $(addprefix run-synth-,$(LEVELS)): run-synth-%:
 
 # Placement, then the DEF, a picture and the timing of both corners
 layout_scripts := $(addprefix $(FLOW_ROOT)/flow/,kit_setup.sh tracks.tcl scan_swap.tcl scan_stitch.tcl \
-  libraries.tcl cell_counts.tcl placed_report.tcl picture.tcl)
+  libraries.tcl cell_counts.tcl placed_report.tcl picture.tcl spare_cells.tcl)
 place_inputs = $(FLOW_BUILD)/$(1)/synth.v $(FLOW_BUILD)/$(1)/synth.sdc $(layout_scripts) \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile \
   $(if $(filter harq_buffer,$(1)),$(SLICE_LEF) $(SLICE_LIBS) $(RTL_ROOT)/rtl/harq_pkg.sv $(FLOW_ROOT)/tools/repair_parts.tcl)

@@ -84,6 +84,14 @@ export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_R
 export PORT_BUFFER_SKIP = clk pclk
 
+# Spare cells, after that repair (place_repair.tcl)
+# Anchors are the control registers that late fixes touch: the parsers,
+# splitters, allocator, load and read units and the configuration registers.
+export SPARE_ANCHORS = g_codeword*.u_ingress.u_parse.* g_codeword*.u_split.* u_alloc.* u_load.* u_read.* \
+  u_cfg.* u_apb.*
+export SPARE_DISTANCE = 25
+export SPARE_STEP = 5
+
 # Clock tree and repair
 # The tree builder grows the whole core and APB trees on the legalized
 # placement (clock_setup.tcl sets their layers), balancing the slices' clock

@@ -1,4 +1,4 @@
-# Before detailed placement: port buffers, the end of the guides, and repair
+# Before detailed placement: port buffers, the end of the guides, repair and the spare cells
 # The units' guides (regions.tcl) place them by the data flow in global
 # placement. They end here, once every cell has its place: the buffers that
 # repair and the tree add belong to no guide, and with the guides in force
@@ -31,3 +31,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_design_helper
+
+# Spare cells, once repair has placed its buffers
+source [file join [file dirname [info script]] .. spare_cells.tcl]

@@ -58,6 +58,15 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells, after global placement and before the detailed placer
+# Anchors are the control registers that late fixes touch: set-up, tracker,
+# bank queues, word issue, combiner control, read and drain ports.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_ANCHORS = u_control.* u_setup.* u_track.* u_load_slots.* g_queue*.u_queue.* u_word_issue.* \
+  u_combine.pick_* u_combine.cmd_* u_combine.pointer* u_combine.later_* u_read.* u_drain.*
+export SPARE_DISTANCE = 25
+export SPARE_STEP = 5
+
 # Clock tree and repair
 # Margins are in the kit's unit, ps. Hold inside a slice reads a few ps worse
 # in flat timing than alone, so the slice keeps 10 ps of hold.

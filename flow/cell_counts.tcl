@@ -1,4 +1,4 @@
-# Cells by unit (the first level of each cell's name), with flops and buffers
+# Cells by unit (the first level of each cell's name, spares apart), with flops and buffers
 set block [ord::get_db_block]
 set cells {}
 set buffers {}
@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
   set unit [expr {[llength $parts] > 1 ? [lindex $parts 0] : "(own)"}]
   if {[$master getType] eq "BLOCK"} {
     set unit "(blocks)"
+  }
+  if {[string match spare_g* $name]} {
+    set unit "(spares)"
   }
   dict incr cells $unit
   dict incr cells total

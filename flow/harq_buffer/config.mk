@@ -89,7 +89,8 @@ export PORT_BUFFER_SKIP = clk pclk
 # splitters, allocator, load and read units and the configuration registers.
 export SPARE_ANCHORS = g_codeword*.u_ingress.u_parse.* g_codeword*.u_split.* u_alloc.* u_load.* u_read.* \
   u_cfg.* u_apb.*
-export SPARE_DISTANCE = 25
+export SPARE_DISTANCE = 19
+export SPARE_MARGIN = 4
 export SPARE_STEP = 5
 
 # Clock tree and repair

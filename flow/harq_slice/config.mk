@@ -64,7 +64,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 export SPARE_ANCHORS = u_control.* u_setup.* u_track.* u_load_slots.* g_queue*.u_queue.* u_word_issue.* \
   u_combine.pick_* u_combine.cmd_* u_combine.pointer* u_combine.later_* u_read.* u_drain.*
-export SPARE_DISTANCE = 25
+export SPARE_DISTANCE = 19
+export SPARE_MARGIN = 4
 export SPARE_STEP = 5
 
 # Clock tree and repair

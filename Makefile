@@ -150,7 +150,7 @@ check-floorplan:
 	exit $$status
 
 # The check must fail on a copy of the slice's DEF with the outline stretched south (where no pin stands), the
-# SRAMs all in R0 and llr_valid moved to the north edge, and must name each of the three.
+# SRAMs all in R0, llr_valid moved to the north edge and the spare cells renamed away, and must name each of the four.
 SELFTEST_DIR := build/check-floorplan-selftest
 
 define SPOIL_DEF
@@ -163,6 +163,9 @@ text = re.sub(r"(fakeram_256x64 \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )FN\b", r"
 text, moved = re.subn(r"(- llr_valid \+ NET.*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))", rf"\g<1>{(lx + ux) // 3} {uy}\2", text, count=1, flags=re.S)
 if not moved:
     sys.exit("no llr_valid pin to move")
+if "spare_g" not in text:
+    sys.exit("no spare cell to rename")
+text = text.replace("spare_g", "extra_g")
 open(sys.argv[2], "w").write(text)
 endef
 export SPOIL_DEF
@@ -175,10 +178,10 @@ check-floorplan-selftest:
 	  cat $(SELFTEST_DIR)/check.log; echo "selftest: the check passed a spoiled DEF"; exit 1; \
 	fi
 	grep -E '^FAIL' $(SELFTEST_DIR)/check.log
-	for item in "outline:" "orientation:" "pins/sides: .*llr_valid on the north"; do \
+	for item in "outline:" "orientation:" "pins/sides: .*llr_valid on the north" "spares/reach: no spare group"; do \
 	  grep -q "^FAIL harq_slice $$item" $(SELFTEST_DIR)/check.log || { echo "selftest: $$item was not caught"; exit 1; }; \
 	done
-	echo "selftest: the spoiled DEF fails on outline, orientation and pin sides"
+	echo "selftest: the spoiled DEF fails on outline, orientation, pin sides and spare reach"
 
 # Vt share and sizes
 slvt-share:

@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow's settings of one level to its floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import re
 import sys
@@ -439,6 +440,54 @@ def check_chains(results, level, design, targets):
     results.item("scan/complete", bool(flops) and unchained == 0, f"{unchained} scan flops in no chain")
 
 
+def check_spares(results, settings, design, masters):
+    """Every control register has a spare group whose every cell lies within SPARE_DISTANCE um (Manhattan,
+    centre to centre), and every group holds the same cells."""
+    distance = number(settings, "SPARE_DISTANCE")
+    patterns = settings.get("SPARE_ANCHORS", "").split()
+    if distance is None or not patterns:
+        results.item("spares/reach", False, "no SPARE_DISTANCE or SPARE_ANCHORS in the settings")
+        return
+
+    def centre(component):
+        width, height, _ = masters[component["master"]]
+        return component["at"][0] + width / 2, component["at"][1] + height / 2
+
+    groups = {}
+    for name, component in design["components"].items():
+        found = re.fullmatch(r"(spare_g\d+)_\w+", plain(name))
+        if found:
+            groups.setdefault(found[1], []).append(component)
+    kinds = {tuple(sorted(re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", cell["master"]) for cell in cells))
+             for cells in groups.values()}
+    results.item("spares/groups", bool(groups) and len(kinds) == 1,
+                 f"{len(groups)} spare groups, {sum(len(cells) for cells in groups.values())} cells"
+                 + ("" if len(kinds) <= 1 else f", in {len(kinds)} different makeups"))
+    if not groups:
+        results.item("spares/reach", False, "no spare group to reach")
+        return
+
+    points = {group: [centre(cell) for cell in cells] for group, cells in groups.items()}
+    anchors = [(plain(name), centre(component)) for name, component in design["components"].items()
+               if component["master"].startswith("SDFH") and not plain(name).startswith("spare_")
+               and any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)]
+    if not anchors:
+        results.item("spares/reach", False, f"no register matches SPARE_ANCHORS ({' '.join(patterns)})")
+        return
+    worst, worst_name, worst_group = -1.0, None, None
+    for name, (x, y) in anchors:
+        best, best_group = None, None
+        for group, cells in points.items():
+            farthest = max(abs(x - cx) + abs(y - cy) for cx, cy in cells)
+            if best is None or farthest < best:
+                best, best_group = farthest, group
+        if best > worst:
+            worst, worst_name, worst_group = best, name, best_group
+    results.item("spares/reach", worst <= distance,
+                 f"{len(anchors)} control registers, the farthest {worst:.1f} um from every cell of its nearest group "
+                 f"({worst_name} to {worst_group}; at most {distance:g} um)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -460,7 +509,9 @@ def main():
         check_settings(results, options.level, settings, targets)
         if options.def_file:
             synthesized = read_instances(options.netlist) if options.netlist else None
-            check_layout(results, options.level, settings, read_def(options.def_file), read_lefs(options.lef), targets, synthesized)
+            design, lefs = read_def(options.def_file), read_lefs(options.lef)
+            check_layout(results, options.level, settings, design, lefs, targets, synthesized)
+            check_spares(results, settings, design, lefs[0])
         else:
             print(f"NOTE {options.level}: no DEF given, so outline, macros, keep-outs, pins and chains were not held")
     except (OSError, Unreadable, KeyError, ValueError, IndexError, TypeError) as error:

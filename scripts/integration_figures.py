@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the integration notes from the final layouts: outline, pins, layers, power, clock insertion, scan."""
+"""Tables of the integration notes from the final layouts: outline, pins, layers, power, clock insertion, scan, spares."""
 import argparse
 import collections
 import pathlib
@@ -59,6 +59,17 @@ def read_def(path):
     return die, pins, wiring, straps
 
 
+def read_components(path):
+    """(name, master, x, y) of every placed component, in um."""
+    text = open(path).read()
+    scale, _ = die_area(text, path)
+    found = re.findall(r"^\s*- (\S+) (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                       section(text, "COMPONENTS", path), re.M)
+    if not found:
+        sys.exit(f"{path}: no placed components")
+    return [(name, master, int(x) / scale, int(y) / scale) for name, master, x, y in found]
+
+
 def read_lef(path, macro):
     text = open(path).read()
     body = re.search(rf"^MACRO {macro}\b(.*?)^END {macro}\b", text, re.S | re.M)
@@ -73,6 +84,15 @@ def read_lef(path, macro):
             sys.exit(f"{path}: no PIN {name}")
         supplies[name] = (sorted(set(re.findall(r"LAYER (\S+) ;", pin[1]))), len(re.findall(r"RECT", pin[1])))
     return blocked, supplies
+
+
+def read_sizes(paths):
+    """{macro: (width, height)} in um of every MACRO in the LEF files."""
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+) ;", open(path).read(), re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
 
 
 def edge_of(x, y, die):
@@ -102,6 +122,7 @@ parser.add_argument("--top-def", required=True)
 parser.add_argument("--slice-def", required=True)
 parser.add_argument("--top-lef", required=True)
 parser.add_argument("--slice-lef", required=True)
+parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF files of the SRAM, for its size")
 parser.add_argument("--top-chains", required=True)
 parser.add_argument("--slice-chains", required=True)
 parser.add_argument("--top-netlist", required=True)
@@ -240,4 +261,79 @@ lines = table(["Ports", "Registers of", "Chains", "Clock", "Flops a chain"], row
 lines += ["", f"{8 * per_slice + len(top_chains)} chains and {flops:,} scan flops in all. Lockup latches: "
               f"{latches(args.top_netlist)} in the top's netlist and {latches(args.slice_netlist)} in the slice's."]
 write("integration_scan.rst", "the placed layouts' chain reports and the routed netlists", lines)
+
+# Spare cell groups by region
+
+
+def top_region(x, y, blocks):
+    west = min(bx for bx, _, _, _ in blocks)
+    east = max(bx + width for bx, _, width, _ in blocks)
+    south_top = min(by + height for _, by, _, height in blocks)
+    north_bottom = max(by for _, by, _, _ in blocks)
+    if x < west:
+        return "west column"
+    if x > east:
+        return "east column"
+    if south_top < y < north_bottom:
+        return "spine"
+    return "north margin" if y >= north_bottom else "south margin"
+
+
+def slice_region(x, y, blocks):
+    west = min(bx for bx, _, _, _ in blocks)
+    south = min(by for _, by, _, _ in blocks)
+    if y < south:
+        return "south band"
+    if x < west:
+        return "west part"
+    return "SRAM channels"
+
+
+def function_of(master):
+    return re.sub(r"x\d+(p\d+)?_ASAP7_75t_\w+$", "", master)
+
+
+rows = []
+makeup = None
+resized = {}
+for level, path, macro, region_of in (("harq_buffer", args.top_def, "harq_slice", top_region),
+                                      ("harq_slice", args.slice_def, "fakeram_256x64", slice_region)):
+    placed = read_components(path)
+    sizes = {master: size for master, size in read_sizes([args.slice_lef] + args.cell_lef).items()}
+    blocks = [(x, y) + sizes[master] for _, master, x, y in placed if master == macro]
+    if not blocks:
+        sys.exit(f"{path}: no {macro} placed")
+    groups = collections.defaultdict(list)
+    for name, master, x, y in placed:
+        found = re.fullmatch(r"(spare_g\d+)_(\w+)", name)
+        if found:
+            groups[found[1]].append((master, x, y))
+    if not groups:
+        sys.exit(f"{path}: no spare cell group")
+    kinds = {tuple(sorted(function_of(master) for master, _, _ in cells)) for cells in groups.values()}
+    if len(kinds) != 1:
+        sys.exit(f"{path}: the spare groups differ in their cells")
+    kind = collections.Counter(next(iter(kinds)))
+    if makeup not in (None, kind):
+        sys.exit("the two levels' spare groups differ in their cells")
+    makeup = kind
+    resized[level] = sum(1 for cells in groups.values() for master, _, _ in cells if not re.search(r"x1_ASAP7", master))
+    by_region = collections.defaultdict(list)
+    for group, cells in groups.items():
+        xs = [x for _, x, _ in cells]
+        ys = [y for _, _, y in cells]
+        by_region[region_of(sum(xs) / len(xs), sum(ys) / len(ys), blocks)].append((group, cells))
+    for region, members in sorted(by_region.items()):
+        points = [(x, y) for _, cells in members for _, x, y in cells]
+        numbers = sorted(int(group[7:]) for group, _ in members)
+        rows.append([level, region, ", ".join(f"g{number:02d}" for number in numbers), len(members),
+                     sum(len(cells) for _, cells in members),
+                     f"({min(x for x, _ in points):.1f}, {min(y for _, y in points):.1f}) to "
+                     f"({max(x for x, _ in points):.1f}, {max(y for _, y in points):.1f})"])
+cells_text = ", ".join(f"{count} {function}" for function, count in sorted(makeup.items()))
+lines = table(["Level", "Region", "Groups (spare_g<nn>_*)", "Groups", "Cells", "Cell origins (um)"], rows)
+lines += ["", f"Every group holds {sum(makeup.values())} cells: {cells_text}, each at drive 1 as placed. "
+              f"Repair has since resized {resized['harq_buffer']} of the top's spare flops and "
+              f"{resized['harq_slice']} of the slice's."]
+write("integration_spares.rst", "the final DEFs", lines)
 print(f"integration figures written to {args.out}")

@@ -184,9 +184,12 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 # (slice-11e); at the slow corner alone it read -36.5 ps, and its hold buffers
 # left -10.4 ps of setup in its own report (slice-12).
 ECO_LEVELS := harq_buffer
-# The ECO aims 10 ps above sign-off's setup bar: its slack read 0.3 ps at
-# top-37, and sign-off has read up to 2 ps below the ECO's own report.
-ECO_SETUP_MARGIN ?= 10
+# The ECO aims 35 ps above sign-off's setup bar. At 10 ps (its slack read
+# 0.3 ps at top-37, and sign-off has read up to 2 ps below the ECO's own
+# report) it left the top laid out on the slice with spare cells at +18.8 ps
+# (top-58), where top-56 had +37.6 ps. At 35 ps it resized 95 cells and ended
+# at +34.4 ps in its own report (top-59).
+ECO_SETUP_MARGIN ?= 35
 # The ECO ended top-50 at +5.5 ps of hold in its own session, where sign-off
 # read -0.9 ps at the fast corner (drain_ready into u_drain), so it aims at
 # 12 ps; setup had 38.6 ps to spare there.
@@ -365,6 +368,7 @@ integration-figures: final-views
 	cd $(FLOW_ROOT) && python3 scripts/integration_figures.py --run "$(LAYOUT_RUN)" --out $(INTEGRATION_DOC) \
 	  --top-def $(FLOW_BUILD)/harq_buffer/final.def --slice-def $(FLOW_BUILD)/harq_slice/final.def \
 	  --top-lef $(FLOW_BUILD)/harq_buffer/views/harq_buffer.lef --slice-lef $(SLICE_LEF) \
+	  --cell-lef $(KIT_DIR)/lef/fakeram_256x64.lef \
 	  --top-chains $(call level_chains,harq_buffer) --slice-chains $(call level_chains,harq_slice) \
 	  --top-netlist $(FLOW_BUILD)/harq_buffer/views/harq_buffer.v --slice-netlist $(SLICE_VIEWS)/harq_slice.v \
 	  --insertion $(foreach level,harq_buffer harq_slice,$(foreach corner,slow fast,$(INTEGRATION_DIR)/$(level).$(corner).log)) \

@@ -393,6 +393,9 @@ foreach entry $chosen {
   incr group
 }
 
+# Supplies of the new cells, by the rules of the power grid
+global_connect
+
 # Chain report with the flops of each chain counted again on the database
 set chain_flops {}
 foreach inst [$block getInsts] {

@@ -89,3 +89,10 @@ rel-5-slice,harq_slice,whole sign-off from an empty build folder (commit 2995839
 rel-5-top,harq_buffer,whole sign-off from an empty build folder (commit 2995839; layout of top-56),37.6,0.0,13.9,14,0,10327,358124,release.rst
 rel-5r-slice,harq_slice,release run on the rel-5 build (SIGNOFF FAIL: mutants 24 of 30),11.3,0.0,4.6,not run,0,5931,not recorded,release.rst
 rel-5r-top,harq_buffer,release run on the rel-5 build (SIGNOFF FAIL: levels),37.6,0.0,13.9,14,0,10327,358124,release.rst
+slice-14,harq_slice,GDS (first spare plan: 17 groups with a spot within 25 um; tie nets renamed),32.4 (sign-off SS),0.0,8.0 (sign-off FF),not run,0 (sign-off drc),11327,40742,spare_cells.rst
+top-57,harq_buffer,ECO and GDS (first spare plan: 30 groups; on slice-14),29.2 (ECO's own),0.0,12.9 (ECO's own),11 on 10 edges,0 (router),140446,61039,spare_cells.rst
+top-57o,harq_buffer,ECO and GDS (top-57 with a settings guide and route setup; not kept),17.0 (ECO's own),0.0,13.6 (ECO's own),34 on 31 edges,0 (router),140426,60866,top_overflow.rst
+slice-15,harq_slice,GDS (second spare plan: 34 groups; every cell within 19 um; a cover for each clock),23.2 (sign-off SS),0.0,10.0 (sign-off FF),not run,not run (router 0),11354,40946,spare_cells.rst
+top-58,harq_buffer,ECO and GDS (second spare plan: 61 groups; on slice-15; ECO aim 10 ps),18.8 (sign-off SS),0.0,15.2 (sign-off FF),11 on 9 edges,0 (router),140497,61241,spare_cells.rst
+top-58n,harq_buffer,ECO and GDS (top-58 without the top's spares; comparison only),19.6 (sign-off SS),0.0,14.1 (sign-off FF),15 on 13 edges,0 (router),140400,60509,spare_cells.rst
+top-59,harq_buffer,ECO and GDS (top-58 with the ECO aimed at 35 ps),32.3 (sign-off SS),0.0,14.6 (sign-off FF),11 on 9 edges,0 (router),140497,61241,spare_cells.rst

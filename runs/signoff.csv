@@ -10,19 +10,19 @@ harq_buffer,bench_read_latency_max,10
 harq_buffer,bench_retx_accept_bound16,11.36
 harq_buffer,bench_retx_accept_mean16,11.4
 harq_buffer,bench_retx_accept_min16,0
-harq_buffer,cell_area_um2,10326.5
+harq_buffer,cell_area_um2,10496.7
 harq_buffer,core_area_um2,198151
 harq_buffer,die_area_um2,200467
 harq_buffer,excepted_endpoints,1168
 harq_buffer,exceptions,20
-harq_buffer,hold_slack_ns,0.01386
+harq_buffer,hold_slack_ns,0.01225
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,342.057
-harq_buffer,setup_slack_ns,0.037556
-harq_buffer,synth_cells,42764
-harq_buffer,timed_endpoints,63044
-harq_buffer,wire_length_um,1.26495e+06
+harq_buffer,power_mw,344.216
+harq_buffer,setup_slack_ns,0.029071
+harq_buffer,synth_cells,42695
+harq_buffer,timed_endpoints,63260
+harq_buffer,wire_length_um,1.27691e+06
 harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_min16,16
@@ -34,15 +34,15 @@ harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
 harq_slice,bench_retx_accept_mean16,11.4
 harq_slice,bench_retx_accept_min16,0
-harq_slice,cell_area_um2,5931.26
+harq_slice,cell_area_um2,6059.59
 harq_slice,core_area_um2,15838.5
 harq_slice,die_area_um2,16402.5
 harq_slice,excepted_endpoints,0
 harq_slice,exceptions,4
-harq_slice,hold_slack_ns,0.004592
+harq_slice,hold_slack_ns,0.003911
 harq_slice,period_ns,0.943
-harq_slice,power_mw,39.9588
-harq_slice,setup_slack_ns,0.011281
+harq_slice,power_mw,40.1776
+harq_slice,setup_slack_ns,0.029072
 harq_slice,synth_cells,34332
-harq_slice,timed_endpoints,27970
-harq_slice,wire_length_um,344376
+harq_slice,timed_endpoints,28106
+harq_slice,wire_length_um,347987

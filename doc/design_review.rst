@@ -14,7 +14,9 @@ a review of the top's fourth size change (clock gates, a 26-beat FIFO,
 settings without column copies, stored complements), made on its RTL
 before the layout. Rows LQ-1 to LQ-3 are a fault that a new bench phase
 showed and a review of its fix, made on the fix's RTL while its first
-layout was signed off. The last column gives the
+layout was signed off. Rows SP-1 to SP-7 are from a review of the spare
+cell plan, made on its first layouts (17 groups in the slice and 30 at the
+top) before the plan was changed. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -612,3 +614,67 @@ models. A test that has not been run says so.
        has no room.
      - none (a rule for the store)
      - stated
+   * - SP-1
+     - The rule held only to a group's spot, measured from the register's
+       origin, with no margin (24.9 um at most against 25). The group's
+       5.8 um of cells started 4 um west of the spot, so 15 slice and 164
+       top control registers had no group whose every cell was within the
+       distance (worst ``u_read.rd_rsp_data[56]`` at 27.5 um).
+     - medium
+     - The rule now holds every cell of a group, centre to centre, after
+       legalization. The cells stand in two rows centred on the spot, and
+       a spot reaches the rule's distance less 4 um.
+     - floorplan check ``spares/reach`` on both placed layouts
+     - see the release runs; it fails on a DEF whose spares are renamed
+       away (``make check-floorplan-selftest``)
+   * - SP-2
+     - A group's flops took the clock of its nearest register, and the
+       cover ignored clocks, so 314 of the top's 459 APB registers had no
+       APB-clock spare flop within the distance (worst
+       ``u_apb.status_inverted[123]`` at 44.5 um).
+     - medium
+     - The cover runs for each clock apart, and each group's flops take its
+       clock.
+     - the spare stage's report (groups by clock)
+     - six APB-clock groups at the top, every APB register reached
+   * - SP-3
+     - The distance came from the NAND2x1. The AO22x1 mux is slower and
+       took 110 ps with the detour at 25 um, over the budget of 94 ps.
+     - low
+     - The distance comes from the slowest cell of the group, the AO22x1,
+       93.5 ps at 19 um.
+     - recomputed from the SS Liberty and the platform's wire RC
+     - 19 um
+   * - SP-4
+     - The top's scan shift simulation had not been run on the layout with
+       spares, so the documents' claim that shift tests the spare flops
+       rested on the slice alone.
+     - medium
+     - The scan shift simulation runs on both levels in ``make signoff``.
+     - scan shift of both levels
+     - see the release runs
+   * - SP-5
+     - The stage added its spliced flops to the chain report, so a second
+       run of detailed placement alone from the resized database would
+       count them twice.
+     - low
+     - The stage counts every chain again on the database and writes that
+       count.
+     - a rerun of placement
+     - the report equals the chains traced in the DEF
+   * - SP-6
+     - The slice's build folder held reports of a later placement than its
+       routed database (the same content, another run).
+     - low
+     - None in the flow, since the content is the same. The release is
+       built from an empty build folder.
+     - the release build
+     - one run
+   * - SP-7
+     - The generated spare table named a run (``test``) that is not
+       recorded.
+     - low
+     - The table is generated again from the release build with its run's
+       name.
+     - ``make integration-figures``
+     - see the release runs

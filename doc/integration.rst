@@ -226,6 +226,25 @@ once it has filled. At the top each slice instance is simulated from the
 slice's own netlist, so chains 0 to 95 are checked through the slices. Each
 chain's length and polarity is listed in ``build/scan/<level>/result.txt``.
 
+Spare cells
+-----------
+
+Both levels carry groups of twelve spare cells for metal-only fixes,
+placed by the control registers so that each of them has every cell of a
+group within 19 um (Specification of the soft-bit combining buffer,
+section Spare cells). Every spare is named ``spare_g<nn>_<cell>`` and its inputs are on
+the group's tie net ``spare_g<nn>_low``. The gates and ties are dont_touch
+in the routed databases. The spare flops are clocked from the tree of their
+group's clock and sit on the scan chains of that clock. The table gives the groups by region, from the
+routed layouts.
+
+.. include:: generated/integration_spares.rst
+
+A metal-only fix of the slice changes the one slice layout, and so all
+eight copies at once: it must be correct in every copy, and the top and its
+flat timing must be signed off again with the new slice views. A fix at the
+top changes only the top's own layout.
+
 The SRAM's views
 ----------------
 

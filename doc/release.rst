@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 carries spare cells for metal-only fixes at both levels, so
+the slice is a new hard macro (slice-16) and the top is laid out on it
+again (top-60). The RTL, the testbenches and the constraints are those of
+1.3, and the ports behave as in 1.3, cycle for cycle in the testbench's
+twelve runs.
+
+* Both levels hold groups of twelve spare cells (a tie cell, two
+  inverters, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 as the mux
+  and two scan flops), placed after global placement so that every control
+  register has every cell of a group within 19 um. The slice has 34 groups
+  (408 cells) and the top 54 (648 cells). The gates wait on their tie
+  cells and are dont_touch. The flops are clocked from their group's clock
+  and sit on the scan chains (Specification, section Spare cells). The
+  integration notes list the groups by region.
+* The floorplan check holds both placed layouts to the spare rule, and
+  ``make cell-counts`` counts the spares apart from the derived sizes.
+* The top's routed-database ECO aims at +35 ps of setup, in place of
+  +10 ps, to take back margin that the new slice's views cost the top.
+
+Figures of 1.4
+~~~~~~~~~~~~~~
+
+The figures come from run rel-6, one ``make signoff`` in a clone of commit
+RELEASE_BUILD with an empty build folder, and from ``signoff run
+--release`` on each level on that build (rel-6r). The release commit
+differs from RELEASE_BUILD in documents and run records.
+
+=============================  =============================================
+Exit criterion                 rel-6
+=============================  =============================================
+Both levels pass sign-off      RESULT_ORDINARY
+Release bars (rel-6r)          RESULT_RELEASE
+Workload, requirement 2        llr_accept_min16 16 (at least 15)
+Workload, read bound           read_latency_max 10 (at most 10)
+Withdrawn macro fails          the build that instantiates fakeram_256x128
+                               fails (make test-withdrawn)
+=============================  =============================================
+
+FIGURES_PARAGRAPH
+
+What is open in 1.4
+~~~~~~~~~~~~~~~~~~~
+
+Neither level is signed off, for the reasons of 1.3. The slice's mutation
+check caught 25 of 30 mutants against 26, and 24 by the design's own bench
+alone, which is what a release counts, and the top's levels check stays
+open while the slice is open. The global route of the top leaves 11
+tracks of overflow on 9 gcell edges (14 on 13 in 1.3) at the slices' spine
+corners and at slice 7's clock pin, which the detailed route resolves.
+Each stands in ``signoff/pending`` with its figure and cause.
+
+Weaknesses known in 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.3 stand. Added:
+
+* No metal-only fix has been made on either layout, so the spares' reach
+  from the routing layers rests on their pins and tie wires, not on a
+  routed change. The spare gates' own faults are not tested, and the spare
+  flops are tested only through their chains.
+* The slice's hold margin at the fast corner is 3.9 ps, on the settings
+  input ``cfg_level[17]`` (4.6 ps on ``load_data[20]`` in 1.3), and flat
+  timing reads +8.8 ps of setup at the slow corner and +3.0 ps of hold at
+  the fast corner (+21.9 and +9.9 ps in 1.3).
+* The top's worst setup path is the HARQ load input ``load_req_ready``
+  into the load request register, where hold repair puts a delay cell in
+  front of the register, and the ECO's setup aim of +35 ps is not reached
+  there.
+
 Release 1.3
 -----------
 

@@ -759,6 +759,105 @@ top      llr0, llr1, load          dec, drain           apb, clocks, resets, sca
 
 The slice routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry groups of spare cells, so that a small logic fix found
+after hand-off can be made in metal alone. For the slice this matters most,
+because a change of its base layers would be a new hard macro under all
+eight copies. Every group holds the same twelve cells of the kit's RVT
+library, set in two rows of six.
+
+==============  =====  =========================================================
+Cell            Count  Use
+==============  =====  =========================================================
+TIELOx1         1      holds every input of the group at 0
+INVx1           2      inverters, and the select inverter of the mux
+NAND2x1         2
+NOR2x1          2
+AOI21x1         1
+OAI21x1         1
+AO22x1          1      two-to-one mux with one inverter (the kit has no mux cell)
+SDFHx1          2      scan flops
+==============  =====  =========================================================
+
+The gates' outputs are open and their inputs wait on the tie cell. Gates and
+ties are dont_touch, so that repair neither uses nor removes them. The flops
+are not, because the tree builder stops on a dont_touch flop. Each spare is
+named ``spare_g<nn>_<cell>`` (for example ``spare_g07_nand1``), and the tie
+net is ``spare_g<nn>_low``, so an ECO script finds them with
+``get_cells spare_g*``.
+
+A late fix most often touches control logic, so the groups are placed by
+the control registers, which the flow finds by name. In the slice these are
+the set-up, tracker, load slots, bank queues, word issue, the combiner's
+command and pick registers and the read and drain ports. At the top they
+are the parsers, splitters, allocator, load and read units and the APB and
+configuration registers.
+
+The distance rule comes from the slow corner's wire. A fix that adds one
+gate pays the gate and the wire to its group and back, and we allow that a
+tenth of the period (94 ps). The slowest cell of the group is the AO22x1.
+At SS with a 40 ps input slew and one gate input as its load, it takes
+90.5 ps with 2d of signal wire (32 ohm and 0.17 fF a micron) at d = 20 um,
+plus 5.7 ps of wire delay, 96 ps in all, and 93.5 ps at 19 um. The NAND2x1
+takes 29 ps into one pin and 79 ps at 20 um. So every control register must
+have every cell of a group within 19 um, measured Manhattan between cell
+centres after legalization, and the floorplan check holds both placed
+layouts to that (``spares/reach``).
+
+The spare stage (``flow/spare_cells.tcl``) runs once global placement and
+its repairs are done and before detailed placement, so that the clock tree
+sees the flops. It lays candidate spots on a 5 um grid over the placement
+rows, which leave out the SRAMs, the slices and the channels between
+slices, so no group stands in a channel or on a macro. For each clock it
+then picks spots greedily, each time the one that reaches the most control
+registers of that clock not yet reached, weighted against spots where the
+cells around already fill much of the rows (the weight is 1.2 less the
+local density over 15 × 15 um). A spot reaches 15 um, the rule's 19 um less
+4 um for the group's own extent (about 3 × 0.5 um) and the legalizer's
+moves. In the placed layouts every spare's origin ended within 2.8 um of
+its spot. A register that
+global placement left over a macro gets the spot nearest to it, since the
+legalizer moves it out to the rows there. The group's cells are set on the
+spot's row and the row above, centred on the spot, and the detailed placer
+legalizes them with the rest.
+
+The count follows from the rule. The slice's 2,438 control registers need
+34 groups (408 cells, 1.2% of its 34,332 synthesized cells), and the top's
+4,462 need 54 (648 cells, 1.5% of its own 42,695). The starting figure of
+1% was not a bound, since fewer groups would leave registers out of reach.
+In the slice, 16 groups stand in the west part with the ingress, steering
+and set-up logic, 11 in the south band by the bank queues and the combiner,
+and 7 in the SRAM channels by the read and drain ports. At the top, 41 are
+in the west column by the parsers, splitters, allocator and load unit (four
+of them on the APB clock, by the APB registers at its north end), 9 in the
+spine and 4 in the east column by the read unit.
+
+Each spare flop is clocked from the root of its group's clock (``clk``, or
+``pclk`` for the APB groups), so a fix can give it any enable through its D
+input. It sits on a scan chain of its clock: it is spliced into the chain
+link nearest its group, and its scan enable comes from that link's flop. A
+fix that takes a spare flop into use then keeps full scan without a new
+stitch, and shift tests the spares' own flops too. The longest chain grows
+from 545 to 557 flops in the slice and from 519 to 534 at the top, under
+the limit of 600.
+
+The spares are counted apart from the logic. The outlines come from the
+synthesized cells at the starting utilization, so they did not change, and
+the floorplan check counts only the synthesized instances for it. The
+placed density and the placement check see the spares as placed cells
+(about 54 um² in the slice and 85 um² at the top). ``make cell-counts``
+counts them apart from the derived sizes. Power and IR drop include them.
+The gates are static, so they add leakage only, and the flops add their
+clock pins' power.
+
+A metal-only fix reaches each group from the routing layers. Every spare's
+pins are on M1, inside the cell, as every other cell's, and the tie nets
+are routed from M2 up. A fix cuts the tie wire at the pins that it needs and
+routes new wires and vias from M2 up, leaving the cells, the rows and M1 as
+they are. The integration notes list the groups by region.
+
 Clocking and scan
 -----------------
 
@@ -804,7 +903,8 @@ its own port pair (``scan_in[12s+c]``) and adds 27 chains of its own, so the
 scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
 bit 122 its chain on pclk. At top-37 the top's own logic had 15,094 flops
 on clk and 462 on pclk, and 25 clk chains gave one of 604, so it has 26.
-At top-56 it has 13,949 scan flops and its longest chain is 519. Shift runs
+At top-60 it has 14,057 scan flops, 108 of them spare flops, and its longest
+chain is 534. Shift runs
 at 100 MHz.
 
 Power
@@ -849,8 +949,8 @@ its limits with that margin.
 
 The slice's own power and IR-drop runs take their activity from the
 testbench's workload run with the slice standing as ``u_slice0``, which is
-the busiest of the eight in the table above (16.8 mW, against 13.5 to
-16.5 mW for the others), and the top counts every copy at that figure. The
+the busiest of the eight in the table above (17.0 mW, against 13.7 to
+16.7 mW for the others), and the top counts every copy at that figure. The
 slice's own testbench has no workload run, so it gives no power figure.
 
 Kit set-up

@@ -625,8 +625,8 @@ models. A test that has not been run says so.
        legalization. The cells stand in two rows centred on the spot, and
        a spot reaches the rule's distance less 4 um.
      - floorplan check ``spares/reach`` on both placed layouts
-     - see the release runs; it fails on a DEF whose spares are renamed
-       away (``make check-floorplan-selftest``)
+     - pass: 17.5 um in the slice and 18.5 um at the top (rel-6); fails on
+       a DEF whose spares are renamed away (``make check-floorplan-selftest``)
    * - SP-2
      - A group's flops took the clock of its nearest register, and the
        cover ignored clocks, so 314 of the top's 459 APB registers had no
@@ -636,7 +636,8 @@ models. A test that has not been run says so.
      - The cover runs for each clock apart, and each group's flops take its
        clock.
      - the spare stage's report (groups by clock)
-     - six APB-clock groups at the top, every APB register reached
+     - four APB-clock groups at the top (rel-6), every APB register within
+       15 um of a spot of its clock
    * - SP-3
      - The distance came from the NAND2x1. The AO22x1 mux is slower and
        took 110 ps with the detour at 25 um, over the budget of 94 ps.
@@ -652,7 +653,7 @@ models. A test that has not been run says so.
      - medium
      - The scan shift simulation runs on both levels in ``make signoff``.
      - scan shift of both levels
-     - see the release runs
+     - pass: 12 and 123 chains (rel-6), longest 557 and 534
    * - SP-5
      - The stage added its spliced flops to the chain report, so a second
        run of detailed placement alone from the resized database would
@@ -660,8 +661,9 @@ models. A test that has not been run says so.
      - low
      - The stage counts every chain again on the database and writes that
        count.
-     - a rerun of placement
-     - the report equals the chains traced in the DEF
+     - scan shift of both levels, which holds each chain's traced length
+       to the report
+     - pass: every chain's report count equals its trace (rel-6)
    * - SP-6
      - The slice's build folder held reports of a later placement than its
        routed database (the same content, another run).
@@ -677,4 +679,4 @@ models. A test that has not been run says so.
      - The table is generated again from the release build with its run's
        name.
      - ``make integration-figures``
-     - see the release runs
+     - generated from slice-16 and top-60, the layouts of rel-6

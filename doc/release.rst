@@ -27,22 +27,53 @@ Figures of 1.4
 ~~~~~~~~~~~~~~
 
 The figures come from run rel-6, one ``make signoff`` in a clone of commit
-RELEASE_BUILD with an empty build folder, and from ``signoff run
+36d8c4d with an empty build folder, and from ``signoff run
 --release`` on each level on that build (rel-6r). The release commit
-differs from RELEASE_BUILD in documents and run records.
+differs from 36d8c4d in documents and run records. In rel-6 the top's
+sign-off run was killed when memory ran out at fourteen jobs, and it was
+made again on the same build at twelve, as in the earlier releases
+(``runs/release.rst``).
 
 =============================  =============================================
 Exit criterion                 rel-6
 =============================  =============================================
-Both levels pass sign-off      RESULT_ORDINARY
-Release bars (rel-6r)          RESULT_RELEASE
+Both levels pass sign-off      no: harq_slice SIGNOFF OPEN (mutants, 25 of
+                               30 against 26), harq_buffer SIGNOFF OPEN
+                               (levels, while the slice is open)
+Release bars (rel-6r)          no: harq_slice SIGNOFF FAIL (mutants, 24
+                               of 30 by the design's bench alone),
+                               harq_buffer SIGNOFF FAIL (levels, since the
+                               slice fails); every other check passes
 Workload, requirement 2        llr_accept_min16 16 (at least 15)
 Workload, read bound           read_latency_max 10 (at most 10)
 Withdrawn macro fails          the build that instantiates fakeram_256x128
                                fails (make test-withdrawn)
 =============================  =============================================
 
-FIGURES_PARAGRAPH
+The top's size check passes at 41,417 logic cells of its own (42,000 at
+most). Power at the typical corner from the workload with the eight slices
+is 152.3 mW by ``make power`` (150.3 mW in 1.3), of which the top's own
+cells take 28.1 mW. The sign-off's power check gives 344.2 mW for the top
+with its slices, the figure that the IR-drop analysis took, with each slice
+at the 40.18 mW of its own run (its SRAMs at their Liberty figure plus
+1.2 mW), whose activity is that of the top's workload with the slice as
+``u_slice0``, the busiest of the eight (17.0 mW by ``make power``).
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 harq_slice 1.3  harq_slice 1.4  harq_buffer     harq_buffer
+                                                       1.3             1.4
+=====================  ==============  ==============  ==============  ==============
+Spare groups (cells)   none            34 (408)        none            54 (648)
+Setup, SS              +11.3 ps        +29.1 ps        +37.6 ps        +29.1 ps
+Hold, FF               +4.6 ps         +3.9 ps         +13.9 ps        +12.3 ps
+Clock slew             32.3 ps         26.5 ps         32.2 ps         33.9 ps
+Port skew              14.6 ps         21.2 ps         25.0 ps         15.2 ps
+Static IR drop         0.69%           0.60%           1.51%           1.52%
+=====================  ==============  ==============  ==============  ==============
+
+Flat timing across both levels reads +8.8 ps of setup at the slow corner
+and +3.0 ps of hold at the fast corner (+21.9 and +9.9 ps in 1.3). The
+placed slice, spares and all, is equal to its RTL by the equivalence check.
 
 What is open in 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -50,9 +81,10 @@ What is open in 1.4
 Neither level is signed off, for the reasons of 1.3. The slice's mutation
 check caught 25 of 30 mutants against 26, and 24 by the design's own bench
 alone, which is what a release counts, and the top's levels check stays
-open while the slice is open. The global route of the top leaves 11
-tracks of overflow on 9 gcell edges (14 on 13 in 1.3) at the slices' spine
-corners and at slice 7's clock pin, which the detailed route resolves.
+open while the slice is open. The global route of the top leaves 9
+tracks of overflow on 8 gcell edges (14 on 13 in 1.3) at the channel mouths
+and the slices' spine corners and at slice 7's clock pin, which the
+detailed route resolves.
 Each stands in ``signoff/pending`` with its figure and cause.
 
 Weaknesses known in 1.4

@@ -218,14 +218,15 @@ saturates, adds and requantizes a code (5,262 cells). The row pipeline
 of entries through four stages (10,041 cells). The direct load write adds
 the tracker, the spare issue word and the direct queue (2,406 cells).
 
-At the top, the two ingress units hold 17,664 cells: each has a 26-beat
+At the top, the two ingress units hold 17,583 cells: each has a 26-beat
 FIFO of 66-bit words (about 2,700 cells) and a header parser of about 5,800
 cells, whose three dividers and reciprocal products finish a header within
-16 beats. The four column units hold 11,060 cells, most of them the
+16 beats. The four column units hold 10,881 cells, most of them the
 two-entry clock-gated stages of the LLR, load and drain buses and the read
 multiplexers. The top has 14,129 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000, and the build gives 41,486 (top-56). Each attempt has a run
+the locked 28,000, and the build gives 41,417 (top-60, 41,486 at top-56
+before the slice's spares changed its views). Each attempt has a run
 record: the free register policy (2,187 fewer at top-48), the clock-gated
 elastic stages (55,329 to 48,356 at synthesis, 47,645 at top-52) and a
 shorter FIFO, which was not made at first. The fourth attempt, clock gates
@@ -815,24 +816,28 @@ then picks spots greedily, each time the one that reaches the most control
 registers of that clock not yet reached, weighted against spots where the
 cells around already fill much of the rows (the weight is 1.2 less the
 local density over 15 × 15 um). A spot reaches 15 um, the rule's 19 um less
-4 um for the group's own extent (about 3 × 0.5 um) and the legalizer's
+4 um for the group's own extent (about 3.1 × 0.54 um) and the legalizer's
 moves. In the placed layouts every spare's origin ended within 2.8 um of
-its spot. A register that
-global placement left over a macro gets the spot nearest to it, since the
-legalizer moves it out to the rows there. The group's cells are set on the
-spot's row and the row above, centred on the spot, and the detailed placer
-legalizes them with the rest.
+its spot. A register that global placement left over a macro gets the spot
+nearest to it, since the legalizer moves it out to the rows there. In the
+slice one register of the load slots was left over an SRAM, and its nearest
+spot (93.6, 88.6 um) already had a group, so two groups stand there. The
+group's cells are set on the spot's row and the row above, centred on the
+spot, and the detailed placer legalizes them with the rest.
 
 The count follows from the rule. The slice's 2,438 control registers need
 34 groups (408 cells, 1.2% of its 34,332 synthesized cells), and the top's
 4,462 need 54 (648 cells, 1.5% of its own 42,695). The starting figure of
 1% was not a bound, since fewer groups would leave registers out of reach.
-In the slice, 16 groups stand in the west part with the ingress, steering
-and set-up logic, 11 in the south band by the bank queues and the combiner,
-and 7 in the SRAM channels by the read and drain ports. At the top, 41 are
-in the west column by the parsers, splitters, allocator and load unit (four
-of them on the APB clock, by the APB registers at its north end), 9 in the
-spine and 4 in the east column by the read unit.
+Where control registers are dense the groups stand a median of about 10 um
+(slice) and 12 um (top) from their nearest neighbour, and up to 40 um and
+35 um apart where they are few. In the slice, 16 groups stand in the west
+part with the ingress, steering and set-up logic, 11 in the south band by
+the bank queues and the combiner, and 7 in the SRAM channels by the read
+and drain ports. At the top, 41 are in the west column by the parsers,
+splitters, allocator and load unit (four of them on the APB clock, by the
+APB registers at its north end), 9 in the spine and 4 in the east column by
+the read unit.
 
 Each spare flop is clocked from the root of its group's clock (``clk``, or
 ``pclk`` for the APB groups), so a fix can give it any enable through its D
@@ -904,8 +909,7 @@ scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
 bit 122 its chain on pclk. At top-37 the top's own logic had 15,094 flops
 on clk and 462 on pclk, and 25 clk chains gave one of 604, so it has 26.
 At top-60 it has 14,057 scan flops, 108 of them spare flops, and its longest
-chain is 534. Shift runs
-at 100 MHz.
+chain is 534. Shift runs at 100 MHz.
 
 Power
 -----
@@ -939,13 +943,14 @@ so the top's row holds its own cells only.
 .. include:: generated/power.rst
 
 The SRAM figures, and the total that holds them, are estimates. The IR-drop
-analysis of run rel-5 took more than this. The slice's run counted each SRAM
-at its Liberty figure plus 1.2 mW, 39.96 mW a slice in all, and the top's
-run took its own cells at 22.4 mW (28.3 mW before the top's fourth size
-change, which gates the parsers' registers) and the eight slices at 39.96
-mW each (342.1 mW), on the same workload at TT. The drop was 1.51% on VDD and
-1.46% on VSS at the top, and 0.64% and 0.69% in the slice, so the grid keeps
-its limits with that margin.
+analysis of run rel-6 took more than this. The slice's run counted each SRAM
+at its Liberty figure plus 1.2 mW, 40.18 mW a slice in all, and the top's
+run took its own cells at 22.8 mW and the eight slices at 40.18 mW each
+(344.2 mW), on the same workload at TT. The drop was 1.52% on VDD and
+1.47% on VSS at the top, and 0.42% and 0.60% in the slice, so the grid keeps
+its limits with that margin. The workload sets no activity on the spare
+flops (108 at the top, 68 in each slice), since the RTL has none, and
+their data pins hold the tie's constant.
 
 The slice's own power and IR-drop runs take their activity from the
 testbench's workload run with the slice standing as ``u_slice0``, which is

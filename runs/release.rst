@@ -1,6 +1,219 @@
 Release runs
 ============
 
+Run rel-6: one make signoff from an empty build folder
+------------------------------------------------------
+
+rel-6 ran ``make signoff THREADS=14 FLOW_THREADS=4`` in a clone of commit
+36d8c4d with an empty build folder, the build of release 1.4 with the spare
+cells. It rebuilt both levels to GDS (their final DEFs are the same files
+as those of slice-16 and top-60, which whole runs with ``--record`` had
+signed off in a clone of 64bc7cf), ran the sign-off command on the slice
+and then on the top, and ran the project's own checks and the hand-off
+folder, in 35 minutes. The top's sign-off run was killed by the kernel
+when memory ran out (``Out of memory: Killed process 26053 (python3)``,
+16 GB resident at fourteen jobs), so ``make`` ended with exit 2 while every
+other step passed. The top's run was then made again on the same build
+with twelve jobs, as the earlier releases ran it (``signoff run
+signoff/harq_buffer.toml -j 12``, exit 0 after 2336 s). An earlier attempt of rel-6 had
+stopped in the top's DRC when the disk filled (``Write error on file:
+.../drc//window127.gds (errno=28)``), after the slice had given the same
+verdict as below; the build folders of earlier runs were removed and rel-6
+was started again from a fresh clone. The lines below are copied from the
+logs.
+
+harq_slice::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 11 s
+  PASS  size         2 of 2 items passed, 18 s
+  PASS  structure    7 of 7 items passed, 18 s
+  PASS  grid         7 of 7 items passed, 18 s
+  PASS  macros       7 of 7 items passed, 34 s
+  PASS  crossings    2 of 2 items passed, 51 s
+  PASS  design       14 of 14 items passed, 55 s
+  PASS  equiv        6 of 6 items passed, 101 s
+  PASS  parasitics   3 of 3 items passed, 109 s
+  PASS  electrical   13 of 13 items passed, 110 s
+  PASS  slack        36 of 36 items passed, 112 s
+  PASS  corners      11 of 11 items passed, 112 s
+  PASS  lvs          7 of 7 items passed, 126 s
+  PASS  coverage     3 of 3 items passed, 192 s
+  PASS  bench        15 of 15 items passed, 204 s
+  PASS  routing      6 of 6 items passed, 244 s
+  PASS  drc          3 of 3 items passed, 291 s
+  PASS  gatesim      24 of 24 items passed, 490 s
+  PASS  rtl          7 of 7 items passed, 536 s
+  PASS  exceptions   3 of 3 items passed, 555 s
+  PASS  constrained  19 of 19 items passed, 555 s
+  PASS  clocks       10 of 10 items passed, 555 s
+  PASS  sdc          20 of 20 items passed, 556 s
+  OPEN  mutants      1 of 2 items passed, 613 s
+  PASS  power        3 of 3 items passed, 622 s
+  PASS  ir           2 of 2 items passed, 654 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF OPEN harq_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer (the run made again)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 24 s
+  PASS  placement    4 of 4 items passed, 37 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  design       14 of 14 items passed, 60 s
+  PASS  crossings    5 of 5 items passed, 103 s
+  PASS  equiv        6 of 6 items passed, 154 s
+  PASS  bench        16 of 16 items passed, 171 s
+  PASS  electrical   13 of 13 items passed, 198 s
+  PASS  parasitics   3 of 3 items passed, 200 s
+  PASS  corners      11 of 11 items passed, 203 s
+  PASS  slack        36 of 36 items passed, 205 s
+  PASS  coverage     3 of 3 items passed, 205 s
+  PASS  grid         7 of 7 items passed, 273 s
+  PASS  macros       7 of 7 items passed, 400 s
+  PASS  power        4 of 4 items passed, 541 s
+  PASS  gatesim      24 of 24 items passed, 646 s
+  PASS  rtl          7 of 7 items passed, 724 s
+  PASS  routing      6 of 6 items passed, 814 s
+  PASS  lvs          7 of 7 items passed, 826 s
+  PASS  exceptions   3 of 3 items passed, 881 s
+  PASS  clocks       16 of 16 items passed, 881 s
+  PASS  constrained  19 of 19 items passed, 882 s
+  PASS  sdc          21 of 21 items passed, 882 s
+  PASS  ir           2 of 2 items passed, 1090 s
+  PASS  mutants      2 of 2 items passed, 1848 s
+  PASS  drc          3 of 3 items passed, 2325 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF OPEN harq_buffer (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks::
+
+  floorplan harq_slice: 19 passed, 0 failed
+  floorplan harq_buffer: 20 passed, 0 failed
+  PASS harq_slice: SLVT 0.0% of 34329 cells (at most 25%); RVT 26775, LVT 7554
+  PASS harq_buffer: SLVT 0.0% of 42695 cells (at most 25%); RVT 36966, LVT 5729
+  placed: harq_slice 38050, harq_buffer 53589 of its own, spare cells apart (harq_slice 408, harq_buffer 648, 3912 in all)
+  PASS harq_slice: 34332 synthesized cells, derived 34300 (+0%, within 20%); the mission's estimate is 22000 (+56%)
+  PASS harq_buffer: 42695 synthesized cells of its own, derived 43000 (-1%, within 20%); the mission's estimate is 14000 (+205%)
+  PASS placed: 357989 placed logic instances, 8 slices and the top, derived 358200 (-0%, within 20%); the mission's estimate is 190000 (+88%)
+  scan_shift harq_slice: 12 chains, 12 passed, 0 failed
+  scan_shift harq_buffer: 123 chains, 123 passed, 0 failed
+  func slow setup: u_slice4/u_steer.g_row[0].s2_count[2]$_DFF_P_ -> u_slice4/u_position.distance[14]$_DFF_P_, slack 8.8
+  func slow hold:  llr1_data[61] -> g_codeword[1].u_ingress.u_skid.g_alternate.g_entry[0].data[61]$_DFF_P_, slack 15.8
+  func fast setup: u_load.u_request.out_valid$_SDFF_PP0_ -> load_req_valid, slack 230.8
+  func fast hold:  drain_ready -> u_drain.invalidate_sent$_SDFF_PP0_, slack 3.0
+  shift slow setup: apb_addr[9] -> u_apb.apb_rdata[30]$_DFF_P_, slack 4749.1
+  shift slow hold:  llr1_data[61] -> g_codeword[1].u_ingress.u_skid.g_alternate.g_entry[0].data[61]$_DFF_P_, slack 15.8
+  shift fast setup: apb_addr[9] -> u_apb.apb_rdata[30]$_DFF_P_, slack 5129.5
+  shift fast hold:  drain_ready -> u_drain.invalidate_sent$_SDFF_PP0_, slack 3.0
+  FLAT TIMING PASS
+  withdrawn: PASS, fakeram_256x128 is missing from build/kit/asap7 and stops synthesis
+  PASS harq_slice: GDS bounding box matches the LEF outline within 0.001 um
+  PASS harq_buffer: GDS bounding box matches the LEF outline within 0.001 um
+
+Run rel-6r: the release bars on the same build
+----------------------------------------------
+
+``signoff run --release`` on each level on the rel-6 build, the slice first,
+each with its own ``--out`` (the slice exit 1 after 910 s, the top exit 1 after 2378 s).
+
+harq_slice::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 14 s
+  PASS  grid         7 of 7 items passed, 20 s
+  PASS  size         2 of 2 items passed, 21 s
+  PASS  structure    7 of 7 items passed, 22 s
+  PASS  macros       7 of 7 items passed, 29 s
+  PASS  design       14 of 14 items passed, 68 s
+  PASS  crossings    2 of 2 items passed, 89 s
+  PASS  lvs          7 of 7 items passed, 180 s
+  PASS  electrical   13 of 13 items passed, 212 s
+  PASS  parasitics   3 of 3 items passed, 215 s
+  PASS  corners      11 of 11 items passed, 216 s
+  PASS  slack        36 of 36 items passed, 216 s
+  PASS  equiv        6 of 6 items passed, 301 s
+  PASS  bench        15 of 15 items passed, 350 s
+  PASS  routing      6 of 6 items passed, 408 s
+  PASS  coverage     3 of 3 items passed, 506 s
+  PASS  drc          3 of 3 items passed, 531 s
+  PASS  rtl          7 of 7 items passed, 604 s
+  PASS  gatesim      24 of 24 items passed, 700 s
+  PASS  constrained  19 of 19 items passed, 811 s
+  PASS  exceptions   3 of 3 items passed, 811 s
+  PASS  clocks       10 of 10 items passed, 811 s
+  PASS  sdc          20 of 20 items passed, 811 s
+  FAIL  mutants      1 of 2 items passed, 856 s
+  PASS  power        3 of 3 items passed, 870 s
+  PASS  ir           2 of 2 items passed, 905 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF FAIL harq_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+harq_buffer::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 30 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 46 s
+  PASS  structure    7 of 7 items passed, 48 s
+  PASS  design       14 of 14 items passed, 69 s
+  PASS  crossings    5 of 5 items passed, 107 s
+  PASS  equiv        6 of 6 items passed, 158 s
+  PASS  bench        16 of 16 items passed, 189 s
+  PASS  parasitics   3 of 3 items passed, 200 s
+  PASS  electrical   13 of 13 items passed, 201 s
+  PASS  corners      11 of 11 items passed, 206 s
+  PASS  slack        36 of 36 items passed, 208 s
+  PASS  coverage     3 of 3 items passed, 210 s
+  PASS  grid         7 of 7 items passed, 263 s
+  PASS  macros       7 of 7 items passed, 391 s
+  PASS  gatesim      24 of 24 items passed, 555 s
+  PASS  power        4 of 4 items passed, 634 s
+  PASS  rtl          7 of 7 items passed, 794 s
+  PASS  lvs          7 of 7 items passed, 848 s
+  PASS  exceptions   3 of 3 items passed, 954 s
+  PASS  clocks       16 of 16 items passed, 960 s
+  PASS  constrained  19 of 19 items passed, 960 s
+  PASS  sdc          21 of 21 items passed, 960 s
+  PASS  ir           2 of 2 items passed, 1064 s
+  PASS  routing      6 of 6 items passed, 1105 s
+  PASS  mutants      2 of 2 items passed, 1806 s
+  PASS  drc          3 of 3 items passed, 2369 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF FAIL harq_buffer (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+At the release bars the slice's mutation check counts 24 of 30 (80%) by
+the top's testbench alone, and its coverage 98.4% of lines and 97.2% of
+branches by the same bench. The top's own checks all pass the release
+bars (mutants 29 of 30 and 18 of 20, coverage 97.3% and 96.5%), and its
+levels check fails because the slice's release run fails. The twelve bench
+runs took 34.0 s of wall time in the slice's ordinary run and 32.6 s in the
+top's, summed from the simulator's closing lines, and 69.0 s in the slice's
+release run. Why that run was slower was not found.
+
 Run rel-5: one make signoff from an empty build folder
 ------------------------------------------------------
 

@@ -96,3 +96,9 @@ slice-15,harq_slice,GDS (second spare plan: 34 groups; every cell within 19 um; 
 top-58,harq_buffer,ECO and GDS (second spare plan: 61 groups; on slice-15; ECO aim 10 ps),18.8 (sign-off SS),0.0,15.2 (sign-off FF),11 on 9 edges,0 (router),140497,61241,spare_cells.rst
 top-58n,harq_buffer,ECO and GDS (top-58 without the top's spares; comparison only),19.6 (sign-off SS),0.0,14.1 (sign-off FF),15 on 13 edges,0 (router),140400,60509,spare_cells.rst
 top-59,harq_buffer,ECO and GDS (top-58 with the ECO aimed at 35 ps),32.3 (sign-off SS),0.0,14.6 (sign-off FF),11 on 9 edges,0 (router),140497,61241,spare_cells.rst
+slice-16,harq_slice,GDS (second spare plan with supplies connected by the stage; layout of release 1.4),29.1 (sign-off SS),0.0,3.9 (sign-off FF),not run,0 (sign-off drc),11354,40946,spare_cells.rst
+top-60,harq_buffer,ECO and GDS (54 spare groups; on slice-16; ECO aim 35 ps; layout of release 1.4),29.1 (sign-off SS),0.0,12.3 (sign-off FF),9 on 8 edges,0 (sign-off drc),140473,61276,spare_cells.rst
+rel-6-slice,harq_slice,whole sign-off from an empty build folder (commit 36d8c4d; layout of slice-16),29.1,0.0,3.9,not run,0,6060,not recorded,release.rst
+rel-6-top,harq_buffer,whole sign-off on the rel-6 build (commit 36d8c4d; layout of top-60; made again at twelve jobs after a kill for memory),29.1,0.0,12.3,9 on 8 edges,0,10497,357989 (and 3912 spare cells),release.rst
+rel-6r-slice,harq_slice,release run on the rel-6 build (SIGNOFF FAIL: mutants 24 of 30),29.1,0.0,3.9,not run,0,6060,not recorded,release.rst
+rel-6r-top,harq_buffer,release run on the rel-6 build (SIGNOFF FAIL: levels),29.1,0.0,12.3,9 on 8 edges,0,10497,357989 (and 3912 spare cells),release.rst

@@ -93,21 +93,39 @@ Results
 -------
 
 =====================  ==============  ==============  ==============  ==============
-Figure                 slice-13        slice-15        top-56          top-59
+Figure                 slice-13        slice-16        top-56          top-60
 =====================  ==============  ==============  ==============  ==============
-Spare groups (cells)   none            34 (408)        none            61 (732)
-Setup, SS              +11.3 ps        +23.2 ps        +37.6 ps        see rel-6
-Hold, FF               +4.6 ps         +10.0 ps        +13.9 ps        see rel-6
-Clock slew             32.3 ps         26.3 ps         32.2 ps         see rel-6
-Port skew              14.6 ps         18.4 ps         25.0 ps         see rel-6
-Static IR drop         0.69%           0.62%           1.51%           see rel-6
-Power (sign-off)       39.96 mW        40.17 mW        342.1 mW        see rel-6
+Spare groups (cells)   none            34 (408)        none            54 (648)
+Setup, SS              +11.3 ps        +29.1 ps        +37.6 ps        +29.1 ps
+Hold, FF               +4.6 ps         +3.9 ps         +13.9 ps        +12.3 ps
+Clock slew             32.3 ps         26.5 ps         32.2 ps         33.9 ps
+Port skew              14.6 ps         21.2 ps         25.0 ps         15.2 ps
+Static IR drop, VDD    0.64%           0.42%           1.51%           1.52%
+Static IR drop, VSS    0.69%           0.60%           1.46%           1.47%
+Power (sign-off, TT)   39.96 mW        40.18 mW        342.1 mW        344.2 mW
 =====================  ==============  ==============  ==============  ==============
 
-The slice-13 and top-56 figures are those of rel-5. The slice-15 figures
-are from an ``--only slack,electrical,clocks,ir,power`` run on that layout,
-and the top's come from the release build (rel-6), which rebuilds both
-levels with the spares.
+The slice-13 and top-56 figures are those of rel-5, and the slice-16 and
+top-60 figures those of rel-6, each from a whole sign-off run on a build
+from an empty folder. The project's flat timing across both levels read
++21.9 ps of setup at the slow corner and +9.9 ps of hold at the fast one in
+rel-5, and +8.8 ps and +3.0 ps in rel-6.
+
+Setup rose in the slice and fell at the top by 8.5 ps, which the
+comparison run without the top's spares puts on the new slice's views and
+the top's ECO, not on the top's spares. Hold fell by 0.7 ps in the slice
+and 1.6 ps at the top. The slice's worst hold moved from ``load_data[20]``
+into ``u_load_direct`` (4.6 ps) to the settings input ``cfg_level[17]``
+into ``level[17]`` (3.9 ps), a port path whose register is clocked later
+than the mean arrival that the port budget counts from, and the spliced
+spare flop ``spare_g18_flop1`` drives the second worst, the scan input of
+``u_banks.word[58]`` (8.8 ps). Flat timing fell further: its worst setup
+path, ``u_slice4/u_steer.g_row[0].s2_count[2]`` to
+``u_slice4/u_position.distance[14]``, reads +96.4 ps in the slice's own
+run and +8.8 ps flat, and its worst hold is the top's ``drain_ready`` input
+into ``u_drain.invalidate_sent`` (+3.0 ps flat, +12.3 ps at the top's own
+worst). Why the flat reading of that slice path is 88 ps below the slice's
+own was not found in this release, so it stands as a weakness.
 
 Not checked
 -----------

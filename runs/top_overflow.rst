@@ -1,11 +1,11 @@
-Global route overflow of the top with the spare cells (top-57 to top-59)
-=======================================================================
+Global route overflow of the top with the spare cells (top-57 to top-60)
+========================================================================
 
 At top-56 the flow's global route (5_1_grt) ended at 14 tracks over
 capacity on 13 gcell edges. With the spare cells it ended at 11 tracks on
-10 edges (top-57) and at 11 tracks on 9 edges with the second spare plan
-(top-58 and top-59), and the detailed route ended with no violation each
-time. This record gives what was read at each edge, what was tried, and why
+10 edges (top-57), at 11 tracks on 9 edges with the second spare plan
+(top-58 and top-59) and at 9 tracks on 8 edges on the release's slice
+(top-60), and the detailed route ended with no violation each time. This record gives what was read at each edge, what was tried, and why
 the overflow did not close. The trials ran on top-57 in a worktree of their
 own at four threads, judged at the global route, and none of them was kept.
 
@@ -66,13 +66,14 @@ of the router stopping early.
 What is left
 ------------
 
-The remaining overflow sits within 3 um of the slices' spine corners and at
-slice 7's clock pin. Starting the side pins further from the corners is a
+At top-60 the remaining overflow sits at the channel mouths and the
+slices' spine corners (x 401, 417, 588, 589 and 750 um) and at slice 7's
+clock pin. Starting the side pins further from the corners is a
 new slice macro, and since the slice gets a new macro for its spares, it was
 the next fix to try. It was not tried, because the slice's pins face the top
 registers of its port budgets and a move needs the top's timing again,
-which did not fit in this release. The pending row keeps the best figure,
-11 tracks on 9 edges at top-58 and top-59, with this cause.
+which did not fit in this release. The pending row keeps the figure of the
+release build, 9 tracks on 8 edges at top-60, with this cause.
 
 Not checked
 -----------

@@ -66,8 +66,8 @@ Bits       Field   Meaning and range
 63:57      rsvd    must be zero
 =========  ======  =========================================================
 
-A header is rejected, and its data beats are dropped up to the next header,
-when any of these holds: rsvd is not zero; tbs is outside 24 to 1,277,992;
+A header is rejected, and its data beats are dropped up to the next header
+and not counted in LONG, when any of these holds: rsvd is not zero; tbs is outside 24 to 1,277,992;
 qm is not 2, 4, 6 or 8; layers is 0 or above 4; g is zero or not a multiple
 of layers*qm; the segmentation of tbs on the header's base graph gives more
 than 256 code blocks (BG2 with a TBS above 976,872); tbs + 24 is not a
@@ -78,7 +78,8 @@ that ends early (``llrN_last`` or a header before G LLRs) closes its open
 block with ``dec_cb_err`` and counts in SHORT. Only a block that has
 received LLRs is closed. A block assigned one ahead that has none is
 released with no descriptor and no drain. Data beats past G are dropped up
-to the next header and counted in LONG.
+to the next header and counted in LONG, and so are data beats after an early
+``llrN_last`` and before the next header.
 
 HARQ load (west edge)
 ^^^^^^^^^^^^^^^^^^^^^
@@ -102,7 +103,10 @@ load_tag           in     14     tag of the request that the beat answers
 
 The store answers requests in the order of their transfer. The answer to a
 block request is either one beat with ``load_empty`` or the block's stored
-span, in circular word order from its first word. Words that hold only
+span, in circular word order from its first word. The stored span is the
+span (section Spans) of the words that the store holds for the block, and
+a word inside it that the store does not hold is sent as zero. Words that
+hold only
 filler positions may be left out. A flush request is answered by one beat
 with the same tag and ``load_last``. After every core reset the first
 request is a flush, and every beat up to and including the answer that
@@ -133,7 +137,8 @@ hold. The beats of an answer may come at any rate, and ``load_ready`` may
 fall on any beat, but their order is the circular word order above, since
 the slice takes the loaded span from the answer's first and last words.
 
-The flush count is 0 after power-up and once a flush has been answered. A
+The flush count is 0 after power-up, and it returns to 0 once the last flush
+sent has been answered. The answer to an earlier flush leaves it as it is. A
 core reset raises it by one (modulo 256) when the last flush request had
 transferred and its answer had not, counting the transfers made before the
 reset took effect at the ports, and otherwise leaves it as it is. An answer
@@ -169,7 +174,7 @@ dec_cb_proc        out    4      HARQ process
 dec_cb_block       out    8      code block index r within the transport block
 dec_cb_last        out    1      r = C-1
 dec_cb_err         out    1      the block's stream ended early
-dec_cb_bg          out    1      base graph
+dec_cb_bg          out    1      base graph, 0 for BG1 and 1 for BG2
 dec_cb_zc          out    9      lifting size Zc
 dec_cb_k           out    14     K
 dec_cb_fill        out    14     filler bits F = K - K'
@@ -245,12 +250,13 @@ Offset   Name          Mode  Contents
 0x030    HDR_REJECT    RO    headers rejected, bits 15:0 codeword 0, 31:16 codeword 1
 0x034    SHORT         RO    streams that ended early, as HDR_REJECT
 0x038    LONG          RO    data beats dropped past G, as HDR_REJECT
-0x03C    STALE         RO    load beats dropped
-0x040    RD_ERR        RO    decoder reads answered with dec_rsp_err
+0x03C    STALE         RO    bits 15:0 load beats dropped
+0x040    RD_ERR        RO    bits 15:0 decoder reads answered with dec_rsp_err
 0x0FC    ID            RO    0x48415101
 =======  ============  ====  ===========================================================
 
-Counters saturate at their largest value and clear at a core reset.
+Bits outside the fields read 0 and ignore writes. Counters saturate at
+their largest value and clear at a core reset.
 Quantizer reset values: L0 to L7 = 0, 2, 6, 12, 24, 40, 64, 96 and T1 to T7 =
 1, 4, 9, 18, 32, 52, 80.
 
@@ -370,7 +376,9 @@ two rows in one word           their lanes are different positions and both
 decoder read and drain on      the read wins, and its response still comes
 one bank of a done slice       10 cycles after the request; the drain waits
 read of a slice that is not    ``dec_rsp_err`` with zero data, counted in
-done, or at or above word W    RD_ERR; the slice is not affected
+done, or at or above word W    RD_ERR; the slice is not affected, except
+                               that a read with ``dec_req_last`` ends the
+                               block of a done slice
 both codewords want a slice    round-robin; which slice a block gets is free
 in one cycle                   and is given by ``dec_cb_slice``
 two blocks done for the drain  the one done first drains first; for two done
@@ -408,7 +416,9 @@ ignored, and an address outside the map gives ``apb_slverr``.
   not defined by this document, but they still complete normally
   (descriptor, reads, drain, free) and later blocks use the new values.
 * RELEASE sends slice s to clear at once from any state, except that a drain
-  message that has started finishes first. The slice's block is abandoned:
+  message that has started finishes first. A message whose first beat has
+  been offered on the drain port has started and finishes, and whether one
+  not yet offered is sent is free. The slice's block is abandoned:
   if its descriptor has not been sent it is not sent, reads after the
   release return ``dec_rsp_err``, a read in flight at the release returns
   either its data or ``dec_rsp_err``, the block's remaining LLRs are
@@ -435,7 +445,9 @@ dropped up to the flush's answer. APB accesses complete normally. Settings
 written meanwhile reach the core after its reset, and a RELEASE written
 meanwhile has no effect. STATUS and the counters read either their values
 from before the reset or their reset values until 16 pclk cycles after the
-reset ends. A second core reset before the first flush has been answered
+reset ends. Data beats offered after the reset and before the first
+header are dropped and not counted. A second core reset before the first
+flush has been answered
 raises the flush count (section HARQ load).
 
 After a core reset, a header is taken as new data, whatever its ndi bit

@@ -383,7 +383,8 @@ These settle the points that the plan left open.
 
 #. Every load beat and every drain beat carries its 11-bit word address,
    and the slice and the store place words by that address alone. The
-   order of words within a load answer is then free.
+   words of a load answer still come in the interface's circular order,
+   because the slice takes the loaded span from the first and last words.
 #. The drain leaves out words that hold only filler positions. The
    descriptor's K and F tell the decoder where the fillers are, so it can
    skip the same words. The throughput section shows why requirement 2
@@ -412,8 +413,8 @@ These settle the points that the plan left open.
    new reset. Without the count, two core resets close together let the
    first flush's answer end the dropping for the second, and beats of a
    request made between the two resets can then be combined into a new
-   block that has the same tag. The count returns to 0 once a flush has been
-   answered. It only has to differ from the counts of flushes still on their
+   block that has the same tag. The count returns to 0 once the last flush sent
+   has been answered. It only has to differ from the counts of flushes still on their
    way, so it wraps at 256, and a store that leaves a flush unanswered
    across 256 core resets is not supported.
 
@@ -700,6 +701,12 @@ word) and S1 = 1,120 (the whole buffer), so the bound is 11.37 transfers in
 decoder, and the drain about E/16. The retransmission run computes the
 bound from the spans and lengths of its own blocks and reports its figure
 against it.
+
+Requirement 2 holds for retransmissions where 2/(S0/E0 + S1/E1) is 16 or
+more. Below that, each stream keeps at least 15/16 of that bound on average
+over the transport block. An aligned burst sent again at the same
+redundancy version (S = E/16, bound 16) is therefore held to 15 in every 16
+cycles.
 
 Floorplans
 ----------

@@ -15,7 +15,7 @@ include tools/flow.mk
 LEVEL_BUILD = build/flow/$(1)
 PLACED_DEF = $(call LEVEL_BUILD,$(1))/placed.def
 
-.PHONY: all bench bench-slice model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
+.PHONY: all bench bench-throughput bench-slice bench-crossing model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
   test-withdrawn signoff ci
 
 # Every result from the committed files
@@ -38,7 +38,7 @@ BENCH_GENERATED :=
 # Combiner width
 # BENCH_LANES=N (8 to 16) builds the bench in build/bench_lanesN with the slice's COMBINE_LANES default set to N.
 # The slice is then compiled from a copy written there, since the bench may not override the parameter and rtl/
-# stays as it is. Without BENCH_LANES the bench is built exactly as the sign-off bench.
+# stays as it is. Without BENCH_LANES the bench is built and run exactly as the sign-off bench.
 BENCH_LANES ?=
 ifneq ($(BENCH_LANES),)
 ifeq ($(filter 8 9 10 11 12 13 14 15 16,$(BENCH_LANES)),)
@@ -67,23 +67,51 @@ $(BENCH_BIN): designs/harq_buffer.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.s
 	  -f tb/models.f $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
+# Runs of one bench binary
+# $(1) is a file of plusargs, one run a line, and $(2) the name that the summary line takes. Each run gets the
+# first clock's period last, as the sign-off command gives it. With $(3) set, each run's judged figures follow
+# its line, each with its limit.
+define run_bench_list
+mkdir -p $(BENCH_DIR)/runs; \
+period=+period_ns=$$($(PYTHON) -c 'import json; print("%g" % json.load(open("designs/harq_buffer.json"))["clocks"][0]["period_ns"])'); \
+passed=0; failed=0; \
+while read -r args; do \
+  name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_DIR)/runs/$$name.log; \
+  start=$$(date +%s.%N); \
+  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args $$period > $$log 2>&1 && status=0 || status=$$?; \
+  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+    printf 'pass %s (%.1f s)\n' $$name $$seconds; passed=$$((passed + 1)); \
+  else \
+    printf 'FAIL %s (%.1f s): %s (exit %s, %s)\n' $$name $$seconds "$$last" $$status $$log; failed=$$((failed + 1)); \
+  fi; \
+  $(if $(3),grep -h 'limit' $$log | sed 's/^harq_tb: /  /' || true;) \
+done < $(1); \
+echo "$(2): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 bench: $(BENCH_BIN)
-	mkdir -p $(BENCH_DIR)/runs
-	$(PYTHON) -c 'import json; d=json.load(open("designs/harq_buffer.json")); \
-	  print("\n".join(d["bench"]["plusargs"])); print("+period_ns=%g" % d["clocks"][0]["period_ns"])' > $(BENCH_DIR)/runs.txt
-	period=$$(tail -n 1 $(BENCH_DIR)/runs.txt); passed=0; failed=0; \
-	while read -r args; do \
-	  name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_DIR)/runs/$$name.log; \
-	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args $$period > $$log 2>&1 && status=0 || status=$$?; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
-	    echo "pass $$name"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$name: $$last (exit $$status, $$log)"; failed=$$((failed + 1)); \
-	  fi; \
-	done < <(head -n -1 $(BENCH_DIR)/runs.txt); \
-	echo "bench: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	mkdir -p $(BENCH_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/harq_buffer.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	$(call run_bench_list,$(BENCH_DIR)/runs.txt,bench)
+
+# Requirement 2 where the design falls short
+# These runs stay out of the sign-off bench, which must pass. The throughput run goes at 16 lanes and, in the
+# 8-lane bench, beside the combiner run, whose cases bind only a narrow combiner. Every figure is printed with its
+# limit and the target fails when one is short.
+THROUGHPUT_RUNS := +test=throughput +seed=13
+COMBINER_RUNS := +test=combiner +seed=14
+
+bench-throughput: $(BENCH_BIN)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' '$(THROUGHPUT_RUNS)' $(if $(BENCH_LANES),'$(COMBINER_RUNS)') > $(BENCH_DIR)/throughput_runs.txt
+	status=0; \
+	{ $(call run_bench_list,$(BENCH_DIR)/throughput_runs.txt,bench-throughput $(or $(BENCH_LANES),16) lanes,limits); } || status=1; \
+	$(if $(BENCH_LANES),,$(MAKE) --no-print-directory bench-throughput BENCH_LANES=8 || status=1;) \
+	exit $$status
 
 # The slice's own testbench
 # It drives one slice at its ports, with the runs that the slice's sign-off configuration lists for it.
@@ -121,6 +149,36 @@ bench-slice: $(SLICE_BENCH_BIN)
 	done < $(SLICE_BENCH_DIR)/runs.txt; \
 	echo "bench-slice: $$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# Status crossing across a core reset alone
+# RTL simulation has ideal edges, so this bench looks inside the design at the crossing's acknowledge and both
+# status copies. The sign-off bench may not reach inside the design, so this one runs beside it.
+CROSSING_BENCH_DIR := build/bench_crossing
+CROSSING_BENCH_BIN := $(CROSSING_BENCH_DIR)/obj/Vharq_crossing_tb
+
+$(CROSSING_BENCH_BIN): designs/harq_buffer.json tb/harq_crossing_tb.sv $(wildcard rtl/*.sv tb/models/*.sv) tb/models.f
+	mkdir -p $(CROSSING_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
+	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module harq_crossing_tb \
+	  -Mdir $(CROSSING_BENCH_DIR)/obj -Irtl -Itb -f tb/models.f $(BENCH_RTL) tb/harq_crossing_tb.sv \
+	  > $(CROSSING_BENCH_DIR)/build.log 2>&1 || (tail -30 $(CROSSING_BENCH_DIR)/build.log; exit 1)
+
+bench-crossing: $(CROSSING_BENCH_BIN)
+	mkdir -p $(CROSSING_BENCH_DIR)/runs
+	passed=0; failed=0; \
+	for seed in 1 2; do \
+	  log=$(CROSSING_BENCH_DIR)/runs/seed=$$seed.log; \
+	  timeout $(BENCH_TIMEOUT) $(CROSSING_BENCH_BIN) +seed=$$seed +period_ns=0.943 > $$log 2>&1 && status=0 || status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "pass seed=$$seed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL seed=$$seed: $$last (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "bench-crossing: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Protocol models, outside CI
 model:
@@ -237,6 +295,8 @@ signoff: all
 	status=0; \
 	$(SIGNOFF) run signoff/harq_slice.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan slvt-share cell-counts || status=1; \
+	$(MAKE) --no-print-directory bench-crossing || status=1; \
+	$(MAKE) --no-print-directory bench-throughput || status=1; \
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

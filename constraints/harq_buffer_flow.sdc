@@ -99,15 +99,14 @@ set_input_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports scan_
 set_input_delay {*}$apb -min 0 [get_ports scan_in\[$apb_chain\]]
 set_output_delay {*}$apb -max [expr {$test_share * $apb_period}] [get_ports scan_out\[$apb_chain\]]
 set_output_delay {*}$apb -min 0 [get_ports scan_out\[$apb_chain\]]
-# scan_en and test_mode are left free here and timed at the functional period, so that one placement repairs
-# setup and hold of both the functional and the shift paths. The sign-off modes hold them by case analysis.
+# scan_en and test_mode are left free here, so that one placement repairs both the functional and the shift paths.
+# Both sign-off modes hold them by case analysis (0 in func, 1 in shift), and on the tester they change only between
+# shift cycles of 10 ns. Across the die their fanout cannot settle within the functional period, so the flow bounds
+# their setup at half the shift period. Hold from them stays timed at the core clock, so that the shift paths still
+# get their hold repair.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max [expr {$test_share * $core_period}] $test_controls
 set_input_delay {*}$core -min 0 $test_controls
-# scan_en and test_mode change only between tester cycles of 10 ns, and the sign-off modes hold them by case
-# analysis (func) or time them at that cycle (shift). Across the 720 um die their fanout cannot settle within the
-# functional period, so the flow bounds their setup at half the shift period; hold stays timed, so that the shift
-# paths still get their hold repair.
 set_max_delay 5000 -from $test_controls
 
 # Resets

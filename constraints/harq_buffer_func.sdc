@@ -117,11 +117,13 @@ set_false_path -hold -from [get_ports preset_n]
 
 # Crossings between the core and APB clocks
 # Settings and status cross by a request and acknowledge handshake. The request and the acknowledge each pass a
-# two-flop synchronizer, and the held words are taken only after the synchronized handshake. Every crossing path is
-# bounded to one core period, well inside the two cycles that the synchronizer adds, and hold is left out because
-# the two clocks have no fixed phase.
+# two-flop synchronizer, and each held word is taken only after the synchronized handshake and does not change until
+# it has been taken. Every crossing path is bounded to one core period, well inside the two cycles that the
+# synchronizer adds, and hold is left out because the two clocks have no fixed phase.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# The acknowledge and the status words go back the same way.
+# The acknowledge and the status words go back the same way. The APB half samples the status two pclk edges after
+# it first sees the acknowledge, so at most 21 ns after the acknowledge falls, also when a core reset clears it.
+# The core loads no new status until 16 cycles after its reset ends, at least 29 ns after that fall.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

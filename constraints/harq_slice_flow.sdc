@@ -57,16 +57,15 @@ set_output_delay {*}$core -min 0 $east_outputs
 
 # North edge: settings, reset, scan
 # rst_n comes from the top's reset synchronizer, so here it is an ordinary synchronous input.
-# scan_en and test_mode are left free here and timed at the functional period, so that one placement repairs
-# setup and hold of both the functional and the shift paths. The sign-off modes hold them by case analysis.
+# scan_en and test_mode are left free here, so that one placement repairs both the functional and the shift paths.
+# Both sign-off modes hold them by case analysis (0 in func, 1 in shift), and on the tester they change only between
+# shift cycles of 10 ns. Their fanout reaches every scan flop and clock gate, which cannot settle within the 40% of
+# the functional period left inside, so the flow bounds their setup at half the shift period. Hold from them stays
+# timed at the core clock, so that the shift paths still get their hold repair.
 set north_inputs [get_ports {cfg_thresh* cfg_level* rst_n scan_in* scan_en test_mode}]
 set north_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core -max $outside $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
-# scan_en and test_mode change only between tester cycles of 10 ns, and the sign-off modes hold them by case
-# analysis (func) or time them at that cycle (shift). Their fanout reaches every scan flop and clock gate, which
-# cannot settle within the 40% of the functional period left inside, so the flow bounds their setup at half the
-# shift period; hold stays timed, so that the shift paths still get their hold repair.
 set_max_delay 5000 -from [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max $outside $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs

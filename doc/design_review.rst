@@ -16,7 +16,10 @@ before the layout. Rows LQ-1 to LQ-3 are a fault that a new bench phase
 showed and a review of its fix, made on the fix's RTL while its first
 layout was signed off. Rows SP-1 to SP-7 are from a review of the spare
 cell plan, made on its first layouts (17 groups in the slice and 30 at the
-top) before the plan was changed. The last column gives the
+top) before the plan was changed. Rows FX-1 to FX-10 are faults that a
+simulation of the top at its ports against the documents showed after
+release 1.4, with the tests that now cover them, and rows RW-1 to RW-4 are
+from a review of their fixes, made on the fixed RTL before its layout. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -680,3 +683,151 @@ models. A test that has not been run says so.
        name.
      - ``make integration-figures``
      - generated from slice-16 and top-60, the layouts of rel-6
+   * - FX-1
+     - Seven slices hold done blocks whose last read is held back. A
+       block gets the eighth slice while the drain port takes one beat in
+       100. The slice frees itself 256 cycles after its own last drain
+       word, a second block gets it, and the end of the first block's
+       message at the port then clears the second block's drain record.
+       The second block never drains. In the same way a retransmission's
+       load request left before the earlier transmission's drain had left
+       the port.
+     - high
+     - The drain unit sends a one-cycle drained pulse west through the
+       column stages when a block's message has left the port or a
+       release dropped it. The allocator keeps a slice until then, and
+       the load wait ends only then.
+     - stalls (drain behind port, load behind port drain)
+     - failed before the fix (the second block in slice 7 did not drain;
+       the rv3 load request left while the rv2 drain waited). Pass
+   * - FX-2
+     - RELEASE of a slice whose block still expects LLRs. The column
+       keeps offering the block's beats, which the clearing slice never
+       takes, so the stream stops. A later block in that slice took beats
+       left over from the released one, and a block start that met the
+       release was lost at the slice.
+     - high
+     - The splitter reads and drops the rest of an abandoned block, the
+       column drops LLR beats for a released slice until its next block
+       start, and the allocator owns a released slice for 16 cycles more
+       than its state's lag through the columns.
+     - errors (release combining, release meets start)
+     - failed before the fix (the stream took 58 of its 200 beats;
+       leftover codes in the next block; a stream stopped). Pass
+   * - FX-3
+     - RELEASE of a done slice whose drain had not started at the top's
+       port. The slice counted its message as open from the first word it
+       offered and waited for a drain_last that never came, so it stayed
+       done until a core reset.
+     - high
+     - A slice's message is open only from its first word's transfer. At
+       a release, a message that is not open is dropped with drain_valid
+       low in that cycle.
+     - errors (release before drain); slice bench (release undrained)
+     - failed before the fix (STATUS 0x000008f7, expected 0x000000ff).
+       Pass
+   * - FX-4
+     - A header that waited in the ingress skid register was parsed with
+       CTRL and TBS_LBRM as they were at the parse, not at its
+       acceptance, and was rejected after a later CTRL write.
+     - medium
+     - Each beat takes CTRL bit 0 and TBS_LBRM into the skid register
+       with it.
+     - apb (settings at acceptance)
+     - failed before the fix (HDR_REJECT 1, expected 0). Pass
+   * - FX-5
+     - New data twice on one (cw, proc): the older transport block's last
+       block start and the newer one's invalidate reached the drain unit
+       in the same cycle, and for one cycle the invalidate was free to
+       go.
+     - high
+     - The invalidate is held back by the same cycle's drain records and
+       block starts.
+     - stalls (invalidate behind drains) and the store's check of
+       invalidate order
+     - failed before the fix (invalidate of cw 1 proc 1 ahead of the
+       drain of block 4). Pass
+   * - FX-6
+     - k0 among fillers that run up to Ncb started at position Ncb,
+       outside the buffer, and every LLR landed one place off.
+     - high
+     - Such a k0 starts at position 0, as the bit selection wraps.
+     - rows (closed spans, case 3); slice bench span cases
+     - failed before the fix (span 8+3, expected 0+2). Pass
+   * - FX-7
+     - The written span of a block whose stream ended early took every
+       row as written to its end, so descriptor and drain covered the
+       whole block.
+     - medium
+     - The span unit searches the rows' last words and start words for
+       the longest unwritten run, m(m + 3) + 1 cycles for m rows.
+     - rows (closed spans, cases 0 to 2); slice bench span cases
+     - failed before the fix (104+643, expected 246+331). Pass: 246+331,
+       15+45 and 4+19
+   * - FX-8
+     - A core reset just after the core took a status request cleared the
+       acknowledge that the APB half may already have caught. The core
+       half, out of a short reset, loaded a new snapshot within the
+       window in which the APB half still sampled the old one.
+     - medium
+     - The core takes no request for 16 cycles after its reset ends, at
+       least 29 ns after the clear, against the APB half's last sample at
+       about 21 ns.
+     - make bench-crossing (margin, mixing and refresh checks on the
+       crossing's registers)
+     - failed before the fix (a new status 16.992 ns after the clear,
+       against 21.143 ns). Pass, least margin 30.2 ns
+   * - FX-9
+     - Requirement 2 with short transport blocks, runs of retransmissions
+       and 8 combiner lanes: one-block transport blocks of 96 and 12
+       beats, ten rv-2 retransmissions of the aligned burst, and
+       retransmissions at 8 lanes stall.
+     - high
+     - None in this release. The slice turn for short blocks, the read-
+       modify-write slots for retransmissions and the 8-lane combiner
+       each need area that the slice's locked outline does not hold
+       (specification, section Throughput).
+     - make bench-throughput (throughput and combiner runs)
+     - fails, listed as pending: 0, 0 and 0 of 16 at 16 lanes; 0 and 11
+       of 16 in the combiner run at 8 lanes
+   * - FX-10
+     - The slice control's comments said the clear runs on through the
+       reset, and the flow constraints said the shift mode times scan_en
+       and test_mode at the tester cycle.
+     - low
+     - The comments say what the code and the sign-off modes do.
+     - reading
+     - done
+   * - RW-1
+     - A RELEASE written during a core reset reaches the core after it,
+       and its slice clears again, where the interface said it had no
+       effect.
+     - medium
+     - None in the RTL, since filtering it would also drop a RELEASE
+       written just after the reset. The interface now says so.
+     - none
+     - not tested
+   * - RW-2
+     - After a RELEASE the allocator also waits for a started drain
+       message to end at the port, which the documents left out.
+     - low
+     - The specification and the interface say it.
+     - errors (release before drain)
+     - pass
+   * - RW-3
+     - The changed load wait was not model-checked. The slice life-cycle
+       model still ended the wait when the slice was free again.
+     - low
+     - The model now keeps a slice until its block's message has left the
+       drain port, as the allocator does, with a switch that turns the
+       hold off.
+     - make model
+     - pass: 2,982,081 states in 236 s; with the hold off it fails with a
+       retransmission that misses a drained transmission
+   * - RW-4
+     - A slice's drain port drops drain_valid without a transfer at
+       blk_release, against the general handshake rule.
+     - low
+     - The interface names the exception.
+     - slice bench (release undrained)
+     - pass

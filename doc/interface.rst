@@ -10,7 +10,8 @@ the package ``harq_pkg``; where the two differ, this document is right.
 
 All handshakes are valid/ready: a transfer happens on a rising ``clk`` edge
 where both are high. A source that raises valid keeps it and its payload
-until the transfer. Every ready output is low while the logic behind it is in
+until the transfer. The one exception is a slice's drain port at
+``blk_release`` (section Slice ports). Every ready output is low while the logic behind it is in
 reset.
 
 Top ports (harq_buffer)
@@ -324,7 +325,9 @@ Specification of the soft-bit combining buffer, section Slice units). It is
 done when it has combined its E LLRs (or received llr_close) and, for a block
 with blk_ndi low, its whole load up to load_last. It returns to clear after the
 response to a read with rd_last and the drain's last word have both
-transferred, or at blk_release. In the done state a read always wins a bank
+transferred, or at blk_release. At blk_release a drain message whose first
+word has transferred ends with drain_last first, and one that has not is
+dropped, with drain_valid low in that cycle. In the done state a read always wins a bank
 against the drain.
 
 Outside a reset, rd_rsp_data is zero in every cycle except one with
@@ -391,8 +394,9 @@ proc)                          that (cw, proc) assigned before it has drained,
                                one queued earlier is not held
 load request for a block       held until the slice of the earlier block is
 whose earlier transmission is  free again, after its drain, the decoder's
-still in a slice               last read and its clear (or a RELEASE and its
-                               clear), so the answer holds that
+still in a slice               last read and its clear (or a RELEASE, its
+                               clear and the end at the drain port of a
+                               message that had started), so the answer holds that
                                transmission. Requests behind it are held too.
 load beat whose tag is not     dropped and counted in STALE
 the oldest open request
@@ -442,8 +446,8 @@ response was due. A drain message cut by the reset has no ``drain_last``;
 the words of it that transferred are complete words and stay valid in the
 store. The load answer in progress goes on arriving after the reset and is
 dropped up to the flush's answer. APB accesses complete normally. Settings
-written meanwhile reach the core after its reset, and a RELEASE written
-meanwhile has no effect. STATUS and the counters read either their values
+written meanwhile reach the core after its reset, and so can a RELEASE
+written meanwhile, whose slice then clears again. STATUS and the counters read either their values
 from before the reset or their reset values until 16 pclk cycles after the
 reset ends. Data beats offered after the reset and before the first
 header are dropped and not counted. A second core reset before the first

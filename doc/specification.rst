@@ -49,7 +49,12 @@ domain to the core through a request and acknowledge handshake with
 two-flop synchronizers, and the held data is sampled only after the
 synchronized request. Status returns the same way. Both crossings repeat
 their transfer continuously, so each side's copy follows the other within
-at most 16 pclk cycles.
+at most 16 pclk cycles. A core reset clears the acknowledge but not the
+status copy, and the APB half may have caught that acknowledge and still
+sample the copy up to 2 pclk edges later (about 21 ns after the clear). The
+core therefore takes no request for 16 cycles after its reset ends, at
+least 31 cycles (29 ns) after the clear, so the copy never changes while it
+is sampled. The argument holds for a pclk period up to about 13.7 ns.
 
 Code blocks and the circular buffer
 -----------------------------------
@@ -69,7 +74,8 @@ Ncb − F' positions that are not fillers. Received LLR n belongs to row
 j = n mod Qm and column i = n div Qm, so it is e(j·E/Qm + i), and it goes to
 rank (rank(k0) + j·E/Qm + i) mod (Ncb − F'). This wraps naturally when E is
 larger than Ncb, and a k0 that lands among the fillers starts at the first
-position after them, as the standard's bit selection does.
+position after them, or at position 0 where the fillers run up to Ncb, as
+the standard's bit selection does.
 
 Word w of the buffer holds positions 16w to 16w+15, and the buffer has
 ceil(Ncb/16) words (W). Positions at and above Ncb stay zero. Word w lives
@@ -124,12 +130,18 @@ Top units
   within 16 beats. Constant divisors (Kcb − 24, 66·Zc, 50·Zc) use reciprocal
   multiplication and the rest a radix-4 divider. Each phase of the parse
   writes its registers through a clock gate of its own. The FIFO depth is
-  set by back-to-back transport blocks, described under Throughput.
+  set by back-to-back transport blocks, described under Throughput. Each
+  beat takes CTRL bit 0 and TBS_LBRM into the skid buffer with it, so a
+  header that waits there is parsed with the values that the core held when
+  it was accepted.
 * Header and stream checks, with the counters HDR_REJECT, SHORT and LONG.
 * Allocator: a table of slice states. It assigns each codeword its next
   slice one block ahead, issues load requests in assignment order,
-  arbitrates between the codewords round-robin and frees a slice once the
-  decoder's last read has returned and its drain is done. It gives
+  arbitrates between the codewords round-robin and gives a slice again only
+  once the decoder's last read has returned, the block's drain message has
+  ended at the drain port and the slice's clear has ended. After a RELEASE
+  it gives the slice again once its clear has ended and a drain message
+  that had started has ended at the drain port. It gives
   ``blk_valid`` for a transport block's first block about two cycles after
   the parse result, during the previous block's tail, and waits for no fixed
   time after it, because the slice holds ``llr_ready`` low until its block
@@ -145,7 +157,8 @@ Top units
   the first beat of the new block in the cycle in which it finds that block
   queued, so back-to-back transport blocks lose no cycle at the boundary.
   This matters because a full ingress FIFO passes every lost cycle on to
-  the port.
+  the port. The rest of a block whose slice is released is read from the
+  FIFO and dropped.
 * Spine: a pipelined broadcast of both LLR streams and the load to the
   slices' west edges, and a pipelined collection of read data and drain
   data to the east. Each column has a stage (``g_col[k]``, for slices k and
@@ -173,12 +186,13 @@ Top units
   last stage at the same edge as the block start reaches the drain, so the
   drain sees block starts, releases and invalidates in the order in which
   they were made, five cycles after the allocator and the splitters. Sent
-  invalidates, dropped load beats and decoder read errors return west
+  invalidates, ended blocks, dropped load beats and decoder read errors return west
   through the column stages to the load unit and the counters.
 * Load stream: a load beat passes the column stages until it reaches the
   column of its slice. A slice that has been released since its request
   takes no beats while it clears, so its column drops them and they count
-  in STALE, as the load unit's own drops do.
+  in STALE, as the load unit's own drops do. The column also drops LLR
+  beats for a released slice until its next block start.
 * Drain collection: the drain arbiter names the draining slice to the
   columns, whose stages carry its words east one column a cycle. A slice
   that leaves done before its first word has left it sends nothing, and its
@@ -210,7 +224,7 @@ Top cells of its own        14,000             43,000
 Placed instances in all     190,000            358,200
 ==========================  =================  ==============
 
-Three things set the slice's size. It holds 6,538 registers, and every
+Three things set the slice's size. It holds 6,446 registers, and every
 register brings an inverter, because the kit's scan flop has only an
 inverted output. The combiner has 16 lanes, each of which expands,
 saturates, adds and requantizes a code (5,262 cells). The row pipeline
@@ -223,10 +237,11 @@ FIFO of 66-bit words (about 2,700 cells) and a header parser of about 5,800
 cells, whose three dividers and reciprocal products finish a header within
 16 beats. The four column units hold 10,881 cells, most of them the
 two-entry clock-gated stages of the LLR, load and drain buses and the read
-multiplexers. The top has 14,129 registers in all. The sign-off size check
+multiplexers. The top has 14,375 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000, and the build gives 41,417 (top-60, 41,486 at top-56
-before the slice's spares changed its views). Each attempt has a run
+the locked 28,000. The build gave 41,417 at top-60, and the mends after
+release 1.4 brought it to 42,177 at top-63, over the limit (run record of
+the faults at the ports). Each attempt has a run
 record: the free register policy (2,187 fewer at top-48), the clock-gated
 elastic stages (55,329 to 48,356 at synthesis, 47,645 at top-52) and a
 shorter FIFO, which was not made at first. The fourth attempt, clock gates
@@ -236,20 +251,14 @@ without column copies and the stored complements, took the top from
 
 .. include:: generated/sizes.rst
 
-COMBINE_LANES stays at 16. Requirement 2 holds at both ends of the
-accepted range: ``make bench BENCH_LANES=8`` at commit 59dcc05 passes all
-twelve runs, with the burst run's first transmission with E > Ncb - F' on
-both codewords at 256QAM (TBS 8,424, one layer, G 50,688) at 15 of 16
-cycles and the aligned burst sent as a retransmission with its load at full
-rate at 15, against 16 and 16 at 16 lanes. The other figures are the same at
-both widths (workload 16, late grant 16, filler 15), apart from the
-retransmission run's mean of 11.61 at 8 lanes against 11.40. An earlier
-RTL read 14 and 12 at 8 lanes. The 8-lane build was not run again until
-then, so which of the later changes (the direct load write, the splitter's
-transport-block boundary, the FIFO) moved it was not isolated. The first
-synthesis gave 31,681 cells at 16 lanes and 30,101 at 8, so the lane count
-moves the slice by only 5%, and 16 lanes keep one cycle in hand in both
-bursts.
+COMBINE_LANES stays at 16. At 8 lanes the twelve sign-off runs pass
+(``make bench BENCH_LANES=8``), but requirement 2 is not met for
+retransmissions. An 8-lane combiner finishes one read-modify-write every two
+cycles, which is all that one stream at 16 beats in 16 fills, and each word
+of a retransmission needs one, so the aligned burst at rv 2 reaches 11 of 16
+and retransmissions with E twice Ncb 0 of 16 (the combiner run). New data
+with E twice Ncb keeps 15 at 8 lanes. The first synthesis gave 31,681 cells
+at 16 lanes and 30,101 at 8, so the lane count moves the slice by only 5%.
 
 Slice units
 -----------
@@ -286,7 +295,11 @@ Slice units
    word that no LLR can reach before it lands is written directly into its
    bank, and the others take one more read-modify-write each (see below).
    The block is done when its E LLRs and its load are all in the banks.
-#. Span tracking of the written span and the soft-bit span.
+#. Span tracking of the written span and the soft-bit span. A block closed
+   early leaves a gap after each row, so the unit tries the run after every
+   row's last word against every row's word range, one row a cycle. For m
+   rows the search takes m(m + 3) + 1 cycles (89 at Qm 8) before the written
+   step.
 #. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
    an output register with the sixteen codes.
 #. Drain port and clear. The clear writes zero to all banks in parallel in
@@ -457,18 +470,23 @@ These settle the points that the plan left open.
 
 #. A load request waits until every slice that held a block with the same
    (cw, proc, block) when the request was queued is free again. The
-   allocator sees each slice's state but not the end of its drain, so the
-   wait also covers the decoder's last read and the slice's 256-cycle clear.
-   A forced release ends it too, once the slice has cleared. Requests leave
+   allocator keeps a slice until the drain arbiter has ended its block's
+   message at the drain port, so the wait covers that message, the
+   decoder's last read and the slice's 256-cycle clear.
+   A forced release ends it too, once the slice has cleared and a drain
+   message that had started has ended at the drain port. Requests leave
    in assignment order, so later requests wait behind it. The wait only
    arises for a retransmission that comes while an earlier transmission of
    the same block is still in a slice. Without it, the store can answer the
    request before that transmission's drain has reached it, and the
    retransmission misses it.
 
-The slice life-cycle model checks these three rules in the form built
-here, and with any one of them turned off it fails with the case that the
-rule is there for (Protocol models).
+The slice life-cycle model checks these three rules, and with any one of
+them turned off it fails with the case that the rule is there for
+(Protocol models). Its load wait is the RTL's, which ends once the slice is
+free again and the drain arbiter has ended the block's message at the drain
+port. A wait that ends when the slice is free again fails in the model,
+because the last word of the drain can still be waiting at the port.
 
 Resets
 ------
@@ -496,7 +514,9 @@ asserted too, as at power-up, so that neither is unknown after power-up. The cle
 rather than kept through the reset, because a count kept through a reset
 from power-up stays unknown in four-state simulation. After the reset
 ends the core also takes the APB registers' current values before it
-accepts a header. The APB registers keep their values.
+accepts a header, through a settings request that it takes no sooner than
+16 cycles after the reset ends (section Levels, clocks and modes gives the
+reason). The APB registers keep their values.
 
 APB reset alone. The APB registers take their reset values, ``apb_ready``
 is low and an access in progress is abandoned. The crossings' APB halves
@@ -605,10 +625,11 @@ gives far fewer than 15 transfers in that window.
 Pacing. An assignment that leaves fewer than two slices free or clearing
 (one for each codeword's next block) holds its codeword to 15 beats in 16,
 with one idle cycle in every 16, until a later assignment of that codeword
-leaves two or more. A clearing slice is free within 256 cycles, well inside
-the shortest 256QAM block (760 cycles), so it counts with the free ones. At
-15 in 16 the decoder and the drain gain about 6% of each block time, which
-brings the filler case above to a port load of 0.94.
+leaves two or more. A clearing slice is free within 256 cycles, so it
+counts with the free ones. At 15 in 16 the decoder and the drain gain about
+6% of each block time, which brings the filler case above to a port load of
+0.94. Pacing holds only for blocks long enough to cover a slice's whole
+turn (see Short blocks below).
 
 Stream start. The FIFO must hold every beat that the stream offers between
 a transport block's header and the first beat that a slice takes. With the
@@ -681,14 +702,28 @@ a slice is free at each block 0, which needs the decoder to read at full
 rate, as the requirement states, and the store to take the drain without
 holding ``drain_ready`` low for long.
 
+Short blocks. A block holds its slice through its set-up, stream, span
+finish, the decoder's reads and the drain, and the 256-cycle clear. For
+transport blocks of one 96-beat block on both codewords (TBS 8,424, four
+layers, G 768) a block held its slice about 460 cycles (set-up 7, stream
+119, span finish 17, done 70 and clear 248, measured on the RTL before the
+drain's end at the port was added to the turn). Two such blocks arrive
+every 102 cycles, so eight slices allow about 408 cycles, and the streams
+run out of slices and stall: the throughput run reads 0 of 16, and 0 of 16
+for 12-beat blocks as well, against the parser's limit of 11. A clear of
+only the rows that the block wrote brings the turn under that, but the
+drain port then binds, because a drain message starts only after
+the previous one's last word has left the port. Requirement 2 is therefore
+not met for transport blocks of about 140 beats and less (review row FX-9).
+
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra
 cycles stall the stream, and the 15-of-16 figure of requirement 2 does not
 cover that stall. The workload configurations repeat far less (E/Ncb about
 0.71).
 
-Retransmissions. A retransmission loads its prior span (one word a cycle on
-the load port) and its soft-bit span S grows to cover both the prior and
+Retransmissions. A retransmission loads its prior span (at most one word a
+cycle on the load port) and its soft-bit span S grows to cover both the prior and
 the new positions, so the decoder, reading S words a block at one word a
 cycle, sets the pace. With both codewords, each stream accepts at most
 
@@ -701,6 +736,17 @@ word) and S1 = 1,120 (the whole buffer), so the bound is 11.37 transfers in
 decoder, and the drain about E/16. The retransmission run computes the
 bound from the spans and lengths of its own blocks and reports its figure
 against it.
+
+A prior word that arrives after the rows have written its word takes one of
+the two read-modify-write slots for about four cycles, so once the load
+falls behind it takes one word in two cycles, later loads find still more
+words written, and every slice ends up waiting for its load. Ten rv-2
+retransmissions of the aligned burst after ten new-data ones (S 512, so the
+bound is 16) give 0 of 16 (the throughput run). Four slots, with a full row
+word written without a read while the load has not delivered its word,
+meet 16 of 16 there (run record of the faults at the ports), but they cost
+1,299 slice cells and 2% of its area, which the slice's locked outline does
+not hold.
 
 Requirement 2 holds for retransmissions where 2/(S0/E0 + S1/E1) is 16 or
 more. Below that, each stream keeps at least 15/16 of that bound on average
@@ -826,34 +872,30 @@ local density over 15 × 15 um). A spot reaches 15 um, the rule's 19 um less
 4 um for the group's own extent (about 3.1 × 0.54 um) and the legalizer's
 moves. In the placed layouts every spare's origin ended within 2.8 um of
 its spot. A register that global placement left over a macro gets the spot
-nearest to it, since the legalizer moves it out to the rows there. In the
-slice one register of the load slots was left over an SRAM, and its nearest
-spot (93.6, 88.6 um) already had a group, so two groups stand there. The
-group's cells are set on the spot's row and the row above, centred on the
+nearest to it, since the legalizer moves it out to the rows there, and two
+groups can then share a spot. The group's cells are set on the spot's row and the row above, centred on the
 spot, and the detailed placer legalizes them with the rest.
 
-The count follows from the rule. The slice's 2,438 control registers need
-34 groups (408 cells, 1.2% of its 34,332 synthesized cells), and the top's
-4,462 need 54 (648 cells, 1.5% of its own 42,695). The starting figure of
-1% was not a bound, since fewer groups would leave registers out of reach.
-Where control registers are dense the groups stand a median of about 10 um
-(slice) and 12 um (top) from their nearest neighbour, and up to 40 um and
-35 um apart where they are few. In the slice, 16 groups stand in the west
-part with the ingress, steering and set-up logic, 11 in the south band by
-the bank queues and the combiner, and 7 in the SRAM channels by the read
-and drain ports. At the top, 41 are in the west column by the parsers,
-splitters, allocator and load unit (four of them on the APB clock, by the
-APB registers at its north end), 9 in the spine and 4 in the east column by
-the read unit.
+The count follows from the rule. In slice-18 the slice's 2,362 control
+registers need 33 groups (396 cells, 1.1% of its 34,696 synthesized
+cells), and in top-63 the top's 4,491 need 59 (708 cells, 1.6% of its own
+43,461). The starting figure of 1% was not a bound, since fewer groups
+would leave registers out of reach. In the slice, 16 groups stand in the
+west part with the ingress, steering and set-up logic, 11 in the south
+band by the bank queues and the combiner, and 6 in the SRAM channels by
+the read and drain ports. At the top, 43 are in the west column by the
+parsers, splitters, allocator and load unit (some of them on the APB clock,
+by the APB registers at its north end), 11 in the spine and 5 in the east
+column by the read unit. The integration notes list them (section Spare
+cells).
 
 Each spare flop is clocked from the root of its group's clock (``clk``, or
 ``pclk`` for the APB groups), so a fix can give it any enable through its D
 input. It sits on a scan chain of its clock: it is spliced into the chain
 link nearest its group, and its scan enable comes from that link's flop. A
 fix that takes a spare flop into use then keeps full scan without a new
-stitch, and shift tests the spares' own flops too. The longest chain grows
-from 545 to 557 flops in the slice and from 519 to 534 at the top, under
-the limit of 600.
+stitch, and shift tests the spares' own flops too. The longest chain is
+549 flops in slice-18 and 542 in top-63, under the limit of 600.
 
 The spares are counted apart from the logic. The outlines come from the
 synthesized cells at the starting utilization, so they did not change, and
@@ -915,8 +957,8 @@ its own port pair (``scan_in[12s+c]``) and adds 27 chains of its own, so the
 scan ports are 123 bits wide. Bits 96 to 121 are the top's chains on clk and
 bit 122 its chain on pclk. At top-37 the top's own logic had 15,094 flops
 on clk and 462 on pclk, and 25 clk chains gave one of 604, so it has 26.
-At top-60 it has 14,057 scan flops, 108 of them spare flops, and its longest
-chain is 534. Shift runs at 100 MHz.
+At top-63 it has 14,313 scan flops, 118 of them spare flops, and its longest
+chain is 542. Shift runs at 100 MHz.
 
 Power
 -----
@@ -980,14 +1022,22 @@ Verification
 The reference model and its vectors come first. The self-checking top-level
 testbench is written from this specification and the interface document by
 someone other than the RTL's author, with its own scoreboard, and tests the
-slices where they stand. Its runs are workload, retx, modes, wrap, rows,
-burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
-``make bench`` runs all twelve in the simulator. The workload run prints
-``FIGURE llr_accept_min16`` and ``FIGURE read_latency_max``, the burst run
-``burst_accept_min16``, ``burst_repeat_accept_min16``,
-``burst_retx_accept_min16`` and ``late_grant_accept_min16``, and the modes
-run ``filler_accept_min16``, each the fewest transfers on either stream in
-16 cycles of held valid over its phase. The last three protocol decisions are checked
+slices where they stand. Its sign-off runs are workload, retx, modes, wrap,
+rows, burst, errors, stalls, reset_core, reset_apb, reset_both and apb, and
+``make bench`` runs all twelve in the simulator. ``make bench
+BENCH_LANES=8`` builds the bench with 8 combiner lanes and runs the same
+twelve. Two more runs, throughput and combiner, hold the cases of
+requirement 2 that this RTL does not meet (see below). They are not in the
+sign-off list, and ``make bench-throughput`` runs throughput at 16 lanes and
+both runs at 8 lanes. Failure messages are printed by case, the first three
+of each kind, so that a flood of one mismatch cannot hide the first message
+of a later case.
+The workload run prints ``FIGURE llr_accept_min16`` and
+``FIGURE read_latency_max``, and the acceptance figures of the other runs
+are listed below. A figure ending in ``_min16`` is the fewest transfers on
+either stream in 16 cycles of held valid over its phase, and one ending in
+``_mean16`` the lower of the two streams' transfers in 16 valid cycles on
+average over the phase. The last three protocol decisions are checked
 at the ports within those runs. In reset_core two core resets come while a flush and a
 load request are unanswered, so the next flush must carry count 1 and every
 beat up to its answer must be dropped. The same run resets the core while
@@ -1001,15 +1051,13 @@ less pipeline slack, and a later request must leave after it.
 
 The retransmission run starts the HARQ store with the rv0 soft bits of the
 workload's first blocks (ten of MCS 27, seven of MCS 20) and sends rv2 of
-them on both codewords. The bound of the Throughput section is a long-run
-rate that holds only once no slice is free, so the run measures from the
-first time a stream is held off for 16 cycles until either stream ends. It
-prints ``retx_accept_mean16``, the two streams' mean transfers in 16 valid
-cycles weighted as in the bound, against ``retx_accept_bound16``, and also
-the share of cycles with a decoder read and of offered load beats taken.
-``retx_accept_min16``, the fewest transfers in any 16-cycle window, is
-printed as well, but it is not comparable with the bound, since a stream
-that waits for a slice takes none for many cycles.
+them on both codewords. It prints ``retx_accept_bound16``, the bound of
+section Throughput from the spans and lengths of its blocks, and judges
+``retx_accept_mean16`` against it. It also prints ``retx_paced_mean16``,
+the two streams' mean weighted as in the bound from the first time a stream
+is held off for 16 cycles until either stream ends, and fails if that part
+is shorter than 1,000 cycles, since the bound is a long-run rate that holds
+only once no slice is free.
 
 The modes run sends the transport block of the Fillers example (TBS
 11,272, G 12,160) on both codewords from ``tests/cases/filler_span.hex``.
@@ -1020,45 +1068,91 @@ through its decoder that the descriptor gives K 6,336 and F 664.
 Acceptance beyond the workload
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Requirement 2 is derived above for first transmissions, so a phase of first
-transmissions at 256QAM on both codewords fails its run below 15. A
-retransmission is paced by the decoder's reads instead (section Throughput),
-so its figure is printed and not judged against 15. Note that the choice of
-8 combiner lanes still needs ``burst_retx_accept_min16`` at 15 or more,
-since the aligned burst with its load is the case that leaves an 8-lane
-combiner no spare cycle. It reads 15 at 8 lanes (section Sizes).
+A phase of first transmissions at 256QAM on both codewords fails its run
+below 15, or below 11 for transport blocks of 12 beats. A retransmission
+phase at 256QAM on both codewords is judged against the decoder's bound
+B = 2/(S0/E0 + S1/E1) of section Throughput, which the bench takes from
+block 0 on each codeword and prints as the phase's ``_bound16`` figure.
+Where B is 16 or more the phase's ``_min16`` figure must be at least 15, as
+for new data. Below 16 each stream must keep at least 15/16 of B on average
+over the phase (its ``_mean16`` figure). In every phase below the decoder
+reads in every cycle, and the store answers each load request within two
+cycles and takes every drain beat. Each run prints a judged figure with its
+limit and fails on a shortfall.
 
-=============================  ==========================================  ========
-Figure                         Phase                                       Judged
-=============================  ==========================================  ========
-``llr_accept_min16``           workload: the sustained workload of         at least
-                               section Throughput on both codewords        15
-``burst_accept_min16``         burst: the aligned burst as new data on     at least
-                               both codewords (TBS 8,424 on BG1, rv2, E    15
-                               8,192), three transport blocks each
-``burst_repeat_accept_min16``  burst: new data with E > Ncb on both        at least
-                               codewords (TBS 8,424 on BG1, one layer, G   15
-                               50,688, so E is twice Ncb = 25,344 and
-                               every word is a read-modify-write), one
-                               transport block each
-``late_grant_accept_min16``    burst: headers of the same first            at least
-                               transmission at 256QAM on both codewords    15
-                               in one cycle (TBS 8,424, four layers, G
-                               6,080), with three slices held by done
-                               blocks and five free, so that the pacing
-                               stays off
-``filler_accept_min16``        modes: the Fillers transport block twenty   at least
-                               times back to back on both codewords, read  15
-                               at full rate by a decoder that leaves out
-                               the filler words (decision 2)
-``burst_retx_accept_min16``    burst: the aligned burst at rv2 after rv0,  printed
-                               two blocks on each codeword, each with      only
-                               its 512 prior words offered at full rate
-=============================  ==========================================  ========
+Transport blocks of 12 beats are paced by the header parser rather than by
+the slices. The parser holds each header for 17 cycles (the stream start
+table under Throughput), so a stream can send 12 data beats in 17 cycles,
+11.3 in 16, and the limit is 11.
 
-In the retransmission phase fewer than eight blocks are in flight, so no
-stream waits for a slice and the figure shows the slice's own rate at the
-burst. The run also prints the share of offered load beats taken.
+The sign-off runs judge these phases, and they pass at 16 and at 8 lanes:
+
+================================  ==========================================  ==============
+Figure                            Phase                                       Judged
+================================  ==========================================  ==============
+``llr_accept_min16``              workload: the sustained workload of         at least 15
+                                  section Throughput on both codewords
+``burst_accept_min16``            burst: the aligned burst as new data on     at least 15
+                                  both codewords (TBS 8,424 on BG1, rv2, E
+                                  8,192), three transport blocks each
+``burst_repeat_accept_min16``     burst: new data with E > Ncb on both        at least 15
+                                  codewords (TBS 8,424 on BG1, one layer, G
+                                  50,688, so E is twice Ncb = 25,344 and
+                                  every word is a read-modify-write), one
+                                  transport block each
+``burst_retx_accept_mean16``      burst: the aligned burst at rv2 after rv0,  at least 15/16
+                                  two blocks on each codeword, each with      of B (5.89)
+                                  its 512 prior words offered at full rate
+                                  (S 1,304, so B is 6.28)
+``late_grant_accept_min16``       burst: headers of the same first            at least 15
+                                  transmission at 256QAM on both codewords
+                                  in one cycle (TBS 8,424, four layers, G
+                                  6,080), with three slices held by done
+                                  blocks and five free, so that the pacing
+                                  stays off
+``filler_accept_min16``           modes: the Fillers transport block twenty   at least 15
+                                  times back to back on both codewords, read
+                                  at full rate by a decoder that leaves out
+                                  the filler words (decision 2)
+``retx_accept_mean16``            retx: rv2 after rv0 of the workload's       at least 15/16
+                                  first blocks (B 11.36)                      of B (10.65)
+================================  ==========================================  ==============
+
+In the burst run's phase at rv2 after rv0 fewer than eight blocks are in
+flight, so no stream waits for a slice and the figure shows the slice's own
+rate at the burst. The run also prints the share of offered load beats
+taken.
+
+The throughput and combiner runs judge the phases below, by the same rules.
+This RTL falls short in each phase that the last column gives with a
+figure, and those misses stand in the sign-off pending list. The throughput
+run goes at 16 and at 8 lanes, the combiner run at 8 lanes only.
+
+================================  ========================================  ===========  =================
+Figure                            Phase                                     Judged       This RTL (16, 8)
+================================  ========================================  ===========  =================
+``one_block_accept_min16``        throughput: new-data transport blocks     at least 15  0, 0
+                                  of one block back to back on both
+                                  codewords (TBS 8,424 on BG1, four
+                                  layers, rv0, G 768, so 96 beats),
+                                  processes 0 to 15 in turn, 32 each
+``twelve_beat_accept_min16``      throughput: the same with G 96 (12        at least 11  0, 0
+                                  beats)
+``burst_run_accept_min16``        throughput: the aligned burst as new      at least 15  met
+                                  data, ten transport blocks on each
+                                  codeword
+``burst_run_retx_accept_min16``   throughput: the same ten again at rv2     at least 15  0, 0
+                                  (S 512, so B is 16)
+``repeat_run_accept_min16``       combiner: TBS 8,424 on BG1, one layer,    at least 15  met at 8
+                                  rv2, G 50,688 as new data, three
+                                  transport blocks on each codeword
+``repeat_run_retx_accept_min16``  combiner: the same three again at rv2     at least 15  0 at 8
+                                  (S 1,584, so B is 32)
+``burst_pair_accept_min16``       combiner: the aligned burst as new        at least 15  met at 8
+                                  data, one transport block on each
+                                  codeword
+``burst_pair_retx_accept_min16``  combiner: the same again at rv2 (B 16)    at least 15  11 at 8
+================================  ========================================  ===========  =================
 
 Load path cases
 ^^^^^^^^^^^^^^^
@@ -1156,8 +1250,8 @@ document defines at the ports, so they get no test:
   start word is loaded in the last set-up cycle, and no word counts as
   touched before the block is busy.
 * The span unit's ``covered`` flag registered in every finish step except
-  EXTENT, in place of EXTENT alone. The extent is final from the last
-  MULTIPLY cycle on, so the flag holds the same value when GAPS reads it.
+  EXTENT, in place of EXTENT alone. E and Ncb − F' are fixed for the
+  block, so the flag holds the same value when GAPS reads it.
 
 Two more move a port by a few cycles, in timing that these documents leave
 free, so they get no test either:
@@ -1189,6 +1283,78 @@ load slots, at Qm 8 only, while the row finishes its next word. No legal
 stimulus that we found reaches it. These five survivors leave the slice's
 mutation check at 25 of 30 with both testbenches and 24 of 30 with the top's
 testbench alone, below the 26 that it needs.
+
+Release, order and span cases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These cases follow the sign-off runs' own phases and are judged by the
+scoreboard and the protocol monitor, besides the checks listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Run and phase
+     - Check
+   * - A slice given again while its last drain waits at the port
+     - stalls holds seven slices with done blocks and lets the store take a
+       drain beat on one cycle in 100. A block of 8 words runs in the eighth
+       slice and a second block follows it there.
+     - Both blocks drain in order, the slice is not given again before the
+       first drain message has ended at the port, and every slice is free
+       afterwards.
+   * - A load request behind a drain at the port
+     - stalls sends TBS 456 on BG2 (G 14) as new data, then rv2 and rv3
+       back to back with ``drain_ready`` low.
+     - The rv3 load request leaves only after the rv2 drain has transferred.
+   * - New data twice on one process
+     - stalls sends three pairs of new-data transport blocks of four to six
+       blocks, reusing processes, with the decoder keeping each block 300
+       cycles.
+     - Every block of the older transport block drains before the newer
+       one's invalidate.
+   * - RELEASE of a done slice before its drain
+     - errors holds ``drain_ready`` low behind four done blocks and releases
+       the slice of the codeword-0 block.
+     - That block does not drain, the others do, and every slice is free
+       after the clear.
+   * - RELEASE of a combining slice
+     - errors holds seven slices, pauses a 200-beat block after 20 beats in
+       the eighth and releases it.
+     - The stream goes on, and the next block in that slice holds only its
+       own LLRs.
+   * - RELEASE against a block start
+     - errors writes RELEASE of the one free slice at a fixed phase of the
+       settings loop and offers the header 32 to 16 cycles ahead of the
+       transfer that carries it, in steps of 4.
+     - Each block either runs or is abandoned, its stream goes on, and the
+       next block takes that slice and holds only its own LLRs.
+   * - Spans of blocks closed early, and k0 among fillers that reach Ncb
+     - rows sends three blocks closed by ``llrN_last`` after 1 to 3 beats,
+       and TBS 85 on BG2 at rv3 with TBS_LBRM 94, whose k0 falls among the
+       fillers (Ncb 141).
+     - Descriptor and drain spans 246+331, 15+45, 4+19 and 0+2, and the
+       drained words.
+   * - CTRL written while a header waits in the ingress
+     - apb holds the decoder's reads so that a header (TBS 600, rv1) waits in
+       the ingress, and writes CTRL 1 with TBS_LBRM 0 28 cycles after the
+       header is accepted.
+     - The header is processed with LBRM off and HDR_REJECT stays 0.
+
+The status crossing across a core reset alone cannot be seen in RTL
+simulation at the ports, since its edges are ideal. A third testbench,
+``harq_crossing_tb`` (``make bench-crossing``), therefore watches the
+crossing's acknowledge and both status copies inside the top. It resets the
+core alone 24 times, for 16 and for 19 cycles, 0 to 11 cycles after the core
+takes a request, at two pclk phases. Each status bit may reach the APB flops
+up to 943 ps late (the constraint's maximum delay), and a flop may settle
+either way within 0.1 ns of its edge. The bench fails when the core loads a
+new snapshot 21.14 ns or less after the reset clears its acknowledge (two
+pclk edges after the last one that can still catch it), when an APB capture
+falls within 943 ps plus the aperture after a load, or when the APB copy
+differs from the core's 16 pclk cycles after the reset ends. On this RTL the
+shortest margin is 30.2 ns.
 
 Reset cases
 ^^^^^^^^^^^

@@ -234,11 +234,13 @@ class Block:
         top = min(WORD_LLRS * (word + 1), self.ncb)
         return all(self.is_filler(p) for p in range(WORD_LLRS * word, top))
 
-    def written_words(self):
-        return {self.llr_position(n) // WORD_LLRS for n in range(self.e)}
+    def written_words(self, received=None):
+        """Words that LLRs 0 to received-1 reach; a stream closed early delivers fewer than E."""
+        count = self.e if received is None else min(received, self.e)
+        return {self.llr_position(n) // WORD_LLRS for n in range(count)}
 
-    def written_span(self):
-        return span_of(self.written_words(), self.words)
+    def written_span(self, received=None):
+        return span_of(self.written_words(received), self.words)
 
     def drain_list(self, wspan=None):
         first, count = wspan if wspan else self.written_span()
@@ -477,6 +479,21 @@ def self_test():
     block = code_block(Header(tbs=11_272, qm=6, layers=1, rv=2, bg=1, ndi=1, g=11_160), 1, 14_000)
     check("k0 in fillers", (block.ncb, block.k0, block.is_filler(block.k0), block.llr_position(0)),
           (10_500, 5184, True, 5760))
+
+    # fillers that run up to Ncb, with k0 among them: the walk starts at position 0
+    block = code_block(Header(tbs=85, qm=4, layers=1, rv=3, bg=2, ndi=1, g=20), 1, 94)
+    check("k0 in fillers at Ncb", (block.ncb, block.k0, block.fill_start, block.fill_len), (141, 108, 65, 76))
+    check("k0 in fillers at Ncb walk", sorted(block.llr_position(n) for n in range(block.e)), list(range(20)))
+    check("k0 in fillers at Ncb span", block.written_span(), (0, 2))
+
+    # streams closed early: each row leaves a gap after its last LLR
+    block = code_block(Header(tbs=1939, qm=4, layers=1, rv=3, bg=2, ndi=1, g=21_104))
+    check("closed early words", sorted(block.written_words(8)), [246, 263, 559, 576])
+    check("closed early span", block.written_span(8), (246, 331))
+    block = code_block(Header(tbs=100, qm=4, layers=3, rv=2, bg=2, ndi=1, g=888))
+    check("closed early, Qm 4", block.written_span(24), (15, 45))
+    block = code_block(Header(tbs=25, qm=8, layers=2, rv=2, bg=2, ndi=1, g=288))
+    check("closed early, Qm 8", block.written_span(24), (4, 19))
 
     # filler word handling and the filler hole as the longest gap
     block = code_block(Header(tbs=256, qm=4, layers=1, rv=0, bg=2, ndi=1, g=1000))

@@ -4,9 +4,9 @@
 // east and read and drain data back east. Settings, block starts and records,
 // invalidates, LLRs, prior soft bits, drain words, slice state and read
 // responses pass a register stage at every column (g_col), and the read path
-// has its mid-spine stage in u_spine. Sent invalidates and dropped load beats
-// return west through the same column stages. The APB settings cross to the
-// core through a request/acknowledge handshake.
+// has its mid-spine stage in u_spine. Sent invalidates, drained blocks and
+// dropped load beats return west through the same column stages. The APB
+// settings cross to the core through a request/acknowledge handshake.
 module harq_buffer
   import harq_pkg::*;
 (
@@ -226,6 +226,7 @@ module harq_buffer
   logic [1:0][FILL_W-1:0]         block_fill;
   logic [1:0]                     invalidate;
   logic [1:0][SLICES-1:0]         drop_slices;
+  logic [SLICES-1:0]              blk_release;
   logic [1:0][PROC_W-1:0]         invalidate_proc;
   logic [2*16-1:0]                invalidate_lost;
   logic [1:0]                     header_open;
@@ -332,6 +333,7 @@ module harq_buffer
       .grant(grant[n]),
       .grant_slice(grant_slice),
       .pending(invalidate_pending[16*n +: 16]),
+      .released(blk_release),
       .block_e(block_e[n]),
       .block_k0(block_k0[n]),
       .block_ncb(block_ncb[n]),
@@ -370,7 +372,6 @@ module harq_buffer
   logic [NCB_W-1:0]               blk_fill_start;
   logic [FILL_W-1:0]              blk_fill_len;
   logic                           blk_ndi;
-  logic [SLICES-1:0]              blk_release;
   logic                           load_push;
   logic [TAG_W-2:0]               load_push_tag;
   logic [2:0]                     load_push_slice;
@@ -378,6 +379,7 @@ module harq_buffer
   logic                           load_room;
   logic [SLICES-1:0]              holding;
   logic [RECORD_W-1:0]            record;
+  logic [COLUMNS:0][SLICES-1:0]   chain_drained;
 
   top_alloc u_alloc (
     .clk(clk),
@@ -403,6 +405,7 @@ module harq_buffer
     .pace(pace),
     .release_slices(release_slices),
     .drop_slices(drop_slices),
+    .drained(chain_drained[0]),
     .st_free(st_free),
     .st_done(st_done),
     .st_busy(st_busy),
@@ -642,6 +645,7 @@ module harq_buffer
     .done(east_done),
     .wspan_first(east_wspan_first),
     .wspan_count(east_wspan_count),
+    .drained(chain_drained[COLUMNS]),
     .table_cw(table_cw),
     .table_proc(table_proc),
     .table_block(table_block),
@@ -777,9 +781,11 @@ module harq_buffer
       .invalidate_proc(chain_invalidate_proc[k + 1]),
       .sent_in(chain_sent[k + 1]),
       .sent_target_in(chain_sent_target[k + 1]),
+      .drained_in(chain_drained[k + 1]),
       .read_error_in(chain_read_error[k + 1]),
       .sent(chain_sent[k]),
       .sent_target(chain_sent_target[k]),
+      .drained(chain_drained[k]),
       .read_error(chain_read_error[k]),
       .beat_valid_in(chain_beat_valid[k]),
       .beat_ready_in(chain_beat_ready[k]),

@@ -83,6 +83,7 @@ module harq_slice #(
   logic       rst_next;
   logic       begin_block;
   logic       flush;
+  logic       drain_stop;
   logic       start;
   logic       clear_active;
   logic [7:0] clear_addr;
@@ -114,6 +115,7 @@ module harq_slice #(
     .rst(rst),
     .rst_next(rst_next),
     .flush(flush),
+    .drain_stop(drain_stop),
     .start(start),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
@@ -407,6 +409,7 @@ module harq_slice #(
   // Words that the LLRs have reached
   logic [10:0] query_word;
   logic        touched;
+  logic [7:0][10:0] start_words;
 
   slice_load_track u_track (
     .clk(clk),
@@ -423,7 +426,8 @@ module harq_slice #(
     .ranks(ranks),
     .distances(distances),
     .word(query_word),
-    .touched(touched)
+    .touched(touched),
+    .start_words(start_words)
   );
 
   // Direct load writes
@@ -667,6 +671,7 @@ module harq_slice #(
     .word_capture(drain_capture),
     .word_bank(drain_bank),
     .word(bank_word),
+    .stop(drain_stop),
     .drain_valid(drain_valid),
     .drain_ready(drain_ready),
     .drain_last(drain_last),
@@ -690,12 +695,16 @@ module harq_slice #(
     .first_pos(first_pos),
     .nwords(nwords),
     .nr(nr),
+    .e(e),
     .quotient(quotient),
     .filler_word_lo(filler_word_lo),
     .filler_words(filler_words),
+    .fill_start(fill_start),
+    .fill_count(fill_count),
+    .ranks(ranks),
+    .start_words(start_words),
     .beat_fresh(s4_fresh),
     .entry_valid(s4_entry_valid),
-    .entry_pos(s4_entry_pos),
     .load_word(load_transfer && !load_empty),
     .load_addr(load_addr),
     .finish(in_finish),

@@ -1,8 +1,8 @@
 // Slice life cycle: clear, free, set-up, combine, span finish and done. The
-// clear writes zero to every bank while the core reset is held and goes on
-// after it only if the reset was shorter than the clear. A forced release
+// banks are written with zero at word 0 while the core reset is held, and
+// the clear of all 256 words runs after the reset ends. A forced release
 // flushes every pipeline and restarts the clear, but waits for a drain
-// message whose first word has been offered to end with drain_last.
+// message whose first word has left the slice to end with drain_last.
 module slice_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -18,6 +18,7 @@ module slice_control (
   output logic       rst,
   output logic       rst_next,
   output logic       flush,
+  output logic       drain_stop,
   output logic       start,
   output logic       clear_active,
   output logic [7:0] clear_addr,
@@ -78,14 +79,14 @@ module slice_control (
     end
   end
 
-  assign release_now = (release_q && !drain_open) || (release_pending && drain_last_seen);
+  // A message that is not open is dropped, and no word may leave in that cycle
+  assign drain_stop = release_q && !drain_open;
+  assign release_now = drain_stop || (release_pending && drain_last_seen);
   assign flush = rst || release_now;
 
   // Clear counter
-  // The address runs on through the reset from any value, since any 256
-  // consecutive writes cover the bank. The count stops at 256, and a count
-  // that powers up at 256 or more is still right after a reset of the minimum
-  // length, because the writes go on for the whole reset.
+  // The address and the count are held at 0 through the reset, and the clear
+  // then writes every word once in 256 cycles, however long the reset was.
   assign clear_active = rst || (state == CLEAR);
   assign clear_end = clear_count[8] || (clear_count == 9'd255);
 

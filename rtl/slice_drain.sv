@@ -2,7 +2,9 @@
 // circular order, stepping over the words that hold only filler positions,
 // and read one a cycle into a five-word output queue that ends in the port
 // register. A decoder read that takes the bank first makes the drain read
-// wait a cycle, and an empty span sends one beat with zero data.
+// wait a cycle, and an empty span sends one beat with zero data. The message
+// counts as open from the transfer of its first word, and the port offers
+// nothing in the cycle in which a release drops a message that is not open.
 module slice_drain (
   input  logic        clk,
   input  logic        flush,
@@ -20,6 +22,7 @@ module slice_drain (
   output logic        word_capture,
   output logic [2:0]  word_bank,
   input  logic [63:0] word,
+  input  logic        stop,
   output logic        drain_valid,
   input  logic        drain_ready,
   output logic        drain_last,
@@ -66,6 +69,7 @@ module slice_drain (
   beat_t [STORE-1:0] queue;
   beat_t       port;
   logic        port_clk;
+  logic        port_valid;
   logic        port_load;
   logic        port_take;
   logic        from_store;
@@ -155,12 +159,13 @@ module slice_drain (
   // drain_ready reaches only the port register's clock gate and the pointer
   // and count updates, to keep the path from the port short.
   assign push = hold_valid;
+  assign drain_valid = port_valid && !stop;
   assign pop = drain_valid && drain_ready;
   assign incoming.last = hold_last;
   assign incoming.addr = hold_word;
   assign incoming.data = hold_blank ? 64'd0 : word;
   assign from_store = (stored != 3'd0);
-  assign port_load = !drain_valid || drain_ready;
+  assign port_load = !port_valid || drain_ready;
   assign port_take = port_load && (from_store || push);
   assign store_push = push && (from_store || !port_load);
 
@@ -198,7 +203,7 @@ module slice_drain (
       stored <= 3'd0;
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
-      drain_valid <= 1'b0;
+      port_valid <= 1'b0;
       last_seen <= 1'b0;
       started <= 1'b0;
     end else begin
@@ -207,7 +212,7 @@ module slice_drain (
         stored <= stored + {2'd0, push && from_store} - {2'd0, from_store};
         write_ptr <= write_ptr + {1'b0, push && from_store};
         read_ptr <= read_ptr + {1'b0, from_store};
-        drain_valid <= from_store || push;
+        port_valid <= from_store || push;
       end else begin
         stored <= stored + {2'd0, push};
         write_ptr <= write_ptr + {1'b0, push};
@@ -215,15 +220,14 @@ module slice_drain (
       last_seen <= pop && drain_last;
       if (pop && drain_last) begin
         started <= 1'b0;
-      end else if (drain_valid) begin
+      end else if (pop) begin
         started <= 1'b1;
       end
     end
   end
 
-  // A message is open from the cycle its first word is offered
-  assign message_open = drain_valid || started;
-  assign queued = stored + {2'd0, drain_valid};
+  assign message_open = started;
+  assign queued = stored + {2'd0, port_valid};
   assign drain_last = port.last;
   assign drain_word = port.addr;
   assign drain_data = port.data;

@@ -19,7 +19,8 @@ module slice_load_track (
   input  logic [7:0][14:0]      ranks,
   input  logic [7:0][14:0]      distances,
   input  logic [10:0]           word,
-  output logic                  touched
+  output logic                  touched,
+  output logic [7:0][10:0]      start_words
 );
 
   logic [7:0]       loading;
@@ -147,5 +148,6 @@ module slice_load_track (
   end
 
   assign touched = tracking && (|hit);
+  assign start_words = start_word;
 
 endmodule

@@ -97,6 +97,13 @@ module slice_setup (
   end
 
   assign fill_count = {1'b0, fill_len};
+  assign fill_end = {1'b0, fill_start} + {2'b00, fill_len};
+
+  // Wrap targets for the position stage, which reads them only while nr holds
+  assign nr_minus[0] = nr - 15'd1;
+  assign nr_minus[1] = nr - 15'd2;
+  assign nr_minus[2] = nr - 15'd3;
+  assign nr_minus[3] = nr - 15'd4;
   assign ncb_low = ncb[3:0];
 
   // Serial restoring divider, for heavy repetition only
@@ -153,12 +160,16 @@ module slice_setup (
     case (step)
       FIGURES: begin
         nr <= ncb - fill_count;
-        fill_end <= {1'b0, fill_start} + {2'b00, fill_len};
         nwords <= 11'((16'(ncb) + 16'd15) >> 4);
         no_wrap <= ({1'b0, e} + {8'd0, fill_len} <= {7'd0, ncb});
+        // A k0 among the fillers starts after them, and at position 0 when
+        // the fillers run up to Ncb
         if (k0 < fill_start) begin
           rank0 <= k0;
           first_pos <= k0;
+        end else if (k0 - fill_start < fill_count && {1'b0, fill_start} + {1'b0, fill_count} >= {1'b0, ncb}) begin
+          rank0 <= 15'd0;
+          first_pos <= 15'd0;
         end else if (k0 - fill_start < fill_count) begin
           rank0 <= fill_start;
           first_pos <= 15'(fill_start + fill_count);
@@ -185,10 +196,6 @@ module slice_setup (
           row_step <= over_once;
         end
         distance0 <= nr - 15'd1 - rank0;
-        nr_minus[0] <= nr - 15'd1;
-        nr_minus[1] <= nr - 15'd2;
-        nr_minus[2] <= nr - 15'd3;
-        nr_minus[3] <= nr - 15'd4;
         filler_word_lo <= 11'((17'(fill_start) + 17'd15) >> 4);
         filler_word_hi <= (fill_end >= {1'b0, ncb}) ? nwords : 11'(fill_end >> 4);
       end

@@ -1,10 +1,11 @@
 // Slice allocator. A slice is free when it reports st_free and no block is
 // assigned to it; after an assignment it counts as taken until it has left
-// st_free and come back. The two codewords take turns when both ask in one
-// cycle, and a block with prior soft bits waits while the load path has no
-// room for its request. The slice holds its llr_ready low until its set-up
-// is done, so LLRs may be offered from the cycle after blk_valid. Slice
-// state arrives through one to four column stages, and the taken state
+// st_free and come back and the drain arbiter has ended the block, and after
+// a RELEASE until its clear has ended. The two codewords take turns when both
+// ask in one cycle, and a block with prior soft bits waits while the load
+// path has no room for its request. The slice holds its llr_ready low until
+// its set-up is done, so LLRs may be offered from the cycle after blk_valid.
+// Slice state arrives through one to four column stages, and the taken state
 // covers that delay.
 module top_alloc
   import harq_pkg::*;
@@ -36,6 +37,7 @@ module top_alloc
 
   input  logic [SLICES-1:0]               release_slices,
   input  logic [1:0][SLICES-1:0]          drop_slices,
+  input  logic [SLICES-1:0]               drained,
   input  logic [SLICES-1:0]               st_free,
   input  logic [SLICES-1:0]               st_done,
   input  logic [SLICES-1:0]               st_busy,
@@ -67,6 +69,9 @@ module top_alloc
 
   logic [SLICES-1:0] owned;
   logic [SLICES-1:0] left_free;
+  logic [SLICES-1:0] draining;
+  logic [SLICES-1:0] settling;
+  logic [3:0]        settle_count;
   logic [SLICES-1:0] available;
   logic [SLICES-1:0] pool;
   logic [3:0]        pool_count;
@@ -122,11 +127,11 @@ module top_alloc
   end
 
   // Pacing near the end of free slices
-  // An assignment that leaves fewer than two slices free or clearing, one for
-  // each codeword's next block, holds its codeword to 15 beats in 16 until a
-  // later assignment of that codeword leaves two or more. A clearing slice is
-  // free within 256 cycles, inside the shortest 256QAM block (760 cycles), and
-  // at 15 in 16 the decoder and the drain gain about 6% of each block time.
+  // An assignment that leaves fewer than two slices free or clearing, with
+  // their drain messages sent, one for each codeword's next block, holds its
+  // codeword to 15 beats in 16 until a later assignment of that codeword
+  // leaves two or more. A clearing slice is free within 256 cycles, and at 15
+  // in 16 the decoder and the drain gain about 6% of each block time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_count <= '0;
@@ -142,23 +147,51 @@ module top_alloc
   end
 
   // Ownership
+  // A block's slice stays taken until the drain arbiter has ended the block
+  // (drained), so a load request held by it leaves only after its message
+  // has reached the store. A RELEASE takes the slice too. The state seen here
+  // lags a release by up to 12 cycles, in which the end of an earlier clear
+  // can still show the slice free, so a released slice counts as having left
+  // st_free only 16 cycles after the release.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (|release_slices) begin
+      settle_count <= 4'd15;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_state
     logic assign_here;
 
     assign assign_here = granted && grant_slice == s;
-    assign pool[s] = (free_q[s] || (!done_q[s] && !busy_q[s])) && !(owned[s] && !left_free[s]);
+    assign pool[s] = (free_q[s] || (!done_q[s] && !busy_q[s])) && !(owned[s] && (!left_free[s] || draining[s]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owned[s] <= 1'b0;
         left_free[s] <= 1'b0;
+        draining[s] <= 1'b0;
+        settling[s] <= 1'b0;
       end else begin
+        if (release_slices[s]) begin
+          settling[s] <= 1'b1;
+        end else if (settle_count == 4'd0) begin
+          settling[s] <= 1'b0;
+        end
         if (assign_here) begin
+          draining[s] <= 1'b1;
+        end else if (drained[s]) begin
+          draining[s] <= 1'b0;
+        end
+        if (assign_here || release_slices[s]) begin
           owned[s] <= 1'b1;
           left_free[s] <= 1'b0;
-        end else if (owned[s] && !free_q[s]) begin
+        end else if (owned[s] && !free_q[s] && !settling[s]) begin
           left_free[s] <= 1'b1;
-        end else if (owned[s] && left_free[s] && free_q[s]) begin
+        end else if (owned[s] && left_free[s] && free_q[s] && !draining[s]) begin
           owned[s] <= 1'b0;
         end
       end
@@ -208,8 +241,8 @@ module top_alloc
   assign load_push_slice = grant_slice;
 
   // Slices that still hold an older block with the request's tag
-  // The load waits until each is free again. Its drain may not have reached
-  // the store yet, and the answer would then miss that transmission.
+  // The load waits until each is free again, which is after its drain has
+  // reached the store, so the answer holds that transmission.
   logic [SLICES-1:0]              tag_cw;
   logic [SLICES-1:0][PROC_W-1:0]  tag_proc;
   logic [SLICES-1:0][BLOCK_W-1:0] tag_block;

@@ -31,10 +31,11 @@ module top_cfg
   output logic [151:0]      status
 );
 
-  logic request_sync;
-  logic take;
-  logic settings_clk;
-  logic status_clk;
+  logic       request_sync;
+  logic [4:0] wake;
+  logic       take;
+  logic       settings_clk;
+  logic       status_clk;
 
   sync_2ff u_request (
     .clk(clk),
@@ -43,7 +44,20 @@ module top_cfg
     .q(request_sync)
   );
 
-  assign take = request_sync && !acknowledge;
+  // Hold-off after a core reset
+  // The reset can clear an acknowledge that the APB half has already caught,
+  // and that half then samples the status up to 2 pclk edges later. We
+  // therefore take no request for 16 cycles after the reset ends, so the
+  // snapshot cannot change during that sample.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake <= '0;
+    end else if (!wake[4]) begin
+      wake <= wake + 1'b1;
+    end
+  end
+
+  assign take = request_sync && !acknowledge && wake[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,8 +3,9 @@
 // through it on their way east, and drain words on their way to the east
 // edge. Every stream sits in an elastic stage whose ready is a register, so
 // no handshake spans more than one column. Slice state, sent invalidates,
-// dropped load beats, read errors and the drain's slice select pass it on
-// their way west.
+// drained blocks, dropped load beats, read errors and the drain's slice
+// select pass it on their way west. From a release to its next block start
+// a slice takes no LLR or load beat, and this stage drops those beats.
 module top_column
   import harq_pkg::*;
 #(
@@ -54,12 +55,14 @@ module top_column
   output logic [1:0]                       invalidate,
   output logic [1:0][PROC_W-1:0]           invalidate_proc,
 
-  // Sent invalidates and decoder read errors on their way west
+  // Sent invalidates, drained blocks and decoder read errors on their way west
   input  logic                             sent_in,
   input  logic [4:0]                       sent_target_in,
+  input  logic [SLICES-1:0]                drained_in,
   input  logic                             read_error_in,
   output logic                             sent,
   output logic [4:0]                       sent_target,
+  output logic [SLICES-1:0]                drained,
   output logic                             read_error,
 
   // LLR streams from the west and on to the next column
@@ -196,13 +199,15 @@ module top_column
 
   assign {record, invalidate_proc} = record_stored ^ record_polarity;
 
-  // Sent invalidates and read errors
+  // Sent invalidates, drained blocks and read errors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent <= 1'b0;
+      drained <= '0;
       read_error <= 1'b0;
     end else begin
       sent <= sent_in;
+      drained <= drained_in;
       read_error <= read_error_in;
     end
   end
@@ -214,8 +219,10 @@ module top_column
   // LLR streams
   // A beat leaves the stage once each of this column's slices that it names
   // has taken it and, if it names a slice further east, the next column has.
+  // The part for a released slice counts as taken.
   logic [SLICES-1:0] east_slices;
   logic [1:0][1:0]   offer;
+  logic [1:0]        gone;
 
   always_comb begin
     east_slices = '0;
@@ -265,7 +272,7 @@ module top_column
 
     assign offer[n][0] = stage_valid && named[0] && !taken[0];
     assign offer[n][1] = stage_valid && named[1] && !taken[1];
-    assign accepted = offer[n] & llr_ready;
+    assign accepted = offer[n] & (llr_ready | gone);
 
     assign forward = stage_valid && onward && !passed;
     assign beat_valid_out[n] = forward;
@@ -305,7 +312,7 @@ module top_column
   assign from_second = {2{g_codeword[1].stage_valid}} & g_codeword[1].named;
 
   for (genvar h = 0; h < 2; h++) begin : g_slice
-    assign llr_valid[h] = offer[0][h] || offer[1][h];
+    assign llr_valid[h] = (offer[0][h] || offer[1][h]) && !gone[h];
     assign llr_data[h] = from_second[h] ? g_codeword[1].data : g_codeword[0].data;
     assign llr_mask[h] = from_second[h] ? g_codeword[1].mask[h] : g_codeword[0].mask[h];
     assign llr_close[h] = from_second[h] ? g_codeword[1].close[h] : g_codeword[0].close[h];
@@ -314,14 +321,12 @@ module top_column
 
   // Load stream
   // A beat for one of this column's slices goes to that slice, any other one
-  // east. A slice that has been released since its load was requested takes
-  // no beats while it clears, so its beats are dropped here and counted.
+  // east. Beats for a released slice are dropped here and counted.
   logic                    load_stage_valid;
   logic                    load_stage_pop;
   logic [ADDR_W+68:0]      load_stage_beat;
   logic [2:0]              load_slice;
   logic [1:0]              load_named;
-  logic [1:0]              gone;
   logic                    load_drop;
 
   top_stage #(.WIDTH(ADDR_W + 69)) u_load_stage (
@@ -353,13 +358,14 @@ module top_column
     assign load_stage_pop = |(load_named & (load_ready | gone)) || (!(|load_named) && load_ready_out);
   end
 
-  // A slice counts as gone from the release that it sees to its next start
+  // A slice counts as gone from the release that it sees to its next start. A
+  // release that comes with a start abandons that block, so it wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gone <= '0;
       dropped_out <= '0;
     end else begin
-      gone <= (gone | {blk_release_in[SOUTH], blk_release_in[NORTH]}) & ~{blk_valid_in[SOUTH], blk_valid_in[NORTH]};
+      gone <= (gone & ~{blk_valid_in[SOUTH], blk_valid_in[NORTH]}) | {blk_release_in[SOUTH], blk_release_in[NORTH]};
       dropped_out <= dropped_in + 3'(load_drop);
     end
   end

@@ -4,7 +4,8 @@
 // drained, and blocks assigned after it wait for it. The arbiter names the
 // draining slice to the column stages, whose words reach the east output
 // stage through them, and the next message starts after the last word has
-// left the port.
+// left the port. Each block's end here, drained or released, goes west to the
+// allocator, which gives the slice again only after it.
 module top_drain
   import harq_pkg::*;
 #(
@@ -25,6 +26,7 @@ module top_drain
   input  logic [SLICES-1:0]               done,
   input  logic [SLICES-1:0][ADDR_W-1:0]   wspan_first,
   input  logic [SLICES-1:0][COUNT_W-1:0]  wspan_count,
+  output logic [SLICES-1:0]               drained,
 
   output logic [SLICES-1:0]               table_cw,
   output logic [SLICES-1:0][PROC_W-1:0]   table_proc,
@@ -159,44 +161,66 @@ module top_drain
 
   // Blocks still to drain. A block assigned while its pair has an invalidate
   // pending is behind it; the others hold back the next invalidate of the pair.
+  // A release that comes with the block's start abandons the block. drained
+  // takes the end of a message from a register of finished, which keeps it
+  // off the path from drain_ready.
+  logic              finished_q;
+  logic [SLICES-1:0] dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_q <= 1'b0;
+    end else begin
+      finished_q <= finished;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_owed
     logic [4:0] pair;
 
     assign pair = {table_cw[s], table_proc[s]};
     assign in_drain[s] = state != IDLE && state != INVALIDATE && slice == s;
+    assign dropped[s] = (owed[s] || assigned[s]) && released[s] && !in_drain[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owed[s] <= 1'b0;
         behind[s] <= 1'b0;
+        drained[s] <= 1'b0;
       end else begin
-        if (assigned[s]) begin
-          owed[s] <= 1'b1;
-        end else if ((finished && slice == s) || (released[s] && !in_drain[s])) begin
-          owed[s] <= 1'b0;
-        end
+        owed[s] <= (owed[s] || assigned[s]) && !(finished && slice == s) && !dropped[s];
         if (assigned[s]) begin
           behind[s] <= invalidate_pending[pair] && !(invalidate_done && target == pair);
         end else if (invalidate_done && target == pair) begin
           behind[s] <= 1'b0;
         end
+        drained[s] <= (finished_q && slice == s) || dropped[s];
       end
     end
   end
 
   // Invalidates that no older block of their pair holds back
+  // A block holds back its pair from the cycle after its start reaches the
+  // table, the first cycle in which an invalidate that reached the table with
+  // it can be pending.
   logic [31:0] held_back;
   logic [31:0] ready_pairs;
   logic [4:0]  lowest;
   logic        any_ready;
 
-  always_ff @(posedge clk) begin
-    held_back <= '0;
+  logic [31:0] holding;
+
+  always_comb begin
+    holding = '0;
     for (int s = 0; s < SLICES; s++) begin
-      if (owed[s] && !behind[s]) begin
-        held_back[{table_cw[s], table_proc[s]}] <= 1'b1;
+      if ((owed[s] && !behind[s]) || (assigned[s] && !invalidate_pending[{table_cw[s], table_proc[s]}])) begin
+        holding[{table_cw[s], table_proc[s]}] = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_back <= holding;
   end
 
   assign ready_pairs = invalidate_pending & ~held_back;
@@ -223,7 +247,7 @@ module top_drain
 
   assign rise = done & ~done_before;
   assign waiting = done_before & owed;
-  assign candidate = waiting & ~behind;
+  assign candidate = waiting & ~behind & ~released;
   assign any_candidate = |candidate;
 
   always_ff @(posedge clk) begin

@@ -49,7 +49,7 @@ module top_ingress
 );
 
   logic        skid_valid;
-  logic [65:0] skid_data;
+  logic [109:0] skid_data;
   logic        fifo_full;
   logic        parse_idle;
   logic        push;
@@ -70,7 +70,9 @@ module top_ingress
   assign allow = enable && !(pace && pace_count == 4'd14);
 
   // West edge
-  top_stage #(.WIDTH(66)) u_skid (
+  // Each beat takes CTRL and TBS_LBRM with it, so a header that waits here
+  // for the parser keeps the values that the core held when it was accepted.
+  top_stage #(.WIDTH(110)) u_skid (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
@@ -78,7 +80,7 @@ module top_ingress
     .allow(allow),
     .in_valid(llr_valid),
     .in_ready(llr_ready),
-    .in_data({llr_hdr, llr_last, llr_data}),
+    .in_data({lbrm_limit, lbrm_enable, lbrm_tbs, llr_hdr, llr_last, llr_data}),
     .out_valid(skid_valid),
     .out_ready(push),
     .out_data(skid_data)
@@ -92,7 +94,7 @@ module top_ingress
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(push),
-    .push_data(skid_data),
+    .push_data(skid_data[65:0]),
     .pop(head_pop),
     .head_valid(head_valid),
     .head_data({head_header, head_last, head_data}),
@@ -105,9 +107,9 @@ module top_ingress
     .scan_en(scan_en),
     .start(push && skid_data[65]),
     .header(skid_data[63:0]),
-    .lbrm_enable(lbrm_enable),
-    .lbrm_tbs(lbrm_tbs),
-    .lbrm_limit(lbrm_limit),
+    .lbrm_enable(skid_data[87]),
+    .lbrm_tbs(skid_data[86:66]),
+    .lbrm_limit(skid_data[109:88]),
     .take(parse_take),
     .idle(parse_idle),
     .result_valid(parse_valid),

@@ -4,7 +4,8 @@
 // cuts the FIFO's beats at block boundaries, E LLRs a block, sends a
 // straddling beat to both slices at once, closes the open block of a stream
 // that ends early and releases the slices of blocks that got no LLR, and
-// drops beats of rejected headers and beats past G. A header with no block
+// drops beats of rejected headers and beats past G. The rest of a block whose
+// slice is released is read from the FIFO and dropped. A header with no block
 // of its stream still open is popped straight from IDLE, and the first beat
 // of the new block leaves in the cycle that WAIT_BLOCK finds the block, so
 // back-to-back transport blocks lose no cycle at the boundary.
@@ -44,6 +45,7 @@ module top_split
   input  logic                    grant,
   input  logic [2:0]              grant_slice,
   input  logic [15:0]             pending,
+  input  logic [SLICES-1:0]       released,
   output logic [E_W-1:0]          block_e,
   output logic [NCB_W-1:0]        block_k0,
   output logic [NCB_W-1:0]        block_ncb,
@@ -104,6 +106,7 @@ module top_split
   logic [1:0]          q_valid;
   logic [1:0]          q_reject;
   logic [1:0]          q_fresh;
+  logic [1:0]          q_gone;
   logic [1:0]          q_last;
   logic [1:0][2:0]     q_slice;
   logic [1:0][E_W-1:0] q_e;
@@ -407,16 +410,39 @@ module top_split
     end
   end
 
-  assign drop_slices = (drop0 ? SLICES'(1) << q_slice[0] : '0) | (drop1 ? SLICES'(1) << q_slice[1] : '0);
+  assign drop_slices = (drop0 && !q_gone[0] ? SLICES'(1) << q_slice[0] : '0)
+                       | (drop1 && !q_gone[1] ? SLICES'(1) << q_slice[1] : '0);
   assign touch0 = issue && a_valid && streaming;
   assign touch1 = issue && b_valid && streaming;
 
   // Block queue: pops first, then the push into the first free entry
   logic            shifted_valid;
   logic            keep_valid;
+  logic [1:0]      hit;
 
   assign keep_valid = q_valid[0] && !pop0;
   assign shifted_valid = q_valid[1] && !pop1;
+  assign hit[0] = q_valid[0] && !q_reject[0] && released[q_slice[0]];
+  assign hit[1] = q_valid[1] && !q_reject[1] && released[q_slice[1]];
+
+  // Blocks abandoned by a release. The allocator's release comes a cycle after
+  // the RELEASE reaches it, so it finds a block granted in that cycle queued
+  // here, and no later grant takes the slice before its clear.
+  always_ff @(posedge clk) begin
+    if (keep_valid) begin
+      q_gone[0] <= q_gone[0] || hit[0];
+      if (push) begin
+        q_gone[1] <= 1'b0;
+      end else begin
+        q_gone[1] <= q_gone[1] || hit[1];
+      end
+    end else if (shifted_valid) begin
+      q_gone[0] <= q_gone[1] || hit[1];
+      q_gone[1] <= 1'b0;
+    end else begin
+      q_gone[0] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -478,7 +504,15 @@ module top_split
   assign b_end = a_end + 9'(b_count);
   assign a_mask = 8'(((9'd1 << a_end) - 1'b1) & ~((9'd1 << lane) - 1'b1));
   assign b_mask = 8'(((9'd1 << b_end) - 1'b1) & ~((9'd1 << a_end) - 1'b1));
-  assign dest = (a_valid ? 8'd1 << q_slice[0] : 8'd0) | (b_valid ? 8'd1 << q_slice[1] : 8'd0);
+
+  // Parts for released slices are left out, and a beat with no part left is
+  // not sent
+  logic        a_send;
+  logic        b_send;
+
+  assign a_send = a_valid && !q_gone[0];
+  assign b_send = b_valid && !q_gone[1];
+  assign dest = (a_send ? 8'd1 << q_slice[0] : 8'd0) | (b_send ? 8'd1 << q_slice[1] : 8'd0);
 
   // The beat leaves for the first column stage, which delivers it along the spine
   top_stage #(.WIDTH(SPINE_BEAT_W)) u_broadcast (
@@ -487,9 +521,9 @@ module top_split
     .port_rst_n(rst_n),
     .scan_en(scan_en),
     .allow(1'b1),
-    .in_valid(issue),
+    .in_valid(issue && (a_send || b_send)),
     .in_ready(out_ready),
-    .in_data({dest, a_valid, q_slice[0], a_mask, a_close, b_mask, b_close, head_data}),
+    .in_data({dest, a_send, q_slice[0], a_mask, a_close, b_mask, b_close, head_data}),
     .out_valid(llr_valid),
     .out_ready(llr_ready),
     .out_data(llr_beat)

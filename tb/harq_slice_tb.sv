@@ -123,17 +123,21 @@ module harq_slice_tb;
     return code;
   endfunction
 
+  // A block closed early takes only its first received LLRs, the last beat with llr_close
+  int block_received;
+
   function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
-                                        bit zero_repeats = 0);
+                                        bit zero_repeats = 0, int tbs = 256, int received = -1);
     int first;
     int count;
     bit reached [POSITIONS];
-    block = segment(header_pack(256, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
+    block = segment(header_pack(tbs, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
                     lbrm_tbs);
     if (!block.ok)
       fail($sformatf("test block Qm %0d E %0d rv %0d is not a valid block", qm, length, rv));
     block_length = length;
-    llr_beats = (length + 7) / 8;
+    block_received = (received < 0) ? length : received;
+    llr_beats = (block_received + 7) / 8;
     for (int p = 0; p < POSITIONS; p++) begin
       expected_code[p] = 4'd0;
       reached[p] = 0;
@@ -175,7 +179,7 @@ module harq_slice_tb;
     // LLRs of this transmission
     // With zero_repeats, every LLR after the first on a position is zero. Code 0 leaves a code unchanged, so the
     // result is the same in every order even where three or more contributions meet.
-    for (int n = 0; n < length; n++) begin
+    for (int n = 0; n < block_received; n++) begin
       int position;
       llr_value[n] = 8'(random_below(256));
       position = llr_position(block, length, n);
@@ -275,7 +279,7 @@ module harq_slice_tb;
         fail("drain_valid outside the done state");
       if (int'(st_free) + int'(st_busy) + int'(st_done) > 1)
         fail($sformatf("st_free %b, st_busy %b, st_done %b", st_free, st_busy, st_done));
-      if (st_err)
+      if (st_err && block_received == block_length)
         fail("st_err without llr_close");
 
       // Read responses
@@ -402,8 +406,10 @@ module harq_slice_tb;
   end
 
   // Drain sink
+  bit drain_stop;
+
   always @(negedge clk)
-    drain_ready = reset_seen && random_below(4) != 0;
+    drain_ready = reset_seen && !drain_stop && random_below(4) != 0;
 
   // Drivers, changed at the falling edge
 
@@ -425,10 +431,11 @@ module harq_slice_tb;
       if (!llr_valid && llr_next < llr_stop && random_below(4) != 0) begin
         llr_valid = 1;
         for (int lane = 0; lane < LANES; lane++)
-          if (LANES*llr_next + lane < block_length) begin
+          if (LANES*llr_next + lane < block_received) begin
             llr_mask[lane] = 1;
             llr_data[8*lane +: 8] = llr_value[LANES*llr_next + lane];
           end
+        llr_close = (block_received < block_length) && (llr_next == llr_beats - 1);
       end
       if (!load_valid && load_next < load_stop && random_below(3) != 0) begin
         load_valid = 1;
@@ -442,6 +449,7 @@ module harq_slice_tb;
         llr_valid = 0;
         llr_mask = '0;
         llr_data = '0;
+        llr_close = 0;
         llr_next++;
       end
       if (load_fired) begin
@@ -502,8 +510,8 @@ module harq_slice_tb;
   endtask
 
   task automatic run_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
-                           bit zero_repeats = 0);
-    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats);
+                           bit zero_repeats = 0, int tbs = 256, int received = -1);
+    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received);
     start_block(load_kind);
 
     // Combining, with reads that the slice must refuse
@@ -542,6 +550,39 @@ module harq_slice_tb;
     repeat (20)
       @(negedge clk);
     read_word(1, 0, 1);
+  endtask
+
+  // A done block released before its first drain word transfers clears at once
+  task automatic release_undrained();
+    drain_stop = 1;
+    prepare_block(2, 480, 0, LOAD_NONE);
+    start_block(LOAD_NONE);
+    send_streams(llr_beats, 0, 0);
+    while (!done_seen)
+      @(negedge clk);
+    repeat (20)
+      @(negedge clk);
+    if (!drain_valid)
+      fail("done block with its drain held: drain_valid low");
+    blk_release = 1;
+    @(negedge clk);
+    blk_release = 0;
+    while (!free_now && clear_age >= 0)
+      @(negedge clk);
+    if (drained != 0)
+      fail($sformatf("%0d drain words transferred with drain_ready low", drained));
+    drain_stop = 0;
+  endtask
+
+  // Written spans of blocks closed early, and a k0 among fillers that run to Ncb
+  task automatic run_span_cases();
+    run_block(4, 21104, 3, LOAD_NONE, 0, 0, 1939, 8);
+    run_block(4, 888, 2, LOAD_NONE, 0, 0, 100, 24);
+    run_block(8, 288, 2, LOAD_NONE, 0, 0, 25, 24);
+    run_block(4, 20, 3, LOAD_NONE, 94, 0, 85);
+
+    // Two rows that meet in word 11, so the word after each row's last word lies inside the other row
+    run_block(2, 320, 0, LOAD_NONE, 0, 0, 24, 296);
   endtask
 
   // Eight rows on one position
@@ -634,6 +675,8 @@ module harq_slice_tb;
       release_block();
       run_block(4, 800, 1, LOAD_NONE);
       run_block(2, 1200, 2, LOAD_PRIOR);
+      run_span_cases();
+      release_undrained();
     end
 
     while (!free_now)

@@ -289,6 +289,9 @@ module harq_tb;
     slots_open = 0;
     for (int s = 0; s < 8; s++)
       slice_slot[s] = -1;
+    for (int cw = 0; cw < 2; cw++)
+      for (int p = 0; p < 16; p++)
+        inval_order[cw][p].delete();
   endtask
 
   // Core reset of exactly the given length in clk cycles; blocks in flight are lost
@@ -837,11 +840,79 @@ module harq_tb;
              16.0 * llr_transfers[1] / (llr_valid_cycles[1] + 0.001));
   endtask
 
-  // First transmissions at 256QAM are held to the 15 of 16 of the throughput requirement
-  task automatic check_accept(string name);
+  // Fewest transfers in 16 valid cycles against a limit, by default the 15 of requirement 2
+  task automatic check_accept(string name, int limit = 15);
     print_accept(name);
-    if (accept_min() < 15)
-      fail($sformatf("%s: %0d transfers in the worst 16 valid cycles, below 15", name, accept_min()));
+    $display("harq_tb: %s %0d, limit %0d", name, accept_min(), limit);
+    if (accept_min() < limit)
+      fail($sformatf("%s: %0d transfers in the worst 16 valid cycles, below %0d", name, accept_min(), limit));
+  endtask
+
+  // Soft-bit span and length of block 0 of a transport block, taken as soon as its stream starts it, since the
+  // scoreboard slot is reused once the block retires
+  task automatic block_shape(int serial, output int span, output int length);
+    int id;
+    wait_serial(serial, id);
+    span = slot_info[id].span_count;
+    length = block_e(slot_seg[id], 0);
+  endtask
+
+  // Retransmission phase at 256QAM on both codewords, with the decoder reading every cycle and a prompt store.
+  // The decoder's reads cap each stream at 2/(S0/E0 + S1/E1) transfers in 16 cycles. Where that bound is 16 or
+  // more, requirement 2 holds as for new data; below it, each stream must keep 15/16 of the bound on average
+  // over the phase.
+  task automatic check_retx_accept(string name, int span [2], int length [2]);
+    real bound;
+    real limit;
+    real mean [2];
+    bound = 2.0 / (real'(span[0]) / length[0] + real'(span[1]) / length[1]);
+    $display("FIGURE %s_bound16 %0.2f", name, bound);
+    $display("harq_tb: %s bound from S0 %0d E0 %0d S1 %0d E1 %0d", name, span[0], length[0], span[1], length[1]);
+    if (bound >= 16.0) begin
+      check_accept({name, "_min16"});
+      return;
+    end
+
+    print_accept({name, "_min16"});
+    limit = bound * 15.0 / 16.0;
+    for (int cw = 0; cw < 2; cw++)
+      mean[cw] = 16.0 * llr_transfers[cw] / (llr_valid_cycles[cw] + 0.001);
+    $display("FIGURE %s_mean16 %0.2f", name, (mean[0] < mean[1]) ? mean[0] : mean[1]);
+    $display("harq_tb: %s_mean16 cw0 %0.2f cw1 %0.2f, limit %0.2f", name, mean[0], mean[1], limit);
+    for (int cw = 0; cw < 2; cw++)
+      if (mean[cw] < limit)
+        fail($sformatf("%s: cw%0d took %0.2f transfers in 16 valid cycles, below %0.2f (15/16 of the bound %0.2f)",
+                       name, cw, mean[cw], limit, bound));
+  endtask
+
+  // TBS 8,424 on BG1, Qm 8, one layer, rv2, with E equal to G: new data on both codewords, then the same
+  // transport blocks again at rv2. For G 8,192 every row of a block stays in one bank, and for G 50,688 each
+  // block covers its buffer twice, so every word is a read-modify-write. In both the soft-bit span of the
+  // retransmission is E/16 words or less and the bound is 16 or more.
+  task automatic same_version_run(string name, int transport_blocks, int g);
+    int serial [2];
+    int span [2];
+    int length [2];
+    accept_clear();
+    for (int i = 0; i < transport_blocks; i++) begin
+      send_tb(0, header_pack(8424, 8, 1, 2, 0, 1, g, i), random_seed());
+      send_tb(1, header_pack(8424, 8, 1, 2, 0, 1, g, i), random_seed());
+    end
+    wait_idle(20000 + 4 * transport_blocks * g / 8, {name, " new data"});
+    check_accept({name, "_accept_min16"});
+
+    accept_clear();
+    for (int i = 0; i < transport_blocks; i++)
+      for (int cw = 0; cw < 2; cw++) begin
+        int job_serial;
+        send(cw, header_pack(8424, 8, 1, 2, 0, 0, g, i), random_seed(), -1, 1, 0, job_serial);
+        if (i == 0)
+          serial[cw] = job_serial;
+      end
+    for (int cw = 0; cw < 2; cw++)
+      block_shape(serial[cw], span[cw], length[cw]);
+    wait_idle(20000 + 4 * transport_blocks * g / 8, {name, " retransmission"});
+    check_retx_accept({name, "_retx_accept"}, span, length);
   endtask
 
   // Sustained first transmissions at 256QAM: the first blocks of MCS 27 and MCS 20 at 273 PRBs
@@ -941,13 +1012,10 @@ module harq_tb;
     logic [63:0] retx1;
     int blocks0;
     int blocks1;
-    int id0;
-    int id1;
-    real load;
+    int span [2];
+    int length [2];
     real share;
     real mean [2];
-    seg_t s0;
-    seg_t s1;
     if (!$value$plusargs("blocks0=%d", blocks0))
       blocks0 = 10;
     if (!$value$plusargs("blocks1=%d", blocks1))
@@ -964,28 +1032,23 @@ module harq_tb;
     retx1 = header_pack(901344, 8, 4, 2, 0, 0, 1362816, 3);
     send_blocks(0, retx0, random_seed(), blocks0);
     send_blocks(1, retx1, random_seed(), blocks1);
-    wait_serial(serial_next - 2, id0);
-    wait_serial(serial_next - 1, id1);
-    s0 = slot_seg[id0];
-    s1 = slot_seg[id1];
-    load = real'(slot_info[id0].span_count) / block_e(s0, 0) + real'(slot_info[id1].span_count) / block_e(s1, 0);
+    block_shape(serial_next - 2, span[0], length[0]);
+    block_shape(serial_next - 1, span[1], length[1]);
     wait_idle(40000, "retx");
     paced_watch = 0;
 
-    print_accept("retx_accept_min16");
+    check_retx_accept("retx_accept", span, length);
     if (paced_cycles < 1000)
       fail($sformatf("retx: the streams were paced for only %0d cycles", paced_cycles));
-    // Each stream's rate weighted by the decoder reads that its blocks take, as in the bound
+
+    // Paced part alone, each stream's rate weighted by the decoder reads that its blocks take, as in the bound
     for (int cw = 0; cw < 2; cw++)
       mean[cw] = 16.0 * paced_transfers[cw] / (paced_valid[cw] + 0.001);
-    share = real'(slot_info[id0].span_count) / block_e(s0, 0) / load;
-    $display("FIGURE retx_accept_mean16 %0.2f", share * mean[0] + (1.0 - share) * mean[1]);
-    $display("FIGURE retx_accept_bound16 %0.2f", 2.0 / load);
+    share = real'(span[0]) / length[0] / (real'(span[0]) / length[0] + real'(span[1]) / length[1]);
+    $display("FIGURE retx_paced_mean16 %0.2f", share * mean[0] + (1.0 - share) * mean[1]);
     $display("harq_tb: retx paced for %0d cycles: cw0 %0.2f and cw1 %0.2f transfers in 16 valid cycles, reads on %0.3f of cycles, load beats taken on %0.3f of the cycles offered",
              paced_cycles, mean[0], mean[1], real'(paced_reads) / paced_cycles,
              real'(paced_load_taken) / (paced_load_offered + 0.001));
-    $display("harq_tb: retx bound from S0 %0d E0 %0d S1 %0d E1 %0d", slot_info[id0].span_count, block_e(s0, 0),
-             slot_info[id1].span_count, block_e(s1, 0));
     if (load_requests < blocks0 + blocks1)
       fail($sformatf("retx: %0d load requests for %0d blocks", load_requests, blocks0 + blocks1));
     check_counters("retx");
@@ -1145,6 +1208,9 @@ module harq_tb;
 
   // The aligned bank burst: BG1, Zc 384, rv2, E 8192 puts every row in one bank
   task automatic test_burst();
+    int serial [2];
+    int span [2];
+    int length [2];
     run_case("block_burst.hex", 0, 1, 0);
     wait_idle(20000, "burst case");
     accept_clear();
@@ -1162,26 +1228,54 @@ module harq_tb;
     wait_idle(40000, "burst, new data with E > Ncb");
     check_accept("burst_repeat_accept_min16");
 
-    // The burst as a retransmission after rv0, its load offered at full rate. Requirement 2 does not cover a
-    // retransmission, so the figure is only printed.
+    // The burst as a retransmission after rv0, its load offered at full rate. The soft-bit span covers the rv0
+    // and rv2 words, so the decoder's bound is below 16.
     for (int i = 0; i < 2; i++) begin
       store_preload(0, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
       store_preload(1, header_pack(8424, 8, 1, 0, 0, 1, 8192, 8 + i), 1, random_seed());
     end
     accept_clear();
     load_watch_clear();
-    for (int i = 0; i < 2; i++) begin
-      send_tb(0, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
-      send_tb(1, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed());
-    end
+    for (int i = 0; i < 2; i++)
+      for (int cw = 0; cw < 2; cw++) begin
+        int job_serial;
+        send(cw, header_pack(8424, 8, 1, 2, 0, 0, 8192, 8 + i), random_seed(), -1, 1, 0, job_serial);
+        if (i == 0)
+          serial[cw] = job_serial;
+      end
+    for (int cw = 0; cw < 2; cw++)
+      block_shape(serial[cw], span[cw], length[cw]);
     wait_idle(40000, "burst retransmission");
     load_watch = 0;
-    print_accept("burst_retx_accept_min16");
+    check_retx_accept("burst_retx_accept", span, length);
     $display("harq_tb: burst_retx load beats taken on %0.3f of the cycles offered (%0d beats)",
              real'(load_watch_taken) / (load_watch_offered + 0.001), load_watch_taken);
 
     late_grant();
     check_counters("burst");
+  endtask
+
+  // Back-to-back new-data transport blocks of one block each on both codewords (TBS 8,424 on BG1, Qm 8, four
+  // layers, rv0), HARQ processes 0 to 15 in turn. At G 768 (96 beats) requirement 2 applies. At G 96 (12 beats)
+  // the header parser sets the pace instead: it takes one header in 17 cycles, which leaves 12 data beats in 17
+  // cycles, 11.3 in 16, so the limit is 11.
+  task automatic short_blocks();
+    set_lbrm(0, 0);
+    accept_clear();
+    for (int i = 0; i < 32; i++) begin
+      send_tb(0, header_pack(8424, 8, 4, 0, 0, 1, 768, i % 16), random_seed());
+      send_tb(1, header_pack(8424, 8, 4, 0, 0, 1, 768, i % 16), random_seed());
+    end
+    wait_idle(40000, "short transport blocks of 96 beats");
+    check_accept("one_block_accept_min16");
+
+    accept_clear();
+    for (int i = 0; i < 32; i++) begin
+      send_tb(0, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
+      send_tb(1, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
+    end
+    wait_idle(40000, "short transport blocks of 12 beats");
+    check_accept("twelve_beat_accept_min16", 11);
   endtask
 
   // Late first grant. Both codewords offer a 256QAM header in the same cycle, so one block 0 loses the round robin
@@ -1764,6 +1858,532 @@ module harq_tb;
     check_counters(where);
   endtask
 
+  // Slices held by done blocks on codeword 1 whose last read the decoder holds back
+  int held_slot [8];
+  int held_count;
+  logic [7:0] held_mask;
+
+  task automatic hold_slices(int count, string where);
+    int serial [8];
+    held_mask = '0;
+    held_count = count;
+    dec_hold_last = 1;
+    for (int i = 0; i < count; i++)
+      send(1, header_pack(256, 8, 1, 0, 1, 1, 400, i), random_seed(), -1, 1, 0, serial[i]);
+    for (int i = 0; i < count; i++) begin
+      int waited;
+      await_serial(serial[i], 3000, held_slot[i]);
+      waited = 0;
+      while (!(slot_described[held_slot[i]] && slot_drained[held_slot[i]]) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!slot_described[held_slot[i]])
+        fail($sformatf("%s: held block %0d was not described", where, i));
+      else
+        held_mask[slot_info[held_slot[i]].slice] = 1'b1;
+    end
+    dec_hold_last = 0;
+  endtask
+
+  task automatic release_held();
+    u_apb.write(REG_RELEASE, 32'(held_mask));
+    for (int i = 0; i < held_count; i++) begin
+      slot_read_done[held_slot[i]] = 1;
+      slot_retire(held_slot[i]);
+    end
+    held_count = 0;
+    held_mask = '0;
+  endtask
+
+  // A block that RELEASE abandons: no descriptor, reads or drain follow
+  function automatic void abandon(int id);
+    if (slot_info[id].slice >= 0 && slice_slot[slot_info[id].slice] == id)
+      slice_slot[slot_info[id].slice] = -1;
+    slot_close(id);
+  endfunction
+
+  // A case that leaves a stream or a slice stuck is ended by a core reset, so that the next case still runs
+  task automatic recover(string where);
+    $display("harq_tb: %s: core reset to go on", where);
+    llr_pause_beat = '{-1, -1};
+    drain_hold = 0;
+    drain_stall_pct = 0;
+    dec_hold_last = 0;
+    dec_keep_cycles = 0;
+    dec_reads_enabled = 1;
+    dec_read_all = 0;
+    load_hold = 0;
+    core_reset();
+    held_count = 0;
+    held_mask = '0;
+    check_all_free({where, ", after the core reset"}, SLICE_CLEAR_CYCLES);
+  endtask
+
+  task automatic await_serial(int serial, int limit, output int id);
+    int waited;
+    waited = 0;
+    while (!serial_slot.exists(serial) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    id = serial_slot.exists(serial) ? serial_slot[serial] : -1;
+    if (!serial_slot.exists(serial))
+      fail($sformatf("transport block %0d did not start its stream within %0d cycles", serial, limit));
+  endtask
+
+  task automatic await_stream(int cw, int limit, output bit finished);
+    int waited;
+    waited = 0;
+    while ((llr_jobs[cw].size() > 0 || (cw == 0 ? u_llr0.active : u_llr1.active)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    finished = (waited < limit);
+  endtask
+
+  task automatic await_closed(int id, int limit, output bit closed);
+    int waited;
+    waited = 0;
+    while (slot_used[id] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    closed = !slot_used[id];
+  endtask
+
+  // Blocks closed early by llrN_last, and a k0 among fillers that run to Ncb
+  task automatic closed_spans();
+    logic [63:0] hdr [4];
+    int beats [4] = '{1, 3, 3, -1};
+    int span_first [4] = '{246, 15, 4, 0};
+    int span_count [4] = '{331, 45, 19, 2};
+    int serial [4];
+    int id;
+    hdr[0] = header_pack(1939, 4, 1, 3, 1, 1, 21104, 9);
+    hdr[1] = header_pack(100, 4, 3, 2, 1, 1, 888, 10);
+    hdr[2] = header_pack(25, 8, 2, 2, 1, 1, 288, 11);
+    hdr[3] = header_pack(85, 4, 1, 3, 1, 1, 20, 12);
+    for (int i = 0; i < 4; i++) begin
+      case_begin($sformatf("rows, written span case %0d", i));
+      if (i == 3)
+        set_lbrm(1, 94);
+      send(i % 2, hdr[i], random_seed(), beats[i], 1, 0, serial[i]);
+      await_serial(serial[i], 3000, id);
+      if (id < 0 || slot_info[id].wspan_first != span_first[i] || slot_info[id].wspan_count != span_count[i])
+        fail($sformatf("rows, written span case %0d: reference gives %0d+%0d, expected %0d+%0d", i,
+                       (id < 0) ? -1 : slot_info[id].wspan_first, (id < 0) ? -1 : slot_info[id].wspan_count,
+                       span_first[i], span_count[i]));
+      wait_idle(5000, $sformatf("rows, written span case %0d (TBS %0d)", i, hdr[i][20:0]));
+    end
+    set_lbrm(0, 0);
+    check_counters("rows, written spans");
+  endtask
+
+  // RELEASE of a done slice whose drain message has not started: the block does not drain and the slice clears
+  task automatic release_before_drain();
+    string where;
+    int serial [4];
+    int id [4];
+    int slice;
+    bit finished;
+    where = "errors, RELEASE of a done slice before its drain";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    drain_hold = 1;
+    for (int i = 0; i < 4; i++) begin
+      int waited;
+      send((i < 3) ? 1 : 0, header_pack(256, 2, 1, 0, 1, 1, 200, 12 + i), random_seed(), -1, 1, 0, serial[i]);
+      await_serial(serial[i], 3000, id[i]);
+      waited = 0;
+      while (!(slot_described[id[i]] && slot_read_done[id[i]]) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    slice = slot_info[id[3]].slice;
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    abandon(id[3]);
+    pclk_cycles(SETTLE_PCLK);
+    drain_hold = 0;
+    await_status(32'h0000_00FF, 32'h0000_00FF, release_cycles() + 500, {where, ", every slice free"});
+    for (int i = 0; i < 3; i++) begin
+      await_closed(id[i], 2000, finished);
+      if (!finished)
+        fail($sformatf("%s: block of cw 1 proc %0d did not drain", where, 12 + i));
+    end
+    begin
+      logic [31:0] status;
+      u_apb.read(REG_STATUS, status);
+      if (status !== 32'h0000_00FF || !bench_idle())
+        recover(where);
+    end
+  endtask
+
+  // RELEASE of the one free slice while its block streams, the stream paused: the rest of the block is dropped,
+  // and the next block in that slice holds only its own LLRs
+  task automatic release_combining();
+    string where;
+    logic [31:0] status;
+    int serial;
+    int id;
+    int probe;
+    int slice;
+    int sent_before;
+    int waited;
+    bit finished;
+    where = "errors, RELEASE of a combining slice";
+    hold_slices(7, where);
+    sent_before = llr_beats_sent[0];
+    llr_pause_beat[0] = 20;
+    send(0, header_pack(8424, 2, 1, 0, 0, 1, 1600, 3), random_seed(), -1, 1, 0, serial);
+    await_serial(serial, 3000, id);
+    waited = 0;
+    while (llr_beats_sent[0] - sent_before < 20 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    pclk_cycles(SETTLE_PCLK);
+    u_apb.read(REG_STATUS, status);
+    slice = only_slice(status[23:16]);
+    if (slice < 0 || held_mask[slice] || status[7:0] != 8'h00) begin
+      fail($sformatf("%s: STATUS %h, expected one busy slice beside the seven held", where, status));
+      recover(where);
+      return;
+    end
+    u_apb.write(REG_RELEASE, 32'(1 << slice));
+    abandon(id);
+    pclk_cycles(SETTLE_PCLK);
+    llr_pause_beat[0] = -1;
+    await_stream(0, 3000, finished);
+    if (!finished) begin
+      fail($sformatf("%s: the stream took %0d of its 200 beats and then none for 3000 cycles after the release of slice %0d",
+                     where, llr_beats_sent[0] - sent_before, slice));
+      recover(where);
+      return;
+    end
+
+    dec_read_all = 1;
+    send(0, header_pack(256, 4, 1, 0, 1, 1, 400, 4), random_seed(), -1, 1, 0, serial);
+    await_serial(serial, 3000, probe);
+    await_closed(probe, 3000, finished);
+    dec_read_all = 0;
+    if (slot_info[probe].slice != slice)
+      fail($sformatf("%s: the next block in slice %0d, while slice %0d was the only free one", where,
+                     slot_info[probe].slice, slice));
+    if (!finished) begin
+      fail($sformatf("%s: the next block in slice %0d did not finish", where, slice));
+      recover(where);
+      return;
+    end
+    release_held();
+    wait_idle(5000, where);
+  endtask
+
+  // RELEASE against a block start in the one free slice, with the header swept over 16 cycles in steps of 4. The
+  // settings loop keeps a fixed pattern of pclk edges from its first transfer after a core reset, which llr0_ready
+  // shows, so a RELEASE written at one place in that pattern reaches the slice at one cycle. Each block is either
+  // run or abandoned, its stream goes on, and the next block in that slice holds only its own LLRs.
+  localparam int LOOP_PCLK = 6;
+  localparam int START_CYCLES = 20;
+
+  int header_cycle [2];
+
+  always @(posedge clk) begin
+    if (llr0_valid && llr0_ready && llr0_hdr)
+      header_cycle[0] = int'(cycle);
+    if (llr1_valid && llr1_ready && llr1_hdr)
+      header_cycle[1] = int'(cycle);
+  end
+
+  task automatic release_meets_start();
+    string where;
+    realtime loop_origin;
+    int slice;
+    int recoveries;
+    logic [63:0] probe_hdr;
+    where = "errors, RELEASE against a block start";
+    probe_hdr = header_pack(256, 6, 2, 1, 1, 1, 132, 6);
+    recoveries = 0;
+    slice = -1;
+    for (int offset = -12; offset <= 4; offset += 4) begin
+      int serial;
+      int id;
+      int probe;
+      int start_cycle;
+      int transfer_cycle;
+      int accepted;
+      int waited;
+      int errors_before;
+      realtime transfer;
+      bit finished;
+
+      // Loop phase and seven held slices
+      if (slice < 0) begin
+        core_reset();
+        while (llr0_ready !== 1'b1)
+          @(posedge clk);
+        loop_origin = $realtime;
+        hold_slices(7, where);
+        slice = only_slice(~held_mask);
+        if (slice < 0) begin
+          fail($sformatf("%s: held slices %b", where, held_mask));
+          return;
+        end
+      end
+      await_status({8'h00, 8'h00, held_mask, ~held_mask}, {8'h00, 8'h00, held_mask, ~held_mask}, SLICE_CLEAR_CYCLES,
+                   {where, ", slice free"});
+      errors_before = errors;
+
+      // The write completes 2 pclk after it is issued, about 3 pclk ahead of the transfer that carries it
+      transfer = loop_origin;
+      while (transfer < $realtime + 80.0)
+        transfer += LOOP_PCLK * 10.0;
+      while ($realtime < transfer - 55.0)
+        @(posedge pclk);
+      fork
+        u_apb.write(REG_RELEASE, 32'(1 << slice));
+      join_none
+      transfer_cycle = int'(cycle) + int'((transfer - $realtime) / period_ns);
+      start_cycle = transfer_cycle + offset - START_CYCLES;
+      while (int'(cycle) < start_cycle - 1)
+        @(posedge clk);
+      send(0, header_pack(256, 2, 1, 0, 1, 1, 164, 8 + (offset / 2 + 16) % 4), random_seed(), -1, 1, 0, serial);
+      await_serial(serial, 3000, id);
+      waited = 0;
+      while (header_cycle[0] < start_cycle - 1 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      accepted = header_cycle[0];
+      if (verbose)
+        $display("harq_tb: %s: header accepted %0d cycles before the loop transfer", where,
+                 transfer_cycle - accepted);
+
+      await_stream(0, 2000, finished);
+      if (!finished) begin
+        fail($sformatf("%s: with the header %0d cycles before the loop transfer, its stream stopped", where,
+                       START_CYCLES - offset));
+        if (recoveries++ == 2)
+          return;
+        recover(where);
+        slice = -1;
+        continue;
+      end
+
+      // Run or abandoned
+      waited = 0;
+      while (!slot_described[id] && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (slot_described[id])
+        await_closed(id, 3000, finished);
+      else
+        abandon(id);
+
+      dec_read_all = 1;
+      send(0, probe_hdr, random_seed(), -1, 1, 0, serial);
+      await_serial(serial, 3000, probe);
+      await_closed(probe, 3000, finished);
+      dec_read_all = 0;
+      if (!finished || slot_info[probe].slice != slice) begin
+        fail($sformatf("%s: with the header %0d cycles before the loop transfer, the next block ran in slice %0d (finished %0d), expected slice %0d",
+                       where, START_CYCLES - offset, slot_info[probe].slice, finished, slice));
+        if (recoveries++ == 2)
+          return;
+        recover(where);
+        slice = -1;
+      end
+      if (errors != errors_before)
+        $display("harq_tb: %s: header accepted %0d cycles before the loop transfer, %0d errors, block %0s",
+                 where, transfer_cycle - accepted, errors - errors_before, slot_described[id] ? "run" : "abandoned");
+    end
+    release_held();
+    wait_idle(5000, where);
+  endtask
+
+  task automatic release_cases();
+    case_begin("errors, RELEASE of a done slice before its drain");
+    release_before_drain();
+    case_begin("errors, RELEASE of a combining slice");
+    release_combining();
+    case_begin("errors, RELEASE against a block start");
+    release_meets_start();
+  endtask
+
+  // A slice given again while the words of its last drain still wait for the drain port
+  task automatic drain_behind_port();
+    string where;
+    int serial;
+    int first;
+    int second;
+    int waited;
+    bit finished;
+    where = "stalls, a slice given again while its drain waits at the port";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    hold_slices(8, where);
+    for (int i = 0; i < held_count; i++)
+      if (slot_info[held_slot[i]].slice == 7) begin
+        u_apb.write(REG_RELEASE, 32'h80);
+        slot_read_done[held_slot[i]] = 1;
+        slot_retire(held_slot[i]);
+        held_slot[i] = held_slot[held_count - 1];
+        held_count--;
+        break;
+      end
+    held_mask[7] = 1'b0;
+    await_status({8'h00, 8'h00, held_mask, 8'h80}, {8'h00, 8'h00, held_mask, 8'h80}, release_cycles(),
+                 {where, ", slice 7 free"});
+
+    drain_stall_pct = 99;
+    send(0, header_pack(256, 2, 1, 0, 1, 1, 120, 4), random_seed(), -1, 1, 0, serial);
+    await_serial(serial, 3000, first);
+    waited = 0;
+    while (!slot_read_done[first] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    send(0, header_pack(256, 2, 1, 0, 1, 1, 120, 5), random_seed(), -1, 1, 0, serial);
+    await_serial(serial, 3000, second);
+    waited = 0;
+    while (!slot_described[second] && slot_used[second] && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain_stall_pct = 0;
+    await_closed(first, 3000, finished);
+    if (!finished)
+      fail($sformatf("%s: the first block (%0d of %0d drain beats) did not finish", where, slot_drain_beat[first],
+                     slot_info[first].drain_words));
+    await_closed(second, 3000, finished);
+    if (!finished)
+      fail($sformatf("%s: the second block in slice %0d did not drain (described %0d, %0d of %0d drain beats)",
+                     where, slot_info[second].slice, slot_described[second], slot_drain_beat[second],
+                     slot_info[second].drain_words));
+    release_held();
+    await_status(32'h0000_00FF, 32'h0000_00FF, release_cycles(), {where, ", every slice free"});
+    begin
+      logic [31:0] status;
+      u_apb.read(REG_STATUS, status);
+      if (status !== 32'h0000_00FF || !bench_idle())
+        recover(where);
+    end
+  endtask
+
+  // A retransmission loads after the drain of the transmission before it has transferred at the port
+  task automatic load_behind_port_drain();
+    string where;
+    logic [31:0] later_seed;
+    int serial;
+    int middle;
+    int later;
+    int mark;
+    int waited;
+    bit early;
+    where = "stalls, a load request behind a drain at the port";
+    send_tb(0, header_pack(456, 2, 1, 0, 1, 1, 14, 10), random_seed());
+    wait_idle(5000, {where, ", first transmission"});
+    drain_hold = 1;
+    mark = u_protocol.request_tag.size();
+    later_seed = random_seed();
+    send(0, header_pack(456, 2, 1, 2, 1, 0, 14, 10), random_seed(), -1, 1, 0, serial);
+    await_serial(serial, 3000, middle);
+    send(0, header_pack(456, 2, 1, 3, 1, 0, 14, 10), later_seed, -1, 1, 0, serial);
+    await_serial(serial, 3000, later);
+    waited = 0;
+    while (!slot_read_done[middle] && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    early = 0;
+    while (waited < 600 && !early) begin
+      @(posedge clk);
+      waited++;
+      early = u_protocol.requests_of(0, 10, mark) > 1;
+    end
+    if (!slot_read_done[middle])
+      fail($sformatf("%s: the rv2 transmission was not read while its drain was held", where));
+    if (early)
+      fail($sformatf("%s: the rv3 load request left while the drain of the rv2 transmission waited at the port",
+                     where));
+    drain_hold = 0;
+    waited = 0;
+    while (!slot_drained[middle] && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!early && u_protocol.requests_of(0, 10, mark) == 1 && !slot_described[later])
+      slot_refill(later, later_seed, 14);
+    wait_idle(5000, where);
+  endtask
+
+  // New data twice on one process while blocks wait for slices: the older transport block drains ahead of the
+  // newer one's invalidate
+  task automatic invalidate_behind_drains();
+    logic [63:0] shape [3];
+    shape[0] = header_pack(30000, 2, 1, 0, 0, 1, 48, 0);
+    shape[1] = header_pack(36001, 2, 1, 0, 0, 1, 60, 0);
+    shape[2] = header_pack(45000, 2, 1, 0, 0, 1, 72, 0);
+    dec_keep_cycles = 300;
+    for (int i = 0; i < 3; i++) begin
+      logic [63:0] hdr;
+      hdr = shape[(i + 1) % 3];
+      hdr[56:53] = 4'(1 + i / 2);
+      send_tb(1, hdr, random_seed());
+      hdr = shape[i % 3];
+      hdr[56:53] = 4'(4 + i % 3);
+      send_tb(0, hdr, random_seed());
+    end
+    wait_idle(30000, "stalls, new data twice on one process");
+    dec_keep_cycles = 0;
+  endtask
+
+  task automatic port_order_cases();
+    case_begin("stalls, a slice given again while its drain waits at the port");
+    drain_behind_port();
+    case_begin("stalls, a load request behind a drain at the port");
+    load_behind_port_drain();
+    case_begin("stalls, new data twice on one process");
+    invalidate_behind_drains();
+    check_all_free("stalls, port order", SLICE_CLEAR_CYCLES);
+  endtask
+
+  // A header that waits in the ingress takes CTRL and TBS_LBRM as the core held them when it was accepted
+  task automatic settings_at_acceptance();
+    string where;
+    logic [63:0] late;
+    longint start;
+    int serial;
+    int id;
+    int waited;
+    where = "apb, CTRL written while a header waits in the ingress";
+    case_begin(where);
+    late = header_pack(600, 8, 1, 1, 1, 1, 8, 9);
+    set_lbrm(0, 0);
+    start = longint'(cycle);
+    dec_reads_enabled = 0;
+    for (int i = 0; i < 4; i++)
+      send_tb(0, header_pack(20865, 2, 2, 0, 0, 1, 12, 10 + i), random_seed());
+    send(0, late, random_seed(), -1, 1, 0, serial);
+    waited = 0;
+    while (!(llr0_valid && llr0_ready && llr0_hdr && llr0_data == late) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(28);
+    u_apb.write(REG_CTRL, 32'h1);
+    $display("harq_tb: %s: header accepted at cycle %0d, CTRL written by cycle %0d", where, cycle - waited - 28,
+             cycle);
+    while (longint'(cycle) < start + 1500)
+      @(posedge clk);
+    dec_reads_enabled = 1;
+    await_serial(serial, 3000, id);
+    wait_idle(10000, where);
+    set_lbrm(0, 0);
+    check_counters(where);
+  endtask
+
   // Back-pressure on every stream
   task automatic test_stalls();
     llr_gap_pct = '{30, 20};
@@ -2262,6 +2882,26 @@ module harq_tb;
     check_counters("apb");
   endtask
 
+  // Requirement 2 cases outside the sign-off runs: one-block transport blocks back to back, and a run of
+  // retransmissions at the redundancy version of their new data. A run starts 8 cycles after the reset, so this
+  // one first waits for the slices' clear.
+  task automatic test_throughput();
+    check_all_free("throughput, after the reset", SLICE_CLEAR_CYCLES);
+    short_blocks();
+    same_version_run("burst_run", 10, 8192);
+    check_counters("throughput");
+  endtask
+
+  // The cases that load an 8-lane combiner hardest: the G 50,688 transport block three times, whose every word is
+  // a read-modify-write, and the aligned burst once, each as new data and then again at rv2. A run starts 8 cycles
+  // after the reset, so this one first waits for the slices' clear.
+  task automatic test_combiner();
+    check_all_free("combiner, after the reset", SLICE_CLEAR_CYCLES);
+    same_version_run("repeat_run", 3, 50688);
+    same_version_run("burst_pair", 1, 8192);
+    check_counters("combiner");
+  endtask
+
   // Run
 
   initial begin
@@ -2275,6 +2915,7 @@ module harq_tb;
     pclk_phase_ns = real'($urandom % 5000) / 1000.0;
     verbose = $test$plusargs("verbose");
     $display("harq_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    case_begin(test);
 
     rst_n = 0;
     preset_n = 0;
@@ -2299,6 +2940,8 @@ module harq_tb;
       "wrap": test_wrap();
       "rows": test_rows();
       "burst": test_burst();
+      "throughput": test_throughput();
+      "combiner": test_combiner();
       "errors": test_errors();
       "stalls": test_stalls();
       "reset_core": test_reset_core();
@@ -2306,6 +2949,14 @@ module harq_tb;
       "reset_both": test_reset_both();
       "apb": test_apb();
       default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    case (test)
+      "rows": closed_spans();
+      "errors": release_cases();
+      "stalls": port_order_cases();
+      "apb": settings_at_acceptance();
+      default: ;
     endcase
 
     cycles(20);

@@ -38,6 +38,7 @@ module harq_tb_decoder (
     int last;
     int expect_err;
     longint issued;
+    longint due;
   } read_t;
 
   read_t pending [$];
@@ -127,6 +128,7 @@ module harq_tb_decoder (
     r = '0;
     r.slot = id;
     r.slice = slice;
+    r.due = now + longint'(dec_keep_cycles);
     for (int i = 0; i < span.size() - 1; i++) begin
       r.addr = span[i];
       pending.push_back(r);
@@ -225,7 +227,7 @@ module harq_tb_decoder (
         current.slice = dec_extra_slice.pop_front();
         current.addr = dec_extra_addr.pop_front();
         current.expect_err = 1;
-      end else if (go && pending.size() > 0) begin
+      end else if (go && pending.size() > 0 && pending[0].due <= now) begin
         current = pending.pop_front();
       end else
         go = 0;

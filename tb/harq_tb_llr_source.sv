@@ -120,7 +120,7 @@ module harq_tb_llr_source #(
       beat = 0;
     end
 
-    if (active && !valid) begin
+    if (active && !valid && !(llr_pause_beat[CW] >= 0 && !sending_header && beat >= llr_pause_beat[CW])) begin
       if (gap > 0)
         gap--;
       else if (llr_gap_pct[CW] == 0 || ($urandom % 100) >= llr_gap_pct[CW]) begin

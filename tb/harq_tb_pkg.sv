@@ -32,10 +32,64 @@ package harq_tb_pkg;
     llr_transfers = '{0, 0};
   endfunction
 
+  // Failure messages are grouped by case and by their text up to the first colon, leaving out every word that is
+  // a number (decimal or hex), and each group prints its first three. A flood of one kind of mismatch then cannot
+  // hide the first message of a later case.
+  localparam int FAIL_SHOWN_PER_KIND = 3;
+  localparam int FAIL_SHOWN_MAX = 400;
+
+  string fail_case = "";
+  int unsigned fail_shown [string];
+  int unsigned fail_lines;
+
+  function automatic void case_begin(string name);
+    fail_case = name;
+  endfunction
+
+  function automatic bit number_word(string word);
+    for (int i = 0; i < word.len(); i++)
+      if (!(word.getc(i) inside {["0":"9"], ["a":"f"], ["A":"F"], "+", "-", ",", ".", "(", ")"}))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string fail_kind(string msg);
+    string kind;
+    string word;
+    kind = {fail_case, "|"};
+    word = "";
+    for (int i = 0; i <= msg.len(); i++) begin
+      byte c;
+      c = (i < msg.len()) ? msg.getc(i) : " ";
+      if (c == " " || c == ":") begin
+        if (!number_word(word))
+          kind = {kind, " ", word};
+        word = "";
+        if (c == ":")
+          break;
+      end else begin
+        word = $sformatf("%s%c", word, c);
+      end
+    end
+    return kind;
+  endfunction
+
   function automatic void fail(string msg);
+    string kind;
     errors++;
-    if (errors <= 40)
+    kind = fail_kind(msg);
+    if (!fail_shown.exists(kind))
+      fail_shown[kind] = 0;
+    fail_shown[kind]++;
+    if (fail_lines >= FAIL_SHOWN_MAX)
+      return;
+    if (fail_shown[kind] <= FAIL_SHOWN_PER_KIND) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, msg);
+      fail_lines++;
+    end else if (fail_shown[kind] == FAIL_SHOWN_PER_KIND + 1) begin
+      $display("harq_tb: later failures of the kind \"%s\" are not printed", kind);
+      fail_lines++;
+    end
   endfunction
 
   // Quantizer settings as the core holds them
@@ -425,6 +479,11 @@ package harq_tb_pkg;
   // Pairs whose invalidate a core reset may have cut off; their next header is taken as new data
   bit inval_lost [2][16];
 
+  // Serials of the transport blocks taken as new data, per pair, in the order of their invalidates, and the
+  // serial of the last one whose invalidate has transferred
+  int inval_order [2][16][$];
+  int inval_serial [2][16];
+
   // Scoreboard slots, one per code block transmission
 
   typedef struct packed {
@@ -676,8 +735,10 @@ package harq_tb_pkg;
     tb_seg[cw][h.proc] = s;
     tb_serial[cw][h.proc] = serial;
     tb_ndi[cw][h.proc] = h.ndi;
-    if (h.ndi)
+    if (h.ndi) begin
       inval_seen[cw][h.proc] = 0;
+      inval_order[cw][h.proc].push_back(serial);
+    end
     if (llrs_sent > 8 * ((h.g + 7) / 8))
       long_count[cw] += llrs_sent / 8 - (h.g + 7) / 8;
     if (llrs_sent > h.g)
@@ -713,6 +774,40 @@ package harq_tb_pkg;
     return first_slot;
   endfunction
 
+  // Block 0 of a transport block expected again from the store's present contents, for a transmission whose load
+  // is answered after an older transmission of the block has drained
+  function automatic void slot_refill(int id, logic [31:0] llr_seed, int llrs_sent);
+    seg_t s;
+    int e;
+    int got;
+    logic [31:0] state;
+    int addr_list [$];
+    logic [63:0] data_list [$];
+    s = slot_seg[id];
+    e = block_e(s, 0);
+    got = (llrs_sent < e) ? llrs_sent : e;
+    for (int p = 0; p < 16 * s.words; p++) begin
+      slot_parts[id][p] = '0;
+      slot_part_count[id][p] = '0;
+    end
+    for (int w = 0; w < s.words; w++) begin
+      slot_written[id][w] = 0;
+      slot_loaded[id][w] = 0;
+    end
+    slot_drain_list[id].delete();
+    if (!slot_info[id].ndi) begin
+      store_answer(slot_info[id].cw, slot_info[id].proc, 0, s, addr_list, data_list);
+      foreach (addr_list[i])
+        slot_add_prior(id, addr_list[i], data_list[i]);
+    end
+    state = llr_seed;
+    for (int n = 0; n < got; n++) begin
+      state = xorshift(state);
+      slot_add_llr(id, llr_position(s, e, n), compress(int'($signed(state[31:24]))));
+    end
+    slot_finish(id, got < e);
+  endfunction
+
   // Stream jobs
 
   typedef struct packed {
@@ -729,6 +824,9 @@ package harq_tb_pkg;
   int llr_gap_pct [2];
   int llr_beats_sent [2];
   bit llr_abort [2];
+
+  // The source holds valid low from this data beat of its job on, while it is not negative
+  int llr_pause_beat [2] = '{-1, -1};
   bit drain_cut;
   bit drain_hold;
 
@@ -756,6 +854,9 @@ package harq_tb_pkg;
   int dec_read_words [$];
   bit dec_reads_enabled = 1;
   bit dec_abort;
+
+  // Each block's reads wait this many cycles after its descriptor
+  int dec_keep_cycles;
   int dec_reads_issued;
   int dec_err_reads;
   int dec_extra_slice [$];

@@ -124,6 +124,18 @@ module harq_tb_store (
         fail("invalidate message inside a block's drain");
       store_invalidate(cw, proc);
       inval_seen[cw][proc] = 1;
+
+      // Every block of the pair assigned before this header must have drained
+      if (inval_order[cw][proc].size() > 0) begin
+        int serial;
+        serial = inval_order[cw][proc].pop_front();
+        inval_serial[cw][proc] = serial;
+        for (int i = 0; i < SLOTS; i++)
+          if (slot_used[i] && !slot_drained[i] && slot_info[i].cw == cw && slot_info[i].proc == proc &&
+              slot_info[i].serial < serial)
+            fail($sformatf("invalidate of cw %0d proc %0d ahead of the drain of block %0d of the transport block before it",
+                           cw, proc, slot_info[i].block));
+      end
       return;
     end
 
@@ -135,7 +147,7 @@ module harq_tb_store (
       end
       drain_open = 1;
       drain_slot = id;
-      if (slot_info[id].ndi && !inval_seen[cw][proc])
+      if (slot_info[id].ndi && inval_serial[cw][proc] < slot_info[id].serial)
         fail($sformatf("drain of cw %0d proc %0d block %0d ahead of its invalidate", cw, proc, block));
       if (int'(drain_span_first) != slot_info[id].wspan_first || int'(drain_span_count) != slot_info[id].wspan_count)
         fail($sformatf("drain span of cw %0d proc %0d block %0d is %0d+%0d, expected %0d+%0d", cw, proc, block,

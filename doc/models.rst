@@ -14,21 +14,25 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          2,152,128   131 s        pass
-slice_lifecycle_pair   two codewords          699,132     27 s         pass
+slice_lifecycle        process reuse          2,982,081   236 s        pass
+slice_lifecycle_pair   two codewords          1,122,471   62 s         pass
 bank_rmw               collision size         14,761      1 s          pass
-bank_rmw_burst16       aligned burst, 16      523         22 s         pass
-bank_rmw_burst8        aligned burst, 8       535         21 s         pass
+bank_rmw_burst16       aligned burst, 16      523         30 s         pass
+bank_rmw_burst8        aligned burst, 8       535         30 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took 4 min 27 s,
-including one run for each of the flush count, the lost-invalidate set and
-the load's wait for older blocks with that rule turned off, each of which
-must fail. The two-codeword script sends two retransmissions and no new
-data, so its cover point for an early end of new data is left out. With two
-core resets it also passes (1,732,699 states, 84 s), but that size is not
-part of the target.
+compiled with ``gcc -O2 -mcx16``. The whole target took 8 min 54 s on a
+machine that other jobs were loading, about a quarter of it in compiling the
+verifiers. It includes one run for each of the flush count, the
+lost-invalidate set, the load's wait for older blocks and the allocator's
+hold on a slice until its drain message has ended, each with that rule
+turned off, and each of which must fail. The process reuse run is the
+largest, at about 80% of its five-minute limit. The two-codeword script
+sends two retransmissions and no new data, and never two transmissions of
+one block, so its cover points for an early end of new data and for a load
+held by a message at the port are left out. With two core resets it also
+passes (2,524,946 states, 145 s), but that size is not part of the target.
 
 Bank read-modify-write pipeline
 -------------------------------
@@ -333,13 +337,18 @@ codeword streams   header, the LLRs of one block, an early end of the stream
 top ingress        segmentation into blocks, one block assigned ahead
 allocator          slice table, blk_start, load requests in assignment order,
                    flush after a core reset, descriptor queue, drain port with
-                   invalidates, RELEASE
+                   invalidates, RELEASE, hold on a slice until ``drained``
 slices (2)         clear, free, combine (LLRs and load words), done, drain,
                    decoder read, forced release, core reset at any step
 HARQ store         load and flush requests, invalidates and drain beats in
                    their order of transfer, load answers with tags
 decoder            descriptor, reads ending in the last read, giving up
 =================  ===========================================================
+
+The column and output stages between a slice and the drain port are taken
+as one word register. A slice counts its drain as done once its last word
+has left it, so it can clear and be free again while that word still waits
+at the port for ``drain_ready``.
 
 A block has two words in the store. Each word carries the set of
 transmissions that have been combined into it, so the model can tell
@@ -417,10 +426,15 @@ differently, as noted:
   waits for it, and a request queued before the header does not. Holding
   every load request of the process until the invalidate has transferred
   deadlocks (L11).
-* A load request also waits for every slice that held a block with the
-  same (cw, proc, block) when the request was queued, until that slice is
-  free again. The allocator sees a slice's state but not the end of its
-  drain, so the wait also covers the decoder's last read and the clear.
+* The allocator holds a slice from its assignment until the slice is free
+  again and the drain arbiter has ended the block's message at the drain
+  port (``drained``), and only then gives it to another block. After a
+  RELEASE, ``drained`` comes at once unless the block's message is at the
+  port, in which case it comes at the end of that message.
+* A load request also waits for every slice that the allocator held with
+  the same (cw, proc, block) when the request was queued, until that hold
+  ends. Ending the wait when the slice is free again is not enough, because
+  the last word of its drain can still be at the port (L12).
 * Each of these waits is a slice mask taken when the request or the
   invalidate is queued. Comparing with whatever slices hold such blocks
   later deadlocks, because a newer block of the same process then waits
@@ -491,13 +505,24 @@ L11  All load requests of a process held while its invalidate is     retx
      request is still unsent at the next new-data header, and the
      retransmission waits for its load, the load for the
      invalidate, and the invalidate for the retransmission's drain.
+L12  Slice let go once it is free, before its message has ended at   stalls
+     the port: a retransmission waits for the slice of its new
+     data, which is read and clears while its last drain word
+     waits at the port, and the load request reaches the store
+     ahead of that word. The run may instead find the new data
+     released, with its slice taking the retransmission. The test
+     holds drain_ready low while the earlier transmission is read
+     and its slice clears, and checks that the retransmission's
+     request waits.
 ===  ==============================================================  ==========
 
 Without the invalidate itself (DR-16), the model fails at the store's
 order check first, and with that check off, a retransmission combines a
 word that the next transport block had drained. Cases L1, L3 and L4 each
 need a load answer or an invalidate to be in flight across the event, so
-the test must hold back load_valid or drain_ready to make it so.
+the test must hold back load_valid or drain_ready to make it so. The test
+for L12 drives the form without a RELEASE. The released form, in which the
+same slice is given again, has no test of its own.
 
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
@@ -507,9 +532,9 @@ decoder read a block (the last one). The LLRs of a block are one message,
 so straddling beats, lane masks and the order of LLRs against load words
 are left to the read-modify-write model. Header rejection, long streams,
 the APB reset and the register crossing are not in it, nor the window in
-which a header waits between its port and the splitter, nor a load
-request waiting on a slice that is clearing, nor is any
-timing: the clear, the ten-cycle read and the store's latency are single
-steps. With two decoder reads a block and one core reset the process
-reuse script also passes (960,342 states, 48 s), but that size is not part
-of ``make model``.
+which a header waits between its port and the splitter, nor is any
+timing. The clear, the ten-cycle read and the store's latency are single
+steps, and the lag of the slice state through the column stages, with the
+16 cycles for which a released slice counts as settling, is left out. With
+two decoder reads a block and one core reset the process reuse script also
+passes (826,928 states, 54 s), but that size is not part of ``make model``.

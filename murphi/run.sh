@@ -94,14 +94,16 @@ without() {
 
 # The life cycle runs twice: one codeword reusing its process (the file's
 # own script), and both codewords with one retransmission each. The second
-# script has no new data, so its cover point for an early end of new data
-# is left out. It takes one core reset, which keeps the whole target within
-# five minutes; two add about 85 s.
+# script has no new data and never sends two transmissions of one block, so
+# its cover points for an early end of new data and for a load held by a
+# message at the port are left out. It takes one core reset; two add about
+# 85 s and 1.4 million states.
 pair() {
   sed -e 's/^  CW0_LENGTH: .*/  CW0_LENGTH: 1;/' \
       -e 's/^  CW1_LENGTH: .*/  CW1_LENGTH: 1;/' \
       -e 's/^  MAX_RESETS: .*/  MAX_RESETS: 1;/' \
       -e '/^cover "early end of a new-data block"/,/;$/d' \
+      -e '/^cover "load held by a message still at the port"/,/;$/d' \
       "$root/murphi/slice_lifecycle.m"
 }
 
@@ -112,6 +114,7 @@ check slice_lifecycle_pair "$work/slice_lifecycle_pair.m" || failed=1
 without FLUSH_COUNT "dropping ended before the answers of an earlier reset" || failed=1
 without NEW_DATA_AFTER_LOST_INVALIDATE "soft bits of another transport block combined" || failed=1
 without LOAD_WAITS_OLDER_BLOCK "retransmission misses a drained transmission" || failed=1
+without SLICE_KEPT_UNTIL_DRAINED "retransmission misses a drained transmission" || failed=1
 check bank_rmw "$root/murphi/bank_rmw.m" || failed=1
 burst 1 >"$work/bank_rmw_burst16.m"
 check bank_rmw_burst16 "$work/bank_rmw_burst16.m" --set-capacity 2000000000 || failed=1

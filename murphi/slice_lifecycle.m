@@ -29,6 +29,7 @@ const
   INVALIDATE_NEW_DATA: true;
   LOAD_WAITS_INVALIDATE: true;
   LOAD_WAITS_OLDER_BLOCK: true;
+  SLICE_KEPT_UNTIL_DRAINED: true;
   INVALIDATE_WAITS_DRAIN: true;
   NEW_DATA_AFTER_LOST_INVALIDATE: true;
   DROP_RELEASED_ANSWER: true;
@@ -150,6 +151,24 @@ type
     block: block_t;
   end;
 
+  -- allocator's hold on a slice and the tag of its block
+  allocation_t: record
+    owned: boolean;
+    draining: boolean;
+    cw: cw_t;
+    block: block_t;
+  end;
+
+  -- the column and output stages between a slice and the drain port,
+  -- taken as one word register
+  drain_port_t: record
+    busy: boolean;
+    slice: slice_t;
+    full: boolean;
+    last: boolean;
+    word: message_t;
+  end;
+
   -- soft bits a retransmission must find: every drain that completed since
   -- the last invalidate, unless a reset or a cut drain makes it unknown
   expect_t: record
@@ -165,6 +184,8 @@ var
   calm: boolean;
 
   slice: array [slice_t] of slice_record_t;
+  allocation: array [slice_t] of allocation_t;
+  drain_port: drain_port_t;
   ingress: array [cw_t] of ingress_t;
   invalidate_lost: array [cw_t] of boolean;
   invalidate_pending: array [cw_t] of boolean;
@@ -286,13 +307,30 @@ begin
   end;
 end;
 
--- Load requests wait for the older slice until it is free again, since
--- the allocator sees the slice's state but not the end of its drain.
-procedure slice_freed(s: slice_t);
+-- The allocator keeps a slice until it is free again and the drain
+-- arbiter has ended its block's message at the port (drained). The slice
+-- itself frees once its last word has left it, which can be while that
+-- word still waits for drain_ready.
+procedure end_ownership(s: slice_t);
 begin
-  for k: request_index_t do
-    if k < requests then request[k].wait[s] := false; end;
+  if allocation[s].owned & slice[s].status = S_FREE
+   & !(SLICE_KEPT_UNTIL_DRAINED & allocation[s].draining) then
+    allocation[s].owned := false;
+    undefine allocation[s].cw;
+    undefine allocation[s].block;
+    for k: request_index_t do
+      if k < requests then request[k].wait[s] := false; end;
+    end;
   end;
+end;
+
+procedure message_ended(s: slice_t);
+begin
+  undefine drain_port;
+  drain_port.busy := false;
+  drain_port.full := false;
+  allocation[s].draining := false;
+  end_ownership(s);
 end;
 
 -- Every load beat and flush answer of a request made before the latest
@@ -309,9 +347,7 @@ end;
 
 function drain_in_progress(): boolean;
 begin
-  return exists s: slice_t do
-    slice[s].status = S_DONE & !slice[s].drain_done & slice[s].drain_next > 0
-  end;
+  return drain_port.busy;
 end;
 
 function invalidate_ready(cw: cw_t): boolean;
@@ -386,7 +422,7 @@ begin
             !ingress[c].active & ingress[c].position = script_length(c) & !invalidate_pending[c]
           end)
        & (forall s: slice_t do slice[s].status = S_FREE & decoder[s].status = D_NONE end)
-       & store_messages = 0 & answers = 0 & requests = 0 & descriptors = 0
+       & !drain_port.busy & store_messages = 0 & answers = 0 & requests = 0 & descriptors = 0
        & flush_state = FLUSH_NONE;
 end;
 
@@ -402,6 +438,9 @@ begin
     undefine slice[s];
     slice[s].status := S_FREE;
     for w: word_t do clear_content(slice[s].content[w]); end;
+    undefine allocation[s];
+    allocation[s].owned := false;
+    allocation[s].draining := false;
     undefine decoder[s];
     decoder[s].status := D_NONE;
   end;
@@ -427,6 +466,9 @@ begin
   end;
   store_class[0] := 0;
   store_class[1] := 2;
+  undefine drain_port;
+  drain_port.busy := false;
+  drain_port.full := false;
   undefine request;
   requests := 0;
   flush_state := FLUSH_NONE;
@@ -472,7 +514,7 @@ ruleset c: cw_t do
       ingress[c].active
       & ingress[c].assigned < tb_blocks(ingress[c].tb)
       & ingress[c].assigned <= ingress[c].fed + 1
-      & slice[s].status = S_FREE
+      & slice[s].status = S_FREE & !allocation[s].owned
     ==>
     var b: block_t;
     begin
@@ -505,12 +547,16 @@ ruleset c: cw_t do
         request[requests].tb := ingress[c].tb;
         request[requests].behind_invalidate := invalidate_pending[c];
         for u: slice_t do
-          request[requests].wait[u] := u != s & holds_block(u) & slice[u].cw = c & slice[u].block = b;
+          request[requests].wait[u] := allocation[u].owned & allocation[u].cw = c & allocation[u].block = b;
         end;
         request[requests].sequence := next_sequence;
         requests := requests + 1;
         next_sequence := next_sequence + 1;
       end;
+      allocation[s].owned := true;
+      allocation[s].draining := true;
+      allocation[s].cw := c;
+      allocation[s].block := b;
     end;
   end;
 
@@ -733,9 +779,8 @@ ruleset c: cw_t do
 end;
 
 ruleset s: slice_t do
-  rule "drain beat"
-    slice[s].status = S_DONE & !slice[s].drain_done
-    & store_messages < STORE_DEPTH
+  rule "drain word leaves the slice"
+    slice[s].status = S_DONE & !slice[s].drain_done & !drain_port.full
     & (slice[s].drain_next > 0 | (!drain_in_progress() & !(exists c: cw_t do invalidate_ready(c) end)))
     & !(invalidate_pending[slice[s].cw] & invalidate_tb[slice[s].cw] = slice[s].tb)
   ==>
@@ -747,21 +792,41 @@ ruleset s: slice_t do
     m.tb := slice[s].tb;
     if !slice[s].llr_combined then
       m.kind := M_DRAIN_EMPTY;
-      push_store(m);
       slice[s].drain_done := true;
-      slice_left(s);
     else
       m.kind := M_DRAIN;
       m.word := slice[s].drain_next;
       m.content := slice[s].content[slice[s].drain_next];
-      push_store(m);
       slice[s].drain_next := slice[s].drain_next + 1;
-      if slice[s].drain_next = WORDS then
-        slice[s].drain_done := true;
-        slice_left(s);
-        expect[m.cw][m.block].content[m.tb] := true;
-      end;
+      if slice[s].drain_next = WORDS then slice[s].drain_done := true; end;
     end;
+    drain_port.busy := true;
+    drain_port.slice := s;
+    drain_port.full := true;
+    drain_port.last := slice[s].drain_done;
+    drain_port.word := m;
+  end;
+end;
+
+-- A message cut by a release ends with its staged word. The release has
+-- already made the block's expected soft bits unknown, so recording the
+-- drain here changes no check.
+rule "drain word sent"
+  drain_port.full & store_messages < STORE_DEPTH
+==>
+var m: message_t; s: slice_t;
+begin
+  m := drain_port.word;
+  s := drain_port.slice;
+  push_store(m);
+  if drain_port.last then
+    if m.kind = M_DRAIN then expect[m.cw][m.block].content[m.tb] := true; end;
+    slice_left(s);
+    message_ended(s);
+  else
+    drain_port.full := false;
+    undefine drain_port.last;
+    undefine drain_port.word;
   end;
 end;
 
@@ -811,10 +876,10 @@ ruleset s: slice_t do
     slice[s].status = S_CLEARING
   ==>
   begin
-    slice_freed(s);
     undefine slice[s];
     slice[s].status := S_FREE;
     for w: word_t do clear_content(slice[s].content[w]); end;
+    end_ownership(s);
   end;
 
   -- RELEASE register: software frees a slice whose block the decoder
@@ -847,6 +912,19 @@ ruleset s: slice_t do
     if slice[s].status = S_DONE & slice[s].drain_next > 0 & !slice[s].drain_done then
       expect[c][slice[s].block].valid := false;
     end;
+
+    -- drained comes at once unless the block's message is at the port
+    if drain_port.busy & drain_port.slice = s & slice[s].status = S_DONE
+     & (slice[s].drain_next > 0 | slice[s].drain_done) then
+      if drain_port.full then
+        drain_port.last := true;
+      else
+        message_ended(s);
+      end;
+    else
+      allocation[s].draining := false;
+    end;
+
     if decoder[s].status = D_ABANDONED then
       abandon_pending := false;
       undefine decoder[s];
@@ -923,9 +1001,15 @@ begin
   if FLUSH_COUNT & flush_state = FLUSH_OPEN then flush_count := flush_count + 1; end;
   for s: slice_t do
     clear_slice_state(s);
+    undefine allocation[s];
+    allocation[s].owned := false;
+    allocation[s].draining := false;
     undefine decoder[s];
     decoder[s].status := D_NONE;
   end;
+  undefine drain_port;
+  drain_port.busy := false;
+  drain_port.full := false;
   abandon_pending := false;
   for c: cw_t do
     if ingress[c].active then finish_tb(c); end;
@@ -984,3 +1068,8 @@ cover "early end of a new-data block"
   exists s: slice_t do slice[s].status = S_DONE & slice[s].ndi & slice[s].llr = LLR_CLOSED end;
 cover "answer of a released block dropped"
   requests > 0 & request[0].status = REQ_DEAD & answers > 0;
+cover "load held by a message still at the port"
+  exists s: slice_t do
+    slice[s].status = S_FREE & allocation[s].draining
+    & exists k: request_index_t do k < requests & request[k].wait[s] end
+  end;

@@ -1,6 +1,52 @@
 Releases
 ========
 
+After release 1.4
+-----------------
+
+The commits after release 1.4 mend eight faults that a simulation of the
+top at its ports showed, and are not a release. The mended RTL is laid out
+again (slice-18, top-62), and its figures stand in the README.
+
+* A slice is given again, and a load request waiting for it released, only
+  once its block's drain message has ended at the top's drain port.
+* RELEASE abandons a block cleanly: the rest of its LLRs is dropped, the
+  stream goes on, and a later block in the slice holds only its own LLRs.
+  A done slice whose drain had not started is free again after its clear.
+* An invalidate waits for every older block of its pair, also one whose
+  start reaches the drain unit in the same cycle.
+* A header keeps the CTRL and TBS_LBRM values that the core held when it
+  was accepted, also while it waits for the parser.
+* A k0 among fillers that run up to Ncb starts at position 0, and a block
+  closed early gets the written span of the words it wrote.
+* After a core reset the core takes no settings request for 16 cycles, so
+  STATUS and the counters never mix old and new bits.
+* The testbench judges requirement 2 for retransmissions as the
+  specification states it, and the cases that the design does not meet
+  (short transport blocks, runs of retransmissions, 8 combiner lanes) are
+  in ``make bench-throughput``, which fails.
+
+Each fault has a row in the design review (FX-1 to FX-10) and a test that
+fails on release 1.4. The top's size and its global route are worse than
+in 1.4 (README, and the run record of the faults at the ports).
+
+Weaknesses known after these commits, besides the open items of the README:
+
+* The drain output stage's hold margin at the fast corner depends on the
+  tree of each run. Its ungated port registers are clocked after the mean
+  arrival there and before it at the slow corner, and one layout (top-62)
+  missed hold by 33 ps on them.
+* The released form of a load request held by a drain at the port (a
+  RELEASE before the message ends) has no testbench case of its own. The
+  slice life-cycle model covers it.
+* The crossing bench (``make bench-crossing``) looks inside the design and
+  runs outside sign-off and CI.
+* The bench's twelve runs take over 40 s, so gate-level simulation and the
+  mutation check take longer.
+* The span search for a block closed early takes m(m + 3) + 1 cycles for m
+  rows, and its exactness rests on rows that fill in symbol order, which
+  the testbenches show but no proof does.
+
 Release 1.4
 -----------
 

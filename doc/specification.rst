@@ -879,7 +879,7 @@ spot, and the detailed placer legalizes them with the rest.
 The count follows from the rule. In slice-18 the slice's 2,362 control
 registers need 33 groups (396 cells, 1.1% of its 34,696 synthesized
 cells), and in top-63 the top's 4,491 need 59 (708 cells, 1.6% of its own
-43,461). The starting figure of 1% was not a bound, since fewer groups
+43,453). The starting figure of 1% was not a bound, since fewer groups
 would leave registers out of reach. In the slice, 16 groups stand in the
 west part with the ingress, steering and set-up logic, 11 in the south
 band by the bank queues and the combiner, and 6 in the SRAM channels by
@@ -992,19 +992,19 @@ so the top's row holds its own cells only.
 .. include:: generated/power.rst
 
 The SRAM figures, and the total that holds them, are estimates. The IR-drop
-analysis of run rel-6 took more than this. The slice's run counted each SRAM
-at its Liberty figure plus 1.2 mW, 40.18 mW a slice in all, and the top's
-run took its own cells at 22.8 mW and the eight slices at 40.18 mW each
-(344.2 mW), on the same workload at TT. The drop was 1.52% on VDD and
-1.47% on VSS at the top, and 0.42% and 0.60% in the slice, so the grid keeps
-its limits with that margin. The workload sets no activity on the spare
-flops (108 at the top, 68 in each slice), since the RTL has none, and
-their data pins hold the tie's constant.
+analysis of the sign-off runs so-7 took more than this. The slice's run
+counted each SRAM at its Liberty figure plus 1.2 mW, 40.06 mW a slice in
+all, and the top's run took its own cells at 24.4 mW and the eight slices
+at 40.06 mW each (344.8 mW), on the same workload at TT. The drop was 1.52%
+on VDD and 1.59% on VSS at the top, and 0.52% and 0.50% in the slice, so
+the grid keeps its limits with that margin. The workload sets no activity
+on the spare flops (118 at the top, 66 in each slice), since the RTL has
+none, and their data pins hold the tie's constant.
 
 The slice's own power and IR-drop runs take their activity from the
 testbench's workload run with the slice standing as ``u_slice0``, which is
-the busiest of the eight in the table above (17.0 mW, against 13.7 to
-16.7 mW for the others), and the top counts every copy at that figure. The
+the busiest of the eight in the table above (16.8 mW, against 13.5 to
+16.5 mW for the others), and the top counts every copy at that figure. The
 slice's own testbench has no workload run, so it gives no power figure.
 
 Kit set-up

@@ -102,3 +102,11 @@ rel-6-slice,harq_slice,whole sign-off from an empty build folder (commit 36d8c4d
 rel-6-top,harq_buffer,whole sign-off on the rel-6 build (commit 36d8c4d; layout of top-60; made again at twelve jobs after a kill for memory),29.1,0.0,12.3,9 on 8 edges,0,10497,357989 (and 3912 spare cells),release.rst
 rel-6r-slice,harq_slice,release run on the rel-6 build (SIGNOFF FAIL: mutants 24 of 30),29.1,0.0,3.9,not run,0,6060,not recorded,release.rst
 rel-6r-top,harq_buffer,release run on the rel-6 build (SIGNOFF FAIL: levels),29.1,0.0,12.3,9 on 8 edges,0,10497,357989 (and 3912 spare cells),release.rst
+slice-17,harq_slice,GDS (the mended RTL; die 162.864 x 101.790 um over the outline limit; not kept),not run,not run,not run,not run,not run,not recorded,not recorded,port_faults.rst
+top-61,harq_buffer,ECO and GDS on slice-17 (die 778.74 x 259.58 um over the outline limit; not kept),not recorded,not recorded,not recorded,128 on 127 edges,0 (router),not recorded,not recorded,port_faults.rst
+slice-18,harq_slice,GDS (span search slimmed and two set-up registers formed instead of stored; outline 162.432 x 101.52 um),18.7 (sign-off SS),0.0,7.4 (sign-off FF),not run,0 (sign-off drc),11750,44782,port_faults.rst
+top-62,harq_buffer,ECO and GDS on slice-18 (sign-off size 42050 of 42000; hold misses at the drain output stage; not kept),14.8 (sign-off SS),0.0,-33.2 (sign-off FF),166 on 161 edges,0 (router),142625,76408,port_faults.rst
+top-63,harq_buffer,ECO and GDS on slice-18 (one decoder for the invalidate hold-back; Nref's dividend through the skid; layout of the sign-off runs so-7),26.0 (sign-off SS),0.0,14.0 (sign-off FF),145 on 141 edges,0 (sign-off drc),142667,75779,port_faults.rst
+so-7-top,harq_buffer,whole sign-off with --record on top-63 (SIGNOFF FAIL: levels; size open),26.0,0.0,14.0,145 on 141 edges,0,not recorded,361772 (and 3876 spare cells),port_faults.rst
+so-7-slice,harq_slice,whole sign-off with --record on slice-18 (SIGNOFF OPEN: mutants 24 of 30; made again as so-7s after the top's size change and the span case),18.7,0.0,7.4,not run,0,6060,not recorded,port_faults.rst
+so-7s,harq_slice,whole sign-off with --record on slice-18 (SIGNOFF OPEN: mutants 25 of 30 with both benches),18.7,0.0,7.4,not run,0,6060,not recorded,port_faults.rst

@@ -318,8 +318,11 @@ st_wspan_first     out    11     first word written by this transmission
 st_wspan_count     out    12     words written by this transmission
 =================  =====  =====  ==================================================
 
-The slice clears all its words (256 cycles, all banks in parallel) after a
-reset and after each free, and raises st_free when the clear ends. After
+The slice clears its words (one row of eight words a cycle, all banks in
+parallel) and raises st_free when the clear ends. After a reset or a
+RELEASE it clears all 256 rows. After a done block it clears the rows from
+that of st_span_first to that of the span's last word, or all 256 rows when
+the span wraps past W or is empty. After
 blk_valid, llr_ready stays low until the block's set-up has ended (see the
 Specification of the soft-bit combining buffer, section Slice units). It is
 done when it has combined its E LLRs (or received llr_close) and, for a block

@@ -193,17 +193,31 @@ Top units
   takes no beats while it clears, so its column drops them and they count
   in STALE, as the load unit's own drops do. The column also drops LLR
   beats for a released slice until its next block start.
-* Drain collection: the drain arbiter names the draining slice to the
-  columns, whose stages carry its words east one column a cycle. A slice
-  that leaves done before its first word has left it sends nothing, and its
-  column then sends an abandon beat in place of the message, which ends the
-  message at the arbiter without a word on the port.
+* Drain collection: the drain arbiter names the slice that drains now and,
+  while its words still stream, the slice that drains next. The columns'
+  stages carry the words east one column a cycle and keep the two messages
+  in order. A column whose named slice has no older message left to pass it
+  sends that slice's words ahead of the beats from the west. The next
+  slice's column holds its words back while the current message still has
+  to pass it, that is while the current slice sits in the same column or
+  further west (the arbiter sets ``select_wait`` for it then), until the
+  current message's last beat has passed from the west or left its other
+  slice. The next message's first word can so follow the current one's last
+  word in the next cycle. A slice that leaves done before its first word
+  has left it sends nothing, and its column then sends an abandon beat in
+  place of the message, which ends the message at the arbiter without a
+  word on the port.
 * Read path: the ten registers of the read latency table, with the
   decompressors (sixteen codes to 8-bit LLRs) in front of the last one.
-* Drain arbiter: one message at a time, an invalidate or the written words
-  of one done block, with done blocks in the order in which they became
-  done. An invalidate for (cw, proc) waits until every older block of that
-  pair has drained, and blocks assigned after it wait for it.
+* Drain arbiter: messages back to back, each an invalidate or the written
+  words of one done block, with done blocks in the order in which they
+  became done. Each beat carries its message's fields and slice through the
+  output stage, so a block's message ends, and its slice goes back to the
+  allocator, when its last word leaves the port. An invalidate goes out
+  between two block messages, ahead of the current block's first word if
+  none has arrived, and one at a time. An invalidate for (cw, proc) waits
+  until every older block of that pair has drained, and blocks assigned
+  after it wait for it.
 * APB register file in the apb_clk domain, and the two crossings.
 
 Sizes
@@ -302,9 +316,13 @@ Slice units
    step.
 #. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
    an output register with the sixteen codes.
-#. Drain port and clear. The clear writes zero to all banks in parallel in
-   256 cycles, after a reset and whenever the slice is freed, so a free
-   slice is zero.
+#. Drain port and clear. The clear writes zero to all banks in parallel,
+   one row of eight words a cycle, so a free slice is zero. After a reset
+   or a RELEASE it clears all 256 rows. After a done block it clears only
+   the rows of the block's soft-bit span, which holds every word that the
+   block wrote or loaded, from the row of ``span_first`` to the row of its
+   last word (all 256 when the span wraps past W or is empty). A 96-beat
+   block at rv0 (48 words from word 0) clears 6 rows in 6 cycles.
 
 In the done state the decoder's reads win a bank over the drain, so a read
 never waits. Combining and clearing slices see no decoder or drain traffic.
@@ -472,7 +490,7 @@ These settle the points that the plan left open.
    (cw, proc, block) when the request was queued is free again. The
    allocator keeps a slice until the drain arbiter has ended its block's
    message at the drain port, so the wait covers that message, the
-   decoder's last read and the slice's 256-cycle clear.
+   decoder's last read and the slice's clear.
    A forced release ends it too, once the slice has cleared and a drain
    message that had started has ended at the drain port. Requests leave
    in assignment order, so later requests wait behind it. The wait only

@@ -467,6 +467,7 @@ module harq_buffer
   logic [COLUMNS:0][1:0]                 chain_invalidate;
   logic [COLUMNS:0][1:0][PROC_W-1:0]     chain_invalidate_proc;
   logic [COLUMNS:0][SLICES-1:0]          chain_select;
+  logic [COLUMNS:0][SLICES-1:0]          chain_select_wait;
   logic [COLUMNS:0]                      chain_drain_valid;
   logic [COLUMNS:0]                      chain_drain_ready;
   logic [COLUMNS:0][ADDR_W+65:0]         chain_drain_beat;
@@ -657,6 +658,7 @@ module harq_buffer
     .table_ncb(table_ncb),
     .scan_en(scan_en),
     .select(chain_select[COLUMNS]),
+    .select_wait(chain_select_wait[COLUMNS]),
     .column_valid(chain_drain_valid[COLUMNS]),
     .column_ready(chain_drain_ready[COLUMNS]),
     .column_beat(chain_drain_beat[COLUMNS]),
@@ -814,6 +816,8 @@ module harq_buffer
       .load_addr(slice_load_addr[k]),
       .select_in(chain_select[k + 1]),
       .select_out(chain_select[k]),
+      .select_wait_in(chain_select_wait[k + 1]),
+      .select_wait_out(chain_select_wait[k]),
       .drain_valid_in(chain_drain_valid[k]),
       .drain_ready_in(chain_drain_ready[k]),
       .drain_beat_in(chain_drain_beat[k]),

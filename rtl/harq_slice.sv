@@ -99,6 +99,11 @@ module harq_slice #(
   logic       close_seen;
   logic       drain_open;
   logic       readable;
+  logic [11:0] span_end;
+  logic [10:0] nwords;
+
+  // Last word of the soft-bit span, past W where the span wraps
+  assign span_end = {1'b0, st_span_first} + st_span_count - 12'd1;
 
   slice_control u_control (
     .clk(clk),
@@ -112,6 +117,9 @@ module harq_slice #(
     .drain_last_seen(drain_last_seen),
     .drain_open(drain_open),
     .close_seen(close_seen),
+    .span_row_first(st_span_first[10:3]),
+    .span_row_last(span_end[10:3]),
+    .span_wraps(span_end >= {1'b0, nwords} || st_span_count == 12'd0),
     .rst(rst),
     .rst_next(rst_next),
     .flush(flush),
@@ -137,7 +145,6 @@ module harq_slice #(
   logic [14:0]      nr;
   logic [14:0]      fill_start;
   logic [14:0]      fill_count;
-  logic [10:0]      nwords;
   logic [3:0]       ncb_low;
   logic             no_wrap;
   logic [14:0]      first_pos;

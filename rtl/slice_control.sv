@@ -1,8 +1,9 @@
 // Slice life cycle: clear, free, set-up, combine, span finish and done. The
 // banks are written with zero at word 0 while the core reset is held, and
-// the clear of all 256 words runs after the reset ends. A forced release
-// flushes every pipeline and restarts the clear, but waits for a drain
-// message whose first word has left the slice to end with drain_last.
+// the clear of all 256 rows runs after the reset ends. A done block clears
+// only the rows of its soft-bit span. A forced release flushes every
+// pipeline and clears all rows, but waits for a drain message whose first
+// word has left the slice to end with drain_last.
 module slice_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,6 +16,9 @@ module slice_control (
   input  logic       drain_last_seen,
   input  logic       drain_open,
   input  logic       close_seen,
+  input  logic [7:0] span_row_first,
+  input  logic [7:0] span_row_last,
+  input  logic       span_wraps,
   output logic       rst,
   output logic       rst_next,
   output logic       flush,
@@ -50,6 +54,7 @@ module slice_control (
   state_t     state;
   state_t     state_next;
   logic [8:0] clear_count;
+  logic [7:0] clear_limit;
   logic       clear_end;
   logic       read_done;
   logic       drain_done;
@@ -86,15 +91,24 @@ module slice_control (
 
   // Clear counter
   // The address and the count are held at 0 through the reset, and the clear
-  // then writes every word once in 256 cycles, however long the reset was.
+  // then writes every row once in 256 cycles, however long the reset was. A
+  // done block's rows are those of its soft-bit span, which holds every word
+  // that the block wrote or loaded; a span that wraps clears them all.
   assign clear_active = rst || (state == CLEAR);
-  assign clear_end = clear_count[8] || (clear_count == 9'd255);
+  assign clear_end = clear_count[8] || (clear_count[7:0] == clear_limit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_addr <= 8'd0;
+    end else if (state == DONE && state_next == CLEAR && !release_now && !span_wraps) begin
+      clear_addr <= span_row_first;
     end else if (clear_active) begin
       clear_addr <= clear_addr + 8'd1;
+    end
+    if (rst || release_now) begin
+      clear_limit <= 8'd255;
+    end else if (state == DONE && state_next == CLEAR) begin
+      clear_limit <= span_wraps ? 8'd255 : span_row_last - span_row_first;
     end
     if (rst) begin
       clear_count <= 9'd0;

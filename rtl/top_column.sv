@@ -101,6 +101,8 @@ module top_column
   // Drain words from the west and on to the next column
   input  logic [SLICES-1:0]                select_in,
   output logic [SLICES-1:0]                select_out,
+  input  logic [SLICES-1:0]                select_wait_in,
+  output logic [SLICES-1:0]                select_wait_out,
   input  logic                             drain_valid_in,
   output logic                             drain_ready_in,
   input  logic [ADDR_W+65:0]               drain_beat_in,
@@ -371,19 +373,27 @@ module top_column
   end
 
   // Drain collection
-  // The east unit names the one slice that drains, and this column passes
-  // that slice's words east. A slice that leaves done before its first word
-  // has gone sends nothing, so an abandon beat goes east in place of its
-  // message.
+  // The east unit names the slice that drains and the one that drains next,
+  // and this column passes their words east in that order. A local slice
+  // with no older message left to pass here goes ahead of the beats from the
+  // west. A next slice that must wait holds back until the current message's
+  // last beat has passed from the west or left its other slice. A slice that
+  // leaves done before its first word has gone sends nothing, so an abandon
+  // beat goes east in place of its message.
   logic [1:0]              local_select;
+  logic [1:0]              local_wait;
   logic [1:0]              started;
   logic [1:0]              ended;
+  logic [1:0]              passed;
   logic [1:0]              armed;
+  logic [1:0]              active;
   logic [1:0]              ending;
   logic [1:0]              take;
   logic [1:0]              abandon;
   logic                    local_valid;
   logic                    local_ready;
+  logic                    local_first;
+  logic                    west_end;
   logic [ADDR_W+65:0]      local_beat;
   logic                    collect_valid;
   logic                    collect_ready;
@@ -391,21 +401,27 @@ module top_column
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_out <= '0;
+      select_wait_out <= '0;
     end else begin
       select_out <= select_in;
+      select_wait_out <= select_wait_in;
     end
   end
 
   assign local_select = {select_out[SOUTH], select_out[NORTH]};
-  assign local_ready = collect_ready && !drain_valid_in;
-  assign drain_ready = armed & {2{local_ready}};
+  assign local_wait = {select_wait_out[SOUTH], select_wait_out[NORTH]};
+  assign active = armed & ~(local_wait & ~passed);
+  assign local_first = |active;
+  assign local_ready = collect_ready;
+  assign drain_ready = active & {2{local_ready}};
   assign take = drain_valid & drain_ready;
-  assign abandon = armed & ~started & ~{st_q[1][1], st_q[0][1]} & ~drain_valid;
-  assign local_valid = |(armed & (drain_valid | abandon));
+  assign abandon = active & ~started & ~{st_q[1][1], st_q[0][1]} & ~drain_valid;
+  assign local_valid = |(active & (drain_valid | abandon));
   assign ending = {2{local_ready}} & ((take & drain_last) | abandon);
+  assign west_end = drain_valid_in && drain_ready_in && drain_beat_in[ADDR_W+64];
 
   always_comb begin
-    if (local_select[1]) begin
+    if (active[1]) begin
       local_beat = {abandon[1], drain_last[1] || abandon[1], drain_addr[1], drain_data[1]};
     end else begin
       local_beat = {abandon[0], drain_last[0] || abandon[0], drain_addr[0], drain_data[0]};
@@ -418,23 +434,28 @@ module top_column
     if (!rst_n) begin
       started <= '0;
       ended <= '0;
+      passed <= '0;
       armed <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (!local_select[h]) begin
           started[h] <= 1'b0;
           ended[h] <= 1'b0;
-        end else if (local_ready) begin
-          started[h] <= started[h] || take[h];
-          ended[h] <= ended[h] || ending[h];
+          passed[h] <= 1'b0;
+        end else begin
+          if (local_ready) begin
+            started[h] <= started[h] || take[h];
+            ended[h] <= ended[h] || ending[h];
+          end
+          passed[h] <= passed[h] || west_end || ending[1 - h];
         end
       end
       armed <= {select_in[SOUTH], select_in[NORTH]} & ~(local_select & (ended | ending));
     end
   end
 
-  assign collect_valid = drain_valid_in || local_valid;
-  assign drain_ready_in = collect_ready;
+  assign collect_valid = local_first ? local_valid : drain_valid_in;
+  assign drain_ready_in = collect_ready && !local_first;
 
   top_stage #(.WIDTH(ADDR_W + 66)) u_drain_stage (
     .clk(clk),
@@ -444,7 +465,7 @@ module top_column
     .allow(1'b1),
     .in_valid(collect_valid),
     .in_ready(collect_ready),
-    .in_data(drain_valid_in ? drain_beat_in : local_beat),
+    .in_data(local_first ? local_beat : drain_beat_in),
     .out_valid(drain_valid_out),
     .out_ready(drain_ready_out),
     .out_data(drain_beat_out)

@@ -1,15 +1,16 @@
-// Drain arbiter and block table. It sends one message at a time: an
+// Drain arbiter and block table. Messages go out one after another: an
 // invalidate, or the written words of the oldest done block. An invalidate
 // for (cw, proc) waits until every block of that pair assigned before it has
 // drained, and blocks assigned after it wait for it. The arbiter names the
-// draining slice to the column stages, whose words reach the east output
-// stage through them, and the next message starts after the last word has
-// left the port. Each block's end here, drained or released, goes west to the
-// allocator, which gives the slice again only after it.
+// draining slice, and the next one while the first still streams, to the
+// column stages, whose words reach the east output stage through them in
+// message order. Each block's end at the port, or its release, goes west to
+// the allocator, which gives the slice again only after it.
 module top_drain
   import harq_pkg::*;
 #(
-  parameter int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W
+  parameter int RECORD_W = 4 + PROC_W + BLOCK_W + ZC_W + K_W + FILL_W + NCB_W,
+  parameter int MESSAGE_W = 1 + PROC_W + BLOCK_W + 1 + ADDR_W + COUNT_W + 3
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -40,6 +41,7 @@ module top_drain
 
   input  logic                            scan_en,
   output logic [SLICES-1:0]               select,
+  output logic [SLICES-1:0]               select_wait,
   input  logic                            column_valid,
   output logic                            column_ready,
   input  logic [ADDR_W+65:0]              column_beat,
@@ -106,29 +108,36 @@ module top_drain
             table_bg[s], table_zc[s], table_k[s], table_fill[s], table_ncb[s]} = ~entry_inverted;
   end
 
-  typedef enum logic [2:0] {
-    IDLE,
-    INVALIDATE,
-    SELECT,
-    STREAM,
-    FINISH
-  } drain_state_t;
-
-  drain_state_t      state;
-  logic [4:0]        target;
-  logic [2:0]        slice;
-  logic              pushed;
+  // Messages in flight: the block whose words the column stages carry now,
+  // and the next one, named while the first still streams so that its words
+  // follow without a gap. Every beat that reaches the output stage carries
+  // its message's fields and slice, so a message ends where it leaves the port.
+  logic              current_valid;
+  logic [2:0]        current_slice;
+  logic              current_started;
+  logic              next_valid;
+  logic [2:0]        next_slice;
+  logic              pick;
+  logic              chain_end;
   logic              sent;
-  logic              sent_last;
-  logic              finished;
+  logic              sent_block_last;
+  logic [2:0]        port_slice;
+  logic              port_inval;
+  logic [4:0]        port_pair;
+  logic              inval_busy;
+  logic              inval_push;
+  logic              invalidate_done;
   logic [SLICES-1:0] owed;
   logic [SLICES-1:0] behind;
   logic [SLICES-1:0] done_before;
+  logic [SLICES-1:0] selected;
+  logic [SLICES-1:0] at_port;
   logic [SLICES-1:0] in_drain;
+  logic [SLICES-1:0] ended;
+  logic [SLICES-1:0] ended_q;
   logic [2*16-1:0]   invalidate_pending;
-  logic              invalidate_done;
 
-  assign invalidate_done = state == INVALIDATE && sent;
+  assign invalidate_done = sent && port_inval;
 
   // Sent invalidates go west through the spine stage to the load path and
   // the splitters, which keep their own copy of the pending set.
@@ -141,7 +150,7 @@ module top_drain
   end
 
   always_ff @(posedge clk) begin
-    invalidate_target <= target;
+    invalidate_target <= port_pair;
   end
 
   // Pending invalidates, one per codeword and process
@@ -152,7 +161,7 @@ module top_drain
       for (int i = 0; i < 32; i++) begin
         if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
           invalidate_pending[i] <= 1'b1;
-        end else if (invalidate_done && 5'(i) == target) begin
+        end else if (invalidate_done && 5'(i) == port_pair) begin
           invalidate_pending[i] <= 1'b0;
         end
       end
@@ -161,40 +170,38 @@ module top_drain
 
   // Blocks still to drain. A block assigned while its pair has an invalidate
   // pending is behind it; the others hold back the next invalidate of the pair.
-  // A release that comes with the block's start abandons the block. drained
-  // takes the end of a message from a register of finished, which keeps it
-  // off the path from drain_ready.
-  logic              finished_q;
+  // A release that comes with the block's start abandons the block. A block
+  // ends when its last word leaves the port, or when its column returns an
+  // abandon beat in place of its message. drained takes the end from a
+  // register, which keeps it off the path from drain_ready.
   logic [SLICES-1:0] dropped;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finished_q <= 1'b0;
-    end else begin
-      finished_q <= finished;
-    end
-  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_owed
     logic [4:0] pair;
 
     assign pair = {table_cw[s], table_proc[s]};
-    assign in_drain[s] = state != IDLE && state != INVALIDATE && slice == s;
+    assign selected[s] = (current_valid && current_slice == s) || (next_valid && next_slice == s);
+    assign in_drain[s] = selected[s] || at_port[s];
     assign dropped[s] = (owed[s] || assigned[s]) && released[s] && !in_drain[s];
+    assign ended[s] = (sent_block_last && port_slice == s) || (chain_end && beat_abandon && current_slice == s);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owed[s] <= 1'b0;
         behind[s] <= 1'b0;
+        at_port[s] <= 1'b0;
+        ended_q[s] <= 1'b0;
         drained[s] <= 1'b0;
       end else begin
-        owed[s] <= (owed[s] || assigned[s]) && !(finished && slice == s) && !dropped[s];
+        owed[s] <= (owed[s] || assigned[s]) && !ended[s] && !dropped[s];
         if (assigned[s]) begin
-          behind[s] <= invalidate_pending[pair] && !(invalidate_done && target == pair);
-        end else if (invalidate_done && target == pair) begin
+          behind[s] <= invalidate_pending[pair] && !(invalidate_done && port_pair == pair);
+        end else if (invalidate_done && port_pair == pair) begin
           behind[s] <= 1'b0;
         end
-        drained[s] <= (finished_q && slice == s) || dropped[s];
+        at_port[s] <= (at_port[s] || (chain_end && !beat_abandon && current_slice == s)) && !(sent_block_last && port_slice == s);
+        ended_q[s] <= ended[s];
+        drained[s] <= ended_q[s] || dropped[s];
       end
     end
   end
@@ -247,7 +254,7 @@ module top_drain
 
   assign rise = done & ~done_before;
   assign waiting = done_before & owed;
-  assign candidate = waiting & ~behind & ~released;
+  assign candidate = waiting & ~behind & ~released & ~in_drain;
   assign any_candidate = |candidate;
 
   always_ff @(posedge clk) begin
@@ -293,21 +300,7 @@ module top_drain
     end
   end
 
-  // Written span of the selected slice, registered in the spine. It is
-  // copied to the port fields in every cycle of the stream, which starts two
-  // cycles before the first word can reach the port.
-  logic [ADDR_W-1:0]  wspan_first_q;
-  logic [COUNT_W-1:0] wspan_count_q;
-
-  always_ff @(posedge clk) begin
-    wspan_first_q <= wspan_first[slice];
-    wspan_count_q <= wspan_count[slice];
-  end
-
   // Collection: the column stages, then the east output stage
-  // The column of a slice that left done before its first word sends an
-  // abandon beat in place of the message, which ends it here.
-  logic                streaming;
   logic                beat_abandon;
   logic                beat_last;
   logic [ADDR_W-1:0]   beat_addr;
@@ -316,23 +309,42 @@ module top_drain
   logic                arrived;
   logic                out_in_valid;
   logic                out_in_ready;
-  logic [ADDR_W+65:0]  out_data;
-
-  assign streaming = state == STREAM;
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_select
-    assign select[s] = streaming && slice == s;
-  end
+  logic [MESSAGE_W-1:0] word_fields;
+  logic [MESSAGE_W-1:0] inval_fields;
+  logic [MESSAGE_W+ADDR_W+65:0] out_data;
 
   assign {beat_abandon, beat_last, beat_addr, beat_data} = column_beat;
   assign word_valid = column_valid && !beat_abandon;
-  assign column_ready = beat_abandon || out_in_ready;
   assign arrived = column_valid && column_ready;
-  assign out_in_valid = word_valid || (state == INVALIDATE && !pushed);
+  assign chain_end = arrived && beat_last;
+
+  // An invalidate goes out between two block messages, ahead of the words of
+  // the current one if none has arrived, and one at a time. The column's beat
+  // waits for that cycle.
+  assign inval_push = any_ready && !inval_busy && (!current_valid || !current_started);
+  assign column_ready = beat_abandon || (out_in_ready && !inval_push);
+  assign out_in_valid = word_valid || inval_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inval_busy <= 1'b0;
+    end else if (inval_push && out_in_ready) begin
+      inval_busy <= 1'b1;
+    end else if (invalidate_done) begin
+      inval_busy <= 1'b0;
+    end
+  end
+
+  // Fields of a block's beats, from its table entry and its slice's written
+  // span, which both hold until the slice is given again
+  assign word_fields = {table_cw[current_slice], table_proc[current_slice], table_block[current_slice],
+                        table_ndi[current_slice], wspan_first[current_slice], wspan_count[current_slice],
+                        current_slice};
+  assign inval_fields = {lowest, BLOCK_W'(0), 1'b1, ADDR_W'(0), COUNT_W'(0), 3'd0};
 
   // The two flags lead the word and are cleared in the register when no beat
   // is held, so drain_inval and drain_last come straight from flops.
-  top_stage #(.WIDTH(ADDR_W + 66), .FLAGS(2), .OUT_PORT(1)) u_output (
+  top_stage #(.WIDTH(MESSAGE_W + ADDR_W + 66), .FLAGS(2), .OUT_PORT(1)) u_output (
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
@@ -340,82 +352,55 @@ module top_drain
     .allow(1'b1),
     .in_valid(out_in_valid),
     .in_ready(out_in_ready),
-    .in_data(word_valid ? {1'b0, beat_last, beat_addr, beat_data} : {1'b1, 1'b1, ADDR_W'(0), 64'd0}),
+    .in_data(inval_push ? {1'b1, 1'b1, inval_fields, ADDR_W'(0), 64'd0}
+                        : {1'b0, beat_last, word_fields, beat_addr, beat_data}),
     .out_valid(drain_valid),
     .out_ready(drain_ready),
     .out_data(out_data)
   );
 
-  assign {drain_inval, drain_last, drain_addr, drain_data} = out_data;
+  assign {drain_inval, drain_last, drain_cw, drain_proc, drain_block, drain_ndi, drain_span_first,
+          drain_span_count, port_slice, drain_addr, drain_data} = out_data;
+  assign port_inval = drain_inval;
+  assign port_pair = {drain_cw, drain_proc};
   assign sent = drain_valid && drain_ready;
-  assign sent_last = sent && drain_last;
-  assign finished = state == FINISH && (sent_last || !drain_valid);
+  assign sent_block_last = sent && drain_last && !drain_inval;
 
   // Message sequence
+  // The next block is named at least a cycle after the current one, so that
+  // the current one's select reaches its column first.
+  assign pick = any_candidate && !next_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      pushed <= 1'b0;
+      current_valid <= 1'b0;
+      current_started <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          pushed <= 1'b0;
-          if (any_ready) begin
-            state <= INVALIDATE;
-          end else if (any_candidate) begin
-            state <= SELECT;
-          end
+      if (!current_valid || (chain_end && !next_valid)) begin
+        current_valid <= pick;
+        current_slice <= chosen;
+        current_started <= 1'b0;
+      end else if (chain_end) begin
+        current_slice <= next_slice;
+        current_started <= 1'b0;
+        next_valid <= 1'b0;
+      end else begin
+        current_started <= current_started || (arrived && !beat_abandon);
+        if (pick) begin
+          next_valid <= 1'b1;
+          next_slice <= chosen;
         end
-        INVALIDATE: begin
-          if (out_in_ready && !word_valid) begin
-            pushed <= 1'b1;
-          end
-          if (sent) begin
-            state <= IDLE;
-          end
-        end
-        SELECT: begin
-          state <= done_before[slice] ? STREAM : FINISH;
-        end
-        STREAM: begin
-          if (arrived && beat_last) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          if (finished) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end
     end
   end
 
-  // Message fields, held for the whole message
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      target <= lowest;
-      slice <= chosen;
-      drain_cw <= lowest[4];
-      drain_proc <= lowest[3:0];
-      drain_block <= '0;
-      drain_ndi <= 1'b1;
-      drain_span_first <= '0;
-      drain_span_count <= '0;
-      if (!any_ready) begin
-        drain_cw <= table_cw[chosen];
-        drain_proc <= table_proc[chosen];
-        drain_block <= table_block[chosen];
-        drain_ndi <= table_ndi[chosen];
-      end
-    end
-    if (state == STREAM) begin
-      drain_span_first <= wspan_first_q;
-      drain_span_count <= wspan_count_q;
-    end
+  // Selects to the columns. The next block's column holds its words back
+  // while the current block's words still have to pass it: it waits for the
+  // current message's end to pass from the west or from its other slice.
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    assign select[s] = selected[s];
+    assign select_wait[s] = next_valid && next_slice == s && current_slice[1:0] <= next_slice[1:0];
   end
 
 endmodule

@@ -124,8 +124,8 @@ module top_drain
   logic [2:0]        port_slice;
   logic              port_inval;
   logic [4:0]        port_pair;
-  logic              inval_busy;
   logic              inval_push;
+  logic              issue;
   logic              invalidate_done;
   logic [SLICES-1:0] owed;
   logic [SLICES-1:0] behind;
@@ -136,6 +136,14 @@ module top_drain
   logic [SLICES-1:0] ended;
   logic [SLICES-1:0] ended_q;
   logic [2*16-1:0]   invalidate_pending;
+  logic [2*16-1:0]   issued;
+  logic [2*16-1:0]   open_pairs;
+  logic [31:0]       held_back;
+  logic [31:0]       holding;
+  logic [31:0]       ready_pairs;
+  logic [4:0]        lowest;
+  logic              any_ready;
+  logic              beat_abandon;
 
   assign invalidate_done = sent && port_inval;
 
@@ -153,10 +161,13 @@ module top_drain
     invalidate_target <= port_pair;
   end
 
-  // Pending invalidates, one per codeword and process
+  // Pending invalidates, one per codeword and process. An issued one is in
+  // the output stage, ahead of every block message that follows, so blocks
+  // of its pair assigned from then on are no longer behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_pending <= '0;
+      issued <= '0;
     end else begin
       for (int i = 0; i < 32; i++) begin
         if ((invalidate[0] && 5'(i) == {1'b0, invalidate_proc[0]}) || (invalidate[1] && 5'(i) == {1'b1, invalidate_proc[1]})) begin
@@ -164,9 +175,16 @@ module top_drain
         end else if (invalidate_done && 5'(i) == port_pair) begin
           invalidate_pending[i] <= 1'b0;
         end
+        if (invalidate_done && 5'(i) == port_pair) begin
+          issued[i] <= 1'b0;
+        end else if (issue && 5'(i) == lowest) begin
+          issued[i] <= 1'b1;
+        end
       end
     end
   end
+
+  assign open_pairs = invalidate_pending & ~issued;
 
   // Blocks still to drain. A block assigned while its pair has an invalidate
   // pending is behind it; the others hold back the next invalidate of the pair.
@@ -195,8 +213,8 @@ module top_drain
       end else begin
         owed[s] <= (owed[s] || assigned[s]) && !ended[s] && !dropped[s];
         if (assigned[s]) begin
-          behind[s] <= invalidate_pending[pair] && !(invalidate_done && port_pair == pair);
-        end else if (invalidate_done && port_pair == pair) begin
+          behind[s] <= open_pairs[pair] && !(issue && lowest == pair);
+        end else if (issue && lowest == pair) begin
           behind[s] <= 1'b0;
         end
         at_port[s] <= (at_port[s] || (chain_end && !beat_abandon && current_slice == s)) && !(sent_block_last && port_slice == s);
@@ -210,17 +228,10 @@ module top_drain
   // A block holds back its pair from the cycle after its start reaches the
   // table, the first cycle in which an invalidate that reached the table with
   // it can be pending.
-  logic [31:0] held_back;
-  logic [31:0] ready_pairs;
-  logic [4:0]  lowest;
-  logic        any_ready;
-
-  logic [31:0] holding;
-
   always_comb begin
     holding = '0;
     for (int s = 0; s < SLICES; s++) begin
-      if ((owed[s] && !behind[s]) || (assigned[s] && !invalidate_pending[{table_cw[s], table_proc[s]}])) begin
+      if ((owed[s] && !behind[s]) || (assigned[s] && !open_pairs[{table_cw[s], table_proc[s]}])) begin
         holding[{table_cw[s], table_proc[s]}] = 1'b1;
       end
     end
@@ -230,7 +241,7 @@ module top_drain
     held_back <= holding;
   end
 
-  assign ready_pairs = invalidate_pending & ~held_back;
+  assign ready_pairs = open_pairs & ~held_back;
   assign any_ready = |ready_pairs;
 
   always_comb begin
@@ -243,10 +254,13 @@ module top_drain
   end
 
   // Age order of done blocks: older[i][j] is set when block i became done
-  // before block j, and for two in one cycle by the lower slice number.
+  // before block j, and for two in one cycle by the lower slice number. Every
+  // ready invalidate goes out before the next block's first word, so a block
+  // behind one of them already counts in the order.
   logic [SLICES-1:0]              rise;
   logic [SLICES-1:0]              waiting;
   logic [SLICES-1:0]              candidate;
+  logic [SLICES-1:0]              freed;
   logic [SLICES-1:0]              oldest;
   logic [SLICES-1:0][SLICES-1:0]  older;
   logic [2:0]                     chosen;
@@ -254,7 +268,11 @@ module top_drain
 
   assign rise = done & ~done_before;
   assign waiting = done_before & owed;
-  assign candidate = waiting & ~behind & ~released & ~in_drain;
+  for (genvar s = 0; s < SLICES; s++) begin : g_freed
+    assign freed[s] = ready_pairs[{table_cw[s], table_proc[s]}];
+  end
+
+  assign candidate = waiting & (~behind | freed) & ~released & ~in_drain;
   assign any_candidate = |candidate;
 
   always_ff @(posedge clk) begin
@@ -301,7 +319,6 @@ module top_drain
   end
 
   // Collection: the column stages, then the east output stage
-  logic                beat_abandon;
   logic                beat_last;
   logic [ADDR_W-1:0]   beat_addr;
   logic [63:0]         beat_data;
@@ -318,22 +335,13 @@ module top_drain
   assign arrived = column_valid && column_ready;
   assign chain_end = arrived && beat_last;
 
-  // An invalidate goes out between two block messages, ahead of the words of
-  // the current one if none has arrived, and one at a time. The column's beat
-  // waits for that cycle.
-  assign inval_push = any_ready && !inval_busy && (!current_valid || !current_started);
+  // Invalidates go out between two block messages: every ready one goes
+  // ahead of the current block's first word while none of its words has
+  // arrived, and that word waits for them.
+  assign inval_push = any_ready && (!current_valid || !current_started);
+  assign issue = inval_push && out_in_ready;
   assign column_ready = beat_abandon || (out_in_ready && !inval_push);
   assign out_in_valid = word_valid || inval_push;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inval_busy <= 1'b0;
-    end else if (inval_push && out_in_ready) begin
-      inval_busy <= 1'b1;
-    end else if (invalidate_done) begin
-      inval_busy <= 1'b0;
-    end
-  end
 
   // Fields of a block's beats, from its table entry and its slice's written
   // span, which both hold until the slice is given again

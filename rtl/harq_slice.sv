@@ -101,6 +101,7 @@ module harq_slice #(
   logic       readable;
   logic [11:0] span_end;
   logic [10:0] nwords;
+  logic        load_outside;
 
   // Last word of the soft-bit span, past W where the span wraps
   assign span_end = {1'b0, st_span_first} + st_span_count - 12'd1;
@@ -119,7 +120,7 @@ module harq_slice #(
     .close_seen(close_seen),
     .span_row_first(st_span_first[10:3]),
     .span_row_last(span_end[10:3]),
-    .span_wraps(span_end >= {1'b0, nwords} || st_span_count == 12'd0),
+    .span_wraps(span_end >= {1'b0, nwords} || st_span_count == 12'd0 || load_outside),
     .rst(rst),
     .rst_next(rst_next),
     .flush(flush),
@@ -402,6 +403,17 @@ module harq_slice #(
 
   assign load_transfer = load_valid && load_ready;
   assign load_ready = load_accept;
+
+  // A prior word at or above W, from a store that answers with an earlier
+  // Ncb, is written but lies in no span of the block, so the clear after the
+  // block then takes every row
+  always_ff @(posedge clk) begin
+    if (flush || start) begin
+      load_outside <= 1'b0;
+    end else if (load_transfer && !load_empty && load_addr >= nwords) begin
+      load_outside <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (flush) begin

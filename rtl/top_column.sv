@@ -306,9 +306,10 @@ module top_column
   end
 
   // A slice belongs to one codeword at a time, and is given again only after
-  // its 256-cycle clear, so no two beats in this column name it. The payload
-  // is therefore picked by the beat that names it, taken or not, which keeps
-  // the taken flags out of the data path.
+  // it has taken its block's last beat and the block has been read, drained
+  // at the port and cleared, so no two beats in this column name it. The
+  // payload is therefore picked by the beat that names it, taken or not,
+  // which keeps the taken flags out of the data path.
   logic [1:0] from_second;
 
   assign from_second = {2{g_codeword[1].stage_valid}} & g_codeword[1].named;

@@ -1063,9 +1063,15 @@ the store holds off an invalidate, and 10 cycles after a header is accepted,
 and the next retransmission of each pair that lost its invalidate must then
 be taken as new data. In retx and errors a retransmission follows its first
 transmission at once, while the first block's drain or its last read is held
-back (the latter ended by a RELEASE). Its load request must not leave until
-at least 240 cycles after the slice is let go, which is the 256-cycle clear
-less pipeline slack, and a later request must leave after it.
+back (the latter ended by a RELEASE). Its load request must not leave before
+the slice's clear could have ended, counted from the moment the slice is let
+go, less 16 cycles for the stages between the slice and the ports, and a
+later request must leave after it. In retx the slice is let go when the
+drain's last word leaves the port. The first block there (TBS 3,816 on BG2,
+G 4,096) holds soft bits in words 0 to 256, so its slice clears 33 rows and
+the request may leave 17 cycles after that word at the earliest. In errors
+the slice is let go by the RELEASE write, after which it clears all 256
+rows, so the request may leave 240 cycles after the write at the earliest.
 
 The retransmission run starts the HARQ store with the rv0 soft bits of the
 workload's first blocks (ten of MCS 27, seven of MCS 20) and sends rv2 of
@@ -1128,6 +1134,11 @@ Figure                            Phase                                       Ju
                                   6,080), with three slices held by done
                                   blocks and five free, so that the pacing
                                   stays off
+``one_block_accept_min16``        burst: new-data transport blocks of one     at least 15
+                                  block back to back on both codewords
+                                  (TBS 8,424 on BG1, four layers, rv0, G
+                                  768, so 96 beats), processes 0 to 15 in
+                                  turn, 32 each, once every slice is free
 ``filler_accept_min16``           modes: the Fillers transport block twenty   at least 15
                                   times back to back on both codewords, read
                                   at full rate by a decoder that leaves out
@@ -1149,13 +1160,11 @@ run goes at 16 and at 8 lanes, the combiner run at 8 lanes only.
 ================================  ========================================  ===========  =================
 Figure                            Phase                                     Judged       This RTL (16, 8)
 ================================  ========================================  ===========  =================
-``one_block_accept_min16``        throughput: new-data transport blocks     at least 15  0, 0
+``twelve_beat_accept_min16``      throughput: new-data transport blocks     at least 11  0, 0
                                   of one block back to back on both
                                   codewords (TBS 8,424 on BG1, four
-                                  layers, rv0, G 768, so 96 beats),
+                                  layers, rv0, G 96, so 12 beats),
                                   processes 0 to 15 in turn, 32 each
-``twelve_beat_accept_min16``      throughput: the same with G 96 (12        at least 11  0, 0
-                                  beats)
 ``burst_run_accept_min16``        throughput: the aligned burst as new      at least 15  met
                                   data, ten transport blocks on each
                                   codeword
@@ -1242,10 +1251,12 @@ read port (Interface of the soft-bit combining buffer, section Slice ports)
 cannot be seen at the top's ports. A second testbench, ``harq_slice_tb``,
 therefore drives one slice at its own ports and checks that rule in every
 cycle after reset. It also checks the read response 4 cycles after the
-request, ``st_free`` at the end of each 256-cycle clear, the 8-cycle set-up,
-and the reads, drain and spans of small BG2 blocks (TBS 256, Ncb 1,800)
-against the reference functions of the top's testbench. The blocks are new
-data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
+request, ``st_free`` at the end of each clear (256 cycles after a reset or
+a release, and after a done block one cycle for each row that the clear rule
+of the slice ports gives for the soft-bit span that the slice reports), the
+8-cycle set-up, and the reads, drain and spans of small BG2 blocks (TBS 256,
+Ncb 1,800) against the reference functions of the top's testbench. The
+blocks are new data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
 retransmissions at Qm 8 and 2 whose prior words come before, beside and after
 the LLRs, and a forced release during the set-up. A third run
 (``+case=stacked``) sets E/Qm to Ncb − F' at Qm 8, so that all eight rows
@@ -1255,7 +1266,10 @@ through TBS_LBRM. They fill bank queues and hold rows back on them, which the
 two other runs never do, and send several hundred held rows' words through
 the spare word. Every LLR after the first on a position is zero in that run,
 because code 0 leaves a code unchanged and the result then does not depend on
-the order of the contributions. The three runs count in the slice's sign-off
+the order of the contributions. A stacked block writes every word but the
+fillers' own, so its span starts after them, wraps past W and is cleared in
+256 rows. The two other runs must each end at least one block with a clear
+of its span rows alone. The three runs count in the slice's sign-off
 beside the top's testbench, but not at a release.
 
 Some slice mutants change nothing that this document or the interface
@@ -1332,6 +1346,17 @@ scoreboard and the protocol monitor, besides the checks listed.
        cycles.
      - Every block of the older transport block drains before the newer
        one's invalidate.
+   * - Drain messages back to back
+     - stalls holds every slice with a drained block whose last read is
+       held back and frees one slice at a time by RELEASE, so that seven
+       blocks (TBS 256 on BG2, E 120 to 400, three of them new data) take
+       slices 1, 5, 7, 0, 4, 3 and 2 in turn. ``drain_ready`` stays low
+       until all seven are done and read, and then stays high.
+     - ``drain_valid`` is high in every cycle from the first beat to the
+       last block's last word, the blocks drain in the order in which they
+       became done, and the run prints the pairs of consecutive slices. It
+       fails unless some pair lies in one column, some has the second slice
+       further west and some further east.
    * - RELEASE of a done slice before its drain
      - errors holds ``drain_ready`` low behind four done blocks and releases
        the slice of the codeword-0 block.

@@ -5,7 +5,8 @@ module harq_slice_tb;
   import harq_tb_pkg::*;
 
   localparam int RESET_CYCLES = 16;
-  localparam int CLEAR_CYCLES = 256;
+  localparam int ROWS = 256;
+  localparam int ROW_WORDS = 8;
   localparam int FREE_SLACK = 4;
   localparam int SETUP_CYCLES = 8;
   localparam int RESPONSE_CYCLES = 4;
@@ -207,10 +208,22 @@ module harq_slice_tb;
     end
   endfunction
 
+  // Rows of the clear after a done block: those of its soft-bit span, or all of them where the span is empty or
+  // wraps past W
+  function automatic int span_rows(int first, int count, int words);
+    if (count == 0 || first + count > words)
+      return ROWS;
+    return (first + count - 1) / ROW_WORDS - first / ROW_WORDS + 1;
+  endfunction
+
   // Sampled state
   bit live;
   bit reset_seen;
   int clear_age = -1;
+  int clear_rows = ROWS;
+  int done_rows = ROWS;
+  int span_clears;
+  int full_clears;
   int start_age = -1;
   bit free_now;
   bit block_open;
@@ -348,23 +361,29 @@ module harq_slice_tb;
           fail($sformatf("st_done after %0d of %0d LLR beats, load complete %b", llr_count, llr_beats,
                          load_complete));
         check_spans();
+        done_rows = span_rows(int'(st_span_first), int'(st_span_count), block.words);
       end
 
       // Clear and free
       if (block_open && ((last_read_answered && drain_finished) || blk_release)) begin
+        clear_rows = blk_release ? ROWS : done_rows;
+        if (blk_release || done_rows == ROWS)
+          full_clears++;
+        else
+          span_clears++;
         block_open = 0;
         clear_age = 0;
         start_age = -1;
       end else if (clear_age >= 0) begin
         if (st_free) begin
-          if (clear_age < CLEAR_CYCLES)
-            fail($sformatf("st_free %0d cycles into the clear", clear_age));
+          if (clear_age < clear_rows)
+            fail($sformatf("st_free %0d cycles into the clear of %0d rows", clear_age, clear_rows));
           if (verbose)
-            $display("harq_slice_tb: st_free %0d cycles into the clear", clear_age);
+            $display("harq_slice_tb: st_free %0d cycles into the clear of %0d rows", clear_age, clear_rows);
           free_now = 1;
           clear_age = -1;
-        end else if (clear_age >= CLEAR_CYCLES + FREE_SLACK) begin
-          fail($sformatf("st_free still low %0d cycles into the clear", clear_age));
+        end else if (clear_age >= clear_rows + FREE_SLACK) begin
+          fail($sformatf("st_free still low %0d cycles into the clear of %0d rows", clear_age, clear_rows));
           clear_age = -1;
         end else begin
           clear_age++;
@@ -395,6 +414,7 @@ module harq_slice_tb;
         pending_valid[i] = 0;
     end else if (!live && reset_seen) begin
       clear_age = 0;
+      clear_rows = ROWS;
     end
     live = rst_n && reset_seen;
 
@@ -683,6 +703,13 @@ module harq_slice_tb;
       @(negedge clk);
     repeat (8)
       @(negedge clk);
+    $display("harq_slice_tb: %0d clears of a block's span rows, %0d of all 256 rows after a block or a release",
+             span_clears, full_clears);
+
+    // A stacked block writes every word but those of fillers alone, so its span starts after the fillers and wraps
+    // past W, and the slice clears all rows
+    if (test_case != "stacked" && span_clears == 0)
+      fail("no block ended with a clear of its span rows alone");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1252,6 +1252,10 @@ module harq_tb;
              real'(load_watch_taken) / (load_watch_offered + 0.001), load_watch_taken);
 
     late_grant();
+
+    // Every slice free first, as a block 0 that waits for a clear stops its stream
+    check_all_free("burst, before the one-block transport blocks", release_cycles());
+    one_block_run();
     check_counters("burst");
   endtask
 
@@ -1259,7 +1263,7 @@ module harq_tb;
   // layers, rv0), HARQ processes 0 to 15 in turn. At G 768 (96 beats) requirement 2 applies. At G 96 (12 beats)
   // the header parser sets the pace instead: it takes one header in 17 cycles, which leaves 12 data beats in 17
   // cycles, 11.3 in 16, so the limit is 11.
-  task automatic short_blocks();
+  task automatic one_block_run();
     set_lbrm(0, 0);
     accept_clear();
     for (int i = 0; i < 32; i++) begin
@@ -1268,7 +1272,10 @@ module harq_tb;
     end
     wait_idle(40000, "short transport blocks of 96 beats");
     check_accept("one_block_accept_min16");
+  endtask
 
+  task automatic twelve_beat_run();
+    set_lbrm(0, 0);
     accept_clear();
     for (int i = 0; i < 32; i++) begin
       send_tb(0, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
@@ -2339,6 +2346,168 @@ module harq_tb;
     dec_keep_cycles = 0;
   endtask
 
+  // Done blocks drained back to back
+  // Seven blocks on codeword 0 go to slices in a set order, so that consecutive messages come from one column and
+  // from columns further west and further east. Every slice first holds a drained block whose last read is held,
+  // and a RELEASE then frees the one slice that the next block must take. The drain waits until all seven are done
+  // and read, so that no read meets it, and from the first beat to the last the port must then send a beat in
+  // every cycle. Blocks 0, 3 and 6 are new data and put their invalidates among the messages.
+  int chain_slice [7] = '{1, 5, 7, 0, 4, 3, 2};
+  int chain_proc [7] = '{9, 11, 12, 13, 14, 15, 3};
+  int chain_g [7] = '{200, 120, 400, 200, 264, 120, 200};
+  int chain_of_proc [int];
+  bit chain_watch;
+  bit chain_open;
+  int chain_seen [$];
+  int chain_beats;
+  int chain_cycles;
+  int chain_invalidates;
+  int chain_gaps;
+
+  always @(posedge clk)
+    if (chain_watch && rst_n) begin
+      if (drain_ready)
+        chain_open = 1;
+      if (chain_open) begin
+        chain_cycles++;
+        if (drain_valid !== 1'b1) begin
+          chain_gaps++;
+          fail($sformatf("%s: drain_valid low after %0d beats and %0d of 7 block messages",
+                         "stalls, done blocks drained back to back", chain_beats, chain_seen.size()));
+        end else if (drain_ready) begin
+          chain_beats++;
+          if (drain_last && drain_inval)
+            chain_invalidates++;
+          else if (drain_last)
+            chain_seen.push_back((drain_cw == 1'b0 && chain_of_proc.exists(int'(drain_proc))) ?
+                                 chain_of_proc[int'(drain_proc)] : -1);
+          if (verbose && drain_last)
+            $display("harq_tb: cycle %0d drain message %s cw %0d proc %0d ends, beat %0d", cycle,
+                     drain_inval ? "invalidate" : "block", drain_cw, drain_proc, chain_beats);
+        end
+        if (chain_seen.size() == 7)
+          chain_watch = 0;
+      end
+    end
+
+  task automatic drain_back_to_back();
+    string where;
+    string kind [3] = '{"same column", "next further west", "next further east"};
+    int pairs [3];
+    int serial [7];
+    int id [7];
+    int words;
+    int waited;
+    where = "stalls, done blocks drained back to back";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    hold_slices(8, where);
+    drain_hold = 1;
+
+    // One slice free at a time
+    for (int i = 0; i < 7; i++) begin
+      int held;
+      held = -1;
+      for (int k = 0; k < held_count; k++)
+        if (slot_info[held_slot[k]].slice == chain_slice[i])
+          held = k;
+      if (held < 0) begin
+        fail($sformatf("%s: slice %0d holds no held block", where, chain_slice[i]));
+        break;
+      end
+      u_apb.write(REG_RELEASE, 32'(1 << chain_slice[i]));
+      slot_read_done[held_slot[held]] = 1;
+      slot_retire(held_slot[held]);
+      held_slot[held] = held_slot[held_count - 1];
+      held_count--;
+      held_mask[chain_slice[i]] = 1'b0;
+      chain_of_proc[chain_proc[i]] = i;
+      send(0, header_pack(256, 2, 1, (i % 3 == 0) ? 0 : 1, 1, int'(i % 3 == 0), chain_g[i], chain_proc[i]),
+           random_seed(), -1, 1, 0, serial[i]);
+      await_serial(serial[i], 3000, id[i]);
+      waited = 0;
+      while (id[i] >= 0 && !(slot_described[id[i]] && slot_read_done[id[i]]) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (id[i] < 0 || !slot_described[id[i]] || !slot_read_done[id[i]]) begin
+        fail($sformatf("%s: block %0d was not done and read within %0d cycles", where, i, waited));
+        break;
+      end
+      if (slot_info[id[i]].slice != chain_slice[i])
+        fail($sformatf("%s: block %0d in slice %0d, expected the one free slice %0d", where, i,
+                       slot_info[id[i]].slice, chain_slice[i]));
+      if (verbose)
+        $display("harq_tb: cycle %0d block %0d (cw 0 proc %0d) done in slice %0d and read", cycle, i, chain_proc[i],
+                 slot_info[id[i]].slice);
+    end
+
+    // The port from the first beat to the last block's last word
+    words = 0;
+    for (int i = 0; i < 7; i++)
+      if (id[i] >= 0)
+        words += slot_info[id[i]].drain_words;
+    if (drain_valid !== 1'b1)
+      fail($sformatf("%s: no message offered while the drain is held", where));
+    chain_seen.delete();
+    chain_beats = 0;
+    chain_cycles = 0;
+    chain_invalidates = 0;
+    chain_gaps = 0;
+    chain_open = 0;
+    chain_watch = 1;
+    drain_hold = 0;
+    waited = 0;
+    while (chain_watch && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    chain_watch = 0;
+
+    pairs = '{0, 0, 0};
+    for (int i = 0; i + 1 < chain_seen.size(); i++)
+      if (chain_seen[i] >= 0 && chain_seen[i + 1] >= 0) begin
+        int here;
+        int next;
+        here = chain_slice[chain_seen[i]] % 4;
+        next = chain_slice[chain_seen[i + 1]] % 4;
+        pairs[(next == here) ? 0 : (next < here) ? 1 : 2]++;
+        $display("harq_tb: %s: slice %0d then slice %0d, %s", where, chain_slice[chain_seen[i]],
+                 chain_slice[chain_seen[i + 1]], kind[(next == here) ? 0 : (next < here) ? 1 : 2]);
+      end
+    $display("harq_tb: %s: %0d beats in %0d cycles, %0d block messages of %0d words, %0d invalidates, %0d idle",
+             where, chain_beats, chain_cycles, chain_seen.size(), words, chain_invalidates, chain_gaps);
+    if (chain_seen.size() != 7)
+      fail($sformatf("%s: %0d of 7 block messages within %0d cycles", where, chain_seen.size(), waited));
+    begin
+      string order;
+      bit in_order;
+      order = "";
+      in_order = 1;
+      foreach (chain_seen[i]) begin
+        order = {order, $sformatf(" %0d", chain_seen[i])};
+        in_order &= (chain_seen[i] == i);
+      end
+      if (!in_order)
+        fail($sformatf("%s: blocks drained in the order%s, expected 0 to 6, the order in which they became done",
+                       where, order));
+    end
+    if (chain_beats != words + chain_invalidates)
+      fail($sformatf("%s: %0d beats for %0d words and %0d invalidates", where, chain_beats, words,
+                     chain_invalidates));
+    for (int k = 0; k < 3; k++)
+      if (pairs[k] == 0)
+        fail($sformatf("%s: no pair of consecutive messages with the %s", where, kind[k]));
+
+    release_held();
+    await_status(32'h0000_00FF, 32'h0000_00FF, release_cycles(), {where, ", every slice free"});
+    begin
+      logic [31:0] status;
+      u_apb.read(REG_STATUS, status);
+      if (status !== 32'h0000_00FF || !bench_idle())
+        recover(where);
+    end
+  endtask
+
   task automatic port_order_cases();
     case_begin("stalls, a slice given again while its drain waits at the port");
     drain_behind_port();
@@ -2346,6 +2515,8 @@ module harq_tb;
     load_behind_port_drain();
     case_begin("stalls, new data twice on one process");
     invalidate_behind_drains();
+    case_begin("stalls, done blocks drained back to back");
+    drain_back_to_back();
     check_all_free("stalls, port order", SLICE_CLEAR_CYCLES);
   endtask
 
@@ -2882,12 +3053,12 @@ module harq_tb;
     check_counters("apb");
   endtask
 
-  // Requirement 2 cases outside the sign-off runs: one-block transport blocks back to back, and a run of
-  // retransmissions at the redundancy version of their new data. A run starts 8 cycles after the reset, so this
+  // Requirement 2 cases outside the sign-off runs: one-block transport blocks of 12 beats back to back, and a run
+  // of retransmissions at the redundancy version of their new data. A run starts 8 cycles after the reset, so this
   // one first waits for the slices' clear.
   task automatic test_throughput();
     check_all_free("throughput, after the reset", SLICE_CLEAR_CYCLES);
-    short_blocks();
+    twelve_beat_run();
     same_version_run("burst_run", 10, 8192);
     check_counters("throughput");
   endtask

@@ -30,8 +30,9 @@ module harq_tb_protocol (
   import harq_tb_pkg::*;
 
   // A held request may leave once the slice's clear has run, less the drain and state stages between the slice
-  // and the ports
-  localparam int CLEAR_CYCLES = 256;
+  // and the ports. The clear takes one cycle a row.
+  localparam int ROWS = 256;
+  localparam int ROW_WORDS = 8;
   localparam int CLEAR_SLACK = 16;
 
   // The reset acts 2 to 3 cycles after rst_n falls. A header stays in the ingress for at least 16 cycles, so one
@@ -456,30 +457,51 @@ module harq_tb_protocol (
     slot_finish(id, slot_info[id].err);
   endfunction
 
+  // Rows that a slice clears after a done block: those of its soft-bit span, or all of them where the span is empty
+  // or wraps past W
+  function automatic int span_rows(int first, int count, int words);
+    if (count == 0 || first + count > words)
+      return ROWS;
+    return (first + count - 1) / ROW_WORDS - first / ROW_WORDS + 1;
+  endfunction
+
   // Rule 3: a load request waits until the slice of the older block with its tag is free again
+  // The drain variant's first block spans words 0 to 256 of 1,200, so its slice clears 33 rows, more than the
+  // slack. After a RELEASE the slice clears every row.
   task automatic check_load_wait(bit by_release, string where);
     logic [31:0] status;
+    logic [63:0] new_data;
+    logic [63:0] again;
     int first;
     int retx;
     int later;
     int slice;
+    int rows;
     int mark;
     int asked;
     int behind;
     longint freed_at;
+    longint earliest;
 
     harq_tb.send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 9), harq_tb.random_seed());
     harq_tb.wait_idle(10000, {where, ", first transmission of cw 1 proc 9"});
 
     // New data on (0, 4) and at once its retransmission, with the first block held in its slice
+    if (by_release) begin
+      new_data = header_pack(256, 4, 1, 0, 1, 1, 1000, 4);
+      again = header_pack(256, 4, 1, 1, 1, 0, 1000, 4);
+    end else begin
+      new_data = header_pack(3816, 4, 1, 0, 1, 1, 4096, 4);
+      again = header_pack(3816, 4, 1, 1, 1, 0, 4096, 4);
+    end
     store_invalidate(0, 4);
     if (by_release)
       dec_hold_last = 1;
     else
       drain_stall_pct = 100;
     mark = request_tag.size();
-    harq_tb.send(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 4), harq_tb.random_seed(), -1, 1, 0, first);
-    harq_tb.send(0, header_pack(256, 4, 1, 1, 1, 0, 1000, 4), harq_tb.random_seed(), -1, 1, 0, retx);
+    harq_tb.send(0, new_data, harq_tb.random_seed(), -1, 1, 0, first);
+    harq_tb.send(0, again, harq_tb.random_seed(), -1, 1, 0, retx);
     harq_tb.wait_serial(first, first);
     harq_tb.wait_serial(retx, retx);
     prior_from_slot(retx, first);
@@ -500,26 +522,31 @@ module harq_tb_protocol (
       fail($sformatf("%s: STATUS %h, expected slice %0d done and not free", where, status, slice));
 
     // Free the slice
+    // Where the clear is shorter than the slack, the request must still come after the drain's last word has left
+    // the port
     if (by_release) begin
       harq_tb.u_apb.write(REG_RELEASE, 32'(1 << slice));
       freed_at = now;
+      rows = ROWS;
       slot_read_done[first] = 1;
       slot_retire(first);
     end else begin
+      rows = span_rows(slot_info[first].span_first, slot_info[first].span_count, slot_seg[first].words);
       drain_stall_pct = 0;
       while (!slot_drained[first])
         @(posedge clk);
       freed_at = drain_done[drain_key(0, 0, 4, 0)];
     end
+    earliest = freed_at + ((rows > CLEAR_SLACK) ? rows - CLEAR_SLACK : 1);
     expect_request(14'h0400, mark, 2000, where, asked);
-    if (asked >= 0 && request_cycle[asked] < freed_at + CLEAR_CYCLES - CLEAR_SLACK)
-      fail($sformatf("%s: load request 0400 %0d cycles after slice %0d was let go, before its clear could end", where,
-                     request_cycle[asked] - freed_at, slice));
+    if (asked >= 0 && request_cycle[asked] < earliest)
+      fail($sformatf("%s: load request 0400 %0d cycles after slice %0d was let go, before its clear of %0d rows could end",
+                     where, request_cycle[asked] - freed_at, slice, rows));
     expect_request(14'h1900, mark, 2000, where, behind);
     if (asked >= 0 && behind >= 0 && behind < asked)
       fail($sformatf("%s: load request 1900 left ahead of the held request 0400", where));
-    $display("harq_tb: %s, request 0400 %0d cycles after slice %0d was let go", where,
-             (asked >= 0) ? request_cycle[asked] - freed_at : -1, slice);
+    $display("harq_tb: %s, request 0400 %0d cycles after slice %0d was let go, %0d rows to clear", where,
+             (asked >= 0) ? request_cycle[asked] - freed_at : -1, slice, rows);
     harq_tb.wait_idle(10000, where);
     harq_tb.check_counters(where);
   endtask

@@ -70,9 +70,12 @@ export SPARE_STEP = 5
 
 # Clock tree and repair
 # Margins are in the kit's unit, ps. Hold inside a slice reads a few ps worse
-# in flat timing than alone, so the slice keeps 10 ps of hold.
+# in flat timing than alone, so the slice keeps 10 ps of hold. The top reads
+# the slice's clock pin against the minimum period of its Liberty view, which
+# came 4.6 ps above the period where the slice's own sign-off read +1.5 ps of
+# setup, so the slice aims at 15 ps of setup.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/harq_slice_flow.sdc

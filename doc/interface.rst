@@ -138,6 +138,13 @@ hold. The beats of an answer may come at any rate, and ``load_ready`` may
 fall on any beat, but their order is the circular word order above, since
 the slice takes the loaded span from the answer's first and last words.
 
+A store that answers with words at or above the block's W (stored under a
+larger Ncb, after LBRM or TBS_LBRM changed between transmissions) sends
+words that lie outside the block's buffer. The slice writes them, but they
+take no part in the block's combining or reads, the block's spans are then
+not defined by this document, and the slice clears all its rows after the
+block, so that the next block finds them zero.
+
 The flush count is 0 after power-up, and it returns to 0 once the last flush
 sent has been answered. The answer to an earlier flush leaves it as it is. A
 core reset raises it by one (modulo 256) when the last flush request had
@@ -322,7 +329,8 @@ The slice clears its words (one row of eight words a cycle, all banks in
 parallel) and raises st_free when the clear ends. After a reset or a
 RELEASE it clears all 256 rows. After a done block it clears the rows from
 that of st_span_first to that of the span's last word, or all 256 rows when
-the span wraps past W or is empty. After
+the span wraps past W or is empty, or when the block took a prior word at
+or above W. After
 blk_valid, llr_ready stays low until the block's set-up has ended (see the
 Specification of the soft-bit combining buffer, section Slice units). It is
 done when it has combined its E LLRs (or received llr_close) and, for a block

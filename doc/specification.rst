@@ -321,8 +321,10 @@ Slice units
    or a RELEASE it clears all 256 rows. After a done block it clears only
    the rows of the block's soft-bit span, which holds every word that the
    block wrote or loaded, from the row of ``span_first`` to the row of its
-   last word (all 256 when the span wraps past W or is empty). A 96-beat
-   block at rv0 (48 words from word 0) clears 6 rows in 6 cycles.
+   last word. It clears all 256 when the span wraps past W or is empty, and
+   when the block took a prior word at or above W, which lies in no span
+   (interface, HARQ load). A 96-beat block at rv0 (48 words from word 0)
+   clears 6 rows in 6 cycles.
 
 In the done state the decoder's reads win a bank over the drain, so a read
 never waits. Combining and clearing slices see no decoder or drain traffic.
@@ -721,18 +723,32 @@ rate, as the requirement states, and the store to take the drain without
 holding ``drain_ready`` low for long.
 
 Short blocks. A block holds its slice through its set-up, stream, span
-finish, the decoder's reads and the drain, and the 256-cycle clear. For
-transport blocks of one 96-beat block on both codewords (TBS 8,424, four
-layers, G 768) a block held its slice about 460 cycles (set-up 7, stream
-119, span finish 17, done 70 and clear 248, measured on the RTL before the
-drain's end at the port was added to the turn). Two such blocks arrive
-every 102 cycles, so eight slices allow about 408 cycles, and the streams
-run out of slices and stall: the throughput run reads 0 of 16, and 0 of 16
-for 12-beat blocks as well, against the parser's limit of 11. A clear of
-only the rows that the block wrote brings the turn under that, but the
-drain port then binds, because a drain message starts only after
-the previous one's last word has left the port. Requirement 2 is therefore
-not met for transport blocks of about 140 beats and less (review row FX-9).
+finish, the decoder's reads and the drain, the clear of its span's rows,
+and the trip of its end at the drain port back to the allocator. Two
+changes keep short blocks going. The clear takes only the rows of the
+block's soft-bit span, so a 96-beat block at rv0 (48 words) clears in 6
+cycles instead of 256, and the drain arbiter names the next block while the
+current one streams, so that drain messages follow each other with no idle
+cycle. Without the second, a message started only after the previous one's
+last word had left the port, about 10 idle cycles for a slice in the west
+column, and at 96 beats two blocks and their two invalidates need 98 of
+every 102 cycles of the port. For one-block transport blocks of 96 beats on
+both codewords (TBS 8,424, four layers, G 768) the burst run then reads 16
+of 16 at 16 and at 8 lanes. A block there holds its slice about 190 cycles
+(set-up 6, stream 113, span finish 10, done 58, clear 5), against about 408
+that eight slices allow at two blocks every 102 cycles.
+
+Requirement 2 is still not met for one-block transport blocks of 12 beats
+(G 96): the throughput run reads 0 of 16 in the worst window, with means of
+10.4 and 10.2 beats in 16 against the parser's limit of 11. Such a block
+turns its slice in about 79 cycles (set-up 7, stream 34, span finish 10,
+done 17 to 23, clear 1, and 8 to 12 cycles free before the next grant while
+its end at the port travels to the allocator and the grant back), where
+two blocks every 17.4 cycles on eight slices allow 70. These turns were
+measured with state prints in a scratch copy of the RTL. Cutting the last 9
+cycles would need a slice to take its next block before the allocator has
+seen its drain end, which the rules of Requests that meet forbid, or a
+shorter stream or span finish pipeline.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra
@@ -1268,9 +1284,13 @@ the spare word. Every LLR after the first on a position is zero in that run,
 because code 0 leaves a code unchanged and the result then does not depend on
 the order of the contributions. A stacked block writes every word but the
 fillers' own, so its span starts after them, wraps past W and is cleared in
-256 rows. The two other runs must each end at least one block with a clear
-of its span rows alone. The three runs count in the slice's sign-off
-beside the top's testbench, but not at a release.
+256 rows. The run then sends a block at Ncb 1,800 (E 1,000, words 0 to 67)
+and its retransmission at Ncb 384 (TBS_LBRM 256), whose load puts 44 of those
+words at or above its W of 24, and the slice must then clear all 256 rows and
+the next block must read zero outside its span and drain only its own words.
+The two other runs must each end at least one block with a clear of its span
+rows alone. The three runs count in the slice's sign-off beside the top's
+testbench, but not at a release.
 
 Some slice mutants change nothing that this document or the interface
 document defines at the ports, so they get no test:

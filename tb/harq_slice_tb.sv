@@ -12,7 +12,7 @@ module harq_slice_tb;
   localparam int RESPONSE_CYCLES = 4;
   localparam int CYCLE_LIMIT = 40000;
 
-  typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR} load_kind_t;
+  typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR, LOAD_DRAINED} load_kind_t;
 
   // Clock
   logic clk = 1'b0;
@@ -132,6 +132,8 @@ module harq_slice_tb;
     int first;
     int count;
     bit reached [POSITIONS];
+    seg_t previous;
+    previous = block;
     block = segment(header_pack(tbs, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
                     lbrm_tbs);
     if (!block.ok)
@@ -168,6 +170,24 @@ module harq_slice_tb;
       load_word[block.words - 1] = random_word();
       for (int i = 0; i < load_order.size(); i += 5)
         load_word[load_order[i]][4*(i % WORD_LLRS) +: 4] = 4'h8;
+    end
+
+    // The store answers with the span of the previous block's drain, in that block's circular order and with the
+    // filler words inside it sent as zero. This block's W plays no part in it.
+    if (load_kind == LOAD_DRAINED) begin
+      span_clear();
+      foreach (drain_order[i])
+        span_set[drain_order[i]] = 1;
+      span_of(previous.words, first, count);
+      for (int i = 0; i < count; i++) begin
+        int w;
+        w = (first + i) % previous.words;
+        load_order.push_back(w);
+        load_word[w] = span_set[w] ? prior_word[w] : '0;
+      end
+    end
+
+    if (load_kind inside {LOAD_PRIOR, LOAD_DRAINED}) begin
       foreach (load_order[i]) begin
         int w;
         w = load_order[i];
@@ -209,9 +229,9 @@ module harq_slice_tb;
   endfunction
 
   // Rows of the clear after a done block: those of its soft-bit span, or all of them where the span is empty or
-  // wraps past W
-  function automatic int span_rows(int first, int count, int words);
-    if (count == 0 || first + count > words)
+  // wraps past W, or where a prior word landed at or above W and so lies in no span
+  function automatic int span_rows(int first, int count, int words, bit outside);
+    if (count == 0 || first + count > words || outside)
       return ROWS;
     return (first + count - 1) / ROW_WORDS - first / ROW_WORDS + 1;
   endfunction
@@ -229,6 +249,7 @@ module harq_slice_tb;
   bit block_open;
   bit done_seen;
   bit load_complete;
+  bit load_outside;
   bit last_read_answered;
   bit drain_finished;
   int llr_count;
@@ -336,6 +357,8 @@ module harq_slice_tb;
         llr_count++;
       if (load_fired && load_last)
         load_complete = 1;
+      if (load_fired && !load_empty && int'(load_addr) >= block.words)
+        load_outside = 1;
 
       // Set-up
       if (blk_valid) begin
@@ -361,7 +384,10 @@ module harq_slice_tb;
           fail($sformatf("st_done after %0d of %0d LLR beats, load complete %b", llr_count, llr_beats,
                          load_complete));
         check_spans();
-        done_rows = span_rows(int'(st_span_first), int'(st_span_count), block.words);
+        if (verbose)
+          $display("harq_slice_tb: done with the soft-bit span %0d + %0d of %0d words", st_span_first, st_span_count,
+                   block.words);
+        done_rows = span_rows(int'(st_span_first), int'(st_span_count), block.words, load_outside);
       end
 
       // Clear and free
@@ -489,6 +515,7 @@ module harq_slice_tb;
     block_open = 1;
     done_seen = 0;
     load_complete = (load_kind == LOAD_NONE);
+    load_outside = 0;
     last_read_answered = 0;
     drain_finished = 0;
     llr_count = 0;
@@ -535,7 +562,7 @@ module harq_slice_tb;
     start_block(load_kind);
 
     // Combining, with reads that the slice must refuse
-    if (load_kind == LOAD_PRIOR)
+    if (load_kind inside {LOAD_PRIOR, LOAD_DRAINED})
       send_streams(0, load_order.size() / 2, 0);
     read_word(3, 0, 1);
     read_word(block.words, 0, 1);
@@ -603,6 +630,17 @@ module harq_slice_tb;
 
     // Two rows that meet in word 11, so the word after each row's last word lies inside the other row
     run_block(2, 320, 0, LOAD_NONE, 0, 0, 24, 296);
+  endtask
+
+  // A retransmission after LBRM cut Ncb from 1,800 to 384 (W 113 to 24). The store answers with words 0 to 67 of
+  // the first transmission, so 44 prior words land at or above the new W. The next block must find none of them,
+  // in its reads outside its span or in its drain.
+  task automatic run_shrunk_buffer();
+    run_block(2, 1000, 0, LOAD_NONE);
+    run_block(2, 400, 2, LOAD_DRAINED, 256, 1);
+    if (!load_outside)
+      fail("the retransmission at W 24 loaded no word at or above W");
+    run_block(2, 480, 0, LOAD_NONE);
   endtask
 
   // Eight rows on one position
@@ -688,6 +726,7 @@ module harq_slice_tb;
       run_stacked(619, 1, LOAD_PRIOR);
       run_stacked(1200, 1, LOAD_NONE);
       run_stacked(1200, 3, LOAD_PRIOR);
+      run_shrunk_buffer();
     end else begin
       run_block(2, 480, 0, LOAD_NONE);
       run_block(6, 720, 2, LOAD_EMPTY);

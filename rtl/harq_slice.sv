@@ -452,8 +452,8 @@ module harq_slice #(
   // Direct load writes
   logic [7:0]  write_now;
   logic [7:0]  head_valid;
-  logic [7:0]  head_load;
   logic [7:0]  reserve;
+  logic [1:0][2:0] slot_bank;
   logic        slot_free;
   logic        slot_fill;
   logic [10:0] fill_addr;
@@ -480,7 +480,7 @@ module harq_slice #(
     .touched(touched),
     .write_now(write_now),
     .head_valid(head_valid),
-    .head_load(head_load),
+    .slot_bank(slot_bank),
     .slot_free(slot_free),
     .reserve(reserve),
     .slot_fill(slot_fill),
@@ -493,10 +493,9 @@ module harq_slice #(
   );
 
   // Read-modify-write slots for touched words
-  logic [1:0]       slot_waiting;
+  logic [1:0]       slot_valid;
   logic [1:0][10:0] slot_addr;
   logic [1:0][63:0] slot_data;
-  logic [1:0]       slot_enqueue;
   logic [1:0]       slot_take;
   logic             slots_empty;
 
@@ -508,10 +507,10 @@ module harq_slice #(
     .fill_addr(fill_addr),
     .fill_data(fill_data),
     .slot_free(slot_free),
-    .slot_waiting(slot_waiting),
+    .slot_valid(slot_valid),
     .slot_addr(slot_addr),
+    .slot_bank(slot_bank),
     .slot_data(slot_data),
-    .slot_enqueue(slot_enqueue),
     .slot_take(slot_take),
     .empty(slots_empty)
   );
@@ -539,9 +538,6 @@ module harq_slice #(
     .spare_bank_addr(spare_bank_addr),
     .spare_direct(spare_direct),
     .spare_enqueue(spare_enqueue),
-    .slot_waiting(slot_waiting),
-    .slot_addr(slot_addr),
-    .slot_enqueue(slot_enqueue),
     .queue_full(queue_full),
     .queue_write(queue_write),
     .queue_data(queue_data)
@@ -563,8 +559,6 @@ module harq_slice #(
       .pop(queue_pop[bank]),
       .empty(queue_empty[bank])
     );
-
-    assign head_load[bank] = head[bank][11] && !head[bank][9];
   end
 
   // Read-modify-write pipeline
@@ -594,6 +588,9 @@ module harq_slice #(
     .spare_codes(spare_codes),
     .spare_mask(spare_mask),
     .spare_take(spare_take),
+    .slot_valid(slot_valid),
+    .slot_addr(slot_addr),
+    .slot_bank(slot_bank),
     .slot_data(slot_data),
     .slot_take(slot_take),
     .reserve(reserve),

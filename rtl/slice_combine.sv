@@ -1,9 +1,9 @@
 // Bank read-modify-write pipeline with the shared combiner. We take one entry
-// a cycle from the bank queue heads, round-robin, preferring row words to load
-// words so that a full-rate load cannot starve the rows, and fetch its word in
-// the next cycle. The word is read, combined and written back WRITE_DELAY
+// a cycle from the bank queue heads, round-robin, or a load slot when no head
+// can go, so that a full-rate load cannot starve the rows, and fetch its word
+// in the next cycle. The word is read, combined and written back WRITE_DELAY
 // cycles after issue, and a full new-data word without wrap is written without
-// a read. A load word is held back at a bank that the load path has reserved
+// a read. A load slot is held back at a bank that the load path has reserved
 // for a direct write.
 module slice_combine #(
   parameter int LANES = 16
@@ -22,6 +22,9 @@ module slice_combine #(
   input  logic [63:0]          spare_codes,
   input  logic [15:0]          spare_mask,
   output logic                 spare_take,
+  input  logic [1:0]           slot_valid,
+  input  logic [1:0][10:0]     slot_addr,
+  input  logic [1:0][2:0]      slot_bank,
   input  logic [1:0][63:0]     slot_data,
   output logic [1:0]           slot_take,
   input  logic [7:0]           reserve,
@@ -54,8 +57,7 @@ module slice_combine #(
   logic [STAGES:2]  later_valid;
   op_t [STAGES:1]   stage;
   logic [7:0]       eligible;
-  logic [7:0]       eligible_row;
-  logic [7:0]       candidate;
+  logic [1:0]       slot_eligible;
   logic             pick_valid;
   logic             pick_combine;
   logic [2:0]       pick_bank;
@@ -67,6 +69,10 @@ module slice_combine #(
   logic [7:0]       grant;
   logic [2:0]       grant_index;
   logic             granted;
+  logic [1:0]       slot_grant;
+  logic             picked;
+  logic [7:0]       issue_hit;
+  logic [2:0]       issue_bank;
   logic [2:0]       pointer;
   op_t              issue;
   logic             combiner_busy;
@@ -76,11 +82,7 @@ module slice_combine #(
     combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine;
     for (int bank = 0; bank < 8; bank++) begin
       logic hazard;
-      logic direct;
-      logic load;
-      direct = head[bank][12];
-      load = head[bank][11] && !head[bank][9];
-      hazard = combiner_busy || (reserve[bank] && load);
+      hazard = combiner_busy;
       if (stage_valid[STAGES] && stage[STAGES].bank == 3'(bank)) begin
         hazard = 1'b1;
       end
@@ -89,10 +91,21 @@ module slice_combine #(
           hazard = 1'b1;
         end
       end
-      eligible[bank] = head_valid[bank] && (direct || !hazard);
-      eligible_row[bank] = eligible[bank] && !load;
+      eligible[bank] = head_valid[bank] && (head[bank][12] || !hazard);
     end
-    candidate = (|eligible_row) ? eligible_row : eligible;
+    for (int slot = 0; slot < 2; slot++) begin
+      logic hazard;
+      hazard = combiner_busy || reserve[slot_bank[slot]];
+      if (stage_valid[STAGES] && stage[STAGES].bank == slot_bank[slot]) begin
+        hazard = 1'b1;
+      end
+      for (int k = 1; k <= STAGES; k++) begin
+        if (stage_valid[k] && stage[k].bank == slot_bank[slot] && stage[k].bank_addr == slot_addr[slot][10:3]) begin
+          hazard = 1'b1;
+        end
+      end
+      slot_eligible[slot] = slot_valid[slot] && !hazard;
+    end
   end
 
   // Round-robin over the banks
@@ -103,7 +116,7 @@ module slice_combine #(
     for (int i = 0; i < 8; i++) begin
       logic [2:0] bank;
       bank = pointer + 3'(i);
-      if (candidate[bank] && !granted) begin
+      if (eligible[bank] && !granted) begin
         grant[bank] = 1'b1;
         grant_index = bank;
         granted = 1'b1;
@@ -113,27 +126,39 @@ module slice_combine #(
 
   assign pop = grant;
 
+  // A slot goes when no queue head can
+  assign slot_grant[0] = !(|eligible) && slot_eligible[0];
+  assign slot_grant[1] = !(|eligible) && !slot_eligible[0] && slot_eligible[1];
+  assign slot_take = slot_grant;
+  assign picked = granted || (|slot_grant);
+
   always_comb begin
     word = '0;
+    issue_hit = grant;
+    issue_bank = grant_index;
     for (int bank = 0; bank < 8; bank++) begin
       if (grant[bank]) begin
         word = word | head[bank];
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_grant[slot]) begin
+        word = {1'b0, 1'b1, 2'b00, 1'(slot), slot_addr[slot][10:3]};
+        issue_hit = 8'd1 << slot_bank[slot];
+        issue_bank = slot_bank[slot];
       end
     end
     for (int row = 0; row < 8; row++) begin
       row_take[row] = granted && !word[11] && word[10:8] == 3'(row);
     end
     spare_take = granted && word[11] && word[9];
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_take[slot] = granted && word[11] && !word[9] && word[8] == 1'(slot);
-    end
   end
 
   // Entry taken in the issue cycle, word fetched in the next
   always_ff @(posedge clk) begin
-    if (granted) begin
+    if (picked) begin
       pick_combine <= !word[12];
-      pick_bank <= grant_index;
+      pick_bank <= issue_bank;
       pick_bank_addr <= word[7:0];
       pick_load <= word[11] && !word[9];
       pick_spare <= word[11] && word[9];
@@ -190,7 +215,7 @@ module slice_combine #(
       later_valid <= '0;
       pointer <= 3'd0;
     end else begin
-      pick_valid <= granted;
+      pick_valid <= picked;
       later_valid <= stage_valid[STAGES-1:1];
       if (granted) begin
         pointer <= grant_index + 3'd1;
@@ -371,7 +396,7 @@ module slice_combine #(
         cmd_addr[bank] <= clear_addr;
       end else if (stage_valid[STAGES] && last.bank == 3'(bank)) begin
         cmd_addr[bank] <= last.bank_addr;
-      end else if (grant[bank]) begin
+      end else if (issue_hit[bank]) begin
         cmd_addr[bank] <= word[7:0];
       end
     end
@@ -390,7 +415,7 @@ module slice_combine #(
         logic write_here;
         write_here = stage_valid[STAGES] && last.bank == 3'(bank);
         cmd_write[bank] <= write_here;
-        cmd_enable[bank] <= write_here || (grant[bank] && !word[12]);
+        cmd_enable[bank] <= write_here || (issue_hit[bank] && !word[12]);
       end
     end
   end

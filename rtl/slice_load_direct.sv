@@ -21,7 +21,7 @@ module slice_load_direct (
   input  logic             touched,
   input  logic [7:0]       write_now,
   input  logic [7:0]       head_valid,
-  input  logic [7:0]       head_load,
+  input  logic [1:0][2:0]  slot_bank,
   input  logic             slot_free,
   output logic [7:0]       reserve,
   output logic             slot_fill,
@@ -50,6 +50,7 @@ module slice_load_direct (
   logic             last_word;
   logic [15:0]      tail_keep;
   logic [63:0]      cleaned;
+  logic [7:0]       slot_hit;
   logic             bank_free;
   logic             go_direct;
   logic             go_slot;
@@ -105,11 +106,12 @@ module slice_load_direct (
     end
   end
 
-  // A load word at the head bank's queue is held back while this head may take the bank.
+  // A slot at the head's bank is held back while this head may take the bank.
   // Without a free slot a touched head cannot move, so the hold is dropped to let the
-  // slots drain.
+  // slots drain, and both slots then keep the head off their banks.
+  assign slot_hit = (8'd1 << slot_bank[0]) | (8'd1 << slot_bank[1]);
   assign reserve = (queued && slot_free) ? head_hit : 8'd0;
-  assign bank_free = !(|(write_now & head_hit)) && !(|(head_valid & head_hit & ~(head_load & {8{slot_free}})));
+  assign bank_free = !(|(write_now & head_hit)) && !(|(head_valid & head_hit)) && (slot_free || !(|(slot_hit & head_hit)));
 
   // Decision on the head
   assign go_direct = queued && enable && !touched && bank_free;

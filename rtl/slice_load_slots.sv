@@ -1,6 +1,7 @@
 // Two slots for prior words that need a read-modify-write. A slot is filled
 // from the head of the direct queue and holds its word until the combiner
-// takes it; its bank queue entry points to it.
+// takes it. The combiner sees the slots beside the bank queue heads, so a slot
+// can be taken in the cycle after its fill and filled again in the next.
 module slice_load_slots (
   input  logic                  clk,
   input  logic                  flush,
@@ -9,16 +10,14 @@ module slice_load_slots (
   input  logic [10:0]           fill_addr,
   input  logic [63:0]           fill_data,
   output logic                  slot_free,
-  output logic [1:0]            slot_waiting,
+  output logic [1:0]            slot_valid,
   output logic [1:0][10:0]      slot_addr,
+  output logic [1:0][2:0]       slot_bank,
   output logic [1:0][63:0]      slot_data,
-  input  logic [1:0]            slot_enqueue,
   input  logic [1:0]            slot_take,
   output logic                  empty
 );
 
-  logic [1:0] slot_valid;
-  logic [1:0] slot_queued;
   logic [1:0] fill;
 
   assign slot_free = !(&slot_valid);
@@ -43,29 +42,24 @@ module slice_load_slots (
     end
 
     assign slot_addr[slot] = held_addr;
+    assign slot_bank[slot] = held_addr[2:0] + held_addr[5:3];
     assign slot_data[slot] = held_data;
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       slot_valid <= 2'b00;
-      slot_queued <= 2'b00;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         if (fill[slot]) begin
           slot_valid[slot] <= 1'b1;
-          slot_queued[slot] <= 1'b0;
         end else if (slot_take[slot]) begin
           slot_valid[slot] <= 1'b0;
-          slot_queued[slot] <= 1'b0;
-        end else if (slot_enqueue[slot]) begin
-          slot_queued[slot] <= 1'b1;
         end
       end
     end
   end
 
-  assign slot_waiting = slot_valid & ~slot_queued;
   assign empty = !(|slot_valid);
 
 endmodule

@@ -1,8 +1,7 @@
-// Entries into the bank queues. An entry points to a waiting coalescer word,
-// the spare word or a load slot: {direct, not a row, row or {0, spare, slot},
-// address in the bank}. One row word a cycle is taken, the spare first and
-// then round-robin among the rows whose queue has room, and one load word a
-// cycle into another bank.
+// Entries into the bank queues. An entry points to a waiting coalescer word
+// or the spare word: {direct, not a row, row or 3'b010, address in the bank}.
+// One word a cycle is taken, the spare first and then round-robin among the
+// rows whose queue has room.
 module slice_word_issue (
   input  logic                 clk,
   input  logic                 flush,
@@ -18,9 +17,6 @@ module slice_word_issue (
   input  logic [7:0]           spare_bank_addr,
   input  logic                 spare_direct,
   output logic                 spare_enqueue,
-  input  logic [1:0]           slot_waiting,
-  input  logic [1:0][10:0]     slot_addr,
-  output logic [1:0]           slot_enqueue,
   input  logic [7:0]           queue_full,
   output logic [7:0]           queue_write,
   output logic [7:0][12:0]     queue_data
@@ -36,11 +32,6 @@ module slice_word_issue (
   logic [12:0] row_word;
   logic [2:0]  word_bank;
   logic [7:0]  row_bank_hit;
-  logic        slot_index;
-  logic [10:0] load_addr;
-  logic [2:0]  load_bank;
-  logic        load_go;
-  logic [12:0] load_entry;
 
   // A row word that left after the waiting spare word must follow it
   always_comb begin
@@ -96,19 +87,7 @@ module slice_word_issue (
     end
   end
 
-  // Load words change every lane, so they are never direct
-  assign slot_index = !slot_waiting[0];
-  assign load_addr = slot_addr[slot_index];
-  assign load_bank = load_addr[2:0] + load_addr[5:3];
-  assign load_entry = {1'b0, 1'b1, 2'b00, slot_index, load_addr[10:3]};
-  assign load_go = (|slot_waiting) && !queue_full[load_bank] && !row_bank_hit[load_bank];
-  assign slot_enqueue = {load_go && slot_index, load_go && !slot_index};
-
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      queue_write[bank] = row_bank_hit[bank] || (load_go && load_bank == 3'(bank));
-      queue_data[bank] = row_bank_hit[bank] ? row_word : load_entry;
-    end
-  end
+  assign queue_write = row_bank_hit;
+  assign queue_data = {8{row_word}};
 
 endmodule

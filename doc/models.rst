@@ -16,9 +16,9 @@ Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
 slice_lifecycle        process reuse          2,982,081   236 s        pass
 slice_lifecycle_pair   two codewords          1,122,471   62 s         pass
-bank_rmw               collision size         14,761      1 s          pass
-bank_rmw_burst16       aligned burst, 16      523         30 s         pass
-bank_rmw_burst8        aligned burst, 8       535         30 s         pass
+bank_rmw               collision size         77,830      3 s          pass
+bank_rmw_burst16       aligned burst, 16      530         29 s         pass
+bank_rmw_burst8        aligned burst, 8       539         29 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
@@ -49,26 +49,29 @@ once a cycle:
 * one double-buffered coalescer per row, with the codes, lane mask and word
   address of each buffer;
 * one queue per bank, first in first out, whose entries are pointers: the
-  source (row or load), the row and buffer number or the load slot, the
-  address inside the bank and a direct-write flag;
-* the combiner's read stage, the SRAM read with one cycle of latency, the
-  combine and the write-back, with the combiner shared by all banks;
+  row and buffer number, the address inside the bank and a direct-write
+  flag;
+* two load slots that hold touched prior words until the combiner takes
+  them;
+* the combiner's arbiter, which sees the queue heads and the two slots and
+  grants one of them a cycle;
+* the ops in flight, one a stage, from the bank read in the cycle after the
+  grant to the write-back, with the combiner shared by all banks;
 * the direct load path: a two-entry queue for the prior words from the
   load port, its head decided every cycle, and a write register that
   writes a decided word into its bank in the next cycle;
 * the tracker of touched words: each row's start word, its frontier (the
   word of its next LLR) and its lap flag;
-* two load slots that hold touched prior words until their
-  read-modify-write;
 * the SRAM words, each soft bit carrying the set of contributions that
   have been added into it (the prior and one for each pass of the rows over
   the buffer, up to five).
 
 Word w is in bank (w + w div 8) mod 8 at address w div 8, as in the plan.
-The stalls and bypasses are the plan's and no others: the hazard hold, the
-write without a read of a full new-data word, the direct load write, the
-single combiner and the queue back-pressure on the LLR stream. The demapper and the store may
-leave a cycle empty at any point in the small configuration.
+The stalls and bypasses are the slice's and no others: the hazard hold of
+queue heads and slots, the write without a read of a full new-data word,
+the direct load write with its reserve against the slots, the single
+combiner and the queue back-pressure on the LLR stream. The demapper and
+the store may leave a cycle empty at any point in the small configuration.
 
 Each run ends with these checks, and any assertion on the way fails it:
 
@@ -76,12 +79,14 @@ Each run ends with these checks, and any assertion on the way fails it:
   load give it, none lost and none added twice;
 * every position holds a value that some order of its contributions gives,
   from the cleared value zero, with the default quantizer;
-* a word past ceil(Ncb/16) stays zero, and a direct write only ever lands
-  on a zero word;
+* a word past ceil(Ncb/16) stays zero, and a write without a read only ever
+  lands on a zero word;
 * a direct load write lands only on a word for which no LLR has passed the
-  rank register and which no coalescer buffer, queue entry, combine stage
-  or soft bit holds anything of, and at its landing the bank has no
-  write-back and no row word at the head of its queue;
+  rank register and which no coalescer buffer, queue entry, op in flight or
+  soft bit holds anything of;
+* a bank does one access a cycle, a write-back, a read or a direct load
+  write;
+* no two read-modify-writes of one word are in flight at once;
 * whenever the tracker reports a word as untouched, that exact test holds;
 * a prior word waits on the direct path for fewer than 40 cycles (255 in
   the aligned burst), and the direct path is empty when the block ends;
@@ -95,18 +100,20 @@ Configurations
 Setting                 Collision size       Aligned burst
 ======================  ===================  ======================================
 rows (Qm)               2                    8
-banks x words           2 x 2                8 x 64
+banks x words           2 x 3                8 x 64
 lanes a word            2                    16
 coalescer buffers       2 a row              2 a row
 bank queue depth        2                    8
 direct queue            2                    2
 load slots              2                    2
-combiner                one read a cycle     one read a cycle (16 lanes) or one
-                                             every two cycles (8 lanes)
+combiner                one grant a cycle    one grant a cycle, and at 8 lanes no
+                                             combine in the cycle after one
+write-back              5 cycles after the   5 cycles after the grant (16 lanes)
+                        grant                or 6 (8 lanes)
 stalls                  any cycle            none, every stream always valid
 ======================  ===================  ======================================
 
-The collision size runs seven blocks. Each is chosen so that two
+The collision size runs eight blocks. Each is chosen so that two
 contributions meet in one word or position:
 
 ==  =======================================================================
@@ -126,6 +133,9 @@ contributions meet in one word or position:
     E 20: at beat 6 row 0 has written word 1 while neither row's range
     from start word to frontier holds it, so only the lap flag keeps it
     touched
+7   retransmission over six words, Ncb 12, k0 6, E 8, load of words 0 to 4:
+    the rows touch words 0, 3 and 4, which share bank 0, so two of them can
+    wait in the slots while the third heads the direct path
 ==  =======================================================================
 
 The aligned burst places the eight rows 64 words apart, so that all eight
@@ -138,21 +148,46 @@ at full rate from word 0 alongside the LLRs. The run prints
 ``llr_accept_min16`` for each block, and fails if a block without a load
 drops below 15.
 
+Runs
+^^^^
+
+``make model`` runs the collision size and the aligned burst at 16 and at
+8 combiner lanes:
+
+=================  ===============  ========  ======  ======
+Run                Blocks           States    Time    Result
+=================  ===============  ========  ======  ======
+bank_rmw           0 to 7           77,830    3 s     pass
+bank_rmw_burst16   aligned burst    530       29 s    pass
+bank_rmw_burst8    aligned burst    539       29 s    pass
+=================  ===============  ========  ======  ======
+
+The times are the verifier's own, with rumur 2025.02.02 on two threads.
+Generating and compiling each verifier takes about 12 s more, so the three
+runs take about a minute and a half. Each state of the aligned burst is
+about 12 kB. The collision size at 8 lanes also passes (85,169 states,
+2 s), but that run is not part of ``make model``.
+
+Each rule of the design is a constant at the top of the model. With any of
+the correctness rules turned off, the collision size fails with the case
+listed under Findings (B2 and B8 to B12). These runs are made by hand.
+
 Bank queues and coalescer buffering
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 This part is written for the slice's bank queues. A slice has at most 7,200
 flops (12 chains of at most 600), so a queue entry holds a pointer to the
-waiting buffer and the word address, never a copy of the 64-bit word and
-its mask. An entry is 13 bits: the source, the row (3 bits) or the load
-slot, the buffer number and the 8-bit address inside the bank.
+waiting word and the word address, never a copy of the 64-bit word and its
+mask. An entry is 13 bits: the direct-write flag, a flag for the spare word,
+the row (3 bits) and the 8-bit address inside the bank. Prior words do not
+enter the bank queues, because the combiner takes them from the load slots.
 
 ================================  ======================  ======================
 Item                              Pointer entries         Copies of the word
 ================================  ======================  ======================
 bank queues, 8 banks x 8 entries  832 (13 bits each)      5,632 (88 bits each)
 coalescers, 8 rows x 2 buffers    1,488                   1,488
-load slots, 2                     154                     154
+load slots, 2                     152                     152
 combine and write registers       about 160               about 160
 total                             about 2,630             about 7,430
 ================================  ======================  ======================
@@ -171,54 +206,47 @@ The aligned burst needs the following:
   run.
 * A buffer issues in the cycle that it takes the last LLR for its word
   (the row's next position lies in another word, or the row has no more
-  LLRs), and the entry can be read from the next cycle.
-* The buffer is freed when the combine stage has taken its codes. Freeing
-  it at the write-back instead holds it one cycle longer in each burst.
+  LLRs), and the entry can be granted from the next cycle.
+* The buffer is freed when its op reads the codes, in the cycle after the
+  grant.
 
 With those rules, the figures below are measured on the ten bursts of
 each block:
 
-====================================  ===========  ==========  ===========
-Block, aligned burst                  Combiner     Buffers     min16
-====================================  ===========  ==========  ===========
-new data, written without a read      16 or 8      2           16
-retransmission, empty load            16 lanes     2           16
-retransmission, empty load            8 lanes      2           15
-retransmission, empty load            8 lanes      3           16
-retransmission, full-rate load        16 lanes     2           3
-retransmission, full-rate load        8 lanes      2           0
-same, combiner prefers row entries    16 lanes     2           16
-same, combiner prefers row entries    8 lanes      2           14
-same, with the direct load write      16 lanes     2           16
-same, with the direct load write      8 lanes      2           15
-one buffer a row, new data            16 or 8      1           8
-====================================  ===========  ==========  ===========
+=====================================  ===========  ==========  ===========
+Block, aligned burst                   Combiner     Buffers     min16
+=====================================  ===========  ==========  ===========
+new data, written without a read       16 or 8      2           16
+retransmission, empty load             16 or 8      2           16
+retransmission, full-rate load, slots  16 or 8      2           0
+ahead of heads, no direct load write
+same, heads ahead of slots             16 or 8      2           15
+same, with the direct load write       16 or 8      2           16
+one buffer a row, new data             16 or 8      1           7
+=====================================  ===========  ==========  ===========
 
 So two buffers a row ride through the aligned burst with llr_ready high on
-every cycle for new data, which is what requirement 2 measures. A burst of
-read-modify-writes (a retransmission, or new data with wrap) holds 16 of 16
-at 16 combiner lanes and exactly 15 of 16 at 8 lanes, with no margin left.
-Freeing the buffer at the write-back brings the 8-lane case to 14, below
-the goal. One buffer a row halves the stream.
+every cycle, for new data and for a retransmission, and one buffer a row
+halves the stream. These figures are the model's and not the slice's. The
+slice's front end differs (a queue entry reaches the head two cycles after
+it is written, a row has a fill word and an issue word, and the rows share
+a spare word), and the testbench measures the slice itself.
 
-A full-rate load takes the combiner from the rows, because the plan's
-queues are first in first out and the read stage serves the banks in
-turn. Eight banks with prior words waiting leave the burst's bank one read
-in eight, and the stream falls to 3 of 16. If the read stage first serves
-a bank whose head entry points to a coalescer buffer, the rows keep 16 of
-16 at 16 lanes and the load takes the spare reads. At 8 lanes the rows use
-every read of the burst, so the load then waits until the burst has
-passed (14 of 16). The slice's combiner takes this priority, and the model
-now has it on by default. It changes no result, since the order of a prior
-against the LLRs is free. With the direct load write, 63 of the 64 prior
-words go straight into their banks, the combiner is left to the rows, and
-8 lanes give 15 of 16. The load then ends at LLR beat 118 (8 lanes) or 119
-(16 lanes) of 160.
+A full-rate load without the direct load write sends every prior word
+through the slots. The combiner grants a slot only when no queue head can
+go, so the rows keep 15 of 16 at both lane counts and the load takes the
+grants that they leave. With the slots ahead of the heads instead
+(``ROW_PRIORITY`` off), the load takes every grant and the stream stops for
+whole windows. The order of a prior against the LLRs is free, so the
+priority changes no result. With the direct load write, 63 of the 64 prior
+words go straight into their banks and the stream keeps 16 of 16. The load
+then ends at LLR beat 120 of 160 at both lane counts.
 
 Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The plan leaves these points open, and the model fixes them as follows:
+The plan leaves these points open, and the model fixes them as the slice
+does, apart from its front end:
 
 * llr_ready is computed from the state at the start of the cycle. It is
   high when every row's current buffer is free or still filling its word,
@@ -226,29 +254,40 @@ The plan leaves these points open, and the model fixes them as follows:
   A pop in the same cycle does not count.
 * load_ready is high when the direct queue has room, so it never depends
   on load_addr. A beat is decided from the next cycle on.
-* The head of the direct queue is decided at the end of every cycle. A
-  touched word moves to a free slot, which enters its bank queue one cycle
-  later, in the room that the rows left. An untouched word becomes a direct
-  write when, after this cycle's pushes, its bank has no write-back in the
-  next cycle and no row word at the head of its queue. The write lands at
-  the start of the next cycle, before the read stage, which then leaves
-  that bank alone, so a load word at the head waits one cycle.
+* The arbiter grants one op a cycle: the first eligible queue head in
+  round-robin order, starting at the bank after the last granted head, and
+  only when no head is eligible, slot 0 and then slot 1. A head or a slot
+  is eligible unless an op on its word was granted in the last four cycles
+  (five at 8 lanes), the op granted four (five) cycles ago writes its bank
+  in the next cycle, or, at 8 lanes, a combine was granted in the last
+  cycle. A held head blocks its own queue, and nothing overtakes it. A
+  head for a full new-data word is always eligible.
+* An op reads its bank, and the codes of its row buffer or slot, in the
+  cycle after its grant, and the buffer or slot is free from then on. So a
+  slot can be filled again in the cycle that its word is read. The op
+  writes its result back five cycles after the grant (six at 8 lanes), as
+  the slice's combiner does. With the hold above, the write-back always has
+  the port and a bank completes one read-modify-write every two cycles.
+* A full word of a new-data block without wrap (E at most Ncb - F) takes a
+  grant like any head, reads nothing and writes its buffer's codes at the
+  write-back. The tail word of a buffer whose Ncb is not a multiple of 16
+  is never full, so it is always read first.
+* The head of the direct queue is decided at the end of every cycle, after
+  that cycle's LLR beat. A touched word moves to a free slot. An untouched
+  word becomes a direct write when its bank gets no write-back in the next
+  cycle and had no queue head at the start of this cycle, and, while both
+  slots are full, when neither slot's word is in that bank. The write lands
+  in the next cycle.
+* While the direct queue holds a word and a slot is free, a slot whose word
+  is in the bank of the direct queue's head is not granted. The slice
+  reserves the bank whether or not the head will be written directly in
+  that cycle, and so does the model. The reserve is dropped while both slots
+  are full, because a touched head then waits for a slot.
 * A row's range runs from its start word to the word of its next LLR
   inclusive, circularly once it has passed the buffer end. An LLR of the
   model reaches its coalescer in the beat that takes it, so the model needs
   no margin past the rank register. The slice's frontier is 16 ranks past
   it, for the position stages and the cycles up to the write.
-* A bank port does one access a cycle. The write-back has a fixed slot
-  two cycles after the read (three at 8 lanes) and always wins. A read may
-  start in the cycle between, so a bank completes one read-modify-write
-  every two cycles.
-* The hazard rule compares the head of each queue with the words in the
-  combine and write stages. A held head blocks its own queue, and nothing
-  overtakes it.
-* A full word of a new-data block without wrap (E at most Ncb - F) is
-  written from its buffer in its bank's free cycle, without the combiner.
-  The tail word of a buffer whose Ncb is not a multiple of 16 is never
-  full, so it is always read first.
 * A prior word read-modify-write combines all lanes of its word.
 
 Findings
@@ -258,47 +297,83 @@ The model passes at both sizes with the decisions above. These
 counterexamples came from the variants named, and each is a case for the
 testbench:
 
-==  ===============================================================  ==========
-#   Counterexample                                                   Run
-==  ===============================================================  ==========
-B1  Queue depth below Qm: every row completes a word in one bank in  burst
-    the same cycle, and the stream stops for good with the queue
-    empty. The test holds the aligned burst (E 8,192, rv2, rows 64
-    words apart) and checks that the stream keeps running.
-B2  Without the hazard hold, a load word and a row word of the same  retx
-    word are read back to back and the later write loses the first
-    contribution (blocks 3 and 4). The test sends a retransmission
-    whose load words meet the LLRs of the same word in consecutive
-    cycles.
-B3  Read-modify-writes of the aligned burst at 8 combiner lanes      burst
-    leave exactly 15 of 16 cycles. The test runs the burst as a
-    retransmission at 8 and at 16 lanes and prints
-    llr_accept_min16.
-B4  A full-rate load during the burst drops the stream to 3 of 16    retx
-    (0 at 8 lanes). The test prints llr_accept_min16 for a
-    retransmission with the load at full rate, against the bound
-    that the specification derives.
-B5  Three contributions on one position end in an order-dependent    wrap
-    value (block 4): a prior of -7 with LLRs +7 and +7 ends at 0 or
-    at +7, and a prior of +1 with LLRs +1 and +2 ends at +2 or +3.
-    The test accepts exactly those outcomes.
-B6  A direct load write decided once, when its beat is accepted,     retx
-    lands after a row has reached its word (block 4), so a prior
-    word is written over LLRs or read as zero by a row. The test
-    loads from word 0 with the first LLR beat and holds a
-    write-back on the word's bank until the row reaches it.
-B7  Without the lap flag, a row that passes the buffer end twice     wrap
-    (block 6) leaves out of its range a word that it has written,
-    and the tracker calls it untouched. The test sends a block
-    with heavy repetition as a retransmission whose load comes
-    after the rows have passed their start.
-==  ===============================================================  ==========
+===  ==============================================================  ==========
+#    Counterexample                                                  Run
+===  ==============================================================  ==========
+B1   Queue depth below Qm: every row completes a word in one bank    burst
+     in the same cycle, and the stream stops for good with the
+     queue empty. The test holds the aligned burst (E 8,192, rv2,
+     rows 64 words apart) and checks that the stream keeps running.
+B2   Without the hazard hold of the queue heads (``HAZARD_HOLD``),   stacked
+     the second of the two rows' words of word 1 in block 1 is
+     granted while the first is still in flight, and the later
+     write-back loses the first row's contribution. The slice
+     testbench's stacked run sends every row over the same
+     positions, so each word takes eight read-modify-writes in
+     turn.
+B3   At 8 combiner lanes the aligned burst sent as a retransmission  burst
+     takes every combine that the combiner can start, one every two
+     cycles, and the model keeps 16 of 16. The test runs the burst
+     as a retransmission at 8 and at 16 lanes and prints
+     llr_accept_min16.
+B4   A full-rate load that the combiner serves ahead of the rows     retx
+     stops the stream (0 of 16 in the model without the direct load
+     write). The test prints llr_accept_min16 for a retransmission
+     with the load at full rate, against the bound that the
+     specification derives.
+B5   Three contributions on one position end in an order-dependent   wrap
+     value (block 4): a prior of -7 with LLRs +7 and +7 ends at 0
+     or at +7, and a prior of +1 with LLRs +1 and +2 ends at +2 or
+     +3. The test accepts exactly those outcomes.
+B6   A direct load write decided once, when its beat is accepted,    retx
+     lands after a row has reached its word (block 4), so a prior
+     word is written over LLRs or read as zero by a row. The test
+     loads from word 0 with the first LLR beat and holds a
+     write-back on the word's bank until the row reaches it.
+B7   Without the lap flag, a row that passes the buffer end twice    wrap
+     (block 6) leaves out of its range a word that it has written,
+     and the tracker calls it untouched. The test sends a block
+     with heavy repetition as a retransmission whose load comes
+     after the rows have passed their start.
+B8   Without the hazard hold of the slots (``SLOT_HAZARD_HOLD``), a  retx
+     prior word is granted from its slot while a row's op on the
+     same word is in flight. Block 4 then has two
+     read-modify-writes of word 0 in flight, and with that check
+     left out, block 6 loses a row's contribution to word 2 under
+     the prior's write-back.
+B9   With a slot free in the cycle of its grant rather than after    none
+     the read (``SLOT_KEPT_UNTIL_READ`` off), the direct path fills
+     it with the next prior word before the op has read it (block
+     4). The granted word takes the next word's prior and ends with
+     a value that no order gives.
+B10  Without the reserve (``RESERVE_HOLDS_SLOT``), the slot that     none
+     holds word 3 is granted in the cycle that word 0 is decided
+     for a direct write (block 3). Both words are in bank 0, and
+     the slot's read and the direct write meet there in the next
+     cycle.
+B11  With both slots full and the direct write not kept off their    none
+     banks (``DIRECT_AVOIDS_FULL_SLOTS`` off), the slots hold words
+     2 and 3, and the slot with word 3 is granted as word 0 is
+     decided for bank 0 (block 3). The read and the write meet at
+     the bank.
+B12  With the reserve kept while both slots are full                 none
+     (``RESERVE_NEEDS_FREE_SLOT`` off), block 7 stops for good. The
+     slots hold words 0 and 3 and the touched word 4 heads the
+     direct path, all three in bank 0, so the reserve holds both
+     slots while the head waits for one.
+===  ==============================================================  ==========
 
 Case B5 comes from requantizing after every addition. Adding +7 to +7
 saturates at the largest level (96), so a -7 that comes later cancels it
 to zero, while -7 and +7 first give zero and the second +7 then gives +7.
 The listed outcomes are every value that the model reaches for those
 contributions, and a cover point for each one is hit.
+
+With either hazard hold off, the model first fails the check that no two
+read-modify-writes of one word are in flight. B2 and the lost contribution
+of B8 are what remain with that check left out too. The retx case for B8 was written for the earlier
+path, in which a prior word waited in its bank queue, so its timing against
+the slots has to be checked again. B9 to B12 have no testbench case yet.
 
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
@@ -311,15 +386,21 @@ combine state: the decoder and the drain only use done slices. The aligned
 burst runs with no stalls and only the one alignment, so its figures are
 for that pattern alone.
 
+The front end is simpler than the slice's. A row has two buffers rather
+than a fill word and an issue word, there is no spare issue word, and a
+queue entry can be granted in the cycle after it is written, one cycle
+earlier than in the slice. At 8 lanes the combine of each half-word
+is not stepped, only the cycle without a combine grant that it costs.
+
 Nor does it contain a forced release or a core reset in mid-block, so the
-flush of the direct path is left to the testbench (reset_core, errors) and
-to the life-cycle model, which counts a block as done only once its whole
-load is in the banks. The prior codes of the model are never 0x8 and are
-zero at positions at or above Ncb, so the clearing of bit 3 and of the tail
-lanes on the load paths is not checked here. The model's LLRs have no
-position stages, so its tracker needs no margin and the slice's margin of
-16 ranks is not checked by the model either, only argued in the
-specification (Slice units).
+flush of the direct path and of the slots is left to the testbench
+(reset_core, errors) and to the life-cycle model, which counts a block as
+done only once its whole load is in the banks. The prior codes of the model
+are never 0x8 and are zero at positions at or above Ncb, so the clearing of
+bit 3 and of the tail lanes on the load paths is not checked here. The
+model's LLRs have no position stages, so its tracker needs no margin and
+the slice's margin of 16 ranks is not checked by the model either, only
+argued in the specification (Slice units).
 
 Slice life cycle
 ----------------

@@ -7,7 +7,7 @@
 const
   ROWS: 2;
   BANKS: 2;
-  BANK_WORDS: 2;
+  BANK_WORDS: 3;
   LANES: 2;
   BUFFERS: 2;
   QUEUE_DEPTH: 2;
@@ -16,14 +16,26 @@ const
   DIRECT_WAIT_LIMIT: 40;
   COMBINE_CYCLES: 1;
   MAX_ROW_LLRS: 10;
-  MAX_LOAD_WORDS: 4;
+  MAX_LOAD_WORDS: 5;
   SCENARIO_FIRST: 0;
-  SCENARIO_LAST: 6;
+  SCENARIO_LAST: 7;
   ENVIRONMENT_STALLS: true;
   TRACK_WINDOW: false;
+
+  -- rules of the design, each of which a variant can turn off
   HAZARD_HOLD: true;
   ROW_PRIORITY: true;
   DIRECT_LOAD: true;
+  SLOT_HAZARD_HOLD: true;
+  SLOT_KEPT_UNTIL_READ: true;
+  RESERVE_HOLDS_SLOT: true;
+  RESERVE_NEEDS_FREE_SLOT: true;
+  DIRECT_AVOIDS_FULL_SLOTS: true;
+
+  -- an op reads its bank in the cycle after its grant and writes it back
+  -- WRITE_DELAY cycles after the grant, 5 at 16 lanes and 6 at 8
+  WRITE_DELAY: COMBINE_CYCLES + 4;
+  STAGES: WRITE_DELAY - 1;
 
   WORDS: BANKS * BANK_WORDS;
   POSITIONS: WORDS * LANES;
@@ -54,7 +66,6 @@ type
   index_t: 0..QUEUE_DEPTH-1;
   llr_count_t: 0..MAX_ROW_LLRS;
   load_count_t: 0..MAX_LOAD_WORDS;
-  age_t: 0..COMBINE_CYCLES;
   wide_t: 0..65535;
   code_t: -7..7;
   ghost_t: 0..63;
@@ -76,8 +87,9 @@ type
     data: word_data_t;
   end;
 
-  -- prior word from the load port
-  slot_state_t: enum { SLOT_FREE, SLOT_WAITING, SLOT_QUEUED, SLOT_COMBINING };
+  -- prior word from the load port that needs a read-modify-write; a taken
+  -- slot still holds its word until the op reads it in the next cycle
+  slot_state_t: enum { SLOT_FREE, SLOT_FULL, SLOT_TAKEN };
   load_slot_t: record
     status: slot_state_t;
     word: word_t;
@@ -96,13 +108,10 @@ type
     data: word_data_t;
   end;
 
-  -- a bank queue entry is a pointer, never a copy of the word
-  source_t: enum { FROM_ROW, FROM_LOAD };
+  -- a bank queue entry points to a coalescer buffer, never a copy of the word
   entry_t: record
-    source: source_t;
     row: row_t;
     buffer: buffer_t;
-    slot: slot_t;
     address: address_t;
     direct: boolean;
   end;
@@ -112,24 +121,22 @@ type
     entry: array [index_t] of entry_t;
   end;
 
-  combine_stage_t: record
+  -- one op of the combiner, from its grant to its write-back
+  source_t: enum { FROM_ROW, FROM_SLOT };
+  stage_t: 1..WRITE_DELAY;
+  op_t: record
     valid: boolean;
+    combine: boolean;
     bank: bank_t;
     address: address_t;
     source: source_t;
     row: row_t;
     buffer: buffer_t;
     slot: slot_t;
-    prior: word_data_t;
-    age: age_t;
-  end;
-
-  write_stage_t: record
-    valid: boolean;
-    bank: bank_t;
-    address: address_t;
     result: word_data_t;
   end;
+
+  port_use_t: enum { PORT_IDLE, PORT_WRITE_BACK, PORT_DIRECT, PORT_READ };
 
   scenario_t: record
     number: wide_t;
@@ -157,8 +164,7 @@ var
   load_end_beat: llr_count_t;
   lap: array [row_t] of boolean;
   queue: array [bank_t] of queue_t;
-  combine_stage: combine_stage_t;
-  write_stage: write_stage_t;
+  pipe: array [stage_t] of op_t;
   next_read_bank: bank_t;
   beats: llr_count_t;
   load_beats: load_count_t;
@@ -327,6 +333,13 @@ begin
   elsif number = 6 then
     scenario.ncb := 5; scenario.k0 := 4; scenario.row_length := 10;
     scenario.ndi := false; scenario.load_first := 0; scenario.load_count := 3;
+  -- retransmission over six words: row 0 reaches words 3 and 4, row 1
+  -- words 5 and 0, and the load sends words 0 to 4. Words 0, 3 and 4 share
+  -- bank 0, so two of them can wait in the slots while the third, touched,
+  -- heads the direct path.
+  elsif number = 7 then
+    scenario.ncb := 12; scenario.k0 := 6; scenario.row_length := 4;
+    scenario.ndi := false; scenario.load_first := 0; scenario.load_count := 5;
 
   -- aligned burst: rows 64 words apart, all land in one bank together
   elsif number = 10 then
@@ -534,7 +547,7 @@ begin
 end;
 
 -- Exact test: no LLR of the word has passed the rank register, and no
--- buffer, queue entry, combine stage or soft bit holds anything of it
+-- buffer, queue entry, op in flight or soft bit holds anything of it
 function word_untouched(w: word_t): boolean;
 var b: bank_t; a: address_t;
 begin
@@ -557,11 +570,10 @@ begin
       if queue[b].entry[x].address = a then return false; end;
     end;
   end;
-  if combine_stage.valid then
-    if combine_stage.bank = b & combine_stage.address = a then return false; end;
-  end;
-  if write_stage.valid then
-    if write_stage.bank = b & write_stage.address = a then return false; end;
+  for k: stage_t do
+    if pipe[k].valid then
+      if pipe[k].bank = b & pipe[k].address = a then return false; end;
+    end;
   end;
   for l: lane_t do
     if sram[b][a][l].ghost != 0 | sram[b][a][l].code != 0 then return false; end;
@@ -569,15 +581,21 @@ begin
   return true;
 end;
 
--- A write decided now lands next cycle, when the bank must have no
--- write-back and no row word at the head of its queue. A load word there
--- waits for the cycle after.
-function bank_open(b: bank_t): boolean;
+-- Ops in flight between the grant and the write-back
+function in_flight(b: bank_t; a: address_t): boolean;
 begin
-  if write_stage.valid then
-    if write_stage.bank = b then return false; end;
+  for k := 1 to STAGES do
+    if pipe[k].valid then
+      if pipe[k].bank = b & pipe[k].address = a then return true; end;
+    end;
   end;
-  return queue[b].count = 0 | queue[b].entry[0].source = FROM_LOAD;
+  return false;
+end;
+
+-- The op in the last stage writes its bank in the next cycle
+function write_next(b: bank_t): boolean;
+begin
+  return pipe[STAGES].valid & pipe[STAGES].bank = b;
 end;
 
 -- A word leaves the row at its last LLR for that word
@@ -617,17 +635,16 @@ end;
 
 function work_pending(): boolean;
 begin
-  return combine_stage.valid | write_stage.valid
+  return (exists k: stage_t do pipe[k].valid end)
        | direct_count > 0 | direct_command.valid
        | (exists b: bank_t do queue[b].count > 0 end)
-       | (exists s: slot_t do load_slot[s].status = SLOT_WAITING end);
+       | (exists s: slot_t do load_slot[s].status != SLOT_FREE end);
 end;
 
 function all_idle(): boolean;
 begin
   return !work_pending()
-       & (forall j: row_t do forall k: buffer_t do coalescer[j][k].status = BUF_FREE end end)
-       & (forall s: slot_t do load_slot[s].status = SLOT_FREE end);
+       & (forall j: row_t do forall k: buffer_t do coalescer[j][k].status = BUF_FREE end end);
 end;
 
 -- One clock cycle
@@ -639,9 +656,19 @@ var
   placed: boolean;
   pending: boolean;
   moved: boolean;
-  port_busy: array [bank_t] of boolean;
-  in_flight: array [bank_t] of array [address_t] of boolean;
-  read_granted: boolean;
+  port: array [bank_t] of port_use_t;
+  head_waiting: array [bank_t] of boolean;
+  write_coming: array [bank_t] of boolean;
+  slot_valid: array [slot_t] of boolean;
+  slot_free: boolean;
+  reserve: array [bank_t] of boolean;
+  combiner_busy: boolean;
+  eligible: array [bank_t] of boolean;
+  slot_eligible: array [slot_t] of boolean;
+  granted: boolean;
+  issue: op_t;
+  prior: word_data_t;
+  bank_free: boolean;
   b: bank_t;
   w: word_t;
   p: wide_t;
@@ -656,115 +683,171 @@ begin
   pending := work_pending();
   moved := take_llr | take_load;
 
+  -- what the arbiter and the direct path see at the start of the cycle
   for x: bank_t do
-    port_busy[x] := false;
-    for a: address_t do in_flight[x][a] := false; end;
+    port[x] := PORT_IDLE;
+    head_waiting[x] := queue[x].count > 0;
+    write_coming[x] := write_next(x);
+    reserve[x] := false;
   end;
-  if combine_stage.valid then in_flight[combine_stage.bank][combine_stage.address] := true; end;
-  if write_stage.valid then in_flight[write_stage.bank][write_stage.address] := true; end;
+  for s: slot_t do
+    slot_valid[s] := load_slot[s].status = SLOT_FULL;
+  end;
+  slot_free := exists s: slot_t do !slot_valid[s] end;
 
-  -- write-back
-  if write_stage.valid then
-    sram[write_stage.bank][write_stage.address] := write_stage.result;
-    port_busy[write_stage.bank] := true;
-    undefine write_stage;
-    write_stage.valid := false;
-    moved := true;
+  -- A direct write decided now lands next cycle, when a slot granted now
+  -- reads its bank, so the head's bank is reserved against the slots. With
+  -- both slots full the reserve is dropped so that they can drain.
+  if RESERVE_HOLDS_SLOT & direct_count > 0 & (slot_free | !RESERVE_NEEDS_FREE_SLOT) then
+    reserve[bank_of(direct_queue[0].word)] := true;
+  end;
+  combiner_busy := COMBINE_CYCLES > 1 & pipe[1].valid & pipe[1].combine;
+
+  -- write-back of the op granted WRITE_DELAY cycles ago
+  alias op: pipe[WRITE_DELAY] do
+    if op.valid then
+      if !op.combine then
+        for l: lane_t do
+          assert sram[op.bank][op.address][l].code = 0 & sram[op.bank][op.address][l].ghost = 0
+            "direct write over soft bits";
+        end;
+      end;
+      sram[op.bank][op.address] := op.result;
+      port[op.bank] := PORT_WRITE_BACK;
+      moved := true;
+    end;
   end;
 
   -- direct load write decided in the last cycle, on its own write path
   if direct_command.valid then
     w := direct_command.word;
     b := bank_of(w);
-    assert !port_busy[b] "direct write meets a write-back";
-    assert queue[b].count = 0 | queue[b].entry[0].source = FROM_LOAD "direct write takes a row read's cycle";
+    assert port[b] != PORT_WRITE_BACK "direct write meets a write-back";
     assert word_untouched(w) "direct write lands on a touched word";
     sram[b][address_of(w)] := direct_command.data;
-    port_busy[b] := true;
+    port[b] := PORT_DIRECT;
     undefine direct_command;
     direct_command.valid := false;
     direct_writes := direct_writes + 1;
     moved := true;
   end;
 
-  -- combine
-  if combine_stage.valid then
-    combine_stage.age := combine_stage.age + 1;
-    moved := true;
-    if combine_stage.age = COMBINE_CYCLES then
-      write_stage.valid := true;
-      write_stage.bank := combine_stage.bank;
-      write_stage.address := combine_stage.address;
-      write_stage.result := combine_stage.prior;
+  -- the op granted in the last cycle reads its bank, and its codes from the
+  -- row buffer or the slot, which is then free
+  alias op: pipe[1] do
+    if op.valid then
+      if op.combine then
+        assert port[op.bank] != PORT_WRITE_BACK "read meets a write-back";
+        assert port[op.bank] != PORT_DIRECT "direct write meets a read";
+        port[op.bank] := PORT_READ;
+        prior := sram[op.bank][op.address];
+      else
+        undefine prior;
+      end;
       for l: lane_t do
-        if combine_stage.source = FROM_LOAD then
-          alias s: load_slot[combine_stage.slot].data[l] do
-            assert !has(combine_stage.prior[l].ghost, s.ghost) "prior applied twice";
-            write_stage.result[l].code := combine(combine_stage.prior[l].code, s.code);
-            write_stage.result[l].ghost := combine_stage.prior[l].ghost + s.ghost;
+        if op.source = FROM_SLOT then
+          alias s: load_slot[op.slot].data[l] do
+            assert !has(prior[l].ghost, s.ghost) "prior applied twice";
+            op.result[l].code := combine(prior[l].code, s.code);
+            op.result[l].ghost := prior[l].ghost + s.ghost;
           end;
-        elsif coalescer[combine_stage.row][combine_stage.buffer].mask[l] then
-          alias s: coalescer[combine_stage.row][combine_stage.buffer].data[l] do
-            assert !has(combine_stage.prior[l].ghost, s.ghost) "LLR applied twice";
-            write_stage.result[l].code := combine(combine_stage.prior[l].code, s.code);
-            write_stage.result[l].ghost := combine_stage.prior[l].ghost + s.ghost;
+        elsif !op.combine then
+          op.result[l] := coalescer[op.row][op.buffer].data[l];
+        elsif coalescer[op.row][op.buffer].mask[l] then
+          alias s: coalescer[op.row][op.buffer].data[l] do
+            assert !has(prior[l].ghost, s.ghost) "LLR applied twice";
+            op.result[l].code := combine(prior[l].code, s.code);
+            op.result[l].ghost := prior[l].ghost + s.ghost;
           end;
+        else
+          op.result[l] := prior[l];
         end;
       end;
-      if combine_stage.source = FROM_LOAD then
-        free_slot(combine_stage.slot);
+      if op.source = FROM_SLOT then
+        if load_slot[op.slot].status = SLOT_TAKEN then free_slot(op.slot); end;
+        undefine op.slot;
       else
-        free_buffer(combine_stage.row, combine_stage.buffer);
+        free_buffer(op.row, op.buffer);
+        undefine op.row;
+        undefine op.buffer;
       end;
-      undefine combine_stage;
-      combine_stage.valid := false;
+      moved := true;
     end;
   end;
 
-  -- read stage: one read a cycle into the combiner, round robin over banks
-  read_granted := false;
+  -- Grant: a queue head, round robin over the banks, else a load slot. A
+  -- head or slot waits while an op on its word is in flight, while the op
+  -- in the last stage takes its bank's port next cycle, and at 8 lanes in
+  -- the cycle after a combine. A full new-data word skips these checks.
+  for x: bank_t do
+    eligible[x] := false;
+    if head_waiting[x] then
+      e := queue[x].entry[0];
+      eligible[x] := e.direct
+                   | !(combiner_busy | write_coming[x]
+                       | (HAZARD_HOLD & in_flight(x, e.address)));
+    end;
+  end;
+  for s: slot_t do
+    slot_eligible[s] := false;
+    if slot_valid[s] then
+      w := load_slot[s].word;
+      slot_eligible[s] := !(combiner_busy | write_coming[bank_of(w)]
+                            | reserve[bank_of(w)]
+                            | (SLOT_HAZARD_HOLD & in_flight(bank_of(w), address_of(w))));
+    end;
+  end;
+
+  undefine issue;
+  issue.valid := false;
+  granted := false;
   for round: 0..1 do
-    for offset: bank_t do
-      b := (next_read_bank + offset) % BANKS;
-      if !port_busy[b] & queue[b].count > 0 then
-        e := queue[b].entry[0];
-        if !(HAZARD_HOLD & in_flight[b][e.address])
-         & (!ROW_PRIORITY | round = 1 | e.source = FROM_ROW) then
-          if e.direct then
-            for l: lane_t do
-              assert sram[b][e.address][l].code = 0 & sram[b][e.address][l].ghost = 0
-                "direct write over soft bits";
-            end;
-            sram[b][e.address] := coalescer[e.row][e.buffer].data;
-            free_buffer(e.row, e.buffer);
-            port_busy[b] := true;
-            pop(b);
-            moved := true;
-          elsif !read_granted & !combine_stage.valid then
-            combine_stage.valid := true;
-            combine_stage.bank := b;
-            combine_stage.address := e.address;
-            combine_stage.source := e.source;
-            combine_stage.prior := sram[b][e.address];
-            combine_stage.age := 0;
-            if e.source = FROM_LOAD then
-              combine_stage.slot := e.slot;
-              load_slot[e.slot].status := SLOT_COMBINING;
-            else
-              combine_stage.row := e.row;
-              combine_stage.buffer := e.buffer;
-              coalescer[e.row][e.buffer].status := BUF_COMBINING;
-            end;
-            port_busy[b] := true;
-            read_granted := true;
-            next_read_bank := (b + 1) % BANKS;
-            pop(b);
-            moved := true;
+    -- heads in the first round unless the slots go first
+    if (round = 0) = ROW_PRIORITY then
+      for offset: bank_t do
+        b := (next_read_bank + offset) % BANKS;
+        if !granted & eligible[b] then
+          e := queue[b].entry[0];
+          issue.valid := true;
+          issue.combine := !e.direct;
+          issue.bank := b;
+          issue.address := e.address;
+          issue.source := FROM_ROW;
+          issue.row := e.row;
+          issue.buffer := e.buffer;
+          coalescer[e.row][e.buffer].status := BUF_COMBINING;
+          pop(b);
+          next_read_bank := (b + 1) % BANKS;
+          granted := true;
+        end;
+      end;
+    else
+      for s: slot_t do
+        if !granted & slot_eligible[s] then
+          w := load_slot[s].word;
+          issue.valid := true;
+          issue.combine := true;
+          issue.bank := bank_of(w);
+          issue.address := address_of(w);
+          issue.source := FROM_SLOT;
+          issue.slot := s;
+          if SLOT_KEPT_UNTIL_READ then
+            load_slot[s].status := SLOT_TAKEN;
+          else
+            load_slot[s].status := SLOT_FREE;
           end;
+          granted := true;
         end;
       end;
     end;
   end;
+
+  -- every op moves one stage
+  if granted | (exists x: stage_t do pipe[x].valid end) then moved := true; end;
+  for x := WRITE_DELAY to 2 by -1 do
+    pipe[x] := pipe[x - 1];
+  end;
+  pipe[1] := issue;
 
   -- LLR beat: one LLR for every row
   if take_llr then
@@ -786,7 +869,6 @@ begin
         if row_issues(j, beats) then
           full := forall l: lane_t do c.mask[l] end;
           undefine e;
-          e.source := FROM_ROW;
           e.row := j;
           e.buffer := k;
           e.address := address_of(w);
@@ -801,31 +883,15 @@ begin
     update_laps();
   end;
 
-  -- waiting prior words take the queue room that the rows left
-  for s: slot_t do
-    if load_slot[s].status = SLOT_WAITING then
-      b := bank_of(load_slot[s].word);
-      if queue[b].count < QUEUE_DEPTH then
-        undefine e;
-        e.source := FROM_LOAD;
-        e.slot := s;
-        e.address := address_of(load_slot[s].word);
-        e.direct := false;
-        push(b, e);
-        load_slot[s].status := SLOT_QUEUED;
-        moved := true;
-      end;
-    end;
-  end;
-
   -- direct path: the head becomes a plain write or moves to a slot
   if direct_count > 0 then
     w := direct_queue[0].word;
+    b := bank_of(w);
     placed := false;
     if tracker_touched(w) then
       for s: slot_t do
         if !placed & load_slot[s].status = SLOT_FREE then
-          load_slot[s].status := SLOT_WAITING;
+          load_slot[s].status := SLOT_FULL;
           load_slot[s].word := w;
           load_slot[s].data := direct_queue[0].data;
           placed := true;
@@ -833,7 +899,16 @@ begin
       end;
     else
       assert word_untouched(w) "tracker reports a touched word as untouched";
-      if bank_open(bank_of(w)) then
+      -- The write lands next cycle, so its bank must get no write-back then
+      -- and no read of a head granted now. While both slots are full they
+      -- are not held back, and the write keeps off both their banks.
+      bank_free := !write_coming[b] & !head_waiting[b];
+      if DIRECT_AVOIDS_FULL_SLOTS & !slot_free then
+        for s: slot_t do
+          if bank_of(load_slot[s].word) = b then bank_free := false; end;
+        end;
+      end;
+      if bank_free then
         direct_command.valid := true;
         direct_command.word := w;
         direct_command.data := direct_queue[0].data;
@@ -867,7 +942,7 @@ begin
         placed := false;
         for s: slot_t do
           if !placed & load_slot[s].status = SLOT_FREE then
-            load_slot[s].status := SLOT_WAITING;
+            load_slot[s].status := SLOT_FULL;
             load_slot[s].word := w;
             for l: lane_t do
               load_slot[s].data[l].code := prior_code(w, l);
@@ -954,10 +1029,8 @@ ruleset number: SCENARIO_FIRST..SCENARIO_LAST do
     direct_writes := 0;
     load_end_beat := 0;
     for j: row_t do lap[j] := false; end;
-    undefine combine_stage;
-    combine_stage.valid := false;
-    undefine write_stage;
-    write_stage.valid := false;
+    undefine pipe;
+    for k: stage_t do pipe[k].valid := false; end;
     next_read_bank := 0;
     beats := 0;
     load_beats := 0;
@@ -999,10 +1072,35 @@ cover "lap flag set with a prior word on the direct path"
 cover "direct load write with rows past their start" finished & scenario.number = 6 & direct_writes > 0;
 cover "hazard rule holds a queue head"
   exists b: bank_t do
-    queue[b].count > 0 & combine_stage.valid & combine_stage.bank = b
-    & queue[b].entry[0].address = combine_stage.address
+    queue[b].count > 0 & in_flight(b, queue[b].entry[0].address)
   end;
 
+-- Cases of the load slots
+cover "hazard rule holds a load slot"
+  exists s: slot_t do
+    load_slot[s].status = SLOT_FULL
+    & in_flight(bank_of(load_slot[s].word), address_of(load_slot[s].word))
+  end;
+cover "slot refilled in the cycle that its word is read"
+  pipe[2].valid & pipe[2].source = FROM_SLOT
+  & (forall s: slot_t do load_slot[s].status = SLOT_FULL end);
+cover "slot at the bank of an untouched direct head"
+  direct_count > 0 & !tracker_touched(direct_queue[0].word)
+  & (exists s: slot_t do
+       load_slot[s].status = SLOT_FULL
+       & bank_of(load_slot[s].word) = bank_of(direct_queue[0].word)
+     end);
+cover "both slots full at the bank of the direct head"
+  direct_count > 0
+  & (forall s: slot_t do
+       load_slot[s].status = SLOT_FULL
+       & bank_of(load_slot[s].word) = bank_of(direct_queue[0].word)
+     end);
+
 invariant "one read-modify-write a word"
-  (combine_stage.valid & write_stage.valid & combine_stage.bank = write_stage.bank)
-  -> combine_stage.address != write_stage.address;
+  forall x: stage_t do
+    forall y: stage_t do
+      (x < y & pipe[x].valid & pipe[y].valid & pipe[x].combine & pipe[y].combine)
+      -> !(pipe[x].bank = pipe[y].bank & pipe[x].address = pipe[y].address)
+    end
+  end;

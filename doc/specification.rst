@@ -346,8 +346,11 @@ room. In every cycle the slice decides the head of the queue:
 
 * an untouched word becomes a direct write if its bank is free in the next
   cycle, and otherwise waits and is decided again in the next cycle;
-* a touched word moves to one of the two read-modify-write slots, whose
-  entries enter the bank queues as before, or waits while both are taken.
+* a touched word moves to one of the two read-modify-write slots, or waits
+  while both are taken. The combiner's arbiter sees the slots beside the
+  bank queue heads and takes a slot when no head can go (slot 0 first),
+  in the cycle after its fill at the earliest, so two slots take a word a
+  cycle.
 
 A word is untouched when no active row (rows 0 to Qm − 1) touches it. Row j
 keeps the word of its first position, s_j, and a frontier word f_j, the
@@ -367,12 +370,14 @@ first LLR beat. The rule only errs on the safe side: a word that it calls
 touched may still be untouched and then merely takes the slower path.
 
 The bank priority is the combiner's write-back, then a read for a row word,
-then the direct load write, then a read for a load word. A direct write is
+then the direct load write, then a read for a slot's word. A direct write is
 decided for the next cycle only when its bank gets no write-back then and
-has no row word at the head of its queue. In that cycle the combiner holds
-back a load word at the head of that bank's queue, except while both
-read-modify-write slots are full, when the direct write waits instead so
-that the slots can drain.
+has no row word at the head of its queue. While the direct queue holds a
+word and a slot is free, the combiner holds back a slot whose word is in
+the bank of the queue's head. While both slots are full, the head keeps off
+both slots' banks instead, so that the slots can drain. A slot is checked against the ops in flight for its word, as a queue
+head is, and its data is read in the cycle after its grant, so it is
+filled again a cycle after that at the earliest.
 
 Both load paths clear bit 3 of every lane whose magnitude index is 0, so
 code 0x8 becomes 0x0 as a read-modify-write into a cleared position gives
@@ -406,7 +411,7 @@ direct write register  1        the word decided for the next cycle
 read-modify-write      2        touched prior words until the combiner takes
 slots                           them
 spare issue word       1        a row's word while its issue word is busy
-bank queues            8 each   pointers to row, spare and slot words
+bank queues            8 each   pointers to row and spare words
 =====================  =======  =============================================
 
 Protocol decisions
@@ -771,16 +776,24 @@ decoder, and the drain about E/16. The retransmission run computes the
 bound from the spans and lengths of its own blocks and reports its figure
 against it.
 
-A prior word that arrives after the rows have written its word takes one of
-the two read-modify-write slots for about four cycles, so once the load
-falls behind it takes one word in two cycles, later loads find still more
-words written, and every slice ends up waiting for its load. Ten rv-2
-retransmissions of the aligned burst after ten new-data ones (S 512, so the
-bound is 16) give 0 of 16 (the throughput run). Four slots, with a full row
-word written without a read while the load has not delivered its word,
-meet 16 of 16 there (run record of the faults at the ports), but they cost
-1,299 slice cells and 2% of its area, which the slice's locked outline does
-not hold.
+Once a run of retransmissions lets the load fall behind the rows, every
+later prior word meets a written word and takes a read-modify-write slot,
+so the slots must take a word a cycle, the load port's rate. They do since
+the combiner's arbiter sees them beside the queue heads. When a slot's
+entry went through its bank queue, a slot was held about four cycles and
+the slots took one word in two. The loads then fell further behind, every
+slice ended up waiting for its load, and ten rv-2 retransmissions of the
+aligned burst after ten new-data ones (S 512, so the bound is 16) gave 0
+of 16. They now give 15 of 16 at 16 lanes (the throughput run).
+
+At 8 combiner lanes a combined word takes the combiner two cycles, so the
+rows of a retransmission alone, half a word a cycle, keep it busy, and a
+prior word that arrives after its rows cannot be combined at the stream's
+rate. A run of retransmissions whose loads fall behind the rows therefore
+stalls at 8 lanes (the same ten rv-2 retransmissions give 0 of 16 there),
+while single retransmissions whose loads keep ahead (E twice Ncb at rv 2,
+and the aligned burst at rv 2 after rv 0, both 15 of 16 in the combiner
+run) meet requirement 2.
 
 Requirement 2 holds for retransmissions where 2/(S0/E0 + S1/E1) is 16 or
 more. Below that, each stream keeps at least 15/16 of that bound on average
@@ -1330,8 +1343,9 @@ free, so they get no test either:
 
 The spare word's order bit (``spare_first``) matters only if the spare word's
 bank queue is still full in the cycle after its row's older word leaves
-another bank, which needs eight entries from the other seven rows and the two
-load slots, at Qm 8 only, while the row finishes its next word. No legal
+another bank, which needs that queue filled by the other rows' words, at Qm 8
+only, while the row finishes its next word (the load slots no longer take
+queue entries). No legal
 stimulus that we found reaches it. These five survivors leave the slice's
 mutation check at 25 of 30 with both testbenches and 24 of 30 with the top's
 testbench alone, below the 26 that it needs.

@@ -266,12 +266,12 @@ without column copies and the stored complements, took the top from
 .. include:: generated/sizes.rst
 
 COMBINE_LANES stays at 16. At 8 lanes the twelve sign-off runs pass
-(``make bench BENCH_LANES=8``), but requirement 2 is not met for
-retransmissions. An 8-lane combiner finishes one read-modify-write every two
-cycles, which is all that one stream at 16 beats in 16 fills, and each word
-of a retransmission needs one, so the aligned burst at rv 2 reaches 11 of 16
-and retransmissions with E twice Ncb 0 of 16 (the combiner run). New data
-with E twice Ncb keeps 15 at 8 lanes. The first synthesis gave 31,681 cells
+(``make bench BENCH_LANES=8``), and so does the combiner run: the aligned
+burst at rv 2 and retransmissions with E twice Ncb reach 15 of 16, as new
+data does. An 8-lane combiner finishes one read-modify-write every two
+cycles, which is all that one stream at 16 beats in 16 fills, so a run of
+retransmissions whose loads fall behind the rows stalls (0 of 16 for ten
+rv-2 retransmissions of the aligned burst, section Throughput). The first synthesis gave 31,681 cells
 at 16 lanes and 30,101 at 8, so the lane count moves the slice by only 5%.
 
 Slice units
@@ -1103,14 +1103,18 @@ the slice is let go by the RELEASE write, after which it clears all 256
 rows, so the request may leave 240 cycles after the write at the earliest.
 
 The retransmission run starts the HARQ store with the rv0 soft bits of the
-workload's first blocks (ten of MCS 27, seven of MCS 20) and sends rv2 of
+workload's first blocks (twelve of MCS 27, nine of MCS 20) and sends rv2 of
 them on both codewords. It prints ``retx_accept_bound16``, the bound of
 section Throughput from the spans and lengths of its blocks, and judges
 ``retx_accept_mean16`` against it. It also prints ``retx_paced_mean16``,
 the two streams' mean weighted as in the bound from the first time a stream
 is held off for 16 cycles until either stream ends, and fails if that part
 is shorter than 1,000 cycles, since the bound is a long-run rate that holds
-only once no slice is free.
+only once no slice is free. Because the read-modify-write slots take a
+prior word every cycle, the loads keep up with the streams, and ten and
+seven blocks end before every slice is taken (0 paced cycles). Twelve and
+nine are the fewest that pace the streams for long enough (1,795 cycles),
+and twelve and eight give only 304.
 
 The modes run sends the transport block of the Fillers example (TBS
 11,272, G 12,160) on both codewords from ``tests/cases/filler_span.hex``.
@@ -1197,17 +1201,17 @@ Figure                            Phase                                     Judg
 ``burst_run_accept_min16``        throughput: the aligned burst as new      at least 15  met
                                   data, ten transport blocks on each
                                   codeword
-``burst_run_retx_accept_min16``   throughput: the same ten again at rv2     at least 15  0, 0
+``burst_run_retx_accept_min16``   throughput: the same ten again at rv2     at least 15  met, 0
                                   (S 512, so B is 16)
 ``repeat_run_accept_min16``       combiner: TBS 8,424 on BG1, one layer,    at least 15  met at 8
                                   rv2, G 50,688 as new data, three
                                   transport blocks on each codeword
-``repeat_run_retx_accept_min16``  combiner: the same three again at rv2     at least 15  0 at 8
+``repeat_run_retx_accept_min16``  combiner: the same three again at rv2     at least 15  met at 8
                                   (S 1,584, so B is 32)
 ``burst_pair_accept_min16``       combiner: the aligned burst as new        at least 15  met at 8
                                   data, one transport block on each
                                   codeword
-``burst_pair_retx_accept_min16``  combiner: the same again at rv2 (B 16)    at least 15  11 at 8
+``burst_pair_retx_accept_min16``  combiner: the same again at rv2 (B 16)    at least 15  met at 8
 ================================  ========================================  ===========  =================
 
 Load path cases
@@ -1241,16 +1245,23 @@ model, through the vectors or through the scoreboard.
      - Lanes 8 to 15 of word 112 read and drain as zero, and its other
        lanes match the vectors.
    * - Core reset with prior words taken and not yet written
-     - errors sends a retransmission (TBS 8,424 on BG1, 1,250 prior words
-       offered at full rate) and resets the core after 200 load beats, in a
-       cycle in which ``load_ready`` holds a beat off.
+     - errors sends a retransmission at rv0 (TBS 8,424 on BG1, Qm 2, one
+       layer, G 20,000) and the store starts its 1,250 prior words 1,200
+       cycles after the request. Row 0 has then combined words 0 to about
+       300, so each of those prior words needs a read-modify-write beside the
+       rows' own, and the slice takes about one load beat in two until the
+       load passes row 0 near word 600. The core is reset after 200 load
+       beats, in a cycle in which ``load_ready`` holds a beat off. The case
+       fails if no beat is held off before the load ends.
      - New data then goes to all eight slices, and each slice's decoder
        reads include every word that the load delivered in the 64 cycles
        before the reset. No LLR of the new blocks is written there, so every
        such word must read zero.
    * - RELEASE with prior words taken and not yet written
      - errors repeats the case with a RELEASE of the busy slice (found in
-       STATUS) in place of the reset.
+       STATUS) in place of the reset. The RELEASE reaches the slice through
+       the settings crossing some tens of cycles after the write, while the
+       load is still behind row 0.
      - The reads of the row above, over every word delivered from 64 cycles
        before the RELEASE write to 400 cycles after it. STALE must rise by at
        least 1 and at most the load's length.

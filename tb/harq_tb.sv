@@ -1017,9 +1017,9 @@ module harq_tb;
     real share;
     real mean [2];
     if (!$value$plusargs("blocks0=%d", blocks0))
-      blocks0 = 10;
+      blocks0 = 12;
     if (!$value$plusargs("blocks1=%d", blocks1))
-      blocks1 = 7;
+      blocks1 = 9;
     set_lbrm(1, TBS_MAX);
     store_preload(0, header_pack(1277992, 8, 4, 0, 0, 1, 1362816, 2), blocks0, random_seed());
     store_preload(1, header_pack(901344, 8, 4, 0, 0, 1, 1362816, 3), blocks1, random_seed());
@@ -1542,19 +1542,25 @@ module harq_tb;
 
     where = by_release ? "errors, RELEASE with prior words in the slice" : "errors, core reset with prior words in the slice";
     proc = by_release ? 11 : 10;
-    store_preload(0, header_pack(8424, 8, 1, 0, 0, 1, 20000, proc), 1, random_seed());
-    retx = header_pack(8424, 8, 1, 2, 0, 0, 2048, proc);
+    store_preload(0, header_pack(8424, 2, 1, 0, 0, 1, 20000, proc), 1, random_seed());
+    retx = header_pack(8424, 2, 1, 0, 0, 0, 20000, proc);
     store_answer(0, proc, 0, segment(retx, lbrm_en, tbs_lbrm), addr_list, data_list);
     sent_before = load_beats_sent;
+
+    // The store answers 1,200 cycles late, when row 0 has combined words 0 to about 300. Each prior word there
+    // then needs a read-modify-write beside the rows' own, so the slice holds the load to about one beat in two
+    // until it passes row 0 near word 600, and the cut lands with the slice's load stores full.
+    load_delay = 1200;
     send(0, retx, random_seed(), -1, 1, 0, serial);
     wait_serial(serial, id);
 
-    // Cut while the load is at full rate, in a cycle in which the slice holds a beat off
+    // Cut in a cycle in which the slice holds a beat off
     waited = 0;
     while (load_beats_sent - sent_before < 200 && waited < 5000) begin
       @(posedge clk);
       waited++;
     end
+    load_delay = 0;
     if (by_release) begin
       pclk_cycles(SETTLE_PCLK);
       u_apb.read(REG_STATUS, status);

@@ -396,7 +396,10 @@ done, or at or above word W    RD_ERR; the slice is not affected, except
 both codewords want a slice    round-robin; which slice a block gets is free
 in one cycle                   and is given by ``dec_cb_slice``
 two blocks done for the drain  the one done first drains first; for two done
-                               in the same cycle the order is free
+                               in the same cycle the order is free. A block
+                               whose invalidate still waits for older blocks
+                               of its (cw, proc) can be passed by blocks done
+                               later
 new-data header for (cw,       the invalidate goes out after every block of
 proc)                          that (cw, proc) assigned before it has drained,
                                and blocks assigned after it drain after it; a

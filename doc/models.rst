@@ -4,9 +4,11 @@ Protocol models
 Two Murphi models were checked before the RTL of the parts they cover: the
 bank read-modify-write pipeline of a slice, cycle by cycle, and the life
 cycle of a slice as messages between the top, the slices, the HARQ store
-and the decoder. Both run with rumur from ``make model`` (the script is
-``murphi/run.sh``), outside CI. A model that cannot be generated,
-compiled or finished within five minutes fails the target.
+and the decoder. A third model steps the drain path cycle by cycle, and was
+written when the drain arbiter began to overlap its messages. All three run
+with rumur from ``make model`` (the script is ``murphi/run.sh``), outside
+CI. A model that cannot be generated, compiled or finished within five
+minutes fails the target.
 
 Results
 -------
@@ -14,21 +16,24 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          2,982,081   236 s        pass
-slice_lifecycle_pair   two codewords          1,122,471   62 s         pass
+slice_lifecycle        process reuse          2,982,081   231 s        pass
+slice_lifecycle_pair   two codewords          1,122,471   58 s         pass
+drain_order            three slices, script   308,662     16 s         pass
+drain_order_release    three slices, RELEASE  324,742     13 s         pass
 bank_rmw               collision size         77,830      3 s          pass
 bank_rmw_burst16       aligned burst, 16      530         29 s         pass
 bank_rmw_burst8        aligned burst, 8       539         29 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took 8 min 54 s on a
-machine that other jobs were loading, about a quarter of it in compiling the
-verifiers. It includes one run for each of the flush count, the
-lost-invalidate set, the load's wait for older blocks and the allocator's
-hold on a slice until its drain message has ended, each with that rule
-turned off, and each of which must fail. The process reuse run is the
-largest, at about 80% of its five-minute limit. The two-codeword script
+compiled with ``gcc -O2 -mcx16``. The whole target took 8 min 58 s, about a
+quarter of it in compiling the verifiers. The drain order runs add about
+80 s, half of it in compiling their four verifiers. The target includes one
+run for each of the flush count, the lost-invalidate set, the load's wait
+for older blocks, the allocator's hold on a slice until its drain message
+has ended and the drain arbiter's two rules of section Drain order, each
+with that rule turned off, and each of which must fail. The process reuse
+run is the largest, at about 77% of its five-minute limit. The two-codeword script
 sends two retransmissions and no new data, and never two transmissions of
 one block, so its cover points for an early end of new data and for a load
 held by a message at the port are left out. With two core resets it also
@@ -619,3 +624,157 @@ steps, and the lag of the slice state through the column stages, with the
 16 cycles for which a released slice counts as settling, is left out. With
 two decoder reads a block and one core reset the process reuse script also
 passes (826,928 states, 54 s), but that size is not part of ``make model``.
+
+Drain order
+-----------
+
+What is modelled
+^^^^^^^^^^^^^^^^
+
+Since the drain arbiter names the next done block while the current one
+still streams, two block messages can be in the column stages at once, and
+invalidates wait in the output stage ahead of the current block's first
+word. The life-cycle model takes all of this as one word register, so a
+third model (``murphi/drain_order.m``) steps the drain path once a cycle,
+with every register of the drain arbiter and the columns that the order
+depends on:
+
+================  ============================================================
+Part              State in the model
+================  ============================================================
+drain arbiter     pending and issued invalidates, the held-back pairs, and
+                  for each slice owed, behind, at_port, ended_q, drained and
+                  done_before, the age matrix, the current block with its
+                  started flag, the next block, the block table
+output stage      two entries, each an invalidate or a word with its slice
+columns (2)       the two-entry drain stage, the registered select and
+                  select_wait, and for each slice started, ended, passed and
+                  armed
+slices (3)        state, words taken by the column, a release waiting for
+                  the message's end
+allocator         owned and draining for each slice
+load path         the retransmission's request with its slice hold and its
+                  wait for the invalidate, the pending set as the load path
+                  sees it
+================  ============================================================
+
+Slices 0 and 2 share the west column and slice 1 is alone in the east
+column, so a next block can lie west of, east of or in the column of the
+current one. Each block has two words. A slice offers its words in order
+from the cycle after it is done, and a decoder read may take its bank in
+any cycle (the only stall inside a slice). The store may hold
+``drain_ready`` low in any cycle.
+
+The allocator and the splitters work in this order: block A of pair 0, a
+new-data header of pair 0 (invalidate 0) and its block B, a new-data header
+of pair 1 (invalidate 1), its block C, and a retransmission of C. Any of
+these, a block becoming done (one, or two in the same cycle), a stall and a
+slice freeing come at most one a cycle, at any time. The retransmission's
+load request is queued with the hold on C's slice and the wait for
+invalidate 1 that the load path gives it, and its own slice and drain are
+left out. A second run (``drain_order_release``) sends A, invalidate 0, B
+and C with no new data on pair 1, and allows one RELEASE of a combining or
+done slice at any time. A slice of the west column sees the RELEASE three
+cycles before the arbiter, as the westmost column does, and one of the east
+column in the same cycle as the arbiter.
+
+The checks are:
+
+* order at the port: invalidate 0 only after A's message has ended (or A
+  was dropped), B only after invalidate 0, C only after invalidate 1, block
+  messages whole and never interleaved, and no invalidate inside one;
+* age order: when the arbiter names a block, no block that became done
+  earlier is still waiting, unless it was released or follows an invalidate
+  that an older block of its pair still holds back (``held_back``);
+* fields: each word arrives from the columns while its own block is the
+  current one and leaves the port with its own slice, so that the end of
+  the message goes to the right slice;
+* ownership: ``drained`` comes only after the block's last word has left
+  the port, or for a released block that sent no word, and the allocator
+  gives a slice back only when no word of its block is left in the stages;
+* load request: it leaves only after C's message has ended at the port and
+  invalidate 1 has left the port;
+* deadlock: from any state the environment may turn calm, after which
+  ``drain_ready`` stays high, nothing stalls or is released and every event
+  comes as early as it can. The calm cycles are deterministic, and one that
+  leaves the state unchanged before the script has ended is reported as a
+  deadlock (rumur's stuttering detection).
+
+Cover points show two invalidates in the output stage at once, a next block
+in each column relation to the current one, a block named while its
+invalidate waits in the output stage, a block passed while its invalidate
+is held back, an abandon beat (release run) and a load request held by a
+message at the port.
+
+Decisions in the model
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL needed two rules beyond the plan to keep the age order, and each is
+a constant of the model:
+
+* ``ISSUED_FREES_BLOCKS``: an invalidate counts as issued once it is in the
+  output stage. Its blocks are no longer behind it from then on, and a block
+  of its pair started later is not behind it at all.
+* ``READY_BEHIND_KEEPS_AGE``: a block behind a ready invalidate is a
+  candidate in the age order, since that invalidate goes out before the
+  next block's first word.
+
+The age check takes readiness from the arbiter's ``held_back`` register.
+An invalidate becomes ready two cycles after the last word of the older
+block of its pair has left the port (``owed`` and then ``held_back``), and
+a block behind it may be passed in that window too. Since the readiness
+of an invalidate depends on older blocks, a block behind one can always be
+passed by a block that became done later. For example, B becomes done
+while A is still combining, C becomes done next and drains first, and B
+follows invalidate 0 after A.
+
+Findings
+^^^^^^^^
+
+Each row is a counterexample that the model gives with the rule named
+turned off, and ``make model`` runs both variants, which must fail with the
+error named.
+
+===  ==============================================================  ==========
+#    Counterexample                                                  Run
+===  ==============================================================  ==========
+D1   Without ``ISSUED_FREES_BLOCKS`` (behind clears when the         stalls
+     invalidate leaves the port): C becomes done behind invalidate
+     1, which is issued and waits in the output stage with
+     ``drain_ready`` low. A becomes done later and is named ahead
+     of C ("block named ahead of a block that became done
+     earlier").
+D2   Without ``READY_BEHIND_KEEPS_AGE``: A drains, B becomes done    stalls
+     behind invalidate 0, and invalidate 0 turns ready as A's last
+     word leaves the port. C becomes done later and is named in
+     the cycle in which invalidate 0 is issued, ahead of B, which
+     is not yet a candidate.
+===  ==============================================================  ==========
+
+The RTL before the change that added both rules failed the stalls run's
+case of drain messages back to back in this way. Three faults put into the
+model's copy of the RTL for a trial also fail. A next slice that never
+waits makes two slices of one column active. West beats that pass a
+stalled local slice reach the arbiter while another block is current. A
+message ended at the arbiter instead of the port gives ``drained`` before
+the last word has left.
+
+What it leaves out
+^^^^^^^^^^^^^^^^^^
+
+The RTL has four columns and the model two. The slice state reaches the
+column and the arbiter in the same cycle, and ``drained`` reaches the
+allocator at once, where the RTL has several stages on each path. Blocks of
+one beat (an empty written span), filler words, word addresses, data and
+the spans are not in the model, nor the core reset, a second new-data
+header on a pair whose invalidate is still pending, or a header that
+arrives with a block of its own pair in one cycle. Only C's slice has a
+free time of its own, since nothing waits for the others, and slices are
+given again only in the release run (after a RELEASE). The main run has no
+RELEASE and the release run has no second invalidate and no
+retransmission, to keep the target near its time. The whole script with
+one RELEASE also passes (1,900,758 states, 107 s), but that size is not
+part of ``make model``. The deadlock check finds a stuck
+state, not a loop of several calm cycles, and it follows one order of
+events from each state. Rumur's liveness pass was not used, because at
+this size it proved about a hundred states a sweep.

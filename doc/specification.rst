@@ -213,11 +213,17 @@ Top units
   words of one done block, with done blocks in the order in which they
   became done. Each beat carries its message's fields and slice through the
   output stage, so a block's message ends, and its slice goes back to the
-  allocator, when its last word leaves the port. An invalidate goes out
-  between two block messages, ahead of the current block's first word if
-  none has arrived, and one at a time. An invalidate for (cw, proc) waits
-  until every older block of that pair has drained, and blocks assigned
-  after it wait for it.
+  allocator, when its last word leaves the port. An invalidate for (cw,
+  proc) is ready two cycles after the last word of every older block of
+  that pair has left the port. Every ready invalidate goes into the output
+  stage between two block messages, ahead of the current block's first
+  word if none has arrived, and counts as issued there. Blocks of the pair
+  assigned while it is pending wait for it until it is issued, one assigned
+  after that is not held at all, and a block behind a ready invalidate
+  keeps its place in the age order. A block behind an invalidate that is not yet ready can be passed
+  by blocks that became done later. The invalidate's pending bit clears,
+  and the load path hears of it, when it leaves the port. The drain order
+  model checks these rules (Protocol models, section Drain order).
 * APB register file in the apb_clk domain, and the two crossings.
 
 Sizes

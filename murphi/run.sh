@@ -71,19 +71,21 @@ check() {
   echo "$name: PASS"
 }
 
-# A rule of the life cycle turned off must make the model fail, and with the
-# error that the rule is there to prevent.
+# A rule of a model turned off must make it fail, and with the error that
+# the rule is there to prevent.
 without() {
-  rule=$1
-  expected=$2
-  name=slice_lifecycle_without_$(echo "$rule" | tr 'A-Z' 'a-z')
-  if ! grep -q "^  $rule: true;" "$root/murphi/slice_lifecycle.m"; then
+  source=$1
+  rule=$2
+  expected=$3
+  shift 3
+  name=$(basename "$source" .m)_without_$(echo "$rule" | tr 'A-Z' 'a-z')
+  if ! grep -q "^  $rule: true;" "$source"; then
     echo "== $name"
     echo "$name: FAIL, the model has no rule $rule set to true" >&2
     return 1
   fi
-  sed -e "s/^  $rule: true;/  $rule: false;/" "$root/murphi/slice_lifecycle.m" >"$work/$name.m"
-  run "$name" "$work/$name.m" || return 1
+  sed -e "s/^  $rule: true;/  $rule: false;/" "$source" >"$work/$name.m"
+  run "$name" "$work/$name.m" "$@" || return 1
   if grep -q 'No error found' "$work/$name.log" || ! grep -qF "$expected" "$work/$name.log"; then
     echo "$name: FAIL, expected the error \"$expected\", see $work/$name.log" >&2
     return 1
@@ -107,14 +109,41 @@ pair() {
       "$root/murphi/slice_lifecycle.m"
 }
 
+# The drain order runs twice: the file's own script without RELEASE, and
+# a release run in which pair 1 sends no new data and no retransmission,
+# so that one RELEASE fits in the time. Each leaves out the cover points
+# that its script cannot reach. A deadlock shows as a calm cycle that
+# leaves the state as it was, so these runs detect stuttering.
+drain() {
+  sed -e '/^cover "abandon beat at the arbiter"/,/;$/d' "$root/murphi/drain_order.m"
+}
+
+drain_release() {
+  sed -e 's/^  PAIR_ONE_NEW_DATA: true;/  PAIR_ONE_NEW_DATA: false;/' \
+      -e 's/^  SCRIPT_LENGTH: .*/  SCRIPT_LENGTH: 4;/' \
+      -e 's/^  MAX_RELEASES: .*/  MAX_RELEASES: 1;/' \
+      -e '/^cover "two invalidates in the output stage"/,/;$/d' \
+      -e '/^cover "load request held by a message at the port"/,/;$/d' \
+      "$root/murphi/drain_order.m"
+}
+
+lifecycle="$root/murphi/slice_lifecycle.m"
 failed=0
-check slice_lifecycle "$root/murphi/slice_lifecycle.m" || failed=1
+check slice_lifecycle "$lifecycle" || failed=1
 pair >"$work/slice_lifecycle_pair.m"
 check slice_lifecycle_pair "$work/slice_lifecycle_pair.m" || failed=1
-without FLUSH_COUNT "dropping ended before the answers of an earlier reset" || failed=1
-without NEW_DATA_AFTER_LOST_INVALIDATE "soft bits of another transport block combined" || failed=1
-without LOAD_WAITS_OLDER_BLOCK "retransmission misses a drained transmission" || failed=1
-without SLICE_KEPT_UNTIL_DRAINED "retransmission misses a drained transmission" || failed=1
+without "$lifecycle" FLUSH_COUNT "dropping ended before the answers of an earlier reset" || failed=1
+without "$lifecycle" NEW_DATA_AFTER_LOST_INVALIDATE "soft bits of another transport block combined" || failed=1
+without "$lifecycle" LOAD_WAITS_OLDER_BLOCK "retransmission misses a drained transmission" || failed=1
+without "$lifecycle" SLICE_KEPT_UNTIL_DRAINED "retransmission misses a drained transmission" || failed=1
+drain >"$work/drain_order.m"
+check drain_order "$work/drain_order.m" --deadlock-detection stuttering || failed=1
+drain_release >"$work/drain_order_release.m"
+check drain_order_release "$work/drain_order_release.m" --deadlock-detection stuttering || failed=1
+without "$work/drain_order.m" ISSUED_FREES_BLOCKS "block named ahead of a block that became done earlier" \
+  --deadlock-detection stuttering || failed=1
+without "$work/drain_order.m" READY_BEHIND_KEEPS_AGE "block named ahead of a block that became done earlier" \
+  --deadlock-detection stuttering || failed=1
 check bank_rmw "$root/murphi/bank_rmw.m" || failed=1
 burst 1 >"$work/bank_rmw_burst16.m"
 check bank_rmw_burst16 "$work/bank_rmw_burst16.m" --set-capacity 2000000000 || failed=1

@@ -3,7 +3,7 @@
 // reports untouched becomes a plain write into its bank, and a touched word
 // moves to a read-modify-write slot. The write register drives its bank's
 // pins in the next cycle, so the decision asks for a bank that gets no command
-// from the combiner then, and the combiner holds back a load word there.
+// from the combiner then, and the combiner holds back a slot there.
 module slice_load_direct (
   input  logic             clk,
   input  logic             flush,

@@ -19,7 +19,11 @@ cell plan, made on its first layouts (17 groups in the slice and 30 at the
 top) before the plan was changed. Rows FX-1 to FX-10 are faults that a
 simulation of the top at its ports against the documents showed after
 release 1.4, with the tests that now cover them, and rows RW-1 to RW-4 are
-from a review of their fixes, made on the fixed RTL before its layout. The last column gives the
+from a review of their fixes, made on the fixed RTL before its layout.
+Rows RQ-1 to RQ-10 come from the mends of FX-9: a testbench case and a
+review of the drain's back-to-back messages and the span-row clear, then a
+review of the load slots beside the queue heads, each made on its RTL
+before the layout, and the models brought up to date. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -783,13 +787,20 @@ models. A test that has not been run says so.
        beats, ten rv-2 retransmissions of the aligned burst, and
        retransmissions at 8 lanes stall.
      - high
-     - None in this release. The slice turn for short blocks, the read-
-       modify-write slots for retransmissions and the 8-lane combiner
-       each need area that the slice's locked outline does not hold
-       (specification, section Throughput).
-     - make bench-throughput (throughput and combiner runs)
-     - fails, listed as pending: 0, 0 and 0 of 16 at 16 lanes; 0 and 11
-       of 16 in the combiner run at 8 lanes
+     - Mended in part (specification, section Throughput). A done block
+       clears only its span's rows and the drain names the next block
+       while one streams, so 96-beat blocks keep up. The load slots go to
+       the combiner beside the queue heads, so runs of retransmissions keep
+       up at 16 lanes and single ones at 8, and the slice lost 483 cells.
+       Not mended: 12-beat blocks (a slice's turn of about 79 cycles where
+       70 are allowed) and runs of retransmissions at 8 lanes (the rows
+       alone fill an 8-lane combiner).
+     - burst (one_block_accept_min16); make bench-throughput
+       (throughput and combiner runs)
+     - 0 of 16 before the mends. Now one-block 96 beats 16 at 16 and 8
+       lanes, ten rv-2 retransmissions 15 at 16 lanes, combiner run 15,
+       16 and 15 at 8 lanes (passes). Listed as pending: 12 beats 0 (limit
+       11) at both widths, ten rv-2 retransmissions 0 at 8 lanes
    * - FX-10
      - The slice control's comments said the clear runs on through the
        reset, and the flow constraints said the shift mode times scan_en
@@ -831,3 +842,87 @@ models. A test that has not been run says so.
      - The interface names the exception.
      - slice bench (release undrained)
      - pass
+   * - RQ-1
+     - With the next block named while one streams, a new-data block behind
+       its pair's pending invalidate was no candidate until the invalidate
+       left the port, so blocks done later were named first (seven done
+       blocks drained in the order 1 2 0 4 3 5 6).
+     - high
+     - Ready invalidates go into the output stage before the current
+       block's first word and count as issued there, and a block behind a
+       ready invalidate keeps its age.
+     - stalls (done blocks drained back to back); make model (drain order,
+       rule switches)
+     - failed before the fix; pass
+   * - RQ-2
+     - A store answering with an earlier, larger Ncb (LBRM changed) writes
+       prior words at or above W, which lie in no span, so the span-row
+       clear left them. The next block read stale words outside its span
+       and drained a word combined with them.
+     - high
+     - A prior word at or above W makes the clear after the block take
+       every row. The interface says the block's spans are then not
+       defined.
+     - slice bench, stacked run (prior words past a smaller W)
+     - failed before the fix (33 stale reads, one drain word, one short
+       clear); pass
+   * - RQ-3
+     - The slice bench's clear check and the retx load wait still expected
+       a 256-cycle clear after every done block.
+     - low
+     - Both follow the span-row rule. The load wait uses a block of 33 rows
+       so that the clear binds.
+     - slice bench (seeds 1 and 2); retx
+     - pass
+   * - RQ-4
+     - The column stage's reason for picking LLR payloads by the naming beat
+       rested on the 256-cycle clear.
+     - low
+     - The comment now rests on the slice's turn (last beat, reads, drain
+       at the port, clear).
+     - reading; a review monitor over 13 bench and throughput runs
+     - done; no two beats in a column named one slice
+   * - RQ-5
+     - The port register of the drain grew by 40 bits of message fields,
+       so the path from drain_ready and the hold enable's fan-out grew
+       (61.2 to 55.7 ps before layout, fan-out 80 to 120).
+     - medium
+     - Measured on the layout.
+     - top sign-off timing (so-8)
+     - see the sign-off record in README
+   * - RQ-6
+     - The slice life-cycle model treats the column and output stages as
+       one message, so it does not cover two block messages in flight.
+     - low
+     - A drain order model of three slices in two columns, cycle by cycle.
+     - make model (drain_order, drain_order_release)
+     - pass: 308,662 and 324,742 states; each of the two rules of RQ-1
+       off fails
+   * - RQ-7
+     - With the slots beside the queue heads, the sizes text, FX-9 and the
+       direct path's comment still described slots in the bank queues.
+     - low
+     - Text and comment follow the RTL.
+     - reading
+     - done
+   * - RQ-8
+     - The direct write's keep-off of both full slots' banks and the reserve
+       that holds back a slot had no test that fails when either is broken.
+     - low
+     - A directed slice bench case.
+     - slice bench (slot bank case)
+     - see the sign-off record in README
+   * - RQ-9
+     - With the faster slots the retx run was never paced and the errors
+       cuts found no held-off load beat, so both checks failed.
+     - low
+     - Twelve and nine rv2 blocks; the cuts use a retransmission whose
+       store answer starts 1,200 cycles late.
+     - retx; errors
+     - pass (paced 1,795 cycles; cuts after 200 and 335 to 350 beats)
+   * - RQ-10
+     - The bank model still had slot entries in the bank queues.
+     - low
+     - The model follows the RTL, with five new rule switches.
+     - make model (bank_rmw)
+     - pass: 77,830 states; each switch off fails

@@ -5,8 +5,9 @@ After release 1.4
 -----------------
 
 The commits after release 1.4 mend eight faults that a simulation of the
-top at its ports showed, and are not a release. The mended RTL is laid out
-again (slice-18, top-62), and its figures stand in the README.
+top at its ports showed and most of requirement 2's shortfalls, and are not
+a release. The mended RTL is laid out again (slice-21, top-66), and its
+figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only
   once its block's drain message has ended at the top's drain port.
@@ -22,13 +23,22 @@ again (slice-18, top-62), and its figures stand in the README.
 * After a core reset the core takes no settings request for 16 cycles, so
   STATUS and the counters never mix old and new bits.
 * The testbench judges requirement 2 for retransmissions as the
-  specification states it, and the cases that the design does not meet
-  (short transport blocks, runs of retransmissions, 8 combiner lanes) are
-  in ``make bench-throughput``, which fails.
+  specification states it.
+* A done block clears only the rows of its soft-bit span, and the drain
+  sends messages back to back, naming the next block while one streams,
+  so one-block transport blocks of 96 beats keep 16 of 16.
+* The slice's load slots go to the combiner beside the bank queue heads,
+  so runs of retransmissions keep 15 of 16 at 16 lanes and the combiner
+  run passes at 8 lanes. The slice is 483 cells smaller and one row
+  shorter (162.000 x 101.250 um).
+* What requirement 2 still misses (12-beat one-block transport blocks,
+  runs of retransmissions at 8 lanes) is in ``make bench-throughput``,
+  which fails.
 
-Each fault has a row in the design review (FX-1 to FX-10) and a test that
-fails on release 1.4. The top's size and its global route are worse than
-in 1.4 (README, and the run record of the faults at the ports).
+Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-10)
+and a test that fails without its fix. The top's size is worse than in 1.4
+(README, and the run records of the faults at the ports and of the
+requirement 2 mends).
 
 Weaknesses known after these commits, besides the open items of the README:
 
@@ -45,7 +55,13 @@ Weaknesses known after these commits, besides the open items of the README:
   mutation check take longer.
 * The span search for a block closed early takes m(m + 3) + 1 cycles for m
   rows, and its exactness rests on rows that fill in symbol order, which
-  the testbenches show but no proof does.
+  the testbenches show but no proof does. The clear after a done block now
+  rests on the same spans.
+* A store that answers with words at or above a block's W leaves that
+  block's spans undefined (interface, HARQ load). The slice then clears
+  every row, so later blocks are safe.
+* The drain arbiter's order rules are checked by a model of three slices
+  in two columns, not four.
 
 Release 1.4
 -----------

@@ -110,3 +110,9 @@ top-63,harq_buffer,ECO and GDS on slice-18 (one decoder for the invalidate hold-
 so-7-top,harq_buffer,whole sign-off with --record on top-63 (SIGNOFF FAIL: levels; size open),26.0,0.0,14.0,145 on 141 edges,0,not recorded,361772 (and 3876 spare cells),port_faults.rst
 so-7-slice,harq_slice,whole sign-off with --record on slice-18 (SIGNOFF OPEN: mutants 24 of 30; made again as so-7s after the top's size change and the span case),18.7,0.0,7.4,not run,0,6060,not recorded,port_faults.rst
 so-7s,harq_slice,whole sign-off with --record on slice-18 (SIGNOFF OPEN: mutants 25 of 30 with both benches),18.7,0.0,7.4,not run,0,6060,not recorded,port_faults.rst
+slice-19,harq_slice,GDS (drain messages back to back and span-row clear; first look),1.5 (signoff --only slack SS),not recorded,5.8 (signoff --only slack FF),not run,not run,not recorded,not recorded,requirement2.rst
+top-64,harq_buffer,ECO and GDS on slice-19 (slice clock pin min period -3.1 ps; size 42635; not kept),not recorded,not recorded,not recorded,not recorded,0 (router),not recorded,not recorded,requirement2.rst
+slice-20,harq_slice,GDS (drain order fix; prior words past W; repair aims at 15 ps),11.8 (signoff --only slack SS),not recorded,8.6 (signoff --only slack FF),not run,not run,not recorded,not recorded,requirement2.rst
+top-65,harq_buffer,ECO and GDS on slice-20 (size 43036; not kept),32.5 (signoff --only slack SS),not recorded,11.3 (signoff --only slack FF),not recorded,0 (router),not recorded,not recorded,requirement2.rst
+slice-21,harq_slice,GDS (load slots beside the queue heads; die 162.000 x 101.250 um; layout of so-8),23.7 (signoff --only slack SS),not recorded,4.7 (signoff --only slack FF),not run,0 (router),11325,40876,requirement2.rst
+top-66,harq_buffer,ECO and GDS on slice-21 (layout of so-8),26.5 (signoff --only slack SS),0.0,14.1 (signoff --only slack FF),39 on 38 edges,0 (router),140733,62118,requirement2.rst

@@ -1,0 +1,87 @@
+Requirement 2 mends (slice-19 to slice-21, top-64 to top-66)
+============================================================
+
+The simulation of the top at its ports after release 1.4 found requirement
+2 unmet for one-block transport blocks of 96 and 12 beats, for a run of
+retransmissions, and at 8 combiner lanes (review row FX-9). Three changes
+to the RTL mend most of it, each measured with ``make bench-throughput``
+before it was laid out, and the layouts below were made with ``make all``
+at four threads.
+
+Short blocks
+------------
+
+A 96-beat block held its slice about 460 cycles, where eight slices at two
+blocks every 102 cycles allow 408, and 248 of them were the clear of all
+256 rows. A done block now clears only the rows of its soft-bit span. With
+that alone the drain port bound next: a message started only after the
+previous one's last word had left the port, about 10 idle cycles for a
+slice in the west column, where two blocks and their invalidates need 98
+of every 102 cycles. The drain arbiter now names the next block while the
+current one streams, the columns keep the two messages in order, and each
+beat carries its message's fields through the output stage. State prints
+in a scratch copy of the RTL then gave a turn of about 190 cycles (set-up
+6, stream 113, span finish 10, done 58, clear 5).
+
+The testbench's new back-to-back case found that the arbiter named later
+blocks ahead of a new-data block behind its pair's pending invalidate
+(order 1 2 0 4 3 5 6 of seven done blocks, RQ-1), and a review found that
+prior words stored under a larger Ncb survive the short clear (RQ-2). Both
+were fixed before the layout, and each has a test that fails without its
+fix. A drain order model now covers two messages in flight.
+
+Runs of retransmissions
+-----------------------
+
+A prior word that meets a written word took a read-modify-write slot for
+four cycles, because its entry went through its bank queue, so the two
+slots took a word in two cycles and the loads fell further behind the rows
+with every block. The combiner's arbiter now sees the slots beside the
+queue heads, and a slot turns over every two cycles. This also removed the
+load entries from the queues, so the slice lost 483 cells.
+
+==========================================  ===========  ===========
+Figure (limit), 16 lanes / 8 lanes          Before       After
+==========================================  ===========  ===========
+one-block 96 beats (15)                     0 / 0        16 / 16
+one-block 12 beats (11)                     0 / 0        0 / 0
+ten rv-2 retransmissions of the burst (15)  0 / 0        15 / 0
+E twice Ncb at rv 2, combiner run (15)      - / 0        - / 15
+aligned burst at rv 2, combiner run (15)    - / 11       - / 15
+==========================================  ===========  ===========
+
+Two misses remain. A 12-beat block turns its slice in about 79 cycles
+(set-up 7, stream 34, span finish 10, done 17 to 23, clear 1, and 8 to 12
+cycles free while its end at the port travels to the allocator), where 70
+are allowed. At 8 lanes the rows of a retransmission alone fill the
+combiner, so prior words that arrive after their rows cannot keep up.
+
+Layouts
+-------
+
+slice-19 and top-64 (62f1972) were a first look: the slice's own sign-off
+read +1.5 ps of setup, but the top read each slice's clock pin against the
+minimum period of its Liberty view::
+
+  fail min_period/func/SS: -0.003084 ns (at least 0), u_slice0/clk; 8 of 8 endpoints miss
+
+The slice's repair after the clock tree now aims at 15 ps of setup
+(slice-20: +11.8 ps at sign-off, and the top's slack check passed). The
+top's size check read 42,635 and then 43,036 logic cells on one RTL with
+other slice views. slice-21 and top-66 (f710bda) are the layouts of sign-off run so-8; the later
+comment-only change gave the same synthesized netlist, so the flow skipped
+every later stage. The smaller slice came out one row shorter, 162.000 x 101.250 um, and
+the top's global route fell from 145 tracks over capacity on 141 edges
+(top-63) to 39 on 38, with one edge short of tracks at a channel mouth.
+
+==========================  ============  ============  ============
+Figure                      slice-18      slice-20      slice-21
+==========================  ============  ============  ============
+setup at sign-off (SS)      +18.7 ps      +11.8 ps      +23.7 ps
+hold at sign-off (FF)       +7.4 ps       +8.6 ps       +4.7 ps
+cells with scan, um2        5,352.6       5,361.5       5,322.9
+==========================  ============  ============  ============
+
+The slack figures of slice-20 and slice-21 come from ``signoff run
+--only slack``; those of so-8 are in the README. The top's own size check
+stays open (42,775 at top-66 against 42,000).

@@ -27,7 +27,10 @@ bank_rmw_burst8        aligned burst, 8       539         29 s         pass
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
 compiled with ``gcc -O2 -mcx16``. The whole target took 8 min 58 s, about a
-quarter of it in compiling the verifiers. The drain order runs add about
+quarter of it in compiling the verifiers, with the bank model as it was
+before the slots moved beside the queue heads. The bank rows above are from
+runs of the bank model alone after that change (97 s with compiling); the
+whole target has not been run again since. The drain order runs add about
 80 s, half of it in compiling their four verifiers. The target includes one
 run for each of the flush count, the lost-invalidate set, the load's wait
 for older blocks, the allocator's hold on a slice until its drain message

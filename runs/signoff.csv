@@ -4,51 +4,53 @@ harq_buffer,bench_burst_repeat_accept_min16,16
 harq_buffer,bench_burst_retx_accept_bound16,6.28
 harq_buffer,bench_burst_retx_accept_mean16,16
 harq_buffer,bench_burst_retx_accept_min16,16
-harq_buffer,bench_cycles,10066
-harq_buffer,bench_filler_accept_min16,15
+harq_buffer,bench_cycles,10024
+harq_buffer,bench_filler_accept_min16,16
 harq_buffer,bench_late_grant_accept_min16,16
 harq_buffer,bench_llr_accept_min16,16
+harq_buffer,bench_one_block_accept_min16,16
 harq_buffer,bench_read_latency_max,10
 harq_buffer,bench_retx_accept_bound16,11.36
-harq_buffer,bench_retx_accept_mean16,13.76
+harq_buffer,bench_retx_accept_mean16,14.57
 harq_buffer,bench_retx_accept_min16,0
-harq_buffer,bench_retx_paced_mean16,11.4
-harq_buffer,cell_area_um2,10538
-harq_buffer,core_area_um2,198985
-harq_buffer,die_area_um2,201305
+harq_buffer,bench_retx_paced_mean16,12.36
+harq_buffer,cell_area_um2,10668.3
+harq_buffer,core_area_um2,198151
+harq_buffer,die_area_um2,200467
 harq_buffer,excepted_endpoints,1168
 harq_buffer,exceptions,20
-harq_buffer,hold_slack_ns,0.013958
+harq_buffer,hold_slack_ns,0.014076
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,344.849
-harq_buffer,setup_slack_ns,0.02597
-harq_buffer,synth_cells,43453
-harq_buffer,timed_endpoints,64264
-harq_buffer,wire_length_um,1.27211e+06
+harq_buffer,power_mw,343.621
+harq_buffer,setup_slack_ns,0.026461
+harq_buffer,synth_cells,44074
+harq_buffer,timed_endpoints,64632
+harq_buffer,wire_length_um,1.28218e+06
 harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_bound16,6.28
 harq_slice,bench_burst_retx_accept_mean16,16
 harq_slice,bench_burst_retx_accept_min16,16
-harq_slice,bench_cycles,10066
-harq_slice,bench_filler_accept_min16,15
+harq_slice,bench_cycles,10024
+harq_slice,bench_filler_accept_min16,16
 harq_slice,bench_late_grant_accept_min16,16
 harq_slice,bench_llr_accept_min16,16
+harq_slice,bench_one_block_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
-harq_slice,bench_retx_accept_mean16,13.76
+harq_slice,bench_retx_accept_mean16,14.57
 harq_slice,bench_retx_accept_min16,0
-harq_slice,bench_retx_paced_mean16,11.4
-harq_slice,cell_area_um2,6059.68
-harq_slice,core_area_um2,15924.6
-harq_slice,die_area_um2,16490.1
+harq_slice,bench_retx_paced_mean16,12.36
+harq_slice,cell_area_um2,5926.26
+harq_slice,core_area_um2,15838.5
+harq_slice,die_area_um2,16402.5
 harq_slice,excepted_endpoints,0
 harq_slice,exceptions,4
-harq_slice,hold_slack_ns,0.007429
+harq_slice,hold_slack_ns,0.0047
 harq_slice,period_ns,0.943
-harq_slice,power_mw,40.0637
-harq_slice,setup_slack_ns,0.018709
-harq_slice,synth_cells,34696
-harq_slice,timed_endpoints,27734
-harq_slice,wire_length_um,353052
+harq_slice,power_mw,39.92
+harq_slice,setup_slack_ns,0.023651
+harq_slice,synth_cells,34342
+harq_slice,timed_endpoints,27758
+harq_slice,wire_length_um,345037

@@ -1304,7 +1304,12 @@ of the slice ports gives for the soft-bit span that the slice reports), the
 Ncb 1,800) against the reference functions of the top's testbench. The
 blocks are new data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
 retransmissions at Qm 8 and 2 whose prior words come before, beside and after
-the LLRs, and a forced release during the set-up. A third run
+the LLRs, and a forced release during the set-up. Twelve further blocks at
+Qm 8 (rv 2, E 1,096) hold the load back until the last row's final word is on
+its way to the combiner, so that this word waits in a read-modify-write slot
+with the other slot full or free while the untouched word 19 in its bank heads
+the direct queue, and a direct write that met the slot's read would be seen in
+the read and drain of word 12. A third run
 (``+case=stacked``) sets E/Qm to Ncb − F' at Qm 8, so that all eight rows
 walk the same positions and each word takes eight read-modify-writes in turn.
 Its blocks are new data and retransmissions at Ncb 1,617, 928 and 1,800, set

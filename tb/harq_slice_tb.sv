@@ -472,9 +472,13 @@ module harq_slice_tb;
   endtask
 
   // LLR beats up to llr_stop and load beats up to load_stop, side by side
-  task automatic send_streams(int llr_stop, int load_stop, bit last_at_stop);
+  // At full rate both streams offer a beat in every cycle. Load beat pause_at waits pause cycles after the one before.
+  task automatic send_streams(int llr_stop, int load_stop, bit last_at_stop, bit full_rate = 0, int pause_at = 0,
+                              int pause = 0);
+    int waited;
+    waited = 0;
     while (llr_next < llr_stop || load_next < load_stop) begin
-      if (!llr_valid && llr_next < llr_stop && random_below(4) != 0) begin
+      if (!llr_valid && llr_next < llr_stop && (full_rate || random_below(4) != 0)) begin
         llr_valid = 1;
         for (int lane = 0; lane < LANES; lane++)
           if (LANES*llr_next + lane < block_received) begin
@@ -483,7 +487,8 @@ module harq_slice_tb;
           end
         llr_close = (block_received < block_length) && (llr_next == llr_beats - 1);
       end
-      if (!load_valid && load_next < load_stop && random_below(3) != 0) begin
+      if (!load_valid && load_next < load_stop && (load_next != pause_at || waited >= pause)
+          && (full_rate || random_below(3) != 0)) begin
         load_valid = 1;
         load_empty = load_empty_beat;
         load_addr = 11'(load_order[load_next]);
@@ -491,6 +496,7 @@ module harq_slice_tb;
         load_last = last_at_stop && (load_next == load_stop - 1);
       end
       @(negedge clk);
+      waited++;
       if (llr_fired) begin
         llr_valid = 0;
         llr_mask = '0;
@@ -505,6 +511,7 @@ module harq_slice_tb;
         load_addr = '0;
         load_data = '0;
         load_next++;
+        waited = 0;
       end
     end
   endtask
@@ -556,6 +563,18 @@ module harq_slice_tb;
     end
   endtask
 
+  // Done: reads beside the drain, then the clear
+  task automatic finish_block();
+    while (!done_seen)
+      @(negedge clk);
+    read_block();
+    while (block_open)
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+    read_word(0, 0, 1);
+  endtask
+
   task automatic run_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
                            bit zero_repeats = 0, int tbs = 256, int received = -1);
     prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received);
@@ -572,18 +591,7 @@ module harq_slice_tb;
       send_streams(llr_beats, (load_kind == LOAD_EMPTY) ? 1 : (3 * load_order.size()) / 4, load_kind == LOAD_EMPTY);
       send_streams(llr_beats, load_order.size(), 1);
     end
-
-    // Done: reads beside the drain
-    while (!done_seen)
-      @(negedge clk);
-    read_block();
-    while (block_open)
-      @(negedge clk);
-
-    // Clear
-    repeat (4)
-      @(negedge clk);
-    read_word(0, 0, 1);
+    finish_block();
   endtask
 
   // A block released in its set-up with prior words just taken
@@ -641,6 +649,38 @@ module harq_slice_tb;
     if (!load_outside)
       fail("the retransmission at W 24 loaded no word at or above W");
     run_block(2, 480, 0, LOAD_NONE);
+  endtask
+
+  // Load slots beside direct writes
+  // Rv 2 at Qm 8 and E 1,096 ends the last row at position 195 in word 12, just ahead of the filler words 13 to
+  // 17, and no row reaches words 19 to 55. The row's last word leaves for the combiner some ten cycles after the
+  // last LLR beat. We hold the load at word 12 until then, so that word 12 waits in a slot while the row's
+  // read-modify-write of it is in flight, with word 18 (behind the frontier) in the other slot or already gone.
+  // Word 19, untouched and in the bank of word 12, follows after gap cycles. Its direct write must not reach the
+  // bank in the cycle of the slot's read, or word 12 loses the row's last LLRs.
+  task automatic run_slot_banks(int wait_cycles, int gap);
+    int length;
+    int x;
+    int hold;
+    length = 1096;
+    for (int w = 0; w < WORDS_MAX; w++) begin
+      prior_held[w] = (w >= 2 && w <= 60);
+      prior_word[w] = random_word();
+    end
+    prepare_block(8, length, 2, LOAD_PRIOR);
+    x = llr_position(block, length, length - 1) / WORD_LLRS;
+    hold = 0;
+    while (load_order[hold] != x)
+      hold++;
+    start_block(LOAD_PRIOR);
+    send_streams(llr_beats, hold, 0, 1);
+    repeat (wait_cycles)
+      @(negedge clk);
+    if (verbose)
+      $display("harq_slice_tb: cycle %0d, load at word %0d, %0d cycles after the LLRs, gap %0d", cycle, x,
+               wait_cycles, gap);
+    send_streams(llr_beats, load_order.size(), 1, 1, hold + 2, gap + 1);
+    finish_block();
   endtask
 
   // Eight rows on one position
@@ -735,6 +775,9 @@ module harq_slice_tb;
       run_block(4, 800, 1, LOAD_NONE);
       run_block(2, 1200, 2, LOAD_PRIOR);
       run_span_cases();
+      for (int gap = 0; gap < 4; gap++)
+        for (int wait_cycles = 12 - gap; wait_cycles < 15 - gap; wait_cycles++)
+          run_slot_banks(wait_cycles, gap);
       release_undrained();
     end
 

@@ -259,15 +259,8 @@ cells, whose three dividers and reciprocal products finish a header within
 two-entry clock-gated stages of the LLR, load and drain buses and the read
 multiplexers. The top has 14,375 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000. The build gave 41,417 at top-60, and the mends after
-release 1.4 brought it to 42,177 at top-63, over the limit (run record of
-the faults at the ports). Each attempt has a run
-record: the free register policy (2,187 fewer at top-48), the clock-gated
-elastic stages (55,329 to 48,356 at synthesis, 47,645 at top-52) and a
-shorter FIFO, which was not made at first. The fourth attempt, clock gates
-for the registers held by an enable, the 26-beat FIFO, the settings
-without column copies and the stored complements, took the top from
-47,645 to 41,701.
+the locked 28,000, and reads 42,775 at top-66, over the limit. The run
+records give each reduction that was tried and what it saved.
 
 .. include:: generated/sizes.rst
 
@@ -735,31 +728,25 @@ holding ``drain_ready`` low for long.
 
 Short blocks. A block holds its slice through its set-up, stream, span
 finish, the decoder's reads and the drain, the clear of its span's rows,
-and the trip of its end at the drain port back to the allocator. Two
-changes keep short blocks going. The clear takes only the rows of the
-block's soft-bit span, so a 96-beat block at rv0 (48 words) clears in 6
-cycles instead of 256, and the drain arbiter names the next block while the
-current one streams, so that drain messages follow each other with no idle
-cycle. Without the second, a message started only after the previous one's
-last word had left the port, about 10 idle cycles for a slice in the west
-column, and at 96 beats two blocks and their two invalidates need 98 of
-every 102 cycles of the port. For one-block transport blocks of 96 beats on
-both codewords (TBS 8,424, four layers, G 768) the burst run then reads 16
-of 16 at 16 and at 8 lanes. A block there holds its slice about 190 cycles
-(set-up 6, stream 113, span finish 10, done 58, clear 5), against about 408
-that eight slices allow at two blocks every 102 cycles.
+and the trip of its end at the drain port back to the allocator. The clear
+takes only the rows of the block's soft-bit span, so a 96-beat block at
+rv0 (48 words) clears in 6 cycles instead of 256. The drain arbiter names
+the next block while the current one streams, so drain messages follow
+each other with no idle cycle, which short blocks need: at 96 beats two
+blocks and their two invalidates take 98 of every 102 cycles of the port.
+For one-block transport blocks of 96 beats on both codewords (TBS 8,424,
+four layers, G 768) the burst run reads 16 of 16 at 16 and at 8 lanes. A
+block there holds its slice about 190 cycles (set-up 6, stream 113, span
+finish 10, done 58, clear 5), against about 408 that eight slices allow at
+two blocks every 102 cycles.
 
-Requirement 2 is still not met for one-block transport blocks of 12 beats
-(G 96): the throughput run reads 0 of 16 in the worst window, with means of
+Requirement 2 is not met for one-block transport blocks of 12 beats (G
+96): the throughput run reads 0 of 16 in the worst window, with means of
 10.4 and 10.2 beats in 16 against the parser's limit of 11. Such a block
 turns its slice in about 79 cycles (set-up 7, stream 34, span finish 10,
-done 17 to 23, clear 1, and 8 to 12 cycles free before the next grant while
-its end at the port travels to the allocator and the grant back), where
-two blocks every 17.4 cycles on eight slices allow 70. These turns were
-measured with state prints in a scratch copy of the RTL. Cutting the last 9
-cycles would need a slice to take its next block before the allocator has
-seen its drain end, which the rules of Requests that meet forbid, or a
-shorter stream or span finish pipeline.
+done 17 to 23, clear 1, and 8 to 12 cycles free before the next grant
+while its end at the port travels to the allocator and the grant back),
+where two blocks every 17.4 cycles on eight slices allow 70.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra
@@ -784,13 +771,11 @@ against it.
 
 Once a run of retransmissions lets the load fall behind the rows, every
 later prior word meets a written word and takes a read-modify-write slot,
-so the slots must take a word a cycle, the load port's rate. They do since
-the combiner's arbiter sees them beside the queue heads. When a slot's
-entry went through its bank queue, a slot was held about four cycles and
-the slots took one word in two. The loads then fell further behind, every
-slice ended up waiting for its load, and ten rv-2 retransmissions of the
-aligned burst after ten new-data ones (S 512, so the bound is 16) gave 0
-of 16. They now give 15 of 16 at 16 lanes (the throughput run).
+so the slots must take a prior word every cycle, the load port's rate. The
+combiner's arbiter sees the two slots beside the bank queue heads, and each
+slot turns over in two cycles, so the loads keep up with the rows at 16
+lanes. Ten rv-2 retransmissions of the aligned burst after ten new-data
+ones (S 512, so the bound is 16) keep 15 of 16 in the throughput run.
 
 At 8 combiner lanes a combined word takes the combiner two cycles, so the
 rows of a retransmission alone, half a word a cycle, keep it busy, and a

@@ -85,3 +85,25 @@ cells with scan, um2        5,352.6       5,361.5       5,322.9
 The slack figures of slice-20 and slice-21 come from ``signoff run
 --only slack``; those of so-8 are in the README. The top's own size check
 stays open (42,775 at top-66 against 42,000).
+
+Project checks on slice-21 and top-66
+-------------------------------------
+
+Run so-8p took the project's own checks on the build of so-8, at commit
+901e805, whose later commits change no layout input. ``make
+check-floorplan`` passed 19 and 20 items (slice utilization 52.1%, 32 and
+59 spare groups, farthest control register 16.8 and 17.8 um), ``make
+slvt-share`` read 0%, ``make cell-counts`` passed (34,342 and 44,074
+synthesized cells, 358,403 placed logic instances and 3,780 spare cells),
+``make scan-shift`` shifted 12 and 123 chains (longest 550), and ``make
+test-withdrawn`` stopped at the missing macro, as it must. The flat timing
+passed::
+
+  func slow setup: u_slice4/u_steer.g_row[0].s2_count[0]$_DFF_P_ -> u_slice4/u_position.distance[14]$_DFF_P_, slack 21.0
+  func fast hold:  u_slice4/u_track.wrapped[1]$_DFFE_PP_ -> u_slice4/u_track.start_word[31]$_DFFE_PP_, slack 8.7
+  FLAT TIMING PASS
+
+Run tp-9 is ``make bench-throughput`` at the same commit. It gives the
+figures of the table above, with 12-beat blocks at 0 and, at 8 lanes, the
+ten retransmissions at 0. The hand-off folder and ``make power`` were not
+run on these layouts.

@@ -116,3 +116,5 @@ slice-20,harq_slice,GDS (drain order fix; prior words past W; repair aims at 15 
 top-65,harq_buffer,ECO and GDS on slice-20 (size 43036; not kept),32.5 (signoff --only slack SS),not recorded,11.3 (signoff --only slack FF),not recorded,0 (router),not recorded,not recorded,requirement2.rst
 slice-21,harq_slice,GDS (load slots beside the queue heads; die 162.000 x 101.250 um; layout of so-8),23.7 (signoff --only slack SS),not recorded,4.7 (signoff --only slack FF),not run,0 (router),11325,40876,requirement2.rst
 top-66,harq_buffer,ECO and GDS on slice-21 (layout of so-8),26.5 (signoff --only slack SS),0.0,14.1 (signoff --only slack FF),39 on 38 edges,0 (router),140733,62118,requirement2.rst
+so-8-slice,harq_slice,whole sign-off with --record on slice-21 (SIGNOFF OPEN: mutants 25 of 30),23.7,0.0,4.7,not run,0,not recorded,not recorded,requirement2.rst
+so-8-top,harq_buffer,whole sign-off with --record on top-66 (SIGNOFF OPEN: size 42775; levels),26.5,0.0,14.1,39 on 38 edges,0,not recorded,358403 (and 3780 spare cells),requirement2.rst

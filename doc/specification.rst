@@ -268,8 +268,8 @@ COMBINE_LANES stays at 16. At 8 lanes the twelve sign-off runs pass
 (``make bench BENCH_LANES=8``), and so does the combiner run: the aligned
 burst at rv 2 and retransmissions with E twice Ncb reach 15 of 16, as new
 data does. An 8-lane combiner finishes one read-modify-write every two
-cycles, which is all that one stream at 16 beats in 16 fills, so a run of
-retransmissions whose loads fall behind the rows stalls (0 of 16 for ten
+cycles, so a run of retransmissions whose prior words arrive after their
+rows takes its loads at half a word a cycle and stalls (0 of 16 for ten
 rv-2 retransmissions of the aligned burst, section Throughput). The first synthesis gave 31,681 cells
 at 16 lanes and 30,101 at 8, so the lane count moves the slice by only 5%.
 
@@ -777,14 +777,21 @@ slot turns over in two cycles, so the loads keep up with the rows at 16
 lanes. Ten rv-2 retransmissions of the aligned burst after ten new-data
 ones (S 512, so the bound is 16) keep 15 of 16 in the throughput run.
 
-At 8 combiner lanes a combined word takes the combiner two cycles, so the
-rows of a retransmission alone, half a word a cycle, keep it busy, and a
-prior word that arrives after its rows cannot be combined at the stream's
-rate. A run of retransmissions whose loads fall behind the rows therefore
-stalls at 8 lanes (the same ten rv-2 retransmissions give 0 of 16 there),
-while single retransmissions whose loads keep ahead (E twice Ncb at rv 2,
-and the aligned burst at rv 2 after rv 0, both 15 of 16 in the combiner
-run) meet requirement 2.
+At 8 combiner lanes a combined word takes the combiner two cycles. During
+a block's stream its own rows fill about 1,024 of the 1,085 cycles, so the
+load slots of the first retransmission hardly reach the combiner and its
+load of 512 words takes about 1,950 cycles. The store answers requests in
+order, so every later block's prior words arrive after their rows, and each
+takes a slot for two combiner cycles. A load of 512 words then takes about
+1,020 cycles, half a word a cycle on the load port where both codewords
+need 0.94 at 15 of 16. The loads fall about 1,000 cycles further behind
+with each pair of blocks until the slices hold only blocks that wait for
+their loads, and ten rv-2 retransmissions of the aligned burst give 0 of 16
+at 8 lanes. Taking late prior words at a word a cycle would need eight more
+lanes on the slot path, about what 16 lanes cost. Single retransmissions
+whose loads keep ahead (E twice Ncb at rv 2, and the aligned burst at rv 2
+after rv 0, both 15 of 16 in the combiner run) meet requirement 2 at 8
+lanes.
 
 Requirement 2 holds for retransmissions where 2/(S0/E0 + S1/E1) is 16 or
 more. Below that, each stream keeps at least 15/16 of that bound on average

@@ -107,3 +107,36 @@ Run tp-9 is ``make bench-throughput`` at the same commit. It gives the
 figures of the table above, with 12-beat blocks at 0 and, at 8 lanes, the
 ten retransmissions at 0. The hand-off folder and ``make power`` were not
 run on these layouts.
+
+Retransmissions at 8 lanes
+--------------------------
+
+The cause of the 8-lane miss was measured with per-block cycle counters in
+a scratch copy of the slice, running the throughput run (seed 13). The
+first block of codeword 0 starts its load 3 cycles before its first beat,
+but its rows' combines fill about 1,024 of its 1,085 stream cycles, so its
+slots hardly get the combiner, ``load_ready`` is low on 1,434 cycles and
+its load of 512 words takes 1,945 cycles. The store answers in order, so
+codeword 1's first load starts when that one ends, after its stream, and
+from then on every prior word arrives after its row:
+
+=============================  ============  ============  ============
+Per block                      8 lanes,      8 lanes,      16 lanes,
+                               first block   later blocks  later blocks
+=============================  ============  ============  ============
+rows meeting a loaded word     64            0             0
+rows over an unloaded word     448           512           512
+late prior words (slots)       448           512           512
+prior words written directly   64            0             0
+cycles of one load answer      1,945         1,018         511
+=============================  ============  ============  ============
+
+At 8 lanes the load port then gives half a word a cycle where both
+codewords need 0.94, and the lag grew from about 1,950 to about 6,100
+cycles over the run. Three cures were tried in the scratch copy and none
+was kept. Writing a row word over an unloaded full word without a read
+took the stalls inside each block from 62 cycles to 0, but the loads were
+as slow and the figure stayed 0 (means 11.1 and 12.0). Slots that take a
+word a cycle, a timing model only with wrong sums, gave 14, and 14 again
+with the row writes added. Starting the load earlier is not possible, as
+the request leaves 5 cycles after the block starts. The miss stays listed.

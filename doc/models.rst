@@ -646,7 +646,7 @@ depends on:
 Part              State in the model
 ================  ============================================================
 drain arbiter     pending and issued invalidates, the held-back pairs, and
-                  for each slice owed, behind, at_port, ended_q, drained and
+                  for each slice owed, behind, at_port, drained and
                   done_before, the age matrix, the current block with its
                   started flag, the next block, the block table
 output stage      two entries, each an invalidate or a word with its slice

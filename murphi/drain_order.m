@@ -129,7 +129,6 @@ var
   owed: array [slice_t] of boolean;
   behind: array [slice_t] of boolean;
   at_port: array [slice_t] of boolean;
-  ended_q: array [slice_t] of boolean;
   drained: array [slice_t] of boolean;
   done_before: array [slice_t] of boolean;
   older: array [slice_t] of array [slice_t] of boolean;
@@ -623,8 +622,7 @@ begin
     if !owed[s] then behind[s] := false; end;
     at_port[s] := (at_port[s] | (chain_end & !arriving.abandon & current_slice = s))
                 & !(sent_block_last & port.slice = s);
-    drained[s] := ended_q[s] | dropped[s];
-    ended_q[s] := ended[s];
+    drained[s] := ended[s] | dropped[s];
   end;
 
   -- Age matrix, and the model's own record of which block became done first
@@ -886,7 +884,6 @@ begin
     owed[s] := false;
     behind[s] := false;
     at_port[s] := false;
-    ended_q[s] := false;
     drained[s] := false;
     done_before[s] := false;
     for i: slice_t do

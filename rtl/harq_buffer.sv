@@ -575,6 +575,8 @@ module harq_buffer
   logic                            descriptor_valid;
   logic [2:0]                      descriptor_slice;
   logic                            descriptor_pop;
+  logic                            descriptor_entering;
+  logic [2:0]                      descriptor_entering_slice;
   logic [SLICES-1:0][ADDR_W-1:0]   st_span_first;
   logic [SLICES-1:0][COUNT_W-1:0]  st_span_count;
   logic [SLICES-1:0][ADDR_W-1:0]   st_wspan_first;
@@ -591,7 +593,9 @@ module harq_buffer
     .done(east_done),
     .descriptor_valid(descriptor_valid),
     .descriptor_slice(descriptor_slice),
-    .descriptor_pop(descriptor_pop)
+    .descriptor_pop(descriptor_pop),
+    .entering(descriptor_entering),
+    .entering_slice(descriptor_entering_slice)
   );
 
   top_desc u_desc (
@@ -602,6 +606,8 @@ module harq_buffer
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
     .head_pop(descriptor_pop),
+    .entering(descriptor_entering),
+    .entering_slice(descriptor_entering_slice),
     .table_cw(table_cw),
     .table_proc(table_proc),
     .table_block(table_block),

@@ -89,11 +89,12 @@ module harq_slice #(
   logic [7:0] clear_addr;
   logic       in_setup;
   logic       in_busy;
-  logic       in_finish;
+  logic       finishing;
   logic       in_done;
   logic       setup_done;
   logic       combine_idle;
-  logic       finish_done;
+  logic       span_go;
+  logic       span_done;
   logic       read_last_seen;
   logic       drain_last_seen;
   logic       close_seen;
@@ -113,7 +114,7 @@ module harq_slice #(
     .blk_release(blk_release),
     .setup_done(setup_done),
     .combine_idle(combine_idle),
-    .finish_done(finish_done),
+    .span_done(span_done),
     .read_last_seen(read_last_seen),
     .drain_last_seen(drain_last_seen),
     .drain_open(drain_open),
@@ -130,7 +131,7 @@ module harq_slice #(
     .clear_addr(clear_addr),
     .in_setup(in_setup),
     .in_busy(in_busy),
-    .in_finish(in_finish),
+    .finishing(finishing),
     .in_done(in_done),
     .readable(readable),
     .st_free(st_free),
@@ -607,14 +608,20 @@ module harq_slice #(
     .idle(combine_pipe_idle)
   );
 
+  // The span unit starts once the rows and the load have ended, ahead of
+  // the combiner's last words
   always_ff @(posedge clk) begin
     if (flush) begin
-      combine_idle <= 1'b0;
+      span_go <= 1'b0;
     end else begin
-      combine_idle <= in_busy && ended && steer_empty && position_empty && (&row_empty) && spare_empty
-                      && load_done && direct_empty && slots_empty && (&queue_empty) && combine_pipe_idle;
+      span_go <= in_busy && ended && steer_empty && position_empty && load_done;
     end
   end
+
+  // Every term is a flop or a compare of a few, so the state takes the AND
+  // in the same cycle
+  assign combine_idle = span_go && (&row_empty) && spare_empty && direct_empty && slots_empty && (&queue_empty)
+                        && combine_pipe_idle;
 
   // Banks
   logic [7:0]  read_hit;
@@ -674,7 +681,7 @@ module harq_slice #(
     .clk(clk),
     .flush(flush),
     .scan_en(scan_en),
-    .start(finish_done),
+    .start(finishing),
     .span_first(st_wspan_first),
     .span_count(st_wspan_count),
     .nwords(nwords),
@@ -723,8 +730,8 @@ module harq_slice #(
     .entry_valid(s4_entry_valid),
     .load_word(load_transfer && !load_empty),
     .load_addr(load_addr),
-    .finish(in_finish),
-    .finish_done(finish_done),
+    .finish(span_go),
+    .finished(span_done),
     .wspan_first(st_wspan_first),
     .wspan_count(st_wspan_count),
     .span_first(st_span_first),

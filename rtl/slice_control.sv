@@ -1,9 +1,10 @@
-// Slice life cycle: clear, free, set-up, combine, span finish and done. The
-// banks are written with zero at word 0 while the core reset is held, and
-// the clear of all 256 rows runs after the reset ends. A done block clears
-// only the rows of its soft-bit span. A forced release flushes every
-// pipeline and clears all rows, but waits for a drain message whose first
-// word has left the slice to end with drain_last.
+// Slice life cycle: clear, free, set-up, combine and done. A block is done
+// once the combiner is idle and the span unit, which works while the last
+// words are combined, has finished. The banks are written with zero at word
+// 0 while the core reset is held, and the clear of all 256 rows runs after
+// the reset ends. A done block clears only the rows of its soft-bit span. A
+// forced release flushes every pipeline and clears all rows, but waits for a
+// drain message whose first word has left the slice to end with drain_last.
 module slice_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -11,7 +12,7 @@ module slice_control (
   input  logic       blk_release,
   input  logic       setup_done,
   input  logic       combine_idle,
-  input  logic       finish_done,
+  input  logic       span_done,
   input  logic       read_last_seen,
   input  logic       drain_last_seen,
   input  logic       drain_open,
@@ -28,7 +29,7 @@ module slice_control (
   output logic [7:0] clear_addr,
   output logic       in_setup,
   output logic       in_busy,
-  output logic       in_finish,
+  output logic       finishing,
   output logic       in_done,
   output logic       readable,
   output logic       st_free,
@@ -42,8 +43,7 @@ module slice_control (
     FREE   = 3'd1,
     SETUP  = 3'd2,
     BUSY   = 3'd3,
-    FINISH = 3'd4,
-    DONE   = 3'd5
+    DONE   = 3'd4
   } state_t;
 
   logic       reset_stage1;
@@ -139,12 +139,7 @@ module slice_control (
         end
       end
       BUSY: begin
-        if (combine_idle) begin
-          state_next = FINISH;
-        end
-      end
-      FINISH: begin
-        if (finish_done) begin
+        if (combine_idle && span_done) begin
           state_next = DONE;
         end
       end
@@ -178,7 +173,7 @@ module slice_control (
     end else begin
       st_free <= (state_next == FREE);
       st_done <= (state_next == DONE);
-      st_busy <= (state_next == SETUP) || (state_next == BUSY) || (state_next == FINISH);
+      st_busy <= (state_next == SETUP) || (state_next == BUSY);
       if (state_next == CLEAR) begin
         read_done <= 1'b0;
         drain_done <= 1'b0;
@@ -200,7 +195,7 @@ module slice_control (
   assign start = (state == FREE) && blk_valid && !flush && !release_q;
   assign in_setup = (state == SETUP);
   assign in_busy = (state == BUSY);
-  assign in_finish = (state == FINISH);
+  assign finishing = in_busy && (state_next == DONE);
   assign in_done = (state == DONE);
   assign readable = in_done && !release_pending;
 

@@ -1,10 +1,12 @@
 // Span tracking. We follow the highest row, its count and the loaded words,
-// and once the block is combined a short sequence turns them into the written
-// span and the soft-bit span, each the complement of the longest circular run
-// of words outside its set. The rows' ranges come from the start words and
-// current ranks that the load tracker and the position stage keep. A block
-// closed early leaves a gap after each row, so for it we try the run after
-// every row's last word against every row's range, one row a cycle.
+// and once the last LLR has passed the position stage and the load has ended
+// a short sequence turns them into the written span and the soft-bit span,
+// each the complement of the longest circular run of words outside its set.
+// The sequence runs while the combiner writes the block's last words. The
+// rows' ranges come from the start words and current ranks that the load
+// tracker and the position stage keep. A block closed early leaves a gap
+// after each row, so for it we try the run after every row's last word
+// against every row's range, one row a cycle.
 module slice_span (
   input  logic                  clk,
   input  logic                  flush,
@@ -25,7 +27,7 @@ module slice_span (
   input  logic                  load_word,
   input  logic [10:0]           load_addr,
   input  logic                  finish,
-  output logic                  finish_done,
+  output logic                  finished,
   output logic [10:0]           wspan_first,
   output logic [11:0]           wspan_count,
   output logic [10:0]           span_first,
@@ -224,6 +226,8 @@ module slice_span (
 
   assign run = gap_count - {1'b0, gap_first};
 
+  assign finished = (step == HOLD);
+
   // What the mapping and the test stages hold
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -243,9 +247,7 @@ module slice_span (
   always_ff @(posedge clk) begin
     if (flush) begin
       step <= WAIT;
-      finish_done <= 1'b0;
     end else begin
-      finish_done <= 1'b0;
       case (step)
         WAIT: begin
           if (finish && complete) begin
@@ -278,10 +280,7 @@ module slice_span (
         LOADED: step <= DISTANCE;
         DISTANCE: step <= COVER;
         COVER: step <= CHOOSE;
-        CHOOSE: begin
-          step <= HOLD;
-          finish_done <= 1'b1;
-        end
+        CHOOSE: step <= HOLD;
         HOLD: begin
           if (begin_block) begin
             step <= WAIT;

@@ -68,6 +68,7 @@ module top_alloc
 );
 
   logic [SLICES-1:0] owned;
+  logic [SLICES-1:0] kept;
   logic [SLICES-1:0] left_free;
   logic [SLICES-1:0] draining;
   logic [SLICES-1:0] settling;
@@ -96,7 +97,7 @@ module top_alloc
   end
 
   // Lowest available slice
-  assign available = free_q & ~owned;
+  assign available = free_q & ~kept;
   assign any_available = |available;
 
   always_comb begin
@@ -152,7 +153,9 @@ module top_alloc
   // has reached the store. A RELEASE takes the slice too. The state seen here
   // lags a release by up to 12 cycles, in which the end of an earlier clear
   // can still show the slice free, so a released slice counts as having left
-  // st_free only 16 cycles after the release.
+  // st_free only 16 cycles after the release. A slice that is free again
+  // with its block drained can be given in the cycle in which owned clears
+  // (kept low).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
@@ -167,6 +170,7 @@ module top_alloc
     logic assign_here;
 
     assign assign_here = granted && grant_slice == s;
+    assign kept[s] = owned[s] && !(left_free[s] && free_q[s] && !draining[s]);
     assign pool[s] = (free_q[s] || (!done_q[s] && !busy_q[s])) && !(owned[s] && (!left_free[s] || draining[s]));
 
     always_ff @(posedge clk) begin
@@ -191,7 +195,7 @@ module top_alloc
           left_free[s] <= 1'b0;
         end else if (owned[s] && !free_q[s] && !settling[s]) begin
           left_free[s] <= 1'b1;
-        end else if (owned[s] && left_free[s] && free_q[s] && !draining[s]) begin
+        end else if (owned[s] && left_free[s] && free_q[s] && (!draining[s] || drained[s])) begin
           owned[s] <= 1'b0;
         end
       end
@@ -263,7 +267,7 @@ module top_alloc
       tag_block[s] <= block_index[winner];
     end
 
-    assign load_push_wait[s] = owned[s] && tag_cw[s] == winner && tag_proc[s] == block_proc[winner]
+    assign load_push_wait[s] = kept[s] && tag_cw[s] == winner && tag_proc[s] == block_proc[winner]
                                && tag_block[s] == block_index[winner];
   end
 

@@ -10,6 +10,8 @@ module top_desc
   input  logic                            head_valid,
   input  logic [2:0]                      head_slice,
   output logic                            head_pop,
+  input  logic                            entering,
+  input  logic [2:0]                      entering_slice,
 
   input  logic [SLICES-1:0]               table_cw,
   input  logic [SLICES-1:0][PROC_W-1:0]   table_proc,
@@ -43,22 +45,28 @@ module top_desc
 );
 
   // The span is taken from the slice's pins a cycle ahead, so the port
-  // register is loaded from flops near the middle of the top.
+  // register is loaded from flops near the middle of the top. While no
+  // descriptor waits, the slice that enters the order is taken, since it is
+  // the next head.
   logic [ADDR_W-1:0]  first_q;
   logic [COUNT_W-1:0] count_q;
+  logic [2:0]         capture_slice;
   logic               selected;
   logic               load;
 
+  assign capture_slice = head_valid ? head_slice : entering_slice;
+
   always_ff @(posedge clk) begin
-    first_q <= span_first[head_slice];
-    count_q <= span_count[head_slice];
+    first_q <= span_first[capture_slice];
+    count_q <= span_count[capture_slice];
   end
 
+  // selected: first_q and count_q hold the head's span
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       selected <= 1'b0;
     end else begin
-      selected <= head_valid && !dec_cb_valid && !selected;
+      selected <= head_valid ? !head_pop : entering;
     end
   end
 
@@ -92,7 +100,7 @@ module top_desc
     end
   end
 
-  assign head_pop = !dec_cb_valid && selected;
+  assign head_pop = head_valid && !dec_cb_valid && selected;
   assign load = head_pop && done_q[head_slice];
 
   logic descriptor_clk;

@@ -8,11 +8,15 @@ module top_done
   input  logic [SLICES-1:0] done,
   output logic              descriptor_valid,
   output logic [2:0]        descriptor_slice,
-  input  logic              descriptor_pop
+  input  logic              descriptor_pop,
+  output logic              entering,
+  output logic [2:0]        entering_slice
 );
 
   logic [SLICES-1:0] done_before;
+  logic [SLICES-1:0] rise;
   logic [SLICES-1:0] pending;
+  logic [SLICES-1:0] waiting;
   logic [2:0]        order [8];
   logic [3:0]        write_ptr;
   logic [3:0]        descriptor_ptr;
@@ -20,13 +24,17 @@ module top_done
   logic              push;
   logic [2:0]        push_slice;
 
+  // A slice is pushed in the cycle in which its done rises, unless an older
+  // one still waits
+  assign rise = done & ~done_before;
+  assign waiting = (|pending) ? pending : rise;
   assign full = (write_ptr - descriptor_ptr) == 4'd8;
-  assign push = |pending && !full;
+  assign push = |waiting && !full;
 
   always_comb begin
     push_slice = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (pending[s]) begin
+      if (waiting[s]) begin
         push_slice = 3'(s);
       end
     end
@@ -40,7 +48,7 @@ module top_done
       descriptor_ptr <= '0;
     end else begin
       done_before <= done;
-      pending <= (pending & ~(push ? SLICES'(1) << push_slice : '0)) | (done & ~done_before);
+      pending <= (pending | rise) & ~(push ? SLICES'(1) << push_slice : '0);
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
       end
@@ -57,6 +65,8 @@ module top_done
   end
 
   assign descriptor_valid = descriptor_ptr != write_ptr;
+  assign entering = push;
+  assign entering_slice = push_slice;
   assign descriptor_slice = order[descriptor_ptr[2:0]];
 
 endmodule

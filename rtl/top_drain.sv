@@ -134,7 +134,6 @@ module top_drain
   logic [SLICES-1:0] at_port;
   logic [SLICES-1:0] in_drain;
   logic [SLICES-1:0] ended;
-  logic [SLICES-1:0] ended_q;
   logic [2*16-1:0]   invalidate_pending;
   logic [2*16-1:0]   issued;
   logic [2*16-1:0]   open_pairs;
@@ -190,8 +189,8 @@ module top_drain
   // pending is behind it; the others hold back the next invalidate of the pair.
   // A release that comes with the block's start abandons the block. A block
   // ends when its last word leaves the port, or when its column returns an
-  // abandon beat in place of its message. drained takes the end from a
-  // register, which keeps it off the path from drain_ready.
+  // abandon beat in place of its message. drained is registered in the
+  // cycle of the end, two gates behind drain_ready.
   logic [SLICES-1:0] dropped;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_owed
@@ -208,7 +207,6 @@ module top_drain
         owed[s] <= 1'b0;
         behind[s] <= 1'b0;
         at_port[s] <= 1'b0;
-        ended_q[s] <= 1'b0;
         drained[s] <= 1'b0;
       end else begin
         owed[s] <= (owed[s] || assigned[s]) && !ended[s] && !dropped[s];
@@ -218,8 +216,7 @@ module top_drain
           behind[s] <= 1'b0;
         end
         at_port[s] <= (at_port[s] || (chain_end && !beat_abandon && current_slice == s)) && !(sent_block_last && port_slice == s);
-        ended_q[s] <= ended[s];
-        drained[s] <= ended_q[s] || dropped[s];
+        drained[s] <= ended[s] || dropped[s];
       end
     end
   end

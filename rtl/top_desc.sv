@@ -100,8 +100,10 @@ module top_desc
     end
   end
 
+  // A slice released in its first done cycle is popped a cycle later with
+  // done low, so both samples of done must hold for a descriptor
   assign head_pop = head_valid && !dec_cb_valid && selected;
-  assign load = head_pop && done_q[head_slice];
+  assign load = head_pop && done_q[head_slice] && done[head_slice];
 
   logic descriptor_clk;
 

@@ -18,8 +18,8 @@ Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
 slice_lifecycle        process reuse          2,982,081   231 s        pass
 slice_lifecycle_pair   two codewords          1,122,471   58 s         pass
-drain_order            three slices, script   308,662     16 s         pass
-drain_order_release    three slices, RELEASE  324,742     13 s         pass
+drain_order            three slices, script   259,136     12 s         pass
+drain_order_release    three slices, RELEASE  262,914     10 s         pass
 bank_rmw               collision size         77,830      3 s          pass
 bank_rmw_burst16       aligned burst, 16      530         29 s         pass
 bank_rmw_burst8        aligned burst, 8       539         29 s         pass
@@ -651,8 +651,8 @@ drain arbiter     pending and issued invalidates, the held-back pairs, and
                   started flag, the next block, the block table
 output stage      two entries, each an invalidate or a word with its slice
 columns (2)       the two-entry drain stage, the registered select and
-                  select_wait, and for each slice started, ended, passed and
-                  armed
+                  select_wait, the count of passed ends of named west
+                  messages, and for each slice started, ended and armed
 slices (3)        state, words taken by the column, a release waiting for
                   the message's end
 allocator         owned and draining for each slice
@@ -704,10 +704,11 @@ The checks are:
   deadlock (rumur's stuttering detection).
 
 Cover points show two invalidates in the output stage at once, a next block
-in each column relation to the current one, a block named while its
-invalidate waits in the output stage, a block passed while its invalidate
-is held back, an abandon beat (release run) and a load request held by a
-message at the port.
+in each column relation to the current one, a next block waiting at a
+column that the current message's end has already passed, a block named
+while its invalidate waits in the output stage, a block passed while its
+invalidate is held back, an abandon beat (release run) and a load request
+held by a message at the port.
 
 Decisions in the model
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -730,6 +731,13 @@ of an invalidate depends on older blocks, a block behind one can always be
 passed by a block that became done later. For example, B becomes done
 while A is still combining, C becomes done next and drains first, and B
 follows invalidate 0 after A.
+
+The current message's last beat can pass a column before the next block's
+select reaches it. The column therefore counts the ends that have passed it
+of the west messages still named in its registered select, and takes one
+off when such a name leaves. At most two messages are named, so while a
+local slice waits the count refers to the current message alone, and it
+never leaves 0 to 2 (a range error in the model).
 
 Findings
 ^^^^^^^^

@@ -28,6 +28,7 @@ type
   word_count_t: 0..WORDS;
   entry_t: 0..1;
   entry_count_t: 0..2;
+  end_count_t: 0..2;
   lag_t: 0..MAX_RELEASE_LAG;
   release_count_t: 0..MAX_RELEASES;
 
@@ -60,7 +61,6 @@ type
   collect_t: record
     started: boolean;
     ended: boolean;
-    passed: boolean;
     armed: boolean;
   end;
 
@@ -116,6 +116,7 @@ var
   chain: array [column_t] of stage_t;
   select_q: array [column_t] of array [slice_t] of boolean;
   wait_q: array [column_t] of array [slice_t] of boolean;
+  ends_ahead: array [column_t] of end_count_t;
   collect: array [slice_t] of collect_t;
 
   -- drain arbiter
@@ -454,7 +455,9 @@ begin
     for s: slice_t do
       if column_of(s) = c then
         local_select[s] := select_q[c][s];
-        active[s] := collect[s].armed & !(wait_q[c][s] & !collect[s].passed);
+        active[s] := collect[s].armed
+                   & !(wait_q[c][s] & ends_ahead[c] = 0
+                       & !(exists u: slice_t do same_column(s, u) & collect[u].ended end));
         take[s] := slice_valid[s] & active[s] & collect_ready[c];
         abandon[s] := active[s] & !collect[s].started & !done[s] & !slice_valid[s];
         ending[s] := collect_ready[c] & ((take[s] & slice_last[s]) | abandon[s]);
@@ -719,18 +722,24 @@ begin
     if !local_select[s] then
       new_collect.started := false;
       new_collect.ended := false;
-      new_collect.passed := false;
     else
       if collect_ready[column_of(s)] then
         new_collect.started := collect[s].started | take[s];
         new_collect.ended := collect[s].ended | ending[s];
       end;
-      new_collect.passed := collect[s].passed | west_end[column_of(s)]
-                          | exists u: slice_t do same_column(s, u) & ending[u] end;
     end;
     new_collect.armed := select_in[column_of(s)][s]
                        & !(local_select[s] & (collect[s].ended | ending[s]));
     collect[s] := new_collect;
+  end;
+  -- Ends passed of the west messages still named at each column
+  for c: column_t do
+    if west_end[c] then ends_ahead[c] := ends_ahead[c] + 1; end;
+    for u: slice_t do
+      if column_of(u) < c & select_q[c][u] & !select_in[c][u] then
+        ends_ahead[c] := ends_ahead[c] - 1;
+      end;
+    end;
   end;
   for c: column_t do
     for s: slice_t do
@@ -863,6 +872,7 @@ begin
   for c: column_t do
     chain[c].count := 0;
     undefine chain[c].entry;
+    ends_ahead[c] := 0;
     for s: slice_t do
       select_q[c][s] := false;
       wait_q[c][s] := false;
@@ -876,7 +886,6 @@ begin
     draining[s] := false;
     collect[s].started := false;
     collect[s].ended := false;
-    collect[s].passed := false;
     collect[s].armed := false;
     assigned_in[s] := false;
     released_in[s] := false;
@@ -1115,6 +1124,8 @@ cover "block passed by a younger one while its invalidate is held back"
   exists s: slice_t do exists t: slice_t do
     named(s) & done_before[t] & owed[t] & !named(t) & older[t][s]
   end end;
+cover "next block waits at a column that the current message's end has passed"
+  exists s: slice_t do wait_q[column_of(s)][s] & ends_ahead[column_of(s)] > 0 end;
 cover "abandon beat at the arbiter"
   chain[COLUMNS - 1].count > 0 & chain[COLUMNS - 1].entry[0].abandon;
 cover "load request held by a message at the port"

@@ -97,7 +97,10 @@ module top_alloc
   end
 
   // Lowest available slice
-  assign available = free_q & ~kept;
+  // st_free and drained come from the registers of the westmost column stage,
+  // which stands next to this unit, so the grant takes them without a
+  // register of its own.
+  assign available = st_free & ~kept;
   assign any_available = |available;
 
   always_comb begin
@@ -154,8 +157,8 @@ module top_alloc
   // lags a release by up to 12 cycles, in which the end of an earlier clear
   // can still show the slice free, so a released slice counts as having left
   // st_free only 16 cycles after the release. A slice that is free again
-  // with its block drained can be given in the cycle in which owned clears
-  // (kept low).
+  // with its block drained can be given a cycle before owned clears (kept
+  // low).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
@@ -170,7 +173,7 @@ module top_alloc
     logic assign_here;
 
     assign assign_here = granted && grant_slice == s;
-    assign kept[s] = owned[s] && !(left_free[s] && free_q[s] && !draining[s]);
+    assign kept[s] = owned[s] && !(left_free[s] && st_free[s] && (!draining[s] || drained[s]));
     assign pool[s] = (free_q[s] || (!done_q[s] && !busy_q[s])) && !(owned[s] && (!left_free[s] || draining[s]));
 
     always_ff @(posedge clk) begin

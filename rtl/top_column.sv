@@ -385,7 +385,9 @@ module top_column
   logic [1:0]              local_wait;
   logic [1:0]              started;
   logic [1:0]              ended;
-  logic [1:0]              passed;
+  logic [1:0]              other_ended;
+  logic [1:0]              ends_ahead;
+  logic                    west_leaving;
   logic [1:0]              armed;
   logic [1:0]              active;
   logic [1:0]              ending;
@@ -411,7 +413,8 @@ module top_column
 
   assign local_select = {select_out[SOUTH], select_out[NORTH]};
   assign local_wait = {select_wait_out[SOUTH], select_wait_out[NORTH]};
-  assign active = armed & ~(local_wait & ~passed);
+  assign other_ended = {ended[0], ended[1]};
+  assign active = armed & ~(local_wait & ~other_ended & {2{ends_ahead == 2'd0}});
   assign local_first = |active;
   assign local_ready = collect_ready;
   assign drain_ready = active & {2{local_ready}};
@@ -435,23 +438,47 @@ module top_column
     if (!rst_n) begin
       started <= '0;
       ended <= '0;
-      passed <= '0;
       armed <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (!local_select[h]) begin
           started[h] <= 1'b0;
           ended[h] <= 1'b0;
-          passed[h] <= 1'b0;
         end else begin
           if (local_ready) begin
             started[h] <= started[h] || take[h];
             ended[h] <= ended[h] || ending[h];
           end
-          passed[h] <= passed[h] || west_end || ending[1 - h];
         end
       end
       armed <= {select_in[SOUTH], select_in[NORTH]} & ~(local_select & (ended | ending));
+    end
+  end
+
+  // Ends from the west
+  // A west message's last beat can pass here before the next slice's select
+  // arrives, so we count the ends that have passed of the west messages
+  // still named in the registered select, and drop one when its name goes.
+  // While a local slice waits, the one other named message is the current
+  // one, so a count above zero means its end has passed.
+  logic [SLICES-1:0] west_slices;
+
+  always_comb begin
+    west_slices = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s % COLUMNS < COLUMN) begin
+        west_slices[s] = 1'b1;
+      end
+    end
+  end
+
+  assign west_leaving = |(west_slices & select_out & ~select_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_ahead <= '0;
+    end else begin
+      ends_ahead <= ends_ahead + 2'(west_end) - 2'(west_leaving);
     end
   end
 

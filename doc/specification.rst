@@ -307,12 +307,14 @@ Slice units
 #. Prior words from the load port, in any order relative to the LLRs. A
    word that no LLR can reach before it lands is written directly into its
    bank, and the others take one more read-modify-write each (see below).
-   The block is done when its E LLRs and its load are all in the banks.
+   The block is done when its E LLRs and its load are all in the banks and
+   its span is found.
 #. Span tracking of the written span and the soft-bit span. A block closed
    early leaves a gap after each row, so the unit tries the run after every
    row's last word against every row's word range, one row a cycle. For m
    rows the search takes m(m + 3) + 1 cycles (89 at Qm 8) before the written
-   step.
+   step. The unit starts once the last LLR has left the position stage and
+   the load has ended, and works while the combiner writes the last words.
 #. Read port: bank decode, SRAM read, 8-to-1 bank mux into a register, and
    an output register with the sixteen codes.
 #. Drain port and clear. The clear writes zero to all banks in parallel,
@@ -728,25 +730,50 @@ holding ``drain_ready`` low for long.
 
 Short blocks. A block holds its slice through its set-up, stream, span
 finish, the decoder's reads and the drain, the clear of its span's rows,
-and the trip of its end at the drain port back to the allocator. The clear
-takes only the rows of the block's soft-bit span, so a 96-beat block at
-rv0 (48 words) clears in 6 cycles instead of 256. The drain arbiter names
-the next block while the current one streams, so drain messages follow
-each other with no idle cycle, which short blocks need: at 96 beats two
-blocks and their two invalidates take 98 of every 102 cycles of the port.
-For one-block transport blocks of 96 beats on both codewords (TBS 8,424,
-four layers, G 768) the burst run reads 16 of 16 at 16 and at 8 lanes. A
-block there holds its slice about 190 cycles (set-up 6, stream 113, span
-finish 10, done 58, clear 5), against about 408 that eight slices allow at
-two blocks every 102 cycles.
+and the trip of its end at the drain port back to the allocator. Several
+rules keep this turn short:
 
-Requirement 2 is not met for one-block transport blocks of 12 beats (G
-96): the throughput run reads 0 of 16 in the worst window, with means of
-10.4 and 10.2 beats in 16 against the parser's limit of 11. Such a block
-turns its slice in about 79 cycles (set-up 7, stream 34, span finish 10,
-done 17 to 23, clear 1, and 8 to 12 cycles free before the next grant
-while its end at the port travels to the allocator and the grant back),
-where two blocks every 17.4 cycles on eight slices allow 70.
+* The clear takes only the rows of the block's soft-bit span, so a 96-beat
+  block at rv0 (48 words) clears in 6 cycles instead of 256.
+* The span unit starts once the last LLR has left the position stage and
+  the load has ended, and finds the span while the combiner writes the
+  block's last words. The block is done when both have finished.
+* A slice enters the done order in the cycle its done reaches the top, and
+  the descriptor register takes its span at once while no other descriptor
+  waits.
+* The drain arbiter names the next block while the current one streams,
+  and a column lets the next message go as soon as the current message's
+  end has passed it, so drain messages follow each other with no idle
+  cycle. At 96 beats two blocks and their two invalidates take 98 of every
+  102 cycles of the port.
+* The allocator takes the slice's free state and its drain end from the
+  westmost column stage, beside it, and gives the slice again in the cycle
+  in which it sees both.
+
+For one-block transport blocks of 96 beats on both codewords (TBS 8,424,
+four layers, G 768) the burst run reads 16 of 16 at 16 and at 8 lanes,
+since eight slices allow a turn of about 408 cycles at two blocks every
+102 and a block needs less than 200.
+
+One-block transport blocks of 12 beats (G 96) come at the parser's pace,
+two blocks every 17.4 cycles, so eight slices allow a turn of 70 cycles.
+At 16 lanes a block turns its slice in 68 or 69 cycles, counted from the
+grant:
+
+=====================================  ==========  ==========
+Step of the turn (cycles from grant)   16 lanes    8 lanes
+=====================================  ==========  ==========
+done (set-up, stream, last words)      46 to 47    53 to 54
+first drain word leaves the slice      51 to 55    58 to 62
+end of the message at the drain port   59 to 63    66 to 72
+next grant of the slice                68 to 69    74 to 77
+=====================================  ==========  ==========
+
+The throughput run then reads 11 of 16 in the worst window at 16 lanes,
+the parser's limit. At 8 lanes each word of such a block holds only 12
+LLRs, so every word waits for the end of the block and takes two combiner
+passes, the turn is about 75 cycles and the run reads 5 of 16, which
+misses requirement 2 for 12-beat blocks at 8 lanes.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
 of set-up instead of 8. At the start of a transport block the 21 extra

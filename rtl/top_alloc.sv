@@ -274,6 +274,9 @@ module top_alloc
                                && tag_block[s] == block_index[winner];
   end
 
-  assign holding = owned;
+  // A held load request lets go in the cycle in which its slice can be given
+  // again, since a waiting block may take the slice in that cycle and keep
+  // owned set
+  assign holding = kept;
 
 endmodule

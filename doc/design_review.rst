@@ -23,7 +23,10 @@ from a review of their fixes, made on the fixed RTL before its layout.
 Rows RQ-1 to RQ-10 come from the mends of FX-9: a testbench case and a
 review of the drain's back-to-back messages and the span-row clear, then a
 review of the load slots beside the queue heads, each made on its RTL
-before the layout, and the models brought up to date. The last column gives the
+before the layout, and the models brought up to date. Rows RQ-11 to
+RQ-15 are from two reviews of the shorter slice turn, one of the span,
+descriptor and allocator changes and one of the columns' drain count, each
+made on its RTL before the layout. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -792,15 +795,20 @@ models. A test that has not been run says so.
        while one streams, so 96-beat blocks keep up. The load slots go to
        the combiner beside the queue heads, so runs of retransmissions keep
        up at 16 lanes and single ones at 8, and the slice lost 483 cells.
-       Not mended: 12-beat blocks (a slice's turn of about 79 cycles where
-       70 are allowed) and runs of retransmissions at 8 lanes (the rows
-       alone fill an 8-lane combiner).
+       The span unit works during the combiner's tail, the descriptor,
+       the drain end and the grant each lose a register, and a column lets
+       the next drain message go once the current end has passed it, so a
+       12-beat block turns its slice in 68 or 69 cycles. Not mended: 12-beat
+       blocks at 8 lanes (a turn of about 75 cycles) and runs of
+       retransmissions at 8 lanes (late prior words take the load port to
+       half a word a cycle).
      - burst (one_block_accept_min16); make bench-throughput
        (throughput and combiner runs)
      - 0 of 16 before the mends. Now one-block 96 beats 16 at 16 and 8
-       lanes, ten rv-2 retransmissions 15 at 16 lanes, combiner run 15,
-       16 and 15 at 8 lanes (passes). Listed as pending: 12 beats 0 (limit
-       11) at both widths, ten rv-2 retransmissions 0 at 8 lanes
+       lanes, 12 beats 11 at 16 lanes (limit 11), ten rv-2 retransmissions
+       15 at 16 lanes, combiner run 15, 15, 16 and 15 at 8 lanes. Listed as
+       pending: 12 beats 5 at 8 lanes, ten rv-2 retransmissions 0 at 8
+       lanes
    * - FX-10
      - The slice control's comments said the clear runs on through the
        reset, and the flow constraints said the shift mode times scan_en
@@ -896,7 +904,7 @@ models. A test that has not been run says so.
      - low
      - A drain order model of three slices in two columns, cycle by cycle.
      - make model (drain_order, drain_order_release)
-     - pass: 308,662 and 324,742 states; each of the two rules of RQ-1
+     - pass: 259,136 and 262,914 states; each of the two rules of RQ-1
        off fails
    * - RQ-7
      - With the slots beside the queue heads, the sizes text, FX-9 and the
@@ -926,3 +934,49 @@ models. A test that has not been run says so.
      - The model follows the RTL, with five new rule switches.
      - make model (bank_rmw)
      - pass: 77,830 states; each switch off fails
+   * - RQ-11
+     - A RELEASE that reaches a slice in the cycle in which it finishes
+       leaves it done for one cycle, and with the descriptor offered two
+       cycles sooner the top still offered a descriptor for the abandoned
+       block (a scratch comparison of the old and new done order over
+       400,000 cycles: 4,268 such descriptors against 0).
+     - medium
+     - A descriptor also needs the slice's current done (cc514bb).
+     - errors (RELEASE across a block's end)
+     - TB_RQ11
+   * - RQ-12
+     - The specification, the README, the pending row and FX-9 still gave
+       12-beat blocks 0 of 16 and a turn of 79 cycles.
+     - low
+     - The documents give the present figures (specification, Throughput).
+     - reading
+     - done
+   * - RQ-13
+     - The drain order model gives a slice only once ownership has cleared
+       and holds load requests on ownership, where the RTL gives the slice
+       in the cycle in which kept falls. No second block waits for a slice
+       in the model, so it could not show RQ-14.
+     - low
+     - Not changed in the model, which clears ownership in the step of the
+       drain end and checks there that no beat of the block is in flight.
+       The request hold has a testbench case (RQ-14).
+     - make model (drain order runs)
+     - pass; the model does not cover RQ-14
+   * - RQ-14
+     - A load request held for a slice's earlier transmission waited for
+       ever when a block waiting for a slice took that slice in the cycle
+       in which kept fell, since ownership then stayed set (a unit bench
+       of the allocator and load queue: 0 of 2 requests in 2,000 cycles).
+     - high
+     - The hold follows kept, as load_push_wait does (4d0ebb3).
+     - unit bench (scratch): 2 of 2 for grants 0 to 3 cycles after the
+       slice frees; TB_RQ14_NAME
+     - TB_RQ14
+   * - RQ-15
+     - The allocator's grant now starts at the westmost column stage's
+       registers, up to about 230 um away, and drives the splitter, the
+       load queue and the allocator's clock gates.
+     - medium
+     - Measured on the layout.
+     - top sign-off timing (top-68)
+     - the top's worst setup path is elsewhere, at +25.8 ps

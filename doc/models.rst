@@ -16,27 +16,25 @@ Results
 =====================  =====================  ==========  ===========  ======
 Run                    Size                   States      Time         Result
 =====================  =====================  ==========  ===========  ======
-slice_lifecycle        process reuse          2,982,081   231 s        pass
-slice_lifecycle_pair   two codewords          1,122,471   58 s         pass
-drain_order            three slices, script   259,136     12 s         pass
-drain_order_release    three slices, RELEASE  262,914     10 s         pass
+slice_lifecycle        process reuse          2,982,081   216 s        pass
+slice_lifecycle_pair   two codewords          1,122,471   55 s         pass
+drain_order            three slices, script   259,136     13 s         pass
+drain_order_release    three slices, RELEASE  262,914     11 s         pass
 bank_rmw               collision size         77,830      3 s          pass
-bank_rmw_burst16       aligned burst, 16      530         29 s         pass
+bank_rmw_burst16       aligned burst, 16      530         30 s         pass
 bank_rmw_burst8        aligned burst, 8       539         29 s         pass
 =====================  =====================  ==========  ===========  ======
 
 The runs used rumur 2025.02.02 with two threads, and the C it writes was
-compiled with ``gcc -O2 -mcx16``. The whole target took 8 min 58 s, about a
-quarter of it in compiling the verifiers, with the bank model as it was
-before the slots moved beside the queue heads. The bank rows above are from
-runs of the bank model alone after that change (97 s with compiling); the
-whole target has not been run again since. The drain order runs add about
-80 s, half of it in compiling their four verifiers. The target includes one
+compiled with ``gcc -O2 -mcx16``. The table is from the whole target at
+commit 5b535a4, the last change to a model. The same target took 7 min 23 s
+at the commit before it, about a quarter of that in compiling the
+verifiers. The target includes one
 run for each of the flush count, the lost-invalidate set, the load's wait
 for older blocks, the allocator's hold on a slice until its drain message
 has ended and the drain arbiter's two rules of section Drain order, each
 with that rule turned off, and each of which must fail. The process reuse
-run is the largest, at about 77% of its five-minute limit. The two-codeword script
+run is the largest, at about 72% of its five-minute limit. The two-codeword script
 sends two retransmissions and no new data, and never two transmissions of
 one block, so its cover points for an early end of new data and for a load
 held by a message at the port are left out. With two core resets it also

@@ -202,8 +202,11 @@ Top units
   to pass it, that is while the current slice sits in the same column or
   further west (the arbiter sets ``select_wait`` for it then), until the
   current message's last beat has passed from the west or left its other
-  slice. The next message's first word can so follow the current one's last
-  word in the next cycle. A slice that leaves done before its first word
+  slice. The last beat can pass a column before that column sees the next
+  slice named, so each column counts the ends that have passed of west
+  messages still named, and a count above zero lets the next slice go. The
+  next message's first word can so follow the current one's last word in
+  the next cycle. A slice that leaves done before its first word
   has left it sends nothing, and its column then sends an abandon beat in
   place of the message, which ends the message at the arbiter without a
   word on the port.

@@ -86,6 +86,60 @@ The slack figures of slice-20 and slice-21 come from ``signoff run
 --only slack``; those of so-8 are in the README. The top's own size check
 stays open (42,775 at top-66 against 42,000).
 
+Short blocks at the parser's pace (slice-22, top-67, top-68)
+-------------------------------------------------------------
+
+Cycle counts from monitors bound into the top in scratch builds of the
+throughput run's 12-beat case (48 to 56 turns, from the allocator's grant)
+showed where the turn of about 84 cycles went. The span unit waited for
+the combiner's tail, the drain end, the allocator and the done order each
+added a register on the way back, and in the longest turns (75 to 81) a
+column held the next drain message for about 7 cycles because the current
+message's end had passed it before it saw the next select. Four commits
+cut the turn:
+
+* 23c4479: the span unit works while the combiner writes the last words,
+  drained is registered in the cycle of the end, the allocator gives a
+  slice in the cycle in which it sees it free with its drain ended, and
+  the descriptor is offered two cycles sooner.
+* cc514bb: no descriptor for a slice released in its first done cycle (a
+  review of 23c4479 found one offered for an abandoned block).
+* 5b535a4: each column counts the ends that have passed of west messages
+  still named, so the next message goes at once, and the allocator takes
+  the free state and the drain end from the westmost column stage.
+* 4d0ebb3: a held load request lets go when its slice can be given again
+  (a review of 5b535a4 found a request waiting for ever in a unit bench of
+  the allocator and load queue when a waiting block took the slice in the
+  cycle ownership would have cleared).
+
+===============================================  =========  =========  =========
+Figure (limit), 16 lanes / 8 lanes                so-8 RTL   23c4479    5b535a4
+===============================================  =========  =========  =========
+turn of a 12-beat block, mean cycles              84.4       69.9       68.2 / 75.2
+twelve_beat_accept_min16 (11)                     0 / 0      9 / 3      11 / 5
+burst_run_accept_min16 (15)                       15 / 15    15 / 15    15 / 15
+burst_run_retx_accept_min16 (15)                  15 / 0     15 / 0     15 / 0
+===============================================  =========  =========  =========
+
+The figures of twelve_beat_accept_min16 and the burst runs are those of
+``make bench-throughput`` at each commit; the turns come from the scratch
+monitors and were not taken at 8 lanes before 5b535a4. 4d0ebb3 changes no
+figure of the run.
+
+slice-22 is the layout of 23c4479, the last commit that changes the slice:
+``signoff run --only slack`` read +18.1 ps of setup and +3.1 ps of hold.
+top-67 (5b535a4) read +49.6 ps of setup but missed hold by 9.7 ps at the
+fast corner on 78 endpoints, all from ``drain_ready`` into ``u_drain``,
+where the ECO's own report gave +8.75 ps::
+
+  fail hold/func/FF: -0.009749 ns (at least 0), drain_ready to u_drain.invalidate_pending[28]$_SDFFE_PP0P_/D; 78 of 31779 endpoints miss
+
+The capture registers there are clocked 83 ps after the register that the
+port budget is measured from. top-68 (4d0ebb3), laid out again with no
+change to the flow, read +25.8 ps of setup and +14.1 ps of hold, and its
+global route left 19 tracks over capacity on 18 edges (28 on 27 at
+top-67), one edge short of tracks.
+
 Project checks on slice-21 and top-66
 -------------------------------------
 

@@ -382,7 +382,8 @@ def check_chains(results, level, design, targets):
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
 
     def next_stops(net):
-        """What a chain net reaches through buffers and inverter pairs: scan inputs, block scan pins, scan outputs."""
+        """What a chain net reaches through buffers and inverters (repair may size one to a clock inverter): scan inputs,
+        block scan pins, scan outputs."""
         stops, waiting, visited = [], [net], set()
         while waiting:
             current = waiting.pop()
@@ -397,7 +398,7 @@ def check_chains(results, level, design, targets):
                     stops.append(("flop", instance))
                 elif instance in macros and pin.startswith("scan_in"):
                     stops.append(("block", (instance, pin)))
-                elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                elif re.match(r"(CK)?(BUF|HB|INV)", master) and pin == "A":
                     waiting.append(net_of.get((instance, "Y")))
         return stops
 

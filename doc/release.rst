@@ -6,7 +6,7 @@ After release 1.4
 
 The commits after release 1.4 mend eight faults that a simulation of the
 top at its ports showed and most of requirement 2's shortfalls, and are not
-a release. The mended RTL is laid out again (slice-21, top-66), and its
+a release. The mended RTL is laid out again (slice-22, top-68), and its
 figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only
@@ -31,21 +31,32 @@ figures stand in the README.
   so runs of retransmissions keep 15 of 16 at 16 lanes and the combiner
   run passes at 8 lanes. The slice is 483 cells smaller and one row
   shorter (162.000 x 101.250 um).
-* What requirement 2 still misses (12-beat one-block transport blocks,
-  runs of retransmissions at 8 lanes) is in ``make bench-throughput``,
-  which fails.
+* A short block turns its slice faster: the span unit works while the
+  combiner writes the last words, the descriptor is offered two cycles
+  sooner, a column lets the next drain message go once the current end has
+  passed it, and the allocator gives a slice in the cycle in which it sees
+  the slice free with its drain ended. One-block transport blocks of 12
+  beats keep 11 of 16 at 16 lanes, the parser's limit.
+* What requirement 2 still misses (12-beat one-block transport blocks and
+  runs of retransmissions, both at 8 lanes) is in ``make
+  bench-throughput``, which fails.
 
-Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-10)
+Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-15)
 and a test that fails without its fix. The top's size is worse than in 1.4
 (README, and the run records of the faults at the ports and of the
 requirement 2 mends).
 
 Weaknesses known after these commits, besides the open items of the README:
 
-* The drain output stage's hold margin at the fast corner depends on the
-  tree of each run. Its ungated port registers are clocked after the mean
-  arrival there and before it at the slow corner, and one layout (top-62)
-  missed hold by 33 ps on them.
+* The drain unit's hold margin at the fast corner depends on the tree of
+  each run. Its registers are clocked well after the register that the
+  port budgets are measured from, and two layouts missed hold there: top-62
+  by 33 ps on the output stage's port registers and top-67 by 9.7 ps from
+  ``drain_ready``, where the ECO's own report, with both corners loaded,
+  read +8.75 ps.
+* The drain order model gives a slice a step later than the RTL and has no
+  second block waiting for a slice, so it did not find the held load
+  request of RQ-14.
 * The released form of a load request held by a drain at the port (a
   RELEASE before the message ends) has no testbench case of its own. The
   slice life-cycle model covers it.

@@ -2215,6 +2215,144 @@ module harq_tb;
     wait_idle(5000, where);
   endtask
 
+  // RELEASE against a block end in the one free slice. A block of 5 beats (G 40) starts a cycle later each time
+  // against a RELEASE at a fixed point of the settings loop, so that the release reaches the slice from before its
+  // last LLR to after it becomes done. The ports cannot tell a release in the slice's finishing cycle from a legal
+  // one a cycle after the descriptor, because pclk is asynchronous, so this case reads three signals inside the
+  // design: the loop's request, to time the block from the launch that carries the RELEASE, and the slice's
+  // blk_release and st_done. A block whose slice was not yet done in the last cycle of blk_release is abandoned and
+  // must get no descriptor. Where it was done, the release and the descriptor race and either outcome is allowed.
+  localparam int END_FIRST_OFFSET = -51;
+  localparam int END_LAST_OFFSET = -41;
+
+  int slice_release_cycle;
+  int slice_done_cycle;
+  int described_cycle;
+  int watched_slice = -1;
+
+  // Sampled on the falling edge, since st_done may be high for one cycle only
+  always @(negedge clk)
+    if (watched_slice >= 0) begin
+      if (dut.slice_blk_release[watched_slice])
+        slice_release_cycle = int'(cycle);
+      if (dut.slice_st[watched_slice][1] && slice_done_cycle < 0)
+        slice_done_cycle = int'(cycle);
+      if (dec_cb_valid && dec_cb_ready && dec_cb_slice == 3'(watched_slice))
+        described_cycle = int'(cycle);
+    end
+
+  task automatic release_meets_end();
+    string where;
+    string finishing;
+    realtime clock_edge;
+    realtime clock_period;
+    int slice;
+    where = "errors, RELEASE against a block end";
+    finishing = "";
+    core_reset();
+    while (llr0_ready !== 1'b1)
+      @(posedge clk);
+    hold_slices(7, where);
+    slice = only_slice(~held_mask);
+    if (slice < 0) begin
+      fail($sformatf("%s: held slices %b", where, held_mask));
+      return;
+    end
+
+    // Reads wait until the outcome is known, since a read that meets the release may return either
+    cycles(100);
+    dec_reads_enabled = 0;
+    @(posedge clk);
+    clock_edge = $realtime;
+    @(posedge clk);
+    clock_period = $realtime - clock_edge;
+    for (int offset = END_FIRST_OFFSET; offset <= END_LAST_OFFSET; offset++) begin
+      int serial;
+      int id;
+      int transfer_cycle;
+      int start_cycle;
+      int release_to_done;
+      realtime launch;
+      realtime carrier;
+      await_status({8'h00, 8'h00, held_mask, ~held_mask}, {8'h00, 8'h00, held_mask, ~held_mask}, release_cycles(),
+                   {where, ", slice free"});
+
+      // Transfer two loops after the launch seen here
+      // The core first samples that launch's request on the first clk edge after the pclk edge, which starts
+      // transfer_cycle. Counting from there rather than from the time in core cycles keeps the block in step with
+      // the synchronizer, so the offsets move the release one cycle at a time.
+      @(posedge dut.request);
+      launch = $realtime + 2 * LOOP_PCLK * 10.0;
+      @(negedge clk);
+      transfer_cycle = int'(cycle) + 2
+                       + int'($floor((launch - $realtime - clock_period / 2.0) / clock_period + 1.0e-6));
+      start_cycle = transfer_cycle + offset;
+      slice_release_cycle = -1;
+      slice_done_cycle = -1;
+      described_cycle = -1;
+      watched_slice = slice;
+      fork
+        begin
+          while ($realtime < launch - 55.0)
+            @(posedge pclk);
+          u_apb.write(REG_RELEASE, 32'(1 << slice));
+          @(posedge dut.request);
+          carrier = $realtime;
+        end
+        begin
+          while (int'(cycle) < start_cycle - 1)
+            @(negedge clk);
+          send(0, header_pack(256, 2, 1, 0, 1, 1, 40, offset - END_FIRST_OFFSET), random_seed(), -1, 1, 0, serial);
+        end
+      join
+      if (carrier > launch + 0.001 || carrier < launch - 0.001)
+        fail($sformatf("%s: the RELEASE left with the launch at %0.3f ns, expected %0.3f ns", where, carrier, launch));
+      await_serial(serial, 3000, id);
+      while (slice_release_cycle < 0 && int'(cycle) < start_cycle + 400)
+        @(posedge clk);
+      cycles(40);
+      watched_slice = -1;
+
+      // Judged against the last cycle of blk_release
+      if (slice_release_cycle < 0) begin
+        fail($sformatf("%s: no release reached slice %0d", where, slice));
+        release_to_done = 1000;
+      end else if (slice_done_cycle < 0) begin
+        release_to_done = 1000;
+      end else begin
+        release_to_done = slice_done_cycle - slice_release_cycle;
+      end
+      if (release_to_done == 1)
+        finishing = $sformatf("%s %0d", finishing, offset);
+      if (release_to_done > 0 && described_cycle >= 0)
+        fail($sformatf("%s: descriptor for the block started %0d cycles before the transfer, %0d cycles after blk_release of slice %0d, which was not yet done then (%0s)",
+                       where, -offset, described_cycle - slice_release_cycle, slice,
+                       (release_to_done == 1000) ? "never done" : $sformatf("done %0d later", release_to_done)));
+      if (verbose)
+        $display("harq_tb: %s: block started %0d cycles before the transfer, blk_release at %0d, done at %0s, %0s",
+                 where, -offset, slice_release_cycle - transfer_cycle,
+                 (slice_done_cycle < 0) ? "none" : $sformatf("%0d", slice_done_cycle - transfer_cycle),
+                 (described_cycle < 0) ? "abandoned" : $sformatf("described at %0d", described_cycle - transfer_cycle));
+
+      // A descriptor that won the race leaves reads that must now fail
+      if (slot_described[id]) begin
+        dec_abort = 1;
+        dec_extra_slice.push_back(slice);
+        dec_extra_addr.push_back(0);
+        cycles(20);
+      end
+      abandon(id);
+    end
+    dec_reads_enabled = 1;
+    $display("harq_tb: %s: release in the finishing cycle at offsets%0s", where, finishing);
+    if (finishing == "")
+      fail($sformatf("%s: no offset put the release in the finishing cycle", where));
+    release_held();
+    wait_idle(5000, where);
+    check_all_free(where, release_cycles());
+    check_counters(where);
+  endtask
+
   task automatic release_cases();
     case_begin("errors, RELEASE of a done slice before its drain");
     release_before_drain();
@@ -2222,6 +2360,8 @@ module harq_tb;
     release_combining();
     case_begin("errors, RELEASE against a block start");
     release_meets_start();
+    case_begin("errors, RELEASE against a block end");
+    release_meets_end();
   endtask
 
   // A slice given again while the words of its last drain still wait for the drain port
@@ -2329,6 +2469,166 @@ module harq_tb;
     if (!early && u_protocol.requests_of(0, 10, mark) == 1 && !slot_described[later])
       slot_refill(later, later_seed, 14);
     wait_idle(5000, where);
+  endtask
+
+  // A load request held for a slice that a waiting block takes at once
+  // Six slices hold done blocks whose last read is held. New data on (0, 0) takes a seventh slice and its
+  // retransmission the eighth, so that retransmission's load request waits for the first slice. A retransmission
+  // on cw 1 then waits for a slice and takes the first one as soon as it is free. The first block's drain is let
+  // go take_offsets[k] cycles after its reads: at -8 the slice frees about 20 cycles after the drain has ended,
+  // and from 24 on in the cycle after.
+  int take_offsets [4] = '{-8, 0, 8, 24};
+  bit take_watch;
+  int take_slice;
+  longint take_read_end;
+  longint take_drain_end;
+  longint take_first_beat;
+  longint take_request [2];
+
+  always @(posedge clk)
+    if (take_watch && rst_n) begin
+      if (dec_req_valid && dec_req_ready && dec_req_last && int'(dec_req_slice) == take_slice && take_read_end < 0)
+        take_read_end = longint'(cycle);
+      if (drain_valid && drain_ready && drain_last && !drain_inval && drain_cw == 1'b0 && drain_proc == 4'd0 &&
+          take_drain_end < 0)
+        take_drain_end = longint'(cycle);
+      if (llr1_valid && llr1_ready && !llr1_hdr && take_first_beat < 0)
+        take_first_beat = longint'(cycle);
+      if (load_req_valid && load_req_ready && load_req_tag == 14'h0000 && take_request[0] < 0)
+        take_request[0] = longint'(cycle);
+      if (load_req_valid && load_req_ready && load_req_tag == 14'h1C00 && take_request[1] < 0)
+        take_request[1] = longint'(cycle);
+    end
+
+  task automatic load_held_for_taken_slice();
+    string where;
+    logic [63:0] first_hdr;
+    logic [63:0] again_hdr;
+    logic [63:0] other_hdr;
+    bit reset_done;
+    where = "stalls, a held load request while a waiting block takes its slice";
+    first_hdr = header_pack(256, 4, 1, 0, 1, 1, 400, 0);
+    again_hdr = header_pack(256, 4, 1, 1, 1, 0, 400, 0);
+    other_hdr = header_pack(256, 4, 1, 1, 1, 0, 400, 12);
+    reset_done = 0;
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    foreach (take_offsets[k]) begin
+      string pass;
+      longint released;
+      int serial;
+      int first;
+      int again;
+      int other;
+      int mark;
+      int waited;
+      bit finished;
+      bit closed [2];
+      pass = $sformatf("%s, drain %0d cycles after the reads", where, take_offsets[k]);
+      // A core reset with a header in the ingress leaves the cw 1 process fit only for new data
+      if (reset_done) begin
+        send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 400, 12), random_seed());
+        wait_idle(5000, pass);
+        reset_done = 0;
+      end
+      if (held_count == 0)
+        hold_slices(6, pass);
+
+      // First transmission, its retransmission, then the waiting block
+      store_invalidate(0, 0);
+      store_preload(1, other_hdr, 1, random_seed());
+      mark = u_protocol.request_tag.size();
+      dec_reads_enabled = 0;
+      drain_hold = 1;
+      send(0, first_hdr, random_seed(), -1, 1, 0, serial);
+      await_serial(serial, 3000, first);
+      send(0, again_hdr, random_seed(), -1, 1, 0, serial);
+      await_serial(serial, 3000, again);
+      if (first < 0 || again < 0) begin
+        recover(pass);
+        reset_done = 1;
+        continue;
+      end
+      u_protocol.prior_from_slot(again, first);
+      await_stream(0, 3000, finished);
+      send(1, other_hdr, random_seed(), -1, 1, 0, serial);
+      await_serial(serial, 3000, other);
+      waited = 0;
+      while (!(slot_described[first] && paced_held[1] >= 16) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!finished || other < 0 || !slot_described[first] || paced_held[1] < 16) begin
+        fail($sformatf("%s: the blocks did not line up (retransmission streamed %0d, first block described %0d, cw 1 held off %0d cycles)",
+                       pass, finished, slot_described[first], paced_held[1]));
+        recover(pass);
+        reset_done = 1;
+        continue;
+      end
+      if (u_protocol.requests_of(0, 0, mark) != 0 || u_protocol.requests_of(1, 12, mark) != 0)
+        fail($sformatf("%s: a load request left while slice %0d still holds the first transmission", pass,
+                       slot_info[first].slice));
+
+      // Let the reads and the drain go
+      take_slice = slot_info[first].slice;
+      take_read_end = -1;
+      take_drain_end = -1;
+      take_first_beat = -1;
+      take_request = '{-1, -1};
+      take_watch = 1;
+      released = longint'(cycle);
+      if (take_offsets[k] >= 0) begin
+        dec_reads_enabled = 1;
+        cycles(take_offsets[k]);
+        drain_hold = 0;
+      end else begin
+        drain_hold = 0;
+        cycles(-take_offsets[k]);
+        dec_reads_enabled = 1;
+      end
+
+      // Both requests within the watchdog's limit
+      waited = 0;
+      while ((take_request[0] < 0 || take_request[1] < 0) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      take_watch = 0;
+      if (take_request[0] < 0 || take_request[1] < 0) begin
+        fail($sformatf("%s: watchdog, %0d cycles after the release load request 0000 %s and 1C00 %s (last read of slice %0d at %0d, drain end at %0d)",
+                       pass, longint'(cycle) - released, (take_request[0] < 0) ? "not issued" : "issued",
+                       (take_request[1] < 0) ? "not issued" : "issued", take_slice,
+                       take_read_end - released, take_drain_end - released));
+        recover(pass);
+        reset_done = 1;
+        continue;
+      end
+      if (take_drain_end < 0 || take_request[0] <= take_drain_end)
+        fail($sformatf("%s: load request 0000 at %0d, before the first transmission's drain ended at the port (%0d)",
+                       pass, take_request[0] - released, take_drain_end - released));
+      if (take_request[1] < take_request[0])
+        fail($sformatf("%s: load request 1C00 left ahead of the held request 0000", pass));
+
+      // Both blocks complete, the waiting one in the first block's slice
+      await_closed(again, 3000, closed[0]);
+      await_closed(other, 3000, closed[1]);
+      if (!closed[0] || !closed[1]) begin
+        fail($sformatf("%s: watchdog, the retransmission (closed %0d) and the cw 1 block (closed %0d) did not finish",
+                       pass, closed[0], closed[1]));
+        recover(pass);
+        reset_done = 1;
+        continue;
+      end
+      if (slot_info[other].slice != take_slice)
+        fail($sformatf("%s: the cw 1 block took slice %0d, while slice %0d was the only one to free", pass,
+                       slot_info[other].slice, take_slice));
+      $display("harq_tb: %s: last read %0d, drain end %0d, first cw 1 beat %0d, requests %0d and %0d cycles after the release",
+               pass, take_read_end - released, take_drain_end - released, take_first_beat - released,
+               take_request[0] - released, take_request[1] - released);
+    end
+    release_held();
+    await_status(32'h0000_00FF, 32'h0000_00FF, release_cycles(), {where, ", every slice free"});
+    if (!bench_idle())
+      recover(where);
   endtask
 
   // New data twice on one process while blocks wait for slices: the older transport block drains ahead of the
@@ -2519,6 +2819,8 @@ module harq_tb;
     drain_behind_port();
     case_begin("stalls, a load request behind a drain at the port");
     load_behind_port_drain();
+    case_begin("stalls, a held load request while a waiting block takes its slice");
+    load_held_for_taken_slice();
     case_begin("stalls, new data twice on one process");
     invalidate_behind_drains();
     case_begin("stalls, done blocks drained back to back");

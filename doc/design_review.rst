@@ -942,8 +942,9 @@ models. A test that has not been run says so.
        400,000 cycles: 4,268 such descriptors against 0).
      - medium
      - A descriptor also needs the slice's current done (cc514bb).
-     - errors (RELEASE across a block's end)
-     - TB_RQ11
+     - errors (RELEASE against a block end, offsets -51 to -41)
+     - failed before the fix (a descriptor for the block released in its
+       finishing cycle at offset -45); pass
    * - RQ-12
      - The specification, the README, the pending row and FX-9 still gave
        12-beat blocks 0 of 16 and a turn of 79 cycles.
@@ -969,9 +970,10 @@ models. A test that has not been run says so.
        of the allocator and load queue: 0 of 2 requests in 2,000 cycles).
      - high
      - The hold follows kept, as load_push_wait does (4d0ebb3).
-     - unit bench (scratch): 2 of 2 for grants 0 to 3 cycles after the
-       slice frees; TB_RQ14_NAME
-     - TB_RQ14
+     - stalls (a held load request while a waiting block takes its
+       slice, drain -8 to 24 cycles after the reads)
+     - failed before the fix (watchdog, neither request issued in 1,000
+       cycles, every pass); pass
    * - RQ-15
      - The allocator's grant now starts at the westmost column stage's
        registers, up to about 230 um away, and drives the splitter, the

@@ -15,7 +15,7 @@ include tools/flow.mk
 LEVEL_BUILD = build/flow/$(1)
 PLACED_DEF = $(call LEVEL_BUILD,$(1))/placed.def
 
-.PHONY: all bench bench-throughput bench-slice bench-crossing model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
+.PHONY: all bench bench-throughput bench-slice bench-crossing bench-probe model check-placed check-floorplan check-floorplan-selftest slvt-share cell-counts \
   test-withdrawn signoff ci
 
 # Every result from the committed files
@@ -149,6 +149,34 @@ bench-slice: $(SLICE_BENCH_BIN)
 	done < $(SLICE_BENCH_DIR)/runs.txt; \
 	echo "bench-slice: $$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# RELEASE against a block end, judged inside the design
+# The errors run's case reads the settings loop's request and a slice's release and done pins, which the sign-off
+# bench may not reach, so a bench of its own binds a probe onto them (tb/harq_tb_probe.sv) and runs beside it.
+PROBE_BENCH_DIR := build/bench_probe
+PROBE_BENCH_BIN := $(PROBE_BENCH_DIR)/obj/Vharq_tb
+PROBE_RUN := +test=errors +seed=7 +release_probe
+
+$(PROBE_BENCH_BIN): designs/harq_buffer.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) tb/models.f
+	mkdir -p $(PROBE_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-groups $(THREADS) --output-split-cfuncs 1000 \
+	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module harq_tb -Mdir $(PROBE_BENCH_DIR)/obj -Irtl -Itb \
+	  -f tb/models.f $(BENCH_RTL) $(BENCH_FILES) tb/harq_tb_probe.sv > $(PROBE_BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(PROBE_BENCH_DIR)/build.log; exit 1)
+
+bench-probe: $(PROBE_BENCH_BIN)
+	mkdir -p $(PROBE_BENCH_DIR)/runs
+	log=$(PROBE_BENCH_DIR)/runs/errors.log; \
+	timeout $(BENCH_TIMEOUT) $(PROBE_BENCH_BIN) $(PROBE_RUN) +period_ns=0.943 > $$log 2>&1 && status=0 || status=$$?; \
+	last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	grep -h 'RELEASE against a block end' $$log || true; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|skipped' $$log \
+	  && grep -q 'release in the finishing cycle at offsets' $$log; then \
+	  echo "bench-probe: pass"; \
+	else \
+	  echo "bench-probe: FAIL, $$last (exit $$status, $$log)"; exit 1; \
+	fi
 
 # Status crossing across a core reset alone
 # RTL simulation has ideal edges, so this bench looks inside the design at the crossing's acknowledge and both
@@ -296,6 +324,7 @@ signoff: all
 	$(SIGNOFF) run signoff/harq_slice.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan slvt-share cell-counts || status=1; \
 	$(MAKE) --no-print-directory bench-crossing || status=1; \
+	$(MAKE) --no-print-directory bench-probe || status=1; \
 	$(MAKE) --no-print-directory bench-throughput || status=1; \
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

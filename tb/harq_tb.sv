@@ -2222,6 +2222,8 @@ module harq_tb;
   // design: the loop's request, to time the block from the launch that carries the RELEASE, and the slice's
   // blk_release and st_done. A block whose slice was not yet done in the last cycle of blk_release is abandoned and
   // must get no descriptor. Where it was done, the release and the descriptor race and either outcome is allowed.
+  // The sign-off bench may not reach inside the design, so the three signals come from a probe bound in only by
+  // make bench-probe (tb/harq_tb_probe.sv), and without +release_probe the case is skipped and says so.
   localparam int END_FIRST_OFFSET = -51;
   localparam int END_LAST_OFFSET = -41;
 
@@ -2229,13 +2231,16 @@ module harq_tb;
   int slice_done_cycle;
   int described_cycle;
   int watched_slice = -1;
+  logic       probe_request;
+  logic [7:0] probe_release;
+  logic [7:0] probe_done;
 
   // Sampled on the falling edge, since st_done may be high for one cycle only
   always @(negedge clk)
     if (watched_slice >= 0) begin
-      if (dut.slice_blk_release[watched_slice])
+      if (probe_release[watched_slice])
         slice_release_cycle = int'(cycle);
-      if (dut.slice_st[watched_slice][1] && slice_done_cycle < 0)
+      if (probe_done[watched_slice] && slice_done_cycle < 0)
         slice_done_cycle = int'(cycle);
       if (dec_cb_valid && dec_cb_ready && dec_cb_slice == 3'(watched_slice))
         described_cycle = int'(cycle);
@@ -2281,7 +2286,7 @@ module harq_tb;
       // The core first samples that launch's request on the first clk edge after the pclk edge, which starts
       // transfer_cycle. Counting from there rather than from the time in core cycles keeps the block in step with
       // the synchronizer, so the offsets move the release one cycle at a time.
-      @(posedge dut.request);
+      @(posedge probe_request);
       launch = $realtime + 2 * LOOP_PCLK * 10.0;
       @(negedge clk);
       transfer_cycle = int'(cycle) + 2
@@ -2296,7 +2301,7 @@ module harq_tb;
           while ($realtime < launch - 55.0)
             @(posedge pclk);
           u_apb.write(REG_RELEASE, 32'(1 << slice));
-          @(posedge dut.request);
+          @(posedge probe_request);
           carrier = $realtime;
         end
         begin
@@ -2360,8 +2365,12 @@ module harq_tb;
     release_combining();
     case_begin("errors, RELEASE against a block start");
     release_meets_start();
-    case_begin("errors, RELEASE against a block end");
-    release_meets_end();
+    if ($test$plusargs("release_probe")) begin
+      case_begin("errors, RELEASE against a block end");
+      release_meets_end();
+    end else begin
+      $display("harq_tb: errors, RELEASE against a block end: skipped, it needs the probe of make bench-probe");
+    end
   endtask
 
   // A slice given again while the words of its last drain still wait for the drain port

@@ -942,7 +942,9 @@ models. A test that has not been run says so.
        400,000 cycles: 4,268 such descriptors against 0).
      - medium
      - A descriptor also needs the slice's current done (cc514bb).
-     - errors (RELEASE against a block end, offsets -51 to -41)
+     - make bench-probe (the errors run with the case RELEASE against a
+       block end, offsets -51 to -41, which reads the slice's pins through
+       a bound probe and is skipped in the sign-off bench)
      - failed before the fix (a descriptor for the block released in its
        finishing cycle at offset -45); pass
    * - RQ-12

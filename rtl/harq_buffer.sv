@@ -574,6 +574,7 @@ module harq_buffer
   logic [SLICES-1:0][COUNT_W-1:0]  east_wspan_count;
   logic                            descriptor_valid;
   logic [2:0]                      descriptor_slice;
+  logic                            descriptor_stale;
   logic                            descriptor_pop;
   logic                            descriptor_entering;
   logic [2:0]                      descriptor_entering_slice;
@@ -593,6 +594,7 @@ module harq_buffer
     .done(east_done),
     .descriptor_valid(descriptor_valid),
     .descriptor_slice(descriptor_slice),
+    .descriptor_stale(descriptor_stale),
     .descriptor_pop(descriptor_pop),
     .entering(descriptor_entering),
     .entering_slice(descriptor_entering_slice)
@@ -605,6 +607,7 @@ module harq_buffer
     .scan_en(scan_en),
     .head_valid(descriptor_valid),
     .head_slice(descriptor_slice),
+    .head_stale(descriptor_stale),
     .head_pop(descriptor_pop),
     .entering(descriptor_entering),
     .entering_slice(descriptor_entering_slice),

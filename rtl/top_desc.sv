@@ -9,6 +9,7 @@ module top_desc
   input  logic                            scan_en,
   input  logic                            head_valid,
   input  logic [2:0]                      head_slice,
+  input  logic                            head_stale,
   output logic                            head_pop,
   input  logic                            entering,
   input  logic [2:0]                      entering_slice,
@@ -103,7 +104,7 @@ module top_desc
   // A slice released in its first done cycle is popped a cycle later with
   // done low, so both samples of done must hold for a descriptor
   assign head_pop = head_valid && !dec_cb_valid && selected;
-  assign load = head_pop && done_q[head_slice] && done[head_slice];
+  assign load = head_pop && !head_stale && done_q[head_slice] && done[head_slice];
 
   logic descriptor_clk;
 

@@ -8,6 +8,7 @@ module top_done
   input  logic [SLICES-1:0] done,
   output logic              descriptor_valid,
   output logic [2:0]        descriptor_slice,
+  output logic              descriptor_stale,
   input  logic              descriptor_pop,
   output logic              entering,
   output logic [2:0]        entering_slice
@@ -18,6 +19,7 @@ module top_done
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0] waiting;
   logic [2:0]        order [8];
+  logic [7:0]        stale;
   logic [3:0]        write_ptr;
   logic [3:0]        descriptor_ptr;
   logic              full;
@@ -64,9 +66,29 @@ module top_done
     end
   end
 
+  // Stale entries
+  // A slice that becomes done again while an entry of it still waits was
+  // released in between, so that entry is no longer its block's and is
+  // popped without a descriptor. The mark comes with the rise, before the new
+  // entry can be pushed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (push && write_ptr[2:0] == 3'(e)) begin
+          stale[e] <= 1'b0;
+        end else if (rise[order[e]]) begin
+          stale[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
   assign descriptor_valid = descriptor_ptr != write_ptr;
   assign entering = push;
   assign entering_slice = push_slice;
   assign descriptor_slice = order[descriptor_ptr[2:0]];
+  assign descriptor_stale = stale[descriptor_ptr[2:0]];
 
 endmodule

@@ -933,15 +933,17 @@ module harq_tb;
     check_counters("workload");
   endtask
 
-  // Store contents as an rv0 first transmission of each block would have drained them
-  function automatic void store_preload(int cw, logic [63:0] hdr, int blocks, logic [31:0] llr_seed);
+  // Store contents as an rv0 first transmission of each block would have drained them, or with keep set, a
+  // transmission drained over what the store already holds
+  function automatic void store_preload(int cw, logic [63:0] hdr, int blocks, logic [31:0] llr_seed, bit keep = 0);
     seg_t s;
     int proc;
     logic [31:0] state;
     s = segment(hdr, lbrm_en, tbs_lbrm);
     proc = int'(hdr[56:53]);
     state = llr_seed;
-    store_invalidate(cw, proc);
+    if (!keep)
+      store_invalidate(cw, proc);
     for (int r = 0; r < blocks; r++)
       for (int n = 0; n < block_e(s, r); n++) begin
         int p;
@@ -1993,6 +1995,68 @@ module harq_tb;
     check_counters("rows, written spans");
   endtask
 
+  // Spans while the last words combine. A retransmission at rv0 (words 0 to 9 of 113) loads the words of rv3
+  // and rv0 (words 96 to 106 and 0 to 9), so its soft-bit span wraps from word 96, and the loaded words that
+  // come last each need a read-modify-write. The final LLR beat is held back and let go when a given number of
+  // load beats is still to come, or a given number of cycles after the load has ended, so that the last LLR and
+  // the last load word reach the slice in every order and a few cycles apart. Half the blocks end early with
+  // llrN_last after 12 beats.
+  int late_load_left [] = '{-6, -3, -1, 0, 1, 2, 3, 4, 6, 9};
+
+  task automatic late_load_spans();
+    string where;
+    int answer_beats;
+    int addr_list [$];
+    logic [63:0] data_list [$];
+    foreach (late_load_left[i]) begin
+      logic [63:0] hdr;
+      int proc;
+      int beats;
+      int serial;
+      int id;
+      int requests;
+      int sent;
+      int waited;
+      bit closed;
+      where = $sformatf("rows, span with %0d load beats left at the last LLR", late_load_left[i]);
+      proc = 8 + i % 4;
+      beats = (i % 2) ? 12 : 20;
+      store_preload(0, header_pack(256, 2, 1, 3, 1, 1, 160, proc), 1, random_seed());
+      store_preload(0, header_pack(256, 2, 1, 0, 1, 1, 160, proc), 1, random_seed(), 1);
+      hdr = header_pack(256, 2, 1, 0, 1, 0, 160, proc);
+      store_answer(0, proc, 0, segment(hdr, lbrm_en, tbs_lbrm), addr_list, data_list);
+      answer_beats = addr_list.size();
+
+      load_hold = 1;
+      llr_pause_beat[0] = beats - 1;
+      requests = load_requests;
+      sent = llr_beats_sent[0];
+      send(0, hdr, random_seed(), beats, 1, 0, serial);
+      await_serial(serial, 3000, id);
+      waited = 0;
+      while ((load_requests == requests || llr_beats_sent[0] - sent < beats - 1) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(20);
+      sent = load_beats_sent;
+      load_hold = 0;
+      if (late_load_left[i] >= 0) begin
+        while (load_beats_sent - sent < answer_beats - late_load_left[i])
+          @(posedge clk);
+      end else begin
+        while (load_beats_sent - sent < answer_beats)
+          @(posedge clk);
+        cycles(-late_load_left[i]);
+      end
+      llr_pause_beat[0] = -1;
+      await_closed(id, 2000, closed);
+      if (!closed)
+        fail($sformatf("%s: the block did not finish", where));
+    end
+    wait_idle(3000, "rows, spans while the last words combine");
+  endtask
+
   // RELEASE of a done slice whose drain message has not started: the block does not drain and the slice clears
   task automatic release_before_drain();
     string where;
@@ -2365,6 +2429,8 @@ module harq_tb;
     release_combining();
     case_begin("errors, RELEASE against a block start");
     release_meets_start();
+    case_begin("errors, RELEASE of a slice whose descriptor waits");
+    release_waiting_descriptor();
     if ($test$plusargs("release_probe")) begin
       case_begin("errors, RELEASE against a block end");
       release_meets_end();
@@ -2823,6 +2889,159 @@ module harq_tb;
     end
   endtask
 
+  task automatic await_drain_start(int id, int limit, string where);
+    int waited;
+    waited = 0;
+    while (id >= 0 && slot_used[id] && slot_drain_start[id] < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (id < 0 || slot_drain_start[id] < 0)
+      fail($sformatf("%s: a block did not start its drain within %0d cycles", where, limit));
+  endtask
+
+  task automatic await_described(int id, int limit, string where);
+    int waited;
+    waited = 0;
+    while (id >= 0 && slot_used[id] && !slot_described[id] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (id < 0 || !slot_described[id])
+      fail($sformatf("%s: a block was not described within %0d cycles", where, limit));
+  endtask
+
+  // Eight blocks done while the decoder takes no descriptor, one offered and seven in the done order. Codeword 0
+  // starts a long block and a short one, codeword 1 four short ones, so that the blocks become done in an order
+  // that is neither that of their slices nor that of their assignment, and most drains start before the next
+  // block's last beat. The last two are the same block on both codewords, started together.
+  int held_g [2][4] = '{'{1600, 400, 0, 0}, '{480, 480, 560, 480}};
+
+  task automatic descriptors_held_back();
+    string where;
+    int serial [8];
+    int id [8];
+    int count;
+    where = "stalls, descriptors held back";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    dec_cb_hold = 1;
+    count = 0;
+    for (int cw = 0; cw < 2; cw++)
+      foreach (held_g[cw][i])
+        if (held_g[cw][i] > 0)
+          send(cw, header_pack(256, 2, 1, 0, 1, 1, held_g[cw][i], 8 * cw + i), random_seed(), -1, 1,
+               (cw == 1 && i > 0) ? 20 : 0, serial[count++]);
+    for (int i = 0; i < count; i++) begin
+      await_serial(serial[i], 3000, id[i]);
+      await_drain_start(id[i], 3000, where);
+    end
+    begin
+      bit finished;
+      await_stream(0, 2000, finished);
+      await_stream(1, 2000, finished);
+    end
+    cycles(20);
+    for (int cw = 0; cw < 2; cw++)
+      send(cw, header_pack(256, 2, 1, 0, 1, 1, 240, 5 + 8 * cw), 32'h2468_ACE1, -1, 1, 0, serial[count++]);
+    for (int i = count - 2; i < count; i++) begin
+      await_serial(serial[i], 3000, id[i]);
+      await_drain_start(id[i], 3000, where);
+    end
+    cycles(20);
+    if (dec_cb_valid !== 1'b1)
+      fail($sformatf("%s: no descriptor offered with %0d blocks done", where, count));
+    for (int i = 0; i < count; i++)
+      if (id[i] >= 0 && slot_described[id[i]])
+        fail($sformatf("%s: block %0d described while the decoder held dec_cb_ready low", where, i));
+    dec_cb_hold = 0;
+    for (int i = 0; i < count; i++)
+      await_described(id[i], 200, where);
+    wait_idle(5000, where);
+  endtask
+
+  // RELEASE of done slices whose descriptors wait in the done order. The first block's descriptor is offered and
+  // held, and the slices of the next two are released, together with every free slice. Seven blocks then take
+  // the seven slices: a long one on codeword 1, and six on codeword 0 that become done about 120 cycles apart.
+  // The abandoned blocks get no descriptor, and each of the seven gets one, in the order in which they became done.
+  task automatic release_waiting_descriptor();
+    string where;
+    int serial [10];
+    int id [10];
+    int offered_slice;
+    where = "errors, RELEASE of a slice whose descriptor waits";
+    check_all_free(where, SLICE_CLEAR_CYCLES);
+    dec_cb_hold = 1;
+    for (int i = 0; i < 3; i++) begin
+      send(0, header_pack(256, 2, 1, 0, 1, 1, 320, i), random_seed(), -1, 1, 0, serial[i]);
+      await_serial(serial[i], 3000, id[i]);
+      await_drain_start(id[i], 3000, where);
+    end
+    while ((slot_used[id[1]] && !slot_drained[id[1]]) || (slot_used[id[2]] && !slot_drained[id[2]]))
+      @(posedge clk);
+    cycles(20);
+    offered_slice = int'(dec_cb_slice);
+    if (dec_cb_valid !== 1'b1) begin
+      fail($sformatf("%s: no descriptor offered", where));
+      dec_cb_hold = 0;
+      return;
+    end
+    u_apb.write(REG_RELEASE, 32'(8'hFF & ~8'(1 << offered_slice)));
+    abandon(id[1]);
+    abandon(id[2]);
+    await_status({8'h00, 8'h00, 8'(1 << offered_slice), 8'hFF & ~8'(1 << offered_slice)},
+                 {8'h00, 8'h00, 8'(1 << offered_slice), 8'hFF & ~8'(1 << offered_slice)}, release_cycles(),
+                 {where, ", slices cleared"});
+
+    send(1, header_pack(256, 2, 1, 0, 1, 1, 1600, 3), random_seed(), -1, 1, 0, serial[3]);
+    for (int i = 4; i < 10; i++)
+      send(0, header_pack(256, 2, 1, 0, 1, 1, 800 + 16 * i, i), random_seed(), -1, 1, 0, serial[i]);
+    for (int i = 3; i < 10; i++) begin
+      await_serial(serial[i], 3000, id[i]);
+      await_drain_start(id[i], 3000, where);
+    end
+    cycles(20);
+    dec_cb_hold = 0;
+    await_described(id[0], 200, where);
+    for (int i = 3; i < 10; i++)
+      await_described(id[i], 400, where);
+    wait_idle(5000, where);
+  endtask
+
+  // Transport blocks of four blocks of two beats each on both codewords, so that up to eight blocks become done
+  // within a few cycles, some in the same cycle, while the decoder takes descriptors in three cycles of every five.
+  // Blocks then become done in the cycle in which a descriptor is taken, both with the done order empty and
+  // with a descriptor waiting in it. The two codewords' spans lie at different words (rv0 and rv2), and blocks of
+  // 16 and 18 LLRs differ in span length.
+  task automatic descriptors_in_bursts();
+    dec_cb_period = 5;
+    dec_cb_open = 3;
+    for (int i = 0; i < 4; i++) begin
+      send_tb(0, header_pack(30000, 2, 1, 0, 0, 1, 68, i), random_seed());
+      send_tb(1, header_pack(30000, 2, 1, 2, 0, 1, 68, 8 + i), random_seed());
+    end
+    wait_idle(5000, "stalls, blocks done in bursts");
+    dec_cb_period = 0;
+    dec_cb_open = 1;
+  endtask
+
+  // New data and five retransmissions back to back at rv0 on one process of each codeword, in blocks of one and
+  // two words, with the drain port taking a beat in ten cycles. A drain message that short has left its slice
+  // while its last word still waits at the port, and the slice is read and cleared in a few cycles, so the end at
+  // the port is the last that each retransmission's load request must wait for. The answer must hold the soft
+  // bits of the transmission before it.
+  task automatic retransmissions_back_to_back();
+    store_invalidate(0, 14);
+    store_invalidate(1, 15);
+    project_prior = 1;
+    drain_stall_pct = 90;
+    for (int i = 0; i < 6; i++)
+      for (int cw = 0; cw < 2; cw++)
+        send_tb(cw, header_pack(256, 2, 1, 0, 1, int'(i == 0), 16 + 16 * cw, 14 + cw), random_seed());
+    wait_idle(3000, "stalls, retransmissions back to back");
+    drain_stall_pct = 0;
+    project_prior = 0;
+  endtask
+
   task automatic port_order_cases();
     case_begin("stalls, a slice given again while its drain waits at the port");
     drain_behind_port();
@@ -2834,6 +3053,12 @@ module harq_tb;
     invalidate_behind_drains();
     case_begin("stalls, done blocks drained back to back");
     drain_back_to_back();
+    case_begin("stalls, descriptors held back");
+    descriptors_held_back();
+    case_begin("stalls, blocks done in bursts");
+    descriptors_in_bursts();
+    case_begin("stalls, retransmissions back to back");
+    retransmissions_back_to_back();
     check_all_free("stalls, port order", SLICE_CLEAR_CYCLES);
   endtask
 
@@ -3440,7 +3665,11 @@ module harq_tb;
     endcase
 
     case (test)
-      "rows": closed_spans();
+      "rows": begin
+        closed_spans();
+        case_begin("rows, spans while the last words combine");
+        late_load_spans();
+      end
       "errors": release_cases();
       "stalls": port_order_cases();
       "apb": settings_at_acceptance();

@@ -42,6 +42,8 @@ module harq_tb_decoder (
   } read_t;
 
   read_t pending [$];
+  bit offered;
+  logic [93:0] offer;
   read_t outstanding [$];
   longint now;
   bit req_fired;
@@ -56,6 +58,11 @@ module harq_tb_decoder (
     now = 0;
     read_latency_max = 0;
   end
+
+  function automatic logic [93:0] descriptor_payload();
+    return {dec_cb_slice, dec_cb_cw, dec_cb_proc, dec_cb_block, dec_cb_last, dec_cb_err, dec_cb_bg, dec_cb_zc,
+            dec_cb_k, dec_cb_fill, dec_cb_ncb, dec_cb_span_first, dec_cb_span_count};
+  endfunction
 
   // Block descriptor against the scoreboard
   function automatic void descriptor();
@@ -85,6 +92,7 @@ module harq_tb_decoder (
       pending.push_back(r);
       return;
     end
+    check_descriptor_order(id);
     info = slot_info[id];
     s = slot_seg[id];
     if (verbose)
@@ -197,8 +205,15 @@ module harq_tb_decoder (
     end
     if (rst_n && dec_cb_valid && dec_cb_ready)
       descriptor();
+    // An offered descriptor stays unchanged until it is taken
+    if (rst_n && offered && (dec_cb_valid !== 1'b1 || offer !== descriptor_payload()))
+      fail($sformatf("descriptor of slice %0d withdrawn or changed before it was taken", offer[93:91]));
+    offered = rst_n && dec_cb_valid && !dec_cb_ready;
+    offer = descriptor_payload();
     req_fired = rst_n && dec_req_valid && dec_req_ready;
     if (req_fired) begin
+      if (current.last && current.slot >= 0)
+        slot_last_read[current.slot] = longint'(cycle);
       current.issued = now;
       outstanding.push_back(current);
       dec_reads_issued++;
@@ -206,7 +221,8 @@ module harq_tb_decoder (
   end
 
   always @(negedge clk) begin
-    dec_cb_ready = (dec_cb_stall_pct == 0) || (($urandom % 100) >= dec_cb_stall_pct);
+    dec_cb_ready = !dec_cb_hold && ((dec_cb_stall_pct == 0) || (($urandom % 100) >= dec_cb_stall_pct)) &&
+                   (dec_cb_period == 0 || now % dec_cb_period >= dec_cb_period - dec_cb_open);
     if (dec_abort) begin
       dec_abort = 0;
       pending.delete();

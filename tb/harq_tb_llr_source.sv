@@ -40,6 +40,10 @@ module harq_tb_llr_source #(
   // Transfers and the 16-cycle acceptance window
   always @(posedge clk) begin
     fired = valid && ready;
+    if (fired && hdr)
+      header_taken(CW);
+    else if (fired)
+      llr_beat_taken(CW, beat, last);
     for (int i = 15; i > 0; i--) begin
       valid_history[i] = valid_history[i-1];
       fire_history[i] = fire_history[i-1];

@@ -520,6 +520,19 @@ package harq_tb_pkg;
   int slots_open;
   int blocks_checked;
 
+  // Cycles of each block's last LLR beat, of the last beat of its load and of the first beat of its drain, -1
+  // until seen. A block closed by a header rather than by llrN_last ends at that header.
+  longint slot_llr_end [SLOTS];
+  longint slot_load_end [SLOTS];
+  longint slot_drain_start [SLOTS];
+  longint slot_last_read [SLOTS];
+  bit slot_load_bound [SLOTS];
+  bit slot_ends_at_header [SLOTS];
+  int end_slot [2][$];
+  int end_beat [2][$];
+  int header_ended_slot [2] = '{-1, -1};
+  int header_ended_serial [2];
+
   int slice_slot [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
 
   function automatic int slot_open(int cw, int proc, int block, seg_t s, int ndi, int serial);
@@ -550,6 +563,12 @@ package harq_tb_pkg;
     slot_drained[id] = 0;
     slot_drain_beat[id] = 0;
     slot_drain_list[id].delete();
+    slot_llr_end[id] = -1;
+    slot_load_end[id] = -1;
+    slot_drain_start[id] = -1;
+    slot_last_read[id] = -1;
+    slot_load_bound[id] = 0;
+    slot_ends_at_header[id] = 0;
     for (int p = 0; p < 16 * s.words; p++) begin
       slot_parts[id][p] = '0;
       slot_part_count[id][p] = '0;
@@ -667,6 +686,84 @@ package harq_tb_pkg;
     return best;
   endfunction
 
+  // Input ends
+
+  function automatic void llr_beat_taken(int cw, int beat, bit last);
+    while (end_beat[cw].size() > 0 && end_beat[cw][0] <= beat) begin
+      int id;
+      id = end_slot[cw].pop_front();
+      void'(end_beat[cw].pop_front());
+      if (slot_ends_at_header[id] && !last) begin
+        header_ended_slot[cw] = id;
+        header_ended_serial[cw] = slot_info[id].serial;
+      end else
+        slot_llr_end[id] = longint'(cycle);
+    end
+  endfunction
+
+  function automatic void header_taken(int cw);
+    if (header_ended_slot[cw] >= 0 && slot_used[header_ended_slot[cw]] &&
+        slot_info[header_ended_slot[cw]].serial == header_ended_serial[cw])
+      slot_llr_end[header_ended_slot[cw]] = longint'(cycle);
+    header_ended_slot[cw] = -1;
+  endfunction
+
+  // The slot that a block load request answers: the oldest open transmission of that block still without one
+  function automatic int slot_bind_load(int cw, int proc, int block);
+    int best;
+    best = -1;
+    for (int i = 0; i < SLOTS; i++)
+      if (slot_used[i] && !slot_info[i].ndi && !slot_load_bound[i] && slot_info[i].cw == cw &&
+          slot_info[i].proc == proc && slot_info[i].block == block)
+        if (best < 0 || slot_info[i].serial < slot_info[best].serial)
+          best = i;
+    if (best >= 0)
+      slot_load_bound[best] = 1;
+    return best;
+  endfunction
+
+  // A load request waits until every older transmission of its block has ended its drain at the port and taken
+  // the decoder's last read. The store applies drain beats after requests of the same cycle, so a drain that ends
+  // in the request's cycle is still open here.
+  function automatic void check_load_after_older(int id, logic [13:0] tag);
+    for (int i = 0; i < SLOTS; i++)
+      if (i != id && slot_used[i] && slot_info[i].cw == slot_info[id].cw && slot_info[i].proc == slot_info[id].proc &&
+          slot_info[i].block == slot_info[id].block && slot_info[i].serial < slot_info[id].serial) begin
+        if (!slot_drained[i])
+          fail($sformatf("load request %h before the drain of the older transmission of its block ended at the port",
+                         tag));
+        if (slot_last_read[i] < 0)
+          fail($sformatf("load request %h before the decoder's last read of the older transmission of its block",
+                         tag));
+      end
+  endfunction
+
+  function automatic longint slot_input_end(int id);
+    if (slot_llr_end[id] < 0)
+      return -1;
+    if (slot_info[id].ndi)
+      return slot_llr_end[id];
+    if (slot_load_end[id] < 0)
+      return -1;
+    return (slot_load_end[id] > slot_llr_end[id]) ? slot_load_end[id] : slot_llr_end[id];
+  endfunction
+
+  // Descriptors follow the order in which the blocks became done. A block whose drain had started was done by
+  // then, and one whose input had not ended was not, so the first must be described ahead of the second.
+  function automatic void check_descriptor_order(int id);
+    longint ended;
+    ended = slot_input_end(id);
+    if (ended < 0)
+      fail($sformatf("descriptor of cw %0d proc %0d block %0d before its last input", slot_info[id].cw,
+                     slot_info[id].proc, slot_info[id].block));
+    for (int i = 0; i < SLOTS; i++)
+      if (i != id && slot_used[i] && !slot_described[i] && slot_drain_start[i] >= 0 &&
+          slot_drain_start[i] < ended)
+        fail($sformatf("descriptor of cw %0d proc %0d block %0d ahead of cw %0d proc %0d block %0d, whose drain started %0d cycles before the last input of the first",
+                       slot_info[id].cw, slot_info[id].proc, slot_info[id].block, slot_info[i].cw,
+                       slot_info[i].proc, slot_info[i].block, ended - slot_drain_start[i]));
+  endfunction
+
   function automatic void slot_retire(int id);
     if (slot_used[id] && slot_read_done[id] && slot_drained[id]) begin
       if (slot_info[id].slice >= 0 && slice_slot[slot_info[id].slice] == id)
@@ -697,6 +794,59 @@ package harq_tb_pkg;
       if (slot_allowed[id][position][c])
         return 4'(c);
     return 4'h0;
+  endfunction
+
+  // The answer to a request that waits for every older transmission of the block: the store's present words, with
+  // each transmission still in flight applied in turn, after its transport block's invalidate where that is still
+  // to come
+  bit project_prior;
+
+  function automatic void projected_answer(int cw, int proc, int block, seg_t s, int serial,
+                                           ref int addr_list [$], ref logic [63:0] data_list [$]);
+    logic [63:0] word [int];
+    int older [$];
+    int first;
+    int count;
+    addr_list.delete();
+    data_list.delete();
+    for (int w = 0; w < s.words; w++)
+      if (store_held.exists(store_key(cw, proc, block, w)))
+        word[w] = store_word.exists(store_key(cw, proc, block, w)) ? store_word[store_key(cw, proc, block, w)] : '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (slot_used[i] && !slot_drained[i] && slot_info[i].cw == cw && slot_info[i].proc == proc &&
+          slot_info[i].block == block && slot_info[i].serial < serial)
+        older.push_back(i);
+    older.sort() with (slot_info[item].serial);
+    foreach (older[k]) begin
+      int id;
+      id = older[k];
+      if (slot_info[id].ndi && inval_serial[cw][proc] < slot_info[id].serial)
+        word.delete();
+      foreach (slot_drain_list[id][j]) begin
+        int w;
+        logic [63:0] data;
+        w = slot_drain_list[id][j];
+        for (int lane = 0; lane < 16; lane++) begin
+          if (16 * w + lane < slot_seg[id].ncb && $countones(slot_allowed[id][16 * w + lane]) != 1)
+            fail($sformatf("projected prior: position %0d of the older transmission has more than one outcome",
+                           16 * w + lane));
+          data[4*lane +: 4] = one_code(id, 16 * w + lane);
+        end
+        word[w] = data;
+      end
+    end
+    span_clear();
+    foreach (word[w])
+      span_set[w] = 1;
+    span_of(s.words, first, count);
+    for (int i = 0; i < count; i++) begin
+      int w;
+      w = (first + i) % s.words;
+      if (store_skip_filler && filler_word(s, w))
+        continue;
+      addr_list.push_back(w);
+      data_list.push_back(word.exists(w) ? word[w] : 64'h0);
+    end
   endfunction
 
   // Expected counters, as the core counts them
@@ -745,6 +895,8 @@ package harq_tb_pkg;
       llrs_sent = h.g;
     state = llr_seed;
     offset = 0;
+    end_slot[cw].delete();
+    end_beat[cw].delete();
     for (int r = 0; r < s.c; r++) begin
       int e;
       int got;
@@ -757,7 +909,10 @@ package harq_tb_pkg;
       if (first_slot < 0)
         first_slot = id;
       if (!h.ndi) begin
-        store_answer(cw, h.proc, r, s, addr_list, data_list);
+        if (project_prior)
+          projected_answer(cw, h.proc, r, s, serial, addr_list, data_list);
+        else
+          store_answer(cw, h.proc, r, s, addr_list, data_list);
         foreach (addr_list[i])
           slot_add_prior(id, addr_list[i], data_list[i]);
       end
@@ -766,6 +921,11 @@ package harq_tb_pkg;
         slot_add_llr(id, llr_position(s, e, n), compress(int'($signed(state[31:24]))));
       end
       slot_finish(id, got < e);
+      if (got > 0) begin
+        end_slot[cw].push_back(id);
+        end_beat[cw].push_back((offset + got - 1) / 8);
+        slot_ends_at_header[id] = got < e;
+      end
       offset += e;
     end
     if (llrs_sent < h.g)
@@ -854,6 +1014,11 @@ package harq_tb_pkg;
   int dec_read_words [$];
   bit dec_reads_enabled = 1;
   bit dec_abort;
+  bit dec_cb_hold;
+
+  // With a period set, dec_cb_ready is high only in the last dec_cb_open cycles of every period
+  int dec_cb_period;
+  int dec_cb_open = 1;
 
   // Each block's reads wait this many cycles after its descriptor
   int dec_keep_cycles;

@@ -37,6 +37,8 @@ module harq_tb_store (
     logic        last;
     logic        empty;
     longint      due;
+    int          slot;
+    int          serial;
   } beat_t;
 
   beat_t beats [$];
@@ -44,6 +46,8 @@ module harq_tb_store (
   bit load_fired;
   bit drain_open;
   int drain_slot;
+  int offered_slot;
+  int offered_serial;
 
   initial begin
     load_req_ready = 0;
@@ -55,6 +59,7 @@ module harq_tb_store (
     load_tag = '0;
     drain_ready = 0;
     now = 0;
+    offered_slot = -1;
   end
 
   function automatic void answer(logic [13:0] tag);
@@ -69,6 +74,7 @@ module harq_tb_store (
     b = '0;
     b.tag = tag;
     b.due = due;
+    b.slot = -1;
     if (tag[13]) begin
       flush_requests++;
       expect_flush = 0;
@@ -86,6 +92,11 @@ module harq_tb_store (
     proc = int'(tag[11:8]);
     block = int'(tag[7:0]);
     load_tag_log.push_back(int'(tag));
+    b.slot = slot_bind_load(cw, proc, block);
+    if (b.slot >= 0) begin
+      b.serial = slot_info[b.slot].serial;
+      check_load_after_older(b.slot, tag);
+    end
     store_answer(cw, proc, block, tb_seg[cw][proc], addr_list, data_list);
     if (addr_list.size() == 0) begin
       b.last = 1;
@@ -147,6 +158,7 @@ module harq_tb_store (
       end
       drain_open = 1;
       drain_slot = id;
+      slot_drain_start[id] = longint'(cycle);
       if (slot_info[id].ndi && inval_serial[cw][proc] < slot_info[id].serial)
         fail($sformatf("drain of cw %0d proc %0d block %0d ahead of its invalidate", cw, proc, block));
       if (int'(drain_span_first) != slot_info[id].wspan_first || int'(drain_span_count) != slot_info[id].wspan_count)
@@ -196,6 +208,9 @@ module harq_tb_store (
     if (rst_n && load_req_valid && load_req_ready)
       answer(load_req_tag);
     load_fired = load_valid && load_ready;
+    if (load_fired && load_last && offered_slot >= 0 && slot_used[offered_slot] &&
+        slot_info[offered_slot].serial == offered_serial)
+      slot_load_end[offered_slot] = longint'(cycle);
     if (load_fired) begin
       load_beats_sent++;
       if (load_tag[13])
@@ -227,6 +242,8 @@ module harq_tb_store (
         load_tag = b.tag;
         load_last = b.last;
         load_empty = b.empty;
+        offered_slot = b.slot;
+        offered_serial = b.serial;
       end
   end
 

@@ -26,7 +26,8 @@ review of the load slots beside the queue heads, each made on its RTL
 before the layout, and the models brought up to date. Rows RQ-11 to
 RQ-15 are from two reviews of the shorter slice turn, one of the span,
 descriptor and allocator changes and one of the columns' drain count, each
-made on its RTL before the layout. The last column gives the
+made on its RTL before the layout, and rows RQ-16 and RQ-17 from the
+testbench's descriptor cases written after them. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -984,3 +985,23 @@ models. A test that has not been run says so.
      - Measured on the layout.
      - top sign-off timing (top-68)
      - the top's worst setup path is elsewhere, at +25.8 ps
+   * - RQ-16
+     - With descriptors held back by the decoder, a slice released while
+       its descriptor waited kept its entry in the done order. When a new
+       block in that slice became done, the old entry described it ahead of
+       blocks done earlier and its own entry described it again. The fault
+       predates the shorter turn.
+     - high
+     - A slice whose done rises while an entry of it waits marks that entry
+       stale, and a stale head is popped without a descriptor (ccec412).
+     - errors (RELEASE of a slice whose descriptor waits)
+     - failed before the fix (a descriptor out of order and two that no
+       transmission expects); pass
+   * - RQ-17
+     - The interface gave no order for descriptors, and did not say what a
+       RELEASE does to a descriptor already offered on the port.
+     - low
+     - The interface says both: descriptors in the order in which blocks
+       became done, and an offered descriptor stays until taken.
+     - stalls (descriptors held back, blocks done in bursts); errors
+     - pass

@@ -193,6 +193,8 @@ dec_cb_span_count  out    12     number of words from span_first, circular
 
 A request on the ports in cycle 0 gives its response in cycle 10, for every
 slice. Reads are accepted every cycle. Words outside the span read as zero.
+Descriptors are offered in the order in which their blocks became done, and
+an offered descriptor holds its fields until it is taken.
 
 HARQ drain (east edge)
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -437,7 +439,8 @@ ignored, and an address outside the map gives ``apb_slverr``.
   message that has started finishes first. A message whose first beat has
   been offered on the drain port has started and finishes, and whether one
   not yet offered is sent is free. The slice's block is abandoned:
-  if its descriptor has not been sent it is not sent, reads after the
+  if its descriptor has not been offered it is not sent (one already
+  offered stays until taken), reads after the
   release return ``dec_rsp_err``, a read in flight at the release returns
   either its data or ``dec_rsp_err``, the block's remaining LLRs are
   dropped, and the rest of its load is dropped and counted in STALE. A

@@ -194,7 +194,10 @@ dec_cb_span_count  out    12     number of words from span_first, circular
 A request on the ports in cycle 0 gives its response in cycle 10, for every
 slice. Reads are accepted every cycle. Words outside the span read as zero.
 Descriptors are offered in the order in which their blocks became done, and
-an offered descriptor holds its fields until it is taken.
+an offered descriptor holds its fields until it is taken. The done state of
+slices 0, 1, 4 and 5 reaches the descriptor port a cycle later than that of
+the others, so two blocks that become done within a cycle of each other may
+come in either order.
 
 HARQ drain (east edge)
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -6,7 +6,7 @@ After release 1.4
 
 The commits after release 1.4 mend eight faults that a simulation of the
 top at its ports showed and most of requirement 2's shortfalls, and are not
-a release. The mended RTL is laid out again (slice-22, top-68), and its
+a release. The mended RTL is laid out again (slice-22, top-69), and its
 figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only
@@ -37,6 +37,10 @@ figures stand in the README.
   passed it, and the allocator gives a slice in the cycle in which it sees
   the slice free with its drain ended. One-block transport blocks of 12
   beats keep 11 of 16 at 16 lanes, the parser's limit.
+* Descriptors come in done order also when RELEASE abandons slices whose
+  descriptors wait: a released slice's entry in the done order gives no
+  descriptor, where it used to describe the slice's next block early and
+  twice.
 * What requirement 2 still misses (12-beat one-block transport blocks and
   runs of retransmissions, both at 8 lanes) is in ``make
   bench-throughput``, which fails.
@@ -54,6 +58,10 @@ Weaknesses known after these commits, besides the open items of the README:
   by 33 ps on the output stage's port registers and top-67 by 9.7 ps from
   ``drain_ready``, where the ECO's own report, with both corners loaded,
   read +8.75 ps.
+* The case of RELEASE against a block end reads pins inside the design,
+  so it runs in ``make bench-probe`` beside the sign-off bench, and only
+  one offset of its sweep lands the release in the finishing cycle (the
+  case fails if none does).
 * The drain order model gives a slice a step later than the RTL and has no
   second block waiting for a slice, so it did not find the held load
   request of RQ-14.

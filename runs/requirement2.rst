@@ -86,8 +86,8 @@ The slack figures of slice-20 and slice-21 come from ``signoff run
 --only slack``; those of so-8 are in the README. The top's own size check
 stays open (42,775 at top-66 against 42,000).
 
-Short blocks at the parser's pace (slice-22, top-67, top-68)
--------------------------------------------------------------
+Short blocks at the parser's pace (slice-22, top-67 to top-69)
+--------------------------------------------------------------
 
 Cycle counts from monitors bound into the top in scratch builds of the
 throughput run's 12-beat case (48 to 56 turns, from the allocator's grant)
@@ -139,6 +139,19 @@ port budget is measured from. top-68 (4d0ebb3), laid out again with no
 change to the flow, read +25.8 ps of setup and +14.1 ps of hold, and its
 global route left 19 tracks over capacity on 18 edges (28 on 27 at
 top-67), one edge short of tracks.
+
+The testbench's new descriptor cases then found stale entries of released
+slices in the done order (review row RQ-16), mended in ccec412. top-69 is
+its layout: ``signoff run --only slack`` read +22.9 ps of setup and +14.2
+ps of hold, and the global route left 15 tracks over capacity on 14 edges.
+A first whole sign-off of the slice (so-9a, at 28a48a1) failed
+its design check, because the case of RQ-11 read signals inside the design
+from the sign-off bench::
+
+  fail bench/inside: 4 places where the bench reaches inside the design: tb/harq_tb.sv:2236 dut.slice_blk_release, ...
+
+That case now runs in ``make bench-probe`` with a bound probe, and the
+sign-off bench skips it.
 
 Project checks on slice-21 and top-66
 -------------------------------------

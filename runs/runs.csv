@@ -118,3 +118,8 @@ slice-21,harq_slice,GDS (load slots beside the queue heads; die 162.000 x 101.25
 top-66,harq_buffer,ECO and GDS on slice-21 (layout of so-8),26.5 (signoff --only slack SS),0.0,14.1 (signoff --only slack FF),39 on 38 edges,0 (router),140733,62118,requirement2.rst
 so-8-slice,harq_slice,whole sign-off with --record on slice-21 (SIGNOFF OPEN: mutants 25 of 30),23.7,0.0,4.7,not run,0,not recorded,not recorded,requirement2.rst
 so-8-top,harq_buffer,whole sign-off with --record on top-66 (SIGNOFF OPEN: size 42775; levels),26.5,0.0,14.1,39 on 38 edges,0,not recorded,358403 (and 3780 spare cells),requirement2.rst
+slice-22,harq_slice,GDS (span unit during the combiner's tail; FINISH state removed; layout of so-9),18.1 (signoff --only slack SS),not recorded,3.1 (signoff --only slack FF),not run,0 (router),not recorded,not recorded,requirement2.rst
+top-67,harq_buffer,ECO and GDS on slice-22 (5b535a4: column end counts; hold -9.7 ps from drain_ready at FF; not kept),49.6 (signoff --only slack SS),not recorded,-9.7 (signoff --only slack FF),28 on 27 edges,0 (router),not recorded,not recorded,requirement2.rst
+top-68,harq_buffer,ECO and GDS on slice-22 (4d0ebb3: held load request follows kept),25.8 (signoff --only slack SS),0.0,14.1 (signoff --only slack FF),19 on 18 edges,0 (router),not recorded,not recorded,requirement2.rst
+top-69,harq_buffer,ECO and GDS on slice-22 (ccec412: stale done-order entries; layout of so-9),22.9 (signoff --only slack SS),0.0,14.2 (signoff --only slack FF),15 on 14 edges,0 (router),not recorded,not recorded,requirement2.rst
+so-9a,harq_slice,whole sign-off with --record on slice-22 at 28a48a1 (SIGNOFF FAIL: design bench/inside; mutants 25 of 30; made again as so-9s),18.1,0.0,3.1,not run,0,not recorded,not recorded,requirement2.rst

@@ -32,25 +32,25 @@ harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_bound16,6.28
 harq_slice,bench_burst_retx_accept_mean16,16
 harq_slice,bench_burst_retx_accept_min16,16
-harq_slice,bench_cycles,10024
+harq_slice,bench_cycles,10013
 harq_slice,bench_filler_accept_min16,16
 harq_slice,bench_late_grant_accept_min16,16
 harq_slice,bench_llr_accept_min16,16
 harq_slice,bench_one_block_accept_min16,16
 harq_slice,bench_read_latency_max,10
 harq_slice,bench_retx_accept_bound16,11.36
-harq_slice,bench_retx_accept_mean16,14.57
+harq_slice,bench_retx_accept_mean16,14.59
 harq_slice,bench_retx_accept_min16,0
-harq_slice,bench_retx_paced_mean16,12.36
-harq_slice,cell_area_um2,5926.26
+harq_slice,bench_retx_paced_mean16,12.41
+harq_slice,cell_area_um2,5962.4
 harq_slice,core_area_um2,15838.5
 harq_slice,die_area_um2,16402.5
 harq_slice,excepted_endpoints,0
 harq_slice,exceptions,4
-harq_slice,hold_slack_ns,0.0047
+harq_slice,hold_slack_ns,0.003139
 harq_slice,period_ns,0.943
-harq_slice,power_mw,39.92
-harq_slice,setup_slack_ns,0.023651
-harq_slice,synth_cells,34342
-harq_slice,timed_endpoints,27758
-harq_slice,wire_length_um,345037
+harq_slice,power_mw,39.9996
+harq_slice,setup_slack_ns,0.018088
+harq_slice,synth_cells,34688
+harq_slice,timed_endpoints,27730
+harq_slice,wire_length_um,342180

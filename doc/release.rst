@@ -58,6 +58,11 @@ Weaknesses known after these commits, besides the open items of the README:
   by 33 ps on the output stage's port registers and top-67 by 9.7 ps from
   ``drain_ready``, where the ECO's own report, with both corners loaded,
   read +8.75 ps.
+* The final netlist of top-69 fails the rows run from one of the four
+  start states of the gate-level simulation (descriptors with the
+  LBRM-limited Ncb), and the cause was not found.
+* The top's mutation run leaves a survivor in the done order's stale mark
+  (bit 2 of an entry's slice stuck at 0), which no test catches yet.
 * The case of RELEASE against a block end reads pins inside the design,
   so it runs in ``make bench-probe`` beside the sign-off bench, and only
   one offset of its sweep lands the release in the finishing cycle (the

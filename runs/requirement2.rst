@@ -151,7 +151,17 @@ from the sign-off bench::
   fail bench/inside: 4 places where the bench reaches inside the design: tb/harq_tb.sv:2236 dut.slice_blk_release, ...
 
 That case now runs in ``make bench-probe`` with a bound probe, and the
-sign-off bench skips it.
+sign-off bench skips it. so-9s then read SIGNOFF OPEN with the mutation
+check alone open (25 of 30), and so-9 on top-69 read SIGNOFF FAIL on its
+gate-level simulation, with size and levels open::
+
+  fail final/test=rows,seed=5: fails from seed3: BENCH FAIL cycle 323: descriptor cw 0 proc 7 block 0: last 0 err 0 bg 1 zc 352 k 3520 fill 64 ncb 13866, expected 0 0 1 352 3520 64 17600
+
+The other three start states and the RTL pass the same run, and every data
+check of the failing run passes. The cause was not found, and the row
+stands in ``signoff/pending``. The project checks on slice-22 and top-69
+(so-9p) pass, and ``make bench-throughput`` reads 11 for 12-beat blocks at
+16 lanes and 5 at 8 lanes.
 
 Project checks on slice-21 and top-66
 -------------------------------------

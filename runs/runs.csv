@@ -123,3 +123,5 @@ top-67,harq_buffer,ECO and GDS on slice-22 (5b535a4: column end counts; hold -9.
 top-68,harq_buffer,ECO and GDS on slice-22 (4d0ebb3: held load request follows kept),25.8 (signoff --only slack SS),0.0,14.1 (signoff --only slack FF),19 on 18 edges,0 (router),not recorded,not recorded,requirement2.rst
 top-69,harq_buffer,ECO and GDS on slice-22 (ccec412: stale done-order entries; layout of so-9),22.9 (signoff --only slack SS),0.0,14.2 (signoff --only slack FF),15 on 14 edges,0 (router),not recorded,not recorded,requirement2.rst
 so-9a,harq_slice,whole sign-off with --record on slice-22 at 28a48a1 (SIGNOFF FAIL: design bench/inside; mutants 25 of 30; made again as so-9s),18.1,0.0,3.1,not run,0,not recorded,not recorded,requirement2.rst
+so-9s,harq_slice,whole sign-off with --record on slice-22 (SIGNOFF OPEN: mutants 25 of 30),18.1,0.0,3.1,not run,0,not recorded,not recorded,requirement2.rst
+so-9,harq_buffer,whole sign-off with --record on top-69 (SIGNOFF FAIL: gatesim rows from seed 3; size 43167 and levels open),22.9,0.0,14.2,15 on 14 edges,0,not recorded,360310 (and spare cells apart),requirement2.rst

@@ -111,7 +111,8 @@ set_output_delay {*}$apb -min 0 [get_ports scan_out\[$apb_chain\]]
 # bounded to one shift period from the pin, and hold is left out because the synchronizer resolves both edges.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# preset_n does the same for the APB domain's synchronizer, bounded to one APB period.
+# preset_n does the same for the APB domain's reset synchronizer and for two two-flop synchronizers in the core
+# domain (the load unit's flush count and the settings request's hold), bounded to one APB period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports preset_n]
 set_false_path -hold -from [get_ports preset_n]
 

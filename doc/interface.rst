@@ -496,7 +496,11 @@ receives the reset values of CTRL, LBRM, THRESH and LEVEL as if they had been
 written, with the outcomes above. The counters are not cleared.
 
 Both resets. Each must meet its own minimum length, and they may be asserted
-and released in any order. The state afterwards is the power-up state.
+and released in any order. The state afterwards is the power-up state. At
+power-up the APB registers are unknown until ``preset_n`` has been low, and
+the core takes no settings while it is low; ``preset_n`` must therefore be
+low by the time ``rst_n`` rises after power-up, or headers accepted before
+the APB reset may use unknown settings.
 
 ==================  ================================================================
 Port                First cycle after the core reset ends

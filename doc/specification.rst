@@ -55,6 +55,14 @@ sample the copy up to 2 pclk edges later (about 21 ns after the clear). The
 core therefore takes no request for 16 cycles after its reset ends, at
 least 31 cycles (29 ns) after the clear, so the copy never changes while it
 is sampled. The argument holds for a pclk period up to about 13.7 ns.
+The core also takes no request while ``preset_n`` is low, through a
+two-flop synchronizer of that input in the core domain: the APB half's
+registers are unknown until its own synchronizer asserts its reset, 2 to 3
+pclk cycles after ``preset_n`` falls, which can be after the hold-off ends
+when both resets fall together at power-up. Once the core's copy sees
+``preset_n`` high again, the APB half stays in reset for at least 2 more
+pclk cycles with its request low, so the first request that the core takes
+carries the registers' reset values or later writes.
 
 Code blocks and the circular buffer
 -----------------------------------

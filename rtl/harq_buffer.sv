@@ -169,6 +169,7 @@ module harq_buffer
     .clk(clk),
     .rst_n(cfg_rst_n),
     .scan_en(scan_en),
+    .apb_reset_n(preset_n),
     .request(request),
     .acknowledge(acknowledge),
     .held(held),

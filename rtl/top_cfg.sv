@@ -6,6 +6,7 @@ module top_cfg
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              apb_reset_n,
 
   input  logic              request,
   output logic              acknowledge,
@@ -32,6 +33,7 @@ module top_cfg
 );
 
   logic       request_sync;
+  logic       apb_running;
   logic [4:0] wake;
   logic       take;
   logic       settings_clk;
@@ -57,7 +59,21 @@ module top_cfg
     end
   end
 
-  assign take = request_sync && !acknowledge && wake[4];
+  // The APB reset input, synchronized here as well. The APB half's registers
+  // are unknown until its own synchronizer has asserted its reset, 2 to 3 pclk
+  // cycles after preset_n falls, which can be later than the hold-off above
+  // ends when both resets fall together. The core takes no request while
+  // preset_n is low, so it never takes settings from an APB half that has not
+  // been reset; by the time this copy sees preset_n high, the APB half is
+  // still in reset for at least 2 pclk cycles and its request is low.
+  sync_2ff u_apb_running (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(apb_reset_n),
+    .q(apb_running)
+  );
+
+  assign take = request_sync && !acknowledge && wake[4] && apb_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3042,6 +3042,88 @@ module harq_tb;
     project_prior = 0;
   endtask
 
+  // Blocks done in the upper slices while the decoder holds dec_cb_ready low, then blocks done in the lower ones.
+  // The allocator gives the lowest free slice (STATUS is printed to show it), so four retransmissions whose loads
+  // the store holds back take slices 0 to 3 and four new-data blocks after them take slices 4 to 7 and are done
+  // first. Every block must be described exactly once when the decoder takes descriptors again. Four more blocks
+  // go through between the rounds, so that the waiting descriptors of the second round sit at the other half of
+  // the done order.
+  task automatic lower_slices_done_later();
+    string where;
+    int serial [8];
+    int id [8];
+    logic [31:0] status;
+    where = "stalls, lower slices done behind waiting descriptors";
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        for (int i = 0; i < 4; i++)
+          send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 240, 8 + i), random_seed());
+        wait_idle(5000, where);
+      end
+      check_all_free(where, SLICE_CLEAR_CYCLES);
+      dec_cb_hold = 1;
+      load_hold = 1;
+      for (int i = 0; i < 8; i++)
+        send(0, header_pack(256, 2, 1, round, 1, int'(i >= 4), 240, i), random_seed(), -1, 1, 0, serial[i]);
+      for (int i = 0; i < 8; i++)
+        await_serial(serial[i], 3000, id[i]);
+      for (int i = 4; i < 8; i++)
+        await_drain_start(id[i], 3000, where);
+      pclk_cycles(SETTLE_PCLK);
+      u_apb.read(REG_STATUS, status);
+      $display("harq_tb: %s: STATUS %h with the loads held", where, status);
+
+      load_hold = 0;
+      for (int i = 0; i < 4; i++)
+        await_drain_start(id[i], 3000, where);
+      cycles(20);
+      for (int i = 0; i < 8; i++)
+        if (id[i] >= 0 && slot_described[id[i]])
+          fail($sformatf("%s: block %0d described while the decoder held dec_cb_ready low", where, i));
+      dec_cb_hold = 0;
+      for (int i = 0; i < 8; i++)
+        await_described(id[i], 400, where);
+      wait_idle(5000, where);
+    end
+  endtask
+
+  // Load beats that answer no open request. After each of ten single-block retransmissions, with no request
+  // open, the store sends one more last beat for each tag among the last eight block requests. Each is dropped
+  // and counted in STALE, and the next answer still reaches its block. Ten rounds put the strays at every place
+  // of the eight open requests, whatever number of answers came before the case.
+  task automatic stray_load_beats();
+    string where;
+    int strays;
+    where = "stalls, load beats that answer no open request";
+    send_tb(0, header_pack(256, 2, 1, 0, 1, 1, 64, 13), random_seed());
+    wait_idle(3000, where);
+    strays = 0;
+    for (int round = 0; round < 10; round++) begin
+      logic [13:0] tags [$];
+      send_tb(0, header_pack(256, 2, 1, round % 4, 1, 0, 64, 13 + round % 2), random_seed());
+      wait_idle(3000, where);
+      for (int i = u_protocol.request_tag.size() - 1; i >= 0 && tags.size() < 8; i--)
+        if (!u_protocol.request_tag[i][13])
+          tags.push_back(u_protocol.request_tag[i]);
+      tags = tags.unique();
+      foreach (tags[i])
+        u_store.send_stray(tags[i]);
+      for (int waited = 0; u_store.beats.size() > 0 || load_valid; waited++) begin
+        if (waited == 1000) begin
+          fail($sformatf("%s: load_ready held low for 1000 cycles", where));
+          break;
+        end
+        @(posedge clk);
+      end
+      stale_count += tags.size();
+      strays += tags.size();
+      check_counters($sformatf("%s, round %0d", where, round));
+    end
+    send_tb(0, header_pack(256, 2, 1, 1, 1, 0, 64, 13), random_seed());
+    wait_idle(3000, where);
+    $display("harq_tb: %s: %0d beats sent", where, strays);
+  endtask
+
   task automatic port_order_cases();
     case_begin("stalls, a slice given again while its drain waits at the port");
     drain_behind_port();
@@ -3059,6 +3141,10 @@ module harq_tb;
     descriptors_in_bursts();
     case_begin("stalls, retransmissions back to back");
     retransmissions_back_to_back();
+    case_begin("stalls, lower slices done behind waiting descriptors");
+    lower_slices_done_later();
+    case_begin("stalls, load beats that answer no open request");
+    stray_load_beats();
     check_all_free("stalls, port order", SLICE_CLEAR_CYCLES);
   endtask
 
@@ -3398,6 +3484,111 @@ module harq_tb;
     end
   end
 
+  // Both resets asserted in one instant at their minimum lengths, after CTRL = 1 and TBS_LBRM = 256 have reached
+  // the core. The APB half's reset acts 2 to 3 pclk cycles after preset_n falls, which can be after the core's
+  // hold-off following its own reset has ended, while that half's request still holds the settings from before
+  // the reset. The steps assert the resets at falling clk edges spread over the 11 after a rising pclk edge, so
+  // they cover the pclk period. The probe is offered from inside the resets and must be taken with the power-up
+  // settings, so its block's Ncb is the unlimited 1,800 and not 384. No llrN_ready may rise before preset_n has
+  // risen, and both must be high within 16 pclk cycles after the APB reset has ended.
+  localparam int TOGETHER_STEPS = 8;
+
+  task automatic both_together(int step, bit last);
+    string where;
+    logic [63:0] probe;
+    int cw;
+    int serial;
+    int id;
+    longint asserted_cycle;
+    longint released_cycle;
+    longint ready_cycle;
+    realtime pclk_rose;
+    realtime asserted;
+    where = $sformatf("both resets together, step %0d", step);
+    case_begin(where);
+    cw = step % 2;
+    probe = header_pack(256, 8, 1, 2, 1, 1, 400, 6 + cw);
+
+    @(posedge pclk);
+    pclk_rose = $realtime;
+    repeat (1 + step * 11 / TOGETHER_STEPS) @(negedge clk);
+    asserted = $realtime;
+    asserted_cycle = longint'(cycle);
+    rst_n = 0;
+    preset_n = 0;
+    for (int c = 0; c < 2; c++)
+      llr_jobs[c].delete();
+    llr_abort = '{1, 1};
+    dec_abort = 1;
+    ready_cycle = -1;
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        drop_traffic();
+        drain_cut = 1;
+        lbrm_en = 0;
+        tbs_lbrm = 0;
+        quantizer_reset();
+        send(cw, probe, random_seed(), -1, 1, 0, serial);
+        repeat (CORE_RESET_CYCLES - 5) @(negedge clk);
+        core_reset_end();
+      end
+      begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        @(negedge pclk);
+        preset_n = 1;
+      end
+      begin
+        // The ports may go on for 3 cycles until the core reset takes effect
+        while (preset_n !== 1'b1) begin
+          @(posedge clk);
+          if (longint'(cycle) >= asserted_cycle + 4 && ready_cycle < 0 &&
+              (llr0_ready !== 1'b0 || llr1_ready !== 1'b0)) begin
+            ready_cycle = longint'(cycle);
+            fail($sformatf("%s: llr0_ready %b llr1_ready %b %0d clk cycles after both resets fell, before preset_n rose",
+                           where, llr0_ready, llr1_ready, ready_cycle - asserted_cycle));
+          end
+        end
+      end
+    join
+    released_cycle = longint'(cycle);
+
+    // The reset ends up to 3 pclk cycles after preset_n rises, and the settings arrive within 16 more
+    if (ready_cycle < 0) begin
+      bit seen [2];
+      longint limit;
+      seen = '{0, 0};
+      limit = released_cycle + longint'($ceil((CROSSING_PCLK + 3) * 10.0 / period_ns));
+      while (!(seen[0] && seen[1]) && longint'(cycle) <= limit) begin
+        @(posedge clk);
+        seen[0] |= llr0_ready === 1'b1;
+        seen[1] |= llr1_ready === 1'b1;
+      end
+      ready_cycle = longint'(cycle);
+      if (!(seen[0] && seen[1]))
+        fail($sformatf("%s: llr0_ready %s and llr1_ready %s within %0d pclk cycles after preset_n rose",
+                       where, seen[0] ? "rose" : "stayed low", seen[1] ? "rose" : "stayed low", CROSSING_PCLK + 3));
+    end
+    $display("harq_tb: %s: asserted %0.3f ns after pclk rose, llrN_ready high %0d clk cycles after preset_n rose",
+             where, asserted - pclk_rose, ready_cycle - released_cycle);
+    await_serial(serial, 3000, id);
+
+    // The probe holds the settings from its header's acceptance, so the next step's can be written meanwhile
+    begin
+      int waited;
+      waited = 0;
+      while ((cw ? u_llr1.sending_header : u_llr0.sending_header) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    fork
+      wait_idle(5000, where);
+      if (!last)
+        set_lbrm(1, 256);
+    join
+  endtask
+
   task automatic test_reset_both();
     int order;
     set_lbrm(1, 20000);
@@ -3456,6 +3647,14 @@ module harq_tb;
       if (round == 0)
         set_lbrm(0, 0);
     end
+
+    set_lbrm(1, 256);
+    u_apb.check(REG_CTRL, 32'h1, "CTRL before both resets together");
+    for (int step = 0; step < TOGETHER_STEPS; step++)
+      both_together(step, step == TOGETHER_STEPS - 1);
+    check_reset_values("both resets together", 0);
+    check_counters("both resets together");
+    check_all_free("both resets together");
     u_reset_check.check_shortest("reset_both");
   endtask
 

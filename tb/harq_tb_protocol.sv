@@ -365,6 +365,8 @@ module harq_tb_protocol (
     int mark;
     int inval_before;
     int waited;
+    int index;
+    int inval_held [5:7];
 
     // The invalidate is offered but held when the reset comes
     harq_tb.send_tb(0, header_pack(256, 4, 1, 0, 1, 1, 1000, 3), harq_tb.random_seed());
@@ -425,6 +427,40 @@ module harq_tb_protocol (
                      requests_of(0, 5, mark), inval_count[0][5] - inval_before));
     if (requests_of(1, 5, mark) != 1)
       fail($sformatf("lost invalidate: %0d load requests for cw 1 proc 5, expected 1", requests_of(1, 5, mark)));
+
+    // Invalidates of codeword 1 held at the drain port when the reset comes. The retransmission on proc 12 behind
+    // the two new-data headers shows by its load request that they have left the ingress, so every other pair of
+    // codeword 1 keeps its stored soft bits.
+    harq_tb.send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 12), harq_tb.random_seed());
+    harq_tb.wait_idle(10000, "lost invalidate, first transmission of cw 1 proc 12");
+    drain_hold = 1;
+    mark = request_tag.size();
+    harq_tb.send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 5), harq_tb.random_seed());
+    harq_tb.send_tb(1, header_pack(256, 4, 1, 0, 1, 1, 1000, 6), harq_tb.random_seed());
+    harq_tb.send_tb(1, header_pack(256, 4, 1, 1, 1, 0, 1000, 12), harq_tb.random_seed());
+    expect_request(14'h1C00, mark, 3000, "lost invalidate, retransmission behind new data on cw 1", index);
+    while (llr_jobs[1].size() > 0 || llr1_valid)
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    harq_tb.core_reset();
+    drain_hold = 0;
+
+    mark = request_tag.size();
+    for (int p = 5; p <= 7; p++)
+      inval_held[p] = inval_count[1][p];
+    for (int p = 5; p <= 7; p++)
+      harq_tb.send_tb(1, header_pack(256, 4, 1, 1, 1, 0, 1000, p), harq_tb.random_seed());
+    harq_tb.send_tb(1, header_pack(256, 4, 1, 2, 1, 0, 1000, 12), harq_tb.random_seed());
+    harq_tb.wait_idle(10000, "lost invalidate, retransmissions on cw 1 after the reset");
+    for (int p = 5; p <= 6; p++)
+      if (requests_of(1, p, mark) != 0 || inval_count[1][p] - inval_held[p] != 1)
+        fail($sformatf("lost invalidate: cw 1 proc %0d after a reset with its invalidate held gave %0d load requests and %0d invalidates, expected 0 and 1",
+                       p, requests_of(1, p, mark), inval_count[1][p] - inval_held[p]));
+    if (requests_of(1, 7, mark) != 1 || inval_count[1][7] != inval_held[7])
+      fail($sformatf("lost invalidate: cw 1 proc 7 gave %0d load requests and %0d invalidates, expected 1 and 0",
+                     requests_of(1, 7, mark), inval_count[1][7] - inval_held[7]));
+    if (requests_of(1, 12, mark) != 1)
+      fail($sformatf("lost invalidate: %0d load requests for cw 1 proc 12, expected 1", requests_of(1, 12, mark)));
     harq_tb.check_counters("lost invalidate");
   endtask
 

@@ -117,6 +117,19 @@ module harq_tb_store (
     end
   endfunction
 
+  // The last beat of an answer sent again, after its request has been answered
+  function automatic void send_stray(logic [13:0] tag);
+    beat_t b;
+    b = '0;
+    b.tag = tag;
+    b.addr = 11'($urandom % 4);
+    b.data = {$urandom, $urandom};
+    b.last = 1;
+    b.due = now;
+    b.slot = -1;
+    beats.push_back(b);
+  endfunction
+
   function automatic void drain_beat();
     int cw;
     int proc;

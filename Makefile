@@ -343,6 +343,7 @@ signoff: all
 	$(MAKE) --no-print-directory check-floorplan slvt-share cell-counts || status=1; \
 	$(MAKE) --no-print-directory bench-crossing || status=1; \
 	$(MAKE) --no-print-directory bench-probe || status=1; \
+	$(MAKE) --no-print-directory four-state four-state-selftest || status=1; \
 	$(MAKE) --no-print-directory bench-throughput || status=1; \
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -362,7 +363,7 @@ CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 11
 CI_LAYOUT_THREADS ?= 4
 CI_DIR := build/ci
-CI_FUNCTION_STEPS := ci-lock ci-function
+CI_FUNCTION_STEPS := ci-lock ci-function ci-four-state
 CI_LAYOUT_STEPS := ci-flow ci-scan-slice ci-scan-selftest ci-placed ci-equiv ci-top-synth ci-early-slice ci-early-top \
   ci-floorplan ci-floorplan-selftest ci-withdrawn
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
@@ -423,6 +424,9 @@ ci-lock:
 
 ci-function:
 	$(SIGNOFF) run signoff/harq_buffer.toml -j $(THREADS) --only $(CI_SIGNOFF_GROUPS)
+
+ci-four-state:
+	$(MAKE) --no-print-directory four-state four-state-selftest
 
 ci-flow:
 	$(MAKE) --no-print-directory harq_slice-place

@@ -6,7 +6,7 @@ After release 1.4
 
 The commits after release 1.4 mend eight faults that a simulation of the
 top at its ports showed and most of requirement 2's shortfalls, and are not
-a release. The mended RTL is laid out again (slice-22, top-69), and its
+a release. The mended RTL is laid out again (slice-22, top-70), and its
 figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only
@@ -22,6 +22,9 @@ figures stand in the README.
   closed early gets the written span of the words it wrote.
 * After a core reset the core takes no settings request for 16 cycles, so
   STATUS and the counters never mix old and new bits.
+* The core takes no settings request while ``preset_n`` is low, so with
+  both resets asserted together at power-up it never takes settings from
+  an APB half whose own reset has not yet acted.
 * The testbench judges requirement 2 for retransmissions as the
   specification states it.
 * A done block clears only the rows of its soft-bit span, and the drain
@@ -58,11 +61,9 @@ Weaknesses known after these commits, besides the open items of the README:
   by 33 ps on the output stage's port registers and top-67 by 9.7 ps from
   ``drain_ready``, where the ECO's own report, with both corners loaded,
   read +8.75 ps.
-* The final netlist of top-69 fails the rows run from one of the four
-  start states of the gate-level simulation (descriptors with the
-  LBRM-limited Ncb), and the cause was not found.
-* The top's mutation run leaves a survivor in the done order's stale mark
-  (bit 2 of an entry's slice stuck at 0), which no test catches yet.
+* The four-state check's reset monitor reads ``llrN_ready`` for unknown
+  values only during the reset, so a ``configured`` flag left unreset
+  passed it.
 * The case of RELEASE against a block end reads pins inside the design,
   so it runs in ``make bench-probe`` beside the sign-off bench, and only
   one offset of its sweep lands the release in the finishing cycle (the

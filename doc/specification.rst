@@ -1470,6 +1470,23 @@ scoreboard and the protocol monitor, besides the checks listed.
        the ingress, and writes CTRL 1 with TBS_LBRM 0 28 cycles after the
        header is accepted.
      - The header is processed with LBRM off and HDR_REJECT stays 0.
+   * - Descriptors of slices 4 to 7 waiting while slices 0 to 3 become done
+     - stalls holds ``dec_cb_ready`` low and the store's loads back, so four
+       new-data blocks in slices 4 to 7 are done before four
+       retransmissions in slices 0 to 3, twice, with four blocks between.
+     - Every block is described exactly once.
+   * - Load beats that answer no open request
+     - stalls sends ten single-block retransmissions, and after each, with
+       no request open, the store sends a last beat with each tag of the
+       last eight block requests.
+     - Each stray beat is dropped and counted in STALE, checked after every
+       round.
+   * - Invalidates on codeword 1 cut off by a core reset
+     - reset_core holds the drain behind new-data headers on codeword 1,
+       processes 5 and 6, resets the core, then sends retransmissions
+       with ndi unchanged on processes 5, 6, 7 and 12.
+     - Processes 5 and 6 are taken as new data (an invalidate, no load,
+       ``drain_ndi`` high), and 7 and 12 load their prior soft bits.
 
 The status crossing across a core reset alone cannot be seen in RTL
 simulation at the ports, since its edges are ideal. A third testbench,
@@ -1548,6 +1565,14 @@ and the status back to the APB side.
      - The block is in its power-up state. The registers read their reset
        values, the counters are zero, every slice is free and the next
        flush carries count 0.
+   * - Both resets together with settings written before them
+     - reset_both ends with eight steps. Each writes CTRL 1 and a small
+       TBS_LBRM, asserts both resets in the same instant at their minimum
+       lengths, at eight offsets from 0.5 to 9.1 ns after a rising pclk
+       edge, and offers a header as early as the interface allows.
+     - No ``llrN_ready`` is high before ``preset_n`` rises, both rise
+       within 19 pclk cycles after it, and the header's descriptor carries
+       the unlimited Ncb of the reset settings.
    * - From a random start state
      - reset_both starts from the simulator's random initial state (seed
        11) and powers up with both resets at their minimum lengths.

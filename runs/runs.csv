@@ -125,3 +125,8 @@ top-69,harq_buffer,ECO and GDS on slice-22 (ccec412: stale done-order entries; l
 so-9a,harq_slice,whole sign-off with --record on slice-22 at 28a48a1 (SIGNOFF FAIL: design bench/inside; mutants 25 of 30; made again as so-9s),18.1,0.0,3.1,not run,0,not recorded,not recorded,requirement2.rst
 so-9s,harq_slice,whole sign-off with --record on slice-22 (SIGNOFF OPEN: mutants 25 of 30),18.1,0.0,3.1,not run,0,not recorded,not recorded,requirement2.rst
 so-9,harq_buffer,whole sign-off with --record on top-69 (SIGNOFF FAIL: gatesim rows from seed 3; size 43167 and levels open),22.9,0.0,14.2,15 on 14 edges,0,not recorded,360310 (and spare cells apart),requirement2.rst
+top-70,harq_buffer,ECO and GDS on slice-22 (ac68bd5: settings held off while preset_n is low),41.2 (signoff --only slack SS),0.0,13.5 (signoff --only slack FF),15 on 14 edges,0 (router),not recorded,not recorded,power_up_settings.rst
+so-gs70,harq_buffer,signoff --only gatesim on top-70 (every run passes from every start state; only the pending row of the old miss failed),not run,not run,not run,not run,not run,not recorded,not recorded,power_up_settings.rst
+so-10s,harq_slice,whole sign-off with --record on slice-22 with the bench of c6da174 (SIGNOFF OPEN: mutants 25 of 30),18.1,0.0,3.1,not run,0,not recorded,not recorded,power_up_settings.rst
+so-10,harq_buffer,whole sign-off with --record on top-70 (SIGNOFF OPEN: size 42876 and levels),41.2,0.0,13.5,15 on 14 edges,0,not recorded,360370 (and spare cells apart),power_up_settings.rst
+so-10p,both,project checks on slice-22 and top-70 (all pass; make bench-throughput fails on the two 8-lane misses),25.4 (flat slow),not run,7.1 (flat fast),not run,not run,not recorded,360370,power_up_settings.rst

@@ -14,19 +14,19 @@ harq_buffer,bench_retx_accept_bound16,11.36
 harq_buffer,bench_retx_accept_mean16,14.59
 harq_buffer,bench_retx_accept_min16,0
 harq_buffer,bench_retx_paced_mean16,12.41
-harq_buffer,cell_area_um2,10750
+harq_buffer,cell_area_um2,10495.7
 harq_buffer,core_area_um2,198151
 harq_buffer,die_area_um2,200467
-harq_buffer,excepted_endpoints,1168
+harq_buffer,excepted_endpoints,1172
 harq_buffer,exceptions,20
-harq_buffer,hold_slack_ns,0.014189
+harq_buffer,hold_slack_ns,0.013488
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,344.351
-harq_buffer,setup_slack_ns,0.022947
-harq_buffer,synth_cells,44468
-harq_buffer,timed_endpoints,64648
-harq_buffer,wire_length_um,1.26269e+06
+harq_buffer,power_mw,343.564
+harq_buffer,setup_slack_ns,0.041215
+harq_buffer,synth_cells,44197
+harq_buffer,timed_endpoints,64632
+harq_buffer,wire_length_um,1.29409e+06
 harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_bound16,6.28

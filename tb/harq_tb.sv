@@ -144,7 +144,9 @@ module harq_tb;
     .clk(clk), .pclk(pclk), .rst_n(rst_n), .preset_n(preset_n),
     .llr0_ready(llr0_ready), .llr1_ready(llr1_ready), .load_ready(load_ready),
     .load_req_valid(load_req_valid), .dec_req_ready(dec_req_ready), .dec_rsp_valid(dec_rsp_valid),
-    .dec_cb_valid(dec_cb_valid), .drain_valid(drain_valid), .apb_ready(apb_ready)
+    .dec_rsp_err(dec_rsp_err), .dec_cb_valid(dec_cb_valid), .dec_cb_slice(dec_cb_slice),
+    .dec_cb_last(dec_cb_last), .dec_cb_err(dec_cb_err), .drain_valid(drain_valid), .drain_last(drain_last),
+    .drain_inval(drain_inval), .apb_ready(apb_ready), .apb_slverr(apb_slverr)
   );
 
   harq_tb_protocol u_protocol (

@@ -1,4 +1,4 @@
-// Ports that must be quiet while their domain is in reset, and reset lengths
+// Control outputs in and after reset, and reset lengths
 module harq_tb_reset_check #(
   parameter int CORE_MIN = 16,
   parameter int APB_MIN = 8
@@ -13,9 +13,16 @@ module harq_tb_reset_check #(
   input logic load_req_valid,
   input logic dec_req_ready,
   input logic dec_rsp_valid,
+  input logic dec_rsp_err,
   input logic dec_cb_valid,
+  input logic [2:0] dec_cb_slice,
+  input logic dec_cb_last,
+  input logic dec_cb_err,
   input logic drain_valid,
-  input logic apb_ready
+  input logic drain_last,
+  input logic drain_inval,
+  input logic apb_ready,
+  input logic apb_slverr
 );
 
   import harq_tb_pkg::*;
@@ -64,8 +71,30 @@ module harq_tb_reset_check #(
     // dec_req_ready is high whenever the core is out of reset
     if (core_high >= 4 && core_last_low >= 4 && dec_req_ready !== 1'b1)
       fail($sformatf("dec_req_ready is %b with the core out of reset", dec_req_ready));
-    if (core_high >= 4 && core_last_low >= 4 && load_ready === 1'bx)
-      fail("load_ready unknown with the core out of reset");
+
+    // No x or z on control outputs once the core is out of reset
+    if (core_high >= 4 && core_last_low >= 4) begin
+      check_known("llr0_ready", llr0_ready, "core");
+      check_known("llr1_ready", llr1_ready, "core");
+      check_known("load_ready", load_ready, "core");
+      check_known("load_req_valid", load_req_valid, "core");
+      check_known("dec_req_ready", dec_req_ready, "core");
+      check_known("dec_rsp_valid", dec_rsp_valid, "core");
+      check_known("dec_cb_valid", dec_cb_valid, "core");
+      check_known("drain_valid", drain_valid, "core");
+      if (dec_rsp_valid === 1'b1)
+        check_known("dec_rsp_err", dec_rsp_err, "core");
+      if (dec_cb_valid === 1'b1) begin
+        if ($isunknown(dec_cb_slice))
+          fail($sformatf("dec_cb_slice is %b with the core out of reset", dec_cb_slice));
+        check_known("dec_cb_last", dec_cb_last, "core");
+        check_known("dec_cb_err", dec_cb_err, "core");
+      end
+      if (drain_valid === 1'b1) begin
+        check_known("drain_last", drain_last, "core");
+        check_known("drain_inval", drain_inval, "core");
+      end
+    end
   end
 
   always @(posedge pclk) begin
@@ -86,7 +115,18 @@ module harq_tb_reset_check #(
     end
     if ((apb_low >= 4 || (apb_high >= 1 && apb_high <= 2 && apb_last_low >= 4)) && apb_ready !== 1'b0)
       fail($sformatf("apb_ready is %b in reset", apb_ready));
+
+    if (apb_high >= 4 && apb_last_low >= 4) begin
+      check_known("apb_ready", apb_ready, "APB domain");
+      check_known("apb_slverr", apb_slverr, "APB domain");
+    end
   end
+
+  // Only the four-state run can fail here, since the two-state simulator has no x
+  function automatic void check_known(string name, logic value, string domain);
+    if ($isunknown(value))
+      fail($sformatf("%s is %b with the %s out of reset", name, value, domain));
+  endfunction
 
   // A reset run must also test each reset at exactly its minimum length
   function automatic void check_shortest(string where);

@@ -296,22 +296,26 @@ scan-shift-selftest:
 	THREADS=$(SCAN_THREADS) PYTHON=$(PYTHON) tools/scan_shift.sh --selftest tests/scan/broken_links.txt
 
 # Four-state simulation of the top from power-up
-# The selftest drops the port reset of out_valid in a copy of top_stage.sv, which leaves the staged valid outputs
-# unknown through the reset, and must see the check fail.
+# The selftest takes two bad inputs, each of which must fail the check: a copy of top_stage.sv whose out_valid has
+# no port reset (valid outputs unknown in reset), and a copy of top_cfg.sv whose configured flag has no reset
+# (llrN_ready unknown after it).
 .PHONY: four-state four-state-selftest
 
 four-state:
 	tools/fourstate.sh build/fourstate
 
 four-state-selftest:
-	rm -rf build/fourstate-selftest; mkdir -p build/fourstate-selftest/rtl
-	sed 's/^\( *\)out_valid <= 1.b0;$$/\1\/\/ out_valid left unreset/' rtl/top_stage.sv > build/fourstate-selftest/rtl/top_stage.sv
-	! cmp -s rtl/top_stage.sv build/fourstate-selftest/rtl/top_stage.sv
-	if tools/fourstate.sh build/fourstate-selftest/out build/fourstate-selftest/rtl; then \
-	  echo "four-state selftest: FAIL, the check passed an unreset valid register"; exit 1; \
-	else \
-	  echo "four-state selftest: pass, the check failed as it must"; \
-	fi
+	rm -rf build/fourstate-selftest; mkdir -p build/fourstate-selftest/valid build/fourstate-selftest/configured
+	sed 's/^\( *\)out_valid <= 1.b0;$$/\1\/\/ out_valid left unreset/' rtl/top_stage.sv > build/fourstate-selftest/valid/top_stage.sv
+	! cmp -s rtl/top_stage.sv build/fourstate-selftest/valid/top_stage.sv
+	sed 's/^\( *\)configured <= 1.b0;$$/\1\/\/ configured left unreset/' rtl/top_cfg.sv > build/fourstate-selftest/configured/top_cfg.sv
+	! cmp -s rtl/top_cfg.sv build/fourstate-selftest/configured/top_cfg.sv
+	for bad in valid configured; do \
+	  if tools/fourstate.sh build/fourstate-selftest/out_$$bad build/fourstate-selftest/$$bad; then \
+	    echo "four-state selftest: FAIL, the check passed the bad input $$bad"; exit 1; \
+	  fi; \
+	done; \
+	echo "four-state selftest: pass, the check failed on both bad inputs as it must"
 
 # Flat timing across the levels, on both routed netlists and every slice copy's SPEF
 # The development form times the placed top without parasitics on its own wires and never passes.

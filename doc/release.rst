@@ -61,9 +61,6 @@ Weaknesses known after these commits, besides the open items of the README:
   by 33 ps on the output stage's port registers and top-67 by 9.7 ps from
   ``drain_ready``, where the ECO's own report, with both corners loaded,
   read +8.75 ps.
-* The four-state check's reset monitor reads ``llrN_ready`` for unknown
-  values only during the reset, so a ``configured`` flag left unreset
-  passed it.
 * The case of RELEASE against a block end reads pins inside the design,
   so it runs in ``make bench-probe`` beside the sign-off bench, and only
   one offset of its sweep lands the release in the finishing cycle (the

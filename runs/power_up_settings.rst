@@ -81,9 +81,13 @@ is now ``make four-state``, which passes at 6b70750, with ``make
 four-state-selftest``, which removes the port reset of ``out_valid`` from a
 copy of ``top_stage.sv`` and sees both runs fail (``load_req_valid`` and
 ``drain_valid`` read x in reset). A first bad input, the core's
-``configured`` flag left unreset, passed: the bench's reset monitor checks
-``llrN_ready`` for x only during the reset, which stays a weakness of the
-check.
+``configured`` flag left unreset, passed, because the bench's reset monitor
+checked ``llrN_ready`` for x only during the reset. The monitor now fails on
+an unknown ready, valid or qualifier output of either domain from four
+cycles after its reset ends, and the selftest takes both bad inputs; the
+second fails with::
+
+  BENCH FAIL cycle 20: llr0_ready is x with the core out of reset
 
 Sign-off on top-70
 ------------------

@@ -92,6 +92,7 @@ module harq_slice #(
   logic       finishing;
   logic       in_done;
   logic       setup_done;
+  logic       combine_ending;
   logic       combine_idle;
   logic       span_go;
   logic       span_done;
@@ -113,6 +114,7 @@ module harq_slice #(
     .blk_valid(blk_valid),
     .blk_release(blk_release),
     .setup_done(setup_done),
+    .combine_ending(combine_ending),
     .combine_idle(combine_idle),
     .span_done(span_done),
     .read_last_seen(read_last_seen),
@@ -156,9 +158,9 @@ module harq_slice #(
   logic [10:0]      filler_words;
   logic [3:0][14:0] nr_minus;
   logic             row_load;
-  logic [1:0]       row_pair;
-  logic [1:0][14:0] row_rank;
-  logic [1:0][14:0] row_distance;
+  logic             row_group;
+  logic [3:0][14:0] row_rank;
+  logic [3:0][14:0] row_distance;
 
   slice_setup u_setup (
     .clk(clk),
@@ -188,7 +190,7 @@ module harq_slice #(
     .filler_words(filler_words),
     .nr_minus(nr_minus),
     .row_load(row_load),
-    .row_pair(row_pair),
+    .row_group(row_group),
     .row_rank(row_rank),
     .row_distance(row_distance),
     .setup_done(setup_done)
@@ -270,7 +272,7 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .row_load(row_load),
-    .row_pair(row_pair),
+    .row_group(row_group),
     .row_rank(row_rank),
     .row_distance(row_distance),
     .advance(advance),
@@ -441,7 +443,7 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .row_load(row_load),
-    .row_pair(row_pair),
+    .row_group(row_group),
     .row_rank(row_rank),
     .ranks(ranks),
     .distances(distances),
@@ -522,6 +524,7 @@ module harq_slice #(
   logic [7:0][12:0] queue_data;
   logic [7:0][12:0] head;
   logic [7:0]       queue_pop;
+  logic [7:0]       queue_behind;
   logic [7:0]       queue_empty;
 
   slice_word_issue u_word_issue (
@@ -558,6 +561,7 @@ module harq_slice #(
       .head_valid(head_valid[bank]),
       .head(head[bank]),
       .pop(queue_pop[bank]),
+      .behind(queue_behind[bank]),
       .empty(queue_empty[bank])
     );
   end
@@ -570,6 +574,7 @@ module harq_slice #(
   logic [7:0]       cmd_write;
   logic [7:0][7:0]  cmd_addr;
   logic [63:0]      write_data;
+  logic             combine_pipe_tail;
   logic             combine_pipe_idle;
 
   slice_combine #(
@@ -582,6 +587,7 @@ module harq_slice #(
     .thresh(thresh),
     .head_valid(head_valid),
     .head(head),
+    .head_behind(queue_behind),
     .pop(queue_pop),
     .row_codes(row_codes),
     .row_mask(row_mask),
@@ -605,6 +611,7 @@ module harq_slice #(
     .cmd_write(cmd_write),
     .cmd_addr(cmd_addr),
     .write_data(write_data),
+    .tail(combine_pipe_tail),
     .idle(combine_pipe_idle)
   );
 
@@ -620,8 +627,9 @@ module harq_slice #(
 
   // Every term is a flop or a compare of a few, so the state takes the AND
   // in the same cycle
-  assign combine_idle = span_go && (&row_empty) && spare_empty && direct_empty && slots_empty && (&queue_empty)
-                        && combine_pipe_idle;
+  assign combine_ending = span_go && (&row_empty) && spare_empty && direct_empty && slots_empty && (&queue_empty)
+                          && combine_pipe_tail;
+  assign combine_idle = combine_ending && combine_pipe_idle;
 
   // Banks
   logic [7:0]  read_hit;

@@ -14,6 +14,7 @@ module slice_bank_queue #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
   input  logic             pop,
+  output logic             behind,
   output logic             empty
 );
 
@@ -28,6 +29,7 @@ module slice_bank_queue #(
   logic                        head_clk;
 
   assign full = (count == (PTR_W+1)'(STORE));
+  assign behind = (count != '0);
   assign head_load = (count != '0) && (!head_valid || pop);
 
   for (genvar entry = 0; entry < STORE; entry++) begin : g_entry

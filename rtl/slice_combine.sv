@@ -4,7 +4,8 @@
 // in the next cycle. The word is read, combined and written back WRITE_DELAY
 // cycles after issue, and a full new-data word without wrap is written without
 // a read. A load slot is held back at a bank that the load path has reserved
-// for a direct write.
+// for a direct write. Below 16 lanes a word takes a second pass only when its
+// mask has lanes in both halves.
 module slice_combine #(
   parameter int LANES = 16
 ) (
@@ -15,6 +16,7 @@ module slice_combine #(
   input  logic [48:0]          thresh,
   input  logic [7:0]           head_valid,
   input  logic [7:0][12:0]     head,
+  input  logic [7:0]           head_behind,
   output logic [7:0]           pop,
   input  logic [7:0][63:0]     row_codes,
   input  logic [7:0][15:0]     row_mask,
@@ -38,6 +40,7 @@ module slice_combine #(
   output logic [7:0]           cmd_write,
   output logic [7:0][7:0]      cmd_addr,
   output logic [63:0]          write_data,
+  output logic                 tail,
   output logic                 idle
 );
 
@@ -76,10 +79,23 @@ module slice_combine #(
   logic [2:0]       pointer;
   op_t              issue;
   logic             combiner_busy;
+  logic             issue_split;
 
   // Hazards against the ops in flight
+  // Below 16 lanes an op with changed lanes in both halves holds the lanes for
+  // its second pass in the cycle after the first.
+  function automatic logic both_halves(input logic [15:0] mask);
+    return ((mask & 16'((17'd1 << LANES) - 17'd1)) != 16'd0) && ((mask >> LANES) != 16'd0);
+  endfunction
+
+  function automatic logic high_only(input logic [15:0] mask);
+    return (mask & 16'((17'd1 << LANES) - 17'd1)) == 16'd0;
+  endfunction
+
+  assign issue_split = both_halves(stage[1].mask);
+
   always_comb begin
-    combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine;
+    combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine && issue_split;
     for (int bank = 0; bank < 8; bank++) begin
       logic hazard;
       hazard = combiner_busy;
@@ -109,6 +125,13 @@ module slice_combine #(
   end
 
   // Round-robin over the banks
+  // Below 16 lanes a write-back comes a cycle later, and a second word for the
+  // same address waits for it, so a bank whose queue holds a word behind its
+  // head goes first.
+  logic [7:0] preferred;
+
+  assign preferred = (LANES != 16 && |(eligible & head_behind)) ? (eligible & head_behind) : eligible;
+
   always_comb begin
     grant = 8'd0;
     grant_index = 3'd0;
@@ -116,7 +139,7 @@ module slice_combine #(
     for (int i = 0; i < 8; i++) begin
       logic [2:0] bank;
       bank = pointer + 3'(i);
-      if (eligible[bank] && !granted) begin
+      if (preferred[bank] && !granted) begin
         grant[bank] = 1'b1;
         grant_index = bank;
         granted = 1'b1;
@@ -257,6 +280,20 @@ module slice_combine #(
       pass_update[lane] = stage[3].data[4*lane +: 4];
       pass_change[lane] = stage[3].mask[lane];
     end
+    // A word with changes in the high lanes alone takes them in its one pass
+    if (LANES != 16 && high_only(stage[3].mask)) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < PASS_LANES) begin
+          pass_prior[lane] = prior_word[4*(lane+LANES) +: 4];
+          pass_update[lane] = stage[3].data[4*(lane+LANES) +: 4];
+          pass_change[lane] = stage[3].mask[lane+LANES];
+        end else begin
+          pass_prior[lane] = 4'd0;
+          pass_update[lane] = 4'd0;
+          pass_change[lane] = 1'b0;
+        end
+      end
+    end
     // At full width a word written without a read passes the lanes unmasked
     // as if it were the prior word, so that the write stage needs no copy of
     // the data.
@@ -267,7 +304,7 @@ module slice_combine #(
         pass_change[lane] = 1'b0;
       end
     end
-    if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine) begin
+    if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine && both_halves(stage[4].mask)) begin
       pass_valid = 1'b1;
       pass_second = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -337,6 +374,46 @@ module slice_combine #(
     logic                  first_clk;
     logic                  sum_valid;
     logic                  sum_second;
+    logic [LANES-1:0][3:0] keep_next;
+    logic [LANES-1:0][3:0] keep_pass;
+    logic [LANES-1:0][3:0] keep_write;
+    logic                  keep_pass_clk;
+    logic                  keep_write_clk;
+
+    // The half that a one-pass word leaves as it was, kept from its prior
+    // word until the write
+    always_comb begin
+      keep_next = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (high_only(stage[3].mask)) begin
+          keep_next[lane] = prior_word[4*lane +: 4];
+        end else if (lane < PASS_LANES) begin
+          keep_next[lane] = prior_word[4*(lane+LANES) +: 4];
+        end
+      end
+    end
+
+    clock_gate u_keep_pass_gate (
+      .clk(clk),
+      .enable(stage_valid[3] && stage[3].combine),
+      .test_en(scan_en),
+      .gated_clk(keep_pass_clk)
+    );
+
+    always_ff @(posedge keep_pass_clk) begin
+      keep_pass <= keep_next;
+    end
+
+    clock_gate u_keep_write_gate (
+      .clk(clk),
+      .enable(stage_valid[4] && stage[4].combine),
+      .test_en(scan_en),
+      .gated_clk(keep_write_clk)
+    );
+
+    always_ff @(posedge keep_write_clk) begin
+      keep_write <= keep_pass;
+    end
 
     always_ff @(posedge sum_clk) begin
       sum_second <= pass_second;
@@ -363,10 +440,20 @@ module slice_combine #(
 
     always_comb begin
       next_write = last.data;
-      if (last.combine) begin
+      if (last.combine && both_halves(last.mask)) begin
         next_write[4*LANES-1:0] = first_half;
         for (int lane = 0; lane < PASS_LANES; lane++) begin
           next_write[4*(lane+LANES) +: 4] = result[lane];
+        end
+      end else if (last.combine && high_only(last.mask)) begin
+        next_write[4*LANES-1:0] = keep_write;
+        for (int lane = 0; lane < PASS_LANES; lane++) begin
+          next_write[4*(lane+LANES) +: 4] = first_half[lane];
+        end
+      end else if (last.combine) begin
+        next_write[4*LANES-1:0] = first_half;
+        for (int lane = 0; lane < PASS_LANES; lane++) begin
+          next_write[4*(lane+LANES) +: 4] = keep_write[lane];
         end
       end
     end
@@ -420,6 +507,8 @@ module slice_combine #(
     end
   end
 
+  // Only the last two stages hold ops
+  assign tail = !(|stage_valid[STAGES-2:1]);
   assign idle = !(|stage_valid) && !(|cmd_write);
 
 endmodule

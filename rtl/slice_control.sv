@@ -11,6 +11,7 @@ module slice_control (
   input  logic       blk_valid,
   input  logic       blk_release,
   input  logic       setup_done,
+  input  logic       combine_ending,
   input  logic       combine_idle,
   input  logic       span_done,
   input  logic       read_last_seen,
@@ -58,6 +59,7 @@ module slice_control (
   logic       clear_end;
   logic       read_done;
   logic       drain_done;
+  logic       ending;
 
   // Local reset, two registers deep
   always_ff @(posedge clk) begin
@@ -119,6 +121,12 @@ module slice_control (
     end
   end
 
+  // Done is reported three cycles ahead of the state, once the last words are
+  // in the last two stages of the bank pipeline. The slice answers reads from
+  // the second cycle after st_done rises, and the top's descriptor and request
+  // path bring the first read five cycles after it.
+  assign ending = (state_next == BUSY) && combine_ending && span_done;
+
   // State sequence
   always_comb begin
     state_next = state;
@@ -172,8 +180,8 @@ module slice_control (
       st_err <= 1'b0;
     end else begin
       st_free <= (state_next == FREE);
-      st_done <= (state_next == DONE);
-      st_busy <= (state_next == SETUP) || (state_next == BUSY);
+      st_done <= (state_next == DONE) || ending;
+      st_busy <= (state_next == SETUP) || ((state_next == BUSY) && !ending);
       if (state_next == CLEAR) begin
         read_done <= 1'b0;
         drain_done <= 1'b0;

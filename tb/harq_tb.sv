@@ -1264,9 +1264,7 @@ module harq_tb;
   endtask
 
   // Back-to-back new-data transport blocks of one block each on both codewords (TBS 8,424 on BG1, Qm 8, four
-  // layers, rv0), HARQ processes 0 to 15 in turn. At G 768 (96 beats) requirement 2 applies. At G 96 (12 beats)
-  // the header parser sets the pace instead: it takes one header in 17 cycles, which leaves 12 data beats in 17
-  // cycles, 11.3 in 16, so the limit is 11.
+  // layers, rv0), HARQ processes 0 to 15 in turn. At G 768 (96 beats) requirement 2 applies.
   task automatic one_block_run();
     set_lbrm(0, 0);
     accept_clear();
@@ -1278,10 +1276,14 @@ module harq_tb;
     check_accept("one_block_accept_min16");
   endtask
 
+  // The same transport blocks at G 96 (12 beats), 200 on each codeword. Here the header parser sets the pace. It
+  // takes one header in about 17 cycles, which leaves 12 data beats in 17 cycles or 11.3 in 16, so the limit is 11.
+  // The run is long because two blocks every 17 cycles keep the eight slices almost exactly busy. Blocks that
+  // wait for a slice pile up slowly and reach the ingress FIFOs only after many transport blocks.
   task automatic twelve_beat_run();
     set_lbrm(0, 0);
     accept_clear();
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 200; i++) begin
       send_tb(0, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
       send_tb(1, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
     end

@@ -8,8 +8,10 @@ module harq_slice_tb;
   localparam int ROWS = 256;
   localparam int ROW_WORDS = 8;
   localparam int FREE_SLACK = 4;
-  localparam int SETUP_CYCLES = 8;
+  localparam int SETUP_CYCLES = 6;
   localparam int RESPONSE_CYCLES = 4;
+  localparam int READ_CYCLES = 2;
+  localparam int DRAIN_CYCLES = 7;
   localparam int CYCLE_LIMIT = 40000;
 
   typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR, LOAD_DRAINED} load_kind_t;
@@ -248,6 +250,13 @@ module harq_slice_tb;
   bit free_now;
   bit block_open;
   bit done_seen;
+  int done_age = -1;
+  bit busy_before;
+  bit drain_offered;
+  bit drain_contended;
+  bit combine_last;
+  int timed_reads;
+  int timed_drains;
   bit load_complete;
   bit load_outside;
   bit last_read_answered;
@@ -380,6 +389,10 @@ module harq_slice_tb;
       // Done state
       if (st_done && block_open && !done_seen) begin
         done_seen = 1;
+        done_age = 0;
+        drain_contended = 0;
+        if (!busy_before)
+          fail("st_done rose without st_busy in the cycle before");
         if (llr_count < llr_beats || !load_complete)
           fail($sformatf("st_done after %0d of %0d LLR beats, load complete %b", llr_count, llr_beats,
                          load_complete));
@@ -388,6 +401,33 @@ module harq_slice_tb;
           $display("harq_slice_tb: done with the soft-bit span %0d + %0d of %0d words", st_span_first, st_span_count,
                    block.words);
         done_rows = span_rows(int'(st_span_first), int'(st_span_count), block.words, load_outside);
+      end else if (done_age >= 0) begin
+        done_age++;
+      end
+
+      // Timing after st_done
+      // Reads from cycle READ_CYCLES on are answered with data. The done state follows st_done by at most three
+      // cycles and the first drain word comes four cycles after it, unless a read took its bank first. Where the
+      // combining outlasts the span unit (combine_last), st_done leads by exactly three cycles.
+      if (done_age >= 0) begin
+        if (rd_valid && done_age == READ_CYCLES && !read_error_expected)
+          timed_reads++;
+        if (rd_valid && done_age > READ_CYCLES)
+          drain_contended = 1;
+        if (drain_valid) begin
+          if (verbose)
+            $display("harq_slice_tb: first drain word %0d cycles after st_done, reads beside it %b", done_age,
+                     drain_contended);
+          if (!drain_contended && combine_last && done_age != DRAIN_CYCLES)
+            fail($sformatf("first drain word %0d cycles after st_done, expected %0d", done_age, DRAIN_CYCLES));
+          else if (!drain_contended && done_age > DRAIN_CYCLES)
+            fail($sformatf("first drain word %0d cycles after st_done, expected at most %0d", done_age,
+                           DRAIN_CYCLES));
+          if (!drain_contended && combine_last)
+            timed_drains++;
+          drain_offered = 1;
+          done_age = -1;
+        end
       end
 
       // Clear and free
@@ -400,6 +440,7 @@ module harq_slice_tb;
         block_open = 0;
         clear_age = 0;
         start_age = -1;
+        done_age = -1;
       end else if (clear_age >= 0) begin
         if (st_free) begin
           if (clear_age < clear_rows)
@@ -443,6 +484,7 @@ module harq_slice_tb;
       clear_rows = ROWS;
     end
     live = rst_n && reset_seen;
+    busy_before = st_busy;
 
     if (cycle > CYCLE_LIMIT) begin
       fail($sformatf("watchdog: no end after %0d cycles", CYCLE_LIMIT));
@@ -521,6 +563,7 @@ module harq_slice_tb;
       @(negedge clk);
     block_open = 1;
     done_seen = 0;
+    drain_offered = 0;
     load_complete = (load_kind == LOAD_NONE);
     load_outside = 0;
     last_read_answered = 0;
@@ -563,10 +606,21 @@ module harq_slice_tb;
     end
   endtask
 
-  // Done: reads beside the drain, then the clear
+  // Done: a read in the earliest cycle that must be answered, reads beside the drain, then the clear
+  // In about half the blocks, and in every combine_last block, the other reads wait for the first drain word, so
+  // that its timing can be checked.
+  int finished_blocks;
+
   task automatic finish_block();
     while (!done_seen)
       @(negedge clk);
+    repeat (READ_CYCLES - 1)
+      @(negedge clk);
+    read_word(random_below(block.words), 0, 0);
+    finished_blocks++;
+    if (combine_last || random_below(2) == 0)
+      while (!drain_offered)
+        @(negedge clk);
     read_block();
     while (block_open)
       @(negedge clk);
@@ -685,11 +739,14 @@ module harq_slice_tb;
 
   // Eight rows on one position
   // E/Qm equals Ncb - F', so the row step is 0 and each word takes eight read-modify-writes in turn. Unlike the
-  // other blocks, these fill bank queues and hold rows back on them.
+  // other blocks, these fill bank queues and hold rows back on them. Without a load, whose last beats come after
+  // the LLRs, the queues still hold words some 30 cycles after the span unit has finished.
   task automatic run_stacked(int lbrm_tbs, int rv, load_kind_t load_kind);
     seg_t shape;
     shape = segment(header_pack(256, 8, 1, 0, 1, 1, 8, 0), 1, lbrm_tbs);
+    combine_last = (load_kind == LOAD_NONE);
     run_block(8, 8 * (shape.ncb - shape.fill_len), rv, load_kind, lbrm_tbs, 1);
+    combine_last = 0;
   endtask
 
   int unsigned seed;
@@ -787,11 +844,17 @@ module harq_slice_tb;
       @(negedge clk);
     $display("harq_slice_tb: %0d clears of a block's span rows, %0d of all 256 rows after a block or a release",
              span_clears, full_clears);
+    $display("harq_slice_tb: %0d reads in cycle %0d after st_done, %0d drains exactly %0d cycles after it",
+             timed_reads, READ_CYCLES, timed_drains, DRAIN_CYCLES);
 
     // A stacked block writes every word but those of fillers alone, so its span starts after the fillers and wraps
     // past W, and the slice clears all rows
     if (test_case != "stacked" && span_clears == 0)
       fail("no block ended with a clear of its span rows alone");
+    if (timed_reads != finished_blocks)
+      fail($sformatf("%0d reads %0d cycles after st_done in %0d blocks", timed_reads, READ_CYCLES, finished_blocks));
+    if (test_case == "stacked" && timed_drains == 0)
+      fail("no combine_last block drained without a read beside it");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1,5 +1,6 @@
 # Routed-database ECO for the last timing misses (laypnr's repair_routed_timing)
-# RESULTS, LEVEL_SDC, PLATFORM_DIR and the ECO_* margins come from tools/flow.mk.
+# RESULTS, LEVEL_SDC, PLATFORM_DIR, the ECO_* margins and options come from
+# tools/flow.mk.
 # The routed database before fill is repaired on extracted parasitics at the
 # slow and fast corners together, routed again where it changed, and written
 # back for the flow's fill and final stages.
@@ -23,7 +24,8 @@ report_tns
 report_tns -min
 
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
-  -hold_args [list -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)]
+  -hold_args [list -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)] \
+  {*}$::env(ECO_OPTIONS)
 
 report_worst_slack -max
 report_worst_slack -min

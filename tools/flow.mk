@@ -155,8 +155,8 @@ $(addprefix run-place-,$(LEVELS)): run-place-%:
 final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl $(if $(filter $(1),$(ECO_LEVELS)),$(FLOW_ROOT)/tools/eco_routed.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(call flow_sdc,$(1)) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile
 final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions) \
-  $(if $(filter $(1),$(ECO_LEVELS)),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT))
+  $(if $(filter $(1),$(ECO_LEVELS)),ECO_OPTIONS="$(call eco_options,$(1))" ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) \
+  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT))
 
 harq_slice-final: harq_slice-place
 	$(call stage,$(FLOW_BUILD)/harq_slice/final.stamp,$(call final_inputs,harq_slice),$(call final_settings,harq_slice),run-final-harq_slice)
@@ -176,14 +176,26 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 	cp $(call orfs_results,$*)/6_final.spef $(FLOW_BUILD)/$*/final.spef
 	grep -E "^(worst slack|tns)|DRT-0199|Number of violations" $(FLOW_BUILD)/$*/logs/asap7/$*/base/*.log | tail -20 || true
 
-# Routed-database ECO of the top: the last hold and setup misses are repaired
-# on extracted parasitics and routed again, then the flow's fill stage runs
-# again on the result before finish. The slice has none. On slice-11, where
-# sign-off read +7.8 ps of hold at the fast corner, the ECO read -27.0 ps with
-# both corners loaded and ended at +1.1 ps of setup against its 10 ps aim
-# (slice-11e); at the slow corner alone it read -36.5 ps, and its hold buffers
-# left -10.4 ps of setup in its own report (slice-12).
-ECO_LEVELS := harq_buffer
+# Routed-database ECO: the last hold and setup misses are repaired on
+# extracted parasitics and routed again, then the flow's fill stage runs again
+# on the result before finish. Both corners are repaired in one session.
+# slice-23 missed sign-off by 13.0 ps of setup (drain_ready into the clock
+# gates of u_drain, which the tree clocks about 190 ps before the mean) and
+# 0.4 ps of hold (cfg_level[7]). A session at the slow corner alone undid its
+# only round for too little gain, and a following one at the fast corner alone
+# mended hold with buffers that left cfg_level[53] 72.8 ps short of setup
+# (slice-23e), so the slice's session takes both corners and routes a round
+# for any gain, which also lets it move the clocks of late registers. With
+# both corners loaded the ECO read -27.0 ps of hold on slice-11, where sign-off
+# read +7.8 ps, so the slice's hold aim stays small.
+ECO_LEVELS := harq_slice harq_buffer
+eco_options = $(if $(filter harq_slice,$(1)),-all_gains)
+eco_setup_margin = $(if $(filter harq_slice,$(1)),$(ECO_SLICE_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
+eco_hold_margin = $(if $(filter harq_slice,$(1)),$(ECO_SLICE_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
+# The slice aims at the setup margin of its own repair. Its hold aim stays
+# small, because every port's minimum input delay counts from the mean.
+ECO_SLICE_SETUP_MARGIN ?= 15
+ECO_SLICE_HOLD_MARGIN ?= 3
 # The ECO aims 35 ps above sign-off's setup bar. At 10 ps (its slack read
 # 0.3 ps at top-37, and sign-off has read up to 2 ps below the ECO's own
 # report) it left the top laid out on the slice with spare cells at +18.8 ps
@@ -198,7 +210,8 @@ ECO_HOLD_BUFFER_PERCENT ?= 60
 
 $(addprefix run-eco-,$(LEVELS)): run-eco-%:
 	cd $(FLOW_BUILD)/$* && FLOW_ROOT=$(FLOW_ROOT) RESULTS=$(call orfs_results,$*) PLATFORM_DIR=$(KIT_DIR) \
-	  LEVEL_SDC=$(call flow_sdc,$*) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+	  LEVEL_SDC=$(call flow_sdc,$*) ECO_SETUP_MARGIN=$(call eco_setup_margin,$*) ECO_HOLD_MARGIN=$(call eco_hold_margin,$*) \
+	  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_OPTIONS="$(call eco_options,$*)" \
 	  $(call level_env,$*) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/tools/eco_routed.tcl \
 	  > eco.log 2>&1 || (tail -20 eco.log; exit 1)
 	grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$*/eco.log

@@ -73,7 +73,6 @@ module slice_drain (
   logic        port_load;
   logic        port_take;
   logic        from_store;
-  logic        store_push;
   logic [2:0]  stored;
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
@@ -156,8 +155,10 @@ module slice_drain (
   assign word_capture = fetch_valid && !fetch_blank;
 
   // Output queue: four entries behind the port register
-  // drain_ready reaches only the port register's clock gate and the pointer
-  // and count updates, to keep the path from the port short.
+  // drain_ready reaches no clock gate, since the tree clocks the gates well
+  // ahead of the registers. It selects the port register's input and the
+  // pointer and count updates. A beat that goes straight to the port is also
+  // written into the free entry at write_ptr, which stays free.
   assign push = hold_valid;
   assign drain_valid = port_valid && !stop;
   assign pop = drain_valid && drain_ready;
@@ -167,7 +168,6 @@ module slice_drain (
   assign from_store = (stored != 3'd0);
   assign port_load = !port_valid || drain_ready;
   assign port_take = port_load && (from_store || push);
-  assign store_push = push && (from_store || !port_load);
 
   for (genvar entry = 0; entry < STORE; entry++) begin : g_queue
     logic  entry_clk;
@@ -175,7 +175,7 @@ module slice_drain (
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(store_push && write_ptr == 2'(entry)),
+      .enable(push && write_ptr == 2'(entry)),
       .test_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -189,13 +189,15 @@ module slice_drain (
 
   clock_gate u_port_gate (
     .clk(clk),
-    .enable(port_take),
+    .enable(from_store || push),
     .test_en(scan_en),
     .gated_clk(port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    port <= from_store ? queue[read_ptr] : incoming;
+    if (port_take) begin
+      port <= from_store ? queue[read_ptr] : incoming;
+    end
   end
 
   always_ff @(posedge clk) begin

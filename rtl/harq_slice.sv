@@ -158,9 +158,9 @@ module harq_slice #(
   logic [10:0]      filler_words;
   logic [3:0][14:0] nr_minus;
   logic             row_load;
-  logic             row_group;
-  logic [3:0][14:0] row_rank;
-  logic [3:0][14:0] row_distance;
+  logic [1:0]       row_pair;
+  logic [1:0][14:0] row_rank;
+  logic [1:0][14:0] row_distance;
 
   slice_setup u_setup (
     .clk(clk),
@@ -190,7 +190,7 @@ module harq_slice #(
     .filler_words(filler_words),
     .nr_minus(nr_minus),
     .row_load(row_load),
-    .row_group(row_group),
+    .row_pair(row_pair),
     .row_rank(row_rank),
     .row_distance(row_distance),
     .setup_done(setup_done)
@@ -272,7 +272,7 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .row_load(row_load),
-    .row_group(row_group),
+    .row_pair(row_pair),
     .row_rank(row_rank),
     .row_distance(row_distance),
     .advance(advance),
@@ -443,7 +443,7 @@ module harq_slice #(
     .fill_start(fill_start),
     .fill_count(fill_count),
     .row_load(row_load),
-    .row_group(row_group),
+    .row_pair(row_pair),
     .row_rank(row_rank),
     .ranks(ranks),
     .distances(distances),

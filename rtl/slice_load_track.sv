@@ -14,8 +14,8 @@ module slice_load_track (
   input  logic [14:0]           fill_start,
   input  logic [14:0]           fill_count,
   input  logic                  row_load,
-  input  logic                  row_group,
-  input  logic [3:0][14:0]      row_rank,
+  input  logic [1:0]            row_pair,
+  input  logic [1:0][14:0]      row_rank,
   input  logic [7:0][14:0]      ranks,
   input  logic [7:0][14:0]      distances,
   input  logic [10:0]           word,
@@ -29,7 +29,7 @@ module slice_load_track (
   logic [7:0]       wrapped;
   logic [7:0]       lap;
   logic [7:0]       hit;
-  logic [3:0][10:0] group_word;
+  logic [1:0][10:0] pair_word;
   logic [7:0][10:0] mapped;
   logic [7:0][10:0] start_word;
   logic [7:0][10:0] front_word;
@@ -54,12 +54,12 @@ module slice_load_track (
     ahead_count <= fill_count + 15'd16;
   end
 
-  // Start words of the four rows that the set-up loads
+  // Start words of the row pair that the set-up loads
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       logic [14:0] position;
       position = (row_rank[k] >= fill_start) ? row_rank[k] + fill_count : row_rank[k];
-      group_word[k] = position[14:4];
+      pair_word[k] = position[14:4];
     end
   end
 
@@ -69,12 +69,12 @@ module slice_load_track (
     for (int row = 0; row < 8; row++) begin
       logic [14:0] with_fill;
       logic [10:0] without_fill;
-      loading[row] = row_load && (row_group == 1'(row / 4));
+      loading[row] = row_load && (row_pair == 2'(row / 2));
       near_end[row] = (distances[row][14:4] == 11'd0);
       with_fill = ranks[row] + ahead_count;
       without_fill = ranks[row][14:4] + 11'd1;
       if (loading[row]) begin
-        mapped[row] = group_word[row % 4];
+        mapped[row] = pair_word[row % 2];
       end else if (near_end[row]) begin
         mapped[row] = ahead_count[14:4];
       end else if (ranks[row] >= ahead_start) begin

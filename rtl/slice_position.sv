@@ -11,9 +11,9 @@ module slice_position (
   input  logic [14:0]           fill_start,
   input  logic [14:0]           fill_count,
   input  logic                  row_load,
-  input  logic                  row_group,
-  input  logic [3:0][14:0]      row_rank,
-  input  logic [3:0][14:0]      row_distance,
+  input  logic [1:0]            row_pair,
+  input  logic [1:0][14:0]      row_rank,
+  input  logic [1:0][14:0]      row_distance,
   input  logic                  advance,
   input  logic                  s2_valid,
   input  logic [7:0][3:0]       s2_entry_valid,
@@ -87,9 +87,9 @@ module slice_position (
   always_ff @(posedge rank_clk) begin
     for (int row = 0; row < 8; row++) begin
       if (row_load) begin
-        if (row_group == 1'(row / 4)) begin
-          rank[row] <= row_rank[row % 4];
-          distance[row] <= row_distance[row % 4];
+        if (row_pair == 2'(row / 2)) begin
+          rank[row] <= row_rank[row % 2];
+          distance[row] <= row_distance[row % 2];
         end
       end else begin
         rank[row] <= rank_next[row];

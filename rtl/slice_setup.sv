@@ -1,9 +1,10 @@
 // Block set-up. We capture the block's parameters at the start strobe and
 // derive the rate-matching figures in a fixed short sequence: E/Qm by shift
 // (by an exact multiply by the inverse of 3 for Qm 6), the row step
-// (E/Qm) mod (Ncb - F') by one or two subtractions, then the row starts four
+// (E/Qm) mod (Ncb - F') by one or two subtractions, then the row starts two
 // rows a cycle. Only a step of E/Qm >= 2(Ncb - F') falls back to a serial
-// division of 21 cycles.
+// division of 21 cycles. setup_done comes with the second pair of rows, since
+// the first beat reaches the position stage three cycles after the last pair.
 module slice_setup (
   input  logic                  clk,
   input  logic                  flush,
@@ -32,9 +33,9 @@ module slice_setup (
   output logic [10:0]           filler_words,
   output logic [3:0][14:0]      nr_minus,
   output logic                  row_load,
-  output logic                  row_group,
-  output logic [3:0][14:0]      row_rank,
-  output logic [3:0][14:0]      row_distance,
+  output logic [1:0]            row_pair,
+  output logic [1:0][14:0]      row_rank,
+  output logic [1:0][14:0]      row_distance,
   output logic                  setup_done
 );
 
@@ -67,12 +68,16 @@ module slice_setup (
   logic [14:0] trial;
   logic [15:0] shifted;
   logic [14:0] row_step;
-  logic [16:0] nr_triple;
-  logic [14:0] group_step;
-  logic        group_valid;
-  logic        group_index;
-  logic [3:0][14:0] group_next;
-  logic [3:0][14:0] group_rank;
+  logic [14:0] pair_step;
+  logic [15:0] double_step;
+  logic [15:0] double_wrap;
+  logic        pairs_valid;
+  logic [1:0]  pairs_index;
+  logic [1:0][14:0] pair_next;
+  logic [1:0][14:0] distance_next;
+  logic [14:0] distance0;
+  logic [1:0][14:0] pair_rank;
+  logic [1:0][14:0] pair_distance;
 
   // Parameter registers
   clock_gate u_capture_gate (
@@ -113,38 +118,36 @@ module slice_setup (
   assign below_twice = (whole < {5'd0, nr, 1'b0});
   assign over_once = 15'(whole - {6'd0, nr});
 
-  // Reduction modulo Ncb - F' of a sum below four times it
-  function automatic logic [14:0] reduce(input logic [17:0] sum, input logic [14:0] size,
-                                         input logic [16:0] size_triple);
-    if (sum >= {1'b0, size_triple}) begin
-      return 15'(sum - {1'b0, size_triple});
-    end else if (sum >= {2'b00, size, 1'b0}) begin
-      return 15'(sum - {2'b00, size, 1'b0});
-    end else if (sum >= {3'b000, size}) begin
-      return 15'(sum - {3'b000, size});
-    end else begin
-      return sum[14:0];
-    end
+  // Next row pair, modulo Ncb - F'
+  function automatic logic [14:0] add_mod(input logic [14:0] rank, input logic [14:0] increment,
+                                          input logic [14:0] size);
+    logic [15:0] sum;
+    sum = {1'b0, rank} + {1'b0, increment};
+    return (sum >= {1'b0, size}) ? 15'(sum - {1'b0, size}) : sum[14:0];
   endfunction
 
-  // Next four row starts: rows 0 to 3 from the first row's rank, then rows 4
-  // to 7 four steps on
+  // The distance to the wrap, Ncb - F' - 1 - rank, steps down alongside
+  function automatic logic [14:0] sub_mod(input logic [14:0] distance, input logic [14:0] decrement,
+                                          input logic [14:0] size);
+    return (distance >= decrement) ? distance - decrement : 15'(distance + size - decrement);
+  endfunction
+
   always_comb begin
-    if (group_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        group_next[k] = reduce(18'(group_rank[k]) + 18'(group_step), nr, nr_triple);
-      end
+    if (pairs_valid) begin
+      pair_next[0] = add_mod(pair_rank[0], pair_step, nr);
+      pair_next[1] = add_mod(pair_rank[1], pair_step, nr);
+      distance_next[0] = sub_mod(pair_distance[0], pair_step, nr);
+      distance_next[1] = sub_mod(pair_distance[1], pair_step, nr);
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        group_next[k] = reduce(18'(rank0) + 18'(row_step) * 18'(k), nr, nr_triple);
-      end
+      pair_next[0] = rank0;
+      pair_next[1] = add_mod(rank0, row_step, nr);
+      distance_next[0] = distance0;
+      distance_next[1] = sub_mod(distance0, row_step, nr);
     end
   end
 
-  // The distance to the wrap is Ncb - F' - 1 - rank
-  for (genvar k = 0; k < 4; k++) begin : g_distance
-    assign row_distance[k] = 15'(nr + ~group_rank[k]);
-  end
+  assign double_step = {row_step, 1'b0};
+  assign double_wrap = double_step - {1'b0, nr};
 
   // Derived figures
   clock_gate u_derive_gate (
@@ -193,7 +196,7 @@ module slice_setup (
         end else if (below_twice) begin
           row_step <= over_once;
         end
-        nr_triple <= 17'(nr) + {1'b0, nr, 1'b0};
+        distance0 <= nr - 15'd1 - rank0;
         filler_word_lo <= 11'((17'(fill_start) + 17'd15) >> 4);
         filler_word_hi <= (fill_end >= {1'b0, ncb}) ? nwords : 11'(fill_end >> 4);
       end
@@ -205,31 +208,33 @@ module slice_setup (
         end
       end
       ROWS: begin
-        if (!group_valid) begin
-          group_step <= reduce({1'b0, row_step, 2'b00}, nr, nr_triple);
+        if (!pairs_valid) begin
+          pair_step <= double_wrap[15] ? double_step[14:0] : double_wrap[14:0];
           if (fill_len != 14'd0 && filler_word_hi > filler_word_lo) begin
             filler_words <= filler_word_hi - filler_word_lo;
           end else begin
             filler_words <= 11'd0;
           end
         end
-        group_rank <= group_next;
+        pair_rank <= pair_next;
+        pair_distance <= distance_next;
       end
       default: begin
       end
     endcase
   end
 
-  assign row_rank = group_rank;
-  assign row_group = group_index;
+  assign row_rank = pair_rank;
+  assign row_distance = pair_distance;
+  assign row_pair = pairs_index;
 
   // Sequence
   always_ff @(posedge clk) begin
     if (flush) begin
       step <= IDLE;
       count <= 5'd0;
-      group_valid <= 1'b0;
-      group_index <= 1'b0;
+      pairs_valid <= 1'b0;
+      pairs_index <= 2'd0;
       row_load <= 1'b0;
       setup_done <= 1'b0;
     end else begin
@@ -252,19 +257,23 @@ module slice_setup (
           end
         end
         ROWS: begin
-          group_valid <= 1'b1;
+          pairs_valid <= 1'b1;
           row_load <= 1'b1;
-          if (group_valid) begin
-            group_index <= 1'b1;
-            step <= IDLE;
+          if (pairs_valid) begin
+            pairs_index <= pairs_index + 2'd1;
+          end
+          if (pairs_valid && pairs_index == 2'd0) begin
             setup_done <= 1'b1;
+          end
+          if (pairs_valid && pairs_index == 2'd2) begin
+            step <= IDLE;
           end
         end
         default: step <= IDLE;
       endcase
       if (step == IDLE) begin
-        group_valid <= 1'b0;
-        group_index <= 1'b0;
+        pairs_valid <= 1'b0;
+        pairs_index <= 2'd0;
         row_load <= 1'b0;
       end
     end

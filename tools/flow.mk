@@ -153,10 +153,12 @@ $(addprefix run-place-,$(LEVELS)): run-place-%:
 # The placed database goes on through the flow's own stages, then the final
 # DEF, GDS and netlist are copied beside the other results for sign-off.
 final_inputs = $(call orfs_results,$(1))/3_place.odb $(FLOW_ROOT)/flow/clock_tree.tcl $(if $(filter $(1),$(ECO_LEVELS)),$(FLOW_ROOT)/tools/eco_routed.tcl) \
+  $(if $(filter $(1),$(ECO_FAST_LEVELS)),$(FLOW_ROOT)/tools/eco_hold_fast.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(call flow_sdc,$(1)) $(KIT_DIR)/.source.sha256 $(FLOW_HOME)/Makefile
 final_settings = $(filter-out NUM_CORES=%,$(call orfs,$(1))) $(tool_versions) \
   $(if $(filter $(1),$(ECO_LEVELS)),ECO_OPTIONS="$(call eco_options,$(1))" ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) \
-  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT))
+  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+  $(if $(filter $(1),$(ECO_FAST_LEVELS)),ECO_FAST_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)))
 
 harq_slice-final: harq_slice-place
 	$(call stage,$(FLOW_BUILD)/harq_slice/final.stamp,$(call final_inputs,harq_slice),$(call final_settings,harq_slice),run-final-harq_slice)
@@ -187,9 +189,19 @@ $(addprefix run-final-,$(LEVELS)): run-final-%:
 # (slice-23e), so the slice's session takes both corners and routes a round
 # for any gain, which also lets it move the clocks of late registers. With
 # both corners loaded the ECO read -27.0 ps of hold on slice-11, where sign-off
-# read +7.8 ps, so the slice's hold aim stays small.
+# read +7.8 ps, so the slice's hold aim stays small. The top's session ended
+# at +3.6 ps of hold in its own report, where sign-off read -2.3 ps from
+# drain_ready into u_drain (top-71), and a round for any gain changed nothing
+# (top-71b). With both corners loaded the fast corner takes the slow delays,
+# so the top then mends hold in a second session at the fast corner alone.
+# That session sees no slow setup: at a 4 ps aim its buffers on the load
+# port's inputs left load_tag 43.8 ps short of setup (top-71c), so it aims at
+# 2 ps, which reaches only the endpoints that fail or nearly fail (its own
+# report read 0.9 ps above sign-off there).
 ECO_LEVELS := harq_slice harq_buffer
 eco_options = $(if $(filter harq_slice,$(1)),-all_gains)
+ECO_FAST_LEVELS := harq_buffer
+ECO_FAST_HOLD_MARGIN ?= 2
 eco_setup_margin = $(if $(filter harq_slice,$(1)),$(ECO_SLICE_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
 eco_hold_margin = $(if $(filter harq_slice,$(1)),$(ECO_SLICE_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 # The slice aims at the setup margin of its own repair. Its hold aim stays
@@ -210,11 +222,18 @@ ECO_HOLD_BUFFER_PERCENT ?= 60
 
 $(addprefix run-eco-,$(LEVELS)): run-eco-%:
 	cd $(FLOW_BUILD)/$* && FLOW_ROOT=$(FLOW_ROOT) RESULTS=$(call orfs_results,$*) PLATFORM_DIR=$(KIT_DIR) \
-	  LEVEL_SDC=$(call flow_sdc,$*) ECO_SETUP_MARGIN=$(call eco_setup_margin,$*) ECO_HOLD_MARGIN=$(call eco_hold_margin,$*) \
-	  ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) ECO_OPTIONS="$(call eco_options,$*)" \
+	  LEVEL_SDC=$(call flow_sdc,$*) ECO_SETUP_MARGIN=$(call eco_setup_margin,$*) \
+	  ECO_HOLD_MARGIN=$(call eco_hold_margin,$*) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+	  ECO_OPTIONS="$(call eco_options,$*)" \
 	  $(call level_env,$*) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/tools/eco_routed.tcl \
 	  > eco.log 2>&1 || (tail -20 eco.log; exit 1)
 	grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$*/eco.log
+	$(if $(filter $*,$(ECO_FAST_LEVELS)),cd $(FLOW_BUILD)/$* && FLOW_ROOT=$(FLOW_ROOT) RESULTS=$(call orfs_results,$*) \
+	  PLATFORM_DIR=$(KIT_DIR) LEVEL_SDC=$(call flow_sdc,$*) \
+	  ECO_FAST_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$(ECO_HOLD_BUFFER_PERCENT) \
+	  $(call level_env,$*) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/tools/eco_hold_fast.tcl \
+	  > eco_fast.log 2>&1 || (tail -20 eco_fast.log; exit 1))
+	$(if $(filter $*,$(ECO_FAST_LEVELS)),grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$*/eco_fast.log)
 	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Global route, for congestion only

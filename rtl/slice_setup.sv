@@ -4,7 +4,7 @@
 // (E/Qm) mod (Ncb - F') by one or two subtractions, then the row starts two
 // rows a cycle. Only a step of E/Qm >= 2(Ncb - F') falls back to a serial
 // division of 21 cycles. setup_done comes with the second pair of rows, since
-// the first beat reaches the position stage three cycles after the last pair.
+// the first beat reaches the position stage two cycles after the last pair.
 module slice_setup (
   input  logic                  clk,
   input  logic                  flush,

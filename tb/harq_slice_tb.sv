@@ -130,10 +130,12 @@ module harq_slice_tb;
   int block_received;
 
   function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
-                                        bit zero_repeats = 0, int tbs = 256, int received = -1);
+                                        bit zero_repeats = 0, int tbs = 256, int received = -1,
+                                        bit zero_before_last = 0);
     int first;
     int count;
     bit reached [POSITIONS];
+    int last_llr [POSITIONS];
     seg_t previous;
     previous = block;
     block = segment(header_pack(tbs, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
@@ -200,13 +202,18 @@ module harq_slice_tb;
     end
 
     // LLRs of this transmission
-    // With zero_repeats, every LLR after the first on a position is zero. Code 0 leaves a code unchanged, so the
-    // result is the same in every order even where three or more contributions meet.
+    // With zero_repeats, every LLR after the first on a position is zero, and with zero_before_last every LLR
+    // before the last. Code 0 leaves a code unchanged, so the result is the same in every order even where three
+    // or more contributions meet.
+    for (int n = 0; n < block_received; n++)
+      last_llr[llr_position(block, length, n)] = n;
     for (int n = 0; n < block_received; n++) begin
       int position;
       llr_value[n] = 8'(random_below(256));
       position = llr_position(block, length, n);
       if (zero_repeats && reached[position])
+        llr_value[n] = 8'd0;
+      if (zero_before_last && last_llr[position] != n)
         llr_value[n] = 8'd0;
       reached[position] = 1;
       expected_code[position] = combine(expected_code[position], compress(int'($signed(llr_value[n]))));
@@ -630,8 +637,8 @@ module harq_slice_tb;
   endtask
 
   task automatic run_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
-                           bit zero_repeats = 0, int tbs = 256, int received = -1);
-    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received);
+                           bit zero_repeats = 0, int tbs = 256, int received = -1, bit zero_before_last = 0);
+    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received, zero_before_last);
     start_block(load_kind);
 
     // Combining, with reads that the slice must refuse
@@ -737,6 +744,17 @@ module harq_slice_tb;
     finish_block();
   endtask
 
+  // Rows that come round the buffer a second time
+  // At TBS 24 and rv 3, Ncb - F' is 320 and the rows start at ranks 271, 231, 191 and 151, so each row's first
+  // wrap falls inside a beat with an odd number of entries left. E/Qm 600 then takes every row past the wrap a
+  // second time, and the positions after it show whether the row's distance was reloaded right at the first one.
+  // E/Qm stays below 640 to keep the 8-cycle set-up. Only the last LLR on a position is nonzero, because with
+  // three or more contributions the order is free.
+  task automatic run_second_wrap();
+    run_block(2, 1200, 3, LOAD_NONE, 0, 0, 24, -1, 1);
+    run_block(4, 2400, 3, LOAD_NONE, 0, 0, 24, -1, 1);
+  endtask
+
   // Eight rows on one position
   // E/Qm equals Ncb - F', so the row step is 0 and each word takes eight read-modify-writes in turn. Unlike the
   // other blocks, these fill bank queues and hold rows back on them. Without a load, whose last beats come after
@@ -836,6 +854,7 @@ module harq_slice_tb;
         for (int wait_cycles = 12 - gap; wait_cycles < 15 - gap; wait_cycles++)
           run_slot_banks(wait_cycles, gap);
       release_undrained();
+      run_second_wrap();
     end
 
     while (!free_now)

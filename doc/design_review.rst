@@ -27,7 +27,12 @@ before the layout, and the models brought up to date. Rows RQ-11 to
 RQ-15 are from two reviews of the shorter slice turn, one of the span,
 descriptor and allocator changes and one of the columns' drain count, each
 made on its RTL before the layout, and rows RQ-16 and RQ-17 from the
-testbench's descriptor cases written after them. The last column gives the
+testbench's descriptor cases written after them. Rows RQ-18 to RQ-21 are
+from a review of the shorter slice turn for long runs of 12-beat blocks
+(four row starts a cycle, an earlier ``st_done``, one-pass half words at
+8 lanes), made on its RTL before the layout. Rows RQ-22 and RQ-23 are the
+slice layout's timing and outline misses that followed, and row RQ-24 is
+from a review of the set-up that replaced four row starts a cycle. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -1005,3 +1010,100 @@ models. A test that has not been run says so.
        became done, and an offered descriptor stays until taken.
      - stalls (descriptors held back, blocks done in bursts); errors
      - pass
+   * - RQ-18
+     - With 200 one-block transport blocks of 12 beats on each codeword a
+       slice turned a block in 68 to 70 cycles, where two blocks every
+       16.95 cycles allow eight slices 67.8. Blocks queued for slices after
+       about 80 transport blocks and codeword 0's worst window fell to 8
+       of 16 at 16 lanes (5 at 8 lanes).
+     - high
+     - Set-up ends 6 cycles after ``blk_valid`` (four row starts a cycle in
+       ad9066d, then the last two row pairs loaded after set-up, RQ-23),
+       ``st_done`` rises up to three cycles before the done state, and at
+       8 lanes a word part in one half of the lanes takes one pass and a
+       bank with a second queued part goes first (ad9066d).
+     - throughput (twelve-beat run of 200 transport blocks on each
+       codeword, in make bench-throughput)
+     - failed before the fix (8 at 16 lanes, 5 at 8); pass: 12 at 16 and
+       at 8 lanes
+   * - RQ-19
+     - The earlier ``st_done`` lets the top see a block before the slice
+       can answer reads. A read that reaches the slice in the first two
+       cycles after ``st_done`` rises is answered with an error, and the
+       interface still called ``st_done`` readable.
+     - low
+     - The interface gives the slice's read rule (answered from the second
+       cycle after ``st_done``) and the top's path (descriptor three or four
+       cycles after ``st_done``, request two more), so the top's first read
+       comes in the fifth cycle.
+     - slice testbench (a read in cycle 2 after ``st_done`` in every block,
+       the first drain word by cycle 7); top bench, all twelve runs
+     - pass; the earliest read seen at a slice came 6 cycles after
+       ``st_done``
+   * - RQ-20
+     - The review found the turn figures of ad9066d's message (65.3 and
+       66.8 cycles to the drain end) longer than its own grant-to-available
+       measure, 62 to 63 cycles at 16 lanes and 65 to 66 at 8, which leaves
+       about 2 cycles in hand at 8 lanes.
+     - low
+     - No change. The two monitors count to different events; the
+       specification's table gives the drain end that the allocator sees and
+       names its run.
+     - throughput at 16 and 8 lanes
+     - pass: twelve_beat_accept_min16 12 at both widths
+   * - RQ-21
+     - The review checked the four-row set-up against the old module and
+       the formula on 200,000 random blocks (94,000 with heavy repetition),
+       and the one-pass half words in a unit bench of the combiner at 8, 9,
+       12, 15 and 16 lanes (about 250,000 operations a run, two planted
+       faults caught), and found no fault. Every top unit that reads
+       ``st_done`` was worked through for the early window.
+     - none
+     - None needed.
+     - make bench at 16 and 8 lanes and two more seeds of each (48 runs);
+       make four-state
+     - pass
+   * - RQ-22
+     - slice-23 missed setup by 13.0 ps from ``drain_ready`` into the enables
+       of the drain queue's clock gates, which the tree clocks about 190 ps
+       before the mean arrival that the port budget counts from. The
+       routed-database ECO, now run on the slice, reached -9.2 ps.
+     - medium
+     - The drain queue's gates no longer depend on ``drain_ready``: entries
+       are written on every pushed beat and ``drain_ready`` picks the port
+       register's input (7082777).
+     - slice sign-off timing (slice-24); make bench, bench-slice, make
+       bench BENCH_LANES=8
+     - pass: +17.8 ps setup, +5.4 ps hold; 12, 3 and 12 runs pass
+   * - RQ-23
+     - Four row starts a cycle added about 970 cells to the set-up and 470
+       to the position generators, so the slice, whose outline follows its
+       52% starting utilization, came out at 16,843 um2 against the locked
+       16,500 (so-11s on slice-24, goals check).
+     - high
+     - Set-up is back to two row starts a cycle, and ends with the second
+       pair. The last two pairs load in the two cycles after it, while the
+       first beat travels through the ingress and steering stages, which
+       take at least three cycles to the position generators.
+     - slice sign-off outline (slice-25); a scratch monitor that fails on a
+       row load beside a beat at the position stage, in the rows, workload,
+       modes, wrap and throughput runs
+     - pass: 162.432 x 101.52 um (16,490 um2); no row load beside a beat;
+       twelve_beat_accept_min16 12 at 16 and 8 lanes
+   * - RQ-24
+     - With set-up ending at the second pair of rows, the last pair loads
+       two cycles before the first beat can reach the position generators,
+       not three as the set-up's comment said, so one cycle is free. For
+       those two cycles rows 4 to 7 keep the previous block's start word,
+       frontier and lap flag, and the tracker can call words touched from
+       them, which the specification did not say.
+     - low
+     - The comment says two cycles, and the specification says why stale
+       rows are safe: a word called touched takes the slower path, and a
+       direct write decided then reaches the SRAM before any row can write.
+     - slice testbench, three runs; the top's twelve runs; a scratch
+       monitor of row loads against beats at the position stage, of direct
+       writes to words the combiner had touched, and a release landing in
+       each cycle from 3 to 9 after the start
+     - pass; the shortest gap from the last row load to a beat at the
+       position stage was 2 cycles in every run

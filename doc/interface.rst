@@ -321,7 +321,8 @@ drain_last         out    1      last word of the drain
 drain_addr         out    11     word address
 drain_data         out    64     sixteen 4-bit codes
 st_free            out    1      cleared and free
-st_done            out    1      combined, readable and draining
+st_done            out    1      combined, readable from the second cycle
+                                 after it rises, and draining
 st_busy            out    1      combining
 st_err             out    1      the block was closed early
 st_span_first      out    11     first word that holds soft bits
@@ -339,7 +340,17 @@ or above W. After
 blk_valid, llr_ready stays low until the block's set-up has ended (see the
 Specification of the soft-bit combining buffer, section Slice units). It is
 done when it has combined its E LLRs (or received llr_close) and, for a block
-with blk_ndi low, its whole load up to load_last. It returns to clear after the
+with blk_ndi low, its whole load up to load_last. st_done rises up to three
+cycles before the done state begins, once the span unit has finished and the
+last words are in the last two stages of the bank pipeline. Counting the
+cycle in which st_done is first high as cycle 0, a read that reaches the port
+in cycle 2 or later is answered with data; one in cycle 0 or 1 may be answered
+with an error. At the top a read reaches a slice in cycle 5 at the earliest,
+since the descriptor port shows the block three cycles after st_done rises
+(four for slices 0, 1, 4 and 5) and a request passes two registers on its way
+in. With drain_ready high and no read, the first drain word is offered four
+cycles after the done state begins, so from four to seven cycles after
+st_done rises. It returns to clear after the
 response to a read with rd_last and the drain's last word have both
 transferred, or at blk_release. At blk_release a drain message whose first
 word has transferred ends with drain_last first, and one that has not is

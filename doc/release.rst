@@ -38,15 +38,22 @@ figures stand in the README.
   combiner writes the last words, the descriptor is offered two cycles
   sooner, a column lets the next drain message go once the current end has
   passed it, and the allocator gives a slice in the cycle in which it sees
-  the slice free with its drain ended. One-block transport blocks of 12
-  beats keep 11 of 16 at 16 lanes, the parser's limit.
+  the slice free with its drain ended. Set-up ends two cycles sooner, with
+  the last row starts loaded while the first beat travels to the position
+  generators, and a slice reports done up to three cycles before its done
+  state, once its last words are in the bank pipeline's last two stages.
+  At 8 lanes a word part in one half of the lanes takes one combiner pass.
+  One-block transport blocks of 12 beats keep the parser's limit at 16 and
+  at 8 lanes in a run of any length (12 of 16 over 200 transport blocks on
+  each codeword, limit 11).
+* The slice's drain output queue keeps ``drain_ready`` off its clock
+  gates, which the tree clocks well ahead of the registers.
 * Descriptors come in done order also when RELEASE abandons slices whose
   descriptors wait: a released slice's entry in the done order gives no
   descriptor, where it used to describe the slice's next block early and
   twice.
-* What requirement 2 still misses (12-beat one-block transport blocks and
-  runs of retransmissions, both at 8 lanes) is in ``make
-  bench-throughput``, which fails.
+* What requirement 2 still misses (runs of retransmissions at 8 lanes) is
+  in ``make bench-throughput``, which fails.
 
 Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-15)
 and a test that fails without its fix. The top's size is worse than in 1.4

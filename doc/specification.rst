@@ -291,9 +291,11 @@ Slice units
 #. Block set-up. At ``blk_valid`` the slice captures the block's parameters
    and derives E/Qm by shift (a multiply by the reciprocal of 3 for Qm 6),
    the row step (E/Qm) mod (Ncb − F') by one or two subtractions and then
-   the row starts, two rows a cycle. ``llr_ready`` rises 8 cycles after
-   ``blk_valid``. Only heavy repetition, E/Qm >= 2(Ncb − F'), needs a
-   serial division, and set-up then takes 29 cycles.
+   the row starts, two rows a cycle. Set-up ends with the second pair of
+   rows, and ``llr_ready`` rises 6 cycles after ``blk_valid``. The last two
+   pairs load in the next two cycles, before the first beat can reach the
+   position generators. Only heavy repetition, E/Qm >= 2(Ncb − F'), needs a
+   serial division, and set-up then takes 27 cycles.
 #. Row steering. For Qm = 8 lane j feeds row j. For smaller Qm a row takes
    8/Qm LLRs a cycle, and for Qm = 6 the lane-to-row map rotates.
 #. Position generators, one a row, each walking ranks from its start. A
@@ -375,7 +377,12 @@ w ≤ f_j. A row whose frontier has come round to the word before its start
 word (f_j + 1 ≥ s_j after passing the end) has reached every word, and its
 lap flag makes every word touched until the block ends. During the block
 set-up every word is untouched, since no LLR enters before the set-up is
-done. For example, in rv2 of the MCS 27 block row 6 starts at position 269
+done. The last two pairs of rows load in the two cycles after it, and
+until then those rows keep the previous block's start word, frontier and
+lap flag. A word that they call touched then takes the slower path, and a
+direct write decided in those two cycles reaches the SRAM before the first
+beat reaches the position generators, two cycles after the last pair, so
+no row can write first. For example, in rv2 of the MCS 27 block row 6 starts at position 269
 in word 16, and its first frontier is position 285 in word 17, so prior
 words 16 and 17 take the read-modify-write even when they arrive with the
 first LLR beat. The rule only errs on the safe side: a word that it calls
@@ -683,51 +690,49 @@ H+17          Parse result; the splitter sets up block 0
 H+18          Allocator grant; block start registered
 H+19          Column stage; the first beat leaves the FIFO for the broadcast
 H+20          The slice sees ``blk_valid``
-H+21 to H+25  Block set-up: E/Qm, row step and row starts
-H+26          Set-up done registered
-H+27          ``llr_ready`` registered high in the slice
-H+28          First beat taken by the slice
+H+21 to H+23  Block set-up: E/Qm, row step and row starts
+H+24          Set-up done registered
+H+25          ``llr_ready`` registered high in the slice
+H+26          First beat taken by the slice
 ============  ===============================================================
 
 The stream offers a beat in every cycle from H+1, so the FIFO holds 15
-beats at H+17 and 22 at H+28, and peaks at 24 while the stages east of it
+beats at H+17 and 20 at H+26, and peaks at 22 while the stages east of it
 fill. A slice further east takes the first beat a cycle later for each
 column, but its column also adds a spine stage, so the peak is the same in
 every column. The one bounded delay of a start is the round robin between
 the codewords: a block 0 whose header arrives in the same cycle as the
-other codeword's block gets its grant at H+19, and its FIFO peaks at 25.
-A FIFO of 26 beats therefore holds the late start with one beat in hand. A
-16-beat FIFO with the skid and broadcast stages holds only about 20 beats,
-so the stream stopped at every such start. Back-to-back transport blocks
-bind harder than an idle start, and the splitter loses no cycle at their
-boundary. We measured the depth with the testbench's twelve runs:
+other codeword's block gets its grant at H+19, and its FIFO peaks at 23.
+Back-to-back transport blocks bind harder than an idle start, and the
+splitter loses no cycle at their boundary. We measured the depth with
+scratch builds of the testbench's workload, modes and burst runs at other
+depths (run fifo-23, on the RTL of ad9066d and 7082777):
 
 =========  ==================  =================  ====================
 Depth      llr_accept_min16    burst runs         filler_accept_min16
 =========  ==================  =================  ====================
-32         16                  16                 15
-26         16                  16                 15
-25         15                  15                 15
-24         passes              below 15, fails    14, fails
+26         16                  16                 16
+24         16                  16                 16
+23         15                  15                 15
+22         14, fails           14, fails          14, fails
 =========  ==================  =================  ====================
 
-The ingress FIFO is 26 beats deep, the least depth at which the workload
-and burst runs keep 16 of 16, so it has one beat in hand over the
-requirement's 15 there. The filler case stays at 15 at every depth down to
-25, which is the pacing's own pattern. Once a stream runs, the FIFO keeps the beats that it gathered at the start, so the
-parse and set-up of the next transport block overlap the previous block's
-tail. Later blocks of a transport block are set up one block ahead.
+The ingress FIFO is 26 beats deep, two beats more than the least depth at
+which the workload, modes and burst runs keep 16 of 16, and three more
+than the least that keeps the requirement's 15. Once a stream runs, the
+FIFO keeps the beats that it gathered at the start, so the parse and set-up
+of the next transport block overlap the previous block's tail. Later blocks of a transport block are set up one block ahead.
 
 Late first grant. The allocator grants one block a cycle, so when both
 codewords' headers arrive in the same cycle, one block 0 loses the round
 robin and gets its slice a cycle after the other. Its slice takes the first
-beat 29 cycles after the header instead of 28, and its FIFO fills to 25 of
+beat 27 cycles after the header instead of 26, and its FIFO fills to 23 of
 the 26 beats. The burst run holds three slices with done blocks and frees
 the other five, so that three are still free after both grants and the
 pacing stays off. It checks ``late_grant_accept_min16`` against 15 and lets
 the two blocks take any two of the free slices. The column makes no
 difference to the fill, because a column further east adds a spine stage as
-well as a cycle. At 25 beats the same start gives 15 and at 24 it gives 14.
+well as a cycle. At 23 beats the same start gives 15 and at 22 it gives 14.
 The round robin delays a block by one cycle at most. A block 0 that finds
 no slice free waits for one to finish its 256-cycle clear, or for a drain
 or a last read to end, and every cycle of that wait is one more beat for
@@ -760,34 +765,52 @@ rules keep this turn short:
 * The allocator takes the slice's free state and its drain end from the
   westmost column stage, beside it, and gives the slice again in the cycle
   in which it sees both.
+* Set-up ends with the second of four pairs of row starts, 6 cycles after
+  ``blk_valid``, and the other two pairs load while the first beat travels
+  to the position generators.
+* A slice raises ``st_done`` up to three cycles before its done state,
+  once the span unit has finished and the last words are in the last two
+  stages of the bank pipeline, so the descriptor and the drain arbiter see
+  the block sooner. The slice answers reads from the second cycle after
+  ``st_done`` rises, and at the top the first read comes in the fifth
+  (Interface of the soft-bit combining buffer, section Slice ports).
 
 For one-block transport blocks of 96 beats on both codewords (TBS 8,424,
 four layers, G 768) the burst run reads 16 of 16 at 16 and at 8 lanes,
 since eight slices allow a turn of about 408 cycles at two blocks every
 102 and a block needs less than 200.
 
-One-block transport blocks of 12 beats (G 96) come at the parser's pace,
-two blocks every 17.4 cycles, so eight slices allow a turn of 70 cycles.
-At 16 lanes a block turns its slice in 68 or 69 cycles, counted from the
-grant:
+One-block transport blocks of 12 beats (G 96) come at the parser's pace.
+Each codeword's header transfers every 16.95 cycles on average, so eight
+slices allow a turn of 8 × 16.95 / 2 = 67.8 cycles. A slice that turns
+slower falls behind the parsers, a queue of blocks waiting for slices
+builds over some 80 transport blocks, and the grants then follow the
+slices' free times, which stalls the streams in bursts. The turn, counted
+from the grant to the cycle in which the allocator sees the block's drain
+end, was taken with monitors bound into a scratch build of the throughput
+run's 12-beat case (run turn-23, 392 turns):
 
-=====================================  ==========  ==========
-Step of the turn (cycles from grant)   16 lanes    8 lanes
-=====================================  ==========  ==========
-done (set-up, stream, last words)      46 to 47    53 to 54
-first drain word leaves the slice      51 to 55    58 to 62
-end of the message at the drain port   59 to 63    66 to 72
-next grant of the slice                68 to 69    74 to 77
-=====================================  ==========  ==========
+=======================================  ============  ============
+Step of the turn (cycles from grant)     16 lanes      8 lanes
+=======================================  ============  ============
+done state begins                        43 to 46      46 to 49
+first drain word leaves the slice        48 to 55      51 to 58
+slice free again                         58 to 65      61 to 68
+drain end seen by the allocator, mean    65.3          66.8
+drain end seen by the allocator, range   62 to 70      65 to 73
+=======================================  ============  ============
 
-The throughput run then reads 11 of 16 in the worst window at 16 lanes,
-the parser's limit. At 8 lanes each word of such a block holds only 12
-LLRs, so every word waits for the end of the block and takes two combiner
-passes, the turn is about 75 cycles and the run reads 5 of 16, which
-misses requirement 2 for 12-beat blocks at 8 lanes.
+The slices therefore keep ahead of the parsers, by 3.7% at 16 lanes and
+1.5% at 8, and the throughput run of 200 transport blocks on each codeword
+reads 12 of 16 in the worst window at both widths, above the parser's
+limit of 11. At 8 lanes each word of such a block is written in two parts
+by two rows, 4 to 12 LLRs each. A part whose changed lanes lie in one half
+of the word takes one combiner pass instead of two, and the issue arbiter
+takes first a bank whose queue holds a second part behind its head, so
+that the second write to the word waits less for the first.
 
-Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 29 cycles
-of set-up instead of 8. At the start of a transport block the 21 extra
+Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 27 cycles
+of set-up instead of 6. At the start of a transport block the 21 extra
 cycles stall the stream, and the 15-of-16 figure of requirement 2 does not
 cover that stall. The workload configurations repeat far less (E/Ncb about
 0.71).
@@ -1330,11 +1353,18 @@ cycle after reset. It also checks the read response 4 cycles after the
 request, ``st_free`` at the end of each clear (256 cycles after a reset or
 a release, and after a done block one cycle for each row that the clear rule
 of the slice ports gives for the soft-bit span that the slice reports), the
-8-cycle set-up, and the reads, drain and spans of small BG2 blocks (TBS 256,
+6-cycle set-up, a read in the second cycle after ``st_done`` rises, which
+must be answered with data, the first drain word no later than seven cycles
+after ``st_done`` (exactly seven in the stacked run's new-data blocks, whose
+combining ends after the span unit), and the reads, drain and spans of small BG2 blocks (TBS 256,
 Ncb 1,800) against the reference functions of the top's testbench. The
 blocks are new data at Qm 2 and 4, a retransmission at Qm 6 answered with ``load_empty``,
 retransmissions at Qm 8 and 2 whose prior words come before, beside and after
-the LLRs, and a forced release during the set-up. Twelve further blocks at
+the LLRs, and a forced release once the first prior words are taken. Two
+new-data blocks at TBS 24 and rv 3 (Ncb − F' 320, Qm 2 and 4, E/Qm 600) start
+every row at an odd rank, so that each wraps inside a beat with one or three
+entries left and then reaches the end of the buffer a second time; only the
+last LLR on each position is nonzero there. Twelve further blocks at
 Qm 8 (rv 2, E 1,096) hold the load back until the last row's final word is on
 its way to the combiner, so that this word waits in a read-modify-write slot
 with the other slot full or free while the untouched word 19 in its bank heads
@@ -1364,8 +1394,9 @@ document defines at the ports, so they get no test:
   in the first cycle of the clear, one cycle before the clear's own first
   write, and the clear then writes every word of every bank.
 * Bit 6 of the tracker's ``wrapped`` set by a flush. Row 6 clears it when its
-  start word is loaded in the last set-up cycle, and no word counts as
-  touched before the block is busy.
+  start word is loaded, two cycles after the set-up, before any LLR reaches
+  the position generators, and until then the bit can only call a word
+  touched, which sends its prior word the slower way.
 * The span unit's ``covered`` flag registered in every finish step except
   EXTENT, in place of EXTENT alone. E and Ncb − F' are fixed for the
   block, so the flag holds the same value when GAPS reads it.

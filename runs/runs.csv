@@ -130,3 +130,18 @@ so-gs70,harq_buffer,signoff --only gatesim on top-70 (every run passes from ever
 so-10s,harq_slice,whole sign-off with --record on slice-22 with the bench of c6da174 (SIGNOFF OPEN: mutants 25 of 30),18.1,0.0,3.1,not run,0,not recorded,not recorded,power_up_settings.rst
 so-10,harq_buffer,whole sign-off with --record on top-70 (SIGNOFF OPEN: size 42876 and levels),41.2,0.0,13.5,15 on 14 edges,0,not recorded,360370 (and spare cells apart),power_up_settings.rst
 so-10p,both,project checks on slice-22 and top-70 (all pass; make bench-throughput fails on the two 8-lane misses),25.4 (flat slow),not run,7.1 (flat fast),not run,not run,not recorded,360370,power_up_settings.rst
+turn-23,both,scratch monitors of make bench-throughput's twelve-beat case (200 transport blocks on each codeword) on ad9066d: grant to drain end 65.3 cycles mean at 16 lanes and 66.8 at 8 (67.5 at 16 lanes on 9b1f4a1),not run,not run,not run,not run,not run,not recorded,not recorded,short_block_turn.rst
+fifo-23,harq_buffer,scratch builds of the workload modes and burst runs at ingress FIFO depths 24 23 22 (16 16 16; 15 15 15; 14 14 14 fails),not run,not run,not run,not run,not run,not recorded,not recorded,short_block_turn.rst
+slice-23,harq_slice,GDS on ad9066d without ECO (signoff --only slack),-13.0 (drain_ready into u_drain's clock gates),-41.6,-0.4 (cfg_level[7]),not run,0 (router),not recorded,not recorded,short_block_turn.rst
+slice-23e,harq_slice,GDS with a slow-corner setup ECO then a fast-corner hold ECO (signoff --only slack),-72.8 (cfg_level[53]),-178.8,10.3,not run,0 (router),not recorded,not recorded,short_block_turn.rst
+slice-23g,harq_slice,GDS with one ECO session of both corners and any gain (its sign-off run stopped for the RTL mend),-9.2 (ECO's own report),not recorded,9.8 (ECO's own report),not run,0 (router),not recorded,not recorded,short_block_turn.rst
+slice-24,harq_slice,GDS on 7082777 with the ECO (signoff --only slack; the whole run so-11a failed goals at 16843 um2),17.8,0.0,5.4,not run,0,16843,not recorded,short_block_turn.rst
+slice-25,harq_slice,GDS on 864ea97 with the ECO (ca72818 changes a comment; its synthesis gives the same netlist),13.3,0.0,5.4,not run,0,16490,38765,short_block_turn.rst
+so-11s,harq_slice,whole sign-off with --record on slice-25 (SIGNOFF OPEN: mutants 24 of 30),13.3,0.0,5.4,not run,0,16490,not recorded,short_block_turn.rst
+top-71,harq_buffer,ECO and GDS on slice-24's views (signoff --only slack),17.1,0.0,-2.3 (drain_ready into u_drain.invalidate_sent),not recorded,0 (router),not recorded,not recorded,short_block_turn.rst
+top-71b,harq_buffer,as top-71 with the ECO routing a round for any gain (the same layout),not run,not run,not run,not recorded,0 (router),not recorded,not recorded,short_block_turn.rst
+top-71c,harq_buffer,as top-71 with a second ECO session at the fast corner alone aiming at 4 ps of hold (signoff --only slack),-43.8 (load_tag into u_load's skid),not recorded,7.4,not recorded,0 (router),not recorded,not recorded,short_block_turn.rst
+top-72,harq_buffer,ECO (both corners then the fast corner alone) and GDS on slice-25 (signoff --only slack),42.0,0.0,11.5,130 on 116 edges (make harq_buffer-groute; all with free tracks),0 (router),201305,not recorded,short_block_turn.rst
+so-11,harq_buffer,whole sign-off with --record on top-72 (SIGNOFF OPEN: size 43116 and levels),42.0,0.0,11.5,130 on 116 edges,0,201305,365249 (and spare cells apart),short_block_turn.rst
+so-11m,harq_slice,signoff --only mutants on slice-25 with the slice bench of ef383bd (24 of 30 and 17 of 20 as in so-11s),not run,not run,not run,not run,not run,not recorded,not recorded,short_block_turn.rst
+so-11p,both,project checks on slice-25 and top-72 (all pass; make bench-throughput fails on the 8-lane retransmission run),26.1 (flat slow),not run,6.3 (flat fast),not run,not run,not recorded,365249,short_block_turn.rst

@@ -6,7 +6,7 @@ After release 1.4
 
 The commits after release 1.4 mend eight faults that a simulation of the
 top at its ports showed and most of requirement 2's shortfalls, and are not
-a release. The mended RTL is laid out again (slice-22, top-70), and its
+a release. The mended RTL is laid out again (slice-25, top-72), and its
 figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only

@@ -270,7 +270,7 @@ cells, whose three dividers and reciprocal products finish a header within
 two-entry clock-gated stages of the LLR, load and drain buses and the read
 multiplexers. The top has 14,375 registers in all. The sign-off size check
 counts the top's logic cells, buffers and ties aside, against 1.5 times
-the locked 28,000, and reads 43,167 at top-69, over the limit. The run
+the locked 28,000, and reads 43,116 at top-72, over the limit. The run
 records give each reduction that was tried and what it saved.
 
 .. include:: generated/sizes.rst

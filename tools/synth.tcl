@@ -68,9 +68,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Inner stages guide the equivalence check and leave the netlist as it is.
 # The top is built at high effort, which took its own cells from 43,116 to
 # 41,405 (buffers and ties aside) against the specification's 42,000, with
-# its steps proved rather than simulated. The slice stays at medium, so that
-# its netlist and layout stay as they are.
-set effort [dict get {harq_slice medium harq_buffer high} $level]
+# its steps proved rather than simulated. The slice and the test designs
+# stay at medium, so that the slice's netlist and layout stay as they are.
+set effort [expr {$level eq "harq_buffer" ? "high" : "medium"}]
 synthesize -effort $effort -stages $out_dir/stages
 
 report_results

@@ -12,6 +12,7 @@ module harq_slice_tb;
   localparam int RESPONSE_CYCLES = 4;
   localparam int READ_CYCLES = 2;
   localparam int DRAIN_CYCLES = 7;
+  localparam int DONE_CYCLES = 20;
   localparam int CYCLE_LIMIT = 40000;
 
   typedef enum {LOAD_NONE, LOAD_EMPTY, LOAD_PRIOR, LOAD_DRAINED} load_kind_t;
@@ -131,14 +132,14 @@ module harq_slice_tb;
 
   function automatic void prepare_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
                                         bit zero_repeats = 0, int tbs = 256, int received = -1,
-                                        bit zero_before_last = 0);
+                                        bit zero_before_last = 0, int bg = 1);
     int first;
     int count;
     bit reached [POSITIONS];
     int last_llr [POSITIONS];
     seg_t previous;
     previous = block;
-    block = segment(header_pack(tbs, qm, 1, rv, 1, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
+    block = segment(header_pack(tbs, qm, 1, rv, bg, int'(load_kind == LOAD_NONE), length, 0), lbrm_tbs != 0,
                     lbrm_tbs);
     if (!block.ok)
       fail($sformatf("test block Qm %0d E %0d rv %0d is not a valid block", qm, length, rv));
@@ -269,6 +270,10 @@ module harq_slice_tb;
   bit last_read_answered;
   bit drain_finished;
   int llr_count;
+  longint unsigned last_beat_cycle;
+  bit block_new;
+  int timed_dones;
+  int done_latency_max;
   int drained;
   bit llr_fired;
   bit load_fired;
@@ -369,8 +374,11 @@ module harq_slice_tb;
       end
 
       // Transfers into the block
-      if (llr_fired)
+      if (llr_fired) begin
         llr_count++;
+        if (llr_count == llr_beats)
+          last_beat_cycle = cycle;
+      end
       if (load_fired && load_last)
         load_complete = 1;
       if (load_fired && !load_empty && int'(load_addr) >= block.words)
@@ -404,6 +412,23 @@ module harq_slice_tb;
           fail($sformatf("st_done after %0d of %0d LLR beats, load complete %b", llr_count, llr_beats,
                          load_complete));
         check_spans();
+
+        // Done time of new data at Qm 8 without wrap
+        if (block_new && block_received == block_length && block.qm == 8
+            && block_length + block.fill_len <= block.ncb) begin
+          int latency;
+          latency = int'(cycle - last_beat_cycle);
+          timed_dones++;
+          if (latency > done_latency_max)
+            done_latency_max = latency;
+          if (verbose)
+            $display("harq_slice_tb: st_done %0d cycles after the last LLR beat (E %0d, Ncb %0d)", latency,
+                     block_length, block.ncb);
+          if (latency > DONE_CYCLES)
+            fail($sformatf("st_done %0d cycles after the last LLR beat, expected at most %0d", latency,
+                           DONE_CYCLES));
+        end
+
         if (verbose)
           $display("harq_slice_tb: done with the soft-bit span %0d + %0d of %0d words", st_span_first, st_span_count,
                    block.words);
@@ -569,6 +594,7 @@ module harq_slice_tb;
     while (!free_now)
       @(negedge clk);
     block_open = 1;
+    block_new = (load_kind == LOAD_NONE);
     done_seen = 0;
     drain_offered = 0;
     load_complete = (load_kind == LOAD_NONE);
@@ -637,8 +663,9 @@ module harq_slice_tb;
   endtask
 
   task automatic run_block(int qm, int length, int rv, load_kind_t load_kind, int lbrm_tbs = 0,
-                           bit zero_repeats = 0, int tbs = 256, int received = -1, bit zero_before_last = 0);
-    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received, zero_before_last);
+                           bit zero_repeats = 0, int tbs = 256, int received = -1, bit zero_before_last = 0,
+                           int bg = 1);
+    prepare_block(qm, length, rv, load_kind, lbrm_tbs, zero_repeats, tbs, received, zero_before_last, bg);
     start_block(load_kind);
 
     // Combining, with reads that the slice must refuse
@@ -748,11 +775,26 @@ module harq_slice_tb;
   // At TBS 24 and rv 3, Ncb - F' is 320 and the rows start at ranks 271, 231, 191 and 151, so each row's first
   // wrap falls inside a beat with an odd number of entries left. E/Qm 600 then takes every row past the wrap a
   // second time, and the positions after it show whether the row's distance was reloaded right at the first one.
-  // E/Qm stays below 640 to keep the 8-cycle set-up. Only the last LLR on a position is nonzero, because with
+  // E/Qm stays below 640 to keep the short set-up. Only the last LLR on a position is nonzero, because with
   // three or more contributions the order is free.
+  // Rows 6 and 7 take one entry a beat, so they only wrap from distance 0. At Qm 8 and E/Qm 372, row 7 starts at
+  // rank 315, wraps after five LLRs and reaches rank 319 again 320 LLRs later, with 47 more to follow.
   task automatic run_second_wrap();
     run_block(2, 1200, 3, LOAD_NONE, 0, 0, 24, -1, 1);
     run_block(4, 2400, 3, LOAD_NONE, 0, 0, 24, -1, 1);
+    run_block(8, 2976, 3, LOAD_NONE, 0, 0, 24, -1, 1);
+  endtask
+
+  // Aligned burst
+  // TBS 8,424 on BG1 with TBS_LBRM 11,000 gives Ncb 16,500 and no fillers, and rv 2 puts k0 at word 504. At Qm 8
+  // and E 8,192 each row then fills 64 whole words, and the eight rows' words at one column share a bank, ending in
+  // bank 5. The LLRs come at full rate, so the time from the last beat to st_done is that of new data at its worst.
+  task automatic run_aligned_burst();
+    prepare_block(8, 8192, 2, LOAD_NONE, 11000, 0, 8424, -1, 0, 0);
+    start_block(LOAD_NONE);
+    read_word(3, 0, 1);
+    send_streams(llr_beats, 0, 0, 1);
+    finish_block();
   endtask
 
   // Eight rows on one position
@@ -835,6 +877,8 @@ module harq_slice_tb;
 
     // Blocks
     if (test_case == "stacked") begin
+      run_aligned_burst();
+      run_aligned_burst();
       run_stacked(1078, 0, LOAD_NONE);
       run_stacked(1078, 2, LOAD_PRIOR);
       run_stacked(619, 3, LOAD_NONE);
@@ -865,6 +909,8 @@ module harq_slice_tb;
              span_clears, full_clears);
     $display("harq_slice_tb: %0d reads in cycle %0d after st_done, %0d drains exactly %0d cycles after it",
              timed_reads, READ_CYCLES, timed_drains, DRAIN_CYCLES);
+    $display("harq_slice_tb: %0d new-data blocks at Qm 8 without wrap, st_done at most %0d cycles after the last LLR beat",
+             timed_dones, done_latency_max);
 
     // A stacked block writes every word but those of fillers alone, so its span starts after the fillers and wraps
     // past W, and the slice clears all rows
@@ -874,6 +920,8 @@ module harq_slice_tb;
       fail($sformatf("%0d reads %0d cycles after st_done in %0d blocks", timed_reads, READ_CYCLES, finished_blocks));
     if (test_case == "stacked" && timed_drains == 0)
       fail("no combine_last block drained without a read beside it");
+    if (test_case == "stacked" && timed_dones == 0)
+      fail("no new-data block at Qm 8 without wrap");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -6,7 +6,7 @@ After release 1.4
 
 The commits after release 1.4 mend eight faults that a simulation of the
 top at its ports showed and most of requirement 2's shortfalls, and are not
-a release. The mended RTL is laid out again (slice-25, top-72), and its
+a release. The mended RTL is laid out again (slice-25, top-73), and its
 figures stand in the README.
 
 * A slice is given again, and a load request waiting for it released, only
@@ -54,11 +54,13 @@ figures stand in the README.
   twice.
 * What requirement 2 still misses (runs of retransmissions at 8 lanes) is
   in ``make bench-throughput``, which fails.
+* The top is synthesized at high effort, which brings its own cells to
+  41,405, under the specification's 42,000. The slice's testbench catches
+  two more mutants (a second wrap of row 7 at Qm 8, and the done time of
+  aligned bursts).
 
 Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-15)
-and a test that fails without its fix. The top's size is worse than in 1.4
-(README, and the run records of the faults at the ports and of the
-requirement 2 mends).
+and a test that fails without its fix.
 
 Weaknesses known after these commits, besides the open items of the README:
 

@@ -145,3 +145,7 @@ top-72,harq_buffer,ECO (both corners then the fast corner alone) and GDS on slic
 so-11,harq_buffer,whole sign-off with --record on top-72 (SIGNOFF OPEN: size 43116 and levels),42.0,0.0,11.5,130 on 116 edges,0,201305,365249 (and spare cells apart),short_block_turn.rst
 so-11m,harq_slice,signoff --only mutants on slice-25 with the slice bench of ef383bd (24 of 30 and 17 of 20 as in so-11s),not run,not run,not run,not run,not run,not recorded,not recorded,short_block_turn.rst
 so-11p,both,project checks on slice-25 and top-72 (all pass; make bench-throughput fails on the 8-lane retransmission run),26.1 (flat slow),not run,6.3 (flat fast),not run,not run,not recorded,365249,short_block_turn.rst
+top-73,harq_buffer,ECO (both corners then the fast corner alone) and GDS on slice-25 with the top synthesized at high effort (signoff --only slack),33.0,0.0,13.1,91 on 70 edges (make harq_buffer-groute; all with free tracks),0 (router),201305,363717 (and spare cells apart),top_effort.rst
+so-12s,harq_slice,whole sign-off with --record on slice-25 with the slice bench of ac35382 (SIGNOFF PASS; mutants 26 of 30 and 17 of 20),13.3,0.0,5.4,not run,0,16490,not recorded,top_effort.rst
+so-12,harq_buffer,whole sign-off with --record on top-73 (SIGNOFF PASS),33.0,0.0,13.1,91 on 70 edges,0,201305,363717 (and spare cells apart),top_effort.rst
+so-12p,both,project checks on slice-25 and top-73 (all pass; test-withdrawn failed at 44ee41f and passes at 2250ca2; make bench-throughput not run again as the RTL is that of so-11p),20.8 (flat slow),not run,9.7 (flat fast),not run,not run,not recorded,363717,top_effort.rst

@@ -14,19 +14,19 @@ harq_buffer,bench_retx_accept_bound16,11.36
 harq_buffer,bench_retx_accept_mean16,14.6
 harq_buffer,bench_retx_accept_min16,0
 harq_buffer,bench_retx_paced_mean16,12.43
-harq_buffer,cell_area_um2,10724.7
+harq_buffer,cell_area_um2,10860.3
 harq_buffer,core_area_um2,198985
 harq_buffer,die_area_um2,201305
 harq_buffer,excepted_endpoints,1172
 harq_buffer,exceptions,20
-harq_buffer,hold_slack_ns,0.011513
+harq_buffer,hold_slack_ns,0.013079
 harq_buffer,max_delays_ns,10.943
 harq_buffer,period_ns,0.943
-harq_buffer,power_mw,344.539
-harq_buffer,setup_slack_ns,0.041984
-harq_buffer,synth_cells,44396
-harq_buffer,timed_endpoints,64656
-harq_buffer,wire_length_um,1.27222e+06
+harq_buffer,power_mw,345.09
+harq_buffer,setup_slack_ns,0.032984
+harq_buffer,synth_cells,42699
+harq_buffer,timed_endpoints,64644
+harq_buffer,wire_length_um,1.26237e+06
 harq_slice,bench_burst_accept_min16,16
 harq_slice,bench_burst_repeat_accept_min16,16
 harq_slice,bench_burst_retx_accept_bound16,6.28

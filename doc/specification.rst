@@ -1181,7 +1181,11 @@ The modes run sends the transport block of the Fillers example (TBS
 11,272, G 12,160) on both codewords from ``tests/cases/filler_span.hex``.
 The bench checks each block's parameters, spans, drain order and words
 against the vectors, that each drain leaves out words 319 to 359, and
-through its decoder that the descriptor gives K 6,336 and F 664.
+through its decoder that the descriptor gives K 6,336 and F 664. The run
+ends with sixteen one-block transport blocks at rv 1 to 3 with TBS_LBRM
+2,792, which clips Ncb to 4,188, and their Zc take one lifting size of
+every base on each base graph (64 to 120 on BG1, 128 to 240 on BG2), since
+the parser's k0 division has a reciprocal for each odd part of Zc.
 
 Acceptance beyond the workload
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

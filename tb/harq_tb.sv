@@ -1132,6 +1132,27 @@ module harq_tb;
     wait_idle(80000, "modes, repeated filler transport blocks");
     check_accept("filler_accept_min16");
     dec_skip_filler = 0;
+
+    // Clipped k0 by lifting base
+    // Zc covers one octave on each base graph, and an octave holds one lifting size of every base.
+    set_lbrm(1, 2792);
+    send_tb(0, header_pack(1352, 2, 1, 1, 0, 1, 384, 0), random_seed());
+    send_tb(1, header_pack(1224, 6, 1, 2, 1, 1, 384, 0), random_seed());
+    send_tb(0, header_pack(2024, 2, 1, 2, 0, 1, 384, 1), random_seed());
+    send_tb(1, header_pack(1864, 6, 1, 3, 1, 1, 384, 1), random_seed());
+    send_tb(0, header_pack(1672, 6, 1, 3, 0, 1, 384, 2), random_seed());
+    send_tb(1, header_pack(1544, 2, 1, 1, 1, 1, 384, 2), random_seed());
+    send_tb(0, header_pack(2408, 6, 1, 1, 0, 1, 384, 3), random_seed());
+    send_tb(1, header_pack(2152, 2, 1, 2, 1, 1, 384, 3), random_seed());
+    send_tb(0, header_pack(1480, 4, 1, 2, 0, 1, 384, 4), random_seed());
+    send_tb(1, header_pack(1352, 8, 1, 3, 1, 1, 384, 4), random_seed());
+    send_tb(0, header_pack(1864, 8, 1, 1, 0, 1, 384, 5), random_seed());
+    send_tb(1, header_pack(1672, 4, 1, 2, 1, 1, 384, 5), random_seed());
+    send_tb(0, header_pack(2216, 4, 1, 3, 0, 1, 384, 6), random_seed());
+    send_tb(1, header_pack(2024, 8, 1, 1, 1, 1, 384, 6), random_seed());
+    send_tb(0, header_pack(2600, 8, 1, 2, 0, 1, 384, 7), random_seed());
+    send_tb(1, header_pack(2280, 4, 1, 3, 1, 1, 384, 7), random_seed());
+    wait_idle(20000, "modes, clipped k0 by lifting base");
     check_counters("modes");
   endtask
 

@@ -58,6 +58,10 @@ figures stand in the README.
   41,405, under the specification's 42,000. The slice's testbench catches
   two more mutants (a second wrap of row 7 at Qm 8, and the done time of
   aligned bursts).
+* The top's testbench runs k0 with Ncb clipped by LBRM for a Zc of every
+  lifting base on both base graphs. Before, both of its LBRM cases had Zc
+  with odd part 9, and a fault in the parser's reciprocal for odd part 7
+  passed every run.
 
 Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-15)
 and a test that fails without its fix.

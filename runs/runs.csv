@@ -149,3 +149,5 @@ top-73,harq_buffer,ECO (both corners then the fast corner alone) and GDS on slic
 so-12s,harq_slice,whole sign-off with --record on slice-25 with the slice bench of ac35382 (SIGNOFF PASS; mutants 26 of 30 and 17 of 20),13.3,0.0,5.4,not run,0,16490,not recorded,top_effort.rst
 so-12,harq_buffer,whole sign-off with --record on top-73 (SIGNOFF PASS),33.0,0.0,13.1,91 on 70 edges,0,201305,363717 (and spare cells apart),top_effort.rst
 so-12p,both,project checks on slice-25 and top-73 (all pass; test-withdrawn failed at 44ee41f and passes at 2250ca2; make bench-throughput not run again as the RTL is that of so-11p),20.8 (flat slow),not run,9.7 (flat fast),not run,not run,not recorded,363717,top_effort.rst
+so-13s,harq_slice,whole sign-off with --record on slice-25 rebuilt from c7c2bfb with the top bench of c7c2bfb (SIGNOFF PASS; mutants 26 of 30 and 17 of 20),13.3,0.0,5.4,not run,0,16490,not recorded,parser_reciprocals.rst
+so-13,harq_buffer,whole sign-off with --record on top-73 rebuilt from c7c2bfb with the top bench of c7c2bfb (SIGNOFF PASS),33.0,0.0,13.1,not run,0,201305,not recorded,parser_reciprocals.rst

@@ -105,6 +105,9 @@ are among those that the specification lists with the reason why no test
 catches them, and the top's three are slice faults in the span, spare-word
 and word-issue units.
 
+CI (.ci/run in a fresh clone of 4d853e3 with an empty build folder and an
+empty HOME) passed 14 of 14 steps in 901 s.
+
 Not done: the project's own checks were not run again, since the RTL,
 constraints and layouts are those of so-12p. ``make bench-throughput`` was
 not run. The 8-lane retransmission miss and the global route overflow stay

@@ -1297,19 +1297,22 @@ module harq_tb;
     check_accept("one_block_accept_min16");
   endtask
 
-  // The same transport blocks at G 96 (12 beats), 200 on each codeword. Here the header parser sets the pace. It
-  // takes one header in about 17 cycles, which leaves 12 data beats in 17 cycles or 11.3 in 16, so the limit is 11.
-  // The run is long because two blocks every 17 cycles keep the eight slices almost exactly busy. Blocks that
-  // wait for a slice pile up slowly and reach the ingress FIFOs only after many transport blocks.
-  task automatic twelve_beat_run();
+  // One-block transport blocks as above, with the layers given and a G of 12 to 14 beats. Here the header parser
+  // sets the pace. It takes one header in about 17 cycles, which leaves n data beats in 17 cycles or 16n/17 in 16,
+  // so the limit is the floor of that (11 for 12 beats, 12 for 13, 13 for 14). These runs are long because two
+  // blocks every 17 cycles keep the eight slices almost exactly busy. Blocks that wait for a slice pile up slowly
+  // and reach the ingress FIFOs only after many transport blocks.
+  task automatic short_block_run(string name, int layers, int g, int transport_blocks);
+    int beats;
+    beats = g / 8;
     set_lbrm(0, 0);
     accept_clear();
-    for (int i = 0; i < 200; i++) begin
-      send_tb(0, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
-      send_tb(1, header_pack(8424, 8, 4, 0, 0, 1, 96, i % 16), random_seed());
+    for (int i = 0; i < transport_blocks; i++) begin
+      send_tb(0, header_pack(8424, 8, layers, 0, 0, 1, g, i % 16), random_seed());
+      send_tb(1, header_pack(8424, 8, layers, 0, 0, 1, g, i % 16), random_seed());
     end
-    wait_idle(40000, "short transport blocks of 12 beats");
-    check_accept("twelve_beat_accept_min16", 11);
+    wait_idle(20000 + 100 * transport_blocks, $sformatf("short transport blocks of %0d beats", beats));
+    check_accept({name, "_accept_min16"}, 16 * beats / 17);
   endtask
 
   // Late first grant. Both codewords offer a 256QAM header in the same cycle, so one block 0 loses the round robin
@@ -3824,7 +3827,9 @@ module harq_tb;
   // one first waits for the slices' clear.
   task automatic test_throughput();
     check_all_free("throughput, after the reset", SLICE_CLEAR_CYCLES);
-    twelve_beat_run();
+    short_block_run("twelve_beat", 4, 96, 200);
+    short_block_run("thirteen_beat", 1, 104, 400);
+    short_block_run("fourteen_beat", 2, 112, 400);
     same_version_run("burst_run", 10, 8192);
     check_counters("throughput");
   endtask

@@ -307,6 +307,8 @@ module harq_slice #(
   logic [7:0][63:0] row_leave_codes;
   logic [7:0][15:0] row_leave_mask;
   logic [7:0][10:0] row_leave_word;
+  logic [7:0]       row_fill_held;
+  logic [7:0][10:0] row_fill_word;
   logic [7:0]       spare_offer;
   logic [10:0]      last_word;
 
@@ -348,6 +350,8 @@ module harq_slice #(
       .leave_codes(row_leave_codes[row]),
       .leave_mask(row_leave_mask[row]),
       .leave_word(row_leave_word[row]),
+      .fill_held(row_fill_held[row]),
+      .fill_word(row_fill_word[row]),
       .out_bank(row_bank[row]),
       .out_bank_addr(row_bank_addr[row]),
       .out_codes(row_codes[row]),
@@ -426,6 +430,41 @@ module harq_slice #(
     end else if (load_transfer && load_last) begin
       load_done <= 1'b1;
     end
+  end
+
+  // Loaded span so far, from the first prior word to the last, which tells a
+  // narrow combiner the row words that it can merge without a pass
+  logic        load_seen;
+  logic [10:0] load_first;
+  logic [10:0] load_reach;
+
+  if (COMBINE_LANES != 16) begin : g_load_reach
+    logic        load_word;
+    logic [11:0] distance;
+
+    assign load_word = load_transfer && !load_empty && (load_addr < nwords);
+    assign distance = {1'b0, load_addr} - {1'b0, load_first};
+
+    always_ff @(posedge clk) begin
+      if (flush || start) begin
+        load_seen <= 1'b0;
+      end else if (load_word) begin
+        load_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_word && !load_seen) begin
+        load_first <= load_addr;
+        load_reach <= 11'd0;
+      end else if (load_word) begin
+        load_reach <= distance[11] ? distance[10:0] + nwords : distance[10:0];
+      end
+    end
+  end else begin : g_no_load_reach
+    assign load_seen = 1'b0;
+    assign load_first = 11'd0;
+    assign load_reach = 11'd0;
   end
 
   // Words that the LLRs have reached
@@ -577,6 +616,27 @@ module harq_slice #(
   logic             combine_pipe_tail;
   logic             combine_pipe_idle;
 
+  // Slot words that a row has still to issue
+  logic [1:0] slot_hold;
+
+  if (COMBINE_LANES != 16) begin : g_slot_hold
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_hold[slot] = spare_waiting && spare_bank == slot_bank[slot] && spare_bank_addr == slot_addr[slot][10:3];
+        for (int row = 0; row < 8; row++) begin
+          if (row_fill_held[row] && row_fill_word[row] == slot_addr[slot]) begin
+            slot_hold[slot] = 1'b1;
+          end
+          if (row_waiting[row] && row_bank[row] == slot_bank[slot] && row_bank_addr[row] == slot_addr[slot][10:3]) begin
+            slot_hold[slot] = 1'b1;
+          end
+        end
+      end
+    end
+  end else begin : g_no_slot_hold
+    assign slot_hold = 2'b00;
+  end
+
   slice_combine #(
     .LANES(COMBINE_LANES)
   ) u_combine (
@@ -596,11 +656,17 @@ module harq_slice #(
     .spare_mask(spare_mask),
     .spare_take(spare_take),
     .slot_valid(slot_valid),
+    .slot_hold(slot_hold),
     .slot_addr(slot_addr),
     .slot_bank(slot_bank),
     .slot_data(slot_data),
     .slot_take(slot_take),
     .reserve(reserve),
+    .fresh_ok(no_wrap),
+    .nwords(nwords),
+    .load_seen(load_seen),
+    .load_first(load_first),
+    .load_reach(load_reach),
     .write_now(write_now),
     .clear_active(clear_active),
     .clear_addr(clear_addr),

@@ -25,6 +25,8 @@ module slice_coalescer #(
   output logic [63:0]                leave_codes,
   output logic [15:0]                leave_mask,
   output logic [10:0]                leave_word,
+  output logic                       fill_held,
+  output logic [10:0]                fill_word,
   output logic [2:0]                 out_bank,
   output logic [7:0]                 out_bank_addr,
   output logic [63:0]                out_codes,
@@ -204,6 +206,8 @@ module slice_coalescer #(
   end
 
   assign out_waiting = out_valid && !out_queued;
+  assign fill_held = fill_valid;
+  assign fill_word = fill_addr;
   assign empty = !fill_valid && !out_valid;
 
 endmodule

@@ -5,7 +5,10 @@
 // cycles after issue, and a full new-data word without wrap is written without
 // a read. A load slot is held back at a bank that the load path has reserved
 // for a direct write. Below 16 lanes a word takes a second pass only when its
-// mask has lanes in both halves.
+// mask has lanes in both halves and it adds to soft bits already in the word.
+// A row word over positions that no LLR or prior word has reached is merged
+// into the word read, and a prior word uses lanes of its own for its upper
+// half, so both take one pass.
 module slice_combine #(
   parameter int LANES = 16
 ) (
@@ -25,11 +28,17 @@ module slice_combine #(
   input  logic [15:0]          spare_mask,
   output logic                 spare_take,
   input  logic [1:0]           slot_valid,
+  input  logic [1:0]           slot_hold,
   input  logic [1:0][10:0]     slot_addr,
   input  logic [1:0][2:0]      slot_bank,
   input  logic [1:0][63:0]     slot_data,
   output logic [1:0]           slot_take,
   input  logic [7:0]           reserve,
+  input  logic                 fresh_ok,
+  input  logic [10:0]          nwords,
+  input  logic                 load_seen,
+  input  logic [10:0]          load_first,
+  input  logic [10:0]          load_reach,
   output logic [7:0]           write_now,
   input  logic                 clear_active,
   input  logic [7:0]           clear_addr,
@@ -80,6 +89,9 @@ module slice_combine #(
   op_t              issue;
   logic             combiner_busy;
   logic             issue_split;
+  logic [7:0]       head_fresh;
+  logic [STAGES:1]  stage_merge;
+  logic [STAGES:1]  stage_whole;
 
   // Hazards against the ops in flight
   // Below 16 lanes an op with changed lanes in both halves holds the lanes for
@@ -95,7 +107,8 @@ module slice_combine #(
   assign issue_split = both_halves(stage[1].mask);
 
   always_comb begin
-    combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine && issue_split;
+    combiner_busy = (LANES != 16) && stage_valid[1] && stage[1].combine && issue_split && !stage_merge[1]
+                    && !stage_whole[1];
     for (int bank = 0; bank < 8; bank++) begin
       logic hazard;
       hazard = combiner_busy;
@@ -119,6 +132,12 @@ module slice_combine #(
         if (stage_valid[k] && stage[k].bank == slot_bank[slot] && stage[k].bank_addr == slot_addr[slot][10:3]) begin
           hazard = 1'b1;
         end
+      end
+      // Below 16 lanes a slot keeps off a bank whose queue holds a word and
+      // off a word that a row has still to issue, since its write-back would
+      // hold those words back
+      if (LANES != 16 && (head_valid[slot_bank[slot]] || slot_hold[slot])) begin
+        hazard = 1'b1;
       end
       slot_eligible[slot] = slot_valid[slot] && !hazard;
     end
@@ -280,8 +299,17 @@ module slice_combine #(
       pass_update[lane] = stage[3].data[4*lane +: 4];
       pass_change[lane] = stage[3].mask[lane];
     end
-    // A word with changes in the high lanes alone takes them in its one pass
-    if (LANES != 16 && high_only(stage[3].mask)) begin
+    // A merged word passes the lanes unchanged, with its own codes in the
+    // masked lanes
+    if (LANES != 16 && stage_merge[3]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stage[3].mask[lane]) begin
+          pass_prior[lane] = stage[3].data[4*lane +: 4];
+        end
+        pass_change[lane] = 1'b0;
+      end
+    end else if (LANES != 16 && high_only(stage[3].mask)) begin
+      // A word with changes in the high lanes alone takes them in its one pass
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane < PASS_LANES) begin
           pass_prior[lane] = prior_word[4*(lane+LANES) +: 4];
@@ -304,7 +332,8 @@ module slice_combine #(
         pass_change[lane] = 1'b0;
       end
     end
-    if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine && both_halves(stage[4].mask)) begin
+    if (LANES != 16 && !pass_valid && stage_valid[4] && stage[4].combine && both_halves(stage[4].mask)
+        && !stage_merge[4] && !stage_whole[4]) begin
       pass_valid = 1'b1;
       pass_second = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -369,6 +398,9 @@ module slice_combine #(
 
   if (LANES == 16) begin : g_full
     assign next_write = result;
+    assign head_fresh = 8'd0;
+    assign stage_merge = '0;
+    assign stage_whole = '0;
   end else begin : g_split
     logic [LANES-1:0][3:0] first_half;
     logic                  first_clk;
@@ -379,13 +411,107 @@ module slice_combine #(
     logic [LANES-1:0][3:0] keep_write;
     logic                  keep_pass_clk;
     logic                  keep_write_clk;
+    logic                  pick_merge;
+    logic [STAGES:2]       later_merge;
+    logic [STAGES:2]       later_whole;
+
+    // Row words whose word the load has not reached
+    // A prior word taken after this test is touched, so it waits in a slot
+    // until the merged word has been written and then adds to it.
+    for (genvar bank = 0; bank < 8; bank++) begin : g_fresh
+      logic [10:0] word_index;
+      logic [11:0] distance;
+      logic [10:0] offset;
+
+      always_comb begin
+        word_index = {head[bank][7:0], 3'(bank) - head[bank][2:0]};
+        distance = {1'b0, word_index} - {1'b0, load_first};
+        offset = distance[11] ? distance[10:0] + nwords : distance[10:0];
+        head_fresh[bank] = fresh_ok && !head[bank][12] && !(load_seen && offset <= load_reach);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (picked) begin
+        pick_merge <= |(grant & head_fresh);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      later_merge <= stage_merge[STAGES-1:1];
+      later_whole <= stage_whole[STAGES-1:1];
+    end
+
+    assign stage_merge = {later_merge, pick_merge};
+    assign stage_whole = {later_whole, pick_load};
+
+    // Upper half of a prior word, on lanes of its own
+    logic [PASS_LANES-1:0]      whole_negative;
+    logic [PASS_LANES-1:0][6:0] whole_magnitude;
+    logic [PASS_LANES-1:0]      whole_sum_negative;
+    logic [PASS_LANES-1:0][6:0] whole_sum_magnitude;
+    logic [PASS_LANES-1:0][3:0] whole_result;
+    logic [PASS_LANES-1:0][3:0] whole_half;
+    logic                       whole_sum_clk;
+    logic                       whole_half_clk;
+
+    for (genvar lane = 0; lane < PASS_LANES; lane++) begin : g_whole_lane
+      logic       unused_keep;
+      logic [2:0] index;
+
+      slice_combine_lane u_lane (
+        .level(level),
+        .prior(prior_word[4*(lane+LANES) +: 4]),
+        .update(stage[3].data[4*(lane+LANES) +: 4]),
+        .change(1'b1),
+        .keep(unused_keep),
+        .negative(whole_negative[lane]),
+        .magnitude(whole_magnitude[lane])
+      );
+
+      slice_requantize u_requantize (
+        .magnitude(whole_sum_magnitude[lane]),
+        .thresh(thresh),
+        .index(index)
+      );
+
+      assign whole_result[lane] = {whole_sum_negative[lane] && (index != 3'd0), index};
+    end
+
+    clock_gate u_whole_sum_gate (
+      .clk(clk),
+      .enable(stage_valid[3] && stage_whole[3]),
+      .test_en(scan_en),
+      .gated_clk(whole_sum_clk)
+    );
+
+    always_ff @(posedge whole_sum_clk) begin
+      whole_sum_negative <= whole_negative;
+      whole_sum_magnitude <= whole_magnitude;
+    end
+
+    clock_gate u_whole_half_gate (
+      .clk(clk),
+      .enable(stage_valid[4] && stage_whole[4]),
+      .test_en(scan_en),
+      .gated_clk(whole_half_clk)
+    );
+
+    always_ff @(posedge whole_half_clk) begin
+      whole_half <= whole_result;
+    end
 
     // The half that a one-pass word leaves as it was, kept from its prior
-    // word until the write
+    // word until the write, with a merged word's own codes in its masked lanes
     always_comb begin
       keep_next = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (high_only(stage[3].mask)) begin
+        if (stage_merge[3]) begin
+          if (lane < PASS_LANES) begin
+            keep_next[lane] = stage[3].mask[lane+LANES] ? stage[3].data[4*(lane+LANES) +: 4]
+                                                        : prior_word[4*(lane+LANES) +: 4];
+          end
+        end else if (high_only(stage[3].mask)) begin
           keep_next[lane] = prior_word[4*lane +: 4];
         end else if (lane < PASS_LANES) begin
           keep_next[lane] = prior_word[4*(lane+LANES) +: 4];
@@ -440,7 +566,17 @@ module slice_combine #(
 
     always_comb begin
       next_write = last.data;
-      if (last.combine && both_halves(last.mask)) begin
+      if (last.combine && stage_whole[STAGES]) begin
+        next_write[4*LANES-1:0] = first_half;
+        for (int lane = 0; lane < PASS_LANES; lane++) begin
+          next_write[4*(lane+LANES) +: 4] = whole_half[lane];
+        end
+      end else if (last.combine && stage_merge[STAGES]) begin
+        next_write[4*LANES-1:0] = first_half;
+        for (int lane = 0; lane < PASS_LANES; lane++) begin
+          next_write[4*(lane+LANES) +: 4] = keep_write[lane];
+        end
+      end else if (last.combine && both_halves(last.mask)) begin
         next_write[4*LANES-1:0] = first_half;
         for (int lane = 0; lane < PASS_LANES; lane++) begin
           next_write[4*(lane+LANES) +: 4] = result[lane];

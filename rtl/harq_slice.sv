@@ -617,6 +617,8 @@ module harq_slice #(
   logic             combine_pipe_idle;
 
   // Slot words that a row has still to issue
+  // A fill word leaves only with later LLRs, so it holds a slot only while a
+  // beat is offered, and a source that waits for the load cannot stop it.
   logic [1:0] slot_hold;
 
   if (COMBINE_LANES != 16) begin : g_slot_hold
@@ -624,7 +626,7 @@ module harq_slice #(
       for (int slot = 0; slot < 2; slot++) begin
         slot_hold[slot] = spare_waiting && spare_bank == slot_bank[slot] && spare_bank_addr == slot_addr[slot][10:3];
         for (int row = 0; row < 8; row++) begin
-          if (row_fill_held[row] && row_fill_word[row] == slot_addr[slot]) begin
+          if (llr_valid && row_fill_held[row] && row_fill_word[row] == slot_addr[slot]) begin
             slot_hold[slot] = 1'b1;
           end
           if (row_waiting[row] && row_bank[row] == slot_bank[slot] && row_bank_addr[row] == slot_addr[slot][10:3]) begin

@@ -51,4 +51,4 @@ reason = "the slice has no reset synchronizer or clock mux for test_mode to cont
 [[extra_bench]]
 top = "harq_slice_tb"
 files = ["tb/harq_tb_pkg.sv", "tb/harq_slice_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+case=stacked"]
+plusargs = ["+seed=1", "+seed=2", "+case=stacked", "+case=pause", "+case=release_mid", "+case=trailing"]

@@ -809,6 +809,57 @@ module harq_slice_tb;
     combine_last = 0;
   endtask
 
+  // Retransmission whose prior words are every word of the block but those of fillers alone
+  function automatic void prepare_retransmission(int qm, int length, int rv);
+    for (int w = 0; w < WORDS_MAX; w++) begin
+      prior_held[w] = 1;
+      prior_word[w] = random_word();
+    end
+    prepare_block(qm, length, rv, LOAD_PRIOR);
+    for (int w = 0; w < WORDS_MAX; w++)
+      prior_held[w] = (w < block.words) && !filler_word(block, w);
+    prepare_block(qm, length, rv, LOAD_PRIOR);
+  endfunction
+
+  // LLRs paused while the load goes on
+  // The LLRs stop after beats beats, and the first half of the load follows at full rate, its first word delay
+  // cycles late. Below 16 lanes both slots can then hold words that a row still has to fill, and such a word
+  // leaves only with later LLRs, so the load must not wait for it. Both streams then finish at full rate.
+  task automatic run_pause(int qm, int length, int rv, int beats, int delay);
+    prepare_retransmission(qm, length, rv);
+    if (verbose)
+      $display("harq_slice_tb: pause at Qm %0d, E %0d, rv %0d after %0d beats, load %0d cycles late", qm, length,
+               rv, beats, delay);
+    start_block(LOAD_PRIOR);
+    send_streams(beats, load_order.size() / 2, 0, 1, 0, delay);
+    send_streams(llr_beats, load_order.size(), 1, 1);
+    finish_block();
+  endtask
+
+  // The same pause ended by a forced release, then new data on the same words
+  // The new data goes at Qm 2, because at Qm 8 its done time would be held to the figure of 16 lanes.
+  task automatic run_release_mid(int qm, int length, int rv, int beats, int delay);
+    prepare_retransmission(qm, length, rv);
+    start_block(LOAD_PRIOR);
+    send_streams(beats, load_order.size() / 2, 0, 1, 0, delay);
+    blk_release = 1;
+    @(negedge clk);
+    blk_release = 0;
+    repeat (4)
+      @(negedge clk);
+    run_block(2, length, rv, LOAD_NONE);
+  endtask
+
+  // Load behind the rows
+  // Both streams run at full rate from the block start, the load delay cycles late, so that prior words meet the
+  // row words as they issue.
+  task automatic run_trailing(int qm, int length, int rv, int delay);
+    prepare_retransmission(qm, length, rv);
+    start_block(LOAD_PRIOR);
+    send_streams(llr_beats, load_order.size(), 1, 1, 0, delay);
+    finish_block();
+  endtask
+
   int unsigned seed;
   string test_case;
 
@@ -876,7 +927,17 @@ module harq_slice_tb;
       @(negedge clk);
 
     // Blocks
-    if (test_case == "stacked") begin
+    if (test_case == "pause") begin
+      for (int d = 0; d < 40; d++)
+        run_pause(2 + 2 * (d % 4), 1200, d % 4, 10 + 3 * d, d % 9);
+      run_pause(8, 1200, 3, 41, 3);
+    end else if (test_case == "release_mid") begin
+      for (int d = 0; d < 24; d++)
+        run_release_mid(2 + 2 * (d % 4), 1200, d % 4, 10 + 3 * d, d % 9);
+    end else if (test_case == "trailing") begin
+      for (int d = 0; d < 40; d++)
+        run_trailing(2 + 2 * (d % 4), (d % 4 == 2) ? 1200 : 1280, d % 4, 3 * d);
+    end else if (test_case == "stacked") begin
       run_aligned_burst();
       run_aligned_burst();
       run_stacked(1078, 0, LOAD_NONE);

@@ -32,7 +32,10 @@ from a review of the shorter slice turn for long runs of 12-beat blocks
 (four row starts a cycle, an earlier ``st_done``, one-pass half words at
 8 lanes), made on its RTL before the layout. Rows RQ-22 and RQ-23 are the
 slice layout's timing and outline misses that followed, and row RQ-24 is
-from a review of the set-up that replaced four row starts a cycle. The last column gives the
+from a review of the set-up that replaced four row starts a cycle. Rows
+RQ-25 and RQ-26 are misses of requirement 2 at 8 combiner lanes that the
+throughput run showed, and row RQ-27 is from a review of their fix, made on
+its RTL before the sign-off runs. The last column gives the
 result of the named test or run on
 the current RTL, with its figure where it has one. The bench runs are those
 of ``make bench`` in the simulator, and the models are those of Protocol
@@ -1107,3 +1110,45 @@ models. A test that has not been run says so.
        each cycle from 3 to 9 after the start
      - pass; the shortest gap from the last row load to a beat at the
        position stage was 2 cycles in every run
+   * - RQ-25
+     - At 8 combiner lanes ten rv-2 retransmissions of the aligned burst
+       after ten new-data ones gave 0 of 16 (bound 16). Prior words that
+       arrived after their rows took a slot for two combiner passes, and
+       the store, which answers in order, held each later load behind, so
+       the load port ran at half a word a cycle.
+     - high
+     - Below 16 lanes a row word over a word that the load has not reached
+       is merged in one pass, a slot word adds its upper lanes on lanes of
+       its own, and a slot keeps off the banks and words that the rows still
+       have to issue (07e2e8c, 7bff7fd).
+     - make bench-throughput at 8 lanes, burst_run_retx_accept_min16; the
+       combiner run; BENCH_LANES=12
+     - pass: 15 (limit 15) at 8 and 12 lanes, 0 on 2514c01; combiner run
+       15, 15, 16, 15
+   * - RQ-26
+     - At 8 lanes one-block transport blocks of 13 beats (one layer, G 104)
+       and 14 beats (two layers, G 112) gave 8 and 9 of 16 against the
+       parser's limits of 12 and 13, because each new-data word part with
+       changed lanes in both halves took two passes and the slices turned
+       slower than the parsers.
+     - high
+     - New-data word parts of a block without wrap are merged in one pass
+       (07e2e8c).
+     - make bench-throughput, thirteen_beat_accept_min16 and
+       fourteen_beat_accept_min16 (ec15df7), at 16 and 8 lanes; run
+       turn-41
+     - pass: 12 and 14 at both widths; a slice can be given again 66.3 and
+       66.8 cycles after its grant at 8 lanes, against 67.8
+   * - RQ-27
+     - A slot held on a row's fill word waits for later LLRs, since a fill
+       word leaves only with them. With the LLRs paused until the load had
+       moved on (Qm 8, E 1,200 at rv 3, paused after beat 41), both slots
+       sat on fill words, the direct queue filled and the slice took 42 of
+       108 load beats and then none.
+     - high
+     - The fill-word term holds a slot only while an LLR beat is offered
+       (7bff7fd).
+     - slice testbench, ``+case=pause`` and ``+case=release_mid``
+       (f71b036), at 16, 12 and 8 lanes; make bench-throughput at 8 lanes
+     - pass at every width; on 07e2e8c at 8 lanes both runs hang to the
+       watchdog at 40,000 cycles; throughput and combiner runs 15 or more

@@ -52,8 +52,14 @@ figures stand in the README.
   descriptors wait: a released slice's entry in the done order gives no
   descriptor, where it used to describe the slice's next block early and
   twice.
-* What requirement 2 still misses (runs of retransmissions at 8 lanes) is
-  in ``make bench-throughput``, which fails.
+* Below 16 combiner lanes a row word over positions that neither an LLR
+  nor a prior word has reached is merged in one pass, a load slot adds its
+  upper lanes on lanes of its own, and a slot keeps off the words that the
+  rows still have to issue. Runs of retransmissions and one-block
+  transport blocks of 13 and 14 beats then keep requirement 2 at 8 lanes,
+  and ``make bench-throughput``, which now also sends the 13- and 14-beat
+  blocks, passes at 16 and at 8 lanes. At 16 lanes both levels' netlists
+  are unchanged.
 * The top is synthesized at high effort, which brings its own cells to
   41,405, under the specification's 42,000. The slice's testbench catches
   two more mutants (a second wrap of row 7 at Qm 8, and the done time of
@@ -63,7 +69,7 @@ figures stand in the README.
   with odd part 9, and a fault in the parser's reciprocal for odd part 7
   passed every run.
 
-Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-15)
+Each fault has a row in the design review (FX-1 to FX-10, RQ-1 to RQ-27)
 and a test that fails without its fix.
 
 Weaknesses known after these commits, besides the open items of the README:
@@ -97,6 +103,24 @@ Weaknesses known after these commits, besides the open items of the README:
   every row, so later blocks are safe.
 * The drain arbiter's order rules are checked by a model of three slices
   in two columns, not four.
+* Below 16 combiner lanes the slice is larger than at 16 (37,726 cells at
+  synthesis against 34,989), and its merge test at the combiner's issue
+  has never been timed, since only the 16-lane slice is laid out. The
+  rules that keep requirement 2 there are judged by the throughput,
+  combiner and sign-off runs at 8 and 12 lanes, not by the sign-off
+  command, which runs at 16.
+* At 8 and 12 lanes a new-data block at Qm 8 without wrap raises
+  ``st_done`` 21 to 23 cycles after its last LLR beat, where the slice
+  testbench allows the 20 that hold at 16 lanes, so ``make bench-slice
+  BENCH_LANES=8`` fails its stacked run. The release_mid run's follow-up block
+  is at Qm 2 for that reason, and the stacked run judges the limit.
+* A store that sends words holding only fillers gives a loaded span that
+  the slice testbench's model and the span unit read differently (first
+  word 18 against 0 in one case at 8 lanes). This was seen in a scratch
+  case and not looked into.
+* The short-block limits of the throughput run count data beats, while
+  its figures count the header beat too, so each limit leaves about one
+  beat in hand.
 
 Release 1.4
 -----------

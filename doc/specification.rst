@@ -277,14 +277,18 @@ records give each reduction that was tried and what it saved.
 
 .. include:: generated/sizes.rst
 
-COMBINE_LANES stays at 16. At 8 lanes the twelve sign-off runs pass
-(``make bench BENCH_LANES=8``), and so does the combiner run: the aligned
-burst at rv 2 and retransmissions with E twice Ncb reach 15 of 16, as new
-data does. An 8-lane combiner finishes one read-modify-write every two
-cycles, so a run of retransmissions whose prior words arrive after their
-rows takes its loads at half a word a cycle and stalls (0 of 16 for ten
-rv-2 retransmissions of the aligned burst, section Throughput). The first synthesis gave 31,681 cells
-at 16 lanes and 30,101 at 8, so the lane count moves the slice by only 5%.
+COMBINE_LANES stays at 16. Below 16 lanes a combined word whose changed
+lanes lie in both halves takes two passes, and the slice keeps requirement
+2 with three rules that the parameter switches off at 16 lanes (section
+Prior words and the direct load write): a row word over positions that
+neither an LLR nor a prior word has reached is merged in one pass, a prior
+word in a slot adds its upper lanes on lanes of its own, and a slot keeps
+off the words that the rows still have to issue. At 8 lanes the twelve
+sign-off runs pass (``make bench BENCH_LANES=8``), and so do the
+throughput and combiner runs (section Acceptance beyond the workload). The
+rules cost more than the lanes save. Synthesis of the slice gives 34,989
+cells at 16 lanes, 34,277 at 8 lanes without the rules and 37,726 with
+them, so 16 lanes is the smaller choice as well as the faster.
 
 Slice units
 -----------
@@ -318,7 +322,10 @@ Slice units
    write is done. A full word of a new-data block without wrap is written
    without a read, which halves the bank traffic of the aligned burst. At
    16 lanes such a word passes the lanes with every lane unmasked, in place
-   of the prior word, so the write stage carries no copy of its data.
+   of the prior word, so the write stage carries no copy of its data. Below
+   16 lanes a word whose changed lanes lie in both halves takes its upper
+   half in a second pass in the next cycle, unless it is merged or comes
+   from a load slot (below).
 #. Prior words from the load port, in any order relative to the LLRs. A
    word that no LLR can reach before it lands is written directly into its
    bank, and the others take one more read-modify-write each (see below).
@@ -367,6 +374,28 @@ room. In every cycle the slice decides the head of the queue:
   bank queue heads and takes a slot when no head can go (slot 0 first),
   in the cycle after its fill at the earliest, so two slots take a word a
   cycle.
+
+Below 16 lanes a slot's word still takes one pass, since it adds its upper
+16 − COMBINE_LANES lanes on lanes of its own. A slot there also keeps off a
+bank whose queue holds a word, and off a word that a row's waiting issue
+word or the spare word holds, or a row's fill word while an LLR beat is
+offered. The aligned burst puts all eight rows' words into one bank at
+once, and a slot's write-back in that bank, or on a word that a row is
+about to issue, held the rows back until the LLR streams stalled. A fill
+word leaves only with later LLRs, so it holds a slot only while a beat is
+offered, and a stream that waits for the load cannot stop the load.
+
+Below 16 lanes a row or spare word of a block without wrap is merged when
+the load has not reached its word: its codes replace the masked lanes of
+the word read, with no add and in one pass, because those positions are
+still clear (section Soft-bit codes). The slice registers the loaded span
+so far, from the first prior word taken to the last, and the combiner
+tests each bank queue head against it when it takes the head. A prior word
+taken after the test lies where a row has reached, so it is touched and
+waits in a slot until the merged word has been written, by the slot's check
+against the ops in flight, and then adds to it. A direct write goes only to
+an untouched word, so it never meets a merged one. Without a load, as for
+new data, every row word of a block without wrap is merged.
 
 A word is untouched when no active row (rows 0 to Qm − 1) touches it. Row j
 keeps the word of its first position, s_j, and a frontier word f_j, the
@@ -782,34 +811,36 @@ four layers, G 768) the burst run reads 16 of 16 at 16 and at 8 lanes,
 since eight slices allow a turn of about 408 cycles at two blocks every
 102 and a block needs less than 200.
 
-One-block transport blocks of 12 beats (G 96) come at the parser's pace.
-Each codeword's header transfers every 16.95 cycles on average, so eight
-slices allow a turn of 8 × 16.95 / 2 = 67.8 cycles. A slice that turns
-slower falls behind the parsers, a queue of blocks waiting for slices
-builds over some 80 transport blocks, and the grants then follow the
-slices' free times, which stalls the streams in bursts. The turn, counted
-from the grant to the cycle in which the allocator sees the block's drain
-end, was taken with monitors bound into a scratch build of the throughput
-run's 12-beat case (run turn-23, 392 turns):
+One-block transport blocks of 12 to 14 beats (G 96 with four layers, 104
+with one, 112 with two) come at the parser's pace. Each codeword's header
+transfers every 16.95 cycles on average, so eight slices allow a turn of
+8 × 16.95 / 2 = 67.8 cycles. A slice that turns slower falls behind the
+parsers, a queue of blocks waiting for slices builds over some 80
+transport blocks, and the grants then follow the slices' free times, which
+stalls the streams in bursts. The turn was taken with monitors bound into
+the allocator of a scratch build of the throughput run (run turn-41, 350
+turns of 12-beat blocks and 750 each of 13 and 14 beats, after the first
+40), as the allocator sees each step:
 
-=======================================  ============  ============
-Step of the turn (cycles from grant)     16 lanes      8 lanes
-=======================================  ============  ============
-done state begins                        43 to 46      46 to 49
-first drain word leaves the slice        48 to 55      51 to 58
-slice free again                         58 to 65      61 to 68
-drain end seen by the allocator, mean    65.3          66.8
-drain end seen by the allocator, range   62 to 70      65 to 73
-=======================================  ============  ============
+==========================================  ===========  ===========  ===========
+Cycles from the grant, 16 lanes / 8 lanes   12 beats     13 beats     14 beats
+==========================================  ===========  ===========  ===========
+``st_done`` seen, mean                      44.0 / 46.0  44.0 / 45.0  45.0 / 46.0
+``st_free`` seen, mean                      63.0 / 64.0  63.8 / 64.3  64.3 / 64.8
+slice can be given again, mean              65.2 / 66.2  65.8 / 66.3  66.3 / 66.8
+slice can be given again, latest            68 / 68      68 / 68      68 / 68
+==========================================  ===========  ===========  ===========
 
-The slices therefore keep ahead of the parsers, by 3.7% at 16 lanes and
-1.5% at 8, and the throughput run of 200 transport blocks on each codeword
-reads 12 of 16 in the worst window at both widths, above the parser's
-limit of 11. At 8 lanes each word of such a block is written in two parts
-by two rows, 4 to 12 LLRs each. A part whose changed lanes lie in one half
-of the word takes one combiner pass instead of two, and the issue arbiter
-takes first a bank whose queue holds a second part behind its head, so
-that the second write to the word waits less for the first.
+Every slice was given again 68 cycles after its previous grant, so the
+parsers, not the slices, set every grant. The slices keep
+ahead of the parsers by 1.5% (14 beats at 8 lanes) to 3.8% (12 beats at 16
+lanes), and the throughput run of 200 or 400 transport blocks on each
+codeword reads 12, 12 and 14 of 16 in the worst window for 12, 13 and 14
+beats at both widths, at or above the parser's limits of 11, 12 and 13. At
+8 lanes each word of such a block is written in two parts by two rows. Each
+part of a new-data block without wrap is merged in one pass, and the issue
+arbiter takes first a bank whose queue holds a second part behind its
+head, so that the second write to the word waits less for the first.
 
 Limit. A block with heavy repetition, E/Qm >= 2(Ncb − F'), takes 27 cycles
 of set-up instead of 6. At the start of a transport block the 21 extra
@@ -840,21 +871,21 @@ slot turns over in two cycles, so the loads keep up with the rows at 16
 lanes. Ten rv-2 retransmissions of the aligned burst after ten new-data
 ones (S 512, so the bound is 16) keep 15 of 16 in the throughput run.
 
-At 8 combiner lanes a combined word takes the combiner two cycles. During
-a block's stream its own rows fill about 1,024 of the 1,085 cycles, so the
-load slots of the first retransmission hardly reach the combiner and its
-load of 512 words takes about 1,950 cycles. The store answers requests in
-order, so every later block's prior words arrive after their rows, and each
-takes a slot for two combiner cycles. A load of 512 words then takes about
-1,020 cycles, half a word a cycle on the load port where both codewords
-need 0.94 at 15 of 16. The loads fall about 1,000 cycles further behind
-with each pair of blocks until the slices hold only blocks that wait for
-their loads, and ten rv-2 retransmissions of the aligned burst give 0 of 16
-at 8 lanes. Taking late prior words at a word a cycle would need eight more
-lanes on the slot path, about what 16 lanes cost. Single retransmissions
-whose loads keep ahead (E twice Ncb at rv 2, and the aligned burst at rv 2
-after rv 0, both 15 of 16 in the combiner run) meet requirement 2 at 8
-lanes.
+At 8 combiner lanes a combined word takes the combiner two cycles, and
+without the rules of section Prior words and the direct load write a run of
+retransmissions falls behind on its loads. During a block's stream its own
+rows fill about 1,024 of the 1,085 cycles, the store answers requests in
+order, so every later block's prior words arrive after their rows, and at
+two combiner cycles a slot word the loads run at half a word a cycle where
+both codewords need 0.94. Below 16 lanes a row word over a word that the
+load has not reached is therefore merged in one pass, and a slot word adds
+its upper half on lanes of its own in one pass, so that a late prior word
+costs the combiner two one-pass ops, as at 16 lanes, and the slots take a
+word a cycle. With the aligned burst all eight rows' words meet in one bank
+at once, and a slot's write-back there held the rows back for up to seven
+cycles, so a slot also keeps off the words and the banks that the rows
+still have to issue. Ten rv-2 retransmissions of the aligned burst then
+keep 15 of 16 at 8 and at 12 lanes, as at 16.
 
 Requirement 2 holds for retransmissions where 2/(S0/E0 + S1/E1) is 16 or
 more. Below that, each stream keeps at least 15/16 of that bound on average
@@ -1191,7 +1222,8 @@ Acceptance beyond the workload
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A phase of first transmissions at 256QAM on both codewords fails its run
-below 15, or below 11 for transport blocks of 12 beats. A retransmission
+below 15, or below the parser's limit for transport blocks of 12 to 14
+beats. A retransmission
 phase at 256QAM on both codewords is judged against the decoder's bound
 B = 2/(S0/E0 + S1/E1) of section Throughput, which the bench takes from
 block 0 on each codeword and prints as the phase's ``_bound16`` figure.
@@ -1202,10 +1234,13 @@ reads in every cycle, and the store answers each load request within two
 cycles and takes every drain beat. Each run prints a judged figure with its
 limit and fails on a shortfall.
 
-Transport blocks of 12 beats are paced by the header parser rather than by
-the slices. The parser holds each header for 17 cycles (the stream start
-table under Throughput), so a stream can send 12 data beats in 17 cycles,
-11.3 in 16, and the limit is 11.
+Short transport blocks are paced by the header parser rather than by the
+slices. The parser holds each header for 17 cycles (the stream start table
+under Throughput), so a stream can send n data beats in 17 cycles, 16n/17
+in 16, and the limit is the integer part: 11 for 12 beats, 12 for 13 and
+13 for 14. The figure counts every transfer of the stream, the header beat
+too, so a stream at the parser's pace reads about (n + 1)·16/17, and the
+limit leaves about one beat in hand.
 
 The sign-off runs judge these phases, and they pass at 16 and at 8 lanes:
 
@@ -1250,23 +1285,27 @@ flight, so no stream waits for a slice and the figure shows the slice's own
 rate at the burst. The run also prints the share of offered load beats
 taken.
 
-The throughput and combiner runs judge the phases below, by the same rules.
-This RTL falls short in each phase that the last column gives with a
-figure, and those misses stand in the sign-off pending list. The throughput
-run goes at 16 and at 8 lanes, the combiner run at 8 lanes only.
+The throughput and combiner runs judge the phases below, by the same rules,
+and the RTL meets every one. The throughput run goes at 16 and at 8 lanes,
+the combiner run at 8 lanes only (``make bench-throughput``). With
+``BENCH_LANES=12`` both runs pass at 12 lanes as well.
 
 ================================  ========================================  ===========  =================
 Figure                            Phase                                     Judged       This RTL (16, 8)
 ================================  ========================================  ===========  =================
-``twelve_beat_accept_min16``      throughput: new-data transport blocks     at least 11  0, 0
+``twelve_beat_accept_min16``      throughput: new-data transport blocks     at least 11  met
                                   of one block back to back on both
                                   codewords (TBS 8,424 on BG1, four
                                   layers, rv0, G 96, so 12 beats),
-                                  processes 0 to 15 in turn, 32 each
+                                  processes 0 to 15 in turn, 200 each
+``thirteen_beat_accept_min16``    throughput: the same with one layer and   at least 12  met
+                                  G 104 (13 beats), 400 each
+``fourteen_beat_accept_min16``    throughput: the same with two layers and  at least 13  met
+                                  G 112 (14 beats), 400 each
 ``burst_run_accept_min16``        throughput: the aligned burst as new      at least 15  met
                                   data, ten transport blocks on each
                                   codeword
-``burst_run_retx_accept_min16``   throughput: the same ten again at rv2     at least 15  met, 0
+``burst_run_retx_accept_min16``   throughput: the same ten again at rv2     at least 15  met
                                   (S 512, so B is 16)
 ``repeat_run_accept_min16``       combiner: TBS 8,424 on BG1, one layer,    at least 15  met at 8
                                   rv2, G 50,688 as new data, three
@@ -1397,8 +1436,17 @@ and its retransmission at Ncb 384 (TBS_LBRM 256), whose load puts 44 of those
 words at or above its W of 24, and the slice must then clear all 256 rows and
 the next block must read zero outside its span and drain only its own words.
 The two other runs must each end at least one block with a clear of its span
-rows alone. The three runs count in the slice's sign-off beside the top's
-testbench, but not at a release.
+rows alone. Three more runs drive prior words against the rows below 16
+lanes. ``+case=pause`` stops the LLRs after some beats of a retransmission
+and sends them again only once half of its load has been taken, so the load
+must go on while no LLR comes. ``+case=release_mid`` forces a release in
+the middle of such a block and then runs a new-data block over the same
+words. ``+case=trailing`` sends each load a few cycles behind the rows at
+full rate, so that prior words meet row words as they issue. The six runs
+count in the slice's sign-off beside the top's testbench, but not at a
+release. ``make bench-slice BENCH_LANES=N`` runs them at N lanes, where the
+stacked run's limit of 20 cycles from the last LLR beat to ``st_done``,
+which holds at 16 lanes, is missed by one cycle at 8 and 12 lanes.
 
 Some slice mutants change nothing that this document or the interface
 document defines at the ports, so they get no test:

@@ -151,3 +151,9 @@ so-12,harq_buffer,whole sign-off with --record on top-73 (SIGNOFF PASS),33.0,0.0
 so-12p,both,project checks on slice-25 and top-73 (all pass; test-withdrawn failed at 44ee41f and passes at 2250ca2; make bench-throughput not run again as the RTL is that of so-11p),20.8 (flat slow),not run,9.7 (flat fast),not run,not run,not recorded,363717,top_effort.rst
 so-13s,harq_slice,whole sign-off with --record on slice-25 rebuilt from c7c2bfb with the top bench of c7c2bfb (SIGNOFF PASS; mutants 26 of 30 and 17 of 20),13.3,0.0,5.4,not run,0,16490,not recorded,parser_reciprocals.rst
 so-13,harq_buffer,whole sign-off with --record on top-73 rebuilt from c7c2bfb with the top bench of c7c2bfb (SIGNOFF PASS),33.0,0.0,13.1,not run,0,201305,not recorded,parser_reciprocals.rst
+tp-41,both,make bench-throughput at 7bff7fd (every figure meets its limit at 16 and 8 lanes; BENCH_LANES=12 passes too),not run,not run,not run,not run,not run,not recorded,not recorded,narrow_combiner.rst
+turn-41,both,scratch monitors in the allocator in the throughput run at 16 and 8 lanes (slice given again 65.2 to 66.8 cycles after its grant on average),not run,not run,not run,not run,not run,not recorded,not recorded,narrow_combiner.rst
+so-14a,harq_slice,whole sign-off with --record on slice-25 at 07e2e8c (SIGNOFF PASS; superseded by 7bff7fd and the slice bench of f71b036),13.3,0.0,5.4,not run,0,16490,not recorded,narrow_combiner.rst
+so-14,harq_buffer,whole sign-off with --record on top-73 at 7bff7fd (SIGNOFF FAIL: levels only; it ran before so-14s),33.0,0.0,13.1,not run,0,201305,not recorded,narrow_combiner.rst
+so-14p,both,project checks that read the RTL (throughput at 7bff7fd; four-state and selftest; crossing; probe; bench-slice 6 of 6 at f71b036; bench-slice at 8 lanes 5 of 6),not run,not run,not run,not run,not run,not recorded,not recorded,narrow_combiner.rst
+so-14s,harq_slice,whole sign-off with --record on slice-25 at f71b036 (SIGNOFF PASS; mutants 26 of 30 and 18 of 20),13.3,0.0,5.4,not run,0,16490,not recorded,narrow_combiner.rst
